@@ -1,0 +1,585 @@
+Interface of the hot-spot contour extractor
+===========================================
+
+The extractor takes an image swath of 2,048 pixels a row on ``s_pix_``, finds edge pixels with sub-pixel
+offsets, links them into contours, measures the contours against design-edge gauges that arrive on
+``s_gauge_``, and sends point, gauge and frame records on ``m_rec_``. Configuration and status travel on a
+byte-wide ring on its own clock. This note gives everything that is seen at the ports and in the registers,
+so that a testbench can be written from it. Where two requests can meet on one address or resource, the
+outcome is given, or the order is stated to be free.
+
+Conventions
+-----------
+
+* Columns ``x`` run west to east from 0 to 2,047 and rows ``y`` run from 0 (the frame's first row) downwards.
+* A beat is one transfer of an AXI4-Stream port (``tvalid`` and ``tready`` both high at a rising edge of ``clk``).
+* Bit fields are given as ``[high:low]``; unnamed bits are zero on output and must be zero on input.
+* Signed fields are two's complement. ``>>>`` is an arithmetic shift right (it rounds towards minus infinity).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 909 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``s_pix_tdata``
+     - in
+     - 128
+     - clk
+     - pixel *i* of the beat in bits 16 *i* + 11 to 16 *i*, bits 16 *i* + 15 to 16 *i* + 12 zero
+   * - ``s_pix_tvalid``, ``s_pix_tready``
+     - in, out
+     - 1
+     - clk
+     - handshake
+   * - ``s_pix_tlast``
+     - in
+     - 1
+     - clk
+     - last beat of a row (beat 255)
+   * - ``s_pix_tuser``
+     - in
+     - 2
+     - clk
+     - bit 0 on the first beat of a frame, bit 1 on the last beat of a frame
+   * - ``s_gauge_tdata``
+     - in
+     - 64
+     - clk
+     - one gauge a beat
+   * - ``s_gauge_tvalid``, ``s_gauge_tready``, ``s_gauge_tlast``
+     - in, out, in
+     - 1
+     - clk
+     - handshake, ``tlast`` on the last gauge of a frame's list
+   * - ``m_rec_tdata``
+     - out
+     - 128
+     - clk
+     - records
+   * - ``m_rec_tvalid``, ``m_rec_tready``, ``m_rec_tlast``
+     - out, in, out
+     - 1
+     - clk
+     - handshake, ``tlast`` on the frame-end record
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 10 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 8, 1
+     - ring_clk
+     - bytes from the previous extractor
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - ring_clk
+     - bytes to the next extractor
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - shift enable, test mode; both 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17
+     - clk, ring_clk
+     - chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
+
+Every data and handshake port is registered at the boundary. ``s_pix_tready``, ``s_gauge_tready``,
+``m_rec_tvalid`` and ``ring_out_valid`` come from asynchronous-clear flip-flops, which the reset clears at
+once (see Resets). The ring clock must run at no more than a quarter of the ``clk`` frequency.
+
+Pixel stream
+------------
+
+A row is 256 beats of eight pixels, beat *b* carrying columns 8 *b* to 8 *b* + 7. A frame is 1 to 4,096 rows.
+The input stage counts accepted beats modulo 256 from reset, and this count alone decides where a row ends.
+The side-band bits are checked against it:
+
+* ``tlast`` must be high exactly on beat 255.
+* ``tuser[0]`` must be high exactly on beat 0 of a frame's first row, and only between frames.
+* ``tuser[1]`` must be high exactly on beat 255 of a frame's last row.
+
+Between frames, beats are taken and discarded until beat 0 arrives with ``tuser[0]`` high, which opens the
+frame. Inside a frame, ``tuser[0]`` is ignored, and ``tuser[1]`` on a beat other than 255 is ignored. A
+frame that reaches 4,096 rows without ``tuser[1]`` is closed after row 4,095. Each of these cases counts one
+input error: a ``tlast`` mismatch, a ``tuser[0]`` that is ignored, a ``tuser[1]`` that is ignored, a
+discarded beat 0 (one error per discarded row), and a forced close. Input errors are reported in the next
+frame-end record and in the status register ``input_errors``.
+
+``s_pix_tready`` falls only for back-pressure from the linkers (see Flow control) and while the
+configuration copy of a frame has not arrived when its first edge row is due.
+
+Edge detection
+--------------
+
+All arithmetic is exact integer arithmetic on the 12-bit pixels *p*\ (*x*, *y*) of one frame. The reference
+model computes the same values bit for bit.
+
+Gradient
+   For every pixel with 2 <= *x* <= 2,045 and 2 <= *y* <= *H* - 3 (frame height *H*), with smoothing weights
+   *s* = (1, 4, 6, 4, 1) and derivative weights *d* = (-1, -2, 0, 2, 1) over offsets -2 to +2:
+
+   * ``gx`` = (sum over *i*, *j* of *s*\ [*i*] *d*\ [*j*] *p*\ (*x* + *j*, *y* + *i*)) >>> 6
+   * ``gy`` = (sum over *i*, *j* of *d*\ [*i*] *s*\ [*j*] *p*\ (*x* + *j*, *y* + *i*)) >>> 6
+
+   Both lie within -6,143 to +6,142. The magnitude is *m* = \|\ ``gx``\ \| + \|\ ``gy``\ \|, at most
+   12,286, so 14 bits hold it.
+
+Direction code
+   With *ax* = \|\ ``gx``\ \| and *ay* = \|\ ``gy``\ \|: code 0 when 256 *ay* < 106 *ax*; code 2 when
+   256 *ay* > 618 *ax*; otherwise code 1 when ``gx`` and ``gy`` have the same sign (or either is zero), and
+   code 3 when their signs differ. The constants are tan 22.5 and tan 67.5 degrees in eighths of a bit.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Code
+        - Gradient
+        - Neighbour (-)
+        - Neighbour (+)
+        - Unit step *u*
+      * - 0
+        - 0 degrees
+        - (*x* - 1, *y*)
+        - (*x* + 1, *y*)
+        - (1, 0)
+      * - 1
+        - 45 degrees
+        - (*x* - 1, *y* - 1)
+        - (*x* + 1, *y* + 1)
+        - (1, 1)
+      * - 2
+        - 90 degrees
+        - (*x*, *y* - 1)
+        - (*x*, *y* + 1)
+        - (0, 1)
+      * - 3
+        - 135 degrees
+        - (*x* - 1, *y* + 1)
+        - (*x* + 1, *y* - 1)
+        - (1, -1)
+
+Non-maximum suppression and thresholds
+   A pixel with 3 <= *x* <= 2,044 and 3 <= *y* <= *H* - 4 is an edge pixel when *m*\ 0 >= *m*\ (-),
+   *m*\ 0 >= *m*\ (+) and *m*\ 0 >= ``t_low``, where *m*\ 0 is its magnitude and *m*\ (-), *m*\ (+) those of
+   the two neighbours of its direction code. It is strong when also *m*\ 0 >= ``t_high``. Every other pixel,
+   and every pixel within three of the swath's or the frame's border, is not an edge. Because the tests are
+   not strict, both pixels of an exact tie are edges.
+
+Sub-pixel offset
+   With *a* = *m*\ 0 - *m*\ (-) and *b* = *m*\ 0 - *m*\ (+), both at least 0: when *a* + *b* = 0 the pixel
+   is a flat peak. Otherwise *q* = floor(16 \|\ *a* - *b*\ \| / (*a* + *b*)), the magnitude is
+   (*q* + 1) >> 1, and the offset *o* takes the sign of *a* - *b*. *o* lies within -8 to +8 and points
+   towards neighbour (+) when positive. The divide is a restoring divide, one quotient bit a stage, in the
+   manner of the Zip CPU integer divide (its unsigned restoring step), with the last stage giving the round
+   bit.
+
+Edge map
+--------
+
+The edge map holds one byte a pixel. Edge row *e* of a frame is stored in bank *e* mod 32, word *b* holding
+columns 8 *b* to 8 *b* + 7, pixel *i* of the word in bits 8 *i* + 7 to 8 *i*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7
+     - visited, set when a linker claims the pixel
+   * - 6:5
+     - direction code
+   * - 4:0
+     - offset *o*; ``10000`` no edge, ``10001`` flat peak (offset taken as 0)
+
+A pixel that is not an edge is stored as 0x10. The map is internal. It is seen through the point records, which carry the direction and offset fields as
+stored.
+
+Linking
+-------
+
+The linked set of a frame is every edge pixel that is joined to a strong pixel of the same frame by a path
+of edge pixels, each step of the path to one of the eight neighbours. Every pixel of the linked set leaves in
+exactly one point record, and no other pixel does, whenever the frame-end record reports no truncation. When
+it reports truncations, the records are a subset of the linked set, still with no pixel twice.
+
+Seeds
+   A strong pixel none of whose three neighbours in the row above is strong is a seed. Every strong pixel
+   is joined to a seed by strong pixels, so seeding only these changes nothing in the linked set.
+
+Traces
+   A context traces from a seed, or from a branch entry, one pixel a step. Each step claims its centre pixel.
+   A claim that finds the pixel already visited ends the trace. Travel directions are numbered 0 to 7 as
+   east, south-east, south, south-west, west, north-west, north and north-east. After claiming a pixel
+   reached in direction *D*, the candidates are the straight neighbour (*D*), the left diagonal
+   ((*D* + 7) mod 8) and the right diagonal ((*D* + 1) mod 8). An open pixel is an edge pixel whose
+   visited bit was clear when its word was read.
+
+   * The straight neighbour is taken when it is open.
+   * Otherwise a diagonal is taken when it alone is open.
+   * When both diagonals are open, the left diagonal is taken.
+   * When no candidate is open, the trace ends.
+
+   At a seed, and at the first step of a branch entry, there is no travel direction: the first open
+   neighbour in direction order 0 to 7 is taken. Every open neighbour that is not taken puts one branch entry
+   for the claimed pixel into the branch ring, which is popped later: its window is read again and the first
+   open neighbour is taken as above. Nothing is pushed when no other neighbour is open.
+
+Contours and segments
+   Each seed whose claim succeeds opens a new contour number (0 up, per frame, modulo 65,536). Branch
+   traces carry the number of the trace that pushed them. A segment is the run of points that one context
+   emits without a break. It ends when the trace ends or parks, and a woken trace starts a new one. The
+   first point of a segment has ``first`` set, its last point has ``last`` set, and a one-point segment has
+   both. Within a segment each point is one of the eight neighbours of the one before. Contour boundaries,
+   the split into segments, and the order of records within a frame depend on arbitration and are free.
+
+Parking and truncation
+   A trace whose next window needs a row not yet written parks, and wakes when eight rows (``LINK_LAG``)
+   beyond it are written, or at the frame's end. A woken trace whose window has been overwritten, and a
+   trace that finds its ring full, end with a truncation. Each counts one in the frame-end record.
+
+Gauges
+------
+
+Each frame has one gauge list on ``s_gauge_``, the *k*-th list after reset belonging to the *k*-th frame.
+``tlast`` ends a list. A list holds up to 256 gauges. Frame *n* + 1's list can load while frame *n* is
+measured, and ``s_gauge_tready`` is low while both lists are held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - ``x``, column of the design-edge point
+   * - 22:11
+     - ``y``, row of the design-edge point
+   * - 24:23
+     - normal code *n*, as the direction codes
+   * - 25
+     - ``null``: the beat holds no gauge (for an empty list, with ``tlast``)
+   * - 63:26
+     - zero
+
+A gauge's window is the 64 x 64 tile that holds (``x``, ``y``), tile index (``y`` >> 6) x 32 + (``x`` >> 6).
+The tiles of a list must rise strictly. A gauge whose tile does not lie above the last accepted one, and a
+gauge beyond the 256th, is dropped and counts one gauge error. Accepted gauges are numbered 0 up in list
+order.
+
+Every point whose pixel lies in a gauge's tile is folded into that gauge. With the point at sixteenths
+*P* = (16 *x* + *o* *ux*, 16 *y* + *o* *uy*), where (*ux*, *uy*) is the unit step of its direction code and
+*o* is 0 for a flat peak, and the gauge at *G* = (16 ``x``, 16 ``y``), *dx* = *Px* - *Gx* and
+*dy* = *Py* - *Gy*. The deviation is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - *n*
+     - Deviation *v*
+   * - 0
+     - *dx*
+   * - 1
+     - ((*dx* + *dy*) x 181) >>> 8
+   * - 2
+     - *dy*
+   * - 3
+     - ((*dx* - *dy*) x 181) >>> 8
+
+Each gauge keeps the count, minimum, maximum and sum of *v* over its points, empty at the start of its frame.
+A gauge is flagged when its count is 0, its minimum is below -``tolerance`` or its maximum is above
+``tolerance``, with ``tolerance`` from that frame's configuration copy.
+
+Records
+-------
+
+``m_rec_tdata`` carries two 64-bit halves. The kind field in bits 63:62 of the low half names the beat.
+
+Point beat (kind 01)
+   The low half is a point record and the high half a second point record, or zero.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Bits of a half
+        - Field
+      * - 63:62
+        - 01
+      * - 61
+        - ``first`` of a segment
+      * - 60
+        - ``last`` of a segment
+      * - 59:56
+        - context, 2 x engine + context within the engine
+      * - 55
+        - frame bit
+      * - 54:39
+        - contour number
+      * - 38:27
+        - row *y*
+      * - 26:16
+        - column *x*
+      * - 15:14
+        - direction code
+      * - 13:9
+        - offset field as stored in the edge map
+      * - 8:0
+        - zero
+
+Gauge beat (kind 10)
+   One a gauge, in gauge order, after the frame's last point.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Bits
+        - Field
+      * - 63:62
+        - 10
+      * - 61
+        - flagged
+      * - 60
+        - frame bit
+      * - 59:52
+        - gauge number
+      * - 51:39
+        - count
+      * - 38:26
+        - minimum (signed; 0 when the count is 0)
+      * - 25:13
+        - maximum (signed; 0 when the count is 0)
+      * - 87:64
+        - sum (signed)
+
+Frame-end beat (kind 11)
+   The frame's last beat, with ``m_rec_tlast`` high.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Bits
+        - Field
+      * - 63:62
+        - 11
+      * - 60
+        - frame bit
+      * - 59:44
+        - frame number since reset (modulo 65,536)
+      * - 43:28
+        - contours opened
+      * - 27:12
+        - truncations
+      * - 11:4
+        - input errors since the last frame-end record (saturating at 255)
+      * - 87:64
+        - points sent
+      * - 95:88
+        - gauge errors of this frame's list (saturating at 255)
+      * - 104:96
+        - gauges accepted
+
+The frame bit is 0 for the first frame after reset and alternates. All of frame *n*'s records leave before
+frame *n* + 1's. A frame's gauge beats follow all of its point beats, and its frame-end beat follows them.
+Point beats of a frame may come in any order.
+
+Flow control
+------------
+
+``m_rec_tready`` may be low for any time. Back-pressure reaches the linkers, then the seed queue, and then
+``s_pix_tready``. A frame's records are sent once its gauge list has been taken, so a missing list holds the
+frame. Throughput is eight pixels a cycle while edge pixels stay within one in 32 per linker and the output is
+not held.
+
+Configuration ring
+------------------
+
+A packet is four bytes on consecutive ``ring_clk`` cycles with ``ring_in_valid`` high. A byte counter counts
+valid bytes 0 to 3 and is cleared by any cycle with ``ring_in_valid`` low, so a gap restarts framing.
+Packets may follow each other without a gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Field
+   * - 0
+     - bits 7:6 operation (00 write, 01 read, 10 response, 11 reserved), bits 5:0 hop count
+   * - 1
+     - register address
+   * - 2
+     - data, bits 7:0
+   * - 3
+     - data, bits 15:8
+
+Every byte is forwarded on ``ring_out_`` one ``ring_clk`` cycle after it arrives. A write or read with a
+hop count above 0 is forwarded with the count less one. One with a hop count of 0 is for this extractor: it
+is forwarded as a response (operation 10, hop count 0) carrying, for a write, the data written and, for a
+read, the register's value. Responses and reserved packets are forwarded unchanged. A write takes effect
+when its byte 3 arrives. A packet cut short by a gap has no effect here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Use
+   * - 0x00
+     - ``ident``
+     - read
+     - 0x5CE0 + ``N_LINKERS``
+     - block identity
+   * - 0x01
+     - ``t_low``
+     - read, write
+     - 200
+     - weak threshold, bits 13:0
+   * - 0x02
+     - ``t_high``
+     - read, write
+     - 600
+     - strong threshold, bits 13:0
+   * - 0x03
+     - ``tolerance``
+     - read, write
+     - 16
+     - gauge tolerance in sixteenths, bits 11:0
+   * - 0x08
+     - ``frames``
+     - read
+     - 0
+     - frames completed
+   * - 0x09
+     - ``contours``
+     - read
+     - 0
+     - contours of the last completed frame
+   * - 0x0A
+     - ``truncations``
+     - read
+     - 0
+     - truncations of the last completed frame
+   * - 0x0B
+     - ``input_errors``
+     - read
+     - 0
+     - input errors since reset, saturating
+   * - 0x0C
+     - ``gauge_errors``
+     - read
+     - 0
+     - gauge errors since reset, saturating
+
+Unused bits read as 0. Writes to read-only or unused addresses change nothing, and reads of unused
+addresses give 0.
+
+The core takes a copy of ``t_low``, ``t_high`` and ``tolerance`` when a frame opens, by a request and
+acknowledge handshake across the clocks, and keeps two copies selected by the frame bit. The copy holds,
+for each register, the last write whose byte 3 arrived before the ring side answered the request. The status
+registers are renewed after each frame-end record has been sent, by a second handshake, and each read gives
+one whole snapshot.
+
+Resets
+------
+
+Each reset asserts at once and is released through a two-stage synchroniser in its own clock domain. While
+``scan_mode`` is high, the pins act directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Minimum length
+   * - ``rst_n``
+     - all core state: frames in progress, gauge lists, queues, linkers, statistics, configuration copies
+       (to the reset values of the registers), the pending records
+     - the ring node and its registers
+     - 4 ``clk`` cycles
+   * - ``ring_rst_n``
+     - the ring node: framing, the registers (to their reset values), the status snapshot
+     - all core state and the configuration copies already taken
+     - 4 ``ring_clk`` cycles
+
+The minimum lengths cover the synchroniser, the clock gates, which are held open during reset, and the one
+clock edge that every synchronous-reset register needs. Neither reset has to wait for a handshake across the
+clocks. A request in flight when one side resets is answered once both sides are out of reset, and the
+configuration copy it takes then holds the ring side's values at that moment.
+
+No transfer completes at a rising edge of ``clk`` that comes 1.0 ns or more after ``rst_n`` falls, since
+``s_pix_tready``, ``s_gauge_tready`` and ``m_rec_tvalid`` are then low. The same holds for ``ring_out_valid``
+and a rising edge of ``ring_clk`` 1.0 ns or more after ``ring_rst_n`` falls. These flip-flops stay clear
+until the synchroniser releases, so no port accepts a transfer while the logic behind it is in reset. After
+``rst_n`` rises, ``s_pix_tready`` and ``s_gauge_tready`` are high within 4 ``clk`` cycles.
+
+Scan
+----
+
+With ``scan_mode`` high the reset synchronisers are bypassed and the clock gates are opened by ``scan_en``.
+With ``scan_en`` high, every scan flip-flop of chain *c* shifts from ``scan_in[c]`` to ``scan_out[c]`` on
+its clock's rising edge. Chains 0 to 15 run on ``clk`` and chain 16 on ``ring_clk``. The asynchronous-clear
+handshake flip-flops and the reset synchronisers are on no chain.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - edge-map banks
+     - steps of several contexts, the writer and the seed dispatcher in one cycle
+     - one rotating priority order grants whole steps only; which step goes first is free
+   * - one pixel
+     - two contexts claim it
+     - exactly one claim succeeds; which one is free
+   * - one edge-map word
+     - a read after a claim's write-back that is still buffered
+     - the read returns the word with the visited bit set
+   * - edge row overwrite
+     - the writer, and a running trace, a waiting seed entry or a waiting branch entry whose window holds the
+       row
+     - the writer waits; it never waits for a parked trace
+   * - seed, branch and park rings
+     - push and pop in one cycle
+     - taken on alternate cycles; each ring is first in, first out
+   * - gauge statistics
+     - two points of one gauge in consecutive cycles
+     - both fold in, as if one after the other; the order of folding does not change the result
+   * - output
+     - point records of several contexts, gauge results, the frame-end record
+     - points in any order, then gauges in order, then the frame-end record
+   * - frames
+     - frame *n* + 1's rows and gauges while frame *n* is still linked
+     - frame *n* + 1's rows are written and its gauges loaded, but its seeds wait until frame *n*'s
+       frame-end record has been sent
+   * - registers
+     - a ring write and a configuration copy
+     - the copy holds every write whose byte 3 came before the answer
