@@ -146,3 +146,86 @@ cycle, 218 ps after the clock in the typical view.
 
 A write through a single-port wrapper writes the whole word. The seed entry is frame bit (31), row tag
 (edge row modulo 256, 30:23), group (columns 16 *g* to 16 *g* + 15, 22:16) and strong mask (15:0).
+
+Clocking
+--------
+
+``clk`` (909 ps) drives every register but the ring node's. One tree from the south edge reaches all
+flip-flops and all 46 macro clock pins. The macro pins hang on the register tree and not on a macro tree of
+their own, so the macros are clocked with the flip-flops that feed them. Each unit has a clock gate
+(``hsce_clock_gate``) enabled by its valid or busy state, and every enable is forced on while
+``core_reset`` is high, so that the synchronous reset reaches an idle unit.
+
+``ring_clk`` (10 ns) drives only the ring node and the ring side of the two handshakes. The clocks are
+asynchronous. Two buses cross them, the configuration copy and the status snapshot. Each is held stable by
+its sender from request to acknowledge, and only the request and acknowledge pass through two-stage
+synchronisers (``hsce_sync2``). The receiver samples the bus once its synchronised request or acknowledge
+has arrived, at least two cycles of its own clock after the bus settled.
+
+Each reset asserts asynchronously and releases through ``hsce_reset_sync`` in its own domain. Every
+register resets synchronously from that output, because ASAP7's scan flip-flops have no asynchronous
+reset. The four handshake registers are the exception (see the interface note).
+
+The design is one level, so flat timing is sign-off's own timing of ``hsce``.
+
+Floorplan
+---------
+
+The outline follows from the macro and cell areas at the starting utilisation of 58%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - macros (8 of 16.72 x 84.0, 34 of 16.72 x 42.0, 2 of 8.36 x 42.0, 2 of 8.36 x 33.6 um)
+     - 36,376 um2
+   * - standard cells, 80,000 at about 0.14 um2 with scan
+     - 11,200 um2
+   * - area outside the keep-out at 58%
+     - 82,028 um2
+   * - core with the keep-out (a fifteenth of it) added back
+     - 87,887 um2, 375 x 234 um at 1.6 to 1
+   * - keep-out in the north-east corner
+     - 75 x 78 um
+
+Units lie west to east in data-flow order. The line buffers take the west 100 um as two facing pairs two
+high, with the lanes in their pin channels and beside them. The edge-map array sits from about x = 105 to
+290 um as two halves of 16 banks, north and south of a linker spine at least 46 um high. Each half is four
+facing pairs of two-bank stacks, a mirrored stack (pins east) facing an unmirrored one (pins west) across a
+pin channel of about 12 um. The north half stays west of the keep-out with its halo. The queues stand west of
+the array beside the writer. The EPE unit with its gauge buffers and statistics macros lies near the south
+edge under the keep-out, and the output merger against the east edge.
+
+Pixels enter on the west edge and records leave on the east. Gauges, the ring, scan, clocks and resets are
+on the south edge. Macro pins are on M4. Signals route on M1 to M7, with the crossbar's long wires on M5 to
+M7 over the macros. M8 and M9 carry only the power mesh.
+
+Budgets
+-------
+
+Link loop
+   At the slow corner a macro read takes 240 ps (218 ps in the typical view plus its 10% derate). The return
+   crossbar with up to 240 um of wire takes about 300 ps. With setup, 27 ps of uncertainty and the 5%
+   derate, about 250 ps remain for the successor choice in the data stage. The request stage holds the
+   central grant and up to 210 um of wire to the bank port's registers, and the access stage only drives
+   the macro pins into their 55 ps setup. Hold into the macro pins needs about five buffers an input.
+
+Linker capacity
+   Four engines of two contexts give two steps a cycle at four cycles a step, and about 1.9 when one step in
+   four crosses a word boundary and takes five. At the limit of one edge pixel in 32 per linker the block
+   must trace one pixel a cycle, which leaves about half the capacity for branch entries, failed claims and
+   bank conflicts.
+
+Output
+   An isolated pixel is one step and one 64-bit record, and two records share a beat, so one contour a cycle
+   uses half the steps and half the output.
+
+Queues
+   The seed rule leaves one seed for each vertical contour. A vertical grating at the limit (256 contours)
+   parks and wakes each contour once every eight rows, 0.25 accesses a cycle on the park ring, and at most
+   256 parked traces, which is the park macro's depth.
+
+Power and drop
+   The macros take 75 mW at the specification's figures and the logic an estimated 60 mW, about
+   1.5 W/mm2. Static drop must stay within 2% of each rail.
