@@ -1,0 +1,18 @@
+// Two-stage synchroniser for a level crossing into the clk domain.
+module hsce_sync2 (
+  input  wire clk,
+  input  wire d,
+  output wire q
+);
+
+  reg first_stage;
+  reg second_stage;
+
+  always @(posedge clk) begin
+    first_stage <= d;
+    second_stage <= first_stage;
+  end
+
+  assign q = second_stage;
+
+endmodule
