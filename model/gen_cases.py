@@ -1,0 +1,570 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import hsce_model as model  # noqa: E402
+
+WIDTH = model.WIDTH
+ROW_BEATS = model.BEATS_PER_ROW
+RESET_CONFIG = (200, 600, 16)
+
+# Flags nibble of a pixel beat line
+HOLD = 8
+LAST_OF_FRAME = 4
+FIRST_OF_FRAME = 2
+LAST_OF_ROW = 1
+
+
+@dataclass
+class Case:
+    name: str
+    beats: list = field(default_factory=list)          # (flags, data)
+    gauge_lists: list = field(default_factory=list)    # lists of 64-bit words
+    configs: list = field(default_factory=list)
+    back_pressure: int = 0
+    ordered: list = field(default_factory=list)        # (frame, seed x, seed y) whose segment is listed
+
+    def add_frame(self, pixels, gauges, config=RESET_CONFIG, hold=False):
+        pixels = np.clip(pixels, 0, 4095)
+        data = model.pixels_to_beats(pixels)
+        for i, word in enumerate(data):
+            flags = LAST_OF_ROW if i % ROW_BEATS == ROW_BEATS - 1 else 0
+            if i == 0:
+                flags |= FIRST_OF_FRAME | (HOLD if hold else 0)
+            if i == len(data) - 1:
+                flags |= LAST_OF_FRAME
+            self.beats.append((flags, word))
+        self.gauge_lists.append(gauges or [model.gauge_word(0, 0, 0, null=1)])
+        self.configs.append(config)
+
+
+# RENDERING
+
+class Canvas:
+    def __init__(self, height, background=600.0):
+        self.height = height
+        self.y, self.x = np.mgrid[0:height, 0:WIDTH].astype(np.float64)
+        self.image = np.full((height, WIDTH), background)
+
+    def paint(self, coverage, level, columns=None):
+        if columns is not None:
+            coverage = coverage * ((self.x >= columns[0]) & (self.x < columns[1]))
+        self.image = self.image * (1 - coverage) + level * coverage
+
+    def pixels(self, rng=None, noise=0):
+        image = np.rint(self.image).astype(np.int64)
+        if noise:
+            image += rng.randint(-noise, noise + 1, size=image.shape)
+        return np.clip(image, 0, 4095)
+
+
+def inside(distance):
+    """Coverage of a pixel by the region where distance is negative, ramped over one pixel."""
+    return np.clip(0.5 - distance, 0.0, 1.0)
+
+
+def square_wave(u, period):
+    """Coverage of alternate half periods of u, with boundaries at u = 0 mod period / 2."""
+    half = period / 2
+    t = np.mod(u, period)
+    distance = np.where(t < half, -np.minimum(t, half - t), np.minimum(t - half, period - t))
+    return inside(distance)
+
+
+def along(canvas, a, b, x0=0.0, y0=0.0):
+    """Signed distance from the line through (x0, y0) with normal (a, b)."""
+    return (a * (canvas.x - x0) + b * (canvas.y - y0)) / np.sqrt(a * a + b * b)
+
+
+def radius(canvas, cx, cy):
+    return np.sqrt((canvas.x - cx) ** 2 + (canvas.y - cy) ** 2)
+
+
+def parabola(canvas, x0, y0, curvature):
+    slope = 2 * curvature * (canvas.x - x0)
+    return (canvas.y - y0 - curvature * (canvas.x - x0) ** 2) / np.sqrt(1 + slope * slope)
+
+
+# GAUGES
+
+def gauges_on_points(frame, tiles, rng, skew=0):
+    """One gauge a tile, placed on a linked pixel of that tile and normal to its direction."""
+    points = frame.points()
+    words = []
+    for tile in tiles:
+        inside_tile = [p for p in points if (p[1] >> 6) * model.TILES_PER_ROW + (p[0] >> 6) == tile]
+        if inside_tile:
+            x, y, code, _ = inside_tile[rng.randint(len(inside_tile))]
+            words.append(model.gauge_word(x + skew, y, code))
+        else:
+            words.append(model.gauge_word((tile % 32) * 64 + 32, (tile // 32) * 64 + 20, rng.randint(4)))
+    return words
+
+
+def gauge_list(pixels, tiles, rng, config=RESET_CONFIG, skew=0):
+    edges = model.detect_edges(pixels, config[0], config[1])
+    frame = model.FrameResult(0, *config, edges, [], 0, 0)
+    return gauges_on_points(frame, tiles, rng, skew)
+
+
+# WORKLOAD PATTERNS
+
+def grating(canvas, columns, level, phase=3):
+    canvas.paint(square_wave(canvas.x - phase, 16), level, columns)
+
+
+def line_family(canvas, columns, a, b, period, level, offset=0.0):
+    canvas.paint(square_wave(along(canvas, a, b) - offset, period), level, columns)
+
+
+def rings(canvas, columns, cx, cy, period, level, first=4.0):
+    distance = radius(canvas, cx, cy) - first
+    canvas.paint(square_wave(distance, period) * (distance > -period / 2), level, columns)
+
+
+def arcs(canvas, columns, x0, curvature, period, level):
+    canvas.paint(square_wave(parabola(canvas, x0, 0.0, curvature), period), level, columns)
+
+
+def discs(canvas, columns, rng, count, level_range):
+    for _ in range(count):
+        cx = rng.randint(columns[0] + 8, columns[1] - 8)
+        cy = rng.randint(4, canvas.height - 4)
+        size = 3.0 + rng.randint(0, 40) / 8.0
+        canvas.paint(inside(radius(canvas, cx, cy) - size), rng.randint(*level_range), columns)
+
+
+def workload_frame(height, rng, layout):
+    background = 400.0 + rng.randint(0, 400)
+    canvas = Canvas(height, background)
+    for index, kind in enumerate(layout):
+        columns = (128 * index, 128 * index + 128)
+        level = background + 1200.0 + rng.randint(0, 2000)
+        centre = columns[0] + 64
+        if kind == "grating":
+            grating(canvas, columns, level)
+        elif kind == "rings":
+            rings(canvas, columns, centre + rng.randint(-20, 21), height / 2 + rng.randint(-6, 7), 14, level)
+        elif kind == "horizontal":
+            line_family(canvas, columns, 0, 1, 14, level, offset=4.0 + rng.randint(0, 8) / 4)
+        elif kind == "steep":
+            line_family(canvas, columns, 2, 1, 16, level)
+        elif kind == "shallow":
+            line_family(canvas, columns, 1, 3, 14, level)
+        elif kind == "diagonal":
+            line_family(canvas, columns, 1, -1, 20, level)
+        elif kind == "antidiagonal":
+            line_family(canvas, columns, 1, 1, 20, level)
+        elif kind == "arcs":
+            arcs(canvas, columns, centre, 0.004 * (1 + rng.randint(0, 4)), 14, level)
+        elif kind == "discs":
+            discs(canvas, columns, rng, 24, (1200, 3600))
+        elif kind == "fading":
+            # Contrast falls across the tile, so strong lines run on as weak ones
+            contrast = 1800.0 * (1.0 - 0.9 * np.clip((canvas.x - columns[0]) / 128.0, 0, 1))
+            canvas.paint(square_wave(along(canvas, 3, 1), 14) * contrast / 1800.0, background + 1800.0, columns)
+    return canvas.pixels(rng, noise=6)
+
+
+WORKLOAD_CONFIG = (200, 600, 512)
+WORKLOAD_KINDS = ["grating", "rings", "horizontal", "steep", "shallow", "diagonal", "antidiagonal",
+                  "arcs", "discs", "fading"]
+
+
+def build_workload():
+    rng = np.random.RandomState(101)
+    case = Case("workload")
+    for number in range(5):
+        layout = [WORKLOAD_KINDS[(3 * number + i) % len(WORKLOAD_KINDS)] for i in range(16)]
+        layout[(5 * number) % 16] = "grating"
+        pixels = workload_frame(40, rng, layout)
+        if number != 2:
+            tiles = sorted(rng.choice(32, 20, replace=False).tolist())
+            gauges = gauge_list(pixels, tiles, rng, WORKLOAD_CONFIG)
+        else:
+            # Over-long list: 24 on the frame, then tiles far below it until 256 are
+            # accepted, then 3 beyond the limit; a null beat and a falling tile on the way
+            gauges = gauge_list(pixels, list(range(24)), rng, WORKLOAD_CONFIG)
+            gauges.insert(5, model.gauge_word(0, 0, 0, null=1))
+            gauges.insert(9, model.gauge_word(100, 10, 0))
+            gauges += [model.gauge_word((t % 32) * 64 + 5, (t // 32) * 64 + 7, t % 4) for t in range(40, 275)]
+        case.add_frame(pixels, gauges, WORKLOAD_CONFIG)
+    return case
+
+
+# DIRECTED CASES
+
+def build_vertical_grating():
+    canvas = Canvas(32)
+    grating(canvas, (0, WIDTH), 2600.0)
+    case = Case("vertical_grating")
+    pixels = canvas.pixels()
+    case.add_frame(pixels, gauge_list(pixels, [0, 7, 16, 31], np.random.RandomState(2)))
+    return case
+
+
+def build_long_vertical():
+    rng = np.random.RandomState(3)
+    canvas = Canvas(40)
+    fractions = (0.0, 0.2, -0.2, 0.35)
+    for k in range(8):
+        centre = 96 + 256 * k + fractions[k % 4]
+        canvas.paint(inside(np.abs(canvas.x - centre) - 32), 600.0 + 2400.0 * (1 + k % 3) / 3)
+    pixels = canvas.pixels(rng, noise=4)
+    case = Case("long_vertical")
+    case.add_frame(pixels, gauge_list(pixels, [1, 2, 9, 20, 30], rng))
+    return case
+
+
+def build_word_boundary():
+    rng = np.random.RandomState(4)
+    canvas = Canvas(24)
+
+    # Bars whose edges fall on columns 8k+7 and 8k+8
+    for k in range(8, 56, 3):
+        canvas.paint(inside(np.abs(canvas.x - (8 * k + 11.5)) - 4.5), 2800.0)
+
+    # Horizontal edges that run across word boundaries
+    for k, row in enumerate((6, 9, 13, 17)):
+        columns = (520 + 120 * k + k, 620 + 120 * k + 3 * k)
+        canvas.paint(inside(canvas.y - row) * (canvas.y > row - 3), 2600.0, columns)
+
+    # Diagonals at 45 degrees in both senses
+    line_family(canvas, (1100, 1400), 1, -1, 44, 2400.0)
+    line_family(canvas, (1420, 1720), 1, 1, 44, 2400.0)
+
+    # Steps of one column a row across 8k+7
+    for k in range(6):
+        x0 = 1791 + 40 * k
+        canvas.paint(inside(canvas.x - x0 - (canvas.y - 12) / 8.0) * (canvas.x > x0 - 16), 2500.0)
+    pixels = canvas.pixels(rng, noise=3)
+    case = Case("word_boundary")
+    case.add_frame(pixels, gauge_list(pixels, [2, 9, 17, 18, 22, 26, 28, 29], rng))
+    return case
+
+
+def contour_on_last_rows(height, rng, wobble):
+    canvas = Canvas(height)
+    last = height - 4
+    curve = last - 1.5 + 1.5 * np.abs(np.mod(canvas.x / 200.0 + wobble, 2.0) - 1.0)
+    canvas.paint(inside(curve - canvas.y), 2600.0)
+    rings(canvas, (300, 420), 360, last - 1.0, 12, 1800.0)
+    canvas.paint(inside(np.abs(canvas.x - 1500.3) - 20), 3000.0)
+    return canvas.pixels(rng, noise=4)
+
+
+def build_single_frame():
+    rng = np.random.RandomState(5)
+    pixels = contour_on_last_rows(16, rng, 0.3)
+    case = Case("single_frame")
+    case.add_frame(pixels, gauge_list(pixels, [0, 5, 11, 23, 31], rng))
+    return case
+
+
+def build_back_to_back():
+    rng = np.random.RandomState(6)
+    case = Case("back_to_back")
+    for number, tolerance in enumerate((16, 3, 40)):
+        pixels = contour_on_last_rows(16, rng, 0.4 * number)
+        config = (RESET_CONFIG[0], RESET_CONFIG[1], tolerance)
+        gauges = gauge_list(pixels, [3, 8, 12, 19, 23, 24, 30], rng, config, skew=number % 2)
+        case.add_frame(pixels, gauges, config)
+    return case
+
+
+def build_long_weak_edge():
+    canvas = Canvas(40, background=900.0)
+    row = 4
+    canvas.paint(inside(row - canvas.y), 900.0 + 781.0)
+    pixels = canvas.pixels()
+
+    # Two opposite changes beside the first pixel of the edge row leave it the
+    # only one at or above t_high, so one trace claims the whole edge eastwards
+    pixels[row, 2] += 64
+    pixels[row, 4] -= 64
+    case = Case("long_weak_edge", back_pressure=1)
+    case.add_frame(pixels, gauge_list(pixels, [0, 15, 16, 31], np.random.RandomState(7)))
+    return case
+
+
+def build_speckle():
+    height = 32
+    rng = np.random.RandomState(8)
+    pixels = np.full((height, WIDTH), 0, dtype=np.int64)
+    for y in range(0, height, 4):
+        pixels[y, 3 * ((y // 4) % 2)::6] = 4095
+    pixels = np.clip(pixels + rng.randint(0, 7, size=pixels.shape), 0, 4095)
+    case = Case("speckle")
+    config = (900, 900, 16)
+    case.add_frame(pixels, gauge_list(pixels, [4, 10, 21], rng, config), config)
+    return case
+
+
+def build_overlap():
+    rng = np.random.RandomState(9)
+    canvas = Canvas(24)
+
+    # Short dashes two rows apart, all seeded in the same rows
+    for k in range(64):
+        x0 = 16 + 12 * k
+        row = 8 + 2 * (k % 3)
+        canvas.paint(inside(canvas.y - row) * (canvas.y > row - 2), 2600.0, (x0, x0 + 9))
+
+    # Crossing diagonals and overlapping rings
+    line_family(canvas, (800, 1200), 1, 1, 24, 2200.0)
+    line_family(canvas, (800, 1200), 1, -1, 24, 2200.0)
+    for k in range(56):
+        distance = radius(canvas, 1260 + 13 * k, 11.0 + (k % 3)) - (6.0 + k % 4)
+        canvas.paint(inside(np.abs(distance) - 1.5), 2400.0 - 200 * (k % 4))
+    pixels = canvas.pixels(rng, noise=4)
+    case = Case("overlap")
+    case.add_frame(pixels, gauge_list(pixels, [1, 6, 13, 14, 20, 25], rng))
+    return case
+
+
+def build_flat_peak():
+    canvas = Canvas(20, background=200.0)
+
+    # Ramps of constant slope give plateaus of equal magnitude
+    slopes = (150.0, 400.0)
+    for k in range(8):
+        x0 = 40 + 100 * k
+        slope = slopes[k % 2]
+        canvas.image += np.where((canvas.x >= x0 - 30) & (canvas.x < x0 + 60),
+                                 np.clip(canvas.x - x0, 0, 8 - k % 3) * slope, 0)
+    canvas.image += np.where((canvas.x >= 900) & (canvas.x < 1100), np.clip(canvas.y - 6, 0, 6) * 400.0, 0)
+    canvas.image += np.where((canvas.x >= 1150) & (canvas.x < 1350),
+                             np.clip(canvas.x - 1180 + canvas.y - 8, 0, 20) * 150.0, 0)
+    canvas.image += np.where((canvas.x >= 1400) & (canvas.x < 1600),
+                             np.clip(canvas.x - 1480 - canvas.y + 8, 0, 16) * 180.0, 0)
+    pixels = canvas.pixels()
+    case = Case("flat_peak")
+    case.add_frame(pixels, gauge_list(pixels, [0, 3, 14, 19, 23], np.random.RandomState(10)))
+    return case
+
+
+def tee_contour(canvas, stem, tee, row):
+    """A strong stem from the top meets a weak edge at a gap, which runs east into a tee with a gap."""
+    west = inside(stem - canvas.x)
+    upper = 500.0 * (1 - west) + 3500.0 * west
+    fade = np.clip((canvas.x - (stem - 140)) / 40.0, 0, 1)
+    lower = 2000.0 * fade + upper * (1 - fade)
+    top = inside(canvas.y - row)
+    image = upper * top + lower * (1 - top)
+    east = inside(tee - canvas.x)
+    beyond = 500.0 + 2250.0 * np.clip((tee + 70 - canvas.x) / 60.0, 0, 1)
+    image = image * (1 - east) + beyond * east
+    region = (canvas.x >= stem - 200) & (canvas.x < tee + 80)
+    canvas.image = np.where(region, image, canvas.image)
+
+
+def build_left_diagonal():
+    canvas = Canvas(20, background=500.0)
+    row = 9
+    tee_contour(canvas, 700, 800, row)
+    tee_contour(canvas, 1207, 1336, row)
+    pixels = canvas.pixels()
+    case = Case("left_diagonal")
+    config = (300, 1520, 16)
+    case.add_frame(pixels, gauge_list(pixels, [10, 11, 12, 18, 19, 20], np.random.RandomState(11), config), config)
+    case.ordered = [(0, 700, 3), (0, 1207, 3)]
+    return case
+
+
+def build_malformed():
+    rng = np.random.RandomState(12)
+    case = Case("malformed")
+
+    def frame_pixels(height, shift):
+        canvas = Canvas(height)
+        canvas.paint(inside(np.abs(canvas.x - 300.0 - 64 * shift) - 40), 3000.0)
+        canvas.paint(inside(radius(canvas, 1000 + 100 * shift, height / 2) - 3.5), 2800.0)
+        return canvas.pixels(rng, noise=4)
+
+    def junk(count, flags_at=None):
+        flags_at = flags_at or {}
+        for i in range(count):
+            position = len(case.beats) % ROW_BEATS
+            flags = (LAST_OF_ROW if position == ROW_BEATS - 1 else 0) | flags_at.get(i, 0)
+            case.beats.append((flags, int(rng.randint(0, 2 ** 31))))
+
+    def set_flags(frame_start, row, beat, set_bits=0, clear_bits=0):
+        index = frame_start + row * ROW_BEATS + beat
+        flags, data = case.beats[index]
+        case.beats[index] = ((flags | set_bits) & ~clear_bits, data)
+
+    # Before the first frame: two rows of beats without a frame start on beat 0,
+    # with a frame end on the way and a frame start off beat 0
+    junk(2 * ROW_BEATS, {17: LAST_OF_FRAME, 300: FIRST_OF_FRAME})
+
+    # Frame 0: tlast early and missing, a frame start and a frame end inside
+    start = len(case.beats)
+    case.add_frame(frame_pixels(10, 0), None)
+    set_flags(start, 2, 100, LAST_OF_ROW)
+    set_flags(start, 4, 255, 0, LAST_OF_ROW)
+    set_flags(start, 3, 0, FIRST_OF_FRAME)
+    set_flags(start, 5, 128, LAST_OF_FRAME)
+
+    # Between frames: one discarded row, then a frame start on beat 5
+    junk(ROW_BEATS, {0: HOLD, 5: FIRST_OF_FRAME})
+
+    # Frame 1: both frame flags on beat 0 of row 1
+    start = len(case.beats)
+    case.add_frame(frame_pixels(8, 1), [model.gauge_word(900, 4, 0), model.gauge_word(100, 4, 0),
+                                        model.gauge_word(1100, 5, 2)])
+    set_flags(start, 1, 0, FIRST_OF_FRAME | LAST_OF_FRAME)
+
+    # Frame 2 follows after its hold, closing without tlast
+    start = len(case.beats)
+    case.add_frame(frame_pixels(9, 2), None, hold=True)
+    set_flags(start, 8, 255, 0, LAST_OF_ROW)
+
+    # Frame 3: one row only
+    case.add_frame(frame_pixels(1, 3), None, hold=True)
+
+    # Trailing beats: a tlast on beat 3 and a discarded beat 0
+    junk(2 * ROW_BEATS, {0: HOLD, 3: LAST_OF_ROW})
+    return case
+
+
+def build_horizontal_density():
+    canvas = Canvas(40)
+    canvas.paint(square_wave(canvas.y - 4, 16), 2600.0)
+    pixels = canvas.pixels(np.random.RandomState(13), noise=3)
+    case = Case("horizontal_density")
+    case.add_frame(pixels, gauge_list(pixels, [0, 1, 2, 30, 31], np.random.RandomState(14)))
+    return case
+
+
+BUILDERS = [build_workload, build_vertical_grating, build_long_vertical, build_word_boundary, build_single_frame,
+            build_back_to_back, build_long_weak_edge, build_speckle, build_overlap, build_flat_peak,
+            build_left_diagonal, build_malformed, build_horizontal_density]
+
+
+# ORDERED SEGMENTS
+
+def seed_segment(edges, x, y):
+    """The segment that a trace from seed (x, y) claims before it ends, with its left-diagonal choices."""
+    if not edges.seed[y, x]:
+        raise ValueError(f"({x}, {y}) is not a seed")
+    for contour, points in model.link_sequential(edges):
+        if points[0] == (x, y):
+            break
+    else:
+        raise ValueError(f"no segment starts at ({x}, {y})")
+    ties = 0
+    for (ax, ay), (bx, by), (cx, cy) in zip(points, points[1:], points[2:]):
+        direction = model.TRAVEL.index((bx - ax, by - ay))
+        straight, left, right = (model.TRAVEL[(direction + k) % 8] for k in (0, 7, 1))
+        closed = not edges.edge[by + straight[1], bx + straight[0]]
+        both = edges.edge[by + left[1], bx + left[0]] and edges.edge[by + right[1], bx + right[0]]
+        if closed and both and (cx - bx, cy - by) == left:
+            ties += 1
+    if ties == 0:
+        raise ValueError(f"the segment from ({x}, {y}) never meets a left-diagonal choice")
+    return points
+
+
+# OUTPUT
+
+def write_case(case, directory):
+    os.makedirs(directory, exist_ok=True)
+    beats = [model.Beat(data, flags & 1, (flags >> 1) & 3) for flags, data in case.beats]
+    gauge_beats = [(word, int(i == len(words) - 1)) for words in case.gauge_lists for i, word in enumerate(words)]
+    results, total_errors = model.run_model(beats, gauge_beats, case.configs)
+
+    points, edges, gauge_results, frame_ends, bounds, order = [], [], [], [], [], []
+    for frame in results:
+        e = frame.edges
+        for x, y, code, f in frame.points():
+            points.append(frame.number << 36 | y << 24 | x << 12 | code << 8 | f)
+        for y, x in zip(*np.nonzero(e.edge)):
+            flags = int(e.strong[y, x]) | int(e.seed[y, x]) << 1 | int(e.linked[y, x]) << 2
+            edges.append(frame.number << 40 | int(y) << 28 | int(x) << 16 | flags << 8 | int(e.byte[y, x]))
+        gauge_results.extend(frame.gauge_beats())
+        frame_ends.append(frame.frame_end())
+        bounds.append(e.components << 16 | frame.seed_count())
+    for segment, (number, x, y) in enumerate(case.ordered):
+        e = results[number].edges
+        for px, py in seed_segment(e, x, y):
+            byte = int(e.byte[py, px])
+            order.append(segment << 52 | number << 36 | py << 24 | px << 12 | (byte >> 5 & 3) << 8 | byte & 0x1F)
+
+    model.write_hex(os.path.join(directory, "pixels.hex"), [f << 128 | d for f, d in case.beats], 33)
+    model.write_hex(os.path.join(directory, "gauges.hex"), [t << 64 | w for w, t in gauge_beats], 17)
+    model.write_hex(os.path.join(directory, "config.hex"), [a << 32 | b << 16 | c for a, b, c in case.configs], 12)
+    model.write_hex(os.path.join(directory, "points.hex"), points, 13)
+    model.write_hex(os.path.join(directory, "edges.hex"), edges, 14)
+    model.write_hex(os.path.join(directory, "gauge_results.hex"), gauge_results, 32)
+    model.write_hex(os.path.join(directory, "frame_end.hex"), frame_ends, 32)
+    model.write_hex(os.path.join(directory, "contours.hex"), bounds, 8)
+    if order:
+        model.write_hex(os.path.join(directory, "order.hex"), order, 15)
+    last = results[-1]
+    drain = 3 * ROW_BEATS + (int(last.edges.linked.sum()) + 1) // 2 + len(last.gauges) + 1
+    summary = [len(case.beats), len(gauge_beats), len(results), len(points), len(gauge_results), len(edges),
+               len(order), min(total_errors, 0xFFFF), case.back_pressure, len(case.beats) + drain]
+    model.write_hex(os.path.join(directory, "case.hex"), summary, 8)
+    return results, summary
+
+
+def compare(generated, committed):
+    """Differences between a fresh generation and the committed cases of this generator."""
+    differences = []
+    for name in sorted(os.listdir(generated)):
+        fresh = os.path.join(generated, name)
+        kept = os.path.join(committed, name)
+        files = set(os.listdir(fresh)) | (set(os.listdir(kept)) if os.path.isdir(kept) else set())
+        for file in sorted(files):
+            paths = [os.path.join(fresh, file), os.path.join(kept, file)]
+            contents = [open(path, "rb").read() if os.path.exists(path) else None for path in paths]
+            if contents[0] != contents[1]:
+                state = "missing" if contents[1] is None else "not generated" if contents[0] is None else "differs"
+                differences.append(f"{committed}/{name}/{file}: {state}")
+    return differences
+
+
+def main():
+    here = os.path.dirname(os.path.abspath(__file__))
+    parser = argparse.ArgumentParser(description="write the testbench vectors of every case")
+    parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
+    parser.add_argument("--check", metavar="DIR", help="fail if the cases in DIR differ from a fresh generation")
+    parser.add_argument("--scratch", default="/tmp/hsce-model", help="folder for the fresh generation of --check")
+    parser.add_argument("--quiet", action="store_true")
+    arguments = parser.parse_args()
+    out = os.path.join(arguments.scratch, "cases") if arguments.check else arguments.out
+
+    rows = []
+    for build in BUILDERS:
+        case = build()
+        results, summary = write_case(case, os.path.join(out, case.name))
+        pixels = sum(frame.edges.height for frame in results) * WIDTH
+        edge_pixels = sum(int(frame.edges.edge.sum()) for frame in results)
+        linked = sum(int(frame.edges.linked.sum()) for frame in results)
+        rows.append((case.name, len(results), summary[0], summary[9], edge_pixels, edge_pixels / pixels, linked,
+                     summary[4], summary[7]))
+
+    if not arguments.quiet:
+        print(f"{'case':20} {'frames':>6} {'beats':>7} {'cycles':>7} {'edges':>7} {'density':>8} {'linked':>7}"
+              f" {'gauges':>6} {'errors':>6}")
+        for name, frames, beats, cycles, edge_pixels, density, linked, gauges, errors in rows:
+            print(f"{name:20} {frames:6} {beats:7} {cycles:7} {edge_pixels:7} {'1/%.1f' % (1 / density):>8}"
+                  f" {linked:7} {gauges:6} {errors:6}")
+        print(f"{'total':20} {'':6} {sum(r[2] for r in rows):7} {sum(r[3] for r in rows):7}")
+
+    if arguments.check:
+        differences = compare(out, arguments.check)
+        for line in differences:
+            print(line)
+        print(f"check-vectors: {len(rows)} cases, {len(differences)} files differ from a fresh generation")
+        return 1 if differences else 0
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
