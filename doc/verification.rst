@@ -1,0 +1,222 @@
+Verification of the hot-spot contour extractor
+==============================================
+
+The testbench drives the block from vectors that the reference model writes, and checks its records
+against the model's results and the rules of the interface note.
+
+Vector files
+------------
+
+The reference model (``model/hsce_model.py``) computes each frame exactly as the interface note gives it:
+gradients, direction codes, suppression, thresholds, the sub-pixel offset by the restoring divide, the edge
+map, the seeds, the linked set, gauge acceptance and statistics, and every frame-end field that does not
+depend on arbitration. ``model/gen_cases.py`` builds the cases below and writes one folder for each in
+``tests/cases/``. ``make vectors`` writes them again, and ``make check-vectors`` fails when the committed
+files differ from a fresh generation, or when the record check no longer passes a legal record stream of a
+case.
+
+Every file holds one hexadecimal word a line, after a first comment line saying that the file is generated
+and must not be edited. ``$readmemh`` reads them as they are, and so does ``$fgets`` followed by ``$sscanf``
+with ``%h`` once the comment line is skipped. Frames are numbered from 0 within a case, and each case is
+meant to start after a reset, so that the frame number in the frame-end beat is the same as the frame's
+index in the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Digits
+     - One line for
+     - Fields
+   * - ``case.hex``
+     - 8
+     - each count
+     - pixel beats, gauge beats, frames, lines of ``points.hex``, ``gauge_results.hex``, ``edges.hex`` and
+       ``order.hex``, input errors since reset after the last beat (``input_errors``), output back-pressure
+       wanted (1 or 0), and an estimate of the cycles at eight pixels a cycle with no back-pressure
+   * - ``pixels.hex``
+     - 33
+     - each ``s_pix_`` beat
+     - 131 hold, 130 ``tuser[1]``, 129 ``tuser[0]``, 128 ``tlast``, 127:0 ``tdata``
+   * - ``gauges.hex``
+     - 17
+     - each ``s_gauge_`` beat
+     - 64 ``tlast``, 63:0 ``tdata``; one list a frame, an empty list as a null beat with ``tlast``
+   * - ``config.hex``
+     - 12
+     - each frame
+     - 47:32 ``t_low``, 31:16 ``t_high``, 15:0 ``tolerance``
+   * - ``points.hex``
+     - 13
+     - each linked pixel
+     - 51:36 frame, 35:24 row, 23:12 column, 11:8 direction code, 7:0 offset field as stored; sorted by
+       frame, row and column
+   * - ``edges.hex``
+     - 14
+     - each edge pixel
+     - 55:40 frame, 39:28 row, 27:16 column, 10 linked, 9 seed, 8 strong, 7:0 edge-map byte with visited
+       clear; same order
+   * - ``gauge_results.hex``
+     - 32
+     - each gauge beat
+     - the expected ``m_rec_tdata``, frame after frame, as many a frame as it accepted
+   * - ``frame_end.hex``
+     - 32
+     - each frame
+     - the expected frame-end ``m_rec_tdata``, with contours opened (43:28) and truncations (27:12) zero
+   * - ``contours.hex``
+     - 8
+     - each frame
+     - 31:16 fewest contours (components of the linked set), 15:0 most contours (seeds)
+   * - ``order.hex``
+     - 15
+     - each point of a listed segment
+     - 59:52 segment, then the fields of ``points.hex``; only in ``left_diagonal``
+
+The hold bit marks the first beat after a frame's closing beat in ``malformed``. The testbench holds that
+beat until the frame-end records of all earlier frames have been received. Each frame-end record then
+reports exactly the input errors from the beat after the previous frame's closing beat up to its own closing
+beat, and errors after the last frame show only in ``input_errors``. Without the hold, where a gap error
+lands depends on how far linking lags the input.
+
+A case's configuration is written over the ring before its frame opens. Where it changes between frames
+(``back_to_back``), the next frame's values are written after the current frame's copy has been taken and
+before the next frame opens.
+
+The expected results hold for a frame that reports no truncation, and no case should report any. Contour
+numbers, the split into segments and the order of point records are free, so the testbench checks them by
+the rules of the interface note. In ``order.hex`` each segment starts at a seed, and the testbench compares
+the segment that starts at that seed point by point. Both listed segments meet a left-diagonal choice: a
+strong stem traced south reaches a weak edge at a gap and turns south-east, and that edge, traced east, meets
+a tee with a gap at its own row and turns north-east.
+
+``python3 model/hsce_model.py check CASE_DIR RECORDS`` applies the same checks to a captured record stream,
+one beat a line (a ``tlast`` digit and 32 digits of ``m_rec_tdata``). Its ``self-test`` command shows that it
+passes legal streams and fails changed ones.
+
+Cases
+-----
+
+Densities count edge pixels over every pixel of the case's frames, border rows included. Cycles are the
+estimate from ``case.hex``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames
+     - Beats
+     - Cycles
+     - Edge pixels
+     - Density
+     - Linked
+     - Content
+   * - ``workload``
+     - 5
+     - 51,200
+     - 57,131
+     - 51,644
+     - 1 in 7.9
+     - 50,654
+     - gratings, rings, lines at several angles, arcs, discs and fading lines, 128 columns each, with noise;
+       frame 2's list overruns 256 gauges and holds a null beat and a falling tile
+   * - ``vertical_grating``
+     - 1
+     - 8,192
+     - 12,293
+     - 6,656
+     - 1 in 9.8
+     - 6,656
+     - a line every eight columns at 8 *k* + 3, 256 contours crossing every row
+   * - ``long_vertical``
+     - 1
+     - 10,240
+     - 11,286
+     - 544
+     - 1 in 151
+     - 544
+     - 16 vertical edges over 34 rows, some of them with weak stretches
+   * - ``word_boundary``
+     - 1
+     - 6,144
+     - 8,125
+     - 2,408
+     - 1 in 20
+     - 2,408
+     - vertical edges on columns 8 *k* + 7 and 8 *k*, horizontal edges across words, both diagonals, slanted
+       edges
+   * - ``single_frame``
+     - 1
+     - 4,096
+     - 5,941
+     - 2,142
+     - 1 in 15
+     - 2,142
+     - a long contour and rings on the last edge rows of a lone frame
+   * - ``back_to_back``
+     - 3
+     - 12,288
+     - 14,135
+     - 6,424
+     - 1 in 15
+     - 6,424
+     - as ``single_frame`` in three frames, with ``tolerance`` 16, 3 and 40, so that the flags change
+   * - ``long_weak_edge``
+     - 1
+     - 10,240
+     - 12,034
+     - 2,042
+     - 1 in 40
+     - 2,042
+     - a weak edge on row 4 across the swath, strong only at column 3, run under output back-pressure
+   * - ``speckle``
+     - 1
+     - 8,192
+     - 13,388
+     - 8,847
+     - 1 in 7.4
+     - 8,847
+     - isolated strong pixels, each its own contour, with ``t_low`` = ``t_high`` = 900
+   * - ``overlap``
+     - 1
+     - 6,144
+     - 9,747
+     - 5,683
+     - 1 in 8.6
+     - 5,655
+     - short dashes two rows apart, crossing diagonals and overlapping rings
+   * - ``flat_peak``
+     - 1
+     - 5,120
+     - 6,606
+     - 1,662
+     - 1 in 25
+     - 1,424
+     - ramps whose plateaus give flat peaks of all four direction codes
+   * - ``left_diagonal``
+     - 1
+     - 5,120
+     - 6,158
+     - 525
+     - 1 in 78
+     - 525
+     - two contours with one seed each and their segment order
+   * - ``malformed``
+     - 4
+     - 8,448
+     - 9,217
+     - 38
+     - 1 in 1,509
+     - 38
+     - every kind of side-band error but the forced close, 16 input errors in all, a frame of one row
+   * - ``horizontal_density``
+     - 1
+     - 10,240
+     - 16,119
+     - 10,210
+     - 1 in 8.0
+     - 10,210
+     - a strong horizontal edge every eight rows across the swath, every pixel a seed
+
+All cases together come to 145,664 pixel beats and about 182,000 cycles. The forced close after 4,096 rows
+is not covered, because one such frame alone takes more than a million beats.
