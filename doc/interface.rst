@@ -126,9 +126,17 @@ The side-band bits are checked against it:
 Between frames, beats are taken and discarded until beat 0 arrives with ``tuser[0]`` high, which opens the
 frame. Inside a frame, ``tuser[0]`` is ignored, and ``tuser[1]`` on a beat other than 255 is ignored. A
 frame that reaches 4,096 rows without ``tuser[1]`` is closed after row 4,095. Each of these cases counts one
-input error: a ``tlast`` mismatch, a ``tuser[0]`` that is ignored, a ``tuser[1]`` that is ignored, a
-discarded beat 0 (one error per discarded row), and a forced close. Input errors are reported in the next
-frame-end record and in the status register ``input_errors``.
+input error, and faults on one beat count separately:
+
+* a ``tlast`` mismatch, on any beat, discarded beats included;
+* a ``tuser[0]`` that is ignored (inside a frame, or between frames on a beat other than 0);
+* a ``tuser[1]`` that is ignored (inside a frame on a beat other than 255, or between frames);
+* a discarded beat 0, one error a discarded row;
+* a forced close.
+
+The beat that opens a frame belongs to it. Errors from the beat after frame *n* - 1 closes up to frame *n*'s
+closing beat are reported in frame *n*'s frame-end record, and all are counted in the status register
+``input_errors``. Pixel bits 15:12 are ignored.
 
 ``s_pix_tready`` falls only for back-pressure from the linkers (see Flow control) and while the
 configuration copy of a frame has not arrived when its first edge row is due.
@@ -146,8 +154,8 @@ Gradient
    * ``gx`` = (sum over *i*, *j* of *s*\ [*i*] *d*\ [*j*] *p*\ (*x* + *j*, *y* + *i*)) >>> 6
    * ``gy`` = (sum over *i*, *j* of *d*\ [*i*] *s*\ [*j*] *p*\ (*x* + *j*, *y* + *i*)) >>> 6
 
-   Both lie within -6,143 to +6,142. The magnitude is *m* = \|\ ``gx``\ \| + \|\ ``gy``\ \|, at most
-   12,286, so 14 bits hold it.
+   Both lie within -3,072 to +3,071. The magnitude is *m* = \|\ ``gx``\ \| + \|\ ``gy``\ \|, at most
+   6,143, and is stored in 14 bits.
 
 Direction code
    With *ax* = \|\ ``gx``\ \| and *ay* = \|\ ``gy``\ \|: code 0 when 256 *ay* < 106 *ax*; code 2 when
@@ -245,9 +253,10 @@ Traces
    * When no candidate is open, the trace ends.
 
    At a seed, and at the first step of a branch entry, there is no travel direction: the first open
-   neighbour in direction order 0 to 7 is taken. Every open neighbour that is not taken puts one branch entry
-   for the claimed pixel into the branch ring, which is popped later: its window is read again and the first
-   open neighbour is taken as above. Nothing is pushed when no other neighbour is open.
+   neighbour in direction order 0 to 7 is taken. When any open neighbour is left that is not taken, one
+   branch entry for the claimed pixel goes into the branch ring. It is popped later, its window is read
+   again and the first open neighbour is taken as above, and the entry is pushed again while more remain.
+   Nothing is pushed when no other neighbour is open.
 
 Contours and segments
    Each seed whose claim succeeds opens a new contour number (0 up, per frame, modulo 65,536). Branch
@@ -287,8 +296,8 @@ measured, and ``s_gauge_tready`` is low while both lists are held.
 
 A gauge's window is the 64 x 64 tile that holds (``x``, ``y``), tile index (``y`` >> 6) x 32 + (``x`` >> 6).
 The tiles of a list must rise strictly. A gauge whose tile does not lie above the last accepted one, and a
-gauge beyond the 256th, is dropped and counts one gauge error. Accepted gauges are numbered 0 up in list
-order.
+gauge that comes after 256 have been accepted, is dropped and counts one gauge error. Null beats are skipped
+wherever they stand, without an error. Accepted gauges are numbered 0 up in list order.
 
 Every point whose pixel lies in a gauge's tile is folded into that gauge. With the point at sixteenths
 *P* = (16 *x* + *o* *ux*, 16 *y* + *o* *uy*), where (*ux*, *uy*) is the unit step of its direction code and
@@ -401,7 +410,10 @@ Frame-end beat (kind 11)
       * - 104:96
         - gauges accepted
 
-The frame bit is 0 for the first frame after reset and alternates. All of frame *n*'s records leave before
+The frame bit is 0 for the first frame after reset and alternates, and the frame number starts at 0, so
+its bit 0 equals the frame bit. The number of contours opened lies between the number of 8-connected
+components of the linked set and the number of seeds. Points of one context leave in the order that the
+context emits them, and points of different contexts interleave freely. All of frame *n*'s records leave before
 frame *n* + 1's. A frame's gauge beats follow all of its point beats, and its frame-end beat follows them.
 Point beats of a frame may come in any order.
 
