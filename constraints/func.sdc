@@ -1,0 +1,2 @@
+set hsce_mode func
+source [file join [file dirname [info script]] hsce.sdc]

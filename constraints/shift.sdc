@@ -1,0 +1,2 @@
+set hsce_mode shift
+source [file join [file dirname [info script]] hsce.sdc]
