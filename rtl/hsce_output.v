@@ -1,0 +1,347 @@
+// Record merger, frame-end record and the m_rec_ port with its skid buffer.
+module hsce_output #(
+  parameter N_LINKERS = 4
+) (
+  input  wire                       clk,
+  input  wire                       core_reset,
+  input  wire                       core_reset_n,
+  input  wire                       scan_en,
+  input  wire [N_LINKERS-1:0]       point_valid,
+  input  wire [N_LINKERS-1:0][63:0] point_data,
+  output reg  [N_LINKERS-1:0]       point_ready,
+  input  wire                       link_done,
+  input  wire                       link_done_bit,
+  input  wire [15:0]                link_contours,
+  input  wire [15:0]                link_truncations,
+  output reg                        frame_released,
+  output reg                        epe_point_valid,
+  output reg  [63:0]                epe_point,
+  input  wire                       epe_point_ready,
+  output reg                        epe_frame_done,
+  output wire                       epe_frame_bit,
+  input  wire                       gauge_valid,
+  input  wire [127:0]               gauge_beat,
+  output wire                       gauge_ready,
+  input  wire                       gauge_done,
+  input  wire [7:0]                 gauge_errors,
+  input  wire [8:0]                 gauges_accepted,
+  input  wire [1:0]                 input_error,
+  output reg                        status_update,
+  output reg  [15:0]                status_frames,
+  output reg  [15:0]                status_contours,
+  output reg  [15:0]                status_truncations,
+  output reg  [15:0]                status_input_errors,
+  output reg  [15:0]                status_gauge_errors,
+  output reg  [127:0]               m_rec_tdata,
+  output wire                       m_rec_tvalid,
+  input  wire                       m_rec_tready,
+  output reg                        m_rec_tlast
+);
+
+  function integer width_of(input integer count);
+    integer bits;
+    begin
+      bits = 1;
+      while ((1 << bits) < count)
+        bits = bits + 1;
+      width_of = bits;
+    end
+  endfunction
+
+  localparam GRANT_BITS = width_of(N_LINKERS);
+  localparam [1:0] POINTS = 2'd0;
+  localparam [1:0] GAUGES = 2'd1;
+  localparam [1:0] CLOSE = 2'd2;
+  localparam [1:0] SEND = 2'd3;
+
+  // CLOCK GATE
+  reg  [N_LINKERS-1:0] slot_valid;
+  reg  [1:0]           phase;
+  reg                  link_seen;
+  reg                  merge_valid;
+  reg                  skid_valid;
+  wire                 gated_clk;
+
+  wire busy = (|point_valid) | (|slot_valid) | merge_valid | skid_valid | m_rec_tvalid
+              | epe_point_valid | epe_frame_done | (|phase) | link_seen | link_done
+              | (|input_error) | frame_released | status_update;
+
+  hsce_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (busy | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // SKID BUFFER
+  // m_rec_tready is used as it arrives, since a registered copy would come a
+  // cycle too late to hold the beat that is not taken.
+  reg  [127:0] merge_data;
+  reg          merge_last;
+  reg  [127:0] skid_data;
+  reg          skid_last;
+  wire         out_free = !m_rec_tvalid || m_rec_tready;
+  wire         merge_taken = merge_valid && !skid_valid;
+  wire         out_valid_next = out_free ? (skid_valid || merge_taken) : 1'b1;
+
+  hsce_async_flop u_out_valid (
+    .clk     (clk),
+    .clear_n (core_reset_n),
+    .d       (out_valid_next),
+    .q       (m_rec_tvalid)
+  );
+
+  always @(posedge gated_clk) begin
+    if (core_reset) begin
+      skid_valid <= 1'b0;
+      m_rec_tlast <= 1'b0;
+    end else if (out_free) begin
+      if (skid_valid) begin
+        m_rec_tdata <= skid_data;
+        m_rec_tlast <= skid_last;
+        skid_valid <= 1'b0;
+      end else if (merge_taken) begin
+        m_rec_tdata <= merge_data;
+        m_rec_tlast <= merge_last;
+      end
+    end else if (merge_taken) begin
+      skid_data <= merge_data;
+      skid_last <= merge_last;
+      skid_valid <= 1'b1;
+    end
+  end
+
+  wire frame_sent = m_rec_tvalid && m_rec_tready && m_rec_tlast;
+
+  // POINT SLOTS
+  reg  [N_LINKERS-1:0][63:0] slot_data;
+  wire [N_LINKERS-1:0]       slot_push = point_valid & point_ready;
+
+  // ROTATING PRIORITY
+  reg  [N_LINKERS-1:0] grant;
+  reg  [GRANT_BITS-1:0] last_grant;
+  integer              candidate;
+  reg                  found;
+  integer              k;
+
+  always @* begin
+    grant = {N_LINKERS{1'b0}};
+    found = 1'b0;
+    for (k = 1; k <= N_LINKERS; k = k + 1) begin
+      candidate = {{(32-GRANT_BITS){1'b0}}, last_grant} + k;
+      if (candidate >= N_LINKERS)
+        candidate = candidate - N_LINKERS;
+      if (!found && slot_valid[candidate]) begin
+        grant[candidate] = 1'b1;
+        found = 1'b1;
+      end
+    end
+  end
+
+  reg [63:0] chosen;
+  integer    i;
+
+  always @* begin
+    chosen = 64'd0;
+    for (i = 0; i < N_LINKERS; i = i + 1)
+      chosen = chosen | (slot_data[i] & {64{grant[i]}});
+  end
+
+  // MERGE REGISTER
+  // A point is taken only while the EPE accepts, so that no point of a frame
+  // leaves before the frame's gauge list is complete. A point joins the
+  // waiting beat as its high half only while that beat is held, so pairs form
+  // under back-pressure and a lone point never waits.
+  reg  merge_point;
+  reg  merge_pair;
+  wire merge_open = !merge_valid || merge_taken;
+  wire merge_joins = merge_valid && !merge_taken && merge_point && !merge_pair;
+  wire pop = phase == POINTS && found && epe_point_ready && (merge_open || merge_joins);
+  wire gauge_take = gauge_valid && gauge_ready;
+  wire close_now = phase == CLOSE && merge_open;
+
+  assign gauge_ready = phase == GAUGES && merge_open;
+
+  // FRAME COUNTS
+  reg        frame_bit;
+  reg [15:0] frame_contours;
+  reg [15:0] frame_truncations;
+  reg [7:0]  frame_input_errors;
+  reg [23:0] frame_points;
+  reg [7:0]  frame_gauge_errors;
+  reg [8:0]  frame_gauges;
+  reg [15:0] total_input_errors;
+
+  wire [63:0] end_low = {2'b11, 1'b0, frame_bit, status_frames, frame_contours, frame_truncations,
+                         frame_input_errors, 4'd0};
+  wire [63:0] end_high = {23'd0, frame_gauges, frame_gauge_errors, frame_points};
+
+  always @(posedge gated_clk) begin
+    if (core_reset) begin
+      merge_valid <= 1'b0;
+      merge_point <= 1'b0;
+      merge_pair <= 1'b0;
+      merge_last <= 1'b0;
+    end else if (pop && merge_open) begin
+      merge_valid <= 1'b1;
+      merge_point <= 1'b1;
+      merge_pair <= 1'b0;
+      merge_last <= 1'b0;
+      merge_data <= {64'd0, chosen};
+    end else if (pop) begin
+      merge_pair <= 1'b1;
+      merge_data[127:64] <= chosen;
+    end else if (gauge_take) begin
+      merge_valid <= 1'b1;
+      merge_point <= 1'b0;
+      merge_last <= 1'b0;
+      merge_data <= gauge_beat;
+    end else if (close_now) begin
+      merge_valid <= 1'b1;
+      merge_point <= 1'b0;
+      merge_last <= 1'b1;
+      merge_data <= {end_high, end_low};
+    end else if (merge_taken) begin
+      merge_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (core_reset) begin
+      slot_valid <= {N_LINKERS{1'b0}};
+      point_ready <= {N_LINKERS{1'b1}};
+      last_grant <= GRANT_BITS'(N_LINKERS - 1);
+    end else begin
+      slot_valid <= (slot_valid & ~(grant & {N_LINKERS{pop}})) | slot_push;
+      point_ready <= ~((slot_valid & ~(grant & {N_LINKERS{pop}})) | slot_push);
+      for (i = 0; i < N_LINKERS; i = i + 1) begin
+        if (grant[i] && pop)
+          last_grant <= GRANT_BITS'(i);
+      end
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    for (i = 0; i < N_LINKERS; i = i + 1) begin
+      if (slot_push[i])
+        slot_data[i] <= point_data[i];
+    end
+  end
+
+  // EPE COPY
+  always @(posedge gated_clk) begin
+    if (core_reset)
+      epe_point_valid <= 1'b0;
+    else if (pop)
+      epe_point_valid <= 1'b1;
+    else if (epe_point_ready)
+      epe_point_valid <= 1'b0;
+  end
+
+  always @(posedge gated_clk) begin
+    if (pop)
+      epe_point <= chosen;
+  end
+
+  // FRAME SEQUENCE
+  wire points_done = phase == POINTS && link_seen && !(|point_valid) && !(|slot_valid)
+                     && !epe_point_valid;
+
+  assign epe_frame_bit = frame_bit;
+
+  always @(posedge gated_clk) begin
+    if (core_reset) begin
+      phase <= POINTS;
+      link_seen <= 1'b0;
+      frame_bit <= 1'b0;
+      frame_contours <= 16'd0;
+      frame_truncations <= 16'd0;
+      frame_gauge_errors <= 8'd0;
+      frame_gauges <= 9'd0;
+      epe_frame_done <= 1'b0;
+      frame_released <= 1'b0;
+    end else begin
+      epe_frame_done <= 1'b0;
+      frame_released <= 1'b0;
+      if (link_done) begin
+        link_seen <= 1'b1;
+        frame_bit <= link_done_bit;
+        frame_contours <= link_contours;
+        frame_truncations <= link_truncations;
+      end
+      case (phase)
+        POINTS: begin
+          if (points_done) begin
+            link_seen <= 1'b0;
+            epe_frame_done <= 1'b1;
+            phase <= GAUGES;
+          end
+        end
+        GAUGES: begin
+          if (gauge_done) begin
+            frame_gauge_errors <= gauge_errors;
+            frame_gauges <= gauges_accepted;
+            phase <= CLOSE;
+          end
+        end
+        CLOSE: begin
+          if (close_now)
+            phase <= SEND;
+        end
+        default: begin
+          if (frame_sent) begin
+            frame_released <= 1'b1;
+            phase <= POINTS;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ERROR AND POINT COUNTS
+  // Input errors in the cycle that closes the frame count for the next one.
+  wire [8:0]  frame_error_sum = {1'b0, frame_input_errors} + {7'd0, input_error};
+  wire [16:0] total_error_sum = {1'b0, total_input_errors} + {15'd0, input_error};
+
+  always @(posedge gated_clk) begin
+    if (core_reset) begin
+      frame_points <= 24'd0;
+      frame_input_errors <= 8'd0;
+      total_input_errors <= 16'd0;
+    end else begin
+      if (close_now)
+        frame_points <= 24'd0;
+      else if (pop)
+        frame_points <= frame_points + 24'd1;
+      if (close_now)
+        frame_input_errors <= {6'd0, input_error};
+      else
+        frame_input_errors <= frame_error_sum[8] ? 8'hFF : frame_error_sum[7:0];
+      total_input_errors <= total_error_sum[16] ? 16'hFFFF : total_error_sum[15:0];
+    end
+  end
+
+  // STATUS
+  wire [16:0] gauge_error_sum = {1'b0, status_gauge_errors} + {9'd0, frame_gauge_errors};
+
+  always @(posedge gated_clk) begin
+    if (core_reset) begin
+      status_update <= 1'b0;
+      status_frames <= 16'd0;
+      status_contours <= 16'd0;
+      status_truncations <= 16'd0;
+      status_input_errors <= 16'd0;
+      status_gauge_errors <= 16'd0;
+    end else begin
+      status_update <= frame_sent;
+      if (frame_sent) begin
+        status_frames <= status_frames + 16'd1;
+        status_contours <= frame_contours;
+        status_truncations <= frame_truncations;
+        status_input_errors <= total_input_errors;
+        status_gauge_errors <= gauge_error_sum[16] ? 16'hFFFF : gauge_error_sum[15:0];
+      end
+    end
+  end
+
+endmodule
