@@ -1,0 +1,50 @@
+export DESIGN_NAME = hsce
+export DESIGN_NICKNAME = hsce
+export PLATFORM = asap7
+export WORK_HOME ?= $(HSCE_ROOT)/build/hsce
+
+# SYNTHESIS
+# The netlist comes from our own synthesis step. The flow reads it in place of running its own.
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(HSCE_ROOT)/constraints/flow.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT RVT
+
+# LIBRARIES
+# RVT is read for the clock gate of the wrapper and for the port driver of the constraints only.
+MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# The platform sets this list itself, so the flow's make takes it from the command line.
+HSCE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* SDFL* ICG* DFFL* DHL* DLL*
+
+# FLOORPLAN
+# 58% of the core outside the north-east keep-out, which takes a fifteenth of the outline.
+export CORE_UTILIZATION = 54.13
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 2
+export POST_FLOORPLAN_TCL = $(HSCE_ROOT)/flow/floorplan.tcl
+export IO_CONSTRAINTS = $(HSCE_ROOT)/flow/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(HSCE_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(HSCE_ROOT)/flow/macros.tcl
+export TAPCELL_TCL = $(HSCE_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(HSCE_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(HSCE_ROOT)/flow/write_floorplan.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HSCE_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(HSCE_ROOT)/flow/repair_place.tcl
+export POST_DETAIL_PLACE_TCL = $(HSCE_ROOT)/flow/write_placement.tcl
