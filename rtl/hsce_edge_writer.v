@@ -1,0 +1,230 @@
+// Edge-map writer: edge rows into their banks, seed entries, and the no-edge rows that end a frame.
+module hsce_edge_writer (
+  input  wire         clk,
+  input  wire         core_reset,
+  input  wire         scan_en,
+
+  // EDGE WORDS
+  input  wire         edge_valid,
+  input  wire [63:0]  edge_word,
+  input  wire [7:0]   edge_strong,
+  input  wire [11:0]  edge_row,
+  input  wire [7:0]   edge_beat,
+  input  wire         edge_frame_bit,
+  input  wire         edge_frame_last,
+  input  wire         edge_marker,
+  output wire         edge_ready,
+
+  // EDGE-MAP BANKS
+  output reg          wr_valid,
+  output reg  [4:0]   wr_bank,
+  output reg  [7:0]   wr_word,
+  output reg  [63:0]  wr_data,
+  output reg  [12:0]  written_rows,
+  output reg          written_frame_bit,
+  output reg          written_frame_done,
+  input  wire [31:0]  overwrite_ok,
+
+  // SEEDS
+  output reg          seed_valid,
+  output reg  [31:0]  seed_entry,
+  input  wire         seed_ready
+);
+
+  localparam ENTRY = 95;
+  localparam [63:0] NO_EDGE_WORD = 64'h1010101010101010;
+
+  // WORD QUEUE
+  // edge_ready is decoded from the count register, so the lanes see a wait one
+  // cycle late. The second slot takes the word that arrives in that cycle.
+  reg  [1:0]       count;
+  reg  [ENTRY-1:0] head;
+  reg  [ENTRY-1:0] tail;
+
+  assign edge_ready = ~count[1];
+
+  wire             push = edge_valid & edge_ready;
+  wire [ENTRY-1:0] incoming = {edge_marker, edge_frame_last, edge_frame_bit, edge_beat, edge_row, edge_strong, edge_word};
+
+  wire [63:0] head_word = head[63:0];
+  wire [7:0]  head_strong = head[71:64];
+  wire [11:0] head_row = head[83:72];
+  wire [7:0]  head_beat = head[91:84];
+  wire        head_bit = head[92];
+  wire        head_last = head[93];
+  wire        head_marker = head[94];
+  wire        head_valid = count != 2'd0;
+
+  // CLOCK GATES
+  reg  completing;
+  wire gated_clk;
+  wire gate_enable = head_valid | push | completing | wr_valid | seed_valid | core_reset;
+
+  hsce_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // SEEDS
+  // A row of strong bits is kept, 256 beats deep, so that the beat above the
+  // head is the oldest entry and the beat after that the one before it. Odd
+  // entries hold the complement, so each flop's inverted output feeds the next
+  // one with no inverter between them.
+  reg  [2047:0] strong_history;
+  reg           above_previous;
+  reg  [7:0]    seed_low;
+
+  wire [7:0] above = ~strong_history[2047:2040];
+  wire [7:0] above_left = {above[6:0], above_previous};
+  wire [7:0] above_right = {strong_history[2032], above[7:1]};
+  wire [7:0] seed_bits = head_strong & ~(above_left | above | above_right);
+  wire [15:0] seed_mask = {seed_bits, seed_low};
+
+  // A new entry waits for an empty seed register, which keeps seed_ready out of
+  // the pop. Entries come at most every other beat, so this costs no cycle
+  // while seed_ready stays high.
+  wire seed_due = ~head_marker & head_beat[0] & (seed_mask != 16'd0);
+  wire seed_room = ~seed_valid;
+
+  // POP
+  wire row_start = ~head_marker & (head_beat == 8'd0);
+  wire pop = head_valid & ~completing & (~row_start | overwrite_ok[head_row[4:0]]) & (~seed_due | seed_room);
+  wire write_word = pop & ~head_marker;
+  wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};
+
+  always @(posedge gated_clk) begin
+    if (core_reset)
+      count <= 2'd0;
+    else
+      count <= count_next;
+  end
+
+  always @(posedge gated_clk) begin
+    if (pop & (count == 2'd2))
+      head <= tail;
+    else if (push & (count_next == 2'd1))
+      head <= incoming;
+    if (push & (count_next == 2'd2))
+      tail <= incoming;
+  end
+
+  // The history has a gate of its own, because it only moves with a word written.
+  wire history_clk;
+
+  hsce_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (write_word),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always @(posedge history_clk) begin
+    strong_history <= {~strong_history[2039:0], head_strong};
+    above_previous <= above[7];
+  end
+
+  always @(posedge gated_clk) begin
+    if (write_word & ~head_beat[0])
+      seed_low <= seed_bits;
+  end
+
+  always @(posedge gated_clk) begin
+    if (core_reset)
+      seed_valid <= 1'b0;
+    else if (pop & seed_due)
+      seed_valid <= 1'b1;
+    else if (seed_ready)
+      seed_valid <= 1'b0;
+  end
+
+  always @(posedge gated_clk) begin
+    if (pop & seed_due)
+      seed_entry <= {head_bit, head_row[7:0], head_beat[7:1], seed_mask};
+  end
+
+  // FRAME COMPLETION
+  // After the last computed row, or the marker of a frame of one to three rows,
+  // the frame's remaining rows are written as no-edge rows at once.
+  reg  [11:0] complete_row;
+  reg  [11:0] complete_end;
+  reg  [7:0]  complete_word;
+  reg         complete_bit;
+
+  wire complete_write = completing & ((complete_word != 8'd0) | overwrite_ok[complete_row[4:0]]);
+  wire complete_done = complete_write & (complete_word == 8'd255) & (complete_row == complete_end);
+
+  always @(posedge gated_clk) begin
+    if (core_reset)
+      completing <= 1'b0;
+    else if (pop & (head_last | head_marker))
+      completing <= 1'b1;
+    else if (complete_done)
+      completing <= 1'b0;
+  end
+
+  always @(posedge gated_clk) begin
+    if (pop & (head_last | head_marker)) begin
+      complete_row <= head_marker ? 12'd0 : head_row + 12'd1;
+      complete_end <= head_row + 12'd3;
+      complete_word <= 8'd0;
+      complete_bit <= head_bit;
+    end else if (complete_write) begin
+      complete_word <= complete_word + 8'd1;
+      if (complete_word == 8'd255)
+        complete_row <= complete_row + 12'd1;
+    end
+  end
+
+  // BANK WRITES
+  // wr_bank changes with a row's first word, so it keeps the last row's bank
+  // while the writer waits for the next one.
+  always @(posedge gated_clk) begin
+    if (core_reset) begin
+      wr_valid <= 1'b0;
+      wr_bank <= 5'd0;
+    end else begin
+      wr_valid <= write_word | complete_write;
+      if (write_word)
+        wr_bank <= head_row[4:0];
+      else if (complete_write)
+        wr_bank <= complete_row[4:0];
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (write_word) begin
+      wr_word <= head_beat;
+      wr_data <= head_word;
+    end else if (complete_write) begin
+      wr_word <= complete_word;
+      wr_data <= NO_EDGE_WORD;
+    end
+  end
+
+  // WRITTEN ROWS
+  wire frame_first = (write_word & (head_row == 12'd0) & (head_beat == 8'd0))
+                   | (complete_write & (complete_row == 12'd0) & (complete_word == 8'd0));
+  wire row_last = (write_word & (head_beat == 8'd255)) | (complete_write & (complete_word == 8'd255));
+  wire first_bit = write_word ? head_bit : complete_bit;
+
+  always @(posedge gated_clk) begin
+    if (core_reset) begin
+      written_rows <= 13'd0;
+      written_frame_bit <= 1'b0;
+      written_frame_done <= 1'b0;
+    end else begin
+      if (frame_first) begin
+        written_rows <= 13'd0;
+        written_frame_bit <= first_bit;
+        written_frame_done <= 1'b0;
+      end else if (row_last) begin
+        written_rows <= written_rows + 13'd1;
+      end
+      if (complete_done)
+        written_frame_done <= 1'b1;
+    end
+  end
+
+endmodule
