@@ -11,6 +11,7 @@ module hsce_config_sync (
   output reg  [1:0][13:0] cfg_t_low,
   output reg  [1:0][13:0] cfg_t_high,
   output reg  [1:0][11:0] cfg_tolerance,
+  input  wire             frame_released,
   input  wire             status_update,
   input  wire [15:0]      status_frames,
   input  wire [15:0]      status_contours,
@@ -74,7 +75,7 @@ module hsce_config_sync (
 
   hsce_clock_gate u_core_gate (
     .clk         (clk),
-    .enable      (cfg_request | status_update | (|pending) | status_dirty
+    .enable      (cfg_request | frame_released | status_update | (|pending) | status_dirty
                   | (|config_state) | (|status_state) | core_reset),
     .test_enable (scan_en),
     .gated_clk   (core_clk)
@@ -135,26 +136,55 @@ module hsce_config_sync (
     end
   end
 
-  // A request that arrives while its bit is being served stays pending, so a
-  // second copy is taken and the bit is not reported ready early.
+  // A copy stays in use from its frame's opening until the frame-end record
+  // has been sent, since the EPE judges the frame with it. A request for a
+  // copy in use is deferred until that frame is released, which holds the
+  // input at the new frame's first edge row. A request that arrives while its
+  // bit is being served stays pending, so a second copy is taken and the bit
+  // is not reported ready early.
+  reg [1:0] in_use;
+  reg [1:0] deferred;
+  reg       release_bit;
+
+  wire [1:0] request_for = {cfg_request && cfg_request_bit, cfg_request && !cfg_request_bit};
+  wire [1:0] release_of = {frame_released && release_bit, frame_released && !release_bit};
+  wire [1:0] blocked = in_use & ~release_of;
+
   integer b;
+
+  always @(posedge core_clk) begin
+    if (core_reset)
+      release_bit <= 1'b0;
+    else if (frame_released)
+      release_bit <= !release_bit;
+  end
 
   always @(posedge core_clk) begin
     for (b = 0; b < 2; b = b + 1) begin
       if (core_reset) begin
         pending[b] <= 1'b0;
+        in_use[b] <= 1'b0;
+        deferred[b] <= 1'b0;
         cfg_ready[b] <= 1'b1;
         cfg_t_low[b] <= 14'd200;
         cfg_t_high[b] <= 14'd600;
         cfg_tolerance[b] <= 12'd16;
       end else begin
-        if (cfg_request && cfg_request_bit == b[0])
+        if (request_for[b]) begin
+          in_use[b] <= 1'b1;
+          if (blocked[b])
+            deferred[b] <= 1'b1;
+        end else if (release_of[b]) begin
+          in_use[b] <= deferred[b];
+          deferred[b] <= 1'b0;
+        end
+        if ((request_for[b] && !blocked[b]) || (release_of[b] && deferred[b]))
           pending[b] <= 1'b1;
         else if (config_start && next_bit == b[0])
           pending[b] <= 1'b0;
-        if (cfg_request && cfg_request_bit == b[0])
+        if (request_for[b])
           cfg_ready[b] <= 1'b0;
-        else if (config_taken && serving_bit == b[0] && !pending[b])
+        else if (config_taken && serving_bit == b[0] && !pending[b] && !deferred[b])
           cfg_ready[b] <= 1'b1;
         if (config_taken && serving_bit == b[0]) begin
           cfg_t_low[b] <= held_t_low;

@@ -26,6 +26,7 @@ module hsce_output #(
   input  wire [7:0]                 gauge_errors,
   input  wire [8:0]                 gauges_accepted,
   input  wire [1:0]                 input_error,
+  input  wire                       input_frame_closed,
   output reg                        status_update,
   output reg  [15:0]                status_frames,
   output reg  [15:0]                status_contours,
@@ -64,7 +65,7 @@ module hsce_output #(
 
   wire busy = (|point_valid) | (|slot_valid) | merge_valid | skid_valid | m_rec_tvalid
               | epe_point_valid | epe_frame_done | (|phase) | link_seen | link_done
-              | (|input_error) | frame_released | status_update;
+              | (|input_error) | input_frame_closed | frame_released | status_update;
 
   hsce_clock_gate u_clock_gate (
     .clk         (clk),
@@ -166,12 +167,11 @@ module hsce_output #(
   reg        frame_bit;
   reg [15:0] frame_contours;
   reg [15:0] frame_truncations;
-  reg [7:0]  frame_input_errors;
   reg [23:0] frame_points;
   reg [7:0]  frame_gauge_errors;
   reg [8:0]  frame_gauges;
-  reg [15:0] total_input_errors;
 
+  wire [7:0]  frame_input_errors;
   wire [63:0] end_low = {2'b11, 1'b0, frame_bit, status_frames, frame_contours, frame_truncations,
                          frame_input_errors, 4'd0};
   wire [63:0] end_high = {23'd0, frame_gauges, frame_gauge_errors, frame_points};
@@ -298,26 +298,58 @@ module hsce_output #(
     end
   end
 
-  // ERROR AND POINT COUNTS
-  // Input errors in the cycle that closes the frame count for the next one.
-  wire [8:0]  frame_error_sum = {1'b0, frame_input_errors} + {7'd0, input_error};
-  wire [16:0] total_error_sum = {1'b0, total_input_errors} + {15'd0, input_error};
+  // POINT COUNT
+  always @(posedge gated_clk) begin
+    if (core_reset)
+      frame_points <= 24'd0;
+    else if (close_now)
+      frame_points <= 24'd0;
+    else if (pop)
+      frame_points <= frame_points + 24'd1;
+  end
+
+  // INPUT ERRORS
+  // Errors up to and including a frame's closing beat at the input belong to
+  // that frame. Each closed frame's count waits here for its frame-end record.
+  // Two closed frames can wait, the one being linked and the next; a third
+  // merges into the second.
+  reg  [7:0]      open_errors;
+  reg  [1:0][7:0] closed_errors;
+  reg  [1:0]      closed_count;
+  reg  [15:0]     total_input_errors;
+  wire [8:0]      open_sum = {1'b0, open_errors} + {7'd0, input_error};
+  wire [7:0]      open_total = open_sum[8] ? 8'hFF : open_sum[7:0];
+  wire [8:0]      merged_sum = {1'b0, closed_errors[1]} + {1'b0, open_total};
+  wire [16:0]     total_error_sum = {1'b0, total_input_errors} + {15'd0, input_error};
+  wire            closed_pop = close_now && closed_count != 2'd0;
+
+  assign frame_input_errors = closed_errors[0];
 
   always @(posedge gated_clk) begin
     if (core_reset) begin
-      frame_points <= 24'd0;
-      frame_input_errors <= 8'd0;
+      open_errors <= 8'd0;
+      closed_count <= 2'd0;
       total_input_errors <= 16'd0;
     end else begin
-      if (close_now)
-        frame_points <= 24'd0;
-      else if (pop)
-        frame_points <= frame_points + 24'd1;
-      if (close_now)
-        frame_input_errors <= {6'd0, input_error};
-      else
-        frame_input_errors <= frame_error_sum[8] ? 8'hFF : frame_error_sum[7:0];
       total_input_errors <= total_error_sum[16] ? 16'hFFFF : total_error_sum[15:0];
+      open_errors <= input_frame_closed ? 8'd0 : open_total;
+      if (input_frame_closed && !closed_pop && closed_count != 2'd2)
+        closed_count <= closed_count + 2'd1;
+      else if (closed_pop && !input_frame_closed)
+        closed_count <= closed_count - 2'd1;
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (closed_pop)
+      closed_errors[0] <= closed_errors[1];
+    if (input_frame_closed) begin
+      if (closed_count == 2'd0 || (closed_count == 2'd1 && closed_pop))
+        closed_errors[0] <= open_total;
+      else if (closed_count == 2'd2 && !closed_pop)
+        closed_errors[1] <= merged_sum[8] ? 8'hFF : merged_sum[7:0];
+      else
+        closed_errors[1] <= open_total;
     end
   end
 
