@@ -28,6 +28,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
+# HIERARCHY
+# Logic is optimised across module borders and then grouped back into its modules, so that every cell of the
+# flat netlist is named by its unit.
+set_keep_hierarchy -all -across
+
 # DESIGN
 read_rtl -top hsce {*}$::env(SYNTH_SOURCES)
 set_thread_count $::env(SYNTH_THREADS)
@@ -37,4 +42,4 @@ synthesize -effort high -stages $::env(SYNTH_STAGES)
 report_results
 report_cell_usage > $::env(SYNTH_REPORTS)/cell_usage.txt
 report_estimate > $::env(SYNTH_REPORTS)/estimate.txt
-write_netlist $::env(SYNTH_NETLIST)
+write_netlist -flat -paths $::env(SYNTH_NETLIST)
