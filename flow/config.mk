@@ -29,6 +29,7 @@ HSCE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* SDFL* ICG* DFFL
 export CORE_UTILIZATION = 54.13
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 2
+export PRE_FLOORPLAN_TCL = $(HSCE_ROOT)/flow/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(HSCE_ROOT)/flow/floorplan.tcl
 export IO_CONSTRAINTS = $(HSCE_ROOT)/flow/pins.tcl
 export PRE_IO_PLACEMENT_TCL = $(HSCE_ROOT)/flow/pins.tcl

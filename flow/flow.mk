@@ -4,7 +4,7 @@ HSCE_RESULTS = $(HSCE_BUILD)/results/asap7/hsce/base
 HSCE_SYNTH = $(HSCE_BUILD)/synth
 RTL_FILES ?= $(sort $(wildcard $(HSCE_ROOT)/rtl/*.v $(HSCE_ROOT)/rtl/*.sv))
 
-.PHONY: synth floorplan place place-timing
+.PHONY: synth floorplan place place-timing feed-points
 
 # SYNTHESIS
 synth: $(HSCE_RESULTS)/1_2_yosys.v
@@ -20,7 +20,7 @@ $(HSCE_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(HSCE_ROOT)/tools/synth.tcl $(wildcar
 # FLOORPLAN AND PLACEMENT
 # The stock flow's make takes the netlist as made, so it would not see a change of ours. Each stage is run
 # again from its own start when its inputs change, and leaves a DEF.
-FLOORPLAN_INPUTS = $(addprefix $(HSCE_ROOT)/flow/,config.mk floorplan.tcl scan_swap.tcl pins.tcl macros.tcl tapcell.tcl \
+FLOORPLAN_INPUTS = $(addprefix $(HSCE_ROOT)/flow/,config.mk dont_use.tcl floorplan.tcl scan_swap.tcl pins.tcl macros.tcl tapcell.tcl \
   pdn.tcl write_floorplan.tcl)
 PLACE_INPUTS = $(addprefix $(HSCE_ROOT)/flow/,scan_stitch.tcl pins.tcl repair_place.tcl write_placement.tcl)
 
@@ -38,3 +38,7 @@ $(HSCE_RESULTS)/3_place.def: $(HSCE_RESULTS)/2_floorplan.def $(PLACE_INPUTS)
 
 place-timing: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(HSCE_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+# The grid check and the die's feed points for the sign-off configuration.
+feed-points: floorplan
+	$(FLOW_MAKE) run RUN_SCRIPT=$(HSCE_ROOT)/flow/feed_points.tcl RUN_LOG_NAME_STEM=2_feed_points

@@ -36,7 +36,8 @@ proc expect {found count what} {
     }
 }
 
-set channel 12.0
+# An 11 um pin channel leaves room for the bank ports and for about five hold buffers on each macro input.
+set channel 11.0
 lassign [size_of fakeram_256x128] row_width row_height
 lassign [size_of fakeram_256x64] bank_width bank_height
 lassign [size_of fakeram7_256x32] queue_width queue_height
