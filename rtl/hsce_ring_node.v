@@ -26,18 +26,16 @@ module hsce_ring_node #(
   localparam [15:0] IDENT = 16'h5CE0 + N_LINKERS;
 
   // PORT REGISTERS
-  reg [7:0] in_data;
-  reg       in_valid;
-
-  always @(posedge ring_clk) begin
-    in_data <= ring_in_data;
-    in_valid <= ring_in_valid;
-  end
+  // A byte leaves one ring_clk cycle after it arrives, so the forwarding
+  // logic sits between ring_in_ and the output registers. The 4 ns budgets on
+  // each side leave it most of the 10 ns cycle.
+  wire [7:0] in_data = ring_in_data;
+  wire       in_valid = ring_in_valid;
 
   hsce_async_flop u_out_valid (
     .clk     (ring_clk),
     .clear_n (ring_reset_n),
-    .d       (in_valid),
+    .d       (ring_in_valid),
     .q       (ring_out_valid)
   );
 
