@@ -1,0 +1,97 @@
+// Edge-map bank port: registered access and the claim as a read-modify-write in two cycles.
+module hsce_bank_port (
+  input  wire        clk,
+  input  wire        core_reset,
+
+  input  wire        access_valid,
+  input  wire        access_claim,
+  input  wire [7:0]  access_address,
+  input  wire [2:0]  access_byte,
+  input  wire        write_valid,       // decoded from the shared registers below
+  input  wire [7:0]  write_address,     // already registered, shared by the banks
+  input  wire [63:0] write_data,        // already registered, shared by the banks
+  input  wire        write_frame_bit,   // frame of the writer's row
+
+  output reg  [7:0]  read_open,         // edge pixels not yet visited
+  output wire [6:0]  read_field,        // direction and offset of the addressed pixel
+  output reg         read_frame_bit,    // frame whose row the bank held at the read
+  output reg         frame_bit          // frame whose row the bank holds
+);
+
+  // ACCESS STAGE
+  reg         access_q;
+  reg         claim_q;
+  reg  [7:0]  address_q;
+  reg  [2:0]  byte_q;
+
+  // DATA STAGE
+  reg         read_d;
+  reg         claim_d;
+  reg  [7:0]  address_d;
+  reg  [2:0]  byte_d;
+
+  // The bank's frame tag turns with the first word of a row, so a read after it in the same bank is known
+  // to be no longer of the old frame even where its own word is still the old one.
+
+  wire        write_back;
+  wire        ram_enable;
+  wire        ram_write;
+  wire [7:0]  ram_address;
+  wire [63:0] ram_write_data;
+  wire [63:0] ram_read_data;
+
+  // MACRO
+  // A claim writes its word back in its data stage, straight from the read data with the visited bit
+  // set, while the grant keeps the bank free. This path runs from the macro's outputs to its own inputs
+  // in one cycle. The writer wins over a write-back, which then belongs to a row that no running trace
+  // reads any more.
+  assign write_back = read_d & claim_d & !write_valid;
+  assign ram_enable = access_q | write_valid | write_back;
+  assign ram_write = write_valid | write_back;
+  assign ram_address = write_valid ? write_address : (write_back ? address_d : address_q);
+  assign ram_write_data = write_valid ? write_data : (ram_read_data | (64'h80 << {byte_d, 3'd0}));
+
+  hsce_sram_256x64 u_ram (
+    .clk        (clk),
+    .enable     (ram_enable),
+    .write      (ram_write),
+    .address    (ram_address),
+    .write_data (ram_write_data),
+    .read_data  (ram_read_data)
+  );
+
+  // READ DATA
+  assign read_field = ram_read_data[{byte_d, 3'd0} +: 7];
+
+  always @(*) begin
+    for (int p = 0; p < 8; p = p + 1)
+      read_open[p] = !ram_read_data[8 * p + 7] & (ram_read_data[8 * p +: 5] != 5'b10000);
+  end
+
+  // PIPELINE
+  always @(posedge clk) begin
+    if (core_reset) begin
+      access_q <= 1'b0;
+      claim_q <= 1'b0;
+      read_d <= 1'b0;
+      claim_d <= 1'b0;
+      frame_bit <= 1'b0;
+    end else begin
+      access_q <= access_valid;
+      claim_q <= access_valid & access_claim;
+      read_d <= access_q;
+      claim_d <= claim_q;
+      if (write_valid & (write_address == 8'd0))
+        frame_bit <= write_frame_bit;
+    end
+  end
+
+  always @(posedge clk) begin
+    address_q <= access_address;
+    byte_q <= access_byte;
+    address_d <= address_q;
+    byte_d <= byte_q;
+    read_frame_bit <= frame_bit;
+  end
+
+endmodule

@@ -1,0 +1,68 @@
+// Successor choice of one link step among the open neighbours of the claimed pixel.
+module hsce_choose (
+  input  wire [7:0] open_neighbours,   // by travel direction, 0 east to 7 north-east
+  input  wire [2:0] direction,         // travel direction into the centre
+  input  wire       first_step,        // seed or branch entry: no travel direction
+  // verilator lint_off UNUSEDSIGNAL
+  input  wire [1:0] turn,              // turn record of the previous step
+  // verilator lint_on UNUSEDSIGNAL
+  output reg        found,
+  output reg  [2:0] next_direction,
+  output wire       others,            // an open neighbour is left for a branch entry
+  output wire [1:0] next_turn
+);
+
+  wire [2:0] left_direction;
+  wire [2:0] right_direction;
+  wire       straight_open;
+  wire       left_open;
+  wire       right_open;
+  reg  [2:0] first_direction;
+  reg  [7:0] taken;
+
+  // CANDIDATES
+  assign left_direction = direction - 3'd1;
+  assign right_direction = direction + 3'd1;
+  assign straight_open = open_neighbours[direction];
+  assign left_open = open_neighbours[left_direction];
+  assign right_open = open_neighbours[right_direction];
+
+  // FIRST OPEN NEIGHBOUR
+  always @(*) begin
+    first_direction = 3'd0;
+    for (int d = 7; d >= 0; d = d - 1) begin
+      if (open_neighbours[d])
+        first_direction = d[2:0];
+    end
+  end
+
+  // CHOICE
+  always @(*) begin
+    if (first_step) begin
+      found = |open_neighbours;
+      next_direction = first_direction;
+    end else if (straight_open) begin
+      found = 1'b1;
+      next_direction = direction;
+    end else if (left_open) begin
+      found = 1'b1;
+      next_direction = left_direction;
+    end else begin
+      found = right_open;
+      next_direction = right_direction;
+    end
+  end
+
+  // The turn record is carried for the later tie-break and stays straight here.
+  assign next_turn = 2'b00;
+
+  // BRANCH
+  always @(*) begin
+    taken = 8'd0;
+    if (found)
+      taken[next_direction] = 1'b1;
+  end
+
+  assign others = |(open_neighbours & ~taken);
+
+endmodule

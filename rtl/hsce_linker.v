@@ -1,0 +1,489 @@
+// Linker engine: two interleaved trace contexts on a request, access, data and choose loop.
+module hsce_linker #(
+  parameter ENGINE = 0
+) (
+  input  wire             clk,
+  input  wire             core_reset,
+  input  wire             scan_en,
+
+  // linking frame
+  input  wire             link_frame_bit,
+  input  wire [12:0]      rows_written,       // rows of the linking frame written, 4096 once complete
+  input  wire [12:0]      row_floor,          // lowest row a window may newly take in
+  input  wire [31:0]      bank_present,       // banks that still hold rows of the linking frame
+
+  // new work for an idle context
+  input  wire             task_valid,
+  input  wire [11:0]      task_row,
+  input  wire [10:0]      task_column,
+  input  wire             task_claim,
+  input  wire             task_first,
+  input  wire [2:0]       task_direction,
+  input  wire             task_seed,
+  input  wire             task_reserved,      // a branch entry's ring space comes with the task
+  input  wire [15:0]      task_contour,
+  input  wire [1:0]       task_turn,
+  output wire             free,
+
+  // contour numbers and counts
+  output wire             contour_open,
+  input  wire [15:0]      contour_number,
+  output wire             truncation,
+
+  // ring space
+  input  wire             branch_room,
+  input  wire             park_room,
+  output wire             branch_reserve,
+  output wire             branch_release,
+  output wire             park_reserve,
+
+  // step requests and returned words
+  output wire             request_valid,
+  output wire [4:0]       request_base,       // bank of the window's upper row
+  output wire [7:0]       request_word,
+  output wire             request_claim,
+  output wire [2:0]       request_byte,
+  input  wire             grant,
+  input  wire [31:0][7:0] bank_open,
+  input  wire [31:0][6:0] bank_field,
+  input  wire [31:0]      bank_frame_bit,
+
+  // ring pushes
+  output wire             branch_valid,
+  output wire [31:0]      branch_entry,
+  input  wire             branch_ready,
+  output wire             park_valid,
+  output wire [11:0]      park_row,
+  output wire [30:0]      park_data,
+  input  wire             park_ready,
+
+  // points
+  output wire             point_valid,
+  output wire [63:0]      point_data,
+  input  wire             point_ready,
+
+  output reg  [31:0]      protect,
+  output wire             busy
+);
+
+  localparam IDLE = 3'd0;
+  localparam WAIT = 3'd1;
+  localparam FLIGHT = 3'd2;
+  localparam READY = 3'd3;
+  localparam FLUSH = 3'd4;
+
+  wire        gated_clk;
+
+  // CONTEXTS
+  reg  [2:0]  state [0:1];
+  reg  [11:0] row [0:1];
+  reg  [10:0] column [0:1];
+  reg         claim [0:1];               // the step claims its centre
+  reg         first [0:1];               // no travel direction yet
+  reg  [2:0]  direction [0:1];
+  reg         seed [0:1];
+  reg         reserved [0:1];            // holds the ring space of its branch entry
+  reg  [15:0] contour [0:1];
+  reg  [1:0]  turn [0:1];
+  reg         segment_first [0:1];
+  reg         pending_valid [0:1];       // claimed point waiting for its last flag
+  reg         pending_first [0:1];
+  reg  [11:0] pending_row [0:1];
+  reg  [10:0] pending_column [0:1];
+  reg  [6:0]  pending_field [0:1];
+  reg  [2:0]  window_up [0:1];           // west, centre, east
+  reg  [2:0]  window_middle [0:1];
+  reg  [2:0]  window_down [0:1];
+  reg  [6:0]  window_field [0:1];
+  reg         window_lost [0:1];         // a bank held another frame's row at the read
+
+  // REQUEST, ACCESS AND DATA STAGES
+  reg         request_q;
+  reg         request_context;
+  reg         request_half;
+  reg         request_two;
+  reg  [4:0]  request_base_q;
+  reg  [7:0]  request_word_q;
+  reg         request_claim_q;
+  reg  [2:0]  request_byte_q;
+  reg         access_valid;
+  reg         access_context;
+  reg         access_half;
+  reg         access_last;
+  reg  [4:0]  access_base;
+  reg  [2:0]  access_byte;
+  reg         data_valid;
+  reg         data_context;
+  reg         data_half;
+  reg         data_last;
+  reg  [4:0]  data_base;
+  reg  [2:0]  data_byte;
+
+  // OUTPUT REGISTERS
+  reg         point_q;
+  reg         point_first;
+  reg         point_last;
+  reg         point_context;
+  reg  [15:0] point_contour;
+  reg  [11:0] point_row;
+  reg  [10:0] point_column;
+  reg  [6:0]  point_field;
+  reg         branch_q;
+  reg  [31:0] branch_entry_q;
+  reg         park_q;
+  reg  [11:0] park_row_q;
+  reg  [30:0] park_data_q;
+
+  reg         choose_toggle;
+
+  // CLOCK GATE
+  assign busy = (state[0] != IDLE) | (state[1] != IDLE) | request_q | access_valid | data_valid
+              | point_q | branch_q | park_q;
+
+  hsce_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (busy | task_valid | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // DATA STAGE
+  // The returned words cross into the window of the context whose step is in the data stage. A second
+  // word only adds the column across the word boundary.
+  wire [4:0]  middle_bank = data_base + 5'd1;
+  wire [4:0]  down_bank = data_base + 5'd2;
+  wire [7:0]  open_up = bank_open[data_base];
+  wire [7:0]  open_middle = bank_open[middle_bank];
+  wire [7:0]  open_down = bank_open[down_bank];
+  wire [6:0]  field_middle = bank_field[middle_bank];
+
+  function automatic [2:0] columns(input [7:0] open_word, input [2:0] lane, input half);
+    reg [9:0] padded;
+    begin
+      padded = {1'b0, open_word, 1'b0};
+      if (!half)
+        columns = padded[{1'b0, lane} +: 3];
+      else if (lane == 3'd0)
+        columns = {2'b00, open_word[7]};
+      else
+        columns = {open_word[0], 2'b00};
+    end
+  endfunction
+
+  wire [2:0]  returned_up = columns(open_up, data_byte, data_half);
+  wire [2:0]  returned_middle = columns(open_middle, data_byte, data_half);
+  wire [2:0]  returned_down = columns(open_down, data_byte, data_half);
+  wire        returned_lost = (bank_frame_bit[data_base] != link_frame_bit)
+                            | (bank_frame_bit[middle_bank] != link_frame_bit)
+                            | (bank_frame_bit[down_bank] != link_frame_bit);
+
+  // CHOOSE STAGE
+  wire        ready_0 = state[0] == READY;
+  wire        ready_1 = state[1] == READY;
+  wire        choose_valid = ready_0 | ready_1;
+  wire        chosen = ready_1 & (!ready_0 | choose_toggle);
+
+  wire [11:0] centre_row = row[chosen];
+  wire [10:0] centre_column = column[chosen];
+  wire        centre_claim = claim[chosen];
+  wire [2:0]  up = window_up[chosen];
+  wire [2:0]  middle = window_middle[chosen];
+  wire [2:0]  down = window_down[chosen];
+  wire [7:0]  neighbours = {up[2], up[1], up[0], middle[0], down[0], down[1], down[2], middle[2]};
+
+  wire        found;
+  wire [2:0]  next_direction;
+  wire        others;
+  wire [1:0]  next_turn;
+
+  hsce_choose u_choose (
+    .open_neighbours (neighbours),
+    .direction       (direction[chosen]),
+    .first_step      (first[chosen]),
+    .turn            (turn[chosen]),
+    .found           (found),
+    .next_direction  (next_direction),
+    .others          (others),
+    .next_turn       (next_turn)
+  );
+
+  // next centre
+  reg  [11:0] next_row;
+  reg  [10:0] next_column;
+  reg         step_down;
+  reg         step_up;
+
+  always @(*) begin
+    step_down = (next_direction == 3'd1) | (next_direction == 3'd2) | (next_direction == 3'd3);
+    step_up = (next_direction == 3'd5) | (next_direction == 3'd6) | (next_direction == 3'd7);
+    next_row = centre_row + (step_down ? 12'd1 : 12'd0) - (step_up ? 12'd1 : 12'd0);
+    case (next_direction)
+      3'd0, 3'd1, 3'd7: next_column = centre_column + 11'd1;
+      3'd3, 3'd4, 3'd5: next_column = centre_column - 11'd1;
+      default: next_column = centre_column;
+    endcase
+  end
+
+  // A step down needs the row below the next centre. A step up takes in the row above it, which must
+  // still be in its bank with a row of margin against the writer.
+  wire [12:0] upper_row = {1'b0, centre_row} - 13'd2;
+  wire        below_missing = ({1'b0, centre_row} + 13'd2) >= rows_written;
+  wire        above_present = (upper_row >= row_floor) & bank_present[upper_row[4:0]];
+
+  // A branch re-read whose successor needs a row not yet written parks itself rather than the successor,
+  // since the successor stays open and the next re-read would park it again. For the same reason a re-read
+  // whose successor lies in an overwritten row is not pushed again.
+  wire        overwritten = window_lost[chosen];
+  wire        lost = centre_claim & !middle[1] & !overwritten;
+  wire        want_branch = !lost & !overwritten & others;
+  wire        branch_full = want_branch & !reserved[chosen] & !branch_room;
+  wire        needs_row = found & step_down & below_missing;
+  wire        park = !lost & !overwritten & needs_row & !branch_full;
+  wire        park_full = park & !park_room;
+  wire        gone = overwritten | (!lost & found & step_up & !above_present & !branch_full);
+  wire        go_on = !lost & !overwritten & found & !needs_row & !gone & !branch_full;
+  wire        won = centre_claim & !lost & !overwritten;
+  wire        emit_old = won & pending_valid[chosen];
+  wire        push_branch = want_branch & !branch_full & !(!centre_claim & (park | gone));
+  wire        push_park = park & !park_full;
+
+  wire        point_free = !point_q | point_ready;
+  wire        branch_free = !branch_q | branch_ready;
+  wire        park_free = !park_q | park_ready;
+  wire        fire = choose_valid & (!emit_old | point_free) & (!push_branch | branch_free)
+                   & (!push_park | park_free);
+
+  // A seed's claim opens its contour number, which its own pushes already carry.
+  wire        seed_won = won & seed[chosen];
+  wire [15:0] trace_contour = seed_won ? contour_number : contour[chosen];
+
+  assign contour_open = fire & seed_won;
+  assign truncation = fire & (branch_full | park_full | gone);
+  assign branch_reserve = fire & push_branch & !reserved[chosen];
+  assign branch_release = fire & reserved[chosen] & !push_branch;
+  assign park_reserve = fire & push_park;
+
+  // FLUSH
+  wire        flush_0 = (state[0] == FLUSH) & point_free & !(fire & emit_old);
+  wire        flush_1 = (state[1] == FLUSH) & point_free & !(fire & emit_old) & !flush_0;
+  wire        flush_context = !flush_0;
+
+  // REQUEST LOADING
+  // The grant comes late in the cycle, so the next request is chosen without it and the grant only
+  // selects whether it is taken.
+  wire        wait_0 = state[0] == WAIT;
+  wire        wait_1 = state[1] == WAIT;
+  wire        load_choose = fire & go_on;
+  wire        load_wait = !load_choose & (wait_0 | wait_1);
+  wire        wait_context = !wait_0;
+  wire        request_leaves = grant & (!request_two | request_half);
+  wire        request_free = !request_q | request_leaves;
+  wire        choose_request = load_choose & request_free;
+  wire        wait_request = load_wait & request_free;
+
+  wire [4:0]  load_bank = load_choose ? next_row[4:0] : row[wait_context][4:0];
+  wire [10:0] load_column = load_choose ? next_column : column[wait_context];
+  wire        load_claim = load_choose | claim[wait_context];
+  wire        load_context = load_choose ? chosen : wait_context;
+
+  // NEW WORK
+  assign free = (state[0] == IDLE) | (state[1] == IDLE);
+  wire        task_context = state[0] != IDLE;
+
+  // OUTPUTS
+  assign request_valid = request_q;
+  assign request_base = request_base_q;
+  assign request_word = request_word_q;
+  assign request_claim = request_claim_q;
+  assign request_byte = request_byte_q;
+
+  assign point_valid = point_q;
+  assign point_data = {2'b01, point_first, point_last, 3'(ENGINE), point_context, link_frame_bit,
+                       point_contour, point_row, point_column, point_field, 9'd0};
+  assign branch_valid = branch_q;
+  assign branch_entry = branch_entry_q;
+  assign park_valid = park_q;
+  assign park_row = park_row_q;
+  assign park_data = park_data_q;
+
+  // Each running context guards the three banks of its window, and so does a branch entry on its way to
+  // the ring.
+  always @(*) begin
+    protect = 32'd0;
+    for (int c = 0; c < 2; c = c + 1) begin
+      if ((state[c] == WAIT) | (state[c] == FLIGHT) | (state[c] == READY)) begin
+        protect[row[c][4:0] - 5'd1] = 1'b1;
+        protect[row[c][4:0]] = 1'b1;
+        protect[row[c][4:0] + 5'd1] = 1'b1;
+      end
+    end
+    if (branch_q) begin
+      protect[branch_entry_q[31:27] - 5'd1] = 1'b1;
+      protect[branch_entry_q[31:27]] = 1'b1;
+      protect[branch_entry_q[31:27] + 5'd1] = 1'b1;
+    end
+  end
+
+  // PIPELINE
+  always @(posedge gated_clk) begin
+    if (core_reset) begin
+      request_q <= 1'b0;
+      access_valid <= 1'b0;
+      data_valid <= 1'b0;
+      point_q <= 1'b0;
+      branch_q <= 1'b0;
+      park_q <= 1'b0;
+      choose_toggle <= 1'b0;
+      for (int c = 0; c < 2; c = c + 1) begin
+        state[c] <= IDLE;
+        pending_valid[c] <= 1'b0;
+      end
+    end else begin
+
+      // request register
+      if (request_q & grant & request_two & !request_half) begin
+        request_half <= 1'b1;
+        request_claim_q <= 1'b0;
+        request_word_q <= (request_byte_q == 3'd0) ? request_word_q - 8'd1 : request_word_q + 8'd1;
+      end else if ((load_choose | load_wait) & request_free) begin
+        request_q <= 1'b1;
+        request_context <= load_context;
+        request_half <= 1'b0;
+        request_two <= (load_column[2:0] == 3'd0) | (load_column[2:0] == 3'd7);
+        request_base_q <= load_bank - 5'd1;
+        request_word_q <= load_column[10:3];
+        request_claim_q <= load_claim;
+        request_byte_q <= load_column[2:0];
+      end else if (request_free) begin
+        request_q <= 1'b0;
+      end
+
+      // access and data stages
+      access_valid <= request_q & grant;
+      access_context <= request_context;
+      access_half <= request_half;
+      access_last <= !request_two | request_half;
+      access_base <= request_base_q;
+      access_byte <= request_byte_q;
+      data_valid <= access_valid;
+      data_context <= access_context;
+      data_half <= access_half;
+      data_last <= access_last;
+      data_base <= access_base;
+      data_byte <= access_byte;
+
+      if (data_valid) begin
+        if (!data_half) begin
+          window_up[data_context] <= returned_up;
+          window_middle[data_context] <= returned_middle;
+          window_down[data_context] <= returned_down;
+          window_field[data_context] <= field_middle;
+          window_lost[data_context] <= returned_lost;
+        end else begin
+          window_lost[data_context] <= window_lost[data_context] | returned_lost;
+          window_up[data_context] <= window_up[data_context] | returned_up;
+          window_middle[data_context] <= window_middle[data_context] | returned_middle;
+          window_down[data_context] <= window_down[data_context] | returned_down;
+        end
+        if (data_last)
+          state[data_context] <= READY;
+      end
+
+      // choose
+      if (choose_valid & ready_0 & ready_1)
+        choose_toggle <= !choose_toggle;
+      if (fire) begin
+        if (won) begin
+          pending_valid[chosen] <= 1'b1;
+          pending_first[chosen] <= segment_first[chosen];
+          pending_row[chosen] <= centre_row;
+          pending_column[chosen] <= centre_column;
+          pending_field[chosen] <= window_field[chosen];
+          segment_first[chosen] <= 1'b0;
+        end
+        contour[chosen] <= trace_contour;
+        if (go_on) begin
+          state[chosen] <= choose_request ? FLIGHT : WAIT;
+          row[chosen] <= next_row;
+          column[chosen] <= next_column;
+          claim[chosen] <= 1'b1;
+          first[chosen] <= 1'b0;
+          direction[chosen] <= next_direction;
+          seed[chosen] <= 1'b0;
+          reserved[chosen] <= 1'b0;
+          turn[chosen] <= next_turn;
+        end else if (won | pending_valid[chosen]) begin
+          state[chosen] <= FLUSH;
+        end else begin
+          state[chosen] <= IDLE;
+        end
+      end
+
+      if (wait_request)
+        state[wait_context] <= FLIGHT;
+
+      // points
+      if (fire & emit_old) begin
+        point_q <= 1'b1;
+        point_first <= pending_first[chosen];
+        point_last <= 1'b0;
+        point_context <= chosen;
+        point_contour <= contour[chosen];
+        point_row <= pending_row[chosen];
+        point_column <= pending_column[chosen];
+        point_field <= pending_field[chosen];
+      end else if (flush_0 | flush_1) begin
+        point_q <= 1'b1;
+        point_first <= pending_first[flush_context];
+        point_last <= 1'b1;
+        point_context <= flush_context;
+        point_contour <= contour[flush_context];
+        point_row <= pending_row[flush_context];
+        point_column <= pending_column[flush_context];
+        point_field <= pending_field[flush_context];
+        pending_valid[flush_context] <= 1'b0;
+        segment_first[flush_context] <= 1'b1;
+        state[flush_context] <= IDLE;
+      end else if (point_ready) begin
+        point_q <= 1'b0;
+      end
+
+      // ring pushes
+      if (fire & push_branch) begin
+        branch_q <= 1'b1;
+        branch_entry_q <= {centre_row[4:0], centre_column, trace_contour};
+      end else if (branch_ready) begin
+        branch_q <= 1'b0;
+      end
+      if (fire & push_park) begin
+        park_q <= 1'b1;
+        if (centre_claim) begin
+          park_row_q <= next_row;
+          park_data_q <= {next_direction[1:0] - 2'd1, next_turn, next_column, trace_contour};
+        end else begin
+          park_row_q <= centre_row;
+          park_data_q <= {2'b11, 2'b01, centre_column, trace_contour};
+        end
+      end else if (park_ready) begin
+        park_q <= 1'b0;
+      end
+
+      // new work
+      if (task_valid & free) begin
+        state[task_context] <= WAIT;
+        row[task_context] <= task_row;
+        column[task_context] <= task_column;
+        claim[task_context] <= task_claim;
+        first[task_context] <= task_first;
+        direction[task_context] <= task_direction;
+        seed[task_context] <= task_seed;
+        reserved[task_context] <= task_reserved;
+        contour[task_context] <= task_contour;
+        turn[task_context] <= task_turn;
+        segment_first[task_context] <= 1'b1;
+        pending_valid[task_context] <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,522 @@
+// Linking: traces contours through the edge map and sends their points.
+module hsce_linking #(
+  parameter N_LINKERS = 4,
+  parameter LINK_LAG = 8
+) (
+  input  wire                         clk,
+  input  wire                         core_reset,
+  input  wire                         scan_en,
+
+  // writer
+  input  wire                         wr_valid,
+  input  wire [4:0]                   wr_bank,
+  input  wire [7:0]                   wr_word,
+  input  wire [63:0]                  wr_data,
+  input  wire [12:0]                  written_rows,
+  input  wire                         written_frame_bit,
+  input  wire                         written_frame_done,
+  output wire [31:0]                  overwrite_ok,
+  input  wire                         seed_valid,
+  input  wire [31:0]                  seed_entry,
+  output wire                         seed_ready,
+
+  // output
+  output wire [N_LINKERS-1:0]         point_valid,
+  output wire [N_LINKERS-1:0][63:0]   point_data,
+  input  wire [N_LINKERS-1:0]         point_ready,
+  output reg                          link_done,
+  output reg                          link_done_bit,
+  output reg  [15:0]                  link_contours,
+  output reg  [15:0]                  link_truncations,
+  input  wire                         frame_released
+);
+
+  localparam [12:0] ALL_ROWS = 13'd4096;
+
+  // FRAME STATE
+  reg         link_frame_bit;              // frame being linked
+  reg  [12:0] rows_q;                      // writer's progress, one cycle late
+  reg         rows_bit_q;
+  reg         rows_done_q;
+  reg  [12:0] frame_rows;                  // height of the linking frame once the writer has left it
+  reg  [12:0] rows_written;                // rows of the linking frame written, ALL_ROWS once complete
+  reg  [12:0] row_floor;
+  reg  [31:0] bank_present;
+  reg  [11:0] branch_row_base;
+  reg  [12:0] seed_row_base;
+  reg  [31:0] overwrite_q;
+  reg         done_sent;
+  reg  [15:0] contour_count;
+  reg  [15:0] truncation_count;
+  reg  [$clog2(N_LINKERS+1)-1:0] task_pointer;
+  reg  [3:0]  edge_history;
+
+  wire        edge_clk;
+
+  // ENGINE SIGNALS
+  wire [N_LINKERS-1:0]        linker_free;
+  wire [N_LINKERS-1:0]        linker_busy;
+  wire [N_LINKERS-1:0]        contour_open;
+  reg  [N_LINKERS-1:0][15:0]  contour_number;
+  wire [N_LINKERS-1:0]        linker_truncation;
+  wire [N_LINKERS-1:0]        request_valid;
+  wire [N_LINKERS-1:0][4:0]   request_base;
+  wire [N_LINKERS-1:0][7:0]   request_word;
+  wire [N_LINKERS-1:0]        request_claim;
+  wire [N_LINKERS-1:0][2:0]   request_byte;
+  wire [N_LINKERS-1:0]        grant;
+  wire [N_LINKERS-1:0]        branch_valid;
+  wire [N_LINKERS-1:0][31:0]  branch_entry;
+  wire [N_LINKERS-1:0]        branch_ready;
+  wire [N_LINKERS-1:0]        branch_reserve;
+  wire [N_LINKERS-1:0]        branch_release;
+  wire [N_LINKERS-1:0]        branch_room;
+  wire [N_LINKERS:0]          park_valid;
+  wire [N_LINKERS:0][11:0]    park_row;
+  wire [N_LINKERS:0][30:0]    park_data;
+  wire [N_LINKERS:0]          park_ready;
+  wire [N_LINKERS:0]          park_reserve;
+  wire [N_LINKERS:0]          park_room;
+  wire [N_LINKERS-1:0][31:0]  linker_protect;
+  wire [N_LINKERS-1:0]        task_valid;
+
+  // BANKS
+  wire [31:0][N_LINKERS:0]    bank_select;
+  wire [31:0]                 bank_claim;
+  wire [31:0][7:0]            bank_open;
+  wire [31:0][6:0]            bank_field;
+  wire [31:0]                 bank_frame_bit;
+  wire [31:0]                 bank_tag;
+  wire                        writer_valid;
+  wire [4:0]                  writer_bank;
+
+  // QUEUES AND DISPATCH
+  wire        seed_head_valid;
+  wire [31:0] seed_head;
+  wire        seed_take;
+  wire        seed_nearly_full;
+  wire        seed_crowded;
+  wire [1:0]  seed_pending;
+  wire        branch_head_valid;
+  wire [31:0] branch_head;
+  wire        branch_take;
+  wire        branch_empty;
+  wire        branch_crowded;
+  wire        park_head_valid;
+  wire [11:0] park_head_row;
+  wire [30:0] park_head_data;
+  wire        park_take;
+  wire        park_empty;
+  wire [31:0] queue_protect;
+  wire        dispatch_read;
+  wire [4:0]  dispatch_bank;
+  wire [7:0]  dispatch_word;
+  wire        dispatch_grant;
+  wire        offer_valid;
+  wire [11:0] offer_row;
+  wire [10:0] offer_column;
+  wire        offer_take;
+  wire        woken_take;
+  wire [31:0] dispatch_protect;
+  wire        dispatch_busy;
+  wire        dispatch_truncation;
+
+  // WRITER'S PROGRESS
+  // The linking frame's rows are present from the row floor up, in the banks that still hold its rows.
+  // Both bounds keep one row of margin against the row that the writer may be starting. The next frame's
+  // first three rows hold no edges, so their banks count as present until their tags turn, and a read
+  // that comes after the turn is caught in the data stage.
+  wire        current = rows_bit_q == link_frame_bit;
+  wire        complete = !current | rows_done_q;
+  wire [12:0] top_row = current ? rows_q : frame_rows;
+  wire [5:0]  next_frame_banks = current ? 6'd0 : ((rows_q > 13'd29) ? 6'd32 : rows_q[5:0] + 6'd2);
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      rows_q <= 13'd0;
+      rows_bit_q <= 1'b0;
+      rows_done_q <= 1'b0;
+      frame_rows <= 13'd0;
+      rows_written <= 13'd0;
+      row_floor <= 13'd0;
+      bank_present <= 32'hffffffff;
+      branch_row_base <= 12'd0;
+      seed_row_base <= 13'd0;
+    end else begin
+      rows_q <= written_rows;
+      rows_bit_q <= written_frame_bit;
+      rows_done_q <= written_frame_done;
+      if (current)
+        frame_rows <= rows_q;
+      rows_written <= complete ? ALL_ROWS : rows_q;
+      if (!complete) begin
+        row_floor <= (rows_q > 13'd30) ? rows_q - 13'd30 : 13'd0;
+        bank_present <= 32'hffffffff;
+      end else begin
+        row_floor <= (top_row > 13'd32) ? top_row - 13'd32 : 13'd0;
+        for (int b = 0; b < 32; b = b + 1)
+          bank_present[b] <= (bank_tag[b] == link_frame_bit) & ((b < 3) | (b >= next_frame_banks));
+      end
+      branch_row_base <= top_row[11:0] - 12'd31;
+      seed_row_base <= top_row - 13'd254;
+    end
+  end
+
+  // OVERWRITE PERMISSION
+  // The writer may not start a frame beyond the next one while this frame is still being linked, since
+  // the frame bit could no longer tell them apart.
+  reg  [31:0] protect_all;
+
+  always @(*) begin
+    protect_all = queue_protect | dispatch_protect;
+    for (int e = 0; e < N_LINKERS; e = e + 1)
+      protect_all = protect_all | linker_protect[e];
+  end
+
+  always @(posedge clk) begin
+    if (core_reset)
+      overwrite_q <= 32'hffffffff;
+    else
+      overwrite_q <= ~protect_all;
+  end
+
+  assign overwrite_ok = overwrite_q & {32{!((written_frame_bit != link_frame_bit) & written_frame_done)}};
+
+  // WORK FOR IDLE CONTEXTS
+  // Woken traces go first, then branch entries and last new seeds, one a cycle to the next engine with
+  // an idle context. Branch entries go first once their ring is half taken, since a full ring truncates.
+  // A woken trace or seed group whose rows are gone ends with a truncation.
+  reg                                 engine_found;
+  reg  [$clog2(N_LINKERS+1)-1:0]      task_engine;
+
+  always @(*) begin
+    int index;
+    engine_found = 1'b0;
+    task_engine = '0;
+    for (int k = N_LINKERS - 1; k >= 0; k = k - 1) begin
+      index = int'(task_pointer) + k;
+      if (index >= N_LINKERS)
+        index = index - N_LINKERS;
+      if (linker_free[index]) begin
+        engine_found = 1'b1;
+        task_engine = index[$clog2(N_LINKERS+1)-1:0];
+      end
+    end
+  end
+
+  wire [1:0]  park_kind = park_head_data[30:29];
+  wire [11:0] park_upper = park_head_row - 12'd1;
+  wire [4:0]  park_lower_bank = park_head_row[4:0] + 5'd1;
+  wire        park_woken = park_head_valid & (rows_written >= {1'b0, park_head_row} + 13'(LINK_LAG + 1));
+  wire        park_present = ({1'b0, park_upper} >= row_floor) & bank_present[park_upper[4:0]]
+                           & bank_present[park_head_row[4:0]] & bank_present[park_lower_bank];
+  wire        park_reread = (park_kind == 2'd3) & (park_head_data[28:27] == 2'b01);
+  wire        park_drop = park_woken & !park_present;
+  wire        park_group = park_woken & park_present & (park_kind == 2'd3) & !park_reread;
+  wire        park_task = park_woken & park_present & ((park_kind != 2'd3) | park_reread);
+  wire        branch_first = branch_crowded & branch_head_valid;
+  wire        use_park = park_task & !branch_first & engine_found;
+  wire        use_branch = !use_park & branch_head_valid & engine_found;
+  wire        use_seed = !use_park & !use_branch & offer_valid & engine_found;
+  wire [11:0] branch_row = branch_row_base + {7'd0, branch_head[31:27] - branch_row_base[4:0]};
+
+  reg  [11:0] task_row;
+  reg  [10:0] task_column;
+  reg         task_claim;
+  reg         task_first;
+  reg  [2:0]  task_direction;
+  reg         task_seed;
+  reg  [15:0] task_contour;
+  reg  [1:0]  task_turn;
+
+  always @(*) begin
+    task_row = offer_row;
+    task_column = offer_column;
+    task_claim = 1'b1;
+    task_first = 1'b1;
+    task_direction = 3'd0;
+    task_seed = 1'b1;
+    task_contour = 16'd0;
+    task_turn = 2'd0;
+    if (use_park) begin
+      task_row = park_head_row;
+      task_column = park_head_data[26:16];
+      task_claim = !park_reread;
+      task_first = park_reread;
+      task_direction = {1'b0, park_kind} + 3'd1;
+      task_seed = 1'b0;
+      task_contour = park_head_data[15:0];
+      task_turn = park_reread ? 2'b00 : park_head_data[28:27];
+    end else if (use_branch) begin
+      task_row = branch_row;
+      task_column = branch_head[26:16];
+      task_claim = 1'b0;
+      task_seed = 1'b0;
+      task_contour = branch_head[15:0];
+    end
+  end
+
+  genvar g;
+  generate
+    for (g = 0; g < N_LINKERS; g = g + 1) begin : task_g
+      assign task_valid[g] = (use_park | use_branch | use_seed) & (task_engine == g);
+    end
+  endgenerate
+
+  assign park_take = use_park | park_drop | woken_take;
+  assign branch_take = use_branch;
+  assign offer_take = use_seed;
+
+  // CONTOURS AND TRUNCATIONS
+  reg  [3:0]  contours_opened;
+  reg  [3:0]  truncations;
+
+  always @(*) begin
+    contours_opened = 4'd0;
+    for (int e = 0; e < N_LINKERS; e = e + 1) begin
+      contour_number[e] = contour_count + {12'd0, contours_opened};
+      contours_opened = contours_opened + {3'd0, contour_open[e]};
+    end
+    truncations = {3'd0, park_drop} + {3'd0, dispatch_truncation};
+    for (int e = 0; e < N_LINKERS; e = e + 1)
+      truncations = truncations + {3'd0, linker_truncation[e]};
+  end
+
+  // FRAME END
+  wire        seed_here = (seed_valid & (seed_entry[31] == link_frame_bit)) | seed_pending[link_frame_bit];
+  wire        linking_idle = complete & !seed_here & !dispatch_busy & branch_empty & park_empty
+                           & (linker_busy == {N_LINKERS{1'b0}});
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      link_frame_bit <= 1'b0;
+      done_sent <= 1'b0;
+      link_done <= 1'b0;
+      link_done_bit <= 1'b0;
+      link_contours <= 16'd0;
+      link_truncations <= 16'd0;
+      contour_count <= 16'd0;
+      truncation_count <= 16'd0;
+      task_pointer <= '0;
+    end else begin
+      link_done <= linking_idle & !done_sent;
+      if (linking_idle & !done_sent) begin
+        done_sent <= 1'b1;
+        link_done_bit <= link_frame_bit;
+        link_contours <= contour_count;
+        link_truncations <= truncation_count;
+      end
+      if (frame_released & done_sent) begin
+        link_frame_bit <= !link_frame_bit;
+        done_sent <= 1'b0;
+        contour_count <= 16'd0;
+        truncation_count <= 16'd0;
+      end else begin
+        contour_count <= contour_count + {12'd0, contours_opened};
+        truncation_count <= truncation_count + {12'd0, truncations};
+      end
+      if (use_park | use_branch | use_seed)
+        task_pointer <= (task_engine == N_LINKERS - 1) ? '0 : task_engine + 1'b1;
+    end
+  end
+
+  // EDGE MAP AND GRANT
+  // Their clock runs from any request or write until the last write-back of it has left the bank ports.
+  wire edge_activity = (|request_valid) | dispatch_read | wr_valid;
+
+  always @(posedge clk) begin
+    if (core_reset)
+      edge_history <= 4'd0;
+    else
+      edge_history <= {edge_history[2:0], edge_activity};
+  end
+
+  hsce_clock_gate u_edge_clock_gate (
+    .clk         (clk),
+    .enable      (edge_activity | (|edge_history) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (edge_clk)
+  );
+
+  hsce_grant #(
+    .N_LINKERS (N_LINKERS)
+  ) u_grant (
+    .clk            (edge_clk),
+    .core_reset     (core_reset),
+    .request_valid  (request_valid),
+    .request_base   (request_base),
+    .request_claim  (request_claim),
+    .dispatch_valid (dispatch_read),
+    .dispatch_bank  (dispatch_bank),
+    .wr_valid       (writer_valid),
+    .wr_bank        (writer_bank),
+    .grant          (grant),
+    .dispatch_grant (dispatch_grant),
+    .bank_select    (bank_select),
+    .bank_claim     (bank_claim)
+  );
+
+  hsce_edge_map #(
+    .N_LINKERS (N_LINKERS)
+  ) u_edge_map (
+    .clk           (edge_clk),
+    .core_reset    (core_reset),
+    .bank_select   (bank_select),
+    .bank_claim    (bank_claim),
+    .request_word  (request_word),
+    .request_byte  (request_byte),
+    .dispatch_word (dispatch_word),
+    .wr_valid      (wr_valid),
+    .wr_bank       (wr_bank),
+    .wr_word       (wr_word),
+    .wr_data       (wr_data),
+    .wr_frame_bit  (written_frame_bit),
+    .writer_valid  (writer_valid),
+    .writer_bank   (writer_bank),
+    .bank_open     (bank_open),
+    .bank_field    (bank_field),
+    .bank_frame_bit(bank_frame_bit),
+    .bank_tag      (bank_tag)
+  );
+
+  // ENGINES
+  generate
+    for (g = 0; g < N_LINKERS; g = g + 1) begin : u_link_g
+      hsce_linker #(
+        .ENGINE (g)
+      ) u_linker (
+        .clk            (clk),
+        .core_reset     (core_reset),
+        .scan_en        (scan_en),
+        .link_frame_bit (link_frame_bit),
+        .rows_written   (rows_written),
+        .row_floor      (row_floor),
+        .bank_present   (bank_present),
+        .task_valid     (task_valid[g]),
+        .task_row       (task_row),
+        .task_column    (task_column),
+        .task_claim     (task_claim),
+        .task_first     (task_first),
+        .task_direction (task_direction),
+        .task_seed      (task_seed),
+        .task_reserved  (use_branch),
+        .task_contour   (task_contour),
+        .task_turn      (task_turn),
+        .free           (linker_free[g]),
+        .contour_open   (contour_open[g]),
+        .contour_number (contour_number[g]),
+        .truncation     (linker_truncation[g]),
+        .branch_room    (branch_room[g]),
+        .park_room      (park_room[g]),
+        .branch_reserve (branch_reserve[g]),
+        .branch_release (branch_release[g]),
+        .park_reserve   (park_reserve[g]),
+        .request_valid  (request_valid[g]),
+        .request_base   (request_base[g]),
+        .request_word   (request_word[g]),
+        .request_claim  (request_claim[g]),
+        .request_byte   (request_byte[g]),
+        .grant          (grant[g]),
+        .bank_open      (bank_open),
+        .bank_field     (bank_field),
+        .bank_frame_bit (bank_frame_bit),
+        .branch_valid   (branch_valid[g]),
+        .branch_entry   (branch_entry[g]),
+        .branch_ready   (branch_ready[g]),
+        .park_valid     (park_valid[g]),
+        .park_row       (park_row[g]),
+        .park_data      (park_data[g]),
+        .park_ready     (park_ready[g]),
+        .point_valid    (point_valid[g]),
+        .point_data     (point_data[g]),
+        .point_ready    (point_ready[g]),
+        .protect        (linker_protect[g]),
+        .busy           (linker_busy[g])
+      );
+    end
+  endgenerate
+
+  // SEED DISPATCH
+  hsce_seed_dispatch #(
+    .LINK_LAG (LINK_LAG)
+  ) u_dispatch (
+    .clk              (clk),
+    .core_reset       (core_reset),
+    .scan_en          (scan_en),
+    .link_frame_bit   (link_frame_bit),
+    .rows_written     (rows_written),
+    .seed_row_base    (seed_row_base),
+    .seed_head_valid  (seed_head_valid),
+    .seed_head        (seed_head),
+    .seed_take        (seed_take),
+    .seed_nearly_full (seed_nearly_full),
+    .seed_crowded     (seed_crowded),
+    .woken_valid      (park_group),
+    .woken_row        (park_head_row),
+    .woken_group      ({park_head_data[26:20], park_head_data[15:0]}),
+    .woken_take       (woken_take),
+    .defer_valid      (park_valid[N_LINKERS]),
+    .defer_row        (park_row[N_LINKERS]),
+    .defer_data       (park_data[N_LINKERS]),
+    .defer_ready      (park_ready[N_LINKERS]),
+    .defer_reserve    (park_reserve[N_LINKERS]),
+    .defer_room       (park_room[N_LINKERS]),
+    .read_valid       (dispatch_read),
+    .read_bank        (dispatch_bank),
+    .read_word        (dispatch_word),
+    .read_grant       (dispatch_grant),
+    .bank_open        (bank_open),
+    .bank_frame_bit   (bank_frame_bit),
+    .offer_valid      (offer_valid),
+    .offer_row        (offer_row),
+    .offer_column     (offer_column),
+    .offer_take       (offer_take),
+    .protect          (dispatch_protect),
+    .busy             (dispatch_busy),
+    .truncation       (dispatch_truncation)
+  );
+
+  // QUEUES
+  hsce_queues #(
+    .N_LINKERS (N_LINKERS)
+  ) u_queues (
+    .clk               (clk),
+    .core_reset        (core_reset),
+    .scan_en           (scan_en),
+    .seed_valid        (seed_valid),
+    .seed_entry        (seed_entry),
+    .seed_ready        (seed_ready),
+    .seed_head_valid   (seed_head_valid),
+    .seed_head         (seed_head),
+    .seed_take         (seed_take),
+    .seed_nearly_full  (seed_nearly_full),
+    .seed_crowded      (seed_crowded),
+    .seed_pending      (seed_pending),
+    .writer_rows       (rows_q[7:0]),
+    .writer_frame_bit  (rows_bit_q),
+    .branch_push_valid (branch_valid),
+    .branch_push_entry (branch_entry),
+    .branch_push_ready (branch_ready),
+    .branch_head_valid (branch_head_valid),
+    .branch_head       (branch_head),
+    .branch_take       (branch_take),
+    .branch_reserve    (branch_reserve),
+    .branch_release    (branch_release),
+    .branch_room       (branch_room),
+    .branch_empty      (branch_empty),
+    .branch_crowded    (branch_crowded),
+    .park_push_valid   (park_valid),
+    .park_push_row     (park_row),
+    .park_push_data    (park_data),
+    .park_push_ready   (park_ready),
+    .park_head_valid   (park_head_valid),
+    .park_head_row     (park_head_row),
+    .park_head_data    (park_head_data),
+    .park_take         (park_take),
+    .park_reserve      (park_reserve),
+    .park_room         (park_room),
+    .park_empty        (park_empty),
+    .protect           (queue_protect)
+  );
+
+endmodule

@@ -1,0 +1,500 @@
+// Seed, branch and park rings in two single-port queue macros.
+module hsce_queues #(
+  parameter N_LINKERS = 4
+) (
+  input  wire                          clk,
+  input  wire                          core_reset,
+  input  wire                          scan_en,
+
+  // seed ring
+  input  wire                          seed_valid,
+  input  wire [31:0]                   seed_entry,
+  output wire                          seed_ready,
+  output wire                          seed_head_valid,
+  output wire [31:0]                   seed_head,
+  input  wire                          seed_take,
+  output wire                          seed_nearly_full,
+  output wire                          seed_crowded,
+  output wire [1:0]                    seed_pending,      // entries held, by frame bit
+  input  wire [7:0]                    writer_rows,       // rows of the writer's frame written, low bits
+  input  wire                          writer_frame_bit,
+
+  // branch ring
+  input  wire [N_LINKERS-1:0]          branch_push_valid,
+  input  wire [N_LINKERS-1:0][31:0]    branch_push_entry,
+  output reg  [N_LINKERS-1:0]          branch_push_ready,
+  output wire                          branch_head_valid,
+  output wire [31:0]                   branch_head,
+  input  wire                          branch_take,
+  input  wire [N_LINKERS-1:0]          branch_reserve,
+  input  wire [N_LINKERS-1:0]          branch_release,
+  output wire [N_LINKERS-1:0]          branch_room,
+  output wire                          branch_empty,
+  output wire                          branch_crowded,    // half the branch ring or more is taken
+
+  // park ring, the dispatcher last
+  input  wire [N_LINKERS:0]            park_push_valid,
+  input  wire [N_LINKERS:0][11:0]      park_push_row,
+  input  wire [N_LINKERS:0][30:0]      park_push_data,
+  output reg  [N_LINKERS:0]            park_push_ready,
+  output wire                          park_head_valid,
+  output wire [11:0]                   park_head_row,
+  output wire [30:0]                   park_head_data,
+  input  wire                          park_take,
+  input  wire [N_LINKERS:0]            park_reserve,
+  output wire [N_LINKERS:0]            park_room,
+  output wire                          park_empty,
+
+  output reg  [31:0]                   protect            // banks whose row a waiting entry holds
+);
+
+  localparam SEED_DEPTH = 192;            // seed ring at addresses 0 to 191
+  localparam BRANCH_DEPTH = 64;           // branch ring at 192 to 255
+  localparam PARK_DEPTH = 256;
+  localparam SEED_NEARLY_FULL = 144;
+  localparam SEED_CROWDED = SEED_DEPTH - 8;
+
+  wire       gated_clk;
+  wire       busy;
+
+  reg        phase;                  // 0: the next access may write, 1: it may read
+
+  // seed queue macro pins and read tracking
+  reg        seed_ram_enable;
+  reg        seed_ram_write;
+  reg [7:0]  seed_ram_address;
+  reg [31:0] seed_ram_data;
+  wire [31:0] seed_ram_read;
+  reg        seed_read_access;       // read of the seed ring at the pins
+  reg        branch_read_access;     // read of the branch ring at the pins
+  reg        seed_read_data;
+  reg        branch_read_data;
+
+  // park queue macro pins and read tracking
+  reg        park_ram_enable;
+  reg        park_ram_write;
+  reg [7:0]  park_ram_address;
+  reg [31:0] park_ram_data;
+  wire [31:0] park_ram_read;
+  reg        park_read_access;
+  reg        park_read_data;
+
+  // holding registers
+  reg        seed_hold_valid;
+  reg [31:0] seed_hold;
+  reg        branch_hold_valid;
+  reg [31:0] branch_hold;
+  reg        park_hold_valid;
+  reg [11:0] park_hold_row;
+  reg [30:0] park_hold_data;
+  reg        park_hold_marked;       // its row marker is already in the ring
+  reg [11:0] park_last_row;          // row of the last entry written
+
+  // ring pointers and counts
+  reg [7:0]  seed_write_pointer;
+  reg [7:0]  seed_read_pointer;
+  reg [7:0]  seed_count;
+  reg [5:0]  branch_write_pointer;
+  reg [5:0]  branch_read_pointer;
+  reg [6:0]  branch_count;
+  reg [7:0]  park_write_pointer;
+  reg [7:0]  park_read_pointer;
+  reg [8:0]  park_count;
+
+  // output stages, two entries each
+  reg [1:0]  seed_out_count;
+  reg [31:0] seed_out [0:1];
+  reg [1:0]  branch_out_count;
+  reg [31:0] branch_out [0:1];
+  reg [1:0]  park_out_count;
+  reg [31:0] park_out [0:1];
+  reg [11:0] park_head_row_q;
+
+  // credits
+  reg [6:0]  branch_credits;
+  reg [8:0]  park_credits;
+  reg        seed_priority;          // 1: seeds write first
+  reg        seed_read_priority;
+  reg [$clog2(N_LINKERS+1)-1:0] branch_pointer;
+  reg [$clog2(N_LINKERS+2)-1:0] park_pointer;
+
+  // protection
+  reg [8:0]  seed_frame_count [0:1];
+  reg [7:0]  seed_floor [0:1];           // row tag of the oldest entry
+  reg [7:0]  seed_top [0:1];             // row tag of the newest entry
+  reg [6:0]  branch_bank_count [0:31];
+
+  // CLOCK GATE
+  assign busy = seed_hold_valid | branch_hold_valid | park_hold_valid
+              | (seed_count != 8'd0) | (branch_count != 7'd0) | (park_count != 9'd0)
+              | (seed_out_count != 2'd0) | (branch_out_count != 2'd0) | (park_out_count != 2'd0)
+              | seed_ram_enable | park_ram_enable | seed_read_data | branch_read_data | park_read_data
+              | (branch_credits != BRANCH_DEPTH[6:0]) | (park_credits != PARK_DEPTH[8:0]);
+
+  hsce_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (busy | seed_valid | (|branch_push_valid) | (|park_push_valid)
+                  | (|branch_reserve) | (|branch_release) | (|park_reserve) | core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // MACROS
+  hsce_sram_256x32 u_seed_queue (
+    .clk        (gated_clk),
+    .enable     (seed_ram_enable),
+    .write      (seed_ram_write),
+    .address    (seed_ram_address),
+    .write_data (seed_ram_data),
+    .read_data  (seed_ram_read)
+  );
+
+  hsce_sram_256x32 u_park_queue (
+    .clk        (gated_clk),
+    .enable     (park_ram_enable),
+    .write      (park_ram_write),
+    .address    (park_ram_address),
+    .write_data (park_ram_data),
+    .read_data  (park_ram_read)
+  );
+
+  // PUSH ARBITRATION
+  reg        branch_accept;
+  reg [31:0] branch_accept_entry;
+  reg        park_accept;
+  reg [11:0] park_accept_row;
+  reg [30:0] park_accept_data;
+
+  always @(*) begin
+    int index;
+    branch_push_ready = {N_LINKERS{1'b0}};
+    branch_accept = 1'b0;
+    branch_accept_entry = branch_push_entry[0];
+    for (int k = N_LINKERS - 1; k >= 0; k = k - 1) begin
+      index = int'(branch_pointer) + k;
+      if (index >= N_LINKERS)
+        index = index - N_LINKERS;
+      if (branch_push_valid[index] & !branch_hold_valid) begin
+        branch_push_ready = {N_LINKERS{1'b0}};
+        branch_push_ready[index] = 1'b1;
+        branch_accept = 1'b1;
+        branch_accept_entry = branch_push_entry[index];
+      end
+    end
+  end
+
+  always @(*) begin
+    int index;
+    park_push_ready = {(N_LINKERS+1){1'b0}};
+    park_accept = 1'b0;
+    park_accept_row = park_push_row[0];
+    park_accept_data = park_push_data[0];
+    for (int k = N_LINKERS; k >= 0; k = k - 1) begin
+      index = int'(park_pointer) + k;
+      if (index > N_LINKERS)
+        index = index - N_LINKERS - 1;
+      if (park_push_valid[index] & !park_hold_valid) begin
+        park_push_ready = {(N_LINKERS+1){1'b0}};
+        park_push_ready[index] = 1'b1;
+        park_accept = 1'b1;
+        park_accept_row = park_push_row[index];
+        park_accept_data = park_push_data[index];
+      end
+    end
+  end
+
+  assign seed_ready = !seed_hold_valid;
+
+  // ACCESS CHOICE
+  wire seed_write_wanted = seed_hold_valid & (seed_count < SEED_DEPTH[7:0]);
+  wire branch_write_wanted = branch_hold_valid & (branch_count < BRANCH_DEPTH[6:0]);
+  wire seed_out_room = ({1'b0, seed_out_count} + {2'd0, seed_read_data} + {2'd0, seed_read_access}) < 3'd2;
+  wire branch_out_room = ({1'b0, branch_out_count} + {2'd0, branch_read_data} + {2'd0, branch_read_access}) < 3'd2;
+  wire park_out_room = ({1'b0, park_out_count} + {2'd0, park_read_data} + {2'd0, park_read_access}) < 3'd2;
+  wire seed_read_wanted = (seed_count != 8'd0) & seed_out_room;
+  wire branch_read_wanted = (branch_count != 7'd0) & branch_out_room;
+  wire park_read_wanted = (park_count != 9'd0) & park_out_room;
+
+  wire seed_write_now = !phase & seed_write_wanted & (seed_priority | !branch_write_wanted);
+  wire branch_write_now = !phase & branch_write_wanted & !seed_write_now;
+  wire seed_read_now = phase & seed_read_wanted & (seed_read_priority | !branch_read_wanted);
+  wire branch_read_now = phase & branch_read_wanted & !seed_read_now;
+  wire park_marker_now = !phase & park_hold_valid & !park_hold_marked & (park_hold_row != park_last_row);
+  wire park_data_now = !phase & park_hold_valid & !park_marker_now;
+  wire park_read_now = phase & park_read_wanted;
+
+  // OUTPUT STAGES
+  wire seed_arrives = seed_read_data;
+  wire branch_arrives = branch_read_data;
+  wire park_arrives = park_read_data;
+  wire park_marker_head = (park_out_count != 2'd0) & park_out[0][31];
+  wire park_pop = park_take | park_marker_head;
+
+  assign seed_head_valid = seed_out_count != 2'd0;
+  assign seed_head = seed_out[0];
+  assign branch_head_valid = branch_out_count != 2'd0;
+  assign branch_head = branch_out[0];
+  assign park_head_valid = (park_out_count != 2'd0) & !park_out[0][31];
+  assign park_head_row = park_head_row_q;
+  assign park_head_data = park_out[0][30:0];
+
+  // STATUS
+  assign seed_nearly_full = seed_count >= SEED_NEARLY_FULL[7:0];
+  assign seed_crowded = seed_count >= SEED_CROWDED[7:0];
+  assign seed_pending[0] = seed_frame_count[0] != 9'd0;
+  assign seed_pending[1] = seed_frame_count[1] != 9'd0;
+  assign branch_empty = branch_credits == BRANCH_DEPTH[6:0];
+  assign branch_crowded = branch_credits <= BRANCH_DEPTH[6:0] / 2;
+  assign park_empty = park_credits == PARK_DEPTH[8:0];
+
+  genvar e;
+  generate
+    for (e = 0; e < N_LINKERS; e = e + 1) begin : room_g
+      assign branch_room[e] = branch_credits >= (e + 1);
+      assign park_room[e] = park_credits >= 2 * (e + 1);
+    end
+  endgenerate
+  assign park_room[N_LINKERS] = park_credits >= 2 * (N_LINKERS + 1);
+
+  // SEQUENCING
+  reg [3:0] branch_reserved;
+  reg [3:0] branch_released;
+  reg [3:0] park_reserved;
+
+  always @(*) begin
+    branch_reserved = 4'd0;
+    branch_released = 4'd0;
+    park_reserved = 4'd0;
+    for (int k = 0; k < N_LINKERS; k = k + 1)
+      branch_reserved = branch_reserved + {3'd0, branch_reserve[k]};
+    for (int k = 0; k < N_LINKERS; k = k + 1)
+      branch_released = branch_released + {3'd0, branch_release[k]};
+    for (int k = 0; k <= N_LINKERS; k = k + 1)
+      park_reserved = park_reserved + {3'd0, park_reserve[k]};
+  end
+
+  always @(posedge gated_clk) begin
+    if (core_reset) begin
+      phase <= 1'b0;
+      seed_ram_enable <= 1'b0;
+      seed_ram_write <= 1'b0;
+      seed_read_access <= 1'b0;
+      branch_read_access <= 1'b0;
+      seed_read_data <= 1'b0;
+      branch_read_data <= 1'b0;
+      park_ram_enable <= 1'b0;
+      park_ram_write <= 1'b0;
+      park_read_access <= 1'b0;
+      park_read_data <= 1'b0;
+      seed_hold_valid <= 1'b0;
+      branch_hold_valid <= 1'b0;
+      park_hold_valid <= 1'b0;
+      park_hold_marked <= 1'b0;
+      park_last_row <= 12'd0;
+      park_head_row_q <= 12'd0;
+      seed_write_pointer <= 8'd0;
+      seed_read_pointer <= 8'd0;
+      seed_count <= 8'd0;
+      branch_write_pointer <= 6'd0;
+      branch_read_pointer <= 6'd0;
+      branch_count <= 7'd0;
+      park_write_pointer <= 8'd0;
+      park_read_pointer <= 8'd0;
+      park_count <= 9'd0;
+      seed_out_count <= 2'd0;
+      branch_out_count <= 2'd0;
+      park_out_count <= 2'd0;
+      branch_credits <= BRANCH_DEPTH[6:0];
+      park_credits <= PARK_DEPTH[8:0];
+      seed_priority <= 1'b0;
+      seed_read_priority <= 1'b0;
+      branch_pointer <= '0;
+      park_pointer <= '0;
+      seed_frame_count[0] <= 9'd0;
+      seed_frame_count[1] <= 9'd0;
+    end else begin
+      phase <= !phase;
+
+      // seed queue macro
+      seed_ram_enable <= seed_write_now | branch_write_now | seed_read_now | branch_read_now;
+      seed_ram_write <= seed_write_now | branch_write_now;
+      seed_read_access <= seed_read_now;
+      branch_read_access <= branch_read_now;
+      seed_read_data <= seed_read_access;
+      branch_read_data <= branch_read_access;
+      if (seed_write_now) begin
+        seed_ram_address <= seed_write_pointer;
+        seed_ram_data <= seed_hold;
+        seed_write_pointer <= (seed_write_pointer == SEED_DEPTH - 1) ? 8'd0 : seed_write_pointer + 8'd1;
+        seed_priority <= 1'b0;
+      end else if (branch_write_now) begin
+        seed_ram_address <= {2'b11, branch_write_pointer};
+        seed_ram_data <= branch_hold;
+        branch_write_pointer <= branch_write_pointer + 6'd1;
+        seed_priority <= 1'b1;
+      end else if (seed_read_now) begin
+        seed_ram_address <= seed_read_pointer;
+        seed_read_pointer <= (seed_read_pointer == SEED_DEPTH - 1) ? 8'd0 : seed_read_pointer + 8'd1;
+        seed_read_priority <= 1'b0;
+      end else if (branch_read_now) begin
+        seed_ram_address <= {2'b11, branch_read_pointer};
+        branch_read_pointer <= branch_read_pointer + 6'd1;
+        seed_read_priority <= 1'b1;
+      end
+      seed_count <= seed_count + {7'd0, seed_write_now} - {7'd0, seed_read_now};
+      branch_count <= branch_count + {6'd0, branch_write_now} - {6'd0, branch_read_now};
+
+      // park queue macro
+      park_ram_enable <= park_marker_now | park_data_now | park_read_now;
+      park_ram_write <= park_marker_now | park_data_now;
+      park_read_access <= park_read_now;
+      park_read_data <= park_read_access;
+      if (park_marker_now) begin
+        park_ram_address <= park_write_pointer;
+        park_ram_data <= {1'b1, 19'd0, park_hold_row};
+        park_write_pointer <= park_write_pointer + 8'd1;
+        park_last_row <= park_hold_row;
+      end else if (park_data_now) begin
+        park_ram_address <= park_write_pointer;
+        park_ram_data <= {1'b0, park_hold_data};
+        park_write_pointer <= park_write_pointer + 8'd1;
+      end else if (park_read_now) begin
+        park_ram_address <= park_read_pointer;
+        park_read_pointer <= park_read_pointer + 8'd1;
+      end
+      park_count <= park_count + {8'd0, park_marker_now | park_data_now} - {8'd0, park_read_now};
+
+      // holding registers
+      if (seed_valid & seed_ready) begin
+        seed_hold_valid <= 1'b1;
+        seed_hold <= seed_entry;
+      end else if (seed_write_now) begin
+        seed_hold_valid <= 1'b0;
+      end
+      if (branch_accept) begin
+        branch_hold_valid <= 1'b1;
+        branch_hold <= branch_accept_entry;
+        branch_pointer <= (branch_pointer == N_LINKERS - 1) ? '0 : branch_pointer + 1'b1;
+      end else if (branch_write_now) begin
+        branch_hold_valid <= 1'b0;
+      end
+      if (park_accept) begin
+        park_hold_valid <= 1'b1;
+        park_hold_row <= park_accept_row;
+        park_hold_data <= park_accept_data;
+        park_hold_marked <= 1'b0;
+        park_pointer <= (park_pointer == N_LINKERS) ? '0 : park_pointer + 1'b1;
+      end else if (park_data_now) begin
+        park_hold_valid <= 1'b0;
+      end else if (park_marker_now) begin
+        park_hold_marked <= 1'b1;
+      end
+
+      // output stages
+      if (seed_take)
+        seed_out[0] <= seed_out[1];
+      if (seed_arrives & (seed_out_count == {1'b0, seed_take}))
+        seed_out[0] <= seed_ram_read;
+      else if (seed_arrives)
+        seed_out[1] <= seed_ram_read;
+      seed_out_count <= seed_out_count + {1'b0, seed_arrives} - {1'b0, seed_take};
+
+      if (branch_take)
+        branch_out[0] <= branch_out[1];
+      if (branch_arrives & (branch_out_count == {1'b0, branch_take}))
+        branch_out[0] <= seed_ram_read;
+      else if (branch_arrives)
+        branch_out[1] <= seed_ram_read;
+      branch_out_count <= branch_out_count + {1'b0, branch_arrives} - {1'b0, branch_take};
+
+      if (park_pop)
+        park_out[0] <= park_out[1];
+      if (park_arrives & (park_out_count == {1'b0, park_pop}))
+        park_out[0] <= park_ram_read;
+      else if (park_arrives)
+        park_out[1] <= park_ram_read;
+      park_out_count <= park_out_count + {1'b0, park_arrives} - {1'b0, park_pop};
+      if (park_marker_head)
+        park_head_row_q <= park_out[0][11:0];
+
+      // A parked entry reserves two words, for itself and a row marker. The marker's word comes back when
+      // no marker was needed, and every word comes back when it is read.
+      branch_credits <= branch_credits - {3'd0, branch_reserved} + {3'd0, branch_released};
+      park_credits <= park_credits - {4'd0, park_reserved, 1'b0}
+                    + {8'd0, park_data_now & !park_hold_marked} + {8'd0, park_read_now};
+
+      // seed entries by frame bit
+      for (int k = 0; k < 2; k = k + 1) begin
+        seed_frame_count[k] <= seed_frame_count[k]
+                             + {8'd0, seed_valid & seed_ready & (seed_entry[31] == k[0])}
+                             - {8'd0, seed_take & (seed_out[0][31] == k[0])};
+      end
+    end
+  end
+
+  // PROTECTION
+  // A frame's seed entries need every row from the one above the oldest entry to the one below the newest,
+  // since the next frame overwrites the banks in bank order and not in row order. The row below the newest
+  // entry is left out while it is not yet written, or the writer could never write it.
+  reg  [31:0] seed_protect;
+
+  always @(posedge gated_clk) begin
+    for (int k = 0; k < 2; k = k + 1) begin
+      if (core_reset) begin
+        seed_floor[k] <= 8'd0;
+        seed_top[k] <= 8'd0;
+      end else begin
+        if ((seed_out_count != 2'd0) & (seed_out[0][31] == k[0]))
+          seed_floor[k] <= seed_out[0][30:23];
+        else if (seed_valid & seed_ready & (seed_entry[31] == k[0]) & (seed_frame_count[k] == 9'd0))
+          seed_floor[k] <= seed_entry[30:23];
+        if (seed_valid & seed_ready & (seed_entry[31] == k[0]))
+          seed_top[k] <= seed_entry[30:23];
+      end
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    reg [31:0] mask;
+    reg [7:0]  span;
+    reg [4:0]  distance;
+    reg        below_written;
+    mask = 32'd0;
+    for (int k = 0; k < 2; k = k + 1) begin
+      below_written = (writer_frame_bit != k[0]) | ((writer_rows - seed_top[k]) >= 8'd2);
+      span = seed_top[k] - seed_floor[k] + (below_written ? 8'd3 : 8'd2);
+      for (int b = 0; b < 32; b = b + 1) begin
+        distance = b[4:0] - (seed_floor[k][4:0] - 5'd1);
+        if ((seed_frame_count[k] != 9'd0) & ((span >= 8'd32) | ({3'd0, distance} < span)))
+          mask[b] = 1'b1;
+      end
+    end
+    if (core_reset)
+      seed_protect <= 32'd0;
+    else
+      seed_protect <= mask;
+  end
+
+  // Waiting branch entries are counted by the bank of their pixel's row, and each guards its window's
+  // three banks.
+  always @(posedge gated_clk) begin
+    for (int b = 0; b < 32; b = b + 1) begin
+      if (core_reset)
+        branch_bank_count[b] <= 7'd0;
+      else
+        branch_bank_count[b] <= branch_bank_count[b]
+                              + {6'd0, branch_accept & (branch_accept_entry[31:27] == b[4:0])}
+                              - {6'd0, branch_take & (branch_out[0][31:27] == b[4:0])};
+    end
+  end
+
+  always @(*) begin
+    protect = seed_protect;
+    for (int b = 0; b < 32; b = b + 1) begin
+      if ((branch_bank_count[(b + 31) % 32] != 7'd0) | (branch_bank_count[b] != 7'd0)
+          | (branch_bank_count[(b + 1) % 32] != 7'd0))
+        protect[b] = 1'b1;
+    end
+  end
+
+endmodule
