@@ -100,8 +100,9 @@ module hsce_linker #(
   // REQUEST, ACCESS AND DATA STAGES
   reg         request_q;
   reg         request_context;
-  reg         request_half;
+  reg         request_half;              // the second request of a two-word step
   reg         request_two;
+  reg         request_step_claim;
   reg  [4:0]  request_base_q;
   reg  [7:0]  request_word_q;
   reg         request_claim_q;
@@ -109,12 +110,14 @@ module hsce_linker #(
   reg         access_valid;
   reg         access_context;
   reg         access_half;
+  reg         access_other;
   reg         access_last;
   reg  [4:0]  access_base;
   reg  [2:0]  access_byte;
   reg         data_valid;
   reg         data_context;
   reg         data_half;
+  reg         data_other;
   reg         data_last;
   reg  [4:0]  data_base;
   reg  [2:0]  data_byte;
@@ -148,8 +151,8 @@ module hsce_linker #(
   );
 
   // DATA STAGE
-  // The returned words cross into the window of the context whose step is in the data stage. A second
-  // word only adds the column across the word boundary.
+  // The returned words cross into the window of the context whose step is in the data stage. The word
+  // across a boundary only adds its one column.
   wire [4:0]  middle_bank = data_base + 5'd1;
   wire [4:0]  down_bank = data_base + 5'd2;
   wire [7:0]  open_up = bank_open[data_base];
@@ -157,11 +160,11 @@ module hsce_linker #(
   wire [7:0]  open_down = bank_open[down_bank];
   wire [6:0]  field_middle = bank_field[middle_bank];
 
-  function automatic [2:0] columns(input [7:0] open_word, input [2:0] lane, input half);
+  function automatic [2:0] columns(input [7:0] open_word, input [2:0] lane, input other);
     reg [9:0] padded;
     begin
       padded = {1'b0, open_word, 1'b0};
-      if (!half)
+      if (!other)
         columns = padded[{1'b0, lane} +: 3];
       else if (lane == 3'd0)
         columns = {2'b00, open_word[7]};
@@ -170,9 +173,9 @@ module hsce_linker #(
     end
   endfunction
 
-  wire [2:0]  returned_up = columns(open_up, data_byte, data_half);
-  wire [2:0]  returned_middle = columns(open_middle, data_byte, data_half);
-  wire [2:0]  returned_down = columns(open_down, data_byte, data_half);
+  wire [2:0]  returned_up = columns(open_up, data_byte, data_other);
+  wire [2:0]  returned_middle = columns(open_middle, data_byte, data_other);
+  wire [2:0]  returned_down = columns(open_down, data_byte, data_other);
   wire        returned_lost = (bank_frame_bit[data_base] != link_frame_bit)
                             | (bank_frame_bit[middle_bank] != link_frame_bit)
                             | (bank_frame_bit[down_bank] != link_frame_bit);
@@ -270,7 +273,8 @@ module hsce_linker #(
 
   // REQUEST LOADING
   // The grant comes late in the cycle, so the next request is chosen without it and the grant only
-  // selects whether it is taken.
+  // selects whether it is taken. A two-word step reads the word across the boundary first and claims in
+  // its second request, so that the claim's write-back falls after the step's own accesses.
   wire        wait_0 = state[0] == WAIT;
   wire        wait_1 = state[1] == WAIT;
   wire        load_choose = fire & go_on;
@@ -285,6 +289,7 @@ module hsce_linker #(
   wire [10:0] load_column = load_choose ? next_column : column[wait_context];
   wire        load_claim = load_choose | claim[wait_context];
   wire        load_context = load_choose ? chosen : wait_context;
+  wire        load_two = (load_column[2:0] == 3'd0) | (load_column[2:0] == 3'd7);
 
   // NEW WORK
   assign free = (state[0] == IDLE) | (state[1] == IDLE);
@@ -343,16 +348,18 @@ module hsce_linker #(
       // request register
       if (request_q & grant & request_two & !request_half) begin
         request_half <= 1'b1;
-        request_claim_q <= 1'b0;
-        request_word_q <= (request_byte_q == 3'd0) ? request_word_q - 8'd1 : request_word_q + 8'd1;
+        request_claim_q <= request_step_claim;
+        request_word_q <= (request_byte_q == 3'd0) ? request_word_q + 8'd1 : request_word_q - 8'd1;
       end else if ((load_choose | load_wait) & request_free) begin
         request_q <= 1'b1;
         request_context <= load_context;
         request_half <= 1'b0;
-        request_two <= (load_column[2:0] == 3'd0) | (load_column[2:0] == 3'd7);
+        request_two <= load_two;
+        request_step_claim <= load_claim;
         request_base_q <= load_bank - 5'd1;
-        request_word_q <= load_column[10:3];
-        request_claim_q <= load_claim;
+        request_word_q <= !load_two ? load_column[10:3]
+                        : ((load_column[2:0] == 3'd0) ? load_column[10:3] - 8'd1 : load_column[10:3] + 8'd1);
+        request_claim_q <= load_claim & !load_two;
         request_byte_q <= load_column[2:0];
       end else if (request_free) begin
         request_q <= 1'b0;
@@ -362,12 +369,14 @@ module hsce_linker #(
       access_valid <= request_q & grant;
       access_context <= request_context;
       access_half <= request_half;
+      access_other <= request_two & !request_half;
       access_last <= !request_two | request_half;
       access_base <= request_base_q;
       access_byte <= request_byte_q;
       data_valid <= access_valid;
       data_context <= access_context;
       data_half <= access_half;
+      data_other <= access_other;
       data_last <= access_last;
       data_base <= access_base;
       data_byte <= access_byte;
@@ -377,14 +386,15 @@ module hsce_linker #(
           window_up[data_context] <= returned_up;
           window_middle[data_context] <= returned_middle;
           window_down[data_context] <= returned_down;
-          window_field[data_context] <= field_middle;
           window_lost[data_context] <= returned_lost;
         end else begin
-          window_lost[data_context] <= window_lost[data_context] | returned_lost;
           window_up[data_context] <= window_up[data_context] | returned_up;
           window_middle[data_context] <= window_middle[data_context] | returned_middle;
           window_down[data_context] <= window_down[data_context] | returned_down;
+          window_lost[data_context] <= window_lost[data_context] | returned_lost;
         end
+        if (!data_other)
+          window_field[data_context] <= field_middle;
         if (data_last)
           state[data_context] <= READY;
       end
