@@ -210,22 +210,27 @@ module hsce_linker #(
     .next_turn       (next_turn)
   );
 
-  // next centre
-  reg  [11:0] next_row;
-  reg  [10:0] next_column;
-  reg         step_down;
-  reg         step_up;
-
-  always @(*) begin
-    step_down = (next_direction == 3'd1) | (next_direction == 3'd2) | (next_direction == 3'd3);
-    step_up = (next_direction == 3'd5) | (next_direction == 3'd6) | (next_direction == 3'd7);
-    next_row = centre_row + (step_down ? 12'd1 : 12'd0) - (step_up ? 12'd1 : 12'd0);
-    case (next_direction)
-      3'd0, 3'd1, 3'd7: next_column = centre_column + 11'd1;
-      3'd3, 3'd4, 3'd5: next_column = centre_column - 11'd1;
-      default: next_column = centre_column;
-    endcase
-  end
+  // NEXT CENTRE
+  // The neighbouring rows, words and banks come from the centre's registers alongside the choice, which
+  // then only selects among them.
+  wire        step_down = (next_direction == 3'd1) | (next_direction == 3'd2) | (next_direction == 3'd3);
+  wire        step_up = (next_direction == 3'd5) | (next_direction == 3'd6) | (next_direction == 3'd7);
+  wire        step_east = (next_direction == 3'd0) | (next_direction == 3'd1) | (next_direction == 3'd7);
+  wire        step_west = (next_direction == 3'd3) | (next_direction == 3'd4) | (next_direction == 3'd5);
+  wire [11:0] row_above = centre_row - 12'd1;
+  wire [11:0] row_below = centre_row + 12'd1;
+  wire [7:0]  centre_word = centre_column[10:3];
+  wire [7:0]  word_before = centre_word - 8'd1;
+  wire [7:0]  word_after = centre_word + 8'd1;
+  wire [2:0]  centre_lane = centre_column[2:0];
+  wire        carry = step_east & (centre_lane == 3'd7);
+  wire        borrow = step_west & (centre_lane == 3'd0);
+  wire [2:0]  next_lane = centre_lane + (step_east ? 3'd1 : 3'd0) - (step_west ? 3'd1 : 3'd0);
+  wire [7:0]  next_word = carry ? word_after : (borrow ? word_before : centre_word);
+  wire [7:0]  next_other_word = (carry | borrow) ? centre_word : ((next_lane == 3'd0) ? word_before : word_after);
+  wire [11:0] next_row = step_down ? row_below : (step_up ? row_above : centre_row);
+  wire [10:0] next_column = {next_word, next_lane};
+  wire [4:0]  next_base = step_down ? centre_row[4:0] : (step_up ? centre_row[4:0] - 5'd2 : centre_row[4:0] - 5'd1);
 
   // A step down needs the row below the next centre. A step up takes in the row above it, which must
   // still be in its bank with a row of margin against the writer.
@@ -250,9 +255,11 @@ module hsce_linker #(
   wire        push_branch = want_branch & !branch_full & !(!centre_claim & (park | gone));
   wire        push_park = park & !park_full;
 
-  wire        point_free = !point_q | point_ready;
-  wire        branch_free = !branch_q | branch_ready;
-  wire        park_free = !park_q | park_ready;
+  // The output and push registers are taken as free only when empty, which keeps the output's and the
+  // queues' ready signals out of the choose stage.
+  wire        point_free = !point_q;
+  wire        branch_free = !branch_q;
+  wire        park_free = !park_q;
   wire        fire = choose_valid & (!emit_old | point_free) & (!push_branch | branch_free)
                    & (!push_park | park_free);
 
@@ -285,11 +292,15 @@ module hsce_linker #(
   wire        choose_request = load_choose & request_free;
   wire        wait_request = load_wait & request_free;
 
-  wire [4:0]  load_bank = load_choose ? next_row[4:0] : row[wait_context][4:0];
-  wire [10:0] load_column = load_choose ? next_column : column[wait_context];
+  wire [10:0] wait_column = column[wait_context];
+  wire [7:0]  wait_other_word = (wait_column[2:0] == 3'd0) ? wait_column[10:3] - 8'd1 : wait_column[10:3] + 8'd1;
+  wire [4:0]  load_base = load_choose ? next_base : row[wait_context][4:0] - 5'd1;
+  wire [2:0]  load_lane = load_choose ? next_lane : wait_column[2:0];
+  wire [7:0]  load_word = load_choose ? next_word : wait_column[10:3];
+  wire [7:0]  load_other_word = load_choose ? next_other_word : wait_other_word;
   wire        load_claim = load_choose | claim[wait_context];
   wire        load_context = load_choose ? chosen : wait_context;
-  wire        load_two = (load_column[2:0] == 3'd0) | (load_column[2:0] == 3'd7);
+  wire        load_two = (load_lane == 3'd0) | (load_lane == 3'd7);
 
   // NEW WORK
   assign free = (state[0] == IDLE) | (state[1] == IDLE);
@@ -356,11 +367,10 @@ module hsce_linker #(
         request_half <= 1'b0;
         request_two <= load_two;
         request_step_claim <= load_claim;
-        request_base_q <= load_bank - 5'd1;
-        request_word_q <= !load_two ? load_column[10:3]
-                        : ((load_column[2:0] == 3'd0) ? load_column[10:3] - 8'd1 : load_column[10:3] + 8'd1);
+        request_base_q <= load_base;
+        request_word_q <= load_two ? load_other_word : load_word;
         request_claim_q <= load_claim & !load_two;
-        request_byte_q <= load_column[2:0];
+        request_byte_q <= load_lane;
       end else if (request_free) begin
         request_q <= 1'b0;
       end

@@ -111,8 +111,13 @@ module hsce_queues #(
   reg [11:0] park_head_row_q;
 
   // credits
+  // Reservations and releases from the engines are registered before they reach the credits, and a
+  // reservation still in that register already counts against the room.
   reg [6:0]  branch_credits;
   reg [8:0]  park_credits;
+  reg [N_LINKERS-1:0] branch_reserve_q;
+  reg [N_LINKERS-1:0] branch_release_q;
+  reg [N_LINKERS:0]   park_reserve_q;
   reg        seed_priority;          // 1: seeds write first
   reg        seed_read_priority;
   reg [$clog2(N_LINKERS+1)-1:0] branch_pointer;
@@ -129,7 +134,8 @@ module hsce_queues #(
               | (seed_count != 8'd0) | (branch_count != 7'd0) | (park_count != 9'd0)
               | (seed_out_count != 2'd0) | (branch_out_count != 2'd0) | (park_out_count != 2'd0)
               | seed_ram_enable | park_ram_enable | seed_read_data | branch_read_data | park_read_data
-              | (branch_credits != BRANCH_DEPTH[6:0]) | (park_credits != PARK_DEPTH[8:0]);
+              | (branch_credits != BRANCH_DEPTH[6:0]) | (park_credits != PARK_DEPTH[8:0])
+              | (|branch_reserve_q) | (|branch_release_q) | (|park_reserve_q);
 
   hsce_clock_gate u_clock_gate (
     .clk         (clk),
@@ -243,18 +249,21 @@ module hsce_queues #(
   assign seed_crowded = seed_count >= SEED_CROWDED[7:0];
   assign seed_pending[0] = seed_frame_count[0] != 9'd0;
   assign seed_pending[1] = seed_frame_count[1] != 9'd0;
-  assign branch_empty = branch_credits == BRANCH_DEPTH[6:0];
+  assign branch_empty = (branch_credits == BRANCH_DEPTH[6:0]) & !(|branch_reserve_q) & !(|branch_release_q);
   assign branch_crowded = branch_credits <= BRANCH_DEPTH[6:0] / 2;
-  assign park_empty = park_credits == PARK_DEPTH[8:0];
+  assign park_empty = (park_credits == PARK_DEPTH[8:0]) & !(|park_reserve_q);
+
+  wire [6:0] branch_space = branch_credits - {3'd0, branch_reserved};
+  wire [8:0] park_space = park_credits - {4'd0, park_reserved, 1'b0};
 
   genvar e;
   generate
     for (e = 0; e < N_LINKERS; e = e + 1) begin : room_g
-      assign branch_room[e] = branch_credits >= (e + 1);
-      assign park_room[e] = park_credits >= 2 * (e + 1);
+      assign branch_room[e] = branch_space >= (e + 1);
+      assign park_room[e] = park_space >= 2 * (e + 1);
     end
   endgenerate
-  assign park_room[N_LINKERS] = park_credits >= 2 * (N_LINKERS + 1);
+  assign park_room[N_LINKERS] = park_space >= 2 * (N_LINKERS + 1);
 
   // SEQUENCING
   reg [3:0] branch_reserved;
@@ -266,11 +275,11 @@ module hsce_queues #(
     branch_released = 4'd0;
     park_reserved = 4'd0;
     for (int k = 0; k < N_LINKERS; k = k + 1)
-      branch_reserved = branch_reserved + {3'd0, branch_reserve[k]};
+      branch_reserved = branch_reserved + {3'd0, branch_reserve_q[k]};
     for (int k = 0; k < N_LINKERS; k = k + 1)
-      branch_released = branch_released + {3'd0, branch_release[k]};
+      branch_released = branch_released + {3'd0, branch_release_q[k]};
     for (int k = 0; k <= N_LINKERS; k = k + 1)
-      park_reserved = park_reserved + {3'd0, park_reserve[k]};
+      park_reserved = park_reserved + {3'd0, park_reserve_q[k]};
   end
 
   always @(posedge gated_clk) begin
@@ -306,6 +315,9 @@ module hsce_queues #(
       park_out_count <= 2'd0;
       branch_credits <= BRANCH_DEPTH[6:0];
       park_credits <= PARK_DEPTH[8:0];
+      branch_reserve_q <= '0;
+      branch_release_q <= '0;
+      park_reserve_q <= '0;
       seed_priority <= 1'b0;
       seed_read_priority <= 1'b0;
       branch_pointer <= '0;
@@ -419,6 +431,9 @@ module hsce_queues #(
 
       // A parked entry reserves two words, for itself and a row marker. The marker's word comes back when
       // no marker was needed, and every word comes back when it is read.
+      branch_reserve_q <= branch_reserve;
+      branch_release_q <= branch_release;
+      park_reserve_q <= park_reserve;
       branch_credits <= branch_credits - {3'd0, branch_reserved} + {3'd0, branch_released};
       park_credits <= park_credits - {4'd0, park_reserved, 1'b0}
                     + {8'd0, park_data_now & !park_hold_marked} + {8'd0, park_read_now};
