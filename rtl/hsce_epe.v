@@ -540,9 +540,10 @@ module hsce_epe (
 
   // STATISTICS
   // A word holds count (12:0), minimum (25:13), maximum (38:26) and sum (62:39),
-  // and an all-zero word is an empty gauge. The result of each update is kept
-  // two more cycles and forwarded, because the next read of the same gauge
-  // can be issued before the write lands.
+  // and an all-zero word is an empty gauge. The word read is registered before
+  // it is folded, and each result is kept three more cycles and forwarded,
+  // because the next three reads of the same gauge are issued before its write
+  // lands.
   reg               u0_valid;
   reg        [7:0]  u0_gauge;
   reg signed [12:0] u0_deviation;
@@ -564,12 +565,18 @@ module hsce_epe (
   reg               u1_valid;
   reg        [7:0]  u1_gauge;
   reg signed [12:0] u1_deviation;
+  reg               fold_valid;
+  reg        [7:0]  fold_gauge;
+  reg signed [12:0] fold_deviation;
+  reg        [62:0] fold_read;
   reg               u2_valid;
   reg        [7:0]  u2_gauge;
   reg        [62:0] u2_stats;
   reg               u3_valid;
   reg        [7:0]  u3_gauge;
   reg        [62:0] u3_stats;
+  reg               u4_valid;
+  reg        [62:0] u4_stats;
   reg               r0_valid;
   reg        [7:0]  r0_gauge;
   reg               r1_valid;
@@ -599,27 +606,34 @@ module hsce_epe (
   always @(posedge gated_clk) begin
     if (core_reset) begin
       u1_valid <= 1'b0;
+      fold_valid <= 1'b0;
       u2_valid <= 1'b0;
       u3_valid <= 1'b0;
+      u4_valid <= 1'b0;
     end else begin
       u1_valid <= u0_valid;
-      u2_valid <= u1_valid;
+      fold_valid <= u1_valid;
+      u2_valid <= fold_valid;
       u3_valid <= u2_valid;
+      u4_valid <= u3_valid;
     end
   end
 
-  wire [62:0] u1_read = u1_gauge[0] ? stats_data[1][62:0] : stats_data[0][62:0];
-  wire [62:0] u1_base = u2_valid && u2_gauge == u1_gauge ? u2_stats
-                      : u3_valid && u3_gauge == u1_gauge ? u3_stats : u1_read;
+  // The forwarding choice is made a cycle ahead, against the results that
+  // will stand in U2 to U4 when this point folds.
+  reg         fold_from_u2;
+  reg         fold_from_u3;
+  reg         fold_from_u4;
+  wire [62:0] fold_base = fold_from_u2 ? u2_stats : fold_from_u3 ? u3_stats : fold_from_u4 ? u4_stats : fold_read;
 
-  wire        [12:0] base_count = u1_base[12:0];
-  wire signed [12:0] base_minimum = u1_base[25:13];
-  wire signed [12:0] base_maximum = u1_base[38:26];
-  wire signed [23:0] base_sum = u1_base[62:39];
+  wire        [12:0] base_count = fold_base[12:0];
+  wire signed [12:0] base_minimum = fold_base[25:13];
+  wire signed [12:0] base_maximum = fold_base[38:26];
+  wire signed [23:0] base_sum = fold_base[62:39];
   wire               base_empty = base_count == 13'd0;
-  wire signed [12:0] new_minimum = base_empty || u1_deviation < base_minimum ? u1_deviation : base_minimum;
-  wire signed [12:0] new_maximum = base_empty || u1_deviation > base_maximum ? u1_deviation : base_maximum;
-  wire signed [23:0] new_sum = base_sum + {{11{u1_deviation[12]}}, u1_deviation};
+  wire signed [12:0] new_minimum = base_empty || fold_deviation < base_minimum ? fold_deviation : base_minimum;
+  wire signed [12:0] new_maximum = base_empty || fold_deviation > base_maximum ? fold_deviation : base_maximum;
+  wire signed [23:0] new_sum = base_sum + {{11{fold_deviation[12]}}, fold_deviation};
   wire        [12:0] new_count = base_count + 13'd1;
 
   always @(posedge gated_clk) begin
@@ -628,13 +642,23 @@ module hsce_epe (
       u1_deviation <= u0_deviation;
     end
     if (u1_valid) begin
-      u2_gauge <= u1_gauge;
+      fold_gauge <= u1_gauge;
+      fold_deviation <= u1_deviation;
+      fold_read <= u1_gauge[0] ? stats_data[1][62:0] : stats_data[0][62:0];
+      fold_from_u2 <= fold_valid && fold_gauge == u1_gauge;
+      fold_from_u3 <= u2_valid && u2_gauge == u1_gauge;
+      fold_from_u4 <= u3_valid && u3_gauge == u1_gauge;
+    end
+    if (fold_valid) begin
+      u2_gauge <= fold_gauge;
       u2_stats <= {new_sum, new_maximum, new_minimum, new_count};
     end
     if (u2_valid) begin
       u3_gauge <= u2_gauge;
       u3_stats <= u2_stats;
     end
+    if (u3_valid)
+      u4_stats <= u3_stats;
   end
 
   // The macros hold no reset, so both are written with empty words after a
@@ -662,7 +686,7 @@ module hsce_epe (
   wire        result_issue = result_state == READ && next_gauge != list_count[meas_bit]
                              && beats_claimed < {2'b01, beat_pop};
   wire        pipeline_idle = point_count == 2'd0 && !q1_valid && !q2_valid && !q3_valid && !q4_valid
-                              && !q5_valid && !u0_valid && !u1_valid && !u2_valid && !fill_busy;
+                              && !q5_valid && !u0_valid && !u1_valid && !fold_valid && !u2_valid && !fill_busy;
 
   assign release_list = result_state == RESULT;
 
@@ -759,7 +783,7 @@ module hsce_epe (
   assign busy = port_take | (|queue_count) | (|load_state) | pair_pending
                 | epe_point_valid | (|point_count) | (epe_point_ready ^ point_ready_next) | fill_busy
                 | q1_valid | q2_valid | q3_valid | q4_valid | q5_valid
-                | u0_valid | u1_valid | u2_valid | u3_valid
+                | u0_valid | u1_valid | fold_valid | u2_valid | u3_valid | u4_valid
                 | (|result_state) | epe_frame_done | clearing;
 
 endmodule

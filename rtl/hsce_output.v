@@ -106,9 +106,16 @@ module hsce_output #(
         m_rec_tlast <= merge_last;
       end
     end else if (merge_taken) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // The skid register takes every beat that leaves the merge register, so that
+  // m_rec_tready steers only the output register and the skid's valid.
+  always @(posedge gated_clk) begin
+    if (merge_taken) begin
       skid_data <= merge_data;
       skid_last <= merge_last;
-      skid_valid <= 1'b1;
     end
   end
 
