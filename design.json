@@ -21,7 +21,7 @@
   "model": "model/hsce_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": "bench_pixels_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Zip CPU integer divide"]}
 }
