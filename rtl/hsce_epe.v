@@ -1,4 +1,4 @@
-// Edge placement unit: gauge lists, point matching, gauge statistics and results.
+// Edge placement error unit: gauge lists, point matching, gauge statistics and results.
 module hsce_epe (
   input  wire             clk,
   input  wire             core_reset,
@@ -26,8 +26,8 @@ module hsce_epe (
   output wire [8:0]       gauges_accepted
 );
 
-  localparam [1:0] LOAD = 2'd0;
-  localparam [1:0] FINISH = 2'd1;
+  localparam LOAD = 1'b0;
+  localparam FINISH = 1'b1;
 
   localparam [2:0] MEASURE = 3'd0;
   localparam [2:0] SETTLE = 3'd1;
@@ -121,7 +121,7 @@ module hsce_epe (
   end
 
   // LOADER
-  reg  [1:0]  load_state;
+  reg         load_state;
   reg  [8:0]  load_count;
   reg  [7:0]  load_errors;
   reg  [10:0] last_tile;
@@ -135,7 +135,16 @@ module hsce_epe (
   reg  [6:0]  pending_word;
   reg  [27:0] pending_pair;
 
-  wire [26:0] head = queue_data[queue_read];
+  reg  [26:0] head;
+
+  always @* begin
+    case (queue_read)
+      2'd0:    head = queue_data[0];
+      2'd1:    head = queue_data[1];
+      default: head = queue_data[2];
+    endcase
+  end
+
   wire [10:0] head_x = head[10:0];
   wire [11:0] head_y = head[22:11];
   wire [1:0]  head_normal = head[24:23];
@@ -298,7 +307,7 @@ module hsce_epe (
   // Four tile rows are kept, one a slot by the row's two low bits. Points come
   // near the traced rows, so a miss costs one buffer read a tile row.
   reg  [3:0]       slot_valid;
-  reg  [3:0][5:0]  slot_row;
+  reg  [3:0][3:0]  slot_row;
   reg  [3:0][31:0] slot_mask;
   reg  [3:0][7:0]  slot_first;
   reg              fill_busy;
@@ -314,7 +323,7 @@ module hsce_epe (
   wire [1:0]  point_slot = point_row[1:0];
   wire        point_waiting = point_count != 2'd0;
   wire        point_in_row = row_present[meas_bit][point_row];
-  wire        point_hit = slot_valid[point_slot] && slot_row[point_slot] == point_row;
+  wire        point_hit = slot_valid[point_slot] && slot_row[point_slot] == point_row[5:2];
   wire        point_miss = point_waiting && point_in_row && !point_hit;
 
   assign point_pop = point_waiting && (!point_in_row || point_hit);
@@ -454,7 +463,7 @@ module hsce_epe (
 
   always @(posedge gated_clk) begin
     if (fill_issued) begin
-      slot_row[fill_row[1:0]] <= fill_row;
+      slot_row[fill_row[1:0]] <= fill_row[5:2];
       slot_mask[fill_row[1:0]] <= measured_word[31:0];
       slot_first[fill_row[1:0]] <= measured_word[39:32];
     end
@@ -780,7 +789,7 @@ module hsce_epe (
   assign gauges_accepted = list_count[meas_bit];
 
   // ACTIVITY
-  assign busy = port_take | (|queue_count) | (|load_state) | pair_pending
+  assign busy = port_take | (|queue_count) | load_state | pair_pending
                 | epe_point_valid | (|point_count) | (epe_point_ready ^ point_ready_next) | fill_busy
                 | q1_valid | q2_valid | q3_valid | q4_valid | q5_valid
                 | u0_valid | u1_valid | fold_valid | u2_valid | u3_valid | u4_valid

@@ -119,32 +119,36 @@ module hsce_output #(
     end
   end
 
-  wire frame_sent = m_rec_tvalid && m_rec_tready && m_rec_tlast;
+  // The frame-end transfer is registered once before the counts and the
+  // release act on it, to keep m_rec_tready off their paths.
+  reg frame_sent;
+
+  always @(posedge gated_clk) begin
+    if (core_reset)
+      frame_sent <= 1'b0;
+    else
+      frame_sent <= m_rec_tvalid && m_rec_tready && m_rec_tlast;
+  end
 
   // POINT SLOTS
   reg  [N_LINKERS-1:0][63:0] slot_data;
   wire [N_LINKERS-1:0]       slot_push = point_valid & point_ready;
 
   // ROTATING PRIORITY
-  reg  [N_LINKERS-1:0] grant;
+  // The lowest valid slot above the last grant wins, else the lowest valid one.
+  reg  [N_LINKERS-1:0]  after_last;
   reg  [GRANT_BITS-1:0] last_grant;
-  integer              candidate;
-  reg                  found;
-  integer              k;
+  integer               k;
 
   always @* begin
-    grant = {N_LINKERS{1'b0}};
-    found = 1'b0;
-    for (k = 1; k <= N_LINKERS; k = k + 1) begin
-      candidate = {{(32-GRANT_BITS){1'b0}}, last_grant} + k;
-      if (candidate >= N_LINKERS)
-        candidate = candidate - N_LINKERS;
-      if (!found && slot_valid[candidate]) begin
-        grant[candidate] = 1'b1;
-        found = 1'b1;
-      end
-    end
+    for (k = 0; k < N_LINKERS; k = k + 1)
+      after_last[k] = k > last_grant;
   end
+
+  wire [N_LINKERS-1:0] upper_valid = slot_valid & after_last;
+  wire [N_LINKERS-1:0] contenders = (|upper_valid) ? upper_valid : slot_valid;
+  wire [N_LINKERS-1:0] grant = contenders & ~(contenders - {{(N_LINKERS-1){1'b0}}, 1'b1});
+  wire                 found = |slot_valid;
 
   reg [63:0] chosen;
   integer    i;
