@@ -268,8 +268,10 @@ Contours and segments
 
 Parking and truncation
    A trace whose next window needs a row not yet written parks, and wakes when eight rows (``LINK_LAG``)
-   beyond it are written, or at the frame's end. A woken trace whose window has been overwritten, and a
-   trace that finds its ring full, end with a truncation. Each counts one in the frame-end record.
+   beyond it are written, or at the frame's end. A woken trace whose window has been overwritten, a trace
+   that climbs into a row that the writer has already replaced, and a trace that finds its ring full, end
+   with a truncation. Each counts one in the frame-end record. A row counts as replaced from the cycle in
+   which the writer starts to overwrite its bank.
 
 Gauges
 ------
@@ -568,7 +570,8 @@ Where requests meet
      - Outcome
    * - edge-map banks
      - steps of several contexts, the writer and the seed dispatcher in one cycle
-     - one rotating priority order grants whole steps only; which step goes first is free
+     - one rotating priority order grants whole steps only; which step goes first is free, and the step on
+       top waits only for banks held by steps granted earlier
    * - one pixel
      - two contexts claim it
      - exactly one claim succeeds; which one is free
