@@ -1,0 +1,2310 @@
+`timescale 1ns/1ps
+
+module hsce_tb;
+
+  localparam int WIDTH = 2048;
+  localparam int BEATS_PER_ROW = 256;
+  localparam int MAX_ROWS = 4096;
+  localparam int MAX_FRAMES = 1024;
+  localparam int MAX_FAILURES = 25;
+  localparam real RESET_WINDOW_NS = 1.0;
+  localparam int CONFIG_SETTLE_CYCLES = 300;      // frame open to the earliest write for the next frame
+
+  // PORTS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic [127:0] s_pix_tdata = '0;
+  logic         s_pix_tvalid = 1'b0;
+  wire          s_pix_tready;
+  logic         s_pix_tlast = 1'b0;
+  logic [1:0]   s_pix_tuser = '0;
+  logic [63:0]  s_gauge_tdata = '0;
+  logic         s_gauge_tvalid = 1'b0;
+  wire          s_gauge_tready;
+  logic         s_gauge_tlast = 1'b0;
+  wire  [127:0] m_rec_tdata;
+  wire          m_rec_tvalid;
+  logic         m_rec_tready = 1'b0;
+  wire          m_rec_tlast;
+  logic         ring_clk = 1'b0;
+  logic         ring_rst_n = 1'b1;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_in_valid = 1'b0;
+  wire  [7:0]   ring_out_data;
+  wire          ring_out_valid;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [16:0]  scan_in = '0;
+  wire  [16:0]  scan_out;
+
+  hsce dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_pix_tdata    (s_pix_tdata),
+    .s_pix_tvalid   (s_pix_tvalid),
+    .s_pix_tready   (s_pix_tready),
+    .s_pix_tlast    (s_pix_tlast),
+    .s_pix_tuser    (s_pix_tuser),
+    .s_gauge_tdata  (s_gauge_tdata),
+    .s_gauge_tvalid (s_gauge_tvalid),
+    .s_gauge_tready (s_gauge_tready),
+    .s_gauge_tlast  (s_gauge_tlast),
+    .m_rec_tdata    (m_rec_tdata),
+    .m_rec_tvalid   (m_rec_tvalid),
+    .m_rec_tready   (m_rec_tready),
+    .m_rec_tlast    (m_rec_tlast),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // FAILURES
+  int unsigned failures = 0;
+  string test_name = "";
+  string scenario = "start";
+
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures in +test=%s", failures, test_name);
+      $error("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL [%s] at %0.3f ns: %s", scenario, $realtime, message);
+    if (failures >= MAX_FAILURES)
+      finish_run();
+  endtask
+
+  task automatic note(input string message);
+    $display("[%s] at %0.3f ns: %s", scenario, $realtime, message);
+  endtask
+
+  // CLOCKS
+  real period_ns = 0.909;
+  real ring_period_ns = 10.0;
+  realtime clk_rise_ns = -1.0;
+  realtime ring_rise_ns = -1.0;
+  real ring_phase_ns = 3.1416;
+  int unsigned seed = 1;
+  longint unsigned cycle = 0;
+
+  initial begin : core_clock
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1'b1;
+      clk_rise_ns = $realtime;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts at a fraction of a nanosecond that differs by seed, so the two clocks keep no fixed phase
+  initial begin : ring_clock
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    ring_phase_ns = 2.0 + real'($urandom % 6000) / 1000.0 + 0.0371;
+    #(ring_phase_ns);
+    forever begin
+      ring_clk = 1'b1;
+      ring_rise_ns = $realtime;
+      #(ring_period_ns / 2.0) ring_clk = 1'b0;
+      #(ring_period_ns / 2.0);
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // RESET TRACKING
+  realtime core_fall_ns = 0.0;
+  realtime ring_fall_ns = 0.0;
+  int unsigned core_epoch = 0;
+  int unsigned ring_epoch = 0;
+  int core_since_rise = 0;                  // clk edges seen with rst_n high
+  int ring_since_rise = 0;                  // ring_clk edges seen with ring_rst_n high
+  bit core_started = 1'b0;                  // rst_n has fallen once
+  bit ring_started = 1'b0;
+  bit core_garbage = 1'b0;                  // random values on the core inputs
+  bit ring_garbage = 1'b0;
+  int unsigned input_errors_seen = 0;       // since rst_n, by the bench's own count
+
+  always @(negedge rst_n) begin
+    core_fall_ns = $realtime;
+    core_epoch++;
+    core_started = 1'b1;
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_fall_ns = $realtime;
+    ring_epoch++;
+    ring_started = 1'b1;
+  end
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      core_since_rise <= 0;
+    else if (core_since_rise < 1000)
+      core_since_rise <= core_since_rise + 1;
+
+  always @(posedge ring_clk or negedge ring_rst_n)
+    if (!ring_rst_n)
+      ring_since_rise <= 0;
+    else if (ring_since_rise < 1000)
+      ring_since_rise <= ring_since_rise + 1;
+
+  // The logic behind a port is in reset from 1.0 ns after its reset falls until the third clock edge after it
+  // rises: two edges release the synchroniser and the third is the first that the logic acts on.
+  function automatic bit core_held();
+    return core_started && ((!rst_n && ($realtime - core_fall_ns) >= RESET_WINDOW_NS - 1.0e-6)
+                            || (rst_n && core_since_rise <= 2));
+  endfunction
+
+  function automatic bit ring_held();
+    return ring_started && ((!ring_rst_n && ($realtime - ring_fall_ns) >= RESET_WINDOW_NS - 1.0e-6)
+                            || (ring_rst_n && ring_since_rise <= 2));
+  endfunction
+
+  function automatic bit core_running();
+    return core_started && rst_n && core_since_rise >= 3;
+  endfunction
+
+  function automatic bit ring_running();
+    return ring_started && ring_rst_n && ring_since_rise >= 3;
+  endfunction
+
+  // HANDSHAKES IN RESET
+  always @(posedge clk) begin
+    if (core_held()) begin
+      if (s_pix_tready !== 1'b0)
+        fail("s_pix_tready is not low while rst_n holds the input stage");
+      if (s_gauge_tready !== 1'b0)
+        fail("s_gauge_tready is not low while rst_n holds the gauge input");
+      if (m_rec_tvalid !== 1'b0)
+        fail("m_rec_tvalid is not low while rst_n holds the output");
+    end
+    if (core_started && rst_n && core_since_rise == 3) begin
+      if (s_pix_tready !== 1'b1)
+        fail("s_pix_tready is not high 4 clk cycles after rst_n rose");
+      if (s_gauge_tready !== 1'b1)
+        fail("s_gauge_tready is not high 4 clk cycles after rst_n rose");
+    end
+    if (core_started && (rst_n || ($realtime - core_fall_ns) >= RESET_WINDOW_NS - 1.0e-6)) begin
+      if ($isunknown({s_pix_tready, s_gauge_tready, m_rec_tvalid, m_rec_tlast}))
+        fail($sformatf("unknown control output: s_pix_tready %b s_gauge_tready %b m_rec_tvalid %b m_rec_tlast %b",
+                       s_pix_tready, s_gauge_tready, m_rec_tvalid, m_rec_tlast));
+      if (m_rec_tvalid === 1'b1 && $isunknown(m_rec_tdata))
+        fail($sformatf("unknown m_rec_tdata while valid: %h", m_rec_tdata));
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_held() && ring_out_valid !== 1'b0)
+      fail("ring_out_valid is not low while ring_rst_n holds the ring node");
+    if (ring_started && (ring_rst_n || ($realtime - ring_fall_ns) >= RESET_WINDOW_NS - 1.0e-6)) begin
+      if ($isunknown(ring_out_valid))
+        fail("unknown ring_out_valid");
+      if (ring_out_valid === 1'b1 && $isunknown(ring_out_data))
+        fail($sformatf("unknown ring_out_data while valid: %h", ring_out_data));
+    end
+  end
+
+  // RESET CONTROL
+  // Reset edges are placed at a given time after a clock edge, never on one, so that the synchronisers see a
+  // clean order of events.
+  task automatic core_reset_fall(input real after_edge_ns);
+    @(posedge clk);
+    #(after_edge_ns);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_rise(input real after_edge_ns);
+    @(posedge clk);
+    #(after_edge_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_fall(input real after_edge_ns);
+    @(posedge ring_clk);
+    #(after_edge_ns);
+    ring_rst_n = 1'b0;
+  endtask
+
+  task automatic ring_reset_rise(input real after_edge_ns);
+    @(posedge ring_clk);
+    #(after_edge_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Hold rst_n low for the given number of clk periods, starting now
+  task automatic core_reset_pulse(input int periods);
+    rst_n = 1'b0;
+    #(periods * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse(input int periods);
+    ring_rst_n = 1'b0;
+    #(periods * ring_period_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_running();
+    while (!core_running())
+      @(posedge clk);
+  endtask
+
+  task automatic wait_ring_running();
+    while (!ring_running())
+      @(posedge ring_clk);
+  endtask
+
+  // Drivers change inputs only in the time step of a rising edge that has already happened, so that no
+  // monitor on that edge can see the new value
+  task automatic align_clk();
+    if (!(clk === 1'b1 && $realtime == clk_rise_ns))
+      @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // RING DRIVER
+  // Packets wait in a queue, byte 0 in bits 7:0. A length below 4 cuts the packet short, and a gap of idle
+  // cycles follows each packet.
+  logic [31:0] ring_queue_packet [$];
+  int ring_queue_length [$];
+  int ring_queue_gap [$];
+  int unsigned ring_queue_ticket [$];
+  int unsigned ring_tickets = 0;            // packets queued so far
+  int unsigned ring_done = 0;               // packets whose last byte was sampled, or that a reset dropped
+  bit ring_busy = 1'b0;
+  logic [31:0] ring_packet = '0;
+  int ring_length = 0;
+  int ring_next_byte = 0;
+  int ring_gap_left = 0;
+  int ring_packet_gap = 0;
+  int unsigned ring_ticket = 0;
+  bit ring_last_driven = 1'b0;
+  int unsigned ring_sampled_ticket = 0;     // ticket of the byte that the next edge samples
+  int ring_sampled_byte = -1;
+
+  task automatic ring_queue(input logic [31:0] packet, input int length, input int gap,
+                            output int unsigned ticket);
+    ring_tickets++;
+    ticket = ring_tickets;
+    ring_queue_packet.push_back(packet);
+    ring_queue_length.push_back(length);
+    ring_queue_gap.push_back((length < 4 && gap < 1) ? 1 : gap);
+    ring_queue_ticket.push_back(ticket);
+  endtask
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_in_valid <= ring_garbage ? 1'($urandom) : 1'b0;
+      ring_in_data <= 8'($urandom);
+      ring_busy = 1'b0;
+      ring_gap_left = 0;
+      ring_last_driven = 1'b0;
+      ring_sampled_byte <= -1;
+      ring_queue_packet.delete();
+      ring_queue_length.delete();
+      ring_queue_gap.delete();
+      ring_queue_ticket.delete();
+      ring_done = ring_tickets;
+    end else begin
+      if (ring_last_driven)
+        ring_done = ring_ticket;
+      ring_last_driven = 1'b0;
+      ring_sampled_byte <= -1;
+
+      // The node acts on the edge after next only once its synchroniser has released
+      if (!ring_busy && ring_gap_left > 0) begin
+        ring_gap_left--;
+      end else if (!ring_busy && ring_queue_packet.size() > 0 && ring_since_rise >= 1) begin
+        ring_packet = ring_queue_packet.pop_front();
+        ring_length = ring_queue_length.pop_front();
+        ring_packet_gap = ring_queue_gap.pop_front();
+        ring_ticket = ring_queue_ticket.pop_front();
+        ring_next_byte = 0;
+        ring_busy = 1'b1;
+      end
+
+      if (ring_garbage) begin
+        ring_in_valid <= 1'($urandom);
+        ring_in_data <= 8'($urandom);
+      end else if (ring_busy) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_packet[8 * ring_next_byte +: 8];
+        ring_sampled_ticket <= ring_ticket;
+        ring_sampled_byte <= ring_next_byte;
+        ring_next_byte++;
+        if (ring_next_byte == ring_length) begin
+          ring_busy = 1'b0;
+          ring_last_driven = 1'b1;
+          ring_gap_left = ring_packet_gap;
+        end
+      end else begin
+        ring_in_valid <= 1'b0;
+      end
+    end
+  end
+
+  // RING REFERENCE
+  localparam logic [15:0] T_LOW_RESET = 16'd200;
+  localparam logic [15:0] T_HIGH_RESET = 16'd600;
+  localparam logic [15:0] TOLERANCE_RESET = 16'd16;
+
+  logic [15:0] reg_t_low = T_LOW_RESET;
+  logic [15:0] reg_t_high = T_HIGH_RESET;
+  logic [15:0] reg_tolerance = TOLERANCE_RESET;
+  int n_linkers = 0;                        // learnt from the first ident read, 1 to 6
+  logic [15:0] status_a [5];                // two candidates for each status register (frames first)
+  logic [15:0] status_b [5];
+  logic [15:0] status_latest [5];           // what the core should send at its next snapshot
+  bit status_pending = 1'b0;                // a snapshot may still be on its way
+  realtime status_settle_ns = 0.0;
+
+  int ring_position = 0;
+  logic [7:0] ring_head = '0;
+  logic [7:0] ring_address = '0;
+  logic [7:0] ring_low_byte = '0;
+  bit ring_for_node = 1'b0;
+  int unsigned ring_packet_ticket = 0;
+  logic [15:0] ring_candidate_a = '0;
+  logic [15:0] ring_candidate_b = '0;
+  bit ring_candidate_a_ok = 1'b0;
+  bit ring_candidate_b_ok = 1'b0;
+  logic [7:0] ring_read_low = '0;
+
+  bit exp_ring_valid = 1'b0;
+  logic [7:0] exp_ring_data = '0;
+  int exp_ring_kind = 0;                    // 0 exact, 2 low byte of a read, 3 high byte of a read
+  int unsigned exp_ring_ticket = 0;
+  logic [7:0] exp_ring_address = '0;
+  int unsigned exp_ring_epoch = 0;
+  logic [15:0] ring_read_value [int unsigned];
+  int unsigned ring_bytes_checked = 0;
+
+  initial
+    for (int i = 0; i < 5; i++) begin
+      status_a[i] = '0;
+      status_b[i] = '0;
+      status_latest[i] = '0;
+    end
+
+  function automatic bit status_address(input logic [7:0] address);
+    return address >= 8'h08 && address <= 8'h0C;
+  endfunction
+
+  function automatic logic [15:0] register_value(input logic [7:0] address);
+    case (address)
+      8'h00: return 16'h5CE0 + 16'(n_linkers);
+      8'h01: return reg_t_low;
+      8'h02: return reg_t_high;
+      8'h03: return reg_tolerance;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] write_mask(input logic [7:0] address);
+    case (address)
+      8'h01, 8'h02: return 16'h3FFF;
+      8'h03: return 16'h0FFF;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  always @(negedge ring_rst_n) begin
+    reg_t_low = T_LOW_RESET;
+    reg_t_high = T_HIGH_RESET;
+    reg_tolerance = TOLERANCE_RESET;
+    ring_position = 0;
+    exp_ring_valid = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      status_a[i] = '0;
+      status_b[i] = status_pending ? status_latest[i] : 16'h0000;
+    end
+  end
+
+  // A snapshot that may be in flight settles once both sides have had time for the handshake
+  always @(posedge ring_clk)
+    if (status_pending && ring_running() && $realtime > status_settle_ns) begin
+      status_pending = 1'b0;
+      for (int i = 0; i < 5; i++) begin
+        status_a[i] = status_latest[i];
+        status_b[i] = status_latest[i];
+      end
+    end
+
+  task automatic status_renewed(input logic [15:0] frames, input logic [15:0] contours, input logic [15:0] truncations,
+                                input logic [15:0] input_errors, input logic [15:0] gauge_errors);
+    for (int i = 0; i < 5; i++)
+      status_a[i] = status_pending ? status_b[i] : status_a[i];
+    status_latest[0] = frames;
+    status_latest[1] = contours;
+    status_latest[2] = truncations;
+    status_latest[3] = input_errors;
+    status_latest[4] = gauge_errors;
+    for (int i = 0; i < 5; i++)
+      status_b[i] = status_latest[i];
+    status_pending = 1'b1;
+    status_settle_ns = $realtime + 60.0 * ring_period_ns;
+  endtask
+
+  always @(posedge ring_clk) begin
+    bit in_window;
+    bit match_a;
+    bit match_b;
+    in_window = ring_started && !ring_rst_n && ($realtime - ring_fall_ns) < RESET_WINDOW_NS - 1.0e-6;
+
+    // Compare what the node sends with the previous edge's expectation
+    if (ring_started && !ring_held() && !in_window && exp_ring_epoch == ring_epoch) begin
+      if (ring_out_valid !== exp_ring_valid) begin
+        fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, exp_ring_valid));
+      end else if (exp_ring_valid) begin
+        ring_bytes_checked++;
+        case (exp_ring_kind)
+          0:
+            if (ring_out_data !== exp_ring_data)
+              fail($sformatf("ring_out_data %h, expected %h (packet %0d)", ring_out_data, exp_ring_data,
+                             exp_ring_ticket));
+          2: if (exp_ring_address == 8'h0B) begin
+            ring_read_low = ring_out_data;
+          end else begin
+            match_a = ring_candidate_a_ok && ring_out_data === ring_candidate_a[7:0];
+            match_b = ring_candidate_b_ok && ring_out_data === ring_candidate_b[7:0];
+            if (!match_a && !match_b)
+              fail($sformatf("read of register %h gives low byte %h, expected %h", exp_ring_address,
+                             ring_out_data, ring_candidate_a[7:0]));
+            ring_candidate_a_ok = match_a;
+            ring_candidate_b_ok = match_b;
+            ring_read_low = ring_out_data;
+          end
+          // Input errors may count beats that came after the last frame-end record and before its snapshot
+          3: if (exp_ring_address == 8'h0B) begin
+            logic [15:0] value;
+            value = {ring_out_data, ring_read_low};
+            if (value !== ring_candidate_a && value !== ring_candidate_b
+                && !(value >= ring_candidate_b && int'(value) <= int'(input_errors_seen)))
+              fail($sformatf("input_errors reads %0d, expected %0d to %0d", value, ring_candidate_b, input_errors_seen));
+            ring_read_value[exp_ring_ticket] = value;
+          end else begin
+            match_a = ring_candidate_a_ok && ring_out_data === ring_candidate_a[15:8];
+            match_b = ring_candidate_b_ok && ring_out_data === ring_candidate_b[15:8];
+            if (!match_a && !match_b && (ring_candidate_a_ok || ring_candidate_b_ok))
+              fail($sformatf("read of register %h gives high byte %h, expected %h", exp_ring_address,
+                             ring_out_data, ring_candidate_a_ok ? ring_candidate_a[15:8] : ring_candidate_b[15:8]));
+            ring_read_value[exp_ring_ticket] = {ring_out_data, ring_read_low};
+          end
+          4: begin
+            // The block's size is learnt from its first ident read
+            ring_read_low = ring_out_data;
+            if (ring_out_data < 8'hE1 || ring_out_data > 8'hE6)
+              fail($sformatf("ident low byte %h is not e0 plus 1 to 6 linkers", ring_out_data));
+          end
+          5: begin
+            if (ring_out_data !== 8'h5C)
+              fail($sformatf("ident high byte %h, expected 5c", ring_out_data));
+            ring_read_value[exp_ring_ticket] = {ring_out_data, ring_read_low};
+            if (ring_read_low >= 8'hE1 && ring_read_low <= 8'hE6)
+              n_linkers = int'(ring_read_low) - 224;
+          end
+          default: ;
+        endcase
+      end
+    end
+
+    // Expected response to this edge's input byte
+    exp_ring_epoch = ring_epoch;
+    exp_ring_valid = 1'b0;
+    exp_ring_kind = 0;
+    if (!(ring_rst_n && ring_since_rise >= 2)) begin
+      ring_position = 0;
+    end else if (ring_in_valid !== 1'b1) begin
+      ring_position = 0;
+    end else begin
+      exp_ring_valid = 1'b1;
+      exp_ring_data = ring_in_data;
+      case (ring_position)
+        0: begin
+          ring_head = ring_in_data;
+          ring_packet_ticket = (ring_sampled_byte == 0) ? ring_sampled_ticket : 0;
+          ring_for_node = ring_in_data[7:6] <= 2'b01 && ring_in_data[5:0] == 6'd0;
+          if (ring_in_data[7:6] <= 2'b01)
+            exp_ring_data = ring_for_node ? 8'h80 : {ring_in_data[7:6], ring_in_data[5:0] - 6'd1};
+        end
+        1: begin
+          ring_address = ring_in_data;
+          if (ring_for_node && ring_head[7:6] == 2'b01) begin
+            if (ring_address == 8'h00 && n_linkers == 0) begin
+              ring_candidate_a = 16'h5CE0;
+              ring_candidate_b = 16'h5CE0;
+            end else if (status_address(ring_address)) begin
+              ring_candidate_a = status_a[3'(ring_address - 8'h08)];
+              ring_candidate_b = status_b[3'(ring_address - 8'h08)];
+            end else begin
+              ring_candidate_a = register_value(ring_address);
+              ring_candidate_b = ring_candidate_a;
+            end
+            ring_candidate_a_ok = 1'b1;
+            ring_candidate_b_ok = 1'b1;
+          end
+        end
+        2: begin
+          ring_low_byte = ring_in_data;
+          if (ring_for_node && ring_head[7:6] == 2'b01) begin
+            exp_ring_kind = 2;
+            exp_ring_address = ring_address;
+            if (ring_address == 8'h00 && n_linkers == 0)
+              exp_ring_kind = 4;
+          end
+        end
+        default: begin
+          if (ring_for_node && ring_head[7:6] == 2'b01) begin
+            exp_ring_kind = 3;
+            exp_ring_address = ring_address;
+            exp_ring_ticket = ring_packet_ticket;
+            if (ring_address == 8'h00 && n_linkers == 0)
+              exp_ring_kind = 5;
+          end
+          if (ring_for_node && ring_head[7:6] == 2'b00) begin
+            case (ring_address)
+              8'h01: reg_t_low = {ring_in_data, ring_low_byte} & write_mask(8'h01);
+              8'h02: reg_t_high = {ring_in_data, ring_low_byte} & write_mask(8'h02);
+              8'h03: reg_tolerance = {ring_in_data, ring_low_byte} & write_mask(8'h03);
+              default: ;
+            endcase
+          end
+        end
+      endcase
+      ring_position = (ring_position + 1) % 4;
+    end
+  end
+
+
+  // RING REQUESTS
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] data);
+    int unsigned ticket;
+    ring_queue({data, address, 8'h00}, 4, 0, ticket);
+    while (ring_done < ticket)
+      @(posedge ring_clk);
+  endtask
+
+  // A read's value is what the checker saw; a reset that drops the packet gives 16'hxxxx
+  task automatic ring_read(input logic [7:0] address, output logic [15:0] value);
+    int unsigned ticket;
+    int unsigned epoch;
+    epoch = ring_epoch;
+    ring_queue({16'hA5C3, address, 8'h40}, 4, 1, ticket);
+    while (ring_done < ticket && ring_epoch == epoch)
+      @(posedge ring_clk);
+    repeat (3) begin
+      if (ring_read_value.exists(ticket) || ring_epoch != epoch)
+        break;
+      @(posedge ring_clk);
+    end
+    if (!ring_read_value.exists(ticket) && ring_epoch == epoch)
+      fail($sformatf("read of register %h (packet %0d) got no response", address, ticket));
+    value = ring_read_value.exists(ticket) ? ring_read_value[ticket] : 16'hxxxx;
+  endtask
+
+  task automatic ring_read_expect(input logic [7:0] address, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    ring_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // Background packets for other extractors, responses, reserved packets, cut packets and reads of this node
+  bit ring_background = 1'b0;
+  int unsigned ring_background_sent = 0;
+
+  always @(posedge ring_clk) begin
+    logic [7:0] head;
+    logic [7:0] address;
+    int length;
+    int unsigned ticket;
+    int pick;
+    if (ring_background && ring_running() && ring_queue_packet.size() == 0 && ($urandom % 3) == 0) begin
+      pick = $urandom % 100;
+      length = 4;
+      address = 8'($urandom);
+      if (pick < 40) begin
+        head = {1'b0, 1'($urandom), 6'(1 + $urandom % 63)};
+      end else if (pick < 55) begin
+        head = {2'b10, 6'($urandom)};
+      end else if (pick < 65) begin
+        head = {2'b11, 6'($urandom)};
+      end else if (pick < 85) begin
+        head = 8'h40;
+        address = 8'($urandom % 16);
+      end else if (pick < 92) begin
+        // Writes that must change nothing: to read-only and unused addresses
+        head = 8'h00;
+        address = (($urandom % 2) == 0) ? 8'h00 : 8'(8'h04 + $urandom % 12);
+      end else begin
+        // Cut packets, some of them writes to the thresholds of this node
+        head = (($urandom % 2) == 0) ? 8'h00 : {2'($urandom), 6'($urandom)};
+        address = 8'(1 + $urandom % 3);
+        length = 1 + $urandom % 3;
+      end
+      ring_queue({16'($urandom), address, head}, length, ($urandom % 4 == 0) ? int'(1 + $urandom % 3) : 0,
+                 ticket);
+      ring_background_sent++;
+    end
+  end
+
+  // CASE VECTORS
+  localparam string CASE_ROOT = "tests/cases";
+  localparam int FLAG_TLAST = 0;
+  localparam int FLAG_FIRST = 1;
+  localparam int FLAG_LAST = 2;
+  localparam int FLAG_HOLD = 3;
+
+  logic [131:0] hex_words [$];
+
+  string case_names [$];
+  int case_beat_first [$];
+  int case_beat_count [$];
+  int case_gauge_first [$];
+  int case_gauge_count [$];
+  int case_frame_first [$];
+  int case_frame_count [$];
+  int case_back_pressure [$];
+  int case_cycles [$];
+
+  logic [131:0] pixel_beats [$];            // flags in 131:128 (hold, last of frame, first of frame, tlast)
+  logic [64:0] gauge_beats [$];             // tlast in bit 64
+
+  int frame_case [$];
+  logic [15:0] frame_t_low [$];
+  logic [15:0] frame_t_high [$];
+  logic [15:0] frame_tolerance [$];
+  logic [127:0] frame_end_expected [$];
+  int frame_contours_low [$];
+  int frame_contours_high [$];
+  int frame_point_count [$];
+  int frame_result_first [$];
+  int frame_result_count [$];
+  logic [127:0] gauge_results [$];
+  logic [6:0] linked_byte [longint];        // direction code and offset field of each linked pixel
+  logic [2:0] edge_flags [longint];         // linked, seed, strong of each edge pixel
+  int order_frame [$];
+  int order_first [$];
+  int order_count [$];
+  longint order_points [$];
+
+  function automatic longint pixel_key(input int frame, input int x, input int y);
+    return (longint'(frame) << 24) | (longint'(y) << 11) | longint'(x);
+  endfunction
+
+  function automatic int read_hex(input string path);
+    int handle;
+    string line;
+    logic [131:0] word;
+    hex_words.delete();
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return -1;
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//")
+        continue;
+      if ($sscanf(line, "%h", word) == 1)
+        hex_words.push_back(word);
+    end
+    $fclose(handle);
+    return hex_words.size();
+  endfunction
+
+  function automatic int find_case(input string name);
+    foreach (case_names[i])
+      if (case_names[i] == name)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic read_case_file(input string name, input string file, input int expected_words, output bit ok);
+    int words;
+    words = read_hex({CASE_ROOT, "/", name, "/", file});
+    ok = 1'b1;
+    if (words < 0) begin
+      fail($sformatf("case %s: %s/%s/%s cannot be read", name, CASE_ROOT, name, file));
+      ok = 1'b0;
+    end else if (expected_words >= 0 && words != expected_words) begin
+      fail($sformatf("case %s: %s holds %0d words, case.hex says %0d", name, file, words, expected_words));
+      ok = 1'b0;
+    end
+  endtask
+
+  task automatic load_case(input string name, output int id);
+    bit ok;
+    int summary [10];
+    int frame_first;
+    int result_next;
+    int frame;
+    int x;
+    int y;
+    longint key;
+    id = find_case(name);
+    if (id >= 0)
+      return;
+
+    read_case_file(name, "case.hex", 10, ok);
+    if (!ok) begin
+      id = -1;
+      return;
+    end
+    foreach (summary[i])
+      summary[i] = int'(hex_words[i]);
+
+    id = case_names.size();
+    frame_first = frame_case.size();
+    case_names.push_back(name);
+    case_beat_first.push_back(pixel_beats.size());
+    case_beat_count.push_back(summary[0]);
+    case_gauge_first.push_back(gauge_beats.size());
+    case_gauge_count.push_back(summary[1]);
+    case_frame_first.push_back(frame_first);
+    case_frame_count.push_back(summary[2]);
+    case_back_pressure.push_back(summary[8]);
+    case_cycles.push_back(summary[9]);
+
+    read_case_file(name, "pixels.hex", summary[0], ok);
+    foreach (hex_words[i])
+      pixel_beats.push_back(hex_words[i]);
+    read_case_file(name, "gauges.hex", summary[1], ok);
+    foreach (hex_words[i])
+      gauge_beats.push_back(hex_words[i][64:0]);
+
+    read_case_file(name, "config.hex", summary[2], ok);
+    for (int n = 0; n < summary[2]; n++) begin
+      frame_case.push_back(id);
+      frame_t_low.push_back(ok ? hex_words[n][47:32] : T_LOW_RESET);
+      frame_t_high.push_back(ok ? hex_words[n][31:16] : T_HIGH_RESET);
+      frame_tolerance.push_back(ok ? hex_words[n][15:0] : TOLERANCE_RESET);
+      frame_point_count.push_back(0);
+    end
+    read_case_file(name, "frame_end.hex", summary[2], ok);
+    for (int n = 0; n < summary[2]; n++)
+      frame_end_expected.push_back(ok ? hex_words[n][127:0] : 128'd0);
+    read_case_file(name, "contours.hex", summary[2], ok);
+    for (int n = 0; n < summary[2]; n++) begin
+      frame_contours_low.push_back(ok ? int'(hex_words[n][31:16]) : 0);
+      frame_contours_high.push_back(ok ? int'(hex_words[n][15:0]) : 0);
+    end
+
+    read_case_file(name, "points.hex", summary[3], ok);
+    foreach (hex_words[i]) begin
+      frame = int'(hex_words[i][51:36]);
+      y = int'(hex_words[i][35:24]);
+      x = int'(hex_words[i][23:12]);
+      key = pixel_key(frame_first + frame, x, y);
+      if (frame >= summary[2] || linked_byte.exists(key))
+        fail($sformatf("case %s: points.hex word %0d is out of place", name, i));
+      linked_byte[key] = {hex_words[i][9:8], hex_words[i][4:0]};
+      frame_point_count[frame_first + frame]++;
+    end
+
+    read_case_file(name, "edges.hex", summary[5], ok);
+    foreach (hex_words[i]) begin
+      frame = int'(hex_words[i][55:40]);
+      y = int'(hex_words[i][39:28]);
+      x = int'(hex_words[i][27:16]);
+      key = pixel_key(frame_first + frame, x, y);
+      edge_flags[key] = hex_words[i][10:8];
+      if (hex_words[i][10] != linked_byte.exists(key)
+          || (hex_words[i][10] && linked_byte[key] != hex_words[i][6:0]))
+        fail($sformatf("case %s: edges.hex and points.hex disagree at frame %0d (%0d, %0d)", name, frame, x, y));
+    end
+
+    // Gauge results run frame after frame, as many a frame as it accepts
+    read_case_file(name, "gauge_results.hex", summary[4], ok);
+    result_next = 0;
+    for (int n = 0; n < summary[2]; n++) begin
+      int accepted;
+      accepted = int'(frame_end_expected[frame_first + n][104:96]);
+      frame_result_first.push_back(gauge_results.size());
+      frame_result_count.push_back(accepted);
+      for (int k = 0; k < accepted; k++)
+        gauge_results.push_back(result_next + k < hex_words.size() ? hex_words[result_next + k][127:0] : 128'd0);
+      result_next += accepted;
+    end
+    if (result_next != summary[4])
+      fail($sformatf("case %s: %0d gauge results for %0d accepted gauges", name, summary[4], result_next));
+
+    if (summary[6] > 0) begin
+      int order_base;
+      order_base = order_frame.size();
+      read_case_file(name, "order.hex", summary[6], ok);
+      foreach (hex_words[i]) begin
+        int segment;
+        segment = int'(hex_words[i][63:52]);
+        frame = int'(hex_words[i][51:36]);
+        if (segment >= order_frame.size() - order_base) begin
+          order_frame.push_back(frame_first + frame);
+          order_first.push_back(order_points.size());
+          order_count.push_back(0);
+        end
+        order_points.push_back(pixel_key(frame_first + frame, int'(hex_words[i][23:12]), int'(hex_words[i][35:24])));
+        order_count[order_count.size() - 1]++;
+      end
+    end
+    note($sformatf("case %s: %0d frames, %0d beats, %0d linked pixels, %0d gauge results", name, summary[2],
+                   summary[0], summary[3], summary[4]));
+  endtask
+
+  // INPUT MONITOR
+  // The beat count, frame state and input errors follow the interface rules on accepted beats.
+  int pix_position = 0;
+  bit pix_in_frame = 1'b0;
+  int pix_rows = 0;
+  int unsigned frames_opened = 0;           // since rst_n
+  int unsigned gauge_lists_taken = 0;       // since rst_n
+  bit measuring = 1'b0;
+  longint unsigned measured_valid_cycles = 0;
+  longint unsigned measured_beats = 0;
+
+  always @(posedge clk) begin
+    int position;
+    int found;
+    logic opening;
+    if (!rst_n) begin
+      pix_position = 0;
+      pix_in_frame = 1'b0;
+      pix_rows = 0;
+      frames_opened = 0;
+      input_errors_seen = 0;
+      gauge_lists_taken <= 0;
+    end else if (core_started) begin
+      if (measuring && s_pix_tvalid)
+        measured_valid_cycles++;
+      if (s_pix_tvalid && s_pix_tready === 1'b1) begin
+        if (measuring)
+          measured_beats++;
+        position = pix_position;
+        pix_position = (pix_position + 1) % BEATS_PER_ROW;
+        found = (s_pix_tlast != (position == BEATS_PER_ROW - 1)) ? 1 : 0;
+        opening = !pix_in_frame && position == 0 && s_pix_tuser[0];
+        if (!pix_in_frame && !opening) begin
+          found += (position == 0 ? 1 : 0) + int'(s_pix_tuser[0]) + int'(s_pix_tuser[1]);
+        end else if (opening) begin
+          pix_in_frame = 1'b1;
+          pix_rows = 0;
+          frames_opened++;
+        end else begin
+          found += int'(s_pix_tuser[0]);
+          if (position == BEATS_PER_ROW - 1) begin
+            pix_rows++;
+            if (s_pix_tuser[1]) begin
+              pix_in_frame = 1'b0;
+            end else if (pix_rows == MAX_ROWS) begin
+              found++;
+              pix_in_frame = 1'b0;
+            end
+          end else begin
+            found += int'(s_pix_tuser[1]);
+          end
+        end
+        input_errors_seen += found;
+      end
+      if (s_gauge_tvalid && s_gauge_tready === 1'b1 && s_gauge_tlast)
+        gauge_lists_taken <= gauge_lists_taken + 1;
+    end
+  end
+
+  // CONFIGURATION WRITES
+  // A frame's thresholds and tolerance are written before it opens. For back-to-back frames they are written
+  // while the previous frame runs, once its own copy has been taken.
+  int tolerance_override [int];
+  int early_config_frame = -1;
+  longint unsigned early_config_cycle = 0;
+  bit early_config_busy = 1'b0;
+  bit early_config_enable = 1'b1;
+  bit config_writing = 1'b0;
+
+  // A frame whose copy may have been taken on either side of a ring reset is judged with one of two tolerances
+  int tolerance_alternative [int];
+
+  function automatic bit flag_for(input logic [127:0] beat, input int tolerance);
+    return beat[51:39] == 13'd0 || int'($signed(beat[38:26])) < -tolerance || int'($signed(beat[25:13])) > tolerance;
+  endfunction
+
+  function automatic logic [15:0] wanted_tolerance(input int frame);
+    return tolerance_override.exists(frame) ? 16'(tolerance_override[frame]) : frame_tolerance[frame];
+  endfunction
+
+  function automatic bit config_matches(input int frame);
+    return reg_t_low == frame_t_low[frame] && reg_t_high == frame_t_high[frame]
+           && reg_tolerance == wanted_tolerance(frame);
+  endfunction
+
+  task automatic write_config(input int frame);
+    config_writing = 1'b1;
+    while (!config_matches(frame)) begin
+      wait_ring_running();
+      if (reg_t_low != frame_t_low[frame])
+        ring_write(8'h01, frame_t_low[frame]);
+      if (reg_t_high != frame_t_high[frame])
+        ring_write(8'h02, frame_t_high[frame]);
+      if (reg_tolerance != wanted_tolerance(frame))
+        ring_write(8'h03, wanted_tolerance(frame));
+    end
+    config_writing = 1'b0;
+  endtask
+
+  initial forever begin
+    @(posedge clk);
+    if (early_config_frame >= 0 && cycle >= early_config_cycle) begin
+      int frame;
+      frame = early_config_frame;
+      early_config_frame = -1;
+      early_config_busy = 1'b1;
+      write_config(frame);
+      early_config_busy = 1'b0;
+    end
+  end
+
+  // PIXEL DRIVER
+  int pix_gap_percent = 0;
+  int pix_gap_max = 3;
+  int exp_frames [$];                       // frames opened since rst_n whose records are still due
+  int next_case = -1;                       // case that follows the one being sent
+  int unsigned frames_checked = 0;          // frame-end records checked since rst_n
+
+  task automatic wait_frames_done(input int unsigned epoch);
+    while (epoch == core_epoch && frames_checked < frames_opened)
+      @(posedge clk);
+  endtask
+
+  task automatic send_pixels(input int id);
+    int unsigned epoch;
+    int position;
+    bit in_frame;
+    int rows;
+    int frame_next;
+    logic [131:0] beat;
+    bit opens;
+    epoch = core_epoch;
+    position = pix_position;
+    in_frame = pix_in_frame;
+    rows = 0;
+    frame_next = case_frame_first[id];
+    for (int i = 0; i < case_beat_count[id]; i++) begin
+      beat = pixel_beats[case_beat_first[id] + i];
+      opens = !in_frame && position == 0 && beat[128 + FLAG_FIRST];
+
+      // A held beat waits for every frame before it to end on the output
+      if (beat[128 + FLAG_HOLD]) begin
+        s_pix_tvalid <= 1'b0;
+        wait_frames_done(epoch);
+      end
+      if (opens) begin
+        while (early_config_busy)
+          @(posedge clk);
+        if (!config_matches(frame_next)) begin
+          s_pix_tvalid <= 1'b0;
+          write_config(frame_next);
+        end
+      end
+      if (epoch != core_epoch)
+        return;
+
+      if (pix_gap_percent > 0 && int'($urandom % 100) < pix_gap_percent) begin
+        s_pix_tvalid <= 1'b0;
+        repeat (1 + $urandom % pix_gap_max) @(posedge clk);
+      end
+      align_clk();
+      s_pix_tdata <= beat[127:0];
+      s_pix_tlast <= beat[128 + FLAG_TLAST];
+      s_pix_tuser <= {beat[128 + FLAG_LAST], beat[128 + FLAG_FIRST]};
+      s_pix_tvalid <= 1'b1;
+      do
+        @(posedge clk);
+      while (!(rst_n && core_running() && s_pix_tready === 1'b1) && epoch == core_epoch);
+      if (epoch != core_epoch)
+        return;
+
+      if (opens) begin
+        in_frame = 1'b1;
+        rows = 0;
+        exp_frames.push_back(frame_next);
+        if (early_config_enable && frame_next + 1 < case_frame_first[id] + case_frame_count[id]) begin
+          early_config_frame = frame_next + 1;
+          early_config_cycle = cycle + longint'(CONFIG_SETTLE_CYCLES);
+        end else if (early_config_enable && next_case >= 0) begin
+          early_config_frame = case_frame_first[next_case];
+          early_config_cycle = cycle + longint'(CONFIG_SETTLE_CYCLES);
+        end
+        frame_next++;
+      end else if (in_frame && position == BEATS_PER_ROW - 1) begin
+        rows++;
+        if (beat[128 + FLAG_LAST] || rows == MAX_ROWS)
+          in_frame = 1'b0;
+      end
+      position = (position + 1) % BEATS_PER_ROW;
+    end
+    s_pix_tvalid <= 1'b0;
+    s_pix_tlast <= 1'b0;
+    s_pix_tuser <= 2'b00;
+  endtask
+
+  // GAUGE DRIVER
+  int gauge_gap_percent = 0;
+  int gauge_delay_cycles = 0;
+
+  task automatic send_gauges(input int id);
+    int unsigned epoch;
+    logic [64:0] beat;
+    epoch = core_epoch;
+    if (gauge_delay_cycles > 0)
+      repeat (gauge_delay_cycles) @(posedge clk);
+    for (int i = 0; i < case_gauge_count[id]; i++) begin
+      beat = gauge_beats[case_gauge_first[id] + i];
+      if (gauge_gap_percent > 0 && int'($urandom % 100) < gauge_gap_percent) begin
+        s_gauge_tvalid <= 1'b0;
+        repeat (1 + $urandom % 8) @(posedge clk);
+      end
+      if (epoch != core_epoch)
+        return;
+      align_clk();
+      s_gauge_tdata <= beat[63:0];
+      s_gauge_tlast <= beat[64];
+      s_gauge_tvalid <= 1'b1;
+      do
+        @(posedge clk);
+      while (!(rst_n && core_running() && s_gauge_tready === 1'b1) && epoch == core_epoch);
+      if (epoch != core_epoch)
+        return;
+    end
+    s_gauge_tvalid <= 1'b0;
+    s_gauge_tlast <= 1'b0;
+  endtask
+
+  // RECORD SINK
+  int sink_mode = 0;                        // 0 ready, 1 random, 2 long holds, 3 held low
+  int sink_ready_percent = 50;
+  int sink_hold_left = 0;
+  bit sink_holding = 1'b0;
+  int sink_hold_low_max = 3000;
+  int sink_hold_high_max = 300;
+
+  always @(posedge clk) begin
+    case (sink_mode)
+      0: m_rec_tready <= 1'b1;
+      1: m_rec_tready <= int'($urandom % 100) < sink_ready_percent;
+      2: begin
+        if (sink_hold_left == 0) begin
+          sink_holding = !sink_holding;
+          sink_hold_left = sink_holding ? int'(100 + $urandom % sink_hold_low_max)
+                                        : int'(1 + $urandom % sink_hold_high_max);
+        end
+        sink_hold_left--;
+        m_rec_tready <= !sink_holding;
+      end
+      default: m_rec_tready <= 1'b0;
+    endcase
+  end
+
+  // RECORD CHECKER
+  // Contour boundaries and record order are free, so points are checked against the model's linked set and
+  // the segment rules; gauge and frame-end beats are checked field by field.
+  localparam int STEP_X [8] = '{1, 1, 0, -1, -1, -1, 0, 1};
+  localparam int STEP_Y [8] = '{0, 1, 1, 1, 0, -1, -1, -1};
+
+  bit allow_truncation = 1'b0;
+  int unsigned records_seen = 0;
+  longint unsigned last_record_cycle = 0;
+  int fr_id = -1;
+  int fr_phase = 0;                         // 0 points, 1 gauge results
+  int unsigned fr_points = 0;
+  int fr_gauges = 0;
+  logic [127:0] fr_gauge_beats [$];
+  int fr_seen_segment [longint];
+  int fr_seen_contour [longint];
+  bit fr_contours [int];
+  int fr_forbid [longint];
+  int fr_segment_count = 0;
+  int fr_start_x [$];
+  int fr_start_y [$];
+  int fr_start_contour [$];
+  int fr_start_segment [$];
+  int fr_order_lists [$];
+  int fr_order_position [$];
+  int fr_order_segment [$];
+  bit seg_open [16];
+  int seg_id [16];
+  int seg_contour [16];
+  int seg_length [16];
+  int seg_x [16];
+  int seg_y [16];
+  int seg_previous_x [16];
+  int seg_previous_y [16];
+  int seg_order [16];
+  int unsigned input_errors_reported = 0;
+  int unsigned gauge_errors_reported = 0;
+  int unsigned frames_completed_total = 0;
+
+  function automatic int travel_direction(input int dx, input int dy);
+    for (int d = 0; d < 8; d++)
+      if (STEP_X[d] == dx && STEP_Y[d] == dy)
+        return d;
+    return -1;
+  endfunction
+
+  function automatic bit in_swath(input int x, input int y);
+    return x >= 0 && x < WIDTH && y >= 0 && y < MAX_ROWS;
+  endfunction
+
+  task automatic clear_frame_state();
+    fr_id = -1;
+    fr_phase = 0;
+    fr_points = 0;
+    fr_gauges = 0;
+    fr_gauge_beats.delete();
+    fr_seen_segment.delete();
+    fr_seen_contour.delete();
+    fr_contours.delete();
+    fr_forbid.delete();
+    fr_segment_count = 0;
+    fr_start_x.delete();
+    fr_start_y.delete();
+    fr_start_contour.delete();
+    fr_start_segment.delete();
+    fr_order_lists.delete();
+    fr_order_position.delete();
+    fr_order_segment.delete();
+    for (int c = 0; c < 16; c++) begin
+      seg_open[c] = 1'b0;
+      seg_order[c] = -1;
+      seg_length[c] = 0;
+    end
+  endtask
+
+  task automatic begin_frame(input int frame);
+    clear_frame_state();
+    fr_id = frame;
+    foreach (order_frame[j])
+      if (order_frame[j] == frame) begin
+        fr_order_lists.push_back(j);
+        fr_order_position.push_back(0);
+        fr_order_segment.push_back(-1);
+      end
+  endtask
+
+  always @(negedge rst_n) begin
+    exp_frames.delete();
+    frames_checked = 0;
+    input_errors_reported = 0;
+    gauge_errors_reported = 0;
+    clear_frame_state();
+  end
+
+  function automatic string frame_label();
+    return $sformatf("frame %0d (case %s frame %0d)", frames_checked, case_names[frame_case[fr_id]],
+                     fr_id - case_frame_first[frame_case[fr_id]]);
+  endfunction
+
+  // A candidate that a step passed over must have been closed, so the same segment may not claim it later
+  task automatic passed_over(input int x, input int y, input int segment);
+    longint key;
+    if (!in_swath(x, y))
+      return;
+    key = pixel_key(fr_id, x, y);
+    if (linked_byte.exists(key) && !fr_seen_segment.exists(key))
+      fr_forbid[key] = segment;
+  endtask
+
+  task automatic check_point(input logic [63:0] half);
+    int x;
+    int y;
+    int trace_context;
+    int contour;
+    bit first;
+    bit last;
+    longint key;
+    string where;
+    int travel;
+    int step;
+    int j;
+    x = int'(half[26:16]);
+    y = int'(half[38:27]);
+    trace_context = int'(half[59:56]);
+    contour = int'(half[54:39]);
+    first = half[61];
+    last = half[60];
+    key = pixel_key(fr_id, x, y);
+    where = $sformatf("%s point (%0d, %0d) context %0d contour %0d", frame_label(), x, y, trace_context, contour);
+
+    if (half[8:0] != 9'd0)
+      fail({where, ": bits 8:0 are not zero"});
+    if (half[55] != frames_checked[0])
+      fail($sformatf("%s: frame bit %0d, expected %0d", where, half[55], frames_checked[0]));
+    if (n_linkers > 0 && trace_context >= 2 * n_linkers)
+      fail($sformatf("%s: context beyond the %0d of %0d linkers", where, 2 * n_linkers, n_linkers));
+    if (!linked_byte.exists(key))
+      fail({where, ": not in the linked set"});
+    else if (linked_byte[key] != {half[15:14], half[13:9]})
+      fail($sformatf("%s: direction %0d offset %h, the edge map holds direction %0d offset %h", where,
+                     half[15:14], half[13:9], linked_byte[key][6:5], linked_byte[key][4:0]));
+    if (fr_seen_segment.exists(key))
+      fail({where, ": sent twice"});
+
+    if (!first && !seg_open[trace_context]) begin
+      fail({where, ": continues no open segment of its context"});
+      first = 1'b1;
+    end
+    if (first) begin
+      if (seg_open[trace_context])
+        fail({where, ": opens a segment while its context has one open"});
+      fr_segment_count++;
+      seg_open[trace_context] = 1'b1;
+      seg_id[trace_context] = fr_segment_count;
+      seg_contour[trace_context] = contour;
+      seg_length[trace_context] = 0;
+      seg_order[trace_context] = -1;
+      fr_start_x.push_back(x);
+      fr_start_y.push_back(y);
+      fr_start_contour.push_back(contour);
+      fr_start_segment.push_back(fr_segment_count);
+      foreach (fr_order_lists[k]) begin
+        j = fr_order_lists[k];
+        if (fr_order_segment[k] < 0 && fr_order_position[k] < order_count[j]
+            && order_points[order_first[j] + fr_order_position[k]] == key) begin
+          seg_order[trace_context] = k;
+          fr_order_segment[k] = fr_segment_count;
+        end
+      end
+    end else begin
+      if (contour != seg_contour[trace_context])
+        fail($sformatf("%s: contour number changes from %0d inside a segment", where, seg_contour[trace_context]));
+      step = travel_direction(x - seg_x[trace_context], y - seg_y[trace_context]);
+      if (step < 0)
+        fail($sformatf("%s: not a neighbour of the point before, (%0d, %0d)", where, seg_x[trace_context],
+                       seg_y[trace_context]));
+      else if (seg_length[trace_context] >= 2) begin
+        travel = travel_direction(seg_x[trace_context] - seg_previous_x[trace_context], seg_y[trace_context] - seg_previous_y[trace_context]);
+        if (step != travel && step != (travel + 1) % 8 && step != (travel + 7) % 8)
+          fail($sformatf("%s: step in direction %0d after travel in direction %0d", where, step, travel));
+        if (step != travel)
+          passed_over(seg_x[trace_context] + STEP_X[travel], seg_y[trace_context] + STEP_Y[travel], seg_id[trace_context]);
+        if (step == (travel + 1) % 8)
+          passed_over(seg_x[trace_context] + STEP_X[(travel + 7) % 8], seg_y[trace_context] + STEP_Y[(travel + 7) % 8],
+                      seg_id[trace_context]);
+      end
+      if (seg_order[trace_context] >= 0) begin
+        int k;
+        k = seg_order[trace_context];
+        j = fr_order_lists[k];
+        if (fr_order_position[k] >= order_count[j] || order_points[order_first[j] + fr_order_position[k]] != key) begin
+          fail($sformatf("%s: the segment from seed (%0d, %0d) leaves the successor path at its point %0d",
+                         where, order_points[order_first[j]] & 64'h7FF, (order_points[order_first[j]] >> 11) & 64'hFFF,
+                         fr_order_position[k]));
+          fr_order_position[k] = order_count[j] + 1;
+          fr_order_segment[k] = -1;
+          seg_order[trace_context] = -1;
+        end
+      end
+    end
+    if (seg_order[trace_context] >= 0)
+      fr_order_position[seg_order[trace_context]]++;
+
+    if (fr_forbid.exists(key) && fr_forbid[key] == seg_id[trace_context])
+      fail({where, ": the segment passed over this open pixel as a candidate and claims it later"});
+    fr_seen_segment[key] = seg_id[trace_context];
+    fr_seen_contour[key] = contour;
+    fr_contours[contour] = 1'b1;
+    seg_previous_x[trace_context] = seg_x[trace_context];
+    seg_previous_y[trace_context] = seg_y[trace_context];
+    seg_x[trace_context] = x;
+    seg_y[trace_context] = y;
+    seg_length[trace_context]++;
+    if (last) begin
+      seg_open[trace_context] = 1'b0;
+      if (seg_order[trace_context] >= 0)
+        fr_order_segment[seg_order[trace_context]] = -1;
+      seg_order[trace_context] = -1;
+    end
+    fr_points++;
+  endtask
+
+  task automatic check_gauge(input logic [127:0] data);
+    int number;
+    int count;
+    int minimum;
+    int maximum;
+    string where;
+    number = int'(data[59:52]);
+    count = int'(data[51:39]);
+    minimum = int'($signed(data[38:26]));
+    maximum = int'($signed(data[25:13]));
+    where = $sformatf("%s gauge beat %0d", frame_label(), fr_gauges);
+    if (number != fr_gauges)
+      fail($sformatf("%s: gauge number %0d out of order", where, number));
+    if (fr_gauges >= frame_result_count[fr_id])
+      fail($sformatf("%s: more gauge beats than the %0d gauges accepted", where, frame_result_count[fr_id]));
+    if (data[60] != frames_checked[0])
+      fail($sformatf("%s: frame bit %0d", where, data[60]));
+    if (data[12:0] != 13'd0 || data[127:88] != 40'd0)
+      fail($sformatf("%s: unnamed bits set in %h", where, data));
+    if (count == 0 && (minimum != 0 || maximum != 0 || data[87:64] != 24'd0))
+      fail($sformatf("%s: an empty gauge gives minimum %0d maximum %0d", where, minimum, maximum));
+    fr_gauge_beats.push_back(data);
+    fr_gauges++;
+  endtask
+
+  task automatic check_frame_end(input logic [127:0] data);
+    logic [127:0] expected;
+    logic [127:0] want;
+    int contours;
+    int truncations;
+    int unsigned errors;
+    int tolerance;
+    int highest;
+    bit found;
+    string label;
+    label = frame_label();
+    highest = -1;
+    expected = frame_end_expected[fr_id];
+    contours = int'(data[43:28]);
+    truncations = int'(data[27:12]);
+
+    if (data[61] != 1'b0 || data[3:0] != 4'd0 || data[127:105] != 23'd0)
+      fail($sformatf("%s: frame-end beat has unnamed bits set, %h", label, data));
+    if (data[60] != frames_checked[0])
+      fail($sformatf("%s: frame-end frame bit %0d", label, data[60]));
+    if (data[59:44] != 16'(frames_checked))
+      fail($sformatf("%s: frame number %0d, expected %0d", label, data[59:44], frames_checked));
+    if (data[11:4] != expected[11:4])
+      fail($sformatf("%s: %0d input errors, expected %0d", label, data[11:4], expected[11:4]));
+    if (data[95:88] != expected[95:88])
+      fail($sformatf("%s: %0d gauge errors, expected %0d", label, data[95:88], expected[95:88]));
+    if (data[104:96] != expected[104:96])
+      fail($sformatf("%s: %0d gauges accepted, expected %0d", label, data[104:96], expected[104:96]));
+    if (fr_gauges != frame_result_count[fr_id])
+      fail($sformatf("%s: %0d gauge beats for %0d gauges accepted", label, fr_gauges, frame_result_count[fr_id]));
+    if (data[87:64] != 24'(fr_points))
+      fail($sformatf("%s: frame-end counts %0d points, %0d were sent", label, data[87:64], fr_points));
+    if (truncations != 0 && !allow_truncation)
+      fail($sformatf("%s: %0d truncations reported", label, truncations));
+    if (contours < frame_contours_low[fr_id] || contours > frame_contours_high[fr_id])
+      fail($sformatf("%s: %0d contours opened, outside %0d (components) to %0d (seeds)", label, contours,
+                     frame_contours_low[fr_id], frame_contours_high[fr_id]));
+    if (fr_contours.num() > 0)
+      void'(fr_contours.last(highest));
+    if (fr_contours.num() != contours || (contours > 0 && highest != contours - 1))
+      fail($sformatf("%s: points carry %0d contour numbers, the frame-end record says %0d opened", label,
+                     fr_contours.num(), contours));
+
+    for (int c = 0; c < 16; c++)
+      if (seg_open[c])
+        fail($sformatf("%s: context %0d leaves its segment open at (%0d, %0d)", label, c, seg_x[c], seg_y[c]));
+
+    // A segment starts at a seed, or beside a point of its own contour from another segment
+    foreach (fr_start_x[i]) begin
+      if (edge_flags.exists(pixel_key(fr_id, fr_start_x[i], fr_start_y[i]))
+          && edge_flags[pixel_key(fr_id, fr_start_x[i], fr_start_y[i])][1])
+        continue;
+      found = 1'b0;
+      for (int d = 0; d < 8 && !found; d++) begin
+        longint key;
+        if (!in_swath(fr_start_x[i] + STEP_X[d], fr_start_y[i] + STEP_Y[d]))
+          continue;
+        key = pixel_key(fr_id, fr_start_x[i] + STEP_X[d], fr_start_y[i] + STEP_Y[d]);
+        found = fr_seen_segment.exists(key) && fr_seen_segment[key] != fr_start_segment[i]
+                && fr_seen_contour[key] == fr_start_contour[i];
+      end
+      if (!found)
+        fail($sformatf("%s: segment from (%0d, %0d) of contour %0d starts neither at a seed nor beside its contour",
+                       label, fr_start_x[i], fr_start_y[i], fr_start_contour[i]));
+    end
+
+    foreach (fr_order_lists[k])
+      if (fr_order_position[k] != order_count[fr_order_lists[k]])
+        fail($sformatf("%s: the trace from seed (%0d, %0d) follows the successor rule for %0d of its %0d points",
+                       label, order_points[order_first[fr_order_lists[k]]] & 64'h7FF,
+                       (order_points[order_first[fr_order_lists[k]]] >> 11) & 64'hFFF,
+                       fr_order_position[k] > order_count[fr_order_lists[k]] ? 0 : fr_order_position[k],
+                       order_count[fr_order_lists[k]]));
+
+    // Each flag follows from its own count, minimum and maximum and the frame's tolerance
+    tolerance = int'(wanted_tolerance(fr_id));
+    found = 1'b1;
+    foreach (fr_gauge_beats[k])
+      found &= fr_gauge_beats[k][61] == flag_for(fr_gauge_beats[k], tolerance);
+    if (!found && tolerance_alternative.exists(fr_id)) begin
+      tolerance = tolerance_alternative[fr_id];
+      found = 1'b1;
+      foreach (fr_gauge_beats[k])
+        found &= fr_gauge_beats[k][61] == flag_for(fr_gauge_beats[k], tolerance);
+    end
+    if (!found) begin
+      tolerance = int'(wanted_tolerance(fr_id));
+      foreach (fr_gauge_beats[k])
+        if (fr_gauge_beats[k][61] != flag_for(fr_gauge_beats[k], tolerance)) begin
+          fail($sformatf("%s gauge %0d: flagged %0d with count %0d, minimum %0d, maximum %0d and tolerance %0d", label,
+                         k, fr_gauge_beats[k][61], fr_gauge_beats[k][51:39], $signed(fr_gauge_beats[k][38:26]),
+                         $signed(fr_gauge_beats[k][25:13]), tolerance));
+          break;
+        end
+    end
+
+    // With no truncation the points are the linked set and the statistics are the model's exactly
+    if (truncations == 0) begin
+      if (fr_points != frame_point_count[fr_id])
+        fail($sformatf("%s: %0d of the %0d linked pixels were sent", label, fr_points, frame_point_count[fr_id]));
+      foreach (fr_gauge_beats[k]) begin
+        if (k >= frame_result_count[fr_id])
+          break;
+        want = gauge_results[frame_result_first[fr_id] + k];
+        want[60] = frames_checked[0];
+        want[61] = flag_for(want, tolerance);
+        if (fr_gauge_beats[k] !== want)
+          fail($sformatf("%s gauge %0d: %h, the model gives %h", label, k, fr_gauge_beats[k], want));
+      end
+    end
+
+    input_errors_reported += int'(data[11:4]);
+    gauge_errors_reported += int'(data[95:88]);
+    frames_checked++;
+    frames_completed_total++;
+    status_renewed(16'(frames_checked), 16'(contours), 16'(truncations),
+                   input_errors_reported > 16'hFFFF ? 16'hFFFF : 16'(input_errors_reported),
+                   gauge_errors_reported > 16'hFFFF ? 16'hFFFF : 16'(gauge_errors_reported));
+    void'(exp_frames.pop_front());
+    clear_frame_state();
+  endtask
+
+  task automatic check_beat(input logic [127:0] data, input logic last);
+    logic [1:0] kind;
+    records_seen++;
+    last_record_cycle = cycle;
+    if (exp_frames.size() == 0) begin
+      fail($sformatf("record %h arrives with no frame open", data));
+      return;
+    end
+    if (fr_id != exp_frames[0])
+      begin_frame(exp_frames[0]);
+    if (gauge_lists_taken <= frames_checked)
+      fail($sformatf("%s: a record leaves before the frame's gauge list was taken", frame_label()));
+    kind = data[63:62];
+    if (last != (kind == 2'b11))
+      fail($sformatf("%s: m_rec_tlast %b on a beat of kind %b", frame_label(), last, kind));
+    case (kind)
+      2'b01: begin
+        if (fr_phase != 0)
+          fail($sformatf("%s: point beat after the gauge results", frame_label()));
+        check_point(data[63:0]);
+        if (data[127:64] != 64'd0) begin
+          if (data[127:126] != 2'b01)
+            fail($sformatf("%s: high half %h is neither zero nor a point", frame_label(), data[127:64]));
+          else
+            check_point(data[127:64]);
+        end
+      end
+      2'b10: begin
+        fr_phase = 1;
+        check_gauge(data);
+      end
+      2'b11:
+        check_frame_end(data);
+      default:
+        fail($sformatf("%s: beat %h has kind 00", frame_label(), data));
+    endcase
+  endtask
+
+  // AXI rule on m_rec_: a valid beat holds until it is taken
+  bit rec_held = 1'b0;
+  logic [127:0] rec_held_data = '0;
+  logic rec_held_last = 1'b0;
+  int unsigned rec_held_epoch = 0;
+
+  always @(posedge clk) begin
+    if (core_running()) begin
+      if (rec_held && rec_held_epoch == core_epoch
+          && (m_rec_tvalid !== 1'b1 || m_rec_tdata !== rec_held_data || m_rec_tlast !== rec_held_last))
+        fail($sformatf("m_rec_ beat %h changed or fell before it was taken", rec_held_data));
+      rec_held = m_rec_tvalid === 1'b1 && m_rec_tready !== 1'b1;
+      rec_held_data = m_rec_tdata;
+      rec_held_last = m_rec_tlast;
+      rec_held_epoch = core_epoch;
+      if (m_rec_tvalid === 1'b1 && m_rec_tready === 1'b1)
+        check_beat(m_rec_tdata, m_rec_tlast);
+    end else begin
+      rec_held = 1'b0;
+    end
+  end
+
+  // BENCH-MADE FRAMES
+  // A frame of one grey level has no gradient, so it holds no edge and gives only its frame-end record.
+  task automatic make_blank(input int rows, output int id);
+    string name;
+    logic [3:0] flags;
+    name = $sformatf("blank_%0d_rows", rows);
+    id = find_case(name);
+    if (id >= 0)
+      return;
+    id = case_names.size();
+    case_names.push_back(name);
+    case_beat_first.push_back(pixel_beats.size());
+    case_beat_count.push_back(rows * BEATS_PER_ROW);
+    case_gauge_first.push_back(gauge_beats.size());
+    case_gauge_count.push_back(1);
+    case_frame_first.push_back(frame_case.size());
+    case_frame_count.push_back(1);
+    case_back_pressure.push_back(0);
+    case_cycles.push_back(rows * BEATS_PER_ROW + 3 * BEATS_PER_ROW);
+    for (int r = 0; r < rows; r++)
+      for (int b = 0; b < BEATS_PER_ROW; b++) begin
+        flags = '0;
+        flags[FLAG_TLAST] = b == BEATS_PER_ROW - 1;
+        flags[FLAG_FIRST] = r == 0 && b == 0;
+        flags[FLAG_LAST] = r == rows - 1 && b == BEATS_PER_ROW - 1;
+        pixel_beats.push_back({flags, {8{16'h0400}}});
+      end
+    gauge_beats.push_back({1'b1, 64'd1 << 25});
+    frame_case.push_back(id);
+    frame_t_low.push_back(T_LOW_RESET);
+    frame_t_high.push_back(T_HIGH_RESET);
+    frame_tolerance.push_back(TOLERANCE_RESET);
+    frame_point_count.push_back(0);
+    frame_end_expected.push_back(128'd3 << 62);
+    frame_contours_low.push_back(0);
+    frame_contours_high.push_back(0);
+    frame_result_first.push_back(gauge_results.size());
+    frame_result_count.push_back(0);
+  endtask
+
+  // PLAYBACK
+  int playlist [$];
+  int stall_limit = 40000;
+  int drivers_active = 0;
+
+  task automatic add_case(input string name);
+    int id;
+    load_case(name, id);
+    if (id >= 0)
+      playlist.push_back(id);
+  endtask
+
+  task automatic add_blank(input int rows);
+    int id;
+    make_blank(rows, id);
+    playlist.push_back(id);
+  endtask
+
+  task automatic report_stall(input string what);
+    fail($sformatf("%s: no transfer for %0d cycles with work outstanding; %0d frames opened, %0d checked, %0d records in all, s_pix_tready %b, s_gauge_tready %b, m_rec_tvalid %b",
+                   what, stall_limit, frames_opened, frames_checked, records_seen, s_pix_tready, s_gauge_tready,
+                   m_rec_tvalid));
+  endtask
+
+  // Wait until every opened frame has been checked, or a reset ends the wait
+  task automatic wait_output(input int unsigned epoch, input longint unsigned budget);
+    longint unsigned start;
+    start = cycle;
+    while (epoch == core_epoch && (exp_frames.size() > 0 || frames_checked < frames_opened)) begin
+      @(posedge clk);
+      if (cycle - start > budget) begin
+        fail($sformatf("records still due %0d cycles after the last input, more than %0d", cycle - start, budget));
+        finish_run();
+      end
+    end
+  endtask
+
+  // No transfer on any port for too long, with the output ready and work outstanding, is a hang
+  longint unsigned idle_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!core_running() || m_rec_tready !== 1'b1 || (drivers_active == 0 && exp_frames.size() == 0)
+        || (s_pix_tvalid && s_pix_tready === 1'b1) || (s_gauge_tvalid && s_gauge_tready === 1'b1)
+        || (m_rec_tvalid === 1'b1) || config_writing)
+      idle_cycles = 0;
+    else
+      idle_cycles++;
+    if (idle_cycles > longint'(stall_limit)) begin
+      report_stall("hang");
+      finish_run();
+    end
+  end
+
+  task automatic send_list(input int ids [$], input int unsigned epoch);
+    drivers_active++;
+    foreach (ids[i]) begin
+      if (epoch != core_epoch)
+        break;
+      next_case = (i + 1 < ids.size()) ? ids[i + 1] : -1;
+      send_pixels(ids[i]);
+    end
+    drivers_active--;
+  endtask
+
+  task automatic send_gauge_list(input int ids [$], input int unsigned epoch);
+    drivers_active++;
+    foreach (ids[i]) begin
+      if (epoch != core_epoch)
+        break;
+      send_gauges(ids[i]);
+    end
+    drivers_active--;
+  endtask
+
+  // Play the queued cases back to back and wait for all their records
+  task automatic play();
+    int ids [$];
+    int unsigned epoch;
+    longint unsigned budget;
+    ids = playlist;
+    playlist.delete();
+    epoch = core_epoch;
+    budget = 20000;
+    foreach (ids[i])
+      budget += longint'(case_cycles[ids[i]] - case_beat_count[ids[i]]);
+    if (sink_mode != 0)
+      budget *= 40;
+    fork
+      send_list(ids, epoch);
+      send_gauge_list(ids, epoch);
+    join
+    wait_output(epoch, budget);
+  endtask
+
+  // START-UP
+  task automatic read_registers(input string what);
+    logic [15:0] value;
+    ring_read(8'h00, value);
+    if (n_linkers == 0)
+      fail({what, ": ident read did not give the block's size"});
+    for (int a = 1; a <= 3; a++)
+      ring_read(8'(a), value);
+    for (int a = 8; a <= 12; a++)
+      ring_read(8'(a), value);
+    ring_read(8'h05, value);
+    ring_read(8'h3F, value);
+  endtask
+
+  task automatic start_up();
+    scenario = "start-up reset";
+    #(0.3);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(20.0);
+    core_reset_rise(0.4);
+    ring_reset_rise(3.3);
+    wait_core_running();
+    wait_ring_running();
+    read_registers("after start-up");
+  endtask
+
+  task automatic wait_status_settled();
+    while (status_pending)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic check_status(input string what);
+    logic [15:0] value;
+    wait_status_settled();
+    for (int a = 8; a <= 12; a++)
+      ring_read(8'(a), value);
+  endtask
+
+  task automatic print_figure(input string name, input longint unsigned beats, input longint unsigned cycles);
+    if (cycles == 0)
+      fail($sformatf("figure %s has no cycles with s_pix_tvalid high", name));
+    else
+      $display("FIGURE %s %0d", name, (1000 * 8 * beats) / cycles);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    longint unsigned start_cycle;
+    realtime start_ns;
+    ring_background = 1'b1;
+    scenario = "workload";
+    add_case("workload");
+    add_case("speckle");
+    start_cycle = cycle;
+    start_ns = $realtime;
+    measuring = 1'b1;
+    play();
+    measuring = 1'b0;
+    print_figure("pixels_per_kcycle", measured_beats, measured_valid_cycles);
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+    $display("FIGURE workload_start_ns %0d", longint'(start_ns));
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    ring_background = 1'b0;
+    check_status("after the workload");
+  endtask
+
+  task automatic measure_case(input string name, input string figure);
+    scenario = name;
+    measured_beats = 0;
+    measured_valid_cycles = 0;
+    add_case(name);
+    measuring = 1'b1;
+    play();
+    measuring = 1'b0;
+    print_figure(figure, measured_beats, measured_valid_cycles);
+  endtask
+
+  task automatic test_grating();
+    ring_background = 1'b1;
+    measure_case("vertical_grating", "grating_pixels_per_kcycle");
+    measure_case("long_vertical", "vertical_edges_pixels_per_kcycle");
+    check_status("after the grating");
+  endtask
+
+  task automatic test_boundary();
+    scenario = "word_boundary";
+    add_case("word_boundary");
+    play();
+    scenario = "left_diagonal";
+    add_case("left_diagonal");
+    play();
+    scenario = "word_boundary with input gaps and output stalls";
+    pix_gap_percent = 10;
+    sink_mode = 1;
+    sink_ready_percent = 60;
+    add_case("word_boundary");
+    play();
+  endtask
+
+  task automatic test_frames();
+    ring_background = 1'b1;
+    scenario = "single frame";
+    add_case("single_frame");
+    play();
+    check_status("after a single frame");
+
+    scenario = "back-to-back frames with tolerance changes";
+    add_case("back_to_back");
+    play();
+    check_status("after back-to-back frames");
+
+    // A frame's records wait for its gauge list
+    scenario = "single frame with its gauge list late";
+    gauge_delay_cycles = 3 * 4096;
+    add_case("single_frame");
+    play();
+    gauge_delay_cycles = 0;
+
+    scenario = "back-to-back frames with input gaps";
+    pix_gap_percent = 5;
+    gauge_gap_percent = 30;
+    add_case("back_to_back");
+    add_case("single_frame");
+    play();
+    check_status("after frames with gaps");
+  endtask
+
+  task automatic test_backpressure();
+    int id;
+    ring_background = 1'b1;
+    scenario = "long weak edge under output holds";
+    load_case("long_weak_edge", id);
+    if (id >= 0 && case_back_pressure[id] == 0)
+      fail("case long_weak_edge does not ask for output back-pressure");
+    sink_mode = 2;
+    stall_limit = 3 * (100 + sink_hold_low_max) + 40000;
+    add_case("long_weak_edge");
+    play();
+
+    scenario = "back-to-back frames under output holds";
+    add_case("back_to_back");
+    play();
+
+    scenario = "overlapping traces under random output stalls";
+    sink_mode = 1;
+    sink_ready_percent = 25;
+    add_case("overlap");
+    add_case("horizontal_density");
+    play();
+    sink_mode = 0;
+    check_status("after back-pressure");
+  endtask
+
+  task automatic test_overlap();
+    ring_background = 1'b1;
+    scenario = "overlapping traces";
+    add_case("overlap");
+    play();
+    scenario = "overlapping traces with input gaps and output stalls";
+    pix_gap_percent = 15;
+    sink_mode = 1;
+    sink_ready_percent = 70;
+    add_case("overlap");
+    play();
+  endtask
+
+  task automatic test_density();
+    ring_background = 1'b1;
+    measure_case("horizontal_density", "density_pixels_per_kcycle");
+  endtask
+
+  // The malformed case ends with stray beats whose errors would fall to a following frame, so it comes last
+  task automatic test_input();
+    ring_background = 1'b1;
+    scenario = "flat peaks";
+    add_case("flat_peak");
+    play();
+    check_status("after flat peaks");
+    scenario = "malformed side-band bits";
+    add_case("malformed");
+    play();
+    wait_cycles(100);
+    check_status("after malformed frames");
+  endtask
+
+  // RESET SCENARIOS
+  // Ports: 0 s_pix_, 1 s_gauge_, 2 m_rec_. Phases: 0 valid with ready, 1 valid without ready, 2 no valid.
+  localparam string PORT_NAME [3] = '{"s_pix_", "s_gauge_", "m_rec_"};
+  localparam string PHASE_NAME [3] = '{"valid and ready", "valid without ready", "no valid"};
+
+  function automatic bit core_phase(input int port, input int phase);
+    logic valid;
+    logic ready;
+    case (port)
+      0: begin
+        valid = s_pix_tvalid;
+        ready = s_pix_tready;
+      end
+      1: begin
+        valid = s_gauge_tvalid;
+        ready = s_gauge_tready;
+      end
+      default: begin
+        valid = m_rec_tvalid;
+        ready = m_rec_tready;
+      end
+    endcase
+    case (phase)
+      0: return valid === 1'b1 && ready === 1'b1;
+      1: return valid === 1'b1 && ready === 1'b0;
+      default: return valid === 1'b0 && frames_opened > frames_checked;
+    endcase
+  endfunction
+
+  // Random values on the core inputs while rst_n is low; none of them may be taken
+  always @(posedge clk)
+    if (core_garbage) begin
+      s_pix_tvalid <= 1'($urandom);
+      s_pix_tdata <= {4{$urandom}};
+      s_pix_tlast <= 1'($urandom);
+      s_pix_tuser <= 2'($urandom);
+      s_gauge_tvalid <= 1'($urandom);
+      s_gauge_tdata <= {2{$urandom}};
+      s_gauge_tlast <= 1'($urandom);
+    end
+
+
+  task automatic pulse_core_reset(input int periods, input bit garbage);
+    rst_n = 1'b0;
+    core_garbage = garbage;
+    #(periods * period_ns);
+    core_garbage = 1'b0;
+    s_pix_tvalid <= 1'b0;
+    s_gauge_tvalid <= 1'b0;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset(input int periods, input bit garbage);
+    ring_rst_n = 1'b0;
+    ring_garbage = garbage;
+    #(periods * ring_period_ns);
+    ring_garbage = 1'b0;
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_checked(input int unsigned count, input int unsigned epoch);
+    while (frames_checked < count && epoch == core_epoch)
+      @(posedge clk);
+  endtask
+
+  // Drop rst_n a given time before the clock edge that ends a cycle of the given phase
+  task automatic core_reset_in_phase(input int port, input int phase, input real before_edge_ns, input int periods);
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      #(0.01);
+      if (core_phase(port, phase))
+        break;
+      waited++;
+      if (waited > 120000) begin
+        fail($sformatf("%s never reached %s", PORT_NAME[port], PHASE_NAME[phase]));
+        return;
+      end
+    end
+    #(period_ns - before_edge_ns - 0.01);
+    pulse_core_reset(periods, 1'b1);
+  endtask
+
+  // After a ring reset the first packet's byte 0 is driven so that the third ring_clk edge samples it
+  task automatic ring_access_after_reset(input string what);
+    logic [15:0] value;
+    ring_read(8'h01, value);
+    if (value !== T_LOW_RESET)
+      fail($sformatf("%s: the first read after the ring reset gives t_low %h, expected %h", what, value, T_LOW_RESET));
+  endtask
+
+  // Ring phases: 0 to 3 the byte of a packet being sent on ring_out_, 4 no valid
+  task automatic ring_reset_in_phase(input int phase, input real before_edge_ns, input int periods);
+    int waited;
+    int position;
+    waited = 0;
+    forever begin
+      @(posedge ring_clk);
+      #(0.01);
+      position = (ring_position + 3) % 4;
+      if (phase == 4 ? !exp_ring_valid : (exp_ring_valid && position == phase))
+        break;
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("ring phase %0d never reached", phase));
+        return;
+      end
+    end
+    #(ring_period_ns - before_edge_ns - 0.01);
+    fork
+      pulse_ring_reset(periods, 1'b1);
+      begin
+        #(0.1);
+        ring_access_after_reset($sformatf("ring reset in phase %0d", phase));
+      end
+    join
+  endtask
+
+  task automatic test_resets();
+    real core_offsets [4] = '{0.05, 0.3, 0.6, 0.85};
+    real ring_offsets [4] = '{0.05, 2.5, 5.0, 9.95};
+    int unsigned epoch;
+    ring_background = 1'b1;
+
+    // Each core port in each phase, while the ring carries traffic; the frame after each reset starts in the
+    // first cycle that its port accepts
+    for (int port = 0; port < 3; port++)
+      for (int phase = 0; phase < 3; phase++)
+        for (int k = 0; k < 4; k++) begin
+          if (phase != 0 && k != 1)
+            continue;
+          scenario = $sformatf("rst_n %0.2f ns before an edge, %s %s", core_offsets[k], PORT_NAME[port],
+                               PHASE_NAME[phase]);
+          sink_mode = (port == 2 && phase != 2) ? 1 : 0;
+          sink_ready_percent = (port == 2 && phase == 1) ? 20 : 70;
+          pix_gap_percent = phase == 2 ? 10 : 0;
+          epoch = core_epoch;
+          add_case("single_frame");
+          add_case("back_to_back");
+          fork
+            play();
+            begin
+              wait_checked(1, epoch);
+              if (port == 0 && phase == 1)
+                sink_mode = 3;
+              core_reset_in_phase(port, phase, core_offsets[k], 4 + k);
+            end
+          join
+        end
+    sink_mode = 0;
+    pix_gap_percent = 0;
+    scenario = "frame after the last core reset";
+    add_case("single_frame");
+    play();
+
+    // The ring node in each phase while the core runs frames; the first read after each reset is checked
+    scenario = "ring resets under core traffic";
+    epoch = core_epoch;
+    add_case("workload");
+    fork
+      play();
+      begin
+        for (int phase = 0; phase < 5; phase++)
+          for (int k = 0; k < 4; k++) begin
+            scenario = $sformatf("ring_rst_n %0.2f ns before an edge, ring_out_ %s", ring_offsets[k],
+                                 phase == 4 ? "idle" : $sformatf("byte %0d", phase));
+            wait_cycles(200 + $urandom % 300);
+            ring_reset_in_phase(phase, ring_offsets[k], 4 + k % 2);
+          end
+        scenario = "ring resets under core traffic";
+      end
+    join
+    check_status("after the ring resets");
+  endtask
+
+  // RESETS ACROSS THE CLOCK-CROSSING HANDSHAKES
+  int sweep_step = 1;                       // clk cycles between reset points
+  int model_frame_every = 8;                // iterations between full frames that show the copied tolerance
+
+  task automatic wait_frame_open(input int unsigned opened, input int unsigned epoch);
+    while (frames_opened <= opened && epoch == core_epoch)
+      @(posedge clk);
+  endtask
+
+  task automatic test_transfer();
+    int id;
+    int blank;
+    int unsigned epoch;
+    int unsigned opened;
+    int tolerance;
+    int iteration;
+    void'($value$plusargs("sweep_step=%d", sweep_step));
+    make_blank(2, blank);
+    load_case("single_frame", id);
+    if (id < 0)
+      return;
+    early_config_enable = 1'b0;
+    ring_background = 1'b0;
+
+    // rst_n in each cycle after a frame opens, while its configuration copy crosses to the ring side and back.
+    // The frame after the reset takes another tolerance, so that a late answer to the lost request shows.
+    iteration = 0;
+    for (int k = 0; k <= 120; k += sweep_step) begin
+      scenario = $sformatf("rst_n %0d cycles after a frame opens", k);
+      tolerance = (iteration % 2 == 0) ? 6 : 24;
+      tolerance_override[case_frame_first[blank]] = tolerance;
+      epoch = core_epoch;
+      opened = frames_opened;
+      playlist.push_back(blank);
+      fork
+        play();
+        begin
+          wait_frame_open(opened, epoch);
+          repeat (k) @(posedge clk);
+          #(0.3);
+          pulse_core_reset(4, 1'b0);
+        end
+      join
+      tolerance = (iteration % 2 == 0) ? 24 : 6;
+      if (iteration % model_frame_every == 0) begin
+        tolerance_override[case_frame_first[id]] = tolerance;
+        playlist.push_back(id);
+      end else begin
+        tolerance_override[case_frame_first[blank]] = tolerance;
+        playlist.push_back(blank);
+      end
+      play();
+      iteration++;
+    end
+    tolerance_override.delete();
+
+    // ring_rst_n at each point of the copy; the frame may take the written tolerance or the reset one
+    iteration = 0;
+    for (int k = 0; k <= 130; k += 3 * sweep_step) begin
+      int frame;
+      scenario = $sformatf("ring_rst_n %0d cycles after a frame opens", k);
+      frame = (iteration % model_frame_every == 0) ? id : blank;
+      tolerance_override[case_frame_first[frame]] = 5;
+      tolerance_alternative[case_frame_first[frame]] = int'(TOLERANCE_RESET);
+      epoch = core_epoch;
+      opened = frames_opened;
+      playlist.push_back(frame);
+      fork
+        play();
+        begin
+          wait_frame_open(opened, epoch);
+          repeat (k) @(posedge clk);
+          #(0.2 + real'($urandom % 500) / 1000.0);
+          fork
+            pulse_ring_reset(4, 1'b0);
+            begin
+              #(0.1);
+              ring_access_after_reset(scenario);
+            end
+          join
+        end
+      join
+      tolerance_override.delete();
+      tolerance_alternative.delete();
+      iteration++;
+    end
+
+    // Each reset in each cycle after a frame-end record, while the status snapshot crosses to the ring side
+    for (int which = 0; which < 2; which++)
+      for (int k = 0; k <= 130; k += 2 * sweep_step) begin
+        int unsigned checked;
+        scenario = $sformatf("%s %0d cycles after a frame-end record", which == 0 ? "rst_n" : "ring_rst_n", k);
+        epoch = core_epoch;
+        checked = frames_checked;
+        playlist.push_back(blank);
+        fork
+          play();
+          begin
+            wait_checked(checked + 1, epoch);
+            repeat (k) @(posedge clk);
+            #(0.4);
+            if (which == 0)
+              pulse_core_reset(4, 1'b0);
+            else
+              pulse_ring_reset(4, 1'b0);
+          end
+        join
+        wait_core_running();
+        wait_ring_running();
+        check_status(scenario);
+        playlist.push_back(blank);
+        play();
+        check_status({scenario, ", next frame"});
+      end
+    early_config_enable = 1'b1;
+  endtask
+
+  // MINIMUM RESETS
+  task automatic random_reset_point(input int unsigned epoch, input int most);
+    int delay;
+    delay = 300 + $urandom % most;
+    for (int i = 0; i < delay && epoch == core_epoch; i++)
+      @(posedge clk);
+    #(0.1 + real'($urandom % 700) / 1000.0);
+  endtask
+
+  task automatic test_reset_min();
+    int unsigned epoch;
+    realtime start;
+
+    // From whatever state the block powers up in, with random values on every input, both resets together
+    scenario = "both resets at their minimum from the power-up state";
+    core_garbage = 1'b1;
+    ring_garbage = 1'b1;
+    #(12.3);
+    fork
+      pulse_core_reset(4, 1'b1);
+      pulse_ring_reset(4, 1'b1);
+    join
+    wait_core_running();
+    wait_ring_running();
+    read_registers("after minimum resets from power-up");
+    ring_background = 1'b1;
+    add_case("single_frame");
+    play();
+    check_status("after the first frame");
+
+    // rst_n alone, in mid-frame
+    for (int i = 0; i < 3; i++) begin
+      scenario = $sformatf("rst_n alone at its minimum in mid-frame, %0d", i);
+      epoch = core_epoch;
+      add_case("single_frame");
+      fork
+        play();
+        begin
+          random_reset_point(epoch, 4000);
+          pulse_core_reset(4, 1'b1);
+        end
+      join
+    end
+    scenario = "frame after rst_n alone";
+    add_case("single_frame");
+    play();
+
+    // ring_rst_n alone, while a frame runs on the core
+    for (int i = 0; i < 3; i++) begin
+      scenario = $sformatf("ring_rst_n alone at its minimum in mid-frame, %0d", i);
+      epoch = core_epoch;
+      add_case("single_frame");
+      fork
+        play();
+        begin
+          random_reset_point(epoch, 3000);
+          fork
+            pulse_ring_reset(4, 1'b1);
+            begin
+              #(0.1);
+              ring_access_after_reset(scenario);
+            end
+          join
+        end
+      join
+    end
+    check_status("after ring resets alone");
+
+    // Both together in mid-frame, rst_n falling inside the ring reset
+    for (int i = 0; i < 3; i++) begin
+      scenario = $sformatf("both resets at their minimum in mid-frame, %0d", i);
+      epoch = core_epoch;
+      add_case("single_frame");
+      fork
+        play();
+        begin
+          random_reset_point(epoch, 3000);
+          start = $realtime;
+          fork
+            pulse_ring_reset(4, 1'b1);
+            begin
+              #(real'($urandom % 35000) / 1000.0);
+              pulse_core_reset(4, 1'b1);
+            end
+            begin
+              #(0.1);
+              ring_access_after_reset(scenario);
+            end
+          join
+        end
+      join
+    end
+    scenario = "frame after both resets";
+    add_case("single_frame");
+    play();
+    check_status("after both resets");
+  endtask
+
+  // WATCHDOG AND DISPATCH
+  longint unsigned watchdog_cycles = 400000;
+
+  initial begin : watchdog
+    longint unsigned limit;
+    if ($value$plusargs("watchdog_cycles=%d", limit))
+      watchdog_cycles = limit;
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: +test=%s still running after %0d cycles; %0d frames opened, %0d checked, %0d records, ring packets %0d of %0d done, s_pix_tready %b, s_gauge_tready %b, m_rec_tvalid %b",
+                   test_name, watchdog_cycles, frames_opened, frames_checked, records_seen, ring_done, ring_tickets,
+                   s_pix_tready, s_gauge_tready, m_rec_tvalid));
+    finish_run();
+  end
+
+  initial begin : dispatch
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (test_name == "reset_min") begin
+      test_reset_min();
+    end else begin
+      start_up();
+      case (test_name)
+        "workload": test_workload();
+        "grating": test_grating();
+        "boundary": test_boundary();
+        "frames": test_frames();
+        "backpressure": test_backpressure();
+        "overlap": test_overlap();
+        "density": test_density();
+        "input": test_input();
+        "resets": test_resets();
+        "transfer": test_transfer();
+        default: fail($sformatf("no test named %s", test_name));
+      endcase
+    end
+    ring_background = 1'b0;
+    wait_cycles(20);
+    if (records_seen == 0 && test_name != "unknown")
+      fail("no record was seen in the whole run");
+    if (ring_bytes_checked == 0)
+      fail("no ring byte was checked in the whole run");
+    $display("%0d frames, %0d records, %0d ring bytes checked, %0d cycles", frames_completed_total, records_seen,
+             ring_bytes_checked, cycle);
+    finish_run();
+  end
+
+endmodule
