@@ -5,6 +5,8 @@ module hsce_bank_port (
 
   input  wire        access_valid,
   input  wire        access_claim,
+  input  wire        access_run,        // the claim runs on along the row
+  input  wire        access_west,       // and runs west
   input  wire [7:0]  access_address,
   input  wire [2:0]  access_byte,
   input  wire        write_valid,       // decoded from the shared registers below
@@ -13,7 +15,7 @@ module hsce_bank_port (
   input  wire        write_frame_bit,   // frame of the writer's row
 
   output reg  [7:0]  read_open,         // edge pixels not yet visited
-  output wire [6:0]  read_field,        // direction and offset of the addressed pixel
+  output wire [55:0] read_fields,       // direction and offset of each pixel
   output reg         read_frame_bit,    // frame whose row the bank held at the read
   output reg         frame_bit          // frame whose row the bank holds
 );
@@ -21,35 +23,39 @@ module hsce_bank_port (
   // ACCESS STAGE
   reg         access_q;
   reg         claim_q;
+  reg         run_q;
+  reg         west_q;
   reg  [7:0]  address_q;
   reg  [2:0]  byte_q;
 
   // DATA STAGE
   reg         read_d;
   reg         claim_d;
+  reg         run_d;
+  reg         west_d;
   reg  [7:0]  address_d;
   reg  [2:0]  byte_d;
 
-  // The bank's frame tag turns with the first word of a row, so a read after it in the same bank is known
-  // to be no longer of the old frame even where its own word is still the old one.
-
   wire        write_back;
+  wire [7:0]  claimed;
   wire        ram_enable;
   wire        ram_write;
   wire [7:0]  ram_address;
   wire [63:0] ram_write_data;
   wire [63:0] ram_read_data;
+  reg  [63:0] visited_bits;
 
   // MACRO
-  // A claim writes its word back in its data stage, straight from the read data with the visited bit
+  // A claim writes its word back in its data stage, straight from the read data with the visited bits
   // set, while the grant keeps the bank free. This path runs from the macro's outputs to its own inputs
   // in one cycle. The writer wins over a write-back, which then belongs to a row that no running trace
-  // reads any more.
+  // reads any more. The bank's frame tag turns with the first word of a row, so a read after it in the
+  // same bank is known to be no longer of the old frame even where its own word is still the old one.
   assign write_back = read_d & claim_d & !write_valid;
   assign ram_enable = access_q | write_valid | write_back;
   assign ram_write = write_valid | write_back;
   assign ram_address = write_valid ? write_address : (write_back ? address_d : address_q);
-  assign ram_write_data = write_valid ? write_data : (ram_read_data | (64'h80 << {byte_d, 3'd0}));
+  assign ram_write_data = write_valid ? write_data : (ram_read_data | visited_bits);
 
   hsce_sram_256x64 u_ram (
     .clk        (clk),
@@ -61,11 +67,30 @@ module hsce_bank_port (
   );
 
   // READ DATA
-  assign read_field = ram_read_data[{byte_d, 3'd0} +: 7];
-
   always @(*) begin
     for (int p = 0; p < 8; p = p + 1)
       read_open[p] = !ram_read_data[8 * p + 7] & (ram_read_data[8 * p +: 5] != 5'b10000);
+  end
+
+  genvar p;
+  generate
+    for (p = 0; p < 8; p = p + 1) begin : field_g
+      assign read_fields[7 * p +: 7] = ram_read_data[8 * p +: 7];
+    end
+  endgenerate
+
+  // CLAIMED PIXELS
+  hsce_run u_run (
+    .open_pixels (read_open),
+    .lane        (byte_d),
+    .run         (run_d),
+    .west        (west_d),
+    .claimed     (claimed)
+  );
+
+  always @(*) begin
+    for (int q = 0; q < 8; q = q + 1)
+      visited_bits[8 * q +: 8] = {claimed[q], 7'd0};
   end
 
   // PIPELINE
@@ -87,8 +112,12 @@ module hsce_bank_port (
   end
 
   always @(posedge clk) begin
+    run_q <= access_run;
+    west_q <= access_west;
     address_q <= access_address;
     byte_q <= access_byte;
+    run_d <= run_q;
+    west_d <= west_q;
     address_d <= address_q;
     byte_d <= byte_q;
     read_frame_bit <= frame_bit;

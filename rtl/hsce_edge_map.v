@@ -10,6 +10,8 @@ module hsce_edge_map #(
   input  wire [31:0]                  bank_claim,
   input  wire [N_LINKERS-1:0][7:0]    request_word,
   input  wire [N_LINKERS-1:0][2:0]    request_byte,
+  input  wire [N_LINKERS-1:0]         request_run,
+  input  wire [N_LINKERS-1:0]         request_west,
   input  wire [7:0]                   dispatch_word,
 
   // writer
@@ -25,7 +27,7 @@ module hsce_edge_map #(
 
   // data stage of every bank
   output wire [31:0][7:0]             bank_open,
-  output wire [31:0][6:0]             bank_field,
+  output wire [31:0][55:0]            bank_fields,
   output wire [31:0]                  bank_frame_bit,
   output wire [31:0]                  bank_tag           // frame whose row each bank holds
 );
@@ -71,14 +73,20 @@ module hsce_edge_map #(
     for (b = 0; b < 32; b = b + 1) begin : bank_g
       reg [7:0] address;
       reg [2:0] lane;
+      reg       run;
+      reg       west;
 
       always @(*) begin
         address = bank_select[b][N_LINKERS] ? dispatch_word : 8'd0;
         lane = 3'd0;
+        run = 1'b0;
+        west = 1'b0;
         for (int e = 0; e < N_LINKERS; e = e + 1) begin
           if (bank_select[b][e]) begin
             address = address | request_word[e];
             lane = lane | request_byte[e];
+            run = run | request_run[e];
+            west = west | request_west[e];
           end
         end
       end
@@ -88,6 +96,8 @@ module hsce_edge_map #(
         .core_reset     (core_reset),
         .access_valid   (|bank_select[b]),
         .access_claim   (bank_claim[b]),
+        .access_run     (run),
+        .access_west    (west),
         .access_address (address),
         .access_byte    (lane),
         .write_valid    (write_valid[b]),
@@ -95,7 +105,7 @@ module hsce_edge_map #(
         .write_data     (write_data),
         .write_frame_bit(write_frame_bit),
         .read_open      (bank_open[b]),
-        .read_field     (bank_field[b]),
+        .read_fields    (bank_fields[b]),
         .read_frame_bit (bank_frame_bit[b]),
         .frame_bit      (bank_tag[b])
       );

@@ -2,68 +2,71 @@
 module hsce_linker #(
   parameter ENGINE = 0
 ) (
-  input  wire             clk,
-  input  wire             core_reset,
-  input  wire             scan_en,
+  input  wire              clk,
+  input  wire              core_reset,
+  input  wire              scan_en,
 
   // linking frame
-  input  wire             link_frame_bit,
-  input  wire [12:0]      rows_written,       // rows of the linking frame written, 4096 once complete
-  input  wire [12:0]      row_floor,          // lowest row a window may newly take in
-  input  wire [31:0]      bank_present,       // banks that still hold rows of the linking frame
+  input  wire              link_frame_bit,
+  input  wire [12:0]       rows_written,       // rows of the linking frame written, 4096 once complete
+  input  wire [12:0]       row_floor,          // lowest row a window may newly take in
+  input  wire [31:0]       bank_present,       // banks that still hold rows of the linking frame
 
   // new work for an idle context
-  input  wire             task_valid,
-  input  wire [11:0]      task_row,
-  input  wire [10:0]      task_column,
-  input  wire             task_claim,
-  input  wire             task_first,
-  input  wire [2:0]       task_direction,
-  input  wire             task_seed,
-  input  wire             task_reserved,      // a branch entry's ring space comes with the task
-  input  wire [15:0]      task_contour,
-  input  wire [1:0]       task_turn,
-  output wire             free,
+  input  wire              task_valid,
+  input  wire [11:0]       task_row,
+  input  wire [10:0]       task_column,
+  input  wire              task_claim,
+  input  wire              task_first,
+  input  wire [2:0]        task_direction,
+  input  wire              task_seed,
+  input  wire              task_reserved,      // a branch entry's ring space comes with the task
+  input  wire [15:0]       task_contour,
+  input  wire [1:0]        task_turn,
+  output wire              free,
 
   // contour numbers and counts
-  output wire             contour_open,
-  input  wire [15:0]      contour_number,
-  output wire             truncation,
+  output wire              contour_open,
+  input  wire [15:0]       contour_number,
+  output wire              truncation,
 
   // ring space
-  input  wire             branch_room,
-  input  wire             park_room,
-  output wire             branch_reserve,
-  output wire             branch_release,
-  output wire             park_reserve,
+  input  wire              branch_room,
+  input  wire              branch_crowded,     // runs, which push in bursts, are not started
+  input  wire              park_room,
+  output wire              branch_reserve,
+  output wire              branch_release,
+  output wire              park_reserve,
 
   // step requests and returned words
-  output wire             request_valid,
-  output wire [4:0]       request_base,       // bank of the window's upper row
-  output wire [7:0]       request_word,
-  output wire             request_claim,
-  output wire [2:0]       request_byte,
-  input  wire             grant,
-  input  wire [31:0][7:0] bank_open,
-  input  wire [31:0][6:0] bank_field,
-  input  wire [31:0]      bank_frame_bit,
+  output wire              request_valid,
+  output wire [4:0]        request_base,       // bank of the window's upper row
+  output wire [7:0]        request_word,
+  output wire              request_claim,
+  output wire              request_run,
+  output wire              request_west,
+  output wire [2:0]        request_byte,
+  input  wire              grant,
+  input  wire [31:0][7:0]  bank_open,
+  input  wire [31:0][55:0] bank_fields,
+  input  wire [31:0]       bank_frame_bit,
 
   // ring pushes
-  output wire             branch_valid,
-  output wire [31:0]      branch_entry,
-  input  wire             branch_ready,
-  output wire             park_valid,
-  output wire [11:0]      park_row,
-  output wire [30:0]      park_data,
-  input  wire             park_ready,
+  output wire              branch_valid,
+  output wire [31:0]       branch_entry,
+  input  wire              branch_ready,
+  output wire              park_valid,
+  output wire [11:0]       park_row,
+  output wire [30:0]       park_data,
+  input  wire              park_ready,
 
   // points
-  output wire             point_valid,
-  output wire [63:0]      point_data,
-  input  wire             point_ready,
+  output wire              point_valid,
+  output wire [63:0]       point_data,
+  input  wire              point_ready,
 
-  output reg  [31:0]      protect,
-  output wire             busy
+  output reg  [31:0]       protect,
+  output wire              busy
 );
 
   localparam IDLE = 3'd0;
@@ -91,11 +94,15 @@ module hsce_linker #(
   reg  [11:0] pending_row [0:1];
   reg  [10:0] pending_column [0:1];
   reg  [6:0]  pending_field [0:1];
-  reg  [2:0]  window_up [0:1];           // west, centre, east
-  reg  [2:0]  window_middle [0:1];
-  reg  [2:0]  window_down [0:1];
-  reg  [6:0]  window_field [0:1];
+
+  // Window rows hold the open pixels of the centre word in bits 8 to 1, with the last pixel of the word
+  // before in bit 0 and the first of the word after in bit 9.
+  reg  [9:0]  window_up [0:1];
+  reg  [9:0]  window_middle [0:1];
+  reg  [9:0]  window_down [0:1];
+  reg  [55:0] window_fields [0:1];
   reg         window_lost [0:1];         // a bank held another frame's row at the read
+  reg         window_run [0:1];          // the step was asked for as a straight run
 
   // REQUEST, ACCESS AND DATA STAGES
   reg         request_q;
@@ -106,12 +113,15 @@ module hsce_linker #(
   reg  [4:0]  request_base_q;
   reg  [7:0]  request_word_q;
   reg         request_claim_q;
+  reg         request_run_q;
+  reg         request_west_q;
   reg  [2:0]  request_byte_q;
   reg         access_valid;
   reg         access_context;
   reg         access_half;
   reg         access_other;
   reg         access_last;
+  reg         access_run;
   reg  [4:0]  access_base;
   reg  [2:0]  access_byte;
   reg         data_valid;
@@ -119,6 +129,7 @@ module hsce_linker #(
   reg         data_half;
   reg         data_other;
   reg         data_last;
+  reg         data_run;
   reg  [4:0]  data_base;
   reg  [2:0]  data_byte;
 
@@ -137,11 +148,25 @@ module hsce_linker #(
   reg  [11:0] park_row_q;
   reg  [30:0] park_data_q;
 
+  // RUN EMITTER
+  // The pixels of a straight run before its last one leave from here after the run's choose, its points
+  // in run order and its branch entries as they come.
+  reg         emit_active;
+  reg         emit_context;
+  reg  [11:0] emit_row;
+  reg  [7:0]  emit_word;
+  reg         emit_west;
+  reg  [7:0]  emit_points;
+  reg  [7:0]  emit_branches;
+  reg  [7:0]  emit_first;                // the lane whose point opens a segment
+  reg  [55:0] emit_fields;
+  reg  [15:0] emit_contour;
+
   reg         choose_toggle;
 
   // CLOCK GATE
   assign busy = (state[0] != IDLE) | (state[1] != IDLE) | request_q | access_valid | data_valid
-              | point_q | branch_q | park_q;
+              | point_q | branch_q | park_q | emit_active;
 
   hsce_clock_gate u_clock_gate (
     .clk         (clk),
@@ -155,27 +180,21 @@ module hsce_linker #(
   // across a boundary only adds its one column.
   wire [4:0]  middle_bank = data_base + 5'd1;
   wire [4:0]  down_bank = data_base + 5'd2;
-  wire [7:0]  open_up = bank_open[data_base];
-  wire [7:0]  open_middle = bank_open[middle_bank];
-  wire [7:0]  open_down = bank_open[down_bank];
-  wire [6:0]  field_middle = bank_field[middle_bank];
 
-  function automatic [2:0] columns(input [7:0] open_word, input [2:0] lane, input other);
-    reg [9:0] padded;
+  function automatic [9:0] columns(input [7:0] open_word, input [2:0] lane, input other);
     begin
-      padded = {1'b0, open_word, 1'b0};
       if (!other)
-        columns = padded[{1'b0, lane} +: 3];
+        columns = {1'b0, open_word, 1'b0};
       else if (lane == 3'd0)
-        columns = {2'b00, open_word[7]};
+        columns = {9'd0, open_word[7]};
       else
-        columns = {open_word[0], 2'b00};
+        columns = {open_word[0], 9'd0};
     end
   endfunction
 
-  wire [2:0]  returned_up = columns(open_up, data_byte, data_other);
-  wire [2:0]  returned_middle = columns(open_middle, data_byte, data_other);
-  wire [2:0]  returned_down = columns(open_down, data_byte, data_other);
+  wire [9:0]  returned_up = columns(bank_open[data_base], data_byte, data_other);
+  wire [9:0]  returned_middle = columns(bank_open[middle_bank], data_byte, data_other);
+  wire [9:0]  returned_down = columns(bank_open[down_bank], data_byte, data_other);
   wire        returned_lost = (bank_frame_bit[data_base] != link_frame_bit)
                             | (bank_frame_bit[middle_bank] != link_frame_bit)
                             | (bank_frame_bit[down_bank] != link_frame_bit);
@@ -188,11 +207,46 @@ module hsce_linker #(
 
   wire [11:0] centre_row = row[chosen];
   wire [10:0] centre_column = column[chosen];
+  wire [2:0]  centre_lane = centre_column[2:0];
   wire        centre_claim = claim[chosen];
-  wire [2:0]  up = window_up[chosen];
-  wire [2:0]  middle = window_middle[chosen];
-  wire [2:0]  down = window_down[chosen];
-  wire [7:0]  neighbours = {up[2], up[1], up[0], middle[0], down[0], down[1], down[2], middle[2]};
+  wire [2:0]  centre_direction = direction[chosen];
+  wire [9:0]  up = window_up[chosen];
+  wire [9:0]  middle = window_middle[chosen];
+  wire [9:0]  down = window_down[chosen];
+  wire [55:0] fields = window_fields[chosen];
+
+  // A straight step east or west inside lanes 1 to 6 claims the run of open pixels ahead of it, and the
+  // step goes on from the run's last pixel as if each pixel of the run had been a step of its own. Runs
+  // are asked for only while the branch ring has room for the entries that they push at once.
+  wire        run_step = window_run[chosen];
+  wire        run_west = centre_direction[2];
+  wire [7:0]  run_pixels;
+  reg  [2:0]  last_lane;
+
+  hsce_run u_run (
+    .open_pixels (middle[8:1]),
+    .lane        (centre_lane),
+    .run         (run_step),
+    .west        (run_west),
+    .claimed     (run_pixels)
+  );
+
+  always @(*) begin
+    last_lane = centre_lane;
+    for (int k = 1; k <= 6; k = k + 1) begin
+      if (run_pixels[k] & (run_west ? (k < centre_lane) : (k > centre_lane)))
+        last_lane = run_west ? ((k < last_lane) ? k[2:0] : last_lane) : k[2:0];
+    end
+  end
+
+  wire        run_longer = last_lane != centre_lane;
+  wire [3:0]  last_index = {1'b0, last_lane};
+  wire [2:0]  last_up = up[last_index +: 3];
+  wire [2:0]  last_down = down[last_index +: 3];
+  wire        last_west = middle[last_index] & !(run_longer & !run_west);
+  wire        last_east = middle[last_index + 4'd2] & !(run_longer & run_west);
+  wire [7:0]  neighbours = {last_up[2], last_up[1], last_up[0], last_west,
+                            last_down[0], last_down[1], last_down[2], last_east};
 
   wire        found;
   wire [2:0]  next_direction;
@@ -201,7 +255,7 @@ module hsce_linker #(
 
   hsce_choose u_choose (
     .open_neighbours (neighbours),
-    .direction       (direction[chosen]),
+    .direction       (centre_direction),
     .first_step      (first[chosen]),
     .turn            (turn[chosen]),
     .found           (found),
@@ -209,6 +263,23 @@ module hsce_linker #(
     .others          (others),
     .next_turn       (next_turn)
   );
+
+  // pixels of the run before its last one, and those of them with a neighbour left for a branch entry
+  reg  [7:0]  run_points;
+  reg  [7:0]  run_branches;
+
+  always @(*) begin
+    run_points = run_pixels;
+    run_points[last_lane] = 1'b0;
+    if (!run_longer)
+      run_points = 8'd0;
+    for (int k = 0; k < 8; k = k + 1) begin
+      run_branches[k] = run_points[k] & ((|up[k +: 3]) | (|down[k +: 3]));
+    end
+    if (run_points[centre_lane])
+      run_branches[centre_lane] = run_branches[centre_lane]
+                                | (run_west ? middle[{1'b0, centre_lane} + 4'd2] : middle[{1'b0, centre_lane}]);
+  end
 
   // NEXT CENTRE
   // The neighbouring rows, words and banks come from the centre's registers alongside the choice, which
@@ -222,15 +293,15 @@ module hsce_linker #(
   wire [7:0]  centre_word = centre_column[10:3];
   wire [7:0]  word_before = centre_word - 8'd1;
   wire [7:0]  word_after = centre_word + 8'd1;
-  wire [2:0]  centre_lane = centre_column[2:0];
-  wire        carry = step_east & (centre_lane == 3'd7);
-  wire        borrow = step_west & (centre_lane == 3'd0);
-  wire [2:0]  next_lane = centre_lane + (step_east ? 3'd1 : 3'd0) - (step_west ? 3'd1 : 3'd0);
+  wire        carry = step_east & (last_lane == 3'd7);
+  wire        borrow = step_west & (last_lane == 3'd0);
+  wire [2:0]  next_lane = last_lane + (step_east ? 3'd1 : 3'd0) - (step_west ? 3'd1 : 3'd0);
   wire [7:0]  next_word = carry ? word_after : (borrow ? word_before : centre_word);
   wire [7:0]  next_other_word = (carry | borrow) ? centre_word : ((next_lane == 3'd0) ? word_before : word_after);
   wire [11:0] next_row = step_down ? row_below : (step_up ? row_above : centre_row);
   wire [10:0] next_column = {next_word, next_lane};
   wire [4:0]  next_base = step_down ? centre_row[4:0] : (step_up ? centre_row[4:0] - 5'd2 : centre_row[4:0] - 5'd1);
+  wire [10:0] last_column = {centre_word, last_lane};
 
   // A step down needs the row below the next centre. A step up takes in the row above it, which must
   // still be in its bank with a row of margin against the writer.
@@ -242,7 +313,7 @@ module hsce_linker #(
   // since the successor stays open and the next re-read would park it again. For the same reason a re-read
   // whose successor lies in an overwritten row is not pushed again.
   wire        overwritten = window_lost[chosen];
-  wire        lost = centre_claim & !middle[1] & !overwritten;
+  wire        lost = centre_claim & !middle[{1'b0, centre_lane} + 4'd1] & !overwritten;
   wire        want_branch = !lost & !overwritten & others;
   wire        branch_full = want_branch & !reserved[chosen] & !branch_room;
   wire        needs_row = found & step_down & below_missing;
@@ -254,28 +325,58 @@ module hsce_linker #(
   wire        emit_old = won & pending_valid[chosen];
   wire        push_branch = want_branch & !branch_full & !(!centre_claim & (park | gone));
   wire        push_park = park & !park_full;
+  wire        start_run = won & run_longer;
 
   // The output and push registers are taken as free only when empty, which keeps the output's and the
-  // queues' ready signals out of the choose stage.
+  // queues' ready signals out of the choose stage. A choose that needs them, or starts a run, waits while
+  // the run emitter is busy.
   wire        point_free = !point_q;
   wire        branch_free = !branch_q;
   wire        park_free = !park_q;
   wire        fire = choose_valid & (!emit_old | point_free) & (!push_branch | branch_free)
-                   & (!push_park | park_free);
+                   & (!push_park | park_free) & !(emit_active & (emit_old | push_branch | start_run));
 
   // A seed's claim opens its contour number, which its own pushes already carry.
   wire        seed_won = won & seed[chosen];
   wire [15:0] trace_contour = seed_won ? contour_number : contour[chosen];
 
+  // EMITTER OUTPUTS
+  reg  [2:0]  emit_low;
+  reg  [2:0]  emit_high;
+  reg  [2:0]  emit_branch_lane;
+
+  always @(*) begin
+    emit_low = 3'd0;
+    emit_high = 3'd0;
+    emit_branch_lane = 3'd0;
+    for (int k = 7; k >= 0; k = k - 1) begin
+      if (emit_points[k])
+        emit_low = k[2:0];
+      if (emit_branches[k])
+        emit_branch_lane = k[2:0];
+    end
+    for (int k = 0; k < 8; k = k + 1) begin
+      if (emit_points[k])
+        emit_high = k[2:0];
+    end
+  end
+
+  wire [2:0]  emit_lane = emit_west ? emit_high : emit_low;
+  wire        emit_point = emit_active & (emit_points != 8'd0) & (!point_q | point_ready);
+  wire        emit_branch = emit_active & (emit_branches != 8'd0) & (!branch_q | branch_ready)
+                          & !(fire & push_branch);
+  wire        emit_branch_full = emit_branch & !branch_room;
+
   assign contour_open = fire & seed_won;
-  assign truncation = fire & (branch_full | park_full | gone);
-  assign branch_reserve = fire & push_branch & !reserved[chosen];
+  assign truncation = (fire & (branch_full | park_full | gone)) | emit_branch_full;
+  assign branch_reserve = (fire & push_branch & !reserved[chosen]) | (emit_branch & branch_room);
   assign branch_release = fire & reserved[chosen] & !push_branch;
   assign park_reserve = fire & push_park;
 
   // FLUSH
-  wire        flush_0 = (state[0] == FLUSH) & point_free & !(fire & emit_old);
-  wire        flush_1 = (state[1] == FLUSH) & point_free & !(fire & emit_old) & !flush_0;
+  wire        flush_ok = point_free & !(fire & emit_old) & !emit_point;
+  wire        flush_0 = (state[0] == FLUSH) & flush_ok & !(emit_active & !emit_context);
+  wire        flush_1 = (state[1] == FLUSH) & flush_ok & !(emit_active & emit_context) & !flush_0;
   wire        flush_context = !flush_0;
 
   // REQUEST LOADING
@@ -293,12 +394,16 @@ module hsce_linker #(
   wire        wait_request = load_wait & request_free;
 
   wire [10:0] wait_column = column[wait_context];
+  wire [2:0]  wait_direction = direction[wait_context];
   wire [7:0]  wait_other_word = (wait_column[2:0] == 3'd0) ? wait_column[10:3] - 8'd1 : wait_column[10:3] + 8'd1;
   wire [4:0]  load_base = load_choose ? next_base : row[wait_context][4:0] - 5'd1;
   wire [2:0]  load_lane = load_choose ? next_lane : wait_column[2:0];
   wire [7:0]  load_word = load_choose ? next_word : wait_column[10:3];
   wire [7:0]  load_other_word = load_choose ? next_other_word : wait_other_word;
   wire        load_claim = load_choose | claim[wait_context];
+  wire        load_straight = load_choose ? (next_direction[1:0] == 2'd0)
+                                          : (!first[wait_context] & (wait_direction[1:0] == 2'd0));
+  wire        load_west = load_choose ? next_direction[2] : wait_direction[2];
   wire        load_context = load_choose ? chosen : wait_context;
   wire        load_two = (load_lane == 3'd0) | (load_lane == 3'd7);
 
@@ -311,6 +416,8 @@ module hsce_linker #(
   assign request_base = request_base_q;
   assign request_word = request_word_q;
   assign request_claim = request_claim_q;
+  assign request_run = request_run_q;
+  assign request_west = request_west_q;
   assign request_byte = request_byte_q;
 
   assign point_valid = point_q;
@@ -322,8 +429,8 @@ module hsce_linker #(
   assign park_row = park_row_q;
   assign park_data = park_data_q;
 
-  // Each running context guards the three banks of its window, and so does a branch entry on its way to
-  // the ring.
+  // Each running context guards the three banks of its window, and so do a branch entry on its way to the
+  // ring and the run emitter while it has branch entries to push.
   always @(*) begin
     protect = 32'd0;
     for (int c = 0; c < 2; c = c + 1) begin
@@ -338,6 +445,11 @@ module hsce_linker #(
       protect[branch_entry_q[31:27]] = 1'b1;
       protect[branch_entry_q[31:27] + 5'd1] = 1'b1;
     end
+    if (emit_active) begin
+      protect[emit_row[4:0] - 5'd1] = 1'b1;
+      protect[emit_row[4:0]] = 1'b1;
+      protect[emit_row[4:0] + 5'd1] = 1'b1;
+    end
   end
 
   // PIPELINE
@@ -349,6 +461,7 @@ module hsce_linker #(
       point_q <= 1'b0;
       branch_q <= 1'b0;
       park_q <= 1'b0;
+      emit_active <= 1'b0;
       choose_toggle <= 1'b0;
       for (int c = 0; c < 2; c = c + 1) begin
         state[c] <= IDLE;
@@ -370,6 +483,8 @@ module hsce_linker #(
         request_base_q <= load_base;
         request_word_q <= load_two ? load_other_word : load_word;
         request_claim_q <= load_claim & !load_two;
+        request_run_q <= load_claim & load_straight & !load_two & !branch_crowded;
+        request_west_q <= load_west;
         request_byte_q <= load_lane;
       end else if (request_free) begin
         request_q <= 1'b0;
@@ -381,6 +496,7 @@ module hsce_linker #(
       access_half <= request_half;
       access_other <= request_two & !request_half;
       access_last <= !request_two | request_half;
+      access_run <= request_run_q;
       access_base <= request_base_q;
       access_byte <= request_byte_q;
       data_valid <= access_valid;
@@ -388,6 +504,7 @@ module hsce_linker #(
       data_half <= access_half;
       data_other <= access_other;
       data_last <= access_last;
+      data_run <= access_run;
       data_base <= access_base;
       data_byte <= access_byte;
 
@@ -403,8 +520,10 @@ module hsce_linker #(
           window_down[data_context] <= window_down[data_context] | returned_down;
           window_lost[data_context] <= window_lost[data_context] | returned_lost;
         end
-        if (!data_other)
-          window_field[data_context] <= field_middle;
+        if (!data_other) begin
+          window_fields[data_context] <= bank_fields[middle_bank];
+          window_run[data_context] <= data_run;
+        end
         if (data_last)
           state[data_context] <= READY;
       end
@@ -415,10 +534,10 @@ module hsce_linker #(
       if (fire) begin
         if (won) begin
           pending_valid[chosen] <= 1'b1;
-          pending_first[chosen] <= segment_first[chosen];
+          pending_first[chosen] <= segment_first[chosen] & !run_longer;
           pending_row[chosen] <= centre_row;
-          pending_column[chosen] <= centre_column;
-          pending_field[chosen] <= window_field[chosen];
+          pending_column[chosen] <= last_column;
+          pending_field[chosen] <= fields[7 * last_lane +: 7];
           segment_first[chosen] <= 1'b0;
         end
         contour[chosen] <= trace_contour;
@@ -442,6 +561,28 @@ module hsce_linker #(
       if (wait_request)
         state[wait_context] <= FLIGHT;
 
+      // run emitter
+      if (fire & start_run) begin
+        emit_active <= 1'b1;
+        emit_context <= chosen;
+        emit_row <= centre_row;
+        emit_word <= centre_word;
+        emit_west <= run_west;
+        emit_points <= run_points;
+        emit_branches <= run_branches;
+        emit_first <= segment_first[chosen] ? (8'd1 << centre_lane) : 8'd0;
+        emit_fields <= fields;
+        emit_contour <= trace_contour;
+      end else if (emit_active) begin
+        if (emit_point)
+          emit_points[emit_lane] <= 1'b0;
+        if (emit_branch)
+          emit_branches[emit_branch_lane] <= 1'b0;
+        if (((emit_points & ~(emit_point ? (8'd1 << emit_lane) : 8'd0)) == 8'd0)
+            & ((emit_branches & ~(emit_branch ? (8'd1 << emit_branch_lane) : 8'd0)) == 8'd0))
+          emit_active <= 1'b0;
+      end
+
       // points
       if (fire & emit_old) begin
         point_q <= 1'b1;
@@ -452,6 +593,15 @@ module hsce_linker #(
         point_row <= pending_row[chosen];
         point_column <= pending_column[chosen];
         point_field <= pending_field[chosen];
+      end else if (emit_point) begin
+        point_q <= 1'b1;
+        point_first <= emit_first[emit_lane];
+        point_last <= 1'b0;
+        point_context <= emit_context;
+        point_contour <= emit_contour;
+        point_row <= emit_row;
+        point_column <= {emit_word, emit_lane};
+        point_field <= emit_fields[7 * emit_lane +: 7];
       end else if (flush_0 | flush_1) begin
         point_q <= 1'b1;
         point_first <= pending_first[flush_context];
@@ -471,7 +621,10 @@ module hsce_linker #(
       // ring pushes
       if (fire & push_branch) begin
         branch_q <= 1'b1;
-        branch_entry_q <= {centre_row[4:0], centre_column, trace_contour};
+        branch_entry_q <= {centre_row[4:0], last_column, trace_contour};
+      end else if (emit_branch & branch_room) begin
+        branch_q <= 1'b1;
+        branch_entry_q <= {emit_row[4:0], emit_word, emit_branch_lane, emit_contour};
       end else if (branch_ready) begin
         branch_q <= 1'b0;
       end

@@ -64,6 +64,8 @@ module hsce_linking #(
   wire [N_LINKERS-1:0][7:0]   request_word;
   wire [N_LINKERS-1:0]        request_claim;
   wire [N_LINKERS-1:0][2:0]   request_byte;
+  wire [N_LINKERS-1:0]        request_run;
+  wire [N_LINKERS-1:0]        request_west;
   wire [N_LINKERS-1:0]        grant;
   wire [N_LINKERS-1:0]        branch_valid;
   wire [N_LINKERS-1:0][31:0]  branch_entry;
@@ -84,7 +86,7 @@ module hsce_linking #(
   wire [31:0][N_LINKERS:0]    bank_select;
   wire [31:0]                 bank_claim;
   wire [31:0][7:0]            bank_open;
-  wire [31:0][6:0]            bank_field;
+  wire [31:0][55:0]           bank_fields;
   wire [31:0]                 bank_frame_bit;
   wire [31:0]                 bank_tag;
   wire                        writer_valid;
@@ -365,6 +367,8 @@ module hsce_linking #(
     .bank_claim    (bank_claim),
     .request_word  (request_word),
     .request_byte  (request_byte),
+    .request_run   (request_run),
+    .request_west  (request_west),
     .dispatch_word (dispatch_word),
     .wr_valid      (wr_valid),
     .wr_bank       (wr_bank),
@@ -374,7 +378,7 @@ module hsce_linking #(
     .writer_valid  (writer_valid),
     .writer_bank   (writer_bank),
     .bank_open     (bank_open),
-    .bank_field    (bank_field),
+    .bank_fields   (bank_fields),
     .bank_frame_bit(bank_frame_bit),
     .bank_tag      (bank_tag)
   );
@@ -407,6 +411,7 @@ module hsce_linking #(
         .contour_number (contour_number[g]),
         .truncation     (linker_truncation[g]),
         .branch_room    (branch_room[g]),
+        .branch_crowded (branch_crowded),
         .park_room      (park_room[g]),
         .branch_reserve (branch_reserve[g]),
         .branch_release (branch_release[g]),
@@ -415,10 +420,12 @@ module hsce_linking #(
         .request_base   (request_base[g]),
         .request_word   (request_word[g]),
         .request_claim  (request_claim[g]),
+        .request_run    (request_run[g]),
+        .request_west   (request_west[g]),
         .request_byte   (request_byte[g]),
         .grant          (grant[g]),
         .bank_open      (bank_open),
-        .bank_field     (bank_field),
+        .bank_fields    (bank_fields),
         .bank_frame_bit (bank_frame_bit),
         .branch_valid   (branch_valid[g]),
         .branch_entry   (branch_entry[g]),
