@@ -51,14 +51,15 @@ module hsce_seed_dispatch #(
   output wire            truncation
 );
 
-  localparam IDLE = 2'd0;
-  localparam READ = 2'd1;
-  localparam OFFER = 2'd2;
-  localparam DEFER = 2'd3;
+  localparam IDLE = 3'd0;
+  localparam READ = 3'd1;
+  localparam THIN = 3'd2;
+  localparam OFFER = 3'd3;
+  localparam DEFER = 3'd4;
 
   wire        gated_clk;
 
-  reg  [1:0]  state;
+  reg  [2:0]  state;
   reg  [11:0] row;
   reg  [6:0]  group;
   reg  [15:0] mask;
@@ -133,7 +134,7 @@ module hsce_seed_dispatch #(
   assign offer_column = {group, lowest};
 
   // The group's window rows stay guarded from its take until the last seed has gone to a context.
-  assign protect = ((state == READ) | (state == OFFER))
+  assign protect = ((state == READ) | (state == THIN) | (state == OFFER))
                  ? ((32'd1 << (row[4:0] - 5'd1)) | (32'd1 << row[4:0]) | (32'd1 << (row[4:0] + 5'd1))) : 32'd0;
   assign truncation = defer_dropped | read_lost;
 
@@ -187,7 +188,15 @@ module hsce_seed_dispatch #(
           if (read_lost)
             state <= IDLE;
           else if (data_valid & ((data_high ? to_return[0] : to_return[1]) == 1'b0))
-            state <= OFFER;
+            state <= THIN;
+        end
+
+        // A seed whose west neighbour in the group is an unvisited seed too is left to that neighbour's
+        // trace, whose first step takes it, so that a strong edge along a row does not start a trace at
+        // every pixel.
+        THIN: begin
+          mask <= mask & ~{mask[14:0], 1'b0};
+          state <= OFFER;
         end
 
         OFFER: begin
