@@ -1,6 +1,6 @@
 // Hot-spot contour extractor, the one hardened level.
 module hsce #(
-  parameter N_LINKERS = 4
+  parameter N_LINKERS = 6
 ) (
   input  wire         clk,
   input  wire         rst_n,
