@@ -1,0 +1,89 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+usage="usage: equiv.sh [--layout] [--expect-difference] NAME NETLIST|DEF"
+layout=0
+expect=0
+while [[ $# -gt 2 ]]; do
+    case $1 in
+        --layout) layout=1 ;;
+        --expect-difference) expect=1 ;;
+        *) echo "$usage" >&2; exit 2 ;;
+    esac
+    shift
+done
+[[ $# -eq 2 ]] || { echo "$usage" >&2; exit 2; }
+name=$1
+design=$(realpath -e "$2")
+tools=$(dirname "$(realpath -e "$0")")
+: "${PLATFORM_DIR:?}" "${EQUIV_BUILD:?}" "${EQUIV_LIBERTY:?}" "${EQUIV_HINTS:?}" "${RTL_FILES:?}"
+threads=${EQUIV_THREADS:-4}
+budget=${EQUIV_BUDGET:-1800}
+
+# WORK FOLDER
+# The checker refuses a path through a symbolic link and inputs in its own folder, so it runs in the real
+# path of the work folder and reads everything from the folder below.
+mkdir -p "$EQUIV_BUILD/$name"
+work=$(realpath -e "$EQUIV_BUILD/$name")
+rm -rf "${work:?}"/*
+mkdir "$work/in"
+cd "$work"
+
+# NETLIST
+# A layout is written out as a netlist without its scan outputs, which the stitched chains drive and the
+# RTL ties low.
+if [[ $layout -eq 1 ]]; then
+    EQUIV_LAYOUT=$design EQUIV_NETLIST=$work/in/net.v \
+      laypnr -exit -no_init -no_splash -threads "$threads" "$tools/equiv_netlist.tcl" > netlist.log 2>&1 \
+      || { tail -20 netlist.log; echo "FAIL equiv $name: no netlist from $design"; exit 1; }
+    remove_ports=(--remove-port scan_out)
+    constants="scan_en: 0"
+else
+    cp "$design" in/net.v
+    remove_ports=()
+    constants=""
+fi
+
+# REFERENCE
+libraries=()
+quoted=()
+for liberty in $EQUIV_LIBERTY; do
+    liberty=$(realpath -e "$liberty")
+    libraries+=(--lib "$liberty")
+    quoted+=("'$liberty'")
+done
+gatesyn ref --top hsce "${libraries[@]}" "${remove_ports[@]}" --findings in/findings.txt -o in/ref.v \
+  $RTL_FILES > ref.log 2>&1 || { tail -20 ref.log; echo "FAIL equiv $name: no reference"; exit 1; }
+
+# JOB
+# An x of the reference (an index past the end of an array) may take any value in the netlist, so with
+# such findings the check lets the netlist choose it.
+golden_x=free
+if grep -E '^(x|undriven|full_case|parallel_case) ' in/findings.txt > in/unknowns.txt; then
+    golden_x=dont_care
+    echo "equiv $name: golden_x dont_care for $(wc -l < in/unknowns.txt) unknowns of the RTL (in/unknowns.txt)"
+fi
+hints=$(realpath -e "$EQUIV_HINTS")
+liberty_list=$(IFS=,; echo "${quoted[*]}")
+sed -e "s|@LIBERTY@|$liberty_list|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@CONSTANTS@|$constants|" -e "s|@HINTS@|$hints|" \
+  -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" "$tools/equiv_job.yaml" > job.yaml
+
+# CHECK
+# The outer limit only catches a run that overstays its own budget.
+status=0
+timeout --kill-after=60 $((budget + 300)) eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
+grep -h "Verdict:" eqcheck.out || tail -5 eqcheck.out
+python3 - report.json <<'EOF' || true
+import json, sys
+resources = json.load(open(sys.argv[1]))["resources"]
+print(f"wall {resources['wall_s']} s, cpu {resources['cpu_s']} s, peak memory {resources['peak_rss_mb']} MB")
+EOF
+
+if [[ $expect -eq 1 ]]; then
+    [[ $status -eq 1 ]] && { echo "PASS equiv $name: the changed netlist is caught"; exit 0; }
+    echo "FAIL equiv $name: exit $status where a difference (exit 1) was expected"
+    exit 1
+fi
+[[ $status -eq 0 ]] && { echo "PASS equiv $name: $design equals the RTL"; exit 0; }
+echo "FAIL equiv $name: exit $status, see $work/eqcheck.out"
+exit 1
