@@ -130,6 +130,37 @@ module hsce_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // INPUT DRIVE
+  // Drivers decide at the rising edge and the ports take the value at the falling edge. Most registers sit
+  // behind clock gates whose edge comes a delta after clk, so a change made at the rising edge itself would be
+  // sampled by them.
+  logic [127:0] drive_s_pix_tdata = '0;
+  logic         drive_s_pix_tvalid = 1'b0;
+  logic         drive_s_pix_tlast = 1'b0;
+  logic [1:0]   drive_s_pix_tuser = '0;
+  logic [63:0]  drive_s_gauge_tdata = '0;
+  logic         drive_s_gauge_tvalid = 1'b0;
+  logic         drive_s_gauge_tlast = 1'b0;
+  logic         drive_m_rec_tready = 1'b0;
+  logic [7:0]   drive_ring_in_data = '0;
+  logic         drive_ring_in_valid = 1'b0;
+
+  always @(negedge clk) begin
+    s_pix_tdata <= drive_s_pix_tdata;
+    s_pix_tvalid <= drive_s_pix_tvalid;
+    s_pix_tlast <= drive_s_pix_tlast;
+    s_pix_tuser <= drive_s_pix_tuser;
+    s_gauge_tdata <= drive_s_gauge_tdata;
+    s_gauge_tvalid <= drive_s_gauge_tvalid;
+    s_gauge_tlast <= drive_s_gauge_tlast;
+    m_rec_tready <= drive_m_rec_tready;
+  end
+
+  always @(negedge ring_clk) begin
+    ring_in_data <= drive_ring_in_data;
+    ring_in_valid <= drive_ring_in_valid;
+  end
+
   // RESET TRACKING
   realtime core_fall_ns = 0.0;
   realtime ring_fall_ns = 0.0;
@@ -273,8 +304,8 @@ module hsce_tb;
       @(posedge ring_clk);
   endtask
 
-  // Drivers change inputs only in the time step of a rising edge that has already happened, so that no
-  // monitor on that edge can see the new value
+  // Drivers decide in the time step of a rising edge, so that the port holds the value from the falling edge
+  // through the whole next rising edge
   task automatic align_clk();
     if (!(clk === 1'b1 && $realtime == clk_rise_ns))
       @(posedge clk);
@@ -300,6 +331,7 @@ module hsce_tb;
   int ring_gap_left = 0;
   int ring_packet_gap = 0;
   int unsigned ring_ticket = 0;
+  bit ring_flushed = 1'b0;
   bit ring_last_driven = 1'b0;
   int unsigned ring_sampled_ticket = 0;     // ticket of the byte that the next edge samples
   int ring_sampled_byte = -1;
@@ -316,18 +348,24 @@ module hsce_tb;
 
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      ring_in_valid <= ring_garbage ? 1'($urandom) : 1'b0;
-      ring_in_data <= 8'($urandom);
-      ring_busy = 1'b0;
-      ring_gap_left = 0;
-      ring_last_driven = 1'b0;
+      drive_ring_in_valid <= ring_garbage ? 1'($urandom) : 1'b0;
+      drive_ring_in_data <= 8'($urandom);
       ring_sampled_byte <= -1;
-      ring_queue_packet.delete();
-      ring_queue_length.delete();
-      ring_queue_gap.delete();
-      ring_queue_ticket.delete();
-      ring_done = ring_tickets;
+
+      // Packets queued before the reset are dropped once; those queued during it wait for the release
+      if (!ring_flushed) begin
+        ring_flushed = 1'b1;
+        ring_busy = 1'b0;
+        ring_gap_left = 0;
+        ring_last_driven = 1'b0;
+        ring_queue_packet.delete();
+        ring_queue_length.delete();
+        ring_queue_gap.delete();
+        ring_queue_ticket.delete();
+        ring_done = ring_tickets;
+      end
     end else begin
+      ring_flushed = 1'b0;
       if (ring_last_driven)
         ring_done = ring_ticket;
       ring_last_driven = 1'b0;
@@ -346,11 +384,11 @@ module hsce_tb;
       end
 
       if (ring_garbage) begin
-        ring_in_valid <= 1'($urandom);
-        ring_in_data <= 8'($urandom);
+        drive_ring_in_valid <= 1'($urandom);
+        drive_ring_in_data <= 8'($urandom);
       end else if (ring_busy) begin
-        ring_in_valid <= 1'b1;
-        ring_in_data <= ring_packet[8 * ring_next_byte +: 8];
+        drive_ring_in_valid <= 1'b1;
+        drive_ring_in_data <= ring_packet[8 * ring_next_byte +: 8];
         ring_sampled_ticket <= ring_ticket;
         ring_sampled_byte <= ring_next_byte;
         ring_next_byte++;
@@ -360,7 +398,7 @@ module hsce_tb;
           ring_gap_left = ring_packet_gap;
         end
       end else begin
-        ring_in_valid <= 1'b0;
+        drive_ring_in_valid <= 1'b0;
       end
     end
   end
@@ -378,6 +416,7 @@ module hsce_tb;
   logic [15:0] status_b [5];
   logic [15:0] status_latest [5];           // what the core should send at its next snapshot
   bit status_pending = 1'b0;                // a snapshot may still be on its way
+  bit status_unknown = 1'b0;
   realtime status_settle_ns = 0.0;
 
   int ring_position = 0;
@@ -391,6 +430,7 @@ module hsce_tb;
   bit ring_candidate_a_ok = 1'b0;
   bit ring_candidate_b_ok = 1'b0;
   logic [7:0] ring_read_low = '0;
+  bit ring_read_any = 1'b0;                 // a status read whose snapshot is not known
 
   bit exp_ring_valid = 1'b0;
   logic [7:0] exp_ring_data = '0;
@@ -436,9 +476,24 @@ module hsce_tb;
     reg_tolerance = TOLERANCE_RESET;
     ring_position = 0;
     exp_ring_valid = 1'b0;
+    // A snapshot on its way may land before the reset or after it
     for (int i = 0; i < 5; i++) begin
       status_a[i] = '0;
       status_b[i] = status_pending ? status_latest[i] : 16'h0000;
+    end
+    status_pending = 1'b0;
+  end
+
+  // A core reset may catch a snapshot on its way; the ring side then takes it, or the cleared counters. A
+  // frame-end record may also leave in the first nanosecond of the reset, so its snapshot is not known.
+  always @(negedge rst_n) begin
+    status_unknown = m_rec_tvalid === 1'b1 && m_rec_tdata[63:62] == 2'b11;
+    if (status_pending) begin
+      for (int i = 0; i < 5; i++) begin
+        status_a[i] = status_latest[i];
+        status_b[i] = 16'h0000;
+      end
+      status_pending = 1'b0;
     end
   end
 
@@ -454,6 +509,7 @@ module hsce_tb;
 
   task automatic status_renewed(input logic [15:0] frames, input logic [15:0] contours, input logic [15:0] truncations,
                                 input logic [15:0] input_errors, input logic [15:0] gauge_errors);
+    status_unknown = 1'b0;
     for (int i = 0; i < 5; i++)
       status_a[i] = status_pending ? status_b[i] : status_a[i];
     status_latest[0] = frames;
@@ -484,7 +540,7 @@ module hsce_tb;
             if (ring_out_data !== exp_ring_data)
               fail($sformatf("ring_out_data %h, expected %h (packet %0d)", ring_out_data, exp_ring_data,
                              exp_ring_ticket));
-          2: if (exp_ring_address == 8'h0B) begin
+          2: if (exp_ring_address == 8'h0B || ring_read_any) begin
             ring_read_low = ring_out_data;
           end else begin
             match_a = ring_candidate_a_ok && ring_out_data === ring_candidate_a[7:0];
@@ -497,7 +553,9 @@ module hsce_tb;
             ring_read_low = ring_out_data;
           end
           // Input errors may count beats that came after the last frame-end record and before its snapshot
-          3: if (exp_ring_address == 8'h0B) begin
+          3: if (ring_read_any) begin
+            ring_read_value[exp_ring_ticket] = {ring_out_data, ring_read_low};
+          end else if (exp_ring_address == 8'h0B) begin
             logic [15:0] value;
             value = {ring_out_data, ring_read_low};
             if (value !== ring_candidate_a && value !== ring_candidate_b
@@ -558,12 +616,15 @@ module hsce_tb;
             end else if (status_address(ring_address)) begin
               ring_candidate_a = status_a[3'(ring_address - 8'h08)];
               ring_candidate_b = status_b[3'(ring_address - 8'h08)];
+              ring_read_any = status_unknown;
             end else begin
               ring_candidate_a = register_value(ring_address);
               ring_candidate_b = ring_candidate_a;
             end
             ring_candidate_a_ok = 1'b1;
             ring_candidate_b_ok = 1'b1;
+            if (!status_address(ring_address))
+              ring_read_any = 1'b0;
           end
         end
         2: begin
@@ -688,6 +749,7 @@ module hsce_tb;
   int case_frame_count [$];
   int case_back_pressure [$];
   int case_cycles [$];
+  int case_edges [$];
 
   logic [131:0] pixel_beats [$];            // flags in 131:128 (hold, last of frame, first of frame, tlast)
   logic [64:0] gauge_beats [$];             // tlast in bit 64
@@ -784,6 +846,7 @@ module hsce_tb;
     case_frame_count.push_back(summary[2]);
     case_back_pressure.push_back(summary[8]);
     case_cycles.push_back(summary[9]);
+    case_edges.push_back(summary[5]);
 
     read_case_file(name, "pixels.hex", summary[0], ok);
     foreach (hex_words[i])
@@ -992,33 +1055,40 @@ module hsce_tb;
       @(posedge clk);
   endtask
 
+  // The driver keeps its own beat count and frame state across cases, because the monitor updates its copy at
+  // the same edge at which the driver starts the next case. Both restart at each core reset.
+  int drive_position = 0;
+  bit drive_in_frame = 1'b0;
+  int drive_rows = 0;
+
+  always @(negedge rst_n) begin
+    drive_position = 0;
+    drive_in_frame = 1'b0;
+    drive_rows = 0;
+    early_config_frame = -1;
+  end
+
   task automatic send_pixels(input int id);
     int unsigned epoch;
-    int position;
-    bit in_frame;
-    int rows;
     int frame_next;
     logic [131:0] beat;
     bit opens;
     epoch = core_epoch;
-    position = pix_position;
-    in_frame = pix_in_frame;
-    rows = 0;
     frame_next = case_frame_first[id];
     for (int i = 0; i < case_beat_count[id]; i++) begin
       beat = pixel_beats[case_beat_first[id] + i];
-      opens = !in_frame && position == 0 && beat[128 + FLAG_FIRST];
+      opens = !drive_in_frame && drive_position == 0 && beat[128 + FLAG_FIRST];
 
       // A held beat waits for every frame before it to end on the output
       if (beat[128 + FLAG_HOLD]) begin
-        s_pix_tvalid <= 1'b0;
+        drive_s_pix_tvalid <= 1'b0;
         wait_frames_done(epoch);
       end
       if (opens) begin
         while (early_config_busy)
           @(posedge clk);
         if (!config_matches(frame_next)) begin
-          s_pix_tvalid <= 1'b0;
+          drive_s_pix_tvalid <= 1'b0;
           write_config(frame_next);
         end
       end
@@ -1026,14 +1096,14 @@ module hsce_tb;
         return;
 
       if (pix_gap_percent > 0 && int'($urandom % 100) < pix_gap_percent) begin
-        s_pix_tvalid <= 1'b0;
+        drive_s_pix_tvalid <= 1'b0;
         repeat (1 + $urandom % pix_gap_max) @(posedge clk);
       end
       align_clk();
-      s_pix_tdata <= beat[127:0];
-      s_pix_tlast <= beat[128 + FLAG_TLAST];
-      s_pix_tuser <= {beat[128 + FLAG_LAST], beat[128 + FLAG_FIRST]};
-      s_pix_tvalid <= 1'b1;
+      drive_s_pix_tdata <= beat[127:0];
+      drive_s_pix_tlast <= beat[128 + FLAG_TLAST];
+      drive_s_pix_tuser <= {beat[128 + FLAG_LAST], beat[128 + FLAG_FIRST]};
+      drive_s_pix_tvalid <= 1'b1;
       do
         @(posedge clk);
       while (!(rst_n && core_running() && s_pix_tready === 1'b1) && epoch == core_epoch);
@@ -1041,8 +1111,8 @@ module hsce_tb;
         return;
 
       if (opens) begin
-        in_frame = 1'b1;
-        rows = 0;
+        drive_in_frame = 1'b1;
+        drive_rows = 0;
         exp_frames.push_back(frame_next);
         if (early_config_enable && frame_next + 1 < case_frame_first[id] + case_frame_count[id]) begin
           early_config_frame = frame_next + 1;
@@ -1052,16 +1122,16 @@ module hsce_tb;
           early_config_cycle = cycle + longint'(CONFIG_SETTLE_CYCLES);
         end
         frame_next++;
-      end else if (in_frame && position == BEATS_PER_ROW - 1) begin
-        rows++;
-        if (beat[128 + FLAG_LAST] || rows == MAX_ROWS)
-          in_frame = 1'b0;
+      end else if (drive_in_frame && drive_position == BEATS_PER_ROW - 1) begin
+        drive_rows++;
+        if (beat[128 + FLAG_LAST] || drive_rows == MAX_ROWS)
+          drive_in_frame = 1'b0;
       end
-      position = (position + 1) % BEATS_PER_ROW;
+      drive_position = (drive_position + 1) % BEATS_PER_ROW;
     end
-    s_pix_tvalid <= 1'b0;
-    s_pix_tlast <= 1'b0;
-    s_pix_tuser <= 2'b00;
+    drive_s_pix_tvalid <= 1'b0;
+    drive_s_pix_tlast <= 1'b0;
+    drive_s_pix_tuser <= 2'b00;
   endtask
 
   // GAUGE DRIVER
@@ -1077,23 +1147,23 @@ module hsce_tb;
     for (int i = 0; i < case_gauge_count[id]; i++) begin
       beat = gauge_beats[case_gauge_first[id] + i];
       if (gauge_gap_percent > 0 && int'($urandom % 100) < gauge_gap_percent) begin
-        s_gauge_tvalid <= 1'b0;
+        drive_s_gauge_tvalid <= 1'b0;
         repeat (1 + $urandom % 8) @(posedge clk);
       end
       if (epoch != core_epoch)
         return;
       align_clk();
-      s_gauge_tdata <= beat[63:0];
-      s_gauge_tlast <= beat[64];
-      s_gauge_tvalid <= 1'b1;
+      drive_s_gauge_tdata <= beat[63:0];
+      drive_s_gauge_tlast <= beat[64];
+      drive_s_gauge_tvalid <= 1'b1;
       do
         @(posedge clk);
       while (!(rst_n && core_running() && s_gauge_tready === 1'b1) && epoch == core_epoch);
       if (epoch != core_epoch)
         return;
     end
-    s_gauge_tvalid <= 1'b0;
-    s_gauge_tlast <= 1'b0;
+    drive_s_gauge_tvalid <= 1'b0;
+    drive_s_gauge_tlast <= 1'b0;
   endtask
 
   // RECORD SINK
@@ -1106,8 +1176,8 @@ module hsce_tb;
 
   always @(posedge clk) begin
     case (sink_mode)
-      0: m_rec_tready <= 1'b1;
-      1: m_rec_tready <= int'($urandom % 100) < sink_ready_percent;
+      0: drive_m_rec_tready <= 1'b1;
+      1: drive_m_rec_tready <= int'($urandom % 100) < sink_ready_percent;
       2: begin
         if (sink_hold_left == 0) begin
           sink_holding = !sink_holding;
@@ -1115,9 +1185,9 @@ module hsce_tb;
                                         : int'(1 + $urandom % sink_hold_high_max);
         end
         sink_hold_left--;
-        m_rec_tready <= !sink_holding;
+        drive_m_rec_tready <= !sink_holding;
       end
-      default: m_rec_tready <= 1'b0;
+      default: drive_m_rec_tready <= 1'b0;
     endcase
   end
 
@@ -1368,6 +1438,28 @@ module hsce_tb;
     fr_gauges++;
   endtask
 
+  // The first linked pixels that no record carried, for the log
+  task automatic list_missing(input string label);
+    longint key;
+    int shown;
+    string text;
+    shown = 0;
+    text = "";
+    key = pixel_key(fr_id, 0, 0);
+    if (!linked_byte.exists(key) && linked_byte.next(key) == 0)
+      return;
+    while ((key >> 24) == longint'(fr_id) && shown < 8) begin
+      if (!fr_seen_segment.exists(key)) begin
+        text = {text, $sformatf(" (%0d, %0d)", key & 64'h7FF, (key >> 11) & 64'hFFF)};
+        shown++;
+      end
+      if (linked_byte.next(key) == 0)
+        break;
+    end
+    note($sformatf("%s: %0d linked pixels not sent, first at%s", label, frame_point_count[fr_id] - int'(fr_points),
+                   text));
+  endtask
+
   task automatic check_frame_end(input logic [127:0] data);
     logic [127:0] expected;
     logic [127:0] want;
@@ -1463,6 +1555,9 @@ module hsce_tb;
           break;
         end
     end
+
+    if (fr_points < frame_point_count[fr_id])
+      list_missing(label);
 
     // With no truncation the points are the linked set and the statistics are the model's exactly
     if (truncations == 0) begin
@@ -1569,6 +1664,7 @@ module hsce_tb;
     case_frame_count.push_back(1);
     case_back_pressure.push_back(0);
     case_cycles.push_back(rows * BEATS_PER_ROW + 3 * BEATS_PER_ROW);
+    case_edges.push_back(0);
     for (int r = 0; r < rows; r++)
       for (int b = 0; b < BEATS_PER_ROW; b++) begin
         flags = '0;
@@ -1609,9 +1705,9 @@ module hsce_tb;
   endtask
 
   task automatic report_stall(input string what);
-    fail($sformatf("%s: no transfer for %0d cycles with work outstanding; %0d frames opened, %0d checked, %0d records in all, s_pix_tready %b, s_gauge_tready %b, m_rec_tvalid %b",
-                   what, stall_limit, frames_opened, frames_checked, records_seen, s_pix_tready, s_gauge_tready,
-                   m_rec_tvalid));
+    fail($sformatf("%s: no transfer for %0d cycles with work outstanding; %0d frames opened, %0d checked, input at row %0d beat %0d, %0d records in all, s_pix_tready %b, s_gauge_tready %b, m_rec_tvalid %b",
+                   what, stall_limit, frames_opened, frames_checked, pix_rows, pix_position, records_seen, s_pix_tready,
+                   s_gauge_tready, m_rec_tvalid));
   endtask
 
   // Wait until every opened frame has been checked, or a reset ends the wait
@@ -1627,13 +1723,14 @@ module hsce_tb;
     end
   endtask
 
-  // No transfer on any port for too long, with the output ready and work outstanding, is a hang
+  // No transfer on any port for too long with work outstanding is a hang. A record that waits for the sink does
+  // not count, but a hold of the sink does not hide a block that has stopped offering records.
   longint unsigned idle_cycles = 0;
 
   always @(posedge clk) begin
-    if (!core_running() || m_rec_tready !== 1'b1 || (drivers_active == 0 && exp_frames.size() == 0)
+    if (!core_running() || (drivers_active == 0 && exp_frames.size() == 0)
         || (s_pix_tvalid && s_pix_tready === 1'b1) || (s_gauge_tvalid && s_gauge_tready === 1'b1)
-        || (m_rec_tvalid === 1'b1) || config_writing)
+        || m_rec_tvalid === 1'b1 || config_writing)
       idle_cycles = 0;
     else
       idle_cycles++;
@@ -1674,9 +1771,16 @@ module hsce_tb;
     epoch = core_epoch;
     budget = 20000;
     foreach (ids[i])
-      budget += longint'(case_cycles[ids[i]] - case_beat_count[ids[i]]);
+      budget += longint'(case_cycles[ids[i]]) - longint'(case_beat_count[ids[i]]);
     if (sink_mode != 0)
       budget *= 40;
+
+    // A held output lets traces fall far behind the writer, and a trace that then climbs into a replaced row
+    // ends with a truncation; a case that asks for back-pressure must still show none
+    allow_truncation = sink_mode != 0;
+    foreach (ids[i])
+      if (case_back_pressure[ids[i]] != 0)
+        allow_truncation = 1'b0;
     fork
       send_list(ids, epoch);
       send_gauge_list(ids, epoch);
@@ -1723,27 +1827,45 @@ module hsce_tb;
       ring_read(8'(a), value);
   endtask
 
-  task automatic print_figure(input string name, input longint unsigned beats, input longint unsigned cycles);
-    if (cycles == 0)
+  // Eight pixels a cycle are owed while edge pixels stay within one in 32 per linker and the output is ready
+  task automatic print_figure(input string name, input longint unsigned beats, input longint unsigned cycles,
+                              input int ids [$]);
+    longint unsigned figure;
+    longint unsigned edges;
+    longint unsigned pixels;
+    if (cycles == 0) begin
       fail($sformatf("figure %s has no cycles with s_pix_tvalid high", name));
-    else
-      $display("FIGURE %s %0d", name, (1000 * 8 * beats) / cycles);
+      return;
+    end
+    figure = (1000 * 8 * beats) / cycles;
+    $display("FIGURE %s %0d", name, figure);
+    edges = 0;
+    pixels = 0;
+    foreach (ids[i]) begin
+      edges += longint'(case_edges[ids[i]]);
+      pixels += 8 * longint'(case_beat_count[ids[i]]);
+    end
+    if (n_linkers > 0 && 32 * edges <= longint'(n_linkers) * pixels && figure < 8000)
+      fail($sformatf("%s is %0d pixels a kilocycle with %0d edge pixels in %0d, within the limit of %0d linkers",
+                     name, figure, edges, pixels, n_linkers));
   endtask
 
   // TESTS
   task automatic test_workload();
     longint unsigned start_cycle;
     realtime start_ns;
+    int ids [$];
     ring_background = 1'b1;
     scenario = "workload";
     add_case("workload");
     add_case("speckle");
+    ids = playlist;
     start_cycle = cycle;
     start_ns = $realtime;
     measuring = 1'b1;
     play();
     measuring = 1'b0;
-    print_figure("pixels_per_kcycle", measured_beats, measured_valid_cycles);
+    print_figure("pixels_per_kcycle", measured_beats, measured_valid_cycles, ids);
     $display("FIGURE cycles %0d", cycle - start_cycle);
     $display("FIGURE workload_start_ns %0d", longint'(start_ns));
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
@@ -1752,14 +1874,16 @@ module hsce_tb;
   endtask
 
   task automatic measure_case(input string name, input string figure);
+    int ids [$];
     scenario = name;
     measured_beats = 0;
     measured_valid_cycles = 0;
     add_case(name);
+    ids = playlist;
     measuring = 1'b1;
     play();
     measuring = 1'b0;
-    print_figure(figure, measured_beats, measured_valid_cycles);
+    print_figure(figure, measured_beats, measured_valid_cycles, ids);
   endtask
 
   task automatic test_grating();
@@ -1838,6 +1962,9 @@ module hsce_tb;
     check_status("after back-pressure");
   endtask
 
+  // The overlap run also stresses the bank port cases that the claim protocol models found: reads just after
+  // a claim of the same word, boundary steps on banks with a write-back pending, and a writer held by waiting
+  // seeds and branch entries
   task automatic test_overlap();
     ring_background = 1'b1;
     scenario = "overlapping traces";
@@ -1849,6 +1976,23 @@ module hsce_tb;
     sink_ready_percent = 70;
     add_case("overlap");
     play();
+    scenario = "boundary steps under output stalls";
+    sink_ready_percent = 40;
+    pix_gap_percent = 0;
+    add_case("word_boundary");
+    play();
+    scenario = "dense rows with input gaps";
+    sink_mode = 0;
+    pix_gap_percent = 30;
+    add_case("horizontal_density");
+    play();
+    scenario = "waiting seeds and branches under output holds";
+    pix_gap_percent = 0;
+    sink_mode = 2;
+    sink_hold_low_max = 1500;
+    add_case("back_to_back");
+    play();
+    sink_mode = 0;
   endtask
 
   task automatic test_density();
@@ -1902,13 +2046,13 @@ module hsce_tb;
   // Random values on the core inputs while rst_n is low; none of them may be taken
   always @(posedge clk)
     if (core_garbage) begin
-      s_pix_tvalid <= 1'($urandom);
-      s_pix_tdata <= {4{$urandom}};
-      s_pix_tlast <= 1'($urandom);
-      s_pix_tuser <= 2'($urandom);
-      s_gauge_tvalid <= 1'($urandom);
-      s_gauge_tdata <= {2{$urandom}};
-      s_gauge_tlast <= 1'($urandom);
+      drive_s_pix_tvalid <= 1'($urandom);
+      drive_s_pix_tdata <= {4{$urandom}};
+      drive_s_pix_tlast <= 1'($urandom);
+      drive_s_pix_tuser <= 2'($urandom);
+      drive_s_gauge_tvalid <= 1'($urandom);
+      drive_s_gauge_tdata <= {2{$urandom}};
+      drive_s_gauge_tlast <= 1'($urandom);
     end
 
 
@@ -1917,8 +2061,8 @@ module hsce_tb;
     core_garbage = garbage;
     #(periods * period_ns);
     core_garbage = 1'b0;
-    s_pix_tvalid <= 1'b0;
-    s_gauge_tvalid <= 1'b0;
+    drive_s_pix_tvalid <= 1'b0;
+    drive_s_gauge_tvalid <= 1'b0;
     rst_n = 1'b1;
   endtask
 
@@ -2261,6 +2405,43 @@ module hsce_tb;
     check_status("after both resets");
   endtask
 
+  // DEBUG
+  // +debug prints every side-band beat, gauge beat and record; +test=debug replays one case (+case=NAME, or a
+  // bench-made blank frame) +count=N times with +gap=N idle cycles between, +sink=MODE and +pixgap=PERCENT
+  bit debug_print = 1'b0;
+  initial debug_print = $test$plusargs("debug");
+  always @(posedge clk) begin
+    if (debug_print && s_pix_tvalid && s_pix_tready === 1'b1 && (s_pix_tuser != 0))
+      $display("DBG %0t pix beat tuser %b pos %0d", $realtime, s_pix_tuser, pix_position);
+    if (debug_print && s_gauge_tvalid && s_gauge_tready === 1'b1)
+      $display("DBG %0t gauge beat %h last %b", $realtime, s_gauge_tdata, s_gauge_tlast);
+    if (debug_print && m_rec_tvalid === 1'b1 && m_rec_tready === 1'b1)
+      $display("DBG %0t rec %h last %b", $realtime, m_rec_tdata, m_rec_tlast);
+  end
+
+  task automatic test_debug();
+    string name;
+    int gap;
+    int count;
+    name = "blank";
+    gap = 0;
+    count = 1;
+    void'($value$plusargs("gap=%d", gap));
+    void'($value$plusargs("count=%d", count));
+    void'($value$plusargs("case=%s", name));
+    void'($value$plusargs("sink=%d", sink_mode));
+    void'($value$plusargs("pixgap=%d", pix_gap_percent));
+    for (int n = 0; n < count; n++) begin
+      scenario = $sformatf("%s %0d", name, n);
+      if (name == "blank")
+        add_blank(8);
+      else
+        add_case(name);
+      play();
+      wait_cycles(gap);
+    end
+  endtask
+
   // WATCHDOG AND DISPATCH
   longint unsigned watchdog_cycles = 400000;
 
@@ -2293,6 +2474,7 @@ module hsce_tb;
         "input": test_input();
         "resets": test_resets();
         "transfer": test_transfer();
+        "debug": test_debug();
         default: fail($sformatf("no test named %s", test_name));
       endcase
     end
