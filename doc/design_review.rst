@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, before any design work, and again later
+from the plan. Each row gives the failing case, its severity, the fix now in the specification or the
+reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test``
+argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With eight contexts, nine long vertical edges deadlock the block. Each downward trace waits at the
+       newest row holding its context, the ninth edge finds no context, the seed queue fills and the writer
+       stalls for good.
+     - high
+     - No context waits for a row. A trace parks in the park ring and wakes when the writer is eight rows
+       past it. Seeds of row *s* go out at row *s* + 8, or at *s* + 1 when the seed ring is nearly full.
+     - ``+test=grating`` (vertical grating at the density limit, 16 long vertical edges), Murphi deadlock
+       check
+   * - R2
+     - A horizontal edge traced east reaches column 8 *k* + 7, whose candidates lie in the next word, so the
+       contour ends every eight pixels.
+     - high
+     - A window across a word boundary reads the second word of each of its banks, as a bank conflict, in
+       five cycles.
+     - ``+test=boundary``
+   * - R3
+     - A single frame never ends, and back-to-back frames mix their gauges, tolerances and records.
+     - high
+     - The writer completes the last three edge rows at the frame's last beat. Two configuration copies are
+       kept by frame bit. Frame *n* + 1's seeds wait for frame *n*'s frame-end record.
+     - ``+test=frames``
+   * - R4
+     - The cut point of a long weak edge moved with input gaps and output stalls, so the model could not
+       predict it.
+     - high
+     - The writer stalls rather than overwrite a row that a running trace reads. Only a woken trace in an
+       overwritten row or a full ring truncates, and truncations are reported.
+     - ``+test=backpressure``
+   * - R5
+     - Isolated strong pixels at one in eight overran the queue and the output.
+     - high
+     - No branch entry is pushed without an open neighbour. A one-point segment is one 64-bit record, two
+       records a beat.
+     - ``+test=workload`` (speckle frames in the sustained workload)
+   * - R6
+     - A partial grant let one bank perform a claim for an engine that was refused elsewhere, so a pixel
+       stayed visited and untraced.
+     - high
+     - Grants are all or nothing, in one rotating priority order.
+     - Murphi grant and claim models, ``+test=overlap``
+   * - R7
+     - The array ran into the keep-out, and the queue macros did not fit the spine.
+     - medium
+     - West region of about 100 um, array from 105 to 290 um, spine of at least 46 um, queues west of the
+       array.
+     - floorplan check in CI, early sign-off of the placed design
+   * - R8
+     - A handshake register with a synchronous reset could complete a transfer in the first cycle of a
+       reset.
+     - high
+     - The four handshake registers are asynchronous-clear flip-flops cleared by the synchroniser output.
+     - ``+test=resets``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - While frame *n*'s gauge results wait on the output, the writer overwrote the rows of frame *n* + 1's
+       waiting seeds, and their contours were lost without a truncation.
+     - high
+     - The writer also waits before it overwrites a row in the window of a waiting seed or branch entry.
+     - ``+test=backpressure``
+   * - S2
+     - The later turn record would be lost whenever a trace parks, since the parked entry had no room for it.
+     - medium
+     - Parked entries reserve two bits, with their paths to and from the contexts.
+     - the correction's own bench run
+   * - S3
+     - A vertical grating at the legal density overflowed both queues, and an entry needed 35 bits.
+     - high
+     - Only strong pixels with no strong neighbour in the row above are seeds. Branch entries carry no mask
+       and re-read their window. Parked traces have one macro, seeds and branches share the other.
+     - ``+test=grating``
+   * - S4
+     - Horizontal edges every eight rows put every step of all contexts on one bank, which cannot serve
+       eight pixels a cycle.
+     - high
+     - One access claims the straight run inside the fetched word. Still open: the density run measured
+       5,752 pixels per thousand cycles (run r03).
+     - ``+test=density``
+   * - S5
+     - The EPE unit had no structure to match one point a cycle against its gauges.
+     - high
+     - Gauges rise strictly by 64 x 64 tile, one a tile at most, and a table of the tile rows still being
+       traced gives each point its gauge in one lookup.
+     - ``+test=workload``, ``+test=frames``
+   * - S6
+     - A closed clock gate kept the synchronous reset from an idle unit, so counters kept stale values.
+     - high
+     - Every clock gate is held open while its reset is asserted, and the minimum reset length covers it.
+     - ``+test=resets``

@@ -1,0 +1,59 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is in ps at the slow corner for setup and at the fast
+corner for hold, with ideal clocks before the clock tree. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01 trial synthesis, four engines
+     - f71775e
+     - synthesis
+     - -170 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 46,153
+     - ``r01_trial_synthesis.rst``
+   * - r01 trial synthesis, six engines
+     - f71775e
+     - synthesis
+     - -199 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 47,662
+     - ``r01_trial_synthesis.rst``
+   * - r02 placement, six engines
+     - 503ff1d
+     - detailed placement
+     - +3.2
+     - 0
+     - -8.2
+     - -
+     - -
+     - 50,670
+     - ``r02_placement.rst``
+   * - r03 first whole bench
+     - f71775e
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r03_first_bench.rst``
