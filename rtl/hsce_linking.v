@@ -35,6 +35,7 @@ module hsce_linking #(
 
   // FRAME STATE
   reg         link_frame_bit;              // frame being linked
+  reg         link_reached;                // the writer has begun the linking frame
   reg  [12:0] rows_q;                      // writer's progress, one cycle late
   reg         rows_bit_q;
   reg         rows_done_q;
@@ -127,9 +128,10 @@ module hsce_linking #(
   // The linking frame's rows are present from the row floor up, in the banks that still hold its rows.
   // Both bounds keep one row of margin against the row that the writer may be starting. The next frame's
   // first three rows hold no edges, so their banks count as present until their tags turn, and a read
-  // that comes after the turn is caught in the data stage.
-  wire        current = rows_bit_q == link_frame_bit;
-  wire        complete = !current | rows_done_q;
+  // that comes after the turn is caught in the data stage. A writer whose frame bit differs may still be
+  // finishing the frame before, so the frame counts as complete only once the writer has reached it.
+  wire        current = link_reached & (rows_bit_q == link_frame_bit);
+  wire        complete = link_reached & (!current | rows_done_q);
   wire [12:0] top_row = current ? rows_q : frame_rows;
   wire [5:0]  next_frame_banks = current ? 6'd0 : ((rows_q > 13'd29) ? 6'd32 : rows_q[5:0] + 6'd2);
 
@@ -150,7 +152,10 @@ module hsce_linking #(
       rows_done_q <= written_frame_done;
       if (current)
         frame_rows <= rows_q;
-      rows_written <= complete ? ALL_ROWS : rows_q;
+      if (!link_reached)
+        rows_written <= 13'd0;
+      else
+        rows_written <= complete ? ALL_ROWS : rows_q;
       if (!complete) begin
         row_floor <= (rows_q > 13'd30) ? rows_q - 13'd30 : 13'd0;
         bank_present <= 32'hffffffff;
@@ -182,7 +187,7 @@ module hsce_linking #(
       overwrite_q <= ~protect_all;
   end
 
-  assign overwrite_ok = overwrite_q & {32{!((written_frame_bit != link_frame_bit) & written_frame_done)}};
+  assign overwrite_ok = overwrite_q & {32{!(link_reached & (written_frame_bit != link_frame_bit) & written_frame_done)}};
 
   // WORK FOR IDLE CONTEXTS
   // Woken traces go first, then branch entries and last new seeds, one a cycle to the next engine with
@@ -292,6 +297,7 @@ module hsce_linking #(
   always @(posedge clk) begin
     if (core_reset) begin
       link_frame_bit <= 1'b0;
+      link_reached <= 1'b1;
       done_sent <= 1'b0;
       link_done <= 1'b0;
       link_done_bit <= 1'b0;
@@ -310,10 +316,13 @@ module hsce_linking #(
       end
       if (frame_released & done_sent) begin
         link_frame_bit <= !link_frame_bit;
+        link_reached <= rows_bit_q != link_frame_bit;
         done_sent <= 1'b0;
         contour_count <= 16'd0;
         truncation_count <= 16'd0;
       end else begin
+        if (rows_bit_q == link_frame_bit)
+          link_reached <= 1'b1;
         contour_count <= contour_count + {12'd0, contours_opened};
         truncation_count <= truncation_count + {12'd0, truncations};
       end
