@@ -66,6 +66,15 @@ module hsce_config_sync (
     .q   (status_ack_core)
   );
 
+  // The ring reset clears the snapshot on its way as well as the one taken
+  wire status_clear;
+
+  hsce_sync2 u_ring_reset_sync (
+    .clk (clk),
+    .d   (ring_reset),
+    .q   (status_clear)
+  );
+
   // CORE CLOCK GATE
   reg  [1:0] config_state;
   reg  [1:0] status_state;
@@ -76,7 +85,7 @@ module hsce_config_sync (
   hsce_clock_gate u_core_gate (
     .clk         (clk),
     .enable      (cfg_request | frame_released | status_update | (|pending) | status_dirty
-                  | (|config_state) | (|status_state) | core_reset),
+                  | (|config_state) | (|status_state) | core_reset | status_clear),
     .test_enable (scan_en),
     .gated_clk   (core_clk)
   );
@@ -212,6 +221,8 @@ module hsce_config_sync (
   end
 
   // STATUS SNAPSHOT, CORE SIDE
+  // A core reset leaves the snapshot alone, since the frame-end record it follows has been sent. After a ring
+  // reset the core waits for the acknowledge to fall, as for the configuration.
   reg [15:0] held_frames;
   reg [15:0] held_contours;
   reg [15:0] held_truncations;
@@ -221,7 +232,7 @@ module hsce_config_sync (
   wire status_start = status_state == IDLE && status_dirty;
 
   always @(posedge core_clk) begin
-    if (core_reset) begin
+    if (status_clear) begin
       status_state <= DROP;
       status_request <= 1'b0;
       status_dirty <= 1'b0;

@@ -27,7 +27,7 @@ module hsce_output #(
   input  wire [8:0]                 gauges_accepted,
   input  wire [1:0]                 input_error,
   input  wire                       input_frame_closed,
-  output reg                        status_update,
+  output wire                       status_update,
   output reg  [15:0]                status_frames,
   output reg  [15:0]                status_contours,
   output reg  [15:0]                status_truncations,
@@ -65,7 +65,7 @@ module hsce_output #(
 
   wire busy = (|point_valid) | (|slot_valid) | merge_valid | skid_valid | m_rec_tvalid
               | epe_point_valid | epe_frame_done | (|phase) | link_seen | link_done
-              | (|input_error) | input_frame_closed | frame_released | status_update;
+              | (|input_error) | input_frame_closed | frame_released;
 
   hsce_clock_gate u_clock_gate (
     .clk         (clk),
@@ -182,8 +182,10 @@ module hsce_output #(
   reg [7:0]  frame_gauge_errors;
   reg [8:0]  frame_gauges;
 
+  reg         counts_restart;
+  wire [15:0] frame_number = counts_restart ? 16'd0 : status_frames;
   wire [7:0]  frame_input_errors;
-  wire [63:0] end_low = {2'b11, 1'b0, frame_bit, status_frames, frame_contours, frame_truncations,
+  wire [63:0] end_low = {2'b11, 1'b0, frame_bit, frame_number, frame_contours, frame_truncations,
                          frame_input_errors, 4'd0};
   wire [63:0] end_high = {23'd0, frame_gauges, frame_gauge_errors, frame_points};
 
@@ -365,25 +367,28 @@ module hsce_output #(
   end
 
   // STATUS
-  wire [16:0] gauge_error_sum = {1'b0, status_gauge_errors} + {9'd0, frame_gauge_errors};
+  // The snapshot is taken at the edge after the frame-end transfer even when a core reset has asserted, and
+  // is not cleared by it, so that a record already sent always reaches the status registers. The counts
+  // behind it restart from the next frame after a reset.
+  wire [15:0] gauge_errors_before = counts_restart ? 16'd0 : status_gauge_errors;
+  wire [16:0] gauge_error_sum = {1'b0, gauge_errors_before} + {9'd0, frame_gauge_errors};
+
+  assign status_update = frame_sent;
 
   always @(posedge gated_clk) begin
-    if (core_reset) begin
-      status_update <= 1'b0;
-      status_frames <= 16'd0;
-      status_contours <= 16'd0;
-      status_truncations <= 16'd0;
-      status_input_errors <= 16'd0;
-      status_gauge_errors <= 16'd0;
-    end else begin
-      status_update <= frame_sent;
-      if (frame_sent) begin
-        status_frames <= status_frames + 16'd1;
-        status_contours <= frame_contours;
-        status_truncations <= frame_truncations;
-        status_input_errors <= total_input_errors;
-        status_gauge_errors <= gauge_error_sum[16] ? 16'hFFFF : gauge_error_sum[15:0];
-      end
+    if (core_reset)
+      counts_restart <= 1'b1;
+    else if (frame_sent)
+      counts_restart <= 1'b0;
+  end
+
+  always @(posedge gated_clk) begin
+    if (frame_sent) begin
+      status_frames <= frame_number + 16'd1;
+      status_contours <= frame_contours;
+      status_truncations <= frame_truncations;
+      status_input_errors <= total_input_errors;
+      status_gauge_errors <= gauge_error_sum[16] ? 16'hFFFF : gauge_error_sum[15:0];
     end
   end
 
