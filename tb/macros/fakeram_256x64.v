@@ -10,12 +10,15 @@ module fakeram_256x64 (
 
   reg [63:0]  mem [0:255];
 
-  // A write replaces the word and returns the old contents
+  // A write replaces the word and returns the old contents. A cycle without
+  // the enable leaves the read data unknown, as in the kit's model.
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
       rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 

@@ -19,10 +19,13 @@ module fakeregfile_128x64 (
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
   end
 
-  // Read port; a read of the word being written returns the old contents
+  // Read port; a read of the word being written returns the old contents, and a
+  // cycle without the read enable leaves the read data unknown
   always @(posedge rclk) begin
     if (ren_in)
       rdata_out <= mem[raddr_in];
+    else
+      rdata_out <= 'x;
   end
 
 endmodule
