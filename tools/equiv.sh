@@ -17,8 +17,8 @@ name=$1
 design=$(realpath -e "$2")
 tools=$(dirname "$(realpath -e "$0")")
 : "${PLATFORM_DIR:?}" "${EQUIV_BUILD:?}" "${EQUIV_LIBERTY:?}" "${EQUIV_HINTS:?}" "${RTL_FILES:?}"
-threads=${EQUIV_THREADS:-4}
-budget=${EQUIV_BUDGET:-1800}
+: "${EQUIV_THREADS:?}" "${EQUIV_BUDGET:?}"
+hints=$(realpath -e "$EQUIV_HINTS") || { echo "FAIL equiv $name: no stages of synthesis in $EQUIV_HINTS"; exit 1; }
 
 # WORK FOLDER
 # The checker refuses a path through a symbolic link and inputs in its own folder, so it runs in the real
@@ -28,13 +28,14 @@ work=$(realpath -e "$EQUIV_BUILD/$name")
 rm -rf "${work:?}"/*
 mkdir "$work/in"
 cd "$work"
+echo "equiv $name: $design against $(wc -w <<< "$RTL_FILES") RTL files in $work"
 
 # NETLIST
 # A layout is written out as a netlist without its scan outputs, which the stitched chains drive and the
 # RTL ties low.
 if [[ $layout -eq 1 ]]; then
     EQUIV_LAYOUT=$design EQUIV_NETLIST=$work/in/net.v \
-      laypnr -exit -no_init -no_splash -threads "$threads" "$tools/equiv_netlist.tcl" > netlist.log 2>&1 \
+      laypnr -exit -no_init -no_splash -threads "$EQUIV_THREADS" "$tools/equiv_netlist.tcl" > netlist.log 2>&1 \
       || { tail -20 netlist.log; echo "FAIL equiv $name: no netlist from $design"; exit 1; }
     remove_ports=(--remove-port scan_out)
     constants="scan_en: 0"
@@ -63,15 +64,14 @@ if grep -E '^(x|undriven|full_case|parallel_case) ' in/findings.txt > in/unknown
     golden_x=dont_care
     echo "equiv $name: golden_x dont_care for $(wc -l < in/unknowns.txt) unknowns of the RTL (in/unknowns.txt)"
 fi
-hints=$(realpath -e "$EQUIV_HINTS")
 liberty_list=$(IFS=,; echo "${quoted[*]}")
 sed -e "s|@LIBERTY@|$liberty_list|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@CONSTANTS@|$constants|" -e "s|@HINTS@|$hints|" \
-  -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" "$tools/equiv_job.yaml" > job.yaml
+  -e "s|@THREADS@|$EQUIV_THREADS|" -e "s|@BUDGET@|$EQUIV_BUDGET|" "$tools/equiv_job.yaml" > job.yaml
 
 # CHECK
 # The outer limit only catches a run that overstays its own budget.
 status=0
-timeout --kill-after=60 $((budget + 300)) eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
+timeout --kill-after=60 $((EQUIV_BUDGET + 300)) eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
 grep -h "Verdict:" eqcheck.out || tail -5 eqcheck.out
 python3 - report.json <<'EOF' || true
 import json, sys
