@@ -128,14 +128,16 @@ module hsce_queues #(
   reg [7:0]  seed_floor [0:1];           // row tag of the oldest entry
   reg [7:0]  seed_top [0:1];             // row tag of the newest entry
   reg [6:0]  branch_bank_count [0:31];
+  reg [31:0] seed_protect;
 
   // CLOCK GATE
+  // The clock runs until the registered seed protection has cleared, or a stale mask would hold the writer.
   assign busy = seed_hold_valid | branch_hold_valid | park_hold_valid
               | (seed_count != 8'd0) | (branch_count != 7'd0) | (park_count != 9'd0)
               | (seed_out_count != 2'd0) | (branch_out_count != 2'd0) | (park_out_count != 2'd0)
               | seed_ram_enable | park_ram_enable | seed_read_data | branch_read_data | park_read_data
               | (branch_credits != BRANCH_DEPTH[6:0]) | (park_credits != PARK_DEPTH[8:0])
-              | (|branch_reserve_q) | (|branch_release_q) | (|park_reserve_q);
+              | (|branch_reserve_q) | (|branch_release_q) | (|park_reserve_q) | (seed_protect != 32'd0);
 
   hsce_clock_gate u_clock_gate (
     .clk         (clk),
@@ -451,8 +453,6 @@ module hsce_queues #(
   // A frame's seed entries need every row from the one above the oldest entry to the one below the newest,
   // since the next frame overwrites the banks in bank order and not in row order. The row below the newest
   // entry is left out while it is not yet written, or the writer could never write it.
-  reg  [31:0] seed_protect;
-
   always @(posedge gated_clk) begin
     for (int k = 0; k < 2; k = k + 1) begin
       if (core_reset) begin
