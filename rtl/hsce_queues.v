@@ -211,8 +211,6 @@ module hsce_queues #(
     end
   end
 
-  assign seed_ready = !seed_hold_valid;
-
   // ACCESS CHOICE
   wire seed_write_wanted = seed_hold_valid & (seed_count < SEED_DEPTH[7:0]);
   wire branch_write_wanted = branch_hold_valid & (branch_count < BRANCH_DEPTH[6:0]);
@@ -230,6 +228,10 @@ module hsce_queues #(
   wire park_marker_now = !phase & park_hold_valid & !park_hold_marked & (park_hold_row != park_last_row);
   wire park_data_now = !phase & park_hold_valid & !park_marker_now;
   wire park_read_now = phase & park_read_wanted;
+
+  // The seed hold takes the next entry in the cycle its own one is written, so that an entry every other
+  // cycle passes whatever the phase.
+  assign seed_ready = !seed_hold_valid | seed_write_now;
 
   // OUTPUT STAGES
   wire seed_arrives = seed_read_data;
