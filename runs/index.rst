@@ -57,3 +57,13 @@ corner for hold, with ideal clocks before the clock tree. A dash means the stage
      - -
      - -
      - ``r03_first_bench.rst``
+   * - r04 bench after first fixes
+     - 1ecf300
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r04_bench_after_fixes.rst``
