@@ -533,10 +533,12 @@ Each reset asserts at once and is released through a two-stage synchroniser in i
    * - ``rst_n``
      - all core state: frames in progress, gauge lists, queues, linkers, statistics, configuration copies
        (to the reset values of the registers), the pending records
-     - the ring node and its registers
+     - the ring node and its registers, and the status snapshot of a frame whose frame-end record was sent,
+       which is delivered after the reset
      - 4 ``clk`` cycles
    * - ``ring_rst_n``
-     - the ring node: framing, the registers (to their reset values), the status snapshot
+     - the ring node: framing, the registers (to their reset values), the status snapshot, and a snapshot
+       still on its way from the core
      - all core state and the configuration copies already taken
      - 4 ``ring_clk`` cycles
 
