@@ -57,10 +57,19 @@ module hsce_choose (
   assign next_turn = 2'b00;
 
   // BRANCH
+  // A neighbour that touches the successor is left out, since the successor's claim, by whichever context
+  // makes it, reads that neighbour's window as well.
   always @(*) begin
     taken = 8'd0;
-    if (found)
+    if (found) begin
       taken[next_direction] = 1'b1;
+      taken[next_direction - 3'd1] = 1'b1;
+      taken[next_direction + 3'd1] = 1'b1;
+      if (!next_direction[0]) begin
+        taken[next_direction - 3'd2] = 1'b1;
+        taken[next_direction + 3'd2] = 1'b1;
+      end
+    end
   end
 
   assign others = |(open_neighbours & ~taken);

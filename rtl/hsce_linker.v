@@ -264,7 +264,8 @@ module hsce_linker #(
     .next_turn       (next_turn)
   );
 
-  // pixels of the run before its last one, and those of them with a neighbour left for a branch entry
+  // Pixels of the run before its last one, and those of them with a neighbour left for a branch entry.
+  // Only the neighbours behind a run pixel count, the others touch the next pixel of the run.
   reg  [7:0]  run_points;
   reg  [7:0]  run_branches;
 
@@ -274,7 +275,7 @@ module hsce_linker #(
     if (!run_longer)
       run_points = 8'd0;
     for (int k = 0; k < 8; k = k + 1) begin
-      run_branches[k] = run_points[k] & ((|up[k +: 3]) | (|down[k +: 3]));
+      run_branches[k] = run_points[k] & (run_west ? (up[k + 2] | down[k + 2]) : (up[k] | down[k]));
     end
     if (run_points[centre_lane])
       run_branches[centre_lane] = run_branches[centre_lane]
@@ -310,8 +311,10 @@ module hsce_linker #(
   wire        above_present = (upper_row >= row_floor) & bank_present[upper_row[4:0]];
 
   // A branch re-read whose successor needs a row not yet written parks itself rather than the successor,
-  // since the successor stays open and the next re-read would park it again. For the same reason a re-read
-  // whose successor lies in an overwritten row is not pushed again.
+  // since the successor stays open and the next re-read would park it again. It is filed under the row
+  // below its pixel, where the traces that park with it are filed, so that they share one row marker. For
+  // the same reason as the parking, a re-read whose successor lies in an overwritten row is not pushed
+  // again.
   wire        overwritten = window_lost[chosen];
   wire        lost = centre_claim & !middle[{1'b0, centre_lane} + 4'd1] & !overwritten;
   wire        want_branch = !lost & !overwritten & others;
@@ -634,7 +637,7 @@ module hsce_linker #(
           park_row_q <= next_row;
           park_data_q <= {next_direction[1:0] - 2'd1, next_turn, next_column, trace_contour};
         end else begin
-          park_row_q <= centre_row;
+          park_row_q <= next_row;
           park_data_q <= {2'b11, 2'b01, centre_column, trace_contour};
         end
       end else if (park_ready) begin

@@ -211,13 +211,15 @@ module hsce_linking #(
     end
   end
 
+  // A parked re-read is filed under the row below its pixel.
   wire [1:0]  park_kind = park_head_data[30:29];
-  wire [11:0] park_upper = park_head_row - 12'd1;
-  wire [4:0]  park_lower_bank = park_head_row[4:0] + 5'd1;
+  wire        park_reread = (park_kind == 2'd3) & (park_head_data[28:27] == 2'b01);
+  wire [11:0] park_centre = park_reread ? park_head_row - 12'd1 : park_head_row;
+  wire [11:0] park_upper = park_centre - 12'd1;
+  wire [4:0]  park_lower_bank = park_centre[4:0] + 5'd1;
   wire        park_woken = park_head_valid & (rows_written >= {1'b0, park_head_row} + 13'(LINK_LAG + 1));
   wire        park_present = ({1'b0, park_upper} >= row_floor) & bank_present[park_upper[4:0]]
-                           & bank_present[park_head_row[4:0]] & bank_present[park_lower_bank];
-  wire        park_reread = (park_kind == 2'd3) & (park_head_data[28:27] == 2'b01);
+                           & bank_present[park_centre[4:0]] & bank_present[park_lower_bank];
   wire        park_drop = park_woken & !park_present;
   wire        park_group = park_woken & park_present & (park_kind == 2'd3) & !park_reread;
   wire        park_task = park_woken & park_present & ((park_kind != 2'd3) | park_reread);
@@ -246,7 +248,7 @@ module hsce_linking #(
     task_contour = 16'd0;
     task_turn = 2'd0;
     if (use_park) begin
-      task_row = park_head_row;
+      task_row = park_centre;
       task_column = park_head_data[26:16];
       task_claim = !park_reread;
       task_first = park_reread;

@@ -48,10 +48,10 @@ module hsce_queues #(
   output reg  [31:0]                   protect            // banks whose row a waiting entry holds
 );
 
-  localparam SEED_DEPTH = 192;            // seed ring at addresses 0 to 191
-  localparam BRANCH_DEPTH = 64;           // branch ring at 192 to 255
+  localparam SEED_DEPTH = 160;            // seed ring at addresses 0 to 159
+  localparam BRANCH_DEPTH = 96;           // branch ring at 160 to 255
   localparam PARK_DEPTH = 256;
-  localparam SEED_NEARLY_FULL = 144;
+  localparam SEED_NEARLY_FULL = 120;
   localparam SEED_CROWDED = SEED_DEPTH - 8;
 
   wire       gated_clk;
@@ -94,8 +94,8 @@ module hsce_queues #(
   reg [7:0]  seed_write_pointer;
   reg [7:0]  seed_read_pointer;
   reg [7:0]  seed_count;
-  reg [5:0]  branch_write_pointer;
-  reg [5:0]  branch_read_pointer;
+  reg [6:0]  branch_write_pointer;
+  reg [6:0]  branch_read_pointer;
   reg [6:0]  branch_count;
   reg [7:0]  park_write_pointer;
   reg [7:0]  park_read_pointer;
@@ -308,8 +308,8 @@ module hsce_queues #(
       seed_write_pointer <= 8'd0;
       seed_read_pointer <= 8'd0;
       seed_count <= 8'd0;
-      branch_write_pointer <= 6'd0;
-      branch_read_pointer <= 6'd0;
+      branch_write_pointer <= 7'd0;
+      branch_read_pointer <= 7'd0;
       branch_count <= 7'd0;
       park_write_pointer <= 8'd0;
       park_read_pointer <= 8'd0;
@@ -344,17 +344,17 @@ module hsce_queues #(
         seed_write_pointer <= (seed_write_pointer == SEED_DEPTH - 1) ? 8'd0 : seed_write_pointer + 8'd1;
         seed_priority <= 1'b0;
       end else if (branch_write_now) begin
-        seed_ram_address <= {2'b11, branch_write_pointer};
+        seed_ram_address <= SEED_DEPTH[7:0] + {1'b0, branch_write_pointer};
         seed_ram_data <= branch_hold;
-        branch_write_pointer <= branch_write_pointer + 6'd1;
+        branch_write_pointer <= (branch_write_pointer == BRANCH_DEPTH - 1) ? 7'd0 : branch_write_pointer + 7'd1;
         seed_priority <= 1'b1;
       end else if (seed_read_now) begin
         seed_ram_address <= seed_read_pointer;
         seed_read_pointer <= (seed_read_pointer == SEED_DEPTH - 1) ? 8'd0 : seed_read_pointer + 8'd1;
         seed_read_priority <= 1'b0;
       end else if (branch_read_now) begin
-        seed_ram_address <= {2'b11, branch_read_pointer};
-        branch_read_pointer <= branch_read_pointer + 6'd1;
+        seed_ram_address <= SEED_DEPTH[7:0] + {1'b0, branch_read_pointer};
+        branch_read_pointer <= (branch_read_pointer == BRANCH_DEPTH - 1) ? 7'd0 : branch_read_pointer + 7'd1;
         seed_read_priority <= 1'b1;
       end
       seed_count <= seed_count + {7'd0, seed_write_now} - {7'd0, seed_read_now};
