@@ -106,7 +106,7 @@ Second review
        eight pixels a cycle.
      - high
      - One access claims the straight run inside the fetched word. Still open: the density run measured
-       5,784 pixels per thousand cycles (run r04).
+       5,609 pixels per thousand cycles (run r05).
      - ``+test=density``
    * - S5
      - The EPE unit had no structure to match one point a cycle against its gauges.

@@ -67,3 +67,13 @@ corner for hold, with ideal clocks before the clock tree. A dash means the stage
      - -
      - -
      - ``r04_bench_after_fixes.rst``
+   * - r05 bench, fewer branch entries
+     - 8eb795f
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r05_bench_fewer_branches.rst``
