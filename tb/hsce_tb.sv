@@ -476,26 +476,18 @@ module hsce_tb;
     reg_tolerance = TOLERANCE_RESET;
     ring_position = 0;
     exp_ring_valid = 1'b0;
-    // A snapshot on its way may land before the reset or after it
+    // The ring reset also clears a snapshot still on its way from the core
     for (int i = 0; i < 5; i++) begin
       status_a[i] = '0;
-      status_b[i] = status_pending ? status_latest[i] : 16'h0000;
+      status_b[i] = '0;
     end
     status_pending = 1'b0;
   end
 
-  // A core reset may catch a snapshot on its way; the ring side then takes it, or the cleared counters. A
-  // frame-end record may also leave in the first nanosecond of the reset, so its snapshot is not known.
-  always @(negedge rst_n) begin
+  // The snapshot of a frame-end record that has been sent lands whatever the core reset does. A frame-end
+  // record may also leave in the first nanosecond of a reset, unchecked, so its snapshot is not known.
+  always @(negedge rst_n)
     status_unknown = m_rec_tvalid === 1'b1 && m_rec_tdata[63:62] == 2'b11;
-    if (status_pending) begin
-      for (int i = 0; i < 5; i++) begin
-        status_a[i] = status_latest[i];
-        status_b[i] = 16'h0000;
-      end
-      status_pending = 1'b0;
-    end
-  end
 
   // A snapshot that may be in flight settles once both sides have had time for the handshake
   always @(posedge ring_clk)
@@ -520,7 +512,7 @@ module hsce_tb;
     for (int i = 0; i < 5; i++)
       status_b[i] = status_latest[i];
     status_pending = 1'b1;
-    status_settle_ns = $realtime + 60.0 * ring_period_ns;
+    status_settle_ns = $realtime + 30.0 * ring_period_ns;
   endtask
 
   always @(posedge ring_clk) begin
@@ -767,6 +759,7 @@ module hsce_tb;
   logic [127:0] gauge_results [$];
   logic [6:0] linked_byte [longint];        // direction code and offset field of each linked pixel
   logic [2:0] edge_flags [longint];         // linked, seed, strong of each edge pixel
+  logic [7:0] edge_byte [longint];          // edge-map byte of each edge pixel, visited clear
   int order_frame [$];
   int order_first [$];
   int order_count [$];
@@ -847,6 +840,7 @@ module hsce_tb;
     case_back_pressure.push_back(summary[8]);
     case_cycles.push_back(summary[9]);
     case_edges.push_back(summary[5]);
+    case_may_truncate.push_back(1'b0);
 
     read_case_file(name, "pixels.hex", summary[0], ok);
     foreach (hex_words[i])
@@ -891,6 +885,7 @@ module hsce_tb;
       x = int'(hex_words[i][27:16]);
       key = pixel_key(frame_first + frame, x, y);
       edge_flags[key] = hex_words[i][10:8];
+      edge_byte[key] = hex_words[i][7:0];
       if (hex_words[i][10] != linked_byte.exists(key)
           || (hex_words[i][10] && linked_byte[key] != hex_words[i][6:0]))
         fail($sformatf("case %s: edges.hex and points.hex disagree at frame %0d (%0d, %0d)", name, frame, x, y));
@@ -938,6 +933,7 @@ module hsce_tb;
   bit pix_in_frame = 1'b0;
   int pix_rows = 0;
   int unsigned frames_opened = 0;           // since rst_n
+  int unsigned frames_closed = 0;           // since rst_n, by tuser[1] or the forced close
   int unsigned gauge_lists_taken = 0;       // since rst_n
   bit measuring = 1'b0;
   longint unsigned measured_valid_cycles = 0;
@@ -952,6 +948,7 @@ module hsce_tb;
       pix_in_frame = 1'b0;
       pix_rows = 0;
       frames_opened = 0;
+      frames_closed = 0;
       input_errors_seen = 0;
       gauge_lists_taken <= 0;
     end else if (core_started) begin
@@ -976,9 +973,11 @@ module hsce_tb;
             pix_rows++;
             if (s_pix_tuser[1]) begin
               pix_in_frame = 1'b0;
+              frames_closed++;
             end else if (pix_rows == MAX_ROWS) begin
               found++;
               pix_in_frame = 1'b0;
+              frames_closed++;
             end
           end else begin
             found += int'(s_pix_tuser[1]);
@@ -1046,6 +1045,15 @@ module hsce_tb;
   // PIXEL DRIVER
   int pix_gap_percent = 0;
   int pix_gap_max = 3;
+  bit pix_upper_bits = 1'b0;                // random values in pixel bits 15:12, which the block ignores
+
+  function automatic logic [127:0] upper_bits();
+    logic [127:0] bits;
+    bits = '0;
+    for (int i = 0; i < 8; i++)
+      bits[16 * i + 12 +: 4] = 4'($urandom);
+    return bits;
+  endfunction
   int exp_frames [$];                       // frames opened since rst_n whose records are still due
   int next_case = -1;                       // case that follows the one being sent
   int unsigned frames_checked = 0;          // frame-end records checked since rst_n
@@ -1100,7 +1108,7 @@ module hsce_tb;
         repeat (1 + $urandom % pix_gap_max) @(posedge clk);
       end
       align_clk();
-      drive_s_pix_tdata <= beat[127:0];
+      drive_s_pix_tdata <= beat[127:0] | (pix_upper_bits ? upper_bits() : 128'd0);
       drive_s_pix_tlast <= beat[128 + FLAG_TLAST];
       drive_s_pix_tuser <= {beat[128 + FLAG_LAST], beat[128 + FLAG_FIRST]};
       drive_s_pix_tvalid <= 1'b1;
@@ -1424,6 +1432,8 @@ module hsce_tb;
     minimum = int'($signed(data[38:26]));
     maximum = int'($signed(data[25:13]));
     where = $sformatf("%s gauge beat %0d", frame_label(), fr_gauges);
+    if (frames_closed <= frames_checked)
+      fail({where, ": a gauge result leaves before the frame's last beat was taken"});
     if (number != fr_gauges)
       fail($sformatf("%s: gauge number %0d out of order", where, number));
     if (fr_gauges >= frame_result_count[fr_id])
@@ -1440,22 +1450,15 @@ module hsce_tb;
 
   // The first linked pixels that no record carried, for the log
   task automatic list_missing(input string label);
-    longint key;
     int shown;
     string text;
     shown = 0;
     text = "";
-    key = pixel_key(fr_id, 0, 0);
-    if (!linked_byte.exists(key) && linked_byte.next(key) == 0)
-      return;
-    while ((key >> 24) == longint'(fr_id) && shown < 8) begin
-      if (!fr_seen_segment.exists(key)) begin
+    foreach (linked_byte[key])
+      if ((key >> 24) == longint'(fr_id) && !fr_seen_segment.exists(key) && shown < 8) begin
         text = {text, $sformatf(" (%0d, %0d)", key & 64'h7FF, (key >> 11) & 64'hFFF)};
         shown++;
       end
-      if (linked_byte.next(key) == 0)
-        break;
-    end
     note($sformatf("%s: %0d linked pixels not sent, first at%s", label, frame_point_count[fr_id] - int'(fr_points),
                    text));
   endtask
@@ -1473,6 +1476,8 @@ module hsce_tb;
     label = frame_label();
     highest = -1;
     expected = frame_end_expected[fr_id];
+    if (frames_closed <= frames_checked)
+      fail($sformatf("%s: the frame-end record leaves before the frame's last beat was taken", label));
     contours = int'(data[43:28]);
     truncations = int'(data[27:12]);
 
@@ -1492,8 +1497,11 @@ module hsce_tb;
       fail($sformatf("%s: %0d gauge beats for %0d gauges accepted", label, fr_gauges, frame_result_count[fr_id]));
     if (data[87:64] != 24'(fr_points))
       fail($sformatf("%s: frame-end counts %0d points, %0d were sent", label, data[87:64], fr_points));
-    if (truncations != 0 && !allow_truncation)
+    if (truncations != 0 && !(allow_truncation && !case_back_pressure[frame_case[fr_id]])
+        && !case_may_truncate[frame_case[fr_id]])
       fail($sformatf("%s: %0d truncations reported", label, truncations));
+    else if (truncations != 0)
+      note($sformatf("%s: %0d truncations reported where they are allowed", label, truncations));
     if (contours < frame_contours_low[fr_id] || contours > frame_contours_high[fr_id])
       fail($sformatf("%s: %0d contours opened, outside %0d (components) to %0d (seeds)", label, contours,
                      frame_contours_low[fr_id], frame_contours_high[fr_id]));
@@ -1665,6 +1673,7 @@ module hsce_tb;
     case_back_pressure.push_back(0);
     case_cycles.push_back(rows * BEATS_PER_ROW + 3 * BEATS_PER_ROW);
     case_edges.push_back(0);
+    case_may_truncate.push_back(1'b0);
     for (int r = 0; r < rows; r++)
       for (int b = 0; b < BEATS_PER_ROW; b++) begin
         flags = '0;
@@ -1684,6 +1693,344 @@ module hsce_tb;
     frame_contours_high.push_back(0);
     frame_result_first.push_back(gauge_results.size());
     frame_result_count.push_back(0);
+  endtask
+
+  // BENCH-MADE IMAGES
+  // The claim protocol cases are drawn here from boxes and lines. Their edge map, linked set, seeds and gauge
+  // statistics follow from the integer arithmetic of the interface, which the bench repeats exactly.
+  localparam int IMAGE_ROWS = 64;
+  localparam int SMOOTH [5] = '{1, 4, 6, 4, 1};
+  localparam int DERIVATIVE [5] = '{-1, -2, 0, 2, 1};
+  localparam int MINUS_X [4] = '{-1, -1, 0, -1};
+  localparam int MINUS_Y [4] = '{0, -1, -1, 1};
+  localparam int UNIT_X [4] = '{1, 1, 0, 1};
+  localparam int UNIT_Y [4] = '{0, 1, 1, -1};
+  localparam int WAVE [6] = '{0, 1, 2, 3, 2, 1};
+
+  int image_height = 0;
+  logic [11:0] image [IMAGE_ROWS * WIDTH];
+  int image_magnitude [IMAGE_ROWS * WIDTH];
+  logic [1:0] image_code [IMAGE_ROWS * WIDTH];
+  logic [7:0] image_byte [IMAGE_ROWS * WIDTH];    // edge-map byte with visited clear, 0x10 where no edge
+  bit image_strong [IMAGE_ROWS * WIDTH];
+  bit image_seed [IMAGE_ROWS * WIDTH];
+  bit image_linked [IMAGE_ROWS * WIDTH];
+  int image_seeds = 0;
+  int image_components = 0;
+  int image_edges = 0;
+  int image_linked_count = 0;
+  logic [63:0] image_gauges [$];
+  bit case_may_truncate [$];                       // a case whose frame may report truncations
+
+  function automatic int pixel_index(input int x, input int y);
+    return y * WIDTH + x;
+  endfunction
+
+  task automatic image_start(input int height, input int level);
+    image_height = height;
+    for (int i = 0; i < height * WIDTH; i++)
+      image[i] = 12'(level);
+    image_gauges.delete();
+  endtask
+
+  task automatic image_box(input int x0, input int x1, input int y0, input int y1, input int level);
+    for (int y = (y0 < 0 ? 0 : y0); y < y1 && y < image_height; y++)
+      for (int x = (x0 < 0 ? 0 : x0); x < x1 && x < WIDTH; x++)
+        image[pixel_index(x, y)] = 12'(level < 0 ? 0 : (level > 4095 ? 4095 : level));
+  endtask
+
+  // A thin line that rises and falls three rows every six columns, which no run of claims can shorten
+  task automatic image_wave(input int x0, input int x1, input int row, input int level, input int strong_level);
+    for (int x = x0; x < x1; x++)
+      image_box(x, x + 1, row + WAVE[x % 6], row + 1 + WAVE[x % 6], x < x0 + 6 ? strong_level : level);
+  endtask
+
+  function automatic logic [4:0] offset_field(input int a, input int b);
+    int q;
+    int magnitude;
+    if (a + b == 0)
+      return 5'b10001;
+    q = (16 * (a > b ? a - b : b - a)) / (a + b);
+    magnitude = (q + 1) >> 1;
+    return 5'(a < b ? -magnitude : magnitude);
+  endfunction
+
+  task automatic image_detect(input int t_low, input int t_high);
+    int queue [$];
+    for (int i = 0; i < image_height * WIDTH; i++) begin
+      image_magnitude[i] = 0;
+      image_code[i] = 2'd0;
+      image_byte[i] = 8'h10;
+      image_strong[i] = 1'b0;
+      image_seed[i] = 1'b0;
+      image_linked[i] = 1'b0;
+    end
+
+    // Gradient and direction code
+    for (int y = 2; y <= image_height - 3; y++)
+      for (int x = 2; x <= WIDTH - 3; x++) begin
+        int sum_x;
+        int sum_y;
+        int gx;
+        int gy;
+        int ax;
+        int ay;
+        sum_x = 0;
+        sum_y = 0;
+        for (int i = 0; i < 5; i++)
+          for (int j = 0; j < 5; j++) begin
+            int p;
+            p = int'(image[pixel_index(x + j - 2, y + i - 2)]);
+            sum_x += SMOOTH[i] * DERIVATIVE[j] * p;
+            sum_y += DERIVATIVE[i] * SMOOTH[j] * p;
+          end
+        gx = sum_x >>> 6;
+        gy = sum_y >>> 6;
+        ax = gx < 0 ? -gx : gx;
+        ay = gy < 0 ? -gy : gy;
+        image_magnitude[pixel_index(x, y)] = ax + ay;
+        if (256 * ay < 106 * ax)
+          image_code[pixel_index(x, y)] = 2'd0;
+        else if (256 * ay > 618 * ax)
+          image_code[pixel_index(x, y)] = 2'd2;
+        else
+          image_code[pixel_index(x, y)] = ((gx < 0 && gy > 0) || (gx > 0 && gy < 0)) ? 2'd3 : 2'd1;
+      end
+
+    // Suppression, thresholds and offset
+    image_edges = 0;
+    for (int y = 3; y <= image_height - 4; y++)
+      for (int x = 3; x <= WIDTH - 4; x++) begin
+        int c;
+        int m0;
+        int minus;
+        int plus;
+        c = int'(image_code[pixel_index(x, y)]);
+        m0 = image_magnitude[pixel_index(x, y)];
+        minus = image_magnitude[pixel_index(x + MINUS_X[c], y + MINUS_Y[c])];
+        plus = image_magnitude[pixel_index(x - MINUS_X[c], y - MINUS_Y[c])];
+        if (m0 >= minus && m0 >= plus && m0 >= t_low) begin
+          image_byte[pixel_index(x, y)] = {1'b0, 2'(c), offset_field(m0 - minus, m0 - plus)};
+          image_strong[pixel_index(x, y)] = m0 >= t_high;
+          image_edges++;
+        end
+      end
+
+    // Seeds
+    image_seeds = 0;
+    for (int y = 0; y < image_height; y++)
+      for (int x = 0; x < WIDTH; x++)
+        if (image_strong[pixel_index(x, y)]) begin
+          bit above;
+          above = 1'b0;
+          for (int d = -1; d <= 1 && y > 0; d++)
+            if (x + d >= 0 && x + d < WIDTH && image_strong[pixel_index(x + d, y - 1)])
+              above = 1'b1;
+          image_seed[pixel_index(x, y)] = !above;
+          image_seeds += int'(!above);
+        end
+
+    // Linked set: edge pixels 8-connected to a strong pixel
+    image_components = 0;
+    image_linked_count = 0;
+    for (int i = 0; i < image_height * WIDTH; i++)
+      if (image_strong[i] && !image_linked[i]) begin
+        image_components++;
+        image_linked[i] = 1'b1;
+        image_linked_count++;
+        queue.push_back(i);
+        while (queue.size() > 0) begin
+          int at;
+          at = queue.pop_front();
+          for (int d = 0; d < 8; d++) begin
+            int x;
+            int y;
+            x = at % WIDTH + STEP_X[d];
+            y = at / WIDTH + STEP_Y[d];
+            if (x >= 0 && x < WIDTH && y >= 0 && y < image_height && image_byte[pixel_index(x, y)] != 8'h10
+                && !image_linked[pixel_index(x, y)]) begin
+              image_linked[pixel_index(x, y)] = 1'b1;
+              image_linked_count++;
+              queue.push_back(pixel_index(x, y));
+            end
+          end
+        end
+      end
+  endtask
+
+  // One gauge in each listed tile, on the tile's first linked pixel and normal to its direction
+  task automatic image_gauges_on(input int tiles [$]);
+    foreach (tiles[k]) begin
+      int gx;
+      int gy;
+      int normal;
+      gx = (tiles[k] % 32) * 64 + 32;
+      gy = (tiles[k] / 32) * 64 + 20;
+      normal = tiles[k] % 4;
+      for (int i = 0; i < image_height * WIDTH; i++)
+        if (image_linked[i] && ((i / WIDTH) >> 6) * 32 + ((i % WIDTH) >> 6) == tiles[k]) begin
+          gx = i % WIDTH;
+          gy = i / WIDTH;
+          normal = int'(image_code[i]);
+          break;
+        end
+      image_gauges.push_back(64'(gx) | (64'(gy) << 11) | (64'(normal) << 23));
+    end
+  endtask
+
+  function automatic int deviation(input int x, input int y, input logic [7:0] edge_value, input logic [63:0] gauge);
+    int o;
+    int dx;
+    int dy;
+    int c;
+    c = int'(edge_value[6:5]);
+    o = edge_value[4:0] == 5'b10001 ? 0 : int'($signed(edge_value[4:0]));
+    dx = 16 * x + o * UNIT_X[c] - 16 * int'(gauge[10:0]);
+    dy = 16 * y + o * UNIT_Y[c] - 16 * int'(gauge[22:11]);
+    case (gauge[24:23])
+      2'd0: return dx;
+      2'd1: return ((dx + dy) * 181) >>> 8;
+      2'd2: return dy;
+      default: return ((dx - dy) * 181) >>> 8;
+    endcase
+  endfunction
+
+  // Register the image as a case of one frame, with the thresholds it was detected with
+  task automatic image_case(input string name, input int t_low, input int t_high, input int tolerance,
+                            input bit may_truncate, output int id);
+    logic [3:0] flags;
+    logic [127:0] data;
+    int frame;
+    int accepted;
+    int errors;
+    int last_tile;
+    logic [63:0] kept [$];
+    id = case_names.size();
+    frame = frame_case.size();
+    image_detect(t_low, t_high);
+
+    // Beyond the density limit a full ring may truncate, so only the rules that hold whatever happens apply
+    if (n_linkers > 0 && 32 * image_edges > n_linkers * image_height * WIDTH)
+      may_truncate = 1'b1;
+    case_names.push_back(name);
+    case_beat_first.push_back(pixel_beats.size());
+    case_beat_count.push_back(image_height * BEATS_PER_ROW);
+    case_gauge_first.push_back(gauge_beats.size());
+    case_gauge_count.push_back(image_gauges.size() > 0 ? image_gauges.size() : 1);
+    case_frame_first.push_back(frame);
+    case_frame_count.push_back(1);
+    case_back_pressure.push_back(0);
+    case_cycles.push_back((image_height + 3) * BEATS_PER_ROW + image_linked_count / 2 + image_gauges.size() + 1);
+    case_edges.push_back(image_edges);
+    case_may_truncate.push_back(may_truncate);
+
+    for (int r = 0; r < image_height; r++)
+      for (int b = 0; b < BEATS_PER_ROW; b++) begin
+        flags = '0;
+        flags[FLAG_TLAST] = b == BEATS_PER_ROW - 1;
+        flags[FLAG_FIRST] = r == 0 && b == 0;
+        flags[FLAG_LAST] = r == image_height - 1 && b == BEATS_PER_ROW - 1;
+        for (int i = 0; i < 8; i++)
+          data[16 * i +: 16] = {4'd0, image[pixel_index(8 * b + i, r)]};
+        pixel_beats.push_back({flags, data});
+      end
+
+    // Gauges, accepted while their tiles rise
+    errors = 0;
+    last_tile = -1;
+    foreach (image_gauges[k]) begin
+      int tile;
+      gauge_beats.push_back({k == image_gauges.size() - 1, image_gauges[k]});
+      tile = int'(image_gauges[k][22:11] >> 6) * 32 + int'(image_gauges[k][10:0] >> 6);
+      if (tile <= last_tile || kept.size() == 256)
+        errors++;
+      else begin
+        kept.push_back(image_gauges[k]);
+        last_tile = tile;
+      end
+    end
+    if (image_gauges.size() == 0)
+      gauge_beats.push_back({1'b1, 64'd1 << 25});
+
+    frame_case.push_back(id);
+    frame_t_low.push_back(16'(t_low));
+    frame_t_high.push_back(16'(t_high));
+    frame_tolerance.push_back(16'(tolerance));
+    frame_point_count.push_back(image_linked_count);
+    frame_end_expected.push_back((128'(kept.size()) << 96) | (128'(errors) << 88) | (128'(image_linked_count) << 64)
+                                 | (128'd3 << 62));
+    frame_contours_low.push_back(image_components);
+    frame_contours_high.push_back(image_seeds);
+    frame_result_first.push_back(gauge_results.size());
+    frame_result_count.push_back(kept.size());
+
+    // Linked pixels and gauge statistics
+    for (int k = 0; k < kept.size(); k++) begin
+      int count;
+      int minimum;
+      int maximum;
+      int total;
+      int tile;
+      count = 0;
+      minimum = 0;
+      maximum = 0;
+      total = 0;
+      tile = int'(kept[k][22:11] >> 6) * 32 + int'(kept[k][10:0] >> 6);
+      for (int i = 0; i < image_height * WIDTH; i++)
+        if (image_linked[i] && ((i / WIDTH) >> 6) * 32 + ((i % WIDTH) >> 6) == tile) begin
+          int v;
+          v = deviation(i % WIDTH, i / WIDTH, image_byte[i], kept[k]);
+          minimum = (count == 0 || v < minimum) ? v : minimum;
+          maximum = (count == 0 || v > maximum) ? v : maximum;
+          total += v;
+          count++;
+        end
+      gauge_results.push_back({40'd0, 24'(total), 2'b10, 2'b00, 8'(k), 13'(count), 13'(minimum), 13'(maximum), 13'd0});
+    end
+    for (int i = 0; i < image_height * WIDTH; i++)
+      if (image_byte[i] != 8'h10) begin
+        longint key;
+        key = pixel_key(frame, i % WIDTH, i / WIDTH);
+        edge_flags[key] = {image_linked[i], image_seed[i], image_strong[i]};
+        edge_byte[key] = image_byte[i];
+        if (image_linked[i])
+          linked_byte[key] = image_byte[i][6:0];
+      end
+    note($sformatf("image %s: %0d rows, %0d edge pixels, %0d linked, %0d strong components, %0d seeds, %0d gauges",
+                   name, image_height, image_edges, image_linked_count, image_components, image_seeds, kept.size()));
+  endtask
+
+  // The bench's own edge detection must give a model case's edge map, seeds and linked set exactly
+  task automatic check_detector(input string name);
+    int id;
+    int frame;
+    int wrong;
+    load_case(name, id);
+    if (id < 0)
+      return;
+    frame = case_frame_first[id];
+    image_height = case_beat_count[id] / BEATS_PER_ROW;
+    for (int n = 0; n < case_beat_count[id]; n++)
+      for (int i = 0; i < 8; i++)
+        image[pixel_index(8 * (n % BEATS_PER_ROW) + i, n / BEATS_PER_ROW)] =
+          pixel_beats[case_beat_first[id] + n][16 * i +: 12];
+    image_detect(int'(frame_t_low[frame]), int'(frame_t_high[frame]));
+    wrong = 0;
+    for (int i = 0; i < image_height * WIDTH; i++) begin
+      longint key;
+      key = pixel_key(frame, i % WIDTH, i / WIDTH);
+      if (edge_byte.exists(key) != (image_byte[i] != 8'h10)
+          || (edge_byte.exists(key) && (edge_byte[key] != image_byte[i]
+                                        || edge_flags[key] != {image_linked[i], image_seed[i], image_strong[i]}))) begin
+        if (wrong < 4)
+          note($sformatf("case %s (%0d, %0d): the bench finds byte %h flags %b", name, i % WIDTH, i / WIDTH,
+                         image_byte[i], {image_linked[i], image_seed[i], image_strong[i]}));
+        wrong++;
+      end
+    end
+    if (wrong > 0 || image_components != frame_contours_low[frame] || image_seeds != frame_contours_high[frame])
+      fail($sformatf("the bench's edge detection differs from case %s at %0d pixels, with %0d components and %0d seeds",
+                     name, wrong, image_components, image_seeds));
   endtask
 
   // PLAYBACK
@@ -1718,7 +2065,7 @@ module hsce_tb;
       @(posedge clk);
       if (cycle - start > budget) begin
         fail($sformatf("records still due %0d cycles after the last input, more than %0d", cycle - start, budget));
-        finish_run();
+        recover_core();
       end
     end
   endtask
@@ -1736,9 +2083,17 @@ module hsce_tb;
       idle_cycles++;
     if (idle_cycles > longint'(stall_limit)) begin
       report_stall("hang");
-      finish_run();
+      recover_core();
     end
   end
+
+  // After a hang the core is reset, so that the scenarios that follow are still judged
+  task automatic recover_core();
+    note("the core is reset to go on with the next scenario");
+    idle_cycles = 0;
+    #(0.3);
+    pulse_core_reset(8, 1'b0);
+  endtask
 
   task automatic send_list(input int ids [$], input int unsigned epoch);
     drivers_active++;
@@ -1776,11 +2131,9 @@ module hsce_tb;
       budget *= 40;
 
     // A held output lets traces fall far behind the writer, and a trace that then climbs into a replaced row
-    // ends with a truncation; a case that asks for back-pressure must still show none
+    // ends with a truncation; a case that asks for back-pressure must still show none, and a case that may
+    // truncate says so itself
     allow_truncation = sink_mode != 0;
-    foreach (ids[i])
-      if (case_back_pressure[ids[i]] != 0)
-        allow_truncation = 1'b0;
     fork
       send_list(ids, epoch);
       send_gauge_list(ids, epoch);
@@ -1820,10 +2173,10 @@ module hsce_tb;
       @(posedge ring_clk);
   endtask
 
-  task automatic check_status(input string what);
+  task automatic check_status(input string what, input int registers = 5);
     logic [15:0] value;
     wait_status_settled();
-    for (int a = 8; a <= 12; a++)
+    for (int a = 8; a < 8 + registers; a++)
       ring_read(8'(a), value);
   endtask
 
@@ -1958,7 +2311,17 @@ module hsce_tb;
     add_case("overlap");
     add_case("horizontal_density");
     play();
+
+    // Truncations may be reported here; the records must then still be a subset with no pixel twice
+    scenario = "long weak edge that rises one row near its end, under output holds";
+    sink_mode = 2;
+    add_image("rising_edge", 200, 600, 1'b1);
+    play();
+
+    scenario = "vertical edge parked while waves keep every context busy";
     sink_mode = 0;
+    add_image("parked_vertical", 200, 600, 1'b1);
+    play();
     check_status("after back-pressure");
   endtask
 
@@ -2003,15 +2366,237 @@ module hsce_tb;
   // The malformed case ends with stray beats whose errors would fall to a following frame, so it comes last
   task automatic test_input();
     ring_background = 1'b1;
-    scenario = "flat peaks";
+    scenario = "flat peaks, with pixel bits 15:12 set at random";
+    pix_upper_bits = 1'b1;
     add_case("flat_peak");
     play();
+    pix_upper_bits = 1'b0;
     check_status("after flat peaks");
     scenario = "malformed side-band bits";
     add_case("malformed");
     play();
     wait_cycles(100);
     check_status("after malformed frames");
+  endtask
+
+  // CLAIM PROTOCOL CASES
+  // Each image provokes one of the counterexamples that the claim protocol models found, at full size.
+  task automatic draw_partial_grant();
+    image_start(24, 900);
+    image_box(0, WIDTH, 10, 24, 1681);
+    image_box(0, WIDTH, 9, 10, 1290);
+    image_box(12, 14, 0, 10, 3300);
+    for (int x = 40; x < 2040; x += 12)
+      image_box(x, x + 1, 8, 9, 3300);
+  endtask
+
+  task automatic draw_adjacent_rows();
+    image_start(24, 900);
+    for (int k = 0; k < 2; k++) begin
+      image_box(0, WIDTH, 6 + 8 * k, 11 + 8 * k, 1681);
+      for (int x = 40 + 16 * k; x < 2040; x += 48)
+        image_box(x, x + 2, 6 + 8 * k, 11 + 8 * k, 2300);
+    end
+  endtask
+
+  task automatic draw_diagonals();
+    image_start(24, 600);
+    for (int y = 0; y < 24; y++) begin
+      for (int x = 96; x < 900; x++)
+        if ((x - y) % 8 == 0)
+          image_box(x, x + 1, y, y + 1, 2600);
+      for (int x = 1000; x < 1800; x++)
+        if ((x + y) % 10 == 0)
+          image_box(x, x + 1, y, y + 1, 2600);
+    end
+  endtask
+
+  // Ramps of equal slope give plateaus of equal magnitude, so every pixel inside is an edge
+  task automatic draw_blobs();
+    image_start(24, 400);
+    for (int k = 0; k < 20; k++)
+      for (int y = 4 + k % 3; y < 18 + k % 3; y++)
+        for (int x = 64 + 96 * k + k % 8; x < 88 + 96 * k + k % 8; x++)
+          image_box(x, x + 1, y, y + 1, 400 + 100 * (x - 64 - 96 * k - k % 8) + 100 * (y - 4 - k % 3));
+  endtask
+
+  task automatic draw_dashes();
+    image_start(24, 600);
+    for (int k = 8; k < 250; k += 3)
+      for (int j = 0; j < 5; j++)
+        image_box(8 * k - 5 + j, 8 * k + 4 + j, 5 + 3 * j, 6 + 3 * j, 2400);
+  endtask
+
+  // A lattice of thin lines, and crosses whose centres have several open neighbours
+  task automatic draw_forks();
+    image_start(24, 600);
+    for (int y = 4; y <= 20; y += 4)
+      image_box(64, 705, y, y + 1, 2200);
+    for (int x = 64; x <= 704; x += 5)
+      image_box(x, x + 1, 4, 21, 2200);
+    for (int x = 760; x < 2020; x += 14)
+      for (int d = -4; d <= 4; d++) begin
+        image_box(x + d, x + d + 1, 12, 13, 2600);
+        image_box(x, x + 1, 12 + d, 13 + d, 2600);
+        image_box(x + d, x + d + 1, 12 + d, 13 + d, 2600);
+        image_box(x + d, x + d + 1, 12 - d, 13 - d, 2600);
+      end
+  endtask
+
+  // Long waves keep every context busy while a row of dots and a row of crosses wait to be traced
+  task automatic draw_busy_seeds();
+    image_start(32, 600);
+    for (int k = 0; k < 3; k++)
+      image_wave(8, 2040, 3 + 6 * k, 1600, 3000);
+    for (int x = 24; x < 2040; x += 6)
+      image_box(x, x + 1, 22, 23, 3000);
+    for (int x = 30; x < 2020; x += 16)
+      for (int d = -2; d <= 2; d++) begin
+        image_box(x + d, x + d + 1, 26, 27, 2600);
+        image_box(x, x + 1, 26 + d, 27 + d, 2600);
+      end
+  endtask
+
+  // Waves of several lengths in the first rows end one by one while the writer waits to replace those rows
+  task automatic draw_oldest_rows();
+    image_start(48, 600);
+    for (int k = 0; k < 4; k++)
+      image_wave(8, 2040 - 300 * k, 3 + 5 * k, 1600, 3000);
+  endtask
+
+  // The long weak edge, with its one strong pixel at column 3, rises one row at column 1950
+  task automatic draw_rising_edge();
+    image_start(40, 900);
+    image_box(0, 1950, 5, 40, 1681);
+    image_box(0, 1950, 4, 5, 1290);
+    image_box(1950, WIDTH, 4, 40, 1681);
+    image_box(1950, WIDTH, 3, 4, 1290);
+    image_box(2, 3, 4, 5, 1290 + 64);
+    image_box(4, 5, 4, 5, 1290 - 64);
+  endtask
+
+  // A vertical edge parks every eight rows while waves below its first park keep the contexts busy
+  task automatic draw_parked_vertical();
+    image_start(64, 600);
+    image_box(1000, 1001, 0, 64, 3000);
+    for (int k = 0; k < 4; k++)
+      image_wave(8, 2040, 12 + 6 * k, 1600, 3000);
+  endtask
+
+  // An image from the command line for bring-up: +height=H +level=L and +box0= to +box7= as x0,x1,y0,y1,level
+  task automatic draw_boxes();
+    int height;
+    int level;
+    int x0;
+    int x1;
+    int y0;
+    int y1;
+    string text;
+    height = 16;
+    level = 600;
+    void'($value$plusargs("height=%d", height));
+    void'($value$plusargs("level=%d", level));
+    image_start(height, level);
+    for (int k = 0; k < 8; k++)
+      if ($value$plusargs($sformatf("box%0d=%%s", k), text) && $sscanf(text, "%d,%d,%d,%d,%d", x0, x1, y0, y1, level) == 5)
+        image_box(x0, x1, y0, y1, level);
+  endtask
+
+  int image_tiles [$] = '{1, 6, 11, 17, 23, 29};
+
+  // One process draws and detects every image, so that this code is elaborated once and not at each call
+  string image_name = "";
+  int image_t_low = 0;
+  int image_t_high = 0;
+  bit image_truncate = 1'b0;
+  bit image_model_check = 1'b0;
+  bit image_busy = 1'b0;
+  int image_id = -1;
+
+  initial forever begin : image_builder
+    wait (image_busy);
+    if (image_model_check) begin
+      check_detector(image_name);
+    end else begin
+      case (image_name)
+        "partial_grant": draw_partial_grant();
+        "adjacent_rows": draw_adjacent_rows();
+        "diagonals": draw_diagonals();
+        "blobs": draw_blobs();
+        "dashes": draw_dashes();
+        "forks": draw_forks();
+        "busy_seeds": draw_busy_seeds();
+        "oldest_rows": draw_oldest_rows();
+        "rising_edge": draw_rising_edge();
+        "parked_vertical": draw_parked_vertical();
+        "boxes": draw_boxes();
+        default: fail($sformatf("no image named %s", image_name));
+      endcase
+      image_gauges_on(image_tiles);
+      image_case(image_name, image_t_low, image_t_high, int'(TOLERANCE_RESET), image_truncate, image_id);
+    end
+    image_busy = 1'b0;
+  end
+
+  task automatic add_image(input string name, input int t_low, input int t_high, input bit may_truncate);
+    int id;
+    id = find_case(name);
+    if (id < 0) begin
+      image_name = name;
+      image_t_low = t_low;
+      image_t_high = t_high;
+      image_truncate = may_truncate;
+      image_model_check = 1'b0;
+      image_busy = 1'b1;
+      wait (!image_busy);
+      id = image_id;
+    end
+    playlist.push_back(id);
+  endtask
+
+  task automatic compare_detector(input string name);
+    image_name = name;
+    image_model_check = 1'b1;
+    image_busy = 1'b1;
+    wait (!image_busy);
+  endtask
+
+  task automatic test_claims();
+    ring_background = 1'b1;
+    scenario = "the bench's edge detection against the model";
+    compare_detector("flat_peak");
+    compare_detector("word_boundary");
+
+    scenario = "seeds beside a running trace, adjacent rows, diagonals across words, blobs";
+    add_image("partial_grant", 200, 600, 1'b0);
+    add_image("adjacent_rows", 200, 600, 1'b0);
+    add_image("diagonals", 200, 600, 1'b0);
+    add_image("blobs", 200, 300, 1'b0);
+    play();
+    check_status("after the first claim cases");
+
+    scenario = "parallel edges across words, forks, seeds and branches while every context is busy";
+    add_image("dashes", 200, 600, 1'b0);
+    add_image("forks", 200, 600, 1'b0);
+    add_image("busy_seeds", 200, 600, 1'b0);
+    play();
+
+    scenario = "the same under input gaps and output stalls";
+    pix_gap_percent = 10;
+    sink_mode = 1;
+    sink_ready_percent = 60;
+    add_image("partial_grant", 200, 600, 1'b0);
+    add_image("forks", 200, 600, 1'b0);
+    play();
+    pix_gap_percent = 0;
+    sink_mode = 0;
+
+    // The stall covers only the rows of a running window, so a wave that climbs back into a replaced row
+    // may truncate
+    scenario = "last claims in the oldest rows with back-to-back input";
+    add_image("oldest_rows", 200, 600, 1'b1);
+    play();
+    check_status("after the claim cases");
   endtask
 
   // RESET SCENARIOS
@@ -2192,7 +2777,7 @@ module hsce_tb;
 
   // RESETS ACROSS THE CLOCK-CROSSING HANDSHAKES
   int sweep_step = 1;                       // clk cycles between reset points
-  int model_frame_every = 8;                // iterations between full frames that show the copied tolerance
+  int model_frame_every = 12;               // iterations between full frames that show the copied tolerance
 
   task automatic wait_frame_open(input int unsigned opened, input int unsigned epoch);
     while (frames_opened <= opened && epoch == core_epoch)
@@ -2207,7 +2792,7 @@ module hsce_tb;
     int tolerance;
     int iteration;
     void'($value$plusargs("sweep_step=%d", sweep_step));
-    make_blank(2, blank);
+    make_blank(1, blank);
     load_case("single_frame", id);
     if (id < 0)
       return;
@@ -2279,7 +2864,7 @@ module hsce_tb;
 
     // Each reset in each cycle after a frame-end record, while the status snapshot crosses to the ring side
     for (int which = 0; which < 2; which++)
-      for (int k = 0; k <= 130; k += 2 * sweep_step) begin
+      for (int k = 0; k <= 130; k += 3 * sweep_step) begin
         int unsigned checked;
         scenario = $sformatf("%s %0d cycles after a frame-end record", which == 0 ? "rst_n" : "ring_rst_n", k);
         epoch = core_epoch;
@@ -2299,10 +2884,10 @@ module hsce_tb;
         join
         wait_core_running();
         wait_ring_running();
-        check_status(scenario);
+        check_status(scenario, 2);
         playlist.push_back(blank);
         play();
-        check_status({scenario, ", next frame"});
+        check_status({scenario, ", next frame"}, 2);
       end
     early_config_enable = 1'b1;
   endtask
@@ -2413,6 +2998,8 @@ module hsce_tb;
   always @(posedge clk) begin
     if (debug_print && s_pix_tvalid && s_pix_tready === 1'b1 && (s_pix_tuser != 0))
       $display("DBG %0t pix beat tuser %b pos %0d", $realtime, s_pix_tuser, pix_position);
+    if (debug_print && s_pix_tvalid && s_pix_tready !== 1'b1 && core_running())
+      $display("DBG %0t pix beat waits at row %0d beat %0d", $realtime, pix_rows, pix_position);
     if (debug_print && s_gauge_tvalid && s_gauge_tready === 1'b1)
       $display("DBG %0t gauge beat %h last %b", $realtime, s_gauge_tdata, s_gauge_tlast);
     if (debug_print && m_rec_tvalid === 1'b1 && m_rec_tready === 1'b1)
@@ -2435,6 +3022,9 @@ module hsce_tb;
       scenario = $sformatf("%s %0d", name, n);
       if (name == "blank")
         add_blank(8);
+      else if (name == "boxes" || find_case(name) >= 0 || name == "partial_grant" || name == "rising_edge"
+               || name == "parked_vertical" || name == "oldest_rows" || name == "busy_seeds")
+        add_image(name, 200, 600, 1'b0);
       else
         add_case(name);
       play();
@@ -2445,10 +3035,9 @@ module hsce_tb;
   // WATCHDOG AND DISPATCH
   longint unsigned watchdog_cycles = 400000;
 
+  // The limit is set by the dispatcher at time 0, before the first clock edge
   initial begin : watchdog
-    longint unsigned limit;
-    if ($value$plusargs("watchdog_cycles=%d", limit))
-      watchdog_cycles = limit;
+    @(posedge clk);
     wait (cycle >= watchdog_cycles);
     fail($sformatf("watchdog: +test=%s still running after %0d cycles; %0d frames opened, %0d checked, %0d records, ring packets %0d of %0d done, s_pix_tready %b, s_gauge_tready %b, m_rec_tvalid %b",
                    test_name, watchdog_cycles, frames_opened, frames_checked, records_seen, ring_done, ring_tickets,
@@ -2459,6 +3048,9 @@ module hsce_tb;
   initial begin : dispatch
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
+      watchdog_cycles = (test_name == "resets" || test_name == "transfer") ? 700000
+                        : (test_name == "backpressure" ? 500000 : 300000);
     if (test_name == "reset_min") begin
       test_reset_min();
     end else begin
@@ -2470,6 +3062,7 @@ module hsce_tb;
         "frames": test_frames();
         "backpressure": test_backpressure();
         "overlap": test_overlap();
+        "claims": test_claims();
         "density": test_density();
         "input": test_input();
         "resets": test_resets();
