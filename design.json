@@ -15,7 +15,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=grating", "+test=boundary", "+test=frames", "+test=backpressure",
-                 "+test=overlap", "+test=density", "+test=input", "+test=resets", "+test=reset_min", "+test=transfer"]
+                 "+test=overlap", "+test=density", "+test=input", "+test=resets", "+test=reset_min", "+test=transfer",
+                 "+test=claims"]
   },
   "spec": "doc/interface.rst",
   "model": "model/hsce_model.py",
