@@ -3,6 +3,8 @@ module hsce_choose (
   input  wire [7:0] open_neighbours,   // by travel direction, 0 east to 7 north-east
   input  wire [2:0] direction,         // travel direction into the centre
   input  wire       first_step,        // seed or branch entry: no travel direction
+  input  wire       early_east,        // the word east of the centre was read before the claim
+  input  wire       early_west,        // the word west of the centre was read before the claim
   // verilator lint_off UNUSEDSIGNAL
   input  wire [1:0] turn,              // turn record of the previous step
   // verilator lint_on UNUSEDSIGNAL
@@ -58,11 +60,18 @@ module hsce_choose (
 
   // BRANCH
   // A neighbour that touches the successor is left out, since the successor's claim, by whichever context
-  // makes it, reads that neighbour's window as well.
+  // makes it, reads that neighbour's window as well. This holds only where the successor was seen open in
+  // the claim's own access. Two contexts that each read the other's centre across a word boundary before
+  // claiming their own would otherwise leave a shared neighbour to each other.
+  wire       successor_east = (next_direction == 3'd7) | (next_direction == 3'd0) | (next_direction == 3'd1);
+  wire       successor_west = (next_direction == 3'd3) | (next_direction == 3'd4) | (next_direction == 3'd5);
+  wire       successor_early = (early_east & successor_east) | (early_west & successor_west);
+
   always @(*) begin
     taken = 8'd0;
-    if (found) begin
+    if (found)
       taken[next_direction] = 1'b1;
+    if (found & !successor_early) begin
       taken[next_direction - 3'd1] = 1'b1;
       taken[next_direction + 3'd1] = 1'b1;
       if (!next_direction[0]) begin

@@ -257,6 +257,8 @@ module hsce_linker #(
     .open_neighbours (neighbours),
     .direction       (centre_direction),
     .first_step      (first[chosen]),
+    .early_east      (centre_claim & (centre_lane == 3'd7)),
+    .early_west      (centre_claim & (centre_lane == 3'd0)),
     .turn            (turn[chosen]),
     .found           (found),
     .next_direction  (next_direction),
