@@ -105,6 +105,7 @@ module hsce_linking #(
   wire        branch_take;
   wire        branch_empty;
   wire        branch_crowded;
+  wire        branch_waiting;
   wire        park_head_valid;
   wire [11:0] park_head_row;
   wire [30:0] park_head_data;
@@ -192,6 +193,7 @@ module hsce_linking #(
   // WORK FOR IDLE CONTEXTS
   // Woken traces go first, then branch entries and last new seeds, one a cycle to the next engine with
   // an idle context. Branch entries go first once their ring is half taken, since a full ring truncates.
+  // No seed starts while a branch entry waits, because a new trace only adds to what the ring must hold.
   // A woken trace or seed group whose rows are gone ends with a truncation.
   reg                                 engine_found;
   reg  [$clog2(N_LINKERS+1)-1:0]      task_engine;
@@ -226,7 +228,7 @@ module hsce_linking #(
   wire        branch_first = branch_crowded & branch_head_valid;
   wire        use_park = park_task & !branch_first & engine_found;
   wire        use_branch = !use_park & branch_head_valid & engine_found;
-  wire        use_seed = !use_park & !use_branch & offer_valid & engine_found;
+  wire        use_seed = !use_park & !use_branch & !branch_waiting & offer_valid & engine_found;
   wire [11:0] branch_row = branch_row_base + {7'd0, branch_head[31:27] - branch_row_base[4:0]};
 
   reg  [11:0] task_row;
@@ -523,6 +525,7 @@ module hsce_linking #(
     .branch_room       (branch_room),
     .branch_empty      (branch_empty),
     .branch_crowded    (branch_crowded),
+    .branch_waiting    (branch_waiting),
     .park_push_valid   (park_valid),
     .park_push_row     (park_row),
     .park_push_data    (park_data),

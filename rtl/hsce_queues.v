@@ -31,6 +31,7 @@ module hsce_queues #(
   output wire [N_LINKERS-1:0]          branch_room,
   output wire                          branch_empty,
   output wire                          branch_crowded,    // half the branch ring or more is taken
+  output wire                          branch_waiting,    // an entry is in the ring or on its way out
 
   // park ring, the dispatcher last
   input  wire [N_LINKERS:0]            park_push_valid,
@@ -119,7 +120,6 @@ module hsce_queues #(
   reg [N_LINKERS-1:0] branch_release_q;
   reg [N_LINKERS:0]   park_reserve_q;
   reg        seed_priority;          // 1: seeds write first
-  reg        seed_read_priority;
   reg [$clog2(N_LINKERS+1)-1:0] branch_pointer;
   reg [$clog2(N_LINKERS+2)-1:0] park_pointer;
 
@@ -221,9 +221,11 @@ module hsce_queues #(
   wire branch_read_wanted = (branch_count != 7'd0) & branch_out_room;
   wire park_read_wanted = (park_count != 9'd0) & park_out_room;
 
+  // Writes take turns between the seed and branch rings, and branch reads come before seed reads, which
+  // wait for an empty branch ring anyway.
   wire seed_write_now = !phase & seed_write_wanted & (seed_priority | !branch_write_wanted);
   wire branch_write_now = !phase & branch_write_wanted & !seed_write_now;
-  wire seed_read_now = phase & seed_read_wanted & (seed_read_priority | !branch_read_wanted);
+  wire seed_read_now = phase & seed_read_wanted & !branch_read_wanted;
   wire branch_read_now = phase & branch_read_wanted & !seed_read_now;
   wire park_marker_now = !phase & park_hold_valid & !park_hold_marked & (park_hold_row != park_last_row);
   wire park_data_now = !phase & park_hold_valid & !park_marker_now;
@@ -255,6 +257,8 @@ module hsce_queues #(
   assign seed_pending[1] = seed_frame_count[1] != 9'd0;
   assign branch_empty = (branch_credits == BRANCH_DEPTH[6:0]) & !(|branch_reserve_q) & !(|branch_release_q);
   assign branch_crowded = branch_credits <= BRANCH_DEPTH[6:0] / 2;
+  assign branch_waiting = (branch_count != 7'd0) | (branch_out_count != 2'd0) | branch_hold_valid
+                        | branch_read_access | branch_read_data;
   assign park_empty = (park_credits == PARK_DEPTH[8:0]) & !(|park_reserve_q);
 
   wire [6:0] branch_space = branch_credits - {3'd0, branch_reserved};
@@ -323,7 +327,6 @@ module hsce_queues #(
       branch_release_q <= '0;
       park_reserve_q <= '0;
       seed_priority <= 1'b0;
-      seed_read_priority <= 1'b0;
       branch_pointer <= '0;
       park_pointer <= '0;
       seed_frame_count[0] <= 9'd0;
@@ -351,11 +354,9 @@ module hsce_queues #(
       end else if (seed_read_now) begin
         seed_ram_address <= seed_read_pointer;
         seed_read_pointer <= (seed_read_pointer == SEED_DEPTH - 1) ? 8'd0 : seed_read_pointer + 8'd1;
-        seed_read_priority <= 1'b0;
-      end else if (branch_read_now) begin
+        end else if (branch_read_now) begin
         seed_ram_address <= SEED_DEPTH[7:0] + {1'b0, branch_read_pointer};
         branch_read_pointer <= (branch_read_pointer == BRANCH_DEPTH - 1) ? 7'd0 : branch_read_pointer + 7'd1;
-        seed_read_priority <= 1'b1;
       end
       seed_count <= seed_count + {7'd0, seed_write_now} - {7'd0, seed_read_now};
       branch_count <= branch_count + {6'd0, branch_write_now} - {6'd0, branch_read_now};
