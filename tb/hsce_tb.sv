@@ -742,6 +742,7 @@ module hsce_tb;
   int case_back_pressure [$];
   int case_cycles [$];
   int case_edges [$];
+  bit case_may_truncate [$];                // a case whose frame may report truncations
 
   logic [131:0] pixel_beats [$];            // flags in 131:128 (hold, last of frame, first of frame, tlast)
   logic [64:0] gauge_beats [$];             // tlast in bit 64
@@ -1720,7 +1721,6 @@ module hsce_tb;
   int image_edges = 0;
   int image_linked_count = 0;
   logic [63:0] image_gauges [$];
-  bit case_may_truncate [$];                       // a case whose frame may report truncations
 
   function automatic int pixel_index(input int x, input int y);
     return y * WIDTH + x;
@@ -2483,6 +2483,40 @@ module hsce_tb;
       image_wave(8, 2040, 12 + 6 * k, 1600, 3000);
   endtask
 
+  // Weak lines in rows 8 and 16, traced from both ends, give edges two rows apart, and vertical lines put
+  // steps on the row between them
+  task automatic draw_top_starved();
+    image_start(24, 600);
+    for (int row = 8; row <= 16; row += 8) begin
+      image_box(8, 2040, row, row + 1, 1600);
+      image_box(8, 14, row, row + 1, 3000);
+      image_box(2034, 2040, row, row + 1, 3000);
+    end
+    for (int x = 40; x < 2040; x += 64)
+      image_box(x, x + 1, 5, 20, 1600);
+  endtask
+
+  // Short lines with strong ends are traced from both ends, which meet near columns 8k+7 and 8k+8 above a
+  // bump that touches both
+  task automatic draw_meeting_traces();
+    image_start(16, 600);
+    for (int k = 10; k < 250; k += 4) begin
+      int half;
+      half = 12 + 8 * (k % 5);
+      image_box(8 * k + 8 - half, 8 * k + 8 + half, 8, 9, 1600);
+      image_box(8 * k + 8 - half, 8 * k + 12 - half, 8, 9, 3000);
+      image_box(8 * k + 4 + half, 8 * k + 8 + half, 8, 9, 3000);
+      image_box(8 * k + 7, 8 * k + 9, 9, 10, 1600);
+    end
+  endtask
+
+  // A long edge in rows 32 to 34 (banks 0 to 2) is still traced when the next frame starts in those banks
+  task automatic draw_last_rows();
+    image_start(38, 600);
+    image_box(8, 2040, 33, 34, 1600);
+    image_box(8, 14, 33, 34, 3000);
+  endtask
+
   // An image from the command line for bring-up: +height=H +level=L and +box0= to +box7= as x0,x1,y0,y1,level
   task automatic draw_boxes();
     int height;
@@ -2529,6 +2563,9 @@ module hsce_tb;
         "oldest_rows": draw_oldest_rows();
         "rising_edge": draw_rising_edge();
         "parked_vertical": draw_parked_vertical();
+        "top_starved": draw_top_starved();
+        "meeting_traces": draw_meeting_traces();
+        "last_rows": draw_last_rows();
         "boxes": draw_boxes();
         default: fail($sformatf("no image named %s", image_name));
       endcase
@@ -2590,6 +2627,12 @@ module hsce_tb;
     play();
     pix_gap_percent = 0;
     sink_mode = 0;
+
+    scenario = "a trace in banks 0 to 2 as the next frame starts, a starved top request, traces that meet";
+    add_image("last_rows", 200, 600, 1'b0);
+    add_image("top_starved", 200, 600, 1'b0);
+    add_image("meeting_traces", 200, 600, 1'b0);
+    play();
 
     // The stall covers only the rows of a running window, so a wave that climbs back into a replaced row
     // may truncate
