@@ -111,6 +111,7 @@ module hsce_linking #(
   wire [30:0] park_head_data;
   wire        park_take;
   wire        park_empty;
+  wire        park_crowded;
   wire [31:0] queue_protect;
   wire        dispatch_read;
   wire [4:0]  dispatch_bank;
@@ -213,13 +214,16 @@ module hsce_linking #(
     end
   end
 
-  // A parked re-read is filed under the row below its pixel.
+  // A parked re-read is filed under the row below its pixel. A crowded park ring wakes its head as soon as
+  // the row below the filed row is written, as a nearly full seed ring does with seeds, because a ring that
+  // fills truncates.
   wire [1:0]  park_kind = park_head_data[30:29];
   wire        park_reread = (park_kind == 2'd3) & (park_head_data[28:27] == 2'b01);
   wire [11:0] park_centre = park_reread ? park_head_row - 12'd1 : park_head_row;
   wire [11:0] park_upper = park_centre - 12'd1;
   wire [4:0]  park_lower_bank = park_centre[4:0] + 5'd1;
-  wire        park_woken = park_head_valid & (rows_written >= {1'b0, park_head_row} + 13'(LINK_LAG + 1));
+  wire        park_woken = park_head_valid & ((rows_written >= {1'b0, park_head_row} + 13'(LINK_LAG + 1))
+                           | (park_crowded & (rows_written >= {1'b0, park_head_row} + 13'd2)));
   wire        park_present = ({1'b0, park_upper} >= row_floor) & bank_present[park_upper[4:0]]
                            & bank_present[park_centre[4:0]] & bank_present[park_lower_bank];
   wire        park_drop = park_woken & !park_present;
@@ -537,6 +541,7 @@ module hsce_linking #(
     .park_reserve      (park_reserve),
     .park_room         (park_room),
     .park_empty        (park_empty),
+    .park_crowded      (park_crowded),
     .protect           (queue_protect)
   );
 

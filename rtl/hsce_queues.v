@@ -45,6 +45,7 @@ module hsce_queues #(
   input  wire [N_LINKERS:0]            park_reserve,
   output wire [N_LINKERS:0]            park_room,
   output wire                          park_empty,
+  output wire                          park_crowded,      // three quarters of the park ring or more is taken
 
   output reg  [31:0]                   protect            // banks whose row a waiting entry holds
 );
@@ -260,6 +261,7 @@ module hsce_queues #(
   assign branch_waiting = (branch_count != 7'd0) | (branch_out_count != 2'd0) | branch_hold_valid
                         | branch_read_access | branch_read_data;
   assign park_empty = (park_credits == PARK_DEPTH[8:0]) & !(|park_reserve_q);
+  assign park_crowded = park_credits <= PARK_DEPTH[8:0] / 4;
 
   wire [6:0] branch_space = branch_credits - {3'd0, branch_reserved};
   wire [8:0] park_space = park_credits - {4'd0, park_reserved, 1'b0};
