@@ -9,10 +9,9 @@ const
   SEED_SLOTS: 4;            -- two rows of seed entries
   BRANCH_SLOTS: 2;
   PARK_SLOTS: 2;
-  PICTURES: 2;
-  WRITER: ENGINES;
-  DISPATCHER: ENGINES + 1;
-  REQUESTERS: ENGINES + 2;
+  PICTURES: 3;
+  DISPATCHER: ENGINES;
+  REQUESTERS: ENGINES + 1;   -- the writer stands outside the priority order
   UNDIRECTED: 8;            -- a seed's first step
 
 type
@@ -35,22 +34,17 @@ type
 
   Phase: enum {IDLE, ASKING, READING};
   StepKind: enum {CLAIM, REREAD};
+  Half: enum {ONLY, FIRST, SECOND};   -- a two-word step reads the word across the boundary first
   ContextState: record
     phase: Phase;
     step: StepKind;
+    half: Half;
     row: Row;
     column: Column;
     direction: Heading;
     waiting: array [Offset] of boolean;
     seen: array [Offset] of array [Offset] of boolean;
     won: boolean;
-  end;
-
-  PortState: record
-    held: boolean;            -- write-back buffer
-    held_word: Word;
-    held_row: Row;
-    held_visited: array [Lane] of boolean;
   end;
 
   WriterPhase: enum {W_START, W_ASK, W_WAIT, W_DONE};
@@ -77,7 +71,7 @@ var
 
   memory_row: array [Bank] of array [Word] of RowTag;
   memory_visited: array [Bank] of array [Word] of array [Lane] of boolean;
-  ports: array [Bank] of PortState;
+  held: array [Bank] of boolean;   -- a claim of the last round writes back in this one
   contexts: array [Context] of ContextState;
 
   writer_phase: WriterPhase;
@@ -100,6 +94,7 @@ var
 -- Rows are given with column 0 in the low bits: 1 weak, 2 strong.
 -- 0 arch: S..S / WW.W / ..W. / .... / ....
 -- 1 hook: S..S / W.WW / W.W. / .W.. / ....
+-- 2 meet: S..S / WWWW / .W.. / .... / ....
 
 function RowPattern(p: Picture; r: Row): Pattern;
 begin
@@ -111,12 +106,19 @@ begin
     case 2: return 16;
     else return 0;
     end;
-  else
+  case 1:
     switch r
     case 0: return 130;
     case 1: return 81;
     case 2: return 17;
     case 3: return 4;
+    else return 0;
+    end;
+  else
+    switch r
+    case 0: return 130;
+    case 1: return 85;
+    case 2: return 4;
     else return 0;
     end;
   end;
@@ -246,12 +248,15 @@ begin
   return count;
 end;
 
+function WriterReady(): boolean;
+begin
+  return writer_phase = W_ASK & seed_count + SeedEntries(written) <= SEED_SLOTS;
+end;
+
 function Asking(q: Requester): boolean;
 begin
   if q < ENGINES then
     return contexts[q].phase = ASKING;
-  elsif q = WRITER then
-    return writer_phase = W_ASK & seed_count + SeedEntries(written) <= SEED_SLOTS;
   else
     return dispatch_phase = D_ASK;
   end;
@@ -268,106 +273,64 @@ begin
       end;
     end;
     return false;
-  elsif q = WRITER then
-    return written % BANKS = b;
   else
     return dispatch.row % BANKS = b;
   end;
 end;
 
-procedure Drain(b: Bank);
+function Boundary(c: Column): boolean;
 begin
-  alias port: ports[b] do
-    assert memory_row[b][port.held_word] = port.held_row "write-back lands on a newer row";
-    memory_visited[b][port.held_word] := port.held_visited;
-    port.held := false;
-    undefine port.held_word;
-    undefine port.held_row;
-    undefine port.held_visited;
-  end;
+  return (c % LANES = 0 & c / LANES > 0) | (c % LANES = LANES - 1 & c / LANES < WORDS - 1);
 end;
 
--- Deliver one bank's words of a granted read, and do its claim.
+-- Deliver one bank's columns of a granted read, and do its claim as a read-modify-write. The bank is
+-- held from the grant in the next round, in which the word is written back, so no read comes between.
 procedure ServeRead(b: Bank; q: Requester; o: Offset; r: Row; low: Column; high: Column; claim: boolean; centre: Column);
-var w: Word; l: Lane; old: boolean; value: boolean;
+var w: Word; l: Lane; value: boolean;
 begin
-  alias port: ports[b] do
-    if claim & port.held then
-      if port.held_word != centre / LANES then
-        cover "claim waits for the buffer to drain" true;
-        Drain(b);
-      end;
-    end;
-
-    -- read with forwarding
-    for c: Column do
-      if c >= low & c <= high then
-        w := c / LANES;
-        l := c % LANES;
-        assert memory_row[b][w] = r "read finds another row in the bank";
-        if port.held & port.held_word = w then
-          assert port.held_row = r "write-back buffer holds another row";
-          value := port.held_visited[l];
-          cover "read forwarded from the write-back buffer" true;
-        else
-          value := memory_visited[b][w][l];
+  for c: Column do
+    if c >= low & c <= high then
+      w := c / LANES;
+      l := c % LANES;
+      assert memory_row[b][w] = r "read finds another row in the bank";
+      value := memory_visited[b][w][l];
+      if q < ENGINES then
+        alias x: contexts[q] do
+          assert x.phase = READING & x.waiting[o] "data for a context that expects none";
+          x.seen[o][c - x.column] := value;
         end;
-        if q < ENGINES then
-          alias x: contexts[q] do
-            assert x.phase = READING & x.waiting[o] "data for a context that expects none";
-            x.seen[o][c - x.column] := value;
-          end;
-        else
-          assert dispatch_phase = D_WAIT "data for a dispatcher that expects none";
-          if value & dispatch.mask[l] then
-            cover "dispatcher drops a visited seed" true;
-            dispatch.mask[l] := false;
-          end;
-        end;
-      end;
-    end;
-
-    -- claim by read-modify-write
-    if claim then
-      w := centre / LANES;
-      l := centre % LANES;
-      if port.held then
-        old := port.held_visited[l];
       else
-        old := memory_visited[b][w][l];
-      end;
-      contexts[q].won := !old;
-      if old then
-        cover "claim finds visited set" true;
-      else
-        assert !claimed[r][centre] "pixel claimed twice";
-        claimed[r][centre] := true;
-        if port.held then
-          cover "claim merges into the write-back buffer" true;
-        else
-          port.held := true;
-          port.held_word := w;
-          port.held_row := r;
-          port.held_visited := memory_visited[b][w];
+        assert dispatch_phase = D_WAIT "data for a dispatcher that expects none";
+        if value & dispatch.mask[l] then
+          cover "dispatcher drops a visited seed" true;
+          dispatch.mask[l] := false;
         end;
-        port.held_visited[l] := true;
       end;
     end;
+  end;
 
-    if q < ENGINES then
-      contexts[q].waiting[o] := false;
+  if claim then
+    w := centre / LANES;
+    l := centre % LANES;
+    contexts[q].won := !memory_visited[b][w][l];
+    if memory_visited[b][w][l] then
+      cover "claim finds visited set" true;
+    else
+      assert !claimed[r][centre] "pixel claimed twice";
+      claimed[r][centre] := true;
+      memory_visited[b][w][l] := true;
     end;
+    held[b] := true;
+  end;
+
+  if q < ENGINES then
+    contexts[q].waiting[o] := false;
   end;
 end;
 
--- The writer's row goes in only after the bank's write-back has drained.
 procedure ServeWrite(b: Bank; r: Row);
 var mask: array [Lane] of boolean; any: boolean;
 begin
-  assert writer_phase = W_WAIT "write acknowledge that the writer does not expect";
-  if ports[b].held then
-    Drain(b);
-  end;
   for w: Word do
     if r < BANKS then
       assert memory_row[b][w] = -1 "rows written out of order";
@@ -401,7 +364,9 @@ begin
   end;
 end;
 
--- A granted request is sent to its bank ports, which answer in the same round.
+-- A granted request is sent to its bank ports, which answer in the same round. A two-word step reads
+-- the one column across the boundary in its first request and the centre word with the claim in its
+-- second.
 procedure Issue(q: Requester);
 var r: RowPlace; low: Column; high: Column; any: boolean;
 begin
@@ -409,8 +374,21 @@ begin
     alias x: contexts[q] do
       low := x.column;
       high := x.column;
-      if x.column > 0 then low := x.column - 1; end;
-      if x.column < COLUMNS - 1 then high := x.column + 1; end;
+      switch x.half
+      case FIRST:
+        if x.column % LANES = 0 then
+          low := x.column - 1;
+        else
+          low := x.column + 1;
+        end;
+        high := low;
+      case SECOND:
+        if x.column % LANES > 0 then low := x.column - 1; end;
+        if x.column % LANES < LANES - 1 then high := x.column + 1; end;
+      else
+        if x.column > 0 then low := x.column - 1; end;
+        if x.column < COLUMNS - 1 then high := x.column + 1; end;
+      end;
       x.phase := READING;
       for o: Offset do
         r := x.row + o;
@@ -419,13 +397,17 @@ begin
       for o: Offset do
         r := x.row + o;
         if r >= 0 & r < ROWS then
-          ServeRead(r % BANKS, q, o, r, low, high, o = 0 & x.step = CLAIM, x.column);
+          ServeRead(r % BANKS, q, o, r, low, high, o = 0 & x.step = CLAIM & x.half != FIRST, x.column);
         end;
       end;
+      if x.half = SECOND & x.step = CLAIM then
+        cover "claim in the second request of a two-word step" true;
+      end;
+      if x.half = FIRST then
+        x.phase := ASKING;
+        x.half := SECOND;
+      end;
     end;
-  elsif q = WRITER then
-    writer_phase := W_WAIT;
-    ServeWrite(written % BANKS, written);
   else
     dispatch_phase := D_WAIT;
     ServeRead(dispatch.row % BANKS, q, 0, dispatch.row, dispatch.word * LANES, dispatch.word * LANES + LANES - 1, false, 0);
@@ -457,6 +439,11 @@ begin
   alias x: contexts[i] do
     x.phase := ASKING;
     x.step := kind;
+    if Boundary(c) then
+      x.half := FIRST;
+    else
+      x.half := ONLY;
+    end;
     x.row := r;
     x.column := c;
     if kind = CLAIM then
@@ -518,6 +505,28 @@ begin
   return heading = UNDIRECTED | d = heading | d = (heading + 1) % 8 | d = (heading + 7) % 8;
 end;
 
+-- A neighbour that touches the successor is left to the successor's claim, which reads its window too.
+-- That holds only where the successor was seen in the claim's own access, so a two-word claim keeps
+-- the neighbours of a successor in the word it read first.
+function Left(i: Context; k: 0..8; d: Direction): boolean;
+var apart: Direction; early: boolean;
+begin
+  if k = 8 then
+    return false;
+  elsif d = k then
+    return true;
+  end;
+  alias x: contexts[i] do
+    early := x.step = CLAIM & Boundary(x.column)
+           & ((x.column % LANES = LANES - 1 & ColumnStep(k) = 1) | (x.column % LANES = 0 & ColumnStep(k) = -1));
+  end;
+  if early then
+    return false;
+  end;
+  apart := (d + 8 - k) % 8;
+  return apart = 1 | apart = 7 | (k % 2 = 0 & (apart = 2 | apart = 6));
+end;
+
 function Settled(i: Context): boolean;
 begin
   return contexts[i].phase = READING
@@ -529,7 +538,7 @@ begin
   return writer_phase = W_DONE & seed_count = 0 & dispatch_phase = D_IDLE
        & branch_count = 0 & park_count = 0
        & (forall i: Context do contexts[i].phase = IDLE end)
-       & (forall b: Bank do !ports[b].held end);
+       & (forall b: Bank do !held[b] end);
 end;
 
 -- START
@@ -578,8 +587,7 @@ ruleset p: Picture do
           memory_visited[b][w][l] := false;
         end;
       end;
-      undefine ports[b];
-      ports[b].held := false;
+      held[b] := false;
     end;
     for i: Context do
       Release(i);
@@ -609,12 +617,12 @@ end;
 
 -- GRANT
 
--- One grant round a cycle, all or nothing, in rotating priority order.
--- Any asking requester may be on top, which covers every rotation schedule.
--- Write-backs buffered in earlier rounds drain where the round leaves their bank free.
+-- One grant round a cycle, all or nothing, in rotating priority order. The writer stands outside the
+-- order and takes its bank first. Any asking requester may be on top, which covers every rotation
+-- schedule, including a top that stays until it is served.
 ruleset top: Requester do
 rule "grant"
-  Asking(top) | (top = 0 & !(exists q: Requester do Asking(q) end) & (exists b: Bank do ports[b].held end))
+  Asking(top) | (top = 0 & !(exists q: Requester do Asking(q) end) & (WriterReady() | exists b: Bank do held[b] end))
 ==>
 var taken: array [Bank] of boolean; q: Requester; clash: boolean;
 begin
@@ -622,7 +630,17 @@ begin
     cover "writer stalls" true;
   end;
   for b: Bank do
-    taken[b] := false;
+    taken[b] := held[b];
+    held[b] := false;
+  end;
+  if WriterReady() then
+    -- A write-back in the writer's cycle is dropped. It belongs to the row being replaced.
+    if taken[written % BANKS] then
+      cover "write-back dropped for the writer" true;
+    end;
+    taken[written % BANKS] := true;
+    writer_phase := W_WAIT;
+    ServeWrite(written % BANKS, written);
   end;
   for n: 0..REQUESTERS-1 do
     q := (top + n) % REQUESTERS;
@@ -634,8 +652,11 @@ begin
         end;
       end;
       if clash then
-        assert n != 0 "requester on top refused";
-        cover "grant refused" true;
+        if n = 0 then
+          cover "requester on top waits for a held bank" true;
+        else
+          cover "grant refused" true;
+        end;
       else
         for b: Bank do
           if Needs(q, b) then
@@ -644,13 +665,6 @@ begin
         end;
         Issue(q);
       end;
-    end;
-  end;
-
-  -- write-backs drain in a round that leaves their bank free
-  for b: Bank do
-    if ports[b].held & !taken[b] then
-      Drain(b);
     end;
   end;
 end;
@@ -750,7 +764,7 @@ ruleset i: Context do
         owned[x.row][x.column] := true;
         others := false;
         for d: Direction do
-          if Open(i, d) & d != k then
+          if Open(i, d) & !Left(i, k, d) then
             others := true;
           end;
         end;
@@ -788,7 +802,7 @@ ruleset i: Context do
         end;
         others := false;
         for d: Direction do
-          if Open(i, d) & d != k then
+          if Open(i, d) & !Left(i, k, d) then
             others := true;
           end;
         end;
@@ -817,9 +831,7 @@ end;
 
 invariant "visited bit matches the claims"
   forall b: Bank do forall w: Word do forall l: Lane do
-    memory_row[b][w] >= 0 ->
-      ((ports[b].held & ports[b].held_word = w) ? ports[b].held_visited[l] : memory_visited[b][w][l])
-      = claimed[memory_row[b][w]][w * LANES + l]
+    memory_row[b][w] >= 0 -> memory_visited[b][w][l] = claimed[memory_row[b][w]][w * LANES + l]
   end end end;
 
 invariant "ownership follows a claim"

@@ -5,7 +5,8 @@ MURPHI_THREADS ?= 4
 MURPHI_TIMEOUT ?= 300
 MURPHI_OUT = $(BUILD)/murphi
 MURPHI_MODELS = claim_message claim_pipeline
-MURPHI_CASES = claim_partial_grant claim_no_forwarding
+MURPHI_CASES = claim_partial_grant claim_early_neighbour claim_write_back_slot claim_writer_guard \
+  claim_lost_write_back claim_top_starved
 
 # The per-model targets stay off .PHONY, which would stop the pattern rules below from applying.
 .PHONY: model model-cases
