@@ -1,75 +1,89 @@
 Edge-map claim protocol
 =======================
 
-The linker engines, the writer and the seed dispatcher share the 32 edge-map banks through one central
-grant. A step reads the three rows of its window and claims its centre pixel in the same access: the bank
-port reads the word, returns it as read, sets the visited bit and writes the word back. The claim alone
-decides which context owns a pixel. We checked this protocol in two Murphi models before the crossbar is
-built, one of its messages and one of the bank port pipeline cycle by cycle. Both are in ``model/murphi/``
-and run with ``make model``.
+The linker engines, the writer and the seed dispatcher share the 32 edge-map banks. A step reads the three
+rows of its window and claims its centre pixel: the bank port reads the word, returns it as read, and writes
+it back with the visited bit set. The claim alone decides which context owns a pixel, so the choice of a
+successor may use stale data. We checked the protocol as the RTL builds it in two Murphi models, one of its
+messages and one of the bank port pipeline cycle by cycle. Both are in ``model/murphi/`` and run with
+``make model``.
 
-Protocol as modelled
---------------------
+Scheme as built
+---------------
 
-* The grant takes one rotating priority order over the engines, the writer and the dispatcher. A request
-  is granted only with all of its banks, so a claim happens only as part of a whole step.
-* A step whose window crosses a word boundary is granted as a whole. Its three banks are held for two
-  access cycles, the centre word first and the word across the boundary second. The claim is made in the
-  first access.
-* The claimed word, with its visited bit set, is written back two cycles after its access, in the cycle
-  after its data stage. The grant holds the centre bank for that cycle. Until then the word waits in the
-  port's one-entry write-back buffer.
-* A read of the same word whose access falls in the claim's data cycle returns in the write-back cycle,
-  with the macro's stale word. Its data stage compares its word address with the buffer and takes the
-  buffer's word. The compare must be made in the data stage: at access time the buffer is still empty.
-* The writer starts a row only when no running trace, no queued or held seed entry and no waiting branch
-  entry has the old row of that bank in its window. It never waits for a parked trace. The old row is
-  gone from the cycle in which the writer starts its replacement.
-* A trace steps to a successor among its open candidates. It parks when the successor's window needs a
-  row not yet written, and it ends with a truncation when the window needs a row that is gone or when its
-  ring is full. A claim that finds the visited bit set ends the trace.
-* A branch entry is popped by a step that reads its pixel's window and claims nothing. The popped entry
-  keeps its ring slot until that step has chosen, so that pushing it again always fits.
+* The grant (``hsce_grant``) takes one rotating priority order over the engines and the dispatcher, and
+  grants a request only with all three banks of its window. The requester on top stays on top until it is
+  served or asks for nothing. It is refused only for a bank that an earlier grant holds, but the requesters
+  below it are still granted in the same pass, its banks included.
+* A granted request is registered at the bank port (access stage), and the macro's word returns one cycle
+  later (data stage). A claim writes its word back in the data stage, straight from the macro output with
+  the visited bits set. There is no write-back buffer and no forwarding. The grant holds the claimed bank in
+  the cycle after the claim's grant, so no access meets the write-back and every later read sees it.
+* A step whose window crosses a word boundary makes two requests. The first reads the word across the
+  boundary without a claim, the second reads the centre word and claims. Other requests can be granted
+  between the two, so the first word may be stale at the claim.
+* A straight step east or west onto lanes 1 to 6 claims, in the same read-modify-write, the run of open
+  pixels after the centre up to the word's last inner lane (``hsce_run``).
+* The writer is outside the priority order. Its bank is held from the grant in the cycle before each word
+  that it writes. A write-back that falls in the writer's cycle on the same bank is dropped.
+* The writer starts a row of the linking frame when the registered guard of running windows, waiting branch
+  entries and seed entries is clear for its bank. That is three cycles before its first macro write. New
+  windows keep off the row it replaces, because the floor passes that row one row earlier.
+* Once the linking frame is written, the next frame's first three rows go to their banks under the guard
+  alone, without a floor, since they hold no edges. The linkers keep those banks until the bank's frame tag
+  turns with the row's first word. A read that finds the other tag marks the step lost, which ends it with
+  a truncation. A step down takes in the row below without a check.
+* A neighbour that touches the successor is not pushed as a branch entry, since the successor's claim reads
+  its window as well. A two-word claim keeps it when the successor lies in the word read first.
 
 Message model
 -------------
 
-``claim_message.m`` holds two engines of one context each, four banks, rows of two words of two pixels and
-frames of five rows, so that the writer replaces the first row with the fifth. Each grant round is one
-cycle of the central grant: the granted requests go to their bank ports, which answer within the round.
-Contexts choose, park, wake and take work at any time between rounds, the writer starts rows at any time
-its stall allows, and any asking requester may be on top in a round, which covers every rotation schedule.
-The successor is left free among the open candidates, so both the left-diagonal rule and the later turn
-record are covered. The model runs two pictures: an arch whose two seeds meet and whose branch pixels share
-a word, and a hook that parks, wakes and climbs back into the oldest row.
+``claim_message.m`` holds two engines of one context each, the dispatcher, four banks, rows of two words of
+two pixels and frames of five rows, so that the writer replaces the first row with the fifth. Each grant
+round is one cycle. The writer takes its bank first, then the requests are granted in priority order. A
+claim is one read-modify-write in its round, and its bank is held in the next round. Two-word steps make
+two requests, the second with the claim. Contexts choose, park, wake and take work at any time between
+rounds, and any asking requester may be on top in a round, which covers every rotation schedule and a top
+that stays until served. The successor is left free among the open candidates. The model runs three
+pictures: an arch whose two seeds meet, a hook that parks, wakes and climbs back into the oldest row, and a
+row traced from both ends whose traces meet across the word boundary above a pixel that touches both.
 
 It checks:
 
-* ownership: no pixel is claimed twice or owned twice, every pixel that is visited at frame end is owned
-  by a trace, and without truncation the owned pixels are exactly the linked set;
-* no lost visited bit: in every state the visited bits of every word, as a read would return them, equal
-  the claims made;
-* order: every read finds the row it asked for, every write-back lands on the row it was read from, and
-  rows are written in order;
-* messages: data for a context or dispatcher that expects none, a write acknowledge that the writer does
-  not expect, and a refused requester on top are errors;
+* ownership: no pixel is claimed or owned twice, every visited pixel is owned at frame end, and without
+  truncation the owned pixels are exactly the linked set;
+* no lost visited bit: the visited bits of every word equal the claims made on its row;
+* order: every read finds the row it asked for, and rows are written in order;
+* messages: data for a context or dispatcher that expects none is an error;
 * deadlock: every state but the end of the frame has a rule to fire.
 
 Pipeline model
 --------------
 
-``claim_pipeline.m`` fires one rule per clock cycle. It holds two engines of one context each, the writer,
-four banks of two words of two pixels, the grant with its held slots, the access and data stages, and the
-write-back buffers. Steps are chosen freely at every free context, with any centre bank, word and pixel.
-One word (bank 1, word 0) carries its data and its claims, which covers every word because banks are
-alike under rotation and the two words are mirror images. The writer fills one bank at a time, starts only
-when no step touches that bank, and steps keep off it while it writes.
+``claim_pipeline.m`` fires one rule per clock cycle. It holds two engines of one context each, four banks of
+two words of four pixels, the grant and its rotation, each context's request, access, data and choose
+stages, the writer's pop, ``wr_valid``, ``writer_valid`` and macro write, the registered guard, the floor,
+the frame tags and their registered copy. Four pixels a word is the smallest size at which a run claims a
+pixel past its centre. A free context takes any step whose window is present, one new task a cycle, and a
+context in its choose stage steps up, straight or down under the rules above, or ends. The writer replaces
+rows of the linking frame, then, once the frame is written, writes one early row of the next frame.
 
-It checks that no bank port gets two operations in one cycle, that every read returns the watched word as
-it stands in access order, that no pixel is claimed twice, that the macro holds exactly the claims made
-whenever no write-back is pending, that no write-back lands on a newer row, and that no request is refused
-more than three cycles in a row. With a bound of two cycles the check fails, so three is the longest wait
-at this size.
+One word (bank 1, word 0) carries its visited bits and claims. Banks are alike under rotation, so the steps
+that leave that word alone are kept only by their shape, and twelve step classes cover every timing of a
+read or claim of it: one word or two, which request reads it, and centre lanes 1 to 3 with and without a run.
+
+It checks:
+
+* no bank port gets two operations in one cycle;
+* every read of the watched word returns the claims made before it in access order, and no pixel is claimed
+  twice;
+* no lost visited bit: the macro holds exactly the claims made whenever no write-back is pending and the row
+  is not being replaced;
+* no visited bit carried into a replaced row: no write-back lands on a row of the next frame, and the writer
+  never replaces a row that a running window holds;
+* a request is refused at most two cycles in a row, and the requester on top at most once, not counting the
+  cycles in which the writer holds one of its banks.
 
 Results
 -------
@@ -86,118 +100,116 @@ seconds of code generation and compilation.
      - Time
      - Result
    * - ``claim_message``
-     - 4,857,174
-     - 14,351,368
-     - 93 s
-     - no error, every cover reached
-   * - ``claim_pipeline``
-     - 543,756
-     - 4,001,652
+     - 2,543,391
+     - 7,084,624
      - 43 s
      - no error, every cover reached
+   * - ``claim_pipeline``
+     - 3,147,924
+     - 12,493,936
+     - 143 s
+     - no error, every cover reached
 
-The covers show that the runs reach the cases that matter: claims that find the bit set, claims merged
-into a buffered word, reads forwarded from the buffer, refused grants, writer stalls, parks, wakes,
-truncations of each kind, and frames that end with every pixel linked.
+The covers show that the runs reach the cases that matter: claims that find the bit set, claims in the
+second request of a two-word step, runs that claim past their centre, refused tops, writer stalls, write-backs
+dropped for the writer, reads that find the next frame's tag, parks, wakes, truncations of each kind, and
+frames that end with every pixel linked. With a wait bound of one cycle for any request the pipeline model
+fails, so two is the longest wait at this size.
 
-What the models leave out
--------------------------
-
-* One context an engine, so the rule of one request an engine a cycle is not exercised.
-* A link lag of one row against four banks. Seeds are dispatched once the next row is written, so the
-  earlier dispatch of a nearly full seed queue is not modelled. Its capacity must hold the entries of two
-  rows, because a row's seeds wait for the next row, which the writer cannot finish while it waits for room.
-* One frame. Frame bits, the wait of the next frame's seeds, contour numbers, records and output
-  back-pressure are not modelled.
-* The queues' alternate push and pop cycles, and the two rings that share one macro.
-* In the message model, a buffered write-back drains in a round that leaves its bank free, or before a
-  claim of another word in that bank. The pipeline model gives the real slot.
-* The pipeline model has no seed dispatcher. Its single-word reads are like the side rows of a step.
-* Livelock is not checked by the tool. Its liveness proof had not finished after five minutes on ten
-  million states, so we check only that no state is stuck. Every rule either claims a pixel, writes a row,
-  moves an entry or shrinks the set of open neighbours that a re-read can find, so no cycle of states
-  makes no progress.
-
-Decisions
----------
-
-* The write-back has a fixed slot, the cycle after its data stage, held by the grant. Every claim uses it,
-  whether it won or not.
-* The forwarding compare is made in the data stage, against the buffer entry of that cycle.
-* The requester on top is granted unless a slot held by an earlier grant takes one of its banks. In the
-  model that wait is at most three cycles. The plan's rule that the engine on top is always granted holds
-  only in this weaker form.
-* A failed claim ends the trace. The other candidates of the previous pixel are already in its branch
-  entry.
-* A branch pop reads the window without a claim, and its slot stays reserved until the re-read has chosen.
-* A seed entry held by the dispatcher after its read stalls the writer like a queued one, until its last
-  pixel has gone to a context.
-* A running trace that steps up into a row that is gone also ends with a truncation. The stall covers only
-  the rows of the current window, and the row above it may already be replaced. This case must be added to
-  the interface's list of truncations, or the writer's stall must keep one or more rows above every
-  running window, which lets a trace climb that many rows safely.
-
-Counterexamples
----------------
-
-Each rule below was removed from a copy of a model, or replaced by the alternative named, and the checker
-gave the counterexample shown. The rule stays in both models.
+Findings
+--------
 
 .. list-table::
    :header-rows: 1
 
-   * - Fault
-     - Property that failed
-     - Counterexample
+   * - Finding
+     - Scenario for the bench
      - Rule that fixes it
-   * - partial grants (finding R6)
-     - every claimed pixel is owned at frame end
-     - a seed step in row 0 is refused bank 1, held by a step in row 2, but bank 0 makes its claim; the
-       retried claim finds its own bit set
-     - all or nothing grants
-   * - no forwarding, or the compare made at access
-     - read returns stale data
-     - a claim in row 1; one cycle later a step whose window holds row 1 reads the same word
-     - compare in the data stage
-   * - write-back drained in the first free cycle of its bank
-     - write-back buffer overflow
-     - a claim, then one cycle later a boundary claim on the same bank, whose second access keeps the
-       first write-back from draining
-     - fixed write-back slot
-   * - grant ignores write-back slots
-     - two operations at one bank port in a cycle
-     - a claim in row 2, and two cycles later a step on the same banks, whose access meets the write-back
-     - write-back slot held by the grant
-   * - grant ignores boundary second words
-     - two operations at one bank port in a cycle
-     - a boundary step, and one cycle later a step on the same banks
-     - whole-step grant over both access cycles
-   * - writer does not wait for the drain
-     - visited bit matches the claims
-     - a claim in the oldest row is still buffered when the writer replaces that row
-     - writer's write after the drain
-   * - writer ignores waiting branch entries
-     - waiting branch entry lost its rows
-     - branch entries of rows 0 and 1 wait while a context traces row 2, and the writer starts row 4
-     - stall for branch windows
-   * - writer ignores queued and held seeds
-     - held seed lost its rows
-     - the dispatcher holds row 0's seeds after its read, and the writer starts row 4 before a context
-       takes them
-     - stall for seed windows
-   * - popped branch entry without a reserved slot
-     - branch entry lost its reserved slot
-     - another context fills the branch ring while the re-read is in flight
-     - slot kept until the re-read chooses
-   * - no check when a trace climbs
-     - read finds another row in the bank
-     - a branch trace from row 2 steps north-west into row 1 after the writer has started row 4
-     - truncation when a climb needs a row that is gone
-   * - no check when a parked trace wakes
-     - read finds another row in the bank
-     - a trace parked in row 1 for row 2 is taken by a context only after the writer has replaced row 0
-     - truncation at wake
+   * - A claim whose read found the next frame's tag still writes back. Its visited bit lands in the next
+       frame's row. Those rows hold no edges today, so nothing is lost at the ports.
+     - Back-to-back frames with a trace still running in frame *n*'s rows of banks 0 to 2 when frame *n* + 1
+       starts there: a claim read after the tag turned writes back into the new row (assert at the bank port
+       that no write-back follows a read whose tag is not the linking frame's).
+     - The bank port writes a claim back only when the tag at its read equals the linking frame bit, which
+       the port then needs as an input.
+   * - The requester on top can be refused without bound. Lower requesters take its banks while it waits,
+       and their write-backs hold those banks in each following cycle.
+     - Two engines trace horizontal edges in rows *r* - 1 and *r* + 1 with both contexts each, so that claims
+       alternate between the two rows every cycle, while a third engine's step is centred on row *r*: it stays
+       on top and can be refused for as long as both edges are traced.
+     - A refused top keeps its window's banks out of the rest of the greedy pass. It then waits only for the
+       write-back of a claim granted in the cycle before, or for the writer.
+   * - A neighbour left to a successor that was read in the first request of a two-word claim is lost without
+       truncation. The RTL already keeps it (``hsce_choose``), and the model confirms that rule.
+     - A row of edge pixels traced from both ends whose traces meet at columns 8 *k* + 7 and 8 *k* + 8 above a
+       pixel that touches both.
+     - Kept as built.
 
-``make model-cases`` keeps two of them as test cases, ``tests/cases/claim_partial_grant`` and
-``tests/cases/claim_no_forwarding``. Each is a patch to one model and the property that must catch it, and
-the target fails when the patched model passes or fails on another property.
+We also found these, which need no change to the RTL:
+
+* The writer's dropped write-back is safe. Within a frame the floor and the guard keep every claim off the
+  writer's bank, so a drop only happens at the frame turn, on a row that is being replaced.
+* At the frame turn a request whose window holds a bank that the writer fills is refused in every cycle the
+  writer writes, up to a row of 256 cycles. Its read then comes back lost. The wait bounds above leave these
+  cycles out.
+* A step down that takes in a bank already started by the next frame is lost and ends with a truncation.
+  The interface's list of truncations does not name this case.
+* The interface still describes a buffered write-back for reads of one word. As built, a read is held off
+  for the claim's write-back cycle and then returns the visited bit.
+
+Test cases
+----------
+
+Each case patches one model with a fault or with the RTL rule as built, and must be caught by the property
+named. ``make model-cases`` runs them and fails when a patched model passes or fails on another property.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Model
+     - Fault
+     - Property that fails
+   * - ``claim_partial_grant``
+     - message
+     - the free banks of a refused request do their part of its claim
+     - every claimed pixel is owned at frame end
+   * - ``claim_early_neighbour``
+     - message
+     - a two-word claim leaves a neighbour to a successor read in its first request
+     - linked set is complete at frame end
+   * - ``claim_write_back_slot``
+     - pipeline
+     - the grant does not hold the claimed bank in the write-back cycle
+     - two operations at one bank port in a cycle
+   * - ``claim_writer_guard``
+     - pipeline
+     - the writer starts without the guard of running windows
+     - writer replaces a row that a window holds
+   * - ``claim_lost_write_back``
+     - pipeline
+     - a lost claim writes back, as built
+     - visited bit carried into a replaced row
+   * - ``claim_top_starved``
+     - pipeline
+     - claims of further engines at the lowest priority, with the top rule as built
+     - requester on top refused twice in a row
+
+What the models leave out
+-------------------------
+
+* One context an engine and two engines, so the two contexts of an engine and their shared request
+  register are not modelled. ``claim_top_starved`` adds the claims of further engines only to the grant,
+  without their bank port operations. The top rule with the fix was run with those claims for 25 minutes
+  without an error, but the run did not finish.
+* In the pipeline model, rows of two words, so a row takes a few cycles where the RTL takes 256. The floor
+  closes a bank one cycle before the writer may start it, the least that the guard's latency needs, and
+  one early row of the next frame stands for three.
+* The dispatcher's read and its slot in the rotation are not in the pipeline model, and the message model
+  does not follow the writer's latency, so in it the writer can write in the round after a claim.
+* Runs are only in the pipeline model. The message model has two pixels a word, and the run's other pixels,
+  its branch entries and the emitter are not modelled.
+* The message model covers one frame with a link lag of one row, and no frame bits, contour numbers,
+  records, output back-pressure or queue alternation.
+* Livelock is not checked by the tool. The bounded waits cover the grant, and every other rule claims a
+  pixel, writes a row, moves an entry or shrinks the set of open neighbours that a re-read can find.
