@@ -94,7 +94,25 @@ module hsce_grant #(
     end
   end
 
-  assign granted = chain[top];
+  // The top's pass is chosen by comparison, so that no value of the top register reads past the last one.
+  reg                           top_valid;
+  reg                           top_granted;
+  reg [REQUESTERS-1:0]          top_chain;
+
+  always @(*) begin
+    top_valid = 1'b0;
+    top_granted = 1'b0;
+    top_chain = {REQUESTERS{1'b0}};
+    for (int r = 0; r < REQUESTERS; r = r + 1) begin
+      if (int'(top) == r) begin
+        top_valid = valid[r];
+        top_granted = chain[r][r];
+        top_chain = chain[r];
+      end
+    end
+  end
+
+  assign granted = top_chain;
   assign grant = granted[N_LINKERS-1:0];
   assign dispatch_grant = granted[N_LINKERS];
 
@@ -118,7 +136,7 @@ module hsce_grant #(
       top <= '0;
       claim_access <= 32'd0;
     end else begin
-      if (!valid[top] | granted[top])
+      if (!top_valid | top_granted)
         top <= (top == REQUESTERS - 1) ? '0 : top + 1'b1;
       claim_access <= bank_claim;
     end

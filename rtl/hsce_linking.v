@@ -207,9 +207,11 @@ module hsce_linking #(
       index = int'(task_pointer) + k;
       if (index >= N_LINKERS)
         index = index - N_LINKERS;
-      if (linker_free[index]) begin
-        engine_found = 1'b1;
-        task_engine = index[$clog2(N_LINKERS+1)-1:0];
+      for (int e = 0; e < N_LINKERS; e = e + 1) begin
+        if ((index == e) & linker_free[e]) begin
+          engine_found = 1'b1;
+          task_engine = e[$clog2(N_LINKERS+1)-1:0];
+        end
       end
     end
   end

@@ -120,6 +120,9 @@ module hsce_queues #(
   reg [N_LINKERS-1:0] branch_reserve_q;
   reg [N_LINKERS-1:0] branch_release_q;
   reg [N_LINKERS:0]   park_reserve_q;
+  reg [3:0]  branch_reserved;
+  reg [3:0]  branch_released;
+  reg [3:0]  park_reserved;
   reg        seed_priority;          // 1: seeds write first
   reg [$clog2(N_LINKERS+1)-1:0] branch_pointer;
   reg [$clog2(N_LINKERS+2)-1:0] park_pointer;
@@ -168,6 +171,8 @@ module hsce_queues #(
   );
 
   // PUSH ARBITRATION
+  // Pushers are compared with the rotated index rather than indexed by it, so that no pointer value can
+  // read past the last pusher.
   reg        branch_accept;
   reg [31:0] branch_accept_entry;
   reg        park_accept;
@@ -183,11 +188,13 @@ module hsce_queues #(
       index = int'(branch_pointer) + k;
       if (index >= N_LINKERS)
         index = index - N_LINKERS;
-      if (branch_push_valid[index] & !branch_hold_valid) begin
-        branch_push_ready = {N_LINKERS{1'b0}};
-        branch_push_ready[index] = 1'b1;
-        branch_accept = 1'b1;
-        branch_accept_entry = branch_push_entry[index];
+      for (int e = 0; e < N_LINKERS; e = e + 1) begin
+        if ((index == e) & branch_push_valid[e] & !branch_hold_valid) begin
+          branch_push_ready = {N_LINKERS{1'b0}};
+          branch_push_ready[e] = 1'b1;
+          branch_accept = 1'b1;
+          branch_accept_entry = branch_push_entry[e];
+        end
       end
     end
   end
@@ -202,12 +209,14 @@ module hsce_queues #(
       index = int'(park_pointer) + k;
       if (index > N_LINKERS)
         index = index - N_LINKERS - 1;
-      if (park_push_valid[index] & !park_hold_valid) begin
-        park_push_ready = {(N_LINKERS+1){1'b0}};
-        park_push_ready[index] = 1'b1;
-        park_accept = 1'b1;
-        park_accept_row = park_push_row[index];
-        park_accept_data = park_push_data[index];
+      for (int e = 0; e <= N_LINKERS; e = e + 1) begin
+        if ((index == e) & park_push_valid[e] & !park_hold_valid) begin
+          park_push_ready = {(N_LINKERS+1){1'b0}};
+          park_push_ready[e] = 1'b1;
+          park_accept = 1'b1;
+          park_accept_row = park_push_row[e];
+          park_accept_data = park_push_data[e];
+        end
       end
     end
   end
@@ -276,10 +285,6 @@ module hsce_queues #(
   assign park_room[N_LINKERS] = park_space >= 2 * (N_LINKERS + 1);
 
   // SEQUENCING
-  reg [3:0] branch_reserved;
-  reg [3:0] branch_released;
-  reg [3:0] park_reserved;
-
   always @(*) begin
     branch_reserved = 4'd0;
     branch_released = 4'd0;
