@@ -2244,6 +2244,12 @@ module hsce_tb;
     measure_case("vertical_grating", "grating_pixels_per_kcycle");
     measure_case("long_vertical", "vertical_edges_pixels_per_kcycle");
     check_status("after the grating");
+
+    // Traces park every eight rows, so the last edge rows of a frame are reached only after a wake at its end
+    scenario = "a vertical bar that reaches the last edge rows of frames of 16 and 21 rows";
+    add_image("bar_16_rows", 200, 600, 1'b0);
+    add_image("bar_21_rows", 200, 600, 1'b0);
+    play();
   endtask
 
   task automatic test_boundary();
@@ -2517,6 +2523,11 @@ module hsce_tb;
     image_box(8, 14, 33, 34, 3000);
   endtask
 
+  task automatic draw_bar(input int height);
+    image_start(height, 600);
+    image_box(100, 102, 0, height, 3000);
+  endtask
+
   // An image from the command line for bring-up: +height=H +level=L and +box0= to +box7= as x0,x1,y0,y1,level
   task automatic draw_boxes();
     int height;
@@ -2566,6 +2577,8 @@ module hsce_tb;
         "top_starved": draw_top_starved();
         "meeting_traces": draw_meeting_traces();
         "last_rows": draw_last_rows();
+        "bar_16_rows": draw_bar(16);
+        "bar_21_rows": draw_bar(21);
         "boxes": draw_boxes();
         default: fail($sformatf("no image named %s", image_name));
       endcase
@@ -3066,7 +3079,8 @@ module hsce_tb;
       if (name == "blank")
         add_blank(8);
       else if (name == "boxes" || find_case(name) >= 0 || name == "partial_grant" || name == "rising_edge"
-               || name == "parked_vertical" || name == "oldest_rows" || name == "busy_seeds")
+               || name == "parked_vertical" || name == "oldest_rows" || name == "busy_seeds"
+               || name == "bar_16_rows" || name == "bar_21_rows")
         add_image(name, 200, 600, 1'b0);
       else
         add_case(name);
