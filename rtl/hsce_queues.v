@@ -269,7 +269,10 @@ module hsce_queues #(
   assign branch_crowded = branch_credits <= BRANCH_DEPTH[6:0] / 2;
   assign branch_waiting = (branch_count != 7'd0) | (branch_out_count != 2'd0) | branch_hold_valid
                         | branch_read_access | branch_read_data;
-  assign park_empty = (park_credits == PARK_DEPTH[8:0]) & !(|park_reserve_q);
+  // A park word's credit comes back when it is read, so the entries on their way out and in the output
+  // stage count as well.
+  assign park_empty = (park_credits == PARK_DEPTH[8:0]) & !(|park_reserve_q) & (park_out_count == 2'd0)
+                    & !park_read_access & !park_read_data;
   assign park_crowded = park_credits <= PARK_DEPTH[8:0] / 4;
 
   wire [6:0] branch_space = branch_credits - {3'd0, branch_reserved};
