@@ -131,7 +131,9 @@ module hsce_linking #(
   // Both bounds keep one row of margin against the row that the writer may be starting. The next frame's
   // first three rows hold no edges, so their banks count as present until their tags turn, and a read
   // that comes after the turn is caught in the data stage. A writer whose frame bit differs may still be
-  // finishing the frame before, so the frame counts as complete only once the writer has reached it.
+  // finishing the frame before, so the frame counts as complete only once the writer has reached it. In the
+  // cycle after the linking frame moves on, the progress still describes the old frame, so no row counts
+  // as written then.
   wire        current = link_reached & (rows_bit_q == link_frame_bit);
   wire        complete = link_reached & (!current | rows_done_q);
   wire [12:0] top_row = current ? rows_q : frame_rows;
@@ -154,7 +156,7 @@ module hsce_linking #(
       rows_done_q <= written_frame_done;
       if (current)
         frame_rows <= rows_q;
-      if (!link_reached)
+      if (!link_reached | (frame_released & done_sent))
         rows_written <= 13'd0;
       else
         rows_written <= complete ? ALL_ROWS : rows_q;
