@@ -435,26 +435,26 @@ module hsce_linker #(
   assign park_data = park_data_q;
 
   // Each running context guards the three banks of its window, and so do a branch entry on its way to the
-  // ring and the run emitter while it has branch entries to push.
+  // ring and the run emitter while it has branch entries to push. The guard also holds the three rows above
+  // the window, so that a trace can climb without finding the row above its window replaced by the writer.
+  function automatic [31:0] guard(input [4:0] bank);
+    begin
+      guard = 32'd0;
+      for (int k = -4; k <= 1; k = k + 1)
+        guard[bank + 5'(k)] = 1'b1;
+    end
+  endfunction
+
   always @(*) begin
     protect = 32'd0;
     for (int c = 0; c < 2; c = c + 1) begin
-      if ((state[c] == WAIT) | (state[c] == FLIGHT) | (state[c] == READY)) begin
-        protect[row[c][4:0] - 5'd1] = 1'b1;
-        protect[row[c][4:0]] = 1'b1;
-        protect[row[c][4:0] + 5'd1] = 1'b1;
-      end
+      if ((state[c] == WAIT) | (state[c] == FLIGHT) | (state[c] == READY))
+        protect = protect | guard(row[c][4:0]);
     end
-    if (branch_q) begin
-      protect[branch_entry_q[31:27] - 5'd1] = 1'b1;
-      protect[branch_entry_q[31:27]] = 1'b1;
-      protect[branch_entry_q[31:27] + 5'd1] = 1'b1;
-    end
-    if (emit_active) begin
-      protect[emit_row[4:0] - 5'd1] = 1'b1;
-      protect[emit_row[4:0]] = 1'b1;
-      protect[emit_row[4:0] + 5'd1] = 1'b1;
-    end
+    if (branch_q)
+      protect = protect | guard(branch_entry_q[31:27]);
+    if (emit_active)
+      protect = protect | guard(emit_row[4:0]);
   end
 
   // PIPELINE

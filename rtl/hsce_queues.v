@@ -463,9 +463,10 @@ module hsce_queues #(
   end
 
   // PROTECTION
-  // A frame's seed entries need every row from the one above the oldest entry to the one below the newest,
-  // since the next frame overwrites the banks in bank order and not in row order. The row below the newest
-  // entry is left out while it is not yet written, or the writer could never write it.
+  // A frame's seed entries need every row from the fourth above the oldest entry to the one below the
+  // newest, since the next frame overwrites the banks in bank order and not in row order, and a trace may
+  // climb three rows above its window. The row below the newest entry is left out while it is not yet
+  // written, or the writer could never write it.
   always @(posedge gated_clk) begin
     for (int k = 0; k < 2; k = k + 1) begin
       if (core_reset) begin
@@ -490,9 +491,9 @@ module hsce_queues #(
     mask = 32'd0;
     for (int k = 0; k < 2; k = k + 1) begin
       below_written = (writer_frame_bit != k[0]) | ((writer_rows - seed_top[k]) >= 8'd2);
-      span = seed_top[k] - seed_floor[k] + (below_written ? 8'd3 : 8'd2);
+      span = seed_top[k] - seed_floor[k] + (below_written ? 8'd6 : 8'd5);
       for (int b = 0; b < 32; b = b + 1) begin
-        distance = b[4:0] - (seed_floor[k][4:0] - 5'd1);
+        distance = b[4:0] - (seed_floor[k][4:0] - 5'd4);
         if ((seed_frame_count[k] != 9'd0) & ((span >= 8'd32) | ({3'd0, distance} < span)))
           mask[b] = 1'b1;
       end
@@ -504,7 +505,7 @@ module hsce_queues #(
   end
 
   // Waiting branch entries are counted by the bank of their pixel's row, and each guards its window's
-  // three banks.
+  // three banks and the three above them.
   always @(posedge gated_clk) begin
     for (int b = 0; b < 32; b = b + 1) begin
       if (core_reset)
@@ -519,9 +520,10 @@ module hsce_queues #(
   always @(*) begin
     protect = seed_protect;
     for (int b = 0; b < 32; b = b + 1) begin
-      if ((branch_bank_count[(b + 31) % 32] != 7'd0) | (branch_bank_count[b] != 7'd0)
-          | (branch_bank_count[(b + 1) % 32] != 7'd0))
-        protect[b] = 1'b1;
+      for (int k = -1; k <= 4; k = k + 1) begin
+        if (branch_bank_count[(b + k + 32) % 32] != 7'd0)
+          protect[b] = 1'b1;
+      end
     end
   end
 

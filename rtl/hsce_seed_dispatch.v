@@ -133,9 +133,17 @@ module hsce_seed_dispatch #(
   assign offer_row = row;
   assign offer_column = {group, lowest};
 
-  // The group's window rows stay guarded from its take until the last seed has gone to a context.
-  assign protect = ((state == READ) | (state == THIN) | (state == OFFER))
-                 ? ((32'd1 << (row[4:0] - 5'd1)) | (32'd1 << row[4:0]) | (32'd1 << (row[4:0] + 5'd1))) : 32'd0;
+  // The group's window rows, and the three rows above them that its traces may climb into, stay guarded
+  // from its take until the last seed has gone to a context.
+  reg  [31:0] guard;
+
+  always @(*) begin
+    guard = 32'd0;
+    for (int k = -4; k <= 1; k = k + 1)
+      guard[row[4:0] + 5'(k)] = 1'b1;
+  end
+
+  assign protect = ((state == READ) | (state == THIN) | (state == OFFER)) ? guard : 32'd0;
   assign truncation = defer_dropped | read_lost;
 
   // SEQUENCE
