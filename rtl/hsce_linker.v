@@ -313,23 +313,29 @@ module hsce_linker #(
   wire        above_present = (upper_row >= row_floor) & bank_present[upper_row[4:0]];
 
   // A branch re-read whose successor needs a row not yet written parks itself rather than the successor,
-  // since the successor stays open and the next re-read would park it again. It is filed under the row
-  // below its pixel, where the traces that park with it are filed, so that they share one row marker. For
-  // the same reason as the parking, a re-read whose successor lies in an overwritten row is not pushed
-  // again.
+  // since the successor stays open and the next re-read would park it again. A claim whose successor
+  // needs a row and that leaves other neighbours open parks as a re-read of its pixel too, in place of a
+  // parked successor and a branch entry, so that it takes one park word and no branch entry. Where the
+  // branch ring has no room, the branch entry likewise goes to the park ring as a re-read. A re-read is
+  // filed under the row below its pixel, where the traces that park with it are filed, so that they share
+  // one row marker. For the same reason as the parking, a re-read whose successor lies in an overwritten
+  // row is not pushed again.
   wire        overwritten = window_lost[chosen];
   wire        lost = centre_claim & !middle[{1'b0, centre_lane} + 4'd1] & !overwritten;
   wire        want_branch = !lost & !overwritten & others;
-  wire        branch_full = want_branch & !reserved[chosen] & !branch_room;
   wire        needs_row = found & step_down & below_missing;
-  wire        park = !lost & !overwritten & needs_row & !branch_full;
+  wire        branch_short = want_branch & !needs_row & !reserved[chosen] & !branch_room;
+  wire        branch_full = branch_short & !park_room;
+  wire        park = !lost & !overwritten & needs_row;
+  wire        park_pixel = !centre_claim | want_branch;
   wire        park_full = park & !park_room;
   wire        gone = overwritten | (!lost & found & step_up & !above_present & !branch_full);
+  wire        overflow = branch_short & park_room & !(!centre_claim & gone);
   wire        go_on = !lost & !overwritten & found & !needs_row & !gone & !branch_full;
   wire        won = centre_claim & !lost & !overwritten;
   wire        emit_old = won & pending_valid[chosen];
-  wire        push_branch = want_branch & !branch_full & !(!centre_claim & (park | gone));
-  wire        push_park = park & !park_full;
+  wire        push_branch = want_branch & !branch_short & !park & !(!centre_claim & gone);
+  wire        push_park = (park & !park_full) | overflow;
   wire        start_run = won & run_longer;
 
   // The output and push registers are taken as free only when empty, which keeps the output's and the
@@ -635,12 +641,12 @@ module hsce_linker #(
       end
       if (fire & push_park) begin
         park_q <= 1'b1;
-        if (centre_claim) begin
-          park_row_q <= next_row;
-          park_data_q <= {next_direction[1:0] - 2'd1, next_turn, next_column, trace_contour};
+        if (park_pixel) begin
+          park_row_q <= row_below;
+          park_data_q <= {2'b11, 2'b01, last_column, trace_contour};
         end else begin
           park_row_q <= next_row;
-          park_data_q <= {2'b11, 2'b01, centre_column, trace_contour};
+          park_data_q <= {next_direction[1:0] - 2'd1, next_turn, next_column, trace_contour};
         end
       end else if (park_ready) begin
         park_q <= 1'b0;
