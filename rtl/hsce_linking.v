@@ -128,16 +128,16 @@ module hsce_linking #(
 
   // WRITER'S PROGRESS
   // The linking frame's rows are present from the row floor up, in the banks that still hold its rows.
-  // Both bounds keep one row of margin against the row that the writer may be starting. The next frame's
-  // first three rows hold no edges, so their banks count as present until their tags turn, and a read
-  // that comes after the turn is caught in the data stage. A writer whose frame bit differs may still be
+  // The floor keeps one row of margin against the row that the writer may be starting. A bank counts as
+  // present until the next frame turns its tag, and a read that comes after the turn is caught in the data
+  // stage. The guard keeps the writer off the banks above a window, so a margin there would only truncate
+  // climbs into rows that are still intact. A writer whose frame bit differs may still be
   // finishing the frame before, so the frame counts as complete only once the writer has reached it. In the
   // cycle after the linking frame moves on, the progress still describes the old frame, so no row counts
   // as written then.
   wire        current = link_reached & (rows_bit_q == link_frame_bit);
   wire        complete = link_reached & (!current | rows_done_q);
   wire [12:0] top_row = current ? rows_q : frame_rows;
-  wire [5:0]  next_frame_banks = current ? 6'd0 : ((rows_q > 13'd29) ? 6'd32 : rows_q[5:0] + 6'd2);
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -166,7 +166,7 @@ module hsce_linking #(
       end else begin
         row_floor <= (top_row > 13'd32) ? top_row - 13'd32 : 13'd0;
         for (int b = 0; b < 32; b = b + 1)
-          bank_present[b] <= (bank_tag[b] == link_frame_bit) & ((b < 3) | (b >= next_frame_banks));
+          bank_present[b] <= bank_tag[b] == link_frame_bit;
       end
       branch_row_base <= top_row[11:0] - 12'd31;
       seed_row_base <= top_row - 13'd254;
