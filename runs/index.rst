@@ -77,3 +77,13 @@ corner for hold, with ideal clocks before the clock tree. A dash means the stage
      - -
      - -
      - ``r05_bench_fewer_branches.rst``
+   * - r06 bench, row guards
+     - d9216a3
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r06_bench_rows_guarded.rst``
