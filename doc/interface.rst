@@ -253,10 +253,13 @@ Traces
    * When no candidate is open, the trace ends.
 
    At a seed, and at the first step of a branch entry, there is no travel direction: the first open
-   neighbour in direction order 0 to 7 is taken. When any open neighbour is left that is not taken, one
-   branch entry for the claimed pixel goes into the branch ring. It is popped later, its window is read
-   again and the first open neighbour is taken as above, and the entry is pushed again while more remain.
-   Nothing is pushed when no other neighbour is open.
+   neighbour in direction order 0 to 7 is taken. When an open neighbour is left that is not taken and does
+   not touch the successor (is not one of its eight neighbours), one branch entry for the claimed pixel
+   goes into the branch ring. A neighbour that touches the successor gets no entry, because the
+   successor's own step reads it. Where the successor lies in the next word across a word boundary, such a
+   neighbour may still get one. A branch entry is popped later, its window is read again and the first open
+   neighbour is taken as above, and the entry is pushed again while more remain. Nothing is pushed when no
+   other neighbour is open.
 
 Contours and segments
    Each seed whose claim succeeds opens a new contour number (0 up, per frame, modulo 65,536). Branch
@@ -267,11 +270,23 @@ Contours and segments
    the split into segments, and the order of records within a frame depend on arbitration and are free.
 
 Parking and truncation
-   A trace whose next window needs a row not yet written parks, and wakes when eight rows (``LINK_LAG``)
-   beyond it are written, or at the frame's end. A woken trace whose window has been overwritten, a trace
-   that climbs into a row that the writer has already replaced, and a trace that finds its ring full, end
-   with a truncation. Each counts one in the frame-end record. A row counts as replaced from the cycle in
-   which the writer starts to overwrite its bank.
+   A trace whose next window needs a row not yet written parks. It wakes once eight rows (``LINK_LAG``)
+   beyond it are written, sooner while the park ring is crowded, and at the latest at the frame's end.
+
+   These cases end a trace with a truncation, and each counts one in the frame-end record:
+
+   * a woken trace, or a seed group that waited in the park ring, whose window has been overwritten;
+   * a trace that climbs into a row that the writer has already replaced;
+   * a trace that steps into a bank that the next frame has already started, as a woken trace can at the
+     end of a frame (a climb into the next frame);
+   * a trace or seed group that needs room in the branch or park ring and finds none.
+
+   A row counts as replaced from the cycle in which the writer starts to overwrite its bank, and a bank
+   counts as started from the first word of the next frame's row. The first three cases depend on how far
+   a trace has fallen behind the writer. A full ring is allowed only beyond the density limit given under
+   Flow control, and within that limit no ring fills. Within the limit, and with the output not held, no
+   truncation is expected unless every context stays busy, or a contour climbs back, for so long that the
+   writer has replaced the rows concerned.
 
 Gauges
 ------
