@@ -432,15 +432,26 @@ its bit 0 equals the frame bit. The number of contours opened lies between the n
 components of the linked set and the number of seeds. Points of one context leave in the order that the
 context emits them, and points of different contexts interleave freely. All of frame *n*'s records leave before
 frame *n* + 1's. A frame's gauge beats follow all of its point beats, and its frame-end beat follows them.
-Point beats of a frame may come in any order.
+Point beats of a frame may come in any order. A frame's gauge beats and its frame-end beat never leave
+before the frame's last beat on ``s_pix_`` (the beat that closes it) has been accepted.
 
 Flow control
 ------------
 
 ``m_rec_tready`` may be low for any time. Back-pressure reaches the linkers, then the seed queue, and then
 ``s_pix_tready``. A frame's records are sent once its gauge list has been taken, so a missing list holds the
-frame. Throughput is eight pixels a cycle while edge pixels stay within one in 32 per linker and the output is
-not held.
+frame.
+
+The block accepts at least 8,000 pixels per 1,000 cycles in which ``s_pix_tvalid`` is high, provided that
+edge pixels, weak and strong, are at most one in 32 per linker (``N_LINKERS`` in 32 of all pixels, border
+rows included) and ``m_rec_tready`` is never low. This bound on edge pixels is the density limit that
+the rest of this note refers to.
+
+The bench's sustained workload run (``+test=workload``) measures the figure as ``pixels_per_kcycle``. It
+plays the ``workload`` and ``speckle`` cases back to back with the output always ready and no input gaps.
+It counts the accepted beats, at eight pixels each, and the cycles with ``s_pix_tvalid`` high, over both
+cases together, and fails when the figure is below 8,000 while the two cases as a whole are within the
+density limit.
 
 Configuration ring
 ------------------
