@@ -598,31 +598,36 @@ Where requests meet
      - Outcome
    * - edge-map banks
      - steps of several contexts, the writer and the seed dispatcher in one cycle
-     - one rotating priority order grants whole steps only; which step goes first is free, and the step on
-       top waits only for banks held by steps granted earlier
+     - The writer's bank is held for it. One rotating priority order then grants whole requests only, and
+       which step goes first is free. The requester on top stays on top until it is granted, and is refused
+       only for the writer's bank or a bank in which a claim granted in the cycle before writes back.
    * - one pixel
      - two contexts claim it
-     - exactly one claim succeeds; which one is free
+     - Exactly one claim succeeds, and which one is free.
    * - one edge-map word
-     - a read after a claim's write-back that is still buffered
-     - the read returns the word with the visited bit set
+     - a claim, and a read of the same word by another step
+     - There is no write-back buffer. A claim is written back in its data stage while the grant holds the
+       bank in that cycle, so a read granted after the claim returns the visited bit set. At a word
+       boundary the far word is read first, then the centre word with its claim, so the far word can be
+       older than the claim.
    * - edge row overwrite
-     - the writer, and a running trace, a waiting seed entry or a waiting branch entry whose window holds the
-       row
-     - the writer waits; it never waits for a parked trace
+     - the writer, and a running trace, a waiting seed entry or a waiting branch entry whose window, or one
+       of the three rows above it, holds the row
+     - The writer waits. It never waits for a parked trace. A claim's write-back that meets the writer's word
+       in one cycle is dropped, which happens only on a row that is being replaced.
    * - seed, branch and park rings
      - push and pop in one cycle
-     - taken on alternate cycles; each ring is first in, first out
+     - Taken on alternate cycles. Each ring is first in, first out.
    * - gauge statistics
      - two points of one gauge in consecutive cycles
-     - both fold in, as if one after the other; the order of folding does not change the result
+     - Both fold in, as if one after the other, and the order of folding does not change the result.
    * - output
      - point records of several contexts, gauge results, the frame-end record
-     - points in any order, then gauges in order, then the frame-end record
+     - Points in any order, then gauges in order, then the frame-end record.
    * - frames
      - frame *n* + 1's rows and gauges while frame *n* is still linked
-     - frame *n* + 1's rows are written and its gauges loaded, but its seeds wait until frame *n*'s
-       frame-end record has been sent
+     - Frame *n* + 1's rows are written and its gauges loaded, but its seeds wait until frame *n*'s
+       frame-end record has been sent.
    * - registers
      - a ring write and a configuration copy
-     - the copy holds every write whose byte 3 came before the answer
+     - The copy holds every write whose byte 3 came before the answer.
