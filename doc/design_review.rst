@@ -2,9 +2,9 @@ Design review
 =============
 
 The plan was reviewed from the requirements and the plan alone, before any design work, and again later
-from the plan. Each row gives the failing case, its severity, the fix now in the specification or the
-reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test``
-argument.
+from the plan. Row S7 was found later, by working a case through the design as built. Each row gives the
+failing case, its severity, the fix now in the specification or the reason for none, and the bench run or
+check that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -106,7 +106,7 @@ Second review
        eight pixels a cycle.
      - high
      - One access claims the straight run inside the fetched word. Still open: the density run measured
-       5,609 pixels per thousand cycles (run r05).
+       5,547 pixels per thousand cycles (run r06).
      - ``+test=density``
    * - S5
      - The EPE unit had no structure to match one point a cycle against its gauges.
@@ -119,3 +119,11 @@ Second review
      - high
      - Every clock gate is held open while its reset is asserted, and the minimum reset length covers it.
      - ``+test=resets``
+   * - S7
+     - Isolated strong pixels at one in eight put all of a row's claims in that row's bank. A bank does one
+       read-modify-write every two cycles, so a row's 256 claims take 512 cycles against the 256 cycles of
+       its input. Speckle at that density cannot hold eight pixels a cycle unless several rows are traced
+       at once or the dispatcher handles isolated seeds itself.
+     - high
+     - None yet. Open.
+     - ``+test=workload`` (``speckle`` case)
