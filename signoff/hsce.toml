@@ -1,11 +1,17 @@
-include = "signoff/hsce.limits.toml"
+include = ["signoff/hsce.limits.toml", "signoff/hsce_feed_points.toml"]
 design = "design.json"
 patience = 3
 
+# Checks that need no routing can run on an earlier stage: -D results=FOLDER -D layout=3_place.
+# The layout database is newer than the one sign-off reads, so the DEF serves.
+[vars]
+results = "build/hsce/results/asap7/hsce/base"
+layout = "6_final"
+
 [files]
-synth = "build/hsce/results/asap7/hsce/base/1_2_yosys.v"
-def = "build/hsce/results/asap7/hsce/base/6_final.def"
-gds = "build/hsce/results/asap7/hsce/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+def = "$results/$layout.def"
+gds = "$results/6_final.gds"
 
 # MODES
 [[mode]]
@@ -80,3 +86,55 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 4.0]
 load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "The core reset asserts asynchronously and is released through the two stages of u_rst_core."
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "The ring reset asserts asynchronously and is released through the two stages of u_rst_ring."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "In shift the synchronisers are bypassed, and the tester holds both resets high for the whole shift."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.config_request", "u_config.config_ack", "u_config.status_request", "u_config.status_ack"]
+reason = "Request and acknowledge of the two four-phase handshakes between clk and ring_clk. Each is a level that changes once a phase."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_ring.second_stage"]
+to = ["u_config.u_ring_reset_sync.first_stage"]
+reason = "The ring reset, released in its own domain, clears the core side of the status handshake."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.held_t_low", "u_config.held_t_high", "u_config.held_tolerance"]
+to = ["u_config.cfg_t_low", "u_config.cfg_t_high", "u_config.cfg_tolerance"]
+reason = "The ring side captures the configuration set when the request arrives and holds it until the next request. The core loads it only on the synchronised acknowledge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.held_frames", "u_config.held_contours", "u_config.held_truncations", "u_config.held_input_errors",
+        "u_config.held_gauge_errors"]
+to = ["u_config.ring_status_frames", "u_config.ring_status_contours", "u_config.ring_status_truncations",
+      "u_config.ring_status_input_errors", "u_config.ring_status_gauge_errors"]
+reason = "The core captures the status snapshot as it raises the request and holds it until the acknowledge has fallen. The ring side loads it only on the synchronised request."
+
+# POWER
+# The feed points under the die's bumps are in the included list.
+[power]
+workload = "test=workload"
+mode = "func"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
