@@ -160,13 +160,105 @@ their own, so the macros are clocked with the flip-flops that feed them. Each un
 asynchronous. Two buses cross them, the configuration copy and the status snapshot. Each is held stable by
 its sender from request to acknowledge, and only the request and acknowledge pass through two-stage
 synchronisers (``hsce_sync2``). The receiver samples the bus once its synchronised request or acknowledge
-has arrived, at least two cycles of its own clock after the bus settled.
+has arrived, at least two cycles of its own clock after the bus settled. These are all the crossings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Source
+     - Receiver
+     - Structure
+   * - configuration request
+     - ``u_config.config_request`` (``clk``)
+     - ``u_config.u_config_request_sync``
+     - synchroniser
+   * - configuration acknowledge
+     - ``u_config.config_ack`` (``ring_clk``)
+     - ``u_config.u_config_ack_sync``
+     - synchroniser
+   * - status request
+     - ``u_config.status_request`` (``clk``)
+     - ``u_config.u_status_request_sync``
+     - synchroniser
+   * - status acknowledge
+     - ``u_config.status_ack`` (``ring_clk``)
+     - ``u_config.u_status_ack_sync``
+     - synchroniser
+   * - ring reset into the core
+     - ``u_rst_ring`` output (``ring_clk``)
+     - ``u_config.u_ring_reset_sync``
+     - synchroniser, clears the core side of the status handshake
+   * - configuration set
+     - ``u_config.held_t_low``, ``held_t_high``, ``held_tolerance`` (``ring_clk``)
+     - ``u_config.cfg_t_low``, ``cfg_t_high``, ``cfg_tolerance``
+     - loaded on the synchronised acknowledge
+   * - status snapshot
+     - ``u_config.held_frames``, ``held_contours``, ``held_truncations``, ``held_input_errors``,
+       ``held_gauge_errors`` (``clk``)
+     - ``u_config.ring_status_*``
+     - loaded on the synchronised request
+   * - core reset
+     - ``rst_n`` pin
+     - ``u_rst_core``
+     - reset synchroniser
+   * - ring reset
+     - ``ring_rst_n`` pin
+     - ``u_rst_ring``
+     - reset synchroniser
 
 Each reset asserts asynchronously and releases through ``hsce_reset_sync`` in its own domain. Every
 register resets synchronously from that output, because ASAP7's scan flip-flops have no asynchronous
-reset. The four handshake registers are the exception (see the interface note).
+reset. The four handshake registers are the exception (see the interface note). With ``scan_mode`` high
+both reset pins bypass their synchronisers and reach the registers directly, so in shift the reset pins are
+held inactive by the tester and are not treated as crossings.
 
-The design is one level, so flat timing is sign-off's own timing of ``hsce``.
+Timing
+------
+
+The design is one level, so flat timing is sign-off's own timing of ``hsce``. It is timed in two modes,
+each at the slow corner (SS, 0.63 V, 100 C) and at the fast corner (FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``, ``scan_mode``
+   * - ``func``
+     - 909 ps
+     - 10 ns
+     - 0, 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1, 1
+
+Uncertainty is 27 ps for setup and 8 ps for hold on both clocks. Cells and nets take a 5% derate, early and
+late, and the macros 10%, since they have a typical view only. A path between the clocks is bounded to one
+core period (909 ps), without a hold check. That bound is less than the two receiver cycles that pass before
+the bus is sampled. ``rst_n`` is bounded to 909 ps and ``ring_rst_n`` to 5 ns, without a hold check, since
+both are released through two synchroniser stages.
+
+Power grid and drop
+-------------------
+
+Rails on M1 and M2 connect to straps on M5 to M9 that widen layer by layer. M9 carries VDD and VSS straps
+of 1.6 um on a 20 um pitch, running north-south, and the SRAM supply pins on M4 join the grid through M5
+straps over each macro. The keep-out has no grid.
+
+The die feeds the block through bumps on a 40 um grid, counted from the block's south-west corner. VDD bumps
+stand at (20, 20) um and every 40 um from there, and VSS bumps half a pitch away at (40, 40) um. Each bump's
+16 um pad lands on the M9 straps of its net that reach under it, at its centre and at its north and south
+edges. That gives 150 feed points on VDD and 132 on VSS. ``make feed-points`` writes the list from the
+floorplan, and its copy in ``signoff/hsce_feed_points.toml`` is what sign-off reads. It is written again
+whenever the outline or the M9 straps move.
+
+Power is taken from the gate-level workload run (``+test=workload``) between its start and end figures, at
+the typical corner, with the macros at 2.5 mW for each 256x128, 1.5 mW for each 256x64 and 1.0 mW for each
+smaller macro. Static drop must stay within 2% of each rail, which is 14 mV at the typical corner's 0.7 V.
+With one level, the block takes the whole 2%.
 
 Floorplan
 ---------
@@ -226,6 +318,6 @@ Queues
    parks and wakes each contour once every eight rows, 0.25 accesses a cycle on the park ring, and at most
    256 parked traces, which is the park macro's depth.
 
-Power and drop
+Power
    The macros take 75 mW at the specification's figures and the logic an estimated 60 mW, about
-   1.5 W/mm2. Static drop must stay within 2% of each rail.
+   1.5 W/mm2.
