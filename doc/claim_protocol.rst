@@ -27,7 +27,8 @@ Scheme as built
 * The writer is outside the priority order. Its bank is held from the grant in the cycle before each word
   that it writes. A write-back that falls in the writer's cycle on the same bank is dropped.
 * The writer starts a row of the linking frame when the registered guard of running windows, waiting branch
-  entries and seed entries is clear for its bank. That is three cycles before its first macro write. New
+  entries and seed entries, and of the three rows above each of those windows, is clear for its bank. That
+  is three cycles before its first macro write. New
   windows keep off the row it replaces, because the floor passes that row one row earlier.
 * Once the linking frame is written, the next frame's first three rows go to their banks under the guard
   alone, without a floor, since they hold no edges. The linkers keep those banks until the bank's frame tag
@@ -152,10 +153,8 @@ We also found these, which need no change to the RTL:
 * At the frame turn a request whose window holds a bank that the writer fills is refused in every cycle the
   writer writes, up to a row of 256 cycles. Its read then comes back lost. The wait bounds above leave these
   cycles out.
-* A step down that takes in a bank already started by the next frame is lost and ends with a truncation.
-  The interface's list of truncations does not name this case.
-* The interface still describes a buffered write-back for reads of one word. As built, a read is held off
-  for the claim's write-back cycle and then returns the visited bit.
+* A step that takes in a bank already started by the next frame is lost and ends with a truncation, which
+  the interface counts with the other truncations.
 
 Test cases
 ----------
@@ -204,7 +203,8 @@ What the models leave out
   without an error, but the run did not finish.
 * In the pipeline model, rows of two words, so a row takes a few cycles where the RTL takes 256. The floor
   closes a bank one cycle before the writer may start it, the least that the guard's latency needs, and
-  one early row of the next frame stands for three.
+  one early row of the next frame stands for three. The guard holds only the window's banks, because with
+  four banks the three rows above a window would hold every bank.
 * The dispatcher's read and its slot in the rotation are not in the pipeline model, and the message model
   does not follow the writer's latency, so in it the writer can write in the round after a claim.
 * Runs are only in the pipeline model. The message model has two pixels a word, and the run's other pixels,
