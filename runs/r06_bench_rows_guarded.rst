@@ -12,7 +12,7 @@ re-read and counts a bank present until the next frame turns its tag. The bench
    * - Run
      - Result at d9216a3
    * - workload
-     - one truncation in frame 0 of the workload case
+     - 3,702 pixels a kilocycle against 8,000, and one truncation in each of frames 0 to 3 of the workload case
    * - resets
      - one truncation in frame 1 (workload frame 0)
    * - claims
