@@ -808,7 +808,7 @@ module hsce_tb;
     end
   endtask
 
-  task automatic load_case(input string name, output int id);
+  task automatic read_case(input string name, output int id);
     bit ok;
     int summary [10];
     int frame_first;
@@ -926,6 +926,27 @@ module hsce_tb;
     end
     note($sformatf("case %s: %0d frames, %0d beats, %0d linked pixels, %0d gauge results", name, summary[2],
                    summary[0], summary[3], summary[4]));
+  endtask
+
+  // One process reads every case, so that the reader is elaborated once and not at each call
+  string load_name = "";
+  int load_id = -1;
+  bit load_busy = 1'b0;
+
+  initial forever begin : case_loader
+    wait (load_busy);
+    read_case(load_name, load_id);
+    load_busy = 1'b0;
+  end
+
+  task automatic load_case(input string name, output int id);
+    id = find_case(name);
+    if (id >= 0)
+      return;
+    load_name = name;
+    load_busy = 1'b1;
+    wait (!load_busy);
+    id = load_id;
   endtask
 
   // INPUT MONITOR
@@ -1733,10 +1754,29 @@ module hsce_tb;
     image_gauges.delete();
   endtask
 
+  // Boxes are queued and painted in order by one loop. Painting at each call would copy the loop into every
+  // unrolled call site, and the coverage build of the bench then outgrows the C++ compiler's lambda numbering.
+  typedef struct {
+    int x0;
+    int x1;
+    int y0;
+    int y1;
+    int level;
+  } image_box_t;
+  image_box_t image_boxes [$];
+
   task automatic image_box(input int x0, input int x1, input int y0, input int y1, input int level);
-    for (int y = (y0 < 0 ? 0 : y0); y < y1 && y < image_height; y++)
-      for (int x = (x0 < 0 ? 0 : x0); x < x1 && x < WIDTH; x++)
-        image[pixel_index(x, y)] = 12'(level < 0 ? 0 : (level > 4095 ? 4095 : level));
+    image_boxes.push_back('{x0, x1, y0, y1, level});
+  endtask
+
+  task automatic image_paint();
+    image_box_t box;
+    while (image_boxes.size() > 0) begin
+      box = image_boxes.pop_front();
+      for (int y = (box.y0 < 0 ? 0 : box.y0); y < box.y1 && y < image_height; y++)
+        for (int x = (box.x0 < 0 ? 0 : box.x0); x < box.x1 && x < WIDTH; x++)
+          image[pixel_index(x, y)] = 12'(box.level < 0 ? 0 : (box.level > 4095 ? 4095 : box.level));
+    end
   endtask
 
   // A thin line that rises and falls three rows every six columns, which no run of claims can shorten
@@ -2582,6 +2622,7 @@ module hsce_tb;
         "boxes": draw_boxes();
         default: fail($sformatf("no image named %s", image_name));
       endcase
+      image_paint();
       image_gauges_on(image_tiles);
       image_case(image_name, image_t_low, image_t_high, int'(TOLERANCE_RESET), image_truncate, image_id);
     end
