@@ -25,3 +25,32 @@ check-cases:
 	  $(CASES)/floorplan_bad/netlist.v $(CASES)/floorplan_bad/layout.def,0 passed$(comma) 10 failed)
 	$(call expect_failure,tclsh $(HSCE_ROOT)/checks/floorplan.tcl $(CASES)/floorplan_bad/config.mk \
 	  $(CASES)/floorplan_bad/netlist.v $(CASES)/floorplan_bad/missing.def,FAIL read)
+
+# CLOCK TREE
+# Skew, insertion and the spread of the port registers at each corner, one session a corner.
+CLOCK_SKEW_DATABASE ?= $(HSCE_RESULTS)/4_cts.odb
+CLOCK_SKEW_BUILD = $(HSCE_ROOT)/build/clock_skew
+clock_skew_run = env CLOCK_SKEW_DATABASE=$(1) CLOCK_SKEW_CORNER=$(2) CLOCK_SKEW_REPORT=$(3)/clock_skew_$(2).rpt \
+  CLOCK_SKEW_LIMITS=$(HSCE_ROOT)/signoff/hsce.limits.toml $(FLOW_MAKE) WORK_HOME=$(3) NUM_CORES=2 run \
+  RUN_SCRIPT=$(HSCE_ROOT)/checks/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_$(2) > $(3)/clock_skew_$(2).log 2>&1; \
+  status=$$?; grep -E "clock_skew|ps" $(3)/clock_skew_$(2).log | grep -v -E "^\(|RUN_SCRIPT"; exit $$status
+
+.PHONY: check-skew check-skew-cases
+
+check-skew:
+	@mkdir -p $(CLOCK_SKEW_BUILD)
+	@status=0; for corner in slow fast; do \
+	  ( $(call clock_skew_run,$(CLOCK_SKEW_DATABASE),$$corner,$(CLOCK_SKEW_BUILD)) ) || status=1; \
+	done; exit $$status
+
+# One port register clocked from the root, and a database that is missing.
+check-skew-cases:
+	@mkdir -p $(CLOCK_SKEW_BUILD)/cases
+	env CASE_INPUT=$(CLOCK_SKEW_DATABASE) CASE_OUTPUT=$(CLOCK_SKEW_BUILD)/cases/unbalanced.odb \
+	  $(FLOW_MAKE) WORK_HOME=$(CLOCK_SKEW_BUILD)/cases run RUN_SCRIPT=$(CASES)/clock_skew/unbalance.tcl \
+	  RUN_LOG_NAME_STEM=unbalance > $(CLOCK_SKEW_BUILD)/cases/unbalance.log 2>&1 || \
+	  { tail -5 $(CLOCK_SKEW_BUILD)/cases/unbalance.log; exit 1; }
+	$(call expect_failure,$(MAKE) --no-print-directory check-skew \
+	  CLOCK_SKEW_DATABASE=$(CLOCK_SKEW_BUILD)/cases/unbalanced.odb,of port s_pix_tvalid at -)
+	$(call expect_failure,$(MAKE) --no-print-directory check-skew \
+	  CLOCK_SKEW_DATABASE=$(CLOCK_SKEW_BUILD)/cases/missing.odb,cannot be read)
