@@ -199,15 +199,16 @@ module hsce_tb;
       ring_since_rise <= ring_since_rise + 1;
 
   // The logic behind a port is in reset from 1.0 ns after its reset falls until the third clock edge after it
-  // rises: two edges release the synchroniser and the third is the first that the logic acts on.
+  // rises: two edges release the synchroniser and the third is the first that the logic acts on. In test mode
+  // the pins act directly, and the logic is held only while its reset is low.
   function automatic bit core_held();
     return core_started && ((!rst_n && ($realtime - core_fall_ns) >= RESET_WINDOW_NS - 1.0e-6)
-                            || (rst_n && core_since_rise <= 2));
+                            || (rst_n && core_since_rise <= 2 && !scan_mode));
   endfunction
 
   function automatic bit ring_held();
     return ring_started && ((!ring_rst_n && ($realtime - ring_fall_ns) >= RESET_WINDOW_NS - 1.0e-6)
-                            || (ring_rst_n && ring_since_rise <= 2));
+                            || (ring_rst_n && ring_since_rise <= 2 && !scan_mode));
   endfunction
 
   function automatic bit core_running();
@@ -371,10 +372,10 @@ module hsce_tb;
       ring_last_driven = 1'b0;
       ring_sampled_byte <= -1;
 
-      // The node acts on the edge after next only once its synchroniser has released
+      // The node acts on the edge after next only once its synchroniser has released, and at once in test mode
       if (!ring_busy && ring_gap_left > 0) begin
         ring_gap_left--;
-      end else if (!ring_busy && ring_queue_packet.size() > 0 && ring_since_rise >= 1) begin
+      end else if (!ring_busy && ring_queue_packet.size() > 0 && (ring_since_rise >= 1 || scan_mode)) begin
         ring_packet = ring_queue_packet.pop_front();
         ring_length = ring_queue_length.pop_front();
         ring_packet_gap = ring_queue_gap.pop_front();
@@ -584,7 +585,7 @@ module hsce_tb;
     exp_ring_epoch = ring_epoch;
     exp_ring_valid = 1'b0;
     exp_ring_kind = 0;
-    if (!(ring_rst_n && ring_since_rise >= 2)) begin
+    if (!(ring_rst_n && (ring_since_rise >= 2 || scan_mode))) begin
       ring_position = 0;
     end else if (ring_in_valid !== 1'b1) begin
       ring_position = 0;
@@ -3085,6 +3086,37 @@ module hsce_tb;
     add_case("single_frame");
     play();
     check_status("after both resets");
+
+    // Test mode hands each reset pin straight to its logic, so the inputs are ready at the second clk edge after
+    // rst_n rises and the ring node answers a packet whose first byte comes at the second ring_clk edge
+    scenario = "resets in test mode, with the synchronisers bypassed";
+    ring_background = 1'b0;
+    wait_status_settled();
+    scan_mode = 1'b1;
+    core_reset_fall(0.3);
+    wait_cycles(2);
+    core_reset_rise(0.3);
+    repeat (2) @(posedge clk);
+    #(0.01);
+    if (s_pix_tready !== 1'b1 || s_gauge_tready !== 1'b1)
+      fail($sformatf("s_pix_tready %b and s_gauge_tready %b at the second clk edge after rst_n rose in test mode",
+                     s_pix_tready, s_gauge_tready));
+    fork
+      pulse_ring_reset(4, 1'b0);
+      begin
+        #(0.1);
+        ring_access_after_reset(scenario);
+      end
+    join
+    scan_mode = 1'b0;
+    wait_core_running();
+    wait_ring_running();
+    read_registers("after resets in test mode");
+    ring_background = 1'b1;
+    scenario = "frame after the resets in test mode";
+    add_case("single_frame");
+    play();
+    check_status("after the resets in test mode");
   endtask
 
   // DEBUG
