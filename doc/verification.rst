@@ -217,6 +217,15 @@ estimate from ``case.hex``.
      - 1 in 8.0
      - 10,210
      - a strong horizontal edge every eight rows across the swath, every pixel a seed
+   * - ``gauge_rows``
+     - 1
+     - 18,432
+     - 20,467
+     - 2,518
+     - 1 in 59
+     - 2,518
+     - diagonal bands and vertical bars over 72 rows, with gauges 1, 3 and 5 each opening a tile row and a list
+       that ends on an even-numbered gauge
 
-All cases together come to 145,664 pixel beats and about 182,000 cycles. The forced close after 4,096 rows
+All cases together come to 164,096 pixel beats and about 203,000 cycles. The forced close after 4,096 rows
 is not covered, because one such frame alone takes more than a million beats.

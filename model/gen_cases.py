@@ -441,9 +441,22 @@ def build_horizontal_density():
     return case
 
 
+def build_gauge_rows():
+    rng = np.random.RandomState(15)
+    canvas = Canvas(72)
+    line_family(canvas, (0, 1024), 1.0, 1.0, 96, 2400.0)
+    for k in range(4):
+        canvas.paint(inside(np.abs(canvas.x - (1100.3 + 200 * k)) - 12), 2800.0)
+    pixels = canvas.pixels(rng, noise=4)
+    case = Case("gauge_rows")
+    # Gauges 1, 3 and 5 each open a tile row, and the list ends on an even-numbered gauge
+    case.add_frame(pixels, gauge_list(pixels, [1, 33, 40, 70, 71, 96, 97], rng))
+    return case
+
+
 BUILDERS = [build_workload, build_vertical_grating, build_long_vertical, build_word_boundary, build_single_frame,
             build_back_to_back, build_long_weak_edge, build_speckle, build_overlap, build_flat_peak,
-            build_left_diagonal, build_malformed, build_horizontal_density]
+            build_left_diagonal, build_malformed, build_horizontal_density, build_gauge_rows]
 
 
 # ORDERED SEGMENTS
