@@ -758,6 +758,7 @@ module hsce_tb;
   int frame_point_count [$];
   int frame_result_first [$];
   int frame_result_count [$];
+  int frame_gauge_errors [$];               // dropped gauges of each frame's list, not saturated
   logic [127:0] gauge_results [$];
   logic [6:0] linked_byte [longint];        // direction code and offset field of each linked pixel
   logic [2:0] edge_flags [longint];         // linked, seed, strong of each edge pixel
@@ -809,6 +810,34 @@ module hsce_tb;
     end
   endtask
 
+  // Null beats are skipped, and a gauge is dropped when its tile does not rise or 256 are already accepted
+  task automatic count_gauge_errors(input int first, input int count);
+    int accepted;
+    int errors;
+    int last_tile;
+    int tile;
+    accepted = 0;
+    errors = 0;
+    last_tile = -1;
+    for (int i = first; i < first + count; i++) begin
+      tile = int'(gauge_beats[i][22:17]) * 32 + int'(gauge_beats[i][10:6]);
+      if (!gauge_beats[i][25]) begin
+        if (accepted == 256 || tile <= last_tile) begin
+          errors++;
+        end else begin
+          accepted++;
+          last_tile = tile;
+        end
+      end
+      if (gauge_beats[i][64]) begin
+        frame_gauge_errors.push_back(errors);
+        accepted = 0;
+        errors = 0;
+        last_tile = -1;
+      end
+    end
+  endtask
+
   task automatic read_case(input string name, output int id);
     bit ok;
     int summary [10];
@@ -850,6 +879,7 @@ module hsce_tb;
     read_case_file(name, "gauges.hex", summary[1], ok);
     foreach (hex_words[i])
       gauge_beats.push_back(hex_words[i][64:0]);
+    count_gauge_errors(case_gauge_first[id], summary[1]);
 
     read_case_file(name, "config.hex", summary[2], ok);
     for (int n = 0; n < summary[2]; n++) begin
@@ -1606,7 +1636,7 @@ module hsce_tb;
     end
 
     input_errors_reported += int'(data[11:4]);
-    gauge_errors_reported += int'(data[95:88]);
+    gauge_errors_reported += frame_gauge_errors[fr_id];
     frames_checked++;
     frames_completed_total++;
     status_renewed(16'(frames_checked), 16'(contours), 16'(truncations),
@@ -1677,26 +1707,49 @@ module hsce_tb;
   end
 
   // BENCH-MADE FRAMES
-  // A frame of one grey level has no gradient, so it holds no edge and gives only its frame-end record.
+  // A frame of one grey level has no gradient, so it holds no edge and gives only its frame-end record. Stray
+  // rows before it are discarded beats that the frame's record counts. A plain stray row has one error, its
+  // discarded beat 0. A faulty one has three on every beat: tlast inverted, tuser[1] high, and tuser[0] high
+  // everywhere but beat 0, where it would open the frame. Dropped gauges follow one accepted gauge in the
+  // same tile, which no point reaches.
   task automatic make_blank(input int rows, output int id);
+    make_blank_after(0, 1'b0, 0, rows, id);
+  endtask
+
+  task automatic make_blank_after(input int stray_rows, input bit faulty, input int dropped_gauges, input int rows,
+                                  output int id);
     string name;
     logic [3:0] flags;
+    int errors;
     name = $sformatf("blank_%0d_rows", rows);
+    if (stray_rows > 0)
+      name = $sformatf("%s_after_%0d_%s_rows", name, stray_rows, faulty ? "faulty" : "plain");
+    if (dropped_gauges > 0)
+      name = $sformatf("%s_with_%0d_dropped_gauges", name, dropped_gauges);
     id = find_case(name);
     if (id >= 0)
       return;
+    errors = stray_rows * (faulty ? 3 * BEATS_PER_ROW : 1);
     id = case_names.size();
     case_names.push_back(name);
     case_beat_first.push_back(pixel_beats.size());
-    case_beat_count.push_back(rows * BEATS_PER_ROW);
+    case_beat_count.push_back((stray_rows + rows) * BEATS_PER_ROW);
     case_gauge_first.push_back(gauge_beats.size());
-    case_gauge_count.push_back(1);
+    case_gauge_count.push_back(dropped_gauges > 0 ? dropped_gauges + 1 : 1);
     case_frame_first.push_back(frame_case.size());
     case_frame_count.push_back(1);
     case_back_pressure.push_back(0);
-    case_cycles.push_back(rows * BEATS_PER_ROW + 3 * BEATS_PER_ROW);
+    case_cycles.push_back((stray_rows + rows + 3) * BEATS_PER_ROW + dropped_gauges);
     case_edges.push_back(0);
     case_may_truncate.push_back(1'b0);
+    for (int r = 0; r < stray_rows; r++)
+      for (int b = 0; b < BEATS_PER_ROW; b++) begin
+        flags = '0;
+        flags[FLAG_TLAST] = (b == BEATS_PER_ROW - 1) != faulty;
+        flags[FLAG_FIRST] = faulty && b != 0;
+        flags[FLAG_LAST] = faulty;
+        pixel_beats.push_back({flags, {8{16'h0400}}});
+      end
     for (int r = 0; r < rows; r++)
       for (int b = 0; b < BEATS_PER_ROW; b++) begin
         flags = '0;
@@ -1705,17 +1758,24 @@ module hsce_tb;
         flags[FLAG_LAST] = r == rows - 1 && b == BEATS_PER_ROW - 1;
         pixel_beats.push_back({flags, {8{16'h0400}}});
       end
-    gauge_beats.push_back({1'b1, 64'd1 << 25});
+    if (dropped_gauges == 0)
+      gauge_beats.push_back({1'b1, 64'd1 << 25});
+    for (int k = 0; k <= dropped_gauges && dropped_gauges > 0; k++)
+      gauge_beats.push_back({k == dropped_gauges, 64'd2000 | (64'd4000 << 11)});
     frame_case.push_back(id);
     frame_t_low.push_back(T_LOW_RESET);
     frame_t_high.push_back(T_HIGH_RESET);
     frame_tolerance.push_back(TOLERANCE_RESET);
     frame_point_count.push_back(0);
-    frame_end_expected.push_back(128'd3 << 62);
+    frame_end_expected.push_back({23'd0, 9'(dropped_gauges > 0 ? 1 : 0), 8'(dropped_gauges > 255 ? 255 : dropped_gauges),
+                                  24'd0, 2'b11, 50'd0, 8'(errors > 255 ? 255 : errors), 4'd0});
     frame_contours_low.push_back(0);
     frame_contours_high.push_back(0);
     frame_result_first.push_back(gauge_results.size());
-    frame_result_count.push_back(0);
+    frame_result_count.push_back(dropped_gauges > 0 ? 1 : 0);
+    frame_gauge_errors.push_back(dropped_gauges);
+    if (dropped_gauges > 0)
+      gauge_results.push_back(128'd2 << 62);
   endtask
 
   // BENCH-MADE IMAGES
@@ -2004,6 +2064,7 @@ module hsce_tb;
     frame_contours_high.push_back(image_seeds);
     frame_result_first.push_back(gauge_results.size());
     frame_result_count.push_back(kept.size());
+    frame_gauge_errors.push_back(errors);
 
     // Linked pixels and gauge statistics
     for (int k = 0; k < kept.size(); k++) begin
@@ -2089,6 +2150,12 @@ module hsce_tb;
   task automatic add_blank(input int rows);
     int id;
     make_blank(rows, id);
+    playlist.push_back(id);
+  endtask
+
+  task automatic add_blank_after(input int stray_rows, input bit faulty, input int dropped_gauges);
+    int id;
+    make_blank_after(stray_rows, faulty, dropped_gauges, 1, id);
     playlist.push_back(id);
   endtask
 
@@ -2334,6 +2401,25 @@ module hsce_tb;
     add_case("single_frame");
     play();
     check_status("after frames with gaps");
+    pix_gap_percent = 0;
+    gauge_gap_percent = 0;
+
+    scenario = "gauges that open tile rows 1 to 3";
+    add_case("gauge_rows");
+    play();
+
+    // Short frames close at the input while the first waits for its list, and each record still counts only
+    // the errors from the previous closing beat to its own
+    scenario = "four frames closed behind a late gauge list";
+    gauge_delay_cycles = 8000;
+    add_case("single_frame");
+    add_blank_after(2, 1'b0, 0);
+    add_blank_after(3, 1'b0, 0);
+    add_blank_after(1, 1'b1, 0);
+    add_blank_after(2, 1'b0, 0);
+    play();
+    gauge_delay_cycles = 0;
+    check_status("after frames behind a late list");
   endtask
 
   task automatic test_backpressure();
@@ -2424,6 +2510,23 @@ module hsce_tb;
     play();
     wait_cycles(100);
     check_status("after malformed frames");
+
+    // Faulty rows take the next frame's count of input errors past 255 and the count since reset past 65,535
+    scenario = "input errors past both saturation limits";
+    add_blank_after(86, 1'b1, 0);
+    play();
+    wait_status_settled();
+    ring_read_expect(8'h0B, 16'hFFFF, "input_errors after 66,000 errors");
+
+    // The status counts every dropped gauge, while the frame-end field stops at 255
+    scenario = "gauge errors past the frame-end limit and past 65,535";
+    add_blank_after(0, 1'b0, 300);
+    play();
+    check_status("after 300 dropped gauges");
+    add_blank_after(0, 1'b0, 65600);
+    play();
+    wait_status_settled();
+    ring_read_expect(8'h0C, 16'hFFFF, "gauge_errors after 65,900 dropped gauges");
   endtask
 
   // CLAIM PROTOCOL CASES
