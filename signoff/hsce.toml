@@ -87,6 +87,30 @@ modes = ["func"]
 output_ns = [0.0, 4.0]
 load_ff = 10
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_pix_tdata[12]", "s_pix_tdata[13]", "s_pix_tdata[14]", "s_pix_tdata[15]", "s_pix_tdata[28]",
+         "s_pix_tdata[29]", "s_pix_tdata[30]", "s_pix_tdata[31]", "s_pix_tdata[44]", "s_pix_tdata[45]",
+         "s_pix_tdata[46]", "s_pix_tdata[47]", "s_pix_tdata[60]", "s_pix_tdata[61]", "s_pix_tdata[62]",
+         "s_pix_tdata[63]", "s_pix_tdata[76]", "s_pix_tdata[77]", "s_pix_tdata[78]", "s_pix_tdata[79]",
+         "s_pix_tdata[92]", "s_pix_tdata[93]", "s_pix_tdata[94]", "s_pix_tdata[95]", "s_pix_tdata[108]",
+         "s_pix_tdata[109]", "s_pix_tdata[110]", "s_pix_tdata[111]", "s_pix_tdata[124]", "s_pix_tdata[125]",
+         "s_pix_tdata[126]", "s_pix_tdata[127]"]
+reason = "The upper four bits of each 16-bit pixel slot are zero by the interface and carry nothing."
+
+[[allow]]
+what = "unread_input"
+names = ["s_gauge_tdata[26]", "s_gauge_tdata[27]", "s_gauge_tdata[28]", "s_gauge_tdata[29]", "s_gauge_tdata[30]",
+         "s_gauge_tdata[31]", "s_gauge_tdata[32]", "s_gauge_tdata[33]", "s_gauge_tdata[34]", "s_gauge_tdata[35]",
+         "s_gauge_tdata[36]", "s_gauge_tdata[37]", "s_gauge_tdata[38]", "s_gauge_tdata[39]", "s_gauge_tdata[40]",
+         "s_gauge_tdata[41]", "s_gauge_tdata[42]", "s_gauge_tdata[43]", "s_gauge_tdata[44]", "s_gauge_tdata[45]",
+         "s_gauge_tdata[46]", "s_gauge_tdata[47]", "s_gauge_tdata[48]", "s_gauge_tdata[49]", "s_gauge_tdata[50]",
+         "s_gauge_tdata[51]", "s_gauge_tdata[52]", "s_gauge_tdata[53]", "s_gauge_tdata[54]", "s_gauge_tdata[55]",
+         "s_gauge_tdata[56]", "s_gauge_tdata[57]", "s_gauge_tdata[58]", "s_gauge_tdata[59]", "s_gauge_tdata[60]",
+         "s_gauge_tdata[61]", "s_gauge_tdata[62]", "s_gauge_tdata[63]"]
+reason = "Gauge beat bits 63 to 26 are zero by the interface and carry nothing."
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
