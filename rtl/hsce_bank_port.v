@@ -13,6 +13,7 @@ module hsce_bank_port (
   input  wire [7:0]  write_address,     // already registered, shared by the banks
   input  wire [63:0] write_data,        // already registered, shared by the banks
   input  wire        write_frame_bit,   // frame of the writer's row
+  input  wire        link_frame_bit,    // frame being linked
 
   output reg  [7:0]  read_open,         // edge pixels not yet visited
   output wire [55:0] read_fields,       // direction and offset of each pixel
@@ -51,7 +52,8 @@ module hsce_bank_port (
   // in one cycle. The writer wins over a write-back, which then belongs to a row that no running trace
   // reads any more. The bank's frame tag turns with the first word of a row, so a read after it in the
   // same bank is known to be no longer of the old frame even where its own word is still the old one.
-  assign write_back = read_d & claim_d & !write_valid;
+  // Such a lost claim is not written back, or its visited bit would land in the next frame's row.
+  assign write_back = read_d & claim_d & !write_valid & (read_frame_bit == link_frame_bit);
   assign ram_enable = access_q | write_valid | write_back;
   assign ram_write = write_valid | write_back;
   assign ram_address = write_valid ? write_address : (write_back ? address_d : address_q);

@@ -20,6 +20,7 @@ module hsce_edge_map #(
   input  wire [7:0]                   wr_word,
   input  wire [63:0]                  wr_data,
   input  wire                         wr_frame_bit,
+  input  wire                         link_frame_bit,
 
   // the writer's bank as the grant sees it
   output reg                          writer_valid,
@@ -104,6 +105,7 @@ module hsce_edge_map #(
         .write_address  (write_address),
         .write_data     (write_data),
         .write_frame_bit(write_frame_bit),
+        .link_frame_bit (link_frame_bit),
         .read_open      (bank_open[b]),
         .read_fields    (bank_fields[b]),
         .read_frame_bit (bank_frame_bit[b]),

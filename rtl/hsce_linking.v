@@ -396,6 +396,7 @@ module hsce_linking #(
     .wr_word       (wr_word),
     .wr_data       (wr_data),
     .wr_frame_bit  (written_frame_bit),
+    .link_frame_bit(link_frame_bit),
     .writer_valid  (writer_valid),
     .writer_bank   (writer_bank),
     .bank_open     (bank_open),
