@@ -5,6 +5,8 @@ module hsce_choose (
   input  wire       first_step,        // seed or branch entry: no travel direction
   input  wire       early_east,        // the word east of the centre was read before the claim
   input  wire       early_west,        // the word west of the centre was read before the claim
+  input  wire [7:0] covered,           // neighbours that an earlier branch entry of the trace holds
+  input  wire       reread,            // a branch entry's pixel, read again without a claim
   // verilator lint_off UNUSEDSIGNAL
   input  wire [1:0] turn,              // turn record of the previous step
   // verilator lint_on UNUSEDSIGNAL
@@ -62,10 +64,11 @@ module hsce_choose (
   // A neighbour that touches the successor is left out, since the successor's claim, by whichever context
   // makes it, reads that neighbour's window as well. This holds only where the successor was seen open in
   // the claim's own access. Two contexts that each read the other's centre across a word boundary before
-  // claiming their own would otherwise leave a shared neighbour to each other.
+  // claiming their own would otherwise leave a shared neighbour to each other. A re-read leaves nothing
+  // to its successor, because that successor's claim may have left the same neighbour to this entry.
   wire       successor_east = (next_direction == 3'd7) | (next_direction == 3'd0) | (next_direction == 3'd1);
   wire       successor_west = (next_direction == 3'd3) | (next_direction == 3'd4) | (next_direction == 3'd5);
-  wire       successor_early = (early_east & successor_east) | (early_west & successor_west);
+  wire       successor_early = (early_east & successor_east) | (early_west & successor_west) | reread;
 
   always @(*) begin
     taken = 8'd0;
@@ -81,6 +84,6 @@ module hsce_choose (
     end
   end
 
-  assign others = |(open_neighbours & ~taken);
+  assign others = |(open_neighbours & ~taken & ~covered);
 
 endmodule

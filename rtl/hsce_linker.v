@@ -94,6 +94,9 @@ module hsce_linker #(
   reg  [11:0] pending_row [0:1];
   reg  [10:0] pending_column [0:1];
   reg  [6:0]  pending_field [0:1];
+  reg         cover_valid [0:1];         // pixel of the trace's last branch entry
+  reg  [11:0] cover_row [0:1];
+  reg  [10:0] cover_column [0:1];
 
   // Window rows hold the open pixels of the centre word in bits 8 to 1, with the last pixel of the word
   // before in bit 0 and the first of the word after in bit 9.
@@ -253,12 +256,41 @@ module hsce_linker #(
   wire        others;
   wire [1:0]  next_turn;
 
+  // A branch entry's re-read takes or pushes again every neighbour of its pixel that is still open, so a
+  // neighbour next to the pixel of the trace's last entry needs no entry of its own. Runs push their
+  // entries later from the emitter, so the rule is left to single steps.
+  reg  [7:0]  covered;
+
+  wire signed [12:0] cover_row_distance = $signed({1'b0, centre_row}) - $signed({1'b0, cover_row[chosen]});
+  wire signed [11:0] cover_column_distance = $signed({1'b0, centre_column}) - $signed({1'b0, cover_column[chosen]});
+
+  always @(*) begin
+    reg signed [12:0] row_offset;
+    reg signed [11:0] column_offset;
+    for (int d = 0; d < 8; d = d + 1) begin
+      row_offset = cover_row_distance;
+      column_offset = cover_column_distance;
+      if ((d == 1) | (d == 2) | (d == 3))
+        row_offset = row_offset + 13'sd1;
+      if ((d == 5) | (d == 6) | (d == 7))
+        row_offset = row_offset - 13'sd1;
+      if ((d == 7) | (d == 0) | (d == 1))
+        column_offset = column_offset + 12'sd1;
+      if ((d == 3) | (d == 4) | (d == 5))
+        column_offset = column_offset - 12'sd1;
+      covered[d] = cover_valid[chosen] & !run_step & (row_offset >= -13'sd1) & (row_offset <= 13'sd1)
+                 & (column_offset >= -12'sd1) & (column_offset <= 12'sd1);
+    end
+  end
+
   hsce_choose u_choose (
     .open_neighbours (neighbours),
     .direction       (centre_direction),
     .first_step      (first[chosen]),
     .early_east      (centre_claim & (centre_lane == 3'd7)),
     .early_west      (centre_claim & (centre_lane == 3'd0)),
+    .covered         (covered),
+    .reread          (!centre_claim),
     .turn            (turn[chosen]),
     .found           (found),
     .next_direction  (next_direction),
@@ -354,29 +386,38 @@ module hsce_linker #(
   // EMITTER OUTPUTS
   reg  [2:0]  emit_low;
   reg  [2:0]  emit_high;
-  reg  [2:0]  emit_branch_lane;
+  reg  [2:0]  emit_branch_low;
+  reg  [2:0]  emit_branch_high;
 
   always @(*) begin
     emit_low = 3'd0;
     emit_high = 3'd0;
-    emit_branch_lane = 3'd0;
+    emit_branch_low = 3'd0;
+    emit_branch_high = 3'd0;
     for (int k = 7; k >= 0; k = k - 1) begin
       if (emit_points[k])
         emit_low = k[2:0];
       if (emit_branches[k])
-        emit_branch_lane = k[2:0];
+        emit_branch_low = k[2:0];
     end
     for (int k = 0; k < 8; k = k + 1) begin
       if (emit_points[k])
         emit_high = k[2:0];
+      if (emit_branches[k])
+        emit_branch_high = k[2:0];
     end
   end
 
+  // The re-read of a run pixel's entry also finds the neighbours behind the next two pixels of the run,
+  // so their entries are dropped. Entries go from the run's first pixel on for that reason.
   wire [2:0]  emit_lane = emit_west ? emit_high : emit_low;
+  wire [2:0]  emit_branch_lane = emit_west ? emit_branch_high : emit_branch_low;
+  wire [9:0]  emit_span = 10'b0000000111 << emit_branch_lane;
   wire        emit_point = emit_active & (emit_points != 8'd0) & (!point_q | point_ready);
   wire        emit_branch = emit_active & (emit_branches != 8'd0) & (!branch_q | branch_ready)
                           & !(fire & push_branch);
   wire        emit_branch_full = emit_branch & !branch_room;
+  wire [7:0]  emit_branch_done = !emit_branch ? 8'd0 : (emit_west ? emit_span[9:2] : emit_span[7:0]);
 
   assign contour_open = fire & seed_won;
   assign truncation = (fire & (branch_full | park_full | gone)) | emit_branch_full;
@@ -477,6 +518,7 @@ module hsce_linker #(
       for (int c = 0; c < 2; c = c + 1) begin
         state[c] <= IDLE;
         pending_valid[c] <= 1'b0;
+        cover_valid[c] <= 1'b0;
       end
     end else begin
 
@@ -552,6 +594,11 @@ module hsce_linker #(
           segment_first[chosen] <= 1'b0;
         end
         contour[chosen] <= trace_contour;
+        if (push_branch | (push_park & park_pixel)) begin
+          cover_valid[chosen] <= 1'b1;
+          cover_row[chosen] <= centre_row;
+          cover_column[chosen] <= last_column;
+        end
         if (go_on) begin
           state[chosen] <= choose_request ? FLIGHT : WAIT;
           row[chosen] <= next_row;
@@ -587,10 +634,9 @@ module hsce_linker #(
       end else if (emit_active) begin
         if (emit_point)
           emit_points[emit_lane] <= 1'b0;
-        if (emit_branch)
-          emit_branches[emit_branch_lane] <= 1'b0;
+        emit_branches <= emit_branches & ~emit_branch_done;
         if (((emit_points & ~(emit_point ? (8'd1 << emit_lane) : 8'd0)) == 8'd0)
-            & ((emit_branches & ~(emit_branch ? (8'd1 << emit_branch_lane) : 8'd0)) == 8'd0))
+            & ((emit_branches & ~emit_branch_done) == 8'd0))
           emit_active <= 1'b0;
       end
 
@@ -666,6 +712,7 @@ module hsce_linker #(
         turn[task_context] <= task_turn;
         segment_first[task_context] <= 1'b1;
         pending_valid[task_context] <= 1'b0;
+        cover_valid[task_context] <= 1'b0;
       end
     end
   end
