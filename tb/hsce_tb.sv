@@ -1197,13 +1197,15 @@ module hsce_tb;
 
   // GAUGE DRIVER
   int gauge_gap_percent = 0;
-  int gauge_delay_cycles = 0;
+  int gauge_delay_cycles = 0;               // before the first list that play() sends
+
+  bit gauge_list_first = 1'b0;
 
   task automatic send_gauges(input int id);
     int unsigned epoch;
     logic [64:0] beat;
     epoch = core_epoch;
-    if (gauge_delay_cycles > 0)
+    if (gauge_delay_cycles > 0 && gauge_list_first)
       repeat (gauge_delay_cycles) @(posedge clk);
     for (int i = 0; i < case_gauge_count[id]; i++) begin
       beat = gauge_beats[case_gauge_first[id] + i];
@@ -2219,6 +2221,7 @@ module hsce_tb;
     foreach (ids[i]) begin
       if (epoch != core_epoch)
         break;
+      gauge_list_first = i == 0;
       send_gauges(ids[i]);
     end
     drivers_active--;
@@ -2411,7 +2414,7 @@ module hsce_tb;
     // Short frames close at the input while the first waits for its list, and each record still counts only
     // the errors from the previous closing beat to its own
     scenario = "four frames closed behind a late gauge list";
-    gauge_delay_cycles = 8000;
+    gauge_delay_cycles = 10000;
     add_case("single_frame");
     add_blank_after(2, 1'b0, 0);
     add_blank_after(3, 1'b0, 0);
