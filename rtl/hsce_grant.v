@@ -79,14 +79,18 @@ module hsce_grant #(
 
   // GRANT
   // Every position of the top has its own greedy pass in priority order, and the current top picks one.
+  // The top keeps its window's banks out of its pass even when it is refused, so that the requesters
+  // below cannot take them from it cycle after cycle.
   always @(*) begin
     for (int r = 0; r < REQUESTERS; r = r + 1) begin
       chain[r] = {REQUESTERS{1'b0}};
       for (int k = 0; k < REQUESTERS; k = k + 1) begin
         reg ok;
+        reg holder;
         ok = valid[(r + k) % REQUESTERS] & free[(r + k) % REQUESTERS];
         for (int m = 0; m < k; m = m + 1) begin
-          if (chain[r][(r + m) % REQUESTERS] & conflict[(r + m) % REQUESTERS][(r + k) % REQUESTERS])
+          holder = (m == 0) ? valid[r] : chain[r][(r + m) % REQUESTERS];
+          if (holder & conflict[(r + m) % REQUESTERS][(r + k) % REQUESTERS])
             ok = 1'b0;
         end
         chain[r][(r + k) % REQUESTERS] = ok;
