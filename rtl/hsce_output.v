@@ -57,13 +57,14 @@ module hsce_output #(
 
   // CLOCK GATE
   reg  [N_LINKERS-1:0] slot_valid;
+  reg  [N_LINKERS-1:0] spare_valid;
   reg  [1:0]           phase;
   reg                  link_seen;
   reg                  merge_valid;
   reg                  skid_valid;
   wire                 gated_clk;
 
-  wire busy = (|point_valid) | (|slot_valid) | merge_valid | skid_valid | m_rec_tvalid
+  wire busy = (|point_valid) | (|slot_valid) | (|spare_valid) | merge_valid | skid_valid | m_rec_tvalid
               | epe_point_valid | epe_frame_done | (|phase) | link_seen | link_done
               | (|input_error) | input_frame_closed | frame_released;
 
@@ -131,8 +132,16 @@ module hsce_output #(
   end
 
   // POINT SLOTS
+  // Each engine has a slot and a spare behind it, so that its registered ready stays high while it sends a
+  // point every cycle.
   reg  [N_LINKERS-1:0][63:0] slot_data;
+  reg  [N_LINKERS-1:0][63:0] spare_data;
   wire [N_LINKERS-1:0]       slot_push = point_valid & point_ready;
+  wire [N_LINKERS-1:0]       slot_pop;
+  wire [N_LINKERS-1:0]       slot_open = ~slot_valid | slot_pop;
+  wire [N_LINKERS-1:0]       slot_valid_next = (slot_valid & ~slot_pop) | spare_valid | slot_push;
+  wire [N_LINKERS-1:0]       spare_fill = slot_push & (spare_valid | ~slot_open);
+  wire [N_LINKERS-1:0]       spare_valid_next = (spare_valid & ~slot_open) | spare_fill;
 
   // ROTATING PRIORITY
   // The lowest valid slot above the last grant wins, else the lowest valid one.
@@ -169,6 +178,9 @@ module hsce_output #(
   wire merge_open = !merge_valid || merge_taken;
   wire merge_joins = merge_valid && !merge_taken && merge_point && !merge_pair;
   wire pop = phase == POINTS && found && epe_point_ready && (merge_open || merge_joins);
+
+  assign slot_pop = grant & {N_LINKERS{pop}};
+
   wire gauge_take = gauge_valid && gauge_ready;
   wire close_now = phase == CLOSE && merge_open;
 
@@ -222,11 +234,13 @@ module hsce_output #(
   always @(posedge gated_clk) begin
     if (core_reset) begin
       slot_valid <= {N_LINKERS{1'b0}};
+      spare_valid <= {N_LINKERS{1'b0}};
       point_ready <= {N_LINKERS{1'b1}};
       last_grant <= GRANT_BITS'(N_LINKERS - 1);
     end else begin
-      slot_valid <= (slot_valid & ~(grant & {N_LINKERS{pop}})) | slot_push;
-      point_ready <= ~((slot_valid & ~(grant & {N_LINKERS{pop}})) | slot_push);
+      slot_valid <= slot_valid_next;
+      spare_valid <= spare_valid_next;
+      point_ready <= ~(slot_valid_next & spare_valid_next);
       for (i = 0; i < N_LINKERS; i = i + 1) begin
         if (grant[i] && pop)
           last_grant <= GRANT_BITS'(i);
@@ -236,8 +250,12 @@ module hsce_output #(
 
   always @(posedge gated_clk) begin
     for (i = 0; i < N_LINKERS; i = i + 1) begin
-      if (slot_push[i])
+      if (slot_open[i] & spare_valid[i])
+        slot_data[i] <= spare_data[i];
+      else if (slot_open[i] & slot_push[i])
         slot_data[i] <= point_data[i];
+      if (spare_fill[i])
+        spare_data[i] <= point_data[i];
     end
   end
 
@@ -257,7 +275,7 @@ module hsce_output #(
   end
 
   // FRAME SEQUENCE
-  wire points_done = phase == POINTS && link_seen && !(|point_valid) && !(|slot_valid)
+  wire points_done = phase == POINTS && link_seen && !(|point_valid) && !(|slot_valid) && !(|spare_valid)
                      && !epe_point_valid;
 
   assign epe_frame_bit = frame_bit;
