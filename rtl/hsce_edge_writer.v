@@ -82,10 +82,19 @@ module hsce_edge_writer (
   wire [7:0] seed_bits = head_strong & ~(above_left | above | above_right);
   wire [15:0] seed_mask = {seed_bits, seed_low};
 
+  // A run of seeds along a row files entries for its first two groups only.
+  // The trace from the run's start claims the rest of it, so an edge along a
+  // row would otherwise fill the seed ring with groups already visited.
+  reg  run_carry;                        // seed in the last pixel of the group before
+  reg  run_long;                         // the group before continued a run from its west
+  wire run_enters = run_carry & seed_mask[0];
+  wire run_only = (seed_mask[15:1] & ~seed_mask[14:0]) == 15'd0;
+  wire run_inside = run_long & run_enters & run_only;
+
   // A new entry waits for an empty seed register, which keeps seed_ready out of
   // the pop. Entries come at most every other beat, so this costs no cycle
   // while seed_ready stays high.
-  wire seed_due = ~head_marker & head_beat[0] & (seed_mask != 16'd0);
+  wire seed_due = ~head_marker & head_beat[0] & (seed_mask != 16'd0) & ~run_inside;
   wire seed_room = ~seed_valid;
 
   // POP
@@ -128,6 +137,16 @@ module hsce_edge_writer (
   always @(posedge gated_clk) begin
     if (write_word & ~head_beat[0])
       seed_low <= seed_bits;
+  end
+
+  always @(posedge gated_clk) begin
+    if (core_reset) begin
+      run_carry <= 1'b0;
+      run_long <= 1'b0;
+    end else if (write_word & head_beat[0]) begin
+      run_carry <= seed_bits[7];
+      run_long <= run_enters;
+    end
   end
 
   always @(posedge gated_clk) begin
