@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed from the requirements and the plan alone, before any design work, and again later
-from the plan. Row S7 was found later, by working a case through the design as built. Each row gives the
+from the plan. Rows S7 and S8 were found later, by working cases through the design as built. Each row gives the
 failing case, its severity, the fix now in the specification or the reason for none, and the bench run or
 check that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -105,8 +105,10 @@ Second review
      - Horizontal edges every eight rows put every step of all contexts on one bank, which cannot serve
        eight pixels a cycle.
      - high
-     - One access claims the straight run inside the fetched word. Still open: the density run measured
-       5,547 pixels per thousand cycles (run r06).
+     - One access claims the straight run inside the fetched word. A run of seeds along a row files seed
+       entries for its first two groups only, so one context traces the edge on its own banks, and each
+       engine's point slot has a spare, so that context sends a point every cycle. The density run holds
+       8,000 pixels per thousand cycles (run r07).
      - ``+test=density``
    * - S5
      - The EPE unit had no structure to match one point a cycle against its gauges.
@@ -127,3 +129,10 @@ Second review
      - high
      - None yet. Open.
      - ``+test=workload`` (``speckle`` case)
+   * - S8
+     - At the density limit with six engines, three edge pixels in 16, the linked pixels need 1.5 point
+       records a cycle. The merger takes one point a cycle from the engines' slots, and the EPE unit's point
+       queue takes one a cycle, so such a frame falls behind its input by a third.
+     - high
+     - None yet. Open.
+     - no run yet (the density run is at one edge pixel in eight)

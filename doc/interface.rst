@@ -239,6 +239,13 @@ Seeds
    A strong pixel none of whose three neighbours in the row above is strong is a seed. Every strong pixel
    is joined to a seed by strong pixels, so seeding only these changes nothing in the linked set.
 
+   Not every seed starts a trace, since a run of seeds along a row is claimed by the trace from its first
+   seed. Seeds are taken in 16-pixel groups (columns 16 *g* to 16 *g* + 15). Within a group, a seed whose
+   west neighbour is a seed not yet visited starts no trace. A group whose seeds form one run from its
+   first column, where that run continues from the group before and the group before also began with a
+   run continued from its own predecessor, starts no trace at all. A horizontal edge therefore starts at
+   most two traces.
+
 Traces
    A context traces from a seed, or from a branch entry, one pixel a step. Each step claims its centre pixel.
    A claim that finds the pixel already visited ends the trace. Travel directions are numbered 0 to 7 as

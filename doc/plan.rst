@@ -311,10 +311,18 @@ Linker capacity
 
 Output
    An isolated pixel is one step and one 64-bit record, and two records share a beat, so one contour a cycle
-   uses half the steps and half the output.
+   uses half the steps and half the output. Each engine's port into the merger has two slots behind a
+   registered ready, so a single trace can send a point every cycle. The merger and the EPE unit take one
+   point a cycle, which covers an edge density of one in eight but not the 1.5 points a cycle of the full
+   limit with six engines (review S8).
 
 Queues
-   The seed rule leaves one seed for each vertical contour. A vertical grating at the limit (256 contours)
+   The seed rule leaves one seed for each vertical contour. Along a row every pixel of a strong edge is a
+   seed, so the writer files entries only for the first two 16-pixel groups of a run of seeds, and a
+   horizontal edge takes two entries rather than 128. Seeds wait eight rows, so 128 entries an edge row
+   would fill the 160-entry seed ring at an edge every eight rows. One context then traces the edge at about
+   0.5 points a cycle, so a 2,042-pixel edge takes about 16 rows, within the 19 rows before the writer needs
+   the edge's banks again. A vertical grating at the limit (256 contours)
    parks and wakes each contour once every eight rows, 0.25 accesses a cycle on the park ring, and at most
    256 parked traces, which is the park macro's depth.
 

@@ -87,3 +87,13 @@ corner for hold, with ideal clocks before the clock tree. A dash means the stage
      - -
      - -
      - ``r06_bench_rows_guarded.rst``
+   * - r07 bench, horizontal density
+     - 767245d
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r07_bench_density.rst``
