@@ -109,7 +109,7 @@ once high, holds its data until taken.
      - a copy of each point as it leaves; the frame's points are all sent
    * - EPE, output
      - ``gauge_valid``, ``gauge_beat[127:0]``; ``gauge_ready`` back; ``gauge_done``,
-       ``gauge_errors[7:0]``, ``gauges_accepted[8:0]``
+       ``gauge_errors[15:0]``, ``gauges_accepted[8:0]``
      - gauge result beats in gauge order, then the pulse that ends them
    * - output, config
      - ``status_update``, ``status_frames``, ``status_contours``, ``status_truncations``,

@@ -249,7 +249,7 @@ module hsce #(
   wire [127:0] gauge_beat;
   wire         gauge_ready;
   wire         gauge_done;
-  wire [7:0]   gauge_errors;
+  wire [15:0]  gauge_errors;
   wire [8:0]   gauges_accepted;
 
   hsce_epe u_epe (

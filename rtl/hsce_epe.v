@@ -22,7 +22,7 @@ module hsce_epe (
   output wire [127:0]     gauge_beat,
   input  wire             gauge_ready,
   output reg              gauge_done,
-  output wire [7:0]       gauge_errors,
+  output wire [15:0]      gauge_errors,
   output wire [8:0]       gauges_accepted
 );
 
@@ -97,7 +97,7 @@ module hsce_epe (
   reg              meas_bit;
   reg  [1:0]       list_complete;
   reg  [1:0][8:0]  list_count;
-  reg  [1:0][7:0]  list_errors;
+  reg  [1:0][15:0] list_errors;
   reg  [1:0][63:0] row_present;
   wire             release_list;
   wire [1:0]       held_next = held_lists + {1'b0, port_take && port_last} - {1'b0, release_list};
@@ -123,7 +123,7 @@ module hsce_epe (
   // LOADER
   reg         load_state;
   reg  [8:0]  load_count;
-  reg  [7:0]  load_errors;
+  reg  [15:0] load_errors;
   reg  [10:0] last_tile;
   reg         row_open;
   reg  [5:0]  row_number;
@@ -196,15 +196,15 @@ module hsce_epe (
       load_state <= LOAD;
       load_bit <= 1'b0;
       load_count <= 9'd0;
-      load_errors <= 8'd0;
+      load_errors <= 16'd0;
       row_open <= 1'b0;
       even_waiting <= 1'b0;
       pair_pending <= 1'b0;
     end else if (queue_pop) begin
       if (head_last)
         load_state <= FINISH;
-      if (head_error && load_errors != 8'hFF)
-        load_errors <= load_errors + 8'd1;
+      if (head_error && load_errors != 16'hFFFF)
+        load_errors <= load_errors + 16'd1;
       if (head_accept) begin
         load_count <= load_count + 9'd1;
         even_waiting <= !load_count[0];
@@ -223,7 +223,7 @@ module hsce_epe (
       load_state <= LOAD;
       load_bit <= !load_bit;
       load_count <= 9'd0;
-      load_errors <= 8'd0;
+      load_errors <= 16'd0;
     end
   end
 

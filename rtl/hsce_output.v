@@ -23,7 +23,7 @@ module hsce_output #(
   input  wire [127:0]               gauge_beat,
   output wire                       gauge_ready,
   input  wire                       gauge_done,
-  input  wire [7:0]                 gauge_errors,
+  input  wire [15:0]                gauge_errors,
   input  wire [8:0]                 gauges_accepted,
   input  wire [1:0]                 input_error,
   input  wire                       input_frame_closed,
@@ -191,15 +191,16 @@ module hsce_output #(
   reg [15:0] frame_contours;
   reg [15:0] frame_truncations;
   reg [23:0] frame_points;
-  reg [7:0]  frame_gauge_errors;
+  reg [15:0] frame_gauge_errors;
   reg [8:0]  frame_gauges;
 
   reg         counts_restart;
   wire [15:0] frame_number = counts_restart ? 16'd0 : status_frames;
   wire [7:0]  frame_input_errors;
+  wire [7:0]  frame_gauge_field = (|frame_gauge_errors[15:8]) ? 8'hFF : frame_gauge_errors[7:0];
   wire [63:0] end_low = {2'b11, 1'b0, frame_bit, frame_number, frame_contours, frame_truncations,
                          frame_input_errors, 4'd0};
-  wire [63:0] end_high = {23'd0, frame_gauges, frame_gauge_errors, frame_points};
+  wire [63:0] end_high = {23'd0, frame_gauges, frame_gauge_field, frame_points};
 
   always @(posedge gated_clk) begin
     if (core_reset) begin
@@ -287,7 +288,7 @@ module hsce_output #(
       frame_bit <= 1'b0;
       frame_contours <= 16'd0;
       frame_truncations <= 16'd0;
-      frame_gauge_errors <= 8'd0;
+      frame_gauge_errors <= 16'd0;
       frame_gauges <= 9'd0;
       epe_frame_done <= 1'b0;
       frame_released <= 1'b0;
@@ -341,46 +342,46 @@ module hsce_output #(
 
   // INPUT ERRORS
   // Errors up to and including a frame's closing beat at the input belong to
-  // that frame. Each closed frame's count waits here for its frame-end record.
-  // Two closed frames can wait, the one being linked and the next; a third
-  // merges into the second.
-  reg  [7:0]      open_errors;
-  reg  [1:0][7:0] closed_errors;
-  reg  [1:0]      closed_count;
-  reg  [15:0]     total_input_errors;
-  wire [8:0]      open_sum = {1'b0, open_errors} + {7'd0, input_error};
-  wire [7:0]      open_total = open_sum[8] ? 8'hFF : open_sum[7:0];
-  wire [8:0]      merged_sum = {1'b0, closed_errors[1]} + {1'b0, open_total};
-  wire [16:0]     total_error_sum = {1'b0, total_input_errors} + {15'd0, input_error};
-  wire            closed_pop = close_now && closed_count != 2'd0;
+  // that frame. Each closed frame's count waits here, oldest first, for its
+  // frame-end record. Five can wait: the frame being sent, the next one
+  // written, one whose no-edge rows the writer may not start yet, and two more
+  // whose markers fill the writer's queue. Only frames of one to three rows
+  // queue this deep, because a longer frame is held at its first edge row until
+  // a configuration copy is free.
+  localparam WAITING = 5;
+
+  reg  [7:0]              open_errors;
+  reg  [WAITING-1:0][7:0] closed_errors;
+  reg  [2:0]              closed_count;
+  reg  [15:0]             total_input_errors;
+  wire [8:0]              open_sum = {1'b0, open_errors} + {7'd0, input_error};
+  wire [7:0]              open_total = open_sum[8] ? 8'hFF : open_sum[7:0];
+  wire [16:0]             total_error_sum = {1'b0, total_input_errors} + {15'd0, input_error};
+  wire                    closed_pop = close_now && closed_count != 3'd0;
+  wire [2:0]              closed_slot = closed_count - {2'd0, closed_pop};
+  wire [WAITING-1:0][7:0] closed_shifted = {closed_errors[WAITING-1], closed_errors[WAITING-1:1]};
+  integer                 w;
 
   assign frame_input_errors = closed_errors[0];
 
   always @(posedge gated_clk) begin
     if (core_reset) begin
       open_errors <= 8'd0;
-      closed_count <= 2'd0;
+      closed_count <= 3'd0;
       total_input_errors <= 16'd0;
     end else begin
       total_input_errors <= total_error_sum[16] ? 16'hFFFF : total_error_sum[15:0];
       open_errors <= input_frame_closed ? 8'd0 : open_total;
-      if (input_frame_closed && !closed_pop && closed_count != 2'd2)
-        closed_count <= closed_count + 2'd1;
-      else if (closed_pop && !input_frame_closed)
-        closed_count <= closed_count - 2'd1;
+      closed_count <= closed_slot + {2'd0, input_frame_closed};
     end
   end
 
   always @(posedge gated_clk) begin
-    if (closed_pop)
-      closed_errors[0] <= closed_errors[1];
-    if (input_frame_closed) begin
-      if (closed_count == 2'd0 || (closed_count == 2'd1 && closed_pop))
-        closed_errors[0] <= open_total;
-      else if (closed_count == 2'd2 && !closed_pop)
-        closed_errors[1] <= merged_sum[8] ? 8'hFF : merged_sum[7:0];
-      else
-        closed_errors[1] <= open_total;
+    for (w = 0; w < WAITING; w = w + 1) begin
+      if (input_frame_closed && closed_slot == w[2:0])
+        closed_errors[w] <= open_total;
+      else if (closed_pop)
+        closed_errors[w] <= closed_shifted[w];
     end
   end
 
@@ -389,7 +390,7 @@ module hsce_output #(
   // is not cleared by it, so that a record already sent always reaches the status registers. The counts
   // behind it restart from the next frame after a reset.
   wire [15:0] gauge_errors_before = counts_restart ? 16'd0 : status_gauge_errors;
-  wire [16:0] gauge_error_sum = {1'b0, gauge_errors_before} + {9'd0, frame_gauge_errors};
+  wire [16:0] gauge_error_sum = {1'b0, gauge_errors_before} + {1'b0, frame_gauge_errors};
 
   assign status_update = frame_sent;
 
