@@ -30,6 +30,29 @@ proc place {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
+# The regfile's supply pins on M4 start 24 nm inside its signal pins. Where an M5 track passed over the pin
+# column, the router dropped vias onto the pins whose M4 landing reached those supply pins and shorted them, so
+# the pin column is moved midway between two M5 tracks.
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$track_grid getGridPatternX 0] ::track_origin ::track_count ::track_step
+
+proc place_between_tracks {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    set master [$inst getMaster]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} break
+    }
+    set pin [$mterm getBBox]
+    set pin_center [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {$orient eq "MY"} { set pin_center [expr {[$master getWidth] - $pin_center}] }
+    lassign [$inst getLocation] placed_x placed_y
+    set offset [expr {($placed_x + $pin_center - $::track_origin - $::track_step / 2) % $::track_step}]
+    if {$offset > $::track_step / 2} { set offset [expr {$offset - $::track_step}] }
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$placed_x - $offset}] $placed_y
+    $inst setPlacementStatus FIRM
+}
+
 proc expect {found count what} {
     if {[dict size $found] != $count} {
         utl::error FLW 910 "Expected $count $what, found [dict size $found]."
@@ -37,7 +60,10 @@ proc expect {found count what} {
 }
 
 # An 11 um pin channel leaves room for the bank ports and for about five hold buffers on each macro input.
+# Stacked macros stand 1 um apart, because the router could not reach the lowest pin of the upper one beside the
+# obstruction of the lower one.
 set channel 11.0
+set stack_gap 1.0
 lassign [size_of fakeram_256x128] row_width row_height
 lassign [size_of fakeram_256x64] bank_width bank_height
 lassign [size_of fakeram7_256x32] queue_width queue_height
@@ -54,7 +80,7 @@ set line_buffers [concat [dict values $image] [dict values $gradient]]
 foreach inst $line_buffers slot {0 1 2 3 4 5 6 7} {
     set column [expr {$slot % 4}]
     set x [expr {$core_west + ($column / 2) * (2 * $row_width + $channel) + ($column % 2) * ($row_width + $channel)}]
-    set y [expr {$core_north - (1 + $slot / 4) * $row_height}]
+    set y [expr {$core_north - (1 + $slot / 4) * $row_height - ($slot / 4) * $stack_gap}]
     place $inst $x $y [expr {$column % 2 ? "R0" : "MY"}]
 }
 set line_buffer_east [expr {$core_west + 2 * $pair_width}]
@@ -66,7 +92,7 @@ set queues [dict create 0 [dict get [find_macros fakeram7_256x32 u_seed_queue] 0
                         1 [dict get [find_macros fakeram7_256x32 u_park_queue] 0]]
 set middle [expr {($core_south + $core_north) / 2}]
 place [dict get $queues 0] $line_buffer_east [expr {$middle}] MY
-place [dict get $queues 1] $line_buffer_east [expr {$middle - $queue_height}] MY
+place [dict get $queues 1] $line_buffer_east [expr {$middle - $queue_height - $stack_gap}] MY
 
 # EDGE-MAP ARRAY
 # Two halves of eight two-bank stacks, south and north of the linker spine. Each facing pair puts a mirrored
@@ -76,7 +102,7 @@ set banks [find_macros fakeram_256x64 {u_edge_map\..*bank_g}]
 expect $banks 32 "edge-map banks"
 set array_west [expr {$line_buffer_east + $queue_width + $channel}]
 set array_east [expr {$array_west + 4 * $pair_width}]
-set spine [expr {$core_north - $core_south - 4 * $bank_height}]
+set spine [expr {$core_north - $core_south - 4 * $bank_height - 2 * $stack_gap}]
 if {$spine < 46.0} {
     utl::error FLW 911 "The linker spine is [format %.1f $spine] um high, below 46 um."
 }
@@ -89,9 +115,9 @@ dict for {bank inst} $banks {
     if {$half} { set stack [expr {7 - $stack}] }
     set x [expr {$array_west + ($stack / 2) * $pair_width + ($stack % 2) * ($bank_width + $channel)}]
     if {$half} {
-        set y [expr {$core_north - (2 - $bank % 2) * $bank_height}]
+        set y [expr {$core_north - (2 - $bank % 2) * $bank_height - (1 - $bank % 2) * $stack_gap}]
     } else {
-        set y [expr {$core_south + ($bank % 2) * $bank_height}]
+        set y [expr {$core_south + ($bank % 2) * ($bank_height + $stack_gap)}]
     }
     place $inst $x $y [expr {$stack % 2 ? "R0" : "MY"}]
 }
@@ -106,10 +132,10 @@ expect $stats 2 "statistics macros"
 set epe_west [expr {$array_east + $channel / 2}]
 place [dict get $gauges 0] $epe_west $core_south MY
 place [dict get $gauges 1] [expr {$epe_west + $bank_width + $channel}] $core_south R0
-set stats_south [expr {$core_south + $bank_height}]
+set stats_south [expr {$core_south + $bank_height + $stack_gap}]
 set epe_channel [expr {$epe_west + $bank_width}]
-place [dict get $stats 0] [expr {$epe_channel - $stats_width}] $stats_south MY
-place [dict get $stats 1] [expr {$epe_channel + $channel}] $stats_south R0
+place_between_tracks [dict get $stats 0] [expr {$epe_channel - $stats_width}] $stats_south MY
+place_between_tracks [dict get $stats 1] [expr {$epe_channel + $channel}] $stats_south R0
 if {$epe_west + $pair_width > $core_east - 20.0} {
     utl::error FLW 913 "The EPE macros leave under 20 um for the output merger at the east edge."
 }
