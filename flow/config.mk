@@ -46,6 +46,30 @@ export IO_PLACER_V = M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+export PRE_GLOBAL_PLACE_TCL = $(HSCE_ROOT)/flow/place_spine.tcl
+export POST_GLOBAL_PLACE_TCL = $(HSCE_ROOT)/flow/place_spine_end.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HSCE_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(HSCE_ROOT)/flow/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(HSCE_ROOT)/flow/write_placement.tcl
+
+# CLOCK TREE
+# Timing is repaired in our own step after the tree, once the constraints have been read again against it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(HSCE_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(HSCE_ROOT)/flow/cts_repair.tcl
+export HSCE_SDC = $(HSCE_ROOT)/constraints/flow.sdc
+# Hold is repaired 15 ps beyond its checks, which covers the difference between estimated and extracted wires
+# at the SRAM inputs.
+export HOLD_SLACK_MARGIN = 15
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(HSCE_ROOT)/flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HSCE_ROOT)/flow/global_route.tcl
+
+# DETAILED ROUTE
+export POST_FILLCELL_TCL = $(HSCE_ROOT)/flow/write_route.tcl
+
+# FINISHING
+# M8 and M9 carry only the power mesh, and the platform gives them no resistance.
+export PRE_FINAL_REPORT_TCL = $(HSCE_ROOT)/flow/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(HSCE_ROOT)/flow/final_timing.tcl

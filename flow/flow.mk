@@ -1,15 +1,53 @@
 HSCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HSCE_BUILD ?= $(HSCE_ROOT)/build/hsce
 HSCE_RESULTS = $(HSCE_BUILD)/results/asap7/hsce/base
+HSCE_REPORTS = $(HSCE_BUILD)/reports/asap7/hsce/base
+HSCE_LOGS = $(HSCE_BUILD)/logs/asap7/hsce/base
 HSCE_SYNTH = $(HSCE_BUILD)/synth
+HSCE_STAMPS = $(HSCE_BUILD)/stamps
 RTL_FILES ?= $(sort $(wildcard $(HSCE_ROOT)/rtl/*.v $(HSCE_ROOT)/rtl/*.sv))
+FLOW_FILES = $(addprefix $(HSCE_ROOT)/flow/,$(1))
 
-.PHONY: synth floorplan place place-timing feed-points
+.PHONY: synth floorplan place place-timing cts grt route final gds feed-points stage-times FORCE
+
+# STAMPS
+# A stage runs again when the content of its inputs changes, whatever their dates. Its stamp holds the checksums
+# of its files by name, of its own settings in config.mk and of the stamp of the stage before it, and is rewritten
+# only when these differ. Each stage runs the stock flow's steps without their own date checks.
+define write_stamp
+	@mkdir -p $(HSCE_STAMPS)
+	@{ sha256sum $(1) | sed 's|  .*/|  |' && awk -v stage=$(2) -f $(HSCE_ROOT)/flow/settings.awk $(HSCE_ROOT)/flow/config.mk | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(2) changed"; fi
+endef
+
+$(HSCE_STAMPS)/synth.sha256: FORCE
+	$(call write_stamp,$(RTL_FILES) $(HSCE_ROOT)/tools/synth.tcl $(HSCE_ROOT)/tools/tools.mk \
+	  $(wildcard $(HSCE_ROOT)/constraints/*.sdc),synth)
+
+$(HSCE_STAMPS)/floorplan.sha256: $(HSCE_STAMPS)/synth.sha256 FORCE
+	$(call write_stamp,$< $(call FLOW_FILES,settings.awk dont_use.tcl floorplan.tcl scan_swap.tcl pins.tcl macros.tcl \
+	  tapcell.tcl pdn.tcl write_floorplan.tcl),floorplan)
+
+$(HSCE_STAMPS)/place.sha256: $(HSCE_STAMPS)/floorplan.sha256 FORCE
+	$(call write_stamp,$< $(call FLOW_FILES,place_spine.tcl place_spine_end.tcl scan_stitch.tcl repair_place.tcl \
+	  write_placement.tcl),place)
+
+$(HSCE_STAMPS)/cts.sha256: $(HSCE_STAMPS)/place.sha256 FORCE
+	$(call write_stamp,$< $(call FLOW_FILES,cts_prepare.tcl cts_repair.tcl),cts)
+
+$(HSCE_STAMPS)/grt.sha256: $(HSCE_STAMPS)/cts.sha256 FORCE
+	$(call write_stamp,$< $(call FLOW_FILES,route_layers.tcl global_route.tcl),grt)
+
+$(HSCE_STAMPS)/route.sha256: $(HSCE_STAMPS)/grt.sha256 FORCE
+	$(call write_stamp,$< $(call FLOW_FILES,write_route.tcl),route)
+
+$(HSCE_STAMPS)/final.sha256: $(HSCE_STAMPS)/route.sha256 FORCE
+	$(call write_stamp,$< $(call FLOW_FILES,final_layers.tcl final_timing.tcl),final)
 
 # SYNTHESIS
 synth: $(HSCE_RESULTS)/1_2_yosys.v
 
-$(HSCE_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(HSCE_ROOT)/tools/synth.tcl $(wildcard $(HSCE_ROOT)/constraints/*.sdc)
+$(HSCE_RESULTS)/1_2_yosys.v: $(HSCE_STAMPS)/synth.sha256
 	mkdir -p $(HSCE_RESULTS) $(HSCE_SYNTH)
 	rm -rf $(HSCE_SYNTH)/stages
 	$(SYNTHESIZE) > $(HSCE_SYNTH)/synth.log 2>&1 || { tail -20 $(HSCE_SYNTH)/synth.log; exit 1; }
@@ -17,27 +55,63 @@ $(HSCE_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(HSCE_ROOT)/tools/synth.tcl $(wildcar
 	cp $(HSCE_SYNTH)/hsce.v $@
 	echo "source $(HSCE_ROOT)/constraints/flow.sdc" > $(HSCE_RESULTS)/1_2_yosys.sdc
 
-# FLOORPLAN AND PLACEMENT
-# The stock flow's make takes the netlist as made, so it would not see a change of ours. Each stage is run
-# again from its own start when its inputs change, and leaves a DEF.
-FLOORPLAN_INPUTS = $(addprefix $(HSCE_ROOT)/flow/,config.mk dont_use.tcl floorplan.tcl scan_swap.tcl pins.tcl macros.tcl tapcell.tcl \
-  pdn.tcl write_floorplan.tcl)
-PLACE_INPUTS = $(addprefix $(HSCE_ROOT)/flow/,scan_stitch.tcl pins.tcl repair_place.tcl write_placement.tcl)
+# LAYOUT STAGES
+# Each stage removes what it and the later stages wrote, runs, and leaves its database and, where others read
+# it, a DEF. A stage that changed is run again from its own start on the saved database of the one before.
+FLOORPLAN_RESULTS = results/1_synth.* results/2_* reports/2_*
+PLACE_RESULTS = results/3_* reports/3_* reports/scan_chains.txt
+CTS_RESULTS = results/4_* reports/4_*
+GRT_RESULTS = results/5_1_* results/route.guide reports/5_global_route.rpt reports/congestion* reports/grt_*
+ROUTE_RESULTS = results/5_2_* results/5_3_* results/5_route.* reports/5_route_drc* reports/drt_*
+FINAL_RESULTS = results/6_* reports/6_* reports/VDD.rpt reports/VSS.rpt
+clear_results = rm -f $(subst results/,$(HSCE_RESULTS)/,$(subst reports/,$(HSCE_REPORTS)/,\
+  $(foreach stage,$(1),$($(stage)_RESULTS))))
 
 floorplan: $(HSCE_RESULTS)/2_floorplan.def
 
-$(HSCE_RESULTS)/2_floorplan.def: $(HSCE_RESULTS)/1_2_yosys.v $(FLOORPLAN_INPUTS)
-	rm -f $(HSCE_RESULTS)/1_synth.* $(HSCE_RESULTS)/2_* $(HSCE_RESULTS)/3_*
-	$(FLOW_MAKE) floorplan
+$(HSCE_RESULTS)/2_floorplan.def: $(HSCE_STAMPS)/floorplan.sha256 | $(HSCE_RESULTS)/1_2_yosys.v
+	$(call clear_results,FLOORPLAN PLACE CTS GRT ROUTE FINAL)
+	$(FLOW_MAKE) do-1_synth do-floorplan
 
 place: $(HSCE_RESULTS)/3_place.def
 
-$(HSCE_RESULTS)/3_place.def: $(HSCE_RESULTS)/2_floorplan.def $(PLACE_INPUTS)
-	rm -f $(HSCE_RESULTS)/3_*
-	$(FLOW_MAKE) place
+$(HSCE_RESULTS)/3_place.def: $(HSCE_STAMPS)/place.sha256 | $(HSCE_RESULTS)/2_floorplan.def
+	$(call clear_results,PLACE CTS GRT ROUTE FINAL)
+	$(FLOW_MAKE) do-place
 
 place-timing: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(HSCE_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+cts: $(HSCE_RESULTS)/4_cts.odb
+
+$(HSCE_RESULTS)/4_cts.odb: $(HSCE_STAMPS)/cts.sha256 | $(HSCE_RESULTS)/3_place.def
+	$(call clear_results,CTS GRT ROUTE FINAL)
+	$(FLOW_MAKE) do-cts
+
+grt: $(HSCE_RESULTS)/5_1_grt.odb
+
+$(HSCE_RESULTS)/5_1_grt.odb: $(HSCE_STAMPS)/grt.sha256 | $(HSCE_RESULTS)/4_cts.odb
+	$(call clear_results,GRT ROUTE FINAL)
+	$(FLOW_MAKE) do-5_1_grt
+
+# Detailed routing, antenna repair and fill cells.
+route: $(HSCE_RESULTS)/5_route.odb
+
+$(HSCE_RESULTS)/5_route.odb: $(HSCE_STAMPS)/route.sha256 | $(HSCE_RESULTS)/5_1_grt.odb
+	$(call clear_results,ROUTE FINAL)
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final report, with extraction and timing at both corners, then the merged GDS.
+final gds: $(HSCE_RESULTS)/6_final.gds
+
+$(HSCE_RESULTS)/6_final.gds: $(HSCE_STAMPS)/final.sha256 | $(HSCE_RESULTS)/5_route.odb
+	$(call clear_results,FINAL)
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
+
+# Wall time of each step of the last run, from the stock flow's logs.
+stage-times:
+	@grep -H "^Elapsed time" $(HSCE_LOGS)/*.log | sed 's|.*/||; s|\.log:Elapsed time: \([0-9:.]*\).*| \1|'
 
 # The grid check and the die's feed points for the sign-off configuration.
 feed-points: floorplan

@@ -1,0 +1,1 @@
+odb::dbBlockage_destroy $::spine_blockage
