@@ -5,10 +5,11 @@ HSCE_REPORTS = $(HSCE_BUILD)/reports/asap7/hsce/base
 HSCE_LOGS = $(HSCE_BUILD)/logs/asap7/hsce/base
 HSCE_SYNTH = $(HSCE_BUILD)/synth
 HSCE_STAMPS = $(HSCE_BUILD)/stamps
+HSCE_VIEWS = $(HSCE_BUILD)/views
 RTL_FILES ?= $(sort $(wildcard $(HSCE_ROOT)/rtl/*.v $(HSCE_ROOT)/rtl/*.sv))
 FLOW_FILES = $(addprefix $(HSCE_ROOT)/flow/,$(1))
 
-.PHONY: synth floorplan place place-timing cts grt route final gds feed-points stage-times FORCE
+.PHONY: synth floorplan place place-timing cts grt route final gds views feed-points stage-times FORCE
 
 # STAMPS
 # A stage runs again when the content of its inputs changes, whatever their dates. Its stamp holds the checksums
@@ -43,6 +44,9 @@ $(HSCE_STAMPS)/route.sha256: $(HSCE_STAMPS)/grt.sha256 FORCE
 
 $(HSCE_STAMPS)/final.sha256: $(HSCE_STAMPS)/route.sha256 FORCE
 	$(call write_stamp,$< $(call FLOW_FILES,final_layers.tcl final_timing.tcl),final)
+
+$(HSCE_STAMPS)/views.sha256: $(HSCE_STAMPS)/final.sha256 FORCE
+	$(call write_stamp,$< $(call FLOW_FILES,write_views.tcl write_sdc_view.tcl),views)
 
 # SYNTHESIS
 synth: $(HSCE_RESULTS)/1_2_yosys.v
@@ -108,6 +112,28 @@ $(HSCE_RESULTS)/6_final.gds: $(HSCE_STAMPS)/final.sha256 | $(HSCE_RESULTS)/5_rou
 	$(call clear_results,FINAL)
 	$(FLOW_MAKE) do-finish
 	$(FLOW_MAKE) do-gds
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session that loads only that corner, from constraints without the
+# driving cells, which would otherwise be counted into every arc.
+VIEW_CORNERS = slow fast
+
+views: $(HSCE_VIEWS)/hsce.sha256
+
+$(HSCE_VIEWS)/hsce.sha256: $(HSCE_STAMPS)/views.sha256 | $(HSCE_RESULTS)/6_final.gds
+	rm -rf $(HSCE_VIEWS)
+	mkdir -p $(HSCE_VIEWS)
+	{ echo "set hsce_mode func"; sed '/set_driving_cell/d' $(HSCE_ROOT)/constraints/hsce.sdc; } > $(HSCE_VIEWS)/model.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(FLOW_MAKE) run CORNERS=$(corner) HSCE_VIEWS=$(HSCE_VIEWS) \
+	  RUN_SCRIPT=$(HSCE_ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_$(corner) &&) true
+	$(foreach mode,func shift,$(FLOW_MAKE) run CORNERS=slow HSCE_VIEWS=$(HSCE_VIEWS) HSCE_MODE_SDC=$(HSCE_ROOT)/constraints/$(mode).sdc \
+	  RUN_SCRIPT=$(HSCE_ROOT)/flow/write_sdc_view.tcl RUN_LOG_NAME_STEM=7_views_$(mode) &&) true
+	rm $(HSCE_VIEWS)/model.sdc
+	cp $(HSCE_RESULTS)/6_final.gds $(HSCE_VIEWS)/hsce.gds
+	cp $(HSCE_RESULTS)/6_final.v $(HSCE_VIEWS)/hsce.v
+	cp $(HSCE_RESULTS)/6_final.spef $(HSCE_VIEWS)/hsce.spef
+	cd $(HSCE_VIEWS) && sha256sum hsce.gds hsce.lef $(foreach corner,$(VIEW_CORNERS),hsce_$(corner).lib) hsce.v hsce.spef \
+	  hsce_func.sdc hsce_shift.sdc > hsce.sha256.new && mv hsce.sha256.new hsce.sha256
 
 # Wall time of each step of the last run, from the stock flow's logs.
 stage-times:
