@@ -9,7 +9,8 @@ HSCE_VIEWS = $(HSCE_BUILD)/views
 RTL_FILES ?= $(sort $(wildcard $(HSCE_ROOT)/rtl/*.v $(HSCE_ROOT)/rtl/*.sv))
 FLOW_FILES = $(addprefix $(HSCE_ROOT)/flow/,$(1))
 
-.PHONY: synth floorplan place place-timing cts grt route final gds views feed-points stage-times FORCE
+.PHONY: synth floorplan place place-timing cts grt route final gds views route-check route-check-cases \
+  feed-points stage-times FORCE
 
 # STAMPS
 # A stage runs again when the content of its inputs changes, whatever their dates. Its stamp holds the checksums
@@ -134,6 +135,23 @@ $(HSCE_VIEWS)/hsce.sha256: $(HSCE_STAMPS)/views.sha256 | $(HSCE_RESULTS)/6_final
 	cp $(HSCE_RESULTS)/6_final.spef $(HSCE_VIEWS)/hsce.spef
 	cd $(HSCE_VIEWS) && sha256sum hsce.gds hsce.lef $(foreach corner,$(VIEW_CORNERS),hsce_$(corner).lib) hsce.v hsce.spef \
 	  hsce_func.sdc hsce_shift.sdc > hsce.sha256.new && mv hsce.sha256.new hsce.sha256
+
+# ROUTE CHECK
+# Fails on any router violation and any negative slack of the final report that signoff/pending does not list.
+ROUTE_CHECK = tclsh $(HSCE_ROOT)/flow/route_check.tcl
+route-check: $(HSCE_RESULTS)/6_final.gds
+	$(ROUTE_CHECK) $(HSCE_REPORTS)/6_final_slack.rpt $(HSCE_REPORTS)/5_route_drc.rpt $(HSCE_ROOT)/signoff/pending
+
+# The check must fail on a copy of the reports with one violation of each kind, and on a missing report.
+ROUTE_CASE = $(HSCE_ROOT)/tests/cases/route_check_bad
+route-check-cases:
+	@if output=$$($(ROUTE_CHECK) $(ROUTE_CASE)/6_final_slack.rpt $(ROUTE_CASE)/5_route_drc.rpt $(ROUTE_CASE)/pending 2>&1); \
+	  then echo "$$output"; echo "not caught: route check on $(ROUTE_CASE)"; exit 1; fi; \
+	  echo "$$output"; echo "$$output" | grep -q "^FAIL route_check: 2 of 5 items fail" || { echo "caught for another reason"; exit 1; }
+	@if output=$$($(ROUTE_CHECK) $(ROUTE_CASE)/missing.rpt $(ROUTE_CASE)/5_route_drc.rpt $(ROUTE_CASE)/pending 2>&1); \
+	  then echo "$$output"; echo "not caught: missing slack report"; exit 1; fi; \
+	  echo "$$output" | grep -q "cannot be read" || { echo "$$output"; echo "caught for another reason"; exit 1; }; \
+	  echo "caught: missing slack report"
 
 # Wall time of each step of the last run, from the stock flow's logs.
 stage-times:
