@@ -398,6 +398,10 @@ module hsce_tb;
           ring_last_driven = 1'b1;
           ring_gap_left = ring_packet_gap;
         end
+      end else if (ring_started && ring_since_rise == 0 && !scan_mode) begin
+        // A byte at the second edge after the release still meets the synchroniser, so the node must drop it
+        drive_ring_in_valid <= 1'b1;
+        drive_ring_in_data <= 8'($urandom);
       end else begin
         drive_ring_in_valid <= 1'b0;
       end
@@ -2277,6 +2281,20 @@ module hsce_tb;
     wait_core_running();
     wait_ring_running();
     read_registers("after start-up");
+
+    // Writes keep only the named bits of each configuration register, and change nothing at a status or unused
+    // address
+    scenario = "register writes and reads";
+    ring_write(8'h01, 16'hFFFF);
+    ring_write(8'h02, 16'hC155);
+    ring_write(8'h03, 16'hF0AA);
+    ring_write(8'h08, 16'h1234);
+    ring_write(8'h05, 16'h4321);
+    read_registers("after writes to every kind of address");
+    ring_write(8'h01, T_LOW_RESET);
+    ring_write(8'h02, T_HIGH_RESET);
+    ring_write(8'h03, TOLERANCE_RESET);
+    read_registers("after the reset values are written back");
   endtask
 
   task automatic wait_status_settled();
