@@ -1234,7 +1234,7 @@ module hsce_tb;
   endtask
 
   // RECORD SINK
-  int sink_mode = 0;                        // 0 ready, 1 random, 2 long holds, 3 held low
+  int sink_mode = 0;                        // 0 ready, 1 random, 2 long holds, 3 held low, 4 hold each frame-end
   int sink_ready_percent = 50;
   int sink_hold_left = 0;
   bit sink_holding = 1'b0;
@@ -1253,6 +1253,21 @@ module hsce_tb;
         end
         sink_hold_left--;
         drive_m_rec_tready <= !sink_holding;
+      end
+      // Ready until a frame's last gauge beat is taken, then low for sink_hold_low_max cycles, so that the
+      // frame-end beat waits at the output
+      4: begin
+        if (sink_hold_left > 0) begin
+          sink_hold_left--;
+          drive_m_rec_tready <= sink_hold_left == 0;
+        end else if (m_rec_tvalid === 1'b1 && m_rec_tready === 1'b1 && m_rec_tdata[63:62] == 2'b10
+                     && exp_frames.size() > 0
+                     && m_rec_tdata[59:52] == 8'(frame_end_expected[exp_frames[0]][104:96] - 9'd1)) begin
+          sink_hold_left = sink_hold_low_max;
+          drive_m_rec_tready <= 1'b0;
+        end else begin
+          drive_m_rec_tready <= 1'b1;
+        end
       end
       default: drive_m_rec_tready <= 1'b0;
     endcase
@@ -2477,6 +2492,24 @@ module hsce_tb;
     add_image("parked_vertical", 200, 600, 1'b1);
     play();
     check_status("after back-pressure");
+
+    // The status is renewed only once the frame-end beat has been taken, so reads while it waits give the
+    // snapshot of the frame before
+    scenario = "status reads while the frame-end beat waits";
+    sink_hold_left = 0;
+    sink_hold_low_max = 2000;
+    sink_mode = 4;
+    add_case("single_frame");
+    fork
+      play();
+      begin
+        wait (sink_hold_left > 0);
+        #(400.0);
+        check_status("while the frame-end beat waits");
+      end
+    join
+    sink_mode = 0;
+    check_status("after the frame-end beat was taken");
   endtask
 
   // The overlap run also stresses the bank port cases that the claim protocol models found: reads just after
