@@ -260,13 +260,31 @@ Traces
    * When no candidate is open, the trace ends.
 
    At a seed, and at the first step of a branch entry, there is no travel direction: the first open
-   neighbour in direction order 0 to 7 is taken. When an open neighbour is left that is not taken and does
-   not touch the successor (is not one of its eight neighbours), one branch entry for the claimed pixel
-   goes into the branch ring. A neighbour that touches the successor gets no entry, because the
-   successor's own step reads it. Where the successor lies in the next word across a word boundary, such a
-   neighbour may still get one. A branch entry is popped later, its window is read again and the first open
-   neighbour is taken as above, and the entry is pushed again while more remain. Nothing is pushed when no
-   other neighbour is open.
+   neighbour in direction order 0 to 7 is taken.
+
+   A claimed pixel pushes one branch entry into the branch ring when it leaves an open neighbour that is
+   not taken and that neither of these rules leaves to another step:
+
+   * A neighbour that touches the successor (is one of its eight neighbours) is left to the successor's
+     own step, which reads it. Where the successor lies in the word across a boundary that the step read
+     before its claim, the rule does not apply.
+   * A neighbour that touches the pixel of the trace's last entry is left to that entry's re-read. The
+     last entry is the one that the context pushed last for the trace, into the branch or the park ring,
+     since it took the trace up.
+
+   A branch entry is popped later and the window of its pixel is read again, without a claim. The first
+   open neighbour is taken as above, and the entry is pushed again while any open neighbour other than the
+   successor remains, since a re-read leaves nothing to its successor. Nothing is pushed when no other
+   neighbour is open.
+
+   A straight step east or west onto lanes 1 to 6 of a word claims, in the same access, the open pixels
+   that follow it without a gap, up to lane 6 going east or lane 1 going west, while the branch ring is not
+   crowded. Each pixel of such a run counts as a step of its own for the rules above, with two
+   differences. No neighbour of a run pixel is left to an earlier entry, and the pixels before the run's
+   last one follow a rule of their own. Such a pixel pushes its entry only when neither of the two run
+   pixels before it pushed one, because that entry's re-read reads its neighbours too. A run therefore
+   pushes at most one entry for every three pixels, and these entries do not count as the trace's last
+   entry.
 
 Contours and segments
    Each seed whose claim succeeds opens a new contour number (0 up, per frame, modulo 65,536). Branch
@@ -607,7 +625,9 @@ Where requests meet
      - steps of several contexts, the writer and the seed dispatcher in one cycle
      - The writer's bank is held for it. One rotating priority order then grants whole requests only, and
        which step goes first is free. The requester on top stays on top until it is granted, and is refused
-       only for the writer's bank or a bank in which a claim granted in the cycle before writes back.
+       only for the writer's bank or a bank in which a claim granted in the cycle before writes back. While
+       it is refused, no requester below it is granted a bank of its window in that cycle, so apart from
+       the writer's cycles it waits at most one cycle.
    * - one pixel
      - two contexts claim it
      - Exactly one claim succeeds, and which one is free.
@@ -634,7 +654,9 @@ Where requests meet
    * - frames
      - frame *n* + 1's rows and gauges while frame *n* is still linked
      - Frame *n* + 1's rows are written and its gauges loaded, but its seeds wait until frame *n*'s
-       frame-end record has been sent.
+       frame-end record has been sent. A step of frame *n* that reads a bank already started by frame
+       *n* + 1 ends with a truncation, and its claim is not written back when its own bank had started, so
+       no visited bit reaches frame *n* + 1's rows.
    * - registers
      - a ring write and a configuration copy
      - The copy holds every write whose byte 3 came before the answer.
