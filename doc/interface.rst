@@ -298,20 +298,33 @@ Parking and truncation
    A trace whose next window needs a row not yet written parks. It wakes once eight rows (``LINK_LAG``)
    beyond it are written, sooner while the park ring is crowded, and at the latest at the frame's end.
 
+   While a frame is written, its row *r* counts as replaced once row *r* + 30 has been written. That is
+   one row before the writer may start on the row's bank, which leaves one row of margin against the
+   writer's latency. Once the frame's last row is written, its last 32 rows stay until the next frame
+   starts their banks, and a bank counts as started from the first word of the next frame's row.
+
    These cases end a trace with a truncation, and each counts one in the frame-end record:
 
-   * a woken trace, or a seed group that waited in the park ring, whose window has been overwritten;
-   * a trace that climbs into a row that the writer has already replaced;
+   * a woken trace, or a seed group that waited in the park ring, whose window holds a replaced row;
+   * a step up whose window would take in a replaced row (a climb into a replaced row);
    * a trace that steps into a bank that the next frame has already started, as a woken trace can at the
      end of a frame (a climb into the next frame);
    * a trace or seed group that needs room in the branch or park ring and finds none.
 
-   A row counts as replaced from the cycle in which the writer starts to overwrite its bank, and a bank
-   counts as started from the first word of the next frame's row. The first three cases depend on how far
-   a trace has fallen behind the writer. A full ring is allowed only beyond the density limit given under
-   Flow control, and within that limit no ring fills. Within the limit, and with the output not held, no
-   truncation is expected unless every context stays busy, or a contour climbs back, for so long that the
-   writer has replaced the rows concerned.
+   The first three cases depend on how far a trace has fallen behind the writer, and they also limit how
+   far a contour can climb. The seeds of row *s* are released once row *s* + 8 (*s* + ``LINK_LAG``) is
+   written, and rows *s* - 21 to *s* + 8 are then held. These are the 32 banks less the row that the writer
+   may start next (*s* + 9, in the bank of row *s* - 23) and the row of margin (*s* - 22). A claim's window
+   takes in the row above its pixel, so no trace that starts from such a seed, or from its branch entries,
+   claims a pixel above row *s* - 20. A contour that climbs 21 rows or more above its topmost seed (its
+   highest strong pixel) is therefore truncated by a climb into a replaced row, even with every context
+   free and the output ready. The limit falls when the trace starts or reaches the climb later, as the
+   writer goes on. It is higher near the end of a frame, and 27 rows for seeds that a nearly full seed ring
+   releases early, once row *s* + 1 is written.
+
+   A full ring is allowed only beyond the density limit given under Flow control, and within that limit no
+   ring fills. Within the limit, and with the output not held, no truncation is expected except for such a
+   climb, or where every context stays busy for so long that the writer has replaced the rows concerned.
 
 Gauges
 ------
