@@ -13,8 +13,8 @@ Scheme as built
 
 * The grant (``hsce_grant``) takes one rotating priority order over the engines and the dispatcher, and
   grants a request only with all three banks of its window. The requester on top stays on top until it is
-  served or asks for nothing. It is refused only for a bank that an earlier grant holds, but the requesters
-  below it are still granted in the same pass, its banks included.
+  served or asks for nothing. It is refused only for a bank that an earlier grant holds. While it is
+  refused, its window's banks stay out of the rest of the pass, so no requester below it takes them.
 * A granted request is registered at the bank port (access stage), and the macro's word returns one cycle
   later (data stage). A claim writes its word back in the data stage, straight from the macro output with
   the visited bits set. There is no write-back buffer and no forwarding. The grant holds the claimed bank in
@@ -33,9 +33,17 @@ Scheme as built
 * Once the linking frame is written, the next frame's first three rows go to their banks under the guard
   alone, without a floor, since they hold no edges. The linkers keep those banks until the bank's frame tag
   turns with the row's first word. A read that finds the other tag marks the step lost, which ends it with
-  a truncation. A step down takes in the row below without a check.
+  a truncation. The bank port takes the linking frame bit and writes a claim back only when its own bank
+  showed that tag at the read, so no visited bit lands in the next frame's row. A step down takes in the
+  row below without a check.
 * A neighbour that touches the successor is not pushed as a branch entry, since the successor's claim reads
   its window as well. A two-word claim keeps it when the successor lies in the word read first.
+* A neighbour that touches the pixel of the trace's last entry is not pushed either, since that entry's
+  re-read reads it (``hsce_linker`` keeps the pixel of the last entry for each context). A re-read leaves
+  nothing to its successor and pushes its entry again while any other open neighbour remains, because the
+  successor's claim may have left that neighbour to the re-read.
+* The run emitter pushes a run pixel's entry only when neither of the two pixels before it in the run
+  pushed one, since that entry's re-read reads the neighbours that they leave.
 
 Message model
 -------------
@@ -129,17 +137,18 @@ Findings
    * - A claim whose read found the next frame's tag still writes back. Its visited bit lands in the next
        frame's row. Those rows hold no edges today, so nothing is lost at the ports.
      - Back-to-back frames with a trace still running in frame *n*'s rows of banks 0 to 2 when frame *n* + 1
-       starts there: a claim read after the tag turned writes back into the new row (assert at the bank port
-       that no write-back follows a read whose tag is not the linking frame's).
-     - The bank port writes a claim back only when the tag at its read equals the linking frame bit, which
-       the port then needs as an input.
+       starts there: a claim read after the tag turned writes back into the new row. The ports show no
+       difference, and the bench runs the case as the ``last_rows`` image of ``+test=claims``.
+     - Built. The bank port takes the linking frame bit and writes a claim back only when the tag at its
+       read equals it.
    * - The requester on top can be refused without bound. Lower requesters take its banks while it waits,
        and their write-backs hold those banks in each following cycle.
      - Two engines trace horizontal edges in rows *r* - 1 and *r* + 1 with both contexts each, so that claims
        alternate between the two rows every cycle, while a third engine's step is centred on row *r*: it stays
-       on top and can be refused for as long as both edges are traced.
-     - A refused top keeps its window's banks out of the rest of the greedy pass. It then waits only for the
-       write-back of a claim granted in the cycle before, or for the writer.
+       on top and can be refused for as long as both edges are traced (the ``top_starved`` image of
+       ``+test=claims``).
+     - Built. A refused top keeps its window's banks out of the rest of the greedy pass. It then waits only
+       for the write-back of a claim granted in the cycle before, or for the writer.
    * - A neighbour left to a successor that was read in the first request of a two-word claim is lost without
        truncation. The RTL already keeps it (``hsce_choose``), and the model confirms that rule.
      - A row of edge pixels traced from both ends whose traces meet at columns 8 *k* + 7 and 8 *k* + 8 above a
@@ -187,11 +196,11 @@ named. ``make model-cases`` runs them and fails when a patched model passes or f
      - writer replaces a row that a window holds
    * - ``claim_lost_write_back``
      - pipeline
-     - a lost claim writes back, as built
+     - a lost claim writes back
      - visited bit carried into a replaced row
    * - ``claim_top_starved``
      - pipeline
-     - claims of further engines at the lowest priority, with the top rule as built
+     - claims of further engines at the lowest priority, with the models' top rule
      - requester on top refused twice in a row
 
 What the models leave out
@@ -201,6 +210,11 @@ What the models leave out
   register are not modelled. ``claim_top_starved`` adds the claims of further engines only to the grant,
   without their bank port operations. The top rule with the fix was run with those claims for 25 minutes
   without an error, but the run did not finish.
+* Both models' grant passes still give a refused top's banks to the requesters below it, as the RTL did
+  before the fix.
+* The message model pushes branch entries by the successor rule alone. It does not leave neighbours to the
+  trace's last entry, and its re-reads leave neighbours that touch the successor to the successor's claim.
+  The RTL's rules for the last entry and for re-reads are checked only in the bench.
 * In the pipeline model, rows of two words, so a row takes a few cycles where the RTL takes 256. The floor
   closes a bank one cycle before the writer may start it, the least that the guard's latency needs, and
   one early row of the next frame stands for three. The guard holds only the window's banks, because with
