@@ -44,8 +44,10 @@ First review
      - The cut point of a long weak edge moved with input gaps and output stalls, so the model could not
        predict it.
      - high
-     - The writer stalls rather than overwrite a row that a running trace reads. Only a woken trace in an
-       overwritten row or a full ring truncates, and truncations are reported.
+     - The writer stalls rather than overwrite a row that a running trace reads. Only a woken trace whose
+       window is gone, a climb into a replaced row or into the next frame, and a full ring truncate, and
+       truncations are reported. A contour that climbs 21 rows or more above its topmost seed still
+       truncates, because the seed waits ``LINK_LAG`` rows while the rows above it are replaced.
      - ``+test=backpressure``
    * - R5
      - Isolated strong pixels at one in eight overran the queue and the output.
@@ -57,8 +59,9 @@ First review
      - A partial grant let one bank perform a claim for an engine that was refused elsewhere, so a pixel
        stayed visited and untraced.
      - high
-     - Grants are all or nothing, in one rotating priority order.
-     - Murphi grant and claim models, ``+test=overlap``
+     - Grants are all or nothing, in one rotating priority order. A refused requester on top keeps its
+       window's banks out of the rest of that cycle's pass, so the requesters below cannot hold it off.
+     - Murphi grant and claim models, ``+test=overlap``, ``+test=claims`` (``top_starved`` image)
    * - R7
      - The array ran into the keep-out, and the queue macros did not fit the spine.
      - medium
@@ -99,8 +102,10 @@ Second review
      - A vertical grating at the legal density overflowed both queues, and an entry needed 35 bits.
      - high
      - Only strong pixels with no strong neighbour in the row above are seeds. Branch entries carry no mask
-       and re-read their window. Parked traces have one macro, seeds and branches share the other.
-     - ``+test=grating``
+       and re-read their window. Parked traces have one macro, seeds and branches share the other. A claimed
+       pixel pushes no entry for a neighbour of its trace's last entry, and a run pushes at most one entry
+       for every three pixels.
+     - ``+test=grating``, ``+test=claims`` (``blobs`` image)
    * - S4
      - Horizontal edges every eight rows put every step of all contexts on one bank, which cannot serve
        eight pixels a cycle.
