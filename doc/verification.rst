@@ -54,8 +54,8 @@ index in the case.
    * - ``edges.hex``
      - 14
      - each edge pixel
-     - 55:40 frame, 39:28 row, 27:16 column, 10 linked, 9 seed, 8 strong, 7:0 edge-map byte with visited
-       clear; same order
+     - 55:40 frame, 39:28 row, 27:16 column, 11 climbing, 10 linked, 9 seed, 8 strong, 7:0 edge-map byte
+       with visited clear; same order
    * - ``gauge_results.hex``
      - 32
      - each gauge beat
@@ -65,9 +65,10 @@ index in the case.
      - each frame
      - the expected frame-end ``m_rec_tdata``, with contours opened (43:28) and truncations (27:12) zero
    * - ``contours.hex``
-     - 8
+     - 12
      - each frame
-     - 31:16 fewest contours (components of the linked set), 15:0 most contours (seeds)
+     - 47:32 climbing components, 31:16 fewest contours (components of the linked set), 15:0 most contours
+       (seeds)
    * - ``order.hex``
      - 15
      - each point of a listed segment
@@ -83,8 +84,13 @@ A case's configuration is written over the ring before its frame opens. Where it
 (``back_to_back``), the next frame's values are written after the current frame's copy has been taken and
 before the next frame opens.
 
-The expected results hold for a frame that reports no truncation, and no case should report any. Contour
-numbers, the split into segments and the order of point records are free, so the testbench checks them by
+A component of the linked set is climbing when it reaches more than 20 rows above its topmost strong pixel.
+The interface note allows such a component to be truncated by a climb into a replaced row, even with every
+context free and the output ready, so the model marks its pixels. The testbench accepts a frame's truncations
+when there are no more of them than climbing components. Every pixel sent must still be linked, every
+pixel of the other components must be sent, and gauges whose tiles hold no unsent pixel must give the
+model's results exactly. A frame without a climbing component must report no truncation, and then the
+expected results hold as they stand. Contour numbers, the split into segments and the order of point records are free, so the testbench checks them by
 the rules of the interface note. In ``order.hex`` each segment starts at a seed, and the testbench compares
 the segment that starts at that seed point by point. Both listed segments meet a left-diagonal choice: a
 strong stem traced south reaches a weak edge at a gap and turns south-east, and that edge, traced east, meets
@@ -226,6 +232,18 @@ estimate from ``case.hex``.
      - 2,518
      - diagonal bands and vertical bars over 72 rows, with gauges 1, 3 and 5 each opening a tile row and a list
        that ends on an even-numbered gauge
+   * - ``climb_limit``
+     - 2
+     - 22,528
+     - 23,378
+     - 312
+     - 1 in 578
+     - 312
+     - a weak vertical edge whose topmost strong pixel is on row 27, climbing 20 rows in frame 0 and 21 rows
+       (climbing) in frame 1, beside a strong bar
 
-All cases together come to 164,096 pixel beats and about 203,000 cycles. The forced close after 4,096 rows
+In ``workload``, frames 0 to 3 each hold one climbing component, a steep line of the fading tile whose topmost
+strong pixel lies 28 to 31 rows below its top. No other case but ``climb_limit`` holds one.
+
+All cases together come to 186,624 pixel beats and about 226,000 cycles. The forced close after 4,096 rows
 is not covered, because one such frame alone takes more than a million beats.

@@ -454,9 +454,36 @@ def build_gauge_rows():
     return case
 
 
+def climbing_line(top, rng):
+    """A weak vertical edge from row top that turns strong further down, at column 1000, and a strong bar."""
+    canvas = Canvas(44)
+    rise = np.clip((canvas.y - top) / 6.0, 0, 1)
+    level = rise * (500.0 + 800.0 * np.clip((canvas.y - 24) / 12.0, 0, 1))
+    ramp = np.clip((canvas.x - 940.3) / 50.0, 0, 1)
+    canvas.image += level * ramp * inside(canvas.x - 1000.3)
+    canvas.paint(inside(np.abs(canvas.x - 1600.3) - 12) * (canvas.y >= 8) * (canvas.y < 36), 2400.0)
+    return canvas.pixels(rng, noise=2)
+
+
+def build_climb_limit():
+    # The line's topmost strong pixel is on row 27, and it climbs 20 rows in frame 0 and 21 in frame 1
+    rng = np.random.RandomState(16)
+    case = Case("climb_limit")
+    for top, climb in ((4, 20), (3, 21)):
+        pixels = climbing_line(top, rng)
+        edges = model.detect_edges(pixels, *RESET_CONFIG[:2])
+        rows = np.nonzero(edges.linked[:, 990:1010].any(axis=1))[0]
+        strong = np.nonzero(edges.strong[:, 990:1010].any(axis=1))[0]
+        if strong[0] - rows[0] != climb:
+            raise ValueError(f"the line climbs {strong[0] - rows[0]} rows, not {climb}")
+        case.add_frame(pixels, gauge_list(pixels, [5, 15, 24, 25], rng))
+    return case
+
+
 BUILDERS = [build_workload, build_vertical_grating, build_long_vertical, build_word_boundary, build_single_frame,
             build_back_to_back, build_long_weak_edge, build_speckle, build_overlap, build_flat_peak,
-            build_left_diagonal, build_malformed, build_horizontal_density, build_gauge_rows]
+            build_left_diagonal, build_malformed, build_horizontal_density, build_gauge_rows,
+            build_climb_limit]
 
 
 # ORDERED SEGMENTS
@@ -497,11 +524,12 @@ def write_case(case, directory):
         for x, y, code, f in frame.points():
             points.append(frame.number << 36 | y << 24 | x << 12 | code << 8 | f)
         for y, x in zip(*np.nonzero(e.edge)):
-            flags = int(e.strong[y, x]) | int(e.seed[y, x]) << 1 | int(e.linked[y, x]) << 2
+            flags = (int(e.strong[y, x]) | int(e.seed[y, x]) << 1 | int(e.linked[y, x]) << 2
+                     | int(e.climbing[y, x]) << 3)
             edges.append(frame.number << 40 | int(y) << 28 | int(x) << 16 | flags << 8 | int(e.byte[y, x]))
         gauge_results.extend(frame.gauge_beats())
         frame_ends.append(frame.frame_end())
-        bounds.append(e.components << 16 | frame.seed_count())
+        bounds.append(e.climbing_components << 32 | e.components << 16 | frame.seed_count())
     for segment, (number, x, y) in enumerate(case.ordered):
         e = results[number].edges
         for px, py in seed_segment(e, x, y):
@@ -515,7 +543,7 @@ def write_case(case, directory):
     model.write_hex(os.path.join(directory, "edges.hex"), edges, 14)
     model.write_hex(os.path.join(directory, "gauge_results.hex"), gauge_results, 32)
     model.write_hex(os.path.join(directory, "frame_end.hex"), frame_ends, 32)
-    model.write_hex(os.path.join(directory, "contours.hex"), bounds, 8)
+    model.write_hex(os.path.join(directory, "contours.hex"), bounds, 12)
     if order:
         model.write_hex(os.path.join(directory, "order.hex"), order, 15)
     last = results[-1]

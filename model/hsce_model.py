@@ -14,6 +14,7 @@ MAX_ROWS = 4096
 TILE = 64
 TILES_PER_ROW = WIDTH // TILE
 MAX_GAUGES = 256
+CLIMB_LIMIT = 20
 NO_EDGE = 0x10
 FLAT_PEAK = 0x11
 
@@ -112,6 +113,8 @@ class EdgeFrame:
     seed: np.ndarray
     linked: np.ndarray
     components: int
+    climbing: np.ndarray
+    climbing_components: int
 
 
 def detect_edges(pixels, t_low, t_high):
@@ -149,19 +152,28 @@ def detect_edges(pixels, t_low, t_high):
     above_any[:, :-1] |= above[:, 1:]
     seed = strong & ~above_any
 
-    linked, components = linked_set(edge, strong)
-    return EdgeFrame(height, gx, gy, magnitude, code, edge, strong, byte, seed, linked, components)
+    linked, components, climbing, climbing_components = linked_set(edge, strong)
+    return EdgeFrame(height, gx, gy, magnitude, code, edge, strong, byte, seed, linked, components, climbing,
+                     climbing_components)
 
 
 def linked_set(edge, strong):
+    """Linked pixels, their components, and those that climb more than CLIMB_LIMIT rows above their topmost
+    strong pixel, which a trace may not reach before the writer replaces the rows.
+
+    Strong pixels are taken in row order, so each component is found from its topmost strong pixel.
+    """
     height = edge.shape[0]
     linked = np.zeros_like(edge)
+    climbing = np.zeros_like(edge)
     components = 0
+    climbing_components = 0
     for y, x in zip(*np.nonzero(strong)):
         if linked[y, x]:
             continue
         components += 1
         linked[y, x] = True
+        members = [(y, x)]
         pending = collections.deque([(y, x)])
         while pending:
             cy, cx = pending.popleft()
@@ -170,7 +182,12 @@ def linked_set(edge, strong):
                 if 0 <= ny < height and 0 <= nx < WIDTH and edge[ny, nx] and not linked[ny, nx]:
                     linked[ny, nx] = True
                     pending.append((ny, nx))
-    return linked, components
+                    members.append((ny, nx))
+        if y - min(my for my, _ in members) > CLIMB_LIMIT:
+            climbing_components += 1
+            for my, mx in members:
+                climbing[my, mx] = True
+    return linked, components, climbing, climbing_components
 
 
 # PIXEL STREAM
@@ -521,6 +538,9 @@ class ExpectedFrame:
     contours_low: int
     contours_high: int
     ordered: list = field(default_factory=list)   # point lists of segments that start at a seed
+    climbing: set = field(default_factory=set)    # linked pixels of components that may be cut by a climb
+    climbing_components: int = 0
+    gauge_tiles: list = field(default_factory=list)
 
 
 def expected_from_results(results):
@@ -529,8 +549,11 @@ def expected_from_results(results):
         points = {(x, y): (code, f) for x, y, code, f in frame.points()}
         ys, xs = np.nonzero(frame.edges.seed)
         seeds = {(int(x), int(y)) for y, x in zip(ys, xs)}
+        ys, xs = np.nonzero(frame.edges.climbing)
+        climbing = {(int(x), int(y)) for y, x in zip(ys, xs)}
         expected.append(ExpectedFrame(frame.number, points, seeds, frame.gauge_beats(), frame.frame_end(),
-                                      frame.edges.components, frame.seed_count()))
+                                      frame.edges.components, frame.seed_count(), [], climbing,
+                                      frame.edges.climbing_components, [g.tile for g in frame.gauges]))
     return expected
 
 
@@ -634,11 +657,20 @@ def check_records(beats, expected):
         if (data >> 62) & 3 != KIND_FRAME_END or not tlast:
             faults.append(f"{label}: beat {end} should be the frame-end beat, with tlast")
 
-        # Gauge beats: exact without truncation, else only their order
+        # Truncations only in components that climb beyond the limit, one at most for each
+        missing = set(frame.points) - seen
+        if truncations > frame.climbing_components:
+            faults.append(f"{label}: {truncations} truncations, {frame.climbing_components} components may be cut")
+        if missing - frame.climbing or (missing and not truncations):
+            faults.append(f"{label}: {len(missing - frame.climbing)} linked pixels missing outside a climbing "
+                          f"component, {len(missing)} in all")
+
+        # Gauge beats: exact where no pixel of a cut component lies in the tile, else only their order
+        cut_tiles = {(y >> 6) * TILES_PER_ROW + (x >> 6) for x, y in missing}
         for n, want in enumerate(frame.gauge_beats):
             data_n, tlast_n = beats[position + n]
-            if truncations:
-                same = (data_n >> 52) & 0xFFF == (want >> 52) & 0xFFF and (data_n >> 62) == KIND_GAUGE
+            if frame.gauge_tiles[n] in cut_tiles:
+                same = (data_n >> 52) & 0xFF == (want >> 52) & 0xFF and (data_n >> 62) & 3 == KIND_GAUGE
             else:
                 same = data_n == want
             if not same or tlast_n:
@@ -648,8 +680,6 @@ def check_records(beats, expected):
         want = frame.frame_end & ~CONTOUR_FIELD | reported << 28
         if truncations:
             want = want & ~(0xFFFFFF << 64) | truncations << 12 | len(seen) << 64
-        elif seen != set(frame.points):
-            faults.append(f"{label}: {len(set(frame.points) - seen)} linked pixels missing")
         if data != want:
             faults.append(f"{label}: frame-end {data:032x}, expected {want:032x}")
         if not frame.contours_low <= reported <= frame.contours_high:
@@ -688,14 +718,18 @@ def read_hex(path):
 def read_expected(case_dir):
     frame_end = read_hex(os.path.join(case_dir, "frame_end.hex"))
     bounds = read_hex(os.path.join(case_dir, "contours.hex"))
-    expected = [ExpectedFrame(n, {}, set(), [], beat, bound >> 16, bound & 0xFFFF)
+    expected = [ExpectedFrame(n, {}, set(), [], beat, (bound >> 16) & 0xFFFF, bound & 0xFFFF,
+                              climbing_components=bound >> 32)
                 for n, (beat, bound) in enumerate(zip(frame_end, bounds))]
     for word in read_hex(os.path.join(case_dir, "points.hex")):
         frame = expected[word >> 36]
         frame.points[((word >> 12) & 0xFFF, (word >> 24) & 0xFFF)] = ((word >> 8) & 3, word & 0x1F)
     for word in read_hex(os.path.join(case_dir, "edges.hex")):
+        xy = ((word >> 16) & 0xFFF, (word >> 28) & 0xFFF)
         if (word >> 8) & 2:
-            expected[word >> 40].seeds.add(((word >> 16) & 0xFFF, (word >> 28) & 0xFFF))
+            expected[word >> 40].seeds.add(xy)
+        if (word >> 8) & 8:
+            expected[word >> 40].climbing.add(xy)
 
     order_path = os.path.join(case_dir, "order.hex")
     segments = collections.defaultdict(list)
@@ -706,9 +740,12 @@ def read_expected(case_dir):
 
     # Gauge results are listed frame by frame, as many as each frame accepted
     gauges = read_hex(os.path.join(case_dir, "gauge_results.hex"))
-    for frame in expected:
+    words = read_hex(os.path.join(case_dir, "gauges.hex"))
+    lists = split_gauge_lists([(word & (2 ** 64 - 1), word >> 64) for word in words])
+    for frame, words in zip(expected, lists):
         accepted = (frame.frame_end >> 96) & 0x1FF
         frame.gauge_beats, gauges = gauges[:accepted], gauges[accepted:]
+        frame.gauge_tiles = [gauge.tile for gauge in accept_gauges(words)[0]]
     return expected
 
 
@@ -805,10 +842,49 @@ def self_test():
         "frame-end points changed": good[:-1] + [(good[-1][0] + (1 << 64), 1)],
     }
     missed = [name for name, stream in changes.items() if not check_records(stream, expected)]
+
+    # The last long segment cut in half, with one truncation reported
+    longest = max(i for i in range(len(segments)) if len(segments[i][1]) >= 4)
+    contour, points = segments[longest]
+    cut = list(segments)
+    cut[longest] = (contour, points[:len(points) // 2])
+    while True:
+        kept = {p for _, ps in cut for p in ps}
+        orphans = [i for i, (c, ps) in enumerate(cut) if i > longest and c == contour
+                   and not any((ps[0][0] + dx, ps[0][1] + dy) in kept - set(ps) for dx, dy in TRAVEL)]
+        if not orphans:
+            break
+        del cut[orphans[0]]
+    cut_stream = legal_records(results, [cut])
+    end = cut_stream[-1][0] & ~(0xFFFF << 12 | 0xFFFFFF << 64)
+    sent = sum(len(p) for _, p in cut)
+    cut_stream[-1] = (end | 1 << 12 | sent << 64, 1)
+    component = {points[0]}
+    pending = [points[0]]
+    while pending:
+        x, y = pending.pop()
+        for dx, dy in TRAVEL:
+            if (x + dx, y + dy) in expected[0].points and (x + dx, y + dy) not in component:
+                component.add((x + dx, y + dy))
+                pending.append((x + dx, y + dy))
+    marked = ExpectedFrame(**{**expected[0].__dict__, "climbing": component, "climbing_components": 1, "ordered": []})
+    other = ExpectedFrame(**{**marked.__dict__, "climbing": set(expected[0].points) - component})
+    if check_records(cut_stream, [marked]):
+        print("self-test: a cut in a climbing component fails:", *check_records(cut_stream, [marked])[:5],
+              sep="\n  ")
+        return 1
+    cut_changes = {
+        "cut where no component climbs": (cut_stream, expected),
+        "cut in another component": (cut_stream, [other]),
+        "two truncations for one climbing component": (
+            cut_stream[:-1] + [(cut_stream[-1][0] + (1 << 12), 1)], [marked]),
+    }
+    missed += [name for name, (stream, frames) in cut_changes.items() if not check_records(stream, frames)]
     if missed:
         print("self-test: the check missed:", ", ".join(missed))
         return 1
     print(f"self-test: a legal stream of {len(good)} beats passes and {len(changes)} changed streams fail")
+    print(f"self-test: a stream cut in a climbing component passes and {len(cut_changes)} changed streams fail")
     return 0
 
 
