@@ -759,13 +759,15 @@ module hsce_tb;
   logic [127:0] frame_end_expected [$];
   int frame_contours_low [$];
   int frame_contours_high [$];
+  int frame_climbing [$];                   // components that climb more than 20 rows above their top strong pixel
   int frame_point_count [$];
   int frame_result_first [$];
   int frame_result_count [$];
   int frame_gauge_errors [$];               // dropped gauges of each frame's list, not saturated
   logic [127:0] gauge_results [$];
+  int gauge_result_tile [$];                // tile of each accepted gauge, beside its result
   logic [6:0] linked_byte [longint];        // direction code and offset field of each linked pixel
-  logic [2:0] edge_flags [longint];         // linked, seed, strong of each edge pixel
+  logic [3:0] edge_flags [longint];         // climbing, linked, seed, strong of each edge pixel
   logic [7:0] edge_byte [longint];          // edge-map byte of each edge pixel, visited clear
   int order_frame [$];
   int order_first [$];
@@ -831,6 +833,7 @@ module hsce_tb;
         end else begin
           accepted++;
           last_tile = tile;
+          gauge_result_tile.push_back(tile);
         end
       end
       if (gauge_beats[i][64]) begin
@@ -900,6 +903,7 @@ module hsce_tb;
     for (int n = 0; n < summary[2]; n++) begin
       frame_contours_low.push_back(ok ? int'(hex_words[n][31:16]) : 0);
       frame_contours_high.push_back(ok ? int'(hex_words[n][15:0]) : 0);
+      frame_climbing.push_back(ok ? int'(hex_words[n][47:32]) : 0);
     end
 
     read_case_file(name, "points.hex", summary[3], ok);
@@ -920,7 +924,7 @@ module hsce_tb;
       y = int'(hex_words[i][39:28]);
       x = int'(hex_words[i][27:16]);
       key = pixel_key(frame_first + frame, x, y);
-      edge_flags[key] = hex_words[i][10:8];
+      edge_flags[key] = hex_words[i][11:8];
       edge_byte[key] = hex_words[i][7:0];
       if (hex_words[i][10] != linked_byte.exists(key)
           || (hex_words[i][10] && linked_byte[key] != hex_words[i][6:0]))
@@ -1537,15 +1541,53 @@ module hsce_tb;
                    text));
   endtask
 
+  task automatic compare_gauge(input string label, input int k, input int tolerance);
+    logic [127:0] want;
+    want = gauge_results[frame_result_first[fr_id] + k];
+    want[60] = frames_checked[0];
+    want[61] = flag_for(want, tolerance);
+    if (fr_gauge_beats[k] !== want)
+      fail($sformatf("%s gauge %0d: %h, the model gives %h", label, k, fr_gauge_beats[k], want));
+  endtask
+
+  // After a truncation by a climb only the climbing components may lack pixels, and only the gauges of their
+  // tiles may differ from the model
+  task automatic check_cut(input string label, input int tolerance);
+    int outside;
+    int first_x;
+    int first_y;
+    bit cut_tile [int];
+    outside = 0;
+    first_x = 0;
+    first_y = 0;
+    foreach (linked_byte[key])
+      if ((key >> 24) == longint'(fr_id) && !fr_seen_segment.exists(key)) begin
+        if (!(edge_flags.exists(key) && edge_flags[key][3])) begin
+          if (outside == 0) begin
+            first_x = int'(key & 64'h7FF);
+            first_y = int'((key >> 11) & 64'hFFF);
+          end
+          outside++;
+        end
+        cut_tile[int'((key >> 17) & 64'h3F) * 32 + int'((key >> 6) & 64'h1F)] = 1'b1;
+      end
+    if (outside > 0)
+      fail($sformatf("%s: %0d linked pixels outside the climbing components were not sent, first at (%0d, %0d)",
+                     label, outside, first_x, first_y));
+    foreach (fr_gauge_beats[k])
+      if (k < frame_result_count[fr_id] && !cut_tile.exists(gauge_result_tile[frame_result_first[fr_id] + k]))
+        compare_gauge(label, k, tolerance);
+  endtask
+
   task automatic check_frame_end(input logic [127:0] data);
     logic [127:0] expected;
-    logic [127:0] want;
     int contours;
     int truncations;
     int unsigned errors;
     int tolerance;
     int highest;
     bit found;
+    bit truncate_anywhere;
     string label;
     label = frame_label();
     highest = -1;
@@ -1571,9 +1613,14 @@ module hsce_tb;
       fail($sformatf("%s: %0d gauge beats for %0d gauges accepted", label, fr_gauges, frame_result_count[fr_id]));
     if (data[87:64] != 24'(fr_points))
       fail($sformatf("%s: frame-end counts %0d points, %0d were sent", label, data[87:64], fr_points));
-    if (truncations != 0 && !(allow_truncation && !case_back_pressure[frame_case[fr_id]])
-        && !case_may_truncate[frame_case[fr_id]])
-      fail($sformatf("%s: %0d truncations reported", label, truncations));
+
+    // A held output or a ring beyond the density limit may truncate anywhere. Otherwise only a component that
+    // climbs more than 20 rows above its topmost strong pixel may be cut, once.
+    truncate_anywhere = (allow_truncation && !case_back_pressure[frame_case[fr_id]])
+                        || case_may_truncate[frame_case[fr_id]];
+    if (truncations > frame_climbing[fr_id] && !truncate_anywhere)
+      fail($sformatf("%s: %0d truncations reported, %0d components climb more than 20 rows", label, truncations,
+                     frame_climbing[fr_id]));
     else if (truncations != 0)
       note($sformatf("%s: %0d truncations reported where they are allowed", label, truncations));
     if (contours < frame_contours_low[fr_id] || contours > frame_contours_high[fr_id])
@@ -1645,15 +1692,11 @@ module hsce_tb;
     if (truncations == 0) begin
       if (fr_points != frame_point_count[fr_id])
         fail($sformatf("%s: %0d of the %0d linked pixels were sent", label, fr_points, frame_point_count[fr_id]));
-      foreach (fr_gauge_beats[k]) begin
-        if (k >= frame_result_count[fr_id])
-          break;
-        want = gauge_results[frame_result_first[fr_id] + k];
-        want[60] = frames_checked[0];
-        want[61] = flag_for(want, tolerance);
-        if (fr_gauge_beats[k] !== want)
-          fail($sformatf("%s gauge %0d: %h, the model gives %h", label, k, fr_gauge_beats[k], want));
-      end
+      foreach (fr_gauge_beats[k])
+        if (k < frame_result_count[fr_id])
+          compare_gauge(label, k, tolerance);
+    end else if (!truncate_anywhere) begin
+      check_cut(label, tolerance);
     end
 
     input_errors_reported += int'(data[11:4]);
@@ -1792,11 +1835,14 @@ module hsce_tb;
                                   24'd0, 2'b11, 50'd0, 8'(errors > 255 ? 255 : errors), 4'd0});
     frame_contours_low.push_back(0);
     frame_contours_high.push_back(0);
+    frame_climbing.push_back(0);
     frame_result_first.push_back(gauge_results.size());
     frame_result_count.push_back(dropped_gauges > 0 ? 1 : 0);
     frame_gauge_errors.push_back(dropped_gauges);
-    if (dropped_gauges > 0)
+    if (dropped_gauges > 0) begin
       gauge_results.push_back(128'd2 << 62);
+      gauge_result_tile.push_back((4000 >> 6) * 32 + (2000 >> 6));
+    end
   endtask
 
   // BENCH-MADE IMAGES
@@ -2082,6 +2128,7 @@ module hsce_tb;
     frame_end_expected.push_back((128'(kept.size()) << 96) | (128'(errors) << 88) | (128'(image_linked_count) << 64)
                                  | (128'd3 << 62));
     frame_contours_low.push_back(image_components);
+    frame_climbing.push_back(0);
     frame_contours_high.push_back(image_seeds);
     frame_result_first.push_back(gauge_results.size());
     frame_result_count.push_back(kept.size());
@@ -2109,12 +2156,13 @@ module hsce_tb;
           count++;
         end
       gauge_results.push_back({40'd0, 24'(total), 2'b10, 2'b00, 8'(k), 13'(count), 13'(minimum), 13'(maximum), 13'd0});
+      gauge_result_tile.push_back(tile);
     end
     for (int i = 0; i < image_height * WIDTH; i++)
       if (image_byte[i] != 8'h10) begin
         longint key;
         key = pixel_key(frame, i % WIDTH, i / WIDTH);
-        edge_flags[key] = {image_linked[i], image_seed[i], image_strong[i]};
+        edge_flags[key] = {1'b0, image_linked[i], image_seed[i], image_strong[i]};
         edge_byte[key] = image_byte[i];
         if (image_linked[i])
           linked_byte[key] = image_byte[i][6:0];
@@ -2144,7 +2192,7 @@ module hsce_tb;
       key = pixel_key(frame, i % WIDTH, i / WIDTH);
       if (edge_byte.exists(key) != (image_byte[i] != 8'h10)
           || (edge_byte.exists(key) && (edge_byte[key] != image_byte[i]
-                                        || edge_flags[key] != {image_linked[i], image_seed[i], image_strong[i]}))) begin
+                                        || edge_flags[key][2:0] != {image_linked[i], image_seed[i], image_strong[i]}))) begin
         if (wrong < 4)
           note($sformatf("case %s (%0d, %0d): the bench finds byte %h flags %b", name, i % WIDTH, i / WIDTH,
                          image_byte[i], {image_linked[i], image_seed[i], image_strong[i]}));
@@ -2403,6 +2451,12 @@ module hsce_tb;
     scenario = "left_diagonal";
     add_case("left_diagonal");
     play();
+
+    // A climb of 20 rows above the topmost seed links in full, and one of 21 may be cut
+    scenario = "climb_limit";
+    add_case("climb_limit");
+    play();
+
     scenario = "word_boundary with input gaps and output stalls";
     pix_gap_percent = 10;
     sink_mode = 1;
