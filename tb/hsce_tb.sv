@@ -3072,7 +3072,8 @@ module hsce_tb;
     // The ring node in each phase while the core runs frames; the first read after each reset is checked
     scenario = "ring resets under core traffic";
     epoch = core_epoch;
-    add_case("workload");
+    add_case("back_to_back");
+    add_case("back_to_back");
     fork
       play();
       begin
