@@ -136,6 +136,8 @@ module hsce_queues #(
 
   // CLOCK GATE
   // The clock runs until the registered seed protection has cleared, or a stale mask would hold the writer.
+  // Reservations and releases come late from the engines' choose logic, so they are caught on the free clock
+  // and reach the enable only through busy. The push valids leave registers and wake the clock at once.
   assign busy = seed_hold_valid | branch_hold_valid | park_hold_valid
               | (seed_count != 8'd0) | (branch_count != 7'd0) | (park_count != 9'd0)
               | (seed_out_count != 2'd0) | (branch_out_count != 2'd0) | (park_out_count != 2'd0)
@@ -143,10 +145,21 @@ module hsce_queues #(
               | (branch_credits != BRANCH_DEPTH[6:0]) | (park_credits != PARK_DEPTH[8:0])
               | (|branch_reserve_q) | (|branch_release_q) | (|park_reserve_q) | (seed_protect != 32'd0);
 
+  always @(posedge clk) begin
+    if (core_reset) begin
+      branch_reserve_q <= '0;
+      branch_release_q <= '0;
+      park_reserve_q <= '0;
+    end else begin
+      branch_reserve_q <= branch_reserve;
+      branch_release_q <= branch_release;
+      park_reserve_q <= park_reserve;
+    end
+  end
+
   hsce_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (busy | seed_valid | (|branch_push_valid) | (|park_push_valid)
-                  | (|branch_reserve) | (|branch_release) | (|park_reserve) | core_reset),
+    .enable      (busy | seed_valid | (|branch_push_valid) | (|park_push_valid) | core_reset),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -333,9 +346,6 @@ module hsce_queues #(
       park_out_count <= 2'd0;
       branch_credits <= BRANCH_DEPTH[6:0];
       park_credits <= PARK_DEPTH[8:0];
-      branch_reserve_q <= '0;
-      branch_release_q <= '0;
-      park_reserve_q <= '0;
       seed_priority <= 1'b0;
       branch_pointer <= '0;
       park_pointer <= '0;
@@ -446,9 +456,6 @@ module hsce_queues #(
 
       // A parked entry reserves two words, for itself and a row marker. The marker's word comes back when
       // no marker was needed, and every word comes back when it is read.
-      branch_reserve_q <= branch_reserve;
-      branch_release_q <= branch_release;
-      park_reserve_q <= park_reserve;
       branch_credits <= branch_credits - {3'd0, branch_reserved} + {3'd0, branch_released};
       park_credits <= park_credits - {4'd0, park_reserved, 1'b0}
                     + {8'd0, park_data_now & !park_hold_marked} + {8'd0, park_read_now};
