@@ -379,7 +379,9 @@ module hsce_linker #(
   wire        fire = choose_valid & (!emit_old | point_free) & (!push_branch | branch_free)
                    & (!push_park | park_free) & !(emit_active & (emit_old | push_branch | start_run));
 
-  // A seed's claim opens its contour number, which its own pushes already carry.
+  // A seed's claim opens its contour number, which its own pushes already carry. The number is taken the
+  // first cycle the won claim is chosen, fired or not, and kept in the context's contour register, so that
+  // the count does not wait for the fire. The claim's outcome cannot change while the context is ready.
   wire        seed_won = won & seed[chosen];
   wire [15:0] trace_contour = seed_won ? contour_number : contour[chosen];
 
@@ -419,7 +421,7 @@ module hsce_linker #(
   wire        emit_branch_full = emit_branch & !branch_room;
   wire [7:0]  emit_branch_done = !emit_branch ? 8'd0 : (emit_west ? emit_span[9:2] : emit_span[7:0]);
 
-  assign contour_open = fire & seed_won;
+  assign contour_open = choose_valid & seed_won;
   assign truncation = (fire & (branch_full | park_full | gone)) | emit_branch_full;
   assign branch_reserve = (fire & push_branch & !reserved[chosen]) | (emit_branch & branch_room);
   assign branch_release = fire & reserved[chosen] & !push_branch;
@@ -614,6 +616,11 @@ module hsce_linker #(
         end else begin
           state[chosen] <= IDLE;
         end
+      end
+
+      if (contour_open) begin
+        contour[chosen] <= contour_number;
+        seed[chosen] <= 1'b0;
       end
 
       if (wait_request)
