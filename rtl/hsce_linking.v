@@ -49,6 +49,7 @@ module hsce_linking #(
   reg         done_sent;
   reg  [15:0] contour_count;
   reg  [15:0] truncation_count;
+  reg  [3:0]  truncations_q;
   reg  [$clog2(N_LINKERS+1)-1:0] task_pointer;
   reg  [3:0]  edge_history;
 
@@ -287,6 +288,7 @@ module hsce_linking #(
   assign offer_take = use_seed;
 
   // CONTOURS AND TRUNCATIONS
+  // Truncations are registered before they are counted, and the frame-end record adds the last of them.
   reg  [3:0]  contours_opened;
   reg  [3:0]  truncations;
 
@@ -317,6 +319,7 @@ module hsce_linking #(
       link_truncations <= 16'd0;
       contour_count <= 16'd0;
       truncation_count <= 16'd0;
+      truncations_q <= 4'd0;
       task_pointer <= '0;
     end else begin
       link_done <= linking_idle & !done_sent;
@@ -324,7 +327,7 @@ module hsce_linking #(
         done_sent <= 1'b1;
         link_done_bit <= link_frame_bit;
         link_contours <= contour_count;
-        link_truncations <= truncation_count;
+        link_truncations <= truncation_count + {12'd0, truncations_q};
       end
       if (frame_released & done_sent) begin
         link_frame_bit <= !link_frame_bit;
@@ -336,8 +339,9 @@ module hsce_linking #(
         if (rows_bit_q == link_frame_bit)
           link_reached <= 1'b1;
         contour_count <= contour_count + {12'd0, contours_opened};
-        truncation_count <= truncation_count + {12'd0, truncations};
+        truncation_count <= truncation_count + {12'd0, truncations_q};
       end
+      truncations_q <= truncations;
       if (use_park | use_branch | use_seed)
         task_pointer <= (task_engine == N_LINKERS - 1) ? '0 : task_engine + 1'b1;
     end
