@@ -85,15 +85,41 @@ module hsce_pixel_lane (
   // Both sums fit 19 bits signed, so they are formed modulo 2^19 and the top 13
   // bits are the shifted gradient. gy takes two stages: the four side columns
   // first, then the centre column's weight of six.
-  wire [18:0] gx_sum = {3'd0, smooth_right2} + {2'd0, smooth_right1, 1'd0}
-                     - {2'd0, smooth_left1, 1'd0} - {3'd0, smooth_left2};
+  // Synthesis builds these sums with a single ripple carry that misses the clock
+  // after layout, so each is written as two carry-save rows and a carry-select
+  // adder split at bit 10. The free low bits of the carry rows take the ones
+  // that negate the subtracted columns.
+  function automatic [18:0] sum4(input [18:0] a, input [18:0] b, input [18:0] c, input [18:0] d,
+                                 input [1:0] ones);
+    reg [18:0] first_sum;
+    reg [18:0] first_carry;
+    reg [18:0] second_sum;
+    reg [18:0] second_carry;
+    reg [10:0] low;
+    reg [8:0]  high;
+    reg [8:0]  high_carried;
+    begin
+      first_sum = a ^ b ^ c;
+      first_carry = {(a[17:0] & b[17:0]) | (a[17:0] & c[17:0]) | (b[17:0] & c[17:0]), ones[0]};
+      second_sum = first_sum ^ first_carry ^ d;
+      second_carry = {(first_sum[17:0] & first_carry[17:0]) | (first_sum[17:0] & d[17:0])
+                      | (first_carry[17:0] & d[17:0]), ones[1]};
+      low = {1'b0, second_sum[9:0]} + {1'b0, second_carry[9:0]};
+      high = second_sum[18:10] + second_carry[18:10];
+      high_carried = second_sum[18:10] + second_carry[18:10] + 9'd1;
+      sum4 = {low[10] ? high_carried : high, low[9:0]};
+    end
+  endfunction
+
+  wire [18:0] gx_sum = sum4({3'd0, smooth_right2}, {2'd0, smooth_right1, 1'd0},
+                            ~{2'd0, smooth_left1, 1'd0}, ~{3'd0, smooth_left2}, 2'b11);
 
   wire [18:0] derivative_far_left = {{4{derivative_left2[14]}}, derivative_left2};
   wire [18:0] derivative_near_left = {{4{derivative_left1[14]}}, derivative_left1};
   wire [18:0] derivative_near_right = {{4{derivative_right1[14]}}, derivative_right1};
   wire [18:0] derivative_far_right = {{4{derivative_right2[14]}}, derivative_right2};
-  wire [18:0] gy_sides = derivative_far_left + (derivative_near_left << 2) + (derivative_near_right << 2)
-                       + derivative_far_right;
+  wire [18:0] gy_sides = sum4(derivative_far_left, derivative_near_left << 2, derivative_near_right << 2,
+                              derivative_far_right, 2'b00);
 
   reg [12:0] gx;
   reg [18:0] gy_partial;
@@ -106,7 +132,7 @@ module hsce_pixel_lane (
   end
 
   wire [18:0] derivative_centre = {{4{derivative_middle[14]}}, derivative_middle};
-  wire [18:0] gy_sum = gy_partial + (derivative_centre << 2) + (derivative_centre << 1);
+  wire [18:0] gy_sum = sum4(gy_partial, derivative_centre << 2, derivative_centre << 1, 19'd0, 2'b00);
 
   // ABSOLUTE VALUES
   // Sizes stay below 4096, so negating the low twelve bits is enough.
