@@ -10,9 +10,10 @@ module hsce_grant #(
   input  wire [N_LINKERS-1:0][4:0]    request_base,
   input  wire [N_LINKERS-1:0]         request_claim,
 
-  // the dispatcher asks for one bank
+  // the dispatcher asks for the bank after dispatch_bank, or for all three from it on
   input  wire                         dispatch_valid,
   input  wire [4:0]                   dispatch_bank,
+  input  wire                         dispatch_wide,
 
   // the writer holds its bank in every cycle it writes
   input  wire                         wr_valid,
@@ -50,7 +51,10 @@ module hsce_grant #(
       window_banks[e][request_base[e] + 5'd2] = 1'b1;
       valid[e] = request_valid[e];
     end
-    window_banks[N_LINKERS] = 32'd1 << dispatch_bank;
+    window_banks[N_LINKERS] = 32'd0;
+    window_banks[N_LINKERS][dispatch_bank] = dispatch_wide;
+    window_banks[N_LINKERS][dispatch_bank + 5'd1] = 1'b1;
+    window_banks[N_LINKERS][dispatch_bank + 5'd2] = dispatch_wide;
     valid[N_LINKERS] = dispatch_valid;
     for (int q = 0; q < REQUESTERS; q = q + 1)
       free[q] = (window_banks[q] & blocked) == 32'd0;
@@ -66,12 +70,10 @@ module hsce_grant #(
         end else if (p < N_LINKERS & q < N_LINKERS) begin
           distance = request_base[p] - request_base[q];
           conflict[p][q] = (distance <= 5'd2) | (distance >= 5'd30);
-        end else if (p < N_LINKERS) begin
-          distance = dispatch_bank - request_base[p];
-          conflict[p][q] = distance <= 5'd2;
         end else begin
-          distance = dispatch_bank - request_base[q];
-          conflict[p][q] = distance <= 5'd2;
+          distance = dispatch_bank - request_base[(p < N_LINKERS) ? p : q];
+          conflict[p][q] = dispatch_wide ? ((distance <= 5'd2) | (distance >= 5'd30))
+                                         : ((distance <= 5'd1) | (distance == 5'd31));
         end
       end
     end

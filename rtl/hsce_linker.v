@@ -23,6 +23,8 @@ module hsce_linker #(
   input  wire              task_reserved,      // a branch entry's ring space comes with the task
   input  wire [15:0]       task_contour,
   input  wire [1:0]        task_turn,
+  input  wire              task_single,        // an isolated seed, sent as a one-point segment without a step
+  input  wire [6:0]        task_field,
   output wire              free,
 
   // contour numbers and counts
@@ -700,7 +702,7 @@ module hsce_linker #(
 
       // new work
       if (task_valid & free) begin
-        state[task_context] <= WAIT;
+        state[task_context] <= task_single ? FLUSH : WAIT;
         row[task_context] <= task_row;
         column[task_context] <= task_column;
         claim[task_context] <= task_claim;
@@ -711,7 +713,11 @@ module hsce_linker #(
         contour[task_context] <= task_contour;
         turn[task_context] <= task_turn;
         segment_first[task_context] <= 1'b1;
-        pending_valid[task_context] <= 1'b0;
+        pending_valid[task_context] <= task_single;
+        pending_first[task_context] <= 1'b1;
+        pending_row[task_context] <= task_row;
+        pending_column[task_context] <= task_column;
+        pending_field[task_context] <= task_field;
         cover_valid[task_context] <= 1'b0;
       end
     end

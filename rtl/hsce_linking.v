@@ -116,10 +116,13 @@ module hsce_linking #(
   wire        dispatch_read;
   wire [4:0]  dispatch_bank;
   wire [7:0]  dispatch_word;
+  wire        dispatch_wide;
   wire        dispatch_grant;
   wire        offer_valid;
   wire [11:0] offer_row;
   wire [10:0] offer_column;
+  wire        offer_single;
+  wire [6:0]  offer_field;
   wire        offer_take;
   wire        woken_take;
   wire [31:0] dispatch_protect;
@@ -236,7 +239,8 @@ module hsce_linking #(
   wire        branch_first = branch_crowded & branch_head_valid;
   wire        use_park = park_task & !branch_first & engine_found;
   wire        use_branch = !use_park & branch_head_valid & engine_found;
-  wire        use_seed = !use_park & !use_branch & !branch_waiting & offer_valid & engine_found;
+  wire        use_seed = !use_park & !use_branch & (!branch_waiting | offer_single) & offer_valid & engine_found;
+  wire        use_single = use_seed & offer_single;
   wire [11:0] branch_row = branch_row_base + {7'd0, branch_head[31:27] - branch_row_base[4:0]};
 
   reg  [11:0] task_row;
@@ -247,6 +251,7 @@ module hsce_linking #(
   reg         task_seed;
   reg  [15:0] task_contour;
   reg  [1:0]  task_turn;
+  reg  [15:0] single_contour;
 
   always @(*) begin
     task_row = offer_row;
@@ -255,7 +260,7 @@ module hsce_linking #(
     task_first = 1'b1;
     task_direction = 3'd0;
     task_seed = 1'b1;
-    task_contour = 16'd0;
+    task_contour = single_contour;
     task_turn = 2'd0;
     if (use_park) begin
       task_row = park_centre;
@@ -287,6 +292,7 @@ module hsce_linking #(
   assign offer_take = use_seed;
 
   // CONTOURS AND TRUNCATIONS
+  // An isolated seed opens its contour as its task is given, after the claims of the same cycle.
   reg  [3:0]  contours_opened;
   reg  [3:0]  truncations;
 
@@ -296,6 +302,8 @@ module hsce_linking #(
       contour_number[e] = contour_count + {12'd0, contours_opened};
       contours_opened = contours_opened + {3'd0, contour_open[e]};
     end
+    single_contour = contour_count + {12'd0, contours_opened};
+    contours_opened = contours_opened + {3'd0, use_single};
     truncations = {3'd0, park_drop} + {3'd0, dispatch_truncation};
     for (int e = 0; e < N_LINKERS; e = e + 1)
       truncations = truncations + {3'd0, linker_truncation[e]};
@@ -371,6 +379,7 @@ module hsce_linking #(
     .request_claim  (request_claim),
     .dispatch_valid (dispatch_read),
     .dispatch_bank  (dispatch_bank),
+    .dispatch_wide  (dispatch_wide),
     .wr_valid       (writer_valid),
     .wr_bank        (writer_bank),
     .grant          (grant),
@@ -428,6 +437,8 @@ module hsce_linking #(
         .task_reserved  (use_branch),
         .task_contour   (task_contour),
         .task_turn      (task_turn),
+        .task_single    (use_single),
+        .task_field     (offer_field),
         .free           (linker_free[g]),
         .contour_open   (contour_open[g]),
         .contour_number (contour_number[g]),
@@ -493,12 +504,16 @@ module hsce_linking #(
     .read_valid       (dispatch_read),
     .read_bank        (dispatch_bank),
     .read_word        (dispatch_word),
+    .read_wide        (dispatch_wide),
     .read_grant       (dispatch_grant),
     .bank_open        (bank_open),
+    .bank_fields      (bank_fields),
     .bank_frame_bit   (bank_frame_bit),
     .offer_valid      (offer_valid),
     .offer_row        (offer_row),
     .offer_column     (offer_column),
+    .offer_single     (offer_single),
+    .offer_field      (offer_field),
     .offer_take       (offer_take),
     .protect          (dispatch_protect),
     .busy             (dispatch_busy),

@@ -1,4 +1,4 @@
-// Seed dispatcher: reads a seed group's words once and hands its unvisited seeds to free contexts.
+// Seed dispatcher: reads a seed group's window once and hands its unvisited seeds to free contexts.
 module hsce_seed_dispatch #(
   parameter LINK_LAG = 8
 ) (
@@ -32,18 +32,22 @@ module hsce_seed_dispatch #(
   output wire            defer_reserve,
   input  wire            defer_room,
 
-  // word reads through the grant
+  // window reads through the grant
   output wire            read_valid,
-  output wire [4:0]      read_bank,
+  output wire [4:0]      read_bank,           // bank of the window's upper row
   output wire [7:0]      read_word,
+  output wire            read_wide,           // all three rows, else the seed row alone
   input  wire            read_grant,
   input  wire [31:0][7:0] bank_open,
+  input  wire [31:0][55:0] bank_fields,
   input  wire [31:0]     bank_frame_bit,
 
   // seeds to the contexts
   output wire            offer_valid,
   output wire [11:0]     offer_row,
   output wire [10:0]     offer_column,
+  output wire            offer_single,        // no other edge pixel in its window
+  output wire [6:0]      offer_field,
   input  wire            offer_take,
 
   output wire [31:0]     protect,
@@ -51,20 +55,22 @@ module hsce_seed_dispatch #(
   output wire            truncation
 );
 
-  localparam IDLE = 3'd0;
-  localparam READ = 3'd1;
-  localparam THIN = 3'd2;
-  localparam OFFER = 3'd3;
-  localparam DEFER = 3'd4;
+  localparam IDLE = 2'd0;
+  localparam READ = 2'd1;
+  localparam SORT = 2'd2;
+  localparam DEFER = 2'd3;
 
   wire        gated_clk;
 
-  reg  [2:0]  state;
+  // FETCH
+  reg  [1:0]  state;
   reg  [11:0] row;
   reg  [6:0]  group;
   reg  [15:0] mask;
   reg  [1:0]  to_read;                 // words still to request, high and low
   reg  [1:0]  to_return;               // words still to arrive
+  reg  [1:0]  words_read;
+  reg         wide;                    // a seed of the group has no other seed beside it
   reg         deferral_reserved;
 
   // read returns
@@ -73,18 +79,37 @@ module hsce_seed_dispatch #(
   reg         data_valid;
   reg         data_high;
 
+  // window words as returned, low word in bits 7:0
+  reg  [15:0] up_edges;
+  reg  [15:0] middle_edges;
+  reg  [15:0] down_edges;
+  reg  [15:0] middle_open;
+  reg  [111:0] middle_fields;
+
+  // OFFER STAGE
+  reg         offer_active;
+  reg  [11:0] offer_row_q;
+  reg  [6:0]  offer_group;
+  reg  [15:0] offer_mask;
+  reg  [15:0] offer_singles;
+  reg  [111:0] offer_fields;
+
   wire [12:0] head_row;
   wire        head_current;
   wire        head_ready;
+  wire        can_take;
   wire        take_woken;
   wire        take_head;
   wire        read_high;
-  wire [7:0]  returned;
   reg  [3:0]  lowest;
   wire [15:0] lowest_mask;
+  wire        offer_empties;
+  wire        sort_moves;
+  wire        offer_traces;
+  wire        sort_traces;
 
   // CLOCK GATE
-  assign busy = (state != IDLE) | access_valid | data_valid;
+  assign busy = (state != IDLE) | offer_active | access_valid | data_valid;
 
   hsce_clock_gate u_clock_gate (
     .clk         (clk),
@@ -94,13 +119,17 @@ module hsce_seed_dispatch #(
   );
 
   // HEAD OF THE SEED RING
+  // The next group is read only once every seed before it that needs a trace has gone to a context, so
+  // that its visited filter is no older than the traces of those seeds. A group whose seeds are all
+  // isolated lets the next one be read while it is offered.
   assign head_row = seed_row_base + {5'd0, seed_head[30:23] - seed_row_base[7:0]};
   assign head_current = seed_head_valid & (seed_head[31] == link_frame_bit);
   assign head_ready = (rows_written >= head_row + 13'(LINK_LAG + 1))
                     | (seed_nearly_full & (rows_written >= head_row + 13'd2));
 
-  assign take_woken = (state == IDLE) & woken_valid;
-  assign take_head = (state == IDLE) & !woken_valid & head_current & (head_ready | seed_crowded);
+  assign can_take = ((state == IDLE) & !offer_traces) | ((state == SORT) & !offer_active & !sort_traces);
+  assign take_woken = can_take & woken_valid;
+  assign take_head = can_take & !woken_valid & head_current & (head_ready | seed_crowded);
   assign woken_take = take_woken;
   assign seed_take = take_head;
 
@@ -110,43 +139,130 @@ module hsce_seed_dispatch #(
   assign defer_row = row;
   assign defer_data = {2'b11, 2'b00, group, 4'd0, mask};
   wire        defer_dropped = (state == DEFER) & !deferral_reserved & !defer_room;
-  wire        read_lost = (state == READ) & data_valid & (bank_frame_bit[row[4:0]] != link_frame_bit);
+  wire [4:0]  up_bank = row[4:0] - 5'd1;
+  wire [4:0]  down_bank = row[4:0] + 5'd1;
+  wire        read_lost = (state == READ) & data_valid
+                        & ((wide & (bank_frame_bit[up_bank] != link_frame_bit)) | (bank_frame_bit[row[4:0]] != link_frame_bit)
+                           | (wide & (bank_frame_bit[down_bank] != link_frame_bit)));
 
-  // WORD READS
+  // WINDOW READS
+  // A word is read when the group has seeds in it or in the next word's pixel beside it, so that the
+  // window of every seed is known but at the group's outer columns. The rows above and below are read
+  // only for a group that can hold an isolated seed, since the wider window holds off more steps.
   assign read_high = !to_read[0];
   assign read_valid = (state == READ) & (to_read != 2'd0);
-  assign read_bank = row[4:0];
+  assign read_bank = up_bank;
   assign read_word = {group, read_high};
-  assign returned = bank_open[row[4:0]];
+  assign read_wide = wide;
+
+  function automatic lone(input [15:0] seeds);
+    begin
+      lone = (seeds & ~{seeds[14:0], 1'b0} & ~{1'b0, seeds[15:1]}) != 16'd0;
+    end
+  endfunction
+
+  function automatic [7:0] edges(input [55:0] fields);
+    begin
+      for (int p = 0; p < 8; p = p + 1)
+        edges[p] = fields[7 * p +: 5] != 5'b10000;
+    end
+  endfunction
+
+  always @(posedge gated_clk) begin
+    if (data_valid) begin
+      if (data_high) begin
+        up_edges[15:8] <= edges(bank_fields[up_bank]);
+        middle_edges[15:8] <= edges(bank_fields[row[4:0]]);
+        down_edges[15:8] <= edges(bank_fields[down_bank]);
+        middle_open[15:8] <= bank_open[row[4:0]];
+        middle_fields[111:56] <= bank_fields[row[4:0]];
+      end else begin
+        up_edges[7:0] <= edges(bank_fields[up_bank]);
+        middle_edges[7:0] <= edges(bank_fields[row[4:0]]);
+        down_edges[7:0] <= edges(bank_fields[down_bank]);
+        middle_open[7:0] <= bank_open[row[4:0]];
+        middle_fields[55:0] <= bank_fields[row[4:0]];
+      end
+    end
+  end
+
+  // SORT
+  // A seed whose west neighbour in the group is an unvisited seed too is left to that neighbour's trace,
+  // whose first step takes it, so that a strong edge along a row does not start a trace at every pixel.
+  // A seed with no other edge pixel in its window can be reached by no trace, so its context sends it as
+  // a one-point segment without a step. Columns outside the words read count as edges.
+  wire [15:0] open_seeds = mask & middle_open;
+  wire [15:0] thinned = open_seeds & ~{open_seeds[14:0], 1'b0};
+  wire [15:0] known = {{8{words_read[1]}}, {8{words_read[0]}}};
+  wire [17:0] up_row = {1'b1, up_edges | ~known, 1'b1};
+  wire [17:0] middle_row = {1'b1, middle_edges | ~known, 1'b1};
+  wire [17:0] down_row = {1'b1, down_edges | ~known, 1'b1};
+  reg  [15:0] isolated;
+
+  always @(*) begin
+    for (int k = 0; k < 16; k = k + 1)
+      isolated[k] = wide & !(|up_row[k +: 3]) & !(|down_row[k +: 3]) & !middle_row[k] & !middle_row[k + 2];
+  end
+
+  // Seeds that need a trace go first, so that the next group can be read while the isolated ones leave.
+  wire [15:0] offer_needs_trace = offer_mask & ~offer_singles;
+  wire [15:0] offer_order = (offer_needs_trace != 16'd0) ? offer_needs_trace : offer_mask;
+
+  assign sort_moves = (state == SORT) & (!offer_active | offer_empties);
+  assign offer_traces = offer_active & (offer_needs_trace != 16'd0);
+  assign sort_traces = (thinned & ~isolated) != 16'd0;
 
   // OFFERS
   always @(*) begin
     lowest = 4'd0;
     for (int i = 15; i >= 0; i = i - 1) begin
-      if (mask[i])
+      if (offer_order[i])
         lowest = i[3:0];
     end
   end
 
   assign lowest_mask = 16'd1 << lowest;
-  assign offer_valid = (state == OFFER) & (mask != 16'd0);
-  assign offer_row = row;
-  assign offer_column = {group, lowest};
+  assign offer_valid = offer_active & (offer_mask != 16'd0);
+  assign offer_row = offer_row_q;
+  assign offer_column = {offer_group, lowest};
+  assign offer_single = offer_singles[lowest];
+  assign offer_field = offer_fields[7 * lowest +: 7];
+  assign offer_empties = (offer_mask & ~(offer_take ? lowest_mask : 16'd0)) == 16'd0;
 
   // The group's window rows, and the three rows above them that its traces may climb into, stay guarded
   // from its take until the last seed has gone to a context.
-  reg  [31:0] guard;
+  function automatic [31:0] guard(input [4:0] bank);
+    begin
+      guard = 32'd0;
+      for (int k = -4; k <= 1; k = k + 1)
+        guard[bank + 5'(k)] = 1'b1;
+    end
+  endfunction
 
-  always @(*) begin
-    guard = 32'd0;
-    for (int k = -4; k <= 1; k = k + 1)
-      guard[row[4:0] + 5'(k)] = 1'b1;
-  end
-
-  assign protect = ((state == READ) | (state == THIN) | (state == OFFER)) ? guard : 32'd0;
+  assign protect = (((state == READ) | (state == SORT)) ? guard(row[4:0]) : 32'd0)
+                 | (offer_active ? guard(offer_row_q[4:0]) : 32'd0);
   assign truncation = defer_dropped | read_lost;
 
-  // SEQUENCE
+  // OFFER SEQUENCE
+  always @(posedge gated_clk) begin
+    if (core_reset) begin
+      offer_active <= 1'b0;
+    end else if (sort_moves) begin
+      offer_active <= thinned != 16'd0;
+      offer_row_q <= row;
+      offer_group <= group;
+      offer_mask <= thinned;
+      offer_singles <= thinned & isolated;
+      offer_fields <= middle_fields;
+    end else if (offer_active) begin
+      if (offer_take)
+        offer_mask <= offer_mask & ~lowest_mask;
+      if (offer_empties)
+        offer_active <= 1'b0;
+    end
+  end
+
+  // FETCH SEQUENCE
   always @(posedge gated_clk) begin
     if (core_reset) begin
       state <= IDLE;
@@ -161,68 +277,57 @@ module hsce_seed_dispatch #(
       data_valid <= access_valid;
       data_high <= access_high;
 
-      case (state)
-        IDLE: begin
-          if (take_woken) begin
-            row <= woken_row;
-            group <= woken_group[22:16];
-            mask <= woken_group[15:0];
-            to_read <= {|woken_group[15:8], |woken_group[7:0]};
-            to_return <= {|woken_group[15:8], |woken_group[7:0]};
-            state <= READ;
-          end else if (take_head) begin
-            row <= head_row[11:0];
-            group <= seed_head[22:16];
-            mask <= seed_head[15:0];
-            to_read <= {|seed_head[15:8], |seed_head[7:0]};
-            to_return <= {|seed_head[15:8], |seed_head[7:0]};
-            deferral_reserved <= 1'b0;
-            state <= head_ready ? READ : DEFER;
-          end
-        end
-
-        READ: begin
-          if (read_valid & read_grant)
-            to_read <= read_high ? 2'd0 : {to_read[1], 1'b0};
-          if (data_valid) begin
-            if (data_high) begin
-              mask[15:8] <= mask[15:8] & returned;
-              to_return[1] <= 1'b0;
-            end else begin
-              mask[7:0] <= mask[7:0] & returned;
-              to_return[0] <= 1'b0;
+      if (take_woken) begin
+        row <= woken_row;
+        group <= woken_group[22:16];
+        mask <= woken_group[15:0];
+        to_read <= {|woken_group[15:7], |woken_group[8:0]};
+        to_return <= {|woken_group[15:7], |woken_group[8:0]};
+        words_read <= {|woken_group[15:7], |woken_group[8:0]};
+        wide <= lone(woken_group[15:0]);
+        state <= READ;
+      end else if (take_head) begin
+        row <= head_row[11:0];
+        group <= seed_head[22:16];
+        mask <= seed_head[15:0];
+        to_read <= {|seed_head[15:7], |seed_head[8:0]};
+        to_return <= {|seed_head[15:7], |seed_head[8:0]};
+        words_read <= {|seed_head[15:7], |seed_head[8:0]};
+        wide <= lone(seed_head[15:0]);
+        deferral_reserved <= 1'b0;
+        state <= head_ready ? READ : DEFER;
+      end else begin
+        case (state)
+          READ: begin
+            if (read_valid & read_grant)
+              to_read <= read_high ? 2'd0 : {to_read[1], 1'b0};
+            if (data_valid) begin
+              if (data_high)
+                to_return[1] <= 1'b0;
+              else
+                to_return[0] <= 1'b0;
             end
+            if (read_lost)
+              state <= IDLE;
+            else if (data_valid & ((data_high ? to_return[0] : to_return[1]) == 1'b0))
+              state <= SORT;
           end
-          if (read_lost)
-            state <= IDLE;
-          else if (data_valid & ((data_high ? to_return[0] : to_return[1]) == 1'b0))
-            state <= THIN;
-        end
 
-        // A seed whose west neighbour in the group is an unvisited seed too is left to that neighbour's
-        // trace, whose first step takes it, so that a strong edge along a row does not start a trace at
-        // every pixel.
-        THIN: begin
-          mask <= mask & ~{mask[14:0], 1'b0};
-          state <= OFFER;
-        end
+          SORT: begin
+            if (sort_moves)
+              state <= IDLE;
+          end
 
-        OFFER: begin
-          if (offer_take)
-            mask <= mask & ~lowest_mask;
-          if ((mask & ~(offer_take ? lowest_mask : 16'd0)) == 16'd0)
-            state <= IDLE;
-        end
+          DEFER: begin
+            if (defer_reserve)
+              deferral_reserved <= 1'b1;
+            if (defer_dropped | (defer_valid & defer_ready))
+              state <= IDLE;
+          end
 
-        DEFER: begin
-          if (defer_reserve)
-            deferral_reserved <= 1'b1;
-          if (defer_dropped | (defer_valid & defer_ready))
-            state <= IDLE;
-        end
-
-        default: state <= IDLE;
-      endcase
+          default: state <= IDLE;
+        endcase
+      end
     end
   end
 
