@@ -162,9 +162,3 @@ workload = "test=workload"
 mode = "func"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-
-# COVERAGE
-[[coverage.exclude]]
-module = "hsce_seed_dispatch"
-text = ["default: state <= IDLE;"]
-reason = "the dispatcher's state register holds only its five codes from reset on, so codes 5 to 7 never occur"
