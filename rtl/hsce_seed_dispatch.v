@@ -65,6 +65,8 @@ module hsce_seed_dispatch #(
   // FETCH
   reg  [1:0]  state;
   reg  [11:0] row;
+  reg  [4:0]  up_bank;                 // banks beside the seed row, kept so that no adder feeds the grant
+  reg  [4:0]  down_bank;
   reg  [6:0]  group;
   reg  [15:0] mask;
   reg  [1:0]  to_read;                 // words still to request, high and low
@@ -139,8 +141,6 @@ module hsce_seed_dispatch #(
   assign defer_row = row;
   assign defer_data = {2'b11, 2'b00, group, 4'd0, mask};
   wire        defer_dropped = (state == DEFER) & !deferral_reserved & !defer_room;
-  wire [4:0]  up_bank = row[4:0] - 5'd1;
-  wire [4:0]  down_bank = row[4:0] + 5'd1;
   wire        read_lost = (state == READ) & data_valid
                         & ((wide & (bank_frame_bit[up_bank] != link_frame_bit)) | (bank_frame_bit[row[4:0]] != link_frame_bit)
                            | (wide & (bank_frame_bit[down_bank] != link_frame_bit)));
@@ -279,6 +279,8 @@ module hsce_seed_dispatch #(
 
       if (take_woken) begin
         row <= woken_row;
+        up_bank <= woken_row[4:0] - 5'd1;
+        down_bank <= woken_row[4:0] + 5'd1;
         group <= woken_group[22:16];
         mask <= woken_group[15:0];
         to_read <= {|woken_group[15:7], |woken_group[8:0]};
@@ -288,6 +290,8 @@ module hsce_seed_dispatch #(
         state <= READ;
       end else if (take_head) begin
         row <= head_row[11:0];
+        up_bank <= head_row[4:0] - 5'd1;
+        down_bank <= head_row[4:0] + 5'd1;
         group <= seed_head[22:16];
         mask <= seed_head[15:0];
         to_read <= {|seed_head[15:7], |seed_head[8:0]};
