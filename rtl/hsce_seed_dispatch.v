@@ -225,8 +225,11 @@ module hsce_seed_dispatch #(
   assign offer_valid = offer_active & (offer_mask != 16'd0);
   assign offer_row = offer_row_q;
   assign offer_column = {offer_group, lowest};
-  assign offer_single = offer_singles[lowest];
   assign offer_field = offer_fields[7 * lowest +: 7];
+
+  // Isolated seeds are offered last, so the offer is isolated once no seed that needs a trace is left. This
+  // keeps the priority encoder out of the contexts' task enable.
+  assign offer_single = offer_needs_trace == 16'd0;
   assign offer_empties = (offer_mask & ~(offer_take ? lowest_mask : 16'd0)) == 16'd0;
 
   // The group's window rows, and the three rows above them that its traces may climb into, stay guarded
