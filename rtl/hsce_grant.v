@@ -10,10 +10,10 @@ module hsce_grant #(
   input  wire [N_LINKERS-1:0][4:0]    request_base,
   input  wire [N_LINKERS-1:0]         request_claim,
 
-  // the dispatcher asks for the bank after dispatch_bank, or for all three from it on
+  // the dispatcher asks for one bank or three
   input  wire                         dispatch_valid,
-  input  wire [4:0]                   dispatch_bank,
-  input  wire                         dispatch_wide,
+  input  wire [31:0]                  dispatch_banks,
+  input  wire [31:0]                  dispatch_bases,   // engine window bases that meet dispatch_banks
 
   // the writer holds its bank in every cycle it writes
   input  wire                         wr_valid,
@@ -51,10 +51,7 @@ module hsce_grant #(
       window_banks[e][request_base[e] + 5'd2] = 1'b1;
       valid[e] = request_valid[e];
     end
-    window_banks[N_LINKERS] = 32'd0;
-    window_banks[N_LINKERS][dispatch_bank] = dispatch_wide;
-    window_banks[N_LINKERS][dispatch_bank + 5'd1] = 1'b1;
-    window_banks[N_LINKERS][dispatch_bank + 5'd2] = dispatch_wide;
+    window_banks[N_LINKERS] = dispatch_banks;
     valid[N_LINKERS] = dispatch_valid;
     for (int q = 0; q < REQUESTERS; q = q + 1)
       free[q] = (window_banks[q] & blocked) == 32'd0;
@@ -71,9 +68,7 @@ module hsce_grant #(
           distance = request_base[p] - request_base[q];
           conflict[p][q] = (distance <= 5'd2) | (distance >= 5'd30);
         end else begin
-          distance = dispatch_bank - request_base[(p < N_LINKERS) ? p : q];
-          conflict[p][q] = dispatch_wide ? ((distance <= 5'd2) | (distance >= 5'd30))
-                                         : ((distance <= 5'd1) | (distance == 5'd31));
+          conflict[p][q] = dispatch_bases[request_base[(p < N_LINKERS) ? p : q]];
         end
       end
     end

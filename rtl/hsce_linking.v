@@ -114,9 +114,9 @@ module hsce_linking #(
   wire        park_crowded;
   wire [31:0] queue_protect;
   wire        dispatch_read;
-  wire [4:0]  dispatch_bank;
+  wire [31:0] dispatch_banks;
+  wire [31:0] dispatch_bases;
   wire [7:0]  dispatch_word;
-  wire        dispatch_wide;
   wire        dispatch_grant;
   wire        offer_valid;
   wire [11:0] offer_row;
@@ -378,8 +378,8 @@ module hsce_linking #(
     .request_base   (request_base),
     .request_claim  (request_claim),
     .dispatch_valid (dispatch_read),
-    .dispatch_bank  (dispatch_bank),
-    .dispatch_wide  (dispatch_wide),
+    .dispatch_banks (dispatch_banks),
+    .dispatch_bases (dispatch_bases),
     .wr_valid       (writer_valid),
     .wr_bank        (writer_bank),
     .grant          (grant),
@@ -502,9 +502,9 @@ module hsce_linking #(
     .defer_reserve    (park_reserve[N_LINKERS]),
     .defer_room       (park_room[N_LINKERS]),
     .read_valid       (dispatch_read),
-    .read_bank        (dispatch_bank),
+    .read_banks       (dispatch_banks),
+    .read_bases       (dispatch_bases),
     .read_word        (dispatch_word),
-    .read_wide        (dispatch_wide),
     .read_grant       (dispatch_grant),
     .bank_open        (bank_open),
     .bank_fields      (bank_fields),

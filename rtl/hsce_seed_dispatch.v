@@ -34,9 +34,9 @@ module hsce_seed_dispatch #(
 
   // window reads through the grant
   output wire            read_valid,
-  output wire [4:0]      read_bank,           // bank of the window's upper row
+  output wire [31:0]     read_banks,          // the seed row's bank, with the rows beside it for a wide read
+  output wire [31:0]     read_bases,          // window bases of an engine that meet those banks
   output wire [7:0]      read_word,
-  output wire            read_wide,           // all three rows, else the seed row alone
   input  wire            read_grant,
   input  wire [31:0][7:0] bank_open,
   input  wire [31:0][55:0] bank_fields,
@@ -65,8 +65,10 @@ module hsce_seed_dispatch #(
   // FETCH
   reg  [1:0]  state;
   reg  [11:0] row;
-  reg  [4:0]  up_bank;                 // banks beside the seed row, kept so that no adder feeds the grant
+  reg  [4:0]  up_bank;                 // banks beside the seed row
   reg  [4:0]  down_bank;
+  reg  [31:0] window_banks;
+  reg  [31:0] near_bases;
   reg  [6:0]  group;
   reg  [15:0] mask;
   reg  [1:0]  to_read;                 // words still to request, high and low
@@ -151,13 +153,34 @@ module hsce_seed_dispatch #(
   // only for a group that can hold an isolated seed, since the wider window holds off more steps.
   assign read_high = !to_read[0];
   assign read_valid = (state == READ) & (to_read != 2'd0);
-  assign read_bank = up_bank;
+  assign read_banks = window_banks;
+  assign read_bases = near_bases;
   assign read_word = {group, read_high};
-  assign read_wide = wide;
 
   function automatic lone(input [15:0] seeds);
     begin
       lone = (seeds & ~{seeds[14:0], 1'b0} & ~{1'b0, seeds[15:1]}) != 16'd0;
+    end
+  endfunction
+
+  // The grant compares these masks with the engines' windows, so that its conflicts with the dispatcher
+  // need no subtraction of bank numbers.
+  function automatic [31:0] window(input [4:0] bank, input three);
+    begin
+      window = 32'd0;
+      window[bank] = 1'b1;
+      window[bank - 5'd1] = three;
+      window[bank + 5'd1] = three;
+    end
+  endfunction
+
+  function automatic [31:0] bases(input [4:0] bank, input three);
+    begin
+      bases = 32'd0;
+      for (int k = -2; k <= 0; k = k + 1)
+        bases[bank + 5'(k)] = 1'b1;
+      bases[bank - 5'd3] = three;
+      bases[bank + 5'd1] = three;
     end
   endfunction
 
@@ -262,6 +285,21 @@ module hsce_seed_dispatch #(
         offer_mask <= offer_mask & ~lowest_mask;
       if (offer_empties)
         offer_active <= 1'b0;
+    end
+  end
+
+  // WINDOW MASKS
+  // The masks load in every cycle in which a group may be taken, so that their enable waits for no row
+  // comparison. Only the read state uses them, and a take always enters it with them loaded.
+  always @(posedge gated_clk) begin
+    if (can_take) begin
+      if (woken_valid) begin
+        window_banks <= window(woken_row[4:0], lone(woken_group[15:0]));
+        near_bases <= bases(woken_row[4:0], lone(woken_group[15:0]));
+      end else begin
+        window_banks <= window(head_row[4:0], lone(seed_head[15:0]));
+        near_bases <= bases(head_row[4:0], lone(seed_head[15:0]));
+      end
     end
   end
 
