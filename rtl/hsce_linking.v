@@ -115,12 +115,15 @@ module hsce_linking #(
   wire        park_crowded;
   wire [31:0] queue_protect;
   wire        dispatch_read;
-  wire [4:0]  dispatch_bank;
+  wire [31:0] dispatch_banks;
+  wire [31:0] dispatch_bases;
   wire [7:0]  dispatch_word;
   wire        dispatch_grant;
   wire        offer_valid;
   wire [11:0] offer_row;
   wire [10:0] offer_column;
+  wire        offer_single;
+  wire [6:0]  offer_field;
   wire        offer_take;
   wire        woken_take;
   wire [31:0] dispatch_protect;
@@ -237,7 +240,8 @@ module hsce_linking #(
   wire        branch_first = branch_crowded & branch_head_valid;
   wire        use_park = park_task & !branch_first & engine_found;
   wire        use_branch = !use_park & branch_head_valid & engine_found;
-  wire        use_seed = !use_park & !use_branch & !branch_waiting & offer_valid & engine_found;
+  wire        use_seed = !use_park & !use_branch & (!branch_waiting | offer_single) & offer_valid & engine_found;
+  wire        use_single = use_seed & offer_single;
   wire [11:0] branch_row = branch_row_base + {7'd0, branch_head[31:27] - branch_row_base[4:0]};
 
   reg  [11:0] task_row;
@@ -248,6 +252,7 @@ module hsce_linking #(
   reg         task_seed;
   reg  [15:0] task_contour;
   reg  [1:0]  task_turn;
+  reg  [15:0] single_contour;
 
   always @(*) begin
     task_row = offer_row;
@@ -256,7 +261,7 @@ module hsce_linking #(
     task_first = 1'b1;
     task_direction = 3'd0;
     task_seed = 1'b1;
-    task_contour = 16'd0;
+    task_contour = single_contour;
     task_turn = 2'd0;
     if (use_park) begin
       task_row = park_centre;
@@ -288,7 +293,8 @@ module hsce_linking #(
   assign offer_take = use_seed;
 
   // CONTOURS AND TRUNCATIONS
-  // Truncations are registered before they are counted, and the frame-end record adds the last of them.
+  // Truncations are registered before they are counted, and the frame-end record adds the last of them. An
+  // isolated seed opens its contour as its task is given, after the claims of the same cycle.
   reg  [3:0]  contours_opened;
   reg  [3:0]  truncations;
 
@@ -298,6 +304,8 @@ module hsce_linking #(
       contour_number[e] = contour_count + {12'd0, contours_opened};
       contours_opened = contours_opened + {3'd0, contour_open[e]};
     end
+    single_contour = contour_count + {12'd0, contours_opened};
+    contours_opened = contours_opened + {3'd0, use_single};
     truncations = {3'd0, park_drop} + {3'd0, dispatch_truncation};
     for (int e = 0; e < N_LINKERS; e = e + 1)
       truncations = truncations + {3'd0, linker_truncation[e]};
@@ -374,7 +382,8 @@ module hsce_linking #(
     .request_base   (request_base),
     .request_claim  (request_claim),
     .dispatch_valid (dispatch_read),
-    .dispatch_bank  (dispatch_bank),
+    .dispatch_banks (dispatch_banks),
+    .dispatch_bases (dispatch_bases),
     .wr_valid       (writer_valid),
     .wr_bank        (writer_bank),
     .grant          (grant),
@@ -432,6 +441,8 @@ module hsce_linking #(
         .task_reserved  (use_branch),
         .task_contour   (task_contour),
         .task_turn      (task_turn),
+        .task_single    (use_single),
+        .task_field     (offer_field),
         .free           (linker_free[g]),
         .contour_open   (contour_open[g]),
         .contour_number (contour_number[g]),
@@ -495,14 +506,18 @@ module hsce_linking #(
     .defer_reserve    (park_reserve[N_LINKERS]),
     .defer_room       (park_room[N_LINKERS]),
     .read_valid       (dispatch_read),
-    .read_bank        (dispatch_bank),
+    .read_banks       (dispatch_banks),
+    .read_bases       (dispatch_bases),
     .read_word        (dispatch_word),
     .read_grant       (dispatch_grant),
     .bank_open        (bank_open),
+    .bank_fields      (bank_fields),
     .bank_frame_bit   (bank_frame_bit),
     .offer_valid      (offer_valid),
     .offer_row        (offer_row),
     .offer_column     (offer_column),
+    .offer_single     (offer_single),
+    .offer_field      (offer_field),
     .offer_take       (offer_take),
     .protect          (dispatch_protect),
     .busy             (dispatch_busy),
