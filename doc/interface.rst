@@ -585,7 +585,7 @@ Resets
 ------
 
 Each reset asserts at once and is released through a two-stage synchroniser in its own clock domain. While
-``scan_mode`` is high, the pins act directly.
+``scan_mode`` is high, a reset is released at the first rising edge of its clock after the pin rises.
 
 .. list-table::
    :header-rows: 1
@@ -620,7 +620,8 @@ until the synchroniser releases, so no port accepts a transfer while the logic b
 Scan
 ----
 
-With ``scan_mode`` high the reset synchronisers are bypassed and the clock gates are opened by ``scan_en``.
+With ``scan_mode`` high the reset synchronisers release after one edge instead of two, and the clock gates are
+opened by ``scan_en``.
 With ``scan_en`` high, every scan flip-flop of chain *c* shifts from ``scan_in[c]`` to ``scan_out[c]`` on
 its clock's rising edge. Chains 0 to 15 run on ``clk`` and chain 16 on ``ring_clk``. The asynchronous-clear
 handshake flip-flops and the reset synchronisers are on no chain.

@@ -18,7 +18,7 @@ The units sit west to east in the order of the data flow. All run on ``clk`` exc
      - Work
    * - ``u_rst_core``, ``u_rst_ring``
      - ``hsce_reset_sync``
-     - reset synchronisers, bypassed by ``scan_mode``
+     - reset synchronisers, one stage with ``scan_mode`` high
    * - ``u_input``
      - ``hsce_input``
      - ``s_pix_`` port, beat and row count, side-band checks, frame open and close
@@ -210,8 +210,9 @@ has arrived, at least two cycles of its own clock after the bus settled. These a
 Each reset asserts asynchronously and releases through ``hsce_reset_sync`` in its own domain. Every
 register resets synchronously from that output, because ASAP7's scan flip-flops have no asynchronous
 reset. The four handshake registers are the exception (see the interface note). With ``scan_mode`` high
-both reset pins bypass their synchronisers and reach the registers directly, so in shift the reset pins are
-held inactive by the tester and are not treated as crossings.
+the second stage loads 1 at the first edge after the pin rises, so the tester controls each reset with one
+cycle of latency and the pin never reaches the logic around the flops' clears. In shift the reset pins are held
+inactive by the tester and are not treated as crossings.
 
 Timing
 ------
