@@ -8,23 +8,40 @@ BUILD ?= build
 -include model/model.mk
 -include model/murphi/murphi.mk
 -include checks/checks.mk
+-include tools/sim.mk
 
-.PHONY: help test signoff-function signoff-early
+.PHONY: help test signoff signoff-whole signoff-function signoff-mutants signoff-early
 help:
-	@echo "targets: test synth floorplan place place-timing equiv model vectors check-vectors signoff-function signoff-early"
+	@echo "targets: test signoff synth floorplan place place-timing cts grt route final views route-check equiv model"
+	@echo "         vectors check-vectors check-scan check-reset-x check-skew signoff-function signoff-mutants signoff-early"
 
 # CONTINUOUS INTEGRATION
-# The function checks, the project's own checks and their failing cases, the flow at full size as far as it
-# goes, the early sign-off of the placed design and the equivalence of its netlist with the RTL.
-TEST_STEPS = signoff-function check-vectors check-cases place check-slvt check-floorplan signoff-early \
-  equiv equiv-selftest
+# The function checks, the vector check and the project's checks on their failing cases, the placed design
+# with its SLVT and floorplan checks, early sign-off and equivalence, then the flow on to a routed GDS, which
+# fails on any router violation or negative slack that is not pending.
+TEST_STEPS = signoff-function check-vectors check-cases route-check-cases place check-slvt check-floorplan \
+  signoff-early equiv equiv-selftest route-check
 SIGNOFF_FUNCTION = lock,design,bench
 
 test:
 	scripts/run_steps.sh $(TEST_STEPS)
 
 signoff-function:
-	signoff run signoff/hsce.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+	signoff run signoff/hsce.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function -j 4
+
+signoff-mutants:
+	signoff run signoff/hsce.toml --only lock,design,mutants --out $(BUILD)/signoff/mutants -j 4
+
+# SIGN-OFF
+# The level from its sources to GDS and the hand-off views, the whole sign-off in both modes, and the project's
+# own checks of the layout.
+SIGNOFF_STEPS = views signoff-whole check-slvt check-floorplan check-skew check-scan check-reset-x
+
+signoff:
+	scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+signoff-whole: views
+	signoff run signoff/hsce.toml --out $(BUILD)/signoff/whole -j 4
 
 signoff-early: place
 	signoff run signoff/hsce.toml --early $(HSCE_RESULTS)/3_place.def --out $(BUILD)/signoff/early

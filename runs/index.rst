@@ -97,3 +97,13 @@ corner for hold, with ideal clocks before the clock tree. A dash means the stage
      - -
      - -
      - ``r07_bench_density.rst``
+   * - r08 first routed design, whole sign-off at d1472aa
+     - aa0d82e
+     - GDS
+     - +7.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - -
+     - ``r08_first_routed.rst``
