@@ -107,3 +107,13 @@ corner for hold, with ideal clocks before the clock tree. A dash means the stage
      - 0
      - -
      - ``r08_first_routed.rst``
+   * - r09 workload rate limits
+     - c476bb1
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r09_workload_limits.rst``
