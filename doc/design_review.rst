@@ -132,12 +132,17 @@ Second review
        its input. Speckle at that density cannot hold eight pixels a cycle unless several rows are traced
        at once or the dispatcher handles isolated seeds itself.
      - high
-     - None yet. Open.
-     - ``+test=workload`` (``speckle`` case)
+     - None yet. Open. The workload run at c476bb1 was measured (run r09). Its traces crowd into three to
+       five rows, 84% of the engines' requests are refused and they are granted 0.66 steps a cycle against
+       the 1.25 that eight pixels a cycle need. Even a write-back that took no bank cycle would give 5,545 of
+       8,000, so the fix must trace several bands of rows at once or spread rows over more banks.
+     - ``+test=workload`` (``speckle`` case), run r09
    * - S8
      - At the density limit with six engines, three edge pixels in 16, the linked pixels need 1.5 point
        records a cycle. The merger takes one point a cycle from the engines' slots, and the EPE unit's point
        queue takes one a cycle, so such a frame falls behind its input by a third.
      - high
-     - None yet. Open.
-     - no run yet (the density run is at one edge pixel in eight)
+     - None yet. Open. Today the merger takes every point that it is offered in the workload run, and an output
+       of unlimited rate raises that run from 4,294 to 4,337 only (run r09). It becomes the limit once S7 is
+       fixed, because that run needs one point a cycle at eight pixels a cycle.
+     - no run yet at the full limit (the density run is at one edge pixel in eight), run r09

@@ -305,17 +305,23 @@ Link loop
    the macro pins into their 55 ps setup. Hold into the macro pins needs about five buffers an input.
 
 Linker capacity
-   Four engines of two contexts give two steps a cycle at four cycles a step, and about 1.9 when one step in
-   four crosses a word boundary and takes five. At the limit of one edge pixel in 32 per linker the block
-   must trace one pixel a cycle, which leaves about half the capacity for branch entries, failed claims and
-   bank conflicts.
+   Six engines of two contexts give three steps a cycle at four cycles a step, and about 2.8 when one step in
+   four crosses a word boundary and takes five. At the density limit with six engines the block must trace
+   1.5 pixels a cycle. The banks set the rate well before the contexts do when traces crowd into few rows. A
+   step holds the three banks of its window in its grant cycle, and a claim holds its centre bank one cycle
+   more for the write-back. Steps whose centre rows lie within two rows of each other therefore never share
+   a cycle, and one band of rows gets about one step every two cycles. In the workload run the stepping
+   contexts' centres usually span three to five rows, 84% of the requests are refused and the engines are
+   granted 0.66 steps a cycle. Eight pixels a cycle there need about 1.25 steps a cycle, since a linked pixel
+   takes 1.25 grants on average (run r09, review S7).
 
 Output
-   An isolated pixel is one step and one 64-bit record, and two records share a beat, so one contour a cycle
-   uses half the steps and half the output. Each engine's port into the merger has two slots behind a
-   registered ready, so a single trace can send a point every cycle. The merger and the EPE unit take one
-   point a cycle, which covers an edge density of one in eight but not the 1.5 points a cycle of the full
-   limit with six engines (review S8).
+   An isolated seed takes no step and leaves as one 64-bit record, and two records share a beat under
+   back-pressure. Each engine's port into the merger has two slots behind a registered ready, so a single
+   trace can send a point every cycle. The merger and the EPE unit take one point a cycle. In the workload
+   run the merger takes 0.53 points a cycle and is never the limit, and an output of unlimited rate would
+   raise the figure by 1% only (run r09). At eight pixels a cycle the same run needs one point a cycle, the
+   merger's whole rate, and the full limit with six engines needs 1.5 (review S8).
 
 Queues
    The seed rule leaves one seed for each vertical contour. Along a row every pixel of a strong edge is a
