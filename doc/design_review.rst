@@ -135,7 +135,8 @@ Second review
      - None yet. Open. The workload run at c476bb1 was measured (run r09). Its traces crowd into three to
        five rows, 84% of the engines' requests are refused and they are granted 0.66 steps a cycle against
        the 1.25 that eight pixels a cycle need. Even a write-back that took no bank cycle would give 5,545 of
-       8,000, so the fix must trace several bands of rows at once or spread rows over more banks.
+       8,000, and seeds taken from two row bands in turn gave nothing. The fix must let steps in the same
+       rows share a cycle, for example by spreading each row over several banks.
      - ``+test=workload`` (``speckle`` case), run r09
    * - S8
      - At the density limit with six engines, three edge pixels in 16, the linked pixels need 1.5 point

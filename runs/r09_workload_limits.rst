@@ -26,14 +26,20 @@ ring is full because the contexts are. A seed was on offer in 75,716 cycles, wit
 them and behind a waiting branch entry in 18,196. On average 8.6 of the twelve contexts are busy, and 5.1 of
 those have a request in flight that the grant refuses.
 
-The grant refuses 84% of the engines' requests, because the traces crowd into few rows. A step holds the
-three banks of its window, and a claim holds its centre bank for its write-back in the next cycle. Windows
-whose centre rows lie within two rows share a bank, and the stepping contexts' centres usually span three to
-five rows. So a band of rows gets about one step every two cycles: a claim is granted, in the next cycle its
-write-back bank keeps every other window of the band out, and the cycle after that the next claim goes. The
-engines get 0.66 grants a cycle (0.68 to 0.78 in the five workload frames). The workload needs 1.25 grants a linked pixel (74,342
-for 59,501 pixels, isolated seeds included), so eight pixels a cycle, one linked pixel a cycle here, need
-about 1.25 grants a cycle.
+The grant refuses 84% of the engines' requests, because the traces crowd into few rows. The stepping
+contexts' centres lie two to six rows behind the writer in 93% of their cycles, and within five rows of each
+other in 90% of the cycles with two or more of them. The seed ring stays above its nearly-full mark (134.8
+entries on average), so seeds go out as soon as the row below them is written, and the writer only moves on
+as the engines free seed entries. Every trace therefore works in the few rows just behind the writer.
+
+A step holds the three banks of its window, and a claim holds its centre bank for its write-back in the next
+cycle. Windows whose centre rows lie within two rows share a bank. Among the stepping contexts, the most
+steps that could share a cycle was one in 39,752 cycles, two in 50,774 and three in 5,971. So a band of rows
+gets about one step every two cycles: a claim is granted, in the next cycle its write-back bank keeps every
+other window of the band out, and the cycle after that the next claim goes. The engines get 0.66 grants a
+cycle (0.68 to 0.78 in the five workload frames). The workload needs 1.25 grants a linked pixel (74,342 for
+59,501 pixels, isolated seeds included), so eight pixels a cycle, which is one linked pixel a cycle here,
+need about 1.25 grants a cycle.
 
 The record merger is not the limit. It takes 0.53 points a cycle and has a point waiting without taking it in
 5 cycles. Engine point ports are held by a full slot in 7,479 of the 66,955 engine-cycles in which
@@ -42,9 +48,10 @@ they hold a point.
 Bounds
 ------
 
-Two changes were tried in scratch copies of the RTL, outside the tree, to bound what a fix can give. Neither is
-a design: the first drops points, so the bench's record checks fail while its figure still prints, and the
-second gives each bank a second write port.
+Three changes were tried in scratch copies of the RTL, outside the tree, to bound what a fix can give. None is
+a design. The first drops points, so the bench's record checks fail while its figure still prints. The second
+gives each bank a second write port. The third keeps the seeds in two behavioural rings by bit 2 of their row
+and hands the dispatcher the ring it did not take last, so that seed bands four rows apart alternate.
 
 .. list-table::
    :header-rows: 1
@@ -59,11 +66,18 @@ second gives each bank a second write port.
      - 5,545
    * - both
      - 5,710
+   * - two seed rings by row, taken in turn
+     - 4,248
 
 A merger and an EPE intake of two points a cycle can give at most the first row's 1%, so they were not built.
-A write-back buffer, which the claim protocol rules out today, can give at most the second row's 29%. Eight
-thousand needs traces from two or more bands of rows in flight at once, or rows spread over more banks, and
-that is a change of the dispatcher, the queues' order and the grant, with a review of the claim protocol.
+A write-back buffer, which the claim protocol rules out today, can give at most the second row's 29%. Taking
+seeds from two row bands in turn gives nothing, since with the ring full both bands lie in the few rows behind
+the writer anyway. A fourth trial with a seed ring of 640 entries, so that seeds would wait
+their eight rows, stopped with no transfer at row 33 of the first frame and was not followed up. Eight
+thousand needs steps in the same rows to share a cycle, for example with each row spread over several banks
+by column, and that changes the edge map's bank order, the writer's guard and the grant, with a review of the
+claim protocol.
+
 Once the banks allow it, the workload needs one point a cycle, the merger's whole rate, so the merger and
 the EPE intake of review S8 must then take two points a cycle as well.
 
