@@ -241,9 +241,18 @@ estimate from ``case.hex``.
      - 312
      - a weak vertical edge whose topmost strong pixel is on row 27, climbing 20 rows in frame 0 and 21 rows
        (climbing) in frame 1, beside a strong bar
+   * - ``thresholds``
+     - 2
+     - 8,192
+     - 8,984
+     - 100
+     - 1 in 655
+     - 60
+     - bars of several contrasts under ``t_low``/``t_high`` of 200/1,000 and then 300/450, each frame with one
+       bar that is strong only under its own ``t_high`` or only under the reset value
 
 In ``workload``, frames 0 to 3 each hold one climbing component, a steep line of the fading tile whose topmost
 strong pixel lies 28 to 31 rows below its top. No other case but ``climb_limit`` holds one.
 
-All cases together come to 186,624 pixel beats and about 226,000 cycles. The forced close after 4,096 rows
+All cases together come to 194,816 pixel beats and about 235,000 cycles. The forced close after 4,096 rows
 is not covered, because one such frame alone takes more than a million beats.

@@ -480,10 +480,29 @@ def build_climb_limit():
     return case
 
 
+def threshold_bars(contrasts, rng):
+    """Vertical bars 120 columns wide, one every 240 columns, each with its own contrast."""
+    canvas = Canvas(16)
+    for k, contrast in enumerate(contrasts):
+        canvas.paint(inside(np.abs(canvas.x - 160.3 - 240 * k) - 60), 600.0 + contrast)
+    return canvas.pixels(rng, noise=2)
+
+
+def build_thresholds():
+    # Each frame has a bar whose edges are strong only under the reset t_high (1080 gives 810) and one
+    # strong only under its own t_high (700 gives 525), so that both configuration copies must be loaded
+    rng = np.random.RandomState(17)
+    case = Case("thresholds")
+    for contrasts, config in (([1080, 2000], (200, 1000, 16)), ([500, 700, 2000], (300, 450, 16))):
+        pixels = threshold_bars(contrasts, rng)
+        case.add_frame(pixels, gauge_list(pixels, [2, 5, 9], rng, config), config)
+    return case
+
+
 BUILDERS = [build_workload, build_vertical_grating, build_long_vertical, build_word_boundary, build_single_frame,
             build_back_to_back, build_long_weak_edge, build_speckle, build_overlap, build_flat_peak,
             build_left_diagonal, build_malformed, build_horizontal_density, build_gauge_rows,
-            build_climb_limit]
+            build_climb_limit, build_thresholds]
 
 
 # ORDERED SEGMENTS

@@ -2482,6 +2482,11 @@ module hsce_tb;
     play();
     check_status("after back-to-back frames");
 
+    // Each frame links a bar only under its own t_high, so both copies must take the ring's values
+    scenario = "back-to-back frames with threshold changes";
+    add_case("thresholds");
+    play();
+
     // A frame's records wait for its gauge list
     scenario = "single frame with its gauge list late";
     gauge_delay_cycles = 3 * 4096;
