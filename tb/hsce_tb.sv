@@ -1858,6 +1858,7 @@ module hsce_tb;
   localparam int WAVE [6] = '{0, 1, 2, 3, 2, 1};
 
   int image_height = 0;
+  int image_top = 0;                              // rows of the image's first row repeated above it
   logic [11:0] image [IMAGE_ROWS * WIDTH];
   int image_magnitude [IMAGE_ROWS * WIDTH];
   logic [1:0] image_code [IMAGE_ROWS * WIDTH];
@@ -1877,6 +1878,7 @@ module hsce_tb;
 
   task automatic image_start(input int height, input int level);
     image_height = height;
+    image_top = 0;
     for (int i = 0; i < height * WIDTH; i++)
       image[i] = 12'(level);
     image_gauges.delete();
@@ -2036,9 +2038,9 @@ module hsce_tb;
       gy = (tiles[k] / 32) * 64 + 20;
       normal = tiles[k] % 4;
       for (int i = 0; i < image_height * WIDTH; i++)
-        if (image_linked[i] && ((i / WIDTH) >> 6) * 32 + ((i % WIDTH) >> 6) == tiles[k]) begin
+        if (image_linked[i] && ((i / WIDTH + image_top) >> 6) * 32 + ((i % WIDTH) >> 6) == tiles[k]) begin
           gx = i % WIDTH;
-          gy = i / WIDTH;
+          gy = i / WIDTH + image_top;
           normal = int'(image_code[i]);
           break;
         end
@@ -2078,28 +2080,29 @@ module hsce_tb;
     image_detect(t_low, t_high);
 
     // Beyond the density limit a full ring may truncate, so only the rules that hold whatever happens apply
-    if (n_linkers > 0 && 32 * image_edges > n_linkers * image_height * WIDTH)
+    if (n_linkers > 0 && 32 * image_edges > n_linkers * (image_top + image_height) * WIDTH)
       may_truncate = 1'b1;
     case_names.push_back(name);
     case_beat_first.push_back(pixel_beats.size());
-    case_beat_count.push_back(image_height * BEATS_PER_ROW);
+    case_beat_count.push_back((image_top + image_height) * BEATS_PER_ROW);
     case_gauge_first.push_back(gauge_beats.size());
     case_gauge_count.push_back(image_gauges.size() > 0 ? image_gauges.size() : 1);
     case_frame_first.push_back(frame);
     case_frame_count.push_back(1);
     case_back_pressure.push_back(0);
-    case_cycles.push_back((image_height + 3) * BEATS_PER_ROW + image_linked_count / 2 + image_gauges.size() + 1);
+    case_cycles.push_back((image_top + image_height + 3) * BEATS_PER_ROW + image_linked_count / 2 + image_gauges.size()
+                          + 1);
     case_edges.push_back(image_edges);
     case_may_truncate.push_back(may_truncate);
 
-    for (int r = 0; r < image_height; r++)
+    for (int r = 0; r < image_top + image_height; r++)
       for (int b = 0; b < BEATS_PER_ROW; b++) begin
         flags = '0;
         flags[FLAG_TLAST] = b == BEATS_PER_ROW - 1;
         flags[FLAG_FIRST] = r == 0 && b == 0;
-        flags[FLAG_LAST] = r == image_height - 1 && b == BEATS_PER_ROW - 1;
+        flags[FLAG_LAST] = r == image_top + image_height - 1 && b == BEATS_PER_ROW - 1;
         for (int i = 0; i < 8; i++)
-          data[16 * i +: 16] = {4'd0, image[pixel_index(8 * b + i, r)]};
+          data[16 * i +: 16] = {4'd0, image[pixel_index(8 * b + i, r < image_top ? 0 : r - image_top)]};
         pixel_beats.push_back({flags, data});
       end
 
@@ -2147,9 +2150,9 @@ module hsce_tb;
       total = 0;
       tile = int'(kept[k][22:11] >> 6) * 32 + int'(kept[k][10:0] >> 6);
       for (int i = 0; i < image_height * WIDTH; i++)
-        if (image_linked[i] && ((i / WIDTH) >> 6) * 32 + ((i % WIDTH) >> 6) == tile) begin
+        if (image_linked[i] && ((i / WIDTH + image_top) >> 6) * 32 + ((i % WIDTH) >> 6) == tile) begin
           int v;
-          v = deviation(i % WIDTH, i / WIDTH, image_byte[i], kept[k]);
+          v = deviation(i % WIDTH, i / WIDTH + image_top, image_byte[i], kept[k]);
           minimum = (count == 0 || v < minimum) ? v : minimum;
           maximum = (count == 0 || v > maximum) ? v : maximum;
           total += v;
@@ -2161,14 +2164,14 @@ module hsce_tb;
     for (int i = 0; i < image_height * WIDTH; i++)
       if (image_byte[i] != 8'h10) begin
         longint key;
-        key = pixel_key(frame, i % WIDTH, i / WIDTH);
+        key = pixel_key(frame, i % WIDTH, i / WIDTH + image_top);
         edge_flags[key] = {1'b0, image_linked[i], image_seed[i], image_strong[i]};
         edge_byte[key] = image_byte[i];
         if (image_linked[i])
           linked_byte[key] = image_byte[i][6:0];
       end
     note($sformatf("image %s: %0d rows, %0d edge pixels, %0d linked, %0d strong components, %0d seeds, %0d gauges",
-                   name, image_height, image_edges, image_linked_count, image_components, image_seeds, kept.size()));
+                   name, image_top + image_height, image_edges, image_linked_count, image_components, image_seeds, kept.size()));
   endtask
 
   // The bench's own edge detection must give a model case's edge map, seeds and linked set exactly
@@ -2181,6 +2184,7 @@ module hsce_tb;
       return;
     frame = case_frame_first[id];
     image_height = case_beat_count[id] / BEATS_PER_ROW;
+    image_top = 0;
     for (int n = 0; n < case_beat_count[id]; n++)
       for (int i = 0; i < 8; i++)
         image[pixel_index(8 * (n % BEATS_PER_ROW) + i, n / BEATS_PER_ROW)] =
@@ -2446,6 +2450,11 @@ module hsce_tb;
     scenario = "a vertical bar that reaches the last edge rows of frames of 16 and 21 rows";
     add_image("bar_16_rows", 200, 600, 1'b0);
     add_image("bar_21_rows", 200, 600, 1'b0);
+    play();
+
+    // Rows from 1,024 on set bit 10 of the row number, in the writer's completion of the last rows too
+    scenario = "a frame of 1,032 rows whose edges cross row 1,024";
+    add_image("tall", 200, 600, 1'b0);
     play();
   endtask
 
@@ -2790,6 +2799,14 @@ module hsce_tb;
     image_box(100, 102, 0, height, 3000);
   endtask
 
+  // A frame of 1,032 rows, blank down to row 1,013, then a vertical bar and a block that cross row 1,024
+  task automatic draw_tall();
+    image_start(24, 600);
+    image_top = 1008;
+    image_box(100, 102, 6, 24, 3000);
+    image_box(600, 900, 12, 24, 2600);
+  endtask
+
   // An image from the command line for bring-up: +height=H +level=L and +box0= to +box7= as x0,x1,y0,y1,level
   task automatic draw_boxes();
     int height;
@@ -2810,6 +2827,7 @@ module hsce_tb;
   endtask
 
   int image_tiles [$] = '{1, 6, 11, 17, 23, 29};
+  int tall_tiles [$] = '{481, 513, 521, 526};
 
   // One process draws and detects every image, so that this code is elaborated once and not at each call
   string image_name = "";
@@ -2841,11 +2859,12 @@ module hsce_tb;
         "last_rows": draw_last_rows();
         "bar_16_rows": draw_bar(16);
         "bar_21_rows": draw_bar(21);
+        "tall": draw_tall();
         "boxes": draw_boxes();
         default: fail($sformatf("no image named %s", image_name));
       endcase
       image_paint();
-      image_gauges_on(image_tiles);
+      image_gauges_on(image_top > 0 ? tall_tiles : image_tiles);
       image_case(image_name, image_t_low, image_t_high, int'(TOLERANCE_RESET), image_truncate, image_id);
     end
     image_busy = 1'b0;
@@ -3402,7 +3421,7 @@ module hsce_tb;
       test_name = "workload";
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
       watchdog_cycles = (test_name == "resets" || test_name == "transfer") ? 700000
-                        : (test_name == "backpressure" ? 500000 : 300000);
+                        : (test_name == "backpressure" || test_name == "grating" ? 500000 : 300000);
     if (test_name == "reset_min") begin
       test_reset_min();
     end else begin
