@@ -250,9 +250,55 @@ estimate from ``case.hex``.
      - 60
      - bars of several contrasts under ``t_low``/``t_high`` of 200/1,000 and then 300/450, each frame with one
        bar that is strong only under its own ``t_high`` or only under the reset value
+   * - ``entry_guard``
+     - 1
+     - 20,480
+     - 22,239
+     - 2,184
+     - 1 in 75
+     - 1,968
+     - twelve strong lines that widen into weak two-column bands over rows 39 to 41 and turn east on row 44,
+       run under a held output
 
 In ``workload``, frames 0 to 3 each hold one climbing component, a steep line of the fading tile whose topmost
 strong pixel lies 28 to 31 rows below its top. No other case but ``climb_limit`` holds one.
 
-All cases together come to 194,816 pixel beats and about 235,000 cycles. The forced close after 4,096 rows
+All cases together come to 215,296 pixel beats and about 257,000 cycles. The forced close after 4,096 rows
 is not covered, because one such frame alone takes more than a million beats.
+
+Phases for surviving mutants
+----------------------------
+
+The sign-off's mutant check left survivors that no phase reached. Three phases answer those whose effect
+reaches the ports.
+
+* ``+test=frames`` plays ``thresholds`` back to back after ``back_to_back``. Each frame has a bar whose
+  edges are strong only under the reset ``t_high`` and one that is strong only under the frame's own, so a
+  configuration copy that keeps a reset value links the wrong bars. The two frames have opposite frame bits,
+  so both copies are loaded with values other than their reset values.
+* ``+test=grating`` ends with a bench-made frame of 1,032 rows. The bench repeats the image's first row
+  above its 24 drawn rows, so the frame costs no more edge detection than a short one. A bar and a block
+  cross row 1,024, so bit 10 of the row number is set in point records, gauge tiles and the writer's
+  completion of the last three rows. The run's watchdog is 500,000 cycles for its 264,000 beats.
+* ``+test=backpressure`` plays ``entry_guard`` under sink mode 5. The output is ready until a point on row
+  40 or below is taken, and is then held until ``s_pix_tready`` has been low for 2,000 cycles in a row with a
+  beat waiting. Each band leaves a branch entry on row 40, whose re-reads take the west column's pixels and
+  then climb to row 39. While these entries wait, the writer must not start row 68, which replaces row 36,
+  the third row above their windows. The input stops there, and once the output is released every re-read
+  links its pixel. The case asks for back-pressure, so any truncation fails the phase, and so does a hold
+  that never starts or that ends before the input stops.
+
+The other survivors change nothing that the interface note lets a port show:
+
+* Offsets ``10010`` and ``10011`` are taken as flat peaks in the EPE unit. No edge-map byte holds them,
+  because offsets lie between -8 and +8.
+* The image row buffers move to their next macro at beat 223 instead of beat 255. Every row is written and
+  read with the same split, since rows always run from beat 0 to beat 255.
+* One engine pushes a branch entry for a neighbour that the trace's last entry already covers, either the
+  west neighbour or the south neighbour one column west of that entry. The entry's re-read finds the
+  neighbour claimed or claims it itself, so only the cycles change. A full ring would show as a truncation,
+  but the interface note rules out a full ring within the density limit, and beyond it a truncation is
+  allowed anyway.
+* One engine's register for the second request of a two-word step loses its reset. The register is written
+  with each new request before it is read.
+

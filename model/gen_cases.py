@@ -499,10 +499,37 @@ def build_thresholds():
     return case
 
 
+def guarded_band(canvas, x0, length=140):
+    """A strong vertical line at column x0 that widens into a weak band two columns wide over rows 39 to 41,
+    whose east column turns east along row 44.
+
+    Above row 37 the left edge lies between columns, so one column is an edge. Below it the edge lies on a
+    column boundary and both columns tie. The contrast fades in over rows 18 to 30 and out over the last 12
+    columns, so that no other edge closes the shape.
+    """
+    contrast = np.where(canvas.y < 37, 880.0, 640.0) * np.clip((canvas.y - 18) / 12.0, 0, 1)
+    left = np.where(canvas.y < 37, x0 + 0.3, x0 - 0.5)
+    coverage = np.clip(canvas.x - left + 0.5, 0, 1) * inside(canvas.y - 44.3)
+    coverage = coverage * np.clip((x0 + length - canvas.x) / 12.0, 0, 1)
+    canvas.image = canvas.image + contrast * coverage
+
+
+def build_entry_guard():
+    # Each band leaves a branch entry at row 40 (bank 8) whose re-reads take the west column's pixels, the
+    # last of them on row 39. The testbench holds the output once the traces pass row 40.
+    canvas = Canvas(80)
+    for k in range(12):
+        guarded_band(canvas, 64 + 160 * k)
+    pixels = np.clip(np.rint(canvas.image), 0, 4095).astype(np.int64)
+    case = Case("entry_guard", back_pressure=1)
+    case.add_frame(pixels, gauge_list(pixels, [1, 3, 6, 11, 17, 29], np.random.RandomState(19)))
+    return case
+
+
 BUILDERS = [build_workload, build_vertical_grating, build_long_vertical, build_word_boundary, build_single_frame,
             build_back_to_back, build_long_weak_edge, build_speckle, build_overlap, build_flat_peak,
             build_left_diagonal, build_malformed, build_horizontal_density, build_gauge_rows,
-            build_climb_limit, build_thresholds]
+            build_climb_limit, build_thresholds, build_entry_guard]
 
 
 # ORDERED SEGMENTS

@@ -1238,12 +1238,16 @@ module hsce_tb;
   endtask
 
   // RECORD SINK
-  int sink_mode = 0;                        // 0 ready, 1 random, 2 long holds, 3 held low, 4 hold each frame-end
+  int sink_mode = 0;                        // 0 ready, 1 random, 2 long holds, 3 held low, 4 hold each frame-end,
+                                            // 5 hold from a point row until the input stops
   int sink_ready_percent = 50;
   int sink_hold_left = 0;
   bit sink_holding = 1'b0;
   int sink_hold_low_max = 3000;
   int sink_hold_high_max = 300;
+  int sink_trigger_row = 0;
+  int sink_phase = 0;
+  int sink_waiting = 0;
 
   always @(posedge clk) begin
     case (sink_mode)
@@ -1269,6 +1273,29 @@ module hsce_tb;
                      && m_rec_tdata[59:52] == 8'(frame_end_expected[exp_frames[0]][104:96] - 9'd1)) begin
           sink_hold_left = sink_hold_low_max;
           drive_m_rec_tready <= 1'b0;
+        end else begin
+          drive_m_rec_tready <= 1'b1;
+        end
+      end
+      // Ready until a point at or below sink_trigger_row is taken, then low until s_pix_ has waited for
+      // sink_hold_low_max cycles in a row, or for 40,000 cycles at most, then ready again
+      5: begin
+        if (sink_phase == 0) begin
+          drive_m_rec_tready <= 1'b1;
+          if (m_rec_tvalid === 1'b1 && m_rec_tready === 1'b1
+              && ((m_rec_tdata[63:62] == 2'b01 && int'(m_rec_tdata[38:27]) >= sink_trigger_row)
+                  || (m_rec_tdata[127:126] == 2'b01 && int'(m_rec_tdata[102:91]) >= sink_trigger_row))) begin
+            sink_phase = 1;
+            sink_hold_left = 40000;
+            sink_waiting = 0;
+            drive_m_rec_tready <= 1'b0;
+          end
+        end else if (sink_phase == 1) begin
+          drive_m_rec_tready <= 1'b0;
+          sink_hold_left--;
+          sink_waiting = (s_pix_tvalid && s_pix_tready !== 1'b1) ? sink_waiting + 1 : 0;
+          if (sink_waiting >= sink_hold_low_max || sink_hold_left == 0)
+            sink_phase = 2;
         end else begin
           drive_m_rec_tready <= 1'b1;
         end
@@ -2559,6 +2586,20 @@ module hsce_tb;
     sink_mode = 2;
     add_image("rising_edge", 200, 600, 1'b1);
     play();
+
+    // The held output stops every context while branch entries on row 40 wait. The writer must then stop
+    // before row 68, which would replace row 36, the third row above their windows, so that their re-reads
+    // still climb to row 39 without a truncation.
+    scenario = "output held while branch entries on row 40 wait, until the input stops";
+    sink_trigger_row = 40;
+    sink_hold_low_max = 2000;
+    sink_phase = 0;
+    sink_mode = 5;
+    add_case("entry_guard");
+    play();
+    if (sink_phase != 2 || sink_hold_left == 0)
+      fail($sformatf("the output hold %s", sink_phase != 2 ? "never started" : "ended before the input stopped"));
+    sink_hold_low_max = 3000;
 
     scenario = "vertical edge parked while waves keep every context busy";
     sink_mode = 0;
