@@ -2597,8 +2597,10 @@ module hsce_tb;
     sink_mode = 5;
     add_case("entry_guard");
     play();
-    if (sink_phase != 2 || sink_hold_left == 0)
-      fail($sformatf("the output hold %s", sink_phase != 2 ? "never started" : "ended before the input stopped"));
+    if (sink_phase != 2)
+      fail("the output hold never started");
+    else if (sink_hold_left == 0)
+      fail("the output hold ended before the input stopped");
     sink_hold_low_max = 3000;
 
     scenario = "vertical edge parked while waves keep every context busy";
