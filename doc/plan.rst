@@ -151,8 +151,10 @@ Clocking
 --------
 
 ``clk`` (909 ps) drives every register but the ring node's. One tree from the south edge reaches all
-flip-flops and all 46 macro clock pins. The macro pins hang on the register tree and not on a macro tree of
-their own, so the macros are clocked with the flip-flops that feed them. Each unit has a clock gate
+flip-flops and all 48 macro clock pins (the two statistics macros have two each). The macro pins hang on the
+register tree and not on a macro tree of their own, so the macros are clocked with the flip-flops that feed
+them. Each takes a buffer of its own beside it, driven from the net that feeds the nearest register leaf,
+because a macro clock pin loads the tree like fifty flip-flops. Each unit has a clock gate
 (``hsce_clock_gate``) enabled by its valid or busy state, and every enable is forced on while
 ``core_reset`` is high, so that the synchronous reset reaches an idle unit.
 

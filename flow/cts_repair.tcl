@@ -46,8 +46,10 @@ proc driver_location {net} {
 }
 
 # MACRO CLOCK PINS
-# Each macro clock pin joins the leaf of its own gate's tree whose driver stands nearest to it, so that the SRAMs
-# are clocked with the registers around them.
+# Each macro clock pin takes a buffer of its own, driven from the net that feeds the register leaf nearest to
+# it, so that the SRAM is clocked at the depth of the registers around it. A clock pin is as heavy as fifty
+# flops, and four of them on one leaf broke the clock slew limit at the typical corner.
+set macro_clock_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set joined 0
 foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name source_inst source_pin
@@ -72,10 +74,29 @@ foreach entry $::macro_clock_pins {
     if {$best eq ""} {
         utl::error FLW 941 "No register leaf under [$root getName] for $inst_name/$pin_name."
     }
-    $iterm connect $best
+
+    set feed $best
+    foreach driver [$best getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set leaf_buffer [$driver getInst]
+        if {[is_buffer $leaf_buffer]} {
+            foreach input [$leaf_buffer getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set feed [$input getNet] }
+            }
+        }
+    }
+    set buffer [odb::dbInst_create $block $macro_clock_buffer "clkbuf_macro_$joined"]
+    set net [odb::dbNet_create $block "clknet_macro_$joined"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
     incr joined
 }
-utl::info FLW 942 "Macro clock pins joined to register leaves: $joined."
+utl::info FLW 942 "Macro clock pins given their own buffers below register leaves: $joined."
+global_connect
 
 # PORT BUDGETS
 # The constraints count port delays from the mean clock arrival once the tree is built, so they are read again
