@@ -247,14 +247,16 @@ both are released through two synchroniser stages.
 Power grid and drop
 -------------------
 
-Rails on M1 and M2 connect to straps on M5 to M9 that widen layer by layer. M9 carries VDD and VSS straps
-of 1.6 um on a 20 um pitch, running north-south, and the SRAM supply pins on M4 join the grid through M5
-straps over each macro. The keep-out has no grid.
+Rails on M1 and M2 connect to straps on M5 to M9 that widen layer by layer. M8 and M9 carry VDD and VSS
+straps of 1.6 um on a 10 um pitch, east-west and north-south. Each VDD and VSS pair is centred on a line of
+a 10 um grid counted from the block's south-west corner, so that every bump stands over a crossing of its
+own net's M8 and M9 straps. The SRAM supply pins on M4 join the grid through M5 straps over each macro. The
+keep-out has no grid.
 
 The die feeds the block through bumps on a 40 um grid, counted from the block's south-west corner. VDD bumps
 stand at (20, 20) um and every 40 um from there, and VSS bumps half a pitch away at (40, 40) um. Each bump's
-16 um pad lands on the M9 straps of its net that reach under it, at its centre and at its north and south
-edges. That gives 150 feed points on VDD and 132 on VSS. ``make feed-points`` writes the list from the
+16 um pad lands on the M9 strap of its net that lies wholly under it, at its centre and at its north and
+south edges. That gives 168 feed points on VDD and 141 on VSS. ``make feed-points`` writes the list from the
 floorplan, and its copy in ``signoff/hsce_feed_points.toml`` is what sign-off reads. It is written again
 whenever the outline or the M9 straps move.
 

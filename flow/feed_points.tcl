@@ -8,7 +8,7 @@ foreach net {VDD VSS} {
 
 # FEED POINTS
 # The die feeds each rail through bumps on a 40 um grid, VDD and VSS offset by half a pitch in both directions.
-# A bump's 16 um pad lands on each M9 strap of its net that reaches under it, at three points along the strap. The
+# A bump's 16 um pad lands on each M9 strap of its net that lies wholly under it, at three points along the strap. The
 # list is written in the form of the sign-off configuration's power sources, and is committed there by hand.
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -30,7 +30,7 @@ foreach net {VDD VSS} offset {20.0 40.0} {
     for {set x $offset} {$x < [ord::dbu_to_microns [$die xMax]]} {set x [expr {$x + $pitch}]} {
         foreach strap $straps {
             lassign $strap strap_x low high half_width
-            if {abs($strap_x - $x) > $pad / 2 + $half_width} continue
+            if {abs($strap_x - $x) + $half_width > $pad / 2} continue
             for {set y $offset} {$y < [ord::dbu_to_microns [$die yMax]]} {set y [expr {$y + $pitch}]} {
                 foreach step [list [expr {-$pad / 2}] 0.0 [expr {$pad / 2}]] {
                     set point_y [expr {$y + $step}]

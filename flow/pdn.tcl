@@ -12,8 +12,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+
+# The die's bumps stand on a 40 um grid from the block's south-west corner. M8 and M9 run on a quarter of that,
+# each VDD and VSS pair centred on a grid line, so that every bump sits over a crossing of its own net.
+set core [[ord::get_db_block] getCoreArea]
+set top_offset_x [expr {8.7 - [ord::dbu_to_microns [$core xMin]]}]
+set top_offset_y [expr {8.7 - [ord::dbu_to_microns [$core yMin]]}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset $top_offset_y -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset $top_offset_x -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
