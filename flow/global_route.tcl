@@ -22,6 +22,15 @@ repair_timing_helper -hold
 detailed_placement
 clear_route_markers $block
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+
+# The incremental route reroutes only the moved cells' nets and can leave an edge over capacity beside them.
+# The netlist is then routed whole once more.
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL" && [$category getMarkerCount]} {
+    utl::info FLW 952 "Incremental route left [$category getMarkerCount] gcell edges over capacity, routing again whole."
+    clear_route_markers $block
+    global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+}
 write_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing
 report_worst_slack -max
