@@ -293,13 +293,21 @@ Isolated seeds
    seed row, granted together or not at all. A seed in the outer lanes of its group is traced as usual.
 
 Contours and segments
-   Each seed whose claim succeeds, and each isolated seed, opens a new contour number (0 up, per frame,
-   modulo 65,536). Branch
-   traces carry the number of the trace that pushed them. A segment is the run of points that one context
-   emits without a break. It ends when the trace ends or parks, and a woken trace starts a new one. The
-   first point of a segment has ``first`` set, its last point has ``last`` set, and a one-point segment has
-   both. Within a segment each point is one of the eight neighbours of the one before. Contour boundaries,
-   the split into segments, and the order of records within a frame depend on arbitration and are free.
+   Each seed whose claim succeeds, and each isolated seed, opens a new contour number. A seed's number is
+   assigned at the successor choice that follows its won claim, rather than at the claim or when its point
+   is sent. An isolated seed takes its number when it is handed to a context. Numbers count up from 0 in
+   each frame, modulo 65,536, in the order of these events. Within one cycle the engines take theirs in
+   engine order and an isolated seed takes the next. A frame's numbers are therefore exactly 0 to *C* - 1,
+   where *C* is the frame-end record's contours opened, and each of them is carried by at least one point.
+   Which seed gets which number, and the order in which numbers first appear on ``m_rec_``, are free.
+
+   Branch traces carry the number of the trace that pushed them. A segment is the run of points that one
+   context emits without a break. It ends when the trace ends or parks, and a woken trace starts a new one.
+   The first point of a segment has ``first`` set, its last point has ``last`` set, and a one-point segment
+   has both. Within a segment each point is one of the eight neighbours of the one before and carries the
+   same contour number. A segment starts at a seed, or at a pixel next to a point of the same contour in
+   another segment. Contour boundaries, the split into segments, and the order of records within a frame
+   depend on arbitration and are free.
 
 Parking and truncation
    A trace whose next window needs a row not yet written parks. It wakes once eight rows (``LINK_LAG``)
