@@ -290,7 +290,12 @@ Isolated seeds
    A seed with no other edge pixel among its eight neighbours can be reached by no trace. The dispatcher
    hands it to a context, which sends it as a one-point segment without a step and without a claim, so its
    visited bit stays clear. To find such seeds the dispatcher may read the rows above and below with the
-   seed row, granted together or not at all. A seed in the outer lanes of its group is traced as usual.
+   seed row, granted together or not at all. A seed in the outer columns of its group (16 *g* or
+   16 *g* + 15) is traced as usual, and its trace ends after the claim.
+
+   Either way the seed leaves as one point record with ``first`` and ``last`` set and a contour number of
+   its own. It counts in the frame-end record's contours opened and points sent, and it is folded into the
+   gauge whose tile holds it, like every other point.
 
 Contours and segments
    Each seed whose claim succeeds, and each isolated seed, opens a new contour number. A seed's number is
