@@ -336,15 +336,22 @@ Parking and truncation
    written, and rows *s* - 21 to *s* + 8 are then held. These are the 32 banks less the row that the writer
    may start next (*s* + 9, in the bank of row *s* - 23) and the row of margin (*s* - 22). A claim's window
    takes in the row above its pixel, so no trace that starts from such a seed, or from its branch entries,
-   claims a pixel above row *s* - 20. A contour that climbs 21 rows or more above its topmost seed (its
-   highest strong pixel) is therefore truncated by a climb into a replaced row, even with every context
-   free and the output ready. The limit falls when the trace starts or reaches the climb later, as the
-   writer goes on. It is higher near the end of a frame, and 27 rows for seeds that a nearly full seed ring
-   releases early, once row *s* + 1 is written.
+   claims a pixel above row *s* - 20, even with every context free and the output ready. The limit is
+   higher near the end of a frame, and 27 rows for seeds that a nearly full seed ring releases early, once
+   row *s* + 1 is written.
 
-   A full ring is allowed only beyond the density limit given under Flow control, and within that limit no
-   ring fills. Within the limit, and with the output not held, no truncation is expected except for such a
-   climb, or where every context stays busy for so long that the writer has replaced the rows concerned.
+   Climbing is judged for each 8-connected component of the linked set. A component climbs *k* rows when
+   its topmost pixel lies *k* rows above its topmost strong pixel. While edge pixels stay within the density
+   limit given under Flow control and ``m_rec_tready`` is never low, no ring fills and:
+
+   * a component that climbs 20 rows or fewer links in full;
+   * a component that climbs more than 20 rows may be cut by a climb into a replaced row, with at most one
+     truncation for it;
+   * a frame therefore reports no more truncations than it has components that climb more than 20 rows,
+     every linked pixel of the other components is sent, and every gauge whose tile holds no unsent linked
+     pixel gives the result that the whole linked set would give.
+
+   Beyond the density limit, or while the output is held, any of the cases above may truncate anywhere.
 
 Gauges
 ------
