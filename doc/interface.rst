@@ -138,8 +138,18 @@ The beat that opens a frame belongs to it. Errors from the beat after frame *n* 
 closing beat are reported in frame *n*'s frame-end record, and all are counted in the status register
 ``input_errors``. Pixel bits 15:12 are ignored.
 
-``s_pix_tready`` falls only for back-pressure from the linkers (see Flow control) and while the
-configuration copy of a frame has not arrived when its first edge row is due.
+``s_pix_tready`` falls only for back-pressure from the linkers (see Flow control), while a frame's first
+edge row is due and its configuration copy has not been taken, and while five closed frames wait. The first
+edge row is due with beat 0 of row 3. That beat waits in the input stage, which accepts at most two beats
+after it, and ``s_pix_tready`` stays low until the copy has been taken (see Configuration ring). Frame
+*n* + 2 uses the same copy as frame *n*, so while frame *n*'s records are held, for example by a missing
+gauge list, the input stops in frame *n* + 2's row 3.
+
+A frame of one to three rows has no edge row and is not stopped there. Such frames can close while the
+records of earlier frames wait, and every frame keeps its own input-error count until its frame-end
+record is sent. At most five closed frames wait for their frame-end records at once, the oldest
+included. The input holds ``s_pix_tready`` low before a sixth frame closes, at least until the oldest
+frame-end record has been sent.
 
 Edge detection
 --------------
@@ -484,7 +494,7 @@ Frame-end beat (kind 11)
       * - 27:12
         - truncations
       * - 11:4
-        - input errors since the last frame-end record (saturating at 255)
+        - input errors of the frame, as given under Pixel stream (saturating at 255)
       * - 87:64
         - points sent
       * - 95:88
@@ -603,7 +613,9 @@ Unused bits read as 0. Writes to read-only or unused addresses change nothing, a
 addresses give 0.
 
 The core takes a copy of ``t_low``, ``t_high`` and ``tolerance`` when a frame opens, by a request and
-acknowledge handshake across the clocks, and keeps two copies selected by the frame bit. The copy holds,
+acknowledge handshake across the clocks, and keeps two copies selected by the frame bit. A copy stays in
+use until its frame's frame-end record has been sent. When a frame opens while the frame two before it
+still uses its copy, the request waits until that record has been sent. The copy holds,
 for each register, the last write whose byte 3 arrived before the ring side answered the request. The status
 registers are renewed after each frame-end record has been sent, by a second handshake, and each read gives
 one whole snapshot.
