@@ -490,9 +490,9 @@ Frame-end beat (kind 11)
       * - 59:44
         - frame number since reset (modulo 65,536)
       * - 43:28
-        - contours opened
+        - contours opened (modulo 65,536)
       * - 27:12
-        - truncations
+        - truncations (modulo 65,536)
       * - 11:4
         - input errors of the frame, as given under Pixel stream (saturating at 255)
       * - 87:64
@@ -587,30 +587,36 @@ when its byte 3 arrives. A packet cut short by a gap has no effect here.
      - ``frames``
      - read
      - 0
-     - frames completed
+     - frame-end records sent since ``rst_n``, modulo 65,536
    * - 0x09
      - ``contours``
      - read
      - 0
-     - contours of the last completed frame
+     - contours opened, from the last frame-end record sent
    * - 0x0A
      - ``truncations``
      - read
      - 0
-     - truncations of the last completed frame
+     - truncations, from the last frame-end record sent
    * - 0x0B
      - ``input_errors``
      - read
      - 0
-     - input errors since reset, saturating
+     - input errors counted since ``rst_n``, saturating at 65,535
    * - 0x0C
      - ``gauge_errors``
      - read
      - 0
-     - gauge errors since reset, saturating
+     - gauge errors of the lists whose frames have sent their frame-end records since ``rst_n``,
+       saturating at 65,535
 
 Unused bits read as 0. Writes to read-only or unused addresses change nothing, and reads of unused
 addresses give 0.
+
+``contours`` and ``truncations`` are copies of those frame-end fields and wrap as they do.
+``input_errors`` and ``gauge_errors`` stop at 65,535 and count every error, also past the 255 at which the
+frame-end fields stop. ``input_errors`` holds every error counted at the input up to the frame-end transfer
+that renewed the snapshot, so it can include errors that a later frame-end record reports.
 
 The core takes a copy of ``t_low``, ``t_high`` and ``tolerance`` when a frame opens, by a request and
 acknowledge handshake across the clocks, and keeps two copies selected by the frame bit. A copy stays in
