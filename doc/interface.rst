@@ -629,8 +629,11 @@ one whole snapshot.
 Resets
 ------
 
-Each reset asserts at once and is released through a two-stage synchroniser in its own clock domain. While
-``scan_mode`` is high, a reset is released at the first rising edge of its clock after the pin rises.
+Each reset asserts at once and is released through a two-stage synchroniser in its own clock domain. Both
+stages are flip-flops with an asynchronous clear from the pin, so the pin reaches the logic only through
+them. The logic behind a reset acts from the third rising edge of its clock after the pin rises. While
+``scan_mode`` is high the second stage loads 1 at the first edge, and the logic acts from the second edge.
+A ring byte that arrives at an earlier edge is dropped and not forwarded.
 
 .. list-table::
    :header-rows: 1
@@ -659,17 +662,16 @@ configuration copy it takes then holds the ring side's values at that moment.
 No transfer completes at a rising edge of ``clk`` that comes 1.0 ns or more after ``rst_n`` falls, since
 ``s_pix_tready``, ``s_gauge_tready`` and ``m_rec_tvalid`` are then low. The same holds for ``ring_out_valid``
 and a rising edge of ``ring_clk`` 1.0 ns or more after ``ring_rst_n`` falls. These flip-flops stay clear
-until the synchroniser releases, so no port accepts a transfer while the logic behind it is in reset. After
-``rst_n`` rises, ``s_pix_tready`` and ``s_gauge_tready`` are high within 4 ``clk`` cycles.
+until the synchroniser releases, so no port accepts a transfer while the logic behind it is in reset.
+``s_pix_tready`` and ``s_gauge_tready`` rise at the first edge at which the logic acts.
 
 Scan
 ----
 
-With ``scan_mode`` high the reset synchronisers release after one edge instead of two, and the clock gates are
-opened by ``scan_en``.
-With ``scan_en`` high, every scan flip-flop of chain *c* shifts from ``scan_in[c]`` to ``scan_out[c]`` on
-its clock's rising edge. Chains 0 to 15 run on ``clk`` and chain 16 on ``ring_clk``. The asynchronous-clear
-handshake flip-flops and the reset synchronisers are on no chain.
+With ``scan_mode`` high the reset synchronisers release as given under Resets, and the clock gates are
+opened by ``scan_en``. With ``scan_en`` high, every scan flip-flop of chain *c* shifts from ``scan_in[c]``
+to ``scan_out[c]`` on its clock's rising edge. Chains 0 to 15 run on ``clk`` and chain 16 on ``ring_clk``.
+The asynchronous-clear handshake flip-flops and the reset synchronisers are on no chain.
 
 Where requests meet
 -------------------
