@@ -158,6 +158,14 @@ because a macro clock pin loads the tree like fifty flip-flops. Each unit has a 
 (``hsce_clock_gate``) enabled by its valid or busy state, and every enable is forced on while
 ``core_reset`` is high, so that the synchronous reset reaches an idle unit.
 
+The queues' gate, which clocks the seed, branch and park rings, takes its enable from registers only: the
+queues' own state and the push valids, which leave registers in the linkers, the dispatcher and the writer.
+A push in the first cycle after the queues fall idle opens the clock for that same edge, so it is taken as
+with a free clock. The engines' reserve and release pulses are formed late in the choose stage. They are
+caught in registers on the free clock and reach the enable through the queues' busy state, which opens the
+clock for the next edge, where the credits take them. No access is delayed, and the gate changes no timing
+at the ports.
+
 ``ring_clk`` (10 ns) drives only the ring node and the ring side of the two handshakes. The clocks are
 asynchronous. Two buses cross them, the configuration copy and the status snapshot. Each is held stable by
 its sender from request to acknowledge, and only the request and acknowledge pass through two-stage
