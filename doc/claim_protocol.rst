@@ -44,6 +44,11 @@ Scheme as built
   successor's claim may have left that neighbour to the re-read.
 * The run emitter pushes a run pixel's entry only when neither of the two pixels before it in the run
   pushed one, since that entry's re-read reads the neighbours that they leave.
+* The dispatcher reads a seed group's words, and for a group with a seed that has no seed beside it also
+  the rows above and below, in one grant of the three banks. A seed with no other edge pixel in its window
+  goes to a context as a one-point segment without a request or a claim, so its visited bit stays clear.
+  No trace can reach such a pixel, so no claim ever meets it. The group's rows and the three rows above
+  them stay guarded from its take until its last seed has gone to a context.
 
 Message model
 -------------
@@ -206,23 +211,35 @@ named. ``make model-cases`` runs them and fails when a patched model passes or f
 What the models leave out
 -------------------------
 
+The models were written before several rules of the RTL and have not been brought up to them. Neither
+model covers these rules, which only the bench checks:
+
+* The grant rule for a refused top. In both models a refused top's banks still go to the requesters below
+  it in the same pass, as in the RTL before the fix. ``claim_top_starved`` shows the fault that the rule
+  removes, and a run of the pipeline model with the rule and the claims of further engines went 25 minutes
+  without an error but did not finish. The wait bounds under Results are therefore those of the old rule.
+* The last-entry rule. The message model pushes branch entries by the successor rule alone and never
+  leaves a neighbour to the trace's last entry. The pipeline model has no branch entries.
+* The re-read rule. In the message model a re-read still leaves the neighbours that touch its successor to
+  the successor's claim, where the RTL leaves nothing to the successor of a re-read.
+* The run emitter's entries. The message model has no runs, and the pipeline model claims runs but pushes
+  no entries for them.
+* The dispatcher's three-bank read, its guard, and isolated seeds sent without a claim. The pipeline model
+  has no dispatcher, and the message model's dispatcher reads one word and hands every seed to a trace.
+* Seed groups that wait in the park ring, the early release of seeds from a nearly full seed ring, the
+  early wake from a crowded park ring, and the thinning of seeds along a row.
+
+The models also simplify what they do cover:
+
 * One context an engine and two engines, so the two contexts of an engine and their shared request
   register are not modelled. ``claim_top_starved`` adds the claims of further engines only to the grant,
-  without their bank port operations. The top rule with the fix was run with those claims for 25 minutes
-  without an error, but the run did not finish.
-* Both models' grant passes still give a refused top's banks to the requesters below it, as the RTL did
-  before the fix.
-* The message model pushes branch entries by the successor rule alone. It does not leave neighbours to the
-  trace's last entry, and its re-reads leave neighbours that touch the successor to the successor's claim.
-  The RTL's rules for the last entry and for re-reads are checked only in the bench.
+  without their bank port operations.
 * In the pipeline model, rows of two words, so a row takes a few cycles where the RTL takes 256. The floor
   closes a bank one cycle before the writer may start it, the least that the guard's latency needs, and
   one early row of the next frame stands for three. The guard holds only the window's banks, because with
   four banks the three rows above a window would hold every bank.
-* The dispatcher's read and its slot in the rotation are not in the pipeline model, and the message model
-  does not follow the writer's latency, so in it the writer can write in the round after a claim.
-* Runs are only in the pipeline model. The message model has two pixels a word, and the run's other pixels,
-  its branch entries and the emitter are not modelled.
+* The message model does not follow the writer's latency, so in it the writer can write in the round after
+  a claim.
 * The message model covers one frame with a link lag of one row, and no frame bits, contour numbers,
   records, output back-pressure or queue alternation.
 * Livelock is not checked by the tool. The bounded waits cover the grant, and every other rule claims a
