@@ -361,6 +361,10 @@ Parking and truncation
      every linked pixel of the other components is sent, and every gauge whose tile holds no unsent linked
      pixel gives the result that the whole linked set would give.
 
+   The testbench checks these bounds. The design itself does not bound how long a woken trace waits for a
+   free context, so a trace that waits while the writer replaces its rows would also be cut. No run within
+   the density limit has shown such a truncation.
+
    Beyond the density limit, or while the output is held, any of the cases above may truncate anywhere.
 
 Gauges

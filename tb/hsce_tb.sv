@@ -200,7 +200,8 @@ module hsce_tb;
 
   // The logic behind a port is in reset from 1.0 ns after its reset falls until the third clock edge after it
   // rises: two edges release the synchroniser and the third is the first that the logic acts on. In test mode
-  // the pins act directly, and the logic is held only while its reset is low.
+  // the synchroniser passes the pin on at the next edge, and the logic is taken as held only while its reset is
+  // low.
   function automatic bit core_held();
     return core_started && ((!rst_n && ($realtime - core_fall_ns) >= RESET_WINDOW_NS - 1.0e-6)
                             || (rst_n && core_since_rise <= 2 && !scan_mode));
@@ -3371,8 +3372,9 @@ module hsce_tb;
     play();
     check_status("after both resets");
 
-    // Test mode hands each reset pin straight to its logic, so the inputs are ready at the second clk edge after
-    // rst_n rises and the ring node answers a packet whose first byte comes at the second ring_clk edge
+    // In test mode each synchroniser passes its reset pin on at the next edge, so the inputs are ready at the
+    // second clk edge after rst_n rises and the ring node answers a packet whose first byte comes at the second
+    // ring_clk edge
     scenario = "resets in test mode, with the synchronisers bypassed";
     ring_background = 1'b0;
     wait_status_settled();
