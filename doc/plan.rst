@@ -306,6 +306,35 @@ Pixels enter on the west edge and records leave on the east. Gauges, the ring, s
 on the south edge. Macro pins are on M4. Signals route on M1 to M7, with the crossbar's long wires on M5 to
 M7 over the macros. M8 and M9 carry only the power mesh.
 
+RTL freeze
+----------
+
+We freeze the RTL at commit ``aa0d82e``. The RTL at later commits is the same until a change names its reason
+(a sign-off report line, a review row or a failing test) in its commit message. The figures below come from
+synthesis and floorplanning of that RTL in run r10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - synthesized cells, without the 46 macros
+     - 93,368
+   * - standard-cell area after synthesis
+     - 13,359 um2
+   * - macro area (Liberty areas of the 46 macros)
+     - 35,637 um2
+   * - cells, macros and taps over the area outside the keep-out
+     - 49,735 over 85,746 um2, 58.0%
+   * - core, die
+     - 383.3 x 239.2 um, 387.4 x 243.6 um
+   * - keep-out in the north-east corner
+     - 77.5 x 81.2 um
+
+The cell count is 17% above the plan's 80,000, which the six linker engines and the isolated-seed path
+account for. The clock tree, hold buffers and timing repair bring it to 122,978 cells after routing, without
+taps and fill, at 59% utilization (run r10).
+
 Budgets
 -------
 
