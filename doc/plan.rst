@@ -376,4 +376,6 @@ Queues
 
 Power
    The macros take 75 mW at the specification's figures and the logic an estimated 60 mW, about
-   1.5 W/mm2.
+   1.5 W/mm2. Run r10 measured 252 mW at the typical corner on the workload: the macros' 75 mW, another
+   135 mW from their Liberty clock energy, and 42 mW of flip-flops, clock tree and logic, about 2.7 W/mm2.
+   The grid was drawn for that figure, and its drop is 1.16% a rail.

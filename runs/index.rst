@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, newest last. Slack is in ps at the slow corner for setup and at the fast
-corner for hold, with ideal clocks before the clock tree. A dash means the stage was not reached.
+corner for hold, with ideal clocks before the clock tree and extracted wires after routing. A dash means the stage was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,13 @@ corner for hold, with ideal clocks before the clock tree. A dash means the stage
      - -
      - -
      - ``r09_workload_limits.rst``
+   * - r10 whole sign-off, SIGNOFF OPEN (throughput goal)
+     - 187fcaf
+     - GDS, sign-off
+     - +14.8
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 53,657
+     - ``r10_whole_signoff.rst``
