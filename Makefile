@@ -16,13 +16,13 @@ help:
 	@echo "         vectors check-vectors check-scan check-reset-x check-skew signoff-function signoff-mutants signoff-early"
 
 # CONTINUOUS INTEGRATION
-# The function checks with coverage, the mutants, the vector check and the project's checks on their failing cases, the
-# placed design with its SLVT and floorplan checks, early sign-off and equivalence, then the flow on to a
-# routed GDS, which fails on any router violation or negative slack that is not pending, and the scan flush,
-# four-state reset and clock skew of the routed design, each with its failing cases.
-TEST_STEPS = signoff-function signoff-mutants check-vectors check-cases route-check-cases place check-slvt check-floorplan \
-  signoff-early equiv equiv-selftest route-check check-scan check-scan-cases check-reset-x check-reset-x-cases \
-  check-skew check-skew-cases
+# The function checks with coverage, the mutants, the vector check and the project's checks on their failing
+# cases, the placed design with its SLVT and floorplan checks, early sign-off and equivalence, then the flow on
+# to a routed GDS, which fails on any router violation or negative slack that is not pending, and the scan
+# flush, four-state reset and clock skew of the routed design, each with its failing cases.
+TEST_STEPS = signoff-function signoff-mutants check-vectors check-cases route-check-cases place check-slvt \
+  check-floorplan signoff-early equiv equiv-selftest route-check check-scan check-scan-cases check-reset-x \
+  check-reset-x-cases check-skew check-skew-cases
 SIGNOFF_FUNCTION = lock,design,bench,coverage
 
 test:
