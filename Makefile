@@ -18,11 +18,12 @@ help:
 # CONTINUOUS INTEGRATION
 # The function checks with coverage, the mutants, the vector check and the project's checks on their failing
 # cases, the placed design with its SLVT and floorplan checks, early sign-off and equivalence, then the flow on
-# to a routed GDS, which fails on any router violation or negative slack that is not pending, and the scan
-# flush, four-state reset and clock skew of the routed design, each with its failing cases.
+# to a routed GDS, which fails on any router violation or negative slack that is not pending, the equivalence
+# of the routed netlist, and the scan flush, four-state reset and clock skew of the routed design, each with
+# its failing cases. The equivalence check takes the netlist that the flow wrote last, so it runs twice.
 TEST_STEPS = signoff-function signoff-mutants check-vectors check-cases route-check-cases place check-slvt \
-  check-floorplan signoff-early equiv equiv-selftest route-check check-scan check-scan-cases check-reset-x \
-  check-reset-x-cases check-skew check-skew-cases
+  check-floorplan signoff-early equiv equiv-selftest route-check equiv check-scan check-scan-cases \
+  check-reset-x check-reset-x-cases check-skew check-skew-cases
 SIGNOFF_FUNCTION = lock,design,bench,coverage
 
 test:
