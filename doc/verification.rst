@@ -302,3 +302,21 @@ The other survivors change nothing that the interface note lets a port show:
 * One engine's register for the second request of a two-word step loses its reset. The register is written
   with each new request before it is read.
 
+
+Known weaknesses
+----------------
+
+* Coverage leaves two branches unreached (run r10): both configuration copies pending at once in
+  ``hsce_config_sync`` (line 113), and a lost seed-group read in ``hsce_seed_dispatch`` (line 355).
+* The ``entry_guard`` phase relies on the design's scheduling. The traces must be past row 40 when the hold
+  starts, with their entries still waiting. A change in dispatch could weaken the phase without failing it,
+  since the bench sees only that the hold starts and that the input stops.
+* The ``thresholds`` case changes ``t_low`` as well, but no bar in it depends on ``t_low``.
+* The bench fails any truncation of a component that climbs 20 rows or fewer, within the density limit and
+  with the output ready. The design does not bound how long a woken trace waits for a context, so the bench
+  is stricter here than the interface note's guarantee. No run has shown such a truncation.
+* The bound of five closed frames waiting for their frame-end record comes from the output stage's design
+  and the ``frames`` run. It has not been proved.
+* A probe with a seed ring of 640 entries, outside the tree, stopped with no transfer at row 33, which
+  suggests that the writer's guard and the seed lag can deadlock when waiting seeds span many rows. The
+  160-entry ring of the design cannot hold seeds that far back, and no run has stopped.
