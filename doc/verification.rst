@@ -319,4 +319,4 @@ Known weaknesses
   and the ``frames`` run. It has not been proved.
 * A probe with a seed ring of 640 entries, outside the tree, stopped with no transfer at row 33, which
   suggests that the writer's guard and the seed lag can deadlock when waiting seeds span many rows. The
-  160-entry ring of the design cannot hold seeds that far back, and no run has stopped.
+  design's ring has 160 entries, and no run with it has stopped, but no proof bounds the rows its seeds span.
