@@ -2,13 +2,13 @@
 .DEFAULT_GOAL := help
 BUILD ?= build
 
+# The tool-specific rules of tools/ come after the flow's variables, which they read.
 -include tools/tools.mk
 -include flow/flow.mk
--include tools/eqcheck.mk
+-include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 -include model/model.mk
 -include model/murphi/murphi.mk
 -include checks/checks.mk
--include tools/sim.mk
 
 .PHONY: help test signoff signoff-whole signoff-function signoff-mutants signoff-early
 help:
