@@ -94,3 +94,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_kcycle"   # FIGURE pixels_per_kcycle from the workload run
 min = 8000                           # eight pixels a cycle
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"              # outline fixed at RTL freeze: die 387.4 x 243.6 um
+max = 94400
