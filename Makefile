@@ -9,6 +9,7 @@ BUILD ?= build
 -include model/model.mk
 -include model/murphi/murphi.mk
 -include checks/checks.mk
+-include eco/eco.mk
 
 .PHONY: help test signoff signoff-whole signoff-function signoff-mutants signoff-early
 help:
