@@ -266,11 +266,40 @@ Traces
 
    * The straight neighbour is taken when it is open.
    * Otherwise a diagonal is taken when it alone is open.
-   * When both diagonals are open, the left diagonal is taken.
+   * When both diagonals are open, the choice depends on the revision (see below).
    * When no candidate is open, the trace ends.
 
    At a seed, and at the first step of a branch entry, there is no travel direction: the first open
    neighbour in direction order 0 to 7 is taken.
+
+   The block ships in two revisions, which differ only where the straight neighbour is closed and both
+   diagonals are open. The base revision takes the left diagonal there. The second revision, a late change,
+   takes the diagonal on the side toward which the trace's previous step turned, and the left diagonal after
+   a straight step. Each context keeps a turn record of two bits for this:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Turn record
+        - Previous step
+        - Tie goes to
+      * - 00
+        - straight, or a first step
+        - left diagonal
+      * - 01
+        - left diagonal
+        - left diagonal
+      * - 10
+        - right diagonal
+        - right diagonal
+
+   A first step, from a seed or from the re-read of a branch entry, has no travel direction and records
+   straight. Each pixel of a straight run (see below) is a straight step, so a run leaves the record straight.
+   A trace that parks saves its record in bits 28:27 of its park entry, and the woken trace restores it in
+   whichever context takes it up. A park entry that holds a pixel to be re-read, as a branch entry is,
+   restores straight instead, because its first step again has no travel direction. Only the tie reads the
+   record. The linked set and every result that does not depend on arbitration are therefore the same in both
+   revisions, and only the paths of traces, with the segments they emit, may differ.
 
    A claimed pixel pushes one branch entry into the branch ring when it leaves an open neighbour that is
    not taken and that neither of these rules leaves to another step:
