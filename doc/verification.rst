@@ -73,6 +73,11 @@ index in the case.
      - 15
      - each point of a listed segment
      - 59:52 segment, then the fields of ``points.hex``; only in ``left_diagonal``
+   * - ``turn_order.hex``
+     - 15
+     - each point of a segment listed under the turn rule
+     - as ``order.hex``; only in the ``turn_`` cases, which have no ``order.hex`` and count no listed points
+       in ``case.hex``
 
 The hold bit marks the first beat after a frame's closing beat in ``malformed``. The testbench holds that
 beat until the frame-end records of all earlier frames have been received. Each frame-end record then
@@ -94,7 +99,19 @@ expected results hold as they stand. Contour numbers, the split into segments an
 the rules of the interface note. In ``order.hex`` each segment starts at a seed, and the testbench compares
 the segment that starts at that seed point by point. Both listed segments meet a left-diagonal choice: a
 strong stem traced south reaches a weak edge at a gap and turns south-east, and that edge, traced east, meets
-a tee with a gap at its own row and turns north-east.
+a tee with a gap at its own row and turns north-east. Both choices follow a straight step, so the second
+revision takes the same path there.
+
+The ``turn_`` cases hold the second revision's tie between the diagonals (see Traces in the interface note).
+``make eco-vectors`` writes them with the model and generator of ``eco/model.patch`` in the patched copy
+(``gen_cases.py --turn-rule``). ``make eco-check-vectors`` runs the patched model with the rule off on every
+case, which must give the base results and vectors bit for bit, and then writes the ``turn_`` cases again and
+compares them with the committed files. ``make eco-check-vectors-cases`` shows that check failing on
+``turn_order_bad``, a patch that moves one point of a ``turn_right`` segment onto the left diagonal, and on
+a folder without the cases. The listed segments lie in ``turn_order.hex``, so the base model and testbench
+read none of them. Each starts at the only seed of its component, on row 3. The generator checks the turn
+record and the side taken at every tie on the way, and that the trace stays above row 11, where it cannot
+park, in every case but ``turn_parked``.
 
 ``python3 model/hsce_model.py check CASE_DIR RECORDS`` applies the same checks to a captured record stream,
 one beat a line (a ``tlast`` digit and 32 digits of ``m_rec_tdata``). Its ``self-test`` command shows that it
@@ -259,12 +276,59 @@ estimate from ``case.hex``.
      - 1,968
      - twelve strong lines that widen into weak two-column bands over rows 39 to 41 and turn east on row 44,
        run under a held output
+   * - ``turn_right``
+     - 1
+     - 5,120
+     - 6,041
+     - 297
+     - 1 in 138
+     - 297
+     - three stems that step one column west (a right turn) onto rows 8 and 9, lanes 3 and 4, where straight
+       on is closed and both diagonals open; the turn rule goes on west, the base rule south
+   * - ``turn_left``
+     - 1
+     - 5,120
+     - 6,041
+     - 297
+     - 1 in 138
+     - 297
+     - ``turn_right`` mirrored, each stem stepping east (a left turn); both rules go on east
+   * - ``turn_straight``
+     - 1
+     - 5,120
+     - 6,138
+     - 494
+     - 1 in 83
+     - 494
+     - two stems that jog one column east, a left and then a right turn, and go straight for one or two
+       steps into a tee as in ``left_diagonal``; the record is straight again at the tee, so both rules take
+       the left diagonal, as they do where the run east meets the second tee
+   * - ``turn_word_boundary``
+     - 1
+     - 5,120
+     - 6,091
+     - 396
+     - 1 in 103
+     - 396
+     - the junctions of ``turn_right`` and ``turn_left`` with the tie on columns 8 *k* and 8 *k* + 7 (416 and
+       663 after a right turn, 919 and 1,152 after a left turn)
+   * - ``turn_parked``
+     - 1
+     - 8,192
+     - 9,215
+     - 1,022
+     - 1 in 64
+     - 506
+     - 32 rows; a stem from row 3 reaches row 10 as its seed is released and steps west (a right turn) onto
+       row 11, whose window needs row 12, so the trace parks; six blocks with seeds on rows 4 to 9 are
+       released while it waits, and each of their traces turns left; the woken trace must go on west
 
 In ``workload``, frames 0 to 3 each hold one climbing component, a steep line of the fading tile whose topmost
 strong pixel lies 28 to 31 rows below its top. No other case but ``climb_limit`` holds one.
 
-All cases together come to 215,296 pixel beats and about 257,000 cycles. The forced close after 4,096 rows
-is not covered, because one such frame alone takes more than a million beats.
+All cases together come to 215,296 pixel beats and about 257,000 cycles, and the five ``turn_`` cases,
+whose figures ``make eco-vectors`` prints, add 28,672 beats and about 33,500 cycles. The forced close after
+4,096 rows is not covered, because one such frame alone takes more than a million beats.
 
 Phases for surviving mutants
 ----------------------------
