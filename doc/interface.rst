@@ -297,9 +297,11 @@ Traces
    straight. Each pixel of a straight run (see below) is a straight step, so a run leaves the record straight.
    A trace that parks saves its record in bits 28:27 of its park entry, and the woken trace restores it in
    whichever context takes it up. A park entry that holds a pixel to be re-read, as a branch entry is,
-   restores straight instead, because its first step again has no travel direction. Only the tie reads the
-   record. The linked set and every result that does not depend on arbitration are therefore the same in both
-   revisions, and only the paths of traces, with the segments they emit, may differ.
+   restores straight instead, because its first step again has no travel direction. A claim whose successor
+   needs a row not yet written parks as such a re-read of its own pixel, rather than parking the successor,
+   when it would also push a branch entry, and a branch entry's re-read always parks that way. Only the tie
+   reads the record. The linked set and every result that does not depend on arbitration are therefore the
+   same in both revisions, and only the paths of traces, with the segments they emit, may differ.
 
    A claimed pixel pushes one branch entry into the branch ring when it leaves an open neighbour that is
    not taken and that neither of these rules leaves to another step:

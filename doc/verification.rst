@@ -113,6 +113,16 @@ read none of them. Each starts at the only seed of its component, on row 3. The 
 record and the side taken at every tie on the way, and that the trace stays above row 11, where it cannot
 park, in every case but ``turn_parked``.
 
+The turn cases of a22a6df were played once through the base testbench's ``+test=debug``, in a copy where
+each ``turn_order.hex`` stood as ``order.hex``. The patched RTL passed all five and ``left_diagonal``. The
+base RTL failed ``turn_right``, ``turn_word_boundary`` and ``turn_parked`` at their first right-turn tie
+and passed the other three. A copy of the patched RTL that restores straight on waking failed
+``turn_parked`` alone. In that run the trace of ``turn_parked`` parked from context 0, context 0 later ran a
+branch trace that turns left, and the woken trace went on in context 10. With the stem on lane 0 instead,
+the claim before the turn leaves its west neighbour for a branch entry across the word boundary, so it
+parks itself as a re-read, and the woken trace went south as the interface note gives. No case lists that
+path, because the model does not follow parking.
+
 ``python3 model/hsce_model.py check CASE_DIR RECORDS`` applies the same checks to a captured record stream,
 one beat a line (a ``tlast`` digit and 32 digits of ``m_rec_tdata``). Its ``self-test`` command shows that it
 passes legal streams and fails changed ones.
@@ -315,19 +325,20 @@ estimate from ``case.hex``.
    * - ``turn_parked``
      - 1
      - 8,192
-     - 9,215
-     - 1,022
-     - 1 in 64
-     - 506
-     - 32 rows; a stem from row 3 reaches row 10 as its seed is released and steps west (a right turn) onto
-       row 11, whose window needs row 12, so the trace parks; six blocks with seeds on rows 4 to 9 are
-       released while it waits, and each of their traces turns left; the woken trace must go on west
+     - 9,413
+     - 1,933
+     - 1 in 34
+     - 901
+     - 32 rows; a stem on lane 3 from row 3 reaches row 10 as its seed is released and steps west (a right
+       turn) onto row 11, whose window needs row 12, so the successor parks with the record; twelve blocks
+       with seeds on rows 4 to 9 are released while it waits, and each of their traces turns left; the
+       woken trace must go on west
 
 In ``workload``, frames 0 to 3 each hold one climbing component, a steep line of the fading tile whose topmost
 strong pixel lies 28 to 31 rows below its top. No other case but ``climb_limit`` holds one.
 
 All cases together come to 215,296 pixel beats and about 257,000 cycles, and the five ``turn_`` cases,
-whose figures ``make eco-vectors`` prints, add 28,672 beats and about 33,500 cycles. The forced close after
+whose figures ``make eco-vectors`` prints, add 28,672 beats and about 33,700 cycles. The forced close after
 4,096 rows is not covered, because one such frame alone takes more than a million beats.
 
 Phases for surviving mutants
@@ -379,6 +390,10 @@ Known weaknesses
 * The bench fails any truncation of a component that climbs 20 rows or fewer, within the density limit and
   with the output ready. The design does not bound how long a woken trace waits for a context, so the bench
   is stricter here than the interface note's guarantee. No run has shown such a truncation.
+* ``turn_parked`` relies on the writer and the dispatcher for its second half. The trace must reach row 10
+  before row 12 is written, and that its context is reused by a left-turning trace and that it wakes in
+  another context follows from the dispatch order. A change in either could weaken the case without failing
+  it, and only the points' context fields show whether it still holds.
 * The bound of five closed frames waiting for their frame-end record comes from the output stage's design
   and the ``frames`` run. It has not been proved.
 * A probe with a seed ring of 640 entries, outside the tree, stopped with no transfer at row 33, which
