@@ -601,8 +601,8 @@ when its byte 3 arrives. A packet cut short by a gap has no effect here.
    * - 0x00
      - ``ident``
      - read
-     - 0x5CE0 + ``N_LINKERS``
-     - block identity
+     - 0x5CE0 + ``N_LINKERS``, 0x5CF0 + ``N_LINKERS`` in the second revision
+     - block identity and revision
    * - 0x01
      - ``t_low``
      - read, write

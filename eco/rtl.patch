@@ -42,3 +42,15 @@
  
    // BRANCH
    // A neighbour that touches the successor is left out, since the successor's claim, by whichever context
+--- a/rtl/hsce_ring_node.v
++++ b/rtl/hsce_ring_node.v
+@@ -23,7 +23,8 @@
+   localparam [1:0] OP_WRITE = 2'b00;
+   localparam [1:0] OP_READ = 2'b01;
+   localparam [1:0] OP_RESPONSE = 2'b10;
+-  localparam [15:0] IDENT = 16'h5CE0 + N_LINKERS;
++  // The second revision, with the turn record, sets bit 4.
++  localparam [15:0] IDENT = 16'h5CF0 + N_LINKERS;
+ 
+   // PORT REGISTERS
+   // A byte leaves one ring_clk cycle after it arrives, so the forwarding
