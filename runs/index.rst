@@ -127,3 +127,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - 53,657
      - ``r10_whole_signoff.rst``
+   * - r12 hold repair on the r10 layout, clock tree stage rebuilt to before repair
+     - 187fcaf
+     - clock tree (analysis)
+     - -
+     - -
+     - -95.2 before repair
+     - -
+     - -
+     - -
+     - ``r12_hold_repair.rst``
