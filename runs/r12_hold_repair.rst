@@ -3,14 +3,14 @@ Hold repair on the base layout
 
 We counted what hold repair added to the layout of run r10 (commit 187fcaf, built by ``make views``) and
 looked for the reason. The counts come from the flow's stage logs and from the saved database of each stage.
-The slack before repair comes from a timing session that built the clock tree again from r10's placed
+The slack before repair comes from a timing run that built the clock tree again from r10's placed
 database with the flow's own steps, joined the macro clock pins as ``flow/cts_repair.tcl`` does, and stopped
 before the repair (two threads, placement parasitics). Clock arrivals after routing come from timing queries
 on r10's routed database with its extracted parasitics. Nothing in the flow was changed.
 
-The session's tree matches the flow's (latency 340.4 to 359.2 ps, skew 18.8 ps, as in the stage log). Its hold
+That run's tree matches the flow's (latency 340.4 to 359.2 ps, skew 18.8 ps, as in the stage log). Its hold
 figures at the fast corner are a little apart from the flow's, since the flow's setup pass ran first in the
-same command, so the endpoint counts below are the session's and the log lines are the flow's.
+same command, so the endpoint counts below are that run's and the log lines are the flow's.
 
 .. code-block:: text
 
@@ -126,10 +126,10 @@ is below it at the fast corner too, so endpoints are counted at the fast corner.
 
 The output ports needed buffers only once the wires had been routed globally. A quarter of the buffers
 serve 3,654 macro pins, which ask for 50 ps of hold in their typical-only view. The largest share is the scan
-path, a plain wire from one flip-flop's output to the next one's scan input, which takes about 32 ps from the
-clock at the fast corner against 6 ps of hold, 8 ps of uncertainty and the 15 ps margin. That share is set by the margin
-and the stitch order, since only 1,245 of the 5,389 were below zero. The data inputs behind flip-flops needed
-buffers for the margin alone (8 of 887 below zero).
+path, a plain wire from one flip-flop's output to the next one's scan input, which takes about 32 ps from
+the clock at the fast corner against 6 ps of hold, 8 ps of uncertainty and the 15 ps margin. That share is set
+by the margin and the stitch order, since only 1,245 of the 5,389 were below zero. The data inputs behind
+flip-flops needed buffers for the margin alone (8 of 887 below zero).
 
 Cause at the macros
 -------------------
@@ -140,8 +140,8 @@ the place of its own driver, but the buffer is joined one level up, to the leaf 
 placed at the macro pin. The wire from that net's driver to the buffer is then long wherever the tree's
 upper level stands far away. For the ten banks above, the feed is ``clknet_3_4__f_u_linking__04861_``, whose
 driver stands at (244.8, 148.1) um, and their buffers stand 68 to 209 um from it at the banks' clock pins
-(209 um for bank 31). That net drives these ten buffers besides its own leaf buffers, and the slow ramp at the buffer
-inputs is the fast corner's worst slew in the sign-off (208 ps at ``clkbuf_macro_38/A``).
+(209 um for bank 31). That net drives these ten buffers besides its own leaf buffers, and the slow ramp at
+their inputs is the fast corner's worst slew in the sign-off (208 ps at ``clkbuf_macro_38/A``).
 
 The worst path before repair, at the fast corner:
 
@@ -197,7 +197,7 @@ The read paths out of the late banks would gain by the same move. At the slow co
 Estimate of the gain
 --------------------
 
-The estimate takes the paths of the session before repair and moves every macro's capture clock to the launch
+The estimate takes the paths before repair and moves every macro's capture clock to the launch
 clock of each path, with nothing else changed. It assumes that the repair's buffers scale with the slack that
 is missing below the margin, about 8 ps a buffer at the macro pins today.
 
@@ -230,7 +230,7 @@ Not checked
   each path's own launch clock, which no single buffer position gives for every pin of a macro.
 * Hold into the SRAM pins rests on their typical-only view with a 10% derate, so every macro figure here is
   an estimate.
-* The session before repair skipped the setup pass that the flow runs first in the same command, so its
+* The run before repair skipped the setup pass that the flow runs first in the same command, so its
   endpoint counts (7,825 below the margin, worst -95.2 ps) differ slightly from the log's (7,743, -97.2 ps).
 * The scan and flip-flop shares were not studied further. A margin kept for the macro pins only, and a
   restitch of the chains by clock leaf after the tree, would each take buffers off the scan path, and neither
