@@ -284,10 +284,9 @@ writes them again from the floorplan's straps.
      - 38, at x = 11.3 + 10 *k* um
 
 The straps are 1.6 um wide and run from y = 2.2 to 241.4 um. Those from x = 308 um eastward stop at
-y = 161.4 um, below the keep-out.
-Bumps over the keep-out feed nothing. The pads of the two ``VSS`` bumps at y = 160 um reach into the keep-out
-and feed the straps below it, and the top row of ``VSS`` pads (y = 240 um) overhangs the block's north edge by
-4.4 um. M8 carries straps of the same width and pitch east-west, under M9.
+y = 161.4 um, below the keep-out. Bumps over the keep-out feed nothing. The pads of the two ``VSS`` bumps at
+y = 160 um reach into the keep-out and feed the straps below it, and the top row of ``VSS`` pads (y = 240 um)
+overhangs the block's north edge by 4.4 um. M8 carries straps of the same width and pitch east-west, under M9.
 
 Power and drop
 --------------
@@ -315,8 +314,8 @@ for each 256x128, 1.5 mW for each 256x64 and 1.0 mW for each smaller macro (r10)
 
 The drop is static, with ideal supplies at the feed points, against a limit of 2% a rail (14 mV at 0.7 V).
 The plan gives the block the whole 2%, so the drop in the die's own network up to the bumps adds to these
-figures. Both figures are estimates, since the macros' power is only what their Liberty and the specification
-state, and the activity comes from a run without cell delays.
+figures. Power and drop are estimates, since the macros' power is only what their Liberty and the
+specification state, and the activity comes from a run without cell delays.
 
 Hand-off views
 --------------
