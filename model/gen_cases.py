@@ -139,6 +139,20 @@ def discs(canvas, columns, rng, count, level_range):
         canvas.paint(inside(radius(canvas, cx, cy) - size), rng.randint(*level_range), columns)
 
 
+def blobs(canvas, columns, rng, scale, level):
+    """Shapes bounded by the zero crossings of Gaussian-smoothed noise, ramped over one pixel."""
+    margin = 4 * scale
+    field = rng.randn(canvas.height + 2 * margin, columns[1] - columns[0] + 2 * margin)
+    kernel = np.exp(-0.5 * (np.arange(-3 * scale, 3 * scale + 1) / scale) ** 2)
+    field = np.apply_along_axis(np.convolve, 1, field, kernel, "same")
+    field = np.apply_along_axis(np.convolve, 0, field, kernel, "same")
+    field = field[margin:margin + canvas.height, margin:-margin]
+    slope_y, slope_x = np.gradient(field)
+    coverage = np.zeros_like(canvas.image)
+    coverage[:, columns[0]:columns[1]] = inside(-field / (np.hypot(slope_x, slope_y) + 1e-9))
+    canvas.paint(coverage, level)
+
+
 def workload_frame(height, rng, layout):
     background = 400.0 + rng.randint(0, 400)
     canvas = Canvas(height, background)
@@ -171,9 +185,48 @@ def workload_frame(height, rng, layout):
     return canvas.pixels(rng, noise=6)
 
 
+def dense_frame(height, rng, layout):
+    background = 400.0 + rng.randint(0, 400)
+    canvas = Canvas(height, background)
+    for index, (kind, pitch) in enumerate(layout):
+        columns = (128 * index, 128 * index + 128)
+        level = background + 1200.0 + rng.randint(0, 2000)
+        centre = columns[0] + 64
+        offset = rng.randint(0, 8) / 4
+        if kind == "vertical":
+            line_family(canvas, columns, 1, 0, pitch, level, offset)
+        elif kind == "horizontal":
+            line_family(canvas, columns, 0, 1, pitch, level, offset)
+        elif kind == "steep":
+            line_family(canvas, columns, 3, 1, pitch, level, offset)
+        elif kind == "shallow":
+            line_family(canvas, columns, 1, 2, pitch, level, offset)
+        elif kind == "diagonal":
+            line_family(canvas, columns, 1, -1, pitch, level, offset)
+        elif kind == "antidiagonal":
+            line_family(canvas, columns, 1, 1, pitch, level, offset)
+        elif kind == "rings":
+            rings(canvas, columns, centre + rng.randint(-20, 21), height / 2 + rng.randint(-12, 13), pitch, level)
+        elif kind == "arcs":
+            arcs(canvas, columns, centre, 0.004 * (1 + rng.randint(0, 4)), pitch, level)
+        elif kind == "discs":
+            discs(canvas, columns, rng, pitch, (1200, 3600))
+        elif kind == "blobs":
+            blobs(canvas, columns, rng, pitch, level)
+    return canvas.pixels(rng, noise=6)
+
+
 WORKLOAD_CONFIG = (200, 600, 512)
 WORKLOAD_KINDS = ["grating", "rings", "horizontal", "steep", "shallow", "diagonal", "antidiagonal",
                   "arcs", "discs", "fading"]
+
+# Kind and pitch of each dense tile (a disc count for discs, a smoothing length for blobs). Over these frames
+# the edge pixels come to about one in 4.3, which takes the workload run with speckle to 6 in 32.
+DENSE_KINDS = [("vertical", 8), ("rings", 9), ("diagonal", 12), ("horizontal", 9), ("arcs", 10), ("steep", 8),
+               ("blobs", 2), ("shallow", 10), ("antidiagonal", 10), ("vertical", 10), ("rings", 8),
+               ("discs", 200), ("horizontal", 8), ("arcs", 12), ("diagonal", 10), ("shallow", 12)]
+DENSE_HEIGHTS = (64, 88, 144)
+WORKLOAD_RUN = ("workload", "speckle")
 
 
 def build_workload():
@@ -194,6 +247,13 @@ def build_workload():
             gauges.insert(9, model.gauge_word(100, 10, 0))
             gauges += [model.gauge_word((t % 32) * 64 + 5, (t // 32) * 64 + 7, t % 4) for t in range(40, 275)]
         case.add_frame(pixels, gauges, WORKLOAD_CONFIG)
+
+    # Dense frames, which bring the run to the density limit of six linkers
+    for number, height in enumerate(DENSE_HEIGHTS):
+        layout = [DENSE_KINDS[(5 * number + i) % len(DENSE_KINDS)] for i in range(16)]
+        pixels = dense_frame(height, rng, layout)
+        tiles = sorted(rng.choice(32 * ((height + 63) // 64), 24, replace=False).tolist())
+        case.add_frame(pixels, gauge_list(pixels, tiles, rng, WORKLOAD_CONFIG), WORKLOAD_CONFIG)
     return case
 
 
@@ -643,6 +703,10 @@ def main():
             print(f"{name:20} {frames:6} {beats:7} {cycles:7} {edge_pixels:7} {'1/%.1f' % (1 / density):>8}"
                   f" {linked:7} {gauges:6} {errors:6}")
         print(f"{'total':20} {'':6} {sum(r[2] for r in rows):7} {sum(r[3] for r in rows):7}")
+        run = [r for r in rows if r[0] in WORKLOAD_RUN]
+        beats, edge_pixels, linked = (sum(r[k] for r in run) for k in (2, 4, 6))
+        print(f"workload run ({', '.join(WORKLOAD_RUN)}): {edge_pixels} edge pixels in {8 * beats},"
+              f" {32 * edge_pixels / (8 * beats):.2f} in 32, {linked / beats:.2f} linked pixels a beat")
 
     if arguments.check:
         differences = compare(out, arguments.check)
