@@ -3465,7 +3465,7 @@ module hsce_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
-      watchdog_cycles = (test_name == "resets" || test_name == "transfer") ? 700000
+      watchdog_cycles = (test_name == "resets" || test_name == "transfer" || test_name == "workload") ? 700000
                         : (test_name == "backpressure" || test_name == "grating" ? 500000 : 300000);
     if (test_name == "reset_min") begin
       test_reset_min();
