@@ -118,14 +118,16 @@ estimate from ``case.hex``.
      - Linked
      - Content
    * - ``workload``
-     - 5
-     - 51,200
-     - 57,131
-     - 51,644
-     - 1 in 7.9
-     - 50,654
-     - gratings, rings, lines at several angles, arcs, discs and fading lines, 128 columns each, with noise;
-       frame 2's list overruns 256 gauges and holds a null beat and a falling tile
+     - 8
+     - 126,976
+     - 163,190
+     - 192,792
+     - 1 in 5.3
+     - 191,414
+     - frames 0 to 4 of 40 rows with gratings, rings, lines at several angles, arcs, discs and fading lines,
+       128 columns each, with noise, where frame 2's list overruns 256 gauges and holds a null beat and a
+       falling tile; frames 5 to 7 of 64, 88 and 144 rows at 1 in 4.3, with gratings and line families at
+       pitches of 8 to 12 and five angles, rings, arcs, discs and blobs of smoothed noise
    * - ``vertical_grating``
      - 1
      - 8,192
@@ -263,7 +265,14 @@ estimate from ``case.hex``.
 In ``workload``, frames 0 to 3 each hold one climbing component, a steep line of the fading tile whose topmost
 strong pixel lies 28 to 31 rows below its top. No other case but ``climb_limit`` holds one.
 
-All cases together come to 215,296 pixel beats and about 257,000 cycles. The forced close after 4,096 rows
+The workload run (``+test=workload``) plays ``workload`` and then ``speckle`` with the output always ready,
+and its figure covers both. Together they hold 201,639 edge pixels in 1,081,344 (5.97 in 32), 0.5% under the
+density limit of six linkers, and 1.48 linked pixels a beat. At eight pixels a cycle that offers the linkers
+the 1.5 linked pixels a cycle that the interface note allows. The dense frames 5 to 7 lie over the limit, so
+that the whole run reaches it with the first five frames and ``speckle`` at 1 in 7.9. ``model/gen_cases.py``
+prints the run's density with the cases. The run's watchdog is 700,000 cycles.
+
+All cases together come to 291,072 pixel beats and about 363,000 cycles. The forced close after 4,096 rows
 is not covered, because one such frame alone takes more than a million beats.
 
 Phases for surviving mutants
@@ -302,6 +311,14 @@ The other survivors change nothing that the interface note lets a port show:
 * One engine's register for the second request of a two-word step loses its reset. The register is written
   with each new request before it is read.
 
+
+Failing runs
+------------
+
+The workload run fails at 2bf5f73 (run r11). Frames 5 to 7 report 269, 310 and 543 truncations with no
+climbing component, and 19,370 of their linked pixels are not sent, mostly because the park ring is full.
+Its figure is 2,663 pixels a kilocycle. The run stays in as it is until the design links the content in
+full.
 
 Known weaknesses
 ----------------

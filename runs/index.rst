@@ -127,3 +127,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - 53,657
      - ``r10_whole_signoff.rst``
+   * - r11 workload at the density limit of six linkers
+     - 2bf5f73
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r11_workload_density.rst``
