@@ -303,6 +303,123 @@ The other survivors change nothing that the interface note lets a port show:
   with each new request before it is read.
 
 
+Second revision
+---------------
+
+The second revision breaks a tie between the diagonals by the turn record (see Traces in the interface note).
+Its testbench is ``tb/hsce_tb.sv`` with ``eco/bench.patch`` applied, which ``make eco-tree`` does in the
+patched copy, and ``signoff/hsce-eco.toml`` runs it on the patched RTL with the same twelve runs. The patch
+reads every case from the patched copy (``build/eco/tree/tests/cases``). It keeps the base bench's checks and
+adds the following.
+
+* The boundary run (``+test=boundary``) plays the five ``turn_`` cases after ``left_diagonal``. Their listed
+  traces stand in ``turn_order.hex`` and are compared point by point, as those of ``order.hex`` are.
+* A listed trace may end where it parks and go on in a later segment that starts at its next point, in any
+  context.
+* Within a segment the bench knows the turn into a point from the segment's third point on. A diagonal
+  passed over must then have been closed: the left one unless the step before turned right, and the right
+  one when the left is taken after a right turn. The same segment may not claim it later.
+
+``left_diagonal`` stays as it is, because both of its ties follow a straight step and so keep their
+successor in the second revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Tie
+     - Successor that the bench expects
+   * - ``turn_straight``
+     - after a jog east (a left and then a right turn) and one or two straight steps into a tee
+     - left diagonal, since a straight step clears the record
+   * - ``turn_left``
+     - right after a left turn
+     - left diagonal, the same as in the base
+   * - ``turn_right``
+     - right after a right turn
+     - right diagonal, where the base takes the left one
+   * - ``turn_word_boundary``
+     - on centre columns 8 *k* and 8 *k* + 7, where the step reads a second word, after a right turn and
+       after a left turn
+     - the side of the turn
+   * - ``turn_parked``
+     - right after a right turn, on the first pixel of the trace's woken segment
+     - right diagonal, with the record restored from the park entry
+
+Each listed trace must follow its points to the end. After the successor of its last tie, the rest of the
+trace is only the reference model's order of claims, so a segment of the same contour may claim its next
+point first, which the interface note leaves free. The bench notes such a cut there and fails one that comes
+before the trace has shown the successor of its last tie, because the tie was then not seen. The log gives
+each trace's ties by the turn before them and every place where it went on in another segment.
+
+``turn_parked`` must show its scenario as well. The listed trace must end exactly after its right turn onto
+the tie and go on from there with the right diagonal, and it must wake in another context than the one it
+left, which must have traced a left turn in the meantime.
+
+Runs
+~~~~
+
+The bench of commit 5acf040 on the patched RTL, with the ``turn_`` cases that ``make eco-vectors`` writes,
+fails the boundary run in ``turn_word_boundary`` and passes every other run (``signoff run
+signoff/hsce-eco.toml --only lock,design,bench``). The trace from seed (1151, 3) turns left onto its tie at
+(1152, 8), on column 8 *k*, after a two-word step from column 8 *k* + 7. That step read the word of its
+successor before its claim, so the strong pixel (1152, 7) beside it is pushed as a branch entry rather than
+left to the successor. The entry's trace claims (1153, 8) before the listed trace reaches it, and the tie is
+not seen:
+
+.. code-block:: text
+
+   BENCH FAIL [turn_word_boundary] at 36439.538 ns: frame 5 (case turn_word_boundary frame 0): the trace
+   from seed (1151, 3) ends at its point 5 of 90, and another segment claimed (1153, 8) before its tie at
+   point 5 was seen
+
+The other three traces of the case, with ties on columns 416, 663 and 919, pass. In ``turn_parked`` the trace
+parked in context 0 at (1003, 10), context 0 then traced a left turn, and the trace woke in context 10 and
+went on west. The workload run gives 4,344 pixels a kilocycle on the second revision, against 4,294 on the
+base.
+
+The sign-off's mutant check of the second revision (``signoff run signoff/hsce-eco.toml --only
+lock,design,mutants``) passed with five survivors. They are the kinds listed above under Phases for surviving
+mutants: the flat-peak offsets in the EPE unit, the row buffers' split at beat 223, two that push a branch
+entry for a neighbour that the trace's last entry covers, and the lost reset of the second-request register.
+The draw held no mutant of the turn logic. That run had the trace from seed (1151, 3) taken out of a
+scratch copy of ``turn_order.hex``, because every run must pass without a mutant.
+
+The patched bench was also run once on the base RTL, outside the tree. It fails every listed trace whose tie
+follows a right turn:
+
+.. code-block:: text
+
+   BENCH FAIL [turn_right] ... point (419, 9) context 4 contour 0: the segment from seed (420, 3) leaves the successor path at its point 6
+   BENCH FAIL [turn_right] ... point (804, 9) context 6 contour 1: the segment from seed (805, 3) leaves the successor path at its point 6
+   BENCH FAIL [turn_right] ... point (1187, 10) context 8 contour 2: the segment from seed (1188, 3) leaves the successor path at its point 7
+   BENCH FAIL [turn_word_boundary] ... point (416, 9) context 10 contour 0: the segment from seed (417, 3) leaves the successor path at its point 6
+   BENCH FAIL [turn_word_boundary] ... point (663, 9) context 0 contour 1: the segment from seed (664, 3) leaves the successor path at its point 6
+   BENCH FAIL [turn_parked] ... point (1002, 12) context 6 contour 0: the segment from seed (1003, 3) leaves the successor path at its point 9
+
+``turn_straight`` and ``turn_left`` pass on the base RTL, because both revisions take the left diagonal
+there. They catch faults of the change itself instead. Six faulty copies of the patched RTL, also run once
+outside the tree, each fail the boundary run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - a straight step keeps the record of the turn before it
+     - ``turn_straight``, both traces
+   * - any turn, left or right, sends the tie to the right
+     - ``turn_left``, all three traces, and the two traces of ``turn_word_boundary`` that turn left
+   * - a woken trace restores a straight record
+     - ``turn_parked``
+   * - a park entry saves a straight record
+     - ``turn_parked``
+   * - a new task leaves the context's record as the last trace left it
+     - ``turn_parked``
+   * - a left turn records right and a right turn records left
+     - ``turn_left`` and ``turn_right``, all six traces
+
+
 Known weaknesses
 ----------------
 
@@ -320,3 +437,11 @@ Known weaknesses
 * A probe with a seed ring of 640 entries, outside the tree, stopped with no transfer at row 33, which
   suggests that the writer's guard and the seed lag can deadlock when waiting seeds span many rows. The
   design's ring has 160 entries, and no run with it has stopped, but no proof bounds the rows its seeds span.
+* The ``turn_parked`` check relies on the design's scheduling. The woken trace must land in another context,
+  and the context it left must trace a left turn before the wake. A change in dispatch fails the case
+  rather than weakening it without notice.
+* The passed-over check sees a wrong tie only when the same segment later claims the pixel that it passed
+  over, so the turn record rests on the listed traces of the directed cases.
+* The listed trace of ``turn_word_boundary`` from seed (1151, 3) loses its tie to a branch trace, as given
+  under Second revision, so the boundary run of the second revision fails. Its vectors need a stem whose
+  last pixel has no open neighbour east of it.
