@@ -354,7 +354,8 @@ Linker capacity
    a cycle, and one band of rows gets about one step every two cycles. In the workload run the stepping
    contexts' centres usually span three to five rows, 84% of the requests are refused and the engines are
    granted 0.66 steps a cycle. Eight pixels a cycle there need about 1.25 steps a cycle, since a linked pixel
-   takes 1.25 grants on average (run r09, review S7).
+   takes 1.25 grants on average (run r09, review S7). The next revision spreads each row over the banks so
+   that such steps can share a cycle (Edge-map bank order).
 
 Output
    An isolated seed takes no step and leaves as one 64-bit record, and two records share a beat under
@@ -362,7 +363,8 @@ Output
    trace can send a point every cycle. The merger and the EPE unit take one point a cycle. In the workload
    run the merger takes 0.53 points a cycle and is never the limit, and an output of unlimited rate would
    raise the figure by 1% only (run r09). At eight pixels a cycle the same run needs one point a cycle, the
-   merger's whole rate, and the full limit with six engines needs 1.5 (review S8).
+   merger's whole rate, and the full limit with six engines needs 1.5 (review S8). The next revision takes
+   two points a cycle (Edge-map bank order).
 
 Queues
    The seed rule leaves one seed for each vertical contour. Along a row every pixel of a strong edge is a
@@ -379,3 +381,357 @@ Power
    1.5 W/mm2. Run r10 measured 252 mW at the typical corner on the workload: the macros' 75 mW, another
    135 mW from their Liberty clock energy, and 42 mW of flip-flops, clock tree and logic, about 2.7 W/mm2.
    The grid was drawn for that figure, and its drop is 1.16% a rail.
+
+Edge-map bank order
+-------------------
+
+The frozen RTL stores edge row *e* in bank *e* mod 32. Run r09 shows that this order holds the workload to
+4,294 pixels a kilocycle. The traces work in the few rows just behind the writer, two windows whose centre
+rows lie within two rows share a bank, and a claim holds its centre bank one cycle more, so the engines are
+granted 0.66 requests a cycle where 1.25 are needed (review S7). The next revision keeps the 32 macros of
+256x64 and the 32 rows of the map, but spreads each row over all 32 banks by word, so that windows in the
+same rows and different columns can be granted in one cycle. It also takes two points a cycle through the
+merger and the EPE unit (review S8). This section is that revision's design. It is reviewed, and the claim
+models are run again, before its RTL is written. The interface note gives what the ports show under it. The
+sections above still describe the frozen RTL.
+
+Mapping
+~~~~~~~
+
+Row *e* of a frame has the row slot *s* = *e* mod 32. Its word *w* (columns 8 *w* to 8 *w* + 7) is stored in
+bank (*w* + 9 *e*) mod 32 at address 8 *s* + (*w* >> 5).
+
+* A bank holds the eight words *w* of each row slot that have *w* + 9 *s* equal to the bank modulo 32. They
+  differ in *w* >> 5, so each of the 8,192 words has an address of its own, and the 32 macros are full.
+* A step centred on row *r* and word *w* reads its upper row in bank *B* = (*w* + 9 (*r* - 1)) mod 32 (the
+  base), its centre row in *B* + 9 and its lower row in *B* + 18. At a word boundary it also reads the far
+  word of each row, in *B* + 1, *B* + 10 and *B* + 19 going east or *B* - 1, *B* + 8 and *B* + 17 going
+  west. These six banks differ, so a boundary step is one request rather than two, and it takes four cycles.
+* The dispatcher's word of a seed group lies in *B* + 9, with the rows above and below in *B* and *B* + 18,
+  the same shape as a step's window.
+* The writer writes word *b* of row *e* in bank (*b* + 9 *e*) mod 32. It moves one bank on with each word
+  and ten banks on at the turn of a row.
+
+The factor of the row decides which windows of different positions share a bank. Averaged over all
+positions, any factor that keeps a window's banks apart gives the same odds: two three-bank windows meet in
+5 of the 32 relative positions of their bases, 10 with one boundary window, and about 15 with two. The
+factor does decide which near neighbours meet, and traces crowd. A row's seeds go out in column order, and
+parallel contours are traced side by side. The table gives, for centre rows 0 to 4 rows apart, the smallest
+word distance at which two windows that share no word still share a bank, and the longest run of cycles in
+which the walking writer refuses one request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Three-bank windows
+     - With a boundary window
+     - Writer's run
+     - Steps a cycle, clustered (run r11)
+   * - *w* + 2 *e*
+     - 2, 2, 2, 2, 4
+     - 1, 1, 1, 0, 2
+     - 6
+     - 1.36
+   * - *w* + 5 *e*
+     - 5, 5, 5, 5, 2
+     - 3, 3, 3, 3, 0
+     - 3
+     - 1.60
+   * - *w* + 9 *e*
+     - 9, 5, 4, 4, 4
+     - 7, 3, 2, 2, 2
+     - 3
+     - 1.79
+
+With *w* + 2 *e* the windows of one row two and four words apart meet, which includes the traces of two
+neighbouring seed groups. A boundary window then takes six consecutive banks, so the writer walking across
+them refuses it for up to six cycles in a row. With *w* + 9 *e*, windows whose centres lie within four rows
+of each other meet only four or more words apart, two with a boundary window. We take *w* + 9 *e*.
+
+Rate at the density limit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Need. The workload took 74,342 grants for 59,501 linked pixels, 1.25 a pixel (run r09). At the six-engine
+limit of 6 edge pixels in 32 the block links 1.5 pixels a cycle, which is 1.875 grants a cycle in those
+terms. Run r09 counts a two-word step as two grants, and the new order grants it once. We assume, as the
+budget does, that one step in four is at a word boundary. Then 1.25 grants are 1.0 step a pixel, and the
+limit needs 1.5 steps a cycle, a quarter of them six-bank windows, where the workload needs 1.0. If none of
+r09's grants was a second request, the limit needs 1.875 and the workload 1.25.
+
+Supply. A context spends three cycles in access, data and choose, then waits in the request stage. With *p*
+the share of request cycles that are granted, its own request waits *D* = 1 / *p* cycles, and it can also
+wait behind the other context's request in the engine's one request register. Taking the two contexts as a
+closed queue on that register (mean-value analysis), an engine whose contexts both have work makes
+
+   *x* = 2 / (3 + *D* (1 + *D* / (3 + *D*)))
+
+steps a cycle. With r09's *p* = 74,342 / 459,887 = 0.162 this gives 0.150 an engine, and 0.65 for the 8.6
+contexts that were busy on average, against 0.66 measured.
+
+In the new order a request is refused in a cycle for these reasons, taking positions as independent and
+uniform over the banks, which is what spreading the columns achieves:
+
+* The writer's word takes one bank a cycle and refuses 3.75 / 32 = 12% of the requests, since a window holds
+  3.75 banks on average (six at a boundary). It refuses a claim in another 1 / 32 of the cycles, when it
+  takes the claim's centre bank in the write-back cycle.
+* The write-back banks of the cycle before, one a claim, refuse 1 - (1 - 3.75 / 32) ^ 1.9 = 21% at 1.9
+  claims a cycle.
+* A window granted ahead in the same pass refuses 23%, since two windows meet with that probability (5/32,
+  10/32 and 15/32 weighted by the share of boundary windows) and about one is granted ahead of a request.
+
+To first order *p* = (1 - 0.15) x 0.79 x 0.77 = 0.52. The grant model of run r11 gives 0.41, because a
+refused request keeps its window while the others move on, and the same model gives 0.195 for the old order
+against r09's 0.162. Scaled by that error, the new order has *p* = 0.34. With all twelve contexts busy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate of *p*
+     - *p*
+     - Steps a cycle
+   * - first order
+     - 0.52
+     - 2.12
+   * - grant model (run r11)
+     - 0.41
+     - 1.84 (the model itself gives 1.91)
+   * - grant model scaled by its error on r09
+     - 0.34
+     - 1.62
+   * - grant model, top rule on claims (below)
+     - 0.425
+     - 1.88 (1.67 scaled)
+
+In the model two or more steps are granted in 67% of the cycles and three or more in 25%, where r09 had two or
+more in 7% of the cycles and never four. The workload's 1.0 step a cycle (1.25) is covered by every estimate, with
+30% or more in hand. The limit's 1.5 steps a cycle is covered with 8% to 40% in hand, but the scaled
+estimate does not cover 1.875, so the bank order alone does not assure the density limit. The bench takes a
+run at the limit (below), and if it falls short, the next step is a write-back buffer in the bank ports,
+which gives about 15% more in the model and would need its own review and model check. All these estimates
+leave out the other waits of a busy context (the point port, ring pushes, the run emitter), which r09 had
+too.
+
+What changes
+~~~~~~~~~~~~
+
+Writer
+   Each word goes to its own bank, one bank a cycle. ``wr_bank`` changes with every word, ``wr_address``
+   (8 *s* + (*b* >> 5)) takes the place of ``wr_word``, and ``wr_row_start`` marks word 0. The writer
+   holds no bank for a row any more, so the traces share every bank with it. The edge map registers the
+   writer's word three times instead of twice, so that the grant sees each word's bank two cycles before its
+   macro write as well as one cycle before. A row's last word then lands one cycle before the earliest read
+   that ``written_rows`` allows, where today it lands two cycles before.
+
+Overwrite guard
+   ``overwrite_ok`` and the protect masks of the engines, the dispatcher and the queues count row slots
+   (row mod 32) where they count banks today, with the same rows and timing. The writer starts row *e* when
+   slot *e* mod 32 is clear. The floor, the row of margin and the truncation rules stay as they are.
+
+Frame tags
+   The edge map keeps one tag per row slot (32 flip-flops) in place of one per bank port. The macro write of
+   a row's word 0 turns it. Each bank port samples the tag of the slot that it reads, at the read, so a read
+   after the turn is marked lost, as today, even where its own word is still the old one. ``slot_present``
+   takes the place of ``bank_present``.
+
+Grant
+   * An engine's request carries its base, its far side (none, east or west), its upper row slot and the
+     high bits of its centre and far words. Its banks follow from the base and the far side.
+   * Two engines' requests conflict when their banks meet, a function of the base difference and the two
+     shapes, which takes the place of today's distance test. The dispatcher's banks, the write-back banks
+     and the writer's bank are compared as masks, as today.
+   * A request is refused for the bank of the writer's word in its access cycle, a bank in which a claim
+     granted in the cycle before writes back, or a bank granted ahead of it in the pass. A claim is also
+     refused when the writer's word takes its centre bank in its write-back cycle, so no write-back meets
+     the writer's word and none is dropped.
+   * A refused top keeps out of the rest of the pass only the claims whose centre bank lies in its window,
+     where today it keeps out every request that touches its window. A read granted in its banks is over
+     before the top's next access, so only those claims could refuse it in the next cycle, and the wait
+     bound stays. The grant model gives 3% more steps with it.
+   * Each granted bank gets its owner and its place in the owner's window (row 0 to 2, centre or far word).
+
+Claim protocol
+   * The claim's write-back stays in the data stage, and the grant still holds the centre bank in the cycle
+     after the claim's grant.
+   * A boundary step reads all six words in one access, so its far word is as new as its claim. The second
+     request, with the far word read first, goes.
+   * ``hsce_choose`` keeps its rule that a neighbour is not left to a successor in the far word. With the far
+     word read in the claim's access the rule is no longer needed for ownership, but the module and the late
+     change's patch stay as they are. Dropping the rule is left to the model check.
+   * A claim writes back only when its centre row's slot showed the linking frame's tag at the read.
+
+Bank ports and request crossbar
+   A bank port registers its owner's upper row slot, the high bits of the centre and far words, its place,
+   and the claim's lane, run and west bits. In the access stage it forms the macro address,
+   8 ((upper slot + row) mod 32) + the word's high bits, and samples the slot's tag. The late crossbar of
+   the request stage carries 19 bits a bank instead of 13.
+
+Return crossbar
+   Each engine registers, in its access stage, the banks of its three rows and of their far words, computed
+   from the base. The data stage selects the three centre words and the centre word's fields from these
+   registers, where today it adds one and two to the base in the stage, and takes each row's far column
+   through a one-bit select beside them. A boundary step's window is complete after one data cycle, so the
+   merge of a second word goes.
+
+Seed dispatcher
+   It reads a group's low and high word in two grants as today, each of the seed row's bank or of three
+   banks with the rows beside it, at banks computed from the row and the word. One read of both words would
+   need a second set of its crossbar selects, for a requester that takes at most one group every two cycles.
+
+Linker engines
+   The choose stage forms the next base from nine candidates (the base plus -1, 0 or +1 for the word and -9,
+   0 or +9 for the row), picked by the selects that pick the next row and word today, and the far side from
+   the next lane.
+
+The signals between the units change as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Use
+   * - writer, linking
+     - ``wr_valid``, ``wr_bank[4:0]``, ``wr_address[7:0]``, ``wr_row_start``, ``wr_data[63:0]``
+     - one word a cycle, in its own bank; word 0 of a row turns that slot's tag
+   * - linking, writer
+     - ``overwrite_ok[31:0]``
+     - the row in slot *s* may be overwritten
+   * - output, EPE
+     - ``epe_point_valid[1:0]``, ``epe_point[1:0][63:0]``; ``epe_point_ready`` back
+     - up to two points a cycle, taken only while the EPE has room for two
+
+Timing
+~~~~~~
+
+The link loop keeps its four stages, and no stage of it gains a level of logic on the path from the macro's
+read data. The figures are estimates before synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Change
+     - Estimate at the slow corner
+   * - choose
+     - next base picked from nine candidates instead of three
+     - one more select level, about 15 ps
+   * - request
+     - shape tables, the writer's two banks, the top rule on claims, 19 bits a bank through the late crossbar
+     - about 20 ps more, mainly fan-out of the bank selects
+   * - access
+     - macro address formed from slot, row and word; the slot's tag sampled
+     - about 100 ps of logic before the macro pins, which today have only wire, hold buffers and 55 ps of
+       setup; the logic also takes the place of some hold buffers
+   * - data
+     - selects from registered banks, far column through one-bit selects, no merge of a second word
+     - shorter than today
+   * - writer to macro
+     - one more register stage
+     - none
+
+Should the request stage fall short, each bank port can take its fields in the access stage from a registered
+copy of every granted request, so that the late crossbar carries only each bank's owner and place.
+
+Merger and EPE intake at two points a cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the limit the linked pixels need 1.5 point records a cycle, and today the merger and the EPE unit take
+one (review S8).
+
+Merger
+   Each cycle it takes up to two points from the engines' slots: the first in the rotating order as today,
+   the second from the next engine in that order that has one. It takes at most one point an engine a
+   cycle, so each context's points keep their order. Both points form one beat, the first in the low half,
+   and a lone point still joins a held beat as its high half. The EPE copy has two ports, and points are
+   taken only while the EPE has room for two.
+
+Gauge lookup
+   Today each point reads its gauge's entry from the measured frame's buffer, one read a cycle. The two
+   gauge buffers become copies of each other, and each holds both lists, one in each half (address bit 7 is
+   the list's frame bit). A list packs four 14-bit entries a word in 64 words and its tile-row records in
+   64 more. The loader writes each word into both buffers at once, so point lane 0 reads one buffer and lane
+   1 the other. A loader write takes priority and holds both lanes for that cycle, at most one cycle for
+   every four gauges and one a tile row, so ``s_gauge_tready`` behaves as today. The tile-row table gets a
+   second lookup port, and a miss in either lane fills a slot as today.
+
+Projection
+   The five stages of matching and projection are built twice, one copy a lane.
+
+Statistics
+   Each statistics macro (even and odd gauges) gets its own update pipeline, today's read, fold and write
+   with forwarding from the three results behind it. An issue stage holds up to four projected points. Each
+   cycle it issues the oldest and the oldest other one that belongs to the other macro or to the same gauge.
+   Two points of one gauge go as one update: count plus two, minimum and maximum over both, and the sum of
+   both, which the issue stage forms. Count, minimum, maximum and sum do not depend on the order of folding,
+   so each result is exactly as if the points had been folded one after the other.
+
+The intake takes two points a cycle whenever the oldest waiting point has a partner among the other three, of
+the other parity or of its own gauge. It falls to one a cycle when the other three all have the oldest
+point's parity but not its gauge. For that to last, several gauges of one parity, and none of the other, must
+take points at the same time.
+
+Cost
+~~~~
+
+Estimates before synthesis, at the block's average of 0.15 um2 a cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Change
+     - Cells
+   * - edge map and grant
+     - address forming in 32 bank ports, slot tags and their selects, wider request crossbar, shape tables,
+       writer stage
+     - 3,700
+   * - six engines
+     - nine base candidates, registered banks, far-column selects, less two-word logic
+     - 1,700
+   * - merger
+     - second pick and slot select, second EPE port
+     - 400
+   * - EPE unit
+     - second lookup and projection lane, issue stage, second statistics pipeline, four-entry loader words
+     - 1,700
+   * - total
+     -
+     - 7,500, about 1,100 um2
+
+That raises the utilization after routing from 59.0% to about 60.3%, inside the outline fixed at RTL freeze.
+The macros, their placement and the clock tree stay. The late change's patch touches only ``hsce_choose``,
+which keeps its ports, so it applies to the new RTL as it does to the frozen one, while its layout step
+must be made again on the new layout.
+
+Interface
+~~~~~~~~~
+
+No port, field or protocol changes. Every guarantee of the interface note stands, and three statements
+change:
+
+* A boundary step's far word is read in the claim's own access, no longer before it (stronger).
+* No claim's write-back meets the writer's word, so none is dropped (stronger).
+* The requester on top is also refused in the cycles in which the walking writer takes one of its banks,
+  within a frame at most three cycles in a row. Apart from the writer's cycles it still waits at most one
+  cycle.
+
+The note adds the order of the two points of a beat and what happens when two points of one cycle meet on one
+gauge or one statistics macro.
+
+Models and bench
+~~~~~~~~~~~~~~~~
+
+Both claim models move to the new order at the smallest size at which a boundary step's six words lie in
+different banks, six banks with bank = (word + 2 row) mod 6. They take the walking writer, the refusal of a
+claim whose write-back would meet the writer's word, the boundary step in one request, tags per row slot
+sampled at the read, and the top rule on claims. Besides today's properties they check that no write-back
+meets a writer's word and that the top waits at most one cycle apart from the writer's cycles. Three new
+failing cases are each caught by one property: a grant that ignores the writer's word in the write-back
+cycle (no lost visited bit), a tag kept per bank (no visited bit carried into a replaced row), and a refused
+top that lets claims below it take its banks (the wait bound). A model that runs past five minutes is cut
+down, and the note says what it leaves out.
+
+The bench keeps its runs and adds a run at the six-engine limit (6 edge pixels in 32, output always ready)
+that measures ``pixels_per_kcycle``, a frame whose traced gauges have one parity, and boundary steps at words
+31 and 32, where a far word's high address bits differ from its centre word's.
