@@ -219,8 +219,10 @@ Sub-pixel offset
 Edge map
 --------
 
-The edge map holds one byte a pixel. Edge row *e* of a frame is stored in bank *e* mod 32, word *b* holding
-columns 8 *b* to 8 *b* + 7, pixel *i* of the word in bits 8 *i* + 7 to 8 *i*.
+The edge map holds one byte a pixel. Edge row *e* of a frame takes the row slot *e* mod 32. Its word *b* holds
+columns 8 *b* to 8 *b* + 7, pixel *i* of the word in bits 8 *i* + 7 to 8 *i*, and is stored in bank
+(*b* + 9 *e*) mod 32 at address 8 (*e* mod 32) + (*b* >> 5). A step's window therefore takes three banks, six
+at a word boundary, and the writer takes one bank a word.
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +278,8 @@ Traces
    not taken and that neither of these rules leaves to another step:
 
    * A neighbour that touches the successor (is one of its eight neighbours) is left to the successor's
-     own step, which reads it. Where the successor lies in the word across a boundary that the step read
-     before its claim, the rule does not apply.
+     own step, which reads it. Where the successor lies in the word across a boundary, the rule does not
+     apply.
    * A neighbour that touches the pixel of the trace's last entry is left to that entry's re-read. The
      last entry is the one that the context pushed last for the trace, into the branch or the park ring,
      since it took the trace up.
@@ -329,26 +331,25 @@ Parking and truncation
    beyond it are written, sooner while the park ring is crowded, and at the latest at the frame's end.
 
    While a frame is written, its row *r* counts as replaced once row *r* + 30 has been written. That is
-   one row before the writer may start on the row's bank, which leaves one row of margin against the
+   one row before the writer may start on the row's slot, which leaves one row of margin against the
    writer's latency. Once the frame's last row is written, its last 32 rows stay until the next frame
-   starts their banks, and a bank counts as started from the first word of the next frame's row.
+   starts their slots, and a slot counts as started from the first word of the next frame's row.
 
    These cases end a trace with a truncation, and each counts one in the frame-end record:
 
    * a woken trace, or a seed group that waited in the park ring, whose window holds a replaced row;
    * a step up whose window would take in a replaced row (a climb into a replaced row);
-   * a trace that steps into a bank that the next frame has already started, as a woken trace can at the
-     end of a frame (a climb into the next frame);
+   * a trace that steps into a row slot that the next frame has already started, as a woken trace can at
+     the end of a frame (a climb into the next frame);
    * a trace or seed group that needs room in the branch or park ring and finds none.
 
-   The first three cases depend on how far a trace has fallen behind the writer, and they also limit how
-   far a contour can climb. The seeds of row *s* are released once row *s* + 8 (*s* + ``LINK_LAG``) is
-   written, and rows *s* - 21 to *s* + 8 are then held. These are the 32 banks less the row that the writer
-   may start next (*s* + 9, in the bank of row *s* - 23) and the row of margin (*s* - 22). A claim's window
-   takes in the row above its pixel, so no trace that starts from such a seed, or from its branch entries,
-   claims a pixel above row *s* - 20, even with every context free and the output ready. The limit is
-   higher near the end of a frame, and 27 rows for seeds that a nearly full seed ring releases early, once
-   row *s* + 1 is written.
+   The first three cases depend on how far a trace has fallen behind the writer, and they also limit how far a
+   contour can climb. The seeds of row *s* are released once row *s* + 8 (*s* + ``LINK_LAG``) is written, and
+   rows *s* - 21 to *s* + 8 are then held. These are the 32 row slots less the row that the writer may start
+   next (*s* + 9, in the slot of row *s* - 23) and the row of margin (*s* - 22). A claim's window takes in the
+   row above its pixel, so no trace that starts from such a seed, or from its branch entries, claims a pixel
+   above row *s* - 20, even with every context free and the output ready. The limit is higher near the end of
+   a frame, and 27 rows for seeds that a nearly full seed ring releases early, once row *s* + 1 is written.
 
    Climbing is judged for each 8-connected component of the linked set. A component climbs *k* rows when
    its topmost pixel lies *k* rows above its topmost strong pixel. While edge pixels stay within the density
@@ -506,13 +507,14 @@ Frame-end beat (kind 11)
       * - 104:96
         - gauges accepted
 
-The frame bit is 0 for the first frame after reset and alternates, and the frame number starts at 0, so
-its bit 0 equals the frame bit. The number of contours opened lies between the number of 8-connected
-components of the linked set and the number of seeds. Points of one context leave in the order that the
-context emits them, and points of different contexts interleave freely. All of frame *n*'s records leave before
-frame *n* + 1's. A frame's gauge beats follow all of its point beats, and its frame-end beat follows them.
-Point beats of a frame may come in any order. A frame's gauge beats and its frame-end beat never leave
-before the frame's last beat on ``s_pix_`` (the beat that closes it) has been accepted.
+The frame bit is 0 for the first frame after reset and alternates, and the frame number starts at 0, so its
+bit 0 equals the frame bit. The number of contours opened lies between the number of 8-connected components of
+the linked set and the number of seeds. Points of one context leave in the order that the context emits them,
+the low half of a point beat before its high half, and points of different contexts interleave freely. All of
+frame *n*'s records leave before frame *n* + 1's. A frame's gauge beats follow all of its point beats, and its
+frame-end beat follows them. Point beats of a frame may come in any order. A frame's gauge beats and its
+frame-end beat never leave before the frame's last beat on ``s_pix_`` (the beat that closes it) has been
+accepted.
 
 Flow control
 ------------
@@ -688,40 +690,47 @@ Where requests meet
      - Outcome
    * - edge-map banks
      - steps of several contexts, the writer and the seed dispatcher in one cycle
-     - The writer's bank is held for it. One rotating priority order then grants whole requests only, and
-       which step goes first is free. The requester on top stays on top until it is granted, and is refused
-       only for the writer's bank or a bank in which a claim granted in the cycle before writes back. While
-       it is refused, no requester below it is granted a bank of its window in that cycle, so apart from
-       the writer's cycles it waits at most one cycle.
+     - The writer's word takes its bank in the cycle in which it is written. One rotating priority order
+       then grants whole requests only, and which step goes first is free. A request is refused for the
+       writer's bank, for a bank in which a claim granted in the cycle before writes back and for a bank
+       granted ahead of it, and a claim also when the writer's word takes its centre bank in the cycle of its
+       write-back. The requester on top stays on top until it is granted. While it is refused, no claim below
+       it whose write-back would fall in its window is granted in that cycle, so apart from the writer's
+       cycles it waits at most one cycle. While a frame is written, the writer refuses one request in at most
+       three cycles in a row.
    * - one pixel
      - two contexts claim it
      - Exactly one claim succeeds, and which one is free.
    * - one edge-map word
      - a claim, and a read of the same word by another step
      - There is no write-back buffer. A claim is written back in its data stage while the grant holds the
-       bank in that cycle, so a read granted after the claim returns the visited bit set. At a word
-       boundary the far word is read first, then the centre word with its claim, so the far word can be
-       older than the claim.
+       bank in that cycle, so a read granted after the claim returns the visited bit set. A step at a word
+       boundary reads its far words in the same access as its claim.
    * - edge row overwrite
      - the writer, and a running trace, a waiting seed entry or a waiting branch entry whose window, or one
        of the three rows above it, holds the row
-     - The writer waits. It never waits for a parked trace. A claim's write-back that meets the writer's word
-       in one cycle is dropped, which happens only on a row that is being replaced.
+     - The writer waits. It never waits for a parked trace. No claim is granted whose write-back would meet
+       the writer's word in its bank, so no write-back is dropped.
    * - seed, branch and park rings
      - push and pop in one cycle
      - Taken on alternate cycles. Each ring is first in, first out.
    * - gauge statistics
-     - two points of one gauge in consecutive cycles
-     - Both fold in, as if one after the other, and the order of folding does not change the result.
+     - two points of one gauge, in one cycle or in consecutive cycles
+     - Both fold in exactly as if one after the other, since count, minimum, maximum and sum do not depend
+       on the order. Two points of one cycle fold in as one update.
+   * - gauge statistics
+     - two points of different gauges whose numbers have the same parity (one statistics macro), in one
+       cycle
+     - One of them folds in a cycle later, with the same result. The EPE unit takes one point in that cycle.
    * - output
      - point records of several contexts, gauge results, the frame-end record
-     - Points in any order, then gauges in order, then the frame-end record.
+     - Points in any order, up to two a beat, then gauges in order, then the frame-end record.
    * - frames
      - frame *n* + 1's rows and gauges while frame *n* is still linked
      - Frame *n* + 1's rows are written and its gauges loaded, but its seeds wait until frame *n*'s
-       frame-end record has been sent. A step of frame *n* that reads a bank already started by frame
-       *n* + 1 ends with a truncation, and its claim is not written back when its own bank had started, so
-       no visited bit reaches frame *n* + 1's rows.
+       frame-end record has been sent. A step of frame *n* that reads a row slot already started by frame
+       *n* + 1 ends with a truncation, and its claim is not written back when its centre row's slot had
+       started, so no visited bit reaches frame *n* + 1's rows.
    * - registers
      - a ring write and a configuration copy
      - The copy holds every write whose byte 3 came before the answer.

@@ -504,13 +504,12 @@ against r09's 0.162. Scaled by that error, the new order has *p* = 0.34. With al
      - 1.88 (1.67 scaled)
 
 In the model two or more steps are granted in 67% of the cycles and three or more in 25%, where r09 had two or
-more in 7% of the cycles and never four. The workload's 1.0 step a cycle (1.25) is covered by every estimate, with
-30% or more in hand. The limit's 1.5 steps a cycle is covered with 8% to 40% in hand, but the scaled
+more in 7% of the cycles and never four. The workload's 1.0 step a cycle (1.25) is covered by every estimate,
+with 30% or more in hand. The limit's 1.5 steps a cycle is covered with 8% to 40% in hand, but the scaled
 estimate does not cover 1.875, so the bank order alone does not assure the density limit. The bench takes a
-run at the limit (below), and if it falls short, the next step is a write-back buffer in the bank ports,
-which gives about 15% more in the model and would need its own review and model check. All these estimates
-leave out the other waits of a busy context (the point port, ring pushes, the run emitter), which r09 had
-too.
+run at the limit (below), and if it falls short, the next step is a write-back buffer in the bank ports, which
+gives about 15% more in the model and would need its own review and model check. All these estimates leave out
+the other waits of a busy context (the point port, ring pushes, the run emitter), which r09 had too.
 
 What changes
 ~~~~~~~~~~~~
