@@ -453,8 +453,8 @@ Rate at the density limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Need. The workload took 74,342 grants for 59,501 linked pixels, 1.25 a pixel (run r09). At the six-engine
-limit of 6 edge pixels in 32 the block links 1.5 pixels a cycle, which is 1.875 grants a cycle in those
-terms. Run r09 counts a two-word step as two grants, and the new order grants it once. We assume, as the
+limit of 6 edge pixels in 32 the block links up to 1.5 pixels a cycle, which is 1.875 grants a cycle in
+those terms. Run r09 counts a two-word step as two grants, and the new order grants it once. We assume, as the
 budget does, that one step in four is at a word boundary. Then 1.25 grants are 1.0 step a pixel, and the
 limit needs 1.5 steps a cycle, a quarter of them six-bank windows, where the workload needs 1.0. If none of
 r09's grants was a second request, the limit needs 1.875 and the workload 1.25.
@@ -467,7 +467,7 @@ closed queue on that register (mean-value analysis), an engine whose contexts bo
    *x* = 2 / (3 + *D* (1 + *D* / (3 + *D*)))
 
 steps a cycle. With r09's *p* = 74,342 / 459,887 = 0.162 this gives 0.150 an engine, and 0.65 for the 8.6
-contexts that were busy on average, against 0.66 measured.
+contexts that were busy on average (4.3 engines' worth), against 0.66 measured.
 
 In the new order a request is refused in a cycle for these reasons, taking positions as independent and
 uniform over the banks, which is what spreading the columns achieves:
