@@ -94,6 +94,45 @@ because windows of the same rows two and four words apart share banks, and a bou
 consecutive banks keep it from the walking writer for up to six cycles in a row. The write-back buffer is
 left to the density-limit run of the new RTL.
 
+Checks of the review's fixes
+----------------------------
+
+Three more scratch models, also outside the tree, checked figures that the plan's fixes after its review rest
+on. They model the bank order and the seed ring only.
+
+The writer's run at a frame's turn. Every base, every window shape (three banks, or six at an east or west
+boundary) and every frame height from 4 to 35 rows was enumerated, with the last row completed one word a
+cycle and followed by the next frame's first three rows. A request counts as refused when the writer's word
+takes one of its banks, or the writer's next word takes its centre bank. The longest run of refused cycles:
+
+.. code-block:: text
+
+   idle cycles before the next frame's word 0   0   1   2   3
+   longest run of refusals                      6   6   3   3
+
+Word distances. For centre rows 0 to 4 rows apart, the smallest word distance at which two windows that share
+no word share a bank:
+
+.. code-block:: text
+
+   order          three-bank windows   one boundary window   two boundary windows
+   word + 2 row   2, 2, 2, 2, 4        1, 1, 1, 1, 3         1, 1, 1, 0, 2
+   word + 5 row   5, 5, 5, 5, 2        4, 4, 4, 4, 1         3, 3, 3, 3, 0
+   word + 9 row   9, 5, 4, 4, 4        8, 4, 3, 3, 3         7, 3, 2, 2, 2
+
+The seed ring. A ring of 160 entries, nearly full at 120, a writer of one word a cycle that files one entry a
+group at the group's second word and waits while the ring is full, and a dispatcher that takes one group every
+two cycles with contexts always free. Every row has an isolated seed in every group, the worst case of two
+neighbouring rows repeated:
+
+.. code-block:: text
+
+   groups a row   early release                         rows written in 20,000 cycles
+   81             once row s + 1 is written             1
+   81             once row s + 1 is written to 2g + 2   78
+   128            once row s + 1 is written             1
+   128            once row s + 1 is written to 2g + 2   78
+
 Not checked
 -----------
 
