@@ -391,9 +391,9 @@ rows lie within two rows share a bank, and a claim holds its centre bank one cyc
 granted 0.66 requests a cycle where 1.25 are needed (review S7). The next revision keeps the 32 macros of
 256x64 and the 32 rows of the map, but spreads each row over all 32 banks by word, so that windows in the
 same rows and different columns can be granted in one cycle. It also takes two points a cycle through the
-merger and the EPE unit (review S8). This section is that revision's design. It is reviewed, and the claim
-models are run again, before its RTL is written. The interface note gives what the ports show under it. The
-sections above still describe the frozen RTL.
+merger and the EPE unit (review S8). This section is that revision's design, with the fixes of its review
+(S9 to S17). The claim models are run again before its RTL is written. The interface note gives what the
+ports show under it. The sections above still describe the frozen RTL.
 
 Mapping
 ~~~~~~~
@@ -425,21 +425,25 @@ which the walking writer refuses one request.
 
    * - Bank
      - Three-bank windows
-     - With a boundary window
+     - One boundary window
+     - Two boundary windows
      - Writer's run
-     - Steps a cycle, clustered (run r11)
+     - Steps a cycle, clustered (run r14)
    * - *w* + 2 *e*
      - 2, 2, 2, 2, 4
+     - 1, 1, 1, 1, 3
      - 1, 1, 1, 0, 2
      - 6
      - 1.36
    * - *w* + 5 *e*
      - 5, 5, 5, 5, 2
+     - 4, 4, 4, 4, 1
      - 3, 3, 3, 3, 0
      - 3
      - 1.60
    * - *w* + 9 *e*
      - 9, 5, 4, 4, 4
+     - 8, 4, 3, 3, 3
      - 7, 3, 2, 2, 2
      - 3
      - 1.79
@@ -447,7 +451,8 @@ which the walking writer refuses one request.
 With *w* + 2 *e* the windows of one row two and four words apart meet, which includes the traces of two
 neighbouring seed groups. A boundary window then takes six consecutive banks, so the writer walking across
 them refuses it for up to six cycles in a row. With *w* + 9 *e*, windows whose centres lie within four rows
-of each other meet only four or more words apart, two with a boundary window. We take *w* + 9 *e*.
+of each other meet only four or more words apart, three when one of them is a boundary window and two when
+both are. We take *w* + 9 *e*.
 
 Rate at the density limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -480,7 +485,7 @@ uniform over the banks, which is what spreading the columns achieves:
 * A window granted ahead in the same pass refuses 23%, since two windows meet with that probability (5/32,
   10/32 and 15/32 weighted by the share of boundary windows) and about one is granted ahead of a request.
 
-To first order *p* = (1 - 0.15) x 0.79 x 0.77 = 0.52. The grant model of run r11 gives 0.41, because a
+To first order *p* = (1 - 0.15) x 0.79 x 0.77 = 0.52. The grant model of run r14 gives 0.41, because a
 refused request keeps its window while the others move on, and the same model gives 0.195 for the old order
 against r09's 0.162. Scaled by that error, the new order has *p* = 0.34. With all twelve contexts busy:
 
@@ -493,7 +498,7 @@ against r09's 0.162. Scaled by that error, the new order has *p* = 0.34. With al
    * - first order
      - 0.52
      - 2.12
-   * - grant model (run r11)
+   * - grant model (run r14)
      - 0.41
      - 1.84 (the model itself gives 1.91)
    * - grant model scaled by its error on r09
@@ -504,12 +509,49 @@ against r09's 0.162. Scaled by that error, the new order has *p* = 0.34. With al
      - 1.88 (1.67 scaled)
 
 In the model two or more steps are granted in 67% of the cycles and three or more in 25%, where r09 had two or
-more in 7% of the cycles and never four. The workload's 1.0 step a cycle (1.25) is covered by every estimate,
-with 30% or more in hand. The limit's 1.5 steps a cycle is covered with 8% to 40% in hand, but the scaled
-estimate does not cover 1.875, so the bank order alone does not assure the density limit. The bench takes a
-run at the limit (below), and if it falls short, the next step is a write-back buffer in the bank ports, which
-gives about 15% more in the model and would need its own review and model check. All these estimates leave out
-the other waits of a busy context (the point port, ring pushes, the run emitter), which r09 had too.
+more in 7% of the cycles and never four.
+
+The estimates do not show that the block meets its throughput target at the density limit:
+
+* The workload's 1.0 step a cycle (1.25) is covered by every estimate, with 30% or more in hand.
+* The limit's 1.5 steps a cycle is covered with 8% to 40% in hand, but only if none of r09's grants was a
+  second request. If all of them were, the limit needs 1.875, and the scaled estimates give 1.62 and 1.67,
+  11% to 14% short.
+* Content within the limit can need more steps a pixel than the workload. An X of five pixels takes seven
+  steps: three claims along one diagonal, and a re-read of the centre's branch entry and a claim for each
+  of the other two arms. X-shaped clusters at the limit therefore need 2.1 steps a cycle, above every
+  estimate.
+* All these estimates leave out the other waits of a busy context (the point port, ring pushes, the run
+  emitter), which r09 had too.
+
+The target stays as the interface note states it, 8,000 pixels a kilocycle while edge pixels are at most
+``N_LINKERS`` in 32, with the output ready. Its acceptance test is the workload run on the new RTL with frames
+at the six-engine limit, X-shaped clusters among them, judged by sign-off against 8,000. Until that run
+passes, the target stays open in ``signoff/pending`` with the run's figure. If it falls short, the next steps
+are those with the largest gain in the grant model (run r14): a one-entry write-back buffer in each bank port
+(14% more) and a request register for each context (7% more). Each would need its own review and model check.
+
+Queue capacity
+~~~~~~~~~~~~~~
+
+The rings keep the two 256x32 macros of the frozen RTL, seed entries (160) and branch entries (96) in one and
+parked traces (256) in the other, because the count and kinds of the macros are the customer's. A trace parks
+where its contour meets the writer's row and wakes eight rows later, so the park ring needs about one entry
+for each contour open across the rows behind the writer that no context holds.
+
+That need is not bounded by the density limit. A vertical grating of 384 lines at columns 3 + floor(5.32 *i*),
+each line its own contour, is 6 edge pixels in 32, the limit of six engines. Its twelve contexts hold twelve
+traces, and the other 372 wait in a ring of 256, so the ring fills and traces end with truncations. Since the
+limit is an average over the input, a band of rows can carry more lines still, and no ring of a fixed size
+holds every case.
+
+We therefore narrow the interface note's promise of no truncation to what the rings can hold. A crossing of
+row *r* is a run of linked pixels along the row of which at least one touches a linked pixel in row *r* + 1.
+The promise holds, within the density limit and with the output ready, for frames in which no row has more
+than 256 + 2 ``N_LINKERS`` crossings (268 with six engines), which is the park ring and one trace a context.
+Beyond that, traces may end with counted truncations, as beyond the density limit. The bound is argued from
+how traces park, not proved, and the bench checks it with gratings just inside and just outside it. It is
+listed under Weaknesses, and the throughput target is not changed by it.
 
 What changes
 ~~~~~~~~~~~~
@@ -521,6 +563,24 @@ Writer
    writer's word three times instead of twice, so that the grant sees each word's bank two cycles before its
    macro write as well as one cycle before. A row's last word then lands one cycle before the earliest read
    that ``written_rows`` allows, where today it lands two cycles before.
+
+   The writer also counts the words written of the row that it is writing (``written_words``), counted at
+   the same stage as ``written_rows``, so every word lands one cycle before the earliest read that the count
+   allows. The dispatcher and the engines take a window as written when its lowest row is below
+   ``written_rows``, or is the row being written and its last word, far word included, is below
+   ``written_words``.
+
+   At a frame's last beat the writer completes the frame's remaining rows as no-edge rows, one word a cycle
+   in row and word order like any other row, as the frozen RTL does. It then leaves at least two cycles
+   without a word before the next frame's word 0. Within a frame the walk moves one bank on with each word
+   and ten at a row's turn, so it meets a window, which holds at most two neighbouring banks of each row, in
+   at most three cycles in a row. The next frame's word 0 lies in bank 0 wherever the last frame ended, and
+   without the idle cycles the walk can come back to the same banks. After a frame of 44 rows, for example,
+   the last words go to banks 29, 30, 31, 0, 1 and 2 and the next frame's first words to 0 to 3, so a
+   boundary claim on banks 23, 24, 0, 1, 9 and 10 (centre bank 0) is refused six cycles in a row. With two
+   idle cycles the longest run is three for every frame height, base and window shape, and with one it is
+   still six (run r14). The idle cycles cost two cycles a frame, which the writer's word queue and the
+   lanes' back-pressure take up.
 
 Overwrite guard
    ``overwrite_ok`` and the protect masks of the engines, the dispatcher and the queues count row slots
@@ -577,10 +637,30 @@ Seed dispatcher
    banks with the rows beside it, at banks computed from the row and the word. One read of both words would
    need a second set of its crossbar selects, for a requester that takes at most one group every two cycles.
 
+   The seeds of row *s* go once row *s* + 8 is written. While the seed ring is nearly full, group *g* of row
+   *s* goes as soon as row *s* + 1 is written through word 2 *g* + 2 (word 255 for the last group), the last
+   word of that row that a window of its seeds takes in. Today such a group waits for the whole of row
+   *s* + 1, and by that rule alone the ring can deadlock far below the density limit. With an isolated strong
+   pixel in every group of two rows (columns 16 *g* + 2 in row *s* and 16 *g* + 10 in row *s* + 1), row *s*
+   files 128 entries that wait for row *s* + 1, and row *s* + 1's 33rd entry finds the 160-entry ring full at
+   word 65. The writer then waits for a ring that only its own row can drain. The frozen RTL escapes by
+   moving such groups into the park ring, where they take the room that parked traces need.
+
+   With the release by words, the head of a full ring can always go. When group *k* of row *s* is the head
+   and still waits, row *s* + 1 is written through fewer than 2 *k* + 3 words, so the ring holds at most
+   128 - *k* entries of row *s* and *k* + 1 of row *s* + 1, 129 in all. A cycle model of the ring (run r14)
+   writes 78 rows in 20,000 cycles of that image, where the whole-row rule writes one. The dispatcher no
+   longer moves groups into the park ring, and that path goes, so the park ring holds parked traces only.
+
 Linker engines
    The choose stage forms the next base from nine candidates (the base plus -1, 0 or +1 for the word and -9,
    0 or +9 for the row), picked by the selects that pick the next row and word today, and the far side from
    the next lane.
+
+   A task's first base is not among those candidates. A context that takes up a seed, a branch entry or a
+   woken trace forms it from the task's row *r* and column *x* as ((*x* >> 3) + 9 (*r* - 1)) mod 32, a
+   five-bit sum, in the cycle in which it loads the task's row and column. That cycle lies before the task's
+   first request and outside the link loop, and the entries keep their fields.
 
 The signals between the units change as follows.
 
@@ -593,6 +673,9 @@ The signals between the units change as follows.
    * - writer, linking
      - ``wr_valid``, ``wr_bank[4:0]``, ``wr_address[7:0]``, ``wr_row_start``, ``wr_data[63:0]``
      - one word a cycle, in its own bank; word 0 of a row turns that slot's tag
+   * - writer, linking
+     - ``written_words[7:0]``
+     - words written of the row being written
    * - linking, writer
      - ``overwrite_ok[31:0]``
      - the row in slot *s* may be overwritten
@@ -649,26 +732,52 @@ Gauge lookup
    Today each point reads its gauge's entry from the measured frame's buffer, one read a cycle. The two
    gauge buffers become copies of each other, and each holds both lists, one in each half (address bit 7 is
    the list's frame bit). A list packs four 14-bit entries a word in 64 words and its tile-row records in
-   64 more. The loader writes each word into both buffers at once, so point lane 0 reads one buffer and lane
-   1 the other. A loader write takes priority and holds both lanes for that cycle, at most one cycle for
-   every four gauges and one a tile row, so ``s_gauge_tready`` behaves as today. The tile-row table gets a
-   second lookup port, and a miss in either lane fills a slot as today.
+   64 more. Point lane 0 reads one buffer and lane 1 the other.
+
+   The loader writes every word into both buffers, but never takes a lane from a point. Its words wait in a
+   queue of four, and each word is written into each buffer in a cycle in which no lookup or fill reads
+   that buffer, into the two buffers in the same cycle or in different ones. A cycle's lone point goes to
+   the lane whose buffer the loader is not writing. ``s_gauge_tready`` is low while the queue holds four
+   words. A list of 256 gauges over 64 tile rows is 128 words. Written with priority over the lanes,
+   they would hold both lanes for half the cycles of a list that arrives at a gauge a cycle, and the intake
+   would fall to one point a cycle while it loads. At 1.5 points a cycle at least half the
+   cycles leave a buffer free, so such a list loads in about 512 cycles. It loads while the frame before it
+   is measured, and its own points are taken only once it is complete, as today.
+
+Tile-row table
+   It gets a second lookup port. A miss in either lane holds both lanes until its fill has landed, and one
+   fill is made at a time, read from the missing lane's own buffer. When both lanes miss in one cycle, lane
+   0's tile row is filled first and both look up again, so two misses on one tile row take one fill and
+   misses on two tile rows take two fills in turn. The table keeps four tile rows by their two low bits,
+   and the 32 rows that traces can reach span at most two tile rows, so two lanes never contend for a slot.
 
 Projection
    The five stages of matching and projection are built twice, one copy a lane.
 
 Statistics
    Each statistics macro (even and odd gauges) gets its own update pipeline, today's read, fold and write
-   with forwarding from the three results behind it. An issue stage holds up to four projected points. Each
-   cycle it issues the oldest and the oldest other one that belongs to the other macro or to the same gauge.
-   Two points of one gauge go as one update: count plus two, minimum and maximum over both, and the sum of
-   both, which the issue stage forms. Count, minimum, maximum and sum do not depend on the order of folding,
-   so each result is exactly as if the points had been folded one after the other.
+   with forwarding from the three results behind it.
 
-The intake takes two points a cycle whenever the oldest waiting point has a partner among the other three, of
-the other parity or of its own gauge. It falls to one a cycle when the other three all have the oldest
-point's parity but not its gauge. For that to last, several gauges of one parity, and none of the other, must
-take points at the same time.
+   Before the issue stage, a pairing stage holds one projected point for each context (2 ``N_LINKERS``
+   slots of gauge and deviation), which it selects by the point's context field. A point whose gauge equals
+   that of the point held for its context goes on with it as one update of two points: count plus two,
+   minimum and maximum over both, and the sum of both. Otherwise the held point goes on alone and the new
+   one takes the slot. The two lanes never carry the same context in one cycle, because the merger takes at
+   most one point an engine a cycle. Every held point goes on once the frame's points have all been sent
+   (``epe_frame_done``), before the results are read.
+
+   An issue stage holds up to four updates. Each cycle it issues the oldest and the oldest other one that
+   belongs to the other macro or to the same gauge, and two updates of one gauge go as one. Count, minimum,
+   maximum and sum do not depend on the order of folding, so each result is exactly as if the points had
+   been folded one after the other.
+
+A trace stays in one 64 x 64 tile for many points, so nearly every second point of a context pairs, and 1.5
+points a cycle need about 0.75 updates a cycle, less than one pipeline takes alone. Without the pairing stage
+the intake fell to one point a cycle when the traced gauges had one parity, for example with one gauge a tile
+and twelve contexts on twelve even gauges, since four waiting points from four contexts then had no partner.
+With it, the intake falls below two points a cycle only while updates of one parity come faster than one a
+cycle. That needs most contexts to change gauge at nearly every point between gauges of one parity, as a
+trace does that runs along the boundary of two tile rows whose gauges differ by an even number.
 
 Cost
 ~~~~
@@ -685,20 +794,34 @@ Estimates before synthesis, at the block's average of 0.15 um2 a cell:
      - address forming in 32 bank ports, slot tags and their selects, wider request crossbar, shape tables,
        writer stage
      - 3,700
+   * - writer and dispatcher
+     - word count of the row being written and its compare in twelve contexts and the dispatcher, two idle
+       cycles at a frame's turn, less the dispatcher's path into the park ring
+     - 200
    * - six engines
-     - nine base candidates, registered banks, far-column selects, less two-word logic
-     - 1,700
+     - nine base candidates, the base at take-up, registered banks, far-column selects, less two-word logic
+     - 1,850
    * - merger
      - second pick and slot select, second EPE port
      - 400
    * - EPE unit
-     - second lookup and projection lane, issue stage, second statistics pipeline, four-entry loader words
-     - 1,700
+     - second lookup and projection lane, pairing stage of twelve slots, issue stage, second statistics
+       pipeline, four-entry loader words, loader queue of four words
+     - 2,850
    * - total
      -
-     - 7,500, about 1,100 um2
+     - 9,000, about 1,350 um2
 
-That raises the utilization after routing from 59.0% to about 60.3%, inside the outline fixed at RTL freeze.
+The floorplan check measures the synthesized cells, the taps and the macros over the area outside the
+keep-out, and holds that figure to the starting 58% within one point. For the frozen RTL it is 49,735 over
+85,746 um2, 58.0% (RTL freeze, above). The revision's 1,350 um2 bring it to about 51,090 um2, 59.6%, which
+lies outside that band. The outline is locked at RTL freeze (die 387.4 x 243.6 um, at most 94,400 um2), so the
+core cannot grow to take it. We therefore budget the revision's synthesis at 855 um2 of added cells, which
+keeps the figure at 59.0%, and the estimate exceeds the budget by about 500 um2. Should the synthesized RTL
+still exceed it, the floorplan check fails and its miss stands in ``signoff/pending`` with its figure, and
+neither the outline nor the 58% changes. After routing, r10's 59.0% would rise to about 60.6% at the
+estimate.
+
 The macros, their placement and the clock tree stay. The late change's patch touches only ``hsce_choose``,
 which keeps its ports, so it applies to the new RTL as it does to the frozen one, while its layout step
 must be made again on the new layout.
@@ -706,31 +829,62 @@ must be made again on the new layout.
 Interface
 ~~~~~~~~~
 
-No port, field or protocol changes. Every guarantee of the interface note stands, and three statements
-change:
+No port, field or protocol changes. These statements of the interface note change:
 
 * A boundary step's far word is read in the claim's own access, no longer before it (stronger).
 * No claim's write-back meets the writer's word, so none is dropped (stronger).
-* The requester on top is also refused in the cycles in which the walking writer takes one of its banks,
-  within a frame at most three cycles in a row. Apart from the writer's cycles it still waits at most one
-  cycle.
+* The requester on top is also refused in the cycles in which the walking writer takes one of its banks, at
+  most three cycles in a row, across a frame's end as well. Apart from the writer's cycles it still waits
+  at most one cycle.
+* While the seed ring is nearly full, a seed group goes once the words of the next row beside it are
+  written, and such seeds climb 28 rows where they climbed 27 (stronger). No seed group waits in the park
+  ring.
+* The promise of no truncation, beyond the climbing rule, holds only for frames in which no row has more
+  than 256 + 2 ``N_LINKERS`` crossings (weaker, Queue capacity above).
+* ``s_gauge_tready`` is also low while the loader's queue holds four words, for a few cycles at a time
+  while points take the buffers' cycles or the gauges open tile rows quickly (weaker).
 
-The note adds the order of the two points of a beat and what happens when two points of one cycle meet on one
-gauge or one statistics macro.
+The note adds the order of the two points of a beat, what happens when two points of one cycle meet on one
+gauge or one statistics macro, and the outcome of two tile-row misses in one cycle. The throughput target
+stays as it is.
 
 Models and bench
 ~~~~~~~~~~~~~~~~
 
 Both claim models move to the new order at the smallest size at which a boundary step's six words lie in
-different banks, six banks with bank = (word + 2 row) mod 6. They take the walking writer, the refusal of a
-claim whose write-back would meet the writer's word, the boundary step in one request, tags per row slot
-sampled at the read, and the top rule on claims. Besides today's properties they check that no write-back
-meets a writer's word and that the top waits at most one cycle apart from the writer's cycles. Three new
-failing cases are each caught by one property: a grant that ignores the writer's word in the write-back
-cycle (no lost visited bit), a tag kept per bank (no visited bit carried into a replaced row), and a refused
-top that lets claims below it take its banks (the wait bound). A model that runs past five minutes is cut
+different banks, six banks with bank = (word + 2 row) mod 6. They take the walking writer with its two idle
+cycles at a frame's turn, the refusal of a claim whose write-back would meet the writer's word, the boundary
+step in one request, tags per row slot sampled at the read, and the top rule on claims. Besides today's
+properties they check that no write-back meets a writer's word and that the top waits at most one cycle apart
+from the writer's cycles. Four new failing cases are each caught by one property: a grant that ignores the
+writer's word in the write-back cycle (no lost visited bit), a tag kept per bank (no visited bit carried into
+a replaced row), a refused top that lets claims below it take its banks (the wait bound), and a writer that
+starts the next frame without idle cycles (the writer's run). A model that runs past five minutes is cut
 down, and the note says what it leaves out.
 
-The bench keeps its runs and adds a run at the six-engine limit (6 edge pixels in 32, output always ready)
-that measures ``pixels_per_kcycle``, a frame whose traced gauges have one parity, and boundary steps at words
-31 and 32, where a far word's high address bits differ from its centre word's.
+The bench keeps its runs and adds these:
+
+* the workload at the six-engine limit (6 edge pixels in 32, output always ready), X-shaped clusters of five
+  pixels among its frames, which measures ``pixels_per_kcycle`` against 8,000;
+* frames of 44 and 100 rows back to back with boundary steps at the frame's turn, under an assertion on the
+  grant that the writer refuses no request more than three cycles in a row;
+* isolated strong pixels in every group of neighbouring rows (columns 16 *g* + 2 and 16 *g* + 10), which
+  must link in full without the writer stopping;
+* vertical gratings of 268 lines (within the crossing bound, no truncation allowed) and 384 lines (beyond
+  it), with the model writing each frame's largest count of crossings in a row;
+* a frame whose traced gauges have one parity, one gauge a tile, at the six-engine limit;
+* a list of 256 gauges over 64 tile rows that loads at a gauge a cycle while the frame before it is measured
+  at the limit, and two points of one cycle that miss on one tile row and on two;
+* boundary steps at words 31 and 32, where a far word's high address bits differ from its centre word's.
+
+Weaknesses
+~~~~~~~~~~
+
+* The promise of no truncation is narrowed to frames of at most 256 + 2 ``N_LINKERS`` crossings in a row,
+  because the park ring cannot grow. That bound is argued from how traces park and is not proved.
+* The estimates do not show eight pixels a cycle at the density limit. Only the workload run at the limit
+  on the new RTL can, and until it does the target is open.
+* The synthesized cells are estimated at 59.6% of the area outside the keep-out, above the floorplan check's
+  band of 58% within one point, with the outline locked.
+* The EPE intake still falls to one point a cycle when most contexts change between gauges of one parity at
+  nearly every point.
