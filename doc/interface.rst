@@ -337,11 +337,11 @@ Parking and truncation
 
    These cases end a trace with a truncation, and each counts one in the frame-end record:
 
-   * a woken trace, or a seed group that waited in the park ring, whose window holds a replaced row;
+   * a woken trace whose window holds a replaced row;
    * a step up whose window would take in a replaced row (a climb into a replaced row);
    * a trace that steps into a row slot that the next frame has already started, as a woken trace can at
      the end of a frame (a climb into the next frame);
-   * a trace or seed group that needs room in the branch or park ring and finds none.
+   * a trace that needs room in the branch or park ring and finds none.
 
    The first three cases depend on how far a trace has fallen behind the writer, and they also limit how far a
    contour can climb. The seeds of row *s* are released once row *s* + 8 (*s* + ``LINK_LAG``) is written, and
@@ -349,11 +349,16 @@ Parking and truncation
    next (*s* + 9, in the slot of row *s* - 23) and the row of margin (*s* - 22). A claim's window takes in the
    row above its pixel, so no trace that starts from such a seed, or from its branch entries, claims a pixel
    above row *s* - 20, even with every context free and the output ready. The limit is higher near the end of
-   a frame, and 27 rows for seeds that a nearly full seed ring releases early, once row *s* + 1 is written.
+   a frame. While the seed ring is nearly full, the seeds of group *g* of row *s* are released early, once
+   row *s* + 1 is written through word 2 *g* + 2 (word 255 for group 127), and their limit is 28 rows.
 
    Climbing is judged for each 8-connected component of the linked set. A component climbs *k* rows when
-   its topmost pixel lies *k* rows above its topmost strong pixel. While edge pixels stay within the density
-   limit given under Flow control and ``m_rec_tready`` is never low, no ring fills and:
+   its topmost pixel lies *k* rows above its topmost strong pixel. A crossing of row *r* is a maximal run of
+   linked pixels, adjacent along row *r*, of which at least one has a linked pixel among its three
+   neighbours in row *r* + 1. The park ring holds 256 traces and each context one, so a frame is within the
+   crossing bound when no row of it has more than 256 + 2 ``N_LINKERS`` crossings (268 with six linkers).
+   While edge pixels stay within the density limit given under Flow control, the frame is within the
+   crossing bound and ``m_rec_tready`` is never low, no ring fills and:
 
    * a component that climbs 20 rows or fewer links in full;
    * a component that climbs more than 20 rows may be cut by a climb into a replaced row, with at most one
@@ -366,14 +371,17 @@ Parking and truncation
    free context, so a trace that waits while the writer replaces its rows would also be cut. No run within
    the density limit has shown such a truncation.
 
-   Beyond the density limit, or while the output is held, any of the cases above may truncate anywhere.
+   Beyond the density limit or the crossing bound, or while the output is held, any of the cases above may
+   truncate anywhere. A vertical grating of 384 lines is within the density limit of six linkers but not
+   within the crossing bound.
 
 Gauges
 ------
 
 Each frame has one gauge list on ``s_gauge_``, the *k*-th list after reset belonging to the *k*-th frame.
 ``tlast`` ends a list. A list holds up to 256 gauges. Frame *n* + 1's list can load while frame *n* is
-measured, and ``s_gauge_tready`` is low while both lists are held.
+measured, and ``s_gauge_tready`` is low while both lists are held. It is also low for a few cycles at a time
+while a list loads, when its words come faster than the gauge buffers have cycles free of point lookups.
 
 .. list-table::
    :header-rows: 1
@@ -696,8 +704,9 @@ Where requests meet
        granted ahead of it, and a claim also when the writer's word takes its centre bank in the cycle of its
        write-back. The requester on top stays on top until it is granted. While it is refused, no claim below
        it whose write-back would fall in its window is granted in that cycle, so apart from the writer's
-       cycles it waits at most one cycle. While a frame is written, the writer refuses one request in at most
-       three cycles in a row.
+       cycles it waits at most one cycle. The writer refuses one request in at most three cycles in a row,
+       within a frame and across its end, because it completes a frame's last rows one word a cycle and
+       leaves two cycles without a word before the next frame's first.
    * - one pixel
      - two contexts claim it
      - Exactly one claim succeeds, and which one is free.
@@ -715,13 +724,23 @@ Where requests meet
      - push and pop in one cycle
      - Taken on alternate cycles. Each ring is first in, first out.
    * - gauge statistics
-     - two points of one gauge, in one cycle or in consecutive cycles
+     - two points of one gauge, in one cycle or in consecutive cycles, or consecutive points of one context
+       and one gauge
      - Both fold in exactly as if one after the other, since count, minimum, maximum and sum do not depend
-       on the order. Two points of one cycle fold in as one update.
+       on the order. Two points of one cycle, and a context's two consecutive points of one gauge, fold in
+       as one update.
    * - gauge statistics
-     - two points of different gauges whose numbers have the same parity (one statistics macro), in one
+     - two updates of different gauges whose numbers have the same parity (one statistics macro), in one
        cycle
-     - One of them folds in a cycle later, with the same result. The EPE unit takes one point in that cycle.
+     - One of them folds in a cycle later, with the same result.
+   * - gauge buffers
+     - a loader word and the point lookups of one cycle
+     - The lookups go first. The word is written into each buffer in a cycle that leaves that buffer free,
+       and ``s_gauge_tready`` is low while four words wait.
+   * - tile-row table
+     - misses of both lookup lanes in one cycle
+     - Both lanes wait. Lane 0's tile row is filled first and both look up again, so a double miss on one
+       tile row takes one fill and on two tile rows two fills, one after the other. No result changes.
    * - output
      - point records of several contexts, gauge results, the frame-end record
      - Points in any order, up to two a beat, then gauges in order, then the frame-end record.
