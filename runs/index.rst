@@ -127,7 +127,7 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - 53,657
      - ``r10_whole_signoff.rst``
-   * - r11 grant model of the edge-map bank order
+   * - r14 grant model of the edge-map bank order
      - b6fb62a
      - model outside the tree
      - -
@@ -136,4 +136,4 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - -
      - -
-     - ``r11_grant_model.rst``
+     - ``r14_grant_model.rst``
