@@ -2,9 +2,11 @@ Design review
 =============
 
 The plan was reviewed from the requirements and the plan alone, before any design work, and again later
-from the plan. Rows S7 and S8 were found later, by working cases through the design as built. Each row gives the
-failing case, its severity, the fix now in the specification or the reason for none, and the bench run or
-check that covers it. Bench runs are named by their ``+test`` argument.
+from the plan. Rows S7 and S8 were found later, by working cases through the design as built. Rows S9 to S17
+come from a review of the next revision's edge-map bank order (plan, Edge-map bank order), from the
+requirements and the plan alone. Each row gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the bench run or check that covers it. Bench runs are named by
+their ``+test`` argument, and a run marked "to be written" is not yet in the bench.
 
 First review
 ------------
@@ -132,18 +134,120 @@ Second review
        its input. Speckle at that density cannot hold eight pixels a cycle unless several rows are traced
        at once or the dispatcher handles isolated seeds itself.
      - high
-     - None yet. Open. The workload run at c476bb1 was measured (run r09). Its traces crowd into three to
-       five rows, 84% of the engines' requests are refused and they are granted 0.66 steps a cycle against
-       the 1.25 that eight pixels a cycle need. Even a write-back that took no bank cycle would give 5,545 of
-       8,000, and seeds taken from two row bands in turn gave nothing. The fix must let steps in the same
-       rows share a cycle, for example by spreading each row over several banks.
-     - ``+test=workload`` (``speckle`` case), run r09
+     - Open in the frozen RTL. The workload run at c476bb1 (run r09) crowds its traces into three to five
+       rows, refuses 84% of the engines' requests and grants 0.66 steps a cycle against the 1.25 needed.
+       The next revision stores word *w* of row *e* in bank (*w* + 9 *e*) mod 32, so that steps in the same
+       rows share a cycle (plan, Edge-map bank order). A grant model gives 1.6 to 1.9 steps a cycle (run
+       r14). It stays open until the new RTL passes the run at the limit (S13).
+     - ``+test=workload`` (``speckle`` case), run r09, run r14
    * - S8
      - At the density limit with six engines, three edge pixels in 16, the linked pixels need 1.5 point
        records a cycle. The merger takes one point a cycle from the engines' slots, and the EPE unit's point
        queue takes one a cycle, so such a frame falls behind its input by a third.
      - high
-     - None yet. Open. Today the merger takes every point that it is offered in the workload run, and an output
-       of unlimited rate raises that run from 4,294 to 4,337 only (run r09). It becomes the limit once S7 is
-       fixed, because that run needs one point a cycle at eight pixels a cycle.
-     - no run yet at the full limit (the density run is at one edge pixel in eight), run r09
+     - Open in the frozen RTL, where it is not yet the limit (run r09). In the next revision the merger takes
+       two points a cycle and the EPE unit two, with a second lookup and projection lane and a statistics
+       pipeline for each macro (plan, Edge-map bank order, and S12 and S15).
+     - ``+test=workload`` at the six-engine limit (to be written), run r09
+
+Review of the edge-map bank order
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S9
+     - The writer completed a frame's last three rows at once, while the grant checks one writer bank a
+       cycle. With 100 rows, word 0 of rows 97 to 99 goes to banks 9, 18 and 27 in one cycle, under a step
+       granted there. Completed one word a cycle, the walk runs straight into the next frame. After 44 rows
+       it takes banks 29, 30, 31, 0, 1 and 2 and then 0 to 3, so a boundary claim on banks 23, 24, 0, 1, 9
+       and 10 is refused six cycles in a row, where the interface note states three.
+     - high
+     - The writer completes a frame one word a cycle in row and word order, then leaves at least two idle
+       cycles before the next frame's word 0. The longest run is then three for every frame height, base
+       and window shape (run r14).
+     - claim-pipeline model with the frame's turn (to be written), ``+test=frames`` (``frame_turn_walk``:
+       frames of 44 and 100 rows back to back with boundary steps at the turn, under a grant assertion of
+       at most three refusals in a row by the writer, to be written)
+   * - S10
+     - An isolated strong pixel in every group of two neighbouring rows (columns 16 *g* + 2 in row *s*,
+       16 *g* + 10 in row *s* + 1), far below the density limit. Row *s* files 128 seed entries that wait for
+       the whole of row *s* + 1, whose 33rd entry finds the 160-entry ring full at word 65, so the writer
+       waits for good. A cycle model writes one row in 20,000 cycles.
+     - high
+     - While the ring is nearly full, group *g* of row *s* goes once row *s* + 1 is written through word
+       2 *g* + 2, and windows on the row being written count as written word by word. A full ring then
+       always has a head that can go, and the model writes 78 rows (run r14). The frozen RTL's escape into
+       the park ring goes.
+     - ``+test=claims`` (``paired_speckle`` image, to be written), run r14
+   * - S11
+     - A vertical grating of 384 lines at columns 3 + floor(5.32 *i*), each its own contour, is within the
+       six-engine limit of 6 in 32. Twelve contexts hold twelve traces and the other 372 wait for rows in a
+       park ring of 256, so traces are truncated where the interface note promised none.
+     - high
+     - The rings cannot grow, since the two 256x32 queue macros are the customer's, and the density limit
+       does not bound the need. The promise of no truncation is narrowed to frames with at most
+       256 + 2 ``N_LINKERS`` crossings in a row (268 with six engines). That bound is argued, not proved,
+       and is listed as a weakness. The throughput target is unchanged.
+     - ``+test=grating`` (``crossing_bound``: gratings of 268 lines, no truncation allowed, and 384 lines,
+       truncations counted, with each frame's crossings from the model, to be written)
+   * - S12
+     - One gauge a tile, and twelve contexts on twelve different even gauges. The four points at the issue
+       stage come from four contexts and none has a partner, so the EPE unit takes one point a cycle against
+       the 1.5 that the limit needs.
+     - high
+     - A pairing stage holds one point a context, and a context's two consecutive points of one gauge go as
+       one update, so 1.5 points a cycle need about 0.75 updates. The intake still falls to one a cycle when
+       most contexts change between gauges of one parity at nearly every point, which is listed.
+     - ``+test=workload`` (``one_parity_gauges`` frame at the six-engine limit, gauge results checked, to be
+       written)
+   * - S13
+     - The interface note promises 8,000 pixels a kilocycle at the density limit, but the plan's scaled
+       estimates give 1.62 to 1.67 steps a cycle against the 1.875 needed if every grant of run r09 was a
+       step, and X-shaped clusters of five pixels take seven steps, 2.1 a cycle at the limit.
+     - high
+     - None in the design. The target stays as the customer states it. The plan says plainly that the
+       estimates do not show it, and the workload run at the six-engine limit on the new RTL is its
+       acceptance test, open in ``signoff/pending`` until it passes. Should it fall short, a write-back
+       buffer in each bank port and a request register a context come next, each with its own review.
+     - ``+test=workload`` at the six-engine limit with X-shaped clusters, judged against 8,000 (to be
+       written)
+   * - S14
+     - The plan gave only the utilization after routing. At placement the revision brings the floorplan
+       check's figure from 58.0% to 59.3% (59.6% with the fixes of S10, S12 and S15), outside 58% within
+       one point, and the outline is locked.
+     - medium
+     - The plan states the placed figure against 58% and the locked outline, budgets the revision's
+       synthesis at 855 um2 of added cells (59.0%), and lists the estimate's excess of about 500 um2 as a
+       weakness. A miss stands in ``signoff/pending`` with its figure, and no target or outline changes.
+     - floorplan check in CI on the new RTL's placed design, early sign-off
+   * - S15
+     - A list of 256 gauges over 64 tile rows is 128 loader words. Written into both buffers with priority,
+       they hold both lookup lanes in 128 of 256 cycles, so the intake falls to one point a cycle while a
+       list loads. Two lanes that miss in the tile-row table in one cycle had no stated outcome.
+     - medium
+     - Loader words wait in a queue of four and are written into each buffer in a cycle without a lookup
+       there, and ``s_gauge_tready`` falls while the queue is full. On a double miss lane 0's tile row is
+       filled first and both lanes look up again, one fill for one tile row.
+     - ``+test=frames`` (``gauge_load_at_limit``: a 256-gauge list over 64 tile rows at a gauge a cycle
+       while a frame at the limit is measured, and points of one cycle that miss on one and on two tile
+       rows, to be written)
+   * - S16
+     - The heading "With a boundary window" carried the figures of two boundary windows (7, 3, 2, 2, 2). With
+       one boundary window and one of three banks they are 8, 4, 3, 3, 3.
+     - low
+     - The table gives both.
+     - run r14 (enumeration of word distances)
+   * - S17
+     - A trace taken up from a seed, branch or park entry needs the base (*w* + 9 (*r* - 1)) mod 32, which is
+       not among the choose stage's nine candidates, and the plan did not say where it is formed.
+     - low
+     - The context forms it in the cycle in which it loads the task's row and column, before the first
+       request and outside the link loop.
+     - every tracing run of the new RTL (``+test=claims``, ``+test=grating``)
