@@ -219,8 +219,10 @@ Sub-pixel offset
 Edge map
 --------
 
-The edge map holds one byte a pixel. Edge row *e* of a frame is stored in bank *e* mod 32, word *b* holding
-columns 8 *b* to 8 *b* + 7, pixel *i* of the word in bits 8 *i* + 7 to 8 *i*.
+The edge map holds one byte a pixel. Edge row *e* of a frame takes the row slot *e* mod 32. Its word *b* holds
+columns 8 *b* to 8 *b* + 7, pixel *i* of the word in bits 8 *i* + 7 to 8 *i*, and is stored in bank
+(*b* + 9 *e*) mod 32 at address 8 (*e* mod 32) + (*b* >> 5). A step's window therefore takes three banks, six
+at a word boundary, and the writer takes one bank a word.
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +309,8 @@ Traces
    not taken and that neither of these rules leaves to another step:
 
    * A neighbour that touches the successor (is one of its eight neighbours) is left to the successor's
-     own step, which reads it. Where the successor lies in the word across a boundary that the step read
-     before its claim, the rule does not apply.
+     own step, which reads it. Where the successor lies in the word across a boundary, the rule does not
+     apply.
    * A neighbour that touches the pixel of the trace's last entry is left to that entry's re-read. The
      last entry is the one that the context pushed last for the trace, into the branch or the park ring,
      since it took the trace up.
@@ -360,30 +362,34 @@ Parking and truncation
    beyond it are written, sooner while the park ring is crowded, and at the latest at the frame's end.
 
    While a frame is written, its row *r* counts as replaced once row *r* + 30 has been written. That is
-   one row before the writer may start on the row's bank, which leaves one row of margin against the
+   one row before the writer may start on the row's slot, which leaves one row of margin against the
    writer's latency. Once the frame's last row is written, its last 32 rows stay until the next frame
-   starts their banks, and a bank counts as started from the first word of the next frame's row.
+   starts their slots, and a slot counts as started from the first word of the next frame's row.
 
    These cases end a trace with a truncation, and each counts one in the frame-end record:
 
-   * a woken trace, or a seed group that waited in the park ring, whose window holds a replaced row;
+   * a woken trace whose window holds a replaced row;
    * a step up whose window would take in a replaced row (a climb into a replaced row);
-   * a trace that steps into a bank that the next frame has already started, as a woken trace can at the
-     end of a frame (a climb into the next frame);
-   * a trace or seed group that needs room in the branch or park ring and finds none.
+   * a trace that steps into a row slot that the next frame has already started, as a woken trace can at
+     the end of a frame (a climb into the next frame);
+   * a trace that needs room in the branch or park ring and finds none.
 
-   The first three cases depend on how far a trace has fallen behind the writer, and they also limit how
-   far a contour can climb. The seeds of row *s* are released once row *s* + 8 (*s* + ``LINK_LAG``) is
-   written, and rows *s* - 21 to *s* + 8 are then held. These are the 32 banks less the row that the writer
-   may start next (*s* + 9, in the bank of row *s* - 23) and the row of margin (*s* - 22). A claim's window
-   takes in the row above its pixel, so no trace that starts from such a seed, or from its branch entries,
-   claims a pixel above row *s* - 20, even with every context free and the output ready. The limit is
-   higher near the end of a frame, and 27 rows for seeds that a nearly full seed ring releases early, once
-   row *s* + 1 is written.
+   The first three cases depend on how far a trace has fallen behind the writer, and they also limit how far a
+   contour can climb. The seeds of row *s* are released once row *s* + 8 (*s* + ``LINK_LAG``) is written, and
+   rows *s* - 21 to *s* + 8 are then held. These are the 32 row slots less the row that the writer may start
+   next (*s* + 9, in the slot of row *s* - 23) and the row of margin (*s* - 22). A claim's window takes in the
+   row above its pixel, so no trace that starts from such a seed, or from its branch entries, claims a pixel
+   above row *s* - 20, even with every context free and the output ready. The limit is higher near the end of
+   a frame. While the seed ring is nearly full, the seeds of group *g* of row *s* are released early, once
+   row *s* + 1 is written through word 2 *g* + 2 (word 255 for group 127), and their limit is 28 rows.
 
    Climbing is judged for each 8-connected component of the linked set. A component climbs *k* rows when
-   its topmost pixel lies *k* rows above its topmost strong pixel. While edge pixels stay within the density
-   limit given under Flow control and ``m_rec_tready`` is never low, no ring fills and:
+   its topmost pixel lies *k* rows above its topmost strong pixel. A crossing of row *r* is a maximal run of
+   linked pixels, adjacent along row *r*, of which at least one has a linked pixel among its three
+   neighbours in row *r* + 1. The park ring holds 256 traces and each context one, so a frame is within the
+   crossing bound when no row of it has more than 256 + 2 ``N_LINKERS`` crossings (268 with six linkers).
+   While edge pixels stay within the density limit given under Flow control, the frame is within the
+   crossing bound and ``m_rec_tready`` is never low, no ring fills and:
 
    * a component that climbs 20 rows or fewer links in full;
    * a component that climbs more than 20 rows may be cut by a climb into a replaced row, with at most one
@@ -396,14 +402,17 @@ Parking and truncation
    free context, so a trace that waits while the writer replaces its rows would also be cut. No run within
    the density limit has shown such a truncation.
 
-   Beyond the density limit, or while the output is held, any of the cases above may truncate anywhere.
+   Beyond the density limit or the crossing bound, or while the output is held, any of the cases above may
+   truncate anywhere. A vertical grating of 384 lines is within the density limit of six linkers but not
+   within the crossing bound.
 
 Gauges
 ------
 
 Each frame has one gauge list on ``s_gauge_``, the *k*-th list after reset belonging to the *k*-th frame.
 ``tlast`` ends a list. A list holds up to 256 gauges. Frame *n* + 1's list can load while frame *n* is
-measured, and ``s_gauge_tready`` is low while both lists are held.
+measured, and ``s_gauge_tready`` is low while both lists are held. It is also low for a few cycles at a time
+while a list loads, when its words come faster than the gauge buffers have cycles free of point lookups.
 
 .. list-table::
    :header-rows: 1
@@ -537,13 +546,14 @@ Frame-end beat (kind 11)
       * - 104:96
         - gauges accepted
 
-The frame bit is 0 for the first frame after reset and alternates, and the frame number starts at 0, so
-its bit 0 equals the frame bit. The number of contours opened lies between the number of 8-connected
-components of the linked set and the number of seeds. Points of one context leave in the order that the
-context emits them, and points of different contexts interleave freely. All of frame *n*'s records leave before
-frame *n* + 1's. A frame's gauge beats follow all of its point beats, and its frame-end beat follows them.
-Point beats of a frame may come in any order. A frame's gauge beats and its frame-end beat never leave
-before the frame's last beat on ``s_pix_`` (the beat that closes it) has been accepted.
+The frame bit is 0 for the first frame after reset and alternates, and the frame number starts at 0, so its
+bit 0 equals the frame bit. The number of contours opened lies between the number of 8-connected components of
+the linked set and the number of seeds. Points of one context leave in the order that the context emits them,
+the low half of a point beat before its high half, and points of different contexts interleave freely. All of
+frame *n*'s records leave before frame *n* + 1's. A frame's gauge beats follow all of its point beats, and its
+frame-end beat follows them. Point beats of a frame may come in any order. A frame's gauge beats and its
+frame-end beat never leave before the frame's last beat on ``s_pix_`` (the beat that closes it) has been
+accepted.
 
 Flow control
 ------------
@@ -719,40 +729,58 @@ Where requests meet
      - Outcome
    * - edge-map banks
      - steps of several contexts, the writer and the seed dispatcher in one cycle
-     - The writer's bank is held for it. One rotating priority order then grants whole requests only, and
-       which step goes first is free. The requester on top stays on top until it is granted, and is refused
-       only for the writer's bank or a bank in which a claim granted in the cycle before writes back. While
-       it is refused, no requester below it is granted a bank of its window in that cycle, so apart from
-       the writer's cycles it waits at most one cycle.
+     - The writer's word takes its bank in the cycle in which it is written. One rotating priority order
+       then grants whole requests only, and which step goes first is free. A request is refused for the
+       writer's bank, for a bank in which a claim granted in the cycle before writes back and for a bank
+       granted ahead of it, and a claim also when the writer's word takes its centre bank in the cycle of its
+       write-back. The requester on top stays on top until it is granted. While it is refused, no claim below
+       it whose write-back would fall in its window is granted in that cycle, so apart from the writer's
+       cycles it waits at most one cycle. The writer refuses one request in at most three cycles in a row,
+       within a frame and across its end, because it completes a frame's last rows one word a cycle and
+       leaves two cycles without a word before the next frame's first.
    * - one pixel
      - two contexts claim it
      - Exactly one claim succeeds, and which one is free.
    * - one edge-map word
      - a claim, and a read of the same word by another step
      - There is no write-back buffer. A claim is written back in its data stage while the grant holds the
-       bank in that cycle, so a read granted after the claim returns the visited bit set. At a word
-       boundary the far word is read first, then the centre word with its claim, so the far word can be
-       older than the claim.
+       bank in that cycle, so a read granted after the claim returns the visited bit set. A step at a word
+       boundary reads its far words in the same access as its claim.
    * - edge row overwrite
      - the writer, and a running trace, a waiting seed entry or a waiting branch entry whose window, or one
        of the three rows above it, holds the row
-     - The writer waits. It never waits for a parked trace. A claim's write-back that meets the writer's word
-       in one cycle is dropped, which happens only on a row that is being replaced.
+     - The writer waits. It never waits for a parked trace. No claim is granted whose write-back would meet
+       the writer's word in its bank, so no write-back is dropped.
    * - seed, branch and park rings
      - push and pop in one cycle
      - Taken on alternate cycles. Each ring is first in, first out.
    * - gauge statistics
-     - two points of one gauge in consecutive cycles
-     - Both fold in, as if one after the other, and the order of folding does not change the result.
+     - two points of one gauge, in one cycle or in consecutive cycles, or consecutive points of one context
+       and one gauge
+     - Both fold in exactly as if one after the other, since count, minimum, maximum and sum do not depend
+       on the order. Two points of one cycle, and a context's two consecutive points of one gauge, fold in
+       as one update.
+   * - gauge statistics
+     - two updates of different gauges whose numbers have the same parity (one statistics macro), in one
+       cycle
+     - One of them folds in a cycle later, with the same result.
+   * - gauge buffers
+     - a loader word and the point lookups of one cycle
+     - The lookups go first. The word is written into each buffer in a cycle that leaves that buffer free,
+       and ``s_gauge_tready`` is low while four words wait.
+   * - tile-row table
+     - misses of both lookup lanes in one cycle
+     - Both lanes wait. Lane 0's tile row is filled first and both look up again, so a double miss on one
+       tile row takes one fill and on two tile rows two fills, one after the other. No result changes.
    * - output
      - point records of several contexts, gauge results, the frame-end record
-     - Points in any order, then gauges in order, then the frame-end record.
+     - Points in any order, up to two a beat, then gauges in order, then the frame-end record.
    * - frames
      - frame *n* + 1's rows and gauges while frame *n* is still linked
      - Frame *n* + 1's rows are written and its gauges loaded, but its seeds wait until frame *n*'s
-       frame-end record has been sent. A step of frame *n* that reads a bank already started by frame
-       *n* + 1 ends with a truncation, and its claim is not written back when its own bank had started, so
-       no visited bit reaches frame *n* + 1's rows.
+       frame-end record has been sent. A step of frame *n* that reads a row slot already started by frame
+       *n* + 1 ends with a truncation, and its claim is not written back when its centre row's slot had
+       started, so no visited bit reaches frame *n* + 1's rows.
    * - registers
      - a ring write and a configuration copy
      - The copy holds every write whose byte 3 came before the answer.
