@@ -130,9 +130,6 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
    * - r11 workload at the density limit of six linkers
      - 2bf5f73
      - RTL simulation
-   * - r14 grant model of the edge-map bank order
-     - b6fb62a
-     - model outside the tree
      - -
      - -
      - -
@@ -150,4 +147,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - -
      - ``r12_hold_repair.rst``
+   * - r14 grant model of the edge-map bank order
+     - b6fb62a
+     - model outside the tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - ``r14_grant_model.rst``
