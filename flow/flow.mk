@@ -10,7 +10,7 @@ RTL_FILES ?= $(sort $(wildcard $(HSCE_ROOT)/rtl/*.v $(HSCE_ROOT)/rtl/*.sv))
 FLOW_FILES = $(addprefix $(HSCE_ROOT)/flow/,$(1))
 
 .PHONY: synth floorplan place place-timing cts grt route final gds views route-check route-check-cases \
-  feed-points stage-times FORCE
+  macro-clocks-cases feed-points stage-times FORCE
 
 # STAMPS
 # A stage runs again when the content of its inputs changes, whatever their dates. Its stamp holds the checksums
@@ -35,7 +35,7 @@ $(HSCE_STAMPS)/place.sha256: $(HSCE_STAMPS)/floorplan.sha256 FORCE
 	  write_placement.tcl),place)
 
 $(HSCE_STAMPS)/cts.sha256: $(HSCE_STAMPS)/place.sha256 FORCE
-	$(call write_stamp,$< $(call FLOW_FILES,cts_prepare.tcl cts_repair.tcl),cts)
+	$(call write_stamp,$< $(call FLOW_FILES,cts_prepare.tcl cts_repair.tcl macro_clocks.tcl),cts)
 
 $(HSCE_STAMPS)/grt.sha256: $(HSCE_STAMPS)/cts.sha256 FORCE
 	$(call write_stamp,$< $(call FLOW_FILES,route_layers.tcl global_route.tcl),grt)
@@ -152,6 +152,21 @@ route-check-cases:
 	  then echo "$$output"; echo "not caught: missing slack report"; exit 1; fi; \
 	  echo "$$output" | grep -q "cannot be read" || { echo "$$output"; echo "caught for another reason"; exit 1; }; \
 	  echo "caught: missing slack report"
+
+# MACRO CLOCK CHECK
+# The clock tree stage's check must fail on its own database with one macro's clock buffer moved 150 um, and
+# with one macro clock pin left open.
+MACRO_CLOCK_CASES = $(HSCE_BUILD)/macro_clock_cases
+macro-clocks-cases:
+	@for fault in move:FLW-0944 open:FLW-0946; do \
+	  mkdir -p $(MACRO_CLOCK_CASES)/$${fault%%:*}; \
+	  if output=$$(env CASE_INPUT=$(HSCE_RESULTS)/4_cts.odb CASE_FAULT=$${fault%%:*} $(FLOW_MAKE) \
+	    WORK_HOME=$(MACRO_CLOCK_CASES)/$${fault%%:*} run RUN_SCRIPT=$(HSCE_ROOT)/tests/cases/macro_clocks/fault.tcl \
+	    RUN_LOG_NAME_STEM=macro_clocks 2>&1); then echo "$$output" | tail -5; echo "not caught: $${fault%%:*}"; exit 1; fi; \
+	  echo "$$output" | grep "FLW-094[4-8]"; \
+	  echo "$$output" | grep -q "$${fault#*:}" || { echo "$$output" | tail -5; echo "caught for another reason"; exit 1; }; \
+	  echo "caught: $${fault%%:*}"; \
+	done
 
 # Wall time of each step of the last run, from the stock flow's logs.
 stage-times:
