@@ -21,11 +21,11 @@ help:
 # cases, the placed design with its SLVT and floorplan checks, early sign-off and equivalence, then the flow on
 # to a routed GDS, which fails on any router violation or negative slack that is not pending, the equivalence
 # of the routed netlist, and the scan flush, four-state reset and clock skew of the routed design, each with
-# its failing cases. The clock tree stage's macro clock check runs on its own failing cases last. The
-# equivalence check takes the netlist that the flow wrote last, so it runs twice.
+# its failing cases. The clock tree stage's macro clock check and the abstract's check run on their own failing
+# cases last. The equivalence check takes the netlist that the flow wrote last, so it runs twice.
 TEST_STEPS = signoff-function signoff-mutants check-vectors check-cases route-check-cases place check-slvt \
   check-floorplan signoff-early equiv equiv-selftest route-check equiv check-scan check-scan-cases \
-  check-reset-x check-reset-x-cases check-skew check-skew-cases macro-clocks-cases
+  check-reset-x check-reset-x-cases check-skew check-skew-cases macro-clocks-cases check-abstract-cases
 SIGNOFF_FUNCTION = lock,design,bench,coverage
 
 test:
@@ -40,7 +40,7 @@ signoff-mutants:
 # SIGN-OFF
 # The level from its sources to GDS and the hand-off views, the whole sign-off in both modes, and the project's
 # own checks of the layout.
-SIGNOFF_STEPS = views signoff-whole check-slvt check-floorplan check-skew check-scan check-reset-x
+SIGNOFF_STEPS = views check-abstract signoff-whole check-slvt check-floorplan check-skew check-scan check-reset-x
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)

@@ -54,3 +54,17 @@ check-skew-cases:
 	  CLOCK_SKEW_DATABASE=$(CLOCK_SKEW_BUILD)/cases/unbalanced.odb,of port s_pix_tvalid at -)
 	$(call expect_failure,$(MAKE) --no-print-directory check-skew \
 	  CLOCK_SKEW_DATABASE=$(CLOCK_SKEW_BUILD)/cases/missing.odb,cannot be read)
+
+# ABSTRACT
+# The abstract leaves the keep-out free on every layer and blocks the rest of the block on M1 to M9.
+.PHONY: check-abstract check-abstract-cases
+ABSTRACT_CHECK = $(HSCE_ROOT)/checks/abstract_keepout.tcl
+
+check-abstract:
+	tclsh $(ABSTRACT_CHECK) $(HSCE_VIEWS)/hsce.lef
+
+# An abstract that blocks the whole rectangle, one cut back too far on M5, and one that is missing.
+check-abstract-cases:
+	$(call expect_failure,tclsh $(ABSTRACT_CHECK) $(CASES)/abstract_keepout/full.lef,FAIL keepout_free: 9 shapes)
+	$(call expect_failure,tclsh $(ABSTRACT_CHECK) $(CASES)/abstract_keepout/cut_too_far.lef,FAIL blocked_M5)
+	$(call expect_failure,tclsh $(ABSTRACT_CHECK) $(CASES)/abstract_keepout/missing.lef,cannot be read)
