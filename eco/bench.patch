@@ -1,6 +1,15 @@
 --- a/tb/hsce_tb.sv
 +++ b/tb/hsce_tb.sv
-@@ -730,7 +730,7 @@
+@@ -413,7 +413,7 @@
+   localparam logic [15:0] T_LOW_RESET = 16'd200;
+   localparam logic [15:0] T_HIGH_RESET = 16'd600;
+   localparam logic [15:0] TOLERANCE_RESET = 16'd16;
+-  localparam logic [15:0] IDENT_BASE = 16'h5CE0;   // ident less N_LINKERS
++  localparam logic [15:0] IDENT_BASE = 16'h5CF0;   // bit 4 marks the second revision
+ 
+   logic [15:0] reg_t_low = T_LOW_RESET;
+   logic [15:0] reg_t_high = T_HIGH_RESET;
+@@ -731,7 +731,7 @@
    end
  
    // CASE VECTORS
@@ -9,7 +18,7 @@
    localparam int FLAG_TLAST = 0;
    localparam int FLAG_FIRST = 1;
    localparam int FLAG_LAST = 2;
-@@ -1373,6 +1373,7 @@
+@@ -1374,6 +1374,7 @@
      fr_order_lists.delete();
      fr_order_position.delete();
      fr_order_segment.delete();
@@ -17,7 +26,7 @@
      for (int c = 0; c < 16; c++) begin
        seg_open[c] = 1'b0;
        seg_order[c] = -1;
-@@ -1472,6 +1473,7 @@
+@@ -1473,6 +1474,7 @@
              && order_points[order_first[j] + fr_order_position[k]] == key) begin
            seg_order[trace_context] = k;
            fr_order_segment[k] = fr_segment_count;
@@ -25,7 +34,7 @@
          end
        end
      end else begin
-@@ -1487,9 +1489,7 @@
+@@ -1488,9 +1490,7 @@
            fail($sformatf("%s: step in direction %0d after travel in direction %0d", where, step, travel));
          if (step != travel)
            passed_over(seg_x[trace_context] + STEP_X[travel], seg_y[trace_context] + STEP_Y[travel], seg_id[trace_context]);
@@ -36,7 +45,7 @@
        end
        if (seg_order[trace_context] >= 0) begin
          int k;
-@@ -1513,6 +1513,7 @@
+@@ -1514,6 +1514,7 @@
      fr_seen_segment[key] = seg_id[trace_context];
      fr_seen_contour[key] = contour;
      fr_contours[contour] = 1'b1;
@@ -44,7 +53,7 @@
      seg_previous_x[trace_context] = seg_x[trace_context];
      seg_previous_y[trace_context] = seg_y[trace_context];
      seg_x[trace_context] = x;
-@@ -1683,13 +1684,7 @@
+@@ -1684,13 +1685,7 @@
                         label, fr_start_x[i], fr_start_y[i], fr_start_contour[i]));
      end
  
@@ -59,7 +68,7 @@
  
      // Each flag follows from its own count, minimum and maximum and the frame's tolerance
      tolerance = int'(wanted_tolerance(fr_id));
-@@ -1776,6 +1771,183 @@
+@@ -1777,6 +1772,183 @@
      endcase
    endtask
  
@@ -243,7 +252,7 @@
    // AXI rule on m_rec_: a valid beat holds until it is taken
    bit rec_held = 1'b0;
    logic [127:0] rec_held_data = '0;
-@@ -2493,6 +2665,7 @@
+@@ -2494,6 +2666,7 @@
      scenario = "left_diagonal";
      add_case("left_diagonal");
      play();
@@ -251,7 +260,7 @@
  
      // A climb of 20 rows above the topmost seed links in full, and one of 21 may be cut
      scenario = "climb_limit";
-@@ -2507,6 +2680,63 @@
+@@ -2508,6 +2681,63 @@
      play();
    endtask
  

@@ -413,6 +413,7 @@ module hsce_tb;
   localparam logic [15:0] T_LOW_RESET = 16'd200;
   localparam logic [15:0] T_HIGH_RESET = 16'd600;
   localparam logic [15:0] TOLERANCE_RESET = 16'd16;
+  localparam logic [15:0] IDENT_BASE = 16'h5CE0;   // ident less N_LINKERS
 
   logic [15:0] reg_t_low = T_LOW_RESET;
   logic [15:0] reg_t_high = T_HIGH_RESET;
@@ -460,7 +461,7 @@ module hsce_tb;
 
   function automatic logic [15:0] register_value(input logic [7:0] address);
     case (address)
-      8'h00: return 16'h5CE0 + 16'(n_linkers);
+      8'h00: return IDENT_BASE + 16'(n_linkers);
       8'h01: return reg_t_low;
       8'h02: return reg_t_high;
       8'h03: return reg_tolerance;
@@ -571,15 +572,15 @@ module hsce_tb;
           4: begin
             // The block's size is learnt from its first ident read
             ring_read_low = ring_out_data;
-            if (ring_out_data < 8'hE1 || ring_out_data > 8'hE6)
-              fail($sformatf("ident low byte %h is not e0 plus 1 to 6 linkers", ring_out_data));
+            if (ring_out_data < IDENT_BASE[7:0] + 8'd1 || ring_out_data > IDENT_BASE[7:0] + 8'd6)
+              fail($sformatf("ident low byte %h is not %h plus 1 to 6 linkers", ring_out_data, IDENT_BASE[7:0]));
           end
           5: begin
-            if (ring_out_data !== 8'h5C)
-              fail($sformatf("ident high byte %h, expected 5c", ring_out_data));
+            if (ring_out_data !== IDENT_BASE[15:8])
+              fail($sformatf("ident high byte %h, expected %h", ring_out_data, IDENT_BASE[15:8]));
             ring_read_value[exp_ring_ticket] = {ring_out_data, ring_read_low};
-            if (ring_read_low >= 8'hE1 && ring_read_low <= 8'hE6)
-              n_linkers = int'(ring_read_low) - 224;
+            if (ring_read_low >= IDENT_BASE[7:0] + 8'd1 && ring_read_low <= IDENT_BASE[7:0] + 8'd6)
+              n_linkers = int'(ring_read_low - IDENT_BASE[7:0]);
           end
           default: ;
         endcase
@@ -609,8 +610,8 @@ module hsce_tb;
           ring_address = ring_in_data;
           if (ring_for_node && ring_head[7:6] == 2'b01) begin
             if (ring_address == 8'h00 && n_linkers == 0) begin
-              ring_candidate_a = 16'h5CE0;
-              ring_candidate_b = 16'h5CE0;
+              ring_candidate_a = IDENT_BASE;
+              ring_candidate_b = IDENT_BASE;
             end else if (status_address(ring_address)) begin
               ring_candidate_a = status_a[3'(ring_address - 8'h08)];
               ring_candidate_b = status_b[3'(ring_address - 8'h08)];
