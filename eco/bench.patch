@@ -252,7 +252,7 @@
    // AXI rule on m_rec_: a valid beat holds until it is taken
    bit rec_held = 1'b0;
    logic [127:0] rec_held_data = '0;
-@@ -2494,6 +2666,7 @@
+@@ -2552,6 +2724,7 @@
      scenario = "left_diagonal";
      add_case("left_diagonal");
      play();
@@ -260,7 +260,7 @@
  
      // A climb of 20 rows above the topmost seed links in full, and one of 21 may be cut
      scenario = "climb_limit";
-@@ -2508,6 +2681,63 @@
+@@ -2566,6 +2739,63 @@
      play();
    endtask
  

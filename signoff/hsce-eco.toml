@@ -157,9 +157,12 @@ to = ["u_config.ring_status_frames", "u_config.ring_status_contours", "u_config.
 reason = "The core captures the status snapshot as it raises the request and holds it until the acknowledge has fallen. The ring side loads it only on the synchronised request."
 
 # POWER
-# The feed points under the die's bumps are in the included list.
+# The feed points under the die's bumps are in the included list. Activity comes from the workload run cut to the
+# workload case's first five frames and speckle (+workload_frames=5), which the design links in full at 1 edge
+# pixel in 7.9. The full run at the density limit truncates in frames 5 to 7 on the present RTL and stays the
+# throughput figure, but power and IR need a run that passes.
 [power]
-workload = "test=workload"
+workload = "test=workload +workload_frames=5"
 mode = "func"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"

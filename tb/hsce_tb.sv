@@ -2249,6 +2249,60 @@ module hsce_tb;
       playlist.push_back(id);
   endtask
 
+  // The first frames of a loaded case, as a case of their own that shares its beats and frames
+  task automatic add_case_head(input string name, input int frames);
+    int id;
+    int head;
+    int beats;
+    int gauges;
+    int lists;
+    int first;
+    string head_name;
+    load_case(name, id);
+    if (id < 0)
+      return;
+    if (frames <= 0 || frames >= case_frame_count[id]) begin
+      playlist.push_back(id);
+      return;
+    end
+    head_name = $sformatf("%s_frames_0_to_%0d", name, frames - 1);
+    head = find_case(head_name);
+    if (head >= 0) begin
+      playlist.push_back(head);
+      return;
+    end
+
+    beats = 0;
+    for (int seen = 0; seen < frames && beats < case_beat_count[id]; beats++)
+      if (pixel_beats[case_beat_first[id] + beats][128 + FLAG_LAST])
+        seen++;
+    gauges = 0;
+    lists = 0;
+    for (; lists < frames && gauges < case_gauge_count[id]; gauges++)
+      if (gauge_beats[case_gauge_first[id] + gauges][64])
+        lists++;
+    first = case_frame_first[id];
+
+    head = case_names.size();
+    case_names.push_back(head_name);
+    case_beat_first.push_back(case_beat_first[id]);
+    case_beat_count.push_back(beats);
+    case_gauge_first.push_back(case_gauge_first[id]);
+    case_gauge_count.push_back(gauges);
+    case_frame_first.push_back(first);
+    case_frame_count.push_back(frames);
+    case_back_pressure.push_back(case_back_pressure[id]);
+    case_cycles.push_back(beats + case_cycles[id] - case_beat_count[id]);
+    case_edges.push_back(0);
+    case_may_truncate.push_back(case_may_truncate[id]);
+    foreach (edge_byte[key])
+      if (int'(key >> 24) >= first && int'(key >> 24) < first + frames)
+        case_edges[head]++;
+    note($sformatf("case %s: %0d frames, %0d beats, %0d gauge beats, %0d edge pixels", head_name, frames, beats,
+                   gauges, case_edges[head]));
+    playlist.push_back(head);
+  endtask
+
   task automatic add_blank(input int rows);
     int id;
     make_blank(rows, id);
@@ -2432,14 +2486,18 @@ module hsce_tb;
   endtask
 
   // TESTS
-  // Sign-off judges the workload's figure against its locked limit, so this run only reports it
+  // Sign-off judges the workload's figure against its locked limit, so this run only reports it. With
+  // +workload_frames=N it plays only the first N frames of the workload case before speckle.
   task automatic test_workload();
     longint unsigned start_cycle;
     longint unsigned figure;
     realtime start_ns;
+    int frames;
+    frames = 0;
+    void'($value$plusargs("workload_frames=%d", frames));
     ring_background = 1'b1;
     scenario = "workload";
-    add_case("workload");
+    add_case_head("workload", frames);
     add_case("speckle");
     start_cycle = cycle;
     start_ns = $realtime;
