@@ -318,12 +318,14 @@ estimate from ``case.hex``.
    * - ``turn_word_boundary``
      - 1
      - 5,120
-     - 6,091
-     - 396
-     - 1 in 103
-     - 396
+     - 6,090
+     - 544
+     - 1 in 75
+     - 394
      - the junctions of ``turn_right`` and ``turn_left`` with the tie on columns 8 *k* and 8 *k* + 7 (416 and
-       663 after a right turn, 919 and 1,152 after a left turn)
+       663 after a right turn, 919 and 1,152 after a left turn); the stems from 664 and 1,151, whose step onto
+       the tie crosses a word boundary, end with no other edge pixel beside their last pixel, which leaves a
+       faint unlinked edge on row 8 behind each stem
    * - ``turn_parked``
      - 1
      - 8,192
@@ -345,6 +347,12 @@ density limit of six linkers, and 1.48 linked pixels a beat. At eight pixels a c
 the 1.5 linked pixels a cycle that the interface note allows. The dense frames 5 to 7 lie over the limit, so
 that the whole run reaches it with the first five frames and ``speckle`` at 1 in 7.9. ``model/gen_cases.py``
 prints the run's density with the cases. The run's watchdog is 700,000 cycles.
+
+With ``+workload_frames=N`` the workload run plays only the first *N* frames of ``workload`` before
+``speckle``. It prints the same figures (``pixels_per_kcycle``, ``cycles``, ``workload_start_ns`` and
+``workload_end_ns``) over its own window. Sign-off's power check takes its activity from
+``+test=workload +workload_frames=5``, the content of run r10 at 1 edge pixel in 7.9, because that run must
+pass on the final netlist (see Failing runs).
 
 All cases together come to 291,072 pixel beats and about 363,000 cycles, and the five ``turn_`` cases,
 whose figures ``make eco-vectors`` prints, add 28,672 beats and about 33,700 cycles. The forced close after
@@ -395,6 +403,43 @@ climbing component, and 19,370 of their linked pixels are not sent, mostly becau
 Its figure is 2,663 pixels a kilocycle. The run stays in as it is until the design links the content in
 full.
 
+Power and IR drop follow the activity of a run that must pass, so both sign-off configurations take it from
+the workload run with ``+workload_frames=5``. We ran it on both revisions' RTL at 991ed49 with the bench that
+``signoff run ... --only lock,design,bench`` had built, outside sign-off. It passes on both and gives r10's
+figures on the base. Frames 0 to 3 each report their one allowed truncation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run at 991ed49
+     - ``pixels_per_kcycle``
+     - ``cycles``
+     - ``workload_start_ns``
+     - ``workload_end_ns``
+   * - base, ``+workload_frames=5``
+     - 4,294
+     - 112,470
+     - 2,446
+     - 104,681
+   * - second revision, ``+workload_frames=5``
+     - 4,344
+     - 111,202
+     - 2,446
+     - 103,528
+   * - base, full run (fails)
+     - 2,663
+     - 407,884
+     - 2,446
+     - 373,212
+   * - second revision, full run (fails)
+     - 2,676
+     - 405,874
+     - 2,446
+     - 371,385
+
+The full run stays the throughput figure. Its failures on the second revision are those of the base, with
+251, 317 and 482 truncations in frames 5 to 7 and 19,654 linked pixels not sent.
+
 Second revision
 ---------------
 
@@ -404,6 +449,8 @@ patched copy, and ``signoff/hsce-eco.toml`` runs it on the patched RTL with the 
 reads every case from the patched copy (``build/eco/tree/tests/cases``). It keeps the base bench's checks and
 adds the following.
 
+* The ``ident`` register must read 0x5CF0 + ``N_LINKERS``. The bench's ``IDENT_BASE`` is 0x5CF0, so the
+  base revision's value fails at the first read, as does 0x5CF0 + ``N_LINKERS`` in the base bench.
 * The boundary run (``+test=boundary``) plays the five ``turn_`` cases after ``left_diagonal``. Their listed
   traces stand in ``turn_order.hex`` and are compared point by point, as those of ``order.hex`` are.
 * A listed trace may end where it parks and go on in a later segment that starts at its next point, in any
@@ -452,12 +499,12 @@ Runs
 ~~~~
 
 The bench of commit 5acf040 on the patched RTL, with the ``turn_`` cases that ``make eco-vectors`` writes,
-fails the boundary run in ``turn_word_boundary`` and passes every other run (``signoff run
+failed the boundary run in ``turn_word_boundary`` and passed every other run (``signoff run
 signoff/hsce-eco.toml --only lock,design,bench``). The trace from seed (1151, 3) turns left onto its tie at
 (1152, 8), on column 8 *k*, after a two-word step from column 8 *k* + 7. That step read the word of its
 successor before its claim, so the strong pixel (1152, 7) beside it is pushed as a branch entry rather than
-left to the successor. The entry's trace claims (1153, 8) before the listed trace reaches it, and the tie is
-not seen:
+left to the successor. The entry's trace claimed (1153, 8) before the listed trace reached it, and the tie
+was not seen:
 
 .. code-block:: text
 
@@ -465,10 +512,14 @@ not seen:
    from seed (1151, 3) ends at its point 5 of 90, and another segment claimed (1153, 8) before its tie at
    point 5 was seen
 
-The other three traces of the case, with ties on columns 416, 663 and 919, pass. In ``turn_parked`` the trace
-parked in context 0 at (1003, 10), context 0 then traced a left turn, and the trace woke in context 10 and
-went on west. The workload run gives 4,344 pixels a kilocycle on the second revision, against 4,294 on the
-base.
+The specification allows that order, so the vectors were at fault. From 3727086 the two stems whose step
+onto the tie crosses a word boundary (from 664 and 1,151) end with no other edge pixel beside their last
+pixel, and the ties stay on columns 663 and 1,152. The bench of 991ed49 then passes every run of the second
+revision but the workload run, whose failures are listed under Failing runs. All four traces of
+``turn_word_boundary`` show their tie. In ``turn_parked`` the trace went on at its point 8, (1002, 11), in
+context 6 after context 8, which had traced a left turn meanwhile. At 5acf040 the same trace had woken in
+context 10 after context 0. On the base, ``signoff run signoff/hsce.toml --only lock,design,bench`` at
+991ed49 also passes every run but the workload run.
 
 The sign-off's mutant check of the second revision (``signoff run signoff/hsce-eco.toml --only
 lock,design,mutants``) passed with five survivors. They are the kinds listed above under Phases for surviving
@@ -477,8 +528,8 @@ entry for a neighbour that the trace's last entry covers, and the lost reset of 
 The draw held no mutant of the turn logic. That run had the trace from seed (1151, 3) taken out of a
 scratch copy of ``turn_order.hex``, because every run must pass without a mutant.
 
-The patched bench was also run once on the base RTL, outside the tree. It fails every listed trace whose tie
-follows a right turn:
+The patched bench of 5acf040 was also run once on the base RTL, outside the tree. It fails every listed trace
+whose tie follows a right turn:
 
 .. code-block:: text
 
@@ -488,6 +539,13 @@ follows a right turn:
    BENCH FAIL [turn_word_boundary] ... point (416, 9) context 10 contour 0: the segment from seed (417, 3) leaves the successor path at its point 6
    BENCH FAIL [turn_word_boundary] ... point (663, 9) context 0 contour 1: the segment from seed (664, 3) leaves the successor path at its point 6
    BENCH FAIL [turn_parked] ... point (1002, 12) context 6 contour 0: the segment from seed (1003, 3) leaves the successor path at its point 9
+
+The patched bench of 991ed49 on the base RTL fails already at start-up, on ``ident`` (``+test=input``, outside
+the tree):
+
+.. code-block:: text
+
+   BENCH FAIL [start-up reset] at 105.534 ns: ident low byte e6 is not f0 plus 1 to 6 linkers
 
 ``turn_straight`` and ``turn_left`` pass on the base RTL, because both revisions take the left diagonal
 there. They catch faults of the change itself instead. Six faulty copies of the patched RTL, also run once
@@ -538,6 +596,7 @@ Known weaknesses
   rather than weakening it without notice.
 * The passed-over check sees a wrong tie only when the same segment later claims the pixel that it passed
   over, so the turn record rests on the listed traces of the directed cases.
-* The listed trace of ``turn_word_boundary`` from seed (1151, 3) loses its tie to a branch trace, as given
-  under Second revision, so the boundary run of the second revision fails. Its vectors need a stem whose
-  last pixel has no open neighbour east of it.
+* In ``turn_word_boundary`` the traces from seeds (417, 3) and (918, 3) reach their tie without a word
+  crossing, but the tie's successor lies in the next word. By the rules of the interface note, the pixel
+  beside the tie is then pushed as a branch entry whose trace could claim the successor first, which the
+  bench would fail. No run has shown it.
