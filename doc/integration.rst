@@ -41,9 +41,14 @@ block leaves it empty.
 The keep-out holds no cell, wire or strap of the block (counted in r10's ``6_final.def``). The floorplan puts a
 placement blockage and a routing obstruction on every layer over it.
 
-The abstract does not show the notch. ``hsce.lef`` gives the block as a full rectangle whose obstructions
-cover M1 to M9 everywhere, the keep-out included, so the die can route nothing over the block on those layers
-and cannot place the monitor against the abstract as it stands (see Open items).
+The abstract leaves the keep-out free. ``hsce.lef`` blocks M1 to M9, the implant layers and the pad layer
+with two rectangles each, one from y = 0 to 162.424 um over the whole width and one from there to the north
+edge as far east as x = 309.935 um. No obstruction or pin shape lies in the keep-out, so the die can place its
+process monitor there and route over it. The abstract's ``SIZE`` stays the full 387.418 x 243.636 um, because
+a LEF outline is a rectangle and the platform's technology LEF defines no ``OVERLAP`` layer that could carry
+the notch. A die whose placer checks overlap by the blocks' ``SIZE`` must therefore exempt the monitor. ``make
+check-abstract`` fails on any shape in the keep-out and on any spot outside it that M1 to M9 leave open. This
+abstract first came with run r13 (``runs/r13_macro_clock.rst``).
 
 Pins
 ----
@@ -142,7 +147,10 @@ early and the late arrival, with the 5% derates, at each corner (r10).
      - 81.1 / 82.8 / 84.7
 
 The latest macro clock pins are those of ten edge-map banks in the north half (16 to 19 and the odd banks from
-21 to 31), whose clock buffers are driven from far away (run r12). The timing models give the tree as the clock
+21 to 31), whose clock buffers are driven from far away (run r12). Run r13 leaves the macro clock pins to the
+tree builder, and its routed macro clock pins come within -2.0 to +15.3 ps of the registers that launch into
+them at the fast corner, against up to 70.2 ps in r10. Its whole sign-off and views are still to come, so the
+figures of this section stay r10's. The timing models give the tree as the clock
 pin's clock-tree paths. For ``clk`` these are 295 to 328 ps (shortest) and 419 to 451 ps (longest) at the slow
 corner, and 174 to 188 ps and 277 to 290 ps at the fast corner, over input slews of 0 to 319 ps.
 
@@ -334,7 +342,8 @@ runs again only when the checksums of its inputs change, and the views follow th
      - the flow's GDS merge, copied from ``6_final.gds``
    * - ``hsce.lef``
      - the abstract, 387.418 x 243.636 um, 389 signal pins, ``VDD`` and ``VSS`` as M9 straps
-     - ``write_abstract_lef -bloat_occupied_layers``, with the slow corner loaded
+     - ``write_abstract_lef -bloat_occupied_layers``, with the slow corner loaded, its obstructions then cut
+       back around the keep-out (``flow/write_views.tcl``)
    * - ``hsce_slow.lib``, ``hsce_fast.lib``
      - timing models at SS 0.63 V 100 C and FF 0.77 V 0 C, in ps and fF
      - ``write_timing_model``, one corner at a time, from the functional constraints without the driving
@@ -414,11 +423,10 @@ Open items
   8,000 pixels a kilocycle, which ``signoff/pending`` lists. Traces crowded into a few rows share edge-map
   banks (review S7), and the merger and EPE intake of one point a cycle are the next limit (review S8).
 * The second revision has no sign-off yet, and its figures above are open.
-* The abstract obstructs the keep-out on every layer although the layout leaves it empty. Either the abstract
-  is written with the keep-out cut out, or the die takes the notch from these notes.
-* The macros' clocks arrive late against their data, by a median of 72.5 ps on the ten latest edge-map banks
-  at the fast corner, and hold repair made up for it with 4,525 buffers on macro paths. A clock-tree fix is
-  proposed in run r12 and not applied.
+* The abstract's outline is still the full rectangle, since the technology LEF has no ``OVERLAP`` layer. Only
+  its obstructions show the notch.
+* The macro clock fix of run r13 (14,835 hold buffers against r10's 18,173) has been through part of the
+  sign-off only. The figures and checksums in these notes are r10's until a whole sign-off of that layout.
 * Timing and power through the SRAM macros rest on typical-only views and are estimates.
 * The bench's known weaknesses (the verification note, Known weaknesses): two branches uncovered, the
   ``entry_guard`` phase relying on the design's scheduling, a ``thresholds`` case in which no bar depends on

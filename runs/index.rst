@@ -137,3 +137,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - -
      - ``r12_hold_repair.rst``
+   * - r13 macro clocks on the register tree, partial sign-off (lock, slack, clocks, electrical)
+     - 0095fe5
+     - GDS, views
+     - +22.0
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 53,790 (final report)
+     - ``r13_macro_clock.rst``
