@@ -1,7 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CASE_INPUT)
-source $::env(HSCE_ROOT)/flow/cts_prepare.tcl
 set ::clock_tree_built 1
 source $::env(HSCE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
