@@ -20,3 +20,64 @@ $(ECO_TREE)/applied.sha256: FORCE
 	  cd $(ECO_ROOT) && cp -r $(ECO_COPIED) $(ECO_TREE)/ && \
 	  for patch in $(ECO_PATCHES); do patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done && \
 	  mv $@.new $@ && echo "patched copy written to $(ECO_TREE)"; fi
+
+# SYNTHESIS OF THE CHANGE
+# The patched RTL goes through the frozen synthesis step in a build folder of its own. The flow names its
+# first results folder base, so the netlist of the change lies under .../hsce/base there.
+ECO_HSCE = $(ECO_BUILD)/hsce
+ECO_SYNTH = $(ECO_HSCE)/results/asap7/hsce/base/1_2_yosys.v
+ECO_RTL_FILES = $(sort $(wildcard $(ECO_TREE)/rtl/*.v))
+ECO_RESULTS = $(ECO_HSCE)/results/asap7/hsce/eco
+ECO_REPORTS = $(ECO_HSCE)/reports/asap7/hsce/eco
+ECO_LOGS = $(ECO_HSCE)/logs/asap7/hsce/eco
+ECO_VIEWS = $(ECO_HSCE)/views
+ECO_FLOW_MAKE = $(FLOW_MAKE) WORK_HOME=$(ECO_HSCE) FLOW_VARIANT=eco
+
+.PHONY: eco-synth eco-layout eco-route eco-final eco-views
+
+eco-synth: $(ECO_SYNTH)
+
+# The synthesis step rewrites its netlist only when its inputs change in content. In the inner make the
+# flow's own rule makes that file.
+ifneq ($(abspath $(HSCE_BUILD)),$(abspath $(ECO_HSCE)))
+$(ECO_SYNTH): FORCE | eco-tree
+	$(MAKE) --no-print-directory synth HSCE_BUILD=$(ECO_HSCE) RTL_FILES="$(ECO_RTL_FILES)"
+endif
+
+# LAYOUT OF THE CHANGE
+# The base's final database, constraints and parasitics are copied in as the start. The netlist that the
+# routed base takes on keeps the base's scan flops and chains (scripts/eco_target.py).
+ECO_START = $(addprefix $(ECO_RESULTS)/eco_0_base.,odb sdc spef)
+
+$(ECO_START): $(HSCE_RESULTS)/6_final.gds
+	mkdir -p $(ECO_RESULTS)
+	cp $(HSCE_RESULTS)/6_final$(suffix $@) $@
+
+$(ECO_RESULTS)/eco_0_target.v: $(HSCE_RESULTS)/6_final.gds $(ECO_SYNTH) $(ECO_ROOT)/scripts/eco_target.py
+	mkdir -p $(ECO_RESULTS)
+	python3 $(ECO_ROOT)/scripts/eco_target.py $(HSCE_RESULTS)/6_final.v $(ECO_SYNTH) $@
+
+# The new netlist, the new registers on clock leaves and chains, legalization of the change alone, timing
+# repair and the global route of the touched nets, with a database after each step.
+ECO_EDIT_FILES = $(addprefix $(ECO_ROOT)/,flow/eco_edit.tcl flow/eco_registers.tcl tools/eco_netlist.tcl)
+
+$(ECO_RESULTS)/eco_5_grt.odb: $(ECO_RESULTS)/eco_0_target.v $(ECO_START) $(ECO_EDIT_FILES)
+	rm -f $(ECO_RESULTS)/eco_[1-5]_* $(ECO_RESULTS)/[56]_*
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=eco_edit \
+	  ECO_TARGET=$(ECO_RESULTS)/eco_0_target.v ECO_NETLIST_HOOK=$(ECO_ROOT)/tools/eco_netlist.tcl > /dev/null \
+	  || { tail -30 $(ECO_LOGS)/eco_edit.log; exit 1; }
+
+# Detailed route of the touched nets and fill.
+eco-route: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_5_grt.odb $(ECO_ROOT)/flow/eco_route.tcl
+	rm -f $(ECO_RESULTS)/[56]_*
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route > /dev/null \
+	  || { tail -30 $(ECO_LOGS)/eco_route.log; exit 1; }
+
+# The final report with extraction and timing at both corners, and the merged GDS, by the base's own steps.
+eco-layout eco-final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ECO_FLOW_MAKE) do-finish
+	$(ECO_FLOW_MAKE) do-gds

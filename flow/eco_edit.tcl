@@ -1,0 +1,103 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_0_base.odb eco_0_base.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# Master and place of every cell of the base, to tell the change's cells from the frozen ones.
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+set ::eco_base [dict create]
+foreach inst [$block getInsts] {
+    dict set ::eco_base [$inst getName] [cell_state $inst]
+}
+
+proc changed_cells {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::eco_base $name] || [dict get $::eco_base $name] ne [cell_state $inst]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# Legalizes the cells of the change alone. Every other cell is locked where the base put it.
+proc place_changed {block} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::eco_base $name]} continue
+        if {[dict get $::eco_base $name] ne [cell_state $inst]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# FILL
+# The fill goes, so that the new cells find free sites, and comes back once they are routed.
+source $::env(HSCE_ROOT)/flow/dont_use.tcl
+remove_fillers
+global_route -start_incremental
+
+# NEW NETLIST
+source $::env(ECO_NETLIST_HOOK)
+write_db $::env(RESULTS_DIR)/eco_1_netlist.odb
+
+# NEW REGISTERS
+source $::env(HSCE_ROOT)/flow/eco_registers.tcl
+write_db $::env(RESULTS_DIR)/eco_2_registers.odb
+
+# LEGALIZATION
+# The new gates come from synthesis without buffers, so their slew, load and fanout are repaired first.
+place_changed $block
+estimate_parasitics -placement
+repair_design_helper
+place_changed $block
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+write_db $::env(RESULTS_DIR)/eco_3_place.odb
+
+# TIMING REPAIR
+# Timing is judged on the global routes, which came within a few picoseconds of the extracted base. Each
+# round routes the cells that it changed again.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    repair_timing_helper
+    place_changed $block
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+}
+write_db $::env(RESULTS_DIR)/eco_4_repair.odb
+
+# DETAILED WIRES
+# Every net that reaches a new, moved or resized cell loses its wires, to be routed again along its guide.
+set touched [dict create]
+foreach inst [changed_cells $block] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach net $::eco_touched_nets {
+    dict set touched [$net getName] $net
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::info FLW 962 "Wires removed from [dict size $touched] nets of the change."
+write_guides $::env(RESULTS_DIR)/eco_route.guide
+write_db $::env(RESULTS_DIR)/eco_5_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/eco_5_grt.sdc
