@@ -81,3 +81,23 @@ eco-layout eco-final: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(ECO_FLOW_MAKE) do-finish
 	$(ECO_FLOW_MAKE) do-gds
+
+# CELL COUNT
+# Standard cells added, removed, moved and resized against the base, fill and taps apart, and the scan chain
+# lengths. The change may add or move at most 150 standard cells.
+ECO_COUNT = python3 $(ECO_ROOT)/checks/eco_count.py
+ECO_COUNT_CASE = $(ECO_ROOT)/tests/cases/eco_count
+
+.PHONY: check-eco-count check-eco-count-cases
+
+check-eco-count:
+	@mkdir -p $(ECO_REPORTS)
+	$(ECO_COUNT) $(HSCE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def --list $(ECO_REPORTS)/eco_cells.txt \
+	  | tee $(ECO_REPORTS)/eco_count.txt
+
+# Four cells added or moved against a limit of three, a chain cut after its second flop, and a missing DEF.
+check-eco-count-cases:
+	$(call expect_failure,$(ECO_COUNT) $(ECO_COUNT_CASE)/base.def $(ECO_COUNT_CASE)/changed.def --limit 3,FAIL eco_count: 4 standard cells added or moved$(comma) limit 3)
+	$(call expect_failure,$(ECO_COUNT) $(ECO_COUNT_CASE)/base.def $(ECO_COUNT_CASE)/broken_chain.def,chain 0 forks or stops after 2 flops)
+	$(call expect_failure,$(ECO_COUNT) $(ECO_COUNT_CASE)/base.def $(ECO_COUNT_CASE)/missing.def,cannot be read)
+	$(ECO_COUNT) $(ECO_COUNT_CASE)/base.def $(ECO_COUNT_CASE)/changed.def | grep -q "PASS eco_count: 4 standard cells"
