@@ -92,8 +92,8 @@ ECO_COUNT_CASE = $(ECO_ROOT)/tests/cases/eco_count
 
 check-eco-count:
 	@mkdir -p $(ECO_REPORTS)
-	$(ECO_COUNT) $(HSCE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def --list $(ECO_REPORTS)/eco_cells.txt \
-	  | tee $(ECO_REPORTS)/eco_count.txt
+	@$(ECO_COUNT) $(HSCE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def --list $(ECO_REPORTS)/eco_cells.txt \
+	  > $(ECO_REPORTS)/eco_count.txt; status=$$?; cat $(ECO_REPORTS)/eco_count.txt; exit $$status
 
 # Four cells added or moved against a limit of three, a chain cut after its second flop, and a missing DEF.
 check-eco-count-cases:
