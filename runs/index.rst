@@ -167,3 +167,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - -
      - ``r14_grant_model.rst``
+   * - r16 whole sign-off with the macro clocks on the tree, SIGNOFF OPEN (workload at the limit)
+     - ffe4d27
+     - GDS, sign-off
+     - +22.0
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 53,790
+     - ``r16_whole_signoff.rst``
