@@ -177,3 +177,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - 53,790
      - ``r16_whole_signoff.rst``
+   * - r15 bank order in the RTL (trial, not laid out)
+     - 928f4f3 (patch in runs/)
+     - RTL simulation, synthesis
+     - +7.0 estimate
+     - -
+     - -
+     - -
+     - -
+     - 100,444 cells
+     - ``r15_bank_order_rtl.rst``
