@@ -187,3 +187,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - 100,444 cells
      - ``r15_bank_order_rtl.rst``
+   * - r17 two-point merger and EPE intake in the RTL (trial, not laid out)
+     - 7160d78 (patch in runs/)
+     - RTL simulation, synthesis
+     - +1 estimate
+     - -
+     - -
+     - -
+     - -
+     - 101,062 cells
+     - ``r17_two_point_intake.rst``
