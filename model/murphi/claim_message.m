@@ -1,27 +1,32 @@
 const
   ENGINES: 2;
-  BANKS: 4;
+  BANKS: 6;
+  SKEW: 2;                  -- bank = (word + SKEW row) mod BANKS
+  SLOTS: 6;                 -- row slots, row mod SLOTS
   WORDS: 2;
   LANES: 2;
   COLUMNS: 4;               -- WORDS * LANES
-  ROWS: 5;
+  ROWS: 7;
   LINK_LAG: 1;
   SEED_SLOTS: 4;            -- two rows of seed entries
   BRANCH_SLOTS: 2;
   PARK_SLOTS: 2;
   PICTURES: 3;
   DISPATCHER: ENGINES;
-  REQUESTERS: ENGINES + 1;   -- the writer stands outside the priority order
+  REQUESTERS: ENGINES + 1;  -- the writer stands outside the priority order
   UNDIRECTED: 8;            -- a seed's first step
 
 type
   Row: 0..ROWS-1;
-  RowTag: -1..ROWS-1;       -- -1 before the bank's first row
+  RowCount: 0..ROWS;
+  RowTag: -1..ROWS-1;       -- -1 before the slot's first row
   RowPlace: -2..ROWS+LINK_LAG+1;
+  Slot: 0..SLOTS-1;
   Column: 0..COLUMNS-1;
   ColumnPlace: -2..COLUMNS+1;
   Bank: 0..BANKS-1;
   Word: 0..WORDS-1;
+  WriterWord: -1..WORDS-1;  -- -1 no word
   Lane: 0..LANES-1;
   Offset: -1..1;
   Direction: 0..7;          -- 0 east, then clockwise
@@ -34,21 +39,18 @@ type
 
   Phase: enum {IDLE, ASKING, READING};
   StepKind: enum {CLAIM, REREAD};
-  Half: enum {ONLY, FIRST, SECOND};   -- a two-word step reads the word across the boundary first
   ContextState: record
     phase: Phase;
     step: StepKind;
-    half: Half;
     row: Row;
     column: Column;
     direction: Heading;
-    waiting: array [Offset] of boolean;
     seen: array [Offset] of array [Offset] of boolean;
     won: boolean;
   end;
 
-  WriterPhase: enum {W_START, W_ASK, W_WAIT, W_DONE};
-  DispatchPhase: enum {D_IDLE, D_ASK, D_WAIT, D_HOLD};
+  WriterPhase: enum {W_START, W_ROW, W_DONE};
+  DispatchPhase: enum {D_IDLE, D_ASK, D_HOLD};
 
   SeedEntry: record
     row: Row;
@@ -68,14 +70,18 @@ type
 var
   classes: array [Row] of array [Column] of PixelClass;
   linked: array [Row] of array [Column] of boolean;
+  frame_rows: RowCount;
 
-  memory_row: array [Bank] of array [Word] of RowTag;
-  memory_visited: array [Bank] of array [Word] of array [Lane] of boolean;
+  memory_row: array [Slot] of array [Word] of RowTag;
+  memory_visited: array [Slot] of array [Word] of array [Lane] of boolean;
   held: array [Bank] of boolean;   -- a claim of the last round writes back in this one
   contexts: array [Context] of ContextState;
 
+  -- the writer writes word writer_now in this round and writer_next in the next one
   writer_phase: WriterPhase;
-  written: 0..ROWS;
+  written: RowCount;
+  writer_now: WriterWord;
+  writer_next: WriterWord;
 
   dispatch_phase: DispatchPhase;
   dispatch: SeedEntry;
@@ -92,9 +98,9 @@ var
 
 -- PICTURES
 -- Rows are given with column 0 in the low bits: 1 weak, 2 strong.
--- 0 arch: S..S / WW.W / ..W. / .... / ....
--- 1 hook: S..S / W.WW / W.W. / .W.. / ....
--- 2 meet: S..S / WWWW / .W.. / .... / ....
+-- 0 arch: S..S / WW.W / ..W. / ....
+-- 1 hook: S... / W.W. / W.W. / W.W. / W.W. / .W.. / ....
+-- 2 meet: S..S / WWWW / .W.. / ....
 
 function RowPattern(p: Picture; r: Row): Pattern;
 begin
@@ -108,10 +114,9 @@ begin
     end;
   case 1:
     switch r
-    case 0: return 130;
-    case 1: return 81;
-    case 2: return 17;
-    case 3: return 4;
+    case 0: return 2;
+    case 1, 2, 3, 4: return 17;
+    case 5: return 4;
     else return 0;
     end;
   else
@@ -124,9 +129,17 @@ begin
   end;
 end;
 
+function PictureRows(p: Picture): RowCount;
+begin
+  if p = 1 then
+    return ROWS;
+  end;
+  return 4;
+end;
+
 function ClassAt(r: RowPlace; c: ColumnPlace): PixelClass;
 begin
-  if r < 0 | r >= ROWS | c < 0 | c >= COLUMNS then
+  if r < 0 | r >= frame_rows | c < 0 | c >= COLUMNS then
     return 0;
   end;
   return classes[r][c];
@@ -155,27 +168,45 @@ begin
   end;
 end;
 
--- ROW STATE
+-- BANK ORDER
 
-function Writing(): boolean;
+function BankOf(w: Word; r: Row): Bank;
 begin
-  return writer_phase = W_ASK | writer_phase = W_WAIT;
+  return (w + SKEW * r) % BANKS;
 end;
+
+function InFrame(r: RowPlace): boolean;
+begin
+  return r >= 0 & r < frame_rows;
+end;
+
+-- A step at a word's first or last lane also reads the word across the boundary.
+function FarWord(c: Column): WriterWord;
+begin
+  if c % LANES = 0 & c / LANES > 0 then
+    return c / LANES - 1;
+  elsif c % LANES = LANES - 1 & c / LANES < WORDS - 1 then
+    return c / LANES + 1;
+  end;
+  return -1;
+end;
+
+-- ROW STATE
 
 function Complete(r: RowPlace): boolean;
 begin
-  return r < written | r >= ROWS;
+  return r < written | r >= frame_rows;
 end;
 
 -- A row is gone once the writer has started the row that replaces it.
 function Gone(r: RowPlace): boolean;
-var started: 0..ROWS;
+var started: RowCount;
 begin
   started := written;
-  if Writing() then
+  if writer_phase = W_ROW then
     started := written + 1;
   end;
-  return r >= 0 & r + BANKS < started;
+  return r >= 0 & r + SLOTS < started;
 end;
 
 -- The window of centre row r has lost a row.
@@ -193,10 +224,10 @@ end;
 function WriterStalled(): boolean;
 var victim: RowPlace;
 begin
-  if written < BANKS then
+  if written < SLOTS then
     return false;
   end;
-  victim := written - BANKS;
+  victim := written - SLOTS;
   for i: Context do
     if contexts[i].phase != IDLE & Near(contexts[i].row, victim) then
       return true;
@@ -248,9 +279,9 @@ begin
   return count;
 end;
 
-function WriterReady(): boolean;
+function Writing(): boolean;
 begin
-  return writer_phase = W_ASK & seed_count + SeedEntries(written) <= SEED_SLOTS;
+  return writer_now >= 0 | writer_next >= 0;
 end;
 
 function Asking(q: Requester): boolean;
@@ -262,155 +293,147 @@ begin
   end;
 end;
 
+-- The banks of a context's window: three rows of the centre word, and of the far word at a boundary.
 function Needs(q: Requester; b: Bank): boolean;
-var r: RowPlace;
+var r: RowPlace; far: WriterWord;
 begin
   if q < ENGINES then
-    for o: Offset do
-      r := contexts[q].row + o;
-      if r >= 0 & r < ROWS & r % BANKS = b then
-        return true;
+    alias x: contexts[q] do
+      far := FarWord(x.column);
+      for o: Offset do
+        r := x.row + o;
+        if InFrame(r) then
+          if BankOf(x.column / LANES, r) = b then
+            return true;
+          end;
+          if far >= 0 & BankOf(far, r) = b then
+            return true;
+          end;
+        end;
       end;
     end;
     return false;
   else
-    return dispatch.row % BANKS = b;
+    return BankOf(dispatch.word, dispatch.row) = b;
   end;
 end;
 
-function Boundary(c: Column): boolean;
+function ClaimBank(q: Requester): Bank;
 begin
-  return (c % LANES = 0 & c / LANES > 0) | (c % LANES = LANES - 1 & c / LANES < WORDS - 1);
+  return BankOf(contexts[q].column / LANES, contexts[q].row);
 end;
 
--- Deliver one bank's columns of a granted read, and do its claim as a read-modify-write. The bank is
--- held from the grant in the next round, in which the word is written back, so no read comes between.
-procedure ServeRead(b: Bank; q: Requester; o: Offset; r: Row; low: Column; high: Column; claim: boolean; centre: Column);
-var w: Word; l: Lane; value: boolean;
+function Claims(q: Requester): boolean;
 begin
-  for c: Column do
-    if c >= low & c <= high then
-      w := c / LANES;
-      l := c % LANES;
-      assert memory_row[b][w] = r "read finds another row in the bank";
-      value := memory_visited[b][w][l];
-      if q < ENGINES then
-        alias x: contexts[q] do
-          assert x.phase = READING & x.waiting[o] "data for a context that expects none";
+  return q < ENGINES & contexts[q].step = CLAIM;
+end;
+
+-- Deliver the columns of one word of a granted read, and do the claim as a read-modify-write. The claim's
+-- bank is held in the next round, in which the word is written back, so no read comes between.
+procedure ServeWord(q: Requester; o: Offset; r: Row; w: Word; claim: boolean);
+var s: Slot; c: Column; value: boolean;
+begin
+  s := r % SLOTS;
+  assert memory_row[s][w] = r "read finds another row in the slot";
+  for l: Lane do
+    c := w * LANES + l;
+    value := memory_visited[s][w][l];
+    if q < ENGINES then
+      alias x: contexts[q] do
+        assert x.phase = READING "data for a context that expects none";
+        if c - x.column >= -1 & c - x.column <= 1 then
           x.seen[o][c - x.column] := value;
         end;
-      else
-        assert dispatch_phase = D_WAIT "data for a dispatcher that expects none";
-        if value & dispatch.mask[l] then
-          cover "dispatcher drops a visited seed" true;
-          dispatch.mask[l] := false;
-        end;
       end;
+    else
+      assert dispatch_phase = D_ASK "data for a dispatcher that expects none";
+    end;
+    if q = DISPATCHER & value & dispatch.mask[l] then
+      cover "dispatcher drops a visited seed" true;
+      dispatch.mask[l] := false;
     end;
   end;
 
   if claim then
-    w := centre / LANES;
-    l := centre % LANES;
-    contexts[q].won := !memory_visited[b][w][l];
-    if memory_visited[b][w][l] then
-      cover "claim finds visited set" true;
-    else
-      assert !claimed[r][centre] "pixel claimed twice";
-      claimed[r][centre] := true;
-      memory_visited[b][w][l] := true;
+    alias x: contexts[q] do
+      c := x.column;
+      x.won := !memory_visited[s][w][c % LANES];
+      if x.won then
+        assert !claimed[r][c] "pixel claimed twice";
+        claimed[r][c] := true;
+        memory_visited[s][w][c % LANES] := true;
+      else
+        cover "claim finds visited set" true;
+      end;
     end;
-    held[b] := true;
-  end;
-
-  if q < ENGINES then
-    contexts[q].waiting[o] := false;
+    held[BankOf(w, r)] := true;
   end;
 end;
 
-procedure ServeWrite(b: Bank; r: Row);
-var mask: array [Lane] of boolean; any: boolean;
+-- The writer's word goes to its own bank. The row's seed entries are filed with its last word.
+procedure WriteWord(w: Word);
+var r: Row; s: Slot; mask: array [Lane] of boolean; any: boolean;
 begin
-  for w: Word do
-    if r < BANKS then
-      assert memory_row[b][w] = -1 "rows written out of order";
-    else
-      assert memory_row[b][w] = r - BANKS "rows written out of order";
-    end;
-    memory_row[b][w] := r;
-    for l: Lane do
-      memory_visited[b][w][l] := false;
-    end;
-
-    any := false;
-    for l: Lane do
-      mask[l] := SeedPixel(r, w * LANES + l);
-      any := any | mask[l];
-    end;
-    if any then
-      assert seed_count < SEED_SLOTS "seed queue overflow";
-      seeds[seed_count].row := r;
-      seeds[seed_count].word := w;
-      seeds[seed_count].mask := mask;
-      seed_count := seed_count + 1;
-    end;
+  r := written;
+  s := r % SLOTS;
+  if r < SLOTS then
+    assert memory_row[s][w] = -1 "rows written out of order";
+  else
+    assert memory_row[s][w] = r - SLOTS "rows written out of order";
+  end;
+  memory_row[s][w] := r;
+  for l: Lane do
+    memory_visited[s][w][l] := false;
   end;
 
-  written := written + 1;
-  if written = ROWS then
-    writer_phase := W_DONE;
-  else
-    writer_phase := W_START;
+  if w = WORDS - 1 then
+    for v: Word do
+      any := false;
+      for l: Lane do
+        mask[l] := SeedPixel(r, v * LANES + l);
+        any := any | mask[l];
+      end;
+      if any then
+        assert seed_count < SEED_SLOTS "seed queue overflow";
+        seeds[seed_count].row := r;
+        seeds[seed_count].word := v;
+        seeds[seed_count].mask := mask;
+        seed_count := seed_count + 1;
+      end;
+    end;
+    written := written + 1;
+    if written = frame_rows then
+      writer_phase := W_DONE;
+    else
+      writer_phase := W_START;
+    end;
   end;
 end;
 
--- A granted request is sent to its bank ports, which answer in the same round. A two-word step reads
--- the one column across the boundary in its first request and the centre word with the claim in its
--- second.
+-- A granted request is sent to its bank ports, which answer in the same round. A step at a word boundary
+-- reads the far word of each row in the access of its claim.
 procedure Issue(q: Requester);
-var r: RowPlace; low: Column; high: Column; any: boolean;
+var r: RowPlace; far: WriterWord; any: boolean;
 begin
   if q < ENGINES then
     alias x: contexts[q] do
-      low := x.column;
-      high := x.column;
-      switch x.half
-      case FIRST:
-        if x.column % LANES = 0 then
-          low := x.column - 1;
-        else
-          low := x.column + 1;
-        end;
-        high := low;
-      case SECOND:
-        if x.column % LANES > 0 then low := x.column - 1; end;
-        if x.column % LANES < LANES - 1 then high := x.column + 1; end;
-      else
-        if x.column > 0 then low := x.column - 1; end;
-        if x.column < COLUMNS - 1 then high := x.column + 1; end;
-      end;
+      far := FarWord(x.column);
       x.phase := READING;
       for o: Offset do
         r := x.row + o;
-        x.waiting[o] := r >= 0 & r < ROWS;
-      end;
-      for o: Offset do
-        r := x.row + o;
-        if r >= 0 & r < ROWS then
-          ServeRead(r % BANKS, q, o, r, low, high, o = 0 & x.step = CLAIM & x.half != FIRST, x.column);
+        if InFrame(r) then
+          ServeWord(q, o, r, x.column / LANES, o = 0 & x.step = CLAIM);
+          if far >= 0 then
+            ServeWord(q, o, r, far, false);
+          end;
         end;
       end;
-      if x.half = SECOND & x.step = CLAIM then
-        cover "claim in the second request of a two-word step" true;
-      end;
-      if x.half = FIRST then
-        x.phase := ASKING;
-        x.half := SECOND;
+      if far >= 0 & x.step = CLAIM then
+        cover "claim reads its far words in the same access" true;
       end;
     end;
   else
-    dispatch_phase := D_WAIT;
-    ServeRead(dispatch.row % BANKS, q, 0, dispatch.row, dispatch.word * LANES, dispatch.word * LANES + LANES - 1, false, 0);
+    ServeWord(q, 0, dispatch.row, dispatch.word, false);
     any := false;
     for n: Lane do
       any := any | dispatch.mask[n];
@@ -439,11 +462,6 @@ begin
   alias x: contexts[i] do
     x.phase := ASKING;
     x.step := kind;
-    if Boundary(c) then
-      x.half := FIRST;
-    else
-      x.half := ONLY;
-    end;
     x.row := r;
     x.column := c;
     if kind = CLAIM then
@@ -453,7 +471,7 @@ begin
       for p: Offset do
         place := r + o;
         column := c + p;
-        if place < 0 | place >= ROWS | column < 0 | column >= COLUMNS then
+        if !InFrame(place) | column < 0 | column >= COLUMNS then
           x.seen[o][p] := true;
         end;
       end;
@@ -505,37 +523,35 @@ begin
   return heading = UNDIRECTED | d = heading | d = (heading + 1) % 8 | d = (heading + 7) % 8;
 end;
 
+-- The claim's successor k lies in the word across the boundary, which the claim read in its own access.
+function Across(i: Context; k: 0..8): boolean;
+begin
+  alias x: contexts[i] do
+    return k < 8 & x.step = CLAIM & FarWord(x.column) >= 0
+         & (x.column + ColumnStep(k)) / LANES = FarWord(x.column);
+  end;
+end;
+
 -- A neighbour that touches the successor is left to the successor's claim, which reads its window too.
--- That holds only where the successor was seen in the claim's own access, so a two-word claim keeps
--- the neighbours of a successor in the word it read first.
-function Left(i: Context; k: 0..8; d: Direction): boolean;
-var apart: Direction; early: boolean;
+-- Where the successor lies across the word boundary, keep says whether the claim pushes such a
+-- neighbour all the same, as hsce_choose does. Both choices are explored.
+function Left(i: Context; k: 0..8; keep: boolean; d: Direction): boolean;
+var apart: Direction;
 begin
   if k = 8 then
     return false;
   elsif d = k then
     return true;
-  end;
-  alias x: contexts[i] do
-    early := x.step = CLAIM & Boundary(x.column)
-           & ((x.column % LANES = LANES - 1 & ColumnStep(k) = 1) | (x.column % LANES = 0 & ColumnStep(k) = -1));
-  end;
-  if early then
+  elsif keep & Across(i, k) then
     return false;
   end;
   apart := (d + 8 - k) % 8;
   return apart = 1 | apart = 7 | (k % 2 = 0 & (apart = 2 | apart = 6));
 end;
 
-function Settled(i: Context): boolean;
-begin
-  return contexts[i].phase = READING
-       & forall o: Offset do !contexts[i].waiting[o] end;
-end;
-
 function Done(): boolean;
 begin
-  return writer_phase = W_DONE & seed_count = 0 & dispatch_phase = D_IDLE
+  return writer_phase = W_DONE & !Writing() & seed_count = 0 & dispatch_phase = D_IDLE
        & branch_count = 0 & park_count = 0
        & (forall i: Context do contexts[i].phase = IDLE end)
        & (forall b: Bank do !held[b] end);
@@ -547,9 +563,14 @@ ruleset p: Picture do
   startstate "frame start"
   var grown: boolean; r: RowPlace; c: ColumnPlace;
   begin
+    frame_rows := PictureRows(p);
     for y: Row do
       for x: Column do
-        classes[y][x] := (RowPattern(p, y) >> (2 * x)) & 3;
+        if y < frame_rows then
+          classes[y][x] := (RowPattern(p, y) >> (2 * x)) & 3;
+        else
+          classes[y][x] := 0;
+        end;
       end;
     end;
     for y: Row do
@@ -568,7 +589,7 @@ ruleset p: Picture do
             for d: Direction do
               r := y + RowStep(d);
               c := x + ColumnStep(d);
-              if r >= 0 & r < ROWS & c >= 0 & c < COLUMNS then
+              if InFrame(r) & c >= 0 & c < COLUMNS then
                 if linked[r][c] & !linked[y][x] then
                   linked[y][x] := true;
                   grown := true;
@@ -580,13 +601,15 @@ ruleset p: Picture do
       end;
     end;
 
-    for b: Bank do
+    for s: Slot do
       for w: Word do
-        memory_row[b][w] := -1;
+        memory_row[s][w] := -1;
         for l: Lane do
-          memory_visited[b][w][l] := false;
+          memory_visited[s][w][l] := false;
         end;
       end;
+    end;
+    for b: Bank do
       held[b] := false;
     end;
     for i: Context do
@@ -594,6 +617,8 @@ ruleset p: Picture do
     end;
     writer_phase := W_START;
     written := 0;
+    writer_now := -1;
+    writer_next := -1;
     dispatch_phase := D_IDLE;
     undefine dispatch;
     undefine seeds;
@@ -608,40 +633,48 @@ end;
 
 -- WRITER
 
+-- The writer commits to a row when the guard and the seed ring allow it, and its first word reaches the
+-- macro two rounds later, so the grant knows each word's bank a round ahead.
 rule "writer starts a row"
-  writer_phase = W_START & !WriterStalled()
+  writer_phase = W_START & !Writing() & !WriterStalled() & seed_count + SeedEntries(written) <= SEED_SLOTS
 ==>
 begin
-  writer_phase := W_ASK;
+  writer_phase := W_ROW;
+  writer_next := 0;
 end;
 
 -- GRANT
 
 -- One grant round a cycle, all or nothing, in rotating priority order. The writer stands outside the
--- order and takes its bank first. Any asking requester may be on top, which covers every rotation
+-- order and takes its word's bank first. Any asking requester may be on top, which covers every rotation
 -- schedule, including a top that stays until it is served.
 ruleset top: Requester do
 rule "grant"
-  Asking(top) | (top = 0 & !(exists q: Requester do Asking(q) end) & (WriterReady() | exists b: Bank do held[b] end))
+  Asking(top) | (top = 0 & !(exists q: Requester do Asking(q) end) & (Writing() | exists b: Bank do held[b] end))
 ==>
-var taken: array [Bank] of boolean; q: Requester; clash: boolean;
+var taken: array [Bank] of boolean; kept: array [Bank] of boolean; q: Requester; clash: boolean;
+    writer_bank: Bank; next_bank: Bank; granted_row: RowPlace;
 begin
-  if writer_phase = W_START & WriterStalled() then
+  if writer_phase = W_START & !Writing() & WriterStalled() then
     cover "writer stalls" true;
   end;
   for b: Bank do
     taken[b] := held[b];
+    kept[b] := false;
     held[b] := false;
   end;
-  if WriterReady() then
-    -- A write-back in the writer's cycle is dropped. It belongs to the row being replaced.
-    if taken[written % BANKS] then
-      cover "write-back dropped for the writer" true;
-    end;
-    taken[written % BANKS] := true;
-    writer_phase := W_WAIT;
-    ServeWrite(written % BANKS, written);
+  granted_row := -2;
+
+  if writer_now >= 0 then
+    writer_bank := BankOf(writer_now, written);
+    assert !taken[writer_bank] "write-back meets the writer's word";
+    taken[writer_bank] := true;
+    WriteWord(writer_now);
   end;
+  if writer_next >= 0 then
+    next_bank := BankOf(writer_next, written);
+  end;
+
   for n: 0..REQUESTERS-1 do
     q := (top + n) % REQUESTERS;
     if Asking(q) then
@@ -651,11 +684,22 @@ begin
           clash := true;
         end;
       end;
+      if Claims(q) & !clash then
+        if writer_next >= 0 & ClaimBank(q) = next_bank then
+          cover "claim refused for the writer's next word" true;
+          clash := true;
+        elsif kept[ClaimBank(q)] then
+          cover "claim kept out of a refused top's window" true;
+          clash := true;
+        end;
+      end;
       if clash then
+        -- A refused top keeps claims that would write back in its window out of the rest of the pass.
         if n = 0 then
-          cover "requester on top waits for a held bank" true;
-        else
-          cover "grant refused" true;
+          cover "requester on top refused" true;
+          for b: Bank do
+            kept[b] := Needs(q, b);
+          end;
         end;
       else
         for b: Bank do
@@ -663,9 +707,22 @@ begin
             taken[b] := true;
           end;
         end;
+        if q < ENGINES then
+          if granted_row = contexts[q].row then
+            cover "two steps in one row granted in one round" true;
+          end;
+          granted_row := contexts[q].row;
+        end;
         Issue(q);
       end;
     end;
+  end;
+
+  writer_now := writer_next;
+  if writer_next >= 0 & writer_next < WORDS - 1 then
+    writer_next := writer_next + 1;
+  else
+    writer_next := -1;
   end;
 end;
 end;
@@ -743,7 +800,7 @@ ruleset i: Context do
   end;
 
   rule "claim lost"
-    Settled(i) & contexts[i].step = CLAIM & !contexts[i].won
+    contexts[i].phase = READING & contexts[i].step = CLAIM & !contexts[i].won
   ==>
   begin
     Release(i);
@@ -751,11 +808,12 @@ ruleset i: Context do
 
   -- Candidates are the straight neighbour and its diagonals, or every
   -- neighbour at a seed. The choice among open candidates is left free.
-  ruleset k: 0..8 do
+  ruleset k: 0..8; keep: boolean do
     rule "claim won"
-      Settled(i) & contexts[i].step = CLAIM & contexts[i].won
+      contexts[i].phase = READING & contexts[i].step = CLAIM & contexts[i].won
       & (k = 8 -> forall d: Direction do !(Candidate(i, d) & Open(i, d)) end)
       & (k < 8 -> Candidate(i, k) & Open(i, k))
+      & (keep -> Across(i, k))
     ==>
     var others: boolean;
     begin
@@ -764,9 +822,13 @@ ruleset i: Context do
         owned[x.row][x.column] := true;
         others := false;
         for d: Direction do
-          if Open(i, d) & !Left(i, k, d) then
+          if Open(i, d) & !Left(i, k, keep, d) then
             others := true;
           end;
+        end;
+        if Across(i, k) & !keep then
+          cover "claim leaves a neighbour to a successor across the boundary"
+            exists d: Direction do Open(i, d) & d != k & Left(i, k, false, d) end;
         end;
         if others then
           if branch_count + Rereading() >= BRANCH_SLOTS then
@@ -789,7 +851,7 @@ ruleset i: Context do
 
   ruleset k: 0..8 do
     rule "branch window re-read"
-      Settled(i) & contexts[i].step = REREAD
+      contexts[i].phase = READING & contexts[i].step = REREAD
       & (k = 8 -> forall d: Direction do !Open(i, d) end)
       & (k < 8 -> Open(i, k))
     ==>
@@ -802,7 +864,7 @@ ruleset i: Context do
         end;
         others := false;
         for d: Direction do
-          if Open(i, d) & !Left(i, k, d) then
+          if Open(i, d) & !Left(i, k, false, d) then
             others := true;
           end;
         end;
@@ -830,8 +892,8 @@ end;
 -- PROPERTIES
 
 invariant "visited bit matches the claims"
-  forall b: Bank do forall w: Word do forall l: Lane do
-    memory_row[b][w] >= 0 -> memory_visited[b][w][l] = claimed[memory_row[b][w]][w * LANES + l]
+  forall s: Slot do forall w: Word do forall l: Lane do
+    memory_row[s][w] >= 0 -> memory_visited[s][w][l] = claimed[memory_row[s][w]][w * LANES + l]
   end end end;
 
 invariant "ownership follows a claim"
@@ -842,4 +904,3 @@ invariant "every claimed pixel is owned at frame end"
 
 invariant "linked set is complete at frame end"
   Done() & !truncated -> forall r: Row do forall c: Column do owned[r][c] = linked[r][c] end end;
-
