@@ -1,40 +1,46 @@
 const
   ENGINES: 2;
-  BANKS: 4;
+  BANKS: 6;
+  SKEW: 2;                 -- bank = (word + SKEW row) mod BANKS
+  SLOTS: 6;                -- row slots, row mod SLOTS
   WORDS: 2;
   LANES: 4;
-  WATCHED_BANK: 1;
-  WATCHED_WORD: 0;
-  STEPS: 12;
+  WATCHED_SLOT: 1;
+  WATCHED_WORD: 1;
+  STEPS: 10;
   MAX_WAIT: 2;             -- cycles a request may be refused in a row, apart from the writer's
   TOP_WAIT: 1;             -- the same for the requester on top
   EARLY_ROWS: 1;           -- rows of the next frame written while the linking frame is traced
-  TAGGED_WRITE_BACK: true; -- a claim writes back only when its bank held the linking frame's row at the read
+  TAGGED_WRITE_BACK: true; -- a claim writes back only when its slot showed the linking frame at the read
 
 type
   Bank: 0..BANKS-1;
+  Slot: 0..SLOTS-1;
   Word: 0..WORDS-1;
   Lane: 0..LANES-1;
   Engine: 0..ENGINES-1;
   StepNumber: 1..STEPS;
-  Choice: 0..STEPS+1;        -- 0 stay idle, 1 end, else 1 + step number
+  Follow: 0..STEPS;          -- 0 end, else the next step
   Bits: array [Lane] of boolean;
+  BankMask: 0..63;           -- 2^BANKS - 1
+  Far: enum {NO_FAR, EAST, WEST};
 
-  Half: enum {NONE, FIRST, SECOND};
-  Phase: enum {IDLE, WAIT, ACTIVE};
+  Phase: enum {IDLE, TAKEN, WAIT, ACTIVE};
   Context: record
     phase: Phase;
     step: StepNumber;
-    request: Half;           -- request register
-    access: Half;            -- access stage
-    data: Half;              -- data stage
+    request: boolean;        -- request register
+    access: boolean;         -- access stage
+    data: boolean;           -- data stage
     ready: boolean;          -- choose stage
-    lost: boolean;           -- a bank showed the next frame's tag at a read
-    claim_turned: boolean;   -- the claim's own bank did
+    decided: boolean;        -- the choose stage has picked what follows
+    follow: Follow;
+    lost: boolean;           -- a slot of the window showed the next frame's tag at the read
+    claim_turned: boolean;   -- the centre row's slot did
     waited: 0..MAX_WAIT;
   end;
 
-  Slot: record
+  WriterStage: record
     valid: boolean;
     word: Word;
   end;
@@ -45,17 +51,17 @@ var
   top: Engine;
   top_waited: 0..TOP_WAIT;
 
-  -- writer: pop, then wr_valid, writer_valid (held from the grant) and the macro write
+  -- writer: pop, then three registers, the last of which is the macro write
   writer_phase: WriterPhase;
-  writer_bank: Bank;
+  writer_slot: Slot;
   writer_next: Word;
-  slots: array [1..3] of Slot;
+  stages: array [1..3] of WriterStage;
   frame_done: boolean;       -- every row of the linking frame is written, and the next frame's follow
 
-  -- banks
-  protect: boolean;          -- registered guard of running windows over the writer's bank
-  turned: array [Bank] of boolean;      -- tag shows the next frame
-  turned_fresh: boolean;     -- the writer's bank turned in the last cycle, which the linkers see next
+  -- row slots
+  protect: boolean;          -- registered guard of running windows over the writer's slot
+  turned: array [Slot] of boolean;      -- tag shows the next frame
+  turned_fresh: boolean;     -- the writer's slot turned in the last cycle, which the linkers see next
 
   -- watched word
   memory: Bits;              -- visited bits in the macro
@@ -65,85 +71,147 @@ var
   pending_value: Bits;
 
 -- STEP TABLE
--- Steps whose window leaves the watched word alone differ only in their shape, and steps that claim
--- another word than the watched one only in the order of their reads, so one step stands for each class.
---  1..2    centre 3: one word, two words
---  3..4    centre 0, and 5..6 centre 2: word 0 lane 1, word 1 lane 0 (the watched word read first)
---  7       centre 1, word 1 lane 0
---  8..12   centre 1, word 0: lane 1, lane 1 with a run, lane 2, lane 2 with a run, lane 3
+-- The watched word is word 1 of slot 1. A step is given by its centre slot, word and lane, and whether it
+-- claims a run. Steps that leave the watched word alone matter only by their banks and slots, so one
+-- step stands for each kind.
+--  1..4    claim lane 1 or 2 of the watched word, each with and without a run
+--  5       claim lane 0 of the watched word, with the far words of slots 0 to 2
+--  6       claim lane 3 of word 0 in slot 1, with the watched word as far word
+--  7..8    centre slots 0 and 2, the watched word in the lower and upper row
+--  9       centre slot 1, word 0, in the same rows as the watched word's claims and in the other banks
+--  10      centre slot 4, word 1, in the banks of the watched word's claims and in other rows
 
-function Centre(n: StepNumber): Bank;
+function CentreSlot(n: StepNumber): Slot;
 begin
-  if n <= 2 then return 3;
-  elsif n <= 4 then return 0;
-  elsif n <= 6 then return 2;
+  switch n
+  case 7: return 0;
+  case 8: return 2;
+  case 10: return 4;
   else return 1;
   end;
 end;
 
 function CentreWord(n: StepNumber): Word;
 begin
-  if n = 4 | n = 6 | n = 7 then
-    return 1;
+  switch n
+  case 6, 9: return 0;
+  else return 1;
   end;
-  return 0;
 end;
 
 function CentreLane(n: StepNumber): Lane;
 begin
   switch n
-  case 1, 3, 5, 8, 9: return 1;
-  case 4, 6, 7: return 0;
-  case 10, 11: return 2;
-  else return 3;
+  case 3, 4: return 2;
+  case 5: return 0;
+  case 6: return 3;
+  else return 1;
   end;
 end;
 
 function Run(n: StepNumber): boolean;
 begin
-  return n = 9 | n = 11;
+  return n = 2 | n = 4;
 end;
 
-function Two(n: StepNumber): boolean;
+function FarSide(n: StepNumber): Far;
 begin
-  return (CentreLane(n) = 0 & CentreWord(n) > 0) | (CentreLane(n) = LANES - 1 & CentreWord(n) < WORDS - 1);
+  if CentreLane(n) = 0 & CentreWord(n) > 0 then
+    return WEST;
+  elsif CentreLane(n) = LANES - 1 & CentreWord(n) < WORDS - 1 then
+    return EAST;
+  end;
+  return NO_FAR;
 end;
 
--- The first request of a two-word step reads the word across the boundary, the second the centre word.
-function ReadWord(n: StepNumber; h: Half): Word;
+function BankOf(w: Word; s: Slot): Bank;
 begin
-  if Two(n) & h = FIRST then
-    if CentreLane(n) = 0 then
-      return CentreWord(n) - 1;
-    end;
+  return (w + SKEW * s) % BANKS;
+end;
+
+function SlotAt(n: StepNumber; row: -1..1): Slot;
+begin
+  return (CentreSlot(n) + SLOTS + row) % SLOTS;
+end;
+
+function FarWord(n: StepNumber): Word;
+begin
+  if FarSide(n) = EAST then
     return CentreWord(n) + 1;
   end;
-  return CentreWord(n);
+  return CentreWord(n) - 1;
 end;
 
-function ClaimsIn(n: StepNumber; h: Half): boolean;
+-- The base is the upper row's bank. The centre and lower rows follow at SKEW and 2 SKEW, and the far
+-- words one bank on or back. The window's banks are kept as a mask, bank b in bit b.
+function Has(mask: BankMask; b: Bank): boolean;
 begin
-  return !Two(n) | h = SECOND;
+  return ((mask >> b) & 1) = 1;
 end;
 
-function InWindow(centre: Bank; b: Bank): boolean;
+function Meet(a: BankMask; b: BankMask): boolean;
 begin
-  return b = centre | b = (centre + 1) % BANKS | b = (centre + BANKS - 1) % BANKS;
+  return ((a >> 0) & b) != 0;
 end;
 
-function ReadsWatched(n: StepNumber; h: Half): boolean;
+function Joined(a: BankMask; b: BankMask): BankMask;
 begin
-  return InWindow(Centre(n), WATCHED_BANK) & ReadWord(n, h) = WATCHED_WORD;
+  return (a >> 0) | b;
 end;
 
-function ClaimsWatched(n: StepNumber; h: Half): boolean;
+function Bit(b: Bank): BankMask;
 begin
-  return ClaimsIn(n, h) & Centre(n) = WATCHED_BANK & ReadWord(n, h) = WATCHED_WORD;
+  return 1 << b;
 end;
 
-function LastHalf(n: StepNumber; h: Half): boolean;
+function WindowMask(n: StepNumber): BankMask;
+var mask: BankMask; b: Bank;
 begin
-  return !Two(n) | h = SECOND;
+  mask := 0;
+  for row: -1..1 do
+    b := BankOf(CentreWord(n), SlotAt(n, row));
+    if !Has(mask, b) then
+      mask := mask + (1 << b);
+    end;
+    if FarSide(n) != NO_FAR then
+      b := BankOf(FarWord(n), SlotAt(n, row));
+      if !Has(mask, b) then
+        mask := mask + (1 << b);
+      end;
+    end;
+  end;
+  return mask;
+end;
+
+function InWindow(n: StepNumber; b: Bank): boolean;
+begin
+  return Has(WindowMask(n), b);
+end;
+
+function SlotMask(n: StepNumber): BankMask;
+begin
+  return Joined(Joined(Bit(SlotAt(n, -1)), Bit(CentreSlot(n))), Bit(SlotAt(n, 1)));
+end;
+
+function SlotInWindow(n: StepNumber; s: Slot): boolean;
+begin
+  return s = SlotAt(n, -1) | s = CentreSlot(n) | s = SlotAt(n, 1);
+end;
+
+function CentreBank(n: StepNumber): Bank;
+begin
+  return BankOf(CentreWord(n), CentreSlot(n));
+end;
+
+function ReadsWatched(n: StepNumber): boolean;
+begin
+  return SlotInWindow(n, WATCHED_SLOT)
+       & (CentreWord(n) = WATCHED_WORD | (FarSide(n) != NO_FAR & FarWord(n) = WATCHED_WORD));
+end;
+
+function ClaimsWatched(n: StepNumber): boolean;
+begin
+  return CentreSlot(n) = WATCHED_SLOT & CentreWord(n) = WATCHED_WORD;
 end;
 
 -- The centre and, on a run, the open pixels after it up to the word's last inner lane.
@@ -174,77 +242,68 @@ end;
 
 -- ROWS SEEN BY THE LINKERS
 
--- The floor passes one row before the writer starts its bank, and the bank opens again with the new row.
-function Closed(b: Bank): boolean;
+-- The floor passes one row before the writer starts its slot, and the slot opens again with the new row.
+function Closed(s: Slot): boolean;
 begin
-  return !frame_done & writer_phase != W_IDLE & writer_bank = b;
+  return !frame_done & writer_phase != W_IDLE & writer_slot = s;
 end;
 
 function Replacing(): boolean;
 begin
-  return (writer_phase = W_ROW | writer_phase = W_DRAIN) & writer_bank = WATCHED_BANK;
+  return (writer_phase = W_ROW | writer_phase = W_DRAIN) & writer_slot = WATCHED_SLOT;
 end;
 
--- A window takes in a row only above the floor, and only while its bank shows the linking frame.
-function Present(b: Bank): boolean;
+-- The tag that a bank port samples for word w of slot s. The edge map keeps one tag a row slot.
+function TagTurned(s: Slot; w: Word): boolean;
 begin
-  if turned_fresh & writer_bank = b then
+  return turned[s];
+end;
+
+-- A window takes in a row only above the floor, and only while its slot shows the linking frame.
+function Present(s: Slot): boolean;
+begin
+  if turned_fresh & writer_slot = s then
     return true;
   end;
-  return !Closed(b) & !turned[b];
+  return !Closed(s) & !turned[s];
 end;
 
 -- Once the frame is written, a step down takes in the row below without a check.
-function BelowOk(b: Bank): boolean;
+function BelowOk(s: Slot): boolean;
 begin
-  return frame_done | Present(b);
+  return frame_done | Present(s);
 end;
 
 function TaskFits(n: StepNumber): boolean;
-var c: Bank;
 begin
-  c := Centre(n);
-  return Present((c + BANKS - 1) % BANKS) & Present(c) & Present((c + 1) % BANKS);
+  return Present(SlotAt(n, -1)) & Present(CentreSlot(n)) & Present(SlotAt(n, 1));
 end;
 
 function Continues(e: Engine; n: StepNumber): boolean;
-var c: Bank; d: Bank;
+var c: Slot; d: Slot;
 begin
-  c := Centre(contexts[e].step);
-  d := Centre(n);
+  c := CentreSlot(contexts[e].step);
+  d := CentreSlot(n);
   if d = c then
     return true;
-  elsif d = (c + BANKS - 1) % BANKS then
-    return Present((c + BANKS - 2) % BANKS);
-  elsif d = (c + 1) % BANKS then
-    return BelowOk((c + 2) % BANKS);
+  elsif d = (c + SLOTS - 1) % SLOTS then
+    return Present((c + SLOTS - 2) % SLOTS);
+  elsif d = (c + 1) % SLOTS then
+    return BelowOk((c + 2) % SLOTS);
   end;
   return false;
 end;
 
--- An idle context takes a task, a context in its choose stage ends or steps on.
-function Allowed(e: Engine; choice: Choice): boolean;
+-- The writer's rules fire before any context decides in a cycle, so that the decisions see the rows as
+-- the clock edge does.
+function Undecided(): boolean;
 begin
-  alias x: contexts[e] do
-    switch x.phase
-    case IDLE:
-      return choice = 0 | (choice >= 2 & TaskFits(choice - 1));
-    case WAIT:
-      return choice = 0;
-    else
-      if !x.ready then
-        return choice = 0;
-      elsif x.lost then
-        return choice = 1;
-      end;
-      return choice = 1 | (choice >= 2 & Continues(e, choice - 1));
-    end;
-  end;
+  return forall e: Engine do contexts[e].phase != TAKEN & !(contexts[e].phase = ACTIVE & contexts[e].decided) end;
 end;
 
-function NewTask(e: Engine; choice: Choice): boolean;
+function Choosing(e: Engine): boolean;
 begin
-  return contexts[e].phase = IDLE & choice >= 2;
+  return contexts[e].phase = ACTIVE & contexts[e].ready & !contexts[e].decided;
 end;
 
 function Pops(): boolean;
@@ -259,18 +318,21 @@ begin
   end;
 end;
 
--- The writer holds its bank in the cycle before each word it writes.
+function StageBank(k: 1..3): Bank;
+begin
+  return BankOf(stages[k].word, writer_slot);
+end;
+
+-- The writer refuses a request whose access meets its next macro write, and a claim whose write-back
+-- meets the one after.
 function WriterHolds(n: StepNumber): boolean;
 begin
-  return slots[2].valid & InWindow(Centre(n), writer_bank);
+  return (stages[2].valid & InWindow(n, StageBank(2))) | (stages[1].valid & StageBank(1) = CentreBank(n));
 end;
 
 function Asking(e: Engine): boolean;
 begin
-  if contexts[e].phase = ACTIVE then
-    return contexts[e].request != NONE;
-  end;
-  return false;
+  return contexts[e].phase = ACTIVE & contexts[e].request;
 end;
 
 procedure Enter(e: Engine; n: StepNumber);
@@ -278,6 +340,8 @@ begin
   alias x: contexts[e] do
     x.step := n;
     x.ready := false;
+    x.decided := false;
+    undefine x.follow;
     x.lost := false;
     undefine x.claim_turned;
   end;
@@ -294,15 +358,15 @@ begin
   top := 0;
   top_waited := 0;
   writer_phase := W_IDLE;
-  undefine writer_bank;
+  undefine writer_slot;
   undefine writer_next;
-  for s: 1..3 do
-    undefine slots[s];
-    slots[s].valid := false;
+  for k: 1..3 do
+    undefine stages[k];
+    stages[k].valid := false;
   end;
   frame_done := false;
-  for b: Bank do
-    turned[b] := false;
+  for s: Slot do
+    turned[s] := false;
   end;
   protect := false;
   turned_fresh := false;
@@ -317,65 +381,99 @@ end;
 
 -- CLOCK
 
--- One rule firing is one clock cycle. The choices are what each context does in its choose stage or
--- when idle, with one new task a cycle, and whether the writer pops a word.
-ruleset c0: Choice; c1: Choice; pop: boolean do
+-- What a context does in its choose stage, or when idle, is picked by the rules below before the
+-- clock edge, in the state that the edge sees. An idle context may take one new task a cycle.
+ruleset e: Engine; n: StepNumber do
+  rule "context takes a task"
+    contexts[e].phase = IDLE & !(exists k: Engine do contexts[k].phase = TAKEN end) & TaskFits(n)
+  ==>
+  begin
+    Enter(e, n);
+    contexts[e].phase := TAKEN;
+  end;
+
+  rule "context steps on"
+    Choosing(e) & !contexts[e].lost & Continues(e, n)
+  ==>
+  begin
+    contexts[e].decided := true;
+    contexts[e].follow := n;
+  end;
+end;
+
+ruleset e: Engine do
+  rule "context ends"
+    Choosing(e)
+  ==>
+  begin
+    contexts[e].decided := true;
+    contexts[e].follow := 0;
+  end;
+end;
+
+-- One rule firing is one clock cycle, once every context in its choose stage has decided. The choice is
+-- whether the writer pops a word.
+ruleset pop: boolean do
 rule "clock"
-  Allowed(0, c0) & Allowed(1, c1) & !(NewTask(0, c0) & NewTask(1, c1)) & (!pop | Pops())
+  !(exists e: Engine do Choosing(e) end) & (!pop | Pops())
 ==>
 var
-  uses: array [Bank] of 0..4;
-  blocked: array [Bank] of boolean;
-  taken: array [Bank] of boolean;
+  used: BankMask;
+  blocked: BankMask;
+  taken: BankMask;
+  kept: BankMask;
   granted: array [Engine] of boolean;
-  guard: array [Bank] of boolean;
+  excused: array [Engine] of boolean;  -- refused in one of the writer's cycles
+  top_writer: boolean;                 -- the top is refused for the writer
+  guard: BankMask;                     -- slots, slot s in bit s
   writing: boolean;
   turning: boolean;
   fits: boolean;
   open: Bits;
   bits: Bits;
   q: Engine;
-  choice: Choice;
-  c: Bank;
+  n: StepNumber;
+  windows: array [Engine] of BankMask;
 begin
-  writing := slots[3].valid;
+  writing := stages[3].valid;
+  for e: Engine do
+    if contexts[e].phase = IDLE then
+      windows[e] := 0;
+    else
+      windows[e] := WindowMask(contexts[e].step);
+    end;
+  end;
 
   -- BANK PORT OPERATIONS
-  -- The writer's macro write takes the place of a write-back in the same cycle, which is dropped.
-  for b: Bank do
-    uses[b] := 0;
+  used := 0;
+  if writing then
+    used := Bit(StageBank(3));
   end;
   for e: Engine do
     alias x: contexts[e] do
-      if x.phase = ACTIVE & x.access != NONE then
-        for b: Bank do
-          if InWindow(Centre(x.step), b) then
-            uses[b] := uses[b] + 1;
-          end;
-        end;
-      end;
-      if x.phase = ACTIVE & x.data != NONE then
-        if ClaimsIn(x.step, x.data) & !(TAGGED_WRITE_BACK & x.claim_turned)
-           & !(writing & writer_bank = Centre(x.step)) then
-          uses[Centre(x.step)] := uses[Centre(x.step)] + 1;
-        end;
+      if x.phase = ACTIVE & x.data & !(TAGGED_WRITE_BACK & x.claim_turned) then
+        assert !Has(used, CentreBank(x.step)) "write-back meets the writer's word";
       end;
     end;
   end;
-  if writing then
-    uses[writer_bank] := uses[writer_bank] + 1;
-  end;
-  for b: Bank do
-    assert uses[b] <= 1 "two operations at one bank port in a cycle";
+  for e: Engine do
+    alias x: contexts[e] do
+      if x.phase = ACTIVE & x.access then
+        assert !Meet(used, windows[e]) "two operations at one bank port in a cycle";
+        used := Joined(used, windows[e]);
+      end;
+      if x.phase = ACTIVE & x.data & !(TAGGED_WRITE_BACK & x.claim_turned) then
+        assert !Has(used, CentreBank(x.step)) "two operations at one bank port in a cycle";
+        used := Joined(used, Bit(CentreBank(x.step)));
+      end;
+    end;
   end;
 
   -- DATA STAGE WRITE-BACK
   for e: Engine do
     alias x: contexts[e] do
-      if x.phase = ACTIVE & x.data != NONE & ClaimsWatched(x.step, x.data) then
-        if writing & writer_bank = WATCHED_BANK then
-          cover "write-back dropped for the writer" true;
-        elsif TAGGED_WRITE_BACK & x.claim_turned then
+      if x.phase = ACTIVE & x.data & ClaimsWatched(x.step) then
+        if TAGGED_WRITE_BACK & x.claim_turned then
           cover "write-back of a lost claim held back" true;
         else
           assert !next_frame "visited bit carried into a replaced row";
@@ -390,18 +488,20 @@ begin
   -- ACCESS STAGE
   for e: Engine do
     alias x: contexts[e] do
-      if x.phase = ACTIVE & x.access != NONE then
-        for b: Bank do
-          if InWindow(Centre(x.step), b) & turned[b] then
+      if x.phase = ACTIVE & x.access then
+        for row: -1..1 do
+          if TagTurned(SlotAt(x.step, row), CentreWord(x.step))
+             | (FarSide(x.step) != NO_FAR & TagTurned(SlotAt(x.step, row), FarWord(x.step))) then
             x.lost := true;
           end;
         end;
-        if ClaimsIn(x.step, x.access) then
-          x.claim_turned := turned[Centre(x.step)];
-        end;
-        if ReadsWatched(x.step, x.access) then
-          if turned[WATCHED_BANK] then
-            cover "read of a turned bank is lost" true;
+        x.claim_turned := TagTurned(CentreSlot(x.step), CentreWord(x.step));
+        if ReadsWatched(x.step) then
+          if TagTurned(WATCHED_SLOT, WATCHED_WORD) then
+            cover "read of a started slot is lost" true;
+            if !next_frame then
+              cover "read of a started slot is lost while its word is old" true;
+            end;
           else
             assert !next_frame "untagged read of the next frame's row";
             assert memory = claimed "read returns stale data";
@@ -409,7 +509,7 @@ begin
         end;
 
         -- read-modify-write of the watched word
-        if ClaimsWatched(x.step, x.access) then
+        if ClaimsWatched(x.step) then
           for l: Lane do
             open[l] := !next_frame & !memory[l];
           end;
@@ -417,7 +517,7 @@ begin
           if !open[CentreLane(x.step)] then
             cover "claim finds visited set" true;
           end;
-          if !turned[WATCHED_BANK] then
+          if !TagTurned(WATCHED_SLOT, WATCHED_WORD) then
             for l: Lane do
               if bits[l] & open[l] then
                 assert !claimed[l] "pixel claimed twice";
@@ -440,7 +540,7 @@ begin
   -- WRITER'S MACRO WRITE
   turning := false;
   if writing then
-    if writer_bank = WATCHED_BANK & slots[3].word = WATCHED_WORD then
+    if writer_slot = WATCHED_SLOT & stages[3].word = WATCHED_WORD then
       for l: Lane do
         memory[l] := false;
         claimed[l] := false;
@@ -454,69 +554,76 @@ begin
     if !frame_done then
       for e: Engine do
         if contexts[e].phase != IDLE then
-          assert !InWindow(Centre(contexts[e].step), writer_bank) "writer replaces a row that a window holds";
+          assert !SlotInWindow(contexts[e].step, writer_slot) "writer replaces a row that a window holds";
         end;
       end;
     end;
-    if frame_done & slots[3].word = 0 then
+    if frame_done & stages[3].word = 0 then
       turning := true;
     end;
   end;
 
   -- CENTRAL GRANT
-  for b: Bank do
-    blocked[b] := slots[2].valid & writer_bank = b;
-    taken[b] := false;
+  blocked := 0;
+  if stages[2].valid then
+    blocked := Bit(StageBank(2));
   end;
+  taken := 0;
+  kept := 0;
+  top_writer := false;
   for e: Engine do
     alias x: contexts[e] do
-      if x.phase = ACTIVE & x.access != NONE & ClaimsIn(x.step, x.access) then
-        blocked[Centre(x.step)] := true;
+      if x.phase = ACTIVE & x.access then
+        blocked := Joined(blocked, Bit(CentreBank(x.step)));
       end;
     end;
   end;
-  for n: 0..ENGINES-1 do
-    q := (top + n) % ENGINES;
+  for k: 0..ENGINES-1 do
+    q := (top + k) % ENGINES;
     granted[q] := false;
+    excused[q] := false;
     if Asking(q) then
-      c := Centre(contexts[q].step);
-      fits := true;
-      for b: Bank do
-        if InWindow(c, b) & (blocked[b] | taken[b]) then
-          fits := false;
+      n := contexts[q].step;
+      excused[q] := WriterHolds(n);
+      fits := !Meet(windows[q], Joined(blocked, taken));
+      if fits & stages[1].valid & StageBank(1) = CentreBank(n) then
+        cover "claim refused for the writer's word in its write-back" true;
+        fits := false;
+      end;
+      if fits & Has(kept, CentreBank(n)) then
+        cover "claim kept out of a refused top's window" true;
+        if top_writer then
+          cover "claim kept out while the writer holds the top" true;
+          excused[q] := true;
         end;
+        fits := false;
       end;
       if fits then
         granted[q] := true;
-        for b: Bank do
-          if InWindow(c, b) then
-            taken[b] := true;
-          end;
+        taken := Joined(taken, windows[q]);
+        if k > 0 & granted[top] & CentreSlot(n) = CentreSlot(contexts[top].step) then
+          cover "two steps in the same rows granted in one cycle" true;
         end;
-      elsif n = 0 then
+      elsif k = 0 then
         cover "requester on top refused" true;
+        top_writer := excused[q];
+        kept := windows[q];
       end;
     end;
   end;
   if !Asking(top) | granted[top] then
     top := (top + 1) % ENGINES;
     top_waited := 0;
-  elsif !WriterHolds(contexts[top].step) then
+  elsif !excused[top] then
     assert top_waited < TOP_WAIT "requester on top refused twice in a row";
     top_waited := top_waited + 1;
   end;
 
-  -- GUARDS FOR THE NEXT CYCLE
-  for b: Bank do
-    guard[b] := false;
-  end;
+  -- GUARD FOR THE NEXT CYCLE
+  guard := 0;
   for e: Engine do
     if contexts[e].phase != IDLE then
-      for b: Bank do
-        if InWindow(Centre(contexts[e].step), b) then
-          guard[b] := true;
-        end;
-      end;
+      guard := Joined(guard, SlotMask(contexts[e].step));
     end;
   end;
   if writer_phase = W_START & protect then
@@ -526,50 +633,38 @@ begin
   -- ADVANCE
   for e: Engine do
     alias x: contexts[e] do
-      if e = 0 then
-        choice := c0;
-      else
-        choice := c1;
-      end;
       switch x.phase
       case IDLE:
-        if choice >= 2 then
-          Enter(e, choice - 1);
-          x.phase := WAIT;
-        end;
+      case TAKEN:
+        x.phase := WAIT;
       case WAIT:
         x.phase := ACTIVE;
-        x.request := FIRST;
-        x.access := NONE;
-        x.data := NONE;
+        x.request := true;
+        x.access := false;
+        x.data := false;
         x.waited := 0;
       else
         if x.ready then
-          if choice = 1 then
+          if x.follow = 0 then
             undefine contexts[e];
             x.phase := IDLE;
           else
-            Enter(e, choice - 1);
-            x.request := FIRST;
+            Enter(e, x.follow);
+            x.request := true;
             x.waited := 0;
           end;
         else
-          if x.data != NONE & LastHalf(x.step, x.data) then
+          if x.data then
             x.ready := true;
           end;
           x.data := x.access;
-          x.access := NONE;
-          if x.request != NONE then
+          x.access := false;
+          if x.request then
             if granted[e] then
-              x.access := x.request;
-              if Two(x.step) & x.request = FIRST then
-                x.request := SECOND;
-                x.waited := 0;
-              else
-                x.request := NONE;
-                undefine x.waited;
-              end;
-            elsif WriterHolds(x.step) then
+              x.access := true;
+              x.request := false;
+              undefine x.waited;
+            elsif excused[e] then
               cover "request waits for the writer" true;
             else
               assert x.waited < MAX_WAIT "request starved at the grant";
@@ -581,13 +676,13 @@ begin
     end;
   end;
 
-  slots[3] := slots[2];
-  slots[2] := slots[1];
-  undefine slots[1];
-  slots[1].valid := false;
+  stages[3] := stages[2];
+  stages[2] := stages[1];
+  undefine stages[1];
+  stages[1].valid := false;
   if pop then
-    slots[1].valid := true;
-    slots[1].word := writer_next;
+    stages[1].valid := true;
+    stages[1].word := writer_next;
     if writer_next = WORDS - 1 then
       writer_phase := W_DRAIN;
       undefine writer_next;
@@ -595,71 +690,71 @@ begin
       writer_phase := W_ROW;
       writer_next := writer_next + 1;
     end;
-  elsif writer_phase = W_DRAIN & !slots[2].valid & !slots[3].valid then
+  elsif writer_phase = W_DRAIN & !stages[2].valid & !stages[3].valid then
     writer_phase := W_IDLE;
-    undefine writer_bank;
+    undefine writer_slot;
   end;
-  for s: 1..3 do
-    if !slots[s].valid then
-      undefine slots[s];
-      slots[s].valid := false;
+  for k: 1..3 do
+    if !stages[k].valid then
+      undefine stages[k];
+      stages[k].valid := false;
     end;
   end;
 
   if writer_phase = W_IDLE then
     protect := false;
   else
-    protect := guard[writer_bank];
+    protect := Has(guard, writer_slot);
   end;
   turned_fresh := turning;
   if turning then
-    turned[writer_bank] := true;
+    turned[writer_slot] := true;
   end;
 end;
 end;
 
 -- WRITER'S ROWS
 
--- The next frame's first rows go to consecutive banks.
-function Early(b: Bank): boolean;
-var count: 0..BANKS;
+-- The next frame's first rows go to consecutive slots.
+function Early(s: Slot): boolean;
+var count: 0..SLOTS;
 begin
   count := 0;
-  for k: Bank do
+  for k: Slot do
     if turned[k] then
       count := count + 1;
     end;
   end;
-  return count = 0 | (count < EARLY_ROWS & turned[(b + BANKS - 1) % BANKS]);
+  return count = 0 | (count < EARLY_ROWS & turned[(s + SLOTS - 1) % SLOTS]);
 end;
 
 -- The floor passes the row that the writer replaces next, a row before it starts. Once the linking frame
 -- is written the next frame's first rows follow without a floor, since they hold no edges and the
--- linkers keep their banks until the tags turn.
-ruleset b: Bank do
-  rule "floor passes a bank's row"
-    !frame_done & writer_phase = W_IDLE
+-- linkers keep their slots until the tags turn.
+ruleset s: Slot do
+  rule "floor passes a slot's row"
+    !frame_done & writer_phase = W_IDLE & Undecided()
   ==>
   begin
     writer_phase := W_START;
-    writer_bank := b;
+    writer_slot := s;
     writer_next := 0;
     protect := true;
   end;
 
   rule "writer takes a first row of the next frame"
-    frame_done & writer_phase = W_IDLE & !turned[b] & Early(b)
+    frame_done & writer_phase = W_IDLE & !turned[s] & Early(s) & Undecided()
   ==>
   begin
     writer_phase := W_START;
-    writer_bank := b;
+    writer_slot := s;
     writer_next := 0;
     protect := true;
   end;
 end;
 
 rule "frame written"
-  !frame_done & writer_phase = W_IDLE
+  !frame_done & writer_phase = W_IDLE & Undecided()
 ==>
 begin
   frame_done := true;
@@ -668,4 +763,4 @@ end;
 -- PROPERTIES
 
 invariant "visited bit matches the claims"
-  (!next_frame & !Replacing() & !turned[WATCHED_BANK] & !pending) -> memory = claimed;
+  (!next_frame & !Replacing() & !turned[WATCHED_SLOT] & !pending) -> memory = claimed;
