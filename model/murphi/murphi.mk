@@ -1,12 +1,12 @@
 # CLAIM PROTOCOL MODELS
 RUMUR ?= rumur
 MURPHI_CC ?= gcc
-MURPHI_THREADS ?= 4
+MURPHI_THREADS ?= 3
 MURPHI_TIMEOUT ?= 300
 MURPHI_OUT = $(BUILD)/murphi
-MURPHI_MODELS = claim_message claim_pipeline
-MURPHI_CASES = claim_partial_grant claim_early_neighbour claim_write_back_slot claim_writer_guard \
-  claim_lost_write_back claim_top_starved
+MURPHI_MODELS = claim_message claim_pipeline seed_guard
+MURPHI_CASES = claim_partial_grant claim_write_back_slot claim_writer_guard claim_lost_write_back \
+  claim_writer_write_back claim_slot_tag claim_top_claims seed_guard_lag
 
 # The per-model targets stay off .PHONY, which would stop the pattern rules below from applying.
 .PHONY: model model-cases
