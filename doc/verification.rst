@@ -317,6 +317,8 @@ Known weaknesses
   is stricter here than the interface note's guarantee. No run has shown such a truncation.
 * The bound of five closed frames waiting for their frame-end record comes from the output stage's design
   and the ``frames`` run. It has not been proved.
-* A probe with a seed ring of 640 entries, outside the tree, stopped with no transfer at row 33, which
-  suggests that the writer's guard and the seed lag can deadlock when waiting seeds span many rows. The
-  design's ring has 160 entries, and no run with it has stopped, but no proof bounds the rows its seeds span.
+* A probe with a seed ring of 640 entries, outside the tree, stopped with no transfer at row 33. The
+  seed-guard model (claim protocol note, Findings) finds no deadlock of the writer's guard against waiting
+  seeds, but a stall of the first frame's writer once the oldest waiting seed lies 28 rows behind it, which
+  fits the probe. The bench has no run of that stall, and no proof bounds the rows that the seeds of the
+  design's 160-entry ring span.
