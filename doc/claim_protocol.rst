@@ -70,7 +70,7 @@ Message model
 ~~~~~~~~~~~~~
 
 ``claim_message.m`` holds two engines of one context each, the dispatcher, and rows of two words of two
-pixels. Each grant round is one cycle. The writer commits to a row one round before its first word, then
+pixels. Each grant round is one cycle. The writer commits to a row at least a round before its first word, then
 takes one bank a round, and the grant refuses a claim whose write-back round meets the writer's next word.
 Contexts choose, park, wake and take work at any time between rounds, and any asking requester may be on
 top in a round, which covers every rotation schedule. The successor is free among the open candidates. When
