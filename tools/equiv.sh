@@ -1,12 +1,16 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-usage="usage: equiv.sh [--layout] [--expect-difference] NAME NETLIST|DEF"
+usage="usage: equiv.sh [--layout] [--against SYNTHESIZED.v] [--expect-difference] NAME NETLIST|DEF"
 layout=0
 expect=0
+against=""
 while [[ $# -gt 2 ]]; do
     case $1 in
         --layout) layout=1 ;;
+        --against)
+            against=$(realpath -e "$2") || { echo "FAIL equiv: $2 cannot be read"; exit 1; }
+            shift ;;
         --expect-difference) expect=1 ;;
         *) echo "$usage" >&2; exit 2 ;;
     esac
@@ -53,8 +57,27 @@ for liberty in $EQUIV_LIBERTY; do
     libraries+=(--lib "$liberty")
     quoted+=("'$liberty'")
 done
-gatesyn ref --top hsce "${libraries[@]}" "${remove_ports[@]}" --findings in/findings.txt -o in/ref.v \
-  $RTL_FILES > ref.log 2>&1 || { tail -20 ref.log; echo "FAIL equiv $name: no reference"; exit 1; }
+
+# With --against, a synthesized netlist whose registers keep the layout's names is the reference, without its
+# tied scan outputs, and the registers pair by name. That proof goes register by register in seconds, where
+# one from the RTL stayed open on a layout that mixes two syntheses. A run without --against proves that
+# netlist against the RTL.
+if [[ -n $against ]]; then
+    python3 - "$against" in/ref.v <<'PYTHON' || { echo "FAIL equiv $name: no reference from $against"; exit 1; }
+import re, sys
+text = open(sys.argv[1]).read()
+text, ties = re.subn(r"^  TIE\w+ (\\\S+|\w+)\s*\(\s*\.\w+\(scan_out\[\d+\]\)\s*\);\n", "", text, flags=re.M)
+text, declarations = re.subn(r"^  output \[\d+:0\] scan_out;\n", "", text, flags=re.M)
+text, ports = re.subn(r",\s*scan_out\)", ")", text, count=1)
+if ties == 0 or (declarations, ports) != (1, 1):
+    sys.exit(f"the tied scan outputs of {sys.argv[1]} are not where they were expected")
+open(sys.argv[2], "w").write(text)
+PYTHON
+    : > in/findings.txt
+else
+    gatesyn ref --top hsce "${libraries[@]}" "${remove_ports[@]}" --findings in/findings.txt -o in/ref.v \
+      $RTL_FILES > ref.log 2>&1 || { tail -20 ref.log; echo "FAIL equiv $name: no reference"; exit 1; }
+fi
 
 # JOB
 # An x of the reference (an index past the end of an array) may take any value in the netlist, so with
@@ -67,6 +90,10 @@ fi
 liberty_list=$(IFS=,; echo "${quoted[*]}")
 sed -e "s|@LIBERTY@|$liberty_list|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@CONSTANTS@|$constants|" -e "s|@HINTS@|$hints|" \
   -e "s|@THREADS@|$EQUIV_THREADS|" -e "s|@BUDGET@|$EQUIV_BUDGET|" "$tools/equiv_job.yaml" > job.yaml
+if [[ -n $against ]]; then
+    sed -i -e "s|^mode: replace|registers: paired|" -e "/^golden_x:/d" -e "/^coarse_cells:/d" -e "/^hints:/d" \
+      -e "s|'in/ref.v', 'in/ref.v.boxes'|'in/ref.v'|" -e "s|'in/net.v', 'in/ref.v.boxes'|'in/net.v'|" job.yaml
+fi
 
 # CHECK
 # The outer limit only catches a run that overstays its own budget.
@@ -84,6 +111,6 @@ if [[ $expect -eq 1 ]]; then
     echo "FAIL equiv $name: exit $status where a difference (exit 1) was expected"
     exit 1
 fi
-[[ $status -eq 0 ]] && { echo "PASS equiv $name: $design equals the RTL"; exit 0; }
+[[ $status -eq 0 ]] && { echo "PASS equiv $name: $design equals ${against:-the RTL}"; exit 0; }
 echo "FAIL equiv $name: exit $status, see $work/eqcheck.out"
 exit 1
