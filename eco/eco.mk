@@ -101,3 +101,47 @@ check-eco-count-cases:
 	$(call expect_failure,$(ECO_COUNT) $(ECO_COUNT_CASE)/base.def $(ECO_COUNT_CASE)/broken_chain.def,chain 0 forks or stops after 2 flops)
 	$(call expect_failure,$(ECO_COUNT) $(ECO_COUNT_CASE)/base.def $(ECO_COUNT_CASE)/missing.def,cannot be read)
 	$(ECO_COUNT) $(ECO_COUNT_CASE)/base.def $(ECO_COUNT_CASE)/changed.def | grep -q "PASS eco_count: 4 standard cells"
+
+# EQUIVALENCE
+# The synthesized netlist of the change is proved against the patched RTL, and the routed netlist against that
+# netlist, register by register. The targets need a finished layout of the change and build none, since their
+# settings would reach the base. In the self-test one gate of the synthesized netlist is changed, and the
+# routed netlist must then differ from it.
+.PHONY: eco-equiv eco-equiv-synth eco-equiv-layout eco-equiv-selftest
+
+eco-equiv: eco-equiv-synth eco-equiv-layout
+
+eco-equiv eco-equiv-synth eco-equiv-layout eco-equiv-selftest: RTL_FILES = $(ECO_RTL_FILES)
+eco-equiv eco-equiv-synth eco-equiv-layout eco-equiv-selftest: HSCE_SYNTH = $(ECO_HSCE)/synth
+eco-equiv eco-equiv-synth eco-equiv-layout eco-equiv-selftest: EQUIV_BUILD = $(ECO_BUILD)/equiv
+
+eco-equiv-synth:
+	@$(EQUIV) eco_synth $(ECO_SYNTH)
+
+eco-equiv-layout:
+	@$(EQUIV) --layout --against $(ECO_SYNTH) eco_layout $(ECO_RESULTS)/6_final.def
+
+eco-equiv-selftest:
+	@mkdir -p $(ECO_BUILD)/equiv
+	tclsh $(ECO_ROOT)/tools/equiv_mutate.tcl $(ECO_SYNTH) $(ECO_BUILD)/equiv/mutated.v
+	@$(EQUIV) --layout --against $(ECO_BUILD)/equiv/mutated.v --expect-difference eco_selftest $(ECO_RESULTS)/6_final.def
+
+# HAND-OFF VIEWS
+# The same views as the base's, from the final database of the change.
+eco-views: $(ECO_VIEWS)/hsce.sha256
+
+$(ECO_VIEWS)/hsce.sha256: $(ECO_RESULTS)/6_final.gds $(addprefix $(ECO_ROOT)/flow/,write_views.tcl write_sdc_view.tcl)
+	rm -rf $(ECO_VIEWS)
+	mkdir -p $(ECO_VIEWS)
+	{ echo "set hsce_mode func"; sed '/set_driving_cell/d' $(ECO_ROOT)/constraints/hsce.sdc; } > $(ECO_VIEWS)/model.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(ECO_FLOW_MAKE) run CORNERS=$(corner) HSCE_VIEWS=$(ECO_VIEWS) \
+	  RUN_SCRIPT=$(ECO_ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_$(corner) > /dev/null &&) true
+	$(foreach mode,func shift,$(ECO_FLOW_MAKE) run CORNERS=slow HSCE_VIEWS=$(ECO_VIEWS) \
+	  HSCE_MODE_SDC=$(ECO_ROOT)/constraints/$(mode).sdc RUN_SCRIPT=$(ECO_ROOT)/flow/write_sdc_view.tcl \
+	  RUN_LOG_NAME_STEM=7_views_$(mode) > /dev/null &&) true
+	rm $(ECO_VIEWS)/model.sdc
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/hsce.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_VIEWS)/hsce.v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_VIEWS)/hsce.spef
+	cd $(ECO_VIEWS) && sha256sum hsce.gds hsce.lef $(foreach corner,$(VIEW_CORNERS),hsce_$(corner).lib) hsce.v hsce.spef \
+	  hsce_func.sdc hsce_shift.sdc > hsce.sha256.new && mv hsce.sha256.new hsce.sha256

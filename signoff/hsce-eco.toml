@@ -3,16 +3,33 @@ design = "eco/design.json"
 name = "hsce-eco"
 patience = 3
 
-# Checks that need no routing can run on an earlier stage: -D results=FOLDER -D layout=3_place.
-# The layout database is newer than the one sign-off reads, so the DEF serves.
+# The change is laid out on the base's final database in a build folder of its own. Its synthesis step writes
+# under the flow's first variant folder, named base. Checks that need no routing can run on an earlier stage:
+# -D results=FOLDER -D layout=5_route.
 [vars]
-results = "build/hsce/results/asap7/hsce/base"
+results = "build/eco/hsce/results/asap7/hsce/eco"
 layout = "6_final"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "build/eco/hsce/results/asap7/hsce/base/1_2_yosys.v"
 def = "$results/$layout.def"
 gds = "$results/6_final.gds"
+
+# FROZEN
+# The change keeps the base's ports, pin shapes and order, outline, macros and clock tree, and moves no cell
+# of the base. Logic and connections change by design.
+[frozen]
+start = "build/hsce/results/asap7/hsce/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_linking.u_link_g*.u_linker.turn*"]
+reason = "The turn records are new flops of the change. They join existing clock leaves of their engine, which adds them as sinks of the tree, and they are new cells, not moved ones."
+
+# CHANGE SIZE
+# At most 150 standard cells may be added to the base or moved, fill and taps aside.
+[[goal]]
+figure = "eco_cells_added_moved"
+value = "cells_added + cells_moved"
+max = 150
 
 # MODES
 [[mode]]
