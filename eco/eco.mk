@@ -145,3 +145,9 @@ $(ECO_VIEWS)/hsce.sha256: $(ECO_RESULTS)/6_final.gds $(addprefix $(ECO_ROOT)/flo
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_VIEWS)/hsce.spef
 	cd $(ECO_VIEWS) && sha256sum hsce.gds hsce.lef $(foreach corner,$(VIEW_CORNERS),hsce_$(corner).lib) hsce.v hsce.spef \
 	  hsce_func.sdc hsce_shift.sdc > hsce.sha256.new && mv hsce.sha256.new hsce.sha256
+
+# SCAN FLUSH
+# Every chain of the routed change, with the new registers in their chains, is traced and flushed.
+.PHONY: eco-check-scan
+eco-check-scan:
+	$(MAKE) --no-print-directory check-scan SIM_NETLIST=$(ECO_RESULTS)/6_final.v SIM_BUILD=$(ECO_BUILD)/sim
