@@ -5,7 +5,8 @@ import sys
 
 # Output pins of the kit's cells. A net is driven by the one pin of these that it reaches.
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
-PASS_CELLS = re.compile(r"^(BUF|HB|INV)")
+PASS_CELLS = re.compile(r"^(CK)?(BUF|HB|INV)")
+INVERTERS = re.compile(r"^(CK)?INV")
 REGISTER_CELLS = re.compile(r"^(DFF|SDF)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
@@ -55,7 +56,7 @@ def chain_sources(base_text):
                 if not REGISTER_CELLS.match(cell) or pin != "QN" or inverted:
                     sys.exit(f"eco_target: scan path into {net} starts at {cell} {name}/{pin}")
                 return ("register", register_key(name))
-            inverted ^= cell.startswith("INV")
+            inverted ^= bool(INVERTERS.match(cell))
             net = pins["A"]
         if inverted:
             sys.exit(f"eco_target: scan path from port {net} is inverted")
