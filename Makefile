@@ -13,7 +13,7 @@ BUILD ?= build
 
 .PHONY: help test signoff signoff-whole signoff-function signoff-mutants signoff-early
 help:
-	@echo "targets: test signoff synth floorplan place place-timing cts grt route final views route-check equiv model"
+	@echo "targets: test signoff synth floorplan place place-timing cts grt route final views route-check equiv model crossings"
 	@echo "         vectors check-vectors check-scan check-reset-x check-skew signoff-function signoff-mutants signoff-early"
 
 # CONTINUOUS INTEGRATION

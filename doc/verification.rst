@@ -65,9 +65,9 @@ index in the case.
      - each frame
      - the expected frame-end ``m_rec_tdata``, with contours opened (43:28) and truncations (27:12) zero
    * - ``contours.hex``
-     - 12
+     - 16
      - each frame
-     - 47:32 climbing components, 31:16 fewest contours (components of the linked set), 15:0 most contours
+     - 63:48 most crossings in a row, 47:32 climbing components, 31:16 fewest contours (components of the linked set), 15:0 most contours
        (seeds)
    * - ``order.hex``
      - 15
@@ -347,6 +347,72 @@ density limit of six linkers, and 1.48 linked pixels a beat. At eight pixels a c
 the 1.5 linked pixels a cycle that the interface note allows. The dense frames 5 to 7 lie over the limit, so
 that the whole run reaches it with the first five frames and ``speckle`` at 1 in 7.9. ``model/gen_cases.py``
 prints the run's density with the cases. The run's watchdog is 700,000 cycles.
+
+``make crossings`` prints, for every frame of the run, the most crossings in any row as the interface note
+defines them (Parking and truncation), and the components that climb more than 20 rows. The reference model
+counts them from the linked set (``row_crossings`` in ``model/hsce_model.py``). The crossing bound is
+256 + 2 ``N_LINKERS``, 268 with six linkers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Rows
+     - Most crossings in a row
+     - At row
+     - Components climbing more than 20 rows
+   * - ``workload`` 0
+     - 40
+     - 189
+     - 19
+     - 1
+   * - ``workload`` 1
+     - 40
+     - 180
+     - 15
+     - 1
+   * - ``workload`` 2
+     - 40
+     - 197
+     - 30
+     - 1
+   * - ``workload`` 3
+     - 40
+     - 186
+     - 15
+     - 1
+   * - ``workload`` 4
+     - 40
+     - 178
+     - 19
+     - 0
+   * - ``workload`` 5
+     - 64
+     - 270
+     - 20
+     - 0
+   * - ``workload`` 6
+     - 88
+     - 295
+     - 48
+     - 0
+   * - ``workload`` 7
+     - 144
+     - 289
+     - 76
+     - 0
+   * - ``speckle``
+     - 32
+     - 0
+     - 0
+     - 0
+
+The dense frames 5, 6 and 7 lie beyond the crossing bound, although the run as a whole is within the density
+limit. The interface note lets a full ring truncate anywhere in such a frame. The run keeps its rule all the
+same, so its content, pass rule and figure stay comparable with runs r11, r15 and r17: a frame may report no
+more truncations than it has climbing components, and every other linked pixel must be sent. The failures of
+frames 5 to 7 (see Failing runs) are therefore failures of that stricter rule and not of the interface note's
+promise. The first five frames and ``speckle`` lie within the bound.
 
 With ``+workload_frames=N`` the workload run plays only the first *N* frames of ``workload`` before
 ``speckle``. It prints the same figures (``pixels_per_kcycle``, ``cycles``, ``workload_start_ns`` and

@@ -635,7 +635,8 @@ def write_case(case, directory):
             edges.append(frame.number << 40 | int(y) << 28 | int(x) << 16 | flags << 8 | int(e.byte[y, x]))
         gauge_results.extend(frame.gauge_beats())
         frame_ends.append(frame.frame_end())
-        bounds.append(e.climbing_components << 32 | e.components << 16 | frame.seed_count())
+        crossings = int(model.row_crossings(e.linked).max(initial=0))
+        bounds.append(crossings << 48 | e.climbing_components << 32 | e.components << 16 | frame.seed_count())
     for segment, (number, x, y) in enumerate(case.ordered):
         e = results[number].edges
         for px, py in seed_segment(e, x, y):
@@ -649,7 +650,7 @@ def write_case(case, directory):
     model.write_hex(os.path.join(directory, "edges.hex"), edges, 14)
     model.write_hex(os.path.join(directory, "gauge_results.hex"), gauge_results, 32)
     model.write_hex(os.path.join(directory, "frame_end.hex"), frame_ends, 32)
-    model.write_hex(os.path.join(directory, "contours.hex"), bounds, 12)
+    model.write_hex(os.path.join(directory, "contours.hex"), bounds, 16)
     if order:
         model.write_hex(os.path.join(directory, "order.hex"), order, 15)
     last = results[-1]

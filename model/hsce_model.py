@@ -15,6 +15,8 @@ TILE = 64
 TILES_PER_ROW = WIDTH // TILE
 MAX_GAUGES = 256
 CLIMB_LIMIT = 20
+PARK_SLOTS = 256
+LINKERS = 6
 NO_EDGE = 0x10
 FLAT_PEAK = 0x11
 
@@ -188,6 +190,25 @@ def linked_set(edge, strong):
             for my, mx in members:
                 climbing[my, mx] = True
     return linked, components, climbing, climbing_components
+
+
+def row_crossings(linked):
+    """Crossings of each row: maximal runs of linked pixels along the row of which at least one has a linked
+    pixel among its three neighbours in the row below."""
+    below = np.zeros_like(linked)
+    below[:-1] = linked[1:]
+    reach = below.copy()
+    reach[:, 1:] |= below[:, :-1]
+    reach[:, :-1] |= below[:, 1:]
+    starts = linked.copy()
+    starts[:, 1:] &= ~linked[:, :-1]
+    runs = np.cumsum(starts, axis=1)
+    return np.array([np.unique(runs[r][linked[r] & reach[r]]).size for r in range(linked.shape[0])], dtype=int)
+
+
+def crossing_bound(linkers=LINKERS):
+    """The most crossings in a row for which no ring may fill: the park ring and one trace a context."""
+    return PARK_SLOTS + 2 * linkers
 
 
 # PIXEL STREAM
@@ -541,6 +562,7 @@ class ExpectedFrame:
     climbing: set = field(default_factory=set)    # linked pixels of components that may be cut by a climb
     climbing_components: int = 0
     gauge_tiles: list = field(default_factory=list)
+    crossings: int = 0                            # most crossings in a row
 
 
 def expected_from_results(results):
@@ -553,7 +575,8 @@ def expected_from_results(results):
         climbing = {(int(x), int(y)) for y, x in zip(ys, xs)}
         expected.append(ExpectedFrame(frame.number, points, seeds, frame.gauge_beats(), frame.frame_end(),
                                       frame.edges.components, frame.seed_count(), [], climbing,
-                                      frame.edges.climbing_components, [g.tile for g in frame.gauges]))
+                                      frame.edges.climbing_components, [g.tile for g in frame.gauges],
+                                      int(row_crossings(frame.edges.linked).max(initial=0))))
     return expected
 
 
@@ -584,7 +607,7 @@ def check_segments(label, frame, segments, faults):
             faults.append(f"{label}: segment from seed {want[0]} is {got and got[:4]}..., expected {want[:4]}...")
 
 
-def check_records(beats, expected):
+def check_records(beats, expected, linkers=LINKERS):
     """Check a record stream of (data, tlast) beats against the rules and the model. Returns the faults."""
     faults = []
     position = 0
@@ -657,11 +680,13 @@ def check_records(beats, expected):
         if (data >> 62) & 3 != KIND_FRAME_END or not tlast:
             faults.append(f"{label}: beat {end} should be the frame-end beat, with tlast")
 
-        # Truncations only in components that climb beyond the limit, one at most for each
+        # Truncations only in components that climb beyond the limit, one at most for each. Beyond the crossing
+        # bound a full ring may cut any trace.
         missing = set(frame.points) - seen
-        if truncations > frame.climbing_components:
+        anywhere = frame.crossings > crossing_bound(linkers)
+        if truncations > frame.climbing_components and not anywhere:
             faults.append(f"{label}: {truncations} truncations, {frame.climbing_components} components may be cut")
-        if missing - frame.climbing or (missing and not truncations):
+        if (missing - frame.climbing and not anywhere) or (missing and not truncations):
             faults.append(f"{label}: {len(missing - frame.climbing)} linked pixels missing outside a climbing "
                           f"component, {len(missing)} in all")
 
@@ -719,7 +744,7 @@ def read_expected(case_dir):
     frame_end = read_hex(os.path.join(case_dir, "frame_end.hex"))
     bounds = read_hex(os.path.join(case_dir, "contours.hex"))
     expected = [ExpectedFrame(n, {}, set(), [], beat, (bound >> 16) & 0xFFFF, bound & 0xFFFF,
-                              climbing_components=bound >> 32)
+                              climbing_components=(bound >> 32) & 0xFFFF, crossings=bound >> 48)
                 for n, (beat, bound) in enumerate(zip(frame_end, bounds))]
     for word in read_hex(os.path.join(case_dir, "points.hex")):
         frame = expected[word >> 36]
@@ -869,22 +894,26 @@ def self_test():
                 pending.append((x + dx, y + dy))
     marked = ExpectedFrame(**{**expected[0].__dict__, "climbing": component, "climbing_components": 1, "ordered": []})
     other = ExpectedFrame(**{**marked.__dict__, "climbing": set(expected[0].points) - component})
-    if check_records(cut_stream, [marked]):
-        print("self-test: a cut in a climbing component fails:", *check_records(cut_stream, [marked])[:5],
-              sep="\n  ")
-        return 1
+    crowded = ExpectedFrame(**{**expected[0].__dict__, "crossings": crossing_bound() + 1, "ordered": []})
+    at_bound = ExpectedFrame(**{**crowded.__dict__, "crossings": crossing_bound()})
+    for frame, what in ((marked, "in a climbing component"), (crowded, "beyond the crossing bound")):
+        if check_records(cut_stream, [frame]):
+            print(f"self-test: a cut {what} fails:", *check_records(cut_stream, [frame])[:5], sep="\n  ")
+            return 1
     cut_changes = {
         "cut where no component climbs": (cut_stream, expected),
         "cut in another component": (cut_stream, [other]),
         "two truncations for one climbing component": (
             cut_stream[:-1] + [(cut_stream[-1][0] + (1 << 12), 1)], [marked]),
+        "cut at the crossing bound": (cut_stream, [at_bound]),
     }
     missed += [name for name, (stream, frames) in cut_changes.items() if not check_records(stream, frames)]
     if missed:
         print("self-test: the check missed:", ", ".join(missed))
         return 1
     print(f"self-test: a legal stream of {len(good)} beats passes and {len(changes)} changed streams fail")
-    print(f"self-test: a stream cut in a climbing component passes and {len(cut_changes)} changed streams fail")
+    print(f"self-test: a stream cut in a climbing component or beyond the crossing bound passes and"
+          f" {len(cut_changes)} changed streams fail")
     return 0
 
 
@@ -907,9 +936,31 @@ def self_test_cases(root):
     return 1 if failed else 0
 
 
+def print_crossings(case_dirs, linkers):
+    """Most crossings in a row and climbing components of every frame, against the crossing bound."""
+    bound = crossing_bound(linkers)
+    over = []
+    print(f"{'case':20} {'frame':>5} {'rows':>5} {'crossings':>9} {'at row':>6} {'climbing':>8}")
+    for case_dir in case_dirs:
+        name = os.path.basename(os.path.normpath(case_dir))
+        results, _ = run_case(case_dir)
+        for frame in results:
+            counts = row_crossings(frame.edges.linked)
+            most = int(counts.max(initial=0))
+            print(f"{name:20} {frame.number:5} {frame.edges.height:5} {most:9} {int(counts.argmax()):6}"
+                  f" {frame.edges.climbing_components:8}")
+            if most > bound:
+                over.append(f"{name} {frame.number}")
+    print(f"crossing bound {bound} with {linkers} linkers; frames over it: {', '.join(over) or 'none'}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="hsce reference model")
     commands = parser.add_subparsers(dest="command", required=True)
+    crossings = commands.add_parser("crossings", help="most crossings in a row of every frame of some cases")
+    crossings.add_argument("case_dirs", nargs="+")
+    crossings.add_argument("--linkers", type=int, default=LINKERS)
     check = commands.add_parser("check", help="check a record stream against a case's expected results")
     check.add_argument("case_dir")
     check.add_argument("records", help="one beat a line: tlast digit, then 32 hex digits of m_rec_tdata")
@@ -922,6 +973,9 @@ def main():
         if arguments.cases:
             status |= self_test_cases(arguments.cases)
         return status
+
+    if arguments.command == "crossings":
+        return print_crossings(arguments.case_dirs, arguments.linkers)
     beats = [(word & (2 ** 128 - 1), word >> 128) for word in read_hex(arguments.records)]
     faults = check_records(beats, read_expected(arguments.case_dir))
     for fault in faults[:50]:
