@@ -586,10 +586,102 @@ def build_entry_guard():
     return case
 
 
+# CASES OF THE BANK-ORDER REVIEW
+
+def lines_at(columns, height, level=2600.0, background=600.0):
+    """Vertical step edges on the given columns, up and down in turn, each ramped over the one pixel on its
+    column so that it gives exactly one edge pixel a row."""
+    coverage = np.zeros(WIDTH)
+    for k, column in enumerate(columns):
+        end = columns[k + 1] if k + 1 < len(columns) else WIDTH
+        coverage[column] = 0.5
+        coverage[column + 1:end] = 1.0 if k % 2 == 0 else 0.0
+    return np.rint(np.tile(background + (level - background) * coverage, (height, 1))).astype(np.int64)
+
+
+def build_frame_turn_walk():
+    # Contours on the last rows are still traced, across every word boundary, while the next frame's first
+    # rows are written. After 44 rows the walk of the bank order comes back to banks 0 to 3, and after 100 rows
+    # the completion once put word 0 of three rows into three banks in one cycle.
+    rng = np.random.RandomState(21)
+    case = Case("frame_turn_walk")
+    for number, height in enumerate((44, 100, 44)):
+        pixels = contour_on_last_rows(height, rng, 0.25 + 0.3 * number)
+        tiles = sorted(rng.choice(32 * ((height + 63) // 64), 12, replace=False).tolist())
+        case.add_frame(pixels, gauge_list(pixels, tiles, rng))
+    return case
+
+
+def build_crossing_bound():
+    # Vertical gratings at the crossing bound of six linkers (268 lines) and beyond it (384 lines at columns
+    # 3 + floor(5.32 i)), each line its own contour, both within the density limit
+    case = Case("crossing_bound")
+    rng = np.random.RandomState(22)
+    for count, pitch in ((268, 7.6), (384, 5.32)):
+        pixels = lines_at([3 + int(pitch * i) for i in range(count)], 40)
+        case.add_frame(pixels, gauge_list(pixels, [1, 14, 27, 31], rng))
+    return case
+
+
+def horizontal_tiles(height, period, tiles, rng):
+    """Horizontal edges every half period in every second tile from the first one listed, faded out at each
+    tile's sides so that no vertical edge joins them."""
+    canvas = Canvas(height)
+    across = np.mod(canvas.x - 64 * tiles, 128)
+    envelope = np.clip((across - 2) / 8.0, 0, 1) * np.clip((62 - across) / 8.0, 0, 1)
+    canvas.paint(square_wave(canvas.y - 4, period) * envelope, 2600.0)
+    return canvas.pixels(rng, noise=3)
+
+
+def build_one_parity_gauges():
+    # Edges only in the tiles of even gauges, one gauge a tile, at 5.7 edge pixels in 32
+    rng = np.random.RandomState(23)
+    pixels = horizontal_tiles(64, 5, 0, rng)
+    case = Case("one_parity_gauges")
+    case.add_frame(pixels, gauge_list(pixels, list(range(32)), rng))
+    return case
+
+
+def build_limit_clusters():
+    # Crossed strokes of seven pixels, whose edges form clusters of 52 pixels with branches at the crossing,
+    # 23 columns and 12 rows apart: 5.6 edge pixels in 32 and 264 crossings in a row
+    pixels = np.full((64, WIDTH), 600, dtype=np.int64)
+    for band, y in enumerate(range(8, 57, 12)):
+        for x in range(12 + (band % 2) * 11, 2036, 23):
+            for d in range(-3, 4):
+                pixels[y + d, x + d] = 2100
+                pixels[y + d, x - d] = 2100
+    case = Case("limit_clusters")
+    case.add_frame(pixels, gauge_list(pixels, [0, 5, 10, 17, 22, 31, 36, 45, 50, 63], np.random.RandomState(24)))
+    return case
+
+
+def build_gauge_load_at_limit():
+    # Frame 0 holds horizontal edges at 6.0 edge pixels in 32 and a short list, so that frame 1's list of 256
+    # gauges over 64 tile rows arrives while frame 0 is measured. Frame 1's bars cross tile rows 1 and 2.
+    rng = np.random.RandomState(25)
+    case = Case("gauge_load_at_limit")
+    canvas = Canvas(64)
+    line_family(canvas, (0, WIDTH), 0, 1, 10, 2600.0)
+    pixels = canvas.pixels()
+    case.add_frame(pixels, gauge_list(pixels, [2, 7, 19, 28], rng))
+
+    canvas = Canvas(136)
+    for tile in (1, 9, 17, 25):
+        for k in range(4):
+            canvas.paint(inside(np.abs(canvas.x - (64 * tile + 8.3 + 12 * k)) - 2) * (canvas.y > 54)
+                         * (canvas.y < 134), 2800.0)
+    pixels = canvas.pixels(rng, noise=3)
+    tiles = [32 * row + column for row in range(64) for column in (1, 9, 17, 25)]
+    case.add_frame(pixels, gauge_list(pixels, tiles, rng))
+    return case
+
+
 BUILDERS = [build_workload, build_vertical_grating, build_long_vertical, build_word_boundary, build_single_frame,
             build_back_to_back, build_long_weak_edge, build_speckle, build_overlap, build_flat_peak,
             build_left_diagonal, build_malformed, build_horizontal_density, build_gauge_rows,
-            build_climb_limit, build_thresholds, build_entry_guard]
+            build_climb_limit, build_thresholds, build_entry_guard, build_frame_turn_walk, build_crossing_bound,
+            build_one_parity_gauges, build_limit_clusters, build_gauge_load_at_limit]
 
 
 # ORDERED SEGMENTS
