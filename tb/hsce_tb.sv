@@ -762,6 +762,7 @@ module hsce_tb;
   int frame_contours_low [$];
   int frame_contours_high [$];
   int frame_climbing [$];                   // components that climb more than 20 rows above their top strong pixel
+  int frame_crossings [$];                  // most crossings in a row
   int frame_point_count [$];
   int frame_result_first [$];
   int frame_result_count [$];
@@ -906,6 +907,7 @@ module hsce_tb;
       frame_contours_low.push_back(ok ? int'(hex_words[n][31:16]) : 0);
       frame_contours_high.push_back(ok ? int'(hex_words[n][15:0]) : 0);
       frame_climbing.push_back(ok ? int'(hex_words[n][47:32]) : 0);
+      frame_crossings.push_back(ok ? int'(hex_words[n][63:48]) : 0);
     end
 
     read_case_file(name, "points.hex", summary[3], ok);
@@ -1052,6 +1054,44 @@ module hsce_tb;
         gauge_lists_taken <= gauge_lists_taken + 1;
     end
   end
+
+  // Waits of a beat on s_pix_, and the cycles from the first to the last beat of each gauge list
+  longint unsigned input_wait = 0;
+  longint unsigned input_wait_longest = 0;
+  longint unsigned input_wait_total = 0;
+  bit list_open = 1'b0;
+  longint unsigned list_start_cycle = 0;
+  longint unsigned list_end_cycle = 0;
+  int list_beats = 0;
+
+  always @(posedge clk) begin
+    if (!core_running()) begin
+      input_wait = 0;
+      list_open = 1'b0;
+    end else begin
+      if (s_pix_tvalid && s_pix_tready !== 1'b1) begin
+        input_wait++;
+        input_wait_total++;
+        input_wait_longest = input_wait > input_wait_longest ? input_wait : input_wait_longest;
+      end else begin
+        input_wait = 0;
+      end
+      if (s_gauge_tvalid && s_gauge_tready === 1'b1) begin
+        if (!list_open) begin
+          list_start_cycle = cycle;
+          list_beats = 0;
+        end
+        list_open = !s_gauge_tlast;
+        list_beats++;
+        list_end_cycle = cycle;
+      end
+    end
+  end
+
+  task automatic clear_input_waits();
+    input_wait_longest = 0;
+    input_wait_total = 0;
+  endtask
 
   // CONFIGURATION WRITES
   // A frame's thresholds and tolerance are written before it opens. For back-to-back frames they are written
@@ -1208,6 +1248,7 @@ module hsce_tb;
   // GAUGE DRIVER
   int gauge_gap_percent = 0;
   int gauge_delay_cycles = 0;               // before the first list that play() sends
+  int gauge_list_delay_cycles = 0;          // before each later list of a case
 
   bit gauge_list_first = 1'b0;
 
@@ -1219,6 +1260,10 @@ module hsce_tb;
       repeat (gauge_delay_cycles) @(posedge clk);
     for (int i = 0; i < case_gauge_count[id]; i++) begin
       beat = gauge_beats[case_gauge_first[id] + i];
+      if (gauge_list_delay_cycles > 0 && i > 0 && gauge_beats[case_gauge_first[id] + i - 1][64]) begin
+        drive_s_gauge_tvalid <= 1'b0;
+        repeat (gauge_list_delay_cycles) @(posedge clk);
+      end
       if (gauge_gap_percent > 0 && int'($urandom % 100) < gauge_gap_percent) begin
         drive_s_gauge_tvalid <= 1'b0;
         repeat (1 + $urandom % 8) @(posedge clk);
@@ -1313,6 +1358,7 @@ module hsce_tb;
   localparam int STEP_Y [8] = '{0, 1, 1, 1, 0, -1, -1, -1};
 
   bit allow_truncation = 1'b0;
+  bit crossing_relief = 1'b1;               // frames beyond the crossing bound may truncate anywhere
   int unsigned records_seen = 0;
   longint unsigned last_record_cycle = 0;
   int fr_id = -1;
@@ -1608,6 +1654,10 @@ module hsce_tb;
         compare_gauge(label, k, tolerance);
   endtask
 
+  function automatic bit beyond_crossing_bound(input int frame);
+    return crossing_relief && n_linkers > 0 && frame_crossings[frame] > 256 + 2 * n_linkers;
+  endfunction
+
   task automatic check_frame_end(input logic [127:0] data);
     logic [127:0] expected;
     int contours;
@@ -1643,13 +1693,17 @@ module hsce_tb;
     if (data[87:64] != 24'(fr_points))
       fail($sformatf("%s: frame-end counts %0d points, %0d were sent", label, data[87:64], fr_points));
 
-    // A held output or a ring beyond the density limit may truncate anywhere. Otherwise only a component that
-    // climbs more than 20 rows above its topmost strong pixel may be cut, once.
+    // A held output, a frame beyond the density limit or a frame beyond the crossing bound may truncate
+    // anywhere. Otherwise only a component that climbs more than 20 rows above its topmost strong pixel may be
+    // cut, once.
     truncate_anywhere = (allow_truncation && !case_back_pressure[frame_case[fr_id]])
-                        || case_may_truncate[frame_case[fr_id]];
+                        || case_may_truncate[frame_case[fr_id]] || beyond_crossing_bound(fr_id);
     if (truncations > frame_climbing[fr_id] && !truncate_anywhere)
       fail($sformatf("%s: %0d truncations reported, %0d components climb more than 20 rows", label, truncations,
                      frame_climbing[fr_id]));
+    else if (truncations != 0 && beyond_crossing_bound(fr_id))
+      note($sformatf("%s: %0d truncations reported, %0d crossings in a row against the bound of %0d", label,
+                     truncations, frame_crossings[fr_id], 256 + 2 * n_linkers));
     else if (truncations != 0)
       note($sformatf("%s: %0d truncations reported where they are allowed", label, truncations));
     if (contours < frame_contours_low[fr_id] || contours > frame_contours_high[fr_id])
@@ -1865,6 +1919,7 @@ module hsce_tb;
     frame_contours_low.push_back(0);
     frame_contours_high.push_back(0);
     frame_climbing.push_back(0);
+    frame_crossings.push_back(0);
     frame_result_first.push_back(gauge_results.size());
     frame_result_count.push_back(dropped_gauges > 0 ? 1 : 0);
     frame_gauge_errors.push_back(dropped_gauges);
@@ -2057,6 +2112,33 @@ module hsce_tb;
       end
   endtask
 
+  // Crossings of a row: runs of linked pixels along it of which one touches a linked pixel in the row below
+  function automatic int image_most_crossings();
+    int most;
+    most = 0;
+    for (int y = 0; y + 1 < image_height; y++) begin
+      int count;
+      bit in_run;
+      bit touches;
+      count = 0;
+      in_run = 1'b0;
+      touches = 1'b0;
+      for (int x = 0; x <= WIDTH; x++)
+        if (x < WIDTH && image_linked[pixel_index(x, y)]) begin
+          touches = in_run && touches;
+          in_run = 1'b1;
+          for (int d = -1; d <= 1; d++)
+            if (x + d >= 0 && x + d < WIDTH && image_linked[pixel_index(x + d, y + 1)])
+              touches = 1'b1;
+        end else begin
+          count += int'(in_run && touches);
+          in_run = 1'b0;
+        end
+      most = count > most ? count : most;
+    end
+    return most;
+  endfunction
+
   // One gauge in each listed tile, on the tile's first linked pixel and normal to its direction
   task automatic image_gauges_on(input int tiles [$]);
     foreach (tiles[k]) begin
@@ -2161,6 +2243,7 @@ module hsce_tb;
                                  | (128'd3 << 62));
     frame_contours_low.push_back(image_components);
     frame_climbing.push_back(0);
+    frame_crossings.push_back(image_most_crossings());
     frame_contours_high.push_back(image_seeds);
     frame_result_first.push_back(gauge_results.size());
     frame_result_count.push_back(kept.size());
@@ -2495,6 +2578,10 @@ module hsce_tb;
     int frames;
     frames = 0;
     void'($value$plusargs("workload_frames=%d", frames));
+
+    // Frames 5 to 7 lie beyond the crossing bound, where a full ring may truncate anywhere. The run keeps the
+    // rule of the climbing components there, so that its figure and failures compare with earlier runs.
+    crossing_relief = 1'b0;
     ring_background = 1'b1;
     scenario = "workload";
     add_case_head("workload", frames);
@@ -2542,6 +2629,12 @@ module hsce_tb;
     // Rows from 1,024 on set bit 10 of the row number, in the writer's completion of the last rows too
     scenario = "a frame of 1,032 rows whose edges cross row 1,024";
     add_image("tall", 200, 600, 1'b0);
+    play();
+
+    // 268 lines are at the crossing bound and may not truncate. Beyond it, 384 lines may, and their
+    // truncations are counted.
+    scenario = "vertical gratings of 268 and 384 lines, at the crossing bound and beyond it";
+    add_case("crossing_bound");
     play();
   endtask
 
@@ -2616,6 +2709,45 @@ module hsce_tb;
     play();
     gauge_delay_cycles = 0;
     check_status("after frames behind a late list");
+
+    // Contours on the last rows are traced across word boundaries while the writer turns to the next frame
+    scenario = "frames of 44, 100 and 44 rows traced across each frame's turn";
+    add_case("frame_turn_walk");
+    play();
+
+    // Frame 1's list of 256 gauges over 64 tile rows is offered at a gauge a cycle once frame 0's points,
+    // at the density limit, are under way in the EPE unit. Only a full loader queue may hold it back, so it
+    // must be taken before frame 0's frame-end record.
+    scenario = "a list of 256 gauges over 64 tile rows loaded while a frame at the limit is measured";
+    gauge_load_at_limit();
+    check_status("after the gauge list at the limit");
+  endtask
+
+  task automatic gauge_load_at_limit();
+    int id;
+    int unsigned checked;
+    longint unsigned first_list_end;
+    load_case("gauge_load_at_limit", id);
+    if (id < 0)
+      return;
+    checked = frames_checked;
+    first_list_end = 0;
+    list_end_cycle = 0;
+    gauge_list_delay_cycles = 6000;
+    add_case("gauge_load_at_limit");
+    fork
+      play();
+      begin
+        wait (list_end_cycle > 0 && !list_open && list_beats < 256);
+        first_list_end = list_end_cycle;
+        wait (list_beats == 256 && !list_open);
+        note($sformatf("the list of 256 gauges took %0d cycles from its first beat, %0d cycles after frame 0's list",
+                       list_end_cycle - list_start_cycle + 1, list_start_cycle - first_list_end));
+        if (frames_checked != checked)
+          fail("the list of 256 gauges was still loading when frame 0's frame-end record was sent");
+      end
+    join
+    gauge_list_delay_cycles = 0;
   endtask
 
   task automatic test_backpressure();
@@ -2724,6 +2856,11 @@ module hsce_tb;
   task automatic test_density();
     ring_background = 1'b1;
     measure_case("horizontal_density", "density_pixels_per_kcycle");
+
+    // Frames at the six-engine limit: edges only in the tiles of even gauges, and crossed strokes whose
+    // clusters take more steps than pixels
+    measure_case("one_parity_gauges", "one_parity_pixels_per_kcycle");
+    measure_case("limit_clusters", "clusters_pixels_per_kcycle");
   endtask
 
   // The malformed case ends with stray beats whose errors would fall to a following frame, so it comes last
@@ -2897,6 +3034,49 @@ module hsce_tb;
     image_box(8, 14, 33, 34, 3000);
   endtask
 
+  // A dot gives four isolated strong pixels at its corners under t_low = t_high = 900. In each band, row s
+  // holds seeds at 16g + 2 and 16g + 4 of every group and row s + 1 at 16g + 10 and 16g + 12.
+  task automatic draw_paired_speckle();
+    image_start(40, 0);
+    for (int s = 4; s < 32; s += 8)
+      for (int g = 0; g < 128; g++) begin
+        image_box(16 * g + 3, 16 * g + 4, s + 1, s + 2, 4095);
+        image_box(16 * g + 11, 16 * g + 12, s + 2, s + 3, 4095);
+      end
+  endtask
+
+  // Vertical edges on 8k + 7 and 8k + 10, seeded in one group: a boundary step and a step in its far word,
+  // in the same rows all the way down
+  task automatic draw_writer_top();
+    image_start(40, 600);
+    for (int k = 2; k < 254; k += 4) begin
+      image_box(8 * k + 7, 8 * k + 8, 0, 40, 1600);
+      image_box(8 * k + 8, 8 * k + 10, 0, 40, 2600);
+      image_box(8 * k + 10, 8 * k + 11, 0, 40, 1600);
+    end
+  endtask
+
+  // Three vertical edges on 8k + 1, 8k + 4 and 8k + 7, seeded in one group, whose windows share banks
+  task automatic draw_three_requesters();
+    image_start(40, 600);
+    for (int k = 2; k < 254; k += 4) begin
+      image_box(8 * k + 1, 8 * k + 2, 0, 40, 1100);
+      image_box(8 * k + 2, 8 * k + 4, 0, 40, 1600);
+      image_box(8 * k + 4, 8 * k + 5, 0, 40, 2100);
+      image_box(8 * k + 5, 8 * k + 7, 0, 40, 2600);
+      image_box(8 * k + 7, 8 * k + 8, 0, 40, 1600);
+    end
+  endtask
+
+  // Isolated strong pixels in every group of rows 3 to 31, two to four a group, more than the dispatcher
+  // takes in a row's time
+  task automatic draw_probe_stall();
+    image_start(48, 0);
+    for (int y = 4; y < 31; y++)
+      for (int g = 0; g < 128; g++)
+        image_box(16 * g + 3 + 4 * (y % 4), 16 * g + 4 + 4 * (y % 4), y, y + 1, 4095);
+  endtask
+
   task automatic draw_bar(input int height);
     image_start(height, 600);
     image_box(100, 102, 0, height, 3000);
@@ -2960,6 +3140,10 @@ module hsce_tb;
         "top_starved": draw_top_starved();
         "meeting_traces": draw_meeting_traces();
         "last_rows": draw_last_rows();
+        "paired_speckle": draw_paired_speckle();
+        "writer_top": draw_writer_top();
+        "three_requesters": draw_three_requesters();
+        "probe_stall": draw_probe_stall();
         "bar_16_rows": draw_bar(16);
         "bar_21_rows": draw_bar(21);
         "tall": draw_tall();
@@ -3038,6 +3222,32 @@ module hsce_tb;
     add_image("oldest_rows", 200, 600, 1'b1);
     play();
     check_status("after the claim cases");
+
+    // Row s files a seed entry for every group, and each waits for row s + 1, whose entries then meet a
+    // nearly full seed ring. The frame must link in full and the input must go on.
+    scenario = "isolated seeds in every group of two neighbouring rows";
+    clear_input_waits();
+    add_image("paired_speckle", 900, 900, 1'b0);
+    play();
+    note($sformatf("the input waited %0d cycles in all and at most %0d in a row", input_wait_total,
+                   input_wait_longest));
+
+    // A boundary step and a step in its far word, and three steps in one word, in the same rows in the same
+    // cycles, each trace parked and woken just behind the writer
+    scenario = "a boundary step beside a step in its far word, and three steps in one word";
+    add_image("writer_top", 200, 600, 1'b0);
+    add_image("three_requesters", 200, 600, 1'b0);
+    play();
+
+    // Seeds on rows 3 to 31 wait longer than their lag while the writer moves on, which may stop the input
+    // for a while. The bench counts those cycles and fails only if the frame does not end or links short.
+    scenario = "more seed groups on rows 3 to 31 than the dispatcher takes in a row's time";
+    clear_input_waits();
+    add_image("probe_stall", 900, 900, 1'b0);
+    play();
+    note($sformatf("the input waited %0d cycles in all and at most %0d in a row", input_wait_total,
+                   input_wait_longest));
+    check_status("after the seed ring cases");
   endtask
 
   // RESET SCENARIOS
@@ -3525,7 +3735,8 @@ module hsce_tb;
       test_name = "workload";
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
       watchdog_cycles = (test_name == "resets" || test_name == "transfer" || test_name == "workload") ? 700000
-                        : (test_name == "backpressure" || test_name == "grating" ? 500000 : 300000);
+                        : (test_name == "backpressure" || test_name == "grating" || test_name == "claims" ? 500000
+                           : 300000);
     if (test_name == "reset_min") begin
       test_reset_min();
     end else begin
