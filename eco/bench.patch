@@ -18,7 +18,7 @@
    localparam int FLAG_TLAST = 0;
    localparam int FLAG_FIRST = 1;
    localparam int FLAG_LAST = 2;
-@@ -1374,6 +1374,7 @@
+@@ -1420,6 +1420,7 @@
      fr_order_lists.delete();
      fr_order_position.delete();
      fr_order_segment.delete();
@@ -26,7 +26,7 @@
      for (int c = 0; c < 16; c++) begin
        seg_open[c] = 1'b0;
        seg_order[c] = -1;
-@@ -1473,6 +1474,7 @@
+@@ -1519,6 +1520,7 @@
              && order_points[order_first[j] + fr_order_position[k]] == key) begin
            seg_order[trace_context] = k;
            fr_order_segment[k] = fr_segment_count;
@@ -34,7 +34,7 @@
          end
        end
      end else begin
-@@ -1488,9 +1490,7 @@
+@@ -1534,9 +1536,7 @@
            fail($sformatf("%s: step in direction %0d after travel in direction %0d", where, step, travel));
          if (step != travel)
            passed_over(seg_x[trace_context] + STEP_X[travel], seg_y[trace_context] + STEP_Y[travel], seg_id[trace_context]);
@@ -45,7 +45,7 @@
        end
        if (seg_order[trace_context] >= 0) begin
          int k;
-@@ -1514,6 +1514,7 @@
+@@ -1560,6 +1560,7 @@
      fr_seen_segment[key] = seg_id[trace_context];
      fr_seen_contour[key] = contour;
      fr_contours[contour] = 1'b1;
@@ -53,7 +53,7 @@
      seg_previous_x[trace_context] = seg_x[trace_context];
      seg_previous_y[trace_context] = seg_y[trace_context];
      seg_x[trace_context] = x;
-@@ -1684,13 +1685,7 @@
+@@ -1738,13 +1739,7 @@
                         label, fr_start_x[i], fr_start_y[i], fr_start_contour[i]));
      end
  
@@ -68,7 +68,7 @@
  
      // Each flag follows from its own count, minimum and maximum and the frame's tolerance
      tolerance = int'(wanted_tolerance(fr_id));
-@@ -1777,6 +1772,183 @@
+@@ -1831,6 +1826,183 @@
      endcase
    endtask
  
@@ -252,7 +252,7 @@
    // AXI rule on m_rec_: a valid beat holds until it is taken
    bit rec_held = 1'b0;
    logic [127:0] rec_held_data = '0;
-@@ -2552,6 +2724,7 @@
+@@ -2645,6 +2817,7 @@
      scenario = "left_diagonal";
      add_case("left_diagonal");
      play();
@@ -260,7 +260,7 @@
  
      // A climb of 20 rows above the topmost seed links in full, and one of 21 may be cut
      scenario = "climb_limit";
-@@ -2566,6 +2739,63 @@
+@@ -2659,6 +2832,63 @@
      play();
    endtask
  
