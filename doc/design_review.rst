@@ -148,7 +148,8 @@ Second review
      - Open in the frozen RTL, where it is not yet the limit (run r09). In the next revision the merger takes
        two points a cycle and the EPE unit two, with a second lookup and projection lane and a statistics
        pipeline for each macro (plan, Edge-map bank order, and S12 and S15).
-     - ``+test=workload`` at the six-engine limit (to be written), run r09
+     - ``+test=workload`` at the six-engine limit (run r11), ``+test=density`` (``one_parity_gauges`` and
+       ``limit_clusters``), run r09
 
 Review of the edge-map bank order
 ---------------------------------
@@ -173,8 +174,9 @@ Review of the edge-map bank order
        cycles before the next frame's word 0. The longest run is then three for every frame height, base
        and window shape (run r14).
      - claim-pipeline model with the frame's turn (to be written), ``+test=frames`` (``frame_turn_walk``:
-       frames of 44 and 100 rows back to back with boundary steps at the turn, under a grant assertion of
-       at most three refusals in a row by the writer, to be written)
+       frames of 44, 100 and 44 rows back to back, traced across word boundaries at each turn and checked
+       end to end; the grant assertion of at most three refusals in a row by the writer is left for the
+       RTL of the bank order)
    * - S10
      - An isolated strong pixel in every group of two neighbouring rows (columns 16 *g* + 2 in row *s*,
        16 *g* + 10 in row *s* + 1), far below the density limit. Row *s* files 128 seed entries that wait for
@@ -185,7 +187,7 @@ Review of the edge-map bank order
        2 *g* + 2, and windows on the row being written count as written word by word. A full ring then
        always has a head that can go, and the model writes 78 rows (run r14). The frozen RTL's escape into
        the park ring goes.
-     - ``+test=claims`` (``paired_speckle`` image, to be written), run r14
+     - ``+test=claims`` (``paired_speckle`` image), run r14
    * - S11
      - A vertical grating of 384 lines at columns 3 + floor(5.32 *i*), each its own contour, is within the
        six-engine limit of 6 in 32. Twelve contexts hold twelve traces and the other 372 wait for rows in a
@@ -196,7 +198,7 @@ Review of the edge-map bank order
        256 + 2 ``N_LINKERS`` crossings in a row (268 with six engines). That bound is argued, not proved,
        and is listed as a weakness. The throughput target is unchanged.
      - ``+test=grating`` (``crossing_bound``: gratings of 268 lines, no truncation allowed, and 384 lines,
-       truncations counted, with each frame's crossings from the model, to be written)
+       truncations counted, with each frame's crossings from the model; fails on the frozen RTL)
    * - S12
      - One gauge a tile, and twelve contexts on twelve different even gauges. The four points at the issue
        stage come from four contexts and none has a partner, so the EPE unit takes one point a cycle against
@@ -205,8 +207,9 @@ Review of the edge-map bank order
      - A pairing stage holds one point a context, and a context's two consecutive points of one gauge go as
        one update, so 1.5 points a cycle need about 0.75 updates. The intake still falls to one a cycle when
        most contexts change between gauges of one parity at nearly every point, which is listed.
-     - ``+test=workload`` (``one_parity_gauges`` frame at the six-engine limit, gauge results checked, to be
-       written)
+     - ``+test=density`` (``one_parity_gauges`` frame at the six-engine limit, gauge results checked and its
+       figure judged against 8,000; in this run rather than the workload run, so that the workload figure
+       stays comparable with runs r11, r15 and r17; fails on the frozen RTL)
    * - S13
      - The interface note promises 8,000 pixels a kilocycle at the density limit, but the plan's scaled
        estimates give 1.62 to 1.67 steps a cycle against the 1.875 needed if every grant of run r09 was a
@@ -216,8 +219,9 @@ Review of the edge-map bank order
        estimates do not show it, and the workload run at the six-engine limit on the new RTL is its
        acceptance test, open in ``signoff/pending`` until it passes. Should it fall short, a write-back
        buffer in each bank port and a request register a context come next, each with its own review.
-     - ``+test=workload`` at the six-engine limit with X-shaped clusters, judged against 8,000 (to be
-       written)
+     - ``+test=density`` (``limit_clusters``: crossed strokes whose edge clusters branch at the crossing, at
+       the six-engine limit, judged against 8,000; in this run rather than the workload run, so that the
+       workload figure stays comparable with runs r11, r15 and r17; fails on the frozen RTL)
    * - S14
      - The plan gave only the utilization after routing. At placement the revision brings the floorplan
        check's figure from 58.0% to 59.3% (59.6% with the fixes of S10, S12 and S15), outside 58% within
@@ -236,8 +240,8 @@ Review of the edge-map bank order
        there, and ``s_gauge_tready`` falls while the queue is full. On a double miss lane 0's tile row is
        filled first and both lanes look up again, one fill for one tile row.
      - ``+test=frames`` (``gauge_load_at_limit``: a 256-gauge list over 64 tile rows at a gauge a cycle
-       while a frame at the limit is measured, and points of one cycle that miss on one and on two tile
-       rows, to be written)
+       while a frame at the limit is measured, and bars that cross tile rows 1 and 2; a double miss of the
+       two lookup lanes is left to the RTL of the two-point intake, since the bench cannot place it)
    * - S16
      - The heading "With a boundary window" carried the figures of two boundary windows (7, 3, 2, 2, 2). With
        one boundary window and one of three banks they are 8, 4, 3, 3, 3.

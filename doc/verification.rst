@@ -288,6 +288,51 @@ estimate from ``case.hex``.
      - 1,968
      - twelve strong lines that widen into weak two-column bands over rows 39 to 41 and turn east on row 44,
        run under a held output
+   * - ``frame_turn_walk``
+     - 3
+     - 48,128
+     - 50,361
+     - 10,193
+     - 1 in 38
+     - 10,193
+     - frames of 44, 100 and 44 rows, each with a contour and rings on its last edge rows as in
+       ``single_frame``
+   * - ``crossing_bound``
+     - 2
+     - 20,480
+     - 27,781
+     - 22,168
+     - 1 in 7.4
+     - 22,168
+     - vertical gratings of 40 rows, 268 lines at columns 3 + floor(7.6 *i*) and 384 lines at columns
+       3 + floor(5.32 *i*), each line its own contour and one edge pixel a row
+   * - ``one_parity_gauges``
+     - 1
+     - 16,384
+     - 28,872
+     - 23,373
+     - 1 in 5.6
+     - 23,373
+     - horizontal edges every two or three rows in the 16 tiles of even gauges, one gauge in each of the 32
+       tiles
+   * - ``limit_clusters``
+     - 1
+     - 16,384
+     - 28,603
+     - 22,880
+     - 1 in 5.7
+     - 22,880
+     - crossed strokes of seven pixels 23 columns and 12 rows apart, whose edges form clusters of 52 pixels
+       with branches at the crossing, 264 crossings in a row
+   * - ``gauge_load_at_limit``
+     - 2
+     - 51,200
+     - 53,497
+     - 27,048
+     - 1 in 15
+     - 27,048
+     - a frame of horizontal edges at 6.0 edge pixels in 32 with a list of four gauges, then a frame of 136
+       rows whose bars cross rows 64 and 128, with a list of 256 gauges, four in each of 64 tile rows
    * - ``turn_right``
      - 1
      - 5,120
@@ -420,7 +465,7 @@ With ``+workload_frames=N`` the workload run plays only the first *N* frames of 
 ``+test=workload +workload_frames=5``, the content of run r10 at 1 edge pixel in 7.9, because that run must
 pass on the final netlist (see Failing runs).
 
-All cases together come to 291,072 pixel beats and about 363,000 cycles, and the five ``turn_`` cases,
+All cases together come to 443,648 pixel beats and about 552,000 cycles, and the five ``turn_`` cases,
 whose figures ``make eco-vectors`` prints, add 28,672 beats and about 33,700 cycles. The forced close after
 4,096 rows is not covered, because one such frame alone takes more than a million beats.
 
@@ -461,6 +506,132 @@ The other survivors change nothing that the interface note lets a port show:
   with each new request before it is read.
 
 
+Cases of the bank-order review
+------------------------------
+
+The review of the next revision's bank order (design review, S8 to S15) and the findings of the claim
+protocol note name bench cases. They stand in the runs below. The workload run keeps its content, so the new
+frames at the six-engine limit go into the density run, where each is measured on its own and judged against
+8,000 pixels a kilocycle like ``horizontal_density``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What it provokes
+     - What the bench checks
+   * - ``frame_turn_walk``
+     - ``frames``
+     - traces across word boundaries on a frame's last rows while the writer turns to the next frame, after
+       44 and after 100 rows (S9)
+     - every frame links in full with no truncation
+   * - ``gauge_load_at_limit``
+     - ``frames``
+     - frame 1's list of 256 gauges over 64 tile rows offered at a gauge a cycle 6,000 cycles after frame 0's
+       list, while frame 0's points at the limit reach the EPE unit, and bars of frame 1 that cross tile rows
+       1 and 2 (S15)
+     - the list is taken before frame 0's frame-end record, and every gauge result is exact
+   * - ``crossing_bound``
+     - ``grating``
+     - 268 traces in a row, the crossing bound of six linkers, and 384 beyond it (S11)
+     - no truncation at 268 lines; at 384 lines truncations are counted, and the records must still be a
+       subset of the linked set with no pixel twice
+   * - ``one_parity_gauges``
+     - ``density``
+     - every traced gauge even, so every update goes to one statistics macro (S12)
+     - every gauge result exact, and the figure judged against 8,000
+   * - ``limit_clusters``
+     - ``density``
+     - clusters that need more steps than pixels at the six-engine limit (S13)
+     - every pixel linked, and the figure judged against 8,000
+   * - ``paired_speckle`` image
+     - ``claims``
+     - a seed entry in every group of two neighbouring rows, four bands of them (S10), under
+       ``t_low`` = ``t_high`` = 900
+     - every isolated seed sent, and no hang; the longest wait of the input is printed
+   * - ``writer_top`` image
+     - ``claims``
+     - a boundary step on 8 *k* + 7 beside a step in its far word on 8 *k* + 10, seeded in one group and
+       stepping in the same rows, parked and woken just behind the writer (claim protocol note, the top held
+       by the writer)
+     - both traces of every pair link in full
+   * - ``three_requesters`` image
+     - ``claims``
+     - three edges on 8 *k* + 1, 8 *k* + 4 and 8 *k* + 7 seeded in one group, whose windows share banks in
+       every row (claim protocol note, three requesters)
+     - all three traces of every group link in full
+   * - ``probe_stall`` image
+     - ``claims``
+     - isolated seeds in every group of rows 3 to 31, more groups than the dispatcher takes in a row's time
+       (claim protocol note, the probe's stall)
+     - the frame ends and links in full; the input's waits are counted and printed
+   * - ``meeting_traces`` image
+     - ``claims``
+     - traces of one row from both ends that meet at 8 *k* + 7 and 8 *k* + 8 above a pixel that touches both
+       (claim protocol note, the neighbour across the word boundary)
+     - every pixel linked once; the second revision's bench runs it with the late change
+
+Frames beyond the crossing bound may truncate anywhere, as the interface note allows, in every run but the
+workload run (see Vector files). The crossings of a bench-made image come from the bench's own linked set,
+which it computes as the model does.
+
+Some checks need signals inside the block, which the bench does not reach, and are left for the RTL of the
+bank order:
+
+* the grant's refusals by the writer, at most three cycles in a row across a frame's turn (S9), which
+  ``frame_turn_walk`` can only provoke;
+* a double miss of the two lookup lanes in the tile-row table (S15), since the bench cannot place two points
+  of one cycle;
+* the cycles that the writer waits for the seed ring's guard, and the probe's ring of 640 entries, since
+  the bench cannot set the ring's size. The bench counts the input's waits instead.
+
+We ran the whole bench of 484412b with ``signoff run signoff/hsce.toml --only lock,design,bench --out
+build/signoff/b -j 3`` on the frozen RTL, and in a scratch copy outside the tree with the RTL of run r15
+(``runs/r15_bank_order_rtl.patch``) applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frozen RTL
+     - RTL of run r15
+   * - ``frame_turn_walk``
+     - passes
+     - passes
+   * - ``gauge_load_at_limit``
+     - passes, the list taken in 256 cycles
+     - passes, the list taken in 256 cycles
+   * - ``crossing_bound``, 268 lines
+     - fails, 100 truncations and 493 linked pixels not sent
+     - fails, 27 truncations and 163 linked pixels not sent
+   * - ``crossing_bound``, 384 lines
+     - 134 truncations, allowed
+     - 141 truncations, allowed
+   * - ``one_parity_gauges``
+     - gauge results exact, 3,090 pixels a kilocycle, fails
+     - gauge results exact, 4,920 pixels a kilocycle, fails
+   * - ``limit_clusters``
+     - fails, 1,296 truncations, 3 linked pixels not sent, 2,059 pixels a kilocycle
+     - fails, 1,679 truncations, 122 linked pixels not sent, 3,087 pixels a kilocycle
+   * - ``paired_speckle``
+     - passes, the input waits at most 28 cycles in a row
+     - passes, at most 30 cycles in a row
+   * - ``writer_top``
+     - passes
+     - fails, 24 truncations and 143 linked pixels of row 31 not sent
+   * - ``three_requesters``
+     - passes
+     - passes
+   * - ``probe_stall``
+     - passes, the input waits 20,657 cycles in all and at most 8 in a row
+     - passes, 20,337 cycles in all and at most 8 in a row
+
+On the frozen RTL all windows of one row take the same bank, so ``writer_top`` and ``three_requesters``
+test only the grant's order there. The walking writer and its refusals exist in the r15 RTL alone, and
+``writer_top`` fails on it within the density limit and the crossing bound, a fault that the next
+bank-order RTL must not keep.
+
 Failing runs
 ------------
 
@@ -468,6 +639,32 @@ The workload run fails at 2bf5f73 (run r11). Frames 5 to 7 report 269, 310 and 5
 climbing component, and 19,370 of their linked pixels are not sent, mostly because the park ring is full.
 Its figure is 2,663 pixels a kilocycle. The run stays in as it is until the design links the content in
 full.
+
+The review's cases add two failing runs on the frozen RTL, with the bench of 484412b. Both stay in as they
+are, listed in ``signoff/pending``. The grating run fails on the grating of 268 lines, which is within the
+crossing bound:
+
+.. code-block:: text
+
+   BENCH FAIL [vertical gratings of 268 and 384 lines, at the crossing bound and beyond it] at 287159.009 ns: frame 5 (case crossing_bound frame 0): 100 truncations reported, 0 components climb more than 20 rows
+   BENCH FAIL [vertical gratings of 268 and 384 lines, at the crossing bound and beyond it] at 287159.009 ns: frame 5 (case crossing_bound frame 0): 493 linked pixels outside the climbing components were not sent, first at (1895, 30)
+
+The density run fails on both frames at the six-engine limit. ``one_parity_gauges`` links in full with exact
+gauge results but falls short of the target, and ``limit_clusters`` truncates as well:
+
+.. code-block:: text
+
+   BENCH FAIL [one_parity_gauges] at 60401.687 ns: one_parity_pixels_per_kcycle is 3090 pixels a kilocycle with 23373 edge pixels in 131072, within the limit of 6 linkers
+   BENCH FAIL [limit_clusters] at 123861.704 ns: frame 2 (case limit_clusters frame 0): 1296 truncations reported, 0 components climb more than 20 rows
+   BENCH FAIL [limit_clusters] at 123861.704 ns: frame 2 (case limit_clusters frame 0): 3 linked pixels outside the climbing components were not sent, first at (1233, 7)
+   BENCH FAIL [limit_clusters] at 123862.613 ns: clusters_pixels_per_kcycle is 2059 pixels a kilocycle with 22880 edge pixels in 131072, within the limit of 6 linkers
+
+The check that the list of 256 gauges is taken before frame 0's frame-end record was seen to fail once, in a
+scratch copy outside the tree that offers the list 60,000 cycles after frame 0's:
+
+.. code-block:: text
+
+   BENCH FAIL [a list of 256 gauges over 64 tile rows loaded while a frame at the limit is measured] at 202618.373 ns: the list of 256 gauges was still loading when frame 0's frame-end record was sent
 
 Power and IR drop follow the activity of a run that must pass, so both sign-off configurations take it from
 the workload run with ``+workload_frames=5``. We ran it on both revisions' RTL at 991ed49 with the bench that
@@ -668,3 +865,14 @@ Known weaknesses
   crossing, but the tie's successor lies in the next word. By the rules of the interface note, the pixel
   beside the tie is then pushed as a branch entry whose trace could claim the successor first, which the
   bench would fail. No run has shown it.
+* The review's X-shaped clusters of five edge pixels could not be drawn. No pattern of one to four dots or of
+  a 3 x 3 or 5 x 5 patch that we tried gives exactly a centre and its four diagonal neighbours after
+  suppression. ``limit_clusters`` takes crossed strokes instead, whose 52-pixel clusters also branch at the
+  crossing.
+* The claim protocol scenarios and ``frame_turn_walk`` provoke their cycle sequences many times over, but the
+  bench cannot see whether the exact sequence of the models occurred, for example a top refused twice by
+  the writer's word and then once for a write-back. Only the end-to-end outcome is checked.
+* ``crossing_bound`` holds 268 crossings in every edge row, exactly the bound, and the bound itself is argued
+  rather than proved. A grating with fewer lines passing would not show that the bound is high enough.
+* The workload run keeps its stricter rule in frames 5 to 7, which lie beyond the crossing bound. Its
+  failures there are not failures of the interface note's promise.
