@@ -1658,6 +1658,8 @@ module hsce_tb;
     return crossing_relief && n_linkers > 0 && frame_crossings[frame] > 256 + 2 * n_linkers;
   endfunction
 
+  int unsigned frame_ends_behind = 0;       // frame-end records that leave after the next frame opened
+
   task automatic check_frame_end(input logic [127:0] data);
     logic [127:0] expected;
     int contours;
@@ -1782,6 +1784,7 @@ module hsce_tb;
       check_cut(label, tolerance);
     end
 
+    frame_ends_behind += int'(frames_opened > frames_checked + 1);
     input_errors_reported += int'(data[11:4]);
     gauge_errors_reported += frame_gauge_errors[fr_id];
     frames_checked++;
@@ -2318,6 +2321,9 @@ module hsce_tb;
     if (wrong > 0 || image_components != frame_contours_low[frame] || image_seeds != frame_contours_high[frame])
       fail($sformatf("the bench's edge detection differs from case %s at %0d pixels, with %0d components and %0d seeds",
                      name, wrong, image_components, image_seeds));
+    if (image_most_crossings() != frame_crossings[frame])
+      fail($sformatf("the bench counts %0d crossings in a row of case %s, the model %0d", image_most_crossings(), name,
+                     frame_crossings[frame]));
   endtask
 
   // PLAYBACK
@@ -2712,8 +2718,10 @@ module hsce_tb;
 
     // Contours on the last rows are traced across word boundaries while the writer turns to the next frame
     scenario = "frames of 44, 100 and 44 rows traced across each frame's turn";
+    frame_ends_behind = 0;
     add_case("frame_turn_walk");
     play();
+    note($sformatf("%0d of the 3 frame-end records came after the next frame had opened", frame_ends_behind));
 
     // Frame 1's list of 256 gauges over 64 tile rows is offered at a gauge a cycle once frame 0's points,
     // at the density limit, are under way in the EPE unit. Only a full loader queue may hold it back, so it
