@@ -207,7 +207,7 @@ Findings
        same rows, word *k* + 1. Cycle 1: the writer's word is two cycles from its macro write, A is refused
        for its write-back, B is kept out. Cycle 2: the word is one cycle away, A is refused for its access, B
        is kept out. Cycle 3: A is granted, B is refused for A's banks. B can be granted in cycle 4. The bench
-       checks that both traces link in full.
+       checks that both traces link in full (``writer_top`` image, ``+test=claims``).
      - As designed. The interface bounds only the top's wait. The model counts the cycles in which a claim
        is kept out by a top that the writer holds as writer's cycles.
    * - With three requesters a request below the top waits three cycles without the writer. The run with
@@ -217,14 +217,15 @@ Findings
      - Three engines start steps in the same banks in one cycle, C at the lowest priority with a claim
        granted in cycle 0. Cycle 1: A (top) and B are refused for C's write-back. Cycle 2: A is granted, B
        is refused for A's banks. Cycle 3: B is on top and refused for A's write-back. Cycle 4: B is granted.
-       The bench checks that all three traces link in full.
+       The bench checks that all three traces link in full (``three_requesters`` image, ``+test=claims``).
      - As designed. Only the top's wait is bounded. The wait of a request below it grows with the number of
        requesters ahead of it.
    * - The rule of ``hsce_choose`` that keeps a neighbour which touches a successor in the far word is no
        longer needed for ownership. The message model explores a boundary claim that keeps such a neighbour
        and one that leaves it to the successor, and both link the whole set.
      - A row of edge pixels traced from both ends whose traces meet at columns 8 *k* + 7 and 8 *k* + 8 above
-       a pixel that touches both, with and without the late change.
+       a pixel that touches both, with and without the late change (``meeting_traces`` image,
+       ``+test=claims``).
      - Kept as built, since the late change's patch touches ``hsce_choose``. It costs branch entries only.
    * - The seed ring's guard stops the writer in the first frame once the oldest waiting seed lies 28 rows
        behind it. The slots of the climb rows above that seed (rows *s* - 4 to *s* - 1) are the slots of
@@ -238,7 +239,9 @@ Findings
        the seed ring made large enough that no early release happens (the probe), and the output ready.
        The input stops while edge row 31 waits for slot 31, the dispatcher keeps taking row 3's groups,
        and the input resumes. The bench counts the cycles that the writer waits for the ring's guard and
-       fails only if the frame does not end.
+       fails only if the frame does not end (``probe_stall`` image, ``+test=claims``, on the design's ring
+       of 160 entries, counting the input's waits, since the bench can neither set the ring's size nor see
+       the writer).
      - As designed. The ring of 160 entries releases early once nearly full, which keeps its span short.
        No proof bounds the span, and the stall lowers throughput while it lasts.
 

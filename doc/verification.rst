@@ -573,7 +573,7 @@ frames at the six-engine limit go into the density run, where each is measured o
      - every pixel linked once; the second revision's bench runs it with the late change
 
 Frames beyond the crossing bound may truncate anywhere, as the interface note allows, in every run but the
-workload run (see Vector files). The crossings of a bench-made image come from the bench's own linked set,
+workload run (see Cases). The crossings of a bench-made image come from the bench's own linked set,
 which it computes as the model does.
 
 Some checks need signals inside the block, which the bench does not reach, and are left for the RTL of the
