@@ -642,17 +642,41 @@ def build_one_parity_gauges():
     return case
 
 
+# One period of a pattern whose edges under t_low = t_high = 420 are X-shaped clusters of five pixels, a centre
+# and its four diagonal neighbours. Each block of five columns holds one, a row lower than in the block before,
+# so that a row meets few cluster tops. A hill climb on the interface's arithmetic found it. A cluster's pixels
+# have magnitudes of at least 422, and every other local maximum at most 418.
+X_CLUSTER_PERIOD = np.array([
+    [2763, 4095, 2629, 4067, 0, 2392, 0, 3218, 318, 3225, 4095, 3092, 452,
+     3368, 4095, 56, 1189, 3952, 760, 1536, 2062, 4042, 1000, 3564, 1388],
+    [0, 4095, 1045, 3294, 2429, 3269, 3280, 2680, 2889, 1401, 2247, 897, 2253,
+     585, 3199, 4095, 4095, 294, 3827, 4095, 210, 1363, 3054, 1402, 3855],
+    [1525, 66, 3574, 726, 2488, 0, 4095, 1339, 4095, 1998, 1485, 3645, 2676,
+     3729, 235, 2157, 628, 1999, 345, 2917, 3322, 4095, 0, 3163, 3426],
+    [4095, 3816, 814, 4095, 2951, 1262, 2375, 1931, 762, 2634, 1479, 3536, 885,
+     3090, 2563, 2172, 3394, 2992, 3633, 909, 2349, 1328, 2236, 1929, 2341],
+    [1993, 879, 1517, 1037, 3671, 3188, 4095, 306, 4095, 3223, 128, 1865, 4072,
+     0, 2425, 1403, 3983, 459, 4095, 2153, 2103, 3294, 3188, 2346, 709]])
+X_CLUSTER_CONFIG = (420, 420, 16)
+
+
 def build_limit_clusters():
-    # Crossed strokes of seven pixels, whose edges form clusters of 52 pixels with branches at the crossing,
-    # 23 columns and 12 rows apart: 5.6 edge pixels in 32 and 264 crossings in a row
+    # Frame 0: the X-shaped clusters, 5.8 edge pixels in 32 and 246 crossings in a row. Frame 1: crossed
+    # strokes of seven pixels 23 columns and 12 rows apart, whose edges form clusters of 52 pixels with branches
+    # at the crossing, 5.6 edge pixels in 32 and 264 crossings in a row.
+    rng = np.random.RandomState(24)
+    case = Case("limit_clusters")
+    pixels = np.tile(X_CLUSTER_PERIOD, (14, WIDTH // 25 + 1))[:64, :WIDTH]
+    tiles = [0, 5, 10, 17, 22, 31, 36, 45, 50, 63]
+    case.add_frame(pixels, gauge_list(pixels, tiles, rng, X_CLUSTER_CONFIG), X_CLUSTER_CONFIG)
+
     pixels = np.full((64, WIDTH), 600, dtype=np.int64)
     for band, y in enumerate(range(8, 57, 12)):
         for x in range(12 + (band % 2) * 11, 2036, 23):
             for d in range(-3, 4):
                 pixels[y + d, x + d] = 2100
                 pixels[y + d, x - d] = 2100
-    case = Case("limit_clusters")
-    case.add_frame(pixels, gauge_list(pixels, [0, 5, 10, 17, 22, 31, 36, 45, 50, 63], np.random.RandomState(24)))
+    case.add_frame(pixels, gauge_list(pixels, tiles, rng))
     return case
 
 
