@@ -219,8 +219,8 @@ Review of the edge-map bank order
        estimates do not show it, and the workload run at the six-engine limit on the new RTL is its
        acceptance test, open in ``signoff/pending`` until it passes. Should it fall short, a write-back
        buffer in each bank port and a request register a context come next, each with its own review.
-     - ``+test=density`` (``limit_clusters``: crossed strokes whose edge clusters branch at the crossing, at
-       the six-engine limit, judged against 8,000; in this run rather than the workload run, so that the
+     - ``+test=density`` (``limit_clusters``: X-shaped clusters of five pixels and crossed strokes, each frame
+       at the six-engine limit, judged against 8,000; in this run rather than the workload run, so that the
        workload figure stays comparable with runs r11, r15 and r17; fails on the frozen RTL)
    * - S14
      - The plan gave only the utilization after routing. At placement the revision brings the floorplan

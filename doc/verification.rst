@@ -316,14 +316,16 @@ estimate from ``case.hex``.
      - horizontal edges every two or three rows in the 16 tiles of even gauges, one gauge in each of the 32
        tiles
    * - ``limit_clusters``
-     - 1
-     - 16,384
-     - 28,603
-     - 22,880
-     - 1 in 5.7
-     - 22,880
-     - crossed strokes of seven pixels 23 columns and 12 rows apart, whose edges form clusters of 52 pixels
-       with branches at the crossing, 264 crossings in a row
+     - 2
+     - 32,768
+     - 44,987
+     - 46,569
+     - 1 in 5.6
+     - 46,569
+     - frame 0: a periodic pattern whose edges under ``t_low`` = ``t_high`` = 420 are X-shaped clusters of five
+       pixels (a centre and its four diagonal neighbours), 5.8 edge pixels in 32 and 246 crossings in a row;
+       frame 1: crossed strokes of seven pixels 23 columns and 12 rows apart, whose edges form clusters of 52
+       pixels with branches at the crossing, 264 crossings in a row
    * - ``gauge_load_at_limit``
      - 2
      - 51,200
@@ -465,7 +467,7 @@ With ``+workload_frames=N`` the workload run plays only the first *N* frames of 
 ``+test=workload +workload_frames=5``, the content of run r10 at 1 edge pixel in 7.9, because that run must
 pass on the final netlist (see Failing runs).
 
-All cases together come to 443,648 pixel beats and about 552,000 cycles, and the five ``turn_`` cases,
+All cases together come to 460,032 pixel beats and about 569,000 cycles, and the five ``turn_`` cases,
 whose figures ``make eco-vectors`` prints, add 28,672 beats and about 33,700 cycles. The forced close after
 4,096 rows is not covered, because one such frame alone takes more than a million beats.
 
@@ -543,8 +545,9 @@ frames at the six-engine limit go into the density run, where each is measured o
      - every gauge result exact, and the figure judged against 8,000
    * - ``limit_clusters``
      - ``density``
-     - clusters that need more steps than pixels at the six-engine limit (S13)
-     - every pixel linked, and the figure judged against 8,000
+     - X-shaped clusters of five pixels, which take seven steps each, and crossed strokes, at the six-engine
+       limit (S13)
+     - every pixel linked, and the figure of both frames judged against 8,000
    * - ``paired_speckle`` image
      - ``claims``
      - a seed entry in every group of two neighbouring rows, four bands of them (S10), under
@@ -586,7 +589,7 @@ bank order:
 * the cycles that the writer waits for the seed ring's guard, and the probe's ring of 640 entries, since
   the bench cannot set the ring's size. The bench counts the input's waits instead.
 
-We ran the whole bench of 484412b with ``signoff run signoff/hsce.toml --only lock,design,bench --out
+We ran the whole bench of 87bf394 with ``signoff run signoff/hsce.toml --only lock,design,bench --out
 build/signoff/b -j 3`` on the frozen RTL, and in a scratch copy outside the tree with the RTL of run r15
 (``runs/r15_bank_order_rtl.patch``) applied.
 
@@ -597,8 +600,8 @@ build/signoff/b -j 3`` on the frozen RTL, and in a scratch copy outside the tree
      - Frozen RTL
      - RTL of run r15
    * - ``frame_turn_walk``
-     - passes
-     - passes
+     - passes, two of three frame-end records after the next frame opened
+     - passes, the same
    * - ``gauge_load_at_limit``
      - passes, the list taken in 256 cycles
      - passes, the list taken in 256 cycles
@@ -612,8 +615,10 @@ build/signoff/b -j 3`` on the frozen RTL, and in a scratch copy outside the tree
      - gauge results exact, 3,090 pixels a kilocycle, fails
      - gauge results exact, 4,920 pixels a kilocycle, fails
    * - ``limit_clusters``
-     - fails, 1,296 truncations, 3 linked pixels not sent, 2,059 pixels a kilocycle
-     - fails, 1,679 truncations, 122 linked pixels not sent, 3,087 pixels a kilocycle
+     - fails, 528 truncations and 2,326 linked pixels not sent in the X-shaped clusters, 1,294 truncations and
+       2 pixels in the strokes, 1,770 pixels a kilocycle
+     - fails, 533 truncations and 2,353 linked pixels not sent in the X-shaped clusters, 1,662 truncations and
+       111 pixels in the strokes, 2,659 pixels a kilocycle
    * - ``paired_speckle``
      - passes, the input waits at most 28 cycles in a row
      - passes, at most 30 cycles in a row
@@ -640,7 +645,7 @@ climbing component, and 19,370 of their linked pixels are not sent, mostly becau
 Its figure is 2,663 pixels a kilocycle. The run stays in as it is until the design links the content in
 full.
 
-The review's cases add two failing runs on the frozen RTL, with the bench of 484412b. Both stay in as they
+The review's cases add two failing runs on the frozen RTL, with the bench of 87bf394. Both stay in as they
 are, listed in ``signoff/pending``. The grating run fails on the grating of 268 lines, which is within the
 crossing bound:
 
@@ -655,9 +660,11 @@ gauge results but falls short of the target, and ``limit_clusters`` truncates as
 .. code-block:: text
 
    BENCH FAIL [one_parity_gauges] at 60401.687 ns: one_parity_pixels_per_kcycle is 3090 pixels a kilocycle with 23373 edge pixels in 131072, within the limit of 6 linkers
-   BENCH FAIL [limit_clusters] at 123861.704 ns: frame 2 (case limit_clusters frame 0): 1296 truncations reported, 0 components climb more than 20 rows
-   BENCH FAIL [limit_clusters] at 123861.704 ns: frame 2 (case limit_clusters frame 0): 3 linked pixels outside the climbing components were not sent, first at (1233, 7)
-   BENCH FAIL [limit_clusters] at 123862.613 ns: clusters_pixels_per_kcycle is 2059 pixels a kilocycle with 22880 edge pixels in 131072, within the limit of 6 linkers
+   BENCH FAIL [limit_clusters] at 139185.626 ns: frame 2 (case limit_clusters frame 0): 528 truncations reported, 0 components climb more than 20 rows
+   BENCH FAIL [limit_clusters] at 139185.626 ns: frame 2 (case limit_clusters frame 0): 2326 linked pixels outside the climbing components were not sent, first at (116, 4)
+   BENCH FAIL [limit_clusters] at 201005.807 ns: frame 3 (case limit_clusters frame 1): 1294 truncations reported, 0 components climb more than 20 rows
+   BENCH FAIL [limit_clusters] at 201005.807 ns: frame 3 (case limit_clusters frame 1): 2 linked pixels outside the climbing components were not sent, first at (1118, 7)
+   BENCH FAIL [limit_clusters] at 201006.716 ns: clusters_pixels_per_kcycle is 1770 pixels a kilocycle with 46569 edge pixels in 262144, within the limit of 6 linkers
 
 The check that the list of 256 gauges is taken before frame 0's frame-end record was seen to fail once, in a
 scratch copy outside the tree that offers the list 60,000 cycles after frame 0's:
@@ -865,10 +872,10 @@ Known weaknesses
   crossing, but the tie's successor lies in the next word. By the rules of the interface note, the pixel
   beside the tie is then pushed as a branch entry whose trace could claim the successor first, which the
   bench would fail. No run has shown it.
-* The review's X-shaped clusters of five edge pixels could not be drawn. No pattern of one to four dots or of
-  a 3 x 3 or 5 x 5 patch that we tried gives exactly a centre and its four diagonal neighbours after
-  suppression. ``limit_clusters`` takes crossed strokes instead, whose 52-pixel clusters also branch at the
-  crossing.
+* The X-shaped clusters of ``limit_clusters`` rest on a margin of four in magnitude (422 against 418) between
+  a cluster's pixels and every other local maximum. They are exact under the interface's arithmetic, which
+  the model and the bench's detector check, but a change of the gradient or suppression rules would break
+  them up rather than fail a check.
 * The claim protocol scenarios and ``frame_turn_walk`` provoke their cycle sequences many times over, but the
   bench cannot see whether the exact sequence of the models occurred, for example a top refused twice by
   the writer's word and then once for a write-back. Only the end-to-end outcome is checked.
