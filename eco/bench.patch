@@ -53,7 +53,7 @@
      seg_previous_x[trace_context] = seg_x[trace_context];
      seg_previous_y[trace_context] = seg_y[trace_context];
      seg_x[trace_context] = x;
-@@ -1738,13 +1739,7 @@
+@@ -1740,13 +1741,7 @@
                         label, fr_start_x[i], fr_start_y[i], fr_start_contour[i]));
      end
  
@@ -68,7 +68,7 @@
  
      // Each flag follows from its own count, minimum and maximum and the frame's tolerance
      tolerance = int'(wanted_tolerance(fr_id));
-@@ -1831,6 +1826,183 @@
+@@ -1834,6 +1829,183 @@
      endcase
    endtask
  
@@ -252,7 +252,7 @@
    // AXI rule on m_rec_: a valid beat holds until it is taken
    bit rec_held = 1'b0;
    logic [127:0] rec_held_data = '0;
-@@ -2645,6 +2817,7 @@
+@@ -2651,6 +2823,7 @@
      scenario = "left_diagonal";
      add_case("left_diagonal");
      play();
@@ -260,7 +260,7 @@
  
      // A climb of 20 rows above the topmost seed links in full, and one of 21 may be cut
      scenario = "climb_limit";
-@@ -2659,6 +2832,63 @@
+@@ -2665,6 +2838,63 @@
      play();
    endtask
  
