@@ -2865,8 +2865,8 @@ module hsce_tb;
     ring_background = 1'b1;
     measure_case("horizontal_density", "density_pixels_per_kcycle");
 
-    // Frames at the six-engine limit: edges only in the tiles of even gauges, and crossed strokes whose
-    // clusters take more steps than pixels
+    // Frames at the six-engine limit: edges only in the tiles of even gauges, then X-shaped clusters and
+    // crossed strokes, which take more steps than pixels
     measure_case("one_parity_gauges", "one_parity_pixels_per_kcycle");
     measure_case("limit_clusters", "clusters_pixels_per_kcycle");
   endtask
