@@ -624,7 +624,8 @@ build/signoff/b -j 3`` on the frozen RTL, and in a scratch copy outside the tree
      - passes, at most 30 cycles in a row
    * - ``writer_top``
      - passes
-     - fails, 24 truncations and 143 linked pixels of row 31 not sent
+     - fails with another frame behind it, 24 truncations and 143 linked pixels from row 31 on not sent;
+       passes alone
    * - ``three_requesters``
      - passes
      - passes
@@ -633,9 +634,13 @@ build/signoff/b -j 3`` on the frozen RTL, and in a scratch copy outside the tree
      - passes, 20,337 cycles in all and at most 8 in a row
 
 On the frozen RTL all windows of one row take the same bank, so ``writer_top`` and ``three_requesters``
-test only the grant's order there. The walking writer and its refusals exist in the r15 RTL alone, and
-``writer_top`` fails on it within the density limit and the crossing bound, a fault that the next
-bank-order RTL must not keep.
+test only the grant's order there. The walking writer and its refusals exist in the r15 RTL alone.
+``writer_top`` fails on that RTL within the density limit and the crossing bound, but only with a frame
+behind it. In a scratch copy of the bench it passed alone and failed in the same way when followed by itself
+or by ``three_requesters``. Its 126 traces park every eight rows, and the pixels lost are those from row 31
+on, below the last park of the frame. That fits woken traces that wait for a context while the next frame
+starts their rows, which the interface note leaves unbounded (Parking and truncation), but we did not trace
+it inside the block. The next bank-order RTL must link this content in full.
 
 Failing runs
 ------------
@@ -851,7 +856,9 @@ Known weaknesses
 * The ``thresholds`` case changes ``t_low`` as well, but no bar in it depends on ``t_low``.
 * The bench fails any truncation of a component that climbs 20 rows or fewer, within the density limit and
   with the output ready. The design does not bound how long a woken trace waits for a context, so the bench
-  is stricter here than the interface note's guarantee. No run has shown such a truncation.
+  is stricter here than the interface note's guarantee. No run on the frozen RTL has shown such a
+  truncation. On the RTL of run r15, ``writer_top`` followed by another frame may be the first (see Cases of
+  the bank-order review).
 * ``turn_parked`` relies on the writer and the dispatcher for its second half. The trace must reach row 10
   before row 12 is written, and that its context is reused by a left-turning trace and that it wakes in
   another context follows from the dispatch order. A change in either could weaken the case without failing
