@@ -890,3 +890,6 @@ Known weaknesses
   rather than proved. A grating with fewer lines passing would not show that the bound is high enough.
 * The workload run keeps its stricter rule in frames 5 to 7, which lie beyond the crossing bound. Its
   failures there are not failures of the interface note's promise.
+* The twelve runs take about 48 s one after the other on the project's machine with the review's cases,
+  against about 36 s before them and the 40 s that sign-off asks for, because gate simulation and the
+  mutant check repeat every run. The density, frames and claims runs grew most.
