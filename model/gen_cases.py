@@ -586,10 +586,126 @@ def build_entry_guard():
     return case
 
 
+# CASES OF THE BANK-ORDER REVIEW
+
+def lines_at(columns, height, level=2600.0, background=600.0):
+    """Vertical step edges on the given columns, up and down in turn, each ramped over the one pixel on its
+    column so that it gives exactly one edge pixel a row."""
+    coverage = np.zeros(WIDTH)
+    for k, column in enumerate(columns):
+        end = columns[k + 1] if k + 1 < len(columns) else WIDTH
+        coverage[column] = 0.5
+        coverage[column + 1:end] = 1.0 if k % 2 == 0 else 0.0
+    return np.rint(np.tile(background + (level - background) * coverage, (height, 1))).astype(np.int64)
+
+
+def build_frame_turn_walk():
+    # Contours on the last rows are still traced, across every word boundary, while the next frame's first
+    # rows are written. After 44 rows the walk of the bank order comes back to banks 0 to 3, and after 100 rows
+    # the completion once put word 0 of three rows into three banks in one cycle.
+    rng = np.random.RandomState(21)
+    case = Case("frame_turn_walk")
+    for number, height in enumerate((44, 100, 44)):
+        pixels = contour_on_last_rows(height, rng, 0.25 + 0.3 * number)
+        tiles = sorted(rng.choice(32 * ((height + 63) // 64), 12, replace=False).tolist())
+        case.add_frame(pixels, gauge_list(pixels, tiles, rng))
+    return case
+
+
+def build_crossing_bound():
+    # Vertical gratings at the crossing bound of six linkers (268 lines) and beyond it (384 lines at columns
+    # 3 + floor(5.32 i)), each line its own contour, both within the density limit
+    case = Case("crossing_bound")
+    rng = np.random.RandomState(22)
+    for count, pitch in ((268, 7.6), (384, 5.32)):
+        pixels = lines_at([3 + int(pitch * i) for i in range(count)], 40)
+        case.add_frame(pixels, gauge_list(pixels, [1, 14, 27, 31], rng))
+    return case
+
+
+def horizontal_tiles(height, period, tiles, rng):
+    """Horizontal edges every half period in every second tile from the first one listed, faded out at each
+    tile's sides so that no vertical edge joins them."""
+    canvas = Canvas(height)
+    across = np.mod(canvas.x - 64 * tiles, 128)
+    envelope = np.clip((across - 2) / 8.0, 0, 1) * np.clip((62 - across) / 8.0, 0, 1)
+    canvas.paint(square_wave(canvas.y - 4, period) * envelope, 2600.0)
+    return canvas.pixels(rng, noise=3)
+
+
+def build_one_parity_gauges():
+    # Edges only in the tiles of even gauges, one gauge a tile, at 5.7 edge pixels in 32
+    rng = np.random.RandomState(23)
+    pixels = horizontal_tiles(64, 5, 0, rng)
+    case = Case("one_parity_gauges")
+    case.add_frame(pixels, gauge_list(pixels, list(range(32)), rng))
+    return case
+
+
+# One period of a pattern whose edges under t_low = t_high = 420 are X-shaped clusters of five pixels, a centre
+# and its four diagonal neighbours. Each block of five columns holds one, a row lower than in the block before,
+# so that a row meets few cluster tops. A hill climb on the interface's arithmetic found it. A cluster's pixels
+# have magnitudes of at least 422, and every other local maximum at most 418.
+X_CLUSTER_PERIOD = np.array([
+    [2763, 4095, 2629, 4067, 0, 2392, 0, 3218, 318, 3225, 4095, 3092, 452,
+     3368, 4095, 56, 1189, 3952, 760, 1536, 2062, 4042, 1000, 3564, 1388],
+    [0, 4095, 1045, 3294, 2429, 3269, 3280, 2680, 2889, 1401, 2247, 897, 2253,
+     585, 3199, 4095, 4095, 294, 3827, 4095, 210, 1363, 3054, 1402, 3855],
+    [1525, 66, 3574, 726, 2488, 0, 4095, 1339, 4095, 1998, 1485, 3645, 2676,
+     3729, 235, 2157, 628, 1999, 345, 2917, 3322, 4095, 0, 3163, 3426],
+    [4095, 3816, 814, 4095, 2951, 1262, 2375, 1931, 762, 2634, 1479, 3536, 885,
+     3090, 2563, 2172, 3394, 2992, 3633, 909, 2349, 1328, 2236, 1929, 2341],
+    [1993, 879, 1517, 1037, 3671, 3188, 4095, 306, 4095, 3223, 128, 1865, 4072,
+     0, 2425, 1403, 3983, 459, 4095, 2153, 2103, 3294, 3188, 2346, 709]])
+X_CLUSTER_CONFIG = (420, 420, 16)
+
+
+def build_limit_clusters():
+    # Frame 0: the X-shaped clusters, 5.8 edge pixels in 32 and 246 crossings in a row. Frame 1: crossed
+    # strokes of seven pixels 23 columns and 12 rows apart, whose edges form clusters of 52 pixels with branches
+    # at the crossing, 5.6 edge pixels in 32 and 264 crossings in a row.
+    rng = np.random.RandomState(24)
+    case = Case("limit_clusters")
+    pixels = np.tile(X_CLUSTER_PERIOD, (14, WIDTH // 25 + 1))[:64, :WIDTH]
+    tiles = [0, 5, 10, 17, 22, 31, 36, 45, 50, 63]
+    case.add_frame(pixels, gauge_list(pixels, tiles, rng, X_CLUSTER_CONFIG), X_CLUSTER_CONFIG)
+
+    pixels = np.full((64, WIDTH), 600, dtype=np.int64)
+    for band, y in enumerate(range(8, 57, 12)):
+        for x in range(12 + (band % 2) * 11, 2036, 23):
+            for d in range(-3, 4):
+                pixels[y + d, x + d] = 2100
+                pixels[y + d, x - d] = 2100
+    case.add_frame(pixels, gauge_list(pixels, tiles, rng))
+    return case
+
+
+def build_gauge_load_at_limit():
+    # Frame 0 holds horizontal edges at 6.0 edge pixels in 32 and a short list, so that frame 1's list of 256
+    # gauges over 64 tile rows arrives while frame 0 is measured. Frame 1's bars cross tile rows 1 and 2.
+    rng = np.random.RandomState(25)
+    case = Case("gauge_load_at_limit")
+    canvas = Canvas(64)
+    line_family(canvas, (0, WIDTH), 0, 1, 10, 2600.0)
+    pixels = canvas.pixels()
+    case.add_frame(pixels, gauge_list(pixels, [2, 7, 19, 28], rng))
+
+    canvas = Canvas(136)
+    for tile in (1, 9, 17, 25):
+        for k in range(4):
+            canvas.paint(inside(np.abs(canvas.x - (64 * tile + 8.3 + 12 * k)) - 2) * (canvas.y > 54)
+                         * (canvas.y < 134), 2800.0)
+    pixels = canvas.pixels(rng, noise=3)
+    tiles = [32 * row + column for row in range(64) for column in (1, 9, 17, 25)]
+    case.add_frame(pixels, gauge_list(pixels, tiles, rng))
+    return case
+
+
 BUILDERS = [build_workload, build_vertical_grating, build_long_vertical, build_word_boundary, build_single_frame,
             build_back_to_back, build_long_weak_edge, build_speckle, build_overlap, build_flat_peak,
             build_left_diagonal, build_malformed, build_horizontal_density, build_gauge_rows,
-            build_climb_limit, build_thresholds, build_entry_guard]
+            build_climb_limit, build_thresholds, build_entry_guard, build_frame_turn_walk, build_crossing_bound,
+            build_one_parity_gauges, build_limit_clusters, build_gauge_load_at_limit]
 
 
 # ORDERED SEGMENTS
@@ -635,7 +751,8 @@ def write_case(case, directory):
             edges.append(frame.number << 40 | int(y) << 28 | int(x) << 16 | flags << 8 | int(e.byte[y, x]))
         gauge_results.extend(frame.gauge_beats())
         frame_ends.append(frame.frame_end())
-        bounds.append(e.climbing_components << 32 | e.components << 16 | frame.seed_count())
+        crossings = int(model.row_crossings(e.linked).max(initial=0))
+        bounds.append(crossings << 48 | e.climbing_components << 32 | e.components << 16 | frame.seed_count())
     for segment, (number, x, y) in enumerate(case.ordered):
         e = results[number].edges
         for px, py in seed_segment(e, x, y):
@@ -649,7 +766,7 @@ def write_case(case, directory):
     model.write_hex(os.path.join(directory, "edges.hex"), edges, 14)
     model.write_hex(os.path.join(directory, "gauge_results.hex"), gauge_results, 32)
     model.write_hex(os.path.join(directory, "frame_end.hex"), frame_ends, 32)
-    model.write_hex(os.path.join(directory, "contours.hex"), bounds, 12)
+    model.write_hex(os.path.join(directory, "contours.hex"), bounds, 16)
     if order:
         model.write_hex(os.path.join(directory, "order.hex"), order, 15)
     last = results[-1]
