@@ -378,11 +378,28 @@ writer waits on the overwrite guard for the old frame's last seeds (seed protect
 ``blobs`` shows that the branch ring's overflow into the park ring costs about a word of marker for each
 entry, so a faster start of traces soon fills both rings, and its margin is small.
 
+Trial layout
+------------
+
+We then ran ``make views THREADS=4`` on 4a9f984 with the frozen flow and the locked outline, in a build folder
+of its own. It stopped at global routing, seven gcell edges over their adjusted capacity by one track each:
+
+.. code-block:: text
+
+   [INFO GRT-9011] Tightest area (321.5, 51.3) (323.8, 53.6) um: 119% of what detailed routing can fill; 2.6% of the die is above 100%.
+   [ERROR FLW-0950] Global routing leaves 7 gcell edges over capacity, listed in congestion_final.rpt.
+
+Six of the seven edges lie at x = 171 um, between y = 64 and 121 um, in a channel between edge-map banks,
+and carry the linkers', the dispatcher's and bank 5's nets. The seventh is at (240.5, 151.1). After the
+repair at global route, setup was +13.8 ps and hold +11.1 ps (the flow's own estimates at the slow and fast
+corner), and detailed placement gave 57.5% by the flow's count. The frozen RTL, in the same flow, routes with
+no overflow (run r13). The channel at x = 171 um is the first thing to open for a layout of this RTL.
+
 Not run
 -------
 
-* No layout, so no placed or routed timing, floorplan check, gatesim, equivalence, power or drop. The cell and
-  slack figures are synthesis estimates.
+* No routed layout (the trial above stops at global routing), so no routed timing, floorplan check, gatesim,
+  equivalence, power or drop. The cell and slack figures are synthesis estimates.
 * ``coverage`` and ``mutants``, which need every bench run passing.
 * The claim models (``make model``) on the holds, the push-register wait, the release by words and the
   dispatcher's read in one access. That one context free of holds keeps the linking live is argued, not
