@@ -197,7 +197,7 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - 101,062 cells
      - ``r17_two_point_intake.rst``
-   * - r18 bank order, two-point intake and linking fixes in the RTL (trial, not laid out)
+   * - r18 bank order, two-point intake and linking fixes in the RTL (trial, global route only)
      - 4a9f984 (patch in runs/)
      - RTL simulation, synthesis
      - 0 estimate
@@ -207,3 +207,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - 107,774 cells
      - ``r18_linking_rate.rst``
+   * - r20 whole sign-off with the review's bench cases, SIGNOFF OPEN (workload, grating and density runs)
+     - 23583b9
+     - GDS, sign-off
+     - +22.0
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 53,790
+     - ``r20_whole_signoff.rst``

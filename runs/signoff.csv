@@ -1,7 +1,4 @@
 name,figure,value
-hsce,bench_density_pixels_per_kcycle,8000
-hsce,bench_grating_pixels_per_kcycle,8000
-hsce,bench_vertical_edges_pixels_per_kcycle,8000
 hsce,cell_area_um2,17003.6
 hsce,core_area_um2,91704
 hsce,die_area_um2,94389
