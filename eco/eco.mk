@@ -75,6 +75,42 @@ $(ECO_SYNTH): FORCE | eco-tree
 	$(MAKE) --no-print-directory synth HSCE_BUILD=$(ECO_HSCE) RTL_FILES="$(ECO_RTL_FILES)"
 endif
 
+# NETS OF THE BASE BY FUNCTION
+# Copies of the base RTL and of the patched RTL keep the wires that an insertion at the choice would use
+# (eco/keep.patch), and are synthesized with their module borders kept. The wires of the base copy are looked
+# up among the routed base's nets by their values on random register states. The report then gives the
+# registers whose next state the change alters, and those that still differ once every base net of
+# next_direction takes the patched copy's value, with the wires whose base nets do not follow it.
+ECO_KEPT = $(ECO_BUILD)/kept
+ECO_KEPT_BASE = $(ECO_KEPT)/base/synth/hsce.v
+ECO_KEPT_CHANGED = $(ECO_KEPT)/changed/synth/hsce.v
+ECO_RTL_NAMES = $(notdir $(sort $(wildcard $(ECO_ROOT)/rtl/*.v)))
+
+.PHONY: eco-nets
+
+eco-nets: $(ECO_REPORTS)/eco_nets.txt
+
+$(ECO_KEPT_BASE): $(ECO_ROOT)/eco/keep.patch $(sort $(wildcard $(ECO_ROOT)/rtl/*.v))
+	rm -rf $(ECO_KEPT)/base && mkdir -p $(ECO_KEPT)/base/synth
+	cp -r $(ECO_ROOT)/rtl $(ECO_KEPT)/base/
+	patch -d $(ECO_KEPT)/base -p1 -s --no-backup-if-mismatch < $(ECO_ROOT)/eco/keep.patch
+	$(call synthesize_borders,$(addprefix $(ECO_KEPT)/base/rtl/,$(ECO_RTL_NAMES)),$(ECO_KEPT)/base/synth)
+
+# The patched choice module takes the same hunks a few lines further down.
+$(ECO_KEPT_CHANGED): $(ECO_ROOT)/eco/keep.patch | eco-tree
+	rm -rf $(ECO_KEPT)/changed && mkdir -p $(ECO_KEPT)/changed/synth
+	cp -r $(ECO_TREE)/rtl $(ECO_KEPT)/changed/
+	patch -d $(ECO_KEPT)/changed -p1 -s --no-backup-if-mismatch < $(ECO_ROOT)/eco/keep.patch
+	$(call synthesize_borders,$(addprefix $(ECO_KEPT)/changed/rtl/,$(ECO_RTL_NAMES)),$(ECO_KEPT)/changed/synth)
+
+$(ECO_REPORTS)/eco_nets.txt: $(HSCE_RESULTS)/6_final.v $(ECO_KEPT_BASE) $(ECO_KEPT_CHANGED) $(ECO_SYNTH) \
+  $(ECO_ROOT)/scripts/eco_nets.py
+	@mkdir -p $(ECO_REPORTS)
+	python3 $(ECO_ROOT)/scripts/eco_nets.py $(HSCE_RESULTS)/6_final.v $(ECO_KEPT_BASE) $(ECO_SYNTH) $(ECO_KEPT_CHANGED) \
+	  --lib-dir $(PLATFORM_DIR)/lib/NLDM > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	sed -n '/without a net/,$$p' $@
+
 # LAYOUT OF THE CHANGE
 # The base's final database, constraints and parasitics are copied in as the start. The netlist that the
 # routed base takes on keeps the base's scan flops and chains (scripts/eco_target.py).
