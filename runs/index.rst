@@ -197,3 +197,14 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - 101,062 cells
      - ``r17_two_point_intake.rst``
+   * - r19 late change on the routed base: nets for a scripted insertion, and the stage that takes on the
+       whole netlist (7,811 cells added or moved)
+     - d67b3bd
+     - analysis; GDS of the late change
+     - -257.5
+     - -258,987.5
+     - +9.5
+     - 0
+     - 0
+     - -
+     - ``r19_eco_layout.rst``
