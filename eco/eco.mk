@@ -97,7 +97,7 @@ $(ECO_KEPT_BASE): $(ECO_ROOT)/eco/keep.patch $(sort $(wildcard $(ECO_ROOT)/rtl/*
 	$(call synthesize_borders,$(addprefix $(ECO_KEPT)/base/rtl/,$(ECO_RTL_NAMES)),$(ECO_KEPT)/base/synth)
 
 # The patched choice module takes the same hunks a few lines further down.
-$(ECO_KEPT_CHANGED): $(ECO_ROOT)/eco/keep.patch | eco-tree
+$(ECO_KEPT_CHANGED): $(ECO_ROOT)/eco/keep.patch $(ECO_TREE)/applied.sha256
 	rm -rf $(ECO_KEPT)/changed && mkdir -p $(ECO_KEPT)/changed/synth
 	cp -r $(ECO_TREE)/rtl $(ECO_KEPT)/changed/
 	patch -d $(ECO_KEPT)/changed -p1 -s --no-backup-if-mismatch < $(ECO_ROOT)/eco/keep.patch
