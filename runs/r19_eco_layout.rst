@@ -113,6 +113,52 @@ insertion on this base. A synthesis of the patched RTL that follows the base syn
 operators (480 of 560 operators as in the base) left 10,343 cells without a function in the base, against
 10,081 for the plain synthesis, so it was not laid out either.
 
+Trial: a base that holds both revisions
+---------------------------------------
+
+The change fits the limit if the base already holds its logic. ``r19_revision_select_rtl.patch`` beside this
+record applies the patch of the late change to the frozen RTL behind a revision select: the tie of the choice
+and the turn record's value follow the turn only while ``revision`` is set, and bit 4 of the identity gives
+it. ``revision`` comes from one kept tie cell behind a wrapper (``hsce_revision``), so synthesis can't fold
+it, and the late change would swap that cell for its twin. We synthesized it with the flow's script and laid
+it out in a build folder of its own, not over the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Base
+     - Change, resynthesized
+     - Base with the revision select
+   * - cells
+     - 93,414
+     - 92,646
+     - 93,509
+   * - registers
+     - 18,271
+     - 18,295
+     - 18,295
+   * - area (um2)
+     - 48,996.1
+     - 48,936.6
+     - 49,024.2
+   * - clock of 909 ps, by the estimate of the layout
+     - met by 3 ps
+     - met by 6 ps
+     - met by 4 ps
+
+The layout stopped at the clock tree, on the project's check of the macro clock pins, which this placement
+misses by 1.4 ps:
+
+.. code-block:: text
+
+   [ERROR FLW-0944] 2 of 48 macro clock pins, -4.9 to +16.4 ps from their launching registers at the fast corner, bound 15 ps, listed in 4_macro_clocks.rpt.
+
+The floorplan step also splits every tie cell by load, so the select became some twenty tie cells, 14 of
+them low in the linkers and 7 high where an inverter followed. A late change on such a base would swap all
+of them in place. Neither the swap, nor the bench and equivalence of this RTL, nor its timing after routing
+were run.
+
 The stage as it stands
 ----------------------
 
@@ -172,8 +218,7 @@ Open
 
 * The cell count of the late change, 7,811 of at most 150 added or moved, and its setup slack of -257.5 ps
   are listed in ``signoff/pending``. The change fits the limit only on a base that already holds its logic,
-  for example a choice and branch rule that carry both revisions behind a revision select driven by one tie
-  cell, so that the late change swaps that cell. That changes the frozen RTL and layout and needs a new base
-  sign-off, so it is a decision for the project, not part of this run.
+  as in the trial above. That changes the frozen RTL and layout and needs a new base sign-off, so it is a
+  decision for the project, not part of this run.
 * Not run: the scripted edit, its layout and proofs, a new frozen table for it, and the slack and electrical
   checks of sign-off on the late change.
