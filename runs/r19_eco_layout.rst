@@ -213,6 +213,17 @@ signoff/hsce-eco.toml --only lock,frozen,equiv,goals --out build/signoff/eco-par
 
 The other two goals (throughput and die area) take figures of checks that this partial run leaves out.
 
+``--only slack,electrical --out build/signoff/eco-timing -j 2``, with extracted parasitics and 5% OCV:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1096 s
+   OPEN  slack        47 of 48 items passed, 1098 s
+           fail setup/func/SS: -0.23781 ns (at least 0), u_linking.u_link_g[5].u_linker.state[0][0]$_DFFE_PP_/QN to u_linking.u_link_g[5].u_linker.request_word_q[0]$_DFFE_PP_/D; 2710 of 40212 endpoints miss, by 221 ns in all
+   figures: period_ns=0.909 setup_slack_ns=-0.23781 hold_slack_ns=0.009169
+
+The miss is the link loop of the engines, from a context's state through the new choice to the next request.
+
 Open
 ----
 
@@ -220,5 +231,4 @@ Open
   are listed in ``signoff/pending``. The change fits the limit only on a base that already holds its logic,
   as in the trial above. That changes the frozen RTL and layout and needs a new base sign-off, so it is a
   decision for the project, not part of this run.
-* Not run: the scripted edit, its layout and proofs, a new frozen table for it, and the slack and electrical
-  checks of sign-off on the late change.
+* Not run: the scripted edit, its layout and proofs, and a new frozen table for it.
