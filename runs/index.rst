@@ -208,3 +208,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - -
      - ``r19_eco_layout.rst``
+   * - r19 trial base with a registered revision select, and its late change of two swapped tie cells
+     - 5aa7a7e (patch and swap script in runs/)
+     - GDS of both, outside the tree
+     - +14.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 49,016 synthesized
+     - ``r19_eco_layout.rst``

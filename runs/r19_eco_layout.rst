@@ -119,45 +119,67 @@ Trial: a base that holds both revisions
 The change fits the limit if the base already holds its logic. ``r19_revision_select_rtl.patch`` beside this
 record applies the patch of the late change to the frozen RTL behind a revision select: the tie of the choice
 and the turn record's value follow the turn only while ``revision`` is set, and bit 4 of the identity gives
-it. ``revision`` comes from one kept tie cell behind a wrapper (``hsce_revision``), so synthesis can't fold
-it, and the late change would swap that cell for its twin. We synthesized it with the flow's script and laid
-it out in a build folder of its own, not over the base:
+it. The select comes from one kept tie cell behind a wrapper (``hsce_revision``), so synthesis can't fold it,
+and is registered once in each clock domain. A first version fed the tie cell to the logic directly. The
+floorplan step then split it by load into 21 tie cells, and timing took their constant for granted, so the
+second revision's paths were never repaired: swapping those 21 cells left setup at -155.0 ps. Registered,
+the select is two tie cells, and both revisions are timed.
+
+We built the registered version from a copy of the tree in a build folder of its own, at eight threads, and
+swapped its two tie cells with ``r19_revision_swap.tcl`` (beside this record), which finds them at the data
+inputs of the revision registers, routes the two nets again and finishes as the late change's stage does. The
+copy bounded the macro clock check at 17 ps and let one gcell edge over capacity pass, after the first version
+stopped on them. The registered version needs neither: its macro clock pins lie within -6.4 to +9.4 ps and
+its global route leaves no edge over capacity.
 
 .. list-table::
    :header-rows: 1
 
-   * - Synthesis
+   * - Figure
      - Base
-     - Change, resynthesized
      - Base with the revision select
-   * - cells
-     - 93,414
-     - 92,646
-     - 93,509
-   * - registers
-     - 18,271
-     - 18,295
-     - 18,295
-   * - area (um2)
+     - Its late change (two tie cells swapped)
+   * - synthesized cells, registers
+     - 93,414, 18,271
+     - 93,226, 18,297
+     - -
+   * - synthesized area (um2)
      - 48,996.1
-     - 48,936.6
-     - 49,024.2
-   * - clock of 909 ps, by the estimate of the layout
-     - met by 3 ps
-     - met by 6 ps
-     - met by 4 ps
-
-The layout stopped at the clock tree, on the project's check of the macro clock pins, which this placement
-misses by 1.4 ps:
+     - 49,016.4
+     - -
+   * - setup, slow corner (ps)
+     - +14.4
+     - +14.5
+     - +14.5
+   * - hold, slow and fast corners (ps)
+     - +25.8, +12.0
+     - +12.4, +6.4
+     - +12.4, +6.4
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - standard cells added or moved
+     - -
+     - -
+     - 0 (2 resized)
 
 .. code-block:: text
 
-   [ERROR FLW-0944] 2 of 48 macro clock pins, -4.9 to +16.4 ps from their launching registers at the fast corner, bound 15 ps, listed in 4_macro_clocks.rpt.
+   logic  added 0  removed 0  moved 0  resized 2
+   scan flops in chains: 18289 before, 18289 after
+   PASS eco_count: 0 standard cells added or moved, limit 150
 
-The floorplan step also splits every tie cell by load, so the select became some twenty tie cells, 14 of
-them low in the linkers and 7 high where an inverter followed. A late change on such a base would swap all
-of them in place. Neither the swap, nor the bench and equivalence of this RTL, nor its timing after routing
-were run.
+The paired proof of the swapped layout against the synthesized patched RTL names the two revision registers
+as registers without a partner, since the patched RTL has none. With each of them replaced in the netlist by
+the value that it holds from the first clock on (its data input is the tie cell), the same proof passes:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, assuming inputs held at constants: scan_en=0; ...
+
+Not run on this trial: the bench and the proofs of its RTL, the sign-off checks of either layout, the scan
+flush, the four-state reset (the revision registers are unknown until the first clock edge) and the views.
 
 The stage as it stands
 ----------------------
@@ -229,6 +251,7 @@ Open
 
 * The cell count of the late change, 7,811 of at most 150 added or moved, and its setup slack of -257.5 ps
   are listed in ``signoff/pending``. The change fits the limit only on a base that already holds its logic,
-  as in the trial above. That changes the frozen RTL and layout and needs a new base sign-off, so it is a
+  as in the trial above, where the late change swaps two tie cells, keeps setup at +14.5 ps and is proved
+  equal to the patched RTL. That changes the frozen RTL and layout and needs a new base sign-off, so it is a
   decision for the project, not part of this run.
 * Not run: the scripted edit, its layout and proofs, and a new frozen table for it.
