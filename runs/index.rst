@@ -207,6 +207,27 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - 107,774 cells
      - ``r18_linking_rate.rst``
+   * - r19 late change on the routed base: nets for a scripted insertion, and the stage that takes on the
+       whole netlist (7,811 cells added or moved)
+     - d67b3bd
+     - analysis; GDS of the late change
+     - -257.5
+     - -258,987.5
+     - +9.5
+     - 0
+     - 0
+     - -
+     - ``r19_eco_layout.rst``
+   * - r19 trial base with a registered revision select, and its late change of two swapped tie cells
+     - 5aa7a7e (patch and swap script in runs/)
+     - GDS of both, outside the tree
+     - +14.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 49,016 synthesized
+     - ``r19_eco_layout.rst``
    * - r20 whole sign-off with the review's bench cases, SIGNOFF OPEN (workload, grating and density runs)
      - 23583b9
      - GDS, sign-off
