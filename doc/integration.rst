@@ -7,10 +7,11 @@ the routed netlist with its parasitics, and constraints for the functional and s
 give what the die needs from the block and what the block expects from the die. What is seen at the ports is
 specified in ``doc/interface.rst``, and the structure in ``doc/plan.rst``.
 
-The figures come from run r10, the layout of commit 187fcaf built by ``make views`` and its whole sign-off
-(``runs/r10_whole_signoff.rst``). Pin counts, clock arrivals and the slack left at the ports were read from
-r10's views and routed database, with its extracted parasitics, by timing queries. The block is not signed
-off (see Open items).
+The figures come from run r20, the whole sign-off of the frozen layout. That layout is the one of run r16,
+built by ``make views`` from the RTL of the aa0d82e freeze with the macro clocks on the register tree of run
+r13. Pin counts were read from r20's abstract, and clock arrivals and the slack left at the ports from its
+routed netlist and the parasitics handed over with it (``hsce.spef``), by timing queries at one corner a
+session. The block is not signed off (see Open items).
 
 Outline and keep-out
 --------------------
@@ -22,7 +23,7 @@ block leaves it empty.
    :header-rows: 1
 
    * - Item
-     - Figure (r10)
+     - Figure (r20)
    * - block (die of the level)
      - 387.418 x 243.636 um, 94,389 um2
    * - core
@@ -32,13 +33,13 @@ block leaves it empty.
    * - macros
      - 46 SRAM macros, pins on M4
    * - utilization of the core
-     - 59.0%
+     - 58.7%
    * - signal wires
      - M2 to M7
    * - power grid
      - rails on M1 and M2, straps on M5 to M9, M8 and M9 for the grid alone
 
-The keep-out holds no cell, wire or strap of the block (counted in r10's ``6_final.def``). The floorplan puts a
+The keep-out holds no cell, wire or strap of the block (counted in r20's ``6_final.def``). The floorplan puts a
 placement blockage and a routing obstruction on every layer over it.
 
 The abstract leaves the keep-out free. ``hsce.lef`` blocks M1 to M9, the implant layers and the pad layer
@@ -53,7 +54,7 @@ abstract first came with run r13 (``runs/r13_macro_clock.rst``).
 Pins
 ----
 
-Pins were counted in r10's ``hsce.lef`` from their shapes. Every signal pin is one shape of 0.024 by 0.084 um,
+Pins were counted in r20's ``hsce.lef`` from their shapes. Every signal pin is one shape of 0.024 by 0.084 um,
 its long side across the edge. No pin is on the north edge.
 
 .. list-table::
@@ -128,7 +129,7 @@ Clocks
 
 The clocks are asynchronous to each other, and ``ring_clk`` must run at no more than a quarter of the ``clk``
 frequency. Each clock has one tree from its south pin. The insertion delays below are taken midway between the
-early and the late arrival, with the 5% derates, at each corner (r10).
+early and the late arrival, with the 5% derates, at each corner (r20).
 
 .. list-table::
    :header-rows: 1
@@ -137,36 +138,39 @@ early and the late arrival, with the 5% derates, at each corner (r10).
      - Slow corner, min / mean / max (ps)
      - Fast corner, min / mean / max (ps)
    * - ``clk``, flip-flops
-     - 313.2 / 327.6 / 373.2
-     - 182.2 / 197.7 / 237.7
+     - 317.5 / 329.3 / 351.8
+     - 191.0 / 199.0 / 214.5
    * - ``clk``, macro clock pins
-     - 333.1 / 363.9 / 420.4
-     - 200.1 / 222.0 / 275.5
+     - 325.7 / 339.3 / 351.4
+     - 195.3 / 203.0 / 214.1
    * - ``ring_clk``, flip-flops
-     - 140.6 / 141.5 / 142.6
-     - 81.1 / 82.8 / 84.7
+     - 140.5 / 141.3 / 142.2
+     - 80.9 / 82.7 / 84.5
 
-The latest macro clock pins are those of ten edge-map banks in the north half (16 to 19 and the odd banks from
-21 to 31), whose clock buffers are driven from far away (run r12). Run r13 leaves the macro clock pins to the
-tree builder, and its routed macro clock pins come within -2.0 to +15.3 ps of the registers that launch into
-them at the fast corner, against up to 70.2 ps in r10. Its whole sign-off and views are still to come, so the
-figures of this section stay r10's. The timing models give the tree as the clock
-pin's clock-tree paths. For ``clk`` these are 295 to 328 ps (shortest) and 419 to 451 ps (longest) at the slow
-corner, and 174 to 188 ps and 277 to 290 ps at the fast corner, over input slews of 0 to 319 ps.
+Each macro clock pin is a sink of the register tree, on a leaf buffer of its own beside the macro (run r13).
+At the fast corner every one lies within -2.0 to +15.3 ps of the mean arrival at the registers that launch
+into it (r20). The latest are line buffer 0 at +15.3 ps and the seed queue at +15.2 ps, just beyond the 15 ps
+that the clock tree stage holds them to with placement parasitics.
+
+The timing models give the tree as the clock pin's clock-tree paths. For a rising ``clk`` these are 299 to
+331 ps (shortest) and 346 to 378 ps (longest) at the slow corner, and 181 to 195 ps and 213 to 226 ps at the
+fast corner, over input slews of 0 to 319 ps (r20).
 
 Port budgets
 ------------
 
 Each interface has one budget for both directions, from the locked limits (``signoff/hsce.limits.toml``) and
 the constraints by mode (``constraints/hsce.sdc``). The budgets count from the mean clock arrival at the
-block's port registers, which the sign-off gives as 327.1 ps at the slow corner, 244.7 ps at the typical and
-198.7 ps at the fast one for ``clk``, and 141.1, 103.6 and 82.8 ps for ``ring_clk`` (r10). The die's side must
-therefore meet each budget counted from that mean, not from the clock pin. The port registers lie within
-11.3 ps of the mean at the slow corner, against a bound of 45.5 ps.
+block's flip-flops, which the sign-off gives as 331.8 ps at the slow corner, 248.7 ps at the typical and
+202.1 ps at the fast one for ``clk``, and 141.6, 104.0 and 83.0 ps for ``ring_clk`` (r20). The die's side must
+therefore meet each budget counted from that mean, not from the clock pin. The 262 port registers of ``clk``
+lie within 9.0 ps of the mean at the slow corner and 11.2 ps at the fast one, against a bound of 45.5 ps.
+The sign-off extracts its own parasitics from the routed database, and its slow mean lies 2.5 ps above the
+329.3 ps that the handed-over parasitics give in the table of Clocks.
 
 Minimum delays are 0 ps on every port. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded
 with 10 fF. The slack left is the worst over each interface's ports, in the functional mode for the data
-ports and in shift for the scan ports (r10).
+ports and in shift for the scan ports (r20).
 
 .. list-table::
    :header-rows: 1
@@ -179,28 +183,32 @@ ports and in shift for the scan ports (r10).
    * - ``s_pix_``
      - 360 ps
      - func, shift
-     - +264.2 / +299.9
-     - +28.8 / +44.1
+     - +253.6 / +319.0
+     - +39.9 / +78.1
    * - ``s_gauge_``
      - 450 ps
      - func, shift
-     - +165.3 / +239.9
-     - +18.0 / +50.9
+     - +105.2 / +265.7
+     - +52.3 / +68.0
    * - ``m_rec_``
      - 410 ps
      - func, shift
-     - +134.4 / +245.7
-     - +21.8 / +38.3
+     - +89.2 / +292.4
+     - +25.1 / +46.7
    * - ``ring_in_``, ``ring_out_``
      - 4 ns on ``ring_clk``
      - func, shift
-     - +5,568.9 / +5,762.0
-     - +13.5 / +43.6
+     - +5,573.4 / +5,780.4
+     - +17.2 / +52.5
    * - ``scan_in``, ``scan_out``
      - 4 ns
      - shift
-     - +5,649.5 / +5,450.3
-     - +24.0 / +23.4
+     - +5,654.3 / +5,492.6
+     - +18.7 / +44.7
+
+The worst input paths of ``s_gauge_`` and ``m_rec_`` run through chains of buffers put in by hold repair,
+nine on ``s_gauge_tdata[1]`` and three on ``m_rec_tready``. The routed netlist holds 14,835 hold buffers in
+all (r20).
 
 In the functional mode the scan ports are not timed. The SDC views name the budgets' reference as a register
 clock pin (``-reference_pin``), the one nearest the mean, so they serve with the netlist and its parasitics.
@@ -240,7 +248,7 @@ Scan
 ----
 
 With ``scan_mode`` and ``scan_en`` high and both clocks at 10 ns, each chain shifts from ``scan_in[c]`` to
-``scan_out[c]``. The chains were traced through r10's routed netlist by ``checks/scan_expect.tcl``. On an
+``scan_out[c]``. The chains were traced through r20's routed netlist by ``checks/scan_expect.tcl``. On an
 inverting chain ``scan_out`` gives the complement of the bit shifted in.
 
 .. list-table::
@@ -300,21 +308,22 @@ Power and drop
 --------------
 
 Power is taken at the typical corner with the activity of the bench's workload run, and the macros at 2.5 mW
-for each 256x128, 1.5 mW for each 256x64 and 1.0 mW for each smaller macro (r10). The activity run now plays
-only the workload case's first five frames and ``speckle`` (``+workload_frames=5``), which is the content
-that r10 ran, because the full run at the density limit does not pass yet.
+for each 256x128, 1.5 mW for each 256x64 and 1.0 mW for each smaller macro (r20). The activity run plays
+only the workload case's first five frames and ``speckle`` (``+workload_frames=5``), because the full run at
+the density limit does not pass yet. Those frames are the workload content of run r10, which the frozen RTL
+links in full.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value (r10)
+     - Value (r20)
    * - total
-     - 252.0 mW, 2.7 W/mm2 over the block
+     - 251.6 mW, 2.7 W/mm2 over the block
    * - macros
      - 209.7 mW, of which 75 mW is their stated power and the rest their clock energy in Liberty
    * - flip-flops, clock tree, other logic
-     - 21.2, 10.6 and 10.5 mW
+     - 21.3, 10.4 and 10.2 mW
    * - leakage, within the above
      - 6.3 mW
    * - static drop, ``VDD``
@@ -351,7 +360,7 @@ runs again only when the checksums of its inputs change, and the views follow th
      - ``write_timing_model``, one corner at a time, from the functional constraints without the driving
        cells and with no source latency
    * - ``hsce.v``
-     - the routed netlist, 122,978 cells and 46 macros, without taps and fill
+     - the routed netlist, 119,415 cells and 46 macros, without taps and fill
      - copied from ``6_final.v``
    * - ``hsce.spef``
      - the extracted parasitics, one set for both corners
@@ -366,18 +375,18 @@ runs again only when the checksums of its inputs change, and the views follow th
 The SRAM macros are the platform's abstract models. The GDS holds empty cells under their names, and their
 timing is a typical view with a 10% derate, so every timing figure through them is an estimate. The sign-off
 checked DRC on 195 of the block's 975 windows and LVS by tracing metal and vias to the pins, since the kit has
-no LVS deck. The views of r10 have these checksums:
+no LVS deck. The views of r20 have these checksums, which ``hsce.sha256`` lists:
 
 .. code-block:: text
 
-   d6f5c217e597878267ffe76d69c4a1242e2880618fc5ff0b055749e3fa7c8769  hsce.gds
-   02f28afdae3a8d59b8b66a4d867944be88ab3101948e6243068976a558b556de  hsce.lef
-   0173dc1baeb7ffd862afafca8f4df302c4899a2430f3ecae185049a545bcf510  hsce_slow.lib
-   abe50d973ad138faebf99f8e5433b00eaed19dd67f1ffd0aa3aedba20fba48d3  hsce_fast.lib
-   f2f2415783f2e70806e5124814c1983ce9301f862a85ea2a821ef4570468016d  hsce.v
-   fcc769b063dc783599b88ff848b725703169a2e67cf80988f5f89bbca17ffc62  hsce.spef
-   baa5c111672748c2b4f60b46c7f27d133773ca89a2892c887536bafdf96c1a76  hsce_func.sdc
-   6addbeecac9fc5011692fc5d6b530560dab74495dc8c97acbb18a8297c146db6  hsce_shift.sdc
+   daeea300e3b1f597bf8d540f4fce056903d5603144f89351979412ab895bb022  hsce.gds
+   20d66b59543d32a9e2f294998d926ff1f20e271cebb35257ebeb1f96f85fcee7  hsce.lef
+   551b3b9905ead5d846b56ed9232240532af8cb176dfbd0da2c45e2a13c76763e  hsce_slow.lib
+   31a7b443f5cc10923319b180d42eeab3ad5f379e3b5bcd49e90be18ceecfd08f  hsce_fast.lib
+   3547ce485108c1ee111f6f2c1b4ad40e422ac57e6875b59aadd706aeefc1b074  hsce.v
+   d0434e66e55dd19d2e96a21fd64d04917e0477eeedfdda255b938ca533b34b39  hsce.spef
+   2bc6e73f7f4388d7592fc9bd7b5941b1856116bb9001c90faf7a67b2524b5974  hsce_func.sdc
+   aecebec352926971c9a4b68a370ac210569ffe8eb9e4ab562d68453d4e726ef7  hsce_shift.sdc
 
 Revisions
 ---------
@@ -421,14 +430,30 @@ pins, grid and feed points must stay as above.
 Open items
 ----------
 
-* The block is not signed off. Sign-off of r10 ends SIGNOFF OPEN on the workload throughput goal, 4,294 of
-  8,000 pixels a kilocycle, which ``signoff/pending`` lists. Traces crowded into a few rows share edge-map
-  banks (review S7), and the merger and EPE intake of one point a cycle are the next limit (review S8).
-* The second revision has no sign-off yet, and its figures above are open.
+* The block is not signed off. The whole sign-off of r20 ends SIGNOFF OPEN with five checks open, and
+  ``signoff/pending`` lists each of them.
+
+  * ``bench``: three runs fail on the frozen RTL, and each is kept as a failing test of a design miss. The
+    workload run at the density limit truncates 269, 310 and 543 traces in frames 5 to 7. The grating run's
+    ``crossing_bound`` case of 268 lines reports 100 truncations and leaves 493 linked pixels unsent
+    (review S11). The density run gives 3,090 pixels a kilocycle in ``one_parity_gauges`` (review S12), and
+    ``limit_clusters`` reports 528 and 1,294 truncations (review S13).
+  * ``gatesim``: both netlists fail the same three runs and pass the other nine.
+  * ``coverage`` and ``mutants`` cannot be measured while those runs fail. On r10's workload content they
+    gave 99.9% of lines, 99.8% of branches and 26 of 30 mutants caught.
+  * ``goals``: the workload throughput gets no figure. The frozen RTL gives 2,663 of 8,000 pixels a
+    kilocycle at the density limit of six linkers (run r11), and 4,294 on r10's content.
+
+* The third attempt at the throughput goal (run r18) puts the bank order of run r15, the merger and EPE
+  intake of two points a cycle of run r17 and six linking changes into one RTL. It reaches 6,471 pixels a
+  kilocycle at the density limit and still fails the workload and density runs, with the contexts as the
+  next limit. That RTL is not frozen, and its trial layout stops at global routing with seven gcell edges one
+  track over. The base keeps the frozen RTL.
+* The second revision has had a partial sign-off only, and its figures above are open. Its layout by the
+  whole resynthesized netlist adds or moves 7,811 standard cells against the limit of 150 and misses setup by
+  257.5 ps at the slow corner (run r19), as ``signoff/pending`` lists.
 * The abstract's outline is still the full rectangle, since the technology LEF has no ``OVERLAP`` layer. Only
   its obstructions show the notch.
-* The macro clock fix of run r13 (14,835 hold buffers against r10's 18,173) has been through part of the
-  sign-off only. The figures and checksums in these notes are r10's until a whole sign-off of that layout.
 * Timing and power through the SRAM macros rest on typical-only views and are estimates.
 * The bench's known weaknesses (the verification note, Known weaknesses): two branches uncovered, the
   ``entry_guard`` phase relying on the design's scheduling, a ``thresholds`` case in which no bar depends on
