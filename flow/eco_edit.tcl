@@ -64,6 +64,31 @@ place_changed $block
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 write_db $::env(RESULTS_DIR)/eco_3_place.odb
 
+# STAGED REPAIR
+# The new logic of the link loop starts about 1 ns long, so far out of reach that one repair at the clock's
+# period stops early. The clock is tightened step by step instead, on placement estimates, with the last steps
+# at the highest effort, and every cell may move in the legalization between steps (run r21 compares the
+# variants). The block's constraints then come back.
+global_route -start_incremental
+set_effort high
+set_opt_config -close_reachable 1
+foreach period {1150 1050 1000 970 945 925 909} {
+    create_clock -name clk -period $period [get_ports clk]
+    set_propagated_clock [get_clocks clk]
+    set_clock_uncertainty -setup 27 [get_clocks clk]
+    set_clock_uncertainty -hold 8 [get_clocks clk]
+    if {$period <= 925} { set_effort top }
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    detailed_placement
+    utl::info FLW 970 "Repair at a period of $period ps done."
+    report_worst_slack -max
+}
+set_effort normal
+read_sdc $::env(RESULTS_DIR)/eco_0_base.sdc
+set_propagated_clock [all_clocks]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
 # TIMING REPAIR
 # Timing is judged on the global routes, which came within a few picoseconds of the extracted base. Each
 # round routes the cells that it changed again.

@@ -238,3 +238,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - 53,790
      - ``r20_whole_signoff.rst``
+   * - r21 late change with the timing repair in steps (7,811 to 17,342 cells added or moved)
+     - see record
+     - GDS of the late change
+     - -67.6
+     - -33,992.4
+     - +13.1
+     - 0
+     - 0
+     - -
+     - ``r21_eco_staged_repair.rst``
