@@ -407,25 +407,40 @@ What differs from the base:
 The clock tree and the macros stay frozen, and at most 150 standard cells may be added or moved. Outline,
 pins, grid and feed points must stay as above.
 
-.. list-table:: Second revision: TO BE FILLED FROM THE ECO'S SIGN-OFF RUN
+.. list-table:: Second revision (runs r21 and r22)
    :header-rows: 1
 
    * - Figure
      - Value
    * - sign-off run and verdict
-     - to be filled from the ECO's sign-off run
-   * - standard cells added, moved
-     - to be filled from the ECO's sign-off run
+     - r22, ``signoff run signoff/hsce-eco.toml --record`` on the layout of c938e9a: open on setup at the slow
+       corner, frozen placement, the bench runs of the base, gate simulation, coverage, mutants and goals,
+       all listed; DRC had not finished when these notes were written
+   * - standard cells added, removed, moved, resized
+     - 10,180, 4,966, 7,162 and 14,266 (``make check-eco-count``, r21), against at most 150 added or moved
    * - scan chain lengths, chains 0 to 16
-     - to be filled from the ECO's sign-off run
+     - as the base, but chain 8 with 1,149 flops and chain 10 with 1,132 (18,287 in all, r21)
    * - setup and hold slack, both modes, slow and fast corners
-     - to be filled from the ECO's sign-off run
+     - setup -56.2 ps in ``func`` at the slow corner (1,181 endpoints), all else passes (r22); the flow's report
+       gives hold +24.7 ps slow and +13.1 ps fast (r21)
    * - static drop, power
-     - to be filled from the ECO's sign-off run
+     - 1.16% (8.1 mV) on each rail, power check passes (r22)
    * - equivalence with the changed RTL
-     - to be filled from the ECO's sign-off run
+     - ``make eco-equiv`` passes both proofs, and sign-off's equiv and rtl pass (r22; 79 of 59,070 compare
+       points of rtl rest on random cycles)
    * - checksums of its views
-     - to be filled from the ECO's sign-off run
+     - in the table below (``make eco-views`` on the layout of r21)
+
+.. code-block:: text
+
+   b9920e3ee81978d9228549f9017133ce4ff037e7af7d0e69833b95eebebc60b5  hsce.gds
+   20d66b59543d32a9e2f294998d926ff1f20e271cebb35257ebeb1f96f85fcee7  hsce.lef
+   8144ac22fbf780ed783075536f594d8ef053b3fd2290387ae9d0101bc0531e7e  hsce_slow.lib
+   0c08c6d39c3971696e23e6c7c38e39e88e52eb4556a229e60b99fbeadc38462f  hsce_fast.lib
+   e88745c1fbe3974104c3d265066c1c982beeffba154262819f0e7b4cd20153b1  hsce.v
+   e5e6465924bff772527bf83ba6637bd2d485ddd98029b23073b200964064b2f0  hsce.spef
+   dec0c1fb78f1f1f6e0c6adecf1ec732bc6e193122c01647544cc3ae7f1d86942  hsce_func.sdc
+   ebfdd543a12dc37d1e890601cc949469a3b6fa7d64e5effdbb73a9e21e89580f  hsce_shift.sdc
 
 Open items
 ----------
@@ -449,9 +464,11 @@ Open items
   kilocycle at the density limit and still fails the workload and density runs, with the contexts as the
   next limit. That RTL is not frozen, and its trial layout stops at global routing with seven gcell edges one
   track over. The base keeps the frozen RTL.
-* The second revision has had a partial sign-off only, and its figures above are open. Its layout by the
-  whole resynthesized netlist adds or moves 7,811 standard cells against the limit of 150 and misses setup by
-  257.5 ps at the slow corner (run r19), as ``signoff/pending`` lists.
+* The second revision is not signed off. Its layout takes on the whole resynthesized netlist and repairs
+  timing in steps (run r21). It adds or moves 17,342 standard cells against the limit of 150, and its whole
+  sign-off (run r22) misses setup by 56.2 ps at the slow corner and the frozen placement, as
+  ``signoff/pending`` lists. Run r19 shows that an insertion where the choice is formed can't meet the limit
+  on this base.
 * The abstract's outline is still the full rectangle, since the technology LEF has no ``OVERLAP`` layer. Only
   its obstructions show the notch.
 * Timing and power through the SRAM macros rest on typical-only views and are estimates.

@@ -248,3 +248,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - -
      - ``r21_eco_staged_repair.rst``
+   * - r22 whole sign-off of the late change (read before its end)
+     - c938e9a
+     - GDS, sign-off
+     - -56.2
+     - -20,150
+     - pass
+     - 0
+     - not finished
+     - -
+     - ``r22_eco_signoff.rst``
