@@ -413,9 +413,9 @@ pins, grid and feed points must stay as above.
    * - Figure
      - Value
    * - sign-off run and verdict
-     - r22, ``signoff run signoff/hsce-eco.toml --record`` on the layout of c938e9a: open on setup at the slow
-       corner, frozen placement, the bench runs of the base, gate simulation, coverage, mutants and goals,
-       all listed; DRC had not finished when these notes were written
+     - r22, ``signoff run signoff/hsce-eco.toml --record`` on the layout of c938e9a: SIGNOFF OPEN, 22 checks pass, and
+       setup at the slow corner, frozen placement, the bench runs of the base, gate simulation, coverage,
+       mutants and goals are open, all listed
    * - standard cells added, removed, moved, resized
      - 10,180, 4,966, 7,162 and 14,266 (``make check-eco-count``, r21), against at most 150 added or moved
    * - scan chain lengths, chains 0 to 16
@@ -424,7 +424,7 @@ pins, grid and feed points must stay as above.
      - setup -56.2 ps in ``func`` at the slow corner (1,181 endpoints), all else passes (r22); the flow's report
        gives hold +24.7 ps slow and +13.1 ps fast (r21)
    * - static drop, power
-     - 1.16% (8.1 mV) on each rail, power check passes (r22)
+     - 1.16% (8.1 mV) on each rail, 252.6 mW at TT (r22)
    * - equivalence with the changed RTL
      - ``make eco-equiv`` passes both proofs, and sign-off's equiv and rtl pass (r22; 79 of 59,070 compare
        points of rtl rest on random cycles)

@@ -248,13 +248,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - -
      - ``r21_eco_staged_repair.rst``
-   * - r22 whole sign-off of the late change (read before its end)
+   * - r22 whole sign-off of the late change, SIGNOFF OPEN (slack, frozen, goals and the base's bench rows)
      - c938e9a
      - GDS, sign-off
      - -56.2
      - -20,150
-     - pass
+     - +10.8
      - 0
-     - not finished
+     - 0
      - -
      - ``r22_eco_signoff.rst``
