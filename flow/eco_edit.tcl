@@ -67,8 +67,8 @@ write_db $::env(RESULTS_DIR)/eco_3_place.odb
 # STAGED REPAIR
 # The new logic of the link loop starts about 1 ns long, so far out of reach that one repair at the clock's
 # period stops early. The clock is tightened step by step instead, on placement estimates, with the last steps
-# at the highest effort, and every cell may move in the legalization between steps (run r21 compares the
-# variants). The block's constraints then come back.
+# at the highest effort, and only the cells that the change added, moved or resized are legalized between
+# steps (run r21 compares the variants). The block's constraints then come back.
 global_route -start_incremental
 set_effort high
 set_opt_config -close_reachable 1
@@ -80,7 +80,7 @@ foreach period {1150 1050 1000 970 945 925 909} {
     if {$period <= 925} { set_effort top }
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0 -repair_tns 100
-    detailed_placement
+    place_changed $block
     utl::info FLW 970 "Repair at a period of $period ps done."
     report_worst_slack -max
 }
