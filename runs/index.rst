@@ -258,3 +258,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - -
      - ``r22_eco_signoff.rst``
+   * - r24 late change: its own cells legalized between the repair's steps (15,603 cells added or moved)
+     - 317f150
+     - GDS of the late change
+     - -53.7
+     - -7,300.0
+     - +12.4
+     - 0
+     - 0
+     - -
+     - ``r24_eco_timing.rst``
