@@ -266,3 +266,74 @@ Review of the edge-map bank order
      - The context forms it in the cycle in which it loads the task's row and column, before the first
        request and outside the link loop.
      - every tracing run of the new RTL (``+test=claims``, ``+test=grating``)
+
+Review of the write-back buffer
+-------------------------------
+
+Rows W1 to W7 come from a review of the plan's fourth throughput attempt (plan, Write-back buffer and a request
+register a context), from the requirements, the architecture and the changed plan alone, held while its RTL
+was being written. The attempt (run r23) was not adopted, so the fixes stand in the plan's text or in this
+table for a later attempt, and no bench case was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The gains do not follow from r18's figures. With r18's refusal share of 45% the plan's own supply
+       formula gives 1.74 to 1.81 steps a cycle against 1.40 measured, so a fifth of a busy context's time
+       goes to waits outside the grant. Removing every write-back refusal gives about 7% to 9%, the swap 0,
+       and both at the model's gains reach about 7,890 pixels a kilocycle.
+     - high
+     - Before another change, split a busy context's cycles by cause from a trace and predict each change from
+       that split. Run r23 measured 3.4% and 0%, as the finding expects.
+     - run r23's probe; the workload run
+   * - W2
+     - A claim that goes without holding its bank may write back in the writer's cycle on that bank, against
+       the plan's statements that no write-back meets the writer's word and the model property that checks it.
+     - medium
+     - Amend the three statements for a buffered revision. Split the property: a write-back at another address
+       enters an empty entry, and none meets the writer's word at its own address.
+     - claim pipeline model of run r23 (``runs/r23_models.patch``); bench assertion to be written
+   * - W3
+     - With the swap, an engine whose offers are refused off top can leave one context's request unoffered on
+       top for good (context A refused at cycles 201 to 207, B offered on top at 208 and granted), so the
+       writer stalls at the guard behind A's row.
+     - medium
+     - One age bit an engine: the first request offered on top belongs to the context that has waited longer.
+       Report the longest wait of any context in every run.
+     - not covered; the swap is in no model, and r23's bench did not report the wait
+   * - W4
+     - The cell estimate of about 2,000 leaves out the grant's two-cycle claim history and its 32-way select
+       in each engine, and the result would exceed the 110,000 cells that sign-off fits at this level.
+     - medium
+     - Synthesize one bank port and the grant's test before committing. Run r23 gave 6,327 cells, 114,101 in
+       all.
+     - run r23's synthesis
+   * - W5
+     - The rule that a claim may go without holding its bank when the entry is empty and no claim in that bank
+       was granted in the two cycles before holds only if the grant sees the entry's own valid flip-flop. One
+       register between the ports and the grant lets a second address overwrite the entry and a pixel be
+       linked twice.
+     - high if broken
+     - State the rule as two cycles plus every cycle of delay between the valid flip-flop and the grant, and
+       model the RTL's registers.
+     - claim pipeline model of run r23 (entry never overwritten); bench assertion to be written
+   * - W6
+     - The model check leaves out the swap and the rule that a top never swaps.
+     - medium
+     - Add one engine with two contexts and the swap to the pipeline model, with a bound on each context's
+       wait.
+     - not covered
+   * - W7
+     - The named bench runs use random content and are not shown to reach the buffer's cases (a fill in the
+       cycle of a later claim's access, a hit on the entry, a drain dropped by an access or by the writer, a
+       frame end or a reset with a valid entry).
+     - low
+     - Directed cases with a coverage counter each that fails the run when it stays at zero.
+     - to be written

@@ -534,6 +534,131 @@ passes, the target stays open in ``signoff/pending`` with the run's figure. If i
 are those with the largest gain in the grant model (run r14): a one-entry write-back buffer in each bank port
 (14% more) and a request register for each context (7% more). Each would need its own review and model check.
 
+Write-back buffer and a request register a context
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of run r18 gives 6,471 pixels a kilocycle on the workload run. In its dense frames (5 to 7) the
+grant gives 1.40 steps a cycle with 45% of the requests refused, 2.4 of the twelve contexts are idle, and a
+ready seed waits behind offers that no context takes. The contexts are the limit, so the next changes make
+each context's step shorter. We take the two with the largest gain in the grant model of run r14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Steps a cycle (run r14)
+     - Gain
+   * - none (order *w* + 9 *e*, top rule on claims)
+     - 1.96
+     -
+   * - one-entry write-back buffer in each bank port
+     - 2.24
+     - 14%
+   * - a request register for each context
+     - 2.10
+     - 7%
+
+The model is optimistic by a third against run r09, and it has neither parking nor queues, so the gains
+are taken as relative. Applied to r18's 1.40 they give about 1.60 and 1.50. The two were not modelled
+together. We build the buffer first, then the request registers, and measure the workload after each.
+
+Write-back buffer
+   Each bank port keeps one entry: the address of a word (8 bits), the visited bits that claims have set
+   in it (8 bits), and a valid bit. A claim's write-back goes to the macro, as today, when its data stage
+   finds the bank free of an access and of the writer's word. Otherwise its visited bits go into the entry.
+   The entry holds bits only. The rest of the word stays in the macro, which is never written from the
+   entry without being read first.
+
+   The entry drains by a read and a write in two consecutive cycles in which the bank has no access, no
+   writer's word and no write-back. The read's word is written back with the entry's bits set, straight
+   from the macro output as a claim's write-back is today. When the second cycle brings an access or the
+   writer's word, the drain is dropped and starts again at the next free pair. A drain therefore never
+   refuses a request.
+
+   The grant needs the bank in a claim's write-back cycle only when the entry cannot take the claim. A
+   claim may go without holding its centre bank when the port's entry is empty (a registered output of each
+   port) and no claim in that bank was granted in either of the two cycles before, because the write-backs
+   of those two could still fill the entry. Any other claim holds its centre bank in the cycle after its
+   grant and is refused when the writer's word takes that bank in its write-back cycle, exactly as today.
+   Such a claim writes back to the macro, never into the entry.
+
+Request register a context
+   Today an engine has one request register. A context whose step is chosen while the other context's
+   request holds the register waits (state ``WAIT``), and a refused request keeps the register, so one
+   context waits behind the other's refusals.
+
+   In the new RTL a refused request gives the register up. When an engine's request is refused and its
+   other context waits, the next cycle offers the waiting context's request, and the refused context goes
+   back to ``WAIT``. A waiting context keeps every field of its request in its own state (row, column,
+   base, claim and direction), from which the request is formed again, so each context has its own request
+   register in effect. The only field formed anew is the run bit, which depends on the branch ring's
+   room at the time of the request, as today.
+
+   The grant still sees one request an engine. Offering both to the grant would take its passes from seven
+   requesters to thirteen, and their logic grows with the cube of that count, at 0 ps of estimated slack and
+   107,774 cells against the 110,000 that sign-off fits on one machine (run r18). The swap gives less than
+   the model's 7%, which offers both requests in one cycle. Should it fall well short, the full form is the
+   next step.
+
+Hazards and rules
+   * A read that meets a buffered write-back must return its bits. When a read's access finds the entry
+     holding its address, or a write-back enters the entry with its address in the same cycle, the port
+     registers the entry's bits with the access and ORs them into the visited bits of the word in the data
+     stage. A claim that reads such a word sees the earlier claims, and its own bits join the entry, or
+     reach the macro with the entry's bits when it writes back there, which empties the entry. Reads keep
+     the order of their accesses, so a read before a claim's access never sees that claim.
+   * The writer's word against a buffered claim. The writer's macro write to the entry's address empties
+     the entry, and a write-back that meets the writer's word at its own address is dropped. The row is
+     being replaced, and its visited bits belong to the row before. Without this the drain would set
+     visited bits in the new row. The writer's word in a drain's second cycle drops the drain. The guard
+     need not count entries.
+   * A frame's turn with a claim in the entry. Frame *n*'s last claims may wait in entries after its
+     frame-end record. A drain before the writer reaches that word sets bits in frame *n*'s word, which no
+     read of frame *n* + 1 sees, since reads of the new row wait for the writer's word and reads of the slot
+     after its tag turned are lost. The writer's word then empties the entry. A claim whose read found its
+     slot's tag turned writes back nothing and puts nothing in the entry, as today. Reset empties every
+     entry.
+   * The top-requester rule. A buffered claim no longer holds a bank, so it cannot refuse the top in the
+     next cycle. A refused top keeps out of the rest of its pass only the claims that hold their centre
+     bank and whose centre bank lies in its window. The top still waits at most one cycle apart from the
+     writer's cycles. An engine on top keeps its request until it is granted and never swaps it, since a
+     new window on top could be refused again by a claim that the old window did not keep out.
+   * The edge map's clock gate stays open while any entry is valid, so that entries drain in idle
+     periods.
+
+Interface
+   No port changes. In the note's table of where requests meet, a read granted after a claim still returns
+   the visited bit set, now also from an entry. A request is refused for a bank in which a claim granted in
+   the cycle before writes back only when that claim could not use the entry. Only the wait of the top is
+   bounded, as today.
+
+Cost and timing
+   The entries are 17 flip-flops a bank, 544 in all, with an address compare for the bypass, one for the
+   writer and the select of the macro's inputs, about 1,500 cells. The data stage gains one OR on each
+   visited bit, with its select registered at the access, about 10 ps on the link loop's path from the
+   macro. The grant's test of a claim gains the entry's state of its centre bank, selected by the centre
+   bank in parallel with the window tests. The swap adds one input to the request register's select, which
+   the grant drives late in the cycle already. Together about 2,000 cells, above r18's 107,774.
+
+Model check and bench
+   The pipeline model takes the entry, its drain, the bypass, the writer's clearing and the grant's rule for
+   claims that may go without holding a bank. Besides its properties today it checks that no write-back is
+   lost (an entry is never overwritten by another address), that every read returns the claims made before
+   it in access order, and that no visited bit reaches a replaced row. Each counterexample becomes a bench
+   case or a fix in this section. The bench runs of ``+test=claims``, ``+test=frames`` and ``+test=grating``
+   cover claims meeting on one word, the frame's turn and the writer's walk. The workload, grating and
+   density runs judge the rate.
+
+Result
+   Run r23 built both on the RTL of r18. The buffer took refusals in the dense frames from 44.5% to 30.9% of
+   requests and the workload from 6,471 to 6,694 pixels a kilocycle, 3.4% against the model's 14%. The swap
+   of the request register gave nothing (6,691). The two cost 6,327 cells, 114,101 in all, above what
+   sign-off fits at this level, so neither joins the planned revision, and the RTL stays a patch beside the
+   record. The review of this section (design review, Review of the write-back buffer) found the gains not
+   supported by r18's own figures and the swap unbounded in a context's wait, among seven findings. In the
+   dense frames a ready context now waits a third of its cycles, half of that for the park ring's push
+   register, which is the next limit.
+
 Queue capacity
 ~~~~~~~~~~~~~~
 

@@ -258,6 +258,16 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - -
      - ``r22_eco_signoff.rst``
+   * - r23 write-back buffer and a request register a context in the RTL of r18 (trial, not laid out)
+     - fef02fb (patch in runs/)
+     - RTL simulation, synthesis
+     - +6 estimate
+     - -
+     - -
+     - -
+     - -
+     - 114,101 cells
+     - ``r23_write_back_buffer.rst``
    * - r24 late change: its own cells legalized between the repair's steps (15,603 cells added or moved)
      - 317f150
      - GDS of the late change
