@@ -278,3 +278,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - -
      - ``r24_eco_timing.rst``
+   * - r25 release run, ``make signoff`` from a clean checkout: base SIGNOFF OPEN, late change FAIL on its stale record
+     - 9e05697
+     - GDS, sign-off of both revisions
+     - +22.0 (late change -39.1)
+     - 0 (late change -2,538)
+     - +11.1 (late change +9.8)
+     - 0
+     - 0
+     - 53,790
+     - ``r25_release_run.rst``
