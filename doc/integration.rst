@@ -11,7 +11,8 @@ The figures come from run r20, the whole sign-off of the frozen layout. That lay
 built by ``make views`` from the RTL of the aa0d82e freeze with the macro clocks on the register tree of run
 r13. Pin counts were read from r20's abstract, and clock arrivals and the slack left at the ports from its
 routed netlist and the parasitics handed over with it (``hsce.spef``), by timing queries at one corner a
-session. The block is not signed off (see Open items).
+session. Run r25, ``make signoff`` from a clean checkout of 9e05697, rebuilt this layout and gave the same
+figures. The block is not signed off (see Open items).
 
 Outline and keep-out
 --------------------
@@ -375,11 +376,12 @@ runs again only when the checksums of its inputs change, and the views follow th
 The SRAM macros are the platform's abstract models. The GDS holds empty cells under their names, and their
 timing is a typical view with a 10% derate, so every timing figure through them is an estimate. The sign-off
 checked DRC on 195 of the block's 975 windows and LVS by tracing metal and vias to the pins, since the kit has
-no LVS deck. The views of r20 have these checksums, which ``hsce.sha256`` lists:
+no LVS deck. The views of r25 have these checksums, which ``hsce.sha256`` lists. Those of r20 are the same but
+for the GDS, whose library and cell records carry the date on which it was written:
 
 .. code-block:: text
 
-   daeea300e3b1f597bf8d540f4fce056903d5603144f89351979412ab895bb022  hsce.gds
+   670812130fb85dec1efdc621399dbd8d3a0ae47b79441f174398c31a0cb14358  hsce.gds
    20d66b59543d32a9e2f294998d926ff1f20e271cebb35257ebeb1f96f85fcee7  hsce.lef
    551b3b9905ead5d846b56ed9232240532af8cb176dfbd0da2c45e2a13c76763e  hsce_slow.lib
    31a7b443f5cc10923319b180d42eeab3ad5f379e3b5bcd49e90be18ceecfd08f  hsce_fast.lib
@@ -407,45 +409,50 @@ What differs from the base:
 The clock tree and the macros stay frozen, and at most 150 standard cells may be added or moved. Outline,
 pins, grid and feed points must stay as above.
 
-.. list-table:: Second revision (runs r21 and r22)
+.. list-table:: Second revision (runs r24, r25 and r26)
    :header-rows: 1
 
    * - Figure
      - Value
    * - sign-off run and verdict
-     - r22, ``signoff run signoff/hsce-eco.toml --record`` on the layout of c938e9a: SIGNOFF OPEN, 22 checks pass, and
-       setup at the slow corner, frozen placement, the bench runs of the base, gate simulation, coverage,
-       mutants and goals are open, all listed
+     - r25, ``make signoff`` from a clean checkout of 9e05697, and r26, ``signoff run signoff/hsce-eco.toml
+       --record`` on that build: SIGNOFF OPEN, with setup at the slow corner, frozen placement, the bench runs
+       of the base, gate simulation, coverage, mutants and goals open, all listed
    * - standard cells added, removed, moved, resized
-     - 10,180, 4,966, 7,162 and 14,266 (``make check-eco-count``, r21), against at most 150 added or moved
+     - 10,081, 6,580, 5,522 and 13,759 (``make check-eco-count``, r25), against at most 150 added or moved
    * - scan chain lengths, chains 0 to 16
-     - as the base, but chain 8 with 1,149 flops and chain 10 with 1,132 (18,287 in all, r21)
-   * - setup and hold slack, both modes, slow and fast corners
-     - setup -56.2 ps in ``func`` at the slow corner (1,181 endpoints), all else passes (r22); the flow's report
-       gives hold +24.7 ps slow and +13.1 ps fast (r21)
+     - as the base, but chain 8 with 1,149 flops and chain 10 with 1,132 (18,287 in all, r25)
+   * - setup and hold slack, both modes, slow, typical and fast corners
+     - setup -39.1 ps in ``func`` at the slow corner (304 endpoints, 2.54 ns in all), all else passes; hold
+       +9.8 ps at the fast corner (r25)
+   * - clock skew, clock slew, port skew
+     - 34.8, 30.4 and 10.1 ps; the clock tree is the base's, with the 24 turn flip-flops as its only new sinks
+       (r25)
    * - static drop, power
-     - 1.16% (8.1 mV) on each rail, 252.6 mW at TT (r22)
+     - 1.16% (8.1 mV) on each rail, 252.5 mW at TT (r25)
+   * - cells placed, utilization, SLVT share
+     - 122,916, 59.1%, 23.0% (r25)
    * - equivalence with the changed RTL
-     - ``make eco-equiv`` passes both proofs, and sign-off's equiv and rtl pass (r22; 79 of 59,070 compare
-       points of rtl rest on random cycles)
+     - ``make eco-equiv`` passes both proofs, and sign-off's equiv and rtl pass (r25)
    * - checksums of its views
-     - in the table below (``make eco-views`` on the layout of r21)
+     - in the table below (``make eco-views`` in r25)
 
 .. code-block:: text
 
-   b9920e3ee81978d9228549f9017133ce4ff037e7af7d0e69833b95eebebc60b5  hsce.gds
+   b1126672792efabfbd7deefe31a6c75b8188529c5684dda7b50ae03775c38dd5  hsce.gds
    20d66b59543d32a9e2f294998d926ff1f20e271cebb35257ebeb1f96f85fcee7  hsce.lef
-   8144ac22fbf780ed783075536f594d8ef053b3fd2290387ae9d0101bc0531e7e  hsce_slow.lib
-   0c08c6d39c3971696e23e6c7c38e39e88e52eb4556a229e60b99fbeadc38462f  hsce_fast.lib
-   e88745c1fbe3974104c3d265066c1c982beeffba154262819f0e7b4cd20153b1  hsce.v
-   e5e6465924bff772527bf83ba6637bd2d485ddd98029b23073b200964064b2f0  hsce.spef
-   dec0c1fb78f1f1f6e0c6adecf1ec732bc6e193122c01647544cc3ae7f1d86942  hsce_func.sdc
-   ebfdd543a12dc37d1e890601cc949469a3b6fa7d64e5effdbb73a9e21e89580f  hsce_shift.sdc
+   ae5748abf94b42a9951c280ab2c1677cf1f3c6a80127475bb5b2b17c2be562ca  hsce_slow.lib
+   dc971ed6a24eb6a9895654a9a34595938e7d0e1733daf9025bb38c5171174b05  hsce_fast.lib
+   79fb359db05bc49cc2dc86122b1097aa38cd4eb95d68c95f46d29f0d8f742da8  hsce.v
+   74a6d7fcb3d9f52e77fc4a3b12eb0d602750b68ed27c154c256645f74fd9d0b2  hsce.spef
+   66306dc7c0b57ccd595dfabbea1e90ecb4b0f94657f78bbb8ec65fd26ab945b3  hsce_func.sdc
+   fb721d1046ce4f45f6a6a33de0b1cb5a1759f318ddc329fbace7a204eb9b5fbf  hsce_shift.sdc
 
 Open items
 ----------
 
-* The block is not signed off. The whole sign-off of r20 ends SIGNOFF OPEN with five checks open, and
+* The block is not signed off. The whole sign-off of the base ends SIGNOFF OPEN with five checks open (r20,
+  and again in r25), and
   ``signoff/pending`` lists each of them.
 
   * ``bench``: three runs fail on the frozen RTL, and each is kept as a failing test of a design miss. The
@@ -461,12 +468,13 @@ Open items
 
 * The third attempt at the throughput goal (run r18) puts the bank order of run r15, the merger and EPE
   intake of two points a cycle of run r17 and six linking changes into one RTL. It reaches 6,471 pixels a
-  kilocycle at the density limit and still fails the workload and density runs, with the contexts as the
-  next limit. That RTL is not frozen, and its trial layout stops at global routing with seven gcell edges one
-  track over. The base keeps the frozen RTL.
+  kilocycle at the density limit and still fails the workload and density runs. That RTL is not frozen, and
+  its trial layout stops at global routing with seven gcell edges one track over. The fourth attempt (run
+  r23) adds a write-back buffer in each bank port and reaches 6,694 at 114,101 cells, with the park ring's
+  push register as the next limit. The base keeps the frozen RTL.
 * The second revision is not signed off. Its layout takes on the whole resynthesized netlist and repairs
-  timing in steps (run r21). It adds or moves 17,342 standard cells against the limit of 150, and its whole
-  sign-off (run r22) misses setup by 56.2 ps at the slow corner and the frozen placement, as
+  timing in steps (runs r21 and r24). It adds or moves 15,603 standard cells against the limit of 150, and
+  its whole sign-off (runs r25 and r26) misses setup by 39.1 ps at the slow corner and the frozen placement, as
   ``signoff/pending`` lists. Run r19 shows that an insertion where the choice is formed can't meet the limit
   on this base.
 * The abstract's outline is still the full rectangle, since the technology LEF has no ``OVERLAP`` layer. Only

@@ -288,3 +288,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - 53,790
      - ``r25_release_run.rst``
+   * - r26 the late change's sign-off with --record on r25's build, SIGNOFF OPEN
+     - ca949e7
+     - sign-off
+     - -39.1
+     - -2,538
+     - +9.8
+     - 0
+     - 0
+     - -
+     - ``r25_release_run.rst``

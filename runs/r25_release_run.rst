@@ -80,3 +80,21 @@ Differences from the README and their correction
 
 Release 1.0 is the commit that holds the renewed record, with only the listed misses open. Its layouts are
 those that this run built, since no file that the build reads changed after 9e05697.
+
+Run r26: the late change's record renewed
+-----------------------------------------
+
+On the same build, with the clone brought to ca949e7 (later commits changed only records, documents and the
+text of ``signoff/pending``), ``signoff run signoff/hsce-eco.toml --record -j 4`` took 74 minutes and renewed the
+``hsce-eco`` rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  slack        47 of 48 items passed
+         fail setup/func/SS: -0.039149 ns (at least 0), ... 304 of 40212 endpoints miss, by 2.538 ns in all
+   figures: synth_cells=92600 die_area_um2=94389 core_area_um2=91704 cell_area_um2=17399 wire_length_um=1.3567e+06
+            power_mw=252.54 period_ns=0.909 setup_slack_ns=-0.039149 hold_slack_ns=0.009836 eco_cells_added_moved=15603
+   SIGNOFF OPEN hsce-eco (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, frozen, slack,
+         goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every open item has its row in ``signoff/pending``.

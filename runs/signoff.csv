@@ -12,17 +12,17 @@ hsce,setup_slack_ns,0.022012
 hsce,synth_cells,93368
 hsce,timed_endpoints,80658
 hsce,wire_length_um,1.33337e+06
-hsce-eco,cell_area_um2,17483
+hsce-eco,cell_area_um2,17398.7
 hsce-eco,core_area_um2,91704
 hsce-eco,die_area_um2,94389
-hsce-eco,eco_cells_added_moved,17342
+hsce-eco,eco_cells_added_moved,15603
 hsce-eco,excepted_endpoints,710
 hsce-eco,exceptions,14
-hsce-eco,hold_slack_ns,0.010825
+hsce-eco,hold_slack_ns,0.009836
 hsce-eco,max_delays_ns,5.909
 hsce-eco,period_ns,0.909
-hsce-eco,power_mw,252.614
-hsce-eco,setup_slack_ns,-0.056246
+hsce-eco,power_mw,252.539
+hsce-eco,setup_slack_ns,-0.039149
 hsce-eco,synth_cells,92600
 hsce-eco,timed_endpoints,80754
-hsce-eco,wire_length_um,1.36281e+06
+hsce-eco,wire_length_um,1.35672e+06
