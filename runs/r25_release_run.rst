@@ -78,7 +78,7 @@ Differences from the README and their correction
 * Nothing else differed. The count's failure is the listed miss ``eco_count``, and every open item has its
   row in ``signoff/pending``.
 
-Release 1.0 is the commit that holds the renewed record, with only the listed misses open. Its layouts are
+Release 1.0 is the commit that holds the renewed record (b6f6ef8), with only the listed misses open. Its layouts are
 those that this run built, since no file that the build reads changed after 9e05697.
 
 Run r26: the late change's record renewed
