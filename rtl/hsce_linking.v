@@ -10,9 +10,11 @@ module hsce_linking #(
   // writer
   input  wire                         wr_valid,
   input  wire [4:0]                   wr_bank,
-  input  wire [7:0]                   wr_word,
+  input  wire [7:0]                   wr_address,
+  input  wire                         wr_row_start,
   input  wire [63:0]                  wr_data,
   input  wire [12:0]                  written_rows,
+  input  wire [7:0]                   written_words,
   input  wire                         written_frame_bit,
   input  wire                         written_frame_done,
   output wire [31:0]                  overwrite_ok,
@@ -37,12 +39,14 @@ module hsce_linking #(
   reg         link_frame_bit;              // frame being linked
   reg         link_reached;                // the writer has begun the linking frame
   reg  [12:0] rows_q;                      // writer's progress, one cycle late
+  reg  [7:0]  words_q;
   reg         rows_bit_q;
   reg         rows_done_q;
   reg  [12:0] frame_rows;                  // height of the linking frame once the writer has left it
   reg  [12:0] rows_written;                // rows of the linking frame written, ALL_ROWS once complete
+  reg  [7:0]  words_written;               // words written of the row after them
   reg  [12:0] row_floor;
-  reg  [31:0] bank_present;
+  reg  [31:0] slot_present;
   reg  [11:0] branch_row_base;
   reg  [12:0] seed_row_base;
   reg  [31:0] overwrite_q;
@@ -63,7 +67,10 @@ module hsce_linking #(
   wire [N_LINKERS-1:0]        linker_truncation;
   wire [N_LINKERS-1:0]        request_valid;
   wire [N_LINKERS-1:0][4:0]   request_base;
-  wire [N_LINKERS-1:0][7:0]   request_word;
+  wire [N_LINKERS-1:0][1:0]   request_far;
+  wire [N_LINKERS-1:0][4:0]   request_slot;
+  wire [N_LINKERS-1:0][2:0]   request_high;
+  wire [N_LINKERS-1:0][2:0]   request_far_high;
   wire [N_LINKERS-1:0]        request_claim;
   wire [N_LINKERS-1:0][2:0]   request_byte;
   wire [N_LINKERS-1:0]        request_run;
@@ -75,49 +82,54 @@ module hsce_linking #(
   wire [N_LINKERS-1:0]        branch_reserve;
   wire [N_LINKERS-1:0]        branch_release;
   wire [N_LINKERS-1:0]        branch_room;
-  wire [N_LINKERS:0]          park_valid;
-  wire [N_LINKERS:0][11:0]    park_row;
-  wire [N_LINKERS:0][30:0]    park_data;
-  wire [N_LINKERS:0]          park_ready;
-  wire [N_LINKERS:0]          park_reserve;
-  wire [N_LINKERS:0]          park_room;
+  wire [N_LINKERS-1:0]        park_valid;
+  wire [N_LINKERS-1:0][11:0]  park_row;
+  wire [N_LINKERS-1:0][30:0]  park_data;
+  wire [N_LINKERS-1:0]        park_ready;
+  wire [N_LINKERS-1:0]        linker_choosing;
+  reg  [N_LINKERS-1:0]        wait_allowed;
+  wire [N_LINKERS-1:0][1:0]   linker_holding;
   wire [N_LINKERS-1:0][31:0]  linker_protect;
   wire [N_LINKERS-1:0]        task_valid;
 
   // BANKS
   wire [31:0][N_LINKERS:0]    bank_select;
   wire [31:0]                 bank_claim;
+  wire [31:0][2:0]            bank_place;
   wire [31:0][7:0]            bank_open;
   wire [31:0][55:0]           bank_fields;
   wire [31:0]                 bank_frame_bit;
-  wire [31:0]                 bank_tag;
+  wire [31:0]                 slot_tag;
   wire                        writer_valid;
   wire [4:0]                  writer_bank;
+  wire                        writer_ahead_valid;
+  wire [4:0]                  writer_ahead_bank;
 
   // QUEUES AND DISPATCH
   wire        seed_head_valid;
   wire [31:0] seed_head;
   wire        seed_take;
   wire        seed_nearly_full;
-  wire        seed_crowded;
   wire [1:0]  seed_pending;
   wire        branch_head_valid;
   wire [31:0] branch_head;
   wire        branch_take;
   wire        branch_empty;
   wire        branch_crowded;
-  wire        branch_waiting;
+  wire        branch_taken;
   wire        park_head_valid;
   wire [11:0] park_head_row;
   wire [30:0] park_head_data;
   wire        park_take;
   wire        park_empty;
   wire        park_crowded;
+  wire        park_full;
   wire [31:0] queue_protect;
   wire        dispatch_read;
   wire [31:0] dispatch_banks;
-  wire [31:0] dispatch_bases;
-  wire [7:0]  dispatch_word;
+  wire [4:0]  dispatch_base;
+  wire [4:0]  dispatch_slot;
+  wire [2:0]  dispatch_high;
   wire        dispatch_grant;
   wire        offer_valid;
   wire [11:0] offer_row;
@@ -125,16 +137,15 @@ module hsce_linking #(
   wire        offer_single;
   wire [6:0]  offer_field;
   wire        offer_take;
-  wire        woken_take;
   wire [31:0] dispatch_protect;
   wire        dispatch_busy;
   wire        dispatch_truncation;
 
   // WRITER'S PROGRESS
-  // The linking frame's rows are present from the row floor up, in the banks that still hold its rows.
-  // The floor keeps one row of margin against the row that the writer may be starting. A bank counts as
+  // The linking frame's rows are present from the row floor up, in the slots that still hold its rows.
+  // The floor keeps one row of margin against the row that the writer may be starting. A slot counts as
   // present until the next frame turns its tag, and a read that comes after the turn is caught in the data
-  // stage. The guard keeps the writer off the banks above a window, so a margin there would only truncate
+  // stage. The guard keeps the writer off the slots above a window, so a margin there would only truncate
   // climbs into rows that are still intact. A writer whose frame bit differs may still be
   // finishing the frame before, so the frame counts as complete only once the writer has reached it. In the
   // cycle after the linking frame moves on, the progress still describes the old frame, so no row counts
@@ -146,16 +157,19 @@ module hsce_linking #(
   always @(posedge clk) begin
     if (core_reset) begin
       rows_q <= 13'd0;
+      words_q <= 8'd0;
       rows_bit_q <= 1'b0;
       rows_done_q <= 1'b0;
       frame_rows <= 13'd0;
       rows_written <= 13'd0;
+      words_written <= 8'd0;
       row_floor <= 13'd0;
-      bank_present <= 32'hffffffff;
+      slot_present <= 32'hffffffff;
       branch_row_base <= 12'd0;
       seed_row_base <= 13'd0;
     end else begin
       rows_q <= written_rows;
+      words_q <= written_words;
       rows_bit_q <= written_frame_bit;
       rows_done_q <= written_frame_done;
       if (current)
@@ -164,13 +178,14 @@ module hsce_linking #(
         rows_written <= 13'd0;
       else
         rows_written <= complete ? ALL_ROWS : rows_q;
+      words_written <= (!link_reached | (frame_released & done_sent) | complete) ? 8'd0 : words_q;
       if (!complete) begin
         row_floor <= (rows_q > 13'd30) ? rows_q - 13'd30 : 13'd0;
-        bank_present <= 32'hffffffff;
+        slot_present <= 32'hffffffff;
       end else begin
         row_floor <= (top_row > 13'd32) ? top_row - 13'd32 : 13'd0;
-        for (int b = 0; b < 32; b = b + 1)
-          bank_present[b] <= bank_tag[b] == link_frame_bit;
+        for (int s = 0; s < 32; s = s + 1)
+          slot_present[s] <= slot_tag[s] == link_frame_bit;
       end
       branch_row_base <= top_row[11:0] - 12'd31;
       seed_row_base <= top_row - 13'd254;
@@ -200,8 +215,11 @@ module hsce_linking #(
   // WORK FOR IDLE CONTEXTS
   // Woken traces go first, then branch entries and last new seeds, one a cycle to the next engine with
   // an idle context. Branch entries go first once their ring is half taken, since a full ring truncates.
-  // No seed starts while a branch entry waits, because a new trace only adds to what the ring must hold.
-  // A woken trace or seed group whose rows are gone ends with a truncation.
+  // No seed that needs a trace starts while a quarter of the branch ring is taken, because a new trace only
+  // adds to what the ring must hold. Below that, a seed goes whenever no branch entry is at the ring's
+  // head, since entries on their way through the queue macro would otherwise hold idle contexts off the
+  // seeds.
+  // A woken trace whose rows are gone ends with a truncation.
   reg                                 engine_found;
   reg  [$clog2(N_LINKERS+1)-1:0]      task_engine;
 
@@ -222,30 +240,29 @@ module hsce_linking #(
     end
   end
 
-  // A parked re-read is filed under the row below its pixel. A crowded park ring wakes its head as soon as
-  // the row below the filed row is written, as a nearly full seed ring does with seeds, because a ring that
-  // fills truncates.
+  // A parked re-read, the only entry of kind 3, is filed under the row below its pixel. A crowded park ring
+  // wakes its head as soon as the row below the filed row is written, because a ring that fills truncates.
   wire [1:0]  park_kind = park_head_data[30:29];
-  wire        park_reread = (park_kind == 2'd3) & (park_head_data[28:27] == 2'b01);
+  wire        park_reread = park_kind == 2'd3;
   wire [11:0] park_centre = park_reread ? park_head_row - 12'd1 : park_head_row;
   wire [11:0] park_upper = park_centre - 12'd1;
-  wire [4:0]  park_lower_bank = park_centre[4:0] + 5'd1;
+  wire [4:0]  park_lower_slot = park_centre[4:0] + 5'd1;
   wire        park_woken = park_head_valid & ((rows_written >= {1'b0, park_head_row} + 13'(LINK_LAG + 1))
                            | (park_crowded & (rows_written >= {1'b0, park_head_row} + 13'd2)));
-  wire        park_present = ({1'b0, park_upper} >= row_floor) & bank_present[park_upper[4:0]]
-                           & bank_present[park_centre[4:0]] & bank_present[park_lower_bank];
+  wire        park_present = ({1'b0, park_upper} >= row_floor) & slot_present[park_upper[4:0]]
+                           & slot_present[park_centre[4:0]] & slot_present[park_lower_slot];
   wire        park_drop = park_woken & !park_present;
-  wire        park_group = park_woken & park_present & (park_kind == 2'd3) & !park_reread;
-  wire        park_task = park_woken & park_present & ((park_kind != 2'd3) | park_reread);
+  wire        park_task = park_woken & park_present;
   wire        branch_first = branch_crowded & branch_head_valid;
   wire        use_park = park_task & !branch_first & engine_found;
   wire        use_branch = !use_park & branch_head_valid & engine_found;
-  wire        use_seed = !use_park & !use_branch & (!branch_waiting | offer_single) & offer_valid & engine_found;
+  wire        use_seed = !use_park & !use_branch & (!branch_taken | offer_single) & offer_valid & engine_found;
   wire        use_single = use_seed & offer_single;
   wire [11:0] branch_row = branch_row_base + {7'd0, branch_head[31:27] - branch_row_base[4:0]};
 
   reg  [11:0] task_row;
   reg  [10:0] task_column;
+  reg  [4:0]  task_base;
   reg         task_claim;
   reg         task_first;
   reg  [2:0]  task_direction;
@@ -254,9 +271,18 @@ module hsce_linking #(
   reg  [1:0]  task_turn;
   reg  [15:0] single_contour;
 
+  // A task's window base, the bank of its upper row's centre word, is formed here for each kind of task and
+  // registered with the task, so that no request waits for it.
+  function automatic [4:0] window_base(input [4:0] row_slot, input [4:0] word);
+    begin
+      window_base = word + row_slot + {row_slot[1:0], 3'd0} - 5'd9;
+    end
+  endfunction
+
   always @(*) begin
     task_row = offer_row;
     task_column = offer_column;
+    task_base = window_base(offer_row[4:0], offer_column[7:3]);
     task_claim = 1'b1;
     task_first = 1'b1;
     task_direction = 3'd0;
@@ -266,6 +292,7 @@ module hsce_linking #(
     if (use_park) begin
       task_row = park_centre;
       task_column = park_head_data[26:16];
+      task_base = window_base(park_centre[4:0], park_head_data[23:19]);
       task_claim = !park_reread;
       task_first = park_reread;
       task_direction = {1'b0, park_kind} + 3'd1;
@@ -275,6 +302,7 @@ module hsce_linking #(
     end else if (use_branch) begin
       task_row = branch_row;
       task_column = branch_head[26:16];
+      task_base = window_base(branch_head[31:27], branch_head[23:19]);
       task_claim = 1'b0;
       task_seed = 1'b0;
       task_contour = branch_head[15:0];
@@ -288,9 +316,26 @@ module hsce_linking #(
     end
   endgenerate
 
-  assign park_take = use_park | park_drop | woken_take;
+  assign park_take = use_park | park_drop;
   assign branch_take = use_branch;
   assign offer_take = use_seed;
+
+  // CONTEXTS HELD FOR PARK ROOM
+  // A trace that finds no park room may wait in its context while fewer than all but one of the contexts do
+  // so. The one left can always take the seeds and woken traces that the writer and the park ring wait for.
+  // Each engine that may begin a hold in this cycle counts against the engines behind it. Holds are given
+  // up while the seed ring is nearly full, because the contexts are then needed for seeds, and the traces
+  // are truncated as before.
+  always @(*) begin
+    reg [4:0] holds;
+    holds = 5'd0;
+    for (int e = 0; e < N_LINKERS; e = e + 1)
+      holds = holds + {4'd0, linker_holding[e][0]} + {4'd0, linker_holding[e][1]};
+    for (int e = 0; e < N_LINKERS; e = e + 1) begin
+      wait_allowed[e] = (holds < 5'(2 * N_LINKERS - 1)) & !seed_nearly_full;
+      holds = holds + {4'd0, linker_choosing[e]};
+    end
+  end
 
   // CONTOURS AND TRUNCATIONS
   // Truncations are registered before they are counted, and the frame-end record adds the last of them. An
@@ -380,16 +425,20 @@ module hsce_linking #(
     .core_reset     (core_reset),
     .request_valid  (request_valid),
     .request_base   (request_base),
+    .request_far    (request_far),
     .request_claim  (request_claim),
     .dispatch_valid (dispatch_read),
     .dispatch_banks (dispatch_banks),
-    .dispatch_bases (dispatch_bases),
-    .wr_valid       (writer_valid),
-    .wr_bank        (writer_bank),
+    .dispatch_base  (dispatch_base),
+    .writer_valid   (writer_valid),
+    .writer_bank    (writer_bank),
+    .writer_ahead_valid (writer_ahead_valid),
+    .writer_ahead_bank  (writer_ahead_bank),
     .grant          (grant),
     .dispatch_grant (dispatch_grant),
     .bank_select    (bank_select),
-    .bank_claim     (bank_claim)
+    .bank_claim     (bank_claim),
+    .bank_place     (bank_place)
   );
 
   hsce_edge_map #(
@@ -399,23 +448,30 @@ module hsce_linking #(
     .core_reset    (core_reset),
     .bank_select   (bank_select),
     .bank_claim    (bank_claim),
-    .request_word  (request_word),
+    .bank_place    (bank_place),
+    .request_slot  (request_slot),
+    .request_high  (request_high),
+    .request_far_high (request_far_high),
     .request_byte  (request_byte),
     .request_run   (request_run),
     .request_west  (request_west),
-    .dispatch_word (dispatch_word),
+    .dispatch_slot (dispatch_slot),
+    .dispatch_high (dispatch_high),
     .wr_valid      (wr_valid),
     .wr_bank       (wr_bank),
-    .wr_word       (wr_word),
+    .wr_address    (wr_address),
+    .wr_row_start  (wr_row_start),
     .wr_data       (wr_data),
     .wr_frame_bit  (written_frame_bit),
     .link_frame_bit(link_frame_bit),
     .writer_valid  (writer_valid),
     .writer_bank   (writer_bank),
+    .writer_ahead_valid (writer_ahead_valid),
+    .writer_ahead_bank  (writer_ahead_bank),
     .bank_open     (bank_open),
     .bank_fields   (bank_fields),
     .bank_frame_bit(bank_frame_bit),
-    .bank_tag      (bank_tag)
+    .slot_tag      (slot_tag)
   );
 
   // ENGINES
@@ -429,11 +485,13 @@ module hsce_linking #(
         .scan_en        (scan_en),
         .link_frame_bit (link_frame_bit),
         .rows_written   (rows_written),
+        .words_written  (words_written),
         .row_floor      (row_floor),
-        .bank_present   (bank_present),
+        .slot_present   (slot_present),
         .task_valid     (task_valid[g]),
         .task_row       (task_row),
         .task_column    (task_column),
+        .task_base      (task_base),
         .task_claim     (task_claim),
         .task_first     (task_first),
         .task_direction (task_direction),
@@ -449,13 +507,17 @@ module hsce_linking #(
         .truncation     (linker_truncation[g]),
         .branch_room    (branch_room[g]),
         .branch_crowded (branch_crowded),
-        .park_room      (park_room[g]),
+        .park_full_ring (park_full),
+        .wait_allowed   (wait_allowed[g]),
+        .hold_kept      (!seed_nearly_full),
         .branch_reserve (branch_reserve[g]),
         .branch_release (branch_release[g]),
-        .park_reserve   (park_reserve[g]),
         .request_valid  (request_valid[g]),
         .request_base   (request_base[g]),
-        .request_word   (request_word[g]),
+        .request_far    (request_far[g]),
+        .request_slot   (request_slot[g]),
+        .request_high   (request_high[g]),
+        .request_far_high (request_far_high[g]),
         .request_claim  (request_claim[g]),
         .request_run    (request_run[g]),
         .request_west   (request_west[g]),
@@ -475,6 +537,8 @@ module hsce_linking #(
         .point_data     (point_data[g]),
         .point_ready    (point_ready[g]),
         .protect        (linker_protect[g]),
+        .choosing       (linker_choosing[g]),
+        .holding        (linker_holding[g]),
         .busy           (linker_busy[g])
       );
     end
@@ -489,26 +553,17 @@ module hsce_linking #(
     .scan_en          (scan_en),
     .link_frame_bit   (link_frame_bit),
     .rows_written     (rows_written),
+    .words_written    (words_written),
     .seed_row_base    (seed_row_base),
     .seed_head_valid  (seed_head_valid),
     .seed_head        (seed_head),
     .seed_take        (seed_take),
     .seed_nearly_full (seed_nearly_full),
-    .seed_crowded     (seed_crowded),
-    .woken_valid      (park_group),
-    .woken_row        (park_head_row),
-    .woken_group      ({park_head_data[26:20], park_head_data[15:0]}),
-    .woken_take       (woken_take),
-    .defer_valid      (park_valid[N_LINKERS]),
-    .defer_row        (park_row[N_LINKERS]),
-    .defer_data       (park_data[N_LINKERS]),
-    .defer_ready      (park_ready[N_LINKERS]),
-    .defer_reserve    (park_reserve[N_LINKERS]),
-    .defer_room       (park_room[N_LINKERS]),
     .read_valid       (dispatch_read),
     .read_banks       (dispatch_banks),
-    .read_bases       (dispatch_bases),
-    .read_word        (dispatch_word),
+    .read_base        (dispatch_base),
+    .read_slot        (dispatch_slot),
+    .read_high        (dispatch_high),
     .read_grant       (dispatch_grant),
     .bank_open        (bank_open),
     .bank_fields      (bank_fields),
@@ -538,7 +593,6 @@ module hsce_linking #(
     .seed_head         (seed_head),
     .seed_take         (seed_take),
     .seed_nearly_full  (seed_nearly_full),
-    .seed_crowded      (seed_crowded),
     .seed_pending      (seed_pending),
     .writer_rows       (rows_q[7:0]),
     .writer_frame_bit  (rows_bit_q),
@@ -553,7 +607,7 @@ module hsce_linking #(
     .branch_room       (branch_room),
     .branch_empty      (branch_empty),
     .branch_crowded    (branch_crowded),
-    .branch_waiting    (branch_waiting),
+    .branch_taken      (branch_taken),
     .park_push_valid   (park_valid),
     .park_push_row     (park_row),
     .park_push_data    (park_data),
@@ -562,10 +616,9 @@ module hsce_linking #(
     .park_head_row     (park_head_row),
     .park_head_data    (park_head_data),
     .park_take         (park_take),
-    .park_reserve      (park_reserve),
-    .park_room         (park_room),
     .park_empty        (park_empty),
     .park_crowded      (park_crowded),
+    .park_full         (park_full),
     .protect           (queue_protect)
   );
 

@@ -14,7 +14,6 @@ module hsce_queues #(
   output wire [31:0]                   seed_head,
   input  wire                          seed_take,
   output wire                          seed_nearly_full,
-  output wire                          seed_crowded,
   output wire [1:0]                    seed_pending,      // entries held, by frame bit
   input  wire [7:0]                    writer_rows,       // rows of the writer's frame written, low bits
   input  wire                          writer_frame_bit,
@@ -31,30 +30,28 @@ module hsce_queues #(
   output wire [N_LINKERS-1:0]          branch_room,
   output wire                          branch_empty,
   output wire                          branch_crowded,    // half the branch ring or more is taken
-  output wire                          branch_waiting,    // an entry is in the ring or on its way out
+  output wire                          branch_taken,      // a quarter of the branch ring or more is taken
 
-  // park ring, the dispatcher last
-  input  wire [N_LINKERS:0]            park_push_valid,
-  input  wire [N_LINKERS:0][11:0]      park_push_row,
-  input  wire [N_LINKERS:0][30:0]      park_push_data,
-  output reg  [N_LINKERS:0]            park_push_ready,
+  // park ring
+  input  wire [N_LINKERS-1:0]          park_push_valid,
+  input  wire [N_LINKERS-1:0][11:0]    park_push_row,
+  input  wire [N_LINKERS-1:0][30:0]    park_push_data,
+  output reg  [N_LINKERS-1:0]          park_push_ready,
   output wire                          park_head_valid,
   output wire [11:0]                   park_head_row,
   output wire [30:0]                   park_head_data,
   input  wire                          park_take,
-  input  wire [N_LINKERS:0]            park_reserve,
-  output wire [N_LINKERS:0]            park_room,
+  output wire                          park_full,         // no room for the next push
   output wire                          park_empty,
   output wire                          park_crowded,      // three quarters of the park ring or more is taken
 
-  output reg  [31:0]                   protect            // banks whose row a waiting entry holds
+  output reg  [31:0]                   protect            // row slots that a waiting entry holds
 );
 
   localparam SEED_DEPTH = 160;            // seed ring at addresses 0 to 159
   localparam BRANCH_DEPTH = 96;           // branch ring at 160 to 255
   localparam PARK_DEPTH = 256;
   localparam SEED_NEARLY_FULL = 120;
-  localparam SEED_CROWDED = SEED_DEPTH - 8;
 
   wire       gated_clk;
   wire       busy;
@@ -113,25 +110,23 @@ module hsce_queues #(
   reg [11:0] park_head_row_q;
 
   // credits
-  // Reservations and releases from the engines are registered before they reach the credits, and a
+  // Branch reservations and releases from the engines are registered before they reach the credits, and a
   // reservation still in that register already counts against the room.
   reg [6:0]  branch_credits;
   reg [8:0]  park_credits;
   reg [N_LINKERS-1:0] branch_reserve_q;
   reg [N_LINKERS-1:0] branch_release_q;
-  reg [N_LINKERS:0]   park_reserve_q;
   reg [3:0]  branch_reserved;
   reg [3:0]  branch_released;
-  reg [3:0]  park_reserved;
   reg        seed_priority;          // 1: seeds write first
   reg [$clog2(N_LINKERS+1)-1:0] branch_pointer;
-  reg [$clog2(N_LINKERS+2)-1:0] park_pointer;
+  reg [$clog2(N_LINKERS+1)-1:0] park_pointer;
 
   // protection
   reg [8:0]  seed_frame_count [0:1];
   reg [7:0]  seed_floor [0:1];           // row tag of the oldest entry
   reg [7:0]  seed_top [0:1];             // row tag of the newest entry
-  reg [6:0]  branch_bank_count [0:31];
+  reg [6:0]  branch_slot_count [0:31];
   reg [31:0] seed_protect;
 
   // CLOCK GATE
@@ -143,17 +138,15 @@ module hsce_queues #(
               | (seed_out_count != 2'd0) | (branch_out_count != 2'd0) | (park_out_count != 2'd0)
               | seed_ram_enable | park_ram_enable | seed_read_data | branch_read_data | park_read_data
               | (branch_credits != BRANCH_DEPTH[6:0]) | (park_credits != PARK_DEPTH[8:0])
-              | (|branch_reserve_q) | (|branch_release_q) | (|park_reserve_q) | (seed_protect != 32'd0);
+              | (|branch_reserve_q) | (|branch_release_q) | (seed_protect != 32'd0);
 
   always @(posedge clk) begin
     if (core_reset) begin
       branch_reserve_q <= '0;
       branch_release_q <= '0;
-      park_reserve_q <= '0;
     end else begin
       branch_reserve_q <= branch_reserve;
       branch_release_q <= branch_release;
-      park_reserve_q <= park_reserve;
     end
   end
 
@@ -212,19 +205,24 @@ module hsce_queues #(
     end
   end
 
+  // A parked trace waits in its engine's push register until the ring has room for it and a row marker, so
+  // the push registers hold traces beyond the ring's own words.
+  wire park_open = park_credits >= 9'd2;
+  assign park_full = !park_open;
+
   always @(*) begin
     int index;
-    park_push_ready = {(N_LINKERS+1){1'b0}};
+    park_push_ready = {N_LINKERS{1'b0}};
     park_accept = 1'b0;
     park_accept_row = park_push_row[0];
     park_accept_data = park_push_data[0];
-    for (int k = N_LINKERS; k >= 0; k = k - 1) begin
+    for (int k = N_LINKERS - 1; k >= 0; k = k - 1) begin
       index = int'(park_pointer) + k;
-      if (index > N_LINKERS)
-        index = index - N_LINKERS - 1;
-      for (int e = 0; e <= N_LINKERS; e = e + 1) begin
-        if ((index == e) & park_push_valid[e] & !park_hold_valid) begin
-          park_push_ready = {(N_LINKERS+1){1'b0}};
+      if (index >= N_LINKERS)
+        index = index - N_LINKERS;
+      for (int e = 0; e < N_LINKERS; e = e + 1) begin
+        if ((index == e) & park_push_valid[e] & !park_hold_valid & park_open) begin
+          park_push_ready = {N_LINKERS{1'b0}};
           park_push_ready[e] = 1'b1;
           park_accept = 1'b1;
           park_accept_row = park_push_row[e];
@@ -275,42 +273,34 @@ module hsce_queues #(
 
   // STATUS
   assign seed_nearly_full = seed_count >= SEED_NEARLY_FULL[7:0];
-  assign seed_crowded = seed_count >= SEED_CROWDED[7:0];
   assign seed_pending[0] = seed_frame_count[0] != 9'd0;
   assign seed_pending[1] = seed_frame_count[1] != 9'd0;
   assign branch_empty = (branch_credits == BRANCH_DEPTH[6:0]) & !(|branch_reserve_q) & !(|branch_release_q);
   assign branch_crowded = branch_credits <= BRANCH_DEPTH[6:0] / 2;
-  assign branch_waiting = (branch_count != 7'd0) | (branch_out_count != 2'd0) | branch_hold_valid
-                        | branch_read_access | branch_read_data;
+  assign branch_taken = branch_credits <= BRANCH_DEPTH[6:0] - BRANCH_DEPTH[6:0] / 4;
   // A park word's credit comes back when it is read, so the entries on their way out and in the output
   // stage count as well.
-  assign park_empty = (park_credits == PARK_DEPTH[8:0]) & !(|park_reserve_q) & (park_out_count == 2'd0)
+  assign park_empty = (park_credits == PARK_DEPTH[8:0]) & (park_out_count == 2'd0)
                     & !park_read_access & !park_read_data;
   assign park_crowded = park_credits <= PARK_DEPTH[8:0] / 4;
 
   wire [6:0] branch_space = branch_credits - {3'd0, branch_reserved};
-  wire [8:0] park_space = park_credits - {4'd0, park_reserved, 1'b0};
 
   genvar e;
   generate
     for (e = 0; e < N_LINKERS; e = e + 1) begin : room_g
       assign branch_room[e] = branch_space >= (e + 1);
-      assign park_room[e] = park_space >= 2 * (e + 1);
     end
   endgenerate
-  assign park_room[N_LINKERS] = park_space >= 2 * (N_LINKERS + 1);
 
   // SEQUENCING
   always @(*) begin
     branch_reserved = 4'd0;
     branch_released = 4'd0;
-    park_reserved = 4'd0;
     for (int k = 0; k < N_LINKERS; k = k + 1)
       branch_reserved = branch_reserved + {3'd0, branch_reserve_q[k]};
     for (int k = 0; k < N_LINKERS; k = k + 1)
       branch_released = branch_released + {3'd0, branch_release_q[k]};
-    for (int k = 0; k <= N_LINKERS; k = k + 1)
-      park_reserved = park_reserved + {3'd0, park_reserve_q[k]};
   end
 
   always @(posedge gated_clk) begin
@@ -420,7 +410,7 @@ module hsce_queues #(
         park_hold_row <= park_accept_row;
         park_hold_data <= park_accept_data;
         park_hold_marked <= 1'b0;
-        park_pointer <= (park_pointer == N_LINKERS) ? '0 : park_pointer + 1'b1;
+        park_pointer <= (park_pointer == N_LINKERS - 1) ? '0 : park_pointer + 1'b1;
       end else if (park_data_now) begin
         park_hold_valid <= 1'b0;
       end else if (park_marker_now) begin
@@ -454,10 +444,10 @@ module hsce_queues #(
       if (park_marker_head)
         park_head_row_q <= park_out[0][11:0];
 
-      // A parked entry reserves two words, for itself and a row marker. The marker's word comes back when
-      // no marker was needed, and every word comes back when it is read.
+      // A parked entry takes two words as it is accepted, for itself and a row marker. The marker's word comes
+      // back when no marker was needed, and every word comes back when it is read.
       branch_credits <= branch_credits - {3'd0, branch_reserved} + {3'd0, branch_released};
-      park_credits <= park_credits - {4'd0, park_reserved, 1'b0}
+      park_credits <= park_credits - {7'd0, park_accept, 1'b0}
                     + {8'd0, park_data_now & !park_hold_marked} + {8'd0, park_read_now};
 
       // seed entries by frame bit
@@ -471,7 +461,7 @@ module hsce_queues #(
 
   // PROTECTION
   // A frame's seed entries need every row from the fourth above the oldest entry to the one below the
-  // newest, since the next frame overwrites the banks in bank order and not in row order, and a trace may
+  // newest, since the next frame overwrites the slots in slot order and not in row order, and a trace may
   // climb three rows above its window. The row below the newest entry is left out while it is not yet
   // written, or the writer could never write it.
   always @(posedge gated_clk) begin
@@ -511,14 +501,14 @@ module hsce_queues #(
       seed_protect <= mask;
   end
 
-  // Waiting branch entries are counted by the bank of their pixel's row, and each guards its window's
-  // three banks and the three above them.
+  // Waiting branch entries are counted by the slot of their pixel's row, and each guards its window's
+  // three slots and the three above them.
   always @(posedge gated_clk) begin
     for (int b = 0; b < 32; b = b + 1) begin
       if (core_reset)
-        branch_bank_count[b] <= 7'd0;
+        branch_slot_count[b] <= 7'd0;
       else
-        branch_bank_count[b] <= branch_bank_count[b]
+        branch_slot_count[b] <= branch_slot_count[b]
                               + {6'd0, branch_accept & (branch_accept_entry[31:27] == b[4:0])}
                               - {6'd0, branch_take & (branch_out[0][31:27] == b[4:0])};
     end
@@ -528,7 +518,7 @@ module hsce_queues #(
     protect = seed_protect;
     for (int b = 0; b < 32; b = b + 1) begin
       for (int k = -1; k <= 4; k = k + 1) begin
-        if (branch_bank_count[(b + k + 32) % 32] != 7'd0)
+        if (branch_slot_count[(b + k + 32) % 32] != 7'd0)
           protect[b] = 1'b1;
       end
     end

@@ -9,6 +9,7 @@ module hsce_seed_dispatch #(
   // linking frame
   input  wire            link_frame_bit,
   input  wire [12:0]     rows_written,        // rows of the linking frame written, 4096 once complete
+  input  wire [7:0]      words_written,       // words written of the row after them
   input  wire [12:0]     seed_row_base,       // lowest row that an eight-bit row tag can stand for
 
   // seed ring
@@ -16,27 +17,13 @@ module hsce_seed_dispatch #(
   input  wire [31:0]     seed_head,
   output wire            seed_take,
   input  wire            seed_nearly_full,
-  input  wire            seed_crowded,
-
-  // deferred groups, woken from the park ring
-  input  wire            woken_valid,
-  input  wire [11:0]     woken_row,
-  input  wire [22:0]     woken_group,         // group and strong mask
-  output wire            woken_take,
-
-  // deferral into the park ring
-  output wire            defer_valid,
-  output wire [11:0]     defer_row,
-  output wire [30:0]     defer_data,
-  input  wire            defer_ready,
-  output wire            defer_reserve,
-  input  wire            defer_room,
 
   // window reads through the grant
   output wire            read_valid,
-  output wire [31:0]     read_banks,          // the seed row's bank, with the rows beside it for a wide read
-  output wire [31:0]     read_bases,          // window bases of an engine that meet those banks
-  output wire [7:0]      read_word,
+  output wire [31:0]     read_banks,          // the group's words, with the rows beside them for a wide read
+  output wire [4:0]      read_base,           // bank of the word in the row above
+  output wire [4:0]      read_slot,           // slot of the row above
+  output wire [2:0]      read_high,           // word / 32
   input  wire            read_grant,
   input  wire [31:0][7:0] bank_open,
   input  wire [31:0][55:0] bank_fields,
@@ -58,30 +45,26 @@ module hsce_seed_dispatch #(
   localparam IDLE = 2'd0;
   localparam READ = 2'd1;
   localparam SORT = 2'd2;
-  localparam DEFER = 2'd3;
 
   wire        gated_clk;
 
   // FETCH
   reg  [1:0]  state;
   reg  [11:0] row;
-  reg  [4:0]  up_bank;                 // banks beside the seed row
-  reg  [4:0]  down_bank;
-  reg  [31:0] window_banks;
-  reg  [31:0] near_bases;
+  reg  [4:0]  low_base;                // bank of the low word in the row above
+  reg  [31:0] window_banks;            // banks of the low word's window
   reg  [6:0]  group;
   reg  [15:0] mask;
-  reg  [1:0]  to_read;                 // words still to request, high and low
-  reg  [1:0]  to_return;               // words still to arrive
-  reg  [1:0]  words_read;
+  reg         to_read;                 // the request is still to be granted
+  reg  [1:0]  words_read;              // high and low word
   reg         wide;                    // a seed of the group has no other seed beside it
-  reg         deferral_reserved;
 
   // read returns
   reg         access_valid;
-  reg         access_high;
   reg         data_valid;
-  reg         data_high;
+  reg  [4:0]  up_bank;                 // banks of the low word and the rows beside it
+  reg  [4:0]  middle_bank;
+  reg  [4:0]  down_bank;
 
   // window words as returned, low word in bits 7:0
   reg  [15:0] up_edges;
@@ -101,10 +84,9 @@ module hsce_seed_dispatch #(
   wire [12:0] head_row;
   wire        head_current;
   wire        head_ready;
+  wire        head_early;
   wire        can_take;
-  wire        take_woken;
   wire        take_head;
-  wire        read_high;
   reg  [3:0]  lowest;
   wire [15:0] lowest_mask;
   wire        offer_empties;
@@ -117,7 +99,7 @@ module hsce_seed_dispatch #(
 
   hsce_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (busy | woken_valid | seed_head_valid | core_reset),
+    .enable      (busy | seed_head_valid | core_reset),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -125,37 +107,41 @@ module hsce_seed_dispatch #(
   // HEAD OF THE SEED RING
   // The next group is read only once every seed before it that needs a trace has gone to a context, so
   // that its visited filter is no older than the traces of those seeds. A group whose seeds are all
-  // isolated lets the next one be read while it is offered.
+  // isolated lets the next one be read while it is offered. While the ring is nearly full, group g goes
+  // once the row below it is written through word 2 g + 2, the last word that its windows take in, so the
+  // head of a full ring can always go.
   assign head_row = seed_row_base + {5'd0, seed_head[30:23] - seed_row_base[7:0]};
   assign head_current = seed_head_valid & (seed_head[31] == link_frame_bit);
-  assign head_ready = (rows_written >= head_row + 13'(LINK_LAG + 1))
-                    | (seed_nearly_full & (rows_written >= head_row + 13'd2));
+  assign head_early = (rows_written >= head_row + 13'd2)
+                    | ((rows_written == head_row + 13'd1) & ({1'b0, words_written} >= {1'b0, seed_head[22:16], 1'b0} + 9'd3));
+  assign head_ready = (rows_written >= head_row + 13'(LINK_LAG + 1)) | (seed_nearly_full & head_early);
 
   assign can_take = ((state == IDLE) & !offer_traces) | ((state == SORT) & !offer_active & !sort_traces);
-  assign take_woken = can_take & woken_valid;
-  assign take_head = can_take & !woken_valid & head_current & (head_ready | seed_crowded);
-  assign woken_take = take_woken;
+  assign take_head = can_take & head_current & head_ready;
   assign seed_take = take_head;
 
-  // DEFERRAL
-  assign defer_reserve = (state == DEFER) & !deferral_reserved & defer_room;
-  assign defer_valid = (state == DEFER) & deferral_reserved;
-  assign defer_row = row;
-  assign defer_data = {2'b11, 2'b00, group, 4'd0, mask};
-  wire        defer_dropped = (state == DEFER) & !deferral_reserved & !defer_room;
-  wire        read_lost = (state == READ) & data_valid
-                        & ((wide & (bank_frame_bit[up_bank] != link_frame_bit)) | (bank_frame_bit[row[4:0]] != link_frame_bit)
-                           | (wide & (bank_frame_bit[down_bank] != link_frame_bit)));
+  // The high word's banks lie one on from the low word's in each row.
+  wire [4:0]  up_high_bank = up_bank + 5'd1;
+  wire [4:0]  middle_high_bank = middle_bank + 5'd1;
+  wire [4:0]  down_high_bank = down_bank + 5'd1;
+  wire [1:0]  middle_lost = {bank_frame_bit[middle_high_bank] != link_frame_bit,
+                             bank_frame_bit[middle_bank] != link_frame_bit};
+  wire [1:0]  outer_lost = {(bank_frame_bit[up_high_bank] != link_frame_bit) | (bank_frame_bit[down_high_bank] != link_frame_bit),
+                            (bank_frame_bit[up_bank] != link_frame_bit) | (bank_frame_bit[down_bank] != link_frame_bit)};
+  wire        read_lost = (state == READ) & data_valid & ((words_read & (middle_lost | (wide ? outer_lost : 2'b00))) != 2'b00);
 
   // WINDOW READS
   // A word is read when the group has seeds in it or in the next word's pixel beside it, so that the
   // window of every seed is known but at the group's outer columns. The rows above and below are read
-  // only for a group that can hold an isolated seed, since the wider window holds off more steps.
-  assign read_high = !to_read[0];
-  assign read_valid = (state == READ) & (to_read != 2'd0);
-  assign read_banks = window_banks;
-  assign read_bases = near_bases;
-  assign read_word = {group, read_high};
+  // only for a group that can hold an isolated seed, since the wider window holds off more steps. Both
+  // words are read in one access, the high word's banks one on from the low word's in each row, which
+  // the grant places as far words.
+  assign read_valid = (state == READ) & to_read;
+  assign read_banks = (words_read[0] ? window_banks : 32'd0)
+                    | (words_read[1] ? {window_banks[30:0], window_banks[31]} : 32'd0);
+  assign read_base = low_base;
+  assign read_slot = row[4:0] - 5'd1;
+  assign read_high = group[6:4];
 
   function automatic lone(input [15:0] seeds);
     begin
@@ -163,24 +149,20 @@ module hsce_seed_dispatch #(
     end
   endfunction
 
-  // The grant compares these masks with the engines' windows, so that its conflicts with the dispatcher
-  // need no subtraction of bank numbers.
-  function automatic [31:0] window(input [4:0] bank, input three);
+  // Word w of row r lies in bank (w + 9 r) mod 32, so the low word's base in the row above is
+  // 2 g + 9 (r - 1).
+  function automatic [4:0] base_of(input [4:0] row_slot, input [3:0] group_low);
     begin
-      window = 32'd0;
-      window[bank] = 1'b1;
-      window[bank - 5'd1] = three;
-      window[bank + 5'd1] = three;
+      base_of = {group_low, 1'b0} + row_slot + {row_slot[1:0], 3'd0} - 5'd9;
     end
   endfunction
 
-  function automatic [31:0] bases(input [4:0] bank, input three);
+  function automatic [31:0] window(input [4:0] upper, input three);
     begin
-      bases = 32'd0;
-      for (int k = -2; k <= 0; k = k + 1)
-        bases[bank + 5'(k)] = 1'b1;
-      bases[bank - 5'd3] = three;
-      bases[bank + 5'd1] = three;
+      window = 32'd0;
+      window[upper + 5'd9] = 1'b1;
+      window[upper] = three;
+      window[upper + 5'd18] = three;
     end
   endfunction
 
@@ -191,21 +173,21 @@ module hsce_seed_dispatch #(
     end
   endfunction
 
+  // Each bank's edge bits are formed once and then selected, so the six selects carry eight bits each.
+  reg  [31:0][7:0] bank_edges;
+
+  always @(*) begin
+    for (int b = 0; b < 32; b = b + 1)
+      bank_edges[b] = edges(bank_fields[b]);
+  end
+
   always @(posedge gated_clk) begin
     if (data_valid) begin
-      if (data_high) begin
-        up_edges[15:8] <= edges(bank_fields[up_bank]);
-        middle_edges[15:8] <= edges(bank_fields[row[4:0]]);
-        down_edges[15:8] <= edges(bank_fields[down_bank]);
-        middle_open[15:8] <= bank_open[row[4:0]];
-        middle_fields[111:56] <= bank_fields[row[4:0]];
-      end else begin
-        up_edges[7:0] <= edges(bank_fields[up_bank]);
-        middle_edges[7:0] <= edges(bank_fields[row[4:0]]);
-        down_edges[7:0] <= edges(bank_fields[down_bank]);
-        middle_open[7:0] <= bank_open[row[4:0]];
-        middle_fields[55:0] <= bank_fields[row[4:0]];
-      end
+      up_edges <= {bank_edges[up_high_bank], bank_edges[up_bank]};
+      middle_edges <= {bank_edges[middle_high_bank], bank_edges[middle_bank]};
+      down_edges <= {bank_edges[down_high_bank], bank_edges[down_bank]};
+      middle_open <= {bank_open[middle_high_bank], bank_open[middle_bank]};
+      middle_fields <= {bank_fields[middle_high_bank], bank_fields[middle_bank]};
     end
   end
 
@@ -257,17 +239,17 @@ module hsce_seed_dispatch #(
 
   // The group's window rows, and the three rows above them that its traces may climb into, stay guarded
   // from its take until the last seed has gone to a context.
-  function automatic [31:0] guard(input [4:0] bank);
+  function automatic [31:0] guard(input [4:0] slot);
     begin
       guard = 32'd0;
       for (int k = -4; k <= 1; k = k + 1)
-        guard[bank + 5'(k)] = 1'b1;
+        guard[slot + 5'(k)] = 1'b1;
     end
   endfunction
 
   assign protect = (((state == READ) | (state == SORT)) ? guard(row[4:0]) : 32'd0)
                  | (offer_active ? guard(offer_row_q[4:0]) : 32'd0);
-  assign truncation = defer_dropped | read_lost;
+  assign truncation = read_lost;
 
   // OFFER SEQUENCE
   always @(posedge gated_clk) begin
@@ -293,13 +275,8 @@ module hsce_seed_dispatch #(
   // comparison. Only the read state uses them, and a take always enters it with them loaded.
   always @(posedge gated_clk) begin
     if (can_take) begin
-      if (woken_valid) begin
-        window_banks <= window(woken_row[4:0], lone(woken_group[15:0]));
-        near_bases <= bases(woken_row[4:0], lone(woken_group[15:0]));
-      end else begin
-        window_banks <= window(head_row[4:0], lone(seed_head[15:0]));
-        near_bases <= bases(head_row[4:0], lone(seed_head[15:0]));
-      end
+      low_base <= base_of(head_row[4:0], seed_head[19:16]);
+      window_banks <= window(base_of(head_row[4:0], seed_head[19:16]), lone(seed_head[15:0]));
     end
   end
 
@@ -307,66 +284,37 @@ module hsce_seed_dispatch #(
   always @(posedge gated_clk) begin
     if (core_reset) begin
       state <= IDLE;
-      to_read <= 2'd0;
-      to_return <= 2'd0;
-      deferral_reserved <= 1'b0;
+      to_read <= 1'b0;
       access_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
       access_valid <= read_valid & read_grant;
-      access_high <= read_high;
       data_valid <= access_valid;
-      data_high <= access_high;
+      up_bank <= low_base;
+      middle_bank <= low_base + 5'd9;
+      down_bank <= low_base + 5'd18;
 
-      if (take_woken) begin
-        row <= woken_row;
-        up_bank <= woken_row[4:0] - 5'd1;
-        down_bank <= woken_row[4:0] + 5'd1;
-        group <= woken_group[22:16];
-        mask <= woken_group[15:0];
-        to_read <= {|woken_group[15:7], |woken_group[8:0]};
-        to_return <= {|woken_group[15:7], |woken_group[8:0]};
-        words_read <= {|woken_group[15:7], |woken_group[8:0]};
-        wide <= lone(woken_group[15:0]);
-        state <= READ;
-      end else if (take_head) begin
+      if (take_head) begin
         row <= head_row[11:0];
-        up_bank <= head_row[4:0] - 5'd1;
-        down_bank <= head_row[4:0] + 5'd1;
         group <= seed_head[22:16];
         mask <= seed_head[15:0];
-        to_read <= {|seed_head[15:7], |seed_head[8:0]};
-        to_return <= {|seed_head[15:7], |seed_head[8:0]};
+        to_read <= 1'b1;
         words_read <= {|seed_head[15:7], |seed_head[8:0]};
         wide <= lone(seed_head[15:0]);
-        deferral_reserved <= 1'b0;
-        state <= head_ready ? READ : DEFER;
+        state <= READ;
       end else begin
         case (state)
           READ: begin
             if (read_valid & read_grant)
-              to_read <= read_high ? 2'd0 : {to_read[1], 1'b0};
-            if (data_valid) begin
-              if (data_high)
-                to_return[1] <= 1'b0;
-              else
-                to_return[0] <= 1'b0;
-            end
+              to_read <= 1'b0;
             if (read_lost)
               state <= IDLE;
-            else if (data_valid & ((data_high ? to_return[0] : to_return[1]) == 1'b0))
+            else if (data_valid)
               state <= SORT;
           end
 
           SORT: begin
             if (sort_moves)
-              state <= IDLE;
-          end
-
-          DEFER: begin
-            if (defer_reserve)
-              deferral_reserved <= 1'b1;
-            if (defer_dropped | (defer_valid & defer_ready))
               state <= IDLE;
           end
 
