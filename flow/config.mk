@@ -25,10 +25,10 @@ export GDS_ALLOW_EMPTY = fake.*
 HSCE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* SDFL* ICG* DFFL* DHL* DLL*
 
 # FLOORPLAN
-# 58% of the core outside the north-east keep-out, which takes a fifteenth of the outline.
-export CORE_UTILIZATION = 54.13
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 2
+# The outline is frozen at 387.4 x 243.6 um, with a core 2 um inside it. The north-east keep-out takes a
+# fifteenth of the outline.
+export DIE_AREA = 0 0 387.418 243.636
+export CORE_AREA = 2.052 2.16 385.398 241.38
 export PRE_FLOORPLAN_TCL = $(HSCE_ROOT)/flow/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(HSCE_ROOT)/flow/floorplan.tcl
 export IO_CONSTRAINTS = $(HSCE_ROOT)/flow/pins.tcl

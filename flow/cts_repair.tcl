@@ -5,6 +5,12 @@ set ::clock_tree_built 1
 source $::env(HSCE_SDC)
 set_propagated_clock [all_clocks]
 
+# CLOCK TREE EVENING
+# The tree builder leaves some SRAM clock pins up to 17 ps late against the registers that launch into them at
+# the fast corner, where hold into the SRAMs is decided. The tree is evened out by skew before timing repair.
+estimate_parasitics -placement
+repair_clock_tree -no_timing
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing_helper

@@ -5,3 +5,8 @@
 # channel mouths overflowed by a track at a few edges, which the detailed router then routed without a violation.
 # At 5% and at 3%, one edge at a bank channel's mouth stayed a track over (run r13).
 set_global_routing_layer_adjustment M2-M7 0.06
+
+# Over the SRAMs M6 is the only east-west layer, and the detailed router has no pins or vias to reach there, so it
+# keeps all its tracks. With 6% kept back, five edges where the crossbar's wires leave bank 5 for its pin channel
+# stayed a track over (run r27).
+set_global_routing_layer_adjustment M6 0.0
