@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] def_reader.tcl]
 
 # TARGETS
-set utilization_target 58.0     ;# percent of the core outside the keep-out, at synthesis
+set utilization_target 60.4     ;# percent of the core outside the keep-out, at synthesis
 set utilization_margin 1.0
 set keepout_width_share 0.2     ;# of the outline, north-east corner
 set keepout_height_share [expr {1.0 / 3}]
