@@ -115,8 +115,10 @@ foreach inst [changed_cells $block] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
-foreach net $::eco_touched_nets {
-    dict set touched [$net getName] $net
+# The registers' nets are kept by name, since timing repair may have replaced some of them.
+foreach name $::eco_touched_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
 }
 dict for {name net} $touched {
     set wire [$net getWire]

@@ -127,7 +127,7 @@ foreach flop $new_flops {
     [$flop findITerm CLK] connect $best
     $flop setLocation {*}$location
     $flop setPlacementStatus PLACED
-    lappend ::eco_touched_nets $best
+    lappend ::eco_touched_nets [$best getName]
 
     # SCAN CHAIN
     # The flop goes in front of the nearest flop of its module whose scan input comes from another flop,
@@ -156,7 +156,7 @@ foreach flop $new_flops {
     [$flop findITerm SI] connect $scan_in
     [$flop findITerm SE] connect [[$next findITerm SE] getNet]
     [$next findITerm SI] connect [dict get $nets QN]
-    lappend ::eco_touched_nets $scan_in [dict get $nets QN]
+    lappend ::eco_touched_nets [$scan_in getName] [[dict get $nets QN] getName]
     lappend neighbours $flop
     dict set module_flops $module $neighbours
     lappend report [list $name [$best getName] [$previous getName] [$next getName] {*}$location]
