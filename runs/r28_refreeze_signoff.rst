@@ -2,7 +2,7 @@ Whole sign-off of the re-frozen base
 ====================================
 
 We ran ``signoff run signoff/hsce.toml --record -j 4`` at commit 7ffc230 on the layout of run r27 (``make views
-THREADS=8`` at b70eda6, the re-frozen RTL of f4a6567). The run took 64 minutes and ends SIGNOFF OPEN: 23 checks
+THREADS=8`` at b70eda6, the re-frozen RTL of f4a6567). The run took 78 minutes and ends SIGNOFF OPEN: 23 checks
 pass, and the five open ones are all in ``signoff/pending``.
 
 .. code-block:: text
