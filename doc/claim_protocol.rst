@@ -229,8 +229,8 @@ Findings
      - Kept as built, since the late change's patch touches ``hsce_choose``. It costs branch entries only.
    * - The seed ring's guard stops the writer in the first frame once the oldest waiting seed lies 28 rows
        behind it. The slots of the climb rows above that seed (rows *s* - 4 to *s* - 1) are the slots of
-       rows *s* + 28 to *s* + 31, empty or not. Seeds can wait that long because no seed starts while a
-       branch entry waits. The probe's stop at row 33 of the first frame is consistent with seeds of edge
+       rows *s* + 28 to *s* + 31, empty or not. Seeds can wait that long because no seed that needs a
+       trace starts while a quarter of the branch ring is taken or a branch entry is at its head. The probe's stop at row 33 of the first frame is consistent with seeds of edge
        row 3, the first with edges, still waiting when the writer reaches edge row 31, three rows behind
        the input. It is a stall, not a deadlock: the seed has been released since row *s* + 8, and the
        writer goes on once a context takes it. The model deadlocks only when the lag, the climb rows and the
@@ -325,12 +325,9 @@ What the models leave out
 * The last-entry rule, the re-read rule (in the message model a re-read still leaves the neighbours that
   touch its successor to the successor's claim), and the run emitter's entries. The pipeline model has no
   branch entries.
-* The dispatcher's reads of both words and of the rows beside them, and isolated seeds sent without a
-  claim. The message model's dispatcher reads one word in one bank and hands every seed to a trace. The
-  seed-guard model does not read at all.
-* Seed groups deferred into the park ring by a crowded seed ring. With rows written whole, every group in a
-  full ring has its next row written and is released early, so the deferral cannot be reached. A deferred
-  group guards nothing, so it can only end a wait.
+* The dispatcher's read of both words of a group, and of the rows beside them, in one access, and isolated
+  seeds sent without a claim. The message model's dispatcher reads one word in one bank and hands every
+  seed to a trace. The seed-guard model does not read at all.
 * The early wake of a crowded park ring is modelled as a wake of a full one. The thinning of seeds along a
   row, frame bits, contour numbers, records, output back-pressure and queue alternation are left out.
 * In the pipeline model the floor closes a slot one cycle before the writer may start it, the least that

@@ -359,7 +359,17 @@ Contours and segments
 
 Parking and truncation
    A trace whose next window needs a row not yet written parks. It wakes once eight rows (``LINK_LAG``)
-   beyond it are written, sooner while the park ring is crowded, and at the latest at the frame's end.
+   beyond it are written, sooner while the park ring is crowded, and at the latest at the frame's end. A
+   step along the row of a seed released early (see below) needs the row below written through the next
+   window's far word, and parks as a re-read of its own pixel while that word is missing.
+
+   A parked trace waits in its engine's push register until the park ring has room for it and a row marker.
+   A trace that must park while that register is still taken waits in its context instead, and goes on once
+   its row or word is written or the register frees. A branch entry that finds the branch ring full waits
+   in its context in the same way before it overflows into the park ring as a re-read. A context may begin
+   to wait for a full park ring, or for the branch ring, only while fewer than 2 ``N_LINKERS`` - 1 contexts
+   wait, so that a context is left for the seeds and woken traces that the writer and the park ring wait
+   for. No context waits for either ring while the seed ring is nearly full (120 of its 160 entries).
 
    While a frame is written, its row *r* counts as replaced once row *r* + 30 has been written. That is
    one row before the writer may start on the row's slot, which leaves one row of margin against the
@@ -372,7 +382,8 @@ Parking and truncation
    * a step up whose window would take in a replaced row (a climb into a replaced row);
    * a trace that steps into a row slot that the next frame has already started, as a woken trace can at
      the end of a frame (a climb into the next frame);
-   * a trace that needs room in the branch or park ring and finds none.
+   * a trace that must park, or whose branch entry must overflow, while its engine's push register is held
+     by a full park ring, and that may not wait in its context.
 
    The first three cases depend on how far a trace has fallen behind the writer, and they also limit how far a
    contour can climb. The seeds of row *s* are released once row *s* + 8 (*s* + ``LINK_LAG``) is written, and
@@ -386,8 +397,8 @@ Parking and truncation
    Climbing is judged for each 8-connected component of the linked set. A component climbs *k* rows when
    its topmost pixel lies *k* rows above its topmost strong pixel. A crossing of row *r* is a maximal run of
    linked pixels, adjacent along row *r*, of which at least one has a linked pixel among its three
-   neighbours in row *r* + 1. The park ring holds 256 traces and each context one, so a frame is within the
-   crossing bound when no row of it has more than 256 + 2 ``N_LINKERS`` crossings (268 with six linkers).
+   neighbours in row *r* + 1. The park ring holds 256 traces, and each context one while the push registers
+   hold the traces that wait for ring room, so a frame is within the crossing bound when no row of it has more than 256 + 2 ``N_LINKERS`` crossings (268 with six linkers).
    While edge pixels stay within the density limit given under Flow control, the frame is within the
    crossing bound and ``m_rec_tready`` is never low, no ring fills and:
 
@@ -754,6 +765,11 @@ Where requests meet
    * - seed, branch and park rings
      - push and pop in one cycle
      - Taken on alternate cycles. Each ring is first in, first out.
+   * - park ring room
+     - parked traces of several engines while the ring has little room
+     - Each waits in its engine's push register, and the ring takes them one at a time in rotating engine
+       order, each once two words are free. A further trace of an engine whose register is taken waits in
+       its context or ends with a truncation, as given under Parking and truncation.
    * - gauge statistics
      - two points of one gauge, in one cycle or in consecutive cycles, or consecutive points of one context
        and one gauge

@@ -83,14 +83,15 @@ once high, holds its data until taken.
      - one edge-map word a cycle, in row order; the last beat of the frame's last computed row carries
        ``edge_frame_last``
    * - writer, linking
-     - ``wr_valid``, ``wr_bank[4:0]``, ``wr_word[7:0]``, ``wr_data[63:0]``
-     - the writer's word for the bank it holds; the writer holds bank ``wr_bank`` for a whole row
+     - ``wr_valid``, ``wr_bank[4:0]``, ``wr_address[7:0]``, ``wr_row_start``, ``wr_data[63:0]``
+     - one word a cycle, in its own bank (Edge-map bank order); word 0 of a row turns that slot's tag
    * - writer, linking
-     - ``written_rows[12:0]``, ``written_frame_bit``, ``written_frame_done``
-     - rows of the writer's frame fully written, that frame's bit, and all its rows written
+     - ``written_rows[12:0]``, ``written_words[7:0]``, ``written_frame_bit``, ``written_frame_done``
+     - rows of the writer's frame fully written, words written of the row after them, that frame's bit,
+       and all its rows written
    * - linking, writer
      - ``overwrite_ok[31:0]``
-     - the row in bank *b* may be overwritten (no running trace, waiting seed or waiting branch entry reads it)
+     - the row in slot *s* may be overwritten (no running trace, waiting seed or waiting branch entry reads it)
    * - writer, linking
      - ``seed_valid``, ``seed_entry[31:0]``; ``seed_ready`` back
      - seed entries (frame bit, row tag, 16-pixel group, strong mask) into the seed ring
@@ -164,7 +165,7 @@ macro input, and an earlier one costs setup. Each unit has a clock gate
 The queues' gate, which clocks the seed, branch and park rings, takes its enable from registers only: the
 queues' own state and the push valids, which leave registers in the linkers, the dispatcher and the writer.
 A push in the first cycle after the queues fall idle opens the clock for that same edge, so it is taken as
-with a free clock. The engines' reserve and release pulses are formed late in the choose stage. They are
+with a free clock. The engines' branch reserve and release pulses are formed late in the choose stage. They are
 caught in registers on the free clock and reach the enable through the queues' busy state, which opens the
 clock for the next edge, where the credits take them. No access is delayed, and the gate changes no timing
 at the ports.
@@ -396,7 +397,9 @@ granted 0.66 requests a cycle where 1.25 are needed (review S7). The next revisi
 same rows and different columns can be granted in one cycle. It also takes two points a cycle through the
 merger and the EPE unit (review S8). This section is that revision's design, with the fixes of its review
 (S9 to S17). The claim models are run again before its RTL is written. The interface note gives what the
-ports show under it. The sections above still describe the frozen RTL.
+ports show under it. Run r18 built it with four further changes to the linking (Linking changes of run
+r18), and the RTL is frozen again on that build (commit ``4a9f984``). In this section "today" and "the
+frozen RTL" mean the RTL first frozen, ``aa0d82e``, which the sections above describe where they differ.
 
 Mapping
 ~~~~~~~
@@ -681,6 +684,52 @@ Beyond that, traces may end with counted truncations, as beyond the density limi
 how traces park, not proved, and the bench checks it with gratings just inside and just outside it. It is
 listed under Weaknesses, and the throughput target is not changed by it.
 
+Linking changes of run r18
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound counts one trace a context, so traces must be able to wait in the contexts and in the engines'
+push registers when the ring is full. Run r18 chose these changes from the stall counts of a probe. They
+replace the frozen RTL's reservation of two park words an engine at the choose stage, and its rule that no
+seed starts while a branch entry waits.
+
+Push register
+   A parked trace goes into its engine's push register at once and waits there until the park ring has two
+   words free, for the entry and a row marker. The ring takes the registers in rotating engine order, one
+   at a time, and the two words are taken as the entry is accepted. A marker's word comes back when no
+   marker was needed, and every word comes back when it is read.
+
+Holds
+   A trace that must park while its engine's push register is still taken stays in its context in the
+   choose stage (a hold), and tries again each time it is chosen. While the ring has room the register
+   drains within a few cycles, so such a trace always waits. While the ring is full it waits only when the
+   linking unit allows a hold, and is truncated otherwise. A branch entry that finds the branch ring full
+   waits in the same way, under the same allowance, before it overflows into the park ring as a re-read.
+
+   A context that holds keeps its hold while the seed ring is not nearly full. A new hold is allowed while
+   fewer than 2 ``N_LINKERS`` - 1 contexts hold, counting the holds registered in the cycle before and one
+   more for each engine ahead in engine order that has a context in the choose stage, since each of those
+   may begin a hold in the same cycle. The context left over takes the seeds and woken traces that the
+   writer and the park ring wait for. While the seed ring is nearly full (120 entries) no hold is allowed or
+   kept, because the contexts are then needed for seeds. A held window keeps its guard.
+
+Seeds and branch entries
+   Woken traces go first, then branch entries, then seeds, and branch entries go before woken traces once
+   half the branch ring is taken. A seed that needs a trace waits while a quarter of the branch ring (24
+   entries) is taken, and below that mark it goes whenever no branch entry is at the ring's head, so that
+   entries on their way through the queue macro do not hold idle contexts off the seeds. An isolated seed
+   waits only for a branch entry at the head.
+
+Step along a row
+   A seed released early by words (Seed dispatcher, below) works on a row whose lower row is still being
+   written. A step along that row needs the lower row written through the next window's far word, at most
+   two words on from the centre word, and parks as a re-read of its own pixel while it is missing, or holds.
+   Steps down need the whole row below, and steps up rows already written, so only the step along the row
+   takes the word count.
+
+The grating of 256 lines links in full with the holds, and the grating of 268 lines, at the bound, with the
+push registers (run r18). That one context free of holds keeps the linking live is argued from the
+allowance above.
+
 What changes
 ~~~~~~~~~~~~
 
@@ -761,9 +810,12 @@ Return crossbar
    merge of a second word goes.
 
 Seed dispatcher
-   It reads a group's low and high word in two grants as today, each of the seed row's bank or of three
-   banks with the rows beside it, at banks computed from the row and the word. One read of both words would
-   need a second set of its crossbar selects, for a requester that takes at most one group every two cycles.
+   It reads a group's low and high word in one access, of the seed row's two banks or of six with the rows
+   beside them. The high word's banks lie one on from the low word's in each row, as a boundary window's far
+   words do, so the grant takes the read as one request with far words east, all or nothing. The returned
+   words are selected by banks registered in the access stage, and each bank's edge bits are formed once
+   before the selects. Run r18 first read the two words in two grants, and a ready seed head then waited
+   4.3 cycles a group in ``speckle``.
 
    The seeds of row *s* go once row *s* + 8 is written. While the seed ring is nearly full, group *g* of row
    *s* goes as soon as row *s* + 1 is written through word 2 *g* + 2 (word 255 for the last group), the last
@@ -969,6 +1021,8 @@ No port, field or protocol changes. These statements of the interface note chang
   ring.
 * The promise of no truncation, beyond the climbing rule, holds only for frames in which no row has more
   than 256 + 2 ``N_LINKERS`` crossings (weaker, Queue capacity above).
+* A trace is truncated for want of park or branch room only when its engine's push register is held by a
+  full park ring and it may not wait in its context (stronger, Linking changes of run r18 above).
 * ``s_gauge_tready`` is also low while the loader's queue holds four words, for a few cycles at a time
   while points take the buffers' cycles or the gauges open tile rows quickly (weaker).
 
