@@ -3,6 +3,7 @@ const
   LINK_LAG: 2;
   CLIMB: 2;                 -- rows above a window that the guard holds for climbs
   ROWS: 8;
+  WORDS: 3;
   CONTEXTS: 2;
   SEED_DEPTH: 4;
   NEARLY_FULL: 3;           -- seed ring as built: early release from here
@@ -12,29 +13,44 @@ const
 type
   Row: 0..ROWS-1;
   RowCount: 0..ROWS;
+  Word: 0..WORDS-1;
   RowPlace: -SLOTS..ROWS+SLOTS;
   Slot: 0..SLOTS-1;
   Context: 0..CONTEXTS-1;
   Threshold: 0..SEED_DEPTH+1;
 
+  Place: record
+    row: Row;
+    word: Word;             -- kept only while the row below is being written
+  end;
+
+  -- A parked entry is filed under the row whose writing wakes it. A re-read reads the window of the row
+  -- above that.
+  ParkEntry: record
+    wake: RowCount;
+    reread: boolean;
+  end;
+
   ContextPhase: enum {IDLE, TRACE};
   ContextState: record
     phase: ContextPhase;
-    row: Row;
+    at: Place;
   end;
   DispatchPhase: enum {D_IDLE, D_HOLD};
 
 var
   nearly_full: Threshold;
   written: RowCount;
-  seeds: array [0..SEED_DEPTH-1] of Row;
+  words: Word;              -- words written of row written
+  seed_next: boolean;       -- the next word files a seed entry
+  seeds: array [0..SEED_DEPTH-1] of Place;
   seed_count: 0..SEED_DEPTH;
   dispatch_phase: DispatchPhase;
-  dispatch_row: Row;
+  dispatch: Place;
   contexts: array [Context] of ContextState;
-  branches: array [0..BRANCH_DEPTH-1] of Row;
+  branches: array [0..BRANCH_DEPTH-1] of Place;
   branch_count: 0..BRANCH_DEPTH;
-  parked: array [0..PARK_DEPTH-1] of Row;
+  parked: array [0..PARK_DEPTH-1] of ParkEntry;
   park_count: 0..PARK_DEPTH;
 
 -- ROWS
@@ -49,6 +65,27 @@ end;
 function WindowPresent(r: RowPlace): boolean;
 begin
   return Present(r - 1) & Present(r) & Present(r + 1);
+end;
+
+-- A row stays intact until the writer starts a later row in its slot. The guard must keep every window that
+-- it holds intact, below the floor too. A window at word p whose lower row is still being written takes in
+-- that row's words up to p + 1.
+function Started(): RowPlace;
+begin
+  if words > 0 then
+    return written;
+  end;
+  return written - 1;
+end;
+
+function Intact(r: RowPlace): boolean;
+begin
+  return r < 0 | (r < written & r + SLOTS > Started()) | (r >= ROWS & written = ROWS);
+end;
+
+function WindowIntact(at: Place): boolean;
+begin
+  return Intact(at.row - 1) & Intact(at.row) & (Intact(at.row + 1) | (at.row + 1 = written & words >= at.word + 2));
 end;
 
 -- Rows beyond the frame count as written once its last row is.
@@ -87,11 +124,11 @@ begin
   if seed_count = 0 then
     return false;
   end;
-  last := seeds[seed_count - 1];
+  last := seeds[seed_count - 1].row;
   if Written(last + 1) then
     last := last + 1;
   end;
-  return Holds(seeds[0] - CLIMB - 1, last, s);
+  return Holds(seeds[0].row - CLIMB - 1, last, s);
 end;
 
 function Guarded(s: Slot): boolean;
@@ -99,33 +136,68 @@ begin
   if RingHolds(s) then
     return true;
   end;
-  if dispatch_phase = D_HOLD & WindowHolds(dispatch_row, s) then
+  if dispatch_phase = D_HOLD & WindowHolds(dispatch.row, s) then
     return true;
   end;
   for i: Context do
-    if contexts[i].phase = TRACE & WindowHolds(contexts[i].row, s) then
+    if contexts[i].phase = TRACE & WindowHolds(contexts[i].at.row, s) then
       return true;
     end;
   end;
   for n: 0..BRANCH_DEPTH-1 do
-    if n < branch_count & WindowHolds(branches[n], s) then
+    if n < branch_count & WindowHolds(branches[n].row, s) then
       return true;
     end;
   end;
   return false;
 end;
 
+-- The word of a place matters only while the row below it is being written.
+procedure Settle(var place: Place);
+begin
+  if Written(place.row + 1) then
+    place.word := 0;
+  end;
+end;
+
+procedure SettleAll();
+begin
+  for n: 0..SEED_DEPTH-1 do
+    if n < seed_count then
+      Settle(seeds[n]);
+    end;
+  end;
+  if dispatch_phase = D_HOLD then
+    Settle(dispatch);
+  end;
+  for i: Context do
+    if contexts[i].phase = TRACE then
+      Settle(contexts[i].at);
+    end;
+  end;
+  for n: 0..BRANCH_DEPTH-1 do
+    if n < branch_count then
+      Settle(branches[n]);
+    end;
+  end;
+end;
+
 -- QUEUES
 
+-- While the ring is nearly full the head goes once the row below is written through the last word that its
+-- window takes in.
 function HeadReady(): boolean;
 begin
-  return Written(seeds[0] + LINK_LAG) | (seed_count >= nearly_full & Written(seeds[0] + 1));
+  return Written(seeds[0].row + LINK_LAG)
+       | (seed_count >= nearly_full & (Written(seeds[0].row + 1)
+          | (seeds[0].row + 1 = written & words >= seeds[0].word + 2)));
 end;
 
 -- A full park ring wakes its head once the row below it is written.
 function WokenTrace(): boolean;
 begin
-  return park_count > 0 & (Written(parked[0] + LINK_LAG) | (park_count = PARK_DEPTH & Written(parked[0] + 1)));
+  return park_count > 0
+       & (Written(parked[0].wake + LINK_LAG) | (park_count = PARK_DEPTH & Written(parked[0].wake + 1)));
 end;
 
 procedure PopSeed();
@@ -150,12 +222,13 @@ begin
   undefine parked[park_count];
 end;
 
-procedure Park(r: Row);
+procedure Park(wake: RowCount; reread: boolean);
 begin
   if park_count = PARK_DEPTH then
     cover "park ring full" true;
   else
-    parked[park_count] := r;
+    parked[park_count].wake := wake;
+    parked[park_count].reread := reread;
     park_count := park_count + 1;
   end;
 end;
@@ -164,6 +237,13 @@ procedure Release(i: Context);
 begin
   undefine contexts[i];
   contexts[i].phase := IDLE;
+end;
+
+procedure Trace(i: Context; at: Place);
+begin
+  contexts[i].phase := TRACE;
+  contexts[i].at := at;
+  Settle(contexts[i].at);
 end;
 
 function Done(): boolean;
@@ -176,7 +256,7 @@ end;
 
 -- The seed ring as built, which releases its head early once nearly full, and the same ring without the
 -- early release, in which every seed waits for its lag.
-ruleset waiting: boolean do
+ruleset waiting: boolean; first_seed: boolean do
   startstate "frame start"
   begin
     if waiting then
@@ -185,10 +265,12 @@ ruleset waiting: boolean do
       nearly_full := NEARLY_FULL;
     end;
     written := 0;
+    words := 0;
+    seed_next := first_seed;
     undefine seeds;
     seed_count := 0;
     dispatch_phase := D_IDLE;
-    undefine dispatch_row;
+    undefine dispatch;
     for i: Context do
       Release(i);
     end;
@@ -201,20 +283,31 @@ end;
 
 -- WRITER
 
--- A row is written with up to two seed entries, once its slot is free and the ring has room. The guard
--- applies to the first rows of a frame too, although their slots hold nothing yet.
-ruleset entries: 0..2 do
-  rule "writer writes a row"
-    written < ROWS & !Guarded(written % SLOTS) & seed_count + entries <= SEED_DEPTH
+-- The writer starts a row once its slot is free, and then writes one word a step. Words 0 and 1 may each
+-- file a seed entry, which waits for room in the ring. Whether the next word files one is fixed as this one
+-- is written, so that a writer that waits cannot drop its entry. The ring without the early release stands
+-- for one large enough never to fill, so there an entry that finds no room is dropped. The guard applies to
+-- the first rows of a frame too, although their slots hold nothing yet.
+ruleset next_seed: boolean do
+  rule "writer writes a word"
+    written < ROWS & (words > 0 | !Guarded(written % SLOTS))
+    & (!seed_next | seed_count < SEED_DEPTH | nearly_full > SEED_DEPTH)
+    & (!next_seed | words = 0 | (words = WORDS - 1 & written < ROWS - 1))
   ==>
   begin
-    for n: 1..2 do
-      if n <= entries then
-        seeds[seed_count] := written;
-        seed_count := seed_count + 1;
-      end;
+    if seed_next & seed_count < SEED_DEPTH then
+      seeds[seed_count].row := written;
+      seeds[seed_count].word := words;
+      seed_count := seed_count + 1;
     end;
-    written := written + 1;
+    if words = WORDS - 1 then
+      written := written + 1;
+      words := 0;
+    else
+      words := words + 1;
+    end;
+    seed_next := next_seed;
+    SettleAll();
   end;
 end;
 
@@ -224,11 +317,14 @@ rule "dispatcher takes the seed head"
   dispatch_phase = D_IDLE & seed_count > 0 & HeadReady()
 ==>
 begin
-  if seed_count >= nearly_full & !Written(seeds[0] + LINK_LAG) then
+  if seed_count >= nearly_full & !Written(seeds[0].row + LINK_LAG) then
     cover "nearly full ring releases its head early" true;
   end;
+  if !Written(seeds[0].row + 1) then
+    cover "seed released by words" true;
+  end;
   dispatch_phase := D_HOLD;
-  dispatch_row := seeds[0];
+  dispatch := seeds[0];
   PopSeed();
 end;
 
@@ -238,13 +334,18 @@ ruleset i: Context do
   rule "context takes a woken trace"
     contexts[i].phase = IDLE & WokenTrace()
   ==>
-  var r: Row;
+  var r: RowPlace;
+  var at: Place;
   begin
-    r := parked[0];
+    r := parked[0].wake;
+    if parked[0].reread then
+      r := r - 1;
+    end;
     PopPark();
     if WindowPresent(r) then
-      contexts[i].phase := TRACE;
-      contexts[i].row := r;
+      at.row := r;
+      at.word := 0;
+      Trace(i, at);
     else
       cover "woken trace finds its rows replaced" true;
     end;
@@ -254,9 +355,8 @@ ruleset i: Context do
     contexts[i].phase = IDLE & !WokenTrace() & branch_count > 0
   ==>
   begin
-    assert WindowPresent(branches[0]) "waiting branch entry lost its rows";
-    contexts[i].phase := TRACE;
-    contexts[i].row := branches[0];
+    assert WindowIntact(branches[0]) "waiting branch entry lost its rows";
+    Trace(i, branches[0]);
     for n: 0..BRANCH_DEPTH-2 do
       if n + 1 < branch_count then
         branches[n] := branches[n+1];
@@ -270,11 +370,10 @@ ruleset i: Context do
     contexts[i].phase = IDLE & !WokenTrace() & branch_count = 0 & dispatch_phase = D_HOLD
   ==>
   begin
-    assert WindowPresent(dispatch_row) "held seed lost its rows";
-    contexts[i].phase := TRACE;
-    contexts[i].row := dispatch_row;
+    assert WindowIntact(dispatch) "held seed lost its rows";
+    Trace(i, dispatch);
     dispatch_phase := D_IDLE;
-    undefine dispatch_row;
+    undefine dispatch;
   end;
 
   rule "trace ends"
@@ -291,23 +390,43 @@ ruleset i: Context do
     if branch_count = BRANCH_DEPTH then
       Release(i);
     else
-      branches[branch_count] := contexts[i].row;
+      branches[branch_count] := contexts[i].at;
       branch_count := branch_count + 1;
     end;
   end;
 
   rule "trace steps down"
-    contexts[i].phase = TRACE & contexts[i].row < ROWS - 1
+    contexts[i].phase = TRACE & contexts[i].at.row < ROWS - 1
   ==>
   var r: Row;
   begin
-    r := contexts[i].row + 1;
+    r := contexts[i].at.row + 1;
     if Written(r + 1) then
-      contexts[i].row := r;
+      contexts[i].at.row := r;
+      contexts[i].at.word := 0;
     else
       cover "trace parks" true;
-      Park(r);
+      Park(r, false);
       Release(i);
+    end;
+  end;
+
+  -- A step along a row whose lower row is still being written needs that row through the next window's far
+  -- word, two words on from the centre word, and otherwise parks as a re-read of its own pixel. The re-read
+  -- is filed under the row below, which is where a trace parked from this row waits, so it wakes as one.
+  ruleset p: Word do
+    rule "trace steps along the row"
+      contexts[i].phase = TRACE & !Written(contexts[i].at.row + 1)
+      & (p = contexts[i].at.word + 1 | p + 1 = contexts[i].at.word)
+    ==>
+    begin
+      if words >= contexts[i].at.word + 3 then
+        contexts[i].at.word := p;
+      else
+        cover "step along waits for words" true;
+        Park(contexts[i].at.row + 1, true);
+        Release(i);
+      end;
     end;
   end;
 end;
@@ -321,8 +440,11 @@ end;
 
 -- PROPERTIES
 
-invariant "running window is present"
-  forall i: Context do contexts[i].phase = TRACE -> WindowPresent(contexts[i].row) end;
+invariant "running window is intact"
+  forall i: Context do contexts[i].phase = TRACE -> WindowIntact(contexts[i].at) end;
+
+invariant "dispatched seed's window is intact"
+  dispatch_phase = D_HOLD -> WindowIntact(dispatch);
 
 cover "writer waits for released seeds"
   written < ROWS & RingHolds(written % SLOTS) & seed_count > 0 & HeadReady();
