@@ -3085,6 +3085,25 @@ module hsce_tb;
         image_box(16 * g + 3 + 4 * (y % 4), 16 * g + 4 + 4 * (y % 4), y, y + 1, 4095);
   endtask
 
+  // Two bands of solid blobs, each pixel an edge with open neighbours, push branch entries faster than the
+  // contexts take them, so that the branch ring fills and contexts hold for its room. Bars between the blobs
+  // park at the writer's row and keep the engines' push registers taken. The rows below the blobs take the
+  // writer past the slots that the waiting entries guard.
+  task automatic draw_held_branches();
+    image_start(64, 400);
+    for (int band = 0; band < 2; band++)
+      for (int k = 0; k < 21; k++)
+        for (int y = 4 + 16 * band + k % 3; y < 18 + 16 * band + k % 3; y++)
+          for (int x = 16 + 96 * k + 48 * band + k % 8; x < 40 + 96 * k + 48 * band + k % 8; x++)
+            if (x < WIDTH - 4)
+              image_box(x, x + 1, y, y + 1,
+                        400 + 100 * (x - 16 - 96 * k - 48 * band - k % 8) + 100 * (y - 4 - 16 * band - k % 3));
+    for (int k = 0; k < 21; k++) begin
+      image_box(96 * k + 9, 96 * k + 11, 0, 64, 3000);
+      image_box(96 * k + 54, 96 * k + 56, 0, 64, 3000);
+    end
+  endtask
+
   task automatic draw_bar(input int height);
     image_start(height, 600);
     image_box(100, 102, 0, height, 3000);
@@ -3152,6 +3171,7 @@ module hsce_tb;
         "writer_top": draw_writer_top();
         "three_requesters": draw_three_requesters();
         "probe_stall": draw_probe_stall();
+        "held_branches": draw_held_branches();
         "bar_16_rows": draw_bar(16);
         "bar_21_rows": draw_bar(21);
         "tall": draw_tall();
@@ -3256,6 +3276,21 @@ module hsce_tb;
     note($sformatf("the input waited %0d cycles in all and at most %0d in a row", input_wait_total,
                    input_wait_longest));
     check_status("after the seed ring cases");
+
+    // Every context may come to hold for branch ring room, the last through a wait for its engine's push
+    // register, while the waiting entries keep the writer off their slots. The frame lies within the density
+    // limit and the crossing bound, so it must end and link in full with the output ready, and end under
+    // output stalls.
+    scenario = "contexts held for a full branch ring while its entries guard the writer's next rows";
+    add_image("held_branches", 200, 300, 1'b0);
+    note($sformatf("held_branches has at most %0d crossings in a row", image_most_crossings()));
+    play();
+    sink_mode = 1;
+    sink_ready_percent = 60;
+    add_image("held_branches", 200, 300, 1'b0);
+    play();
+    sink_mode = 0;
+    check_status("after the held contexts");
   endtask
 
   // RESET SCENARIOS
