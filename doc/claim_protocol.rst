@@ -59,8 +59,8 @@ design. The walking writer refuses a boundary window in every cycle in which it 
 design bounds that run at three cycles. The models leave the writer's cycles out of their wait bounds, so
 they do not check that bound.
 
-The seed-guard model works at row level with 6 slots, a link lag of 2 rows, 2 climb rows above a window,
-and an 8-row frame. These keep the design's proportions where they matter. The design releases a seed of row
+The seed-guard model works with 6 slots, rows of three words, a link lag of 2 rows, 2 climb rows above a
+window, and an 8-row frame. These keep the design's proportions where they matter. The design releases a seed of row
 *s* at row *s* + 8 and guards its rows from *s* - 4, and 8 + 3 + 1 rows stay below the 32 slots. The model
 has 2 + 2 + 1 rows against 6 slots, the tightest margin that still has one row in hand. At least two climb
 rows are needed, since with one the floor would pass a held seed's upper row before the guard stops the
@@ -127,57 +127,39 @@ out by a top that the writer holds.
 Seed-guard model
 ~~~~~~~~~~~~~~~~
 
-``seed_guard.m`` follows whole rows. The writer writes a row with up to two seed entries once its slot is
-free of every guard and the ring has room, in the first rows of a frame too. The dispatcher takes the ring's
-head once row *s* + lag is written, or row *s* + 1 while the ring is nearly full, and holds it until a
-context is free. Contexts take woken traces first, then branch entries, then seeds. A trace may end, push a
-branch entry or step down, and parks when the row below its next window is missing. A parked trace wakes at
-the lag, or at the next row while the park ring is full. Two rings are explored: the design's, which
+``seed_guard.m`` follows rows of three words. The writer starts a row once its slot is free of every guard, in
+the first rows of a frame too, and then writes one word a step. Words 0 and 1 may each file a seed entry, and
+whether the next word files one is fixed as a word is written, so that a writer waiting for ring room cannot
+drop the entry. The dispatcher takes the ring's head once row *s* + lag is written, or while the ring is
+nearly full once row *s* + 1 is written through the word after the seed's (the release by words), and
+holds it until a context is free. Contexts take woken traces first, then branch entries, then seeds. A trace
+may end, push a branch entry or step down, and parks when the row below its next window is missing. A step
+along a row whose lower row is still being written needs that row through two words past its centre word,
+and otherwise parks as a re-read filed under the row below. A parked trace wakes at the lag, or at the next
+row while the park ring is full. Two rings are explored: the design's, which
 releases early once nearly full, and the same ring without the early release, in which every seed waits for
-its lag, as in the probe of a 640-entry ring (verification note, Known weaknesses).
+its lag, as in the probe of a 640-entry ring (verification note, Known weaknesses). That ring stands for one
+that never fills, so there an entry that finds no room is dropped.
 
-It checks that running windows, held seeds and waiting entries keep their rows, that no state but the end
-of the frame is stuck, and that the end of the frame stays reachable from every state (a liveness property,
-so a writer that waits forever is caught even while traces keep moving).
+It checks that running windows, the dispatcher's seed and waiting entries stay intact, each window with the
+words that it takes in of a row still being written, that no state but the end of the frame is stuck, and
+that the end of the frame stays reachable from every state (a liveness property, so a writer that waits
+forever is caught even while traces keep moving).
 
 Results
 -------
 
-Every run uses three threads on the project's machine. The time is the checker's own, without about five
-seconds of code generation and compilation. The pipeline model's count includes the states between the
-choose rules and the clock rule.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Model
-     - States
-     - Rules fired
-     - Time
-     - Result
-   * - ``claim_message``
-     - 2,064,247
-     - 5,986,166
-     - 53 s
-     - no error, every cover reached
-   * - ``claim_pipeline``
-     - 16,006,762
-     - 35,118,626
-     - 160 s
-     - no error, every cover reached
-   * - ``seed_guard``
-     - 454,028
-     - 2,146,688
-     - 9 s
-     - no error, every cover reached, liveness proved
+Every run uses three threads on the project's machine. The states, rules fired and time of the last run of
+each model are given in the verification note (Models). The pipeline model's count includes the states
+between the choose rules and the clock rule.
 
 The covers show that the runs reach the cases that matter: two steps in one row granted in one cycle, claims
 refused for the writer's next word, claims kept out of a refused top's window, boundary claims that read their
 far words with the claim, claims that find the bit set, runs that claim past their centre, reads of a started
 slot that are lost while their word is still old, lost claims held back, writer stalls, parks, wakes,
 truncations of each kind, and frames that end with every pixel linked. In the seed-guard model the writer
-waits for released seeds (the probe's stall), the nearly full ring releases early, and both rings reach the
-end of the frame. ``make model`` took 3 minutes 56 seconds in all, and ``make model-cases`` 1 minute 30.
+waits for released seeds (the probe's stall), the nearly full ring releases early, seeds go by words, steps
+along a row wait for words, and both rings reach the end of the frame.
 
 The top rule needs a third requester to be tested against write-backs, since with two engines of one context
 the other engine cannot claim in the cycle after its own claim. We ran the pipeline model once more, patched
@@ -267,7 +249,9 @@ Test cases
 ----------
 
 Each case patches one model with a fault, and must be caught by the property named. ``make model-cases``
-runs them and fails when a patched model passes or fails on another property.
+runs them and fails when a patched model passes or fails on another property. The context-hold cases also
+set ``REGISTER_WAIT_KEPT`` to false, so that the model's own deadlock (verification note, Models) does not
+hide their fault.
 
 .. list-table::
    :header-rows: 1
@@ -307,6 +291,22 @@ runs them and fails when a patched model passes or fails on another property.
    * - ``seed_guard_lag``
      - seed guard
      - a link lag of 3 rows, so that lag, climb rows and upper row reach the 6 slots
+     - deadlock
+   * - ``seed_guard_word_release``
+     - seed guard
+     - a nearly full ring's head goes once the row below is written through the seed's own word
+     - dispatched seed's window is intact
+   * - ``seed_guard_step_along``
+     - seed guard
+     - a step along the row needs the row below only through one word past its centre word
+     - running window is intact
+   * - ``context_holds_guard``
+     - context holds
+     - held windows do not guard their rows
+     - running window is intact
+   * - ``context_holds_limit``
+     - context holds
+     - a limit of holds equal to the contexts, so that none is left free
      - deadlock
 
 ``claim_slot_tag`` fails on the read before the write-back that would carry the bit: the next frame's row in

@@ -337,3 +337,42 @@ table for a later attempt, and no bench case was added.
      - low
      - Directed cases with a coverage counter each that fails the run when it stays at zero.
      - to be written
+
+Model check of the re-frozen linking
+------------------------------------
+
+Rows L1 and L2 come from the context-hold model and its bench case (verification note, Models), run on the
+RTL frozen again from run r18. The RTL was not changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A context whose branch entry finds the branch ring full while no hold is allowed, and whose engine's
+       push register is still taken by a re-read while the park ring has room, waits without the allowance
+       and is marked held. From then on its held bit keeps the hold while the seed ring is not nearly full,
+       so all 2 ``N_LINKERS`` contexts can hold for a branch ring that only a context drains. The waiting
+       entries and seeds keep the writer off their slots about 28 rows on, and unless the seed ring is
+       nearly full by then the block stops. The model deadlocks after 14 steps with one engine and after 20
+       with two.
+     - high
+     - Open, the frozen RTL is not changed. Keeping a hold only where the allowance admitted it, so that a
+       wait for the register is given up or counted once the register frees, removes the deadlock in the
+       model at one engine (979,362 states). At two engines that is argued, not checked.
+     - ``context_holds`` (``make model`` fails on it); ``+test=claims`` (``held_branches`` image; at most
+       11 of 12 contexts hold at once over the run, so the deadlock is not reached)
+   * - L2
+     - Two bands of solid blobs with bars between them, 15,288 edge pixels in 131,072 and at most 147
+       crossings in a row, within the density limit and the crossing bound. Branch entries overflow into
+       the park ring as re-reads, each with a row marker, the park ring fills, and 24 traces are truncated
+       with 407 linked pixels unsent, with the output ready. The bound's argument counts parked traces only.
+     - high
+     - Open. Either the promise of no truncation is narrowed further, to frames whose branch ring does not
+       overflow, or the overflow gets room that parked traces do not need. Either takes a review of its own.
+     - ``+test=claims`` (``held_branches`` image, fails on the re-frozen RTL)

@@ -369,7 +369,9 @@ Parking and truncation
    in its context in the same way before it overflows into the park ring as a re-read. A context may begin
    to wait for a full park ring, or for the branch ring, only while fewer than 2 ``N_LINKERS`` - 1 contexts
    wait, so that a context is left for the seeds and woken traces that the writer and the park ring wait
-   for. No context waits for either ring while the seed ring is nearly full (120 of its 160 entries).
+   for. A wait for a taken push register while the park ring has room is not limited, and a context that
+   has begun to wait goes on waiting for either ring while the seed ring is not nearly full. No new wait for
+   either ring begins, and none goes on, while the seed ring is nearly full (120 of its 160 entries).
 
    While a frame is written, its row *r* counts as replaced once row *r* + 30 has been written. That is
    one row before the writer may start on the row's slot, which leaves one row of margin against the

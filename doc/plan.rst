@@ -727,8 +727,12 @@ Step along a row
    takes the word count.
 
 The grating of 256 lines links in full with the holds, and the grating of 268 lines, at the bound, with the
-push registers (run r18). That one context free of holds keeps the linking live is argued from the
-allowance above.
+push registers (run r18). The allowance does not keep a context free of holds as built. A wait for the push
+register that begins while the park ring has room is not counted against it, and the context's held bit then
+keeps it as a hold, so every context can come to hold for the branch ring, and the context-hold model
+deadlocks (design review, L1). The bench's ``held_branches`` image, within the density limit and the
+crossing bound, also fills the park ring with overflowed branch entries and truncates 24 traces (design
+review, L2).
 
 What changes
 ~~~~~~~~~~~~
@@ -1063,7 +1067,10 @@ Weaknesses
 ~~~~~~~~~~
 
 * The promise of no truncation is narrowed to frames of at most 256 + 2 ``N_LINKERS`` crossings in a row,
-  because the park ring cannot grow. That bound is argued from how traces park and is not proved.
+  because the park ring cannot grow. That bound is argued from how traces park and is not proved, and
+  branch entries that overflow into the park ring break it (design review, L2).
+* Every context can come to hold for the branch ring as built, and the linking can then stop (design
+  review, L1).
 * The estimates do not show eight pixels a cycle at the density limit. Only the workload run at the limit
   on the new RTL can, and until it does the target is open.
 * The synthesized cells are estimated at 59.6% of the area outside the keep-out, above the floorplan check's

@@ -671,6 +671,9 @@ gauge results but falls short of the target, and ``limit_clusters`` truncates as
    BENCH FAIL [limit_clusters] at 201005.807 ns: frame 3 (case limit_clusters frame 1): 2 linked pixels outside the climbing components were not sent, first at (1118, 7)
    BENCH FAIL [limit_clusters] at 201006.716 ns: clusters_pixels_per_kcycle is 1770 pixels a kilocycle with 46569 edge pixels in 262144, within the limit of 6 linkers
 
+On the RTL frozen again from run r18 the grating run passes, and the claims run fails on ``held_branches``
+(Models, Bench case). The claims run needs a row in ``signoff/pending`` for it.
+
 The check that the list of 256 gauges is taken before frame 0's frame-end record was seen to fail once, in a
 scratch copy outside the tree that offers the list 60,000 cycles after frame 0's:
 
@@ -845,6 +848,144 @@ outside the tree, each fail the boundary run:
      - ``turn_left`` and ``turn_right``, all six traces
 
 
+Models
+------
+
+``make model`` runs four Murphi models, each pinned to three threads and stopped after five minutes, and
+``make model-cases`` runs their failing cases. The claim message, claim pipeline and seed-guard models are
+described in the claim protocol note. The context-hold model checks the waits of the re-frozen linking (plan,
+Linking changes of run r18). The figures below are the checker's own on the project's machine, for the
+models of commit 0e5d297, without about five seconds of code generation and compilation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - What it holds
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``claim_message``
+     - claims, grant rounds, parking and the writer's guard as messages, two engines and the dispatcher
+     - 2,064,247
+     - 5,986,166
+     - 47 s
+     - no error, every cover reached
+   * - ``claim_pipeline``
+     - the bank ports, the grant and the writer cycle by cycle, two engines
+     - 16,006,762
+     - 35,118,626
+     - 143 s
+     - no error, every cover reached
+   * - ``seed_guard``
+     - the seed ring, the guard and the writer word by word, the release by words and the step along a row
+     - 3,735,592
+     - 19,666,106
+     - 95 s
+     - no error, every cover reached, liveness proved
+   * - ``context_holds``
+     - one engine's two contexts, their push register, the holds for park and branch room, the three rings
+     - 3,202
+     - 6,459
+     - under 1 s
+     - deadlock after 14 steps, a design miss
+
+``make model`` took 5 minutes in all and fails on ``context_holds``, and ``make model-cases`` took
+1 minute 22 seconds, with every case caught by its own property.
+
+Context-hold model
+~~~~~~~~~~~~~~~~~~
+
+``context_holds.m`` works at row level with the seed-guard model's proportions (6 slots, a link lag of 2
+rows, 2 climb rows, an 8-row frame). It holds one engine of two contexts, which share one push register, a
+seed ring of three entries that is nearly full at two, and a branch ring and a park ring of one entry each.
+The writer writes a row once its slot is free, and whether the next row files a seed entry is fixed as a row
+is written. Contexts take woken traces, then branch entries, then seeds, and branch entries first once half
+their ring is taken. A trace ends, pushes a branch entry or steps down.
+
+* A trace that needs a row not yet written goes into the push register when it is free. Otherwise it waits in
+  its context while the park ring has room, holds while a hold is allowed (fewer than 2 ``N_LINKERS`` - 1
+  holds, 1 here, and the seed ring not nearly full), and is truncated otherwise.
+* A branch entry that finds its ring full holds while a hold is allowed. Otherwise it overflows into the park
+  ring through the push register as a re-read, waits while the register is taken and the park ring has
+  room, and is truncated otherwise.
+* A held context tries again at each step. It goes on once its row is written or the branch ring has room,
+  parks once the register frees, and gives up while the seed ring is nearly full and a full park ring holds
+  the register. As in the RTL, every waiting context counts as held, and a held context keeps its hold while
+  the seed ring is not nearly full, whether its wait began under the allowance or for the register
+  (``REGISTER_WAIT_KEPT``).
+
+It checks that running and held windows, waiting branch entries and the dispatcher's seed stay intact, that
+no state but the end of the frame is stuck, and that the end of the frame stays reachable.
+
+The model deadlocks after 14 steps. A trace and the branch entry that it pushed run in both contexts. The
+first finds the branch ring full and holds, which takes the one allowed hold. The second then overflows a
+re-read into the push register and pushes again while the register is still taken and the park ring has
+room, so it waits without the allowance. The park ring takes the register, and from then on the second
+context keeps its wait as a hold for the branch ring. Both contexts hold, the entry in the branch ring guards
+the writer's next slot, and no context is left to take it. In the design the writer goes on until it reaches
+the slot of the oldest waiting entry or seed, about 28 rows on, and would then stop for good unless the seed
+ring had reached nearly full by then (design review, L1).
+
+Further runs of the same model, outside ``make model``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - ``REGISTER_WAIT_KEPT`` false, so that a wait for the register is kept only once a hold is allowed
+     - 979,362
+     - 23 s
+     - no error, every cover reached, liveness proved
+   * - two engines of two contexts and a limit of three, as built
+     - 792,268
+     - 5 s
+     - deadlock after 20 steps, all four contexts holding for the branch ring
+   * - two engines, ``REGISTER_WAIT_KEPT`` false, a 6-row frame and a seed ring of two
+     - 99.9 million
+     - 954 s
+     - no error found, stopped by hand with 10.3 million states still queued
+
+The one-context rule therefore keeps the linking live at one engine once a wait for the register does not
+turn into a kept hold. With two or more engines that is argued, not checked, because no run of that size
+ended. The model leaves out:
+
+* words, which the seed-guard model follows, so the holds of a step along a row are those of a step down;
+* steps up, although the guard holds the climb rows;
+* the count of engines ahead with a context in the choose stage, since the model moves one context at a
+  time and two holds never begin in one cycle;
+* time, so the push register may stay taken for any number of steps where the RTL's drains within a few
+  cycles unless the park ring is full;
+* the park ring's words and row markers, the run emitter's entries, frame bits and records, and the crowded
+  park ring's early wake, which is modelled as a wake of a full ring.
+
+Bench case
+~~~~~~~~~~
+
+The deadlock becomes the ``held_branches`` image of ``+test=claims``: two bands of 21 solid blobs, each pixel
+an edge with open neighbours, fill the branch ring, and bars between them park at the writer's row so that
+the engines' push registers stay taken. The frame has 15,288 edge pixels in 131,072, within the six-engine
+density limit, and at most 147 crossings in a row, within the crossing bound. The bench of a2050aa
+(``signoff run signoff/hsce.toml --only lock,design,bench``) fails it with the output ready:
+
+.. code-block:: text
+
+   BENCH FAIL [contexts held for a full branch ring while its entries guard the writer's next rows] at 240648.206 ns: frame 17 (case held_branches frame 0): 24 truncations reported, 0 components climb more than 20 rows
+   BENCH FAIL [contexts held for a full branch ring while its entries guard the writer's next rows] at 240648.206 ns: frame 17 (case held_branches frame 0): 407 linked pixels outside the climbing components were not sent, first at (587, 24)
+
+The frame ends, so the deadlock itself is not reached. A probe bound into the engines outside the tree, built
+by the simulator from the same sources, counts at most 11 of the 12 contexts holding at once over the whole
+claims run, and in this frame 6 branch entries and 11 parked traces truncated
+because a full park ring held their engine's push register. Branch entries that overflow into the park ring
+as re-reads, each with a row marker, fill it although the frame lies within the crossing bound, whose
+argument counts parked traces only (design review, L2). Under output stalls the same image reports 3
+truncations, which are allowed there. The other runs give the results of run r18. The claims run fails on
+this case, a design miss kept as a failing test.
+
 Known weaknesses
 ----------------
 
@@ -883,6 +1024,10 @@ Known weaknesses
   a cluster's pixels and every other local maximum. They are exact under the interface's arithmetic, which
   the model and the bench's detector check, but a change of the gradient or suppression rules would break
   them up rather than fail a check.
+* The claims run, ``held_branches`` included, reaches at most eleven holding contexts at once, not the twelve
+  of the context-hold model's deadlock,
+  and the liveness of the holds with two or more engines, once a wait for the push register no longer turns
+  into a kept hold, is argued rather than checked (Models).
 * The claim protocol scenarios and ``frame_turn_walk`` provoke their cycle sequences many times over, but the
   bench cannot see whether the exact sequence of the models occurred, for example a top refused twice by
   the writer's word and then once for a write-back. Only the end-to-end outcome is checked.
