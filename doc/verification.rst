@@ -963,6 +963,12 @@ ended. The model leaves out:
 * the park ring's words and row markers, the run emitter's entries, frame bits and records, and the crowded
   park ring's early wake, which is modelled as a wake of a full ring.
 
+No model takes the dispatcher's read of a group's two words in one access. It claims nothing and is granted
+whole or not at all, in the shape of a boundary window with its far words east, so it adds no case of
+ownership or lost visited bits beyond a boundary step's read, which the pipeline model holds. The isolated-seed
+test that rests on it reads edge bits, which no claim changes, and the open bits that it reads may be stale
+because the seed's own claim decides. This is argued, not checked.
+
 Bench case
 ~~~~~~~~~~
 
