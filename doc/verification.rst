@@ -966,8 +966,9 @@ ended. The model leaves out:
 No model takes the dispatcher's read of a group's two words in one access. It claims nothing and is granted
 whole or not at all, in the shape of a boundary window with its far words east, so it adds no case of
 ownership or lost visited bits beyond a boundary step's read, which the pipeline model holds. The isolated-seed
-test that rests on it reads edge bits, which no claim changes, and the open bits that it reads may be stale
-because the seed's own claim decides. This is argued, not checked.
+test that rests on it reads edge bits, which no claim changes, and no trace can reach an isolated seed. The
+open bits of a seed that needs a trace may be stale, because its own claim decides. This is argued, not
+checked.
 
 Bench case
 ~~~~~~~~~~
