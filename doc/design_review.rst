@@ -366,7 +366,8 @@ RTL frozen again from run r18. The RTL was not changed for them.
        wait for the register is given up or counted once the register frees, removes the deadlock in the
        model at one engine (979,362 states). At two engines that is argued, not checked.
      - ``context_holds`` (``make model`` fails on it); ``+test=claims`` (``held_branches`` image; at most
-       11 of 12 contexts hold at once over the run, so the deadlock is not reached)
+       11 of 12 contexts hold at once over the run and in 48 variants, so the deadlock is not reached in
+       the RTL, where the twelfth hold needs the push register taken for a whole step)
    * - L2
      - Two bands of solid blobs with bars between them, 15,288 edge pixels in 131,072 and at most 147
        crossings in a row, within the density limit and the crossing bound. Branch entries overflow into

@@ -986,7 +986,11 @@ density limit, and at most 147 crossings in a row, within the crossing bound. Th
 
 The frame ends, so the deadlock itself is not reached. A probe bound into the engines outside the tree, built
 by the simulator from the same sources, counts at most 11 of the 12 contexts holding at once over the whole
-claims run, and in this frame 6 branch entries and 11 parked traces truncated
+claims run, and the same in 48 variants of the image (blob widths of 16 to 48, pitches of 64 to 128, two or
+three bands, with and without bars), although waits for the push register without the allowance do occur.
+In the RTL a push register drains within a few cycles while the park ring has room, and a context chooses
+again only after its next step's four cycles, so the twelfth hold needs other engines' pushes queued ahead
+of its register for that long. In this frame the probe counts 6 branch entries and 11 parked traces truncated
 because a full park ring held their engine's push register. Branch entries that overflow into the park ring
 as re-reads, each with a row marker, fill it although the frame lies within the crossing bound, whose
 argument counts parked traces only (design review, L2). Under output stalls the same image reports 3
