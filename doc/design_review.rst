@@ -370,9 +370,10 @@ RTL frozen again from run r18. The RTL was not changed for them.
        the RTL, where the twelfth hold needs the push register taken for a whole step)
    * - L2
      - Two bands of solid blobs with bars between them, 15,288 edge pixels in 131,072 and at most 147
-       crossings in a row, within the density limit and the crossing bound. Branch entries overflow into
-       the park ring as re-reads, each with a row marker, the park ring fills, and 24 traces are truncated
-       with 407 linked pixels unsent, with the output ready. The bound's argument counts parked traces only.
+       crossings in a row, within the density limit and the crossing bound. With the output ready the park
+       ring fills, and 24 traces are truncated with 407 linked pixels unsent. The bound's argument counts
+       parked traces only, and branch entries that overflow into the park ring as re-reads, each with a row
+       marker, are the likely cause, as in ``blobs`` in run r18.
      - high
      - Open. Either the promise of no truncation is narrowed further, to frames whose branch ring does not
        overflow, or the overflow gets room that parked traces do not need. Either takes a review of its own.

@@ -991,9 +991,10 @@ three bands, with and without bars), although waits for the push register withou
 In the RTL a push register drains within a few cycles while the park ring has room, and a context chooses
 again only after its next step's four cycles, so the twelfth hold needs other engines' pushes queued ahead
 of its register for that long. In this frame the probe counts 6 branch entries and 11 parked traces truncated
-because a full park ring held their engine's push register. Branch entries that overflow into the park ring
-as re-reads, each with a row marker, fill it although the frame lies within the crossing bound, whose
-argument counts parked traces only (design review, L2). Under output stalls the same image reports 3
+because a full park ring held their engine's push register. The park ring fills although the frame lies
+within the crossing bound, whose argument counts parked traces only. The likely cause is branch entries that
+overflow into it as re-reads, each with a row marker, as in ``blobs`` in run r18, but the probe did not count
+the ring's entries by kind (design review, L2). Under output stalls the same image reports 3
 truncations, which are allowed there. The other runs give the results of run r18. The claims run fails on
 this case, a design miss kept as a failing test.
 
