@@ -731,8 +731,8 @@ push registers (run r18). The allowance does not keep a context free of holds as
 register that begins while the park ring has room is not counted against it, and the context's held bit then
 keeps it as a hold, so every context can come to hold for the branch ring, and the context-hold model
 deadlocks (design review, L1). The bench's ``held_branches`` image, within the density limit and the
-crossing bound, also fills the park ring with overflowed branch entries and truncates 24 traces (design
-review, L2).
+crossing bound, also fills the park ring, most likely with overflowed branch entries, and truncates 24
+traces (design review, L2).
 
 What changes
 ~~~~~~~~~~~~
