@@ -9,8 +9,9 @@ successor may use stale data.
 This note describes the protocol under the next revision's bank order (plan, Edge-map bank order), in which
 word *w* of row *e* is stored in bank (*w* + 9 *e*) mod 32 at address 8 (*e* mod 32) + (*w* >> 5). We
 checked it in three Murphi models in ``model/murphi/``: one of the claim messages, one of the bank port
-pipeline cycle by cycle, and one of the seed ring and the writer's guard at row level. ``make model`` runs
-them and ``make model-cases`` runs their failing cases.
+pipeline cycle by cycle, and one of the seed ring and the writer's guard word by word. ``make model`` runs
+them with the context-hold model (verification note, Models), and ``make model-cases`` runs their failing
+cases.
 
 Scheme under the new bank order
 -------------------------------
