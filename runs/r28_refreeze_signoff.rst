@@ -58,5 +58,9 @@ Every layout check passes.
      - grating and vertical edges 8,000 each
      - none
 
+The claims run's ``held_branches`` image came into the bench after this run, from the context-hold model
+(review L2). It fails on the same RTL and stands in ``signoff/pending``. ``signoff run signoff/hsce.toml
+--only lock,design,bench -j 3`` with it gives lock 2 of 2, design 14 of 14 and bench 13 of 16, OPEN.
+
 ``runs/signoff.csv`` was written by this run for the base; the second revision's rows are renewed by its own
 sign-off on this base.
