@@ -166,7 +166,8 @@ module hsce #(
   // EDGE WRITER
   wire        wr_valid;
   wire [4:0]  wr_bank;
-  wire [7:0]  wr_word;
+  wire [7:0]  wr_address;
+  wire        wr_row_start;
   wire [63:0] wr_data;
   wire [12:0] written_rows;
   wire        written_frame_bit;
@@ -191,7 +192,8 @@ module hsce #(
     .edge_ready         (edge_ready),
     .wr_valid           (wr_valid),
     .wr_bank            (wr_bank),
-    .wr_word            (wr_word),
+    .wr_address         (wr_address),
+    .wr_row_start       (wr_row_start),
     .wr_data            (wr_data),
     .written_rows       (written_rows),
     .written_frame_bit  (written_frame_bit),
@@ -220,7 +222,8 @@ module hsce #(
     .scan_en            (scan_en),
     .wr_valid           (wr_valid),
     .wr_bank            (wr_bank),
-    .wr_word            (wr_word),
+    .wr_address         (wr_address),
+    .wr_row_start       (wr_row_start),
     .wr_data            (wr_data),
     .written_rows       (written_rows),
     .written_frame_bit  (written_frame_bit),
@@ -240,19 +243,21 @@ module hsce #(
   );
 
   // EPE
-  wire         epe_point_valid;
-  wire [63:0]  epe_point;
-  wire         epe_point_ready;
-  wire         epe_frame_done;
-  wire         epe_frame_bit;
-  wire         gauge_valid;
-  wire [127:0] gauge_beat;
-  wire         gauge_ready;
-  wire         gauge_done;
-  wire [15:0]  gauge_errors;
-  wire [8:0]   gauges_accepted;
+  wire [1:0]       epe_point_valid;
+  wire [1:0][63:0] epe_point;
+  wire             epe_point_ready;
+  wire             epe_frame_done;
+  wire             epe_frame_bit;
+  wire             gauge_valid;
+  wire [127:0]     gauge_beat;
+  wire             gauge_ready;
+  wire             gauge_done;
+  wire [15:0]      gauge_errors;
+  wire [8:0]       gauges_accepted;
 
-  hsce_epe u_epe (
+  hsce_epe #(
+    .N_LINKERS (N_LINKERS)
+  ) u_epe (
     .clk             (clk),
     .core_reset      (core_reset),
     .core_reset_n    (core_reset_n),

@@ -7,18 +7,20 @@ module hsce_bank_port (
   input  wire        access_claim,
   input  wire        access_run,        // the claim runs on along the row
   input  wire        access_west,       // and runs west
-  input  wire [7:0]  access_address,
+  input  wire [4:0]  access_slot,       // slot of the owner's upper row
+  input  wire [2:0]  access_place,      // far word (2), row of the window (1:0)
+  input  wire [2:0]  access_high,       // centre word / 32
+  input  wire [2:0]  access_far_high,   // far word / 32
   input  wire [2:0]  access_byte,
   input  wire        write_valid,       // decoded from the shared registers below
   input  wire [7:0]  write_address,     // already registered, shared by the banks
   input  wire [63:0] write_data,        // already registered, shared by the banks
-  input  wire        write_frame_bit,   // frame of the writer's row
+  input  wire [31:0] slot_tag,          // frame whose row each slot holds
   input  wire        link_frame_bit,    // frame being linked
 
   output reg  [7:0]  read_open,         // edge pixels not yet visited
   output wire [55:0] read_fields,       // direction and offset of each pixel
-  output reg         read_frame_bit,    // frame whose row the bank held at the read
-  output reg         frame_bit          // frame whose row the bank holds
+  output reg         read_frame_bit     // frame whose row the slot held at the read
 );
 
   // ACCESS STAGE
@@ -26,7 +28,10 @@ module hsce_bank_port (
   reg         claim_q;
   reg         run_q;
   reg         west_q;
-  reg  [7:0]  address_q;
+  reg  [4:0]  slot_q;
+  reg  [2:0]  place_q;
+  reg  [2:0]  high_q;
+  reg  [2:0]  far_high_q;
   reg  [2:0]  byte_q;
 
   // DATA STAGE
@@ -46,17 +51,21 @@ module hsce_bank_port (
   wire [63:0] ram_read_data;
   reg  [63:0] visited_bits;
 
+  // ADDRESS
+  // The owner's row in this bank is its upper slot plus its place in the window.
+  wire [4:0]  read_slot = slot_q + {3'd0, place_q[1:0]};
+  wire [7:0]  read_address = {read_slot, place_q[2] ? far_high_q : high_q};
+
   // MACRO
   // A claim writes its word back in its data stage, straight from the read data with the visited bits
   // set, while the grant keeps the bank free. This path runs from the macro's outputs to its own inputs
-  // in one cycle. The writer wins over a write-back, which then belongs to a row that no running trace
-  // reads any more. The bank's frame tag turns with the first word of a row, so a read after it in the
-  // same bank is known to be no longer of the old frame even where its own word is still the old one.
-  // Such a lost claim is not written back, or its visited bit would land in the next frame's row.
+  // in one cycle. The grant keeps every write-back off the writer's cycles, and the writer would win.
+  // A claim whose read found its slot's tag turned is lost and is not written back, or its visited bit
+  // would land in the next frame's row.
   assign write_back = read_d & claim_d & !write_valid & (read_frame_bit == link_frame_bit);
   assign ram_enable = access_q | write_valid | write_back;
   assign ram_write = write_valid | write_back;
-  assign ram_address = write_valid ? write_address : (write_back ? address_d : address_q);
+  assign ram_address = write_valid ? write_address : (write_back ? address_d : read_address);
   assign ram_write_data = write_valid ? write_data : (ram_read_data | visited_bits);
 
   hsce_sram_256x64 u_ram (
@@ -102,27 +111,27 @@ module hsce_bank_port (
       claim_q <= 1'b0;
       read_d <= 1'b0;
       claim_d <= 1'b0;
-      frame_bit <= 1'b0;
     end else begin
       access_q <= access_valid;
       claim_q <= access_valid & access_claim;
       read_d <= access_q;
       claim_d <= claim_q;
-      if (write_valid & (write_address == 8'd0))
-        frame_bit <= write_frame_bit;
     end
   end
 
   always @(posedge clk) begin
     run_q <= access_run;
     west_q <= access_west;
-    address_q <= access_address;
+    slot_q <= access_slot;
+    place_q <= access_place;
+    high_q <= access_high;
+    far_high_q <= access_far_high;
     byte_q <= access_byte;
     run_d <= run_q;
     west_d <= west_q;
-    address_d <= address_q;
+    address_d <= read_address;
     byte_d <= byte_q;
-    read_frame_bit <= frame_bit;
+    read_frame_bit <= slot_tag[read_slot];
   end
 
 endmodule

@@ -18,7 +18,8 @@ module hsce_edge_writer (
   // EDGE-MAP BANKS
   output reg          wr_valid,
   output reg  [4:0]   wr_bank,
-  output reg  [7:0]   wr_word,
+  output reg  [7:0]   wr_address,
+  output reg          wr_row_start,
   output reg  [63:0]  wr_data,
   output reg  [12:0]  written_rows,
   output reg          written_frame_bit,
@@ -57,8 +58,9 @@ module hsce_edge_writer (
 
   // CLOCK GATES
   reg  completing;
+  reg  [1:0] settle;
   wire gated_clk;
-  wire gate_enable = head_valid | push | completing | wr_valid | seed_valid | core_reset;
+  wire gate_enable = head_valid | push | completing | (settle != 2'd0) | wr_valid | seed_valid | core_reset;
 
   hsce_clock_gate u_gate (
     .clk         (clk),
@@ -98,8 +100,11 @@ module hsce_edge_writer (
   wire seed_room = ~seed_valid;
 
   // POP
+  // The writer idles for two cycles after a frame's last word, so that the walking writer refuses no
+  // request for more than three cycles in a row where the last row's banks meet the next frame's word 0.
   wire row_start = ~head_marker & (head_beat == 8'd0);
-  wire pop = head_valid & ~completing & (~row_start | overwrite_ok[head_row[4:0]]) & (~seed_due | seed_room);
+  wire pop = head_valid & ~completing & (settle == 2'd0) & (~row_start | overwrite_ok[head_row[4:0]])
+           & (~seed_due | seed_room);
   wire write_word = pop & ~head_marker;
   wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};
 
@@ -165,7 +170,7 @@ module hsce_edge_writer (
 
   // FRAME COMPLETION
   // After the last computed row, or the marker of a frame of one to three rows,
-  // the frame's remaining rows are written as no-edge rows at once.
+  // the frame's remaining rows are written as no-edge rows, one word a cycle.
   reg  [11:0] complete_row;
   reg  [11:0] complete_end;
   reg  [7:0]  complete_word;
@@ -184,6 +189,15 @@ module hsce_edge_writer (
   end
 
   always @(posedge gated_clk) begin
+    if (core_reset)
+      settle <= 2'd0;
+    else if (complete_done)
+      settle <= 2'd2;
+    else if (settle != 2'd0)
+      settle <= settle - 2'd1;
+  end
+
+  always @(posedge gated_clk) begin
     if (pop & (head_last | head_marker)) begin
       complete_row <= head_marker ? 12'd0 : head_row + 12'd1;
       complete_end <= head_row + 12'd3;
@@ -197,27 +211,30 @@ module hsce_edge_writer (
   end
 
   // BANK WRITES
-  // wr_bank changes with a row's first word, so it keeps the last row's bank
-  // while the writer waits for the next one.
-  always @(posedge gated_clk) begin
-    if (core_reset) begin
-      wr_valid <= 1'b0;
-      wr_bank <= 5'd0;
-    end else begin
-      wr_valid <= write_word | complete_write;
-      if (write_word)
-        wr_bank <= head_row[4:0];
-      else if (complete_write)
-        wr_bank <= complete_row[4:0];
+  // Word b of row e goes to bank (b + 9 e) mod 32 at address 8 (e mod 32) + b / 32.
+  function automatic [4:0] word_bank(input [4:0] row_slot, input [4:0] word);
+    begin
+      word_bank = word + row_slot + {row_slot[1:0], 3'd0};
     end
+  endfunction
+
+  always @(posedge gated_clk) begin
+    if (core_reset)
+      wr_valid <= 1'b0;
+    else
+      wr_valid <= write_word | complete_write;
   end
 
   always @(posedge gated_clk) begin
     if (write_word) begin
-      wr_word <= head_beat;
+      wr_bank <= word_bank(head_row[4:0], head_beat[4:0]);
+      wr_address <= {head_row[4:0], head_beat[7:5]};
+      wr_row_start <= head_beat == 8'd0;
       wr_data <= head_word;
     end else if (complete_write) begin
-      wr_word <= complete_word;
+      wr_bank <= word_bank(complete_row[4:0], complete_word[4:0]);
+      wr_address <= {complete_row[4:0], complete_word[7:5]};
+      wr_row_start <= complete_word == 8'd0;
       wr_data <= NO_EDGE_WORD;
     end
   end

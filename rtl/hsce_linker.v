@@ -10,12 +10,13 @@ module hsce_linker #(
   input  wire              link_frame_bit,
   input  wire [12:0]       rows_written,       // rows of the linking frame written, 4096 once complete
   input  wire [12:0]       row_floor,          // lowest row a window may newly take in
-  input  wire [31:0]       bank_present,       // banks that still hold rows of the linking frame
+  input  wire [31:0]       slot_present,       // row slots that still hold rows of the linking frame
 
   // new work for an idle context
   input  wire              task_valid,
   input  wire [11:0]       task_row,
   input  wire [10:0]       task_column,
+  input  wire [4:0]        task_base,          // bank of the upper row's centre word
   input  wire              task_claim,
   input  wire              task_first,
   input  wire [2:0]        task_direction,
@@ -42,8 +43,11 @@ module hsce_linker #(
 
   // step requests and returned words
   output wire              request_valid,
-  output wire [4:0]        request_base,       // bank of the window's upper row
-  output wire [7:0]        request_word,
+  output wire [4:0]        request_base,       // bank of the window's upper centre word
+  output wire [1:0]        request_far,        // far words west (1) or east (0)
+  output wire [4:0]        request_slot,       // slot of the window's upper row
+  output wire [2:0]        request_high,       // centre word / 32
+  output wire [2:0]        request_far_high,   // far word / 32
   output wire              request_claim,
   output wire              request_run,
   output wire              request_west,
@@ -83,6 +87,7 @@ module hsce_linker #(
   reg  [2:0]  state [0:1];
   reg  [11:0] row [0:1];
   reg  [10:0] column [0:1];
+  reg  [4:0]  base [0:1];                // bank of the upper row's centre word
   reg         claim [0:1];               // the step claims its centre
   reg         first [0:1];               // no travel direction yet
   reg  [2:0]  direction [0:1];
@@ -106,37 +111,36 @@ module hsce_linker #(
   reg  [9:0]  window_middle [0:1];
   reg  [9:0]  window_down [0:1];
   reg  [55:0] window_fields [0:1];
-  reg         window_lost [0:1];         // a bank held another frame's row at the read
+  reg         window_lost [0:1];         // a slot held another frame's row at the read
   reg         window_run [0:1];          // the step was asked for as a straight run
 
   // REQUEST, ACCESS AND DATA STAGES
   reg         request_q;
   reg         request_context;
-  reg         request_half;              // the second request of a two-word step
-  reg         request_two;
-  reg         request_step_claim;
   reg  [4:0]  request_base_q;
-  reg  [7:0]  request_word_q;
+  reg  [1:0]  request_far_q;
+  reg  [4:0]  request_slot_q;
+  reg  [2:0]  request_high_q;
+  reg  [2:0]  request_far_high_q;
   reg         request_claim_q;
   reg         request_run_q;
   reg         request_west_q;
   reg  [2:0]  request_byte_q;
   reg         access_valid;
   reg         access_context;
-  reg         access_half;
-  reg         access_other;
-  reg         access_last;
   reg         access_run;
   reg  [4:0]  access_base;
-  reg  [2:0]  access_byte;
+  reg  [1:0]  access_far;
   reg         data_valid;
   reg         data_context;
-  reg         data_half;
-  reg         data_other;
-  reg         data_last;
   reg         data_run;
-  reg  [4:0]  data_base;
-  reg  [2:0]  data_byte;
+  reg  [1:0]  data_far;
+  reg  [4:0]  data_up_bank;              // banks of the window's three centre words
+  reg  [4:0]  data_middle_bank;
+  reg  [4:0]  data_down_bank;
+  reg  [4:0]  data_far_up_bank;          // and of their far words
+  reg  [4:0]  data_far_middle_bank;
+  reg  [4:0]  data_far_down_bank;
 
   // OUTPUT REGISTERS
   reg         point_q;
@@ -181,28 +185,27 @@ module hsce_linker #(
   );
 
   // DATA STAGE
-  // The returned words cross into the window of the context whose step is in the data stage. The word
-  // across a boundary only adds its one column.
-  wire [4:0]  middle_bank = data_base + 5'd1;
-  wire [4:0]  down_bank = data_base + 5'd2;
+  // The returned words cross into the window of the context whose step is in the data stage, selected by
+  // banks registered in the access stage. A far word adds only its one column, through a one-bit select.
+  reg  [31:0] open_first;                // pixel 0 of every bank's word
+  reg  [31:0] open_last;                 // pixel 7
 
-  function automatic [9:0] columns(input [7:0] open_word, input [2:0] lane, input other);
-    begin
-      if (!other)
-        columns = {1'b0, open_word, 1'b0};
-      else if (lane == 3'd0)
-        columns = {9'd0, open_word[7]};
-      else
-        columns = {open_word[0], 9'd0};
+  always @(*) begin
+    for (int b = 0; b < 32; b = b + 1) begin
+      open_first[b] = bank_open[b][0];
+      open_last[b] = bank_open[b][7];
     end
-  endfunction
+  end
 
-  wire [9:0]  returned_up = columns(bank_open[data_base], data_byte, data_other);
-  wire [9:0]  returned_middle = columns(bank_open[middle_bank], data_byte, data_other);
-  wire [9:0]  returned_down = columns(bank_open[down_bank], data_byte, data_other);
-  wire        returned_lost = (bank_frame_bit[data_base] != link_frame_bit)
-                            | (bank_frame_bit[middle_bank] != link_frame_bit)
-                            | (bank_frame_bit[down_bank] != link_frame_bit);
+  wire [9:0]  returned_up = {data_far[0] & open_first[data_far_up_bank], bank_open[data_up_bank],
+                             data_far[1] & open_last[data_far_up_bank]};
+  wire [9:0]  returned_middle = {data_far[0] & open_first[data_far_middle_bank], bank_open[data_middle_bank],
+                                 data_far[1] & open_last[data_far_middle_bank]};
+  wire [9:0]  returned_down = {data_far[0] & open_first[data_far_down_bank], bank_open[data_down_bank],
+                               data_far[1] & open_last[data_far_down_bank]};
+  wire        returned_lost = (bank_frame_bit[data_up_bank] != link_frame_bit)
+                            | (bank_frame_bit[data_middle_bank] != link_frame_bit)
+                            | (bank_frame_bit[data_down_bank] != link_frame_bit);
 
   // CHOOSE STAGE
   wire        ready_0 = state[0] == READY;
@@ -334,17 +337,27 @@ module hsce_linker #(
   wire        borrow = step_west & (last_lane == 3'd0);
   wire [2:0]  next_lane = last_lane + (step_east ? 3'd1 : 3'd0) - (step_west ? 3'd1 : 3'd0);
   wire [7:0]  next_word = carry ? word_after : (borrow ? word_before : centre_word);
-  wire [7:0]  next_other_word = (carry | borrow) ? centre_word : ((next_lane == 3'd0) ? word_before : word_after);
+  wire [2:0]  next_far_high = (carry | borrow) ? centre_word[7:5] : ((next_lane == 3'd0) ? word_before[7:5] : word_after[7:5]);
   wire [11:0] next_row = step_down ? row_below : (step_up ? row_above : centre_row);
   wire [10:0] next_column = {next_word, next_lane};
-  wire [4:0]  next_base = step_down ? centre_row[4:0] : (step_up ? centre_row[4:0] - 5'd2 : centre_row[4:0] - 5'd1);
+  wire [4:0]  next_slot = step_down ? centre_row[4:0] : (step_up ? centre_row[4:0] - 5'd2 : centre_row[4:0] - 5'd1);
   wire [10:0] last_column = {centre_word, last_lane};
 
+  // The next base is one of nine, the centre's base moved a word east or west and a row up or down, which
+  // row is nine banks.
+  wire [4:0]  base_centre = base[chosen];
+  wire [4:0]  base_above = base_centre - 5'd9;
+  wire [4:0]  base_below = base_centre + 5'd9;
+  wire [4:0]  base_row = step_down ? base_below : (step_up ? base_above : base_centre);
+  wire [4:0]  base_row_east = step_down ? base_below + 5'd1 : (step_up ? base_above + 5'd1 : base_centre + 5'd1);
+  wire [4:0]  base_row_west = step_down ? base_below - 5'd1 : (step_up ? base_above - 5'd1 : base_centre - 5'd1);
+  wire [4:0]  next_base = carry ? base_row_east : (borrow ? base_row_west : base_row);
+
   // A step down needs the row below the next centre. A step up takes in the row above it, which must
-  // still be in its bank with a row of margin against the writer.
+  // still be in its slot with a row of margin against the writer.
   wire [12:0] upper_row = {1'b0, centre_row} - 13'd2;
   wire        below_missing = ({1'b0, centre_row} + 13'd2) >= rows_written;
-  wire        above_present = (upper_row >= row_floor) & bank_present[upper_row[4:0]];
+  wire        above_present = (upper_row >= row_floor) & slot_present[upper_row[4:0]];
 
   // A branch re-read whose successor needs a row not yet written parks itself rather than the successor,
   // since the successor stays open and the next re-read would park it again. A claim whose successor
@@ -437,31 +450,32 @@ module hsce_linker #(
 
   // REQUEST LOADING
   // The grant comes late in the cycle, so the next request is chosen without it and the grant only
-  // selects whether it is taken. A two-word step reads the word across the boundary first and claims in
-  // its second request, so that the claim's write-back falls after the step's own accesses.
+  // selects whether it is taken. A step at a word boundary reads its far words in the same access as its
+  // claim.
   wire        wait_0 = state[0] == WAIT;
   wire        wait_1 = state[1] == WAIT;
   wire        load_choose = fire & go_on;
   wire        load_wait = !load_choose & (wait_0 | wait_1);
   wire        wait_context = !wait_0;
-  wire        request_leaves = grant & (!request_two | request_half);
-  wire        request_free = !request_q | request_leaves;
+  wire        request_free = !request_q | grant;
   wire        choose_request = load_choose & request_free;
   wire        wait_request = load_wait & request_free;
 
   wire [10:0] wait_column = column[wait_context];
   wire [2:0]  wait_direction = direction[wait_context];
-  wire [7:0]  wait_other_word = (wait_column[2:0] == 3'd0) ? wait_column[10:3] - 8'd1 : wait_column[10:3] + 8'd1;
-  wire [4:0]  load_base = load_choose ? next_base : row[wait_context][4:0] - 5'd1;
+  wire [2:0]  wait_far_high = (wait_column[2:0] == 3'd0) ? wait_column[10:8] - {2'd0, wait_column[7:3] == 5'd0}
+                                                       : wait_column[10:8] + {2'd0, wait_column[7:3] == 5'd31};
+  wire [4:0]  load_base = load_choose ? next_base : base[wait_context];
+  wire [4:0]  load_slot = load_choose ? next_slot : row[wait_context][4:0] - 5'd1;
   wire [2:0]  load_lane = load_choose ? next_lane : wait_column[2:0];
-  wire [7:0]  load_word = load_choose ? next_word : wait_column[10:3];
-  wire [7:0]  load_other_word = load_choose ? next_other_word : wait_other_word;
+  wire [2:0]  load_high = load_choose ? next_word[7:5] : wait_column[10:8];
+  wire [2:0]  load_far_high = load_choose ? next_far_high : wait_far_high;
   wire        load_claim = load_choose | claim[wait_context];
   wire        load_straight = load_choose ? (next_direction[1:0] == 2'd0)
                                           : (!first[wait_context] & (wait_direction[1:0] == 2'd0));
   wire        load_west = load_choose ? next_direction[2] : wait_direction[2];
   wire        load_context = load_choose ? chosen : wait_context;
-  wire        load_two = (load_lane == 3'd0) | (load_lane == 3'd7);
+  wire [1:0]  load_far = {load_lane == 3'd0, load_lane == 3'd7};
 
   // NEW WORK
   assign free = (state[0] == IDLE) | (state[1] == IDLE);
@@ -470,7 +484,10 @@ module hsce_linker #(
   // OUTPUTS
   assign request_valid = request_q;
   assign request_base = request_base_q;
-  assign request_word = request_word_q;
+  assign request_far = request_far_q;
+  assign request_slot = request_slot_q;
+  assign request_high = request_high_q;
+  assign request_far_high = request_far_high_q;
   assign request_claim = request_claim_q;
   assign request_run = request_run_q;
   assign request_west = request_west_q;
@@ -485,14 +502,14 @@ module hsce_linker #(
   assign park_row = park_row_q;
   assign park_data = park_data_q;
 
-  // Each running context guards the three banks of its window, and so do a branch entry on its way to the
+  // Each running context guards the three row slots of its window, and so do a branch entry on its way to the
   // ring and the run emitter while it has branch entries to push. The guard also holds the three rows above
   // the window, so that a trace can climb without finding the row above its window replaced by the writer.
-  function automatic [31:0] guard(input [4:0] bank);
+  function automatic [31:0] guard(input [4:0] slot);
     begin
       guard = 32'd0;
       for (int k = -4; k <= 1; k = k + 1)
-        guard[bank + 5'(k)] = 1'b1;
+        guard[slot + 5'(k)] = 1'b1;
     end
   endfunction
 
@@ -527,20 +544,16 @@ module hsce_linker #(
     end else begin
 
       // request register
-      if (request_q & grant & request_two & !request_half) begin
-        request_half <= 1'b1;
-        request_claim_q <= request_step_claim;
-        request_word_q <= (request_byte_q == 3'd0) ? request_word_q + 8'd1 : request_word_q - 8'd1;
-      end else if ((load_choose | load_wait) & request_free) begin
+      if ((load_choose | load_wait) & request_free) begin
         request_q <= 1'b1;
         request_context <= load_context;
-        request_half <= 1'b0;
-        request_two <= load_two;
-        request_step_claim <= load_claim;
         request_base_q <= load_base;
-        request_word_q <= load_two ? load_other_word : load_word;
-        request_claim_q <= load_claim & !load_two;
-        request_run_q <= load_claim & load_straight & !load_two & !branch_crowded;
+        request_far_q <= load_far;
+        request_slot_q <= load_slot;
+        request_high_q <= load_high;
+        request_far_high_q <= load_far_high;
+        request_claim_q <= load_claim;
+        request_run_q <= load_claim & load_straight & (load_far == 2'b00) & !branch_crowded;
         request_west_q <= load_west;
         request_byte_q <= load_lane;
       end else if (request_free) begin
@@ -550,39 +563,28 @@ module hsce_linker #(
       // access and data stages
       access_valid <= request_q & grant;
       access_context <= request_context;
-      access_half <= request_half;
-      access_other <= request_two & !request_half;
-      access_last <= !request_two | request_half;
       access_run <= request_run_q;
       access_base <= request_base_q;
-      access_byte <= request_byte_q;
+      access_far <= request_far_q;
       data_valid <= access_valid;
       data_context <= access_context;
-      data_half <= access_half;
-      data_other <= access_other;
-      data_last <= access_last;
       data_run <= access_run;
-      data_base <= access_base;
-      data_byte <= access_byte;
+      data_far <= access_far;
+      data_up_bank <= access_base;
+      data_middle_bank <= access_base + 5'd9;
+      data_down_bank <= access_base + 5'd18;
+      data_far_up_bank <= access_far[1] ? access_base - 5'd1 : access_base + 5'd1;
+      data_far_middle_bank <= access_far[1] ? access_base + 5'd8 : access_base + 5'd10;
+      data_far_down_bank <= access_far[1] ? access_base + 5'd17 : access_base + 5'd19;
 
       if (data_valid) begin
-        if (!data_half) begin
-          window_up[data_context] <= returned_up;
-          window_middle[data_context] <= returned_middle;
-          window_down[data_context] <= returned_down;
-          window_lost[data_context] <= returned_lost;
-        end else begin
-          window_up[data_context] <= window_up[data_context] | returned_up;
-          window_middle[data_context] <= window_middle[data_context] | returned_middle;
-          window_down[data_context] <= window_down[data_context] | returned_down;
-          window_lost[data_context] <= window_lost[data_context] | returned_lost;
-        end
-        if (!data_other) begin
-          window_fields[data_context] <= bank_fields[middle_bank];
-          window_run[data_context] <= data_run;
-        end
-        if (data_last)
-          state[data_context] <= READY;
+        window_up[data_context] <= returned_up;
+        window_middle[data_context] <= returned_middle;
+        window_down[data_context] <= returned_down;
+        window_lost[data_context] <= returned_lost;
+        window_fields[data_context] <= bank_fields[data_middle_bank];
+        window_run[data_context] <= data_run;
+        state[data_context] <= READY;
       end
 
       // choose
@@ -607,6 +609,7 @@ module hsce_linker #(
           state[chosen] <= choose_request ? FLIGHT : WAIT;
           row[chosen] <= next_row;
           column[chosen] <= next_column;
+          base[chosen] <= next_base;
           claim[chosen] <= 1'b1;
           first[chosen] <= 1'b0;
           direction[chosen] <= next_direction;
@@ -712,6 +715,7 @@ module hsce_linker #(
         state[task_context] <= task_single ? FLUSH : WAIT;
         row[task_context] <= task_row;
         column[task_context] <= task_column;
+        base[task_context] <= task_base;
         claim[task_context] <= task_claim;
         first[task_context] <= task_first;
         direction[task_context] <= task_direction;

@@ -10,7 +10,8 @@ module hsce_linking #(
   // writer
   input  wire                         wr_valid,
   input  wire [4:0]                   wr_bank,
-  input  wire [7:0]                   wr_word,
+  input  wire [7:0]                   wr_address,
+  input  wire                         wr_row_start,
   input  wire [63:0]                  wr_data,
   input  wire [12:0]                  written_rows,
   input  wire                         written_frame_bit,
@@ -42,7 +43,7 @@ module hsce_linking #(
   reg  [12:0] frame_rows;                  // height of the linking frame once the writer has left it
   reg  [12:0] rows_written;                // rows of the linking frame written, ALL_ROWS once complete
   reg  [12:0] row_floor;
-  reg  [31:0] bank_present;
+  reg  [31:0] slot_present;
   reg  [11:0] branch_row_base;
   reg  [12:0] seed_row_base;
   reg  [31:0] overwrite_q;
@@ -63,7 +64,10 @@ module hsce_linking #(
   wire [N_LINKERS-1:0]        linker_truncation;
   wire [N_LINKERS-1:0]        request_valid;
   wire [N_LINKERS-1:0][4:0]   request_base;
-  wire [N_LINKERS-1:0][7:0]   request_word;
+  wire [N_LINKERS-1:0][1:0]   request_far;
+  wire [N_LINKERS-1:0][4:0]   request_slot;
+  wire [N_LINKERS-1:0][2:0]   request_high;
+  wire [N_LINKERS-1:0][2:0]   request_far_high;
   wire [N_LINKERS-1:0]        request_claim;
   wire [N_LINKERS-1:0][2:0]   request_byte;
   wire [N_LINKERS-1:0]        request_run;
@@ -87,12 +91,15 @@ module hsce_linking #(
   // BANKS
   wire [31:0][N_LINKERS:0]    bank_select;
   wire [31:0]                 bank_claim;
+  wire [31:0][2:0]            bank_place;
   wire [31:0][7:0]            bank_open;
   wire [31:0][55:0]           bank_fields;
   wire [31:0]                 bank_frame_bit;
-  wire [31:0]                 bank_tag;
+  wire [31:0]                 slot_tag;
   wire                        writer_valid;
   wire [4:0]                  writer_bank;
+  wire                        writer_ahead_valid;
+  wire [4:0]                  writer_ahead_bank;
 
   // QUEUES AND DISPATCH
   wire        seed_head_valid;
@@ -116,8 +123,9 @@ module hsce_linking #(
   wire [31:0] queue_protect;
   wire        dispatch_read;
   wire [31:0] dispatch_banks;
-  wire [31:0] dispatch_bases;
-  wire [7:0]  dispatch_word;
+  wire [4:0]  dispatch_base;
+  wire [4:0]  dispatch_slot;
+  wire [2:0]  dispatch_high;
   wire        dispatch_grant;
   wire        offer_valid;
   wire [11:0] offer_row;
@@ -131,10 +139,10 @@ module hsce_linking #(
   wire        dispatch_truncation;
 
   // WRITER'S PROGRESS
-  // The linking frame's rows are present from the row floor up, in the banks that still hold its rows.
-  // The floor keeps one row of margin against the row that the writer may be starting. A bank counts as
+  // The linking frame's rows are present from the row floor up, in the slots that still hold its rows.
+  // The floor keeps one row of margin against the row that the writer may be starting. A slot counts as
   // present until the next frame turns its tag, and a read that comes after the turn is caught in the data
-  // stage. The guard keeps the writer off the banks above a window, so a margin there would only truncate
+  // stage. The guard keeps the writer off the slots above a window, so a margin there would only truncate
   // climbs into rows that are still intact. A writer whose frame bit differs may still be
   // finishing the frame before, so the frame counts as complete only once the writer has reached it. In the
   // cycle after the linking frame moves on, the progress still describes the old frame, so no row counts
@@ -151,7 +159,7 @@ module hsce_linking #(
       frame_rows <= 13'd0;
       rows_written <= 13'd0;
       row_floor <= 13'd0;
-      bank_present <= 32'hffffffff;
+      slot_present <= 32'hffffffff;
       branch_row_base <= 12'd0;
       seed_row_base <= 13'd0;
     end else begin
@@ -166,11 +174,11 @@ module hsce_linking #(
         rows_written <= complete ? ALL_ROWS : rows_q;
       if (!complete) begin
         row_floor <= (rows_q > 13'd30) ? rows_q - 13'd30 : 13'd0;
-        bank_present <= 32'hffffffff;
+        slot_present <= 32'hffffffff;
       end else begin
         row_floor <= (top_row > 13'd32) ? top_row - 13'd32 : 13'd0;
-        for (int b = 0; b < 32; b = b + 1)
-          bank_present[b] <= bank_tag[b] == link_frame_bit;
+        for (int s = 0; s < 32; s = s + 1)
+          slot_present[s] <= slot_tag[s] == link_frame_bit;
       end
       branch_row_base <= top_row[11:0] - 12'd31;
       seed_row_base <= top_row - 13'd254;
@@ -229,11 +237,11 @@ module hsce_linking #(
   wire        park_reread = (park_kind == 2'd3) & (park_head_data[28:27] == 2'b01);
   wire [11:0] park_centre = park_reread ? park_head_row - 12'd1 : park_head_row;
   wire [11:0] park_upper = park_centre - 12'd1;
-  wire [4:0]  park_lower_bank = park_centre[4:0] + 5'd1;
+  wire [4:0]  park_lower_slot = park_centre[4:0] + 5'd1;
   wire        park_woken = park_head_valid & ((rows_written >= {1'b0, park_head_row} + 13'(LINK_LAG + 1))
                            | (park_crowded & (rows_written >= {1'b0, park_head_row} + 13'd2)));
-  wire        park_present = ({1'b0, park_upper} >= row_floor) & bank_present[park_upper[4:0]]
-                           & bank_present[park_centre[4:0]] & bank_present[park_lower_bank];
+  wire        park_present = ({1'b0, park_upper} >= row_floor) & slot_present[park_upper[4:0]]
+                           & slot_present[park_centre[4:0]] & slot_present[park_lower_slot];
   wire        park_drop = park_woken & !park_present;
   wire        park_group = park_woken & park_present & (park_kind == 2'd3) & !park_reread;
   wire        park_task = park_woken & park_present & ((park_kind != 2'd3) | park_reread);
@@ -246,6 +254,7 @@ module hsce_linking #(
 
   reg  [11:0] task_row;
   reg  [10:0] task_column;
+  reg  [4:0]  task_base;
   reg         task_claim;
   reg         task_first;
   reg  [2:0]  task_direction;
@@ -254,9 +263,18 @@ module hsce_linking #(
   reg  [1:0]  task_turn;
   reg  [15:0] single_contour;
 
+  // A task's window base, the bank of its upper row's centre word, is formed here for each kind of task and
+  // registered with the task, so that no request waits for it.
+  function automatic [4:0] window_base(input [4:0] row_slot, input [4:0] word);
+    begin
+      window_base = word + row_slot + {row_slot[1:0], 3'd0} - 5'd9;
+    end
+  endfunction
+
   always @(*) begin
     task_row = offer_row;
     task_column = offer_column;
+    task_base = window_base(offer_row[4:0], offer_column[7:3]);
     task_claim = 1'b1;
     task_first = 1'b1;
     task_direction = 3'd0;
@@ -266,6 +284,7 @@ module hsce_linking #(
     if (use_park) begin
       task_row = park_centre;
       task_column = park_head_data[26:16];
+      task_base = window_base(park_centre[4:0], park_head_data[23:19]);
       task_claim = !park_reread;
       task_first = park_reread;
       task_direction = {1'b0, park_kind} + 3'd1;
@@ -275,6 +294,7 @@ module hsce_linking #(
     end else if (use_branch) begin
       task_row = branch_row;
       task_column = branch_head[26:16];
+      task_base = window_base(branch_head[31:27], branch_head[23:19]);
       task_claim = 1'b0;
       task_seed = 1'b0;
       task_contour = branch_head[15:0];
@@ -380,16 +400,20 @@ module hsce_linking #(
     .core_reset     (core_reset),
     .request_valid  (request_valid),
     .request_base   (request_base),
+    .request_far    (request_far),
     .request_claim  (request_claim),
     .dispatch_valid (dispatch_read),
     .dispatch_banks (dispatch_banks),
-    .dispatch_bases (dispatch_bases),
-    .wr_valid       (writer_valid),
-    .wr_bank        (writer_bank),
+    .dispatch_base  (dispatch_base),
+    .writer_valid   (writer_valid),
+    .writer_bank    (writer_bank),
+    .writer_ahead_valid (writer_ahead_valid),
+    .writer_ahead_bank  (writer_ahead_bank),
     .grant          (grant),
     .dispatch_grant (dispatch_grant),
     .bank_select    (bank_select),
-    .bank_claim     (bank_claim)
+    .bank_claim     (bank_claim),
+    .bank_place     (bank_place)
   );
 
   hsce_edge_map #(
@@ -399,23 +423,30 @@ module hsce_linking #(
     .core_reset    (core_reset),
     .bank_select   (bank_select),
     .bank_claim    (bank_claim),
-    .request_word  (request_word),
+    .bank_place    (bank_place),
+    .request_slot  (request_slot),
+    .request_high  (request_high),
+    .request_far_high (request_far_high),
     .request_byte  (request_byte),
     .request_run   (request_run),
     .request_west  (request_west),
-    .dispatch_word (dispatch_word),
+    .dispatch_slot (dispatch_slot),
+    .dispatch_high (dispatch_high),
     .wr_valid      (wr_valid),
     .wr_bank       (wr_bank),
-    .wr_word       (wr_word),
+    .wr_address    (wr_address),
+    .wr_row_start  (wr_row_start),
     .wr_data       (wr_data),
     .wr_frame_bit  (written_frame_bit),
     .link_frame_bit(link_frame_bit),
     .writer_valid  (writer_valid),
     .writer_bank   (writer_bank),
+    .writer_ahead_valid (writer_ahead_valid),
+    .writer_ahead_bank  (writer_ahead_bank),
     .bank_open     (bank_open),
     .bank_fields   (bank_fields),
     .bank_frame_bit(bank_frame_bit),
-    .bank_tag      (bank_tag)
+    .slot_tag      (slot_tag)
   );
 
   // ENGINES
@@ -430,10 +461,11 @@ module hsce_linking #(
         .link_frame_bit (link_frame_bit),
         .rows_written   (rows_written),
         .row_floor      (row_floor),
-        .bank_present   (bank_present),
+        .slot_present   (slot_present),
         .task_valid     (task_valid[g]),
         .task_row       (task_row),
         .task_column    (task_column),
+        .task_base      (task_base),
         .task_claim     (task_claim),
         .task_first     (task_first),
         .task_direction (task_direction),
@@ -455,7 +487,10 @@ module hsce_linking #(
         .park_reserve   (park_reserve[g]),
         .request_valid  (request_valid[g]),
         .request_base   (request_base[g]),
-        .request_word   (request_word[g]),
+        .request_far    (request_far[g]),
+        .request_slot   (request_slot[g]),
+        .request_high   (request_high[g]),
+        .request_far_high (request_far_high[g]),
         .request_claim  (request_claim[g]),
         .request_run    (request_run[g]),
         .request_west   (request_west[g]),
@@ -507,8 +542,9 @@ module hsce_linking #(
     .defer_room       (park_room[N_LINKERS]),
     .read_valid       (dispatch_read),
     .read_banks       (dispatch_banks),
-    .read_bases       (dispatch_bases),
-    .read_word        (dispatch_word),
+    .read_base        (dispatch_base),
+    .read_slot        (dispatch_slot),
+    .read_high        (dispatch_high),
     .read_grant       (dispatch_grant),
     .bank_open        (bank_open),
     .bank_fields      (bank_fields),

@@ -14,8 +14,8 @@ module hsce_output #(
   input  wire [15:0]                link_contours,
   input  wire [15:0]                link_truncations,
   output reg                        frame_released,
-  output reg                        epe_point_valid,
-  output reg  [63:0]                epe_point,
+  output reg  [1:0]                 epe_point_valid,
+  output reg  [1:0][63:0]           epe_point,
   input  wire                       epe_point_ready,
   output reg                        epe_frame_done,
   output wire                       epe_frame_bit,
@@ -65,7 +65,7 @@ module hsce_output #(
   wire                 gated_clk;
 
   wire busy = (|point_valid) | (|slot_valid) | (|spare_valid) | merge_valid | skid_valid | m_rec_tvalid
-              | epe_point_valid | epe_frame_done | (|phase) | link_seen | link_done
+              | (|epe_point_valid) | epe_frame_done | (|phase) | link_seen | link_done
               | (|input_error) | input_frame_closed | frame_released;
 
   hsce_clock_gate u_clock_gate (
@@ -144,7 +144,8 @@ module hsce_output #(
   wire [N_LINKERS-1:0]       spare_valid_next = (spare_valid & ~slot_open) | spare_fill;
 
   // ROTATING PRIORITY
-  // The lowest valid slot above the last grant wins, else the lowest valid one.
+  // The lowest valid slot above the last grant wins, else the lowest valid one. The second pick is the next
+  // valid slot after the first in the same order, so each engine gives at most one point a cycle.
   reg  [N_LINKERS-1:0]  after_last;
   reg  [GRANT_BITS-1:0] last_grant;
   integer               k;
@@ -158,28 +159,40 @@ module hsce_output #(
   wire [N_LINKERS-1:0] contenders = (|upper_valid) ? upper_valid : slot_valid;
   wire [N_LINKERS-1:0] grant = contenders & ~(contenders - {{(N_LINKERS-1){1'b0}}, 1'b1});
   wire                 found = |slot_valid;
+  wire [N_LINKERS-1:0] after_grant = ~(grant | (grant - {{(N_LINKERS-1){1'b0}}, 1'b1}));
+  wire [N_LINKERS-1:0] others = slot_valid & ~grant;
+  wire [N_LINKERS-1:0] upper_others = others & after_grant;
+  wire [N_LINKERS-1:0] second_contenders = (|upper_others) ? upper_others : others;
+  wire [N_LINKERS-1:0] second_grant = second_contenders & ~(second_contenders - {{(N_LINKERS-1){1'b0}}, 1'b1});
+  wire                 second_found = |others;
 
   reg [63:0] chosen;
+  reg [63:0] second_chosen;
   integer    i;
 
   always @* begin
     chosen = 64'd0;
-    for (i = 0; i < N_LINKERS; i = i + 1)
+    second_chosen = 64'd0;
+    for (i = 0; i < N_LINKERS; i = i + 1) begin
       chosen = chosen | (slot_data[i] & {64{grant[i]}});
+      second_chosen = second_chosen | (slot_data[i] & {64{second_grant[i]}});
+    end
   end
 
   // MERGE REGISTER
-  // A point is taken only while the EPE accepts, so that no point of a frame
-  // leaves before the frame's gauge list is complete. A point joins the
-  // waiting beat as its high half only while that beat is held, so pairs form
-  // under back-pressure and a lone point never waits.
+  // Points are taken only while the EPE has room for two, so that no point of
+  // a frame leaves before the frame's gauge list is complete. Two points of a
+  // cycle form one beat, the first in the low half. A lone point joins the
+  // waiting beat as its high half only while that beat is held, so pairs also
+  // form under back-pressure and a lone point never waits.
   reg  merge_point;
   reg  merge_pair;
   wire merge_open = !merge_valid || merge_taken;
   wire merge_joins = merge_valid && !merge_taken && merge_point && !merge_pair;
   wire pop = phase == POINTS && found && epe_point_ready && (merge_open || merge_joins);
+  wire pop_second = pop && merge_open && second_found;
 
-  assign slot_pop = grant & {N_LINKERS{pop}};
+  assign slot_pop = (grant & {N_LINKERS{pop}}) | (second_grant & {N_LINKERS{pop_second}});
 
   wire gauge_take = gauge_valid && gauge_ready;
   wire close_now = phase == CLOSE && merge_open;
@@ -211,9 +224,9 @@ module hsce_output #(
     end else if (pop && merge_open) begin
       merge_valid <= 1'b1;
       merge_point <= 1'b1;
-      merge_pair <= 1'b0;
+      merge_pair <= pop_second;
       merge_last <= 1'b0;
-      merge_data <= {64'd0, chosen};
+      merge_data <= {second_chosen, chosen};
     end else if (pop) begin
       merge_pair <= 1'b1;
       merge_data[127:64] <= chosen;
@@ -243,7 +256,7 @@ module hsce_output #(
       spare_valid <= spare_valid_next;
       point_ready <= ~(slot_valid_next & spare_valid_next);
       for (i = 0; i < N_LINKERS; i = i + 1) begin
-        if (grant[i] && pop)
+        if (pop_second ? second_grant[i] : (pop && grant[i]))
           last_grant <= GRANT_BITS'(i);
       end
     end
@@ -261,23 +274,26 @@ module hsce_output #(
   end
 
   // EPE COPY
+  // The cycle's points go together, the first on port 0.
   always @(posedge gated_clk) begin
     if (core_reset)
-      epe_point_valid <= 1'b0;
+      epe_point_valid <= 2'b00;
     else if (pop)
-      epe_point_valid <= 1'b1;
+      epe_point_valid <= {pop_second, 1'b1};
     else if (epe_point_ready)
-      epe_point_valid <= 1'b0;
+      epe_point_valid <= 2'b00;
   end
 
   always @(posedge gated_clk) begin
-    if (pop)
-      epe_point <= chosen;
+    if (pop) begin
+      epe_point[0] <= chosen;
+      epe_point[1] <= second_chosen;
+    end
   end
 
   // FRAME SEQUENCE
   wire points_done = phase == POINTS && link_seen && !(|point_valid) && !(|slot_valid) && !(|spare_valid)
-                     && !epe_point_valid;
+                     && !(|epe_point_valid);
 
   assign epe_frame_bit = frame_bit;
 
@@ -337,7 +353,7 @@ module hsce_output #(
     else if (close_now)
       frame_points <= 24'd0;
     else if (pop)
-      frame_points <= frame_points + 24'd1;
+      frame_points <= frame_points + {22'd0, pop_second, !pop_second};
   end
 
   // INPUT ERRORS

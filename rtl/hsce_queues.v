@@ -47,7 +47,7 @@ module hsce_queues #(
   output wire                          park_empty,
   output wire                          park_crowded,      // three quarters of the park ring or more is taken
 
-  output reg  [31:0]                   protect            // banks whose row a waiting entry holds
+  output reg  [31:0]                   protect            // row slots that a waiting entry holds
 );
 
   localparam SEED_DEPTH = 160;            // seed ring at addresses 0 to 159
@@ -131,7 +131,7 @@ module hsce_queues #(
   reg [8:0]  seed_frame_count [0:1];
   reg [7:0]  seed_floor [0:1];           // row tag of the oldest entry
   reg [7:0]  seed_top [0:1];             // row tag of the newest entry
-  reg [6:0]  branch_bank_count [0:31];
+  reg [6:0]  branch_slot_count [0:31];
   reg [31:0] seed_protect;
 
   // CLOCK GATE
@@ -471,7 +471,7 @@ module hsce_queues #(
 
   // PROTECTION
   // A frame's seed entries need every row from the fourth above the oldest entry to the one below the
-  // newest, since the next frame overwrites the banks in bank order and not in row order, and a trace may
+  // newest, since the next frame overwrites the slots in slot order and not in row order, and a trace may
   // climb three rows above its window. The row below the newest entry is left out while it is not yet
   // written, or the writer could never write it.
   always @(posedge gated_clk) begin
@@ -511,14 +511,14 @@ module hsce_queues #(
       seed_protect <= mask;
   end
 
-  // Waiting branch entries are counted by the bank of their pixel's row, and each guards its window's
-  // three banks and the three above them.
+  // Waiting branch entries are counted by the slot of their pixel's row, and each guards its window's
+  // three slots and the three above them.
   always @(posedge gated_clk) begin
     for (int b = 0; b < 32; b = b + 1) begin
       if (core_reset)
-        branch_bank_count[b] <= 7'd0;
+        branch_slot_count[b] <= 7'd0;
       else
-        branch_bank_count[b] <= branch_bank_count[b]
+        branch_slot_count[b] <= branch_slot_count[b]
                               + {6'd0, branch_accept & (branch_accept_entry[31:27] == b[4:0])}
                               - {6'd0, branch_take & (branch_out[0][31:27] == b[4:0])};
     end
@@ -528,7 +528,7 @@ module hsce_queues #(
     protect = seed_protect;
     for (int b = 0; b < 32; b = b + 1) begin
       for (int k = -1; k <= 4; k = k + 1) begin
-        if (branch_bank_count[(b + k + 32) % 32] != 7'd0)
+        if (branch_slot_count[(b + k + 32) % 32] != 7'd0)
           protect[b] = 1'b1;
       end
     end

@@ -34,9 +34,10 @@ module hsce_seed_dispatch #(
 
   // window reads through the grant
   output wire            read_valid,
-  output wire [31:0]     read_banks,          // the seed row's bank, with the rows beside it for a wide read
-  output wire [31:0]     read_bases,          // window bases of an engine that meet those banks
-  output wire [7:0]      read_word,
+  output wire [31:0]     read_banks,          // the seed word's bank, with the rows beside it for a wide read
+  output wire [4:0]      read_base,           // bank of the word in the row above
+  output wire [4:0]      read_slot,           // slot of the row above
+  output wire [2:0]      read_high,           // word / 32
   input  wire            read_grant,
   input  wire [31:0][7:0] bank_open,
   input  wire [31:0][55:0] bank_fields,
@@ -65,10 +66,8 @@ module hsce_seed_dispatch #(
   // FETCH
   reg  [1:0]  state;
   reg  [11:0] row;
-  reg  [4:0]  up_bank;                 // banks beside the seed row
-  reg  [4:0]  down_bank;
-  reg  [31:0] window_banks;
-  reg  [31:0] near_bases;
+  reg  [4:0]  low_base;                // bank of the low word in the row above
+  reg  [31:0] window_banks;            // banks of the low word's window
   reg  [6:0]  group;
   reg  [15:0] mask;
   reg  [1:0]  to_read;                 // words still to request, high and low
@@ -82,6 +81,9 @@ module hsce_seed_dispatch #(
   reg         access_high;
   reg         data_valid;
   reg         data_high;
+  reg  [4:0]  up_bank;                 // banks of the returned word and the rows beside it
+  reg  [4:0]  middle_bank;
+  reg  [4:0]  down_bank;
 
   // window words as returned, low word in bits 7:0
   reg  [15:0] up_edges;
@@ -104,7 +106,7 @@ module hsce_seed_dispatch #(
   wire        can_take;
   wire        take_woken;
   wire        take_head;
-  wire        read_high;
+  wire        high_word;
   reg  [3:0]  lowest;
   wire [15:0] lowest_mask;
   wire        offer_empties;
@@ -144,18 +146,20 @@ module hsce_seed_dispatch #(
   assign defer_data = {2'b11, 2'b00, group, 4'd0, mask};
   wire        defer_dropped = (state == DEFER) & !deferral_reserved & !defer_room;
   wire        read_lost = (state == READ) & data_valid
-                        & ((wide & (bank_frame_bit[up_bank] != link_frame_bit)) | (bank_frame_bit[row[4:0]] != link_frame_bit)
+                        & ((wide & (bank_frame_bit[up_bank] != link_frame_bit)) | (bank_frame_bit[middle_bank] != link_frame_bit)
                            | (wide & (bank_frame_bit[down_bank] != link_frame_bit)));
 
   // WINDOW READS
   // A word is read when the group has seeds in it or in the next word's pixel beside it, so that the
   // window of every seed is known but at the group's outer columns. The rows above and below are read
-  // only for a group that can hold an isolated seed, since the wider window holds off more steps.
-  assign read_high = !to_read[0];
+  // only for a group that can hold an isolated seed, since the wider window holds off more steps. The high
+  // word lies one bank on from the low one in each row.
+  assign high_word = !to_read[0];
   assign read_valid = (state == READ) & (to_read != 2'd0);
-  assign read_banks = window_banks;
-  assign read_bases = near_bases;
-  assign read_word = {group, read_high};
+  assign read_banks = high_word ? {window_banks[30:0], window_banks[31]} : window_banks;
+  assign read_base = low_base + {4'd0, high_word};
+  assign read_slot = row[4:0] - 5'd1;
+  assign read_high = group[6:4];
 
   function automatic lone(input [15:0] seeds);
     begin
@@ -163,24 +167,20 @@ module hsce_seed_dispatch #(
     end
   endfunction
 
-  // The grant compares these masks with the engines' windows, so that its conflicts with the dispatcher
-  // need no subtraction of bank numbers.
-  function automatic [31:0] window(input [4:0] bank, input three);
+  // Word w of row r lies in bank (w + 9 r) mod 32, so the low word's base in the row above is
+  // 2 g + 9 (r - 1).
+  function automatic [4:0] base_of(input [4:0] row_slot, input [3:0] group_low);
     begin
-      window = 32'd0;
-      window[bank] = 1'b1;
-      window[bank - 5'd1] = three;
-      window[bank + 5'd1] = three;
+      base_of = {group_low, 1'b0} + row_slot + {row_slot[1:0], 3'd0} - 5'd9;
     end
   endfunction
 
-  function automatic [31:0] bases(input [4:0] bank, input three);
+  function automatic [31:0] window(input [4:0] upper, input three);
     begin
-      bases = 32'd0;
-      for (int k = -2; k <= 0; k = k + 1)
-        bases[bank + 5'(k)] = 1'b1;
-      bases[bank - 5'd3] = three;
-      bases[bank + 5'd1] = three;
+      window = 32'd0;
+      window[upper + 5'd9] = 1'b1;
+      window[upper] = three;
+      window[upper + 5'd18] = three;
     end
   endfunction
 
@@ -195,16 +195,16 @@ module hsce_seed_dispatch #(
     if (data_valid) begin
       if (data_high) begin
         up_edges[15:8] <= edges(bank_fields[up_bank]);
-        middle_edges[15:8] <= edges(bank_fields[row[4:0]]);
+        middle_edges[15:8] <= edges(bank_fields[middle_bank]);
         down_edges[15:8] <= edges(bank_fields[down_bank]);
-        middle_open[15:8] <= bank_open[row[4:0]];
-        middle_fields[111:56] <= bank_fields[row[4:0]];
+        middle_open[15:8] <= bank_open[middle_bank];
+        middle_fields[111:56] <= bank_fields[middle_bank];
       end else begin
         up_edges[7:0] <= edges(bank_fields[up_bank]);
-        middle_edges[7:0] <= edges(bank_fields[row[4:0]]);
+        middle_edges[7:0] <= edges(bank_fields[middle_bank]);
         down_edges[7:0] <= edges(bank_fields[down_bank]);
-        middle_open[7:0] <= bank_open[row[4:0]];
-        middle_fields[55:0] <= bank_fields[row[4:0]];
+        middle_open[7:0] <= bank_open[middle_bank];
+        middle_fields[55:0] <= bank_fields[middle_bank];
       end
     end
   end
@@ -257,11 +257,11 @@ module hsce_seed_dispatch #(
 
   // The group's window rows, and the three rows above them that its traces may climb into, stay guarded
   // from its take until the last seed has gone to a context.
-  function automatic [31:0] guard(input [4:0] bank);
+  function automatic [31:0] guard(input [4:0] slot);
     begin
       guard = 32'd0;
       for (int k = -4; k <= 1; k = k + 1)
-        guard[bank + 5'(k)] = 1'b1;
+        guard[slot + 5'(k)] = 1'b1;
     end
   endfunction
 
@@ -294,11 +294,11 @@ module hsce_seed_dispatch #(
   always @(posedge gated_clk) begin
     if (can_take) begin
       if (woken_valid) begin
-        window_banks <= window(woken_row[4:0], lone(woken_group[15:0]));
-        near_bases <= bases(woken_row[4:0], lone(woken_group[15:0]));
+        low_base <= base_of(woken_row[4:0], woken_group[19:16]);
+        window_banks <= window(base_of(woken_row[4:0], woken_group[19:16]), lone(woken_group[15:0]));
       end else begin
-        window_banks <= window(head_row[4:0], lone(seed_head[15:0]));
-        near_bases <= bases(head_row[4:0], lone(seed_head[15:0]));
+        low_base <= base_of(head_row[4:0], seed_head[19:16]);
+        window_banks <= window(base_of(head_row[4:0], seed_head[19:16]), lone(seed_head[15:0]));
       end
     end
   end
@@ -314,14 +314,15 @@ module hsce_seed_dispatch #(
       data_valid <= 1'b0;
     end else begin
       access_valid <= read_valid & read_grant;
-      access_high <= read_high;
+      access_high <= high_word;
       data_valid <= access_valid;
       data_high <= access_high;
+      up_bank <= low_base + {4'd0, access_high};
+      middle_bank <= low_base + {4'd0, access_high} + 5'd9;
+      down_bank <= low_base + {4'd0, access_high} + 5'd18;
 
       if (take_woken) begin
         row <= woken_row;
-        up_bank <= woken_row[4:0] - 5'd1;
-        down_bank <= woken_row[4:0] + 5'd1;
         group <= woken_group[22:16];
         mask <= woken_group[15:0];
         to_read <= {|woken_group[15:7], |woken_group[8:0]};
@@ -331,8 +332,6 @@ module hsce_seed_dispatch #(
         state <= READ;
       end else if (take_head) begin
         row <= head_row[11:0];
-        up_bank <= head_row[4:0] - 5'd1;
-        down_bank <= head_row[4:0] + 5'd1;
         group <= seed_head[22:16];
         mask <= seed_head[15:0];
         to_read <= {|seed_head[15:7], |seed_head[8:0]};
@@ -345,7 +344,7 @@ module hsce_seed_dispatch #(
         case (state)
           READ: begin
             if (read_valid & read_grant)
-              to_read <= read_high ? 2'd0 : {to_read[1], 1'b0};
+              to_read <= high_word ? 2'd0 : {to_read[1], 1'b0};
             if (data_valid) begin
               if (data_high)
                 to_return[1] <= 1'b0;
