@@ -37,6 +37,7 @@ module hsce_linker #(
   input  wire              branch_room,
   input  wire              branch_crowded,     // runs, which push in bursts, are not started
   input  wire              park_room,
+  input  wire              wait_allowed,       // a context may hold a trace that finds no park room
   output wire              branch_reserve,
   output wire              branch_release,
   output wire              park_reserve,
@@ -72,6 +73,9 @@ module hsce_linker #(
   input  wire              point_ready,
 
   output reg  [31:0]       protect,
+  output wire              choosing,           // a context is in the choose stage
+  output wire [1:0]        holding,            // contexts that hold a trace for want of park room
+  input  wire              hold_kept,          // holds may go on
   output wire              busy
 );
 
@@ -113,6 +117,7 @@ module hsce_linker #(
   reg  [55:0] window_fields [0:1];
   reg         window_lost [0:1];         // a slot held another frame's row at the read
   reg         window_run [0:1];          // the step was asked for as a straight run
+  reg         held [0:1];                // holds its trace for want of park room
 
   // REQUEST, ACCESS AND DATA STAGES
   reg         request_q;
@@ -372,10 +377,14 @@ module hsce_linker #(
   wire        want_branch = !lost & !overwritten & others;
   wire        needs_row = found & step_down & below_missing;
   wire        branch_short = want_branch & !needs_row & !reserved[chosen] & !branch_room;
-  wire        branch_full = branch_short & !park_room;
   wire        park = !lost & !overwritten & needs_row;
   wire        park_pixel = !centre_claim | want_branch;
-  wire        park_full = park & !park_room;
+  // A trace that finds no park room stays in its context, where it goes on once its row is written, as
+  // long as the linking unit allows one more such context. Otherwise it is truncated as before.
+  wire        park_short = (park | branch_short) & !park_room;
+  wire        park_wait = park_short & ((held[chosen] & hold_kept) | wait_allowed);
+  wire        branch_full = branch_short & !park_room & !park_wait;
+  wire        park_full = park & !park_room & !park_wait;
   wire        gone = overwritten | (!lost & found & step_up & !above_present & !branch_full);
   wire        overflow = branch_short & park_room & !(!centre_claim & gone);
   wire        go_on = !lost & !overwritten & found & !needs_row & !gone & !branch_full;
@@ -392,7 +401,7 @@ module hsce_linker #(
   wire        branch_free = !branch_q;
   wire        park_free = !park_q;
   wire        fire = choose_valid & (!emit_old | point_free) & (!push_branch | branch_free)
-                   & (!push_park | park_free) & !(emit_active & (emit_old | push_branch | start_run));
+                   & (!push_park | park_free) & !park_wait & !(emit_active & (emit_old | push_branch | start_run));
 
   // A seed's claim opens its contour number, which its own pushes already carry. The number is taken the
   // first cycle the won claim is chosen, fired or not, and kept in the context's contour register, so that
@@ -479,6 +488,8 @@ module hsce_linker #(
 
   // NEW WORK
   assign free = (state[0] == IDLE) | (state[1] == IDLE);
+  assign choosing = ready_0 | ready_1;
+  assign holding = {held[1], held[0]};
   wire        task_context = state[0] != IDLE;
 
   // OUTPUTS
@@ -540,6 +551,7 @@ module hsce_linker #(
         state[c] <= IDLE;
         pending_valid[c] <= 1'b0;
         cover_valid[c] <= 1'b0;
+        held[c] <= 1'b0;
       end
     end else begin
 
@@ -590,6 +602,8 @@ module hsce_linker #(
       // choose
       if (choose_valid & ready_0 & ready_1)
         choose_toggle <= !choose_toggle;
+      if (choose_valid)
+        held[chosen] <= park_wait;
       if (fire) begin
         if (won) begin
           pending_valid[chosen] <= 1'b1;

@@ -85,6 +85,9 @@ module hsce_linking #(
   wire [N_LINKERS:0]          park_ready;
   wire [N_LINKERS:0]          park_reserve;
   wire [N_LINKERS:0]          park_room;
+  wire [N_LINKERS-1:0]        linker_choosing;
+  reg  [N_LINKERS-1:0]        wait_allowed;
+  wire [N_LINKERS-1:0][1:0]   linker_holding;
   wire [N_LINKERS-1:0][31:0]  linker_protect;
   wire [N_LINKERS-1:0]        task_valid;
 
@@ -312,6 +315,23 @@ module hsce_linking #(
   assign branch_take = use_branch;
   assign offer_take = use_seed;
 
+  // CONTEXTS HELD FOR PARK ROOM
+  // A trace that finds no park room may wait in its context while fewer than all but one of the contexts do
+  // so. The one left can always take the seeds and woken traces that the writer and the park ring wait for.
+  // Each engine that may begin a hold in this cycle counts against the engines behind it. Holds are given
+  // up while the seed ring is nearly full, because the contexts are then needed for seeds, and the traces
+  // are truncated as before.
+  always @(*) begin
+    reg [4:0] holds;
+    holds = 5'd0;
+    for (int e = 0; e < N_LINKERS; e = e + 1)
+      holds = holds + {4'd0, linker_holding[e][0]} + {4'd0, linker_holding[e][1]};
+    for (int e = 0; e < N_LINKERS; e = e + 1) begin
+      wait_allowed[e] = (holds < 5'(2 * N_LINKERS - 1)) & !seed_nearly_full;
+      holds = holds + {4'd0, linker_choosing[e]};
+    end
+  end
+
   // CONTOURS AND TRUNCATIONS
   // Truncations are registered before they are counted, and the frame-end record adds the last of them. An
   // isolated seed opens its contour as its task is given, after the claims of the same cycle.
@@ -482,6 +502,8 @@ module hsce_linking #(
         .branch_room    (branch_room[g]),
         .branch_crowded (branch_crowded),
         .park_room      (park_room[g]),
+        .wait_allowed   (wait_allowed[g]),
+        .hold_kept      (!seed_nearly_full),
         .branch_reserve (branch_reserve[g]),
         .branch_release (branch_release[g]),
         .park_reserve   (park_reserve[g]),
@@ -510,6 +532,8 @@ module hsce_linking #(
         .point_data     (point_data[g]),
         .point_ready    (point_ready[g]),
         .protect        (linker_protect[g]),
+        .choosing       (linker_choosing[g]),
+        .holding        (linker_holding[g]),
         .busy           (linker_busy[g])
       );
     end
@@ -599,6 +623,7 @@ module hsce_linking #(
     .park_head_data    (park_head_data),
     .park_take         (park_take),
     .park_reserve      (park_reserve),
+    .park_chooser      (linker_choosing),
     .park_room         (park_room),
     .park_empty        (park_empty),
     .park_crowded      (park_crowded),

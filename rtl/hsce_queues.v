@@ -43,7 +43,8 @@ module hsce_queues #(
   output wire [30:0]                   park_head_data,
   input  wire                          park_take,
   input  wire [N_LINKERS:0]            park_reserve,
-  output wire [N_LINKERS:0]            park_room,
+  input  wire [N_LINKERS-1:0]          park_chooser,      // engines that may reserve in this cycle
+  output reg  [N_LINKERS:0]            park_room,
   output wire                          park_empty,
   output wire                          park_crowded,      // three quarters of the park ring or more is taken
 
@@ -295,10 +296,20 @@ module hsce_queues #(
   generate
     for (e = 0; e < N_LINKERS; e = e + 1) begin : room_g
       assign branch_room[e] = branch_space >= (e + 1);
-      assign park_room[e] = park_space >= 2 * (e + 1);
     end
   endgenerate
-  assign park_room[N_LINKERS] = park_space >= 2 * (N_LINKERS + 1);
+
+  // Park room goes in engine order. Only an engine with a context in its choose stage can reserve, so each
+  // pusher keeps two words for every such engine ahead of it rather than for every engine.
+  always @(*) begin
+    reg [3:0] ahead;
+    ahead = 4'd0;
+    for (int k = 0; k <= N_LINKERS; k = k + 1) begin
+      park_room[k] = park_space >= {4'd0, ahead, 1'b0} + 9'd2;
+      if (k < N_LINKERS)
+        ahead = ahead + {3'd0, park_chooser[k]};
+    end
+  end
 
   // SEQUENCING
   always @(*) begin
