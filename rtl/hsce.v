@@ -170,6 +170,7 @@ module hsce #(
   wire        wr_row_start;
   wire [63:0] wr_data;
   wire [12:0] written_rows;
+  wire [7:0]  written_words;
   wire        written_frame_bit;
   wire        written_frame_done;
   wire [31:0] overwrite_ok;
@@ -196,6 +197,7 @@ module hsce #(
     .wr_row_start       (wr_row_start),
     .wr_data            (wr_data),
     .written_rows       (written_rows),
+    .written_words      (written_words),
     .written_frame_bit  (written_frame_bit),
     .written_frame_done (written_frame_done),
     .overwrite_ok       (overwrite_ok),
@@ -226,6 +228,7 @@ module hsce #(
     .wr_row_start       (wr_row_start),
     .wr_data            (wr_data),
     .written_rows       (written_rows),
+    .written_words      (written_words),
     .written_frame_bit  (written_frame_bit),
     .written_frame_done (written_frame_done),
     .overwrite_ok       (overwrite_ok),

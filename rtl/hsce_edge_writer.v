@@ -22,6 +22,7 @@ module hsce_edge_writer (
   output reg          wr_row_start,
   output reg  [63:0]  wr_data,
   output reg  [12:0]  written_rows,
+  output reg  [7:0]   written_words,      // words written of the row being written
   output reg          written_frame_bit,
   output reg          written_frame_done,
   input  wire [31:0]  overwrite_ok,
@@ -248,15 +249,20 @@ module hsce_edge_writer (
   always @(posedge gated_clk) begin
     if (core_reset) begin
       written_rows <= 13'd0;
+      written_words <= 8'd0;
       written_frame_bit <= 1'b0;
       written_frame_done <= 1'b0;
     end else begin
       if (frame_first) begin
         written_rows <= 13'd0;
+        written_words <= 8'd1;
         written_frame_bit <= first_bit;
         written_frame_done <= 1'b0;
       end else if (row_last) begin
         written_rows <= written_rows + 13'd1;
+        written_words <= 8'd0;
+      end else if (write_word | complete_write) begin
+        written_words <= written_words + 8'd1;
       end
       if (complete_done)
         written_frame_done <= 1'b1;

@@ -9,6 +9,7 @@ module hsce_linker #(
   // linking frame
   input  wire              link_frame_bit,
   input  wire [12:0]       rows_written,       // rows of the linking frame written, 4096 once complete
+  input  wire [7:0]        words_written,      // words written of the row after them
   input  wire [12:0]       row_floor,          // lowest row a window may newly take in
   input  wire [31:0]       slot_present,       // row slots that still hold rows of the linking frame
 
@@ -358,10 +359,14 @@ module hsce_linker #(
   wire [4:0]  base_row_west = step_down ? base_below - 5'd1 : (step_up ? base_above - 5'd1 : base_centre - 5'd1);
   wire [4:0]  next_base = carry ? base_row_east : (borrow ? base_row_west : base_row);
 
-  // A step down needs the row below the next centre. A step up takes in the row above it, which must
+  // A step down needs the row below the next centre. A seed released early works on a row whose lower row
+  // is still being written, so a step along it needs that row written through the next window's far word,
+  // which lies at most two words on from the centre word. A step up takes in the row above it, which must
   // still be in its slot with a row of margin against the writer.
   wire [12:0] upper_row = {1'b0, centre_row} - 13'd2;
   wire        below_missing = ({1'b0, centre_row} + 13'd2) >= rows_written;
+  wire        beside_missing = (({1'b0, centre_row} + 13'd1) == rows_written)
+                             & ({1'b0, words_written} < {1'b0, centre_word} + 9'd3);
   wire        above_present = (upper_row >= row_floor) & slot_present[upper_row[4:0]];
 
   // A branch re-read whose successor needs a row not yet written parks itself rather than the successor,
@@ -371,14 +376,15 @@ module hsce_linker #(
   // branch ring has no room, the branch entry likewise goes to the park ring as a re-read. A re-read is
   // filed under the row below its pixel, where the traces that park with it are filed, so that they share
   // one row marker. For the same reason as the parking, a re-read whose successor lies in an overwritten
-  // row is not pushed again.
+  // row is not pushed again. A step along the row that waits for words of the row below parks as a re-read
+  // too, since a parked successor is filed only for a step down.
   wire        overwritten = window_lost[chosen];
   wire        lost = centre_claim & !middle[{1'b0, centre_lane} + 4'd1] & !overwritten;
   wire        want_branch = !lost & !overwritten & others;
-  wire        needs_row = found & step_down & below_missing;
+  wire        needs_row = found & (step_down ? below_missing : (!step_up & beside_missing));
   wire        branch_short = want_branch & !needs_row & !reserved[chosen] & !branch_room;
   wire        park = !lost & !overwritten & needs_row;
-  wire        park_pixel = !centre_claim | want_branch;
+  wire        park_pixel = !centre_claim | want_branch | !step_down;
   // A trace that finds no park room stays in its context, where it goes on once its row is written, as
   // long as the linking unit allows one more such context. Otherwise it is truncated as before.
   wire        park_short = (park | branch_short) & !park_room;

@@ -14,6 +14,7 @@ module hsce_linking #(
   input  wire                         wr_row_start,
   input  wire [63:0]                  wr_data,
   input  wire [12:0]                  written_rows,
+  input  wire [7:0]                   written_words,
   input  wire                         written_frame_bit,
   input  wire                         written_frame_done,
   output wire [31:0]                  overwrite_ok,
@@ -38,10 +39,12 @@ module hsce_linking #(
   reg         link_frame_bit;              // frame being linked
   reg         link_reached;                // the writer has begun the linking frame
   reg  [12:0] rows_q;                      // writer's progress, one cycle late
+  reg  [7:0]  words_q;
   reg         rows_bit_q;
   reg         rows_done_q;
   reg  [12:0] frame_rows;                  // height of the linking frame once the writer has left it
   reg  [12:0] rows_written;                // rows of the linking frame written, ALL_ROWS once complete
+  reg  [7:0]  words_written;               // words written of the row after them
   reg  [12:0] row_floor;
   reg  [31:0] slot_present;
   reg  [11:0] branch_row_base;
@@ -79,12 +82,12 @@ module hsce_linking #(
   wire [N_LINKERS-1:0]        branch_reserve;
   wire [N_LINKERS-1:0]        branch_release;
   wire [N_LINKERS-1:0]        branch_room;
-  wire [N_LINKERS:0]          park_valid;
-  wire [N_LINKERS:0][11:0]    park_row;
-  wire [N_LINKERS:0][30:0]    park_data;
-  wire [N_LINKERS:0]          park_ready;
-  wire [N_LINKERS:0]          park_reserve;
-  wire [N_LINKERS:0]          park_room;
+  wire [N_LINKERS-1:0]        park_valid;
+  wire [N_LINKERS-1:0][11:0]  park_row;
+  wire [N_LINKERS-1:0][30:0]  park_data;
+  wire [N_LINKERS-1:0]        park_ready;
+  wire [N_LINKERS-1:0]        park_reserve;
+  wire [N_LINKERS-1:0]        park_room;
   wire [N_LINKERS-1:0]        linker_choosing;
   reg  [N_LINKERS-1:0]        wait_allowed;
   wire [N_LINKERS-1:0][1:0]   linker_holding;
@@ -109,7 +112,6 @@ module hsce_linking #(
   wire [31:0] seed_head;
   wire        seed_take;
   wire        seed_nearly_full;
-  wire        seed_crowded;
   wire [1:0]  seed_pending;
   wire        branch_head_valid;
   wire [31:0] branch_head;
@@ -136,7 +138,6 @@ module hsce_linking #(
   wire        offer_single;
   wire [6:0]  offer_field;
   wire        offer_take;
-  wire        woken_take;
   wire [31:0] dispatch_protect;
   wire        dispatch_busy;
   wire        dispatch_truncation;
@@ -157,16 +158,19 @@ module hsce_linking #(
   always @(posedge clk) begin
     if (core_reset) begin
       rows_q <= 13'd0;
+      words_q <= 8'd0;
       rows_bit_q <= 1'b0;
       rows_done_q <= 1'b0;
       frame_rows <= 13'd0;
       rows_written <= 13'd0;
+      words_written <= 8'd0;
       row_floor <= 13'd0;
       slot_present <= 32'hffffffff;
       branch_row_base <= 12'd0;
       seed_row_base <= 13'd0;
     end else begin
       rows_q <= written_rows;
+      words_q <= written_words;
       rows_bit_q <= written_frame_bit;
       rows_done_q <= written_frame_done;
       if (current)
@@ -175,6 +179,7 @@ module hsce_linking #(
         rows_written <= 13'd0;
       else
         rows_written <= complete ? ALL_ROWS : rows_q;
+      words_written <= (!link_reached | (frame_released & done_sent) | complete) ? 8'd0 : words_q;
       if (!complete) begin
         row_floor <= (rows_q > 13'd30) ? rows_q - 13'd30 : 13'd0;
         slot_present <= 32'hffffffff;
@@ -212,7 +217,7 @@ module hsce_linking #(
   // Woken traces go first, then branch entries and last new seeds, one a cycle to the next engine with
   // an idle context. Branch entries go first once their ring is half taken, since a full ring truncates.
   // No seed starts while a branch entry waits, because a new trace only adds to what the ring must hold.
-  // A woken trace or seed group whose rows are gone ends with a truncation.
+  // A woken trace whose rows are gone ends with a truncation.
   reg                                 engine_found;
   reg  [$clog2(N_LINKERS+1)-1:0]      task_engine;
 
@@ -233,11 +238,10 @@ module hsce_linking #(
     end
   end
 
-  // A parked re-read is filed under the row below its pixel. A crowded park ring wakes its head as soon as
-  // the row below the filed row is written, as a nearly full seed ring does with seeds, because a ring that
-  // fills truncates.
+  // A parked re-read, the only entry of kind 3, is filed under the row below its pixel. A crowded park ring
+  // wakes its head as soon as the row below the filed row is written, because a ring that fills truncates.
   wire [1:0]  park_kind = park_head_data[30:29];
-  wire        park_reread = (park_kind == 2'd3) & (park_head_data[28:27] == 2'b01);
+  wire        park_reread = park_kind == 2'd3;
   wire [11:0] park_centre = park_reread ? park_head_row - 12'd1 : park_head_row;
   wire [11:0] park_upper = park_centre - 12'd1;
   wire [4:0]  park_lower_slot = park_centre[4:0] + 5'd1;
@@ -246,8 +250,7 @@ module hsce_linking #(
   wire        park_present = ({1'b0, park_upper} >= row_floor) & slot_present[park_upper[4:0]]
                            & slot_present[park_centre[4:0]] & slot_present[park_lower_slot];
   wire        park_drop = park_woken & !park_present;
-  wire        park_group = park_woken & park_present & (park_kind == 2'd3) & !park_reread;
-  wire        park_task = park_woken & park_present & ((park_kind != 2'd3) | park_reread);
+  wire        park_task = park_woken & park_present;
   wire        branch_first = branch_crowded & branch_head_valid;
   wire        use_park = park_task & !branch_first & engine_found;
   wire        use_branch = !use_park & branch_head_valid & engine_found;
@@ -311,7 +314,7 @@ module hsce_linking #(
     end
   endgenerate
 
-  assign park_take = use_park | park_drop | woken_take;
+  assign park_take = use_park | park_drop;
   assign branch_take = use_branch;
   assign offer_take = use_seed;
 
@@ -480,6 +483,7 @@ module hsce_linking #(
         .scan_en        (scan_en),
         .link_frame_bit (link_frame_bit),
         .rows_written   (rows_written),
+        .words_written  (words_written),
         .row_floor      (row_floor),
         .slot_present   (slot_present),
         .task_valid     (task_valid[g]),
@@ -548,22 +552,12 @@ module hsce_linking #(
     .scan_en          (scan_en),
     .link_frame_bit   (link_frame_bit),
     .rows_written     (rows_written),
+    .words_written    (words_written),
     .seed_row_base    (seed_row_base),
     .seed_head_valid  (seed_head_valid),
     .seed_head        (seed_head),
     .seed_take        (seed_take),
     .seed_nearly_full (seed_nearly_full),
-    .seed_crowded     (seed_crowded),
-    .woken_valid      (park_group),
-    .woken_row        (park_head_row),
-    .woken_group      ({park_head_data[26:20], park_head_data[15:0]}),
-    .woken_take       (woken_take),
-    .defer_valid      (park_valid[N_LINKERS]),
-    .defer_row        (park_row[N_LINKERS]),
-    .defer_data       (park_data[N_LINKERS]),
-    .defer_ready      (park_ready[N_LINKERS]),
-    .defer_reserve    (park_reserve[N_LINKERS]),
-    .defer_room       (park_room[N_LINKERS]),
     .read_valid       (dispatch_read),
     .read_banks       (dispatch_banks),
     .read_base        (dispatch_base),
@@ -598,7 +592,6 @@ module hsce_linking #(
     .seed_head         (seed_head),
     .seed_take         (seed_take),
     .seed_nearly_full  (seed_nearly_full),
-    .seed_crowded      (seed_crowded),
     .seed_pending      (seed_pending),
     .writer_rows       (rows_q[7:0]),
     .writer_frame_bit  (rows_bit_q),

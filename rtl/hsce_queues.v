@@ -14,7 +14,6 @@ module hsce_queues #(
   output wire [31:0]                   seed_head,
   input  wire                          seed_take,
   output wire                          seed_nearly_full,
-  output wire                          seed_crowded,
   output wire [1:0]                    seed_pending,      // entries held, by frame bit
   input  wire [7:0]                    writer_rows,       // rows of the writer's frame written, low bits
   input  wire                          writer_frame_bit,
@@ -33,18 +32,18 @@ module hsce_queues #(
   output wire                          branch_crowded,    // half the branch ring or more is taken
   output wire                          branch_waiting,    // an entry is in the ring or on its way out
 
-  // park ring, the dispatcher last
-  input  wire [N_LINKERS:0]            park_push_valid,
-  input  wire [N_LINKERS:0][11:0]      park_push_row,
-  input  wire [N_LINKERS:0][30:0]      park_push_data,
-  output reg  [N_LINKERS:0]            park_push_ready,
+  // park ring
+  input  wire [N_LINKERS-1:0]          park_push_valid,
+  input  wire [N_LINKERS-1:0][11:0]    park_push_row,
+  input  wire [N_LINKERS-1:0][30:0]    park_push_data,
+  output reg  [N_LINKERS-1:0]          park_push_ready,
   output wire                          park_head_valid,
   output wire [11:0]                   park_head_row,
   output wire [30:0]                   park_head_data,
   input  wire                          park_take,
-  input  wire [N_LINKERS:0]            park_reserve,
+  input  wire [N_LINKERS-1:0]          park_reserve,
   input  wire [N_LINKERS-1:0]          park_chooser,      // engines that may reserve in this cycle
-  output reg  [N_LINKERS:0]            park_room,
+  output reg  [N_LINKERS-1:0]          park_room,
   output wire                          park_empty,
   output wire                          park_crowded,      // three quarters of the park ring or more is taken
 
@@ -55,7 +54,6 @@ module hsce_queues #(
   localparam BRANCH_DEPTH = 96;           // branch ring at 160 to 255
   localparam PARK_DEPTH = 256;
   localparam SEED_NEARLY_FULL = 120;
-  localparam SEED_CROWDED = SEED_DEPTH - 8;
 
   wire       gated_clk;
   wire       busy;
@@ -120,13 +118,13 @@ module hsce_queues #(
   reg [8:0]  park_credits;
   reg [N_LINKERS-1:0] branch_reserve_q;
   reg [N_LINKERS-1:0] branch_release_q;
-  reg [N_LINKERS:0]   park_reserve_q;
+  reg [N_LINKERS-1:0] park_reserve_q;
   reg [3:0]  branch_reserved;
   reg [3:0]  branch_released;
   reg [3:0]  park_reserved;
   reg        seed_priority;          // 1: seeds write first
   reg [$clog2(N_LINKERS+1)-1:0] branch_pointer;
-  reg [$clog2(N_LINKERS+2)-1:0] park_pointer;
+  reg [$clog2(N_LINKERS+1)-1:0] park_pointer;
 
   // protection
   reg [8:0]  seed_frame_count [0:1];
@@ -215,17 +213,17 @@ module hsce_queues #(
 
   always @(*) begin
     int index;
-    park_push_ready = {(N_LINKERS+1){1'b0}};
+    park_push_ready = {N_LINKERS{1'b0}};
     park_accept = 1'b0;
     park_accept_row = park_push_row[0];
     park_accept_data = park_push_data[0];
-    for (int k = N_LINKERS; k >= 0; k = k - 1) begin
+    for (int k = N_LINKERS - 1; k >= 0; k = k - 1) begin
       index = int'(park_pointer) + k;
-      if (index > N_LINKERS)
-        index = index - N_LINKERS - 1;
-      for (int e = 0; e <= N_LINKERS; e = e + 1) begin
+      if (index >= N_LINKERS)
+        index = index - N_LINKERS;
+      for (int e = 0; e < N_LINKERS; e = e + 1) begin
         if ((index == e) & park_push_valid[e] & !park_hold_valid) begin
-          park_push_ready = {(N_LINKERS+1){1'b0}};
+          park_push_ready = {N_LINKERS{1'b0}};
           park_push_ready[e] = 1'b1;
           park_accept = 1'b1;
           park_accept_row = park_push_row[e];
@@ -276,7 +274,6 @@ module hsce_queues #(
 
   // STATUS
   assign seed_nearly_full = seed_count >= SEED_NEARLY_FULL[7:0];
-  assign seed_crowded = seed_count >= SEED_CROWDED[7:0];
   assign seed_pending[0] = seed_frame_count[0] != 9'd0;
   assign seed_pending[1] = seed_frame_count[1] != 9'd0;
   assign branch_empty = (branch_credits == BRANCH_DEPTH[6:0]) & !(|branch_reserve_q) & !(|branch_release_q);
@@ -304,10 +301,9 @@ module hsce_queues #(
   always @(*) begin
     reg [3:0] ahead;
     ahead = 4'd0;
-    for (int k = 0; k <= N_LINKERS; k = k + 1) begin
+    for (int k = 0; k < N_LINKERS; k = k + 1) begin
       park_room[k] = park_space >= {4'd0, ahead, 1'b0} + 9'd2;
-      if (k < N_LINKERS)
-        ahead = ahead + {3'd0, park_chooser[k]};
+      ahead = ahead + {3'd0, park_chooser[k]};
     end
   end
 
@@ -320,7 +316,7 @@ module hsce_queues #(
       branch_reserved = branch_reserved + {3'd0, branch_reserve_q[k]};
     for (int k = 0; k < N_LINKERS; k = k + 1)
       branch_released = branch_released + {3'd0, branch_release_q[k]};
-    for (int k = 0; k <= N_LINKERS; k = k + 1)
+    for (int k = 0; k < N_LINKERS; k = k + 1)
       park_reserved = park_reserved + {3'd0, park_reserve_q[k]};
   end
 
@@ -431,7 +427,7 @@ module hsce_queues #(
         park_hold_row <= park_accept_row;
         park_hold_data <= park_accept_data;
         park_hold_marked <= 1'b0;
-        park_pointer <= (park_pointer == N_LINKERS) ? '0 : park_pointer + 1'b1;
+        park_pointer <= (park_pointer == N_LINKERS - 1) ? '0 : park_pointer + 1'b1;
       end else if (park_data_now) begin
         park_hold_valid <= 1'b0;
       end else if (park_marker_now) begin

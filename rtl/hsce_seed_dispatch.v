@@ -9,6 +9,7 @@ module hsce_seed_dispatch #(
   // linking frame
   input  wire            link_frame_bit,
   input  wire [12:0]     rows_written,        // rows of the linking frame written, 4096 once complete
+  input  wire [7:0]      words_written,       // words written of the row after them
   input  wire [12:0]     seed_row_base,       // lowest row that an eight-bit row tag can stand for
 
   // seed ring
@@ -16,21 +17,6 @@ module hsce_seed_dispatch #(
   input  wire [31:0]     seed_head,
   output wire            seed_take,
   input  wire            seed_nearly_full,
-  input  wire            seed_crowded,
-
-  // deferred groups, woken from the park ring
-  input  wire            woken_valid,
-  input  wire [11:0]     woken_row,
-  input  wire [22:0]     woken_group,         // group and strong mask
-  output wire            woken_take,
-
-  // deferral into the park ring
-  output wire            defer_valid,
-  output wire [11:0]     defer_row,
-  output wire [30:0]     defer_data,
-  input  wire            defer_ready,
-  output wire            defer_reserve,
-  input  wire            defer_room,
 
   // window reads through the grant
   output wire            read_valid,
@@ -59,7 +45,6 @@ module hsce_seed_dispatch #(
   localparam IDLE = 2'd0;
   localparam READ = 2'd1;
   localparam SORT = 2'd2;
-  localparam DEFER = 2'd3;
 
   wire        gated_clk;
 
@@ -74,7 +59,6 @@ module hsce_seed_dispatch #(
   reg  [1:0]  to_return;               // words still to arrive
   reg  [1:0]  words_read;
   reg         wide;                    // a seed of the group has no other seed beside it
-  reg         deferral_reserved;
 
   // read returns
   reg         access_valid;
@@ -103,8 +87,8 @@ module hsce_seed_dispatch #(
   wire [12:0] head_row;
   wire        head_current;
   wire        head_ready;
+  wire        head_early;
   wire        can_take;
-  wire        take_woken;
   wire        take_head;
   wire        high_word;
   reg  [3:0]  lowest;
@@ -119,7 +103,7 @@ module hsce_seed_dispatch #(
 
   hsce_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (busy | woken_valid | seed_head_valid | core_reset),
+    .enable      (busy | seed_head_valid | core_reset),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -127,24 +111,19 @@ module hsce_seed_dispatch #(
   // HEAD OF THE SEED RING
   // The next group is read only once every seed before it that needs a trace has gone to a context, so
   // that its visited filter is no older than the traces of those seeds. A group whose seeds are all
-  // isolated lets the next one be read while it is offered.
+  // isolated lets the next one be read while it is offered. While the ring is nearly full, group g goes
+  // once the row below it is written through word 2 g + 2, the last word that its windows take in, so the
+  // head of a full ring can always go.
   assign head_row = seed_row_base + {5'd0, seed_head[30:23] - seed_row_base[7:0]};
   assign head_current = seed_head_valid & (seed_head[31] == link_frame_bit);
-  assign head_ready = (rows_written >= head_row + 13'(LINK_LAG + 1))
-                    | (seed_nearly_full & (rows_written >= head_row + 13'd2));
+  assign head_early = (rows_written >= head_row + 13'd2)
+                    | ((rows_written == head_row + 13'd1) & ({1'b0, words_written} >= {1'b0, seed_head[22:16], 1'b0} + 9'd3));
+  assign head_ready = (rows_written >= head_row + 13'(LINK_LAG + 1)) | (seed_nearly_full & head_early);
 
   assign can_take = ((state == IDLE) & !offer_traces) | ((state == SORT) & !offer_active & !sort_traces);
-  assign take_woken = can_take & woken_valid;
-  assign take_head = can_take & !woken_valid & head_current & (head_ready | seed_crowded);
-  assign woken_take = take_woken;
+  assign take_head = can_take & head_current & head_ready;
   assign seed_take = take_head;
 
-  // DEFERRAL
-  assign defer_reserve = (state == DEFER) & !deferral_reserved & defer_room;
-  assign defer_valid = (state == DEFER) & deferral_reserved;
-  assign defer_row = row;
-  assign defer_data = {2'b11, 2'b00, group, 4'd0, mask};
-  wire        defer_dropped = (state == DEFER) & !deferral_reserved & !defer_room;
   wire        read_lost = (state == READ) & data_valid
                         & ((wide & (bank_frame_bit[up_bank] != link_frame_bit)) | (bank_frame_bit[middle_bank] != link_frame_bit)
                            | (wide & (bank_frame_bit[down_bank] != link_frame_bit)));
@@ -267,7 +246,7 @@ module hsce_seed_dispatch #(
 
   assign protect = (((state == READ) | (state == SORT)) ? guard(row[4:0]) : 32'd0)
                  | (offer_active ? guard(offer_row_q[4:0]) : 32'd0);
-  assign truncation = defer_dropped | read_lost;
+  assign truncation = read_lost;
 
   // OFFER SEQUENCE
   always @(posedge gated_clk) begin
@@ -293,13 +272,8 @@ module hsce_seed_dispatch #(
   // comparison. Only the read state uses them, and a take always enters it with them loaded.
   always @(posedge gated_clk) begin
     if (can_take) begin
-      if (woken_valid) begin
-        low_base <= base_of(woken_row[4:0], woken_group[19:16]);
-        window_banks <= window(base_of(woken_row[4:0], woken_group[19:16]), lone(woken_group[15:0]));
-      end else begin
-        low_base <= base_of(head_row[4:0], seed_head[19:16]);
-        window_banks <= window(base_of(head_row[4:0], seed_head[19:16]), lone(seed_head[15:0]));
-      end
+      low_base <= base_of(head_row[4:0], seed_head[19:16]);
+      window_banks <= window(base_of(head_row[4:0], seed_head[19:16]), lone(seed_head[15:0]));
     end
   end
 
@@ -309,7 +283,6 @@ module hsce_seed_dispatch #(
       state <= IDLE;
       to_read <= 2'd0;
       to_return <= 2'd0;
-      deferral_reserved <= 1'b0;
       access_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
@@ -321,16 +294,7 @@ module hsce_seed_dispatch #(
       middle_bank <= low_base + {4'd0, access_high} + 5'd9;
       down_bank <= low_base + {4'd0, access_high} + 5'd18;
 
-      if (take_woken) begin
-        row <= woken_row;
-        group <= woken_group[22:16];
-        mask <= woken_group[15:0];
-        to_read <= {|woken_group[15:7], |woken_group[8:0]};
-        to_return <= {|woken_group[15:7], |woken_group[8:0]};
-        words_read <= {|woken_group[15:7], |woken_group[8:0]};
-        wide <= lone(woken_group[15:0]);
-        state <= READ;
-      end else if (take_head) begin
+      if (take_head) begin
         row <= head_row[11:0];
         group <= seed_head[22:16];
         mask <= seed_head[15:0];
@@ -338,8 +302,7 @@ module hsce_seed_dispatch #(
         to_return <= {|seed_head[15:7], |seed_head[8:0]};
         words_read <= {|seed_head[15:7], |seed_head[8:0]};
         wide <= lone(seed_head[15:0]);
-        deferral_reserved <= 1'b0;
-        state <= head_ready ? READ : DEFER;
+        state <= READ;
       end else begin
         case (state)
           READ: begin
@@ -359,13 +322,6 @@ module hsce_seed_dispatch #(
 
           SORT: begin
             if (sort_moves)
-              state <= IDLE;
-          end
-
-          DEFER: begin
-            if (defer_reserve)
-              deferral_reserved <= 1'b1;
-            if (defer_dropped | (defer_valid & defer_ready))
               state <= IDLE;
           end
 
