@@ -118,7 +118,7 @@ module hsce_linking #(
   wire        branch_take;
   wire        branch_empty;
   wire        branch_crowded;
-  wire        branch_waiting;
+  wire        branch_taken;
   wire        park_head_valid;
   wire [11:0] park_head_row;
   wire [30:0] park_head_data;
@@ -216,7 +216,10 @@ module hsce_linking #(
   // WORK FOR IDLE CONTEXTS
   // Woken traces go first, then branch entries and last new seeds, one a cycle to the next engine with
   // an idle context. Branch entries go first once their ring is half taken, since a full ring truncates.
-  // No seed starts while a branch entry waits, because a new trace only adds to what the ring must hold.
+  // No seed that needs a trace starts while a quarter of the branch ring is taken, because a new trace only
+  // adds to what the ring must hold. Below that, a seed goes whenever no branch entry is at the ring's
+  // head, since entries on their way through the queue macro would otherwise hold idle contexts off the
+  // seeds.
   // A woken trace whose rows are gone ends with a truncation.
   reg                                 engine_found;
   reg  [$clog2(N_LINKERS+1)-1:0]      task_engine;
@@ -254,7 +257,7 @@ module hsce_linking #(
   wire        branch_first = branch_crowded & branch_head_valid;
   wire        use_park = park_task & !branch_first & engine_found;
   wire        use_branch = !use_park & branch_head_valid & engine_found;
-  wire        use_seed = !use_park & !use_branch & (!branch_waiting | offer_single) & offer_valid & engine_found;
+  wire        use_seed = !use_park & !use_branch & (!branch_taken | offer_single) & offer_valid & engine_found;
   wire        use_single = use_seed & offer_single;
   wire [11:0] branch_row = branch_row_base + {7'd0, branch_head[31:27] - branch_row_base[4:0]};
 
@@ -606,7 +609,7 @@ module hsce_linking #(
     .branch_room       (branch_room),
     .branch_empty      (branch_empty),
     .branch_crowded    (branch_crowded),
-    .branch_waiting    (branch_waiting),
+    .branch_taken      (branch_taken),
     .park_push_valid   (park_valid),
     .park_push_row     (park_row),
     .park_push_data    (park_data),

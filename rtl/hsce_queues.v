@@ -30,7 +30,7 @@ module hsce_queues #(
   output wire [N_LINKERS-1:0]          branch_room,
   output wire                          branch_empty,
   output wire                          branch_crowded,    // half the branch ring or more is taken
-  output wire                          branch_waiting,    // an entry is in the ring or on its way out
+  output wire                          branch_taken,      // a quarter of the branch ring or more is taken
 
   // park ring
   input  wire [N_LINKERS-1:0]          park_push_valid,
@@ -278,8 +278,7 @@ module hsce_queues #(
   assign seed_pending[1] = seed_frame_count[1] != 9'd0;
   assign branch_empty = (branch_credits == BRANCH_DEPTH[6:0]) & !(|branch_reserve_q) & !(|branch_release_q);
   assign branch_crowded = branch_credits <= BRANCH_DEPTH[6:0] / 2;
-  assign branch_waiting = (branch_count != 7'd0) | (branch_out_count != 2'd0) | branch_hold_valid
-                        | branch_read_access | branch_read_data;
+  assign branch_taken = branch_credits <= BRANCH_DEPTH[6:0] - BRANCH_DEPTH[6:0] / 4;
   // A park word's credit comes back when it is read, so the entries on their way out and in the output
   // stage count as well.
   assign park_empty = (park_credits == PARK_DEPTH[8:0]) & !(|park_reserve_q) & (park_out_count == 2'd0)
