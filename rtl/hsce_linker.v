@@ -37,11 +37,10 @@ module hsce_linker #(
   // ring space
   input  wire              branch_room,
   input  wire              branch_crowded,     // runs, which push in bursts, are not started
-  input  wire              park_room,
+  input  wire              park_full_ring,     // the park ring has no room for the next push
   input  wire              wait_allowed,       // a context may hold a trace that finds no park room
   output wire              branch_reserve,
   output wire              branch_release,
-  output wire              park_reserve,
 
   // step requests and returned words
   output wire              request_valid,
@@ -385,14 +384,16 @@ module hsce_linker #(
   wire        branch_short = want_branch & !needs_row & !reserved[chosen] & !branch_room;
   wire        park = !lost & !overwritten & needs_row;
   wire        park_pixel = !centre_claim | want_branch | !step_down;
-  // A trace that finds no park room stays in its context, where it goes on once its row is written, as
-  // long as the linking unit allows one more such context. Otherwise it is truncated as before.
-  wire        park_short = (park | branch_short) & !park_room;
-  wire        park_wait = park_short & ((held[chosen] & hold_kept) | wait_allowed);
-  wire        branch_full = branch_short & !park_room & !park_wait;
-  wire        park_full = park & !park_room & !park_wait;
+  // A push to the park ring waits in the engine's push register until the ring takes it. A trace that
+  // finds that register taken by a push that the full ring holds back stays in its context, where it goes
+  // on once its row is written or the register frees, as long as the linking unit allows one more such
+  // context. Otherwise it is truncated.
+  wire        park_short = (park | branch_short) & park_q;
+  wire        park_wait = park_short & (!park_full_ring | (held[chosen] & hold_kept) | wait_allowed);
+  wire        branch_full = branch_short & park_q & !park_wait;
+  wire        park_full = park & park_q & !park_wait;
   wire        gone = overwritten | (!lost & found & step_up & !above_present & !branch_full);
-  wire        overflow = branch_short & park_room & !(!centre_claim & gone);
+  wire        overflow = branch_short & !park_q & !(!centre_claim & gone);
   wire        go_on = !lost & !overwritten & found & !needs_row & !gone & !branch_full;
   wire        won = centre_claim & !lost & !overwritten;
   wire        emit_old = won & pending_valid[chosen];
@@ -455,7 +456,6 @@ module hsce_linker #(
   assign truncation = (fire & (branch_full | park_full | gone)) | emit_branch_full;
   assign branch_reserve = (fire & push_branch & !reserved[chosen]) | (emit_branch & branch_room);
   assign branch_release = fire & reserved[chosen] & !push_branch;
-  assign park_reserve = fire & push_park;
 
   // FLUSH
   wire        flush_ok = point_free & !(fire & emit_old) & !emit_point;

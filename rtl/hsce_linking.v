@@ -86,8 +86,6 @@ module hsce_linking #(
   wire [N_LINKERS-1:0][11:0]  park_row;
   wire [N_LINKERS-1:0][30:0]  park_data;
   wire [N_LINKERS-1:0]        park_ready;
-  wire [N_LINKERS-1:0]        park_reserve;
-  wire [N_LINKERS-1:0]        park_room;
   wire [N_LINKERS-1:0]        linker_choosing;
   reg  [N_LINKERS-1:0]        wait_allowed;
   wire [N_LINKERS-1:0][1:0]   linker_holding;
@@ -125,6 +123,7 @@ module hsce_linking #(
   wire        park_take;
   wire        park_empty;
   wire        park_crowded;
+  wire        park_full;
   wire [31:0] queue_protect;
   wire        dispatch_read;
   wire [31:0] dispatch_banks;
@@ -508,12 +507,11 @@ module hsce_linking #(
         .truncation     (linker_truncation[g]),
         .branch_room    (branch_room[g]),
         .branch_crowded (branch_crowded),
-        .park_room      (park_room[g]),
+        .park_full_ring (park_full),
         .wait_allowed   (wait_allowed[g]),
         .hold_kept      (!seed_nearly_full),
         .branch_reserve (branch_reserve[g]),
         .branch_release (branch_release[g]),
-        .park_reserve   (park_reserve[g]),
         .request_valid  (request_valid[g]),
         .request_base   (request_base[g]),
         .request_far    (request_far[g]),
@@ -618,11 +616,9 @@ module hsce_linking #(
     .park_head_row     (park_head_row),
     .park_head_data    (park_head_data),
     .park_take         (park_take),
-    .park_reserve      (park_reserve),
-    .park_chooser      (linker_choosing),
-    .park_room         (park_room),
     .park_empty        (park_empty),
     .park_crowded      (park_crowded),
+    .park_full         (park_full),
     .protect           (queue_protect)
   );
 

@@ -41,9 +41,7 @@ module hsce_queues #(
   output wire [11:0]                   park_head_row,
   output wire [30:0]                   park_head_data,
   input  wire                          park_take,
-  input  wire [N_LINKERS-1:0]          park_reserve,
-  input  wire [N_LINKERS-1:0]          park_chooser,      // engines that may reserve in this cycle
-  output reg  [N_LINKERS-1:0]          park_room,
+  output wire                          park_full,         // no room for the next push
   output wire                          park_empty,
   output wire                          park_crowded,      // three quarters of the park ring or more is taken
 
@@ -112,16 +110,14 @@ module hsce_queues #(
   reg [11:0] park_head_row_q;
 
   // credits
-  // Reservations and releases from the engines are registered before they reach the credits, and a
+  // Branch reservations and releases from the engines are registered before they reach the credits, and a
   // reservation still in that register already counts against the room.
   reg [6:0]  branch_credits;
   reg [8:0]  park_credits;
   reg [N_LINKERS-1:0] branch_reserve_q;
   reg [N_LINKERS-1:0] branch_release_q;
-  reg [N_LINKERS-1:0] park_reserve_q;
   reg [3:0]  branch_reserved;
   reg [3:0]  branch_released;
-  reg [3:0]  park_reserved;
   reg        seed_priority;          // 1: seeds write first
   reg [$clog2(N_LINKERS+1)-1:0] branch_pointer;
   reg [$clog2(N_LINKERS+1)-1:0] park_pointer;
@@ -142,17 +138,15 @@ module hsce_queues #(
               | (seed_out_count != 2'd0) | (branch_out_count != 2'd0) | (park_out_count != 2'd0)
               | seed_ram_enable | park_ram_enable | seed_read_data | branch_read_data | park_read_data
               | (branch_credits != BRANCH_DEPTH[6:0]) | (park_credits != PARK_DEPTH[8:0])
-              | (|branch_reserve_q) | (|branch_release_q) | (|park_reserve_q) | (seed_protect != 32'd0);
+              | (|branch_reserve_q) | (|branch_release_q) | (seed_protect != 32'd0);
 
   always @(posedge clk) begin
     if (core_reset) begin
       branch_reserve_q <= '0;
       branch_release_q <= '0;
-      park_reserve_q <= '0;
     end else begin
       branch_reserve_q <= branch_reserve;
       branch_release_q <= branch_release;
-      park_reserve_q <= park_reserve;
     end
   end
 
@@ -211,6 +205,11 @@ module hsce_queues #(
     end
   end
 
+  // A parked trace waits in its engine's push register until the ring has room for it and a row marker, so
+  // the push registers hold traces beyond the ring's own words.
+  wire park_open = park_credits >= 9'd2;
+  assign park_full = !park_open;
+
   always @(*) begin
     int index;
     park_push_ready = {N_LINKERS{1'b0}};
@@ -222,7 +221,7 @@ module hsce_queues #(
       if (index >= N_LINKERS)
         index = index - N_LINKERS;
       for (int e = 0; e < N_LINKERS; e = e + 1) begin
-        if ((index == e) & park_push_valid[e] & !park_hold_valid) begin
+        if ((index == e) & park_push_valid[e] & !park_hold_valid & park_open) begin
           park_push_ready = {N_LINKERS{1'b0}};
           park_push_ready[e] = 1'b1;
           park_accept = 1'b1;
@@ -281,12 +280,11 @@ module hsce_queues #(
   assign branch_taken = branch_credits <= BRANCH_DEPTH[6:0] - BRANCH_DEPTH[6:0] / 4;
   // A park word's credit comes back when it is read, so the entries on their way out and in the output
   // stage count as well.
-  assign park_empty = (park_credits == PARK_DEPTH[8:0]) & !(|park_reserve_q) & (park_out_count == 2'd0)
+  assign park_empty = (park_credits == PARK_DEPTH[8:0]) & (park_out_count == 2'd0)
                     & !park_read_access & !park_read_data;
   assign park_crowded = park_credits <= PARK_DEPTH[8:0] / 4;
 
   wire [6:0] branch_space = branch_credits - {3'd0, branch_reserved};
-  wire [8:0] park_space = park_credits - {4'd0, park_reserved, 1'b0};
 
   genvar e;
   generate
@@ -295,28 +293,14 @@ module hsce_queues #(
     end
   endgenerate
 
-  // Park room goes in engine order. Only an engine with a context in its choose stage can reserve, so each
-  // pusher keeps two words for every such engine ahead of it rather than for every engine.
-  always @(*) begin
-    reg [3:0] ahead;
-    ahead = 4'd0;
-    for (int k = 0; k < N_LINKERS; k = k + 1) begin
-      park_room[k] = park_space >= {4'd0, ahead, 1'b0} + 9'd2;
-      ahead = ahead + {3'd0, park_chooser[k]};
-    end
-  end
-
   // SEQUENCING
   always @(*) begin
     branch_reserved = 4'd0;
     branch_released = 4'd0;
-    park_reserved = 4'd0;
     for (int k = 0; k < N_LINKERS; k = k + 1)
       branch_reserved = branch_reserved + {3'd0, branch_reserve_q[k]};
     for (int k = 0; k < N_LINKERS; k = k + 1)
       branch_released = branch_released + {3'd0, branch_release_q[k]};
-    for (int k = 0; k < N_LINKERS; k = k + 1)
-      park_reserved = park_reserved + {3'd0, park_reserve_q[k]};
   end
 
   always @(posedge gated_clk) begin
@@ -460,10 +444,10 @@ module hsce_queues #(
       if (park_marker_head)
         park_head_row_q <= park_out[0][11:0];
 
-      // A parked entry reserves two words, for itself and a row marker. The marker's word comes back when
-      // no marker was needed, and every word comes back when it is read.
+      // A parked entry takes two words as it is accepted, for itself and a row marker. The marker's word comes
+      // back when no marker was needed, and every word comes back when it is read.
       branch_credits <= branch_credits - {3'd0, branch_reserved} + {3'd0, branch_released};
-      park_credits <= park_credits - {4'd0, park_reserved, 1'b0}
+      park_credits <= park_credits - {7'd0, park_accept, 1'b0}
                     + {8'd0, park_data_now & !park_hold_marked} + {8'd0, park_read_now};
 
       // seed entries by frame bit
