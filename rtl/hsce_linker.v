@@ -387,13 +387,17 @@ module hsce_linker #(
   // A push to the park ring waits in the engine's push register until the ring takes it. A trace that
   // finds that register taken by a push that the full ring holds back stays in its context, where it goes
   // on once its row is written or the register frees, as long as the linking unit allows one more such
-  // context. Otherwise it is truncated.
-  wire        park_short = (park | branch_short) & park_q;
-  wire        park_wait = park_short & (!park_full_ring | (held[chosen] & hold_kept) | wait_allowed);
-  wire        branch_full = branch_short & park_q & !park_wait;
+  // context. Otherwise it is truncated. A branch entry that finds the branch ring full waits in the same
+  // way before it overflows into the park ring, where each such re-read tends to take a row marker too.
+  wire        hold_ok = (held[chosen] & hold_kept) | wait_allowed;
+  wire        climb_gone = !lost & found & step_up & !above_present;
+  wire        branch_hold = branch_short & hold_ok & !(!centre_claim & climb_gone);
+  wire        park_short = (park | (branch_short & !branch_hold)) & park_q;
+  wire        park_wait = branch_hold | (park_short & (!park_full_ring | hold_ok));
+  wire        branch_full = branch_short & !branch_hold & park_q & !park_wait;
   wire        park_full = park & park_q & !park_wait;
-  wire        gone = overwritten | (!lost & found & step_up & !above_present & !branch_full);
-  wire        overflow = branch_short & !park_q & !(!centre_claim & gone);
+  wire        gone = overwritten | (climb_gone & !branch_full);
+  wire        overflow = branch_short & !branch_hold & !park_q & !(!centre_claim & gone);
   wire        go_on = !lost & !overwritten & found & !needs_row & !gone & !branch_full;
   wire        won = centre_claim & !lost & !overwritten;
   wire        emit_old = won & pending_valid[chosen];
