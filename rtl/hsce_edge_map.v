@@ -118,7 +118,8 @@ module hsce_edge_map #(
       always @(*) begin
         slot = bank_select[b][N_LINKERS] ? dispatch_slot : 5'd0;
         high = bank_select[b][N_LINKERS] ? dispatch_high : 3'd0;
-        far_high = 3'd0;
+        // The dispatcher's high word sits in the far places and shares its low word's word / 32.
+        far_high = bank_select[b][N_LINKERS] ? dispatch_high : 3'd0;
         lane = 3'd0;
         run = 1'b0;
         west = 1'b0;

@@ -20,7 +20,7 @@ module hsce_seed_dispatch #(
 
   // window reads through the grant
   output wire            read_valid,
-  output wire [31:0]     read_banks,          // the seed word's bank, with the rows beside it for a wide read
+  output wire [31:0]     read_banks,          // the group's words, with the rows beside them for a wide read
   output wire [4:0]      read_base,           // bank of the word in the row above
   output wire [4:0]      read_slot,           // slot of the row above
   output wire [2:0]      read_high,           // word / 32
@@ -55,17 +55,14 @@ module hsce_seed_dispatch #(
   reg  [31:0] window_banks;            // banks of the low word's window
   reg  [6:0]  group;
   reg  [15:0] mask;
-  reg  [1:0]  to_read;                 // words still to request, high and low
-  reg  [1:0]  to_return;               // words still to arrive
-  reg  [1:0]  words_read;
+  reg         to_read;                 // the request is still to be granted
+  reg  [1:0]  words_read;              // high and low word
   reg         wide;                    // a seed of the group has no other seed beside it
 
   // read returns
   reg         access_valid;
-  reg         access_high;
   reg         data_valid;
-  reg         data_high;
-  reg  [4:0]  up_bank;                 // banks of the returned word and the rows beside it
+  reg  [4:0]  up_bank;                 // banks of the low word and the rows beside it
   reg  [4:0]  middle_bank;
   reg  [4:0]  down_bank;
 
@@ -90,7 +87,6 @@ module hsce_seed_dispatch #(
   wire        head_early;
   wire        can_take;
   wire        take_head;
-  wire        high_word;
   reg  [3:0]  lowest;
   wire [15:0] lowest_mask;
   wire        offer_empties;
@@ -124,19 +120,26 @@ module hsce_seed_dispatch #(
   assign take_head = can_take & head_current & head_ready;
   assign seed_take = take_head;
 
-  wire        read_lost = (state == READ) & data_valid
-                        & ((wide & (bank_frame_bit[up_bank] != link_frame_bit)) | (bank_frame_bit[middle_bank] != link_frame_bit)
-                           | (wide & (bank_frame_bit[down_bank] != link_frame_bit)));
+  // The high word's banks lie one on from the low word's in each row.
+  wire [4:0]  up_high_bank = up_bank + 5'd1;
+  wire [4:0]  middle_high_bank = middle_bank + 5'd1;
+  wire [4:0]  down_high_bank = down_bank + 5'd1;
+  wire [1:0]  middle_lost = {bank_frame_bit[middle_high_bank] != link_frame_bit,
+                             bank_frame_bit[middle_bank] != link_frame_bit};
+  wire [1:0]  outer_lost = {(bank_frame_bit[up_high_bank] != link_frame_bit) | (bank_frame_bit[down_high_bank] != link_frame_bit),
+                            (bank_frame_bit[up_bank] != link_frame_bit) | (bank_frame_bit[down_bank] != link_frame_bit)};
+  wire        read_lost = (state == READ) & data_valid & ((words_read & (middle_lost | (wide ? outer_lost : 2'b00))) != 2'b00);
 
   // WINDOW READS
   // A word is read when the group has seeds in it or in the next word's pixel beside it, so that the
   // window of every seed is known but at the group's outer columns. The rows above and below are read
-  // only for a group that can hold an isolated seed, since the wider window holds off more steps. The high
-  // word lies one bank on from the low one in each row.
-  assign high_word = !to_read[0];
-  assign read_valid = (state == READ) & (to_read != 2'd0);
-  assign read_banks = high_word ? {window_banks[30:0], window_banks[31]} : window_banks;
-  assign read_base = low_base + {4'd0, high_word};
+  // only for a group that can hold an isolated seed, since the wider window holds off more steps. Both
+  // words are read in one access, the high word's banks one on from the low word's in each row, which
+  // the grant places as far words.
+  assign read_valid = (state == READ) & to_read;
+  assign read_banks = (words_read[0] ? window_banks : 32'd0)
+                    | (words_read[1] ? {window_banks[30:0], window_banks[31]} : 32'd0);
+  assign read_base = low_base;
   assign read_slot = row[4:0] - 5'd1;
   assign read_high = group[6:4];
 
@@ -170,21 +173,21 @@ module hsce_seed_dispatch #(
     end
   endfunction
 
+  // Each bank's edge bits are formed once and then selected, so the six selects carry eight bits each.
+  reg  [31:0][7:0] bank_edges;
+
+  always @(*) begin
+    for (int b = 0; b < 32; b = b + 1)
+      bank_edges[b] = edges(bank_fields[b]);
+  end
+
   always @(posedge gated_clk) begin
     if (data_valid) begin
-      if (data_high) begin
-        up_edges[15:8] <= edges(bank_fields[up_bank]);
-        middle_edges[15:8] <= edges(bank_fields[middle_bank]);
-        down_edges[15:8] <= edges(bank_fields[down_bank]);
-        middle_open[15:8] <= bank_open[middle_bank];
-        middle_fields[111:56] <= bank_fields[middle_bank];
-      end else begin
-        up_edges[7:0] <= edges(bank_fields[up_bank]);
-        middle_edges[7:0] <= edges(bank_fields[middle_bank]);
-        down_edges[7:0] <= edges(bank_fields[down_bank]);
-        middle_open[7:0] <= bank_open[middle_bank];
-        middle_fields[55:0] <= bank_fields[middle_bank];
-      end
+      up_edges <= {bank_edges[up_high_bank], bank_edges[up_bank]};
+      middle_edges <= {bank_edges[middle_high_bank], bank_edges[middle_bank]};
+      down_edges <= {bank_edges[down_high_bank], bank_edges[down_bank]};
+      middle_open <= {bank_open[middle_high_bank], bank_open[middle_bank]};
+      middle_fields <= {bank_fields[middle_high_bank], bank_fields[middle_bank]};
     end
   end
 
@@ -281,25 +284,21 @@ module hsce_seed_dispatch #(
   always @(posedge gated_clk) begin
     if (core_reset) begin
       state <= IDLE;
-      to_read <= 2'd0;
-      to_return <= 2'd0;
+      to_read <= 1'b0;
       access_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
       access_valid <= read_valid & read_grant;
-      access_high <= high_word;
       data_valid <= access_valid;
-      data_high <= access_high;
-      up_bank <= low_base + {4'd0, access_high};
-      middle_bank <= low_base + {4'd0, access_high} + 5'd9;
-      down_bank <= low_base + {4'd0, access_high} + 5'd18;
+      up_bank <= low_base;
+      middle_bank <= low_base + 5'd9;
+      down_bank <= low_base + 5'd18;
 
       if (take_head) begin
         row <= head_row[11:0];
         group <= seed_head[22:16];
         mask <= seed_head[15:0];
-        to_read <= {|seed_head[15:7], |seed_head[8:0]};
-        to_return <= {|seed_head[15:7], |seed_head[8:0]};
+        to_read <= 1'b1;
         words_read <= {|seed_head[15:7], |seed_head[8:0]};
         wide <= lone(seed_head[15:0]);
         state <= READ;
@@ -307,16 +306,10 @@ module hsce_seed_dispatch #(
         case (state)
           READ: begin
             if (read_valid & read_grant)
-              to_read <= high_word ? 2'd0 : {to_read[1], 1'b0};
-            if (data_valid) begin
-              if (data_high)
-                to_return[1] <= 1'b0;
-              else
-                to_return[0] <= 1'b0;
-            end
+              to_read <= 1'b0;
             if (read_lost)
               state <= IDLE;
-            else if (data_valid & ((data_high ? to_return[0] : to_return[1]) == 1'b0))
+            else if (data_valid)
               state <= SORT;
           end
 
