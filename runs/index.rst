@@ -198,12 +198,12 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 101,062 cells
      - ``r17_two_point_intake.rst``
    * - r18 bank order, two-point intake and linking fixes in the RTL (trial, not laid out)
-     - 1682c77 (patch in runs/)
+     - 4a9f984 (patch in runs/)
      - RTL simulation, synthesis
-     - +7 estimate
+     - 0 estimate
      - -
      - -
      - -
      - -
-     - 105,546 cells
+     - 107,774 cells
      - ``r18_linking_rate.rst``

@@ -2,8 +2,8 @@ Bank order, two-point intake and linking fixes together
 =======================================================
 
 This trial puts the bank order of run r15 and the two-point merger and EPE intake of run r17 into one RTL
-(commit 1d4e3cd) and then changes the linking side four times, each change chosen from the stall counts of a
-probe. The last RTL is commit 1682c77, with the bench of 23583b9 merged in (5681a30). It was not laid out.
+(commit 1d4e3cd) and then changes the linking side six times, each change chosen from the stall counts of a
+probe. The last RTL is commit 4a9f984, with the bench of 23583b9 merged in (5681a30). It was not laid out.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +23,11 @@ probe. The last RTL is commit 1682c77, with the bench of 23583b9 merged in (5681
    * - 1682c77
      - a parked trace waits in its engine's push register for ring room instead of reserving room at the
        choose stage
+   * - 3ff56b5
+     - a branch entry that finds the branch ring full waits in its context before it overflows into the park
+       ring
+   * - 4a9f984
+     - the dispatcher reads a seed group's two words in one access
 
 Figures
 -------
@@ -61,6 +66,14 @@ of run r11 and on that of run r10 (``+workload_frames=5``). The first row is the
      - 6,380
      - 159, 264, 495
      - 7,122
+   * - 3ff56b5, branch entries held before they overflow
+     - 6,380
+     - 159, 264, 495
+     - 7,122
+   * - 4a9f984, both words of a seed group in one access
+     - 6,471
+     - 174, 278, 447
+     - 7,206
 
 Frames 0 to 3 report their one allowed truncation each at every step, and the r10 content passes at every
 step. On the r11 content the run fails on frames 5 to 7 throughout.
@@ -78,26 +91,29 @@ that the frozen RTL links in full:
    BENCH FAIL [vertical_grating] at 10989.356 ns: frame 0 (case vertical_grating frame 0): 154 linked pixels outside the climbing components were not sent, first at (139, 17)
    FIGURE pixels_per_kcycle 5835
 
-The same command at 1682c77 (``build/signoff/m2``), with the bench of 23583b9 merged in: lock 2 of 2, design 14 of
-14, bench 14 of 17. The grating run passes, including ``crossing_bound``, and sign-off fails the pending item of
-that run because nothing fails under it any more. The row describes the frozen RTL, which this trial does not
+The same command at 4a9f984 (``build/signoff/m5``), with the bench of 23583b9 merged in: lock 2 of 2, design 14
+of 14, bench 14 of 17. The grating run passes, including ``crossing_bound``, and sign-off fails the pending item
+of that run because nothing fails under it any more. The row describes the frozen RTL, which this trial does not
 replace, so it stays. The workload and density runs fail:
 
 .. code-block:: text
 
-   BENCH FAIL [workload] at 72228.686 ns: frame 5 (case workload frame 5): 159 truncations reported, 0 components climb more than 20 rows
-   BENCH FAIL [workload] at 72228.686 ns: frame 5 (case workload frame 5): 2999 linked pixels outside the climbing components were not sent, first at (37, 5)
-   BENCH FAIL [workload] at 100387.688 ns: frame 6 (case workload frame 6): 264 truncations reported, 0 components climb more than 20 rows
-   BENCH FAIL [workload] at 100387.688 ns: frame 6 (case workload frame 6): 5359 linked pixels outside the climbing components were not sent, first at (1642, 4)
-   BENCH FAIL [workload] at 146970.302 ns: frame 7 (case workload frame 7): 495 truncations reported, 0 components climb more than 20 rows
-   BENCH FAIL [workload] at 146970.302 ns: frame 7 (case workload frame 7): 10642 linked pixels outside the climbing components were not sent, first at (1884, 6)
-   FIGURE pixels_per_kcycle 6380
-   BENCH FAIL [one_parity_gauges] at 35405.096 ns: one_parity_pixels_per_kcycle is 7080 pixels a kilocycle with 23373 edge pixels in 131072, within the limit of 6 linkers
-   BENCH FAIL [limit_clusters] at 78044.468 ns: frame 2 (case limit_clusters frame 0): 501 truncations reported, 0 components climb more than 20 rows
-   BENCH FAIL [limit_clusters] at 78044.468 ns: frame 2 (case limit_clusters frame 0): 676 linked pixels outside the climbing components were not sent, first at (11, 5)
-   BENCH FAIL [limit_clusters] at 109624.946 ns: frame 3 (case limit_clusters frame 1): 2154 truncations reported, 0 components climb more than 20 rows
-   BENCH FAIL [limit_clusters] at 109624.946 ns: frame 3 (case limit_clusters frame 1): 12 linked pixels outside the climbing components were not sent, first at (1210, 31)
-   BENCH FAIL [limit_clusters] at 109625.855 ns: clusters_pixels_per_kcycle is 3323 pixels a kilocycle with 46569 edge pixels in 262144, within the limit of 6 linkers
+   BENCH FAIL [workload] at 72186.872 ns: frame 5 (case workload frame 5): 174 truncations reported, 0 components climb more than 20 rows
+   BENCH FAIL [workload] at 72186.872 ns: frame 5 (case workload frame 5): 2961 linked pixels outside the climbing components were not sent, first at (84, 5)
+   BENCH FAIL [workload] at 99495.050 ns: frame 6 (case workload frame 6): 278 truncations reported, 0 components climb more than 20 rows
+   BENCH FAIL [workload] at 99495.050 ns: frame 6 (case workload frame 6): 5254 linked pixels outside the climbing components were not sent, first at (1642, 4)
+   BENCH FAIL [workload] at 145482.269 ns: frame 7 (case workload frame 7): 447 truncations reported, 0 components climb more than 20 rows
+   BENCH FAIL [workload] at 145482.269 ns: frame 7 (case workload frame 7): 11154 linked pixels outside the climbing components were not sent, first at (1862, 6)
+   FIGURE pixels_per_kcycle 6471
+   BENCH FAIL [one_parity_gauges] at 35239.658 ns: one_parity_pixels_per_kcycle is 7137 pixels a kilocycle with 23373 edge pixels in 131072, within the limit of 6 linkers
+   BENCH FAIL [limit_clusters] at 76516.439 ns: frame 2 (case limit_clusters frame 0): 506 truncations reported, 0 components climb more than 20 rows
+   BENCH FAIL [limit_clusters] at 76516.439 ns: frame 2 (case limit_clusters frame 0): 693 linked pixels outside the climbing components were not sent, first at (11, 5)
+   BENCH FAIL [limit_clusters] at 108092.372 ns: frame 3 (case limit_clusters frame 1): 2106 truncations reported, 0 components climb more than 20 rows
+   BENCH FAIL [limit_clusters] at 108092.372 ns: frame 3 (case limit_clusters frame 1): 25 linked pixels outside the climbing components were not sent, first at (1198, 19)
+   BENCH FAIL [limit_clusters] at 108093.281 ns: clusters_pixels_per_kcycle is 3389 pixels a kilocycle with 46569 edge pixels in 262144, within the limit of 6 linkers
+
+At 1682c77 and 3ff56b5 the same runs fail, with the counts of the figures above and 7,080 and 3,323 (3,310 at
+3ff56b5) on the density run.
 
 The review's cases on that bench, where the frozen figures are those of ``signoff/pending``:
 
@@ -107,7 +123,7 @@ The review's cases on that bench, where the frozen figures are those of ``signof
    * - Case
      - frozen
      - 1d4e3cd
-     - 1682c77
+     - 4a9f984
    * - ``vertical_grating``, 256 lines
      - links in full
      - 15 truncations, 154 pixels unsent
@@ -119,17 +135,17 @@ The review's cases on that bench, where the frozen figures are those of ``signof
    * - ``one_parity_gauges``, pixels a kilocycle
      - 3,090
      - 5,664
-     - 7,080
+     - 7,137
    * - ``limit_clusters``, truncations
      - 528 and 1,294
      - 530 and 1,656
-     - 501 and 2,154
+     - 506 and 2,106
    * - ``limit_clusters``, pixels unsent, pixels a kilocycle
      - 2,328, 1,770
      - 2,468, 2,658
-     - 688, 3,323
+     - 718, 3,389
 
-``make check-reset-x`` on the RTL of 1682c77 passes with 896 samples, none unknown.
+``make check-reset-x`` on the RTL of 4a9f984 passes with 896 samples, none unknown.
 
 Crossings of the workload frames
 --------------------------------
@@ -218,6 +234,23 @@ priority. With the half-taken mark of the branch-first rule in place of the quar
 claims run truncated 17 traces on a full branch ring (6,670 on the workload). Marks of 60 and 72 free entries
 pass it where 66 fails, so the margin is small. The workload rises to 6,513.
 
+Branch overflow and the dispatcher's read
+-----------------------------------------
+
+The dispatcher read a group's low and high word in two grants, and in ``speckle`` a ready seed head waited 7,145
+cycles for its reads (4.3 cycles a group). The six banks of both words differ, as those of a boundary step do,
+so 4a9f984 reads them in one access, with the high word's banks placed as far words, and selects the returned
+words by registered banks. Each bank's edge bits are formed once before the selects, which keeps the second set
+of selects to eight bits a row. ``speckle`` then takes 11,388 cycles where it took 12,215, and the workload gives
+6,471.
+
+Built on 837346a or 1682c77 alone, the same read made the ``blobs`` image of the claims run truncate 54 and 21
+traces. Its branch ring filled, 178 entries overflowed into the park ring as re-reads and took 167 row markers
+with them, and the park ring filled in turn. 3ff56b5 lets a trace whose branch entry finds the branch ring full
+wait in its context, under the limits of a wait for park room, before the entry overflows. With both changes
+``blobs`` overflows 87 entries, the park ring reaches 110 words, and the image links in full. The workload
+figure does not change with 3ff56b5 alone.
+
 Counts
 ------
 
@@ -229,59 +262,55 @@ plusargs, over the cycles in which the bench measures, on the r11 content.
 
    * - Count
      - 1d4e3cd
-     - 1682c77
+     - 4a9f984
    * - measured cycles (frames 5 to 7)
      - 186,958 (118,045)
-     - 171,153 (103,385)
+     - 168,690 (101,796)
    * - grants a cycle, all frames and frames 5 to 7
      - 1.07, 1.21
-     - 1.18, 1.39
+     - 1.19, 1.40
    * - requests refused
      - 40.4%
-     - 43.9%
+     - 43.8%
    * - points taken by the merger a cycle, all and frames 5 to 7
      - 0.95, 1.01
-     - 1.06, 1.18
+     - 1.07, 1.19
    * - contexts idle of twelve, frames 5 to 7
      - 3.74
-     - 2.51
+     - 2.37
    * - contexts in flight, choose, request wait and flush, frames 5 to 7
      - 4.41, 2.09, 0.88, 0.88
-     - 5.27, 2.13, 1.06, 1.02
+     - 5.33, 2.17, 1.08, 1.04
    * - seed ring full, cycles
      - 56,483
-     - 34,516
+     - 30,665
    * - writer waits for the seed register, cycles
      - 52,725
-     - 35,253
+     - 32,428
    * - park ring mean, of 256 words
      - 184.9
-     - 190.2
+     - 190.6
    * - seed offer untaken, cycles, and of them with no engine free
      - 74,850, 9,901
-     - 47,603, 13,004
+     - 48,323, 13,520
    * - ready seed head held by the dispatcher reading, by offers waiting
      - 52,914, 78,910
-     - 51,119, 52,169
+     - 43,440, 53,058
    * - parks (traces, re-reads), wakes of a crowded ring
      - 48,638, 14,408, 61,517
-     - 41,112, 12,813, 52,393
+     - 41,257, 12,765, 52,492
    * - truncations: park ring full, climbs
      - 1,043, 86
-     - 839, 83
+     - 810, 93
    * - ``speckle`` cycles, groups read, cycles reading
      - 12,445, 1,664, 7,145
-     - 12,215, 1,664, 7,156
+     - 11,388, 1,664, 5,608
 
 Changes tried and not kept
 --------------------------
 
 Each was built and run in the worktree and then taken out.
 
-* Both words of a seed group read in one access, the high word's banks placed as far words: ``speckle`` fell from
-  12,369 to 11,264 cycles and the workload rose by 12 (at 837346a) and by 91 (at 1682c77), but the ``blobs`` image
-  truncated 54 and 21 traces on a full branch ring, whose overflow puts a marker word beside nearly every
-  re-read in the park ring (167 markers for 178 overflows).
 * The next seed group read while the offer before it waits for a context: 6,551, and ``blobs`` failed.
 * A seed given to a second engine in the cycle in which a woken trace or branch entry takes the first: 6,531,
   since the seed then seldom finds a second engine with an idle context.
@@ -291,8 +320,8 @@ Each was built and run in the worktree and then taken out.
 Synthesis
 ---------
 
-``make synth THREADS=4`` on 1682c77, and with the same script on scratch copies of the frozen RTL and of
-1d4e3cd:
+``make synth THREADS=4`` on 1682c77 and 4a9f984, and with the same script on scratch copies of the frozen RTL and
+of 1d4e3cd:
 
 .. list-table::
    :header-rows: 1
@@ -301,45 +330,53 @@ Synthesis
      - frozen (34abe5a)
      - 1d4e3cd
      - 1682c77
+     - 4a9f984
    * - cells, without the macros
      - 93,414 (93,368 in r10)
      - 106,577
      - 105,546
+     - 107,774
    * - registers
      - 18,271
      - 20,246
      - 20,270
+     - 20,265
    * - area with the macros (um2)
      - 48,996.1
      - 50,822.2
      - 50,759.9
+     - 51,009.6
    * - estimate of the layout, slack at 909 ps
      - +3 ps
      - +1 ps
      - +7 ps
+     - 0 ps
    * - worst slack, ideal clocks and fan-out wires, before repair
      - -248.6 ps
      - -325.4 ps
      - -225.2 ps
+     - -250.9 ps
 
-The RTL has 12,178 cells and 1,764 um2 more than the frozen figure of 93,368, against r15's 100,444 cells alone.
-The latest path of the estimate runs from an engine's choose state into its context's column register, the
-link loop's own path. At 1d4e3cd it ran from the seed ring's output stage into its frame count. The floorplan
-check's figure would rise from 58.0% to about 60.1%, outside its band of 58% within one point.
+The RTL has 14,406 cells and 2,014 um2 more than the frozen figure of 93,368, against r15's 100,444 cells alone.
+The dispatcher's read in one access takes 2,228 of them, and 4,087 before each bank's edge bits were formed once.
+The estimate meets 909 ps with nothing to spare. Its latest path runs from an engine's context state into its
+request register, where at 1682c77 it ran from the choose state into a context's column register and at 1d4e3cd
+from the seed ring's output stage into its frame count. The floorplan check's figure would rise from 58.0% to
+about 60.4%, outside its band of 58% within one point.
 
 Next limit
 ----------
 
-The dense frames are held by the contexts. In frames 5 to 7 the grant gives 1.39 steps a cycle with 44% of the
-requests refused, 2.5 contexts are idle, and a ready seed head waits 46,199 cycles behind offers that no context
-takes, so the writer waits for the seed register in 29,899 cycles. Traces park and wake every two rows on a
-crowded ring, 38,547 wakes there, each another task and window read. The next steps are those of the plan, a
+The dense frames are held by the contexts. In frames 5 to 7 the grant gives 1.40 steps a cycle with 45% of the
+requests refused, 2.4 contexts are idle, and a ready seed head waits 47,152 cycles behind offers that no context
+takes, so the writer waits for the seed register in 27,971 cycles. Traces park and wake every two rows on a
+crowded ring, 38,083 wakes there, each another task and window read. The next steps are those of the plan, a
 request register for each context and a write-back buffer in each bank port, each with its review and model
-check. ``speckle`` is held by the dispatcher (4.3 cycles a group) and then by one seed a cycle (8,847 seeds in
-8,192 beats). On the r10 content (7,122) the frames lose about 540 cycles each at the frame's turn, where the
+check. ``speckle`` is held by the dispatcher (3.4 cycles a group) and then by one seed a cycle (8,847 seeds in
+8,192 beats). On the r10 content (7,206) the frames lose about 540 cycles each at the frame's turn, where the
 writer waits on the overwrite guard for the old frame's last seeds (seed protection in 92% of those waits).
 ``blobs`` shows that the branch ring's overflow into the park ring costs about a word of marker for each
-entry, so a denser start of traces soon fills both rings.
+entry, so a faster start of traces soon fills both rings, and its margin is small.
 
 Not run
 -------
@@ -347,13 +384,14 @@ Not run
 * No layout, so no placed or routed timing, floorplan check, gatesim, equivalence, power or drop. The cell and
   slack figures are synthesis estimates.
 * ``coverage`` and ``mutants``, which need every bench run passing.
-* The claim models (``make model``) on the holds, the push-register wait and the release by words. The bound
+* The claim models (``make model``) on the holds, the push-register wait, the release by words and the
+  dispatcher's read in one access. The bound
   of one context free of holds is argued, not checked.
 * The late change's configuration (``signoff/hsce-eco.toml``) on this RTL.
 * At 94058d3 the resets run failed once: a ring reset fell between a configuration request and its
   acknowledge, and the copy took the reset tolerance of 16, as the interface note states, where the bench's
   ring resets under core traffic expected the 3 it had written. The bench allows both values only in the
-  transfer run. The run passes at 837346a and 1682c77, whose timing differs.
+  transfer run. The run passes at 837346a and later, whose timing differs.
 * The probe, the scratch cases, the crossing count by row and the changes not kept are not in the tree.
 
 The RTL change of this run is kept as ``runs/r18_linking_rate.patch`` (written by ``git diff`` of the RTL between
