@@ -186,8 +186,10 @@ Review of the edge-map bank order
      - While the ring is nearly full, group *g* of row *s* goes once row *s* + 1 is written through word
        2 *g* + 2, and windows on the row being written count as written word by word. A full ring then
        always has a head that can go, and the model writes 78 rows (run r14). The frozen RTL's escape into
-       the park ring goes.
-     - ``+test=claims`` (``paired_speckle`` image), run r14
+       the park ring goes. In the trial RTL of run r18 the word count serves the seed release and a step
+       along the row of such a seed. Counted for every step down too, it made traces park at each row's end
+       and truncate 35 traces of the 256-line grating, so steps down still wait for the whole row.
+     - ``+test=claims`` (``paired_speckle`` image), run r14, run r18
    * - S11
      - A vertical grating of 384 lines at columns 3 + floor(5.32 *i*), each its own contour, is within the
        six-engine limit of 6 in 32. Twelve contexts hold twelve traces and the other 372 wait for rows in a
@@ -196,9 +198,15 @@ Review of the edge-map bank order
      - The rings cannot grow, since the two 256x32 queue macros are the customer's, and the density limit
        does not bound the need. The promise of no truncation is narrowed to frames with at most
        256 + 2 ``N_LINKERS`` crossings in a row (268 with six engines). That bound is argued, not proved,
-       and is listed as a weakness. The throughput target is unchanged.
+       and is listed as a weakness. The throughput target is unchanged. Run r18 shows that the bound holds
+       only if every context can keep a trace and no ring word is lost to reservations. Row markers (about
+       four words) and a reservation of 2 (*e* + 1) words an engine left the 256-line grating 15
+       truncations. With traces held in all but one context and parked traces held in the engines' push
+       registers, the gratings of 256 and 268 lines link in full in that trial. The workload's frames 5 to 7
+       lie beyond the bound (270, 295 and 289 crossings in a row).
      - ``+test=grating`` (``crossing_bound``: gratings of 268 lines, no truncation allowed, and 384 lines,
-       truncations counted, with each frame's crossings from the model; fails on the frozen RTL)
+       truncations counted, with each frame's crossings from the model; fails on the frozen RTL, passes on
+       the RTL of run r18)
    * - S12
      - One gauge a tile, and twelve contexts on twelve different even gauges. The four points at the issue
        stage come from four contexts and none has a partner, so the EPE unit takes one point a cycle against
@@ -219,6 +227,9 @@ Review of the edge-map bank order
        estimates do not show it, and the workload run at the six-engine limit on the new RTL is its
        acceptance test, open in ``signoff/pending`` until it passes. Should it fall short, a write-back
        buffer in each bank port and a request register a context come next, each with its own review.
+       The bank order, the two-point intake and the linking changes of run r18 together give 6,471 on the
+       workload run and 3,389 on ``limit_clusters``. The contexts are then the limit, granted 1.40 steps a
+       cycle in the dense frames with 45% of the requests refused.
      - ``+test=density`` (``limit_clusters``: X-shaped clusters of five pixels and crossed strokes, each frame
        at the six-engine limit, judged against 8,000; in this run rather than the workload run, so that the
        workload figure stays comparable with runs r11, r15 and r17; fails on the frozen RTL)
