@@ -385,8 +385,8 @@ Not run
   slack figures are synthesis estimates.
 * ``coverage`` and ``mutants``, which need every bench run passing.
 * The claim models (``make model``) on the holds, the push-register wait, the release by words and the
-  dispatcher's read in one access. The bound
-  of one context free of holds is argued, not checked.
+  dispatcher's read in one access. That one context free of holds keeps the linking live is argued, not
+  checked.
 * The late change's configuration (``signoff/hsce-eco.toml``) on this RTL.
 * At 94058d3 the resets run failed once: a ring reset fell between a configuration request and its
   acknowledge, and the copy took the reset tolerance of 16, as the interface note states, where the bench's
