@@ -118,6 +118,7 @@ module hsce_linker #(
   reg         window_lost [0:1];         // a slot held another frame's row at the read
   reg         window_run [0:1];          // the step was asked for as a straight run
   reg         held [0:1];                // holds its trace for want of park room
+  reg         kept [0:1];                // its hold was allowed and goes on while seeds have room
 
   // REQUEST, ACCESS AND DATA STAGES
   reg         request_q;
@@ -389,13 +390,16 @@ module hsce_linker #(
   // on once its row is written or the register frees, as long as the linking unit allows one more such
   // context. Otherwise it is truncated. A branch entry that finds the branch ring full waits in the same
   // way before it overflows into the park ring, where each such re-read tends to take a row marker too.
-  wire        hold_ok = (held[chosen] & hold_kept) | wait_allowed;
+  // Only a wait that the allowance admitted is kept. A wait for the register begun while the ring had room
+  // is counted but not kept, since otherwise every context could come to hold for the branch ring.
+  wire        hold_ok = (kept[chosen] & hold_kept) | wait_allowed;
   wire        climb_gone = !lost & found & step_up & !above_present;
   wire        branch_hold = branch_short & hold_ok & !(!centre_claim & climb_gone);
   wire        park_short = (park | (branch_short & !branch_hold)) & park_q;
   wire        park_wait = branch_hold | (park_short & (!park_full_ring | hold_ok));
   wire        branch_full = branch_short & !branch_hold & park_q & !park_wait;
   wire        park_full = park & park_q & !park_wait;
+  wire        wait_kept = park_wait & (kept[chosen] | branch_hold | park_full_ring);
   wire        gone = overwritten | (climb_gone & !branch_full);
   wire        overflow = branch_short & !branch_hold & !park_q & !(!centre_claim & gone);
   wire        go_on = !lost & !overwritten & found & !needs_row & !gone & !branch_full;
@@ -562,6 +566,7 @@ module hsce_linker #(
         pending_valid[c] <= 1'b0;
         cover_valid[c] <= 1'b0;
         held[c] <= 1'b0;
+        kept[c] <= 1'b0;
       end
     end else begin
 
@@ -612,8 +617,10 @@ module hsce_linker #(
       // choose
       if (choose_valid & ready_0 & ready_1)
         choose_toggle <= !choose_toggle;
-      if (choose_valid)
+      if (choose_valid) begin
         held[chosen] <= park_wait;
+        kept[chosen] <= wait_kept;
+      end
       if (fire) begin
         if (won) begin
           pending_valid[chosen] <= 1'b1;
