@@ -10,7 +10,6 @@ const
   NEARLY_FULL: 2;
   BRANCH_DEPTH: 1;
   PARK_DEPTH: 1;
-  REGISTER_WAIT_KEPT: true; -- a wait for the push register, begun without the allowance, is kept as a hold
 
 type
   Row: 0..ROWS-1;
@@ -279,7 +278,7 @@ procedure Hold(var context: ContextState; kind: HoldKind; allowed: boolean);
 begin
   context.phase := HOLD;
   context.kind := kind;
-  context.allowed := allowed | REGISTER_WAIT_KEPT;
+  context.allowed := allowed;
 end;
 
 function Done(): boolean;
