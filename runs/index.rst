@@ -298,3 +298,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - -
      - ``r25_release_run.rst``
+   * - r31 holds kept only under the allowance in the re-frozen RTL (trial, not laid out)
+     - d49df56 (patch in runs/)
+     - RTL simulation, synthesis
+     - +1 estimate
+     - -
+     - -
+     - -
+     - -
+     - 105,618 cells
+     - ``r31_hold_fix.rst``
