@@ -250,9 +250,7 @@ Test cases
 ----------
 
 Each case patches one model with a fault, and must be caught by the property named. ``make model-cases``
-runs them and fails when a patched model passes or fails on another property. The context-hold cases also
-set ``REGISTER_WAIT_KEPT`` to false, so that the model's own deadlock (verification note, Models) does not
-hide their fault.
+runs them and fails when a patched model passes or fails on another property.
 
 .. list-table::
    :header-rows: 1
@@ -308,6 +306,10 @@ hide their fault.
    * - ``context_holds_limit``
      - context holds
      - a limit of holds equal to the contexts, so that none is left free
+     - deadlock
+   * - ``context_holds_register_wait``
+     - context holds
+     - a wait for the push register begun while the park ring has room is kept as a hold (design review, L1)
      - deadlock
 
 ``claim_slot_tag`` fails on the read before the write-back that would carry the bit: the next frame's row in
