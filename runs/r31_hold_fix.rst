@@ -53,8 +53,11 @@ Model
      - no error, every cover reached, liveness proved, 979,362 states, 22 s
 
 The whole target took 5 minutes 10 seconds. ``make model-cases`` took 1 minute 21 seconds, and all 13 cases
-are caught by their own property. The new case finds the former deadlock after 14 steps. Two engines were not
-checked, so the liveness of the holds at more than one engine remains argued.
+are caught by their own property. The new case finds the former deadlock after 14 steps.
+
+A copy of the model with two engines and a limit of three holds, outside ``make model``, found no error in
+39.4 million states and was stopped by its five-minute time-out with 5.4 million states still queued. The
+liveness of the holds at more than one engine therefore remains argued, not checked.
 
 Bench
 -----
@@ -146,7 +149,7 @@ Not run
 -------
 
 * The layout flow, gate simulation, coverage, mutants, equivalence and the whole sign-off.
-* The context-hold model with two engines.
+* The context-hold model with two engines to its end.
 * The documents that state the frozen rule (the plan's Linking changes of run r18, the interface note's
   Parking and truncation, design review L1 and the verification note's Models) are not changed, because the
   trial is not adopted. ``signoff/pending`` still gives the base's 24 truncations for ``held_branches``.
