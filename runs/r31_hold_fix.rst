@@ -1,7 +1,7 @@
 Holds kept only under the allowance
 ===================================
 
-This trial changes the linker so that the context-hold model's deadlock (design review, L1) cannot occur.
+This trial changes the linker to remove the deadlock that the context-hold model finds (design review, L1).
 The RTL change is commit d49df56 on the re-frozen RTL of fb1a221, and the model follows it in 8d820d8. The
 change is kept as ``runs/r31_hold_fix.patch`` (``patch -p1`` on fb1a221). It was simulated and synthesized,
 but not laid out.
