@@ -9,17 +9,18 @@ ECO_COPIED = rtl tb model tests design.json
 
 .PHONY: eco-tree
 
-# The copy is made again whenever the frozen files or the patches change in content.
+# The copy is made again whenever the frozen files or the patches change in content. Like a stage's stamp, the
+# new checksums go to a file of their own.
 eco-tree: $(ECO_TREE)/applied.sha256
 
 $(ECO_TREE)/applied.sha256: FORCE
-	@mkdir -p $(ECO_TREE)
-	@cd $(ECO_ROOT) && { find $(ECO_COPIED) -type f | LC_ALL=C sort | xargs sha256sum; sha256sum $(ECO_PATCHES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
+	@mkdir -p $(ECO_TREE) && new=$$(mktemp $@.XXXXXX) && \
+	cd $(ECO_ROOT) && { find $(ECO_COPIED) -type f | LC_ALL=C sort | xargs sha256sum; sha256sum $(ECO_PATCHES); } > $$new && \
+	if cmp -s $$new $@; then rm $$new; else \
 	  rm -rf $(ECO_TREE)/rtl $(ECO_TREE)/tb $(ECO_TREE)/model $(ECO_TREE)/tests && \
-	  cd $(ECO_ROOT) && cp -r $(ECO_COPIED) $(ECO_TREE)/ && \
+	  cp -r $(ECO_COPIED) $(ECO_TREE)/ && \
 	  for patch in $(ECO_PATCHES); do patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done && \
-	  mv $@.new $@ && echo "patched copy written to $(ECO_TREE)"; fi
+	  chmod 644 $$new && mv $$new $@ && echo "patched copy written to $(ECO_TREE)"; fi
 
 # VECTORS OF THE TURN RULE
 # The patched generator writes its own cases into tests/cases and leaves the base cases alone. The check also

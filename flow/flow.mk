@@ -15,11 +15,12 @@ FLOW_FILES = $(addprefix $(HSCE_ROOT)/flow/,$(1))
 # STAMPS
 # A stage runs again when the content of its inputs changes, whatever their dates. Its stamp holds the checksums
 # of its files by name, of its own settings in config.mk and of the stamp of the stage before it, and is rewritten
-# only when these differ. Each stage runs the stock flow's steps without their own date checks.
+# only when these differ. Each stage runs the stock flow's steps without their own date checks. The new stamp is
+# written to a file of its own, because CI's lanes can check one stamp at the same moment.
 define write_stamp
-	@mkdir -p $(HSCE_STAMPS)
-	@{ sha256sum $(1) | sed 's|  .*/|  |' && awk -v stage=$(2) -f $(HSCE_ROOT)/flow/settings.awk $(HSCE_ROOT)/flow/config.mk | sha256sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(2) changed"; fi
+	@mkdir -p $(HSCE_STAMPS) && new=$$(mktemp $@.XXXXXX) && \
+	{ sha256sum $(1) | sed 's|  .*/|  |' && awk -v stage=$(2) -f $(HSCE_ROOT)/flow/settings.awk $(HSCE_ROOT)/flow/config.mk | sha256sum; } > $$new && \
+	if cmp -s $$new $@; then rm $$new; else chmod 644 $$new && mv $$new $@ && echo "inputs of $(2) changed"; fi
 endef
 
 $(HSCE_STAMPS)/synth.sha256: FORCE
