@@ -14,7 +14,7 @@ EQUIV = PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_BUILD=$(EQUIV_BUILD) EQUIV_LIBERTY="$
   EQUIV_HINTS=$(HSCE_SYNTH)/stages EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) \
   RTL_FILES="$(RTL_FILES)" bash $(HSCE_ROOT)/tools/equiv.sh
 
-.PHONY: equiv equiv-synth equiv-selftest
+.PHONY: equiv equiv-synth equiv-place equiv-selftest
 
 equiv-synth: $(HSCE_RESULTS)/1_2_yosys.v
 	@$(EQUIV) synth $<
@@ -27,6 +27,10 @@ equiv:
 	  *.v) $(EQUIV) synth $$latest ;; \
 	  *) echo "FAIL equiv: no netlist in $(HSCE_RESULTS)"; exit 1 ;; \
 	esac
+
+# The placed design, whatever later stages have written since. It builds nothing.
+equiv-place:
+	@$(EQUIV) --layout place $(HSCE_RESULTS)/3_place.def
 
 # One gate of the synthesized netlist is changed, and the check must find the difference.
 equiv-selftest: $(HSCE_RESULTS)/1_2_yosys.v
