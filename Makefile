@@ -21,24 +21,37 @@ help:
 # The function checks with coverage, the mutants, the vector check and the project's checks on their failing
 # cases, the placed design with its SLVT and floorplan checks, early sign-off and equivalence, then the flow on
 # to a routed GDS, which fails on any router violation or negative slack that is not pending, the equivalence
-# of the routed netlist, and the scan flush, four-state reset and clock skew of the routed design, each with
-# its failing cases. The clock tree stage's macro clock check and the abstract's check run on their own failing
-# cases. The equivalence check takes the netlist that the flow wrote last, so it runs twice. The late change is
-# then laid out on the routed base and proved against its RTL.
-TEST_STEPS = signoff-function signoff-mutants check-vectors check-cases route-check-cases place check-slvt \
-  check-floorplan signoff-early equiv equiv-selftest route-check equiv check-scan check-scan-cases \
-  check-reset-x check-reset-x-cases check-skew check-skew-cases macro-clocks-cases check-abstract-cases \
-  check-eco-count-cases eco-layout eco-equiv eco-equiv-selftest
+# of the netlist that the flow wrote last, and the scan flush, four-state reset and clock skew of the routed
+# design, each with its failing cases. The clock tree stage's macro clock check and the abstract's check run on
+# their own failing cases. The late change is then laid out on the routed base and proved against its RTL.
+#
+# The layout stages go in one lane and the checks in another beside it, with four threads and two, six in all.
+# A step waits for the steps whose results it reads (step@stage) and fails unrun if one of them failed, so that
+# no lane starts the flow itself. The late change's synthesis runs among the checks, to be ready when the base is
+# routed. The equivalence of the last netlist waits for the routed design, but runs whether it was written or not.
+TEST_LAYOUT_THREADS = 4
+TEST_CHECK_THREADS = 2
+TEST_LAYOUT = synth floorplan@synth place@floorplan cts@place grt@cts route@grt final@route \
+  eco-layout@final,eco-synth eco-equiv-layout@eco-layout
+TEST_CHECKS = eco-synth signoff-function signoff-mutants check-vectors check-cases route-check-cases \
+  check-abstract-cases check-eco-count-cases check-reset-x-cases check-slvt@place check-floorplan@place \
+  equiv-place@place equiv-selftest@synth signoff-early@place check-skew@cts check-skew-cases@cts \
+  macro-clocks-cases@cts route-check@final equiv+final check-scan@final check-scan-cases@final \
+  check-reset-x@final eco-equiv-synth@eco-synth eco-equiv-selftest@eco-layout
+TEST_LAYOUT_LIMITS = THREADS=$(TEST_LAYOUT_THREADS) EQUIV_THREADS=$(TEST_LAYOUT_THREADS)
+TEST_CHECK_LIMITS = THREADS=$(TEST_CHECK_THREADS) SIGNOFF_JOBS=$(TEST_CHECK_THREADS) \
+  EQUIV_THREADS=$(TEST_CHECK_THREADS) SIM_THREADS=$(TEST_CHECK_THREADS)
 SIGNOFF_FUNCTION = lock,design,bench,coverage
+SIGNOFF_JOBS = 4
 
 test:
-	scripts/run_steps.sh $(TEST_STEPS)
+	scripts/run_steps.sh --lane $(TEST_LAYOUT_LIMITS) $(TEST_LAYOUT) --lane $(TEST_CHECK_LIMITS) $(TEST_CHECKS)
 
 signoff-function:
-	signoff run signoff/hsce.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function -j 4
+	signoff run signoff/hsce.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function -j $(SIGNOFF_JOBS)
 
 signoff-mutants:
-	signoff run signoff/hsce.toml --only lock,design,mutants --out $(BUILD)/signoff/mutants -j 4
+	signoff run signoff/hsce.toml --only lock,design,mutants --out $(BUILD)/signoff/mutants -j $(SIGNOFF_JOBS)
 
 # SIGN-OFF
 # The level from its sources to GDS and the hand-off views, the whole sign-off in both modes, and the project's
@@ -51,10 +64,10 @@ signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 signoff-whole: views
-	signoff run signoff/hsce.toml --out $(BUILD)/signoff/whole -j 4
+	signoff run signoff/hsce.toml --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS)
 
 signoff-eco-whole: eco-views
-	signoff run signoff/hsce-eco.toml --out $(BUILD)/signoff/eco-whole -j 4
+	signoff run signoff/hsce-eco.toml --out $(BUILD)/signoff/eco-whole -j $(SIGNOFF_JOBS)
 
 signoff-early: place
-	signoff run signoff/hsce.toml --early $(HSCE_RESULTS)/3_place.def --out $(BUILD)/signoff/early
+	signoff run signoff/hsce.toml --early $(HSCE_RESULTS)/3_place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
