@@ -13,11 +13,11 @@ SIM_MAKE = $(MAKE) --no-print-directory -C $(HSCE_ROOT) -f $(abspath $(firstword
 
 .PHONY: check-scan check-scan-cases check-reset-x check-reset-x-cases
 
+# The checks that share the models can start together, so each writes its own part and renames it.
 $(SIM_CELLS): $(HSCE_ROOT)/tb/cell_models.awk
 	mkdir -p $(SIM_BUILD)
-	awk -f $< $(wildcard $(SIM_CELL_DIR)/asap7sc7p5t_*.v) $(SIM_CELL_DIR)/empty.v > $@.part
-	grep -q '^module SDFHx1_ASAP7_75t_SL ' $@.part
-	mv $@.part $@
+	part=$$(mktemp $@.XXXXXX) && awk -f $< $(wildcard $(SIM_CELL_DIR)/asap7sc7p5t_*.v) $(SIM_CELL_DIR)/empty.v > $$part && \
+	  grep -q '^module SDFHx1_ASAP7_75t_SL ' $$part && chmod 644 $$part && mv $$part $@ || { rm -f $$part; exit 1; }
 
 # A netlist from a saved database of any stage. It depends on no rule of the flow, so it never starts a layout
 # run: make sim-netlist SIM_DATABASE=.../4_cts.odb writes $(SIM_BUILD)/netlist/4_cts.v.
