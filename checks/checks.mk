@@ -43,16 +43,17 @@ check-skew:
 	  ( $(call clock_skew_run,$(CLOCK_SKEW_DATABASE),$$corner,$(CLOCK_SKEW_BUILD)) ) || status=1; \
 	done; exit $$status
 
-# One port register clocked from the root, and a database that is missing.
+# One port register clocked from the root, and a database that is missing. The cases are judged in folders of
+# their own, so that they can run beside the check of the real tree.
 check-skew-cases:
 	@mkdir -p $(CLOCK_SKEW_BUILD)/cases
 	env CASE_INPUT=$(CLOCK_SKEW_DATABASE) CASE_OUTPUT=$(CLOCK_SKEW_BUILD)/cases/unbalanced.odb \
 	  $(FLOW_MAKE) WORK_HOME=$(CLOCK_SKEW_BUILD)/cases run RUN_SCRIPT=$(CASES)/clock_skew/unbalance.tcl \
 	  RUN_LOG_NAME_STEM=unbalance > $(CLOCK_SKEW_BUILD)/cases/unbalance.log 2>&1 || \
 	  { tail -5 $(CLOCK_SKEW_BUILD)/cases/unbalance.log; exit 1; }
-	$(call expect_failure,$(MAKE) --no-print-directory check-skew \
+	$(call expect_failure,$(MAKE) --no-print-directory check-skew CLOCK_SKEW_BUILD=$(CLOCK_SKEW_BUILD)/cases/unbalanced \
 	  CLOCK_SKEW_DATABASE=$(CLOCK_SKEW_BUILD)/cases/unbalanced.odb,of port s_pix_tvalid at -)
-	$(call expect_failure,$(MAKE) --no-print-directory check-skew \
+	$(call expect_failure,$(MAKE) --no-print-directory check-skew CLOCK_SKEW_BUILD=$(CLOCK_SKEW_BUILD)/cases/missing \
 	  CLOCK_SKEW_DATABASE=$(CLOCK_SKEW_BUILD)/cases/missing.odb,cannot be read)
 
 # ABSTRACT
