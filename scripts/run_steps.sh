@@ -1,61 +1,60 @@
 #!/usr/bin/env bash
 # Runs each make target in turn, goes on after a failure, and ends with the tally.
 #
-# With --lane, the targets form lanes that run side by side, each in its own order. A word NAME=VALUE in a
-# lane is passed to make for the lane's later targets, which is how each lane gets its share of the threads.
-# TARGET@A,B waits until A and B have passed, and fails without running if either failed, so that no lane
-# rebuilds a stage that another lane is building or could not build. TARGET+A waits only until A has ended.
+# With --threads TOTAL, targets run side by side within TOTAL threads. Each --group N starts a group whose
+# targets take N threads each, and its words NAME=VALUE are passed to make for them. TARGET@A,B waits until A
+# and B have passed, and fails without running if either failed, so that no target rebuilds a stage that
+# another is building or could not build. TARGET+A waits only until A has ended. Targets start in the order
+# given as their waits and the free threads allow, and one that waits only for threads holds back those after it.
 set -u -f
 
-# LANES
-lanes=()
-if [[ ${1:-} == --lane ]]; then
-    lane=""
-    for word in "$@"; do
-        if [[ $word == --lane ]]; then
-            [[ -n $lane ]] && lanes+=("$lane")
-            lane=" "
-        else
-            lane+="$word "
-        fi
-    done
-    [[ -n $lane ]] && lanes+=("$lane")
-else
-    lanes=("$*")
-fi
-
 # STEPS
-# Every awaited target must be a step, no target may come twice, and the waits must not form a loop.
-awaited_of() {
-    local list=${1#*[@+]}
-    echo "${list//,/ }"
-}
-
-declare -A lane_of=()
+declare -A threads_of=() args_of=() needs_of=() follows_of=()
 order=()
-edges=""
-for index in "${!lanes[@]}"; do
-    previous=""
-    for word in ${lanes[$index]}; do
-        [[ $word == *=* && $word != *[@+]* ]] && continue
-        target=${word%%[@+]*}
-        [[ -z ${lane_of[$target]:-} ]] || { echo "run_steps: $target is given twice" >&2; exit 2; }
-        lane_of[$target]=$index
-        order+=("$target")
-        [[ -n $previous ]] && edges+="$previous $target"$'\n'
-        previous=$target
-        if [[ $word == *[@+]* ]]; then
-            for awaited in $(awaited_of "$word"); do
-                edges+="$awaited $target"$'\n'
-            done
-        fi
-    done
+total=0
+group_threads=1
+group_args=""
+if [[ ${1:-} == --threads ]]; then
+    total=${2:?}
+    shift 2
+fi
+while [[ $# -gt 0 ]]; do
+    word=$1
+    shift
+    if [[ $word == --group ]]; then
+        group_threads=${1:?}
+        group_args=""
+        shift
+        continue
+    fi
+    if [[ $word == *=* && $word != *[@+]* ]]; then
+        group_args+="$word "
+        continue
+    fi
+    target=${word%%[@+]*}
+    [[ -z ${threads_of[$target]:-} ]] || { echo "run_steps: $target is given twice" >&2; exit 2; }
+    order+=("$target")
+    threads_of[$target]=$group_threads
+    args_of[$target]=$group_args
+    needs_of[$target]=""
+    follows_of[$target]=""
+    case $word in
+        *@*) needs_of[$target]=${word#*@} ;;
+        *+*) follows_of[$target]=${word#*+} ;;
+    esac
 done
-for word in ${lanes[*]}; do
-    [[ $word == *[@+]* ]] || continue
-    for awaited in $(awaited_of "$word"); do
-        [[ -n ${lane_of[$awaited]:-} ]] || { echo "run_steps: $word waits for $awaited, which is no step" >&2; exit 2; }
+
+# Every awaited target must be a step, and the waits must not form a loop.
+edges=""
+for target in "${order[@]}"; do
+    for awaited in ${needs_of[$target]//,/ } ${follows_of[$target]//,/ }; do
+        [[ -n ${threads_of[$awaited]:-} ]] || { echo "run_steps: $target waits for $awaited, which is no step" >&2; exit 2; }
+        edges+="$awaited $target"$'\n'
     done
+    if [[ $total -gt 0 && ${threads_of[$target]} -gt $total ]]; then
+        echo "run_steps: $target needs ${threads_of[$target]} threads of $total" >&2
+        exit 2
+    fi
 done
 if [[ -n $edges ]] && ! tsort <<< "$edges" > /dev/null 2>&1; then
     echo "run_steps: the waits form a loop" >&2
@@ -64,20 +63,17 @@ fi
 
 results=$(mktemp -d)
 trap 'rm -rf "$results"' EXIT
-side_by_side=$(( ${#lanes[@]} > 1 ))
 
 # A step that runs beside others keeps its output until it ends, then prints it whole.
 run_step() {
-    local target=$1
-    shift
-    local start status verdict
+    local target=$1 start status verdict
     start=$(date +%s)
-    if [[ $side_by_side -eq 1 ]]; then
-        make --no-print-directory "$@" "$target" > "$results/$target.log" 2>&1
+    if [[ $total -gt 0 ]]; then
+        make --no-print-directory ${args_of[$target]} "$target" > "$results/$target.log" 2>&1
         status=$?
     else
         echo "=== make $target"
-        make --no-print-directory "$@" "$target"
+        make --no-print-directory ${args_of[$target]} "$target"
         status=$?
     fi
     verdict=PASS
@@ -89,7 +85,7 @@ finish() {
     local target=$1 verdict=$2 seconds=$3 reason=$4
     {
         flock 9
-        if [[ $side_by_side -eq 1 ]]; then
+        if [[ $total -gt 0 ]]; then
             echo "=== make $target"
             [[ -n $reason ]] && echo "$reason"
             [[ -f $results/$target.log ]] && cat "$results/$target.log"
@@ -99,53 +95,71 @@ finish() {
     echo "$verdict" > "$results/$target.verdict"
 }
 
-# The awaited steps' verdicts: the first failure among those that must pass, else nothing.
-await() {
-    local needs_pass=$1 awaited
-    shift
-    for awaited in "$@"; do
-        while [[ ! -f $results/$awaited.verdict ]]; do sleep 2; done
-        if [[ $needs_pass -eq 1 && $(< "$results/$awaited.verdict") != PASS ]]; then
-            echo "$awaited"
-            return
-        fi
-    done
-}
-
-run_lane() {
-    local make_args=() word target failed
-    for word in $1; do
-        if [[ $word == *=* && $word != *[@+]* ]]; then
-            make_args+=("$word")
-            continue
-        fi
-        target=${word%%[@+]*}
-        failed=""
-        if [[ $word == *@* ]]; then
-            failed=$(await 1 $(awaited_of "$word"))
-        elif [[ $word == *+* ]]; then
-            await 0 $(awaited_of "$word")
-        fi
-        if [[ -n $failed ]]; then
-            finish "$target" FAIL 0 "not run, because $failed failed"
-        else
-            run_step "$target" "${make_args[@]}"
-        fi
-    done
+verdict_of() {
+    [[ -f $results/$1.verdict ]] && cat "$results/$1.verdict"
 }
 
 # RUN
 start=$(date +%s)
-for lane in "${lanes[@]}"; do
-    run_lane "$lane" &
-done
-wait
+if [[ $total -eq 0 ]]; then
+    for target in "${order[@]}"; do
+        run_step "$target"
+    done
+else
+    free=$total
+    pending=("${order[@]}")
+    running=()
+    while [[ ${#pending[@]} -gt 0 || ${#running[@]} -gt 0 ]]; do
+        still_running=()
+        for target in "${running[@]}"; do
+            if [[ -n $(verdict_of "$target") ]]; then
+                free=$((free + threads_of[$target]))
+            else
+                still_running+=("$target")
+            fi
+        done
+        running=("${still_running[@]}")
+
+        # The first failed target that must pass, or "wait" while any awaited target runs on.
+        still_pending=()
+        held=0
+        for target in "${pending[@]}"; do
+            blocker=""
+            for awaited in ${needs_of[$target]//,/ } ${follows_of[$target]//,/ }; do
+                verdict=$(verdict_of "$awaited")
+                if [[ -z $verdict ]]; then
+                    blocker=wait
+                    break
+                fi
+                if [[ $verdict != PASS && ,${needs_of[$target]}, == *,$awaited,* ]]; then
+                    blocker=$awaited
+                    break
+                fi
+            done
+            if [[ $blocker == wait ]]; then
+                still_pending+=("$target")
+            elif [[ -n $blocker ]]; then
+                finish "$target" FAIL 0 "not run, because $blocker failed"
+            elif [[ $held -eq 0 && ${threads_of[$target]} -le $free ]]; then
+                free=$((free - threads_of[$target]))
+                running+=("$target")
+                run_step "$target" &
+            else
+                held=1
+                still_pending+=("$target")
+            fi
+        done
+        pending=("${still_pending[@]}")
+        sleep 1
+    done
+    wait
+fi
 
 passed=0
 failed=0
 failed_names=()
 for target in "${order[@]}"; do
-    if [[ $(< "$results/$target.verdict") == PASS ]]; then
+    if [[ $(verdict_of "$target") == PASS ]]; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))
