@@ -25,27 +25,28 @@ help:
 # design, each with its failing cases. The clock tree stage's macro clock check and the abstract's check run on
 # their own failing cases. The late change is then laid out on the routed base and proved against its RTL.
 #
-# The layout stages go in one lane and the checks in another beside it, with four threads and two, six in all.
-# A step waits for the steps whose results it reads (step@stage) and fails unrun if one of them failed, so that
-# no lane starts the flow itself. The late change's synthesis runs among the checks, to be ready when the base is
-# routed. The equivalence of the last netlist waits for the routed design, but runs whether it was written or not.
-TEST_LAYOUT_THREADS = 4
-TEST_CHECK_THREADS = 2
+# The steps run side by side within six threads: four for each layout stage, two for the checks that take
+# threads and one for the rest. A step waits for the steps whose results it reads (step@stage) and fails unrun if
+# one of them failed, so that no check starts the flow itself. The late change's synthesis runs among the checks,
+# to be ready when the base is routed. The equivalence of the last netlist waits for the routed design, but runs
+# whether it was written or not.
+TEST_THREADS = 6
 TEST_LAYOUT = synth floorplan@synth place@floorplan cts@place grt@cts route@grt final@route \
   eco-layout@final,eco-synth eco-equiv-layout@eco-layout
-TEST_CHECKS = eco-synth signoff-function signoff-mutants check-vectors check-cases route-check-cases \
-  check-abstract-cases check-eco-count-cases check-reset-x-cases check-slvt@place check-floorplan@place \
-  equiv-place@place equiv-selftest@synth signoff-early@place check-skew@cts check-skew-cases@cts \
-  macro-clocks-cases@cts route-check@final equiv+final check-scan@final check-scan-cases@final \
-  check-reset-x@final eco-equiv-synth@eco-synth eco-equiv-selftest@eco-layout
-TEST_LAYOUT_LIMITS = THREADS=$(TEST_LAYOUT_THREADS) EQUIV_THREADS=$(TEST_LAYOUT_THREADS)
-TEST_CHECK_LIMITS = THREADS=$(TEST_CHECK_THREADS) SIGNOFF_JOBS=$(TEST_CHECK_THREADS) \
-  EQUIV_THREADS=$(TEST_CHECK_THREADS) SIM_THREADS=$(TEST_CHECK_THREADS)
+TEST_CHECKS = eco-synth signoff-function signoff-mutants check-reset-x-cases equiv-place@place \
+  equiv-selftest@synth signoff-early@place check-skew@cts check-skew-cases@cts macro-clocks-cases@cts \
+  equiv+final check-scan@final check-scan-cases@final check-reset-x@final eco-equiv-synth@eco-synth \
+  eco-equiv-selftest@eco-layout
+TEST_SMALL_CHECKS = check-vectors check-cases route-check-cases check-abstract-cases check-eco-count-cases \
+  check-slvt@place check-floorplan@place route-check@final
+TEST_GROUPS = --group 4 THREADS=4 EQUIV_THREADS=4 $(TEST_LAYOUT) \
+  --group 2 THREADS=2 SIGNOFF_JOBS=2 EQUIV_THREADS=2 SIM_THREADS=2 $(TEST_CHECKS) \
+  --group 1 THREADS=1 SIGNOFF_JOBS=1 $(TEST_SMALL_CHECKS)
 SIGNOFF_FUNCTION = lock,design,bench,coverage
 SIGNOFF_JOBS = 4
 
 test:
-	scripts/run_steps.sh --lane $(TEST_LAYOUT_LIMITS) $(TEST_LAYOUT) --lane $(TEST_CHECK_LIMITS) $(TEST_CHECKS)
+	scripts/run_steps.sh --threads $(TEST_THREADS) $(TEST_GROUPS)
 
 signoff-function:
 	signoff run signoff/hsce.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function -j $(SIGNOFF_JOBS)
