@@ -121,15 +121,32 @@ $(ECO_START): $(HSCE_RESULTS)/6_final.gds
 	mkdir -p $(ECO_RESULTS)
 	cp $(HSCE_RESULTS)/6_final$(suffix $@) $@
 
-$(ECO_RESULTS)/eco_0_target.v: $(HSCE_RESULTS)/6_final.gds $(ECO_SYNTH) $(ECO_ROOT)/scripts/eco_target.py
+# STAMPS OF THE CHANGE
+# As for the base, each step of the change runs again when the content of its scripts changes, whatever their
+# dates, so that a fresh checkout over a kept build folder lays out nothing again.
+ECO_STAMPS = $(ECO_HSCE)/stamps
+
+define write_eco_stamp
+	@mkdir -p $(ECO_STAMPS) && new=$$(mktemp $@.XXXXXX) && cd $(ECO_ROOT) && sha256sum $(1) > $$new && \
+	if cmp -s $$new $@; then rm $$new; else chmod 644 $$new && mv $$new $@ && echo "inputs of $(2) changed"; fi
+endef
+
+$(ECO_STAMPS)/eco_target.sha256: FORCE
+	$(call write_eco_stamp,scripts/eco_target.py,eco_target)
+
+$(ECO_STAMPS)/eco_edit.sha256: FORCE
+	$(call write_eco_stamp,flow/eco_edit.tcl flow/eco_registers.tcl tools/eco_netlist.tcl,eco_edit)
+
+$(ECO_STAMPS)/eco_route.sha256: FORCE
+	$(call write_eco_stamp,flow/eco_route.tcl,eco_route)
+
+$(ECO_RESULTS)/eco_0_target.v: $(HSCE_RESULTS)/6_final.gds $(ECO_SYNTH) $(ECO_STAMPS)/eco_target.sha256
 	mkdir -p $(ECO_RESULTS)
 	python3 $(ECO_ROOT)/scripts/eco_target.py $(HSCE_RESULTS)/6_final.v $(ECO_SYNTH) $@
 
 # The new netlist, the new registers on clock leaves and chains, legalization of the change alone, timing
 # repair and the global route of the touched nets, with a database after each step.
-ECO_EDIT_FILES = $(addprefix $(ECO_ROOT)/,flow/eco_edit.tcl flow/eco_registers.tcl tools/eco_netlist.tcl)
-
-$(ECO_RESULTS)/eco_5_grt.odb: $(ECO_RESULTS)/eco_0_target.v $(ECO_START) $(ECO_EDIT_FILES)
+$(ECO_RESULTS)/eco_5_grt.odb: $(ECO_RESULTS)/eco_0_target.v $(ECO_START) $(ECO_STAMPS)/eco_edit.sha256
 	rm -f $(ECO_RESULTS)/eco_[1-5]_* $(ECO_RESULTS)/[56]_*
 	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=eco_edit \
 	  ECO_TARGET=$(ECO_RESULTS)/eco_0_target.v ECO_NETLIST_HOOK=$(ECO_ROOT)/tools/eco_netlist.tcl > /dev/null \
@@ -138,7 +155,7 @@ $(ECO_RESULTS)/eco_5_grt.odb: $(ECO_RESULTS)/eco_0_target.v $(ECO_START) $(ECO_E
 # Detailed route of the touched nets and fill.
 eco-route: $(ECO_RESULTS)/5_route.odb
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_5_grt.odb $(ECO_ROOT)/flow/eco_route.tcl
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_5_grt.odb $(ECO_STAMPS)/eco_route.sha256
 	rm -f $(ECO_RESULTS)/[56]_*
 	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route > /dev/null \
 	  || { tail -30 $(ECO_LOGS)/eco_route.log; exit 1; }
