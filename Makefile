@@ -25,22 +25,21 @@ help:
 # design, each with its failing cases. The clock tree stage's macro clock check and the abstract's check run on
 # their own failing cases. The late change is then laid out on the routed base and proved against its RTL.
 #
-# The steps run side by side within six threads: four for each stage of the base, two for the checks that take
-# threads and one for the rest. The late change's layout spends most of its time in timing repair, which scales
-# with threads, so it takes all six and starts once the checks running at that time have ended. A step waits for
-# the steps whose results it reads (step@stage) and fails unrun if one of them failed, so that no check starts
-# the flow itself. The late change's synthesis runs among the checks, to be ready when the base is routed. The
-# equivalence of the last netlist waits for the routed design, but runs whether it was written or not.
+# The steps run side by side within six threads: four for each layout stage, two for the checks that take
+# threads and one for the rest. A step waits for the steps whose results it reads (step@stage) and fails unrun if
+# one of them failed, so that no check starts the flow itself. The late change's synthesis runs among the checks,
+# to be ready when the base is routed, and early sign-off, the longest check, comes first once the base is
+# placed. The equivalence of the last netlist waits for the routed design, but runs whether it was written or not.
 TEST_THREADS = 6
-TEST_LAYOUT = synth floorplan@synth place@floorplan cts@place grt@cts route@grt final@route
-TEST_ECO = eco-layout@final,eco-synth
-TEST_CHECKS = eco-synth signoff-function signoff-mutants check-reset-x-cases equiv-place@place \
-  equiv-selftest@synth signoff-early@place check-skew@cts check-skew-cases@cts macro-clocks-cases@cts \
+TEST_LAYOUT = synth floorplan@synth place@floorplan cts@place grt@cts route@grt final@route \
+  eco-layout@final,eco-synth eco-equiv-layout@eco-layout
+TEST_CHECKS = eco-synth signoff-early@place signoff-function signoff-mutants equiv-selftest@synth \
+  check-reset-x-cases equiv-place@place check-skew@cts check-skew-cases@cts macro-clocks-cases@cts \
   equiv+final check-scan@final check-scan-cases@final check-reset-x@final eco-equiv-synth@eco-synth \
-  eco-equiv-layout@eco-layout eco-equiv-selftest@eco-layout
+  eco-equiv-selftest@eco-layout
 TEST_SMALL_CHECKS = check-vectors check-cases route-check-cases check-abstract-cases check-eco-count-cases \
   check-slvt@place check-floorplan@place route-check@final
-TEST_GROUPS = --group 4 THREADS=4 $(TEST_LAYOUT) --group 6 THREADS=6 $(TEST_ECO) \
+TEST_GROUPS = --group 4 THREADS=4 EQUIV_THREADS=4 $(TEST_LAYOUT) \
   --group 2 THREADS=2 SIGNOFF_JOBS=2 EQUIV_THREADS=2 SIM_THREADS=2 $(TEST_CHECKS) \
   --group 1 THREADS=1 SIGNOFF_JOBS=1 $(TEST_SMALL_CHECKS)
 SIGNOFF_FUNCTION = lock,design,bench,coverage
