@@ -298,3 +298,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - -
      - ``r25_release_run.rst``
+   * - r27 CI time: ``make test`` with its steps side by side within six threads, on the RTL of e5ca01f and the re-frozen RTL
+     - 605d6ef
+     - GDS of both revisions (e5ca01f's RTL), global route (re-frozen RTL)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r27_ci_time.rst``
