@@ -30,6 +30,9 @@ help:
 # one of them failed, so that no check starts the flow itself. The late change's synthesis runs among the checks,
 # to be ready when the base is routed, and early sign-off, the longest check, comes first once the base is
 # placed. The equivalence of the last netlist waits for the routed design, but runs whether it was written or not.
+# On a machine of CI's own, more layout threads shorten the late change's layout most, and its result came out
+# the same at four and six threads (run r27): make test TEST_LAYOUT_THREADS=8 TEST_THREADS=10.
+TEST_LAYOUT_THREADS = 4
 TEST_THREADS = 6
 TEST_LAYOUT = synth floorplan@synth place@floorplan cts@place grt@cts route@grt final@route \
   eco-layout@final,eco-synth eco-equiv-layout@eco-layout
@@ -39,8 +42,8 @@ TEST_CHECKS = eco-synth signoff-early@place signoff-function signoff-mutants equ
   eco-equiv-selftest@eco-layout
 TEST_SMALL_CHECKS = check-vectors check-cases route-check-cases check-abstract-cases check-eco-count-cases \
   check-slvt@place check-floorplan@place route-check@final
-TEST_GROUPS = --group 4 THREADS=4 EQUIV_THREADS=4 $(TEST_LAYOUT) \
-  --group 2 THREADS=2 SIGNOFF_JOBS=2 EQUIV_THREADS=2 SIM_THREADS=2 $(TEST_CHECKS) \
+TEST_GROUPS = --group $(TEST_LAYOUT_THREADS) THREADS=$(TEST_LAYOUT_THREADS) EQUIV_THREADS=$(TEST_LAYOUT_THREADS) \
+  $(TEST_LAYOUT) --group 2 THREADS=2 SIGNOFF_JOBS=2 EQUIV_THREADS=2 SIM_THREADS=2 $(TEST_CHECKS) \
   --group 1 THREADS=1 SIGNOFF_JOBS=1 $(TEST_SMALL_CHECKS)
 SIGNOFF_FUNCTION = lock,design,bench,coverage
 SIGNOFF_JOBS = 4
