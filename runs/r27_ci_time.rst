@@ -110,12 +110,22 @@ Step times of the routed tree, in seconds (after: with other steps beside it):
      - 56
      - 60
 
+Threads of the late change's layout
+-----------------------------------
+
+On the routed tree's build folder we removed the late change's layout and ran ``make eco-layout THREADS=6``
+alone. From the netlist edit to the GDS it took 1,408 s, against 1,923 s for the whole step at four threads,
+and the timing repair 1,259 s instead of 1,741 s (about 4.3 cores busy on average). Its ``6_final.def`` and ``6_final.v`` have the same checksums as at four
+threads, so the thread count does not shape this layout.
+
 Open
 ----
 
 CI is still over its aim on a design that routes. The base's stages and the late change's layout form a chain
-of 2,250 s, which other steps cannot shorten. The late change's layout runs at four threads beside the checks,
-because at six it would have to wait for the checks running at that moment and push the rest behind it, and
-after the checks end (about 25 minutes into the run) two threads stand idle. A layout of the change at more
-threads was not timed here. At eight threads it took about 23 minutes in runs r21 and r24, so CI at eight
-layout threads and two for the checks should take about 29 minutes (an estimate).
+of 2,250 s, which other steps cannot shorten. Within six threads the change runs at four beside the checks,
+because at six it would have to wait for the checks running at that moment and push the rest behind it, which
+by the figures above gains about a minute (an estimate, not run). After the checks end (about 25 minutes into
+the run) two threads stand idle. On a machine of CI's own, ``make test TEST_LAYOUT_THREADS=8 TEST_THREADS=10``
+gives the layout eight threads. The change took about 23 minutes at eight threads in runs r21 and r24, its
+synthesis included, so CI should then come in under 30 minutes (an estimate, not run). The base's stages were
+not compared across thread counts.
