@@ -21,24 +21,41 @@ help:
 # The function checks with coverage, the mutants, the vector check and the project's checks on their failing
 # cases, the placed design with its SLVT and floorplan checks, early sign-off and equivalence, then the flow on
 # to a routed GDS, which fails on any router violation or negative slack that is not pending, the equivalence
-# of the routed netlist, and the scan flush, four-state reset and clock skew of the routed design, each with
-# its failing cases. The clock tree stage's macro clock check and the abstract's check run on their own failing
-# cases. The equivalence check takes the netlist that the flow wrote last, so it runs twice. The late change is
-# then laid out on the routed base and proved against its RTL.
-TEST_STEPS = signoff-function signoff-mutants check-vectors check-cases route-check-cases place check-slvt \
-  check-floorplan signoff-early equiv equiv-selftest route-check equiv check-scan check-scan-cases \
-  check-reset-x check-reset-x-cases check-skew check-skew-cases macro-clocks-cases check-abstract-cases \
-  check-eco-count-cases eco-layout eco-equiv eco-equiv-selftest
+# of the netlist that the flow wrote last, and the scan flush, four-state reset and clock skew of the routed
+# design, each with its failing cases. The clock tree stage's macro clock check and the abstract's check run on
+# their own failing cases. The late change is then laid out on the routed base and proved against its RTL.
+#
+# The steps run side by side within six threads: four for each layout stage, two for the checks that take
+# threads and one for the rest. A step waits for the steps whose results it reads (step@stage) and fails unrun if
+# one of them failed, so that no check starts the flow itself. The late change's synthesis runs among the checks,
+# to be ready when the base is routed, and early sign-off, the longest check, comes first once the base is
+# placed. The equivalence of the last netlist waits for the routed design, but runs whether it was written or not.
+# On a machine of CI's own, more layout threads shorten the late change's layout most, and its result came out
+# the same at four and six threads (run r27): make test TEST_LAYOUT_THREADS=8 TEST_THREADS=10.
+TEST_LAYOUT_THREADS = 4
+TEST_THREADS = 6
+TEST_LAYOUT = synth floorplan@synth place@floorplan cts@place grt@cts route@grt final@route \
+  eco-layout@final,eco-synth eco-equiv-layout@eco-layout
+TEST_CHECKS = eco-synth signoff-early@place signoff-function signoff-mutants equiv-selftest@synth \
+  check-reset-x-cases equiv-place@place check-skew@cts check-skew-cases@cts macro-clocks-cases@cts \
+  equiv+final check-scan@final check-scan-cases@final check-reset-x@final eco-equiv-synth@eco-synth \
+  eco-equiv-selftest@eco-layout
+TEST_SMALL_CHECKS = check-vectors check-cases route-check-cases check-abstract-cases check-eco-count-cases \
+  check-slvt@place check-floorplan@place route-check@final
+TEST_GROUPS = --group $(TEST_LAYOUT_THREADS) THREADS=$(TEST_LAYOUT_THREADS) EQUIV_THREADS=$(TEST_LAYOUT_THREADS) \
+  $(TEST_LAYOUT) --group 2 THREADS=2 SIGNOFF_JOBS=2 EQUIV_THREADS=2 SIM_THREADS=2 $(TEST_CHECKS) \
+  --group 1 THREADS=1 SIGNOFF_JOBS=1 $(TEST_SMALL_CHECKS)
 SIGNOFF_FUNCTION = lock,design,bench,coverage
+SIGNOFF_JOBS = 4
 
 test:
-	scripts/run_steps.sh $(TEST_STEPS)
+	scripts/run_steps.sh --threads $(TEST_THREADS) $(TEST_GROUPS)
 
 signoff-function:
-	signoff run signoff/hsce.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function -j 4
+	signoff run signoff/hsce.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function -j $(SIGNOFF_JOBS)
 
 signoff-mutants:
-	signoff run signoff/hsce.toml --only lock,design,mutants --out $(BUILD)/signoff/mutants -j 4
+	signoff run signoff/hsce.toml --only lock,design,mutants --out $(BUILD)/signoff/mutants -j $(SIGNOFF_JOBS)
 
 # SIGN-OFF
 # The level from its sources to GDS and the hand-off views, the whole sign-off in both modes, and the project's
@@ -51,10 +68,10 @@ signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 signoff-whole: views
-	signoff run signoff/hsce.toml --out $(BUILD)/signoff/whole -j 4
+	signoff run signoff/hsce.toml --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS)
 
 signoff-eco-whole: eco-views
-	signoff run signoff/hsce-eco.toml --out $(BUILD)/signoff/eco-whole -j 4
+	signoff run signoff/hsce-eco.toml --out $(BUILD)/signoff/eco-whole -j $(SIGNOFF_JOBS)
 
 signoff-early: place
-	signoff run signoff/hsce.toml --early $(HSCE_RESULTS)/3_place.def --out $(BUILD)/signoff/early
+	signoff run signoff/hsce.toml --early $(HSCE_RESULTS)/3_place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
