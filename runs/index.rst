@@ -298,7 +298,7 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - -
      - ``r25_release_run.rst``
-   * - r27 CI time: ``make test`` with its steps side by side within six threads, on the RTL of e5ca01f and the re-frozen RTL
+   * - r32 CI time: ``make test`` with its steps side by side within six threads, on the RTL of e5ca01f and the re-frozen RTL
      - 605d6ef
      - GDS of both revisions (e5ca01f's RTL), global route (re-frozen RTL)
      - -
@@ -307,4 +307,4 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - -
      - -
-     - ``r27_ci_time.rst``
+     - ``r32_ci_time.rst``
