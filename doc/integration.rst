@@ -12,9 +12,9 @@ two-point intake of the merger and the EPE unit and the linking changes of run r
 the outline of the first freeze, built by ``make views THREADS=8`` at b70eda6, and run r28 is the whole
 sign-off of that layout. Pin counts were read from r27's abstract, and clock arrivals and the slack left at
 the ports from its routed netlist and the parasitics handed over with it (``hsce.spef``), by timing queries
-at one corner a session. Release 1.0 (commit b6f6ef8) was built on the first freeze and signed off from a
-clean checkout in runs r25 and r26. The re-frozen tree has not had a release run from a clean checkout. The
-block is not signed off (see Open items).
+at one corner a session. Release 1.0 (commit b6f6ef8) is the first freeze, built from a clean checkout and
+run through sign-off in runs r25 and r26. The re-frozen tree has not had a release run from a clean checkout.
+The block is not signed off (see Open items).
 
 Outline and keep-out
 --------------------
