@@ -31,7 +31,7 @@ help:
 # to be ready when the base is routed, and early sign-off, the longest check, comes first once the base is
 # placed. The equivalence of the last netlist waits for the routed design, but runs whether it was written or not.
 # On a machine of CI's own, more layout threads shorten the late change's layout most, and its result came out
-# the same at four and six threads (run r27): make test TEST_LAYOUT_THREADS=8 TEST_THREADS=10.
+# the same at four and six threads (run r32): make test TEST_LAYOUT_THREADS=8 TEST_THREADS=10.
 TEST_LAYOUT_THREADS = 4
 TEST_THREADS = 6
 TEST_LAYOUT = synth floorplan@synth place@floorplan cts@place grt@cts route@grt final@route \
