@@ -356,8 +356,8 @@ runs again only when the checksums of its inputs change, and the views follow th
      - the abstract, 387.418 x 243.636 um, 389 signal pins, ``VDD`` and ``VSS`` as M9 straps
      - ``write_abstract_lef -bloat_occupied_layers``, with the slow corner loaded, its obstructions then cut
        back around the keep-out (``flow/write_views.tcl``)
-   * - ``hsce_slow.lib``, ``hsce_fast.lib``
-     - timing models at SS 0.63 V 100 C and FF 0.77 V 0 C, in ps and fF
+   * - ``hsce_slow.lib``, ``hsce_typ.lib``, ``hsce_fast.lib``
+     - timing models at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C, in ps and fF
      - ``write_timing_model``, one corner at a time, from the functional constraints without the driving
        cells and with no source latency
    * - ``hsce.v``
@@ -377,13 +377,16 @@ The SRAM macros are the platform's abstract models. The GDS holds empty cells un
 timing is a typical view with a 10% derate, so every timing figure through them is an estimate. The sign-off
 checked DRC on 195 of the block's 975 windows and LVS by tracing metal and vias to the pins, since the kit has
 no LVS deck. The views of r25 have these checksums, which ``hsce.sha256`` lists. Those of r20 are the same but
-for the GDS, whose library and cell records carry the date on which it was written:
+for the GDS, whose library and cell records carry the date on which it was written. The typical view was added
+after r25. On the same routed database it adds the line below, and the other views keep their checksums but for
+the GDS date:
 
 .. code-block:: text
 
    670812130fb85dec1efdc621399dbd8d3a0ae47b79441f174398c31a0cb14358  hsce.gds
    20d66b59543d32a9e2f294998d926ff1f20e271cebb35257ebeb1f96f85fcee7  hsce.lef
    551b3b9905ead5d846b56ed9232240532af8cb176dfbd0da2c45e2a13c76763e  hsce_slow.lib
+   2b268c0e7bfd3bba712b0d2713db47ac24c3198c9f943ae842145d32d1019940  hsce_typ.lib
    31a7b443f5cc10923319b180d42eeab3ad5f379e3b5bcd49e90be18ceecfd08f  hsce_fast.lib
    3547ce485108c1ee111f6f2c1b4ad40e422ac57e6875b59aadd706aeefc1b074  hsce.v
    d0434e66e55dd19d2e96a21fd64d04917e0477eeedfdda255b938ca533b34b39  hsce.spef
