@@ -438,13 +438,15 @@ pins, grid and feed points must stay as above.
    * - equivalence with the changed RTL
      - ``make eco-equiv`` passes both proofs, and sign-off's equiv and rtl pass (r25)
    * - checksums of its views
-     - in the table below (``make eco-views`` in r25)
+     - in the table below (``make eco-views`` in r25; the typical view from a later ``make eco-views`` on the
+       same layout, whose other views kept their checksums but for the GDS date)
 
 .. code-block:: text
 
    b1126672792efabfbd7deefe31a6c75b8188529c5684dda7b50ae03775c38dd5  hsce.gds
    20d66b59543d32a9e2f294998d926ff1f20e271cebb35257ebeb1f96f85fcee7  hsce.lef
    ae5748abf94b42a9951c280ab2c1677cf1f3c6a80127475bb5b2b17c2be562ca  hsce_slow.lib
+   0cd8d087b87f59f2889ae0c9e57484d688fff4c161420250282b62a36b382bb4  hsce_typ.lib
    dc971ed6a24eb6a9895654a9a34595938e7d0e1733daf9025bb38c5171174b05  hsce_fast.lib
    79fb359db05bc49cc2dc86122b1097aa38cd4eb95d68c95f46d29f0d8f742da8  hsce.v
    74a6d7fcb3d9f52e77fc4a3b12eb0d602750b68ed27c154c256645f74fd9d0b2  hsce.spef
