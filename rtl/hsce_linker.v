@@ -389,13 +389,17 @@ module hsce_linker #(
   // on once its row is written or the register frees, as long as the linking unit allows one more such
   // context. Otherwise it is truncated. A branch entry that finds the branch ring full waits in the same
   // way before it overflows into the park ring, where each such re-read tends to take a row marker too.
+  // While the ring has room the register drains without any context's help, so a trace that finds it
+  // taken then only stalls, like one that finds its point register taken. Such a stall is not a hold and
+  // sets no held bit, or it could keep a hold that the allowance never admitted.
   wire        hold_ok = (held[chosen] & hold_kept) | wait_allowed;
   wire        climb_gone = !lost & found & step_up & !above_present;
   wire        branch_hold = branch_short & hold_ok & !(!centre_claim & climb_gone);
   wire        park_short = (park | (branch_short & !branch_hold)) & park_q;
-  wire        park_wait = branch_hold | (park_short & (!park_full_ring | hold_ok));
-  wire        branch_full = branch_short & !branch_hold & park_q & !park_wait;
-  wire        park_full = park & park_q & !park_wait;
+  wire        register_wait = park_short & !park_full_ring;
+  wire        park_wait = branch_hold | (park_short & park_full_ring & hold_ok);
+  wire        branch_full = branch_short & !branch_hold & park_q & !register_wait & !park_wait;
+  wire        park_full = park & park_q & !register_wait & !park_wait;
   wire        gone = overwritten | (climb_gone & !branch_full);
   wire        overflow = branch_short & !branch_hold & !park_q & !(!centre_claim & gone);
   wire        go_on = !lost & !overwritten & found & !needs_row & !gone & !branch_full;
@@ -412,7 +416,8 @@ module hsce_linker #(
   wire        branch_free = !branch_q;
   wire        park_free = !park_q;
   wire        fire = choose_valid & (!emit_old | point_free) & (!push_branch | branch_free)
-                   & (!push_park | park_free) & !park_wait & !(emit_active & (emit_old | push_branch | start_run));
+                   & (!push_park | park_free) & !park_wait & !register_wait
+                   & !(emit_active & (emit_old | push_branch | start_run));
 
   // A seed's claim opens its contour number, which its own pushes already carry. The number is taken the
   // first cycle the won claim is chosen, fired or not, and kept in the context's contour register, so that
