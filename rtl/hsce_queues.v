@@ -176,6 +176,29 @@ module hsce_queues #(
     .read_data  (park_ram_read)
   );
 
+  // ACCESS CHOICE
+  wire seed_write_wanted = seed_hold_valid & (seed_count < SEED_DEPTH[7:0]);
+  wire branch_write_wanted = branch_hold_valid & (branch_count < BRANCH_DEPTH[6:0]);
+  wire seed_out_room = ({1'b0, seed_out_count} + {2'd0, seed_read_data} + {2'd0, seed_read_access}) < 3'd2;
+  wire branch_out_room = ({1'b0, branch_out_count} + {2'd0, branch_read_data} + {2'd0, branch_read_access}) < 3'd2;
+  wire park_out_room = ({1'b0, park_out_count} + {2'd0, park_read_data} + {2'd0, park_read_access}) < 3'd2;
+  wire seed_read_wanted = (seed_count != 8'd0) & seed_out_room;
+  wire branch_read_wanted = (branch_count != 7'd0) & branch_out_room;
+  wire park_read_wanted = (park_count != 9'd0) & park_out_room;
+
+  // Writes take turns between the seed and branch rings, and branch reads come before seed reads, which
+  // wait for an empty branch ring anyway.
+  wire seed_write_now = !phase & seed_write_wanted & (seed_priority | !branch_write_wanted);
+  wire branch_write_now = !phase & branch_write_wanted & !seed_write_now;
+  wire seed_read_now = phase & seed_read_wanted & !branch_read_wanted;
+  wire branch_read_now = phase & branch_read_wanted & !seed_read_now;
+
+  // The park macro is read in read phases only when the output stage has room, and written in every other
+  // cycle, so that a marker and its entry can go in two cycles in a row.
+  wire park_read_now = phase & park_read_wanted;
+  wire park_marker_now = !park_read_now & park_hold_valid & !park_hold_marked & (park_hold_row != park_last_row);
+  wire park_data_now = !park_read_now & park_hold_valid & !park_marker_now;
+
   // PUSH ARBITRATION
   // Pushers are compared with the rotated index rather than indexed by it, so that no pointer value can
   // read past the last pusher.
@@ -221,7 +244,7 @@ module hsce_queues #(
       if (index >= N_LINKERS)
         index = index - N_LINKERS;
       for (int e = 0; e < N_LINKERS; e = e + 1) begin
-        if ((index == e) & park_push_valid[e] & !park_hold_valid & park_open) begin
+        if ((index == e) & park_push_valid[e] & (!park_hold_valid | park_data_now) & park_open) begin
           park_push_ready = {N_LINKERS{1'b0}};
           park_push_ready[e] = 1'b1;
           park_accept = 1'b1;
@@ -231,26 +254,6 @@ module hsce_queues #(
       end
     end
   end
-
-  // ACCESS CHOICE
-  wire seed_write_wanted = seed_hold_valid & (seed_count < SEED_DEPTH[7:0]);
-  wire branch_write_wanted = branch_hold_valid & (branch_count < BRANCH_DEPTH[6:0]);
-  wire seed_out_room = ({1'b0, seed_out_count} + {2'd0, seed_read_data} + {2'd0, seed_read_access}) < 3'd2;
-  wire branch_out_room = ({1'b0, branch_out_count} + {2'd0, branch_read_data} + {2'd0, branch_read_access}) < 3'd2;
-  wire park_out_room = ({1'b0, park_out_count} + {2'd0, park_read_data} + {2'd0, park_read_access}) < 3'd2;
-  wire seed_read_wanted = (seed_count != 8'd0) & seed_out_room;
-  wire branch_read_wanted = (branch_count != 7'd0) & branch_out_room;
-  wire park_read_wanted = (park_count != 9'd0) & park_out_room;
-
-  // Writes take turns between the seed and branch rings, and branch reads come before seed reads, which
-  // wait for an empty branch ring anyway.
-  wire seed_write_now = !phase & seed_write_wanted & (seed_priority | !branch_write_wanted);
-  wire branch_write_now = !phase & branch_write_wanted & !seed_write_now;
-  wire seed_read_now = phase & seed_read_wanted & !branch_read_wanted;
-  wire branch_read_now = phase & branch_read_wanted & !seed_read_now;
-  wire park_marker_now = !phase & park_hold_valid & !park_hold_marked & (park_hold_row != park_last_row);
-  wire park_data_now = !phase & park_hold_valid & !park_marker_now;
-  wire park_read_now = phase & park_read_wanted;
 
   // The seed hold takes the next entry in the cycle its own one is written, so that an entry every other
   // cycle passes whatever the phase.
