@@ -253,7 +253,7 @@ module hsce_linking #(
                            & slot_present[park_centre[4:0]] & slot_present[park_lower_slot];
   wire        park_drop = park_woken & !park_present;
   wire        park_task = park_woken & park_present;
-  wire        branch_first = branch_crowded & branch_head_valid;
+  wire        branch_first = branch_crowded & branch_head_valid & !park_crowded;
   wire        use_park = park_task & !branch_first & engine_found;
   wire        use_branch = !use_park & branch_head_valid & engine_found;
   wire        use_seed = !use_park & !use_branch & (!branch_taken | offer_single) & offer_valid & engine_found;
