@@ -396,10 +396,10 @@ module hsce_linker #(
   wire        climb_gone = !lost & found & step_up & !above_present;
   wire        branch_hold = branch_short & hold_ok & !(!centre_claim & climb_gone);
   wire        park_short = (park | (branch_short & !branch_hold)) & park_q;
-  wire        register_wait = park_short & !park_full_ring;
-  wire        park_wait = branch_hold | (park_short & park_full_ring & hold_ok);
-  wire        branch_full = branch_short & !branch_hold & park_q & !register_wait & !park_wait;
-  wire        park_full = park & park_q & !register_wait & !park_wait;
+  wire        park_wait = branch_hold | (park_short & (!park_full_ring | hold_ok));
+  wire        park_hold = branch_hold | (park_short & park_full_ring & hold_ok);
+  wire        branch_full = branch_short & !branch_hold & park_q & !park_wait;
+  wire        park_full = park & park_q & !park_wait;
   wire        gone = overwritten | (climb_gone & !branch_full);
   wire        overflow = branch_short & !branch_hold & !park_q & !(!centre_claim & gone);
   wire        go_on = !lost & !overwritten & found & !needs_row & !gone & !branch_full;
@@ -416,8 +416,7 @@ module hsce_linker #(
   wire        branch_free = !branch_q;
   wire        park_free = !park_q;
   wire        fire = choose_valid & (!emit_old | point_free) & (!push_branch | branch_free)
-                   & (!push_park | park_free) & !park_wait & !register_wait
-                   & !(emit_active & (emit_old | push_branch | start_run));
+                   & (!push_park | park_free) & !park_wait & !(emit_active & (emit_old | push_branch | start_run));
 
   // A seed's claim opens its contour number, which its own pushes already carry. The number is taken the
   // first cycle the won claim is chosen, fired or not, and kept in the context's contour register, so that
@@ -618,7 +617,7 @@ module hsce_linker #(
       if (choose_valid & ready_0 & ready_1)
         choose_toggle <= !choose_toggle;
       if (choose_valid)
-        held[chosen] <= park_wait;
+        held[chosen] <= park_hold;
       if (fire) begin
         if (won) begin
           pending_valid[chosen] <= 1'b1;
