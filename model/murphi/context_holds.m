@@ -10,7 +10,6 @@ const
   NEARLY_FULL: 2;
   BRANCH_DEPTH: 1;
   PARK_DEPTH: 1;
-  REGISTER_WAIT_KEPT: true; -- a wait for the push register, begun without the allowance, is kept as a hold
 
 type
   Row: 0..ROWS-1;
@@ -33,7 +32,6 @@ type
     phase: Phase;
     row: Row;
     kind: HoldKind;
-    allowed: boolean;       -- the hold is kept while the seed ring is not nearly full
   end;
 
   PushRegister: record
@@ -179,15 +177,16 @@ begin
   return Woken() & WindowPresent(ParkWindow(parked[0]));
 end;
 
--- Branch entries go before woken traces once half their ring is taken.
-function BranchFirst(): boolean;
-begin
-  return branch_count > 0 & branch_count * 2 >= BRANCH_DEPTH;
-end;
-
 function ParkFull(): boolean;
 begin
   return park_count = PARK_DEPTH;
+end;
+
+-- Branch entries go before woken traces once half their ring is taken, unless the park ring is crowded,
+-- which the model takes as full.
+function BranchFirst(): boolean;
+begin
+  return branch_count > 0 & branch_count * 2 >= BRANCH_DEPTH & !ParkFull();
 end;
 
 function HoldCount(): RowCount;
@@ -210,10 +209,17 @@ begin
   return HoldCount() < HOLD_LIMIT & seed_count < NEARLY_FULL;
 end;
 
--- A held context goes on holding while its hold is kept, or while a new one would be allowed.
-function HoldOk(context: ContextState): boolean;
+-- Every hold was allowed as it began, and it is kept while the seed ring is not nearly full.
+function HoldKept(): boolean;
 begin
-  return (context.allowed & seed_count < NEARLY_FULL) | HoldAllowed();
+  return seed_count < NEARLY_FULL;
+end;
+
+-- A push register taken while the park ring has room drains without a context, so a trace that finds it
+-- so only stalls, and its rule waits.
+function RegisterStall(e: Engine): boolean;
+begin
+  return engines[e].push.valid & !ParkFull();
 end;
 
 procedure PopSeed();
@@ -275,11 +281,10 @@ begin
   context.row := r;
 end;
 
-procedure Hold(var context: ContextState; kind: HoldKind; allowed: boolean);
+procedure Hold(var context: ContextState; kind: HoldKind);
 begin
   context.phase := HOLD;
   context.kind := kind;
-  context.allowed := allowed | REGISTER_WAIT_KEPT;
 end;
 
 function Done(): boolean;
@@ -410,33 +415,33 @@ ruleset e: Engine; c: Context do
   end;
 
   -- A branch entry that finds its ring full holds the context while a hold is allowed. Otherwise it
-  -- overflows into the park ring as a re-read, filed under the row below, or waits for the push register
-  -- while the park ring has room.
+  -- overflows into the park ring as a re-read, filed under the row below, stalls while the push register
+  -- is taken and the park ring has room, and is truncated once the ring is full.
   rule "trace pushes a branch entry"
     engines[e].contexts[c].phase = TRACE
+    & !(branch_count = BRANCH_DEPTH & !HoldAllowed() & RegisterStall(e))
   ==>
   begin
     if branch_count < BRANCH_DEPTH then
       PushBranch(engines[e].contexts[c].row);
     elsif HoldAllowed() then
       cover "branch entry holds its context" true;
-      Hold(engines[e].contexts[c], FOR_BRANCH, true);
+      Hold(engines[e].contexts[c], FOR_BRANCH);
     elsif !engines[e].push.valid then
       cover "branch entry overflows into the park ring" true;
       PushPark(engines[e].push, engines[e].contexts[c].row + 1, true);
-    elsif !ParkFull() then
-      cover "branch entry waits for its push register" true;
-      Hold(engines[e].contexts[c], FOR_BRANCH, false);
     else
       cover "full branch ring truncates" true;
       Release(engines[e].contexts[c]);
     end;
   end;
 
-  -- A trace that needs a row not yet written parks into the push register when it is free. Otherwise it
-  -- waits in its context while the park ring has room, or while a hold is allowed, and is truncated.
+  -- A trace that needs a row not yet written parks into the push register when it is free, and stalls
+  -- while the register is taken and the park ring has room. Once the ring is full it holds while a hold is
+  -- allowed, and is truncated otherwise.
   rule "trace steps down"
     engines[e].contexts[c].phase = TRACE & engines[e].contexts[c].row < ROWS - 1
+    & !(!Written(engines[e].contexts[c].row + 2) & RegisterStall(e))
   ==>
   begin
     if Written(engines[e].contexts[c].row + 2) then
@@ -445,12 +450,9 @@ ruleset e: Engine; c: Context do
       cover "trace parks" true;
       PushPark(engines[e].push, engines[e].contexts[c].row + 1, false);
       Release(engines[e].contexts[c]);
-    elsif !ParkFull() then
-      cover "trace waits for its push register" true;
-      Hold(engines[e].contexts[c], FOR_ROW, false);
     elsif HoldAllowed() then
       cover "trace holds for a full park ring" true;
-      Hold(engines[e].contexts[c], FOR_ROW, true);
+      Hold(engines[e].contexts[c], FOR_ROW);
     else
       cover "full park ring truncates" true;
       Release(engines[e].contexts[c]);
@@ -476,7 +478,7 @@ ruleset e: Engine; c: Context do
   rule "held trace parks"
     engines[e].contexts[c].phase = HOLD & !engines[e].push.valid
     & ((engines[e].contexts[c].kind = FOR_ROW & !Written(engines[e].contexts[c].row + 2))
-     | (engines[e].contexts[c].kind = FOR_BRANCH & branch_count = BRANCH_DEPTH & !HoldOk(engines[e].contexts[c])))
+     | (engines[e].contexts[c].kind = FOR_BRANCH & branch_count = BRANCH_DEPTH & !HoldKept()))
   ==>
   begin
     if engines[e].contexts[c].kind = FOR_ROW then
@@ -488,19 +490,21 @@ ruleset e: Engine; c: Context do
     end;
   end;
 
-  -- A wait for the push register that the ring's filling has turned into a wait for a full ring
-  rule "held trace takes the allowance"
-    engines[e].contexts[c].phase = HOLD & !engines[e].contexts[c].allowed & HoldAllowed()
-    & ((engines[e].contexts[c].kind = FOR_ROW & engines[e].push.valid & ParkFull()
-        & !Written(engines[e].contexts[c].row + 2))
-     | (engines[e].contexts[c].kind = FOR_BRANCH & branch_count = BRANCH_DEPTH))
+  -- A hold whose park ring has room again while the register is still taken turns into a stall, and its
+  -- held bit clears.
+  rule "held trace stalls for its push register"
+    engines[e].contexts[c].phase = HOLD & RegisterStall(e)
+    & ((engines[e].contexts[c].kind = FOR_ROW & !Written(engines[e].contexts[c].row + 2))
+     | (engines[e].contexts[c].kind = FOR_BRANCH & branch_count = BRANCH_DEPTH & !HoldKept()))
   ==>
   begin
-    engines[e].contexts[c].allowed := true;
+    cover "hold turns into a stall" true;
+    engines[e].contexts[c].phase := TRACE;
+    undefine engines[e].contexts[c].kind;
   end;
 
   rule "held trace gives up"
-    engines[e].contexts[c].phase = HOLD & engines[e].push.valid & ParkFull() & !HoldOk(engines[e].contexts[c])
+    engines[e].contexts[c].phase = HOLD & engines[e].push.valid & ParkFull() & !HoldKept()
     & ((engines[e].contexts[c].kind = FOR_ROW & !Written(engines[e].contexts[c].row + 2))
      | (engines[e].contexts[c].kind = FOR_BRANCH & branch_count = BRANCH_DEPTH))
   ==>
@@ -524,8 +528,16 @@ invariant "running window is intact"
     engines[e].contexts[c].phase != IDLE -> WindowIntact(engines[e].contexts[c].row)
   end end;
 
+invariant "holds stay within the allowance"
+  HoldCount() <= HOLD_LIMIT;
+
 cover "holds reach the limit"
   HoldCount() = HOLD_LIMIT;
+
+cover "trace stalls for its push register"
+  exists e: Engine do exists c: Context do
+    engines[e].contexts[c].phase = TRACE & !Written(engines[e].contexts[c].row + 2) & RegisterStall(e)
+  end end;
 
 cover "push register waits for ring room"
   exists e: Engine do engines[e].push.valid end & ParkFull();

@@ -7,7 +7,7 @@ MURPHI_OUT = $(BUILD)/murphi
 MURPHI_MODELS = claim_message claim_pipeline seed_guard context_holds
 MURPHI_CASES = claim_partial_grant claim_write_back_slot claim_writer_guard claim_lost_write_back \
   claim_writer_write_back claim_slot_tag claim_top_claims seed_guard_lag seed_guard_word_release \
-  seed_guard_step_along context_holds_guard context_holds_limit
+  seed_guard_step_along context_holds_guard context_holds_limit context_holds_register_wait
 
 # The per-model targets stay off .PHONY, which would stop the pattern rules below from applying.
 .PHONY: model model-cases
