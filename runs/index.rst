@@ -308,3 +308,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - -
      - ``r32_ci_time.rst``
+   * - r33 stalls for the park push register, the park macro written in every free cycle and woken traces first in a crowded park ring (re-frozen RTL, not laid out)
+     - 5f5f0ea
+     - RTL simulation, synthesis
+     - +1 estimate
+     - -
+     - -
+     - -
+     - -
+     - 105,858 cells
+     - ``r33_linking_holds.rst``
