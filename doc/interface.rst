@@ -365,13 +365,16 @@ Parking and truncation
 
    A parked trace waits in its engine's push register until the park ring has room for it and a row marker.
    A trace that must park while that register is still taken waits in its context instead, and goes on once
-   its row or word is written or the register frees. A branch entry that finds the branch ring full waits
-   in its context in the same way before it overflows into the park ring as a re-read. A context may begin
-   to wait for a full park ring, or for the branch ring, only while fewer than 2 ``N_LINKERS`` - 1 contexts
-   wait, so that a context is left for the seeds and woken traces that the writer and the park ring wait
-   for. A wait for a taken push register while the park ring has room is not limited, and a context that
-   has begun to wait goes on waiting for either ring while the seed ring is not nearly full. No new wait for
-   either ring begins, and none goes on, while the seed ring is nearly full (120 of its 160 entries).
+   its row or word is written or the register frees. While the park ring has room such a wait is a stall,
+   which the register ends by itself within a few cycles. Once the ring is full it is a hold. A branch entry
+   that finds the branch ring full holds in its context before it overflows into the park ring as a
+   re-read, and stalls in the same way while its register is taken and the park ring has room. A context
+   may begin to hold for a full park ring, or for the branch ring, only while fewer than 2 ``N_LINKERS`` - 1
+   contexts hold, so that a context is left for the seeds and woken traces that the writer and the park ring
+   wait for. Stalls are not counted and never become holds. A context that holds goes on holding while the
+   seed ring is not nearly full. No new hold begins, and none goes on, while the seed ring is nearly full
+   (120 of its 160 entries). Woken traces go to idle contexts before branch entries while three quarters of
+   the park ring's words are taken, and otherwise after them once half the branch ring is taken.
 
    While a frame is written, its row *r* counts as replaced once row *r* + 30 has been written. That is
    one row before the writer may start on the row's slot, which leaves one row of margin against the
@@ -385,7 +388,7 @@ Parking and truncation
    * a trace that steps into a row slot that the next frame has already started, as a woken trace can at
      the end of a frame (a climb into the next frame);
    * a trace that must park, or whose branch entry must overflow, while its engine's push register is held
-     by a full park ring, and that may not wait in its context.
+     by a full park ring, and that may not hold in its context.
 
    The first three cases depend on how far a trace has fallen behind the writer, and they also limit how far a
    contour can climb. The seeds of row *s* are released once row *s* + 8 (*s* + ``LINK_LAG``) is written, and
@@ -412,8 +415,9 @@ Parking and truncation
      pixel gives the result that the whole linked set would give.
 
    The testbench checks these bounds. The design itself does not bound how long a woken trace waits for a
-   free context, so a trace that waits while the writer replaces its rows would also be cut. No run within
-   the density limit has shown such a truncation.
+   free context, or behind entries of later rows in the park ring, so a trace that waits while the writer
+   replaces its rows is also cut. Within the density limit the ``held_branches`` image of the testbench cuts
+   7 woken traces in this way, and the bounds above do not hold for it.
 
    Beyond the density limit or the crossing bound, or while the output is held, any of the cases above may
    truncate anywhere. A vertical grating of 384 lines is within the density limit of six linkers but not

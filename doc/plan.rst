@@ -319,7 +319,8 @@ the linking changes of run r18 (sections Edge-map bank order and below). That RT
 kilocycle on the workload at the density limit, where the first freeze gives 2,663, and links the gratings
 of 256 and 268 lines in full. It still misses the throughput target (``signoff/pending``). The RTL at later
 commits is the same until a change names its reason (a sign-off report line, a review row or a failing test)
-in its commit message. The figures below come from synthesis and floorplanning of each RTL, in runs r10 and
+in its commit message. Run r33 changed the linking for design review L1 and L2 (section Stalls for the push
+register). The figures below come from synthesis and floorplanning of each RTL, in runs r10 and
 r27.
 
 .. list-table::
@@ -716,10 +717,11 @@ Push register
 
 Holds
    A trace that must park while its engine's push register is still taken stays in its context in the
-   choose stage (a hold), and tries again each time it is chosen. While the ring has room the register
-   drains within a few cycles, so such a trace always waits. While the ring is full it waits only when the
-   linking unit allows a hold, and is truncated otherwise. A branch entry that finds the branch ring full
-   waits in the same way, under the same allowance, before it overflows into the park ring as a re-read.
+   choose stage, and tries again each time it is chosen. While the ring has room the register drains within
+   a few cycles, so such a trace always waits, as a stall and not a hold (Stalls for the push register,
+   below). While the ring is full it waits (a hold) only when the linking unit allows a hold, and is
+   truncated otherwise. A branch entry that finds the branch ring full holds in the same way, under the same
+   allowance, before it overflows into the park ring as a re-read.
 
    A context that holds keeps its hold while the seed ring is not nearly full. A new hold is allowed while
    fewer than 2 ``N_LINKERS`` - 1 contexts hold, counting the holds registered in the cycle before and one
@@ -730,7 +732,7 @@ Holds
 
 Seeds and branch entries
    Woken traces go first, then branch entries, then seeds, and branch entries go before woken traces once
-   half the branch ring is taken. A seed that needs a trace waits while a quarter of the branch ring (24
+   half the branch ring is taken, unless the park ring is crowded (run r33). A seed that needs a trace waits while a quarter of the branch ring (24
    entries) is taken, and below that mark it goes whenever no branch entry is at the ring's head, so that
    entries on their way through the queue macro do not hold idle contexts off the seeds. An isolated seed
    waits only for a branch entry at the head.
@@ -743,12 +745,45 @@ Step along a row
    takes the word count.
 
 The grating of 256 lines links in full with the holds, and the grating of 268 lines, at the bound, with the
-push registers (run r18). The allowance does not keep a context free of holds as built. A wait for the push
-register that begins while the park ring has room is not counted against it, and the context's held bit then
-keeps it as a hold, so every context can come to hold for the branch ring, and the context-hold model
-deadlocks (design review, L1). The bench's ``held_branches`` image, within the density limit and the
-crossing bound, also fills the park ring, most likely with overflowed branch entries, and truncates 24
-traces (design review, L2).
+push registers (run r18). As first built, the allowance did not keep a context free of holds. A wait for
+the push register that began while the park ring had room was not counted against it, and the context's
+held bit then kept it as a hold, so every context could come to hold for the branch ring, and the
+context-hold model deadlocked (design review, L1). The bench's ``held_branches`` image, within the density
+limit and the crossing bound, also filled the park ring and truncated 24 traces (design review, L2). The
+next section changes both.
+
+Stalls for the push register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r33 found both causes with a probe of the ``held_branches`` frame and changed the linking in three
+places.
+
+Stall
+   A trace that finds its engine's push register taken while the park ring has room stalls in the choose
+   stage, as it does for a taken point register. The register drains without any context, so the stall
+   needs no allowance and is not a hold. The held bit is set only for a hold that the allowance admitted (a
+   hold for branch room, or for a full park ring), and is cleared by a stall. At most 2 ``N_LINKERS`` - 1
+   contexts therefore hold, and the context left over takes the seeds and woken traces.
+
+Drain
+   The queue takes the registers one at a time through its holding register, and the park macro used to be
+   written only in every other cycle, two writes for an entry with a row marker. It is now written in every
+   cycle that does not read it, and the holding register takes the next push in the cycle that writes its
+   entry. A register then waits one or two cycles for each push ahead of it while the ring has room. Reads
+   keep their cycles, since they go only in read phases and only while the output stage has room.
+
+Woken traces in a crowded ring
+   With the writer stopped by the seed ring's guard, overflowed branch entries and their row markers filled
+   three quarters of the park ring, and the woken re-reads among them were not taken while branch entries
+   went first. Woken traces now go before branch entries while the park ring is crowded (three quarters of
+   its words taken), the same mark at which its head wakes early.
+
+The change adds no register. The frame then truncates 7 traces instead of 24 and sends every linked pixel.
+The 7 are woken re-reads whose rows the writer replaced while they waited in the park ring, most likely
+behind entries of later rows, a cut that the RTL of run r18 had as well. Nothing bounds that wait, and it
+stays open under design review L2. The context-hold model takes the stall, the admitted holds and the turn
+of woken traces, and checks that the holds stay within the allowance. The workload gives 6,475 pixels a
+kilocycle against 6,471 (run r33).
 
 What changes
 ~~~~~~~~~~~~
