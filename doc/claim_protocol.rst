@@ -250,9 +250,7 @@ Test cases
 ----------
 
 Each case patches one model with a fault, and must be caught by the property named. ``make model-cases``
-runs them and fails when a patched model passes or fails on another property. The context-hold cases also
-set ``REGISTER_WAIT_KEPT`` to false, so that the model's own deadlock (verification note, Models) does not
-hide their fault.
+runs them and fails when a patched model passes or fails on another property.
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +307,11 @@ hide their fault.
      - context holds
      - a limit of holds equal to the contexts, so that none is left free
      - deadlock
+   * - ``context_holds_register_wait``
+     - context holds
+     - a trace that finds its push register taken while the park ring has room holds instead of stalling,
+       the rule of the RTL frozen from run r18
+     - holds stay within the allowance
 
 ``claim_slot_tag`` fails on the read before the write-back that would carry the bit: the next frame's row in
 slot 1 is written word 0 then word 1, a step of slot 1 word 1 is refused in the writer's cycles and granted

@@ -342,7 +342,7 @@ Model check of the re-frozen linking
 ------------------------------------
 
 Rows L1 and L2 come from the context-hold model and its bench case (verification note, Models), run on the
-RTL frozen again from run r18. The RTL was not changed for them.
+RTL frozen again from run r18. Run r33 changed the linker, the queues and the task order for them.
 
 .. list-table::
    :header-rows: 1
@@ -362,12 +362,13 @@ RTL frozen again from run r18. The RTL was not changed for them.
        nearly full by then the block stops. The model deadlocks after 14 steps with one engine and after 20
        with two.
      - high
-     - Open, the frozen RTL is not changed. Keeping a hold only where the allowance admitted it, so that a
-       wait for the register is given up or counted once the register frees, removes the deadlock in the
-       model at one engine (979,362 states). At two engines that is argued, not checked.
-     - ``context_holds`` (``make model`` fails on it); ``+test=claims`` (``held_branches`` image; at most
-       11 of 12 contexts hold at once over the run and in 48 variants, so the deadlock is not reached in
-       the RTL, where the twelfth hold needs the push register taken for a whole step)
+     - Closed (run r33). A trace that finds its push register taken while the park ring has room stalls
+       without a hold, since the register drains without a context, and the held bit comes only from holds
+       that the allowance admitted. The park macro is written in every cycle that does not read it, so the
+       registers drain in one or two cycles each. The model passes at one engine (538,115 states) and checks
+       that at most 2 ``N_LINKERS`` - 1 contexts hold. At two engines that is argued, not checked.
+     - ``context_holds`` (``make model``); ``context_holds_register_wait`` (``make model-cases``, the former
+       rule, caught by the allowance invariant); ``+test=claims`` (``held_branches`` image)
    * - L2
      - Two bands of solid blobs with bars between them, 15,288 edge pixels in 131,072 and at most 147
        crossings in a row, within the density limit and the crossing bound. With the output ready the park
@@ -375,6 +376,11 @@ RTL frozen again from run r18. The RTL was not changed for them.
        parked traces only, and branch entries that overflow into the park ring as re-reads, each with a row
        marker, are the likely cause, as in ``blobs`` in run r18.
      - high
-     - Open. Either the promise of no truncation is narrowed further, to frames whose branch ring does not
-       overflow, or the overflow gets room that parked traces do not need. Either takes a review of its own.
-     - ``+test=claims`` (``held_branches`` image, fails on the re-frozen RTL)
+     - Partly closed (run r33). The ring filled while the writer waited for the seed ring's guard, with
+       overflowed re-reads and their row markers in three quarters of it, and the woken re-reads were not
+       taken while branch entries went first. Woken traces now go before branch entries while the park ring
+       is crowded, and the ring no longer fills in this frame. Open: 7 woken re-reads are still cut, since
+       their rows are replaced while they wait behind later rows in the park ring. The frozen RTL cut them
+       too. Nothing bounds how long a woken trace waits.
+     - ``+test=claims`` (``held_branches`` image: 7 truncations and no unsent pixel with the output ready,
+       none under output stalls; fails)

@@ -671,8 +671,9 @@ gauge results but falls short of the target, and ``limit_clusters`` truncates as
    BENCH FAIL [limit_clusters] at 201005.807 ns: frame 3 (case limit_clusters frame 1): 2 linked pixels outside the climbing components were not sent, first at (1118, 7)
    BENCH FAIL [limit_clusters] at 201006.716 ns: clusters_pixels_per_kcycle is 1770 pixels a kilocycle with 46569 edge pixels in 262144, within the limit of 6 linkers
 
-On the RTL frozen again from run r18 the grating run passes, and the claims run fails on ``held_branches``
-(Models, Bench case). The claims run needs a row in ``signoff/pending`` for it.
+On the RTL frozen again from run r18, and on its linking changes of run r33, the grating run passes, and the
+claims run fails on ``held_branches`` (Models, Bench case). The claims run needs a row in ``signoff/pending``
+for it.
 
 The check that the list of 256 gauges is taken before frame 0's frame-end record was seen to fail once, in a
 scratch copy outside the tree that offers the list 60,000 cycles after frame 0's:
@@ -854,8 +855,9 @@ Models
 ``make model`` runs four Murphi models, each pinned to three threads and stopped after five minutes, and
 ``make model-cases`` runs their failing cases. The claim message, claim pipeline and seed-guard models are
 described in the claim protocol note. The context-hold model checks the waits of the re-frozen linking (plan,
-Linking changes of run r18). The figures below are the checker's own on the project's machine, for the
-models of commit 0e5d297, without about five seconds of code generation and compilation.
+Linking changes of run r18, and Stalls for the push register). The figures below are the checker's own on
+the project's machine, for the models of commit d1d7c5a (run r33), without about five seconds of code
+generation and compilation.
 
 .. list-table::
    :header-rows: 1
@@ -870,29 +872,29 @@ models of commit 0e5d297, without about five seconds of code generation and comp
      - claims, grant rounds, parking and the writer's guard as messages, two engines and the dispatcher
      - 2,064,247
      - 5,986,166
-     - 47 s
+     - 53 s
      - no error, every cover reached
    * - ``claim_pipeline``
      - the bank ports, the grant and the writer cycle by cycle, two engines
      - 16,006,762
      - 35,118,626
-     - 143 s
+     - 151 s
      - no error, every cover reached
    * - ``seed_guard``
      - the seed ring, the guard and the writer word by word, the release by words and the step along a row
      - 3,735,592
      - 19,666,106
-     - 95 s
+     - 104 s
      - no error, every cover reached, liveness proved
    * - ``context_holds``
      - one engine's two contexts, their push register, the holds for park and branch room, the three rings
-     - 3,202
-     - 6,459
-     - under 1 s
-     - deadlock after 14 steps, a design miss
+     - 538,115
+     - 2,404,376
+     - 15 s
+     - no error, every cover reached, liveness proved
 
-``make model`` took 5 minutes in all and fails on ``context_holds``, and ``make model-cases`` took
-1 minute 22 seconds, with every case caught by its own property.
+``make model`` took 5 minutes 42 seconds in all, and ``make model-cases`` took 1 minute 41 seconds, with
+all 13 cases caught by their own property.
 
 Context-hold model
 ~~~~~~~~~~~~~~~~~~
@@ -904,31 +906,35 @@ The writer writes a row once its slot is free, and whether the next row files a 
 is written. Contexts take woken traces, then branch entries, then seeds, and branch entries first once half
 their ring is taken. A trace ends, pushes a branch entry or steps down.
 
-* A trace that needs a row not yet written goes into the push register when it is free. Otherwise it waits in
-  its context while the park ring has room, holds while a hold is allowed (fewer than 2 ``N_LINKERS`` - 1
-  holds, 1 here, and the seed ring not nearly full), and is truncated otherwise.
+* A trace that needs a row not yet written goes into the push register when it is free. While the register
+  is taken and the park ring has room the trace stalls, because the register drains without a context. Once
+  the ring is full it holds while a hold is allowed (fewer than 2 ``N_LINKERS`` - 1 holds, 1 here, and the
+  seed ring not nearly full), and is truncated otherwise.
 * A branch entry that finds its ring full holds while a hold is allowed. Otherwise it overflows into the park
-  ring through the push register as a re-read, waits while the register is taken and the park ring has
-  room, and is truncated otherwise.
+  ring through the push register as a re-read, stalls while the register is taken and the park ring has
+  room, and is truncated once the ring is full.
 * A held context tries again at each step. It goes on once its row is written or the branch ring has room,
-  parks once the register frees, and gives up while the seed ring is nearly full and a full park ring holds
-  the register. As in the RTL, every waiting context counts as held, and a held context keeps its hold while
-  the seed ring is not nearly full, whether its wait began under the allowance or for the register
-  (``REGISTER_WAIT_KEPT``).
+  and parks once the register frees. Its hold is kept while the seed ring is not nearly full. A hold whose
+  park ring has room again while the register is still taken turns into a stall, and a hold that is not kept
+  gives up once a full park ring holds the register.
+* Branch entries go before woken traces once half their ring is taken, unless the park ring is crowded,
+  which the model takes as full.
 
-It checks that running and held windows, waiting branch entries and the dispatcher's seed stay intact, that
+Every hold is one that the allowance admitted. The model checks that running and held windows, waiting
+branch entries and the dispatcher's seed stay intact, that at most 2 ``N_LINKERS`` - 1 contexts hold, that
 no state but the end of the frame is stuck, and that the end of the frame stays reachable.
 
-The model deadlocks after 14 steps. A trace and the branch entry that it pushed run in both contexts. The
-first finds the branch ring full and holds, which takes the one allowed hold. The second then overflows a
-re-read into the push register and pushes again while the register is still taken and the park ring has
-room, so it waits without the allowance. The park ring takes the register, and from then on the second
-context keeps its wait as a hold for the branch ring. Both contexts hold, the entry in the branch ring guards
-the writer's next slot, and no context is left to take it. In the design the writer goes on until it reaches
-the slot of the oldest waiting entry or seed, about 28 rows on, and would then stop for good unless the seed
-ring had reached nearly full by then (design review, L1).
+The rule of the RTL frozen from run r18 is the case ``context_holds_register_wait``, in which a trace that
+finds its register taken while the park ring has room waits as a hold. It breaks the allowance after 2,307
+states. Without that invariant it deadlocks after 14 steps, as the model did before run r33. A trace and the
+branch entry that it pushed run in both contexts. The first finds the branch ring full and holds, which
+takes the one allowed hold. The second overflows a re-read into the push register and pushes again while
+the register is still taken and the park ring has room, so it waits without the allowance. The park ring
+takes the register, and from then on the second context keeps its wait as a hold for the branch ring. Both
+contexts hold, the entry in the branch ring guards the writer's next slot, and no context is left to take it
+(design review, L1).
 
-Further runs of the same model, outside ``make model``:
+Before run r33 the same model, with the former rule selectable, also gave these runs outside ``make model``:
 
 .. list-table::
    :header-rows: 1
@@ -937,31 +943,31 @@ Further runs of the same model, outside ``make model``:
      - States
      - Time
      - Result
-   * - ``REGISTER_WAIT_KEPT`` false, so that a wait for the register is kept only once a hold is allowed
+   * - a wait for the register kept only once a hold is allowed
      - 979,362
      - 23 s
      - no error, every cover reached, liveness proved
-   * - two engines of two contexts and a limit of three, as built
+   * - two engines of two contexts and a limit of three, the former rule
      - 792,268
      - 5 s
      - deadlock after 20 steps, all four contexts holding for the branch ring
-   * - two engines, ``REGISTER_WAIT_KEPT`` false, a 6-row frame and a seed ring of two
+   * - two engines, a wait kept only once allowed, a 6-row frame and a seed ring of two
      - 99.9 million
      - 954 s
      - no error found, stopped by hand with 10.3 million states still queued
 
-The one-context rule therefore keeps the linking live at one engine once a wait for the register does not
-turn into a kept hold. With two or more engines that is argued, not checked, because no run of that size
-ended. The model leaves out:
+The one-context rule therefore keeps the linking live at one engine. With two or more engines that is argued,
+not checked, because no run of that size ended, and the model of run r33 was not run with two engines. The
+model leaves out:
 
 * words, which the seed-guard model follows, so the holds of a step along a row are those of a step down;
 * steps up, although the guard holds the climb rows;
 * the count of engines ahead with a context in the choose stage, since the model moves one context at a
   time and two holds never begin in one cycle;
-* time, so the push register may stay taken for any number of steps where the RTL's drains within a few
-  cycles unless the park ring is full;
-* the park ring's words and row markers, the run emitter's entries, frame bits and records, and the crowded
-  park ring's early wake, which is modelled as a wake of a full ring.
+* time, so the push register may stay taken for any number of steps, where the RTL's takes one or two
+  cycles a push while the park ring has room;
+* the park ring's order, words and row markers, the run emitter's entries, frame bits and records, and the
+  crowded park ring's early wake and turn before branch entries, which are modelled as those of a full ring.
 
 No model takes the dispatcher's read of a group's two words in one access. It claims nothing and is granted
 whole or not at all, in the shape of a boundary window with its far words east, so it adds no case of
@@ -976,27 +982,23 @@ Bench case
 The deadlock becomes the ``held_branches`` image of ``+test=claims``: two bands of 21 solid blobs, each pixel
 an edge with open neighbours, fill the branch ring, and bars between them park at the writer's row so that
 the engines' push registers stay taken. The frame has 15,288 edge pixels in 131,072, within the six-engine
-density limit, and at most 147 crossings in a row, within the crossing bound. The bench of a2050aa
-(``signoff run signoff/hsce.toml --only lock,design,bench``) fails it with the output ready:
+density limit, and at most 147 crossings in a row, within the crossing bound. The bench of 5f5f0ea
+(``signoff run signoff/hsce.toml --only lock,design,bench``, run r33) fails it with the output ready:
 
 .. code-block:: text
 
-   BENCH FAIL [contexts held for a full branch ring while its entries guard the writer's next rows] at 240648.206 ns: frame 17 (case held_branches frame 0): 24 truncations reported, 0 components climb more than 20 rows
-   BENCH FAIL [contexts held for a full branch ring while its entries guard the writer's next rows] at 240648.206 ns: frame 17 (case held_branches frame 0): 407 linked pixels outside the climbing components were not sent, first at (587, 24)
+   BENCH FAIL [contexts held for a full branch ring while its entries guard the writer's next rows] at 251966.165 ns: frame 17 (case held_branches frame 0): 7 truncations reported, 0 components climb more than 20 rows
 
-The frame ends, so the deadlock itself is not reached. A probe bound into the engines outside the tree, built
-by the simulator from the same sources, counts at most 11 of the 12 contexts holding at once over the whole
-claims run, and the same in 48 variants of the image (blob widths of 16 to 48, pitches of 64 to 128, two or
-three bands, with and without bars), although waits for the push register without the allowance do occur.
-In the RTL a push register drains within a few cycles while the park ring has room, and a context chooses
-again only after its next step's four cycles, so the twelfth hold needs other engines' pushes queued ahead
-of its register for that long. In this frame the probe counts 6 branch entries and 11 parked traces truncated
-because a full park ring held their engine's push register. The park ring fills although the frame lies
-within the crossing bound, whose argument counts parked traces only. The likely cause is branch entries that
-overflow into it as re-reads, each with a row marker, as in ``blobs`` in run r18, but the probe did not count
-the ring's entries by kind (design review, L2). Under output stalls the same image reports 3
-truncations, which are allowed there. The other runs give the results of run r18. The claims run fails on
-this case, a design miss kept as a failing test.
+Every linked pixel is sent, and under output stalls the image reports no truncation. The RTL frozen from run
+r18 reported 24 truncations and left 407 linked pixels unsent with the output ready, and 3 truncations under
+output stalls. A probe bound into the engines and the queues outside the tree, built by the simulator from
+the same sources, found the cause (run r33). With the writer stopped by the seed ring's guard, overflowed
+branch entries and their row markers took three quarters of the park ring, and the woken re-reads waited
+while branch entries went first, until the ring filled and cut 6 branch entries and 11 parked traces. The
+same probe counted at most 11 of the 12 contexts holding at once, before and after the change. The 7 left
+are woken re-reads whose rows the writer replaced while they waited in the park ring, most likely behind
+entries of later rows (design review, L2). The other runs give the results of run r33. The claims run fails
+on this case, a design miss kept as a failing test.
 
 Known weaknesses
 ----------------
@@ -1036,10 +1038,12 @@ Known weaknesses
   a cluster's pixels and every other local maximum. They are exact under the interface's arithmetic, which
   the model and the bench's detector check, but a change of the gradient or suppression rules would break
   them up rather than fail a check.
-* The claims run, ``held_branches`` included, reaches at most eleven holding contexts at once, not the twelve
-  of the context-hold model's deadlock,
-  and the liveness of the holds with two or more engines, once a wait for the push register no longer turns
-  into a kept hold, is argued rather than checked (Models).
+* The claims run, ``held_branches`` included, reaches at most eleven holding contexts at once, so no run
+  shows the former rule's deadlock in the RTL, and the liveness of the holds with two or more engines is
+  argued rather than checked (Models).
+* No model holds the park ring's order. The 7 woken re-reads that ``held_branches`` cuts behind entries of
+  later rows are found by the bench alone, and the bench cannot tell that cause from a head that waits for a
+  context.
 * The claim protocol scenarios and ``frame_turn_walk`` provoke their cycle sequences many times over, but the
   bench cannot see whether the exact sequence of the models occurred, for example a top refused twice by
   the writer's word and then once for a write-back. Only the end-to-end outcome is checked.
