@@ -957,8 +957,8 @@ Before run r33 the same model, with the former rule selectable, also gave these 
      - no error found, stopped by hand with 10.3 million states still queued
 
 The one-context rule therefore keeps the linking live at one engine. With two or more engines that is argued,
-not checked, because no run of that size ended, and the model of run r33 was not run with two engines. The
-model leaves out:
+not checked, because no run of that size ended. A two-engine copy of the model of run r33, with a limit of
+three holds, found no error in 26.5 million states before its five-minute time-out. The model leaves out:
 
 * words, which the seed-guard model follows, so the holds of a step along a row are those of a step down;
 * steps up, although the guard holds the climb rows;

@@ -64,7 +64,9 @@ hold, is the case ``context_holds_register_wait``, caught by that invariant afte
 invariant the same case deadlocks after 14 steps, as the model of 88b409a did.
 
 ``make model`` with three threads took 5 minutes 42 seconds, and ``make model-cases`` 1 minute 41 seconds with
-all 13 cases caught by their own property.
+all 13 cases caught by their own property. A copy of the model with two engines and a limit of three holds,
+outside ``make model``, found no error in 26.5 million states before its five-minute time-out stopped it with
+states still queued.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +211,13 @@ Each was built and run in the worktree and then taken out.
 * A guard of the woken head's rows: no change, since the cut re-reads wait behind later rows, not at the head.
 * The crowded ring's early wake two rows later: 6,078 on the workload, and ``dashes`` truncates 20.
 * The push register taken as free when the queue takes it in the same cycle: 6,481 on the workload,
-  ``held_branches`` 32 truncations, and the queue's ready in the choose path. Not kept.
+  ``held_branches`` 32 truncations, and the queue's ready in the choose path.
+* The point register taken as free when the merger takes its point, as in run r23: 6,630 on the workload,
+  and the 268-line grating now passes with it, but ``held_branches`` truncates 92 traces and leaves 1,442
+  linked pixels unsent, and ``one_parity_gauges`` falls to 7,117.
+
+Every change of the task order or of a register's turn-over moved ``held_branches`` by tens of truncations in
+either direction, so that image is a sensitive check of any later change to the linking.
 
 Next limit
 ----------
@@ -227,7 +235,7 @@ Not run
 * The layout flow, gate simulation, coverage, mutants, equivalence and the whole sign-off.
 * The late change's configuration (``signoff/hsce-eco.toml``). ``eco/rtl.patch`` still applies to this RTL,
   and ``eco/keep.patch`` fails on it as on 88b409a.
-* The context-hold model with two engines. The one-engine model checks that holds stay within the allowance
-  and that the frame can always end, and with two or more engines this remains argued.
+* The context-hold model with two engines to its end. The one-engine model checks that holds stay within the
+  allowance and that the frame can always end, and with two or more engines this remains argued.
 * No model holds the park ring's order, so the 7 woken re-reads cut behind later rows are not a model case.
 * The probe and the changes not kept are not in the tree.
