@@ -123,6 +123,7 @@ module hsce_linking #(
   wire        park_take;
   wire        park_empty;
   wire        park_crowded;
+  wire        park_late;
   wire        park_full;
   wire [31:0] queue_protect;
   wire        dispatch_read;
@@ -248,7 +249,7 @@ module hsce_linking #(
   wire [11:0] park_upper = park_centre - 12'd1;
   wire [4:0]  park_lower_slot = park_centre[4:0] + 5'd1;
   wire        park_woken = park_head_valid & ((rows_written >= {1'b0, park_head_row} + 13'(LINK_LAG + 1))
-                           | (park_crowded & (rows_written >= {1'b0, park_head_row} + 13'd2)));
+                           | ((park_crowded | park_late) & (rows_written >= {1'b0, park_head_row} + 13'd2)));
   wire        park_present = ({1'b0, park_upper} >= row_floor) & slot_present[park_upper[4:0]]
                            & slot_present[park_centre[4:0]] & slot_present[park_lower_slot];
   wire        park_drop = park_woken & !park_present;
@@ -618,6 +619,7 @@ module hsce_linking #(
     .park_take         (park_take),
     .park_empty        (park_empty),
     .park_crowded      (park_crowded),
+    .park_late         (park_late),
     .park_full         (park_full),
     .protect           (queue_protect)
   );

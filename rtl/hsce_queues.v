@@ -44,6 +44,7 @@ module hsce_queues #(
   output wire                          park_full,         // no room for the next push
   output wire                          park_empty,
   output wire                          park_crowded,      // three quarters of the park ring or more is taken
+  output wire                          park_late,         // a re-read waits behind rows 16 or more later
 
   output reg  [31:0]                   protect            // row slots that a waiting entry holds
 );
@@ -87,6 +88,8 @@ module hsce_queues #(
   reg [11:0] park_hold_row;
   reg [30:0] park_hold_data;
   reg        park_hold_marked;       // its row marker is already in the ring
+  reg        park_hold_late;         // a re-read filed behind rows 16 or more later
+  reg [8:0]  park_late_count;        // such re-reads in the ring
   reg [11:0] park_last_row;          // row of the last entry written
 
   // ring pointers and counts
@@ -287,6 +290,13 @@ module hsce_queues #(
                     & !park_read_access & !park_read_data;
   assign park_crowded = park_credits <= PARK_DEPTH[8:0] / 4;
 
+  // A re-read of an old row that is filed behind much later rows would reach the head only after its own
+  // rows are replaced. Its turn bit, which re-reads do not use, marks it, and while such an entry is in the
+  // ring the head wakes early, as in a crowded ring.
+  wire park_head_late = (park_out_count != 2'd0) & !park_out[0][31] & (park_out[0][30:29] == 2'd3)
+                      & park_out[0][28];
+  assign park_late = park_late_count != 9'd0;
+
   wire [6:0] branch_space = branch_credits - {3'd0, branch_reserved};
 
   genvar e;
@@ -323,6 +333,8 @@ module hsce_queues #(
       branch_hold_valid <= 1'b0;
       park_hold_valid <= 1'b0;
       park_hold_marked <= 1'b0;
+      park_hold_late <= 1'b0;
+      park_late_count <= 9'd0;
       park_last_row <= 12'd0;
       park_head_row_q <= 12'd0;
       seed_write_pointer <= 8'd0;
@@ -386,13 +398,14 @@ module hsce_queues #(
         park_last_row <= park_hold_row;
       end else if (park_data_now) begin
         park_ram_address <= park_write_pointer;
-        park_ram_data <= {1'b0, park_hold_data};
+        park_ram_data <= {1'b0, park_hold_data[30:29], park_hold_data[28] | park_hold_late, park_hold_data[27:0]};
         park_write_pointer <= park_write_pointer + 8'd1;
       end else if (park_read_now) begin
         park_ram_address <= park_read_pointer;
         park_read_pointer <= park_read_pointer + 8'd1;
       end
       park_count <= park_count + {8'd0, park_marker_now | park_data_now} - {8'd0, park_read_now};
+      park_late_count <= park_late_count + {8'd0, park_data_now & park_hold_late} - {8'd0, park_take & park_head_late};
 
       // holding registers
       if (seed_valid & seed_ready) begin
@@ -413,11 +426,13 @@ module hsce_queues #(
         park_hold_row <= park_accept_row;
         park_hold_data <= park_accept_data;
         park_hold_marked <= 1'b0;
+        park_hold_late <= 1'b0;
         park_pointer <= (park_pointer == N_LINKERS - 1) ? '0 : park_pointer + 1'b1;
       end else if (park_data_now) begin
         park_hold_valid <= 1'b0;
       end else if (park_marker_now) begin
         park_hold_marked <= 1'b1;
+        park_hold_late <= (park_hold_data[30:29] == 2'd3) & ({1'b0, park_hold_row} + 13'd16 <= {1'b0, park_last_row});
       end
 
       // output stages
