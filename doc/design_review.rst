@@ -376,11 +376,12 @@ RTL frozen again from run r18. Run r33 changed the linker, the queues and the ta
        parked traces only, and branch entries that overflow into the park ring as re-reads, each with a row
        marker, are the likely cause, as in ``blobs`` in run r18.
      - high
-     - Partly closed (run r33). The ring filled while the writer waited for the seed ring's guard, with
+     - Closed (run r33). The ring filled while the writer waited for the seed ring's guard, with
        overflowed re-reads and their row markers in three quarters of it, and the woken re-reads were not
        taken while branch entries went first. Woken traces now go before branch entries while the park ring
-       is crowded, and the ring no longer fills in this frame. Open: 7 woken re-reads are still cut, since
-       their rows are replaced while they wait behind later rows in the park ring. The frozen RTL cut them
-       too. Nothing bounds how long a woken trace waits.
-     - ``+test=claims`` (``held_branches`` image: 7 truncations and no unsent pixel with the output ready,
-       none under output stalls; fails)
+       is crowded. Seven re-reads filed behind much later rows were then still cut, as on the frozen RTL,
+       since the ring wakes its head by the head's own row. A re-read filed 16 or more rows behind the
+       marker before it is now marked, and while one waits the head wakes early, as in a crowded ring.
+       Nothing bounds in general how long a woken trace waits for a context.
+     - ``+test=claims`` (``held_branches`` image: no truncation with the output ready; 52 truncations, which
+       are allowed, under output stalls)

@@ -359,9 +359,11 @@ Contours and segments
 
 Parking and truncation
    A trace whose next window needs a row not yet written parks. It wakes once eight rows (``LINK_LAG``)
-   beyond it are written, sooner while the park ring is crowded, and at the latest at the frame's end. A
-   step along the row of a seed released early (see below) needs the row below written through the next
-   window's far word, and parks as a re-read of its own pixel while that word is missing.
+   beyond it are written, and at the latest at the frame's end. It wakes sooner, once the row below its own
+   is written, while the park ring is crowded or holds a re-read filed under a row at least 16 rows before
+   the row filed ahead of it. A step along the row of a seed released early (see below) needs the row below
+   written through the next window's far word, and parks as a re-read of its own pixel while that word is
+   missing.
 
    A parked trace waits in its engine's push register until the park ring has room for it and a row marker.
    A trace that must park while that register is still taken waits in its context instead, and goes on once
@@ -416,8 +418,8 @@ Parking and truncation
 
    The testbench checks these bounds. The design itself does not bound how long a woken trace waits for a
    free context, or behind entries of later rows in the park ring, so a trace that waits while the writer
-   replaces its rows is also cut. Within the density limit the ``held_branches`` image of the testbench cuts
-   7 woken traces in this way, and the bounds above do not hold for it.
+   replaces its rows would also be cut. No run within the density limit shows such a
+   truncation (run r33).
 
    Beyond the density limit or the crossing bound, or while the output is held, any of the cases above may
    truncate anywhere. A vertical grating of 384 lines is within the density limit of six linkers but not

@@ -755,7 +755,7 @@ next section changes both.
 Stalls for the push register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run r33 found both causes with a probe of the ``held_branches`` frame and changed the linking in three
+Run r33 found both causes with a probe of the ``held_branches`` frame and changed the linking in four
 places.
 
 Stall
@@ -778,12 +778,19 @@ Woken traces in a crowded ring
    went first. Woken traces now go before branch entries while the park ring is crowded (three quarters of
    its words taken), the same mark at which its head wakes early.
 
-The change adds no register. The frame then truncates 7 traces instead of 24 and sends every linked pixel.
-The 7 are woken re-reads whose rows the writer replaced while they waited in the park ring, most likely
-behind entries of later rows, a cut that the RTL of run r18 had as well. Nothing bounds that wait, and it
-stays open under design review L2. The context-hold model takes the stall, the admitted holds and the turn
-of woken traces, and checks that the holds stay within the allowance. The workload gives 6,475 pixels a
-kilocycle against 6,471 (run r33).
+Late re-reads
+   A re-read of a row far behind the writer can be filed behind entries of much later rows. The ring wakes
+   its head by the head's own row, so such a re-read reached the head only after its rows were replaced.
+   The queue now marks a re-read whose row marker follows a marker 16 or more rows later, in a turn bit
+   that re-reads do not use, and counts the marked entries in the ring. While one waits, the head wakes
+   once the row below its filed row is written, as in a crowded ring, so the entries ahead leave in time.
+   This adds a 9-bit count and a flag, and synthesis gives 12 registers more.
+
+The frame then links in full with no truncation with the output ready, against 24 truncations and 407
+unsent pixels before, and the claims run passes. Under output stalls it truncates 52 traces, which the run
+allows. The context-hold model takes the stall, the admitted holds and the turn of woken traces, and checks
+that the holds stay within the allowance. It has no ring order, so the late re-reads are covered by the
+bench alone. The workload gives 6,506 pixels a kilocycle against 6,471 (run r33).
 
 What changes
 ~~~~~~~~~~~~

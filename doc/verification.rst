@@ -671,9 +671,9 @@ gauge results but falls short of the target, and ``limit_clusters`` truncates as
    BENCH FAIL [limit_clusters] at 201005.807 ns: frame 3 (case limit_clusters frame 1): 2 linked pixels outside the climbing components were not sent, first at (1118, 7)
    BENCH FAIL [limit_clusters] at 201006.716 ns: clusters_pixels_per_kcycle is 1770 pixels a kilocycle with 46569 edge pixels in 262144, within the limit of 6 linkers
 
-On the RTL frozen again from run r18, and on its linking changes of run r33, the grating run passes, and the
-claims run fails on ``held_branches`` (Models, Bench case). The claims run needs a row in ``signoff/pending``
-for it.
+On the RTL frozen again from run r18 the grating run passes, and the claims run fails on ``held_branches``
+(Models, Bench case). With the linking changes of run r33 both pass, and the claims run's row in
+``signoff/pending`` is gone.
 
 The check that the list of 256 gauges is taken before frame 0's frame-end record was seen to fail once, in a
 scratch copy outside the tree that offers the list 60,000 cycles after frame 0's:
@@ -982,23 +982,22 @@ Bench case
 The deadlock becomes the ``held_branches`` image of ``+test=claims``: two bands of 21 solid blobs, each pixel
 an edge with open neighbours, fill the branch ring, and bars between them park at the writer's row so that
 the engines' push registers stay taken. The frame has 15,288 edge pixels in 131,072, within the six-engine
-density limit, and at most 147 crossings in a row, within the crossing bound. The bench of 5f5f0ea
-(``signoff run signoff/hsce.toml --only lock,design,bench``, run r33) fails it with the output ready:
+density limit, and at most 147 crossings in a row, within the crossing bound. The RTL frozen from run r18
+fails it with the output ready (``signoff run signoff/hsce.toml --only lock,design,bench``):
 
 .. code-block:: text
 
-   BENCH FAIL [contexts held for a full branch ring while its entries guard the writer's next rows] at 251966.165 ns: frame 17 (case held_branches frame 0): 7 truncations reported, 0 components climb more than 20 rows
+   BENCH FAIL [contexts held for a full branch ring while its entries guard the writer's next rows] at 240648.206 ns: frame 17 (case held_branches frame 0): 24 truncations reported, 0 components climb more than 20 rows
+   BENCH FAIL [contexts held for a full branch ring while its entries guard the writer's next rows] at 240648.206 ns: frame 17 (case held_branches frame 0): 407 linked pixels outside the climbing components were not sent, first at (587, 24)
 
-Every linked pixel is sent, and under output stalls the image reports no truncation. The RTL frozen from run
-r18 reported 24 truncations and left 407 linked pixels unsent with the output ready, and 3 truncations under
-output stalls. A probe bound into the engines and the queues outside the tree, built by the simulator from
+The RTL of run r33 (94ea9fa) links the frame in full with no truncation, and the claims run passes. Under
+output stalls it reports 52 truncations, which the run allows, against 3 before. A probe bound into the engines and the queues outside the tree, built by the simulator from
 the same sources, found the cause (run r33). With the writer stopped by the seed ring's guard, overflowed
 branch entries and their row markers took three quarters of the park ring, and the woken re-reads waited
 while branch entries went first, until the ring filled and cut 6 branch entries and 11 parked traces. The
-same probe counted at most 11 of the 12 contexts holding at once, before and after the change. The 7 left
-are woken re-reads whose rows the writer replaced while they waited in the park ring, most likely behind
-entries of later rows (design review, L2). The other runs give the results of run r33. The claims run fails
-on this case, a design miss kept as a failing test.
+same probe counted at most 11 of the 12 contexts holding at once, before and after the change. With that fixed, 7 woken re-reads were still cut, filed behind entries of much later rows until the
+writer had replaced their rows. The early wake for such late re-reads removes them (design review, L2).
+The other runs give the results of run r33.
 
 Known weaknesses
 ----------------
@@ -1041,9 +1040,11 @@ Known weaknesses
 * The claims run, ``held_branches`` included, reaches at most eleven holding contexts at once, so no run
   shows the former rule's deadlock in the RTL, and the liveness of the holds with two or more engines is
   argued rather than checked (Models).
-* No model holds the park ring's order. The 7 woken re-reads that ``held_branches`` cuts behind entries of
-  later rows are found by the bench alone, and the bench cannot tell that cause from a head that waits for a
-  context.
+* No model holds the park ring's order, so the late re-reads and their early wake are checked by the
+  ``held_branches`` image alone, and the image's figures move by tens of truncations with any change of
+  the task order (run r33).
+* Under output stalls ``held_branches`` truncates 52 traces since run r33, against 3 before. The run allows
+  truncations there and checks only that the frame ends.
 * The claim protocol scenarios and ``frame_turn_walk`` provoke their cycle sequences many times over, but the
   bench cannot see whether the exact sequence of the models occurred, for example a top refused twice by
   the writer's word and then once for a write-back. Only the end-to-end outcome is checked.

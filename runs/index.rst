@@ -308,13 +308,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - -
      - ``r32_ci_time.rst``
-   * - r33 stalls for the park push register, the park macro written in every free cycle and woken traces first in a crowded park ring (re-frozen RTL, not laid out)
-     - 5f5f0ea
+   * - r33 stalls for the park push register, the park macro written in every free cycle, woken traces first in a crowded park ring and an early wake for late re-reads (re-frozen RTL, not laid out)
+     - 94ea9fa
      - RTL simulation, synthesis
      - +1 estimate
      - -
      - -
      - -
      - -
-     - 105,858 cells
+     - 106,262 cells
      - ``r33_linking_holds.rst``

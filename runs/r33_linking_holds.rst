@@ -2,8 +2,8 @@ Stalls for the push register and the park ring's drain
 ======================================================
 
 This run changes the linking of the re-frozen RTL (88b409a) for design review L1 and L2, in commits f95fa19,
-f3dace7, c46a4ae and 5f5f0ea, and the context-hold model and its cases in d1d7c5a. The RTL was simulated,
-model-checked and synthesized, but not laid out.
+f3dace7, c46a4ae, 5f5f0ea and 94ea9fa, and the context-hold model and its cases in d1d7c5a. The RTL was
+simulated, model-checked and synthesized, but not laid out.
 
 Cause
 -----
@@ -14,15 +14,15 @@ and plusargs, counted the ``held_branches`` frame of ``+test=claims`` with the o
 A trace waits for its engine's park push register while the park ring has room because the queue takes the
 registers through one holding register, in rotating engine order, and writes the park macro only in every
 other cycle. An entry that needs a row marker takes two such writes, and the next register is taken only
-once the holding register is empty, so a register waits for up to six other engines' pushes. In this frame
+once the holding register is empty, so a register waits for up to five other engines' pushes. In this frame
 the choose stage met a taken register with ring room in 653 cycles. Each such wait set the context's held
 bit without the allowance, and the bit then kept the context as a hold for the branch ring (L1). Run r31
 stopped the keeping, and the branch entries that had waited then overflowed into the park ring instead,
 which is why its ``held_branches`` figure rose.
 
 The 24 truncations are 6 branch entries and 11 parked traces cut by a full park ring, and 7 woken traces
-whose rows had been replaced. The ring fills in two episodes, with the writer stopped by the seed ring's
-guard, because no seed that needs a trace starts while a quarter of the branch ring is taken. Nothing in
+whose rows had been replaced. The ring fills while the writer is stopped by the seed ring's guard, because no seed that needs a trace
+starts while a quarter of the branch ring is taken. Nothing in
 the ring wakes while the writer waits. At the first fill the ring held 254 words:
 
 .. code-block:: text
@@ -31,12 +31,13 @@ the ring wakes while the writer waits. At the first fill the ring held 254 words
 
 The overflowed branch entries and their row markers take three quarters of the ring, since the six engines
 push re-reads of rows scattered over a band of blobs between the bars' parked traces. Later, as the writer
-goes on, the woken re-reads are not taken either: branch entries go before woken traces while half the
-branch ring is taken, and the blobs keep it full, so re-reads pile up to 123 entries behind the head. The 7
-cut woken traces are such re-reads, filed under rows 24 to 27 and reached at the head only once 53 and 58
-rows were written, most likely behind entries of later rows, since a guard of the woken head's rows changed
-nothing (below). This cut was there before the change too, and the interface
-note's text had said that no run within the density limit showed it.
+goes on, the woken re-reads are not taken either. Branch entries go before woken traces while half the
+branch ring is taken, and the blobs keep it full, so re-reads pile up behind the head (123 of them with the
+first two changes below). The 7 cut woken traces are such re-reads, filed under rows 24 to 27 and reached at
+the head only once 53 and 58 rows were written. They had been filed behind entries of much later rows, and
+the ring wakes its head by the head's own row, so they could not leave before those rows were written. This
+cut was there before the change too, and the interface note's text had said that no run within the density
+limit showed it.
 
 Change
 ------
@@ -51,7 +52,13 @@ Change
   the next push in the cycle that writes its held entry. The registers then drain in one or two cycles each
   while the ring has room.
 * Linking (c46a4ae): woken traces go before branch entries while the park ring is crowded (three quarters
-  taken), so that overflowed re-reads and parked traces leave the ring before it fills.
+  taken), so that overflowed re-reads and parked traces leave the ring before it fills. This left the 7 cut
+  re-reads.
+* Queues and linking (94ea9fa): a re-read whose row marker follows a marker 16 or more rows later is marked
+  in its turn bits, which re-reads do not use, and the queue counts such entries. While one waits in the
+  ring, the head wakes early as in a crowded ring, once the row below its filed row is written, so the
+  entries ahead of the late re-read leave in time. This adds a 9-bit count and a flag, and synthesis gives 12
+  registers more.
 
 Model
 -----
@@ -90,9 +97,11 @@ states still queued.
 Bench
 -----
 
-``signoff run signoff/hsce.toml --only lock,design,bench -j 3`` on 88b409a (``b0``) and on 5f5f0ea (``b2``).
-Both end with 13 of 16 bench runs passing, and the same three fail (workload, density and claims). c46a4ae
-gave the same figures (``b1``), since 5f5f0ea changes no behaviour.
+``signoff run signoff/hsce.toml --only lock,design,bench -j 3`` on 88b409a (``b0``), on 5f5f0ea (``b2``) and on
+94ea9fa (``b3``). The first two end with 13 of 16 bench runs passing and the same three failing (workload,
+density and claims). c46a4ae gave the figures of 5f5f0ea (``b1``), since 5f5f0ea changes no behaviour. At 94ea9fa the claims run passes, and the bench fails only on the claims run's pending row. With the row
+removed (``b4``) the bench is open with 14 of 16 items passing, the workload and density runs failing under
+their rows.
 
 .. list-table::
    :header-rows: 1
@@ -100,45 +109,58 @@ gave the same figures (``b1``), since 5f5f0ea changes no behaviour.
    * - Figure
      - 88b409a
      - 5f5f0ea
+     - 94ea9fa
    * - workload, pixels a kilocycle
      - 6,471
      - 6,475
+     - 6,506
    * - workload, truncations in frames 5, 6, 7
      - 174, 278, 447
      - 164, 258, 498
+     - 159, 281, 409
    * - workload, linked pixels unsent in frames 5, 6, 7
      - 2,961, 5,254, 11,154
      - 2,853, 5,578, 10,807
+     - 2,981, 5,354, 11,541
    * - ``one_parity_gauges``, pixels a kilocycle
+     - 7,137
      - 7,137
      - 7,137
    * - ``limit_clusters``, truncations (clusters, strokes)
      - 506, 2,106
      - 505, 2,304
+     - 505, 2,286
    * - ``limit_clusters``, linked pixels unsent
      - 718
      - 762
+     - 749
    * - ``limit_clusters``, pixels a kilocycle
      - 3,389
      - 3,328
+     - 3,353
    * - ``held_branches``, truncations and unsent pixels, output ready
      - 24, 407
      - 7, 0
-   * - ``held_branches``, truncations under output stalls
-     - 3
-     - 0
+     - 0, 0
+   * - ``held_branches``, truncations and unsent pixels under output stalls
+     - 3, 1
+     - 0, 0
+     - 52, 1,135
    * - ``crossing_bound``, 268 lines, and 384 lines (truncations)
      - pass, 116
+     - pass, 115
      - pass, 115
 
 .. code-block:: text
 
-   BENCH FAIL [contexts held for a full branch ring while its entries guard the writer's next rows] at 251966.165 ns: frame 17 (case held_branches frame 0): 7 truncations reported, 0 components climb more than 20 rows
+   FAIL  bench        14 of 17 items passed, 69 s
+           fail pending/run/test=claims: nothing fails under the pending row hsce:bench:run/test=claims: remove the row
 
-The claims cases beyond the crossing bound move as they may (``forks`` from 1,345 to 1,710 truncations,
-``busy_seeds`` from 461 to 460, ``oldest_rows`` from 7 to 5).
+Under output stalls the run allows truncations, so the 52 of 94ea9fa pass, but they are many more than
+before. The claims cases beyond the crossing bound move as they may (``forks`` from 1,345 to 1,710
+truncations, ``busy_seeds`` from 461 to 460, ``oldest_rows`` from 7 to 5, the same at both later commits).
 
-The probe's counts for the ``held_branches`` frame:
+The probe's counts for the ``held_branches`` frame with the output ready:
 
 .. list-table::
    :header-rows: 1
@@ -146,19 +168,25 @@ The probe's counts for the ``held_branches`` frame:
    * - Count
      - 88b409a
      - 5f5f0ea
+     - 94ea9fa
    * - truncations: full park ring, rows replaced
      - 17, 7
      - 0, 7
+     - 0, 0
    * - cycles with the park ring full
      - 298
+     - 0
      - 0
    * - choose cycles with the push register taken and ring room
      - 653
      - 255
+     - 347
    * - branch entries overflowed into the park ring
      - 169
      - 218
+     - 240
    * - most contexts holding at once
+     - 11
      - 11
      - 11
 
@@ -174,30 +202,38 @@ Synthesis
      - 88b409a
      - c46a4ae
      - 5f5f0ea
+     - 94ea9fa
    * - cells, without the macros
      - 107,774
      - 107,203
      - 105,858
+     - 106,262
    * - registers
      - 20,265
      - 20,265
      - 20,265
+     - 20,277
    * - area with the macros (um2)
      - 51,009.6
      - 50,957.6
      - 50,822.1
+     - 50,894.2
    * - estimate of the layout, slack at 909 ps
      - 0 ps
      - -93 ps
+     - +1 ps
      - +1 ps
    * - worst slack, ideal clocks and fan-out wires, before repair
      - -250.9 ps
      - -344.6 ps
      - -265.1 ps
+     - -346.9 ps
 
-The change adds no register. The cell count moves by more than the change explains, in both directions, as in
-run r31. The estimate's latest path at 5f5f0ea runs from a linker's request register to a bank port's run
-flag, and it rests on the typical-only SRAM view.
+The cell count moves by more than the changes explain, in both directions, as in run r31. 94ea9fa adds 12
+registers and 404 cells to 5f5f0ea, and has 1,512 cells fewer than 88b409a. The estimate's latest path runs
+from a linker's request register to a bank port's run flag at 5f5f0ea, and from a linker's choose toggle to
+its point register at 94ea9fa, which does not change the linker. Both estimates rest on the typical-only
+SRAM view.
 
 Tried and not kept
 ------------------
@@ -208,7 +244,8 @@ Each was built and run in the worktree and then taken out.
   truncations in ``held_branches``, with the writer then held by branch entries, and 74 in ``dashes``.
 * Woken traces before branch entries once the head's row is 17 rows behind the writer (45 truncations), or 24
   rows (95). Both take more re-reads into the full branch ring.
-* A guard of the woken head's rows: no change, since the cut re-reads wait behind later rows, not at the head.
+* A guard of the woken head's rows: no change, since the cut re-reads wait behind later rows, not at the
+  head. This led to 94ea9fa.
 * The crowded ring's early wake two rows later: 6,078 on the workload, and ``dashes`` truncates 20.
 * The push register taken as free when the queue takes it in the same cycle: 6,481 on the workload,
   ``held_branches`` 32 truncations, and the queue's ready in the choose path.
@@ -223,11 +260,11 @@ Next limit
 ----------
 
 In frames 5 to 7 of the workload the choose stage's waits for a taken push register fall from 37,007 to
-19,476 cycles and the engine cycles with a register waiting from 126,414 to 82,490, yet the frames take as
-many cycles (101,846 against 101,796). The writer waits for the seed ring's guard in 23,054 of them, because
-the contexts are busy with the parked traces of these frames, which park and wake 0.38 times a cycle and keep
-the park macro's one port busy with a write and a read for each. The park ring is full in 8,102 cycles and
-truncates 841 traces.
+17,194 cycles at 94ea9fa and the engine cycles with a register waiting from 126,414 to 76,680, yet the frames
+take nearly as many cycles (101,071 against 101,796). The writer waits for the seed ring's guard in 21,528 of
+them, because the contexts are busy with the parked traces of these frames, which park and wake 0.38 times a
+cycle and keep the park macro's one port busy with a write and a read for each. The park ring is full in
+7,673 cycles and truncates 786 traces.
 
 Not run
 -------
@@ -237,5 +274,6 @@ Not run
   and ``eco/keep.patch`` fails on it as on 88b409a.
 * The context-hold model with two engines to its end. The one-engine model checks that holds stay within the
   allowance and that the frame can always end, and with two or more engines this remains argued.
-* No model holds the park ring's order, so the 7 woken re-reads cut behind later rows are not a model case.
+* No model holds the park ring's order, so the late re-reads and their early wake are checked by the bench
+  alone.
 * The probe and the changes not kept are not in the tree.
