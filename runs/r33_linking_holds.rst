@@ -249,9 +249,12 @@ Each was built and run in the worktree and then taken out.
 * The crowded ring's early wake two rows later: 6,078 on the workload, and ``dashes`` truncates 20.
 * The push register taken as free when the queue takes it in the same cycle: 6,481 on the workload,
   ``held_branches`` 32 truncations, and the queue's ready in the choose path.
-* The point register taken as free when the merger takes its point, as in run r23: 6,630 on the workload,
-  and the 268-line grating now passes with it, but ``held_branches`` truncates 92 traces and leaves 1,442
-  linked pixels unsent, and ``one_parity_gauges`` falls to 7,117.
+* The point register taken as free when the merger takes its point, as in run r23: 6,630 on the workload at
+  5f5f0ea and 6,604 at 94ea9fa, and the 268-line grating passes with it, but ``held_branches`` truncates 92
+  traces on a full park ring at both and leaves 1,442 linked pixels unsent, and ``one_parity_gauges`` falls
+  to 7,117.
+* Park macro reads also in write phases while no entry waits to be written (at 94ea9fa): 6,468 on the
+  workload, 41 truncations in ``held_branches`` and 3 in the 268-line grating.
 
 Every change of the task order or of a register's turn-over moved ``held_branches`` by tens of truncations in
 either direction, so that image is a sensitive check of any later change to the linking.
