@@ -1,1 +1,3 @@
-odb::dbBlockage_destroy $::spine_blockage
+foreach blockage $::spine_blockages {
+    odb::dbBlockage_destroy $blockage
+}
