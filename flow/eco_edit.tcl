@@ -24,23 +24,18 @@ proc changed_cells {block} {
     return $cells
 }
 
-# Legalizes the cells of the change alone. Every other cell is locked where the base put it. The change's
-# cells keep two free sites on each side: without them about 4,400 new cells packed the east end of the linker
-# spine to 70%, and the detailed router left 6,828 violations there (run r29).
+# Legalizes the cells of the change alone. Every other cell is locked where the base put it. The base keeps
+# room at the spine's east end for them, and free sites kept beside them only pushed them away from their paths
+# (run r34).
 proc place_changed {block} {
     set locked {}
-    set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        if {![dict exists $::eco_base $name] || [dict get $::eco_base $name] ne [cell_state $inst]} {
-            lappend changed $inst
-            continue
-        }
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::eco_base $name]} continue
+        if {[dict get $::eco_base $name] ne [cell_state $inst]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
-    set_placement_padding -instances $changed -left 2 -right 2
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
