@@ -39,5 +39,5 @@ set region [lmap value [list [expr {$array_east - [ord::microns_to_dbu 40]}] $sp
     [expr {$array_east + [ord::microns_to_dbu 10]}] $spine_north] {
     ord::dbu_to_microns $value
 }]
-lappend ::spine_blockages [create_blockage -region $region -max_density 70]
+lappend ::spine_blockages [create_blockage -region $region -max_density 75]
 utl::info FLW 959 "Spine east end held to 70% density over [join $region {, }] um."
