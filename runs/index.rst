@@ -318,3 +318,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - 106,262 cells
      - ``r33_linking_holds.rst``
+   * - r34 room at the spine's east end in the re-frozen base (draw 6 of the placer): the late change routes on it
+     - 2e296aa
+     - GDS of both revisions
+     - +5.7 (late change -12.1)
+     - 0 (late change -45.2)
+     - +10.9 (late change +8.6)
+     - 0 (late change 124 edges on its global routes)
+     - 0 (late change 0)
+     - 56,214
+     - ``r34_spine_room.rst``
