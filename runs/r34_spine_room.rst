@@ -203,15 +203,42 @@ Before and after
      - -
      - -12.1 ps, +10.2 and +8.6 ps
 
+Sign-off timing
+---------------
+
+``signoff run --only slack -j 4`` with an output folder of its own, on both routed databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+     - Setup
+     - Hold
+     - Time
+   * - ``signoff/hsce.toml``, base
+     - 48 of 48 items pass
+     - +12.0 ps
+     - +9.6 ps
+     - 753 s
+   * - ``signoff/hsce-eco.toml``, late change
+     - 47 of 48, OPEN on the pending row for its setup
+     - -2.5 ps at 2 of 44,240 endpoints, -4.0 ps in all
+     - +4.2 ps
+     - 793 s
+
+The change's two failing paths run from engine 2's context state to its ``emit_branches`` registers. The first
+freeze's change missed by 39.1 ps at 304 endpoints in its sign-off (runs r25 and r26).
+
 Not run
 -------
 
-- Sign-off of either revision on this layout, the second revision's views, its equivalence proof, its scan
-  flush and the cell count, whose limit of 150 stays listed in ``signoff/pending``.
+- Sign-off of either revision beyond its slack check, the second revision's views, its equivalence proof,
+  its scan flush and the cell count, whose limit of 150 stays listed in ``signoff/pending``.
 - The committed change was laid out in a second build folder on a base whose DEF is the same as this one's.
   Its results were copied into this build folder, and ``make eco-layout`` then found nothing to redo.
-- The change misses setup by 12.1 ps after routing, which is not closed. The row for the change's setup in
-  ``signoff/pending`` still gives the first freeze's figures.
+- The change misses setup by 12.1 ps in the flow's report and by 2.5 ps in sign-off, which is not closed.
+  The row for the change's setup in ``signoff/pending`` still gives the first freeze's figures.
 - The base passes its overflow check because of its draw and has no margin there. A later change to the
   netlist or the placement settings can put a bank channel's edge a track over again.
 - The counts of run r29's first layout (70% of the window and 4,400 new cells there) are its record's. That
