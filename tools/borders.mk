@@ -14,7 +14,7 @@ synthesize_choose_border = cd $(HSCE_ROOT) && $(3) PLATFORM_DIR=$(PLATFORM_DIR) 
 
 # NETLIST UPDATE WITHOUT A LAYOUT
 # $(call count_netlist_update,base netlist,new netlist,folder): the cells that the update adds, removes and
-# resizes, one a line in folder/cells.txt, and their count by unit at the end of folder/count.log.
+# replaces, one a line in folder/cells.txt, and their count by unit at the end of folder/count.log.
 count_netlist_update = PLATFORM_DIR=$(PLATFORM_DIR) ECO_BASE_NETLIST=$(1) ECO_TARGET=$(2) ECO_CELL_LIST=$(3)/cells.txt \
   $(LAYOUT_TOOL) -threads 1 -exit -no_splash $(HSCE_ROOT)/tools/eco_netlist_count.tcl > $(3)/count.log 2>&1 \
-  || { tail -20 $(3)/count.log; exit 1; }; grep -E "ECO-0023|^(added|removed|resized) " $(3)/count.log
+  || { tail -20 $(3)/count.log; exit 1; }; grep -E "ECO-0023|^(added|removed|replaced) " $(3)/count.log

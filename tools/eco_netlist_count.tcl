@@ -31,16 +31,16 @@ link_design $top
 set block [ord::get_db_block]
 set base [dict create]
 foreach inst [$block getInsts] {
-    dict set base [$inst getName] [[$inst getMaster] getName]
+    dict set base [$inst getName] [list [$inst getId] [[$inst getMaster] getName]]
 }
 
 # UPDATE
-# The same netlist update as in the late change's layout stage. A base cell that the update replaces by one of
-# another master under the same name counts as resized.
+# The same netlist update as in the late change's layout stage. A base cell that the update replaces by a new
+# cell of the same name counts as replaced, whether or not its master changes.
 set changed_nets [update_netlist $::env(ECO_TARGET)]
 
 # CELL LIST
-# One line a cell: what happened, the unit, the cell's name and its master (old and new where it changed). A
+# One line a cell: what happened, the unit, the cell's name and its master (old and new where replaced). A
 # cell that the update names without a path takes the unit of the nets and cells that it connects, the choice
 # before the linker.
 proc unit_of {name} {
@@ -79,23 +79,24 @@ foreach inst [$block getInsts] {
         dict incr counts "added $unit"
         if {[[$inst getMaster] isSequential]} { dict incr counts "added $unit flops" }
     } else {
+        lassign [dict get $base $name] id base_master
         dict set kept $name 1
-        if {[dict get $base $name] ne $master} {
-            puts $list "resized [unit_of $name] $name [dict get $base $name] $master"
-            dict incr counts "resized [unit_of $name]"
+        if {$id != [$inst getId] || $base_master ne $master} {
+            puts $list "replaced [unit_of $name] $name $base_master $master"
+            dict incr counts "replaced [unit_of $name]"
         }
     }
 }
-dict for {name master} $base {
+dict for {name cell} $base {
     if {![dict exists $kept $name]} {
-        puts $list "removed [unit_of $name] $name $master"
+        puts $list "removed [unit_of $name] $name [lindex $cell 1]"
         dict incr counts "removed [unit_of $name]"
     }
 }
 close $list
 
 # SUMMARY
-foreach action {added removed resized} {
+foreach action {added removed replaced} {
     set line "$action"
     foreach unit {choose linker elsewhere} {
         set count 0
