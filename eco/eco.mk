@@ -242,3 +242,36 @@ eco-check-scan:
 .PHONY: eco-check-reset-x
 eco-check-reset-x:
 	$(MAKE) --no-print-directory check-reset-x SIM_NETLIST=$(ECO_RESULTS)/6_final.v SIM_BUILD=$(ECO_BUILD)/sim
+
+# BORDER OF THE CHOICE
+# A trial of a base synthesized with the border of the successor choice kept whole. The base and the patched RTL
+# both go through that synthesis, and the synthesized base takes on the patched netlist by the netlist update of
+# the late change's layout stage, without a layout. The flow's own pair is counted the same way for comparison.
+# ECO_BORDER_MODE=ports builds the choice once for all engines, and the patched run keeps the base's times at
+# every module border, so that only the choice is built again.
+ECO_BORDER_MODE ?= in_place
+ECO_BORDER = $(ECO_BUILD)/border/$(ECO_BORDER_MODE)
+ECO_BORDER_SETTINGS = SYNTH_CHOOSE_BORDER=$(ECO_BORDER_MODE)
+ECO_BORDER_TIMES = $(if $(filter ports,$(ECO_BORDER_MODE)),SYNTH_BORDERS=$(ECO_BORDER)/base/borders.txt)
+ECO_BORDER_SCRIPTS = $(addprefix $(ECO_ROOT)/tools/,synth.tcl synth_choose_border.tcl)
+
+.PHONY: eco-border-count
+
+eco-border-count: $(ECO_BORDER)/count/cells.txt $(ECO_BUILD)/border/flow/count/cells.txt
+
+$(ECO_BORDER)/base/hsce.v: $(sort $(wildcard $(ECO_ROOT)/rtl/*.v)) $(ECO_BORDER_SCRIPTS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize_choose_border,$(sort $(wildcard $(ECO_ROOT)/rtl/*.v)),$(@D),$(ECO_BORDER_SETTINGS))
+
+$(ECO_BORDER)/changed/hsce.v: $(ECO_TREE)/applied.sha256 $(ECO_BORDER)/base/hsce.v $(ECO_BORDER_SCRIPTS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize_choose_border,$(ECO_RTL_FILES),$(@D),$(ECO_BORDER_SETTINGS) $(ECO_BORDER_TIMES))
+
+$(ECO_BORDER)/count/cells.txt: $(ECO_BORDER)/base/hsce.v $(ECO_BORDER)/changed/hsce.v \
+  $(ECO_ROOT)/tools/eco_netlist_count.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call count_netlist_update,$(ECO_BORDER)/base/hsce.v,$(ECO_BORDER)/changed/hsce.v,$(@D))
+
+$(ECO_BUILD)/border/flow/count/cells.txt: $(HSCE_RESULTS)/1_2_yosys.v $(ECO_SYNTH) $(ECO_ROOT)/tools/eco_netlist_count.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call count_netlist_update,$(HSCE_RESULTS)/1_2_yosys.v,$(ECO_SYNTH),$(@D))
