@@ -312,6 +312,10 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 94ea9fa
      - RTL simulation, synthesis
      - +1 estimate
+   * - r35 the choice's border kept in synthesis: the late change brings in 1,195 cells (flow 4,739), no new flops
+     - 28140dc
+     - synthesis
+     - -1 (estimate)
      - -
      - -
      - -
@@ -328,3 +332,5 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0 (late change 0)
      - 56,214
      - ``r34_spine_room.rst``
+     - 51,053
+     - ``r35_choose_border.rst``
