@@ -60,25 +60,25 @@ brackets the worst slack by ideal clocks and fan-out wires before repair.
      - 20,353
      - 51,053.1
      - -1 (-232.2)
-     - 2,634
+     - 1,338
    * - border kept in place, patched
      - 109,638
      - 20,353
      - 51,087.6
      - +2 (-329.7)
-     - 3,158
+     - 1,600
    * - choice built once, base
      - 106,228
      - 20,353
      - 50,741.1
      - -175 (-276.1)
-     - 1,374
+     - 708
    * - choice built once, patched
      - 106,321
      - 20,353
      - 50,751.5
      - -163 (-286.4)
-     - 1,572
+     - 804
 
 The bordered base keeps all 24 turn registers (``u_linking.u_link_g[*].u_linker.turn[*][*]``) and the four park
 output bits that carry the turn record (``u_linking.u_queues.park_out[0..1][27..28]``), because the choice's port
@@ -134,16 +134,19 @@ random states. The update needs fewer because it reuses nets that it proves equa
 
 With the border kept in place, the change stays in the engines. The five cells elsewhere are identity bit 4 in the
 ring node. The 101 in the linker most likely come from its resynthesis, since the times at the choice's ports
-moved. The choice itself is the cost: built for the link loop's timing it has about 440 cells an engine, and the
-new tie term restructures it, so 1,089 cells come into the six choices (316 of them inverters, ties and buffers
-that the update adds itself). Built once, with the base's times kept at the other borders, the rest stays as it
-was and 538 cells come into the choice, about 90 an engine.
+moved. The choice itself is the cost. Built for the link loop's timing it has about 220 cells an engine in the
+base and 270 patched, and the new tie term restructures it, so 1,089 cells come into the six choices, 316 of them
+inverters, ties and buffers that the update adds itself. Built once, with the base's times kept at the other
+borders, the rest stays as it was and 538 cells come into the choice, about 90 an engine.
 
-For scale we synthesized ``hsce_choose`` alone for area, without a clock, as run r19 did (80 cells in the
-base, 79 patched), and counted the update on that pair with ``ECO_TOP=hsce_choose``: 22 cells come (15 gates of
-the new netlist, six inverters or buffers, one replaced) and three go. Six engines would need 132 cells and the
-ring node about five, before any repair of slew or timing, and that choice's speed in the link loop is not
-known.
+For scale we synthesized ``hsce_choose`` alone for area, without a clock, as run r19 did (80 cells in the base, 79
+patched), and counted the update on that pair with ``ECO_TOP=hsce_choose``: 22 cells come (15 gates of the new
+netlist, six inverters or buffers, one replaced) and three go, 132 for six engines. We then put these two netlists
+in place of ``hsce_choose.v`` in copies of the base and the patched RTL under the build folder and synthesized
+both with the border kept in place, by hand. The count falls to 271 cells brought in (130 in the choice, 136 in
+the linker, five elsewhere) and 106 dropped, but the estimate misses the clock by 444 ps in the base and 568 ps
+patched, on paths from an engine's context registers through the choice's cells. A choice built for area does not
+fit the link loop.
 
 What it means for the limit
 ---------------------------
@@ -154,9 +157,9 @@ What it means for the limit
   choice built in place, 543 with the choice built once (which costs 175 ps of the estimate), against 4,739 for
   the flow's pair. A layout adds repair buffers and moved cells on top of this: on the routed base the flow's
   layout stage added or moved 7,811 (run r19) to 15,603 cells (run r24).
-* Only an area-sized choice would come near the limit (about 137 cells, not laid out), and the link loop's
-  timing through it is open. A base that already holds both revisions (run r19, revision select) remains the
-  only trial that met the limit.
+* Only a choice built for area comes near the limit (271 cells, about 137 of them for the choice and the
+  identity alone), and it misses the clock by 444 ps. A base that already holds both revisions (run r19,
+  revision select) remains the only trial that met the limit.
 
 Not run
 -------
