@@ -164,8 +164,8 @@ What it means for the limit
 Not run
 -------
 
-* No layout of either bordered base and no late-change layout on one. The bordered count is over a few
-  hundred in both variants, so we did not work out a layout's needs beyond the two points above.
+* No layout of either bordered base and no late-change layout on one. The bordered counts, 1,195 and 543
+  cells, are several times the limit before any repair, so a layout's needs were not worked out.
 * No equivalence proof of the bordered netlists against their RTL. Synthesis reported its own self-check
   as proved for each step in both in-place runs.
 * No timing beyond the synthesis estimate, no bench, no sign-off check.
