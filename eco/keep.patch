@@ -1,8 +1,6 @@
 --- a/rtl/hsce_choose.v
 +++ b/rtl/hsce_choose.v
-@@ -16,11 +16,11 @@
-   output wire [1:0] next_turn
- );
+@@ -18,7 +18,7 @@
  
 -  wire [2:0] left_direction;
 -  wire [2:0] right_direction;
@@ -15,27 +13,16 @@
 +  (* keep *) wire       left_open;
 +  (* keep *) wire       right_open;
    reg  [2:0] first_direction;
-   reg  [7:0] taken;
- 
-@@ -68,7 +68,7 @@
-   // to its successor, because that successor's claim may have left the same neighbour to this entry.
-   wire       successor_east = (next_direction == 3'd7) | (next_direction == 3'd0) | (next_direction == 3'd1);
+@@ -70,3 +70,3 @@
    wire       successor_west = (next_direction == 3'd3) | (next_direction == 3'd4) | (next_direction == 3'd5);
 -  wire       successor_early = (early_east & successor_east) | (early_west & successor_west) | reread;
 +  (* keep *) wire       successor_early = (early_east & successor_east) | (early_west & successor_west) | reread;
  
-   always @(*) begin
-     taken = 8'd0;
-@@ -86,4 +86,14 @@
+@@ -88,2 +88,9 @@
  
-   assign others = |(open_neighbours & ~taken & ~covered);
- 
-+  (* keep *) wire [2:0] kept_next_direction = next_direction;
-+  (* keep *) wire kept_found = found;
 +  (* keep *) wire kept_first = first_step;
 +  (* keep *) wire [2:0] kept_direction = direction;
 +  (* keep *) wire [7:0] kept_taken = taken;
-+  (* keep *) wire kept_others = others;
 +  (* keep *) wire kept_early_east = early_east;
 +  (* keep *) wire kept_early_west = early_west;
 +  (* keep *) wire kept_reread = reread;
@@ -43,7 +30,7 @@
  endmodule
 --- a/rtl/hsce_linker.v
 +++ b/rtl/hsce_linker.v
-@@ -208,7 +208,7 @@
+@@ -216,7 +216,7 @@
    wire        ready_0 = state[0] == READY;
    wire        ready_1 = state[1] == READY;
    wire        choose_valid = ready_0 | ready_1;
@@ -52,7 +39,7 @@
  
    wire [11:0] centre_row = row[chosen];
    wire [10:0] centre_column = column[chosen];
-@@ -250,18 +250,19 @@
+@@ -258,18 +258,19 @@
    wire [2:0]  last_down = down[last_index +: 3];
    wire        last_west = middle[last_index] & !(run_longer & !run_west);
    wire        last_east = middle[last_index + 4'd2] & !(run_longer & run_west);
@@ -76,7 +63,7 @@
  
    wire signed [12:0] cover_row_distance = $signed({1'b0, centre_row}) - $signed({1'b0, cover_row[chosen]});
    wire signed [11:0] cover_column_distance = $signed({1'b0, centre_column}) - $signed({1'b0, cover_column[chosen]});
-@@ -321,10 +322,10 @@
+@@ -329,10 +330,10 @@
    // NEXT CENTRE
    // The neighbouring rows, words and banks come from the centre's registers alongside the choice, which
    // then only selects among them.
@@ -91,36 +78,41 @@
    wire [11:0] row_above = centre_row - 12'd1;
    wire [11:0] row_below = centre_row + 12'd1;
    wire [7:0]  centre_word = centre_column[10:3];
-@@ -354,23 +355,23 @@
-   // filed under the row below its pixel, where the traces that park with it are filed, so that they share
+@@ -377,13 +378,13 @@
    // one row marker. For the same reason as the parking, a re-read whose successor lies in an overwritten
-   // row is not pushed again.
+   // row is not pushed again. A step along the row that waits for words of the row below parks as a re-read
+   // too, since a parked successor is filed only for a step down.
 -  wire        overwritten = window_lost[chosen];
 -  wire        lost = centre_claim & !middle[{1'b0, centre_lane} + 4'd1] & !overwritten;
 -  wire        want_branch = !lost & !overwritten & others;
--  wire        needs_row = found & step_down & below_missing;
+-  wire        needs_row = found & (step_down ? below_missing : (!step_up & beside_missing));
 -  wire        branch_short = want_branch & !needs_row & !reserved[chosen] & !branch_room;
+-  wire        park = !lost & !overwritten & needs_row;
+-  wire        park_pixel = !centre_claim | want_branch | !step_down;
 +  (* keep *) wire        overwritten = window_lost[chosen];
 +  (* keep *) wire        lost = centre_claim & !middle[{1'b0, centre_lane} + 4'd1] & !overwritten;
 +  (* keep *) wire        want_branch = !lost & !overwritten & others;
-+  (* keep *) wire        needs_row = found & step_down & below_missing;
++  (* keep *) wire        needs_row = found & (step_down ? below_missing : (!step_up & beside_missing));
 +  (* keep *) wire        branch_short = want_branch & !needs_row & !reserved[chosen] & !branch_room;
-   wire        branch_full = branch_short & !park_room;
--  wire        park = !lost & !overwritten & needs_row;
--  wire        park_pixel = !centre_claim | want_branch;
 +  (* keep *) wire        park = !lost & !overwritten & needs_row;
-+  (* keep *) wire        park_pixel = !centre_claim | want_branch;
-   wire        park_full = park & !park_room;
--  wire        gone = overwritten | (!lost & found & step_up & !above_present & !branch_full);
--  wire        overflow = branch_short & park_room & !(!centre_claim & gone);
++  (* keep *) wire        park_pixel = !centre_claim | want_branch | !step_down;
+   // A push to the park ring waits in the engine's push register until the ring takes it. A trace that
+   // finds that register taken by a push that the full ring holds back stays in its context, where it goes
+   // on once its row is written or the register frees, as long as the linking unit allows one more such
+@@ -400,14 +401,14 @@
+   wire        park_hold = branch_hold | (park_short & park_full_ring & hold_ok);
+   wire        branch_full = branch_short & !branch_hold & park_q & !park_wait;
+   wire        park_full = park & park_q & !park_wait;
+-  wire        gone = overwritten | (climb_gone & !branch_full);
+-  wire        overflow = branch_short & !branch_hold & !park_q & !(!centre_claim & gone);
 -  wire        go_on = !lost & !overwritten & found & !needs_row & !gone & !branch_full;
 -  wire        won = centre_claim & !lost & !overwritten;
 -  wire        emit_old = won & pending_valid[chosen];
 -  wire        push_branch = want_branch & !branch_short & !park & !(!centre_claim & gone);
 -  wire        push_park = (park & !park_full) | overflow;
 -  wire        start_run = won & run_longer;
-+  (* keep *) wire        gone = overwritten | (!lost & found & step_up & !above_present & !branch_full);
-+  (* keep *) wire        overflow = branch_short & park_room & !(!centre_claim & gone);
++  (* keep *) wire        gone = overwritten | (climb_gone & !branch_full);
++  (* keep *) wire        overflow = branch_short & !branch_hold & !park_q & !(!centre_claim & gone);
 +  (* keep *) wire        go_on = !lost & !overwritten & found & !needs_row & !gone & !branch_full;
 +  (* keep *) wire        won = centre_claim & !lost & !overwritten;
 +  (* keep *) wire        emit_old = won & pending_valid[chosen];
@@ -130,27 +122,27 @@
  
    // The output and push registers are taken as free only when empty, which keeps the output's and the
    // queues' ready signals out of the choose stage. A choose that needs them, or starts a run, waits while
-@@ -378,7 +379,7 @@
+@@ -415,7 +416,7 @@
    wire        point_free = !point_q;
    wire        branch_free = !branch_q;
    wire        park_free = !park_q;
 -  wire        fire = choose_valid & (!emit_old | point_free) & (!push_branch | branch_free)
 +  (* keep *) wire        fire = choose_valid & (!emit_old | point_free) & (!push_branch | branch_free)
-                    & (!push_park | park_free) & !(emit_active & (emit_old | push_branch | start_run));
+                    & (!push_park | park_free) & !park_wait & !(emit_active & (emit_old | push_branch | start_run));
  
    // A seed's claim opens its contour number, which its own pushes already carry. The number is taken the
-@@ -441,7 +442,7 @@
-   // its second request, so that the claim's write-back falls after the step's own accesses.
+@@ -477,7 +478,7 @@
+   // claim.
    wire        wait_0 = state[0] == WAIT;
    wire        wait_1 = state[1] == WAIT;
 -  wire        load_choose = fire & go_on;
 +  (* keep *) wire        load_choose = fire & go_on;
    wire        load_wait = !load_choose & (wait_0 | wait_1);
    wire        wait_context = !wait_0;
-   wire        request_leaves = grant & (!request_two | request_half);
-@@ -457,15 +458,15 @@
-   wire [7:0]  load_word = load_choose ? next_word : wait_column[10:3];
-   wire [7:0]  load_other_word = load_choose ? next_other_word : wait_other_word;
+   wire        request_free = !request_q | grant;
+@@ -494,9 +495,9 @@
+   wire [2:0]  load_high = load_choose ? next_word[7:5] : wait_column[10:8];
+   wire [2:0]  load_far_high = load_choose ? next_far_high : wait_far_high;
    wire        load_claim = load_choose | claim[wait_context];
 -  wire        load_straight = load_choose ? (next_direction[1:0] == 2'd0)
 +  (* keep *) wire        load_straight = load_choose ? (next_direction[1:0] == 2'd0)
@@ -158,16 +150,18 @@
 -  wire        load_west = load_choose ? next_direction[2] : wait_direction[2];
 +  (* keep *) wire        load_west = load_choose ? next_direction[2] : wait_direction[2];
    wire        load_context = load_choose ? chosen : wait_context;
-   wire        load_two = (load_lane == 3'd0) | (load_lane == 3'd7);
+   wire [1:0]  load_far = {load_lane == 3'd0, load_lane == 3'd7};
  
-   // NEW WORK
+@@ -504,7 +505,7 @@
    assign free = (state[0] == IDLE) | (state[1] == IDLE);
+   assign choosing = ready_0 | ready_1;
+   assign holding = {held[1], held[0]};
 -  wire        task_context = state[0] != IDLE;
 +  (* keep *) wire        task_context = state[0] != IDLE;
  
    // OUTPUTS
    assign request_valid = request_q;
-@@ -730,4 +731,13 @@
+@@ -762,4 +763,13 @@
      end
    end
  
@@ -183,25 +177,25 @@
  endmodule
 --- a/rtl/hsce_linking.v
 +++ b/rtl/hsce_linking.v
-@@ -226,7 +226,7 @@
-   // the row below the filed row is written, as a nearly full seed ring does with seeds, because a ring that
-   // fills truncates.
+@@ -244,7 +244,7 @@
+   // A parked re-read, the only entry of kind 3, is filed under the row below its pixel. A crowded park ring
+   // wakes its head as soon as the row below the filed row is written, because a ring that fills truncates.
    wire [1:0]  park_kind = park_head_data[30:29];
--  wire        park_reread = (park_kind == 2'd3) & (park_head_data[28:27] == 2'b01);
-+  (* keep *) wire        park_reread = (park_kind == 2'd3) & (park_head_data[28:27] == 2'b01);
+-  wire        park_reread = park_kind == 2'd3;
++  (* keep *) wire        park_reread = park_kind == 2'd3;
    wire [11:0] park_centre = park_reread ? park_head_row - 12'd1 : park_head_row;
    wire [11:0] park_upper = park_centre - 12'd1;
-   wire [4:0]  park_lower_bank = park_centre[4:0] + 5'd1;
-@@ -238,7 +238,7 @@
-   wire        park_group = park_woken & park_present & (park_kind == 2'd3) & !park_reread;
-   wire        park_task = park_woken & park_present & ((park_kind != 2'd3) | park_reread);
-   wire        branch_first = branch_crowded & branch_head_valid;
+   wire [4:0]  park_lower_slot = park_centre[4:0] + 5'd1;
+@@ -255,7 +255,7 @@
+   wire        park_drop = park_woken & !park_present;
+   wire        park_task = park_woken & park_present;
+   wire        branch_first = branch_crowded & branch_head_valid & !park_crowded;
 -  wire        use_park = park_task & !branch_first & engine_found;
 +  (* keep *) wire        use_park = park_task & !branch_first & engine_found;
    wire        use_branch = !use_park & branch_head_valid & engine_found;
-   wire        use_seed = !use_park & !use_branch & (!branch_waiting | offer_single) & offer_valid & engine_found;
+   wire        use_seed = !use_park & !use_branch & (!branch_taken | offer_single) & offer_valid & engine_found;
    wire        use_single = use_seed & offer_single;
-@@ -569,4 +569,5 @@
+@@ -624,4 +624,5 @@
      .protect           (queue_protect)
    );
  

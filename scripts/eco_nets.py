@@ -220,7 +220,7 @@ class Simulator:
 # WANTED SIGNALS
 # Wires that eco/keep.patch keeps in the copy of the base RTL, by the name that synthesis gives them.
 WANTED = re.compile(r"^u_linking\.(u_link_g\[(\d+)\]\.u_linker\.)?(u_choose\.)?"
-                    r"(straight_open|left_open|right_open|kept_next_direction\[\d\]|kept_found|kept_others|"
+                    r"(straight_open|left_open|right_open|"
                     r"found|next_direction\[\d\]|others|kept_first|kept_direction\[\d\]|kept_open\[\d\]|kept_covered\[\d\]|neighbours\[\d\]|"
                     r"successor_early|kept_taken\[\d\]|chosen|fire|go_on|load_choose|step_(down|up|east|west)|"
                     r"want_branch|park_pixel|push_branch|push_park|kept_step_\d|kept_task_load_\d|kept_park_load|"
