@@ -19,6 +19,7 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # The platform sets this list itself, so the flow's make takes it from the command line.

@@ -118,7 +118,7 @@ $(HSCE_RESULTS)/6_final.gds: $(HSCE_STAMPS)/final.sha256 | $(HSCE_RESULTS)/5_rou
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session that loads only that corner, from constraints without the
 # driving cells, which would otherwise be counted into every arc.
-VIEW_CORNERS = slow fast
+VIEW_CORNERS = slow typ fast
 
 views: $(HSCE_VIEWS)/hsce.sha256
 
