@@ -298,6 +298,46 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - -
      - ``r25_release_run.rst``
+   * - r27 layout of the RTL frozen again on run r18 (trial): outline by die and core, tree evened out for two SRAM clocks, M6 whole over the SRAMs
+     - b70eda6
+     - GDS, views
+     - +1.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 56,448
+     - ``r27_refreeze_layout.rst``
+   * - r28 whole sign-off of that base with --record, SIGNOFF OPEN (trial)
+     - 7ffc230
+     - sign-off
+     - +12.8
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - -
+     - ``r28_refreeze_signoff.rst``
+   * - r29 the late change on that base: detailed routing stops with unrouted nets, re-freeze not adopted
+     - 2bb76c6
+     - detailed route
+     - -119.3 (global routes)
+     - -
+     - -
+     - 499 edges
+     - 2,095
+     - -
+     - ``r29_eco_refreeze.rst``
+   * - r31 holds kept only under the allowance in the re-frozen RTL (trial, not laid out)
+     - d49df56 (patch in runs/)
+     - RTL simulation, synthesis
+     - +1 estimate
+     - -
+     - -
+     - -
+     - -
+     - 105,618 cells
+     - ``r31_hold_fix.rst``
    * - r32 CI time: ``make test`` with its steps side by side within six threads, on the RTL of e5ca01f and the re-frozen RTL
      - 605d6ef
      - GDS of both revisions (e5ca01f's RTL), global route (re-frozen RTL)
@@ -312,10 +352,6 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 94ea9fa
      - RTL simulation, synthesis
      - +1 estimate
-   * - r35 the choice's border kept in synthesis: the late change brings in 1,195 cells (flow 4,739), no new flops
-     - 28140dc
-     - synthesis
-     - -1 (estimate)
      - -
      - -
      - -
@@ -332,5 +368,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0 (late change 0)
      - 56,214
      - ``r34_spine_room.rst``
+   * - r35 the choice's border kept in synthesis: the late change brings in 1,195 cells (flow 4,739), no new flops
+     - 28140dc
+     - synthesis
+     - -1 (estimate)
+     - -
+     - -
+     - -
+     - -
      - 51,053
      - ``r35_choose_border.rst``

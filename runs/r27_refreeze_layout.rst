@@ -1,11 +1,13 @@
 Layout of the re-frozen RTL
 ===========================
 
-The RTL is frozen again at f4a6567, the linking trial of run r18 (bank order, two points a cycle into the
-merger and the EPE unit, four linking changes), and laid out in the frozen outline with ``make views THREADS=8``
+We froze the RTL again at f4a6567, on the linking trial of run r18 (bank order, two points a cycle into the
+merger and the EPE unit, four linking changes), and laid it out in the frozen outline with ``make views THREADS=8``
 at b70eda6. Run r18 had stopped the same RTL at global routing. Two stages needed work, the clock tree
 stage's macro clock check and the global route's overflow check, and one setting changed for the outline.
-The layout then routes with no violation and meets setup and hold at every corner.
+The layout then routes with no violation and meets setup and hold at every corner. The re-freeze was not
+adopted, because the late change cannot be laid out on this base (run r29). Its changes are kept as
+``runs/r27_refreeze.patch``.
 
 Outline
 -------
@@ -152,3 +154,6 @@ Not run
   written; the whole sign-off below names them.
 * The probes of the tree and the global route ran in scratch copies of the tree outside the repository; only
   the settings above were kept.
+* Timed on the routed and extracted layout at the fast corner (``sta``, one corner a session), the macro clocks
+  of edge-map banks 3 and 7 lie beyond 15 ps of their launching registers (-5.6 to +16.8 ps in all), where the
+  clock tree stage's check, on placement parasitics, read -5.4 to +14.1 ps. Hold passes at every corner.

@@ -3,7 +3,7 @@ Whole sign-off of the re-frozen base
 
 We ran ``signoff run signoff/hsce.toml --record -j 4`` at commit 7ffc230 on the layout of run r27 (``make views
 THREADS=8`` at b70eda6, the re-frozen RTL of f4a6567). The run took 78 minutes and ends SIGNOFF OPEN: 23 checks
-pass, and the five open ones are all in ``signoff/pending``.
+pass, and the five open ones were all listed in the trial's ``signoff/pending``.
 
 .. code-block:: text
 
@@ -59,8 +59,8 @@ Every layout check passes.
      - none
 
 The claims run's ``held_branches`` image came into the bench after this run, from the context-hold model
-(review L2). It fails on the same RTL and stands in ``signoff/pending``. ``signoff run signoff/hsce.toml
+(review L2). It fails on the same RTL and was listed in the trial's ``signoff/pending``. ``signoff run signoff/hsce.toml
 --only lock,design,bench -j 3`` with it gives lock 2 of 2, design 14 of 14 and bench 13 of 16, OPEN.
 
-``runs/signoff.csv`` was written by this run for the base; the second revision's rows are renewed by its own
-sign-off on this base.
+``runs/signoff.csv`` was written by this run on the trial's branch. The frozen tree keeps the record of the
+first freeze (runs r20 and r26), since the re-freeze was not adopted (run r29).

@@ -129,3 +129,16 @@ the run) two threads stand idle. On a machine of CI's own, ``make test TEST_LAYO
 gives the layout eight threads. The change took about 23 minutes at eight threads in runs r21 and r24, its
 synthesis included, so CI should then come in under 30 minutes (an estimate, not run). The base's stages were
 not compared across thread counts.
+
+Clean clone of the landed tree
+------------------------------
+
+``make test`` from a clean clone of 5aafc27 (this tree with the re-freeze trial's records), with an empty HOME
+and the build folder linked to an empty cache folder, on a machine with no other run of ours:
+
+.. code-block:: text
+
+   === PASS eco-layout (1571 s)
+   === PASS eco-equiv-layout (5 s)
+   === PASS eco-equiv-selftest (11 s)
+   33 passed, 0 failed, 1851 s
