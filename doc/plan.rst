@@ -314,47 +314,58 @@ RTL freeze
 ----------
 
 We froze the RTL first at commit ``aa0d82e`` (run r10), with one edge row a bank. It is now frozen again at
-commit ``f4a6567``, which takes in the edge-map bank order, the merger and EPE intake of two points a cycle and
-the linking changes of run r18 (sections Edge-map bank order and below). That RTL gives 6,471 pixels a
-kilocycle on the workload at the density limit, where the first freeze gives 2,663, and links the gratings
-of 256 and 268 lines in full. It still misses the throughput target (``signoff/pending``). The RTL at later
-commits is the same until a change names its reason (a sign-off report line, a review row or a failing test)
-in its commit message. Run r33 changed the linking for design review L1 and L2 (section Stalls for the push
-register). The figures below come from synthesis and floorplanning of each RTL, in runs r10 and
-r27.
+commit ``94ea9fa``, which takes in the edge-map bank order, the merger and EPE intake of two points a cycle,
+the linking changes of run r18 (sections Edge-map bank order and below) and the stalls and wake rules of run
+r33 (section Stalls for the push register), which close review rows L1 and L2. That RTL gives 6,506 pixels a
+kilocycle on the workload at the density limit, where the first freeze gives 2,663, and links the gratings of
+256 and 268 lines and the ``held_branches`` image in full. It still misses the throughput target
+(``signoff/pending``). A trial freeze on run r18's RTL alone (``f4a6567``, runs r27 to r29) was laid out but not
+adopted, because the late change did not route on it. The RTL at later commits is the same until a change names
+its reason (a sign-off report line, a review row or a failing test) in its commit message. The figures below
+come from synthesis and floorplanning of each RTL, in runs r10, r27 and r36.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - First freeze (``aa0d82e``)
-     - Re-freeze (``f4a6567``)
+     - Trial (``f4a6567``)
+     - Re-freeze (``94ea9fa``)
    * - synthesized cells, without the 46 macros
      - 93,368
      - 107,774
+     - 106,262
    * - registers
      - 18,271
      - 20,265
+     - 20,277
    * - standard-cell area after synthesis
      - 13,359 um2
      - 15,373 um2
+     - 15,257 um2
    * - macro area (Liberty areas of the 46 macros)
+     - 35,637 um2
      - 35,637 um2
      - 35,637 um2
    * - cells, macros and taps over the area outside the keep-out
      - 49,735 over 85,746 um2, 58.0%
      - 51,749 over 85,746 um2, 60.4%
+     - 51,633 over 85,746 um2, 60.2%
    * - core, die
      - 383.3 x 239.2 um, 387.4 x 243.6 um
+     - the same
      - the same
    * - keep-out in the north-east corner
      - 77.5 x 81.2 um
      - the same
+     - the same
 
-The outline stays as first frozen and is set by its die and core, no longer derived from the utilization, so
-the re-frozen cells raise the utilization from 58.0% to 60.4%. The floorplan check holds the new figure
-within one point. The clock tree, hold buffers and timing repair bring the re-frozen RTL to 140,087 cells
-after routing, without taps and fill, at 62% by the flow's count (run r27), against 122,978 cells at 59% for
+The outline stays as first frozen and is set by its die and core, no longer derived from the utilization, so the
+re-frozen cells raise the utilization from 58.0% to 60.2%. The floorplan check holds the figure within one point
+of 60%. During global placement a partial blockage holds the spine's east end to 75% of its rows, so that the
+late change finds free sites beside the engines' cells there (run r34 found the crowding, and run r36 the figure
+at which global routing leaves no edge over capacity). The clock tree, hold buffers and timing repair bring the
+re-frozen RTL to 138,794 cells after routing, without taps, decap and fill (run r36), against 122,978 cells for
 the first freeze (run r10).
 
 Budgets

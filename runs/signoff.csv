@@ -1,19 +1,19 @@
 name,figure,value
 hsce,bench_grating_pixels_per_kcycle,8000
 hsce,bench_vertical_edges_pixels_per_kcycle,8000
-hsce,cell_area_um2,19661.1
+hsce,cell_area_um2,19456.5
 hsce,core_area_um2,91704
 hsce,die_area_um2,94389
 hsce,excepted_endpoints,710
 hsce,exceptions,14
-hsce,hold_slack_ns,0.010952
+hsce,hold_slack_ns,0.009447
 hsce,max_delays_ns,5.909
 hsce,period_ns,0.909
-hsce,power_mw,277.515
-hsce,setup_slack_ns,0.012838
-hsce,synth_cells,107728
-hsce,timed_endpoints,88698
-hsce,wire_length_um,1.60573e+06
+hsce,power_mw,276.81
+hsce,setup_slack_ns,0.020736
+hsce,synth_cells,106216
+hsce,timed_endpoints,88746
+hsce,wire_length_um,1.59186e+06
 hsce-eco,cell_area_um2,17398.7
 hsce-eco,core_area_um2,91704
 hsce-eco,die_area_um2,94389
