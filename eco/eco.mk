@@ -135,7 +135,7 @@ $(ECO_STAMPS)/eco_target.sha256: FORCE
 	$(call write_eco_stamp,scripts/eco_target.py,eco_target)
 
 $(ECO_STAMPS)/eco_edit.sha256: FORCE
-	$(call write_eco_stamp,flow/eco_edit.tcl flow/eco_registers.tcl flow/eco_skew.tcl tools/eco_netlist.tcl,eco_edit)
+	$(call write_eco_stamp,flow/eco_edit.tcl flow/eco_registers.tcl tools/eco_netlist.tcl,eco_edit)
 
 $(ECO_STAMPS)/eco_route.sha256: FORCE
 	$(call write_eco_stamp,flow/eco_route.tcl,eco_route)

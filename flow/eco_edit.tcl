@@ -106,7 +106,6 @@ for {set round 1} {$round <= 2} {incr round} {
     report_worst_slack -max
     report_worst_slack -min
 }
-source $::env(HSCE_ROOT)/flow/eco_skew.tcl
 write_db $::env(RESULTS_DIR)/eco_4_repair.odb
 
 # DETAILED WIRES
