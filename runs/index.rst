@@ -378,3 +378,33 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - 51,053
      - ``r35_choose_border.rst``
+   * - r36 the re-freeze adopted: run r33's RTL laid out with the spine's east end at 75%, whole sign-off with --record, SIGNOFF OPEN
+     - 227ed5b
+     - sign-off
+     - +20.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 56,243
+     - ``r36_refreeze_adopted.rst``
+   * - r37 the late change on that base: routes with no violation; useful skew on 33 registers met setup (trial, not kept: it changes the clock tree)
+     - 94e6897 (trial c21271b)
+     - sign-off
+     - @R37_WNS@ (trial -2.4 in the flow, met in sign-off)
+     - @R37_TNS@
+     - @R37_HOLD@
+     - 0
+     - 0
+     - -
+     - ``r37_eco_refrozen.rst``
+   * - r38 CI on the re-frozen tree from a clean clone: 33 of 33 steps in 1,872 s
+     - c21271b
+     - GDS of both revisions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r38_ci_refrozen.rst``

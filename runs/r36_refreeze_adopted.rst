@@ -112,11 +112,10 @@ was renewed by this run.
 Hold repair
 -----------
 
-Hold repair added 14,234 buffers in the flow: 60 after placement, 10,069 in the clock tree stage, where its
-first round stopped at the repair's own limit of 10,000 buffers and two more rounds added 69, and 4,105 at global
-routing. Sign-off's hold is +9.4 ps at the fast corner. The endpoints were not split by kind on this layout. On
-the trial layout of run r27, 11,312 of 16,912 hold cells sat on scan inputs, where the chain's previous flop is
-near, and 64 at SRAM inputs.
+Hold repair added 14,234 buffers in the flow: 60 after placement, 10,069 in the clock tree stage, where a first
+round inserted exactly 10,000 and two more rounds added 69, and 4,105 at global routing. Sign-off's hold is +9.4
+ps at the fast corner. The endpoints were not split by kind on this layout. On the trial layout of run r27,
+11,312 of 16,912 hold cells sat on scan inputs, where the chain's previous flop is near, and 64 at SRAM inputs.
 
 Project checks on the same build
 --------------------------------
