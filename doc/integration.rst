@@ -5,14 +5,16 @@ Integration notes for the hot-spot contour extractor
 configuration ring. It is handed over as GDS, an abstract LEF, timing models at the slow and fast corners,
 the routed netlist with its parasitics, and constraints for the functional and scan-shift modes. These notes
 give what the die needs from the block and what the block expects from the die. What is seen at the ports is
-specified in ``doc/interface.rst``, and the structure in ``doc/plan.rst``.
+specified in the interface note, and the structure in the plan.
 
-The figures come from run r20, the whole sign-off of the frozen layout. That layout is the one of run r16,
-built by ``make views`` from the RTL of the aa0d82e freeze with the macro clocks on the register tree of run
-r13. Pin counts were read from r20's abstract, and clock arrivals and the slack left at the ports from its
-routed netlist and the parasitics handed over with it (``hsce.spef``), by timing queries at one corner a
-session. Run r25, ``make signoff`` from a clean checkout of 9e05697, rebuilt this layout and gave the same
-figures. The block is not signed off (see Open items).
+The figures come from the re-frozen RTL. The RTL was frozen again at f4a6567, with the bank order, the
+two-point intake of the merger and the EPE unit and the linking changes of run r18. Run r27 laid it out in
+the outline of the first freeze, built by ``make views THREADS=8`` at b70eda6, and run r28 is the whole
+sign-off of that layout. Pin counts were read from r27's abstract, and clock arrivals and the slack left at
+the ports from its routed netlist and the parasitics handed over with it (``hsce.spef``), by timing queries
+at one corner a session. Release 1.0 (commit b6f6ef8) is the first freeze, built from a clean checkout and
+run through sign-off in runs r25 and r26. The re-frozen tree has not had a release run from a clean checkout.
+The block is not signed off (see Open items).
 
 Outline and keep-out
 --------------------
@@ -24,7 +26,7 @@ block leaves it empty.
    :header-rows: 1
 
    * - Item
-     - Figure (r20)
+     - Figure (r27)
    * - block (die of the level)
      - 387.418 x 243.636 um, 94,389 um2
    * - core
@@ -34,13 +36,16 @@ block leaves it empty.
    * - macros
      - 46 SRAM macros, pins on M4
    * - utilization of the core
-     - 58.7%
+     - 61.6% (sign-off's count in r28)
    * - signal wires
      - M2 to M7
    * - power grid
      - rails on M1 and M2, straps on M5 to M9, M8 and M9 for the grid alone
 
-The keep-out holds no cell, wire or strap of the block (counted in r20's ``6_final.def``). The floorplan puts a
+The outline is the one of the first freeze. The flow now gives die and core as fixed areas, so the larger
+netlist of the re-freeze raised the utilization instead of the outline (run r27).
+
+The keep-out holds no cell, wire or strap of the block (counted in r27's ``6_final.def``). The floorplan puts a
 placement blockage and a routing obstruction on every layer over it.
 
 The abstract leaves the keep-out free. ``hsce.lef`` blocks M1 to M9, the implant layers and the pad layer
@@ -50,13 +55,14 @@ process monitor there and route over it. The abstract's ``SIZE`` stays the full 
 a LEF outline is a rectangle and the platform's technology LEF defines no ``OVERLAP`` layer that could carry
 the notch. A die whose placer checks overlap by the blocks' ``SIZE`` must therefore exempt the monitor. ``make
 check-abstract`` fails on any shape in the keep-out and on any spot outside it that M1 to M9 leave open. This
-abstract first came with run r13 (``runs/r13_macro_clock.rst``).
+abstract first came with run r13.
 
 Pins
 ----
 
-Pins were counted in r20's ``hsce.lef`` from their shapes. Every signal pin is one shape of 0.024 by 0.084 um,
-its long side across the edge. No pin is on the north edge.
+Pins were counted in r27's ``hsce.lef`` from their shapes. Every signal pin is one shape of 0.024 by 0.084 um,
+its long side across the edge. No pin is on the north edge. The counts and layers are those of the first
+freeze, and the positions along the edges have moved.
 
 .. list-table::
    :header-rows: 1
@@ -70,12 +76,12 @@ its long side across the edge. No pin is on the north edge.
      - M4
      - 133
      - ``s_pix_tdata[127:0]``, ``s_pix_tvalid``, ``s_pix_tready``, ``s_pix_tlast``, ``s_pix_tuser[1:0]``
-     - y = 0.8 to 70.6, the handshake and side-band pins at y = 61.7 to 62.5
+     - y = 0.8 to 70.6, the handshake and side-band pins at y = 63.3 to 63.8
    * - east
      - M4
      - 131
      - ``m_rec_tdata[127:0]``, ``m_rec_tvalid``, ``m_rec_tready``, ``m_rec_tlast``
-     - y = 61.2 to 86.9
+     - y = 84.1 to 150.2, the handshake pins at y = 104.5 to 104.9
    * - south
      - M5
      - 125
@@ -95,16 +101,18 @@ On the south edge the ports are grouped as follows.
 
    * - Ports
      - x (um)
-   * - ``s_gauge_tdata[25:0]``, ``s_gauge_tvalid``, ``s_gauge_tready``, ``s_gauge_tlast``
-     - 312.3 to 344.4
+   * - ``s_gauge_tdata[25:0]``
+     - 290.1 to 346.0
+   * - ``s_gauge_tvalid``, ``s_gauge_tready``, ``s_gauge_tlast``
+     - 350.0 to 350.3
    * - ``s_gauge_tdata[37:26]``, ``s_gauge_tdata[63:38]``
      - 0.8 to 1.8, 382.9 to 386.6
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_``, ``ring_out_``, ``rst_n``, ``scan_mode``
-     - 339.8 to 348.2
+     - 332.7 to 357.7
    * - ``clk``, ``scan_en``
-     - 225.5, 219.4
+     - 234.7, 203.3
    * - ``scan_in[c]``, ``scan_out[c]``
-     - 18.8 to 380.3, spread along the edge
+     - 6.8 to 378.0, spread along the edge
 
 ``s_gauge_tdata[63:26]`` and bits 15:12 of each pixel slot of ``s_pix_tdata`` are read by nothing and must be
 zero by the interface note, so the die ties them low.
@@ -122,7 +130,7 @@ Clocks
    * - ``clk``
      - 909 ps, 10 ns
      - 27 ps, 8 ps
-     - 18,066 flip-flops, 48 macro clock pins
+     - 20,060 flip-flops, 48 macro clock pins
    * - ``ring_clk``
      - 10 ns, 10 ns
      - 27 ps, 8 ps
@@ -130,7 +138,7 @@ Clocks
 
 The clocks are asynchronous to each other, and ``ring_clk`` must run at no more than a quarter of the ``clk``
 frequency. Each clock has one tree from its south pin. The insertion delays below are taken midway between the
-early and the late arrival, with the 5% derates, at each corner (r20).
+early and the late arrival, with the 5% derates, at each corner (r27).
 
 .. list-table::
    :header-rows: 1
@@ -139,39 +147,40 @@ early and the late arrival, with the 5% derates, at each corner (r20).
      - Slow corner, min / mean / max (ps)
      - Fast corner, min / mean / max (ps)
    * - ``clk``, flip-flops
-     - 317.5 / 329.3 / 351.8
-     - 191.0 / 199.0 / 214.5
+     - 325.1 / 340.7 / 361.7
+     - 196.2 / 206.6 / 225.2
    * - ``clk``, macro clock pins
-     - 325.7 / 339.3 / 351.4
-     - 195.3 / 203.0 / 214.1
+     - 336.0 / 349.5 / 369.8
+     - 201.9 / 211.7 / 227.5
    * - ``ring_clk``, flip-flops
-     - 140.5 / 141.3 / 142.2
-     - 80.9 / 82.7 / 84.5
+     - 146.5 / 148.2 / 149.6
+     - 85.0 / 87.5 / 89.3
 
 Each macro clock pin is a sink of the register tree, on a leaf buffer of its own beside the macro (run r13).
-At the fast corner every one lies within -2.0 to +15.3 ps of the mean arrival at the registers that launch
-into it (r20). The latest are line buffer 0 at +15.3 ps and the seed queue at +15.2 ps, just beyond the 15 ps
-that the clock tree stage holds them to with placement parasitics.
+At the fast corner every one lies within -5.6 to +16.8 ps of the mean arrival at the registers that launch
+into it (r27). The latest are edge-map banks 3 and 7 at +16.8 and +15.0 ps, beyond the 15 ps that the clock
+tree stage holds them to with placement parasitics. There the stage read -5.4 to +14.1 ps after evening out
+the tree by skew (run r27).
 
-The timing models give the tree as the clock pin's clock-tree paths. For a rising ``clk`` these are 299 to
-331 ps (shortest) and 346 to 378 ps (longest) at the slow corner, and 181 to 195 ps and 213 to 226 ps at the
-fast corner, over input slews of 0 to 319 ps (r20).
+The timing models give the tree as the clock pin's clock-tree paths. For a rising ``clk`` these are 303 to
+335 ps (shortest) and 364 to 396 ps (longest) at the slow corner, and 187 to 200 ps and 226 to 240 ps at the
+fast corner, over input slews of 0 to 318 ps (r27).
 
 Port budgets
 ------------
 
 Each interface has one budget for both directions, from the locked limits (``signoff/hsce.limits.toml``) and
 the constraints by mode (``constraints/hsce.sdc``). The budgets count from the mean clock arrival at the
-block's flip-flops, which the sign-off gives as 331.8 ps at the slow corner, 248.7 ps at the typical and
-202.1 ps at the fast one for ``clk``, and 141.6, 104.0 and 83.0 ps for ``ring_clk`` (r20). The die's side must
+block's flip-flops, which the sign-off gives as 343.3 ps at the slow corner, 257.8 ps at the typical and
+209.6 ps at the fast one for ``clk``, and 150.9, 111.5 and 89.7 ps for ``ring_clk`` (r28). The die's side must
 therefore meet each budget counted from that mean, not from the clock pin. The 262 port registers of ``clk``
-lie within 9.0 ps of the mean at the slow corner and 11.2 ps at the fast one, against a bound of 45.5 ps.
-The sign-off extracts its own parasitics from the routed database, and its slow mean lies 2.5 ps above the
-329.3 ps that the handed-over parasitics give in the table of Clocks.
+lie within 10.5 ps of the mean at the slow corner and 9.2 ps at the fast one, against a bound of 45.5 ps.
+The sign-off extracts its own parasitics from the routed database, and its slow mean lies 2.6 ps above the
+340.7 ps that the handed-over parasitics give in the table of Clocks.
 
 Minimum delays are 0 ps on every port. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded
 with 10 fF. The slack left is the worst over each interface's ports, in the functional mode for the data
-ports and in shift for the scan ports (r20).
+ports and in shift for the scan ports (r27).
 
 .. list-table::
    :header-rows: 1
@@ -184,32 +193,33 @@ ports and in shift for the scan ports (r20).
    * - ``s_pix_``
      - 360 ps
      - func, shift
-     - +253.6 / +319.0
-     - +39.9 / +78.1
+     - +264.8 / +341.1
+     - +26.5 / +71.8
    * - ``s_gauge_``
      - 450 ps
      - func, shift
-     - +105.2 / +265.7
-     - +52.3 / +68.0
+     - +175.6 / +278.5
+     - +19.7 / +57.5
    * - ``m_rec_``
      - 410 ps
      - func, shift
-     - +89.2 / +292.4
-     - +25.1 / +46.7
+     - +143.2 / +281.9
+     - +19.5 / +64.1
    * - ``ring_in_``, ``ring_out_``
      - 4 ns on ``ring_clk``
      - func, shift
-     - +5,573.4 / +5,780.4
-     - +17.2 / +52.5
+     - +5,473.0 / +5,774.0
+     - +18.1 / +47.2
    * - ``scan_in``, ``scan_out``
      - 4 ns
      - shift
-     - +5,654.3 / +5,492.6
-     - +18.7 / +44.7
+     - +5,688.7 / +5,684.2
+     - +16.9 / +51.5
 
-The worst input paths of ``s_gauge_`` and ``m_rec_`` run through chains of buffers put in by hold repair,
-nine on ``s_gauge_tdata[1]`` and three on ``m_rec_tready``. The routed netlist holds 14,835 hold buffers in
-all (r20).
+The worst input path of ``s_pix_`` (``s_pix_tdata[9]``) runs through five buffers put in by hold repair.
+Those of ``s_gauge_`` and ``m_rec_`` start at handshake pins. ``s_gauge_tlast`` passes the ready register's
+logic and one hold buffer, and ``m_rec_tready`` the output stage's skid logic with none. The routed netlist
+holds 16,912 hold buffers in all (r27), and two thirds of them end at the flip-flops' scan inputs.
 
 In the functional mode the scan ports are not timed. The SDC views name the budgets' reference as a register
 clock pin (``-reference_pin``), the one nearest the mean, so they serve with the netlist and its parasitics.
@@ -249,8 +259,9 @@ Scan
 ----
 
 With ``scan_mode`` and ``scan_en`` high and both clocks at 10 ns, each chain shifts from ``scan_in[c]`` to
-``scan_out[c]``. The chains were traced through r20's routed netlist by ``checks/scan_expect.tcl``. On an
-inverting chain ``scan_out`` gives the complement of the bit shifted in.
+``scan_out[c]``. The chains were traced through r27's routed netlist by ``checks/scan_expect.tcl``, and their
+lengths agree with the flow's scan report. On an inverting chain ``scan_out`` gives the complement of the bit
+shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -259,21 +270,21 @@ inverting chain ``scan_out`` gives the complement of the bit shifted in.
      - Clock
      - Flip-flops each
      - ``scan_out`` against ``scan_in``
-   * - 0, 5, 10
+   * - 0, 1, 3, 5, 7, 8, 10, 12, 14
      - ``clk``
-     - 1,128
-     - same
-   * - 1 to 4, 6 to 9, 11 to 15
-     - ``clk``
-     - 1,129
+     - 1,253
      - inverted
+   * - 2, 4, 6, 9, 11, 13, 15
+     - ``clk``
+     - 1,254
+     - same
    * - 16
      - ``ring_clk``
      - 202
      - same
 
-The chains hold 18,263 of the 18,271 flip-flops. The four handshake flip-flops with asynchronous clear and the
-four stages of the two reset synchronisers are on no chain. A full load takes 1,129 shift cycles, 11.3 us at
+The chains hold 20,257 of the 20,265 flip-flops. The four handshake flip-flops with asynchronous clear and the
+four stages of the two reset synchronisers are on no chain. A full load takes 1,254 shift cycles, 12.5 us at
 100 MHz.
 
 Supply
@@ -304,33 +315,34 @@ The straps are 1.6 um wide and run from y = 2.2 to 241.4 um. Those from x = 308 
 y = 161.4 um, below the keep-out. Bumps over the keep-out feed nothing. The pads of the two ``VSS`` bumps at
 y = 160 um reach into the keep-out and feed the straps below it, and the top row of ``VSS`` pads (y = 240 um)
 overhangs the block's north edge by 4.4 um. M8 carries straps of the same width and pitch east-west, under M9.
+The grid in r27's ``6_final.def`` is the one of the first freeze, shape for shape.
 
 Power and drop
 --------------
 
 Power is taken at the typical corner with the activity of the bench's workload run, and the macros at 2.5 mW
-for each 256x128, 1.5 mW for each 256x64 and 1.0 mW for each smaller macro (r20). The activity run plays
+for each 256x128, 1.5 mW for each 256x64 and 1.0 mW for each smaller macro (r28). The activity run plays
 only the workload case's first five frames and ``speckle`` (``+workload_frames=5``), because the full run at
-the density limit does not pass yet. Those frames are the workload content of run r10, which the frozen RTL
-links in full.
+the density limit does not pass yet. Those frames are the workload content of run r10. The re-frozen RTL
+passes that run, and frames 0 to 3 each report the one truncation that the bench allows there.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value (r20)
+     - Value (r28)
    * - total
-     - 251.6 mW, 2.7 W/mm2 over the block
+     - 277.5 mW, 2.9 W/mm2 over the block
    * - macros
-     - 209.7 mW, of which 75 mW is their stated power and the rest their clock energy in Liberty
+     - 217.5 mW, of which 75 mW is their stated power and the rest their clock energy in Liberty
    * - flip-flops, clock tree, other logic
-     - 21.3, 10.4 and 10.2 mW
+     - 28.4, 12.8 and 18.8 mW
    * - leakage, within the above
-     - 6.3 mW
+     - 6.4 mW
    * - static drop, ``VDD``
-     - 1.16%, 8.1 mV at ``u_epe.stats_g[1]`` (325.5, 62.1)
+     - 1.10%, 7.7 mV at ``u_epe.stats_g[1]`` (325.5, 62.1)
    * - static drop, ``VSS``
-     - 1.16%, 8.1 mV at ``u_epe.stats_g[0]`` (306.1, 61.7)
+     - 1.11%, 7.8 mV at ``u_epe.stats_g[0]`` (306.1, 61.7)
 
 The drop is static, with ideal supplies at the feed points, against a limit of 2% a rail (14 mV at 0.7 V).
 The plan gives the block the whole 2%, so the drop in the die's own network up to the bumps adds to these
@@ -361,7 +373,7 @@ runs again only when the checksums of its inputs change, and the views follow th
      - ``write_timing_model``, one corner at a time, from the functional constraints without the driving
        cells and with no source latency
    * - ``hsce.v``
-     - the routed netlist, 119,415 cells and 46 macros, without taps and fill
+     - the routed netlist, 140,087 cells and 46 macros, without taps and fill
      - copied from ``6_final.v``
    * - ``hsce.spef``
      - the extracted parasitics, one set for both corners
@@ -376,26 +388,27 @@ runs again only when the checksums of its inputs change, and the views follow th
 The SRAM macros are the platform's abstract models. The GDS holds empty cells under their names, and their
 timing is a typical view with a 10% derate, so every timing figure through them is an estimate. The sign-off
 checked DRC on 195 of the block's 975 windows and LVS by tracing metal and vias to the pins, since the kit has
-no LVS deck. The views of r25 have these checksums, which ``hsce.sha256`` lists. Those of r20 are the same but
-for the GDS, whose library and cell records carry the date on which it was written:
+no LVS deck (r28). The views of run r27 have these checksums, which ``hsce.sha256`` lists. A rebuild of the
+same layout is expected to change only the GDS's checksum, as it did on the first freeze (runs r20 and r25),
+because the GDS's library and cell records carry the date on which it was written.
 
 .. code-block:: text
 
-   670812130fb85dec1efdc621399dbd8d3a0ae47b79441f174398c31a0cb14358  hsce.gds
-   20d66b59543d32a9e2f294998d926ff1f20e271cebb35257ebeb1f96f85fcee7  hsce.lef
-   551b3b9905ead5d846b56ed9232240532af8cb176dfbd0da2c45e2a13c76763e  hsce_slow.lib
-   31a7b443f5cc10923319b180d42eeab3ad5f379e3b5bcd49e90be18ceecfd08f  hsce_fast.lib
-   3547ce485108c1ee111f6f2c1b4ad40e422ac57e6875b59aadd706aeefc1b074  hsce.v
-   d0434e66e55dd19d2e96a21fd64d04917e0477eeedfdda255b938ca533b34b39  hsce.spef
-   2bc6e73f7f4388d7592fc9bd7b5941b1856116bb9001c90faf7a67b2524b5974  hsce_func.sdc
-   aecebec352926971c9a4b68a370ac210569ffe8eb9e4ab562d68453d4e726ef7  hsce_shift.sdc
+   ceedc536ce3401cc888caa4f94325607e0c4bf7a8bf92019cead880ecc8137a6  hsce.gds
+   134782db94d5ac43e3575a45e8cc6dce758bd06530b427391cd758b5d0e716b5  hsce.lef
+   e0c6e67ee62e5240f15b2cdad6b565eb584d16f89142f8d24154cdf9a36ba5d7  hsce_slow.lib
+   b0ca0827224f365579459dbd0d47196e69e4c1c9ca19194473d38e95c77e3b64  hsce_fast.lib
+   b4cd1ba55d1f3bef3b65cc5e1a16fddce7219bdb8b49ddc6405e7b04db9087ba  hsce.v
+   3a840f6f5668a8fb531b5a0a0ad2af696a2b6c4c77d52dc377d547650bc377bd  hsce.spef
+   aea4123b34e37fd5d2161143d4c5187ff00a427076cb3fa8da277c5d1268e81c  hsce_func.sdc
+   4306ede1523c960b9a93826dd51c8587eb66b75b4702e01e50fe943c208cc45a  hsce_shift.sdc
 
 Revisions
 ---------
 
-Two revisions ship side by side. The base is the layout above, with the RTL frozen at aa0d82e. The second
-revision carries the customer's late change, made as an ECO on the base's routed database, with its own
-sign-off configuration (``signoff/hsce-eco.toml``). It changes the successor choice. When the straight
+Two revisions ship side by side. The base is the layout above, with the RTL frozen again at f4a6567. The
+second revision carries the customer's late change, made as an ECO on the base's routed database, with its
+own sign-off configuration (``signoff/hsce-eco.toml``). It changes the successor choice. When the straight
 neighbour is closed and both diagonals are open, a context takes the side toward which its previous step
 turned, and the left diagonal after a straight step. The interface note gives the base's rule.
 
@@ -409,7 +422,11 @@ What differs from the base:
 The clock tree and the macros stay frozen, and at most 150 standard cells may be added or moved. Outline,
 pins, grid and feed points must stay as above.
 
-.. list-table:: Second revision (runs r24, r25 and r26)
+The table below gives the second revision as laid out and signed off on the first freeze's base. On the
+re-frozen base the late change is laid out again (run r29) and signed off again (run r30), and those runs had
+not ended when these notes were brought to run r28.
+
+.. list-table:: Second revision on the first freeze (runs r24, r25 and r26)
    :header-rows: 1
 
    * - Figure
@@ -451,38 +468,45 @@ pins, grid and feed points must stay as above.
 Open items
 ----------
 
-* The block is not signed off. The whole sign-off of the base ends SIGNOFF OPEN with five checks open (r20,
-  and again in r25), and
-  ``signoff/pending`` lists each of them.
+* The block is not signed off. The whole sign-off of the re-frozen base (r28) ends SIGNOFF OPEN, with 23
+  checks passing and five open, and ``signoff/pending`` lists each miss.
 
-  * ``bench``: three runs fail on the frozen RTL, and each is kept as a failing test of a design miss. The
-    workload run at the density limit truncates 269, 310 and 543 traces in frames 5 to 7. The grating run's
-    ``crossing_bound`` case of 268 lines reports 100 truncations and leaves 493 linked pixels unsent
-    (review S11). The density run gives 3,090 pixels a kilocycle in ``one_parity_gauges`` (review S12), and
-    ``limit_clusters`` reports 528 and 1,294 truncations (review S13).
-  * ``gatesim``: both netlists fail the same three runs and pass the other nine.
-  * ``coverage`` and ``mutants`` cannot be measured while those runs fail. On r10's workload content they
-    gave 99.9% of lines, 99.8% of branches and 26 of 30 mutants caught.
-  * ``goals``: the workload throughput gets no figure. The frozen RTL gives 2,663 of 8,000 pixels a
-    kilocycle at the density limit of six linkers (run r11), and 4,294 on r10's content.
+  * ``bench``: three runs fail on the re-frozen RTL, and each is kept as a failing test of a design miss.
+    The workload run at the density limit truncates 174, 278 and 447 traces in frames 5 to 7 (review
+    S11). The density run gives 7,137 pixels a kilocycle in ``one_parity_gauges`` (review S12), and
+    ``limit_clusters`` reports 506 and 2,106 truncations (review S13). The claims run's ``held_branches``
+    image, which joined the bench after r28, reports 24 truncations and leaves 407 linked pixels unsent
+    within the density limit (review L2). The grating run, which failed on the first freeze, passes.
+  * ``gatesim``: in r28 both netlists fail the workload and density runs and pass the other ten. The
+    ``held_branches`` image has not been run on the netlists.
+  * ``coverage`` and ``mutants`` cannot be measured while those runs fail. On r10's workload content and the
+    RTL of the first freeze they gave 99.9% of lines, 99.8% of branches and 26 of 30 mutants caught.
+  * ``goals``: the workload throughput gets no figure. The re-frozen RTL gives 6,471 of 8,000 pixels a
+    kilocycle at the density limit of six linkers, against 2,663 on the first freeze (run r11).
 
-* The third attempt at the throughput goal (run r18) puts the bank order of run r15, the merger and EPE
-  intake of two points a cycle of run r17 and six linking changes into one RTL. It reaches 6,471 pixels a
-  kilocycle at the density limit and still fails the workload and density runs. That RTL is not frozen, and
-  its trial layout stops at global routing with seven gcell edges one track over. The fourth attempt (run
-  r23) adds a write-back buffer in each bank port and reaches 6,694 at 114,101 cells, with the park ring's
-  push register as the next limit. The base keeps the frozen RTL.
-* The second revision is not signed off. Its layout takes on the whole resynthesized netlist and repairs
-  timing in steps (runs r21 and r24). It adds or moves 15,603 standard cells against the limit of 150, and
-  its whole sign-off (runs r25 and r26) misses setup by 39.1 ps at the slow corner and the frozen placement, as
-  ``signoff/pending`` lists. Run r19 shows that an insertion where the choice is formed can't meet the limit
-  on this base.
+* The context-hold model finds that the linking can stop (review L1). A context that waits for its engine's
+  push register while the park ring has room keeps that wait as a hold, and once every context holds for the
+  branch ring, the block stops. The model deadlocks after 14 steps with one engine. The RTL is not changed
+  for it, and the claims run reaches at most eleven of the twelve holds that the deadlock needs.
+* Four attempts in the RTL have missed the throughput goal. The base is now frozen on the third (run r18),
+  which puts the bank order of run r15, the two-point intake of run r17 and its own linking changes together.
+  The fourth (run r23) adds a write-back buffer in each bank port and reaches 6,694 pixels a kilocycle at
+  114,101 cells. It stays a patch, and the park ring's push register and the choose stage are the next limit.
+* The second revision is not signed off. On the first freeze its layout took on the whole resynthesized
+  netlist and repaired timing in steps (runs r21 and r24). It added or moved 15,603 standard cells against
+  the limit of 150, and its whole sign-off (runs r25 and r26) missed setup by 39.1 ps at the slow corner and
+  the frozen placement, as ``signoff/pending`` lists. Run r19 shows that an insertion where the choice is
+  formed can't meet the limit on that base. On the re-frozen base its bench fails the workload, density and
+  claims runs as the base does.
+* Release 1.0 (commit b6f6ef8) holds the first freeze. The re-frozen tree has not had a release run, ``make
+  signoff`` from a clean checkout, so its views are those of run r27's build.
 * The abstract's outline is still the full rectangle, since the technology LEF has no ``OVERLAP`` layer. Only
   its obstructions show the notch.
 * Timing and power through the SRAM macros rest on typical-only views and are estimates.
-* The bench's known weaknesses (the verification note, Known weaknesses): two branches uncovered, the
+* The bench's known weaknesses (the verification note, Known weaknesses) include two branches uncovered, the
   ``entry_guard`` phase relying on the design's scheduling, a ``thresholds`` case in which no bar depends on
-  ``t_low``, a climbing check stricter than the interface note, an unproven bound of five closed frames, and a
-  seed ring whose rows no proof bounds.
+  ``t_low``, a climbing check stricter than the interface note, an unproven bound of five closed frames, a
+  seed ring whose rows no proof bounds, a crossing bound that is argued rather than proved, and holds with
+  two or more engines whose liveness is argued rather than checked.
 * A woken trace that waits long for a context could be cut, since the design does not bound that wait
   (the interface note, Parking and truncation).
