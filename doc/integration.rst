@@ -490,13 +490,13 @@ Open items
     workload run at the density limit truncates 159, 281 and 409 traces in frames 5 to 7 and leaves 2,981,
     5,354 and 11,541 linked pixels unsent there (review S11). The density run gives 7,137 pixels a kilocycle
     in ``one_parity_gauges`` (review S12), and ``limit_clusters`` reports 505 and 2,286 truncations (review
-    S13). The claims run passes, ``held_branches`` included, and so do the other twelve items.
+    S13). The claims run passes, ``held_branches`` included, and 14 of the 16 items pass.
   * ``gatesim``: both netlists fail the workload and density runs, and the other 20 items pass.
   * ``coverage`` and ``mutants`` cannot be measured while those runs fail. On r10's workload content and the
     RTL of the first freeze they gave 99.9% of lines, 99.8% of branches and 26 of 30 mutants caught.
-  * ``goals``: the workload throughput gets no figure, since the workload run fails. The RTL gives 6,506 of 8,000
-    pixels a kilocycle at the density limit of six linkers in that run, against 2,663 on the first freeze
-    (run r11).
+  * ``goals``: the workload throughput gets no figure, since the workload run fails. The RTL gives 6,506 of
+    8,000 pixels a kilocycle at the density limit of six linkers in that run, against 2,663 on the first
+    freeze (run r11).
 
 * Review L1 (the context-hold deadlock) and L2 (``held_branches`` truncating within the density limit) are
   closed by run r33 on this RTL. The context-hold model passes with one engine, and with two or more engines
@@ -509,9 +509,9 @@ Open items
 * The second revision is not signed off. Its layout on r36 (run r37) takes on the whole resynthesized netlist
   and adds or moves 22,183 standard cells against the limit of 150, and the flow's final timing misses setup
   by 38.0 ps at the slow corner. Its whole sign-off wrote no report, so these notes give none of its figures
-  (Revisions). Runs r19 and r35 show that neither an insertion where the choice is formed nor the choice's
-  border kept in synthesis (1,195 cells brought in) meets the limit. Its bench fails the workload, density and
-  claims runs, as ``signoff/pending`` lists.
+  (Revisions). Neither an insertion where the choice is formed (run r19, on the first freeze) nor the
+  choice's border kept in synthesis (run r35, 1,195 cells brought in) meets the limit. Its bench fails the
+  workload, density and claims runs, as ``signoff/pending`` lists.
 * Release 1.0 (commit b6f6ef8) holds the first freeze. The re-frozen tree has not had a release run, ``make
   signoff`` from a clean checkout, so its views are those of run r36's build, which has no typical model yet.
 * The abstract's outline is still the full rectangle, since the technology LEF has no ``OVERLAP`` layer. Only
