@@ -398,8 +398,8 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - -
      - ``r37_eco_refrozen.rst``
-   * - r38 CI on the re-frozen tree from a clean clone: 33 of 33 steps in 1,872 s
-     - c21271b
+   * - r38 CI on the re-frozen tree from a clean clone: 33 of 33 steps in 1,700 s (1,872 s with the skew trial)
+     - 94e6897
      - GDS of both revisions
      - -
      - -
