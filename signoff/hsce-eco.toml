@@ -21,7 +21,7 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "build/hsce/results/asap7/hsce/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_linking.u_link_g*.u_linker.turn*", "u_linking.u_queues.park_out?0??27?*", "u_linking.u_queues.park_out?1??27?*"]
+except = ["u_linking.u_link_g*.u_linker.turn*", "u_linking.u_queues.park_out*27*"]
 reason = "The turn records are new flops of the change, and so is bit 27 of the park queue's two output words, the parked entry's turn bit that the base never reads, so that its synthesis left the flop out. They join existing clock leaves, which adds them as sinks of the tree, and they are new cells, not moved ones."
 
 # CHANGE SIZE
