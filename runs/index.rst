@@ -391,9 +391,9 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
    * - r37 the late change on that base: routes with no violation; useful skew on 33 registers met setup (trial, not kept: it changes the clock tree)
      - 94e6897 (trial c21271b)
      - sign-off
-     - @R37_WNS@ (trial -2.4 in the flow, met in sign-off)
-     - @R37_TNS@
-     - @R37_HOLD@
+     - -26.1 (trial -2.4 in the flow, met in sign-off)
+     - -87.1
+     - +9.4
      - 0
      - 0
      - -

@@ -102,12 +102,62 @@ denser base, and the count stays far over the limit, which run r35 traces to how
 Whole sign-off
 --------------
 
-@ECO_SIGNOFF_RECORD@
+``signoff run signoff/hsce-eco.toml --record -j 4`` at 94e6897 on the layout kept took 75 minutes and ends
+SIGNOFF OPEN. 22 checks pass, and the seven open ones are all in ``signoff/pending``:
+
+.. code-block:: text
+
+   OPEN  frozen       5 of 7 items passed, 510 s
+   OPEN  slack        47 of 48 items passed, 1004 s
+           fail setup/func/SS: -0.026077 ns (at least 0), u_linking.u_link_g[0].u_linker.state[0][1]$_DFFE_PP_/QN to u_linking.truncations_q[2]$_DFF_P_/D; 4 of 44260 endpoints miss, by 0.08714 ns in all
+   OPEN  bench        13 of 16 items passed, 1878 s
+   OPEN  mutants      0 of 1 items passed, 2959 s
+   OPEN  gatesim      18 of 24 items passed, 3710 s
+   PASS  drc          3 of 3 items passed, 4507 s
+   OPEN  goals        1 of 3 items passed, 0 s
+   SIGNOFF OPEN hsce-eco (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, frozen, slack, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check counted two more new flops than its table then excepted, bit 27 of the park queue's two
+output words. On this RTL the base never reads that bit of the parked entry, so its synthesis left the flops
+out, and the change needs them for the turn record. The table now names them with the turn flops (792fc0a), and
+``signoff run signoff/hsce-eco.toml --only frozen`` then passes the clock tree item with 26 flops excepted,
+leaving only the placement item open. The bench fails the workload and density runs as the base does, and the
+claims run's ``held_branches`` image truncates 4 traces and leaves 74 linked pixels unsent on the patched RTL,
+where the base's RTL links it in full. That cause has not been traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r37 (second revision)
+     - r36 (base)
+   * - setup, ``func``, SS / TT / FF
+     - -26.1 / +160.6 / +200.3 ps
+     - +20.7 / +178.8 / +235.6 ps
+   * - setup, ``shift``, SS
+     - +599.9 ps
+     - +600.3 ps
+   * - hold, SS / TT / FF, both modes
+     - +18.5 / +16.4 / +9.4 ps
+     - +18.8 / +16.7 / +9.4 ps
+   * - clock skew, port skew, clock slew
+     - 35.9, 17.7, 28.3 ps
+     - 34.9, 16.4, 26.7 ps
+   * - cells synthesized (sign-off's count), placed, utilisation
+     - 106,313, 143,587, 61.9%
+     - 106,216, 138,794, 61.3%
+   * - power at TT, IR drop
+     - 277.7 mW, 1.11%
+     - 276.8 mW, 1.11%
+   * - DRC, routing, LVS, equivalence
+     - pass
+     - pass
+
+``make eco-equiv``, ``make eco-check-scan`` (17 chains, 0 bits wrong) and ``make eco-check-reset-x`` (896
+samples, 0 unknown) passed on the same build. ``runs/signoff.csv`` was renewed by this run.
 
 Not run
 -------
 
 * The release run of the re-frozen tree, ``make signoff`` from a clean checkout.
-* The scan flush and four-state reset of the change's netlist ran on the skewed layout (17 chains, 0 bits wrong;
-  896 samples, 0 unknown), not on the layout kept.
-* The SLVT share of the change's layout.
+* The SLVT share of the change's layout in this record; the integration notes give 24.2% on its routed netlist.

@@ -14,17 +14,19 @@ hsce,setup_slack_ns,0.020736
 hsce,synth_cells,106216
 hsce,timed_endpoints,88746
 hsce,wire_length_um,1.59186e+06
-hsce-eco,cell_area_um2,17398.7
+hsce-eco,bench_grating_pixels_per_kcycle,8000
+hsce-eco,bench_vertical_edges_pixels_per_kcycle,8000
+hsce-eco,cell_area_um2,19981.3
 hsce-eco,core_area_um2,91704
 hsce-eco,die_area_um2,94389
-hsce-eco,eco_cells_added_moved,15603
+hsce-eco,eco_cells_added_moved,22183
 hsce-eco,excepted_endpoints,710
 hsce-eco,exceptions,14
-hsce-eco,hold_slack_ns,0.009836
+hsce-eco,hold_slack_ns,0.009417
 hsce-eco,max_delays_ns,5.909
 hsce-eco,period_ns,0.909
-hsce-eco,power_mw,252.539
-hsce-eco,setup_slack_ns,-0.039149
-hsce-eco,synth_cells,92600
-hsce-eco,timed_endpoints,80754
-hsce-eco,wire_length_um,1.35672e+06
+hsce-eco,power_mw,277.671
+hsce-eco,setup_slack_ns,-0.026077
+hsce-eco,synth_cells,106313
+hsce-eco,timed_endpoints,88850
+hsce-eco,wire_length_um,1.63192e+06
