@@ -9,8 +9,9 @@ successor may use stale data.
 This note describes the protocol under the next revision's bank order (plan, Edge-map bank order), in which
 word *w* of row *e* is stored in bank (*w* + 9 *e*) mod 32 at address 8 (*e* mod 32) + (*w* >> 5). We
 checked it in three Murphi models in ``model/murphi/``: one of the claim messages, one of the bank port
-pipeline cycle by cycle, and one of the seed ring and the writer's guard at row level. ``make model`` runs
-them and ``make model-cases`` runs their failing cases.
+pipeline cycle by cycle, and one of the seed ring and the writer's guard word by word. ``make model`` runs
+them with the context-hold model (verification note, Models), and ``make model-cases`` runs their failing
+cases.
 
 Scheme under the new bank order
 -------------------------------
@@ -59,8 +60,8 @@ design. The walking writer refuses a boundary window in every cycle in which it 
 design bounds that run at three cycles. The models leave the writer's cycles out of their wait bounds, so
 they do not check that bound.
 
-The seed-guard model works at row level with 6 slots, a link lag of 2 rows, 2 climb rows above a window,
-and an 8-row frame. These keep the design's proportions where they matter. The design releases a seed of row
+The seed-guard model works with 6 slots, rows of three words, a link lag of 2 rows, 2 climb rows above a
+window, and an 8-row frame. These keep the design's proportions where they matter. The design releases a seed of row
 *s* at row *s* + 8 and guards its rows from *s* - 4, and 8 + 3 + 1 rows stay below the 32 slots. The model
 has 2 + 2 + 1 rows against 6 slots, the tightest margin that still has one row in hand. At least two climb
 rows are needed, since with one the floor would pass a held seed's upper row before the guard stops the
@@ -127,57 +128,39 @@ out by a top that the writer holds.
 Seed-guard model
 ~~~~~~~~~~~~~~~~
 
-``seed_guard.m`` follows whole rows. The writer writes a row with up to two seed entries once its slot is
-free of every guard and the ring has room, in the first rows of a frame too. The dispatcher takes the ring's
-head once row *s* + lag is written, or row *s* + 1 while the ring is nearly full, and holds it until a
-context is free. Contexts take woken traces first, then branch entries, then seeds. A trace may end, push a
-branch entry or step down, and parks when the row below its next window is missing. A parked trace wakes at
-the lag, or at the next row while the park ring is full. Two rings are explored: the design's, which
+``seed_guard.m`` follows rows of three words. The writer starts a row once its slot is free of every guard, in
+the first rows of a frame too, and then writes one word a step. Words 0 and 1 may each file a seed entry, and
+whether the next word files one is fixed as a word is written, so that a writer waiting for ring room cannot
+drop the entry. The dispatcher takes the ring's head once row *s* + lag is written, or while the ring is
+nearly full once row *s* + 1 is written through the word after the seed's (the release by words), and
+holds it until a context is free. Contexts take woken traces first, then branch entries, then seeds. A trace
+may end, push a branch entry or step down, and parks when the row below its next window is missing. A step
+along a row whose lower row is still being written needs that row through two words past its centre word,
+and otherwise parks as a re-read filed under the row below. A parked trace wakes at the lag, or at the next
+row while the park ring is full. Two rings are explored: the design's, which
 releases early once nearly full, and the same ring without the early release, in which every seed waits for
-its lag, as in the probe of a 640-entry ring (verification note, Known weaknesses).
+its lag, as in the probe of a 640-entry ring (verification note, Known weaknesses). That ring stands for one
+that never fills, so there an entry that finds no room is dropped.
 
-It checks that running windows, held seeds and waiting entries keep their rows, that no state but the end
-of the frame is stuck, and that the end of the frame stays reachable from every state (a liveness property,
-so a writer that waits forever is caught even while traces keep moving).
+It checks that running windows, the dispatcher's seed and waiting entries stay intact, each window with the
+words that it takes in of a row still being written, that no state but the end of the frame is stuck, and
+that the end of the frame stays reachable from every state (a liveness property, so a writer that waits
+forever is caught even while traces keep moving).
 
 Results
 -------
 
-Every run uses three threads on the project's machine. The time is the checker's own, without about five
-seconds of code generation and compilation. The pipeline model's count includes the states between the
-choose rules and the clock rule.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Model
-     - States
-     - Rules fired
-     - Time
-     - Result
-   * - ``claim_message``
-     - 2,064,247
-     - 5,986,166
-     - 53 s
-     - no error, every cover reached
-   * - ``claim_pipeline``
-     - 16,006,762
-     - 35,118,626
-     - 160 s
-     - no error, every cover reached
-   * - ``seed_guard``
-     - 454,028
-     - 2,146,688
-     - 9 s
-     - no error, every cover reached, liveness proved
+Every run uses three threads on the project's machine. The states, rules fired and time of the last run of
+each model are given in the verification note (Models). The pipeline model's count includes the states
+between the choose rules and the clock rule.
 
 The covers show that the runs reach the cases that matter: two steps in one row granted in one cycle, claims
 refused for the writer's next word, claims kept out of a refused top's window, boundary claims that read their
 far words with the claim, claims that find the bit set, runs that claim past their centre, reads of a started
 slot that are lost while their word is still old, lost claims held back, writer stalls, parks, wakes,
 truncations of each kind, and frames that end with every pixel linked. In the seed-guard model the writer
-waits for released seeds (the probe's stall), the nearly full ring releases early, and both rings reach the
-end of the frame. ``make model`` took 3 minutes 56 seconds in all, and ``make model-cases`` 1 minute 30.
+waits for released seeds (the probe's stall), the nearly full ring releases early, seeds go by words, steps
+along a row wait for words, and both rings reach the end of the frame.
 
 The top rule needs a third requester to be tested against write-backs, since with two engines of one context
 the other engine cannot claim in the cycle after its own claim. We ran the pipeline model once more, patched
@@ -229,8 +212,8 @@ Findings
      - Kept as built, since the late change's patch touches ``hsce_choose``. It costs branch entries only.
    * - The seed ring's guard stops the writer in the first frame once the oldest waiting seed lies 28 rows
        behind it. The slots of the climb rows above that seed (rows *s* - 4 to *s* - 1) are the slots of
-       rows *s* + 28 to *s* + 31, empty or not. Seeds can wait that long because no seed starts while a
-       branch entry waits. The probe's stop at row 33 of the first frame is consistent with seeds of edge
+       rows *s* + 28 to *s* + 31, empty or not. Seeds can wait that long because no seed that needs a
+       trace starts while a quarter of the branch ring is taken or a branch entry is at its head. The probe's stop at row 33 of the first frame is consistent with seeds of edge
        row 3, the first with edges, still waiting when the writer reaches edge row 31, three rows behind
        the input. It is a stall, not a deadlock: the seed has been released since row *s* + 8, and the
        writer goes on once a context takes it. The model deadlocks only when the lag, the climb rows and the
@@ -308,6 +291,27 @@ runs them and fails when a patched model passes or fails on another property.
      - seed guard
      - a link lag of 3 rows, so that lag, climb rows and upper row reach the 6 slots
      - deadlock
+   * - ``seed_guard_word_release``
+     - seed guard
+     - a nearly full ring's head goes once the row below is written through the seed's own word
+     - dispatched seed's window is intact
+   * - ``seed_guard_step_along``
+     - seed guard
+     - a step along the row needs the row below only through one word past its centre word
+     - running window is intact
+   * - ``context_holds_guard``
+     - context holds
+     - held windows do not guard their rows
+     - running window is intact
+   * - ``context_holds_limit``
+     - context holds
+     - a limit of holds equal to the contexts, so that none is left free
+     - deadlock
+   * - ``context_holds_register_wait``
+     - context holds
+     - a trace that finds its push register taken while the park ring has room holds instead of stalling,
+       the rule of the RTL frozen from run r18
+     - holds stay within the allowance
 
 ``claim_slot_tag`` fails on the read before the write-back that would carry the bit: the next frame's row in
 slot 1 is written word 0 then word 1, a step of slot 1 word 1 is refused in the writer's cycles and granted
@@ -325,12 +329,9 @@ What the models leave out
 * The last-entry rule, the re-read rule (in the message model a re-read still leaves the neighbours that
   touch its successor to the successor's claim), and the run emitter's entries. The pipeline model has no
   branch entries.
-* The dispatcher's reads of both words and of the rows beside them, and isolated seeds sent without a
-  claim. The message model's dispatcher reads one word in one bank and hands every seed to a trace. The
-  seed-guard model does not read at all.
-* Seed groups deferred into the park ring by a crowded seed ring. With rows written whole, every group in a
-  full ring has its next row written and is released early, so the deferral cannot be reached. A deferred
-  group guards nothing, so it can only end a wait.
+* The dispatcher's read of both words of a group, and of the rows beside them, in one access, and isolated
+  seeds sent without a claim. The message model's dispatcher reads one word in one bank and hands every
+  seed to a trace. The seed-guard model does not read at all.
 * The early wake of a crowded park ring is modelled as a wake of a full one. The thinning of seeds along a
   row, frame bits, contour numbers, records, output back-pressure and queue alternation are left out.
 * In the pipeline model the floor closes a slot one cycle before the writer may start it, the least that

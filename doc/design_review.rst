@@ -337,3 +337,51 @@ table for a later attempt, and no bench case was added.
      - low
      - Directed cases with a coverage counter each that fails the run when it stays at zero.
      - to be written
+
+Model check of the re-frozen linking
+------------------------------------
+
+Rows L1 and L2 come from the context-hold model and its bench case (verification note, Models), run on the
+RTL frozen again from run r18. Run r33 changed the linker, the queues and the task order for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A context whose branch entry finds the branch ring full while no hold is allowed, and whose engine's
+       push register is still taken by a re-read while the park ring has room, waits without the allowance
+       and is marked held. From then on its held bit keeps the hold while the seed ring is not nearly full,
+       so all 2 ``N_LINKERS`` contexts can hold for a branch ring that only a context drains. The waiting
+       entries and seeds keep the writer off their slots about 28 rows on, and unless the seed ring is
+       nearly full by then the block stops. The model deadlocks after 14 steps with one engine and after 20
+       with two.
+     - high
+     - Closed (run r33). A trace that finds its push register taken while the park ring has room stalls
+       without a hold, since the register drains without a context, and the held bit comes only from holds
+       that the allowance admitted. The park macro is written in every cycle that does not read it, so the
+       registers drain in one or two cycles each. The model passes at one engine (538,115 states) and checks
+       that at most 2 ``N_LINKERS`` - 1 contexts hold. At two engines that is argued, not checked.
+     - ``context_holds`` (``make model``); ``context_holds_register_wait`` (``make model-cases``, the former
+       rule, caught by the allowance invariant); ``+test=claims`` (``held_branches`` image)
+   * - L2
+     - Two bands of solid blobs with bars between them, 15,288 edge pixels in 131,072 and at most 147
+       crossings in a row, within the density limit and the crossing bound. With the output ready the park
+       ring fills, and 24 traces are truncated with 407 linked pixels unsent. The bound's argument counts
+       parked traces only, and branch entries that overflow into the park ring as re-reads, each with a row
+       marker, are the likely cause, as in ``blobs`` in run r18.
+     - high
+     - Closed (run r33). The ring filled while the writer waited for the seed ring's guard, with
+       overflowed re-reads and their row markers in three quarters of it, and the woken re-reads were not
+       taken while branch entries went first. Woken traces now go before branch entries while the park ring
+       is crowded. Seven re-reads filed behind much later rows were then still cut, as on the frozen RTL,
+       since the ring wakes its head by the head's own row. A re-read filed 16 or more rows behind the
+       marker before it is now marked, and while one waits the head wakes early, as in a crowded ring.
+       Nothing bounds in general how long a woken trace waits for a context.
+     - ``+test=claims`` (``held_branches`` image: no truncation with the output ready; 52 truncations, which
+       are allowed, under output stalls)

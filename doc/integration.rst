@@ -2,17 +2,22 @@ Integration notes for the hot-spot contour extractor
 ====================================================
 
 ``hsce`` is one hardened block in ASAP7 at 909 ps, and the die carries twelve of them, chained on the
-configuration ring. It is handed over as GDS, an abstract LEF, timing models at the slow and fast corners,
-the routed netlist with its parasitics, and constraints for the functional and scan-shift modes. These notes
-give what the die needs from the block and what the block expects from the die. What is seen at the ports is
-specified in ``doc/interface.rst``, and the structure in ``doc/plan.rst``.
+configuration ring. It is handed over as GDS, an abstract LEF, timing models at the slow, typical and fast
+corners, the routed netlist with its parasitics, and constraints for the functional and scan-shift modes.
+These notes give what the die needs from the block and what the block expects from the die. What is seen at
+the ports is specified in the interface note, and the structure in the plan.
 
-The figures come from run r20, the whole sign-off of the frozen layout. That layout is the one of run r16,
-built by ``make views`` from the RTL of the aa0d82e freeze with the macro clocks on the register tree of run
-r13. Pin counts were read from r20's abstract, and clock arrivals and the slack left at the ports from its
-routed netlist and the parasitics handed over with it (``hsce.spef``), by timing queries at one corner a
-session. Run r25, ``make signoff`` from a clean checkout of 9e05697, rebuilt this layout and gave the same
-figures. The block is not signed off (see Open items).
+The figures come from the re-frozen RTL, the RTL of run r33 (94ea9fa). It holds the bank order, the two-point
+intake of the merger and the EPE unit, the linking changes of run r18, the stall for a taken push register,
+the park macro written in every cycle that does not read it, and the wake rules of run r33. Synthesis gives
+106,262 cells. Run r36 laid it out in the outline of the first freeze, with the cells at the linker spine's
+east end held to 75% during global placement (run r34, setting of 227ed5b), built by ``make views
+THREADS=8``, and ran its whole sign-off (``signoff run signoff/hsce.toml --record -j 3``). Pin counts were
+read from r36's abstract, and clock arrivals and the slack left at the ports from its routed netlist and the
+parasitics handed over with it (``hsce.spef``), by timing queries at one corner a session. Release 1.0
+(commit b6f6ef8) is the first freeze, built from a clean checkout and run through sign-off in runs r25 and
+r26. The re-frozen tree has not had a release run from a clean checkout. The block is not signed off (see
+Open items).
 
 Outline and keep-out
 --------------------
@@ -24,7 +29,7 @@ block leaves it empty.
    :header-rows: 1
 
    * - Item
-     - Figure (r20)
+     - Figure (r36)
    * - block (die of the level)
      - 387.418 x 243.636 um, 94,389 um2
    * - core
@@ -34,13 +39,16 @@ block leaves it empty.
    * - macros
      - 46 SRAM macros, pins on M4
    * - utilization of the core
-     - 58.7%
+     - 61.3% (sign-off's count in r36)
    * - signal wires
      - M2 to M7
    * - power grid
      - rails on M1 and M2, straps on M5 to M9, M8 and M9 for the grid alone
 
-The keep-out holds no cell, wire or strap of the block (counted in r20's ``6_final.def``). The floorplan puts a
+The outline is the one of the first freeze. The flow now gives die and core as fixed areas, so the larger
+netlist of the re-freeze raised the utilization instead of the outline (run r27).
+
+The keep-out holds no cell, wire or strap of the block (counted in r36's ``6_final.def``). The floorplan puts a
 placement blockage and a routing obstruction on every layer over it.
 
 The abstract leaves the keep-out free. ``hsce.lef`` blocks M1 to M9, the implant layers and the pad layer
@@ -50,13 +58,14 @@ process monitor there and route over it. The abstract's ``SIZE`` stays the full 
 a LEF outline is a rectangle and the platform's technology LEF defines no ``OVERLAP`` layer that could carry
 the notch. A die whose placer checks overlap by the blocks' ``SIZE`` must therefore exempt the monitor. ``make
 check-abstract`` fails on any shape in the keep-out and on any spot outside it that M1 to M9 leave open. This
-abstract first came with run r13 (``runs/r13_macro_clock.rst``).
+abstract first came with run r13.
 
 Pins
 ----
 
-Pins were counted in r20's ``hsce.lef`` from their shapes. Every signal pin is one shape of 0.024 by 0.084 um,
-its long side across the edge. No pin is on the north edge.
+Pins were counted in r36's ``hsce.lef`` from their shapes. Every signal pin is one shape of 0.024 by 0.084 um,
+its long side across the edge. No pin is on the north edge. The counts and layers are those of the first
+freeze, and the positions along the edges have moved.
 
 .. list-table::
    :header-rows: 1
@@ -70,12 +79,12 @@ its long side across the edge. No pin is on the north edge.
      - M4
      - 133
      - ``s_pix_tdata[127:0]``, ``s_pix_tvalid``, ``s_pix_tready``, ``s_pix_tlast``, ``s_pix_tuser[1:0]``
-     - y = 0.8 to 70.6, the handshake and side-band pins at y = 61.7 to 62.5
+     - y = 0.8 to 70.6, the handshake and side-band pins at y = 62.2 to 62.7
    * - east
      - M4
      - 131
      - ``m_rec_tdata[127:0]``, ``m_rec_tvalid``, ``m_rec_tready``, ``m_rec_tlast``
-     - y = 61.2 to 86.9
+     - y = 86.2 to 149.7, the handshake pins at y = 107.9 to 108.9
    * - south
      - M5
      - 125
@@ -95,16 +104,18 @@ On the south edge the ports are grouped as follows.
 
    * - Ports
      - x (um)
-   * - ``s_gauge_tdata[25:0]``, ``s_gauge_tvalid``, ``s_gauge_tready``, ``s_gauge_tlast``
-     - 312.3 to 344.4
+   * - ``s_gauge_tdata[25:0]``
+     - 290.0 to 343.1
+   * - ``s_gauge_tvalid``, ``s_gauge_tready``, ``s_gauge_tlast``
+     - 350.4 to 350.7
    * - ``s_gauge_tdata[37:26]``, ``s_gauge_tdata[63:38]``
      - 0.8 to 1.8, 382.9 to 386.6
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_``, ``ring_out_``, ``rst_n``, ``scan_mode``
-     - 339.8 to 348.2
+     - 341.0 to 364.9
    * - ``clk``, ``scan_en``
-     - 225.5, 219.4
+     - 234.4, 203.1
    * - ``scan_in[c]``, ``scan_out[c]``
-     - 18.8 to 380.3, spread along the edge
+     - 17.7 to 377.0, spread along the edge
 
 ``s_gauge_tdata[63:26]`` and bits 15:12 of each pixel slot of ``s_pix_tdata`` are read by nothing and must be
 zero by the interface note, so the die ties them low.
@@ -122,7 +133,7 @@ Clocks
    * - ``clk``
      - 909 ps, 10 ns
      - 27 ps, 8 ps
-     - 18,066 flip-flops, 48 macro clock pins
+     - 20,072 flip-flops, 48 macro clock pins
    * - ``ring_clk``
      - 10 ns, 10 ns
      - 27 ps, 8 ps
@@ -130,7 +141,7 @@ Clocks
 
 The clocks are asynchronous to each other, and ``ring_clk`` must run at no more than a quarter of the ``clk``
 frequency. Each clock has one tree from its south pin. The insertion delays below are taken midway between the
-early and the late arrival, with the 5% derates, at each corner (r20).
+early and the late arrival, with the 5% derates, at each corner (r36).
 
 .. list-table::
    :header-rows: 1
@@ -139,39 +150,40 @@ early and the late arrival, with the 5% derates, at each corner (r20).
      - Slow corner, min / mean / max (ps)
      - Fast corner, min / mean / max (ps)
    * - ``clk``, flip-flops
-     - 317.5 / 329.3 / 351.8
-     - 191.0 / 199.0 / 214.5
+     - 316.9 / 330.6 / 354.5
+     - 186.3 / 199.0 / 210.3
    * - ``clk``, macro clock pins
-     - 325.7 / 339.3 / 351.4
-     - 195.3 / 203.0 / 214.1
+     - 323.3 / 339.1 / 354.9
+     - 195.5 / 201.9 / 209.2
    * - ``ring_clk``, flip-flops
-     - 140.5 / 141.3 / 142.2
-     - 80.9 / 82.7 / 84.5
+     - 148.7 / 151.2 / 152.0
+     - 86.3 / 87.5 / 88.6
 
 Each macro clock pin is a sink of the register tree, on a leaf buffer of its own beside the macro (run r13).
-At the fast corner every one lies within -2.0 to +15.3 ps of the mean arrival at the registers that launch
-into it (r20). The latest are line buffer 0 at +15.3 ps and the seed queue at +15.2 ps, just beyond the 15 ps
-that the clock tree stage holds them to with placement parasitics.
+At the fast corner every one lies within -3.8 to +8.6 ps of the mean arrival at the registers that launch
+into it (r36). The latest are the park queue's macro at +8.6 ps and edge-map bank 9 at +6.7 ps, within the
+15 ps that the clock tree stage holds them to with placement parasitics. There the stage read -3.5 to
++8.1 ps (r36).
 
-The timing models give the tree as the clock pin's clock-tree paths. For a rising ``clk`` these are 299 to
-331 ps (shortest) and 346 to 378 ps (longest) at the slow corner, and 181 to 195 ps and 213 to 226 ps at the
-fast corner, over input slews of 0 to 319 ps (r20).
+The timing models give the tree as the clock pin's clock-tree paths. For a rising ``clk`` these are 295 to
+327 ps (shortest) and 349 to 381 ps (longest) at the slow corner, and 177 to 191 ps and 209 to 222 ps at the
+fast corner, over input slews of 0 to 318 ps (r36).
 
 Port budgets
 ------------
 
 Each interface has one budget for both directions, from the locked limits (``signoff/hsce.limits.toml``) and
 the constraints by mode (``constraints/hsce.sdc``). The budgets count from the mean clock arrival at the
-block's flip-flops, which the sign-off gives as 331.8 ps at the slow corner, 248.7 ps at the typical and
-202.1 ps at the fast one for ``clk``, and 141.6, 104.0 and 83.0 ps for ``ring_clk`` (r20). The die's side must
+block's flip-flops, which the sign-off gives as 330.4 ps at the slow corner, 246.6 ps at the typical and
+199.7 ps at the fast one for ``clk``, and 152.2, 111.2 and 88.5 ps for ``ring_clk`` (r36). The die's side must
 therefore meet each budget counted from that mean, not from the clock pin. The 262 port registers of ``clk``
-lie within 9.0 ps of the mean at the slow corner and 11.2 ps at the fast one, against a bound of 45.5 ps.
-The sign-off extracts its own parasitics from the routed database, and its slow mean lies 2.5 ps above the
-329.3 ps that the handed-over parasitics give in the table of Clocks.
+lie within 8.8 ps of the mean at the slow corner and 7.0 ps at the fast one, against a bound of 45.5 ps.
+The sign-off extracts its own parasitics from the routed database, and its slow mean lies 0.2 ps below the
+330.6 ps that the handed-over parasitics give in the table of Clocks.
 
 Minimum delays are 0 ps on every port. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded
 with 10 fF. The slack left is the worst over each interface's ports, in the functional mode for the data
-ports and in shift for the scan ports (r20).
+ports and in shift for the scan ports (r36).
 
 .. list-table::
    :header-rows: 1
@@ -184,32 +196,34 @@ ports and in shift for the scan ports (r20).
    * - ``s_pix_``
      - 360 ps
      - func, shift
-     - +253.6 / +319.0
-     - +39.9 / +78.1
+     - +303.4 / +348.4
+     - +16.4 / +66.4
    * - ``s_gauge_``
      - 450 ps
      - func, shift
-     - +105.2 / +265.7
-     - +52.3 / +68.0
+     - +208.2 / +249.6
+     - +11.7 / +70.3
    * - ``m_rec_``
      - 410 ps
      - func, shift
-     - +89.2 / +292.4
-     - +25.1 / +46.7
+     - +108.2 / +266.5
+     - +13.4 / +72.5
    * - ``ring_in_``, ``ring_out_``
      - 4 ns on ``ring_clk``
      - func, shift
-     - +5,573.4 / +5,780.4
-     - +17.2 / +52.5
+     - +5,365.2 / +5,759.8
+     - +19.2 / +62.1
    * - ``scan_in``, ``scan_out``
      - 4 ns
      - shift
-     - +5,654.3 / +5,492.6
-     - +18.7 / +44.7
+     - +5,702.6 / +5,586.6
+     - +17.3 / +51.9
 
-The worst input paths of ``s_gauge_`` and ``m_rec_`` run through chains of buffers put in by hold repair,
-nine on ``s_gauge_tdata[1]`` and three on ``m_rec_tready``. The routed netlist holds 14,835 hold buffers in
-all (r20).
+The worst input path of ``s_pix_`` (``s_pix_tdata[35]``) runs through five buffers put in by hold repair.
+Those of ``s_gauge_`` and ``m_rec_`` start at handshake pins. ``s_gauge_tlast`` passes the ready register's
+logic with no hold buffer, and ``m_rec_tready`` five hold buffers and then the output stage's skid logic. The
+routed netlist holds 14,234 hold buffers in all (r36), and 9,593 of them, two thirds, lead only to the
+flip-flops' scan inputs.
 
 In the functional mode the scan ports are not timed. The SDC views name the budgets' reference as a register
 clock pin (``-reference_pin``), the one nearest the mean, so they serve with the netlist and its parasitics.
@@ -249,8 +263,9 @@ Scan
 ----
 
 With ``scan_mode`` and ``scan_en`` high and both clocks at 10 ns, each chain shifts from ``scan_in[c]`` to
-``scan_out[c]``. The chains were traced through r20's routed netlist by ``checks/scan_expect.tcl``. On an
-inverting chain ``scan_out`` gives the complement of the bit shifted in.
+``scan_out[c]``. The chains were traced through r36's routed netlist by ``checks/scan_expect.tcl``, and their
+lengths agree with the flow's scan report. On an inverting chain ``scan_out`` gives the complement of the bit
+shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -259,21 +274,21 @@ inverting chain ``scan_out`` gives the complement of the bit shifted in.
      - Clock
      - Flip-flops each
      - ``scan_out`` against ``scan_in``
-   * - 0, 5, 10
+   * - 0 to 4, 6 to 9, 11 to 14
      - ``clk``
-     - 1,128
+     - 1,254
      - same
-   * - 1 to 4, 6 to 9, 11 to 15
+   * - 5, 10, 15
      - ``clk``
-     - 1,129
+     - 1,255
      - inverted
    * - 16
      - ``ring_clk``
      - 202
      - same
 
-The chains hold 18,263 of the 18,271 flip-flops. The four handshake flip-flops with asynchronous clear and the
-four stages of the two reset synchronisers are on no chain. A full load takes 1,129 shift cycles, 11.3 us at
+The chains hold 20,269 of the 20,277 flip-flops. The four handshake flip-flops with asynchronous clear and the
+four stages of the two reset synchronisers are on no chain. A full load takes 1,255 shift cycles, 12.6 us at
 100 MHz.
 
 Supply
@@ -304,33 +319,35 @@ The straps are 1.6 um wide and run from y = 2.2 to 241.4 um. Those from x = 308 
 y = 161.4 um, below the keep-out. Bumps over the keep-out feed nothing. The pads of the two ``VSS`` bumps at
 y = 160 um reach into the keep-out and feed the straps below it, and the top row of ``VSS`` pads (y = 240 um)
 overhangs the block's north edge by 4.4 um. M8 carries straps of the same width and pitch east-west, under M9.
+The grid's script is the one of the first freeze, and the special nets of r36's and r37's ``6_final.def`` are
+the same, shape for shape.
 
 Power and drop
 --------------
 
 Power is taken at the typical corner with the activity of the bench's workload run, and the macros at 2.5 mW
-for each 256x128, 1.5 mW for each 256x64 and 1.0 mW for each smaller macro (r20). The activity run plays
+for each 256x128, 1.5 mW for each 256x64 and 1.0 mW for each smaller macro (r36). The activity run plays
 only the workload case's first five frames and ``speckle`` (``+workload_frames=5``), because the full run at
-the density limit does not pass yet. Those frames are the workload content of run r10, which the frozen RTL
-links in full.
+the density limit does not pass yet. Those frames are the workload content of run r10. The re-frozen RTL
+passes that run, and frames 0 to 3 each report the one truncation that the bench allows there.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value (r20)
+     - Value (r36)
    * - total
-     - 251.6 mW, 2.7 W/mm2 over the block
+     - 276.8 mW, 2.9 W/mm2 over the block
    * - macros
-     - 209.7 mW, of which 75 mW is their stated power and the rest their clock energy in Liberty
+     - 217.4 mW, of which 75 mW is their stated power and the rest their clock energy in Liberty
    * - flip-flops, clock tree, other logic
-     - 21.3, 10.4 and 10.2 mW
+     - 28.5, 12.6 and 18.3 mW
    * - leakage, within the above
-     - 6.3 mW
+     - 6.4 mW
    * - static drop, ``VDD``
-     - 1.16%, 8.1 mV at ``u_epe.stats_g[1]`` (325.5, 62.1)
+     - 1.10%, 7.7 mV at ``u_epe.stats_g[1]`` (325.5, 62.1)
    * - static drop, ``VSS``
-     - 1.16%, 8.1 mV at ``u_epe.stats_g[0]`` (306.1, 61.7)
+     - 1.11%, 7.8 mV at ``u_epe.stats_g[0]`` (306.1, 61.7)
 
 The drop is static, with ideal supplies at the feed points, against a limit of 2% a rail (14 mV at 0.7 V).
 The plan gives the block the whole 2%, so the drop in the die's own network up to the bumps adds to these
@@ -358,13 +375,13 @@ runs again only when the checksums of its inputs change, and the views follow th
        back around the keep-out (``flow/write_views.tcl``)
    * - ``hsce_slow.lib``, ``hsce_typ.lib``, ``hsce_fast.lib``
      - timing models at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C, in ps and fF
-     - ``write_timing_model``, one corner at a time, from the functional constraints without the driving
+     - ``write_timing_model``, one corner a session, from the functional constraints without the driving
        cells and with no source latency
    * - ``hsce.v``
-     - the routed netlist, 119,415 cells and 46 macros, without taps and fill
+     - the routed netlist, 138,794 cells and 46 macros, without taps and fill
      - copied from ``6_final.v``
    * - ``hsce.spef``
-     - the extracted parasitics, one set for both corners
+     - the extracted parasitics, one set for every corner
      - copied from ``6_final.spef``
    * - ``hsce_func.sdc``, ``hsce_shift.sdc``
      - the constraints of each mode, written whole against the built tree
@@ -376,118 +393,136 @@ runs again only when the checksums of its inputs change, and the views follow th
 The SRAM macros are the platform's abstract models. The GDS holds empty cells under their names, and their
 timing is a typical view with a 10% derate, so every timing figure through them is an estimate. The sign-off
 checked DRC on 195 of the block's 975 windows and LVS by tracing metal and vias to the pins, since the kit has
-no LVS deck. The views of r25 have these checksums, which ``hsce.sha256`` lists. Those of r20 are the same but
-for the GDS, whose library and cell records carry the date on which it was written. The typical view was added
-after r25. On the same routed database it adds the line below, and the other views keep their checksums but for
-the GDS date:
+no LVS deck (r36). The views of run r36 have these checksums, which ``hsce.sha256`` lists. The typical model
+came into ``make views`` after r36's build, so it is not among them, and its checksum comes with the next
+views build. A rebuild of the same layout is expected to change only the GDS's checksum otherwise, as it did
+on the first freeze (runs r20 and r25), because the GDS's library and cell records carry the date on which it
+was written.
 
 .. code-block:: text
 
-   670812130fb85dec1efdc621399dbd8d3a0ae47b79441f174398c31a0cb14358  hsce.gds
-   20d66b59543d32a9e2f294998d926ff1f20e271cebb35257ebeb1f96f85fcee7  hsce.lef
-   551b3b9905ead5d846b56ed9232240532af8cb176dfbd0da2c45e2a13c76763e  hsce_slow.lib
-   2b268c0e7bfd3bba712b0d2713db47ac24c3198c9f943ae842145d32d1019940  hsce_typ.lib
-   31a7b443f5cc10923319b180d42eeab3ad5f379e3b5bcd49e90be18ceecfd08f  hsce_fast.lib
-   3547ce485108c1ee111f6f2c1b4ad40e422ac57e6875b59aadd706aeefc1b074  hsce.v
-   d0434e66e55dd19d2e96a21fd64d04917e0477eeedfdda255b938ca533b34b39  hsce.spef
-   2bc6e73f7f4388d7592fc9bd7b5941b1856116bb9001c90faf7a67b2524b5974  hsce_func.sdc
-   aecebec352926971c9a4b68a370ac210569ffe8eb9e4ab562d68453d4e726ef7  hsce_shift.sdc
+   4cbb038b1a6e7d9eb6ec498c1794a02a704ad4cbf2f3e2e01501013ed84a6eb2  hsce.gds
+   8503968aca5584605735f8f42b8c3911b540b6f3a6337f1e559a2e5ff9286304  hsce.lef
+   69d53cd2ba66e77f06ef51d012a4c33a42cc0a881c551b911879d28429f63b3a  hsce_slow.lib
+   e685ec9ae8bacb85d5f6243783e556732f50297a642dc01d1f6d9897fb9c688f  hsce_fast.lib
+   d26028cdeca0ac1db5a8ad5e4fefd70e186749571ab7a903795e98af6d4ca923  hsce.v
+   f102a3e7cc4fefdc891ac705a16d6c3000676de6470a9f8422d0048a0d3037fc  hsce.spef
+   150ac9f30535f063ce26c7950e21559f566894b6a089b243a2511e8138d39f85  hsce_func.sdc
+   00aa442f08a172ecdf403e495228e9823f19b5281e54c4a226ca335d4a757685  hsce_shift.sdc
 
 Revisions
 ---------
 
-Two revisions ship side by side. The base is the layout above, with the RTL frozen at aa0d82e. The second
-revision carries the customer's late change, made as an ECO on the base's routed database, with its own
-sign-off configuration (``signoff/hsce-eco.toml``). It changes the successor choice. When the straight
-neighbour is closed and both diagonals are open, a context takes the side toward which its previous step
-turned, and the left diagonal after a straight step. The interface note gives the base's rule.
+Two revisions ship side by side. The base is the layout above, on the RTL of run r33. The second revision
+carries the customer's late change, made as an ECO on the base's routed database, with its own sign-off
+configuration (``signoff/hsce-eco.toml``). It changes the successor choice. When the straight neighbour is
+closed and both diagonals are open, a context takes the side toward which its previous step turned, and the
+left diagonal after a straight step. The interface note gives the base's rule.
 
 What differs from the base:
 
 * The successor choice, in ``hsce_choose`` of each engine.
-* 24 turn flip-flops, two bits for each of the twelve contexts of the six engines. They join existing clock
-  leaves of their engines and existing scan chains, so the lengths of those chains change.
-* The park ring's entry bits 28:27, low in the base, which carry the turn record through parking.
+* 26 flip-flops: two turn bits for each of the twelve contexts of the six engines, and bit 27 of the park
+  queue's two output words. They join existing clock leaves of their units and existing scan chains, so the
+  lengths of those chains change.
+* The park ring's entry bits 28:27, which carry the turn record through parking. In the base bit 27 stays low
+  and bit 28 marks only a late re-read.
 
 The clock tree and the macros stay frozen, and at most 150 standard cells may be added or moved. Outline,
-pins, grid and feed points must stay as above.
+pins, grid and feed points must stay as above. The abstract of r37 has the base's checksum, and its special
+nets are the base's.
 
-.. list-table:: Second revision (runs r24, r25 and r26)
+Run r37 laid the change out on r36's routed database (``make eco-layout THREADS=8``), built its views
+(``make eco-views``) and signed it off (``signoff run signoff/hsce-eco.toml --record -j 4``).
+
+.. list-table:: Second revision on the re-frozen base (run r37)
    :header-rows: 1
 
    * - Figure
      - Value
    * - sign-off run and verdict
-     - r25, ``make signoff`` from a clean checkout of 9e05697, and r26, ``signoff run signoff/hsce-eco.toml
-       --record`` on that build: SIGNOFF OPEN, with setup at the slow corner, frozen placement, the bench runs
-       of the base, gate simulation, coverage, mutants and goals open, all listed
+     - SIGNOFF OPEN, 22 checks passing; open: setup, the frozen placement, the cell count and the bench items
+       (r37)
    * - standard cells added, removed, moved, resized
-     - 10,081, 6,580, 5,522 and 13,759 (``make check-eco-count``, r25), against at most 150 added or moved
+     - 14,440, 9,647, 7,743 and 13,852 (``make check-eco-count``), so 22,183 added or moved against at most
+       150, and the check fails
    * - scan chain lengths, chains 0 to 16
-     - as the base, but chain 8 with 1,149 flops and chain 10 with 1,132 (18,287 in all, r25)
+     - as the base, but chains 7 and 8 with 1,255 flops, 9 with 1,268, 10 with 1,263 and 12 with 1,256
+       (20,295 in all). Chains 7, 8 and 10 are inverting, 9 and 12 are not.
+   * - setup and hold slack in the flow's final report
+     - setup -38.0 ps at the slow corner (-184.1 ps in all), at the register of each cycle's truncations in
+       the linking (``u_linking.truncations_q``), hold +16.9 ps at the slow corner and +9.1 ps at the fast one
    * - setup and hold slack, both modes, slow, typical and fast corners
-     - setup -39.1 ps in ``func`` at the slow corner (304 endpoints, 2.54 ns in all), all else passes; hold
-       +9.8 ps at the fast corner (r25)
+     - setup -26.1 ps in ``func`` at the slow corner (4 endpoints, 87.1 ps in all), +160.6 ps typical, +200.3
+       ps fast, +599.9 ps in ``shift``; hold +9.4 ps at the fast corner (+18.5 slow, +16.4 typical), r37
    * - clock skew, clock slew, port skew
-     - 34.8, 30.4 and 10.1 ps; the clock tree is the base's, with the 24 turn flip-flops as its only new sinks
-       (r25)
+     - 35.9, 28.3 and 17.7 ps; the tree is the base's, with the 26 new flops as its only new sinks (r37)
    * - static drop, power
-     - 1.16% (8.1 mV) on each rail, 252.5 mW at TT (r25)
-   * - cells placed, utilization, SLVT share
-     - 122,916, 59.1%, 23.0% (r25)
+     - 1.11% (7.8 mV) on the worse rail, 277.7 mW at TT (r37)
+   * - cells placed, SLVT share
+     - 143,587 without taps and fill, of which 34,717 (24.2%) are SLVT (``checks/slvt_share.tcl`` on the
+       routed netlist, which counts the base's 138,794 cells as the sign-off does)
+   * - utilization
+     - 61.9% placed (r37)
    * - equivalence with the changed RTL
-     - ``make eco-equiv`` passes both proofs, and sign-off's equiv and rtl pass (r25)
+     - ``make eco-equiv`` passes both proofs on r37's build and in CI (run r38), and sign-off's equiv and rtl
+       pass (r37)
    * - checksums of its views
-     - in the table below (``make eco-views`` in r25; the typical view from a later ``make eco-views`` on the
-       same layout, whose other views kept their checksums but for the GDS date)
+     - in the table below (``make eco-views``), without the typical model, like the base's
 
 .. code-block:: text
 
-   b1126672792efabfbd7deefe31a6c75b8188529c5684dda7b50ae03775c38dd5  hsce.gds
-   20d66b59543d32a9e2f294998d926ff1f20e271cebb35257ebeb1f96f85fcee7  hsce.lef
-   ae5748abf94b42a9951c280ab2c1677cf1f3c6a80127475bb5b2b17c2be562ca  hsce_slow.lib
-   0cd8d087b87f59f2889ae0c9e57484d688fff4c161420250282b62a36b382bb4  hsce_typ.lib
-   dc971ed6a24eb6a9895654a9a34595938e7d0e1733daf9025bb38c5171174b05  hsce_fast.lib
-   79fb359db05bc49cc2dc86122b1097aa38cd4eb95d68c95f46d29f0d8f742da8  hsce.v
-   74a6d7fcb3d9f52e77fc4a3b12eb0d602750b68ed27c154c256645f74fd9d0b2  hsce.spef
-   66306dc7c0b57ccd595dfabbea1e90ecb4b0f94657f78bbb8ec65fd26ab945b3  hsce_func.sdc
-   fb721d1046ce4f45f6a6a33de0b1cb5a1759f318ddc329fbace7a204eb9b5fbf  hsce_shift.sdc
+   9ca69bd63fc05e81822eac258872c4e8c33b75686023a75453e0d98fe148216d  hsce.gds
+   8503968aca5584605735f8f42b8c3911b540b6f3a6337f1e559a2e5ff9286304  hsce.lef
+   7f57fd5edfe8d7217e5f6f5080b31c91b578a873a2733a69f019d6c142d7725a  hsce_slow.lib
+   062fee2f25c533678759ec7f8babd423bbac9f60e3ee1aaa6f368d6bab51e51d  hsce_fast.lib
+   0db4855ec9b68f1ab08defea4acf6e3978be09633232bb7caef34fd0def0940a  hsce.v
+   ac7ef7525c64df2c167793f523fd1f88dfea7aa6ea625847dd181ba15e7ab5c6  hsce.spef
+   9a061ffc0e9cbb2c43e481f64fa60f54275f22de684e6f5c6c790e15772534ae  hsce_func.sdc
+   50f0e79ced700e25c961dfa8f161e90ecc0ff9838e6c9b456b5d5aabfdd08cc6  hsce_shift.sdc
 
 Open items
 ----------
 
-* The block is not signed off. The whole sign-off of the base ends SIGNOFF OPEN with five checks open (r20,
-  and again in r25), and
-  ``signoff/pending`` lists each of them.
+* The block is not signed off. The whole sign-off of the re-frozen base (r36) ends SIGNOFF OPEN, with
+  23 checks passing and five open, and ``signoff/pending`` lists each miss.
 
-  * ``bench``: three runs fail on the frozen RTL, and each is kept as a failing test of a design miss. The
-    workload run at the density limit truncates 269, 310 and 543 traces in frames 5 to 7. The grating run's
-    ``crossing_bound`` case of 268 lines reports 100 truncations and leaves 493 linked pixels unsent
-    (review S11). The density run gives 3,090 pixels a kilocycle in ``one_parity_gauges`` (review S12), and
-    ``limit_clusters`` reports 528 and 1,294 truncations (review S13).
-  * ``gatesim``: both netlists fail the same three runs and pass the other nine.
-  * ``coverage`` and ``mutants`` cannot be measured while those runs fail. On r10's workload content they
-    gave 99.9% of lines, 99.8% of branches and 26 of 30 mutants caught.
-  * ``goals``: the workload throughput gets no figure. The frozen RTL gives 2,663 of 8,000 pixels a
-    kilocycle at the density limit of six linkers (run r11), and 4,294 on r10's content.
+  * ``bench``: two runs fail on the re-frozen RTL, and each is kept as a failing test of a design miss. The
+    workload run at the density limit truncates 159, 281 and 409 traces in frames 5 to 7 and leaves 2,981,
+    5,354 and 11,541 linked pixels unsent there (review S11). The density run gives 7,137 pixels a kilocycle
+    in ``one_parity_gauges`` (review S12), and ``limit_clusters`` reports 505 and 2,286 truncations (review
+    S13). The claims run passes, ``held_branches`` included, and 14 of the 16 items pass.
+  * ``gatesim``: both netlists fail the workload and density runs, and the other 20 items pass.
+  * ``coverage`` and ``mutants`` cannot be measured while those runs fail. On r10's workload content and the
+    RTL of the first freeze they gave 99.9% of lines, 99.8% of branches and 26 of 30 mutants caught.
+  * ``goals``: the workload throughput gets no figure, since the workload run fails. The RTL gives 6,506 of
+    8,000 pixels a kilocycle at the density limit of six linkers in that run, against 2,663 on the first
+    freeze (run r11).
 
-* The third attempt at the throughput goal (run r18) puts the bank order of run r15, the merger and EPE
-  intake of two points a cycle of run r17 and six linking changes into one RTL. It reaches 6,471 pixels a
-  kilocycle at the density limit and still fails the workload and density runs. That RTL is not frozen, and
-  its trial layout stops at global routing with seven gcell edges one track over. The fourth attempt (run
-  r23) adds a write-back buffer in each bank port and reaches 6,694 at 114,101 cells, with the park ring's
-  push register as the next limit. The base keeps the frozen RTL.
-* The second revision is not signed off. Its layout takes on the whole resynthesized netlist and repairs
-  timing in steps (runs r21 and r24). It adds or moves 15,603 standard cells against the limit of 150, and
-  its whole sign-off (runs r25 and r26) misses setup by 39.1 ps at the slow corner and the frozen placement, as
-  ``signoff/pending`` lists. Run r19 shows that an insertion where the choice is formed can't meet the limit
-  on this base.
+* Review L1 (the context-hold deadlock) and L2 (``held_branches`` truncating within the density limit) are
+  closed by run r33 on this RTL. The context-hold model passes with one engine, and with two or more engines
+  the liveness of the holds is argued rather than checked.
+* Four attempts in the RTL have missed the throughput goal (runs r15, r17, r18 and r23). The base is now
+  frozen on the RTL of run r33, which keeps the bank order, the two-point intake and the linking changes of
+  the third attempt and gives 6,506 pixels a kilocycle. The fourth (run r23) adds a write-back buffer in each
+  bank port and reaches 6,694 at 114,101 cells. It stays a patch. The park macro's one port, which the parked
+  traces of the dense frames keep busy, and the choose stage are the next limit (run r33).
+* The second revision is not signed off. Its layout on r36 (run r37) takes on the whole resynthesized netlist
+  and adds or moves 22,183 standard cells against the limit of 150, and its whole sign-off (r37) ends SIGNOFF
+  OPEN with setup 26.1 ps short at the slow corner at 4 endpoints, the registers of each cycle's truncation
+  count. Useful skew on their clock pins met setup in a trial, but adds clock buffers to a tree that the change
+  must leave as it is. Neither an insertion where the choice is formed (run r19, on the first freeze) nor the
+  choice's border kept in synthesis (run r35, 1,195 cells brought in) meets the cell limit. Its bench fails the
+  workload, density and claims runs, as ``signoff/pending`` lists.
+* Release 1.0 (commit b6f6ef8) holds the first freeze. The re-frozen tree has not had a release run, ``make
+  signoff`` from a clean checkout, so its views are those of run r36's build, which has no typical model yet.
 * The abstract's outline is still the full rectangle, since the technology LEF has no ``OVERLAP`` layer. Only
   its obstructions show the notch.
 * Timing and power through the SRAM macros rest on typical-only views and are estimates.
-* The bench's known weaknesses (the verification note, Known weaknesses): two branches uncovered, the
+* The bench's known weaknesses (the verification note, Known weaknesses) include two branches uncovered, the
   ``entry_guard`` phase relying on the design's scheduling, a ``thresholds`` case in which no bar depends on
-  ``t_low``, a climbing check stricter than the interface note, an unproven bound of five closed frames, and a
-  seed ring whose rows no proof bounds.
+  ``t_low``, a climbing check stricter than the interface note, an unproven bound of five closed frames, a
+  seed ring whose rows no proof bounds, a crossing bound that is argued rather than proved, a park ring order
+  that no model holds, and holds with two or more engines whose liveness is argued rather than checked.
 * A woken trace that waits long for a context could be cut, since the design does not bound that wait
   (the interface note, Parking and truncation).

@@ -83,14 +83,15 @@ once high, holds its data until taken.
      - one edge-map word a cycle, in row order; the last beat of the frame's last computed row carries
        ``edge_frame_last``
    * - writer, linking
-     - ``wr_valid``, ``wr_bank[4:0]``, ``wr_word[7:0]``, ``wr_data[63:0]``
-     - the writer's word for the bank it holds; the writer holds bank ``wr_bank`` for a whole row
+     - ``wr_valid``, ``wr_bank[4:0]``, ``wr_address[7:0]``, ``wr_row_start``, ``wr_data[63:0]``
+     - one word a cycle, in its own bank (Edge-map bank order); word 0 of a row turns that slot's tag
    * - writer, linking
-     - ``written_rows[12:0]``, ``written_frame_bit``, ``written_frame_done``
-     - rows of the writer's frame fully written, that frame's bit, and all its rows written
+     - ``written_rows[12:0]``, ``written_words[7:0]``, ``written_frame_bit``, ``written_frame_done``
+     - rows of the writer's frame fully written, words written of the row after them, that frame's bit,
+       and all its rows written
    * - linking, writer
      - ``overwrite_ok[31:0]``
-     - the row in bank *b* may be overwritten (no running trace, waiting seed or waiting branch entry reads it)
+     - the row in slot *s* may be overwritten (no running trace, waiting seed or waiting branch entry reads it)
    * - writer, linking
      - ``seed_valid``, ``seed_entry[31:0]``; ``seed_ready`` back
      - seed entries (frame bit, row tag, 16-pixel group, strong mask) into the seed ring
@@ -164,7 +165,7 @@ macro input, and an earlier one costs setup. Each unit has a clock gate
 The queues' gate, which clocks the seed, branch and park rings, takes its enable from registers only: the
 queues' own state and the push valids, which leave registers in the linkers, the dispatcher and the writer.
 A push in the first cycle after the queues fall idle opens the clock for that same edge, so it is taken as
-with a free clock. The engines' reserve and release pulses are formed late in the choose stage. They are
+with a free clock. The engines' branch reserve and release pulses are formed late in the choose stage. They are
 caught in registers on the free clock and reach the enable through the queues' busy state, which opens the
 clock for the next edge, where the credits take them. No access is delayed, and the gate changes no timing
 at the ports.
@@ -312,31 +313,60 @@ M7 over the macros. M8 and M9 carry only the power mesh.
 RTL freeze
 ----------
 
-We freeze the RTL at commit ``aa0d82e``. The RTL at later commits is the same until a change names its reason
-(a sign-off report line, a review row or a failing test) in its commit message. The figures below come from
-synthesis and floorplanning of that RTL in run r10.
+We froze the RTL first at commit ``aa0d82e`` (run r10), with one edge row a bank. It is now frozen again at
+commit ``94ea9fa``, which takes in the edge-map bank order, the merger and EPE intake of two points a cycle,
+the linking changes of run r18 (sections Edge-map bank order and below) and the stalls and wake rules of run
+r33 (section Stalls for the push register), which close review rows L1 and L2. That RTL gives 6,506 pixels a
+kilocycle on the workload at the density limit, where the first freeze gives 2,663, and links the gratings of
+256 and 268 lines and the ``held_branches`` image in full. It still misses the throughput target
+(``signoff/pending``). A trial freeze on run r18's RTL alone (``f4a6567``, runs r27 to r29) was laid out but not
+adopted, because the late change did not route on it. The RTL at later commits is the same until a change names
+its reason (a sign-off report line, a review row or a failing test) in its commit message. The figures below
+come from synthesis and floorplanning of each RTL, in runs r10, r27 and r36.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
+     - First freeze (``aa0d82e``)
+     - Trial (``f4a6567``)
+     - Re-freeze (``94ea9fa``)
    * - synthesized cells, without the 46 macros
      - 93,368
+     - 107,774
+     - 106,262
+   * - registers
+     - 18,271
+     - 20,265
+     - 20,277
    * - standard-cell area after synthesis
      - 13,359 um2
+     - 15,373 um2
+     - 15,257 um2
    * - macro area (Liberty areas of the 46 macros)
+     - 35,637 um2
+     - 35,637 um2
      - 35,637 um2
    * - cells, macros and taps over the area outside the keep-out
      - 49,735 over 85,746 um2, 58.0%
+     - 51,749 over 85,746 um2, 60.4%
+     - 51,633 over 85,746 um2, 60.2%
    * - core, die
      - 383.3 x 239.2 um, 387.4 x 243.6 um
+     - the same
+     - the same
    * - keep-out in the north-east corner
      - 77.5 x 81.2 um
+     - the same
+     - the same
 
-The cell count is 17% above the plan's 80,000, which the six linker engines and the isolated-seed path
-account for. The clock tree, hold buffers and timing repair bring it to 122,978 cells after routing, without
-taps and fill, at 59% utilization (run r10).
+The outline stays as first frozen and is set by its die and core, no longer derived from the utilization, so the
+re-frozen cells raise the utilization from 58.0% to 60.2%. The floorplan check holds the figure within one point
+of 60%. During global placement a partial blockage holds the spine's east end to 75% of its rows, so that the
+late change finds free sites beside the engines' cells there (run r34 found the crowding, and run r36 the figure
+at which global routing leaves no edge over capacity). The clock tree, hold buffers and timing repair bring the
+re-frozen RTL to 138,794 cells after routing, without taps, decap and fill (run r36), against 122,978 cells for
+the first freeze (run r10).
 
 Budgets
 -------
@@ -388,15 +418,16 @@ Power
 Edge-map bank order
 -------------------
 
-The frozen RTL stores edge row *e* in bank *e* mod 32. Run r09 shows that this order holds the workload to
+The first freeze stores edge row *e* in bank *e* mod 32. Run r09 shows that this order holds the workload to
 4,294 pixels a kilocycle. The traces work in the few rows just behind the writer, two windows whose centre
 rows lie within two rows share a bank, and a claim holds its centre bank one cycle more, so the engines are
-granted 0.66 requests a cycle where 1.25 are needed (review S7). The next revision keeps the 32 macros of
+granted 0.66 requests a cycle where 1.25 are needed (review S7). The re-frozen RTL keeps the 32 macros of
 256x64 and the 32 rows of the map, but spreads each row over all 32 banks by word, so that windows in the
 same rows and different columns can be granted in one cycle. It also takes two points a cycle through the
-merger and the EPE unit (review S8). This section is that revision's design, with the fixes of its review
-(S9 to S17). The claim models are run again before its RTL is written. The interface note gives what the
-ports show under it. The sections above still describe the frozen RTL.
+merger and the EPE unit (review S8). This section is that design, with the fixes of its review (S9 to S17).
+Run r18 built it with four further changes to the linking (Linking changes of run r18), and the RTL is frozen
+again on that build (commit ``f4a6567``, the RTL of ``4a9f984``). In this section "today" and "the frozen RTL"
+mean the RTL first frozen, ``aa0d82e``, which the Budgets section above describes where they differ.
 
 Mapping
 ~~~~~~~
@@ -681,6 +712,97 @@ Beyond that, traces may end with counted truncations, as beyond the density limi
 how traces park, not proved, and the bench checks it with gratings just inside and just outside it. It is
 listed under Weaknesses, and the throughput target is not changed by it.
 
+Linking changes of run r18
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound counts one trace a context, so traces must be able to wait in the contexts and in the engines'
+push registers when the ring is full. Run r18 chose these changes from the stall counts of a probe. They
+replace the frozen RTL's reservation of two park words an engine at the choose stage, and its rule that no
+seed starts while a branch entry waits.
+
+Push register
+   A parked trace goes into its engine's push register at once and waits there until the park ring has two
+   words free, for the entry and a row marker. The ring takes the registers in rotating engine order, one
+   at a time, and the two words are taken as the entry is accepted. A marker's word comes back when no
+   marker was needed, and every word comes back when it is read.
+
+Holds
+   A trace that must park while its engine's push register is still taken stays in its context in the
+   choose stage, and tries again each time it is chosen. While the ring has room the register drains within
+   a few cycles, so such a trace always waits, as a stall and not a hold (Stalls for the push register,
+   below). While the ring is full it waits (a hold) only when the linking unit allows a hold, and is
+   truncated otherwise. A branch entry that finds the branch ring full holds in the same way, under the same
+   allowance, before it overflows into the park ring as a re-read.
+
+   A context that holds keeps its hold while the seed ring is not nearly full. A new hold is allowed while
+   fewer than 2 ``N_LINKERS`` - 1 contexts hold, counting the holds registered in the cycle before and one
+   more for each engine ahead in engine order that has a context in the choose stage, since each of those
+   may begin a hold in the same cycle. The context left over takes the seeds and woken traces that the
+   writer and the park ring wait for. While the seed ring is nearly full (120 entries) no hold is allowed or
+   kept, because the contexts are then needed for seeds. A held window keeps its guard.
+
+Seeds and branch entries
+   Woken traces go first, then branch entries, then seeds, and branch entries go before woken traces once
+   half the branch ring is taken, unless the park ring is crowded (run r33). A seed that needs a trace waits while a quarter of the branch ring (24
+   entries) is taken, and below that mark it goes whenever no branch entry is at the ring's head, so that
+   entries on their way through the queue macro do not hold idle contexts off the seeds. An isolated seed
+   waits only for a branch entry at the head.
+
+Step along a row
+   A seed released early by words (Seed dispatcher, below) works on a row whose lower row is still being
+   written. A step along that row needs the lower row written through the next window's far word, at most
+   two words on from the centre word, and parks as a re-read of its own pixel while it is missing, or holds.
+   Steps down need the whole row below, and steps up rows already written, so only the step along the row
+   takes the word count.
+
+The grating of 256 lines links in full with the holds, and the grating of 268 lines, at the bound, with the
+push registers (run r18). As first built, the allowance did not keep a context free of holds. A wait for
+the push register that began while the park ring had room was not counted against it, and the context's
+held bit then kept it as a hold, so every context could come to hold for the branch ring, and the
+context-hold model deadlocked (design review, L1). The bench's ``held_branches`` image, within the density
+limit and the crossing bound, also filled the park ring and truncated 24 traces (design review, L2). The
+next section changes both.
+
+Stalls for the push register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r33 found both causes with a probe of the ``held_branches`` frame and changed the linking in four
+places.
+
+Stall
+   A trace that finds its engine's push register taken while the park ring has room stalls in the choose
+   stage, as it does for a taken point register. The register drains without any context, so the stall
+   needs no allowance and is not a hold. The held bit is set only for a hold that the allowance admitted (a
+   hold for branch room, or for a full park ring), and is cleared by a stall. At most 2 ``N_LINKERS`` - 1
+   contexts therefore hold, and the context left over takes the seeds and woken traces.
+
+Drain
+   The queue takes the registers one at a time through its holding register, and the park macro used to be
+   written only in every other cycle, two writes for an entry with a row marker. It is now written in every
+   cycle that does not read it, and the holding register takes the next push in the cycle that writes its
+   entry. A register then waits one or two cycles for each push ahead of it while the ring has room. Reads
+   keep their cycles, since they go only in read phases and only while the output stage has room.
+
+Woken traces in a crowded ring
+   With the writer stopped by the seed ring's guard, overflowed branch entries and their row markers filled
+   three quarters of the park ring, and the woken re-reads among them were not taken while branch entries
+   went first. Woken traces now go before branch entries while the park ring is crowded (three quarters of
+   its words taken), the same mark at which its head wakes early.
+
+Late re-reads
+   A re-read of a row far behind the writer can be filed behind entries of much later rows. The ring wakes
+   its head by the head's own row, so such a re-read reached the head only after its rows were replaced.
+   The queue now marks a re-read whose row marker follows a marker 16 or more rows later, in a turn bit
+   that re-reads do not use, and counts the marked entries in the ring. While one waits, the head wakes
+   once the row below its filed row is written, as in a crowded ring, so the entries ahead leave in time.
+   This adds a 9-bit count and a flag, and synthesis gives 12 registers more.
+
+The frame then links in full with no truncation with the output ready, against 24 truncations and 407
+unsent pixels before, and the claims run passes. Under output stalls it truncates 52 traces, which the run
+allows. The context-hold model takes the stall, the admitted holds and the turn of woken traces, and checks
+that the holds stay within the allowance. It has no ring order, so the late re-reads are covered by the
+bench alone. The workload gives 6,506 pixels a kilocycle against 6,471 (run r33).
+
 What changes
 ~~~~~~~~~~~~
 
@@ -761,9 +883,12 @@ Return crossbar
    merge of a second word goes.
 
 Seed dispatcher
-   It reads a group's low and high word in two grants as today, each of the seed row's bank or of three
-   banks with the rows beside it, at banks computed from the row and the word. One read of both words would
-   need a second set of its crossbar selects, for a requester that takes at most one group every two cycles.
+   It reads a group's low and high word in one access, of the seed row's two banks or of six with the rows
+   beside them. The high word's banks lie one on from the low word's in each row, as a boundary window's far
+   words do, so the grant takes the read as one request with far words east, all or nothing. The returned
+   words are selected by banks registered in the access stage, and each bank's edge bits are formed once
+   before the selects. Run r18 first read the two words in two grants, and a ready seed head then waited
+   4.3 cycles a group in ``speckle``.
 
    The seeds of row *s* go once row *s* + 8 is written. While the seed ring is nearly full, group *g* of row
    *s* goes as soon as row *s* + 1 is written through word 2 *g* + 2 (word 255 for the last group), the last
@@ -941,14 +1066,10 @@ Estimates before synthesis, at the block's average of 0.15 um2 a cell:
      - 9,000, about 1,350 um2
 
 The floorplan check measures the synthesized cells, the taps and the macros over the area outside the
-keep-out, and holds that figure to the starting 58% within one point. For the frozen RTL it is 49,735 over
-85,746 um2, 58.0% (RTL freeze, above). The revision's 1,350 um2 bring it to about 51,090 um2, 59.6%, which
-lies outside that band. The outline is locked at RTL freeze (die 387.4 x 243.6 um, at most 94,400 um2), so the
-core cannot grow to take it. We therefore budget the revision's synthesis at 855 um2 of added cells, which
-keeps the figure at 59.0%, and the estimate exceeds the budget by about 500 um2. Should the synthesized RTL
-still exceed it, the floorplan check fails and its miss stands in ``signoff/pending`` with its figure, and
-neither the outline nor the 58% changes. After routing, r10's 59.0% would rise to about 60.6% at the
-estimate.
+keep-out. For the first freeze it is 49,735 over 85,746 um2, 58.0%, and the revision's estimated 1,350 um2
+would bring it to about 59.6%. The outline is locked (die 387.4 x 243.6 um, at most 94,400 um2), so the core
+cannot grow, and the utilization rises instead. The re-frozen RTL synthesized to 2,014 um2 more than the first
+freeze, 60.4% (RTL freeze, above), and the check now holds that figure.
 
 The macros, their placement and the clock tree stay. The late change's patch touches only ``hsce_choose``,
 which keeps its ports, so it applies to the new RTL as it does to the frozen one, while its layout step
@@ -969,6 +1090,8 @@ No port, field or protocol changes. These statements of the interface note chang
   ring.
 * The promise of no truncation, beyond the climbing rule, holds only for frames in which no row has more
   than 256 + 2 ``N_LINKERS`` crossings (weaker, Queue capacity above).
+* A trace is truncated for want of park or branch room only when its engine's push register is held by a
+  full park ring and it may not wait in its context (stronger, Linking changes of run r18 above).
 * ``s_gauge_tready`` is also low while the loader's queue holds four words, for a few cycles at a time
   while points take the buffers' cycles or the gauges open tile rows quickly (weaker).
 
@@ -1009,10 +1132,13 @@ Weaknesses
 ~~~~~~~~~~
 
 * The promise of no truncation is narrowed to frames of at most 256 + 2 ``N_LINKERS`` crossings in a row,
-  because the park ring cannot grow. That bound is argued from how traces park and is not proved.
+  because the park ring cannot grow. That bound is argued from how traces park and is not proved, and
+  branch entries that overflow into the park ring break it (design review, L2).
+* Every context can come to hold for the branch ring as built, and the linking can then stop (design
+  review, L1).
 * The estimates do not show eight pixels a cycle at the density limit. Only the workload run at the limit
   on the new RTL can, and until it does the target is open.
-* The synthesized cells are estimated at 59.6% of the area outside the keep-out, above the floorplan check's
-  band of 58% within one point, with the outline locked.
+* The synthesized cells take 60.4% of the area outside the keep-out, where the first freeze took 58.0%, with
+  the outline locked. The layout closes at that figure (run r27).
 * The EPE intake still falls to one point a cycle when most contexts change between gauges of one parity at
   nearly every point.

@@ -671,6 +671,10 @@ gauge results but falls short of the target, and ``limit_clusters`` truncates as
    BENCH FAIL [limit_clusters] at 201005.807 ns: frame 3 (case limit_clusters frame 1): 2 linked pixels outside the climbing components were not sent, first at (1118, 7)
    BENCH FAIL [limit_clusters] at 201006.716 ns: clusters_pixels_per_kcycle is 1770 pixels a kilocycle with 46569 edge pixels in 262144, within the limit of 6 linkers
 
+On the RTL frozen again from run r18 the grating run passes, and the claims run fails on ``held_branches``
+(Models, Bench case). With the linking changes of run r33 both pass, and the claims run's row in
+``signoff/pending`` is gone.
+
 The check that the list of 256 gauges is taken before frame 0's frame-end record was seen to fail once, in a
 scratch copy outside the tree that offers the list 60,000 cycles after frame 0's:
 
@@ -845,6 +849,156 @@ outside the tree, each fail the boundary run:
      - ``turn_left`` and ``turn_right``, all six traces
 
 
+Models
+------
+
+``make model`` runs four Murphi models, each pinned to three threads and stopped after five minutes, and
+``make model-cases`` runs their failing cases. The claim message, claim pipeline and seed-guard models are
+described in the claim protocol note. The context-hold model checks the waits of the re-frozen linking (plan,
+Linking changes of run r18, and Stalls for the push register). The figures below are the checker's own on
+the project's machine, for the models of commit d1d7c5a (run r33), without about five seconds of code
+generation and compilation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - What it holds
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``claim_message``
+     - claims, grant rounds, parking and the writer's guard as messages, two engines and the dispatcher
+     - 2,064,247
+     - 5,986,166
+     - 53 s
+     - no error, every cover reached
+   * - ``claim_pipeline``
+     - the bank ports, the grant and the writer cycle by cycle, two engines
+     - 16,006,762
+     - 35,118,626
+     - 151 s
+     - no error, every cover reached
+   * - ``seed_guard``
+     - the seed ring, the guard and the writer word by word, the release by words and the step along a row
+     - 3,735,592
+     - 19,666,106
+     - 104 s
+     - no error, every cover reached, liveness proved
+   * - ``context_holds``
+     - one engine's two contexts, their push register, the holds for park and branch room, the three rings
+     - 538,115
+     - 2,404,376
+     - 15 s
+     - no error, every cover reached, liveness proved
+
+``make model`` took 5 minutes 42 seconds in all, and ``make model-cases`` took 1 minute 41 seconds, with
+all 13 cases caught by their own property.
+
+Context-hold model
+~~~~~~~~~~~~~~~~~~
+
+``context_holds.m`` works at row level with the seed-guard model's proportions (6 slots, a link lag of 2
+rows, 2 climb rows, an 8-row frame). It holds one engine of two contexts, which share one push register, a
+seed ring of three entries that is nearly full at two, and a branch ring and a park ring of one entry each.
+The writer writes a row once its slot is free, and whether the next row files a seed entry is fixed as a row
+is written. Contexts take woken traces, then branch entries, then seeds, and branch entries first once half
+their ring is taken. A trace ends, pushes a branch entry or steps down.
+
+* A trace that needs a row not yet written goes into the push register when it is free. While the register
+  is taken and the park ring has room the trace stalls, because the register drains without a context. Once
+  the ring is full it holds while a hold is allowed (fewer than 2 ``N_LINKERS`` - 1 holds, 1 here, and the
+  seed ring not nearly full), and is truncated otherwise.
+* A branch entry that finds its ring full holds while a hold is allowed. Otherwise it overflows into the park
+  ring through the push register as a re-read, stalls while the register is taken and the park ring has
+  room, and is truncated once the ring is full.
+* A held context tries again at each step. It goes on once its row is written or the branch ring has room,
+  and parks once the register frees. Its hold is kept while the seed ring is not nearly full. A hold whose
+  park ring has room again while the register is still taken turns into a stall, and a hold that is not kept
+  gives up once a full park ring holds the register.
+* Branch entries go before woken traces once half their ring is taken, unless the park ring is crowded,
+  which the model takes as full.
+
+Every hold is one that the allowance admitted. The model checks that running and held windows, waiting
+branch entries and the dispatcher's seed stay intact, that at most 2 ``N_LINKERS`` - 1 contexts hold, that
+no state but the end of the frame is stuck, and that the end of the frame stays reachable.
+
+The rule of the RTL frozen from run r18 is the case ``context_holds_register_wait``, in which a trace that
+finds its register taken while the park ring has room waits as a hold. It breaks the allowance after 2,307
+states. Without that invariant it deadlocks after 14 steps, as the model did before run r33. A trace and the
+branch entry that it pushed run in both contexts. The first finds the branch ring full and holds, which
+takes the one allowed hold. The second overflows a re-read into the push register and pushes again while
+the register is still taken and the park ring has room, so it waits without the allowance. The park ring
+takes the register, and from then on the second context keeps its wait as a hold for the branch ring. Both
+contexts hold, the entry in the branch ring guards the writer's next slot, and no context is left to take it
+(design review, L1).
+
+Before run r33 the same model, with the former rule selectable, also gave these runs outside ``make model``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - a wait for the register kept only once a hold is allowed
+     - 979,362
+     - 23 s
+     - no error, every cover reached, liveness proved
+   * - two engines of two contexts and a limit of three, the former rule
+     - 792,268
+     - 5 s
+     - deadlock after 20 steps, all four contexts holding for the branch ring
+   * - two engines, a wait kept only once allowed, a 6-row frame and a seed ring of two
+     - 99.9 million
+     - 954 s
+     - no error found, stopped by hand with 10.3 million states still queued
+
+The one-context rule therefore keeps the linking live at one engine. With two or more engines that is argued,
+not checked, because no run of that size ended. A two-engine copy of the model of run r33, with a limit of
+three holds, found no error in 26.5 million states before its five-minute time-out. The model leaves out:
+
+* words, which the seed-guard model follows, so the holds of a step along a row are those of a step down;
+* steps up, although the guard holds the climb rows;
+* the count of engines ahead with a context in the choose stage, since the model moves one context at a
+  time and two holds never begin in one cycle;
+* time, so the push register may stay taken for any number of steps, where the RTL's takes one or two
+  cycles a push while the park ring has room;
+* the park ring's order, words and row markers, the run emitter's entries, frame bits and records, and the
+  crowded park ring's early wake and turn before branch entries, which are modelled as those of a full ring.
+
+No model takes the dispatcher's read of a group's two words in one access. It claims nothing and is granted
+whole or not at all, in the shape of a boundary window with its far words east, so it adds no case of
+ownership or lost visited bits beyond a boundary step's read, which the pipeline model holds. The isolated-seed
+test that rests on it reads edge bits, which no claim changes, and no trace can reach an isolated seed. The
+open bits of a seed that needs a trace may be stale, because its own claim decides. This is argued, not
+checked.
+
+Bench case
+~~~~~~~~~~
+
+The deadlock becomes the ``held_branches`` image of ``+test=claims``: two bands of 21 solid blobs, each pixel
+an edge with open neighbours, fill the branch ring, and bars between them park at the writer's row so that
+the engines' push registers stay taken. The frame has 15,288 edge pixels in 131,072, within the six-engine
+density limit, and at most 147 crossings in a row, within the crossing bound. The RTL frozen from run r18
+fails it with the output ready (``signoff run signoff/hsce.toml --only lock,design,bench``):
+
+.. code-block:: text
+
+   BENCH FAIL [contexts held for a full branch ring while its entries guard the writer's next rows] at 240648.206 ns: frame 17 (case held_branches frame 0): 24 truncations reported, 0 components climb more than 20 rows
+   BENCH FAIL [contexts held for a full branch ring while its entries guard the writer's next rows] at 240648.206 ns: frame 17 (case held_branches frame 0): 407 linked pixels outside the climbing components were not sent, first at (587, 24)
+
+The RTL of run r33 (94ea9fa) links the frame in full with no truncation, and the claims run passes. Under
+output stalls it reports 52 truncations, which the run allows, against 3 before. A probe bound into the engines and the queues outside the tree, built by the simulator from
+the same sources, found the cause (run r33). With the writer stopped by the seed ring's guard, overflowed
+branch entries and their row markers took three quarters of the park ring, and the woken re-reads waited
+while branch entries went first, until the ring filled and cut 6 branch entries and 11 parked traces. The
+same probe counted at most 11 of the 12 contexts holding at once, before and after the change. With that fixed, 7 woken re-reads were still cut, filed behind entries of much later rows until the
+writer had replaced their rows. The early wake for such late re-reads removes them (design review, L2).
+The other runs give the results of run r33.
+
 Known weaknesses
 ----------------
 
@@ -883,6 +1037,14 @@ Known weaknesses
   a cluster's pixels and every other local maximum. They are exact under the interface's arithmetic, which
   the model and the bench's detector check, but a change of the gradient or suppression rules would break
   them up rather than fail a check.
+* The claims run, ``held_branches`` included, reaches at most eleven holding contexts at once, so no run
+  shows the former rule's deadlock in the RTL, and the liveness of the holds with two or more engines is
+  argued rather than checked (Models).
+* No model holds the park ring's order, so the late re-reads and their early wake are checked by the
+  ``held_branches`` image alone, and the image's figures move by tens of truncations with any change of
+  the task order (run r33).
+* Under output stalls ``held_branches`` truncates 52 traces since run r33, against 3 before. The run allows
+  truncations there and checks only that the frame ends.
 * The claim protocol scenarios and ``frame_turn_walk`` provoke their cycle sequences many times over, but the
   bench cannot see whether the exact sequence of the models occurred, for example a top refused twice by
   the writer's word and then once for a write-back. Only the end-to-end outcome is checked.

@@ -24,7 +24,9 @@ proc changed_cells {block} {
     return $cells
 }
 
-# Legalizes the cells of the change alone. Every other cell is locked where the base put it.
+# Legalizes the cells of the change alone. Every other cell is locked where the base put it. The base keeps
+# room at the spine's east end for them, and free sites kept beside them only pushed them away from their paths
+# (run r34).
 proc place_changed {block} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -115,8 +117,10 @@ foreach inst [changed_cells $block] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
-foreach net $::eco_touched_nets {
-    dict set touched [$net getName] $net
+# The registers' nets are kept by name, since timing repair may have replaced some of them.
+foreach name $::eco_touched_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
 }
 dict for {name net} $touched {
     set wire [$net getWire]

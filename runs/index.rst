@@ -348,3 +348,63 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - -
      - ``r32_ci_time.rst``
+   * - r33 stalls for the park push register, the park macro written in every free cycle, woken traces first in a crowded park ring and an early wake for late re-reads (re-frozen RTL, not laid out)
+     - 94ea9fa
+     - RTL simulation, synthesis
+     - +1 estimate
+     - -
+     - -
+     - -
+     - -
+     - 106,262 cells
+     - ``r33_linking_holds.rst``
+   * - r34 room at the spine's east end in the re-frozen base (draw 6 of the placer): the late change routes on it
+     - 2e296aa
+     - GDS of both revisions
+     - +5.7 (late change -12.1)
+     - 0 (late change -45.2)
+     - +10.9 (late change +8.6)
+     - 0 (late change 124 edges on its global routes)
+     - 0 (late change 0)
+     - 56,214
+     - ``r34_spine_room.rst``
+   * - r35 the choice's border kept in synthesis: the late change brings in 1,195 cells (flow 4,739), no new flops
+     - 28140dc
+     - synthesis
+     - -1 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 51,053
+     - ``r35_choose_border.rst``
+   * - r36 the re-freeze adopted: run r33's RTL laid out with the spine's east end at 75%, whole sign-off with --record, SIGNOFF OPEN
+     - 227ed5b
+     - sign-off
+     - +20.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 56,243
+     - ``r36_refreeze_adopted.rst``
+   * - r37 the late change on that base: routes with no violation; useful skew on 33 registers met setup (trial, not kept: it changes the clock tree)
+     - 94e6897 (trial c21271b)
+     - sign-off
+     - -26.1 (trial -2.4 in the flow, met in sign-off)
+     - -87.1
+     - +9.4
+     - 0
+     - 0
+     - -
+     - ``r37_eco_refrozen.rst``
+   * - r38 CI on the re-frozen tree from a clean clone: 33 of 33 steps in 1,700 s (1,872 s with the skew trial)
+     - 94e6897
+     - GDS of both revisions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r38_ci_refrozen.rst``
