@@ -96,7 +96,8 @@ draw, so the clean route of r27 rests on its draw as well:
      - +6.2 ps
      - +5.7 ps
 
-We keep the last row. The draw is fixed in ``tools/placer.mk``, and placement runs again when it changes.
+We kept the last row on the trial's branch, with the draw fixed there. The frozen flow does not fix the draw and
+holds the east end to 75% instead (run r36).
 The routed base has no router violation and meets setup and hold:
 
 .. code-block:: text
