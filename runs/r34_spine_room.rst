@@ -98,7 +98,8 @@ draw, so the clean route of r27 rests on its draw as well:
 
 We kept the last row on the trial's branch, with the draw fixed there. The frozen flow does not fix the draw and
 holds the east end to 75% instead (run r36).
-The routed base has no router violation and meets setup and hold:
+
+With that draw, the routed base has no router violation and meets setup and hold:
 
 .. code-block:: text
 
