@@ -69,3 +69,33 @@ check-abstract-cases:
 	$(call expect_failure,tclsh $(ABSTRACT_CHECK) $(CASES)/abstract_keepout/full.lef,FAIL keepout_free: 9 shapes)
 	$(call expect_failure,tclsh $(ABSTRACT_CHECK) $(CASES)/abstract_keepout/cut_too_far.lef,FAIL blocked_M5)
 	$(call expect_failure,tclsh $(ABSTRACT_CHECK) $(CASES)/abstract_keepout/missing.lef,cannot be read)
+
+# HOLD REPAIR
+# The hold cells of a layout by the endpoints that they delay, with each class's skew, hold time and data delay
+# at the fast corner. Without parasitics the wires are estimated from the placement. The constraints are those that
+# the flow wrote beside the database, unless HOLD_COUNT_SDC names others.
+HOLD_COUNT_DATABASE ?= $(HSCE_RESULTS)/6_final.odb
+HOLD_COUNT_PARASITICS ?= $(HSCE_RESULTS)/6_final.spef
+HOLD_COUNT_LOGS ?= $(HSCE_LOGS)
+HOLD_COUNT_STAGES ?= $(wildcard $(HSCE_RESULTS)/3_place.def $(HSCE_RESULTS)/4_cts.def)
+HOLD_COUNT_BUILD ?= $(HSCE_ROOT)/build/hold_count
+hold_count_run = mkdir -p $(4) && env HOLD_COUNT_DATABASE=$(1) HOLD_COUNT_PARASITICS=$(2) HOLD_COUNT_LOGS=$(3) \
+  HOLD_COUNT_STAGES="$(5)" HOLD_COUNT_SDC=$(firstword $(HOLD_COUNT_SDC) $(wildcard $(basename $(1)).sdc) $(HSCE_ROOT)/constraints/flow.sdc) \
+  HOLD_COUNT_REPORT=$(4)/hold_count.rpt HOLD_COUNT_ENDPOINTS=$(4)/hold_endpoints.tsv $(FLOW_MAKE) WORK_HOME=$(4) \
+  NUM_CORES=2 run RUN_SCRIPT=$(HSCE_ROOT)/checks/hold_count.tcl RUN_LOG_NAME_STEM=hold_count > $(4)/hold_count.log 2>&1; \
+  status=$$?; grep -E "^(FAIL|PASS) hold_count" $(4)/hold_count.log || tail -5 $(4)/hold_count.log; exit $$status
+
+.PHONY: hold-count hold-count-cases
+
+hold-count:
+	@$(call hold_count_run,$(HOLD_COUNT_DATABASE),$(HOLD_COUNT_PARASITICS),$(HOLD_COUNT_LOGS),$(HOLD_COUNT_BUILD),$(HOLD_COUNT_STAGES))
+	@cat $(HOLD_COUNT_BUILD)/hold_count.rpt
+
+# The synthesized database, which has no hold cells yet, a file that is no database, and a database that is missing.
+hold_count_case = $(MAKE) --no-print-directory hold-count HOLD_COUNT_DATABASE=$(1) HOLD_COUNT_PARASITICS= HOLD_COUNT_LOGS= \
+  HOLD_COUNT_STAGES= HOLD_COUNT_BUILD=$(HOLD_COUNT_BUILD)/cases/$(2)
+
+hold-count-cases:
+	$(call expect_failure,$(call hold_count_case,$(HSCE_RESULTS)/1_synth.odb,synthesis),holds no cells named)
+	$(call expect_failure,$(call hold_count_case,$(CASES)/hold_count/not_a_database.odb,text),cannot be read: ORD-0054)
+	$(call expect_failure,$(call hold_count_case,$(CASES)/hold_count/missing.odb,missing),missing.odb cannot be read)
