@@ -166,7 +166,7 @@ foreach pin_name [dict keys $ends] {
     set required [expr {[$path_end data_required_time] * 1e12}]
     set arrival [expr {[$path_end data_arrival_time] * 1e12}]
 
-    set on_path 0
+    set on_path {}
     set buffer_delay 0.0
     set logic 0
     set previous ""
@@ -177,7 +177,7 @@ foreach pin_name [dict keys $ends] {
         if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
             set cell [get_full_name [get_cells -of_objects $pin]]
             if {[regexp $hold_pattern $cell]} {
-                incr on_path
+                lappend on_path $cell
                 set buffer_delay [expr {$buffer_delay + $time - $previous}]
                 dict lappend served $cell $pin_name
             } elseif {$cell ne $start_cell} {
@@ -191,7 +191,7 @@ foreach pin_name [dict keys $ends] {
     dict set ends $pin_name [dict merge [dict get $ends $pin_name] [dict create timed 1 source $source \
         start [get_full_name [$path_end startpoint]] skew [expr {$capture - $launch}] hold_time $hold_time \
         uncertainty [expr {$required - $capture - $hold_time}] delay [expr {$arrival - $launch - $buffer_delay}] \
-        buffer_delay $buffer_delay on_path $on_path logic $logic slack $slack \
+        buffer_delay $buffer_delay on_path [llength $on_path] path_cells $on_path logic $logic slack $slack \
         slack_before [expr {$slack - $buffer_delay}]]]
 }
 
@@ -256,7 +256,15 @@ dict for {pin_name data} $ends {
     dict lappend class_rows [dict get $data class] $pin_name
     dict lappend source_rows [dict get $data class] [dict get $data source]
 }
+# Rows below a class give the hold cells found on their endpoints' worst paths, which other rows can share.
 proc class_line {label members buffers reached} {
+    if {$buffers eq ""} {
+        set found {}
+        foreach pin_name $members {
+            foreach cell [dict get $::ends $pin_name path_cells] { dict set found $cell 1 }
+        }
+        set buffers [dict size $found]
+    }
     set column {}
     foreach key {on_path skew hold_time delay buffer_delay slack_before} {
         dict set column $key [median [lmap pin_name $members { dict get $::ends $pin_name $key }]]
@@ -270,7 +278,7 @@ proc class_line {label members buffers reached} {
     set most [tcl::mathfunc::max {*}[lmap pin_name $members { dict get $::ends $pin_name on_path }]]
     set worst [tcl::mathfunc::min {*}[lmap pin_name $members { dict get $::ends $pin_name slack }]]
     format "%-36s %6s %6d %6s %7s %6s %6s %6s %6s %7s %7s %6d %6d %7s" $label $buffers [llength $members] \
-        [expr {$buffers eq "" ? "" : [figure [expr {double($buffers) / [llength $members]}] 2]}] \
+        [figure [expr {double($buffers) / [llength $members]}] 2] \
         "[figure [dict get $column on_path] 0]/$most" [figure [dict get $column skew]] \
         [figure [dict get $column hold_time]] [figure [dict get $column delay]] \
         [figure [dict get $column buffer_delay]] [figure $worst] [figure [dict get $column slack_before]] \
@@ -335,16 +343,53 @@ foreach class [lsort [dict keys $reach_class]] {
 lappend lines ""
 
 # SCAN INPUTS
-# A scan input fed straight from the previous flop of its chain has no logic on its worst path.
+# A scan input fed straight from the previous flop of its chain has no logic on its worst path. The link is
+# sorted by where the two flops are clocked: the same leaf, the same clock gate, or different gates.
+proc clock_gate {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc instance_of {pin_name} {
+    $::block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+}
+
 set direct 0
 set scan_ends 0
+set links {}
 foreach pin_name [dict keys $ends] {
     set data [dict get $ends $pin_name]
     if {[dict get $data class] ne "register SI" || ![dict get $data timed] || ![dict get $data on_path]} continue
     incr scan_ends
-    if {[dict get $data source] eq "register" && [dict get $data logic] == 0} { incr direct }
+    if {[dict get $data source] ne "register" || [dict get $data logic] != 0} continue
+    incr direct
+    set end_net [[[instance_of $pin_name] findITerm CLK] getNet]
+    set start_net [[[instance_of [dict get $data start]] findITerm CLK] getNet]
+    if {[$end_net getName] eq [$start_net getName]} {
+        set link "same leaf"
+    } elseif {[clock_gate $end_net] eq [clock_gate $start_net]} {
+        set link "same clock gate"
+    } else {
+        set link "other clock gates"
+    }
+    dict lappend links $link $pin_name
 }
 lappend lines [format "%-72s %6d" "Served scan inputs fed straight from a flop, of $scan_ends" $direct]
+lappend lines "By where the flop before it in the chain is clocked"
+foreach link {"same leaf" "same clock gate" "other clock gates"} {
+    if {![dict exists $links $link]} continue
+    lappend lines [class_line "  $link" [dict get $links $link] "" ""]
+}
 
 # MACRO CLOCKS
 # Each macro that hold cells reach, with its clock pins against the registers that launch into its address,
@@ -372,6 +417,7 @@ dict for {name reached} $buffer_ends {
 }
 
 set macro_lateness {}
+set macro_pins {}
 foreach macro [lsort -dictionary [dict keys $macro_rows]] {
     set cell [dict get $macro_cells $macro]
     set data_pins {}
@@ -397,6 +443,11 @@ foreach macro [lsort -dictionary [dict keys $macro_rows]] {
     set timed [lmap pin_name $members {
         expr {[dict get $ends $pin_name timed] && [dict get $ends $pin_name on_path] ? $pin_name : [continue]} }]
     set buffers [expr {[dict exists $macro_buffers $macro] ? [dict get $macro_buffers $macro] : 0}]
+    dict update macro_pins [get_property $cell ref_name] counts {
+        dict incr counts inputs [llength $data_pins]
+        dict incr counts served [llength $timed]
+        dict incr counts cells $buffers
+    }
     foreach pin $clock_pins {
         lassign [clock_arrival $pin] early late
         set clock [expr {($early + $late) / 2.0}]
@@ -411,6 +462,8 @@ lappend lines ""
 dict for {type values} $macro_lateness {
     lappend lines [format "%-20s %2d clock pins, late by %+.1f to %+.1f ps, median %+.1f ps" $type [llength $values] \
         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [median $values]]
+    lappend lines [format "%-20s %4d connected inputs on these macros, %4d served, %4d hold cells of their own" "" \
+        {*}[lmap key {inputs served cells} { dict get $macro_pins $type $key }]]
 }
 
 # OUTPUT
