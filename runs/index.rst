@@ -408,3 +408,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - -
      - ``r38_ci_refrozen.rst``
+   * - r42 hold repair on the adopted base counted by endpoint: 9,705 of 14,234 cells on scan inputs, 1,601 on SRAM inputs for their 50 ps hold time, macro clocks -3.8 to +8.6 ps from their launching registers
+     - e5cd84d (layout 227ed5b)
+     - routed (analysis)
+     - -
+     - -
+     - +9.8 (flow's final report)
+     - -
+     - -
+     - -
+     - ``r42_hold_count.rst``
