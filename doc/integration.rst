@@ -222,8 +222,9 @@ ports and in shift for the scan ports (r36).
 The worst input path of ``s_pix_`` (``s_pix_tdata[35]``) runs through five buffers put in by hold repair.
 Those of ``s_gauge_`` and ``m_rec_`` start at handshake pins. ``s_gauge_tlast`` passes the ready register's
 logic with no hold buffer, and ``m_rec_tready`` five hold buffers and then the output stage's skid logic. The
-routed netlist holds 14,234 hold buffers in all (r36), and 9,593 of them, two thirds, lead only to the
-flip-flops' scan inputs.
+routed netlist holds 14,234 hold buffers in all (r36). By the endpoints whose worst hold path they lie on
+(run r42), 9,705 serve scan inputs, 1,601 SRAM inputs (two an input on the median) and 275 the output ports,
+and the SRAMs' clock pins arrive within -3.8 to +8.6 ps of their launching registers at the fast corner.
 
 In the functional mode the scan ports are not timed. The SDC views name the budgets' reference as a register
 clock pin (``-reference_pin``), the one nearest the mean, so they serve with the netlist and its parasitics.

@@ -376,7 +376,9 @@ Link loop
    crossbar with up to 240 um of wire takes about 300 ps. With setup, 27 ps of uncertainty and the 5%
    derate, about 250 ps remain for the successor choice in the data stage. The request stage holds the
    central grant and up to 210 um of wire to the bank port's registers, and the access stage only drives
-   the macro pins into their 55 ps setup. Hold into the macro pins needs about five buffers an input.
+   the macro pins into their 55 ps setup. Hold into the macro pins was planned at about five buffers an input.
+   On the re-frozen layout the median is two and the most is five, for the macro views' 50 ps hold time, and
+   two thirds of all hold buffers pad scan inputs instead (run r42).
 
 Linker capacity
    Six engines of two contexts give three steps a cycle at four cycles a step, and about 2.8 when one step in
