@@ -42,6 +42,25 @@
  
    // BRANCH
    // A neighbour that touches the successor is left out, since the successor's claim, by whichever context
+--- a/rtl/hsce_linker.v
++++ b/rtl/hsce_linker.v
+@@ -293,6 +293,7 @@
+     end
+   end
+ 
++  // The pixels of a run are straight steps, so a run that ends on a tie takes it with a straight turn record.
+   hsce_choose u_choose (
+     .open_neighbours (neighbours),
+     .direction       (centre_direction),
+@@ -301,7 +302,7 @@
+     .early_west      (centre_claim & (centre_lane == 3'd0)),
+     .covered         (covered),
+     .reread          (!centre_claim),
+-    .turn            (turn[chosen]),
++    .turn            (run_longer ? 2'b00 : turn[chosen]),
+     .found           (found),
+     .next_direction  (next_direction),
+     .others          (others),
 --- a/rtl/hsce_ring_node.v
 +++ b/rtl/hsce_ring_node.v
 @@ -23,7 +23,8 @@
