@@ -382,6 +382,8 @@ RTL frozen again from run r18. Run r33 changed the linker, the queues and the ta
        is crowded. Seven re-reads filed behind much later rows were then still cut, as on the frozen RTL,
        since the ring wakes its head by the head's own row. A re-read filed 16 or more rows behind the
        marker before it is now marked, and while one waits the head wakes early, as in a crowded ring.
-       Nothing bounds in general how long a woken trace waits for a context.
+       Nothing bounds in general how long a woken trace waits for a context. Run r41 found that this holds
+       only for the claims run's order of images. Played first after a reset, the image still truncates 21
+       traces on a full park ring, and the late change truncates 9 in the claims run.
      - ``+test=claims`` (``held_branches`` image: no truncation with the output ready; 52 truncations, which
        are allowed, under output stalls)

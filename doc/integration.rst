@@ -502,7 +502,8 @@ Open items
 
 * Review L1 (the context-hold deadlock) and L2 (``held_branches`` truncating within the density limit) are
   closed by run r33 on this RTL. The context-hold model passes with one engine, and with two or more engines
-  the liveness of the holds is argued rather than checked.
+  the liveness of the holds is argued rather than checked. L2 is closed only for the claims run's order of
+  images. Played first after a reset, the image still truncates 21 traces on a full park ring (run r41).
 * Four attempts in the RTL have missed the throughput goal (runs r15, r17, r18 and r23). The base is now
   frozen on the RTL of run r33, which keeps the bank order, the two-point intake and the linking changes of
   the third attempt and gives 6,506 pixels a kilocycle. The fourth (run r23) adds a write-back buffer in each
@@ -514,7 +515,9 @@ Open items
   count. Useful skew on their clock pins met setup in a trial, but adds clock buffers to a tree that the change
   must leave as it is. Neither an insertion where the choice is formed (run r19, on the first freeze) nor the
   choice's border kept in synthesis (run r35, 1,195 cells brought in) meets the cell limit. Its bench fails the
-  workload, density and claims runs, as ``signoff/pending`` lists.
+  workload, density and claims runs, as ``signoff/pending`` lists. Run r41 made a tie at the end of a straight
+  run follow the turn rule in the patch, which the layout of run r37 does not hold yet, and found that the
+  claims run's truncations come from the park ring's margin in ``held_branches``, which the base shares.
 * Release 1.0 (commit b6f6ef8) holds the first freeze. The re-frozen tree has not had a release run, ``make
   signoff`` from a clean checkout, so its views are those of run r36's build, which has no typical model yet.
 * The abstract's outline is still the full rectangle, since the technology LEF has no ``OVERLAP`` layer. Only

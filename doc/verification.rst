@@ -1029,6 +1029,9 @@ Known weaknesses
   rather than weakening it without notice.
 * The passed-over check sees a wrong tie only when the same segment later claims the pixel that it passed
   over, so the turn record rests on the listed traces of the directed cases.
+* No listed trace ends a straight run on a tie after a right turn. The patched RTL took such ties with the
+  record of the step onto the run, 199 times in ``oldest_rows``, and the bench passed them because other
+  segments claimed the pixels passed over. A probe outside the tree found them (run r41).
 * In ``turn_word_boundary`` the traces from seeds (417, 3) and (918, 3) reach their tie without a word
   crossing, but the tie's successor lies in the next word. By the rules of the interface note, the pixel
   beside the tie is then pushed as a branch entry whose trace could claim the successor first, which the
@@ -1045,6 +1048,10 @@ Known weaknesses
   the task order (run r33).
 * Under output stalls ``held_branches`` truncates 52 traces since run r33, against 3 before. The run allows
   truncations there and checks only that the frame ends.
+* ``held_branches`` links in full on the base only from the state that the claims run's earlier images leave.
+  Its park ring comes within 13 words of full there. Played first after a reset the base truncates 21 traces,
+  and after single other images up to 60, and the patched RTL truncates 9 in the claims run (run r41). The
+  image therefore shows the park ring's margin more than the effect of a change.
 * The claim protocol scenarios and ``frame_turn_walk`` provoke their cycle sequences many times over, but the
   bench cannot see whether the exact sequence of the models occurred, for example a top refused twice by
   the writer's word and then once for a write-back. Only the end-to-end outcome is checked.

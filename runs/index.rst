@@ -408,6 +408,16 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - -
      - ``r38_ci_refrozen.rst``
+   * - r41 ``held_branches`` on the late change: a tie at a run's end fixed in the patch; the image's truncations follow the park ring's margin on both revisions (not laid out)
+     - 61b085d
+     - RTL simulation, synthesis
+     - +1 estimate
+     - -
+     - -
+     - -
+     - -
+     - 106,797 cells
+     - ``r41_eco_claims.rst``
    * - r42 hold repair on the adopted base counted by endpoint: 9,705 of 14,234 cells on scan inputs, 1,601 on SRAM inputs for their 50 ps hold time, macro clocks -3.8 to +8.6 ps from their launching registers
      - e5cd84d (layout 227ed5b)
      - routed (analysis)
