@@ -40,7 +40,7 @@ cycles:
 
 At that point the park ring held 253 of its 256 words, the branch ring had no credit, and the seed ring was
 nearly full with 160 entries, so no context could hold a trace. All twelve contexts were busy. The park ring
-had risen from 214 to 253 words in the 95 cycles before, while the full branch ring sent its entries to it as
+had risen from 214 to 253 words in about 95 cycles before, while the full branch ring sent its entries to it as
 re-reads. The ring was full for 16 cycles in the frame.
 
 Is the patch at fault here
@@ -118,7 +118,8 @@ Bench
 
 ``signoff run signoff/hsce-eco.toml --only lock,design,bench -j 2`` before the fix (``b01``, run r37's patch) and
 after it (``b03``), with the base's configuration on the same tree for reference (``b02``). Each ends with 13 of
-16 bench items passing on the patched RTL and 14 on the base.
+16 bench items passing on the patched RTL and 14 on the base. With the pending rows renewed for the fix
+(``b04``), the bench is open with each of the three failures under its row.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +182,7 @@ Synthesis
 
 The fix adds 438 cells and no register. As in runs r31 and r33, synthesis moves the count by more than the
 change explains. The estimate's latest path now runs from engine 0's choose toggle to the truncation count's
-register, the path that missed setup in the layout of run r37, and it rests on the typical-only SRAM view.
+register, where the layout of run r37 missed setup. The estimate rests on the typical-only SRAM view.
 
 Not run
 -------
@@ -191,4 +192,6 @@ Not run
 * A directed case with a tie at the end of a run after a right turn, which the bench lacks.
 * A bench run of ``held_branches`` from other start states. The figures above come from the probe's copy of the
   bench, which played the image after a reset and after single images, and are not in the tree.
+* The net analysis of the change (``make eco-nets``). ``eco/keep.patch`` still applies to the fixed patch in a
+  dry run.
 * The probe and its copy of the tree are not in the tree.
