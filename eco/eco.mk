@@ -27,7 +27,7 @@ $(ECO_TREE)/applied.sha256: FORCE
 # runs the patched model with the rule off on every case, which must give the base results.
 ECO_CASES = $(ECO_ROOT)/tests/cases
 ECO_MODEL = $(ECO_TREE)/model
-ECO_TURN_CASES = turn_right turn_left turn_straight turn_word_boundary turn_parked
+ECO_TURN_CASES = turn_right turn_left turn_straight turn_word_boundary turn_run turn_parked
 
 .PHONY: eco-vectors eco-check-vectors eco-check-vectors-cases
 
