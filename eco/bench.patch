@@ -260,7 +260,7 @@
  
      // A climb of 20 rows above the topmost seed links in full, and one of 21 may be cut
      scenario = "climb_limit";
-@@ -2665,6 +2838,63 @@
+@@ -2665,6 +2838,64 @@
      play();
    endtask
  
@@ -318,6 +318,7 @@
 +    add_turn_case("turn_left", 1'b0);
 +    add_turn_case("turn_right", 1'b0);
 +    add_turn_case("turn_word_boundary", 1'b0);
++    add_turn_case("turn_run", 1'b0);
 +    add_turn_case("turn_parked", 1'b1);
 +  endtask
 +
