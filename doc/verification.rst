@@ -373,6 +373,16 @@ estimate from ``case.hex``.
        663 after a right turn, 919 and 1,152 after a left turn); the stems from 664 and 1,151, whose step onto
        the tie crosses a word boundary, end with no other edge pixel beside their last pixel, which leaves a
        faint unlinked edge on row 8 behind each stem
+   * - ``turn_run``
+     - 1
+     - 5,120
+     - 6,251
+     - 717
+     - 1 in 57
+     - 717
+     - three junctions of ``turn_right`` on row 7 whose west step lands on lane 5, each followed by a level
+       region that ends the weak edge one, two or three pixels on in the same word; the straight run from
+       the landing pixel ends at a tie, whose record is straight again, so both rules take the left diagonal
    * - ``turn_parked``
      - 1
      - 8,192
@@ -760,6 +770,9 @@ successor in the second revision.
      - on centre columns 8 *k* and 8 *k* + 7, where the step reads a second word, after a right turn and
        after a left turn
      - the side of the turn
+   * - ``turn_run``
+     - at the last pixel of a straight run west that starts right after a right turn
+     - left diagonal, since the run's pixels are straight steps
    * - ``turn_parked``
      - right after a right turn, on the first pixel of the trace's woken segment
      - right diagonal, with the record restored from the park entry
@@ -847,6 +860,16 @@ outside the tree, each fail the boundary run:
      - ``turn_parked``
    * - a left turn records right and a right turn records left
      - ``turn_left`` and ``turn_right``, all six traces
+   * - the tie at a run's last pixel reads the record of the step onto the run (the patch before run r41)
+     - ``turn_run``, all three traces
+
+The last fault was the patch itself until run r41 found it with a probe of the claims run, where it took 199
+ties in ``oldest_rows`` to the wrong side and passed, because other segments claimed the pixels passed over.
+``turn_run`` was added for it, and on the patch before the fix the boundary run fails at each trace:
+
+.. code-block:: text
+
+   BENCH FAIL [turn_run] at 39714.665 ns: frame 6 (case turn_run frame 0) point (419, 6) context 10 contour 0: the segment from seed (423, 3) leaves the successor path at its point 7
 
 
 Models
@@ -1029,9 +1052,8 @@ Known weaknesses
   rather than weakening it without notice.
 * The passed-over check sees a wrong tie only when the same segment later claims the pixel that it passed
   over, so the turn record rests on the listed traces of the directed cases.
-* No listed trace ends a straight run on a tie after a right turn. The patched RTL took such ties with the
-  record of the step onto the run, 199 times in ``oldest_rows``, and the bench passed them because other
-  segments claimed the pixels passed over. A probe outside the tree found them (run r41).
+* A run's last pixel is listed only after a right turn onto a run west (``turn_run``). Runs east, and runs
+  entered by a left turn, rest on the same rule without a case of their own.
 * In ``turn_word_boundary`` the traces from seeds (417, 3) and (918, 3) reach their tie without a word
   crossing, but the tie's successor lies in the next word. By the rules of the interface note, the pixel
   beside the tie is then pushed as a branch entry whose trace could claim the successor first, which the

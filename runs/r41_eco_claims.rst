@@ -113,13 +113,28 @@ probe then finds no choice against the rule in the claims, workload, density and
 128,666, 36,110 and 4,816 choices). Frames 0 to 11 of the claims run are unchanged, ``oldest_rows`` ends
 248 ns later, and ``held_branches`` then truncates 9 traces, with its park ring full for 108 cycles.
 
+The new turn case ``turn_run`` lists three traces that turn right onto row 7 going west, land on lane 5 and
+end a straight run of one, two or three pixels at a tie in the same word. The patched model and generator
+write it, and the boundary run plays it after ``turn_word_boundary``. A copy of the bench with run r37's patch
+fails each trace there and passes with the fix:
+
+.. code-block:: text
+
+   BENCH FAIL [turn_run] at 39714.665 ns: frame 6 (case turn_run frame 0) point (419, 6) context 10 contour 0: the segment from seed (423, 3) leaves the successor path at its point 7
+   BENCH FAIL [turn_run] at 39721.028 ns: frame 6 (case turn_run frame 0) point (802, 6) context 0 contour 1: the segment from seed (807, 3) leaves the successor path at its point 8
+   BENCH FAIL [turn_run] at 39734.663 ns: frame 6 (case turn_run frame 0) point (1185, 6) context 2 contour 2: the segment from seed (1191, 3) leaves the successor path at its point 9
+
+``make eco-check-vectors`` passes with the new case (the base model on every case, 6 turn cases written again
+with no file differing), and so does ``make eco-check-vectors-cases``.
+
 Bench
 -----
 
 ``signoff run signoff/hsce-eco.toml --only lock,design,bench -j 2`` before the fix (``b01``, run r37's patch) and
 after it (``b03``), with the base's configuration on the same tree for reference (``b02``). Each ends with 13 of
 16 bench items passing on the patched RTL and 14 on the base. With the pending rows renewed for the fix
-(``b04``), the bench is open with each of the three failures under its row.
+(``b04``), and then with ``turn_run`` in the boundary run (``b05``), the bench is open with each of the three
+failures under its row, and the other figures do not move.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +204,8 @@ Not run
 
 * The late change's layout, its cell count against the base, gate simulation, coverage, mutants, equivalence
   and the whole sign-off. The layout of run r37 holds the former choice.
-* A directed case with a tie at the end of a run after a right turn, which the bench lacks.
+* The new case on the base RTL. Both rules take the left diagonal at its ties, so it is not a case of the
+  base.
 * A bench run of ``held_branches`` from other start states. The figures above come from the probe's copy of the
   bench, which played the image after a reset and after single images, and are not in the tree.
 * The net analysis of the change (``make eco-nets``). ``eco/keep.patch`` still applies to the fixed patch in a
