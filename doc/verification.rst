@@ -740,7 +740,7 @@ adds the following.
 
 * The ``ident`` register must read 0x5CF0 + ``N_LINKERS``. The bench's ``IDENT_BASE`` is 0x5CF0, so the
   base revision's value fails at the first read, as does 0x5CF0 + ``N_LINKERS`` in the base bench.
-* The boundary run (``+test=boundary``) plays the five ``turn_`` cases after ``left_diagonal``. Their listed
+* The boundary run (``+test=boundary``) plays the six ``turn_`` cases after ``left_diagonal``. Their listed
   traces stand in ``turn_order.hex`` and are compared point by point, as those of ``order.hex`` are.
 * A listed trace may end where it parks and go on in a later segment that starts at its next point, in any
   context.
@@ -840,8 +840,8 @@ the tree):
    BENCH FAIL [start-up reset] at 105.534 ns: ident low byte e6 is not f0 plus 1 to 6 linkers
 
 ``turn_straight`` and ``turn_left`` pass on the base RTL, because both revisions take the left diagonal
-there. They catch faults of the change itself instead. Six faulty copies of the patched RTL, also run once
-outside the tree, each fail the boundary run:
+there, and so does ``turn_run``. They catch faults of the change itself instead. Six faulty copies of the
+patched RTL, also run once outside the tree, and the patch before run r41 each fail the boundary run:
 
 .. list-table::
    :header-rows: 1
