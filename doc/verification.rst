@@ -840,8 +840,9 @@ the tree):
    BENCH FAIL [start-up reset] at 105.534 ns: ident low byte e6 is not f0 plus 1 to 6 linkers
 
 ``turn_straight`` and ``turn_left`` pass on the base RTL, because both revisions take the left diagonal
-there, and so does ``turn_run``. They catch faults of the change itself instead. Six faulty copies of the
-patched RTL, also run once outside the tree, and the patch before run r41 each fail the boundary run:
+there. They catch faults of the change itself instead, as ``turn_run`` does at its second tie. Six faulty
+copies of the patched RTL, also run once outside the tree, and the patch before run r41 each fail the boundary
+run:
 
 .. list-table::
    :header-rows: 1

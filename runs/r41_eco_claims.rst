@@ -204,8 +204,8 @@ Not run
 
 * The late change's layout, its cell count against the base, gate simulation, coverage, mutants, equivalence
   and the whole sign-off. The layout of run r37 holds the former choice.
-* The new case on the base RTL. Both rules take the left diagonal at its ties, so it is not a case of the
-  base.
+* The new case on the base RTL, whose rule takes the left diagonal at the first tie of each trace, as in
+  ``turn_right``.
 * A bench run of ``held_branches`` from other start states. The figures above come from the probe's copy of the
   bench, which played the image after a reset and after single images, and are not in the tree.
 * The net analysis of the change (``make eco-nets``). ``eco/keep.patch`` still applies to the fixed patch in a
