@@ -381,8 +381,9 @@ estimate from ``case.hex``.
      - 1 in 57
      - 717
      - three junctions of ``turn_right`` on row 7 whose west step lands on lane 5, each followed by a level
-       region that ends the weak edge one, two or three pixels on in the same word; the straight run from
-       the landing pixel ends at a tie, whose record is straight again, so both rules take the left diagonal
+       region that ends the weak edge one, two or three pixels on in the same word; the turn rule goes west
+       at the junction, and the straight run from the landing pixel ends at a tie that the straight record
+       gives to the left diagonal
    * - ``turn_parked``
      - 1
      - 8,192
