@@ -409,7 +409,7 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - ``r38_ci_refrozen.rst``
    * - r41 ``held_branches`` on the late change: a tie at a run's end fixed in the patch; the image's truncations follow the park ring's margin on both revisions (not laid out)
-     - 61b085d
+     - ec6a99f
      - RTL simulation, synthesis
      - +1 estimate
      - -

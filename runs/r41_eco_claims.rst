@@ -3,7 +3,7 @@ Truncations of held_branches on the late change
 
 Run r37 left the claims run failing on the patched RTL. Its ``held_branches`` frame, with the output ready,
 reported 4 truncations and left 74 linked pixels unsent, where the base links it in full since run r33. We traced
-that frame with a probe, found a fault of the patch at the end of straight runs and fixed it in 61b085d. The
+that frame with a probe, found a fault of the patch at the end of straight runs and fixed it in ec6a99f. The
 fix does not remove the truncations. They come from the image, which fills the park ring to its margin on both
 revisions, and their count follows the arbitration state that the claims run's earlier frames leave.
 
@@ -108,7 +108,7 @@ tie at its end goes left. The choice read the record of the step onto the run's 
 right. The bench let it pass because the pixels passed over were claimed by other segments, and no listed
 trace of the turn cases ends a run on a tie.
 
-The linker now gives the choice a straight record when the step ends a run (61b085d, in ``eco/rtl.patch``). The
+The linker now gives the choice a straight record when the step ends a run (ec6a99f, in ``eco/rtl.patch``). The
 probe then finds no choice against the rule in the claims, workload, density and boundary runs (105,835,
 128,666, 36,110 and 4,816 choices). Frames 0 to 11 of the claims run are unchanged, ``oldest_rows`` ends
 248 ns later, and ``held_branches`` then truncates 9 traces, with its park ring full for 108 cycles.
