@@ -373,6 +373,17 @@ estimate from ``case.hex``.
        663 after a right turn, 919 and 1,152 after a left turn); the stems from 664 and 1,151, whose step onto
        the tie crosses a word boundary, end with no other edge pixel beside their last pixel, which leaves a
        faint unlinked edge on row 8 behind each stem
+   * - ``turn_run``
+     - 1
+     - 5,120
+     - 6,251
+     - 717
+     - 1 in 57
+     - 717
+     - three junctions of ``turn_right`` on row 7 whose west step lands on lane 5, each followed by a level
+       region that ends the weak edge one, two or three pixels on in the same word; the turn rule goes west
+       at the junction, and the straight run from the landing pixel ends at a tie that the straight record
+       gives to the left diagonal
    * - ``turn_parked``
      - 1
      - 8,192
@@ -730,7 +741,7 @@ adds the following.
 
 * The ``ident`` register must read 0x5CF0 + ``N_LINKERS``. The bench's ``IDENT_BASE`` is 0x5CF0, so the
   base revision's value fails at the first read, as does 0x5CF0 + ``N_LINKERS`` in the base bench.
-* The boundary run (``+test=boundary``) plays the five ``turn_`` cases after ``left_diagonal``. Their listed
+* The boundary run (``+test=boundary``) plays the six ``turn_`` cases after ``left_diagonal``. Their listed
   traces stand in ``turn_order.hex`` and are compared point by point, as those of ``order.hex`` are.
 * A listed trace may end where it parks and go on in a later segment that starts at its next point, in any
   context.
@@ -760,6 +771,9 @@ successor in the second revision.
      - on centre columns 8 *k* and 8 *k* + 7, where the step reads a second word, after a right turn and
        after a left turn
      - the side of the turn
+   * - ``turn_run``
+     - at the last pixel of a straight run west that starts right after a right turn
+     - left diagonal, since the run's pixels are straight steps
    * - ``turn_parked``
      - right after a right turn, on the first pixel of the trace's woken segment
      - right diagonal, with the record restored from the park entry
@@ -827,8 +841,9 @@ the tree):
    BENCH FAIL [start-up reset] at 105.534 ns: ident low byte e6 is not f0 plus 1 to 6 linkers
 
 ``turn_straight`` and ``turn_left`` pass on the base RTL, because both revisions take the left diagonal
-there. They catch faults of the change itself instead. Six faulty copies of the patched RTL, also run once
-outside the tree, each fail the boundary run:
+there. They catch faults of the change itself instead, as ``turn_run`` does at its second tie. Six faulty
+copies of the patched RTL, also run once outside the tree, and the patch before run r41 each fail the boundary
+run:
 
 .. list-table::
    :header-rows: 1
@@ -847,6 +862,16 @@ outside the tree, each fail the boundary run:
      - ``turn_parked``
    * - a left turn records right and a right turn records left
      - ``turn_left`` and ``turn_right``, all six traces
+   * - the tie at a run's last pixel reads the record of the step onto the run (the patch before run r41)
+     - ``turn_run``, all three traces
+
+The last fault was the patch itself until run r41 found it with a probe of the claims run, where it took 199
+ties in ``oldest_rows`` to the wrong side and passed, because other segments claimed the pixels passed over.
+``turn_run`` was added for it, and on the patch before the fix the boundary run fails at each trace:
+
+.. code-block:: text
+
+   BENCH FAIL [turn_run] at 39714.665 ns: frame 6 (case turn_run frame 0) point (419, 6) context 10 contour 0: the segment from seed (423, 3) leaves the successor path at its point 7
 
 
 Models
@@ -1029,6 +1054,8 @@ Known weaknesses
   rather than weakening it without notice.
 * The passed-over check sees a wrong tie only when the same segment later claims the pixel that it passed
   over, so the turn record rests on the listed traces of the directed cases.
+* A run's last pixel is listed only after a right turn onto a run west (``turn_run``). Runs east, and runs
+  entered by a left turn, rest on the same rule without a case of their own.
 * In ``turn_word_boundary`` the traces from seeds (417, 3) and (918, 3) reach their tie without a word
   crossing, but the tie's successor lies in the next word. By the rules of the interface note, the pixel
   beside the tie is then pushed as a branch entry whose trace could claim the successor first, which the
@@ -1045,6 +1072,10 @@ Known weaknesses
   the task order (run r33).
 * Under output stalls ``held_branches`` truncates 52 traces since run r33, against 3 before. The run allows
   truncations there and checks only that the frame ends.
+* ``held_branches`` links in full on the base only from the state that the claims run's earlier images leave.
+  Its park ring comes within 13 words of full there. Played first after a reset the base truncates 21 traces,
+  and after single other images up to 60, and the patched RTL truncates 9 in the claims run (run r41). The
+  image therefore shows the park ring's margin more than the effect of a change.
 * The claim protocol scenarios and ``frame_turn_walk`` provoke their cycle sequences many times over, but the
   bench cannot see whether the exact sequence of the models occurred, for example a top refused twice by
   the writer's word and then once for a write-back. Only the end-to-end outcome is checked.
