@@ -11,7 +11,7 @@ BUILD ?= build
 -include checks/checks.mk
 -include eco/eco.mk
 
-.PHONY: help test signoff signoff-whole signoff-eco-whole signoff-function signoff-mutants signoff-early
+.PHONY: help test signoff signoff-in-turn signoff-whole signoff-eco-whole signoff-function signoff-mutants signoff-early
 help:
 	@echo "targets: test signoff synth floorplan place place-timing cts grt route final views route-check equiv model crossings"
 	@echo "         vectors check-vectors check-scan check-reset-x check-skew signoff-function signoff-mutants signoff-early"
@@ -61,10 +61,23 @@ signoff-mutants:
 # The level from its sources to GDS and the hand-off views, the whole sign-off in both modes, and the project's
 # own checks of the layout. Then the late change on the base's routed database, with its own sign-off, cell
 # count, equivalence, scan flush and four-state reset.
+# The late change is laid out while the base is signed off, and the two sign-offs then run side by side, within
+# 14 threads: eight for each layout, four for each sign-off and one or two for each check.
+SIGNOFF_THREADS = 14
+SIGNOFF_GROUPS = --group 8 THREADS=8 views eco-views@views \
+  --group 4 SIGNOFF_JOBS=4 signoff-whole@views signoff-eco-whole@eco-views \
+  --group 2 EQUIV_THREADS=2 SIM_THREADS=2 check-scan@views check-reset-x@views eco-equiv@eco-views \
+  eco-check-scan@eco-views eco-check-reset-x@eco-views \
+  --group 1 THREADS=1 check-abstract@views check-slvt@views check-floorplan@views check-skew@views \
+  check-eco-count@eco-views
 SIGNOFF_STEPS = views check-abstract signoff-whole check-slvt check-floorplan check-skew check-scan check-reset-x \
   eco-views signoff-eco-whole check-eco-count eco-equiv eco-check-scan eco-check-reset-x
 
 signoff:
+	scripts/run_steps.sh --threads $(SIGNOFF_THREADS) $(SIGNOFF_GROUPS)
+
+# The same steps one after another, with their output as it comes.
+signoff-in-turn:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 signoff-whole: views
