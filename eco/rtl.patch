@@ -44,20 +44,26 @@
    // A neighbour that touches the successor is left out, since the successor's claim, by whichever context
 --- a/rtl/hsce_linker.v
 +++ b/rtl/hsce_linker.v
-@@ -293,6 +293,7 @@
+@@ -293,6 +293,13 @@
      end
    end
  
 +  // The pixels of a run are straight steps, so a run that ends on a tie takes it with a straight turn record.
++  // The run goes past the centre exactly when the pixel after the centre is claimed. That is read from the
++  // window itself, so that the record does not wait for the run's last lane.
++  wire        run_continues = run_step & middle[{1'b0, centre_lane} + 4'd1]
++                            & (run_west ? ((centre_lane >= 3'd2) & middle[{1'b0, centre_lane}])
++                                        : ((centre_lane <= 3'd5) & middle[{1'b0, centre_lane} + 4'd2]));
++
    hsce_choose u_choose (
      .open_neighbours (neighbours),
      .direction       (centre_direction),
-@@ -301,7 +302,7 @@
+@@ -301,7 +308,7 @@
      .early_west      (centre_claim & (centre_lane == 3'd0)),
      .covered         (covered),
      .reread          (!centre_claim),
 -    .turn            (turn[chosen]),
-+    .turn            (run_longer ? 2'b00 : turn[chosen]),
++    .turn            (run_continues ? 2'b00 : turn[chosen]),
      .found           (found),
      .next_direction  (next_direction),
      .others          (others),
