@@ -140,9 +140,6 @@ $(ECO_STAMPS)/eco_edit.sha256: FORCE
 $(ECO_STAMPS)/eco_route.sha256: FORCE
 	$(call write_eco_stamp,flow/eco_route.tcl,eco_route)
 
-$(ECO_STAMPS)/eco_fix.sha256: FORCE
-	$(call write_eco_stamp,flow/eco_fix.tcl flow/dont_use.tcl flow/final_layers.tcl,eco_fix)
-
 $(ECO_RESULTS)/eco_0_target.v: $(HSCE_RESULTS)/6_final.gds $(ECO_SYNTH) $(ECO_STAMPS)/eco_target.sha256
 	mkdir -p $(ECO_RESULTS)
 	python3 $(ECO_ROOT)/scripts/eco_target.py $(HSCE_RESULTS)/6_final.v $(ECO_SYNTH) $@
@@ -150,29 +147,18 @@ $(ECO_RESULTS)/eco_0_target.v: $(HSCE_RESULTS)/6_final.gds $(ECO_SYNTH) $(ECO_ST
 # The new netlist, the new registers on clock leaves and chains, legalization of the change alone, timing
 # repair and the global route of the touched nets, with a database after each step.
 $(ECO_RESULTS)/eco_5_grt.odb: $(ECO_RESULTS)/eco_0_target.v $(ECO_START) $(ECO_STAMPS)/eco_edit.sha256
-	rm -f $(ECO_RESULTS)/eco_[1-6]_* $(ECO_RESULTS)/[56]_*
+	rm -f $(ECO_RESULTS)/eco_[1-5]_* $(ECO_RESULTS)/[56]_*
 	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=eco_edit \
 	  ECO_TARGET=$(ECO_RESULTS)/eco_0_target.v ECO_NETLIST_HOOK=$(ECO_ROOT)/tools/eco_netlist.tcl > /dev/null \
 	  || { tail -30 $(ECO_LOGS)/eco_edit.log; exit 1; }
 
 # Detailed route of the touched nets and fill.
-eco-route: $(ECO_RESULTS)/eco_6_route.odb
+eco-route: $(ECO_RESULTS)/5_route.odb
 
-$(ECO_RESULTS)/eco_6_route.odb: $(ECO_RESULTS)/eco_5_grt.odb $(ECO_STAMPS)/eco_route.sha256
-	rm -f $(ECO_RESULTS)/eco_6_* $(ECO_RESULTS)/[56]_*
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_5_grt.odb $(ECO_STAMPS)/eco_route.sha256
+	rm -f $(ECO_RESULTS)/[56]_*
 	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route > /dev/null \
 	  || { tail -30 $(ECO_LOGS)/eco_route.log; exit 1; }
-
-# SETUP FIX
-# The last setup misses of the routed change are sized on extracted parasitics, and the resized cells are placed
-# and routed again. The clock tree and its nets stay as they are.
-.PHONY: eco-fix
-eco-fix: $(ECO_RESULTS)/5_route.odb
-
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_6_route.odb $(ECO_STAMPS)/eco_fix.sha256
-	rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_*
-	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix > /dev/null \
-	  || { tail -30 $(ECO_LOGS)/eco_fix.log; exit 1; }
 
 # The final report with extraction and timing at both corners, and the merged GDS, by the base's own steps.
 eco-layout eco-final: $(ECO_RESULTS)/6_final.gds

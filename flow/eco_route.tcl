@@ -16,5 +16,6 @@ write_db $::env(RESULTS_DIR)/5_2_route.odb
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-write_db $::env(RESULTS_DIR)/eco_6_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/eco_6_route.sdc
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+write_def $::env(RESULTS_DIR)/5_route.def
