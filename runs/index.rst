@@ -408,3 +408,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - -
      - ``r38_ci_refrozen.rst``
+   * - r40 the late change's setup miss by sizing on its routed layout: no gain (-26.9 in sign-off), the stage not kept
+     - 8bfe68a
+     - sign-off's slack check
+     - -26.9 (-26.1 as kept)
+     - -95.2 (-87.1 as kept)
+     - +9.4
+     - 0
+     - 0
+     - -
+     - ``r40_eco_setup.rst``
