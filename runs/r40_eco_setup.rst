@@ -166,7 +166,8 @@ Sign-off's slack check, each on its own output folder:
      - 22,183
 
 The 13 cells that the stage changed were all counted already. With the stage taken out, the rebuilt layout's
-final report matches run r37's to the figure, so the first column is the layout as kept.
+final report matches run r37's to the figure, and sign-off's slack check on it gives -26.1 ps at the same 4
+endpoints again, so the first column is the layout as kept and the pending row still matches its failure.
 
 Not run
 -------
