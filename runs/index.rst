@@ -438,3 +438,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - -
      - ``r42_hold_count.rst``
+   * - r43 the late change laid out with the run-end fix: from the run's last lane it lengthens the link loop (565 endpoints miss), read from the window it gives -39.9 (flow); truncation bits counted after the register tried, not kept
+     - 2b440e4
+     - routed (late change)
+     - -39.9 (flow)
+     - -1,594.5 (flow)
+     - +9.2 (flow)
+     - 0
+     - 0
+     - -
+     - ``r43_eco_run_end.rst``
