@@ -61,12 +61,12 @@ signoff-mutants:
 # The level from its sources to GDS and the hand-off views, the whole sign-off in both modes, and the project's
 # own checks of the layout. Then the late change on the base's routed database, with its own sign-off, cell
 # count, equivalence, scan flush and four-state reset.
-# The late change is laid out while the base is signed off, and the two sign-offs then run side by side, within
-# 14 threads: eight for each layout, three for each sign-off, which keeps their memory within the machine's, and
-# one or two for each check.
+# The late change is laid out and checked while the base is signed off, within 14 threads: eight for each
+# layout, four for each sign-off and one or two for each check. The two sign-offs run one after the other,
+# because each holds about 20 GB at its peak, and two of them beside a third run went over the machine's memory.
 SIGNOFF_THREADS = 14
 SIGNOFF_GROUPS = --group 8 THREADS=8 views eco-views@views \
-  --group 3 SIGNOFF_JOBS=3 signoff-whole@views signoff-eco-whole@eco-views \
+  --group 4 SIGNOFF_JOBS=4 signoff-whole@views signoff-eco-whole@eco-views+signoff-whole \
   --group 2 EQUIV_THREADS=2 SIM_THREADS=2 check-scan@views check-reset-x@views eco-equiv@eco-views \
   eco-check-scan@eco-views eco-check-reset-x@eco-views \
   --group 1 THREADS=1 check-abstract@views check-slvt@views check-floorplan@views check-skew@views \

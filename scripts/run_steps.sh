@@ -4,8 +4,9 @@
 # With --threads TOTAL, targets run side by side within TOTAL threads. Each --group N starts a group whose
 # targets take N threads each, and its words NAME=VALUE are passed to make for them. TARGET@A,B waits until A
 # and B have passed, and fails without running if either failed, so that no target rebuilds a stage that
-# another is building or could not build. TARGET+A waits only until A has ended. Targets start in the order
-# given as their waits and the free threads allow, and one that waits only for threads holds back those after it.
+# another is building or could not build. TARGET+A waits only until A has ended, and TARGET@A+B does both.
+# Targets start in the order given as their waits and the free threads allow, and one that waits only for
+# threads holds back those after it.
 set -u -f
 
 # STEPS
@@ -39,6 +40,11 @@ while [[ $# -gt 0 ]]; do
     needs_of[$target]=""
     follows_of[$target]=""
     case $word in
+        *@*+*)
+            needs=${word#*@}
+            needs_of[$target]=${needs%%+*}
+            follows_of[$target]=${word#*+}
+            ;;
         *@*) needs_of[$target]=${word#*@} ;;
         *+*) follows_of[$target]=${word#*+} ;;
     esac
