@@ -320,8 +320,8 @@ The straps are 1.6 um wide and run from y = 2.2 to 241.4 um. Those from x = 308 
 y = 161.4 um, below the keep-out. Bumps over the keep-out feed nothing. The pads of the two ``VSS`` bumps at
 y = 160 um reach into the keep-out and feed the straps below it, and the top row of ``VSS`` pads (y = 240 um)
 overhangs the block's north edge by 4.4 um. M8 carries straps of the same width and pitch east-west, under M9.
-The grid's script is the one of the first freeze, and the special nets of r36's and r37's ``6_final.def`` are
-the same, shape for shape.
+The grid's script is the one of the first freeze, and the special nets of both revisions' ``6_final.def`` are
+the same, shape for shape (r36 and r37, and again in the release run r39).
 
 Power and drop
 --------------
@@ -394,17 +394,16 @@ runs again only when the checksums of its inputs change, and the views follow th
 The SRAM macros are the platform's abstract models. The GDS holds empty cells under their names, and their
 timing is a typical view with a 10% derate, so every timing figure through them is an estimate. The sign-off
 checked DRC on 195 of the block's 975 windows and LVS by tracing metal and vias to the pins, since the kit has
-no LVS deck (r36). The views of run r36 have these checksums, which ``hsce.sha256`` lists. The typical model
-came into ``make views`` after r36's build, so it is not among them, and its checksum comes with the next
-views build. A rebuild of the same layout is expected to change only the GDS's checksum otherwise, as it did
-on the first freeze (runs r20 and r25), because the GDS's library and cell records carry the date on which it
-was written.
+no LVS deck (r36). The views of the release run (r39) have these checksums, which ``hsce.sha256`` lists. They
+equal those of run r36 but for the GDS, whose library and cell records carry the date on which it was written,
+and the typical model, which came in after r36.
 
 .. code-block:: text
 
-   4cbb038b1a6e7d9eb6ec498c1794a02a704ad4cbf2f3e2e01501013ed84a6eb2  hsce.gds
+   7d7aa2f57dfb74ac2f28d4d8c7831a776b96fef7d2cab9cbc1b1f8d4d53b7807  hsce.gds
    8503968aca5584605735f8f42b8c3911b540b6f3a6337f1e559a2e5ff9286304  hsce.lef
    69d53cd2ba66e77f06ef51d012a4c33a42cc0a881c551b911879d28429f63b3a  hsce_slow.lib
+   d0b112148337b55ea9cd0f2a4453b4dc2820a3312f4a49ce819f7ea4fc54131a  hsce_typ.lib
    e685ec9ae8bacb85d5f6243783e556732f50297a642dc01d1f6d9897fb9c688f  hsce_fast.lib
    d26028cdeca0ac1db5a8ad5e4fefd70e186749571ab7a903795e98af6d4ca923  hsce.v
    f102a3e7cc4fefdc891ac705a16d6c3000676de6470a9f8422d0048a0d3037fc  hsce.spef
@@ -430,63 +429,65 @@ What differs from the base:
   and bit 28 marks only a late re-read.
 
 The clock tree and the macros stay frozen, and at most 150 standard cells may be added or moved. Outline,
-pins, grid and feed points must stay as above. The abstract of r37 has the base's checksum, and its special
-nets are the base's.
+pins, grid and feed points must stay as above. The second revision's abstract has the base's checksum, and its
+special nets are the base's (r39).
 
-Run r37 laid the change out on r36's routed database (``make eco-layout THREADS=8``), built its views
-(``make eco-views``) and signed it off (``signoff run signoff/hsce-eco.toml --record -j 4``).
+Run r43 laid the change out on r36's routed database with the patch of 2b440e4 (``make eco-layout THREADS=8``),
+and the release run (r39) built it again from a clean checkout to the same DEF and netlist, built its views
+(``make eco-views``) and signed it off (``make signoff-eco-whole``).
 
-.. list-table:: Second revision on the re-frozen base (run r37)
+.. list-table:: Second revision on the re-frozen base (runs r43 and r39)
    :header-rows: 1
 
    * - Figure
      - Value
    * - sign-off run and verdict
-     - SIGNOFF OPEN, 22 checks passing; open: setup, the frozen placement, the cell count and the bench items
-       (r37)
+     - SIGNOFF OPEN, 23 checks passing; open: setup, the frozen placement, the cell count and the bench items
+       (r39)
    * - standard cells added, removed, moved, resized
-     - 14,440, 9,647, 7,743 and 13,852 (``make check-eco-count``), so 22,183 added or moved against at most
+     - 9,860, 7,897, 6,901 and 17,007 (``make check-eco-count``), so 16,761 added or moved against at most
        150, and the check fails
    * - scan chain lengths, chains 0 to 16
-     - as the base, but chains 7 and 8 with 1,255 flops, 9 with 1,268, 10 with 1,263 and 12 with 1,256
-       (20,295 in all). Chains 7, 8 and 10 are inverting, 9 and 12 are not.
+     - as the base, but chains 7 and 8 with 1,255 flops, 9 with 1,264, 10 with 1,267 and 12 with 1,256
+       (20,295 in all)
    * - setup and hold slack in the flow's final report
-     - setup -38.0 ps at the slow corner (-184.1 ps in all), at the register of each cycle's truncations in
-       the linking (``u_linking.truncations_q``), hold +16.9 ps at the slow corner and +9.1 ps at the fast one
+     - setup -39.9 ps at the slow corner (-1,594.5 ps in all), at the register of each cycle's truncations in
+       the linking (``u_linking.truncations_q``), hold +16.7 ps at the slow corner and +9.2 ps at the fast one
    * - setup and hold slack, both modes, slow, typical and fast corners
-     - setup -26.1 ps in ``func`` at the slow corner (4 endpoints, 87.1 ps in all), +160.6 ps typical, +200.3
-       ps fast, +599.9 ps in ``shift``; hold +9.4 ps at the fast corner (+18.5 slow, +16.4 typical), r37
+     - setup -30.1 ps in ``func`` at the slow corner (67 endpoints, 359.9 ps in all), +158.7 ps typical,
+       +186.9 ps fast, +601.3 ps in ``shift``; hold +9.3 ps at the fast corner (+18.4 slow, +16.3 typical)
    * - clock skew, clock slew, port skew
-     - 35.9, 28.3 and 17.7 ps; the tree is the base's, with the 26 new flops as its only new sinks (r37)
+     - 39.0, 36.1 and 19.0 ps; the tree is the base's, with the 26 new flops as its only new sinks (r39)
    * - static drop, power
-     - 1.11% (7.8 mV) on the worse rail, 277.7 mW at TT (r37)
+     - 1.11% (7.8 mV) on the worse rail, 277.8 mW at TT (r39)
    * - cells placed, SLVT share
-     - 143,587 without taps and fill, of which 34,717 (24.2%) are SLVT (``checks/slvt_share.tcl`` on the
-       routed netlist, which counts the base's 138,794 cells as the sign-off does)
+     - 140,757 without taps and fill, of which 34,689 (24.6%) are SLVT (``checks/slvt_share.tcl`` on the
+       routed netlist)
    * - utilization
-     - 61.9% placed (r37)
+     - 61.8% placed (r43)
    * - equivalence with the changed RTL
-     - ``make eco-equiv`` passes both proofs on r37's build and in CI (run r38), and sign-off's equiv and rtl
-       pass (r37)
+     - ``make eco-equiv`` passes both proofs in the release run (r39), and sign-off's equiv and rtl
+       pass (r39)
    * - checksums of its views
-     - in the table below (``make eco-views``), without the typical model, like the base's
+     - in the table below (``make eco-views``, r39)
 
 .. code-block:: text
 
-   9ca69bd63fc05e81822eac258872c4e8c33b75686023a75453e0d98fe148216d  hsce.gds
+   59986ce2a93cb81aad206ac36023341fbf28b992d171249ca6366bbfaeaf216f  hsce.gds
    8503968aca5584605735f8f42b8c3911b540b6f3a6337f1e559a2e5ff9286304  hsce.lef
-   7f57fd5edfe8d7217e5f6f5080b31c91b578a873a2733a69f019d6c142d7725a  hsce_slow.lib
-   062fee2f25c533678759ec7f8babd423bbac9f60e3ee1aaa6f368d6bab51e51d  hsce_fast.lib
-   0db4855ec9b68f1ab08defea4acf6e3978be09633232bb7caef34fd0def0940a  hsce.v
-   ac7ef7525c64df2c167793f523fd1f88dfea7aa6ea625847dd181ba15e7ab5c6  hsce.spef
-   9a061ffc0e9cbb2c43e481f64fa60f54275f22de684e6f5c6c790e15772534ae  hsce_func.sdc
-   50f0e79ced700e25c961dfa8f161e90ecc0ff9838e6c9b456b5d5aabfdd08cc6  hsce_shift.sdc
+   f9493f13e9f78177afece4a6347afde8018fa0c9a5e770a51a26b5fa292682d3  hsce_slow.lib
+   3849a6ecf91c52fc36030019a45956ab57851638090c52772f9c61511e69a247  hsce_typ.lib
+   e9cb48ce3abad64c4b2fc4bc368451fbb75b0eca50c74fbb2e2857e414500c61  hsce_fast.lib
+   8716cbfd7f5f199e3ab8d066978936e04b979d24c3e7c993d61bdefc7084c547  hsce.v
+   30f2876d46287c13fd900f8778fe995371e917f07a219b49d491bb1052bd8eab  hsce.spef
+   a16753be6a6e5e55bbc420565f577cf63b9b68354126f375e2468d92b4622a55  hsce_func.sdc
+   cc3b6172d12121421dfc1efb55103248f8872521445fc52bfc07d139c968f0a0  hsce_shift.sdc
 
 Open items
 ----------
 
-* The block is not signed off. The whole sign-off of the re-frozen base (r36) ends SIGNOFF OPEN, with
-  23 checks passing and five open, and ``signoff/pending`` lists each miss.
+* The block is not signed off. The whole sign-off of the re-frozen base in the release run (r39) ends SIGNOFF
+  OPEN, with 24 checks passing and five open, and ``signoff/pending`` lists each miss.
 
   * ``bench``: two runs fail on the re-frozen RTL, and each is kept as a failing test of a design miss. The
     workload run at the density limit truncates 159, 281 and 409 traces in frames 5 to 7 and leaves 2,981,
@@ -509,17 +510,18 @@ Open items
   the third attempt and gives 6,506 pixels a kilocycle. The fourth (run r23) adds a write-back buffer in each
   bank port and reaches 6,694 at 114,101 cells. It stays a patch. The park macro's one port, which the parked
   traces of the dense frames keep busy, and the choose stage are the next limit (run r33).
-* The second revision is not signed off. Its layout on r36 (run r37) takes on the whole resynthesized netlist
-  and adds or moves 22,183 standard cells against the limit of 150, and its whole sign-off (r37) ends SIGNOFF
-  OPEN with setup 26.1 ps short at the slow corner at 4 endpoints, the registers of each cycle's truncation
-  count. Useful skew on their clock pins met setup in a trial, but adds clock buffers to a tree that the change
-  must leave as it is. Neither an insertion where the choice is formed (run r19, on the first freeze) nor the
-  choice's border kept in synthesis (run r35, 1,195 cells brought in) meets the cell limit. Its bench fails the
-  workload, density and claims runs, as ``signoff/pending`` lists. Run r41 made a tie at the end of a straight
-  run follow the turn rule in the patch, which the layout of run r37 does not hold yet, and found that the
-  claims run's truncations come from the park ring's margin in ``held_branches``, which the base shares.
-* Release 1.0 (commit b6f6ef8) holds the first freeze. The re-frozen tree has not had a release run, ``make
-  signoff`` from a clean checkout, so its views are those of run r36's build, which has no typical model yet.
+* The second revision is not signed off. Its layout on r36 (run r43) takes on the whole resynthesized netlist
+  and adds or moves 16,761 standard cells against the limit of 150, and its whole sign-off (r39) ends
+  SIGNOFF OPEN with setup 30.1 ps short at the slow corner at 67 endpoints. The worst are the registers of
+  each cycle's truncation count and engine 0's point registers, whose clocks arrive about 50 ps before that
+  engine's context state. Useful skew on the count's clock pins met setup in a trial on run r37's layout, but
+  adds clock buffers to a tree that the change must leave as it is, and sizing on the routed layout could not
+  recover the miss (run r40). Neither an insertion where the choice is formed (run r19, on the first freeze)
+  nor the choice's border kept in synthesis (run r35, 1,195 cells brought in) meets the cell limit. Its bench
+  fails the workload, density and claims runs, as ``signoff/pending`` lists. The claims run's truncations come
+  from the park ring's margin in ``held_branches``, which the base shares (run r41).
+* Release 1.0 is the commit that records the release run (r39), a ``make signoff`` of both revisions from a
+  clean checkout of e36ca2e. Only the misses that ``signoff/pending`` lists stand there.
 * The abstract's outline is still the full rectangle, since the technology LEF has no ``OVERLAP`` layer. Only
   its obstructions show the notch.
 * Timing and power through the SRAM macros rest on typical-only views and are estimates.

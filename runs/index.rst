@@ -448,3 +448,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - -
      - ``r43_eco_run_end.rst``
+   * - r39 release run: make signoff from a clean checkout of e36ca2e, both revisions; base SIGNOFF OPEN as r36, the late change's sign-off run again alone after a memory kill
+     - e36ca2e (7989416 for the late change's sign-off)
+     - routed, whole sign-off of both revisions
+     - +20.7 (base), -30.1 (late change)
+     - 0 (base), -359.9 (late change)
+     - +9.4 (base), +9.3 (late change)
+     - 0
+     - 0
+     - -
+     - ``r39_release_refrozen.rst``
