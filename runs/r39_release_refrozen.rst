@@ -95,6 +95,13 @@ fast corner (+18.4 slow, +16.3 typical), setup +158.7 ps typical, +186.9 ps fast
 clock skew 39.0 ps, port skew 19.0 ps, clock slew 36.1 ps, 140,757 cells placed at 61.8%, 277.8 mW at TT and
 1.11% (7.8 mV) of drop, with no router or DRC violation.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of c6a6350, the commit that records this run, with an empty HOME and nothing else
+running, passed all 33 steps of ``make test`` in 1,417 s. A first attempt stopped when the machine's disk filled
+with the build folders of earlier trials, which were then removed.
+
 Differences from the README and their correction
 ------------------------------------------------
 
