@@ -520,7 +520,7 @@ Open items
   nor the choice's border kept in synthesis (run r35, 1,195 cells brought in) meets the cell limit. Its bench
   fails the workload, density and claims runs, as ``signoff/pending`` lists. The claims run's truncations come
   from the park ring's margin in ``held_branches``, which the base shares (run r41).
-* Release 1.0 is the commit that records the release run (r39), a ``make signoff`` of both revisions from a
+* Release 1.0 is commit c6a6350, which records the release run (r39), a ``make signoff`` of both revisions from a
   clean checkout of e36ca2e. Only the misses that ``signoff/pending`` lists stand there.
 * The abstract's outline is still the full rectangle, since the technology LEF has no ``OVERLAP`` layer. Only
   its obstructions show the notch.
