@@ -108,9 +108,10 @@ Ports
      - clk, ring_clk
      - chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
 
-Every data and handshake port is registered at the boundary. ``s_pix_tready``, ``s_gauge_tready``,
-``m_rec_tvalid`` and ``ring_out_valid`` come from asynchronous-clear flip-flops, which the reset clears at
-once (see Resets). The ring clock must run at no more than a quarter of the ``clk`` frequency.
+Every data and handshake output comes straight from a flip-flop, and no data or handshake input reaches an
+output within a cycle. ``s_pix_tready``, ``s_gauge_tready``, ``m_rec_tvalid`` and ``ring_out_valid`` come from
+asynchronous-clear flip-flops, which the reset clears at once (see Resets). The ring clock must run at no more
+than a quarter of the ``clk`` frequency.
 
 Pixel stream
 ------------
@@ -149,7 +150,8 @@ A frame of one to three rows has no edge row and is not stopped there. Such fram
 records of earlier frames wait, and every frame keeps its own input-error count until its frame-end
 record is sent. At most five closed frames wait for their frame-end records at once, the oldest
 included. The input holds ``s_pix_tready`` low before a sixth frame closes, at least until the oldest
-frame-end record has been sent.
+frame-end record has been sent and then until the writer has written the rows of the frame that may then
+start, 256 cycles a row.
 
 Edge detection
 --------------
@@ -430,8 +432,8 @@ Gauges
 
 Each frame has one gauge list on ``s_gauge_``, the *k*-th list after reset belonging to the *k*-th frame.
 ``tlast`` ends a list. A list holds up to 256 gauges. Frame *n* + 1's list can load while frame *n* is
-measured, and ``s_gauge_tready`` is low while both lists are held. It is also low for a few cycles at a time
-while a list loads, when its words come faster than the gauge buffers have cycles free of point lookups.
+measured, and ``s_gauge_tready`` is low while both lists are held. It is also low while a list loads, for as
+long as point lookups take the gauge buffers' cycles.
 
 .. list-table::
    :header-rows: 1
@@ -613,11 +615,12 @@ Packets may follow each other without a gap.
    * - 3
      - data, bits 15:8
 
-Every byte is forwarded on ``ring_out_`` one ``ring_clk`` cycle after it arrives. A write or read with a
-hop count above 0 is forwarded with the count less one. One with a hop count of 0 is for this extractor: it
-is forwarded as a response (operation 10, hop count 0) carrying, for a write, the data written and, for a
-read, the register's value. Responses and reserved packets are forwarded unchanged. A write takes effect
-when its byte 3 arrives. A packet cut short by a gap has no effect here.
+A byte taken from ``ring_in_`` at a rising edge of ``ring_clk`` is on ``ring_out_`` from that edge to the
+next, so the next extractor takes it one edge later. A write or read with a hop count above 0 is forwarded
+with the count less one. One with a hop count of 0 is for this extractor: it is forwarded as a response
+(operation 10, hop count 0) carrying, for a write, the data written and, for a read, the register's value.
+Responses and reserved packets are forwarded unchanged. A write takes effect when its byte 3 arrives. A packet
+cut short by a gap has no effect here.
 
 .. list-table::
    :header-rows: 1

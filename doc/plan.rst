@@ -1094,8 +1094,8 @@ No port, field or protocol changes. These statements of the interface note chang
   than 256 + 2 ``N_LINKERS`` crossings (weaker, Queue capacity above).
 * A trace is truncated for want of park or branch room only when its engine's push register is held by a
   full park ring and it may not wait in its context (stronger, Linking changes of run r18 above).
-* ``s_gauge_tready`` is also low while the loader's queue holds four words, for a few cycles at a time
-  while points take the buffers' cycles or the gauges open tile rows quickly (weaker).
+* ``s_gauge_tready`` is also low while the loader's queue holds four words, for as long as points take the
+  buffers' cycles or the gauges open tile rows quickly (weaker).
 
 The note adds the order of the two points of a beat, what happens when two points of one cycle meet on one
 gauge or one statistics macro, and the outcome of two tile-row misses in one cycle. The throughput target
