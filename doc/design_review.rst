@@ -48,8 +48,9 @@ First review
      - high
      - The writer stalls rather than overwrite a row that a running trace reads. Only a woken trace whose
        window is gone, a climb into a replaced row or into the next frame, and a full ring truncate, and
-       truncations are reported. A component that climbs more than 20 rows above its topmost strong pixel
-       may still be cut, once, because the seed waits ``LINK_LAG`` rows while the rows above it are replaced.
+       truncations are reported. A component that climbs more than 20 rows, as the interface note measures a
+       climb, may still be cut, with one truncation for each trace that is cut, because the seed waits
+       ``LINK_LAG`` rows while the rows above it are replaced.
      - ``+test=backpressure``
    * - R5
      - Isolated strong pixels at one in eight overran the queue and the output.

@@ -403,29 +403,33 @@ Parking and truncation
    a frame. While the seed ring is nearly full, the seeds of group *g* of row *s* are released early, once
    row *s* + 1 is written through word 2 *g* + 2 (word 255 for group 127), and their limit is 28 rows.
 
-   Climbing is judged for each 8-connected component of the linked set. A component climbs *k* rows when
-   its topmost pixel lies *k* rows above its topmost strong pixel. A crossing of row *r* is a maximal run of
-   linked pixels, adjacent along row *r*, of which at least one has a linked pixel among its three
-   neighbours in row *r* + 1. The park ring holds 256 traces, and each context one while the push registers
-   hold the traces that wait for ring room, so a frame is within the crossing bound when no row of it has more than 256 + 2 ``N_LINKERS`` crossings (268 with six linkers).
-   While edge pixels stay within the density limit given under Flow control, the frame is within the
-   crossing bound and ``m_rec_tready`` is never low, no ring fills and:
+   Climbing is judged for each 8-connected component of the linked set. A component climbs *k* rows when each
+   of its pixels can be reached from a strong pixel along a path that never rises more than *k* rows above the
+   lowest row it has passed, and *k* is the least such number. A crossing of row *r* is a maximal run of
+   linked pixels, adjacent along row *r*, of which at least one has a linked pixel among its three neighbours
+   in row *r* + 1. The park ring holds 256 traces, and each context one while the push registers hold the
+   traces that wait for ring room, so a frame is within the crossing bound when no row of it has more than
+   256 + 2 ``N_LINKERS`` crossings (268 with six linkers). While edge pixels stay within the density limit
+   given under Flow control and form no dense cluster, the frame is within the crossing bound and
+   ``m_rec_tready`` is never low, no ring fills and:
 
    * a component that climbs 20 rows or fewer links in full;
-   * a component that climbs more than 20 rows may be cut by a climb into a replaced row, with at most one
-     truncation for it;
-   * a frame therefore reports no more truncations than it has components that climb more than 20 rows,
-     every linked pixel of the other components is sent, and every gauge whose tile holds no unsent linked
-     pixel gives the result that the whole linked set would give.
+   * a component that climbs more than 20 rows may be cut by a climb into a replaced row, with one
+     truncation for each of its traces that is cut;
+   * every gauge whose tile holds no unsent linked pixel gives the result that the whole linked set would
+     give.
 
-   The testbench checks these bounds. The design itself does not bound how long a woken trace waits for a
-   free context, or behind entries of later rows in the park ring, so a trace that waits while the writer
-   replaces its rows would also be cut. No run within the density limit shows such a
+   The conditions are those of the frame itself, whatever the frames before and after it hold. The testbench
+   checks a stricter form of these bounds, which measures a climb from the component's topmost strong pixel
+   and allows one truncation for each climbing component. The design itself does not bound how long a woken
+   trace waits for a free context, or behind entries of later rows in the park ring, so a trace that waits
+   while the writer replaces its rows would also be cut. No run within the density limit shows such a
    truncation (run r33).
 
-   Beyond the density limit or the crossing bound, or while the output is held, any of the cases above may
-   truncate anywhere. A vertical grating of 384 lines is within the density limit of six linkers but not
-   within the crossing bound.
+   Beyond the density limit or the crossing bound, in a dense cluster of edge pixels, or while the output is
+   held, any of the cases above may truncate anywhere. Neither bound limits the branch entries of a dense
+   cluster, such as a patch of tied edge pixels. A vertical grating of 384 lines is within the density limit
+   of six linkers but not within the crossing bound.
 
 Gauges
 ------
