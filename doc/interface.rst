@@ -690,12 +690,21 @@ frame-end fields stop. ``input_errors`` holds every error counted at the input u
 that renewed the snapshot, so it can include errors that a later frame-end record reports.
 
 The core takes a copy of ``t_low``, ``t_high`` and ``tolerance`` when a frame opens, by a request and
-acknowledge handshake across the clocks, and keeps two copies selected by the frame bit. A copy stays in
-use until its frame's frame-end record has been sent. When a frame opens while the frame two before it
-still uses its copy, the request waits until that record has been sent. The copy holds,
+acknowledge handshake across the clocks, and keeps two copies selected by the frame bit. A copy stays in use
+until its frame's frame-end record has been sent, also for a frame of one to three rows, which has no edge
+row. When a frame opens while the frame two before it still uses its copy, the request waits until that record
+has been sent. A request that comes while the request of the frame two before still waits joins it, so one
+copy serves both frames, and the copy is freed once the earlier of them has sent its frame-end record. A later
+request can then replace it while the later frame still uses it.
+
+The copy is taken at most 4 ``ring_clk`` cycles and 7 ``clk`` cycles after its request, which is the beat that
+opens the frame or, for a request that waits, the frame-end transfer that ends the wait. While the other
+copy's handshake is under way, this can grow to 12 ``ring_clk`` cycles and 16 ``clk`` cycles. The copy holds,
 for each register, the last write whose byte 3 arrived before the ring side answered the request. The status
 registers are renewed after each frame-end record has been sent, by a second handshake, and each read gives
-one whole snapshot.
+one whole snapshot. The snapshot is renewed at most 4 ``ring_clk`` cycles and 2 ``clk`` cycles after the
+frame-end transfer, or 12 ``ring_clk`` cycles and 10 ``clk`` cycles while the renewal for an earlier record is
+still under way.
 
 Resets
 ------
