@@ -108,9 +108,10 @@ Ports
      - clk, ring_clk
      - chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
 
-Every data and handshake port is registered at the boundary. ``s_pix_tready``, ``s_gauge_tready``,
-``m_rec_tvalid`` and ``ring_out_valid`` come from asynchronous-clear flip-flops, which the reset clears at
-once (see Resets). The ring clock must run at no more than a quarter of the ``clk`` frequency.
+Every data and handshake output comes straight from a flip-flop, and no data or handshake input reaches an
+output within a cycle. ``s_pix_tready``, ``s_gauge_tready``, ``m_rec_tvalid`` and ``ring_out_valid`` come from
+asynchronous-clear flip-flops, which the reset clears at once (see Resets). The ring clock must run at no more
+than a quarter of the ``clk`` frequency.
 
 Pixel stream
 ------------
@@ -149,7 +150,8 @@ A frame of one to three rows has no edge row and is not stopped there. Such fram
 records of earlier frames wait, and every frame keeps its own input-error count until its frame-end
 record is sent. At most five closed frames wait for their frame-end records at once, the oldest
 included. The input holds ``s_pix_tready`` low before a sixth frame closes, at least until the oldest
-frame-end record has been sent.
+frame-end record has been sent and then until the writer has written the rows of the frame that may then
+start, 256 cycles a row.
 
 Edge detection
 --------------
@@ -401,37 +403,41 @@ Parking and truncation
    a frame. While the seed ring is nearly full, the seeds of group *g* of row *s* are released early, once
    row *s* + 1 is written through word 2 *g* + 2 (word 255 for group 127), and their limit is 28 rows.
 
-   Climbing is judged for each 8-connected component of the linked set. A component climbs *k* rows when
-   its topmost pixel lies *k* rows above its topmost strong pixel. A crossing of row *r* is a maximal run of
-   linked pixels, adjacent along row *r*, of which at least one has a linked pixel among its three
-   neighbours in row *r* + 1. The park ring holds 256 traces, and each context one while the push registers
-   hold the traces that wait for ring room, so a frame is within the crossing bound when no row of it has more than 256 + 2 ``N_LINKERS`` crossings (268 with six linkers).
-   While edge pixels stay within the density limit given under Flow control, the frame is within the
-   crossing bound and ``m_rec_tready`` is never low, no ring fills and:
+   Climbing is judged for each 8-connected component of the linked set. A component climbs *k* rows when each
+   of its pixels can be reached from a strong pixel along a path that never rises more than *k* rows above the
+   lowest row it has passed, and *k* is the least such number. A crossing of row *r* is a maximal run of
+   linked pixels, adjacent along row *r*, of which at least one has a linked pixel among its three neighbours
+   in row *r* + 1. The park ring holds 256 traces, and each context one while the push registers hold the
+   traces that wait for ring room, so a frame is within the crossing bound when no row of it has more than
+   256 + 2 ``N_LINKERS`` crossings (268 with six linkers). While edge pixels stay within the density limit
+   given under Flow control and form no dense cluster, the frame is within the crossing bound and
+   ``m_rec_tready`` is never low, no ring fills and:
 
    * a component that climbs 20 rows or fewer links in full;
-   * a component that climbs more than 20 rows may be cut by a climb into a replaced row, with at most one
-     truncation for it;
-   * a frame therefore reports no more truncations than it has components that climb more than 20 rows,
-     every linked pixel of the other components is sent, and every gauge whose tile holds no unsent linked
-     pixel gives the result that the whole linked set would give.
+   * a component that climbs more than 20 rows may be cut by a climb into a replaced row, with one
+     truncation for each of its traces that is cut;
+   * every gauge whose tile holds no unsent linked pixel gives the result that the whole linked set would
+     give.
 
-   The testbench checks these bounds. The design itself does not bound how long a woken trace waits for a
-   free context, or behind entries of later rows in the park ring, so a trace that waits while the writer
-   replaces its rows would also be cut. No run within the density limit shows such a
+   The conditions are those of the frame itself, whatever the frames before and after it hold. The testbench
+   checks a stricter form of these bounds, which measures a climb from the component's topmost strong pixel
+   and allows one truncation for each climbing component. The design itself does not bound how long a woken
+   trace waits for a free context, or behind entries of later rows in the park ring, so a trace that waits
+   while the writer replaces its rows would also be cut. No run within the density limit shows such a
    truncation (run r33).
 
-   Beyond the density limit or the crossing bound, or while the output is held, any of the cases above may
-   truncate anywhere. A vertical grating of 384 lines is within the density limit of six linkers but not
-   within the crossing bound.
+   Beyond the density limit or the crossing bound, in a dense cluster of edge pixels, or while the output is
+   held, any of the cases above may truncate anywhere. Neither bound limits the branch entries of a dense
+   cluster, such as a patch of tied edge pixels. A vertical grating of 384 lines is within the density limit
+   of six linkers but not within the crossing bound.
 
 Gauges
 ------
 
 Each frame has one gauge list on ``s_gauge_``, the *k*-th list after reset belonging to the *k*-th frame.
 ``tlast`` ends a list. A list holds up to 256 gauges. Frame *n* + 1's list can load while frame *n* is
-measured, and ``s_gauge_tready`` is low while both lists are held. It is also low for a few cycles at a time
-while a list loads, when its words come faster than the gauge buffers have cycles free of point lookups.
+measured, and ``s_gauge_tready`` is low while both lists are held. It is also low while a list loads, for as
+long as point lookups take the gauge buffers' cycles.
 
 .. list-table::
    :header-rows: 1
@@ -613,11 +619,12 @@ Packets may follow each other without a gap.
    * - 3
      - data, bits 15:8
 
-Every byte is forwarded on ``ring_out_`` one ``ring_clk`` cycle after it arrives. A write or read with a
-hop count above 0 is forwarded with the count less one. One with a hop count of 0 is for this extractor: it
-is forwarded as a response (operation 10, hop count 0) carrying, for a write, the data written and, for a
-read, the register's value. Responses and reserved packets are forwarded unchanged. A write takes effect
-when its byte 3 arrives. A packet cut short by a gap has no effect here.
+A byte taken from ``ring_in_`` at a rising edge of ``ring_clk`` is on ``ring_out_`` from that edge to the
+next, so the next extractor takes it one edge later. A write or read with a hop count above 0 is forwarded
+with the count less one. One with a hop count of 0 is for this extractor: it is forwarded as a response
+(operation 10, hop count 0) carrying, for a write, the data written and, for a read, the register's value.
+Responses and reserved packets are forwarded unchanged. A write takes effect when its byte 3 arrives. A packet
+cut short by a gap has no effect here.
 
 .. list-table::
    :header-rows: 1
@@ -683,12 +690,21 @@ frame-end fields stop. ``input_errors`` holds every error counted at the input u
 that renewed the snapshot, so it can include errors that a later frame-end record reports.
 
 The core takes a copy of ``t_low``, ``t_high`` and ``tolerance`` when a frame opens, by a request and
-acknowledge handshake across the clocks, and keeps two copies selected by the frame bit. A copy stays in
-use until its frame's frame-end record has been sent. When a frame opens while the frame two before it
-still uses its copy, the request waits until that record has been sent. The copy holds,
+acknowledge handshake across the clocks, and keeps two copies selected by the frame bit. A copy stays in use
+until its frame's frame-end record has been sent, also for a frame of one to three rows, which has no edge
+row. When a frame opens while the frame two before it still uses its copy, the request waits until that record
+has been sent. A request that comes while the request of the frame two before still waits joins it, so one
+copy serves both frames, and the copy is freed once the earlier of them has sent its frame-end record. A later
+request can then replace it while the later frame still uses it.
+
+The copy is taken at most 4 ``ring_clk`` cycles and 7 ``clk`` cycles after its request, which is the beat that
+opens the frame or, for a request that waits, the frame-end transfer that ends the wait. While the other
+copy's handshake is under way, this can grow to 12 ``ring_clk`` cycles and 16 ``clk`` cycles. The copy holds,
 for each register, the last write whose byte 3 arrived before the ring side answered the request. The status
 registers are renewed after each frame-end record has been sent, by a second handshake, and each read gives
-one whole snapshot.
+one whole snapshot. The snapshot is renewed at most 4 ``ring_clk`` cycles and 2 ``clk`` cycles after the
+frame-end transfer, or 12 ``ring_clk`` cycles and 10 ``clk`` cycles while the renewal for an earlier record is
+still under way.
 
 Resets
 ------
