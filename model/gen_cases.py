@@ -525,8 +525,42 @@ def climbing_line(top, rng):
     return canvas.pixels(rng, noise=2)
 
 
+def climbing_bars(rng):
+    """Ten bars 7 pixels wide, each strong in rows 50 to 62 and weak above them, climbing 15 + i rows."""
+    canvas = Canvas(80, background=1500.0)
+    columns = 100 + 150 * np.arange(10) + rng.randint(0, 8, size=10)
+    for i, x in enumerate(columns):
+        bar = (canvas.x >= x) & (canvas.x < x + 7)
+        canvas.paint(1.0 * (bar & (canvas.y >= 50) & (canvas.y <= 62)), 2700.0)
+        canvas.paint(1.0 * (bar & (canvas.y >= 35 - i) & (canvas.y < 50)), 2000.0)
+    return canvas.pixels(), columns
+
+
+def component_climbs(edges):
+    """Rows that each component of the linked set climbs above its topmost strong pixel."""
+    seen = np.zeros_like(edges.linked)
+    climbs = []
+    for y, x in zip(*np.nonzero(edges.strong)):
+        if seen[y, x]:
+            continue
+        seen[y, x] = True
+        top = y
+        pending = [(y, x)]
+        while pending:
+            cy, cx = pending.pop()
+            top = min(top, cy)
+            for dx, dy in model.TRAVEL:
+                ny, nx = cy + dy, cx + dx
+                if 0 <= ny < edges.height and 0 <= nx < WIDTH and edges.linked[ny, nx] and not seen[ny, nx]:
+                    seen[ny, nx] = True
+                    pending.append((ny, nx))
+        climbs.append(int(y - top))
+    return climbs
+
+
 def build_climb_limit():
-    # The line's topmost strong pixel is on row 27, and it climbs 20 rows in frame 0 and 21 in frame 1
+    # The line's topmost strong pixel is on row 27, and it climbs 20 rows in frame 0 and 21 in frame 1. In
+    # frame 2, ten bars climb 15 to 24 rows in the middle of the frame, so the first six must link in full.
     rng = np.random.RandomState(16)
     case = Case("climb_limit")
     for top, climb in ((4, 20), (3, 21)):
@@ -537,6 +571,43 @@ def build_climb_limit():
         if strong[0] - rows[0] != climb:
             raise ValueError(f"the line climbs {strong[0] - rows[0]} rows, not {climb}")
         case.add_frame(pixels, gauge_list(pixels, [5, 15, 24, 25], rng))
+
+    pixels, columns = climbing_bars(rng)
+    climbs = component_climbs(model.detect_edges(pixels, *RESET_CONFIG[:2]))
+    if sorted(climbs) != list(range(15, 25)):
+        raise ValueError(f"the bars climb {sorted(climbs)} rows, not 15 to 24")
+    case.add_frame(pixels, [])
+    return case
+
+
+def arms_frame(rng):
+    """A frame of 13 rows with 140 small discs and twelve arms near its east end. An arm is a strong foot from
+    row 8 down under a weak part in rows 3 to 7, 5 pixels wide."""
+    canvas = Canvas(13, background=1500.0)
+    for _ in range(140):
+        cx = rng.randint(8, WIDTH - 8)
+        cy = rng.randint(3, 10)
+        size = 2.5 + rng.randint(0, 16) / 8.0
+        contrast = rng.randint(700, 1400) * (1 if rng.randint(2) else -1)
+        canvas.paint(inside(radius(canvas, cx, cy) - size), 1500.0 + contrast)
+    starts = rng.choice(np.arange(1850, WIDTH - 20, 8), 12, replace=False) + rng.randint(0, 8, size=12)
+    for x in sorted(starts):
+        arm = (canvas.x >= x) & (canvas.x < x + 5)
+        canvas.paint(1.0 * (arm & (canvas.y >= 8)), 1500.0 + rng.randint(1000, 1201))
+        canvas.paint(1.0 * (arm & (canvas.y >= 3) & (canvas.y < 8)), 2000.0)
+    return canvas.pixels(rng, noise=30)
+
+
+def build_short_frame_arms():
+    # Frames of 13 rows back to back. Their arms are traced last, and climb up to 5 rows into slots that the
+    # next frame starts once the frame has closed.
+    rng = np.random.RandomState(36)
+    case = Case("short_frame_arms")
+    for _ in range(6):
+        pixels = arms_frame(rng)
+        if max(component_climbs(model.detect_edges(pixels, *RESET_CONFIG[:2]))) > 7:
+            raise ValueError("a component of short_frame_arms climbs more than 7 rows")
+        case.add_frame(pixels, gauge_list(pixels, sorted(rng.choice(32, 6, replace=False).tolist()), rng))
     return case
 
 
@@ -705,7 +776,7 @@ BUILDERS = [build_workload, build_vertical_grating, build_long_vertical, build_w
             build_back_to_back, build_long_weak_edge, build_speckle, build_overlap, build_flat_peak,
             build_left_diagonal, build_malformed, build_horizontal_density, build_gauge_rows,
             build_climb_limit, build_thresholds, build_entry_guard, build_frame_turn_walk, build_crossing_bound,
-            build_one_parity_gauges, build_limit_clusters, build_gauge_load_at_limit]
+            build_one_parity_gauges, build_limit_clusters, build_gauge_load_at_limit, build_short_frame_arms]
 
 
 # ORDERED SEGMENTS

@@ -2652,9 +2652,16 @@ module hsce_tb;
     add_case("left_diagonal");
     play();
 
-    // A climb of 20 rows above the topmost seed links in full, and one of 21 may be cut
+    // A climb of 20 rows above the topmost seed links in full, and one of 21 may be cut. Of ten bars in the
+    // middle of a frame, those that climb 15 to 20 rows link in full.
     scenario = "climb_limit";
     add_case("climb_limit");
+    play();
+
+    // The limit is higher near a frame's end, so arms that climb 5 rows from the last rows of a frame of 13
+    // rows link in full while the next frame starts
+    scenario = "frames of 13 rows back to back with arms that climb from their last rows";
+    add_case("short_frame_arms");
     play();
 
     scenario = "word_boundary with input gaps and output stalls";
