@@ -2642,6 +2642,13 @@ module hsce_tb;
     scenario = "vertical gratings of 268 and 384 lines, at the crossing bound and beyond it";
     add_case("crossing_bound");
     play();
+
+    // Seeds within eight rows of a frame's end are released, and a trace parked there wakes, only at the
+    // frame's end. It comes last, so that the gratings keep the state that they were judged from.
+    scenario = "a frame of 4,096 rows with seeds and a parked trace on its last edge rows, then a frame of 8 rows";
+    add_image("frame_end_rows", 200, 600, 1'b0);
+    add_image("short_bars", 200, 600, 1'b0);
+    play();
   endtask
 
   task automatic test_boundary();
@@ -3124,6 +3131,25 @@ module hsce_tb;
     image_box(600, 900, 12, 24, 2600);
   endtask
 
+  // A frame of 4,096 rows, blank down to row 4,039: an ellipse with seeds within eight rows of the frame's end,
+  // and a bar whose trace parks every eight rows down to the last edge rows
+  task automatic draw_frame_end_rows();
+    image_start(64, 1500);
+    image_top = 4032;
+    for (int y = 53; y < 64; y++)
+      for (int x = 680; x <= 720; x++)
+        if (25 * (x - 700) * (x - 700) + 400 * (y - 58) * (y - 58) <= 10000)
+          image_box(x, x + 1, y, y + 1, 2700);
+    image_box(1500, 1502, 8, 64, 2700);
+  endtask
+
+  // A few short bars in a frame of 8 rows
+  task automatic draw_short_bars();
+    image_start(8, 600);
+    for (int x = 150; x < 2000; x += 400)
+      image_box(x, x + 12, 3, 5, 2400);
+  endtask
+
   // An image from the command line for bring-up: +height=H +level=L and +box0= to +box7= as x0,x1,y0,y1,level
   task automatic draw_boxes();
     int height;
@@ -3145,6 +3171,8 @@ module hsce_tb;
 
   int image_tiles [$] = '{1, 6, 11, 17, 23, 29};
   int tall_tiles [$] = '{481, 513, 521, 526};
+  int frame_end_tiles [$] = '{2026, 2027, 2039, 2046};
+  int short_bar_tiles [$] = '{2, 12, 25};
 
   // One process draws and detects every image, so that this code is elaborated once and not at each call
   string image_name = "";
@@ -3182,11 +3210,18 @@ module hsce_tb;
         "bar_16_rows": draw_bar(16);
         "bar_21_rows": draw_bar(21);
         "tall": draw_tall();
+        "frame_end_rows": draw_frame_end_rows();
+        "short_bars": draw_short_bars();
         "boxes": draw_boxes();
         default: fail($sformatf("no image named %s", image_name));
       endcase
       image_paint();
-      image_gauges_on(image_top > 0 ? tall_tiles : image_tiles);
+      case (image_name)
+        "tall": image_gauges_on(tall_tiles);
+        "frame_end_rows": image_gauges_on(frame_end_tiles);
+        "short_bars": image_gauges_on(short_bar_tiles);
+        default: image_gauges_on(image_tiles);
+      endcase
       image_case(image_name, image_t_low, image_t_high, int'(TOLERANCE_RESET), image_truncate, image_id);
     end
     image_busy = 1'b0;
@@ -3784,9 +3819,9 @@ module hsce_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
-      watchdog_cycles = (test_name == "resets" || test_name == "transfer" || test_name == "workload") ? 700000
-                        : (test_name == "backpressure" || test_name == "grating" || test_name == "claims" ? 500000
-                           : 300000);
+      watchdog_cycles = test_name == "grating" ? 1600000
+                        : (test_name == "resets" || test_name == "transfer" || test_name == "workload") ? 700000
+                        : (test_name == "backpressure" || test_name == "claims" ? 500000 : 300000);
     if (test_name == "reset_min") begin
       test_reset_min();
     end else begin
