@@ -1003,6 +1003,10 @@ module hsce_tb;
   bit measuring = 1'b0;
   longint unsigned measured_valid_cycles = 0;
   longint unsigned measured_beats = 0;
+  realtime frame_open_ns [$];               // since rst_n
+  realtime frame_end_ns [$];                // frame-end records taken since rst_n
+  bit blank_stop_check = 1'b0;
+  bit blank_stop_reported = 1'b0;           // in the current stretch of s_pix_tready low
 
   always @(posedge clk) begin
     int position;
@@ -1015,10 +1019,16 @@ module hsce_tb;
       frames_opened = 0;
       frames_closed = 0;
       input_errors_seen = 0;
+      frame_open_ns.delete();
+      blank_stop_reported = 1'b0;
       gauge_lists_taken <= 0;
     end else if (core_started) begin
       if (measuring && s_pix_tvalid)
         measured_valid_cycles++;
+      if (blank_stop_check && core_running() && s_pix_tvalid && s_pix_tready !== 1'b1)
+        check_blank_stop();
+      else
+        blank_stop_reported = 1'b0;
       if (s_pix_tvalid && s_pix_tready === 1'b1) begin
         if (measuring)
           measured_beats++;
@@ -1032,6 +1042,7 @@ module hsce_tb;
           pix_in_frame = 1'b1;
           pix_rows = 0;
           frames_opened++;
+          frame_open_ns.push_back($realtime);
         end else begin
           found += int'(s_pix_tuser[0]);
           if (position == BEATS_PER_ROW - 1) begin
@@ -1164,6 +1175,38 @@ module hsce_tb;
   task automatic wait_frames_done(input int unsigned epoch);
     while (epoch == core_epoch && frames_checked < frames_opened)
       @(posedge clk);
+  endtask
+
+  // INPUT STOPS IN FRAMES WITHOUT EDGES
+  // With no edge pixel in any frame since reset and the output ready, no linker pushes back. s_pix_tready may
+  // then fall only while five closed frames wait for their frame-end records, or from beat 0 of a frame's row 3
+  // up to its beat 3 while the frame's configuration copy may still be on its way. The copy is asked for when
+  // the frame opens, or once the frame two before has sent its frame-end record, and is given as long as a
+  // status snapshot to arrive.
+  localparam int COPY_RING_CYCLES = 30;
+
+  function automatic bit copy_may_wait();
+    int frame;
+    realtime asked_ns;
+    frame = int'(frames_opened) - 1;
+    if (!pix_in_frame || pix_rows != 3 || pix_position > 3 || frame < 0 || frame >= frame_open_ns.size())
+      return 1'b0;
+    asked_ns = frame_open_ns[frame];
+    if (frame >= 2) begin
+      if (frame_end_ns.size() < frame - 1)
+        return 1'b1;
+      if (frame_end_ns[frame - 2] > asked_ns)
+        asked_ns = frame_end_ns[frame - 2];
+    end
+    return $realtime < asked_ns + COPY_RING_CYCLES * ring_period_ns;
+  endfunction
+
+  task automatic check_blank_stop();
+    if (!blank_stop_reported && frames_closed < frames_checked + 5 && !copy_may_wait()) begin
+      blank_stop_reported = 1'b1;
+      fail($sformatf("s_pix_tready low at row %0d beat %0d of frame %0d since reset, in frames without an edge pixel with %0d closed frames waiting",
+                     pix_rows, pix_position, int'(frames_opened) - 1, frames_closed - frames_checked));
+    end
   endtask
 
   // The driver keeps its own beat count and frame state across cases, because the monitor updates its copy at
@@ -1441,6 +1484,7 @@ module hsce_tb;
   always @(negedge rst_n) begin
     exp_frames.delete();
     frames_checked = 0;
+    frame_end_ns.delete();
     input_errors_reported = 0;
     gauge_errors_reported = 0;
     clear_frame_state();
@@ -1789,6 +1833,7 @@ module hsce_tb;
     gauge_errors_reported += frame_gauge_errors[fr_id];
     frames_checked++;
     frames_completed_total++;
+    frame_end_ns.push_back($realtime);
     status_renewed(16'(frames_checked), 16'(contours), 16'(truncations),
                    input_errors_reported > 16'hFFFF ? 16'hFFFF : 16'(input_errors_reported),
                    gauge_errors_reported > 16'hFFFF ? 16'hFFFF : 16'(gauge_errors_reported));
@@ -2887,7 +2932,28 @@ module hsce_tb;
 
   // The malformed case ends with stray beats whose errors would fall to a following frame, so it comes last
   task automatic test_input();
+    int ids [$];
+    longint unsigned figure;
     ring_background = 1'b1;
+
+    // Nothing pushes back in frames without an edge pixel, so with s_pix_tvalid high throughout the input
+    // may stop only for a configuration copy or five waiting frames, and takes eight pixels a cycle
+    scenario = "frames of 12, 40 and 8 rows without an edge pixel, back to back after reset";
+    measured_beats = 0;
+    measured_valid_cycles = 0;
+    add_blank(12);
+    add_blank(40);
+    add_blank(8);
+    ids = playlist;
+    blank_stop_check = 1'b1;
+    measuring = 1'b1;
+    play();
+    measuring = 1'b0;
+    blank_stop_check = 1'b0;
+    print_figure("blank_frames_pixels_per_kcycle", measured_beats, measured_valid_cycles, figure);
+    check_figure("blank_frames_pixels_per_kcycle", figure, ids);
+    check_status("after frames without an edge pixel");
+
     scenario = "flat peaks, with pixel bits 15:12 set at random";
     pix_upper_bits = 1'b1;
     add_case("flat_peak");
