@@ -18,7 +18,7 @@
    localparam int FLAG_TLAST = 0;
    localparam int FLAG_FIRST = 1;
    localparam int FLAG_LAST = 2;
-@@ -1420,6 +1420,7 @@
+@@ -1463,6 +1463,7 @@
      fr_order_lists.delete();
      fr_order_position.delete();
      fr_order_segment.delete();
@@ -26,7 +26,7 @@
      for (int c = 0; c < 16; c++) begin
        seg_open[c] = 1'b0;
        seg_order[c] = -1;
-@@ -1519,6 +1520,7 @@
+@@ -1563,6 +1564,7 @@
              && order_points[order_first[j] + fr_order_position[k]] == key) begin
            seg_order[trace_context] = k;
            fr_order_segment[k] = fr_segment_count;
@@ -34,7 +34,7 @@
          end
        end
      end else begin
-@@ -1534,9 +1536,7 @@
+@@ -1578,9 +1580,7 @@
            fail($sformatf("%s: step in direction %0d after travel in direction %0d", where, step, travel));
          if (step != travel)
            passed_over(seg_x[trace_context] + STEP_X[travel], seg_y[trace_context] + STEP_Y[travel], seg_id[trace_context]);
@@ -45,7 +45,7 @@
        end
        if (seg_order[trace_context] >= 0) begin
          int k;
-@@ -1560,6 +1560,7 @@
+@@ -1604,6 +1604,7 @@
      fr_seen_segment[key] = seg_id[trace_context];
      fr_seen_contour[key] = contour;
      fr_contours[contour] = 1'b1;
@@ -53,7 +53,7 @@
      seg_previous_x[trace_context] = seg_x[trace_context];
      seg_previous_y[trace_context] = seg_y[trace_context];
      seg_x[trace_context] = x;
-@@ -1740,13 +1741,7 @@
+@@ -1784,13 +1785,7 @@
                         label, fr_start_x[i], fr_start_y[i], fr_start_contour[i]));
      end
  
@@ -68,7 +68,7 @@
  
      // Each flag follows from its own count, minimum and maximum and the frame's tolerance
      tolerance = int'(wanted_tolerance(fr_id));
-@@ -1834,6 +1829,183 @@
+@@ -1879,6 +1874,183 @@
      endcase
    endtask
  
@@ -252,15 +252,15 @@
    // AXI rule on m_rec_: a valid beat holds until it is taken
    bit rec_held = 1'b0;
    logic [127:0] rec_held_data = '0;
-@@ -2651,6 +2823,7 @@
+@@ -2703,6 +2875,7 @@
      scenario = "left_diagonal";
      add_case("left_diagonal");
      play();
 +    test_turns();
  
-     // A climb of 20 rows above the topmost seed links in full, and one of 21 may be cut
-     scenario = "climb_limit";
-@@ -2665,6 +2838,64 @@
+     // A climb of 20 rows above the topmost seed links in full, and one of 21 may be cut. Of ten bars in the
+     // middle of a frame, those that climb 15 to 20 rows link in full.
+@@ -2724,6 +2897,64 @@
      play();
    endtask
  
