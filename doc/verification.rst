@@ -262,14 +262,16 @@ estimate from ``case.hex``.
      - diagonal bands and vertical bars over 72 rows, with gauges 1, 3 and 5 each opening a tile row and a list
        that ends on an even-numbered gauge
    * - ``climb_limit``
-     - 2
-     - 22,528
-     - 23,378
-     - 312
-     - 1 in 578
-     - 312
+     - 3
+     - 43,008
+     - 44,427
+     - 1,672
+     - 1 in 206
+     - 1,612
      - a weak vertical edge whose topmost strong pixel is on row 27, climbing 20 rows in frame 0 and 21 rows
-       (climbing) in frame 1, beside a strong bar
+       (climbing) in frame 1, beside a strong bar; in frame 2 (80 rows, empty list), ten bars 7 pixels wide at
+       columns 100 + 150 *i*, strong (contrast 1,200) in rows 50 to 62 and weak (contrast 500) above, which
+       climb 15 + *i* rows, so that bars 6 to 9 are climbing
    * - ``thresholds``
      - 2
      - 8,192
@@ -335,6 +337,16 @@ estimate from ``case.hex``.
      - 27,048
      - a frame of horizontal edges at 6.0 edge pixels in 32 with a list of four gauges, then a frame of 136
        rows whose bars cross rows 64 and 128, with a list of 256 gauges, four in each of 64 tile rows
+   * - ``short_frame_arms``
+     - 6
+     - 19,968
+     - 21,641
+     - 11,381
+     - 1 in 14
+     - 11,201
+     - frames of 13 rows on a background of 1,500 with 140 small discs, noise of 30, and twelve arms between
+       columns 1,850 and 2,035, each a strong foot (contrast 1,000 to 1,200) from row 8 down under a weak part
+       (contrast 500) in rows 3 to 7, 5 pixels wide; no component climbs more than 7 rows
    * - ``turn_right``
      - 1
      - 5,120
@@ -478,9 +490,10 @@ With ``+workload_frames=N`` the workload run plays only the first *N* frames of 
 ``+test=workload +workload_frames=5``, the content of run r10 at 1 edge pixel in 7.9, because that run must
 pass on the final netlist (see Failing runs).
 
-All cases together come to 460,032 pixel beats and about 569,000 cycles, and the five ``turn_`` cases,
-whose figures ``make eco-vectors`` prints, add 28,672 beats and about 33,700 cycles. The forced close after
-4,096 rows is not covered, because one such frame alone takes more than a million beats.
+All cases together come to 500,480 pixel beats and about 611,000 cycles, and the five ``turn_`` cases,
+whose figures ``make eco-vectors`` prints, add 28,672 beats and about 33,700 cycles. The grating run ends with
+a bench-made frame of 4,096 rows closed by ``tuser[1]`` (see Frame ends, climbs and the idle input). The forced
+close after 4,096 rows is not covered, because a second such frame would take another million cycles.
 
 Phases for surviving mutants
 ----------------------------
@@ -495,7 +508,8 @@ reaches the ports.
 * ``+test=grating`` ends with a bench-made frame of 1,032 rows. The bench repeats the image's first row
   above its 24 drawn rows, so the frame costs no more edge detection than a short one. A bar and a block
   cross row 1,024, so bit 10 of the row number is set in point records, gauge tiles and the writer's
-  completion of the last three rows. The run's watchdog is 500,000 cycles for its 264,000 beats.
+  completion of the last three rows. The run's watchdog is 1,600,000 cycles, since it also plays the frame
+  of 4,096 rows.
 * ``+test=backpressure`` plays ``entry_guard`` under sink mode 5. The output is ready until a point on row
   40 or below is taken, and is then held until ``s_pix_tready`` has been low for 2,000 cycles in a row with a
   beat waiting. Each band leaves a branch entry on row 40, whose re-reads take the west column's pixels and
@@ -653,6 +667,76 @@ on, below the last park of the frame. That fits woken traces that wait for a con
 starts their rows, which the interface note leaves unbounded (Parking and truncation), but we did not trace
 it inside the block. The next bank-order RTL must link this content in full.
 
+Frame ends, climbs and the idle input
+-------------------------------------
+
+Three faults of the frozen RTL have cases of their own, written from the interface note (Pixel stream,
+Parking and truncation, Flow control). The bench has its twelve runs, so the cases stand in existing runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What it provokes
+     - What the bench checks
+   * - ``frame_end_rows`` image, then ``short_bars``
+     - ``grating``, last
+     - a frame of 4,096 rows closed by ``tuser[1]``, blank down to row 4,039, with an ellipse of contrast
+       1,200 on 1,500 at column 700 and row 4,090 (radii 20 and 5), whose seeds lie within eight rows of the
+       frame's end, and a bar at columns 1,500 and 1,501 from row 4,040 down, whose trace parks every eight
+       rows into the last edge rows; a list of four gauges; then a frame of 8 rows with a list of three
+     - every linked pixel, the four gauge beats and the frame-end record, then the short frame's records,
+       within the run's drain budget after the last beat
+   * - ``climb_limit``, frame 2
+     - ``boundary``
+     - ten bars that climb 15 to 24 rows above their topmost strong pixel in the middle of a frame of 80 rows,
+       with the output ready and no input gaps
+     - the six bars that climb 20 rows or fewer link in full, pixel by pixel from the model's climbing flags,
+       and no more truncations than the four climbing bars
+   * - ``short_frame_arms``
+     - ``boundary``
+     - frames of 13 rows back to back with the output ready, whose arms are traced last and climb into the
+       slots that the next frame starts
+     - no truncation, and every linked pixel sent
+   * - blank frames of 12, 40 and 8 rows
+     - ``input``, first after reset
+     - frames without an edge pixel, back to back with ``s_pix_tvalid`` high throughout and empty lists
+     - ``s_pix_tready`` low only while five closed frames wait for their frame-end records, or from beat 0 to
+       beat 3 of a frame's row 3 while its configuration copy may still be on its way, and
+       ``blank_frames_pixels_per_kcycle`` judged against 8,000
+
+With no edge pixel since reset and the output ready, no linker pushes back, so those two are the only reasons
+left. The bench takes the copy as asked for when the frame opens, or when the frame-end record of the frame
+two before it is sent if that comes later, and gives it 30 ``ring_clk`` cycles to arrive, the time that it
+gives a status snapshot. The interface note sets no bound on the handshake, so this one is the bench's own.
+The bench reports the first unexplained cycle of each stretch of ``s_pix_tready`` low.
+
+The sign-off bench (``signoff run signoff/hsce.toml --only lock,design,bench --out build/signoff/bench -j
+3``) fails all three runs on the RTL of this tree:
+
+.. code-block:: text
+
+   BENCH FAIL [a frame of 4,096 rows with seeds and a parked trace on its last edge rows, then a frame of 8 rows] at 1273548.542 ns: records still due 21647 cycles after the last input, more than 21646
+   BENCH FAIL [climb_limit] at 54902.237 ns: frame 4 (case climb_limit frame 2): 24 truncations reported, 4 components climb more than 20 rows
+   BENCH FAIL [climb_limit] at 54902.237 ns: frame 4 (case climb_limit frame 2): 10 linked pixels outside the climbing components were not sent, first at (858, 29)
+   BENCH FAIL [frames of 13 rows back to back with arms that climb from their last rows] at 59893.556 ns: frame 5 (case short_frame_arms frame 0): 10 truncations reported, 0 components climb more than 20 rows
+   BENCH FAIL [frames of 13 rows back to back with arms that climb from their last rows] at 59893.556 ns: frame 5 (case short_frame_arms frame 0): 31 linked pixels outside the climbing components were not sent, first at (1872, 3)
+   BENCH FAIL [frames of 12, 40 and 8 rows without an edge pixel, back to back after reset] at 5958.041 ns: s_pix_tready low at row 3 beat 23 of frame 1 since reset, in frames without an edge pixel with 1 closed frames waiting
+   BENCH FAIL [frames of 12, 40 and 8 rows without an edge pixel, back to back after reset] at 15268.019 ns: s_pix_tready low at row 3 beat 23 of frame 2 since reset, in frames without an edge pixel with 1 closed frames waiting
+   BENCH FAIL [frames of 12, 40 and 8 rows without an edge pixel, back to back after reset] at 17140.559 ns: blank_frames_pixels_per_kcycle is 7997 pixels a kilocycle with 0 edge pixels in 122880, within the limit of 6 linkers
+
+The frame of 4,096 rows gives no frame-end record, and the bench resets the core after the drain budget, so
+the frame of 8 rows is lost too. In scratch copies of the bench outside the tree, the frame with the ellipse
+alone and with the bar alone each ended the same way, so both the seed release and the wake at the frame's
+end are covered. In frame 2 of ``climb_limit`` the first unsent pixel outside the climbing bars, (858, 29), lies on the bar
+that climbs 20 rows.
+Of ``short_frame_arms`` only frame 0 is cut, at row 3 of its arms.
+
+The RTL passes these cases once the tall frame and the frame after it send all their records, the bars that
+climb 20 rows or fewer and every arm link in full with no truncation, and the blank frames never see
+``s_pix_tready`` low after their copies have been taken and give 8,000 pixels a kilocycle.
+
 Failing runs
 ------------
 
@@ -685,6 +769,11 @@ gauge results but falls short of the target, and ``limit_clusters`` truncates as
 On the RTL frozen again from run r18 the grating run passes, and the claims run fails on ``held_branches``
 (Models, Bench case). With the linking changes of run r33 both pass, and the claims run's row in
 ``signoff/pending`` is gone.
+
+The cases of Frame ends, climbs and the idle input fail the grating, boundary and input runs on the RTL of
+this tree, with the lines given there. They stay in as they are, listed in ``signoff/pending``, until the RTL
+releases the last rows' seeds and parked traces at a frame's end, holds the rows that a climb of 20 rows
+needs, and keeps the input going through frames without an edge pixel.
 
 The check that the list of 256 gauges is taken before frame 0's frame-end record was seen to fail once, in a
 scratch copy outside the tree that offers the list 60,000 cycles after frame 0's:
@@ -1035,9 +1124,21 @@ Known weaknesses
 * The ``thresholds`` case changes ``t_low`` as well, but no bar in it depends on ``t_low``.
 * The bench fails any truncation of a component that climbs 20 rows or fewer, within the density limit and
   with the output ready. The design does not bound how long a woken trace waits for a context, so the bench
-  is stricter here than the interface note's guarantee. No run on the frozen RTL has shown such a
-  truncation. On the RTL of run r15, ``writer_top`` followed by another frame may be the first (see Cases of
-  the bank-order review).
+  is stricter here than the interface note's guarantee. Frame 2 of ``climb_limit`` and frame 0 of
+  ``short_frame_arms`` show such truncations on the frozen RTL (Frame ends, climbs and the idle input). On the
+  RTL of run r15, ``writer_top`` followed by another frame may show one too (see Cases of the bank-order
+  review).
+* ``short_frame_arms`` relies on the dispatch order. Its arms lie near the swath's east end, so that their
+  seeds go last and their climbs come after the next frame has started. Thirteen drafts with other discs,
+  seeds and arm positions, at 5.0% to 7.6% edge pixels, were played once in a scratch copy of the bench on
+  the frozen RTL. Ten linked in full, and the three that were cut had their arms east of column 1,850. The
+  case is one of those three, and only its frame 0 is cut. A change in dispatch could weaken the case
+  without failing it.
+* The blank frames' check takes 30 ``ring_clk`` cycles as the longest time for a configuration copy, which
+  the interface note does not state. A design whose copy takes longer, and that stops the input at row 3
+  meanwhile, fails it.
+* The frame of 4,096 rows is closed by ``tuser[1]``. A frame of 4,095 rows and the forced close after row
+  4,095 are not played, since each would take another million cycles.
 * ``turn_parked`` relies on the writer and the dispatcher for its second half. The trace must reach row 10
   before row 12 is written, and that its context is reused by a left-turning trace and that it wakes in
   another context follows from the dispatch order. A change in either could weaken the case without failing
@@ -1085,4 +1186,7 @@ Known weaknesses
   failures there are not failures of the interface note's promise.
 * The twelve runs take about 48 s one after the other on the project's machine with the review's cases,
   against about 36 s before them and the 40 s that sign-off asks for, because gate simulation and the
-  mutant check repeat every run. The density, frames and claims runs grew most.
+  mutant check repeat every run. The density, frames and claims runs grew most. With the cases of Frame
+  ends, climbs and the idle input, the runs of the sign-off's bench, three at a time, took 41.4 s together
+  against 31.4 s before on the RTL of this tree. The frame of 4,096 rows takes the grating run from 3.8 s to
+  14.9 s, and the other cases add about 0.6 s.
