@@ -8,7 +8,7 @@ module hsce_linker #(
 
   // linking frame
   input  wire              link_frame_bit,
-  input  wire [12:0]       rows_written,       // rows of the linking frame written, 4096 once complete
+  input  wire [12:0]       rows_written,       // rows of the linking frame written, all ones once complete
   input  wire [7:0]        words_written,      // words written of the row after them
   input  wire [12:0]       row_floor,          // lowest row a window may newly take in
   input  wire [31:0]       slot_present,       // row slots that still hold rows of the linking frame

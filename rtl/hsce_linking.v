@@ -33,7 +33,9 @@ module hsce_linking #(
   input  wire                         frame_released
 );
 
-  localparam [12:0] ALL_ROWS = 13'd4096;
+  // A complete frame reads as more rows than any row plus the wake or release lag, so that the seeds and
+  // parked traces of its last rows go too.
+  localparam [12:0] ALL_ROWS = 13'h1fff;
 
   // FRAME STATE
   reg         link_frame_bit;              // frame being linked

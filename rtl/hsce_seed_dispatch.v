@@ -8,7 +8,7 @@ module hsce_seed_dispatch #(
 
   // linking frame
   input  wire            link_frame_bit,
-  input  wire [12:0]     rows_written,        // rows of the linking frame written, 4096 once complete
+  input  wire [12:0]     rows_written,        // rows of the linking frame written, all ones once complete
   input  wire [7:0]      words_written,       // words written of the row after them
   input  wire [12:0]     seed_row_base,       // lowest row that an eight-bit row tag can stand for
 
