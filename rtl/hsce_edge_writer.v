@@ -94,11 +94,14 @@ module hsce_edge_writer (
   wire run_only = (seed_mask[15:1] & ~seed_mask[14:0]) == 15'd0;
   wire run_inside = run_long & run_enters & run_only;
 
-  // A new entry waits for an empty seed register, which keeps seed_ready out of
-  // the pop. Entries come at most every other beat, so this costs no cycle
-  // while seed_ready stays high.
+  // The seed ring takes an entry only in its write cycles, so an entry may wait a
+  // cycle or more in the seed register. A second register takes the next entry
+  // meanwhile. A word waits only while both are taken, which keeps seed_ready out
+  // of the pop.
+  reg  seed_spare_valid;
+  reg  [31:0] seed_spare;
   wire seed_due = ~head_marker & head_beat[0] & (seed_mask != 16'd0) & ~run_inside;
-  wire seed_room = ~seed_valid;
+  wire seed_room = ~seed_spare_valid;
 
   // POP
   // The writer idles for two cycles after a frame's last word, so that the walking writer refuses no
@@ -155,18 +158,30 @@ module hsce_edge_writer (
     end
   end
 
+  // SEED REGISTERS
+  // The spare holds an entry only behind a taken seed register, so the seed
+  // register always holds the oldest entry.
+  wire        seed_new = pop & seed_due;
+  wire [31:0] seed_new_entry = {head_bit, head_row[7:0], head_beat[7:1], seed_mask};
+  wire        seed_moves = ~seed_valid | seed_ready;
+
   always @(posedge gated_clk) begin
-    if (core_reset)
+    if (core_reset) begin
       seed_valid <= 1'b0;
-    else if (pop & seed_due)
-      seed_valid <= 1'b1;
-    else if (seed_ready)
-      seed_valid <= 1'b0;
+      seed_spare_valid <= 1'b0;
+    end else if (seed_moves) begin
+      seed_valid <= seed_spare_valid | seed_new;
+      seed_spare_valid <= seed_spare_valid & seed_new;
+    end else begin
+      seed_spare_valid <= seed_spare_valid | seed_new;
+    end
   end
 
   always @(posedge gated_clk) begin
-    if (pop & seed_due)
-      seed_entry <= {head_bit, head_row[7:0], head_beat[7:1], seed_mask};
+    if (seed_moves)
+      seed_entry <= seed_spare_valid ? seed_spare : seed_new_entry;
+    if (seed_new)
+      seed_spare <= seed_new_entry;
   end
 
   // FRAME COMPLETION
