@@ -756,7 +756,8 @@ Where requests meet
        it whose write-back would fall in its window is granted in that cycle, so apart from the writer's
        cycles it waits at most one cycle. The writer refuses one request in at most three cycles in a row,
        within a frame and across its end, because it completes a frame's last rows one word a cycle and
-       leaves two cycles without a word before the next frame's first.
+       leaves out the last two words of the last row, whose two cycles pass without a word before the next
+       frame's first.
    * - one pixel
      - two contexts claim it
      - Exactly one claim succeeds, and which one is free.

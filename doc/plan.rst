@@ -831,8 +831,11 @@ Writer
    the last words go to banks 29, 30, 31, 0, 1 and 2 and the next frame's first words to 0 to 3, so a
    boundary claim on banks 23, 24, 0, 1, 9 and 10 (centre bank 0) is refused six cycles in a row. With two
    idle cycles the longest run is three for every frame height, base and window shape, and with one it is
-   still six (run r14). The idle cycles cost two cycles a frame, which the writer's word queue and the
-   lanes' back-pressure take up.
+   still six (run r14). The idle cycles take the place of the last two words of the frame's last row, which
+   no window takes in, since a frame's edge pixels lie at least three rows above its last row. The completion
+   then ends as the next frame's first edge word arrives with back-to-back input, so the idle cycles cost the
+   input nothing. The same enumeration as run r14's, with those two words left out, again gives three for frames
+   of 1 to 35 rows.
 
 Overwrite guard
    ``overwrite_ok`` and the protect masks of the engines, the dispatcher and the queues count row slots

@@ -59,9 +59,8 @@ module hsce_edge_writer (
 
   // CLOCK GATES
   reg  completing;
-  reg  [1:0] settle;
   wire gated_clk;
-  wire gate_enable = head_valid | push | completing | (settle != 2'd0) | wr_valid | seed_valid | core_reset;
+  wire gate_enable = head_valid | push | completing | wr_valid | seed_valid | core_reset;
 
   hsce_clock_gate u_gate (
     .clk         (clk),
@@ -104,10 +103,8 @@ module hsce_edge_writer (
   wire seed_room = ~seed_spare_valid;
 
   // POP
-  // The writer idles for two cycles after a frame's last word, so that the walking writer refuses no
-  // request for more than three cycles in a row where the last row's banks meet the next frame's word 0.
   wire row_start = ~head_marker & (head_beat == 8'd0);
-  wire pop = head_valid & ~completing & (settle == 2'd0) & (~row_start | overwrite_ok[head_row[4:0]])
+  wire pop = head_valid & ~completing & (~row_start | overwrite_ok[head_row[4:0]])
            & (~seed_due | seed_room);
   wire write_word = pop & ~head_marker;
   wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};
@@ -187,13 +184,19 @@ module hsce_edge_writer (
   // FRAME COMPLETION
   // After the last computed row, or the marker of a frame of one to three rows,
   // the frame's remaining rows are written as no-edge rows, one word a cycle.
+  // The last two words of the frame's last row are left out, and their cycles
+  // pass without a word. No window takes in that row, and the gap keeps the
+  // walking writer from refusing a request more than three cycles in a row where
+  // the row's banks meet the next frame's word 0.
   reg  [11:0] complete_row;
   reg  [11:0] complete_end;
   reg  [7:0]  complete_word;
   reg         complete_bit;
 
-  wire complete_write = completing & ((complete_word != 8'd0) | overwrite_ok[complete_row[4:0]]);
-  wire complete_done = complete_write & (complete_word == 8'd255) & (complete_row == complete_end);
+  wire complete_final = complete_row == complete_end;
+  wire complete_step = completing & ((complete_word != 8'd0) | overwrite_ok[complete_row[4:0]]);
+  wire complete_write = complete_step & ~(complete_final & (complete_word[7:1] == 7'd127));
+  wire complete_done = complete_step & (complete_word == 8'd255) & complete_final;
 
   always @(posedge gated_clk) begin
     if (core_reset)
@@ -205,21 +208,12 @@ module hsce_edge_writer (
   end
 
   always @(posedge gated_clk) begin
-    if (core_reset)
-      settle <= 2'd0;
-    else if (complete_done)
-      settle <= 2'd2;
-    else if (settle != 2'd0)
-      settle <= settle - 2'd1;
-  end
-
-  always @(posedge gated_clk) begin
     if (pop & (head_last | head_marker)) begin
       complete_row <= head_marker ? 12'd0 : head_row + 12'd1;
       complete_end <= head_row + 12'd3;
       complete_word <= 8'd0;
       complete_bit <= head_bit;
-    end else if (complete_write) begin
+    end else if (complete_step) begin
       complete_word <= complete_word + 8'd1;
       if (complete_word == 8'd255)
         complete_row <= complete_row + 12'd1;
@@ -258,7 +252,7 @@ module hsce_edge_writer (
   // WRITTEN ROWS
   wire frame_first = (write_word & (head_row == 12'd0) & (head_beat == 8'd0))
                    | (complete_write & (complete_row == 12'd0) & (complete_word == 8'd0));
-  wire row_last = (write_word & (head_beat == 8'd255)) | (complete_write & (complete_word == 8'd255));
+  wire row_last = (write_word & (head_beat == 8'd255)) | (complete_step & (complete_word == 8'd255));
   wire first_bit = write_word ? head_bit : complete_bit;
 
   always @(posedge gated_clk) begin
