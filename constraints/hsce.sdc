@@ -95,9 +95,10 @@ if {$hsce_mode eq "func"} {
 }
 
 # RESETS
-# Both resets assert asynchronously into their synchronisers, and in scan mode they bypass them and reach every
-# register. The bound is one core period for rst_n and half a ring period for ring_rst_n, and hold is not
-# checked on either, because the release is taken through two synchroniser stages.
+# Both resets assert asynchronously into their synchronisers and reach the logic only through them. The bound
+# is one core period for rst_n and half a ring period for ring_rst_n, and hold is not checked on either, because
+# the release is taken through two synchroniser stages. In scan mode the second stage loads 1 at the first edge
+# after the pin rises, and the tester holds both resets high during shift.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 909
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 5000

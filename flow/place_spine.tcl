@@ -33,11 +33,11 @@ utl::info FLW 960 "Spine centre held to 60% density over [join $region {, }] um.
 # SPINE EAST END
 # The late change rewrites the choice logic of the engines that sit at the spine's east end, and timing repair
 # then adds its cells there. A second partial blockage over the last 40 um of the array and 10 um beyond holds
-# the base's cells there to 70%, so that the change finds free sites beside the cells it replaces.
+# the base's cells there to 75%, so that the change finds free sites beside the cells it replaces.
 set array_east [tcl::mathfunc::max {*}$east]
 set region [lmap value [list [expr {$array_east - [ord::microns_to_dbu 40]}] $spine_south \
     [expr {$array_east + [ord::microns_to_dbu 10]}] $spine_north] {
     ord::dbu_to_microns $value
 }]
 lappend ::spine_blockages [create_blockage -region $region -max_density 75]
-utl::info FLW 959 "Spine east end held to 70% density over [join $region {, }] um."
+utl::info FLW 959 "Spine east end held to 75% density over [join $region {, }] um."

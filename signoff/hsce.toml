@@ -128,7 +128,7 @@ reason = "The ring reset asserts asynchronously and is released through the two 
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "In shift the synchronisers are bypassed, and the tester holds both resets high for the whole shift."
+reason = "In shift scan_mode makes the second stage of each synchroniser load 1 at the first edge after its pin rises, so a release would pass one stage instead of two. The tester holds both resets high for the whole shift."
 
 [[crossing]]
 scheme = "synchroniser"
