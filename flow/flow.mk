@@ -141,15 +141,20 @@ $(HSCE_VIEWS)/hsce.sha256: $(HSCE_STAMPS)/views.sha256 | $(HSCE_RESULTS)/6_final
 # Fails on any router violation and any negative slack of the final report that signoff/pending does not list.
 ROUTE_CHECK = tclsh $(HSCE_ROOT)/flow/route_check.tcl
 route-check: $(HSCE_RESULTS)/6_final.gds
-	$(ROUTE_CHECK) $(HSCE_REPORTS)/6_final_slack.rpt $(HSCE_REPORTS)/5_route_drc.rpt $(HSCE_ROOT)/signoff/pending
+	$(ROUTE_CHECK) hsce $(HSCE_REPORTS)/6_final_slack.rpt $(HSCE_REPORTS)/5_route_drc.rpt $(HSCE_ROOT)/signoff/pending
 
-# The check must fail on a copy of the reports with one violation of each kind, and on a missing report.
+# The check must fail on a copy of the reports with one violation of each kind, on the same reports judged for
+# the late change, which the base's rows do not cover, and on a missing report.
 ROUTE_CASE = $(HSCE_ROOT)/tests/cases/route_check_bad
 route-check-cases:
-	@if output=$$($(ROUTE_CHECK) $(ROUTE_CASE)/6_final_slack.rpt $(ROUTE_CASE)/5_route_drc.rpt $(ROUTE_CASE)/pending 2>&1); \
+	@if output=$$($(ROUTE_CHECK) hsce $(ROUTE_CASE)/6_final_slack.rpt $(ROUTE_CASE)/5_route_drc.rpt $(ROUTE_CASE)/pending 2>&1); \
 	  then echo "$$output"; echo "not caught: route check on $(ROUTE_CASE)"; exit 1; fi; \
 	  echo "$$output"; echo "$$output" | grep -q "^FAIL route_check: 2 of 5 items fail" || { echo "caught for another reason"; exit 1; }
-	@if output=$$($(ROUTE_CHECK) $(ROUTE_CASE)/missing.rpt $(ROUTE_CASE)/5_route_drc.rpt $(ROUTE_CASE)/pending 2>&1); \
+	@if output=$$($(ROUTE_CHECK) hsce-eco $(ROUTE_CASE)/6_final_slack.rpt $(ROUTE_CASE)/5_route_drc.rpt $(ROUTE_CASE)/pending 2>&1); \
+	  then echo "$$output"; echo "not caught: route check of the late change on $(ROUTE_CASE)"; exit 1; fi; \
+	  echo "$$output" | grep -q "^FAIL route_check: 4 of 5 items fail" || { echo "$$output"; echo "caught for another reason"; exit 1; }; \
+	  echo "caught: base rows judged for the late change"
+	@if output=$$($(ROUTE_CHECK) hsce $(ROUTE_CASE)/missing.rpt $(ROUTE_CASE)/5_route_drc.rpt $(ROUTE_CASE)/pending 2>&1); \
 	  then echo "$$output"; echo "not caught: missing slack report"; exit 1; fi; \
 	  echo "$$output" | grep -q "cannot be read" || { echo "$$output"; echo "caught for another reason"; exit 1; }; \
 	  echo "caught: missing slack report"

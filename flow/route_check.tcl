@@ -1,8 +1,11 @@
 # ROUTE CHECK
 # Reads the final slack report, the router's violation report and the pending list, and fails on every negative
-# slack and router violation that no pending row covers. A missing report or an unread line fails too.
-lassign $argv slack_report drc_report pending_file
-set level hsce
+# slack and router violation that no pending row of the level covers. A missing report or an unread line fails.
+if {[llength $argv] != 4} {
+    puts "usage: tclsh flow/route_check.tcl LEVEL SLACK_REPORT DRC_REPORT PENDING"
+    exit 2
+}
+lassign $argv level slack_report drc_report pending_file
 
 proc read_lines {path} {
     if {[catch {open $path} file]} {
@@ -35,12 +38,14 @@ proc covered {key} {
 
 set failed 0
 set items 0
+set used {}
 proc judge {key failing text} {
     incr ::items
     if {!$failing} {
         puts "PASS $key: $text"
     } elseif {[set row [covered $key]] ne ""} {
         puts "OPEN $key: $text (pending as $row)"
+        dict set ::used $row 1
     } else {
         puts "FAIL $key: $text"
         incr ::failed
@@ -49,7 +54,8 @@ proc judge {key failing text} {
 
 # SLACK
 # The flow's constraints time the functional paths and the scan paths in one mode, so a miss counts against the
-# functional mode of sign-off.
+# functional mode of sign-off. Items take sign-off's corner names, so that one pending row covers both.
+set corner_names {slow SS fast FF}
 set expected {{slow setup} {slow hold} {fast hold}}
 set found {}
 foreach line [read_lines $slack_report] {
@@ -67,7 +73,8 @@ foreach entry $expected {
         exit 1
     }
     lassign [dict get $found $entry] worst total
-    judge "$level:slack:$check/func/$corner" [expr {$worst < 0}] "worst $worst ps, total $total ps"
+    set item $check/func/[dict get $corner_names $corner]
+    judge "$level:slack:$item" [expr {$worst < 0}] "worst $worst ps, total $total ps"
 }
 
 # ROUTER VIOLATIONS
@@ -90,6 +97,14 @@ if {![dict size $violations]} {
 }
 dict for {rule count} $violations {
     judge "$level:routing:rules/$rule" 1 "$count violations"
+}
+
+# A row of these checks that covers nothing here is only noted, because sign-off's own timing may still miss.
+foreach row $pending {
+    lassign [split $row :] row_name row_check
+    if {[string match $row_name $level] && $row_check in {slack routing} && ![dict exists $used $row]} {
+        puts "note: nothing in these reports fails under the pending row $row"
+    }
 }
 
 if {$failed} {
