@@ -3,10 +3,14 @@ CHECK_LAYOUT ?= $(HSCE_RESULTS)/3_place.def
 CASES = $(HSCE_ROOT)/tests/cases
 comma := ,
 
-.PHONY: check-slvt check-floorplan check-cases
+.PHONY: check-slvt check-slvt-routed check-floorplan check-cases
 
 check-slvt:
 	tclsh $(HSCE_ROOT)/checks/slvt_share.tcl $(CHECK_LAYOUT)
+
+# Timing repair after placement resizes cells and adds buffers and hold cells, so the routed layout is judged too.
+check-slvt-routed:
+	tclsh $(HSCE_ROOT)/checks/slvt_share.tcl $(HSCE_RESULTS)/6_final.def
 
 check-floorplan:
 	tclsh $(HSCE_ROOT)/checks/floorplan.tcl $(HSCE_ROOT)/flow/config.mk $(CHECK_NETLIST) $(CHECK_LAYOUT)

@@ -167,6 +167,17 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(ECO_FLOW_MAKE) do-finish
 	$(ECO_FLOW_MAKE) do-gds
 
+# ROUTE CHECK AND SLVT SHARE
+# The change's final slack and router reports against its own pending rows, and the threshold mix of its routed
+# layout, by the base's checks.
+.PHONY: eco-route-check eco-check-slvt
+
+eco-route-check:
+	$(ROUTE_CHECK) hsce-eco $(ECO_REPORTS)/6_final_slack.rpt $(ECO_REPORTS)/5_route_drc.rpt $(ECO_ROOT)/signoff/pending
+
+eco-check-slvt:
+	tclsh $(ECO_ROOT)/checks/slvt_share.tcl $(ECO_RESULTS)/6_final.def
+
 # CELL COUNT
 # Standard cells added, removed, moved and resized against the base, fill and taps apart, and the scan chain
 # lengths. The change may add or move at most 150 standard cells.
