@@ -68,6 +68,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(HSCE_ROOT)/flow/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HSCE_ROOT)/flow/global_route.tcl
 
 # DETAILED ROUTE
+export POST_DETAIL_ROUTE_TCL = $(HSCE_ROOT)/flow/route_again.tcl
+export PRE_FILLCELL_TCL = $(HSCE_ROOT)/flow/route_fix.tcl
 export POST_FILLCELL_TCL = $(HSCE_ROOT)/flow/write_route.tcl
 
 # FINISHING

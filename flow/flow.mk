@@ -42,7 +42,7 @@ $(HSCE_STAMPS)/grt.sha256: $(HSCE_STAMPS)/cts.sha256 FORCE
 	$(call write_stamp,$< $(call FLOW_FILES,route_layers.tcl global_route.tcl),grt)
 
 $(HSCE_STAMPS)/route.sha256: $(HSCE_STAMPS)/grt.sha256 FORCE
-	$(call write_stamp,$< $(call FLOW_FILES,write_route.tcl),route)
+	$(call write_stamp,$< $(call FLOW_FILES,route_again.tcl route_fix.tcl write_route.tcl),route)
 
 $(HSCE_STAMPS)/final.sha256: $(HSCE_STAMPS)/route.sha256 FORCE
 	$(call write_stamp,$< $(call FLOW_FILES,final_layers.tcl final_timing.tcl),final)
