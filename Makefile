@@ -85,6 +85,9 @@ SIGNOFF_GROUPS = --group 8 THREADS=8 views eco-views@views \
 SIGNOFF_STEPS = views check-abstract signoff-whole check-slvt-routed check-floorplan check-skew check-scan \
   check-reset-x eco-views signoff-eco-whole check-eco-count eco-check-slvt eco-equiv eco-check-scan eco-check-reset-x
 
+# make signoff SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_RECORD =
+
 signoff:
 	scripts/run_steps.sh --threads $(SIGNOFF_THREADS) $(SIGNOFF_GROUPS)
 
@@ -93,10 +96,10 @@ signoff-in-turn:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 signoff-whole: views
-	signoff run signoff/hsce.toml --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS)
+	signoff run signoff/hsce.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS)
 
 signoff-eco-whole: eco-views
-	signoff run signoff/hsce-eco.toml --out $(BUILD)/signoff/eco-whole -j $(SIGNOFF_JOBS)
+	signoff run signoff/hsce-eco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/eco-whole -j $(SIGNOFF_JOBS)
 
 signoff-early: place
 	signoff run signoff/hsce.toml --early $(HSCE_RESULTS)/3_place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
