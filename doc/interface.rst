@@ -421,10 +421,15 @@ Parking and truncation
 
    The conditions are those of the frame itself, whatever the frames before and after it hold. The testbench
    checks a stricter form of these bounds, which measures a climb from the component's topmost strong pixel
-   and allows one truncation for each climbing component. The design itself does not bound how long a woken
-   trace waits for a free context, or behind entries of later rows in the park ring, so a trace that waits
-   while the writer replaces its rows would also be cut. No run within the density limit shows such a
-   truncation (run r33).
+   and allows one truncation for each climbing component.
+
+   The present RTL misses the first bound. Its guards hold only a window and the three rows above it, so the
+   rows that a climb needs can be replaced while a released seed, a branch entry or a woken trace waits for a
+   context, or while its trace climbs. Components that climb 19 and 20 rows mid-frame are cut this way, and so
+   are arms that climb 5 rows from a frame's last rows when the next frame follows at once (the boundary run's
+   climb cases, which fail). Holding the rows from 21 above each seed's row for as long as its traces run
+   leaves the writer two rows ahead, which stops the input behind long row traces within the density limit
+   (run r44).
 
    Beyond the density limit or the crossing bound, in a dense cluster of edge pixels, or while the output is
    held, any of the cases above may truncate anywhere. Neither bound limits the branch entries of a dense
