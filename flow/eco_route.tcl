@@ -5,7 +5,9 @@ read_guides $::env(RESULTS_DIR)/eco_route.guide
 
 # DETAILED ROUTE
 # Wires that are still sound stay. The nets of the change are routed along their new guides.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+detailed_route {*}$::all_args
+source $::env(HSCE_ROOT)/flow/route_again.tcl
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
     utl::error FLW 969 "The change leaves unrouted nets."
