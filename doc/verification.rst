@@ -709,33 +709,31 @@ Parking and truncation, Flow control). The bench has its twelve runs, so the cas
 With no edge pixel since reset and the output ready, no linker pushes back, so those two are the only reasons
 left. The bench takes the copy as asked for when the frame opens, or when the frame-end record of the frame
 two before it is sent if that comes later, and gives it 30 ``ring_clk`` cycles to arrive, the time that it
-gives a status snapshot. The interface note sets no bound on the handshake, so this one is the bench's own.
-The bench reports the first unexplained cycle of each stretch of ``s_pix_tready`` low.
+gives a status snapshot. This is looser than the interface note's bound (at most 12 ``ring_clk`` and 16
+``clk`` cycles), so a copy that comes late but within 30 ring cycles is not caught. The bench reports the
+first unexplained cycle of each stretch of ``s_pix_tready`` low.
 
-The sign-off bench (``signoff run signoff/hsce.toml --only lock,design,bench --out build/signoff/bench -j
-3``) fails all three runs on the RTL of this tree:
+On the RTL before the tall-frame and writer mends (00558b1), the sign-off bench failed all three runs:
 
 .. code-block:: text
 
    BENCH FAIL [a frame of 4,096 rows with seeds and a parked trace on its last edge rows, then a frame of 8 rows] at 1273548.542 ns: records still due 21647 cycles after the last input, more than 21646
    BENCH FAIL [climb_limit] at 54902.237 ns: frame 4 (case climb_limit frame 2): 24 truncations reported, 4 components climb more than 20 rows
-   BENCH FAIL [climb_limit] at 54902.237 ns: frame 4 (case climb_limit frame 2): 10 linked pixels outside the climbing components were not sent, first at (858, 29)
    BENCH FAIL [frames of 13 rows back to back with arms that climb from their last rows] at 59893.556 ns: frame 5 (case short_frame_arms frame 0): 10 truncations reported, 0 components climb more than 20 rows
-   BENCH FAIL [frames of 13 rows back to back with arms that climb from their last rows] at 59893.556 ns: frame 5 (case short_frame_arms frame 0): 31 linked pixels outside the climbing components were not sent, first at (1872, 3)
    BENCH FAIL [frames of 12, 40 and 8 rows without an edge pixel, back to back after reset] at 5958.041 ns: s_pix_tready low at row 3 beat 23 of frame 1 since reset, in frames without an edge pixel with 1 closed frames waiting
-   BENCH FAIL [frames of 12, 40 and 8 rows without an edge pixel, back to back after reset] at 15268.019 ns: s_pix_tready low at row 3 beat 23 of frame 2 since reset, in frames without an edge pixel with 1 closed frames waiting
    BENCH FAIL [frames of 12, 40 and 8 rows without an edge pixel, back to back after reset] at 17140.559 ns: blank_frames_pixels_per_kcycle is 7997 pixels a kilocycle with 0 edge pixels in 122880, within the limit of 6 linkers
 
-The frame of 4,096 rows gives no frame-end record, and the bench resets the core after the drain budget, so
-the frame of 8 rows is lost too. In scratch copies of the bench outside the tree, the frame with the ellipse
-alone and with the bar alone each ended the same way, so both the seed release and the wake at the frame's
-end are covered. In frame 2 of ``climb_limit`` the first unsent pixel outside the climbing bars, (858, 29), lies on the bar
-that climbs 20 rows.
-Of ``short_frame_arms`` only frame 0 is cut, at row 3 of its arms.
+In scratch copies of the bench outside the tree, the ellipse alone and the bar alone each hung the tall frame
+on that RTL, so both the seed release and the wake at the frame's end are covered.
 
-The RTL passes these cases once the tall frame and the frame after it send all their records, the bars that
-climb 20 rows or fewer and every arm link in full with no truncation, and the blank frames never see
-``s_pix_tready`` low after their copies have been taken and give 8,000 pixels a kilocycle.
+With the mends the grating and input runs pass: the tall frame and the frame after it send all their
+records, and the blank frames never see ``s_pix_tready`` low after their copies have been taken and give
+8,000 pixels a kilocycle. The boundary run still fails on ``climb_limit`` frame 2 and ``short_frame_arms``
+frame 0, since the climbing bound is not mended (run r44 records the trial that was not adopted). In frame 2
+of ``climb_limit`` the first unsent pixel outside the climbing bars, (858, 29), lies on the bar that climbs 20
+rows. Of ``short_frame_arms`` only frame 0 is cut, at row 3 of its arms, and the case depends on timing: of
+13 drafts, 10 passed on the RTL before the mends, and a change of dispatch order could weaken it without
+failing it.
 
 Failing runs
 ------------
