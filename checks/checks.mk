@@ -25,6 +25,10 @@ endef
 check-cases:
 	$(call expect_failure,tclsh $(HSCE_ROOT)/checks/slvt_share.tcl $(CASES)/slvt_heavy/netlist.v,FAIL slvt_share: SLVT 2 of 4)
 	$(call expect_failure,tclsh $(HSCE_ROOT)/checks/slvt_share.tcl $(CASES)/slvt_heavy/missing.def,cannot be read)
+	$(call expect_failure,tclsh $(HSCE_ROOT)/checks/slvt_share.tcl $(CASES)/slvt_heavy/netlist.v unlisted_key \
+	  $(HSCE_ROOT)/signoff/pending,FAIL slvt_share: SLVT 2 of 4)
+	$(call expect_failure,tclsh $(HSCE_ROOT)/checks/slvt_share.tcl $(CASES)/slvt_heavy/netlist.v eco_slvt_share \
+	  $(CASES)/slvt_heavy/missing_pending,cannot be read)
 	$(call expect_failure,tclsh $(HSCE_ROOT)/checks/floorplan.tcl $(CASES)/floorplan_bad/config.mk \
 	  $(CASES)/floorplan_bad/netlist.v $(CASES)/floorplan_bad/layout.def,0 passed$(comma) 10 failed)
 	$(call expect_failure,tclsh $(HSCE_ROOT)/checks/floorplan.tcl $(CASES)/floorplan_bad/config.mk \

@@ -176,7 +176,7 @@ eco-route-check:
 	$(ROUTE_CHECK) hsce-eco $(ECO_REPORTS)/6_final_slack.rpt $(ECO_REPORTS)/5_route_drc.rpt $(ECO_ROOT)/signoff/pending
 
 eco-check-slvt:
-	tclsh $(ECO_ROOT)/checks/slvt_share.tcl $(ECO_RESULTS)/6_final.def
+	tclsh $(ECO_ROOT)/checks/slvt_share.tcl $(ECO_RESULTS)/6_final.def eco_slvt_share $(ECO_ROOT)/signoff/pending
 
 # CELL COUNT
 # Standard cells added, removed, moved and resized against the base, fill and taps apart, and the scan chain
