@@ -1,6 +1,6 @@
 # SETUP AFTER THE DETAILED ROUTE
 # The detailed route makes a few paths slower than the global route's estimate had them (run r45: two window
-# registers 6.7 ps short behind an OR4x1 that drives a long wire). Where the extracted route misses setup at the
+# registers 6.7 ps short, on a path through an OR4x1 of 193 ps). Where the extracted route misses setup at the
 # slow corner, the logic cells on the missing paths are tried in each size and threshold, only the changed cells
 # may move, and their nets are routed again. Registers stay as they are, since their clock pins load the tree.
 set_propagated_clock [all_clocks]

@@ -3795,7 +3795,7 @@ module hsce_tb;
     // In test mode each synchroniser passes its reset pin on at the next edge, so the inputs are ready at the
     // second clk edge after rst_n rises and the ring node answers a packet whose first byte comes at the second
     // ring_clk edge
-    scenario = "resets in test mode, with the synchronisers bypassed";
+    scenario = "resets in test mode, released after one synchroniser stage";
     ring_background = 1'b0;
     wait_status_settled();
     scan_mode = 1'b1;
