@@ -458,3 +458,23 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - -
      - ``r39_release_refrozen.rst``
+   * - r44 the climbing bound by anchored holds (trial, not adopted): the climb cases improve, the horizontal density frames fall to 6,154 pixels a kilocycle and global routing leaves two edges a track over
+     - dbcf951 (patch in runs/)
+     - global route (base)
+     - +12.2 (estimate)
+     - -
+     - met (estimate)
+     - 2
+     - -
+     - -
+     - ``r44_climb_holds.rst``
+   * - r45 both revisions laid out on the tall-frame and writer mends, whole sign-off of both with --record; base SIGNOFF OPEN, late change SIGNOFF FAIL on one port buffer (now listed)
+     - 79f78bc (8ebb5d6 for the late change)
+     - routed, whole sign-off of both revisions
+     - +16.0 (base), -19.6 (late change)
+     - 0 (base), -47.6 (late change)
+     - +6.0 (base), +12.1 (late change)
+     - 0
+     - 0
+     - 19,542 (base cells)
+     - ``r45_mended_layout.rst``
