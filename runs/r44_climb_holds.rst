@@ -43,7 +43,7 @@ tall-frame and writer mends and the new cases:
      - 63
    * - workload, pixels a kilocycle
      - 6,467
-     - 6,446 (helper run on the trial alone)
+     - 6,446 (a bench run of the trial alone, before the other mends)
 
 Synthesis gives 109,507 cells against 107,215 without the trial. Placed and routed globally at four threads,
 the flow's estimate after repair is +12.2 ps setup and hold met, but global routing leaves two gcell edges a
