@@ -138,7 +138,8 @@ $(ECO_STAMPS)/eco_edit.sha256: FORCE
 	$(call write_eco_stamp,flow/eco_edit.tcl flow/eco_registers.tcl tools/eco_netlist.tcl,eco_edit)
 
 $(ECO_STAMPS)/eco_route.sha256: FORCE
-	$(call write_eco_stamp,flow/eco_route.tcl flow/route_again.tcl,eco_route)
+	$(call write_eco_stamp,flow/eco_route.tcl flow/route_again.tcl flow/eco_thresholds.tcl flow/final_layers.tcl \
+	  flow/dont_use.tcl,eco_route)
 
 $(ECO_RESULTS)/eco_0_target.v: $(HSCE_RESULTS)/6_final.gds $(ECO_SYNTH) $(ECO_STAMPS)/eco_target.sha256
 	mkdir -p $(ECO_RESULTS)

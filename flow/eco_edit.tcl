@@ -53,6 +53,25 @@ global_route -start_incremental
 source $::env(ECO_NETLIST_HOOK)
 write_db $::env(RESULTS_DIR)/eco_1_netlist.odb
 
+# PORT BUFFERS
+# The base has a buffer between every port and the logic, as the block's electrical rules ask. The change's
+# timing repair removed one of them (run r45: the hold buffer on ring_in_data[4], after which the port met the
+# rewritten ring node's gates directly), so the cells on the ports' nets are kept out of every repair until the
+# detailed wires are removed.
+set ::eco_port_cells {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend ::eco_port_cells $inst
+        }
+    }
+}
+utl::info FLW 964 "[llength $::eco_port_cells] cells on the ports' nets are kept out of the repairs."
+
 # NEW REGISTERS
 source $::env(HSCE_ROOT)/flow/eco_registers.tcl
 write_db $::env(RESULTS_DIR)/eco_2_registers.odb
@@ -105,6 +124,9 @@ for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -global_routing
     report_worst_slack -max
     report_worst_slack -min
+}
+foreach inst $::eco_port_cells {
+    $inst setDoNotTouch 0
 }
 write_db $::env(RESULTS_DIR)/eco_4_repair.odb
 
