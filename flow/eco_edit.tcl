@@ -58,7 +58,7 @@ write_db $::env(RESULTS_DIR)/eco_1_netlist.odb
 # timing repair removed one of them (run r45: the hold buffer on ring_in_data[4], after which the port met the
 # rewritten ring node's gates directly), so the cells on the ports' nets are kept out of every repair until the
 # detailed wires are removed.
-set ::eco_port_cells {}
+set ::eco_kept_cells {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
@@ -66,15 +66,32 @@ foreach bterm [$block getBTerms] {
         set inst [$iterm getInst]
         if {![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
-            lappend ::eco_port_cells $inst
+            lappend ::eco_kept_cells $inst
         }
     }
 }
-utl::info FLW 964 "[llength $::eco_port_cells] cells on the ports' nets are kept out of the repairs."
+utl::info FLW 964 "[llength $::eco_kept_cells] cells on the ports' nets are kept out of the repairs."
 
 # NEW REGISTERS
 source $::env(HSCE_ROOT)/flow/eco_registers.tcl
 write_db $::env(RESULTS_DIR)/eco_2_registers.odb
+
+# CLOCK TREE
+# The change must leave the base's clock tree as it is. Its buffers, inverters and gates, the cells that drive a
+# clock net, are kept out of the repairs like the port cells, so that none is resized and then legalized
+# elsewhere: in run r46 a leaf buffer of engine 4 came out of the repair 0.162 um from its place.
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            $inst setDoNotTouch 1
+            lappend ::eco_kept_cells $inst
+            break
+        }
+    }
+}
+utl::info FLW 965 "[llength $::eco_kept_cells] cells on the ports' nets and the clock tree are kept out of the repairs."
 
 # LEGALIZATION
 # The new gates come from synthesis without buffers, so their slew, load and fanout are repaired first.
@@ -125,8 +142,14 @@ for {set round 1} {$round <= 2} {incr round} {
     report_worst_slack -max
     report_worst_slack -min
 }
-foreach inst $::eco_port_cells {
+set moved {}
+foreach inst $::eco_kept_cells {
     $inst setDoNotTouch 0
+    set name [$inst getName]
+    if {[dict exists $::eco_base $name] && [dict get $::eco_base $name] ne [cell_state $inst]} { lappend moved $name }
+}
+if {[llength $moved]} {
+    utl::warn FLW 966 "[llength $moved] kept cells changed all the same: [lrange $moved 0 9]"
 }
 write_db $::env(RESULTS_DIR)/eco_4_repair.odb
 
