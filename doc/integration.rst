@@ -456,39 +456,39 @@ pins, grid and feed points must stay as above.
 
 The second revision's abstract has the base's checksum (r45).
 
-Run r45 laid the change out on the mended base's routed database (``make eco-layout``, at 8ebb5d6 after its
-route had stopped with shorts), built its views (``make eco-views``) and signed it off with ``--record``.
+Run r46 laid the change out on the mended base's routed database (``make eco-layout``, at 5964e51), with the
+cells on the ports' nets and the clock tree's drivers kept out of its repairs, built its views
+(``make eco-views``) and signed it off with ``--record``. The base is run r45's: rebuilt in this run, it gave the same
+``6_final.v`` and ``6_final.spef``, to the checksum.
 
-.. list-table:: Second revision on the mended base (run r45)
+.. list-table:: Second revision on the mended base (run r46)
    :header-rows: 1
 
    * - Figure
      - Value
    * - sign-off run and verdict
-     - SIGNOFF FAIL on one item, ``electrical`` ``port_buffers``: ``ring_in_data[4]`` meets the ring node's
-       logic with no buffer. 21 checks pass; open: setup, the frozen placement, the cell count and the bench
-       items. The port buffer is now listed in ``signoff/pending``; the run was not repeated with it
+     - SIGNOFF OPEN, 22 checks pass; open: setup, the frozen placement, the cell count and the bench items,
+       each listed in ``signoff/pending``
    * - standard cells added, removed, moved, resized
-     - 18,856, 13,691, 8,940 and 14,075 (``make check-eco-count``), so 27,796 added or moved against at most
+     - 14,624, 10,840, 7,605 and 12,850 (``make check-eco-count``), so 22,229 added or moved against at most
        150, and the check fails
    * - scan chain lengths, chains 0 to 16
      - as the base, but chain 8 with 1,258 flops, 9 with 1,276 and 10 with 1,260 (20,326 in all)
    * - setup and hold slack in the flow's final report
-     - setup -27.3 ps at the slow corner (-108.5 ps in all), hold +17.6 ps at the slow corner and +10.0 ps at
+     - setup -23.9 ps at the slow corner (-763.0 ps in all), hold +25.3 ps at the slow corner and +11.0 ps at
        the fast one
    * - setup and hold slack, both modes, slow, typical and fast corners
-     - setup -19.6 ps in ``func`` at the slow corner (6 of 44,322 endpoints, 47.6 ps in all), from engine 4's
-       context state to the truncation count's register, +187.5 ps typical, +210.5 ps fast, +589.8 ps in
-       ``shift``; hold +12.1 ps at the fast corner (+25.8 slow, +17.4 typical)
+     - setup -13.9 ps in ``func`` at the slow corner (17 of 44,322 endpoints, 55.9 ps in all), from engine 3's
+       context state through 35 gates to its ``request_far_q`` register, +178.4 ps typical, +250.2 ps fast,
+       +584.1 ps in ``shift``; hold +10.6 ps at the fast corner (+24.6 slow, +16.6 typical)
    * - clock skew, clock slew, port skew
-     - 31.6, 33.7 and 9.1 ps; the frozen check's clock-tree item passes
+     - 32.8, 33.7 and 9.4 ps; the frozen check's clock-tree item passes
    * - static drop, power
-     - 1.11% (7.8 mV) on the worse rail, 277.7 mW at TT
+     - 1.11% (7.8 mV) on the worse rail, 277.2 mW at TT
    * - logic cells placed, SLVT share
-     - 143,204, of which 37,236 (26.0%) are SLVT (``checks/slvt_share.tcl`` on the routed layout), over the
-       quarter that the requirements allow
+     - 141,823, of which 29,615 (20.9%) are SLVT (``checks/slvt_share.tcl`` on the routed layout)
    * - utilization
-     - 62.0% placed
+     - 61.8% placed
    * - equivalence with the changed RTL
      - ``make eco-equiv`` passes both proofs, and sign-off's equiv and rtl pass
    * - checksums of its views
@@ -496,15 +496,15 @@ route had stopped with shorts), built its views (``make eco-views``) and signed 
 
 .. code-block:: text
 
-   794622f1edfcd20604ffbd43699727200d2d3a5593441c137db9c5eaa93a4a8b  hsce.gds
+   137d7c111fd1886084fd45e11b79647fb8e62f58c1e8b4e480716055ad1e1a03  hsce.gds
    9924e3a06c310016be465a4ff701c332776e95e8f9ab501da5bb64f3d79f4240  hsce.lef
-   7fee945a55af36edbc41f5366bafb11d6d59f241864424d1b19f0d47dea84017  hsce_slow.lib
-   abc789caf7f459995a8577869e18339f618a1723d839a758fd098db4a0387d35  hsce_typ.lib
-   f7b8d78bd74309c446effdcab57592c9ffc8440f11bd4a48b8d9b21ece09455e  hsce_fast.lib
-   cf765feffd56ff704e7eacc47cd68575a2fc529f9705b01047dc8e2f9f55148a  hsce.v
-   4bc858a577a0940ba2f756face7fbd5656ca4c838c4481fc71b75fbd55fbfa19  hsce.spef
-   c97af81d384c842f37b5b9aae3dbfc4b141d27cf16ab8a97bf6a3b961e6bd4f6  hsce_func.sdc
-   ba45eaa949e976ceb9078a91fd3cf24224080529ac7c93ece069e1f19aa44b6c  hsce_shift.sdc
+   e764762d2809e6bcdc3d8b3fddc6dedf4fc9f2ca304f4b9eb2b028a867369edd  hsce_slow.lib
+   56d421f75078f042981455f9438658ab094c44b136cbfd245f0e1ffc5541862b  hsce_typ.lib
+   23757ab5901689c82179d6920b1ef2b15958a2c05830cec0ba0a86365fdbcd90  hsce_fast.lib
+   1903622e57bc28cfcbe1b6700eaca388bb487315edca36dbded3292b8a7c48a1  hsce.v
+   7f9b26a0a57d8f2936d3eaf22c484fbfa2f752f36e4c90321311df6914489c7d  hsce.spef
+   ec1b2ea905bcfef73e5ad9779d60ea7384482082990181c4973bd0cb28a5ff28  hsce_func.sdc
+   a2f6a464ed54f386ba6a61175ec64e87cd5b0ceb2be9b3d75eca66678fa41fb2  hsce_shift.sdc
 
 Open items
 ----------
@@ -539,17 +539,15 @@ Open items
   fourth (run r23) adds a write-back buffer in each bank port and reaches 6,694 at 114,101 cells. It stays a
   patch. The park macro's one port, which the parked
   traces of the dense frames keep busy, and the choose stage are the next limit (run r33).
-* The second revision is not signed off. Its layout on the mended base (run r45) takes on the whole
-  resynthesized netlist and adds or moves 27,796 standard cells against the limit of 150. Its whole sign-off
-  ends SIGNOFF FAIL on an input port, ``ring_in_data[4]``, that meets the ring node's new logic with no buffer,
-  since the change's stage does not buffer the ports again; that miss is now listed. Setup is 19.6 ps short at
-  the slow corner at 6 endpoints, from engine 4's context state to the truncation count's register, and 26.0%
-  of its logic cells are SLVT, over the quarter that the requirements allow. Useful skew met setup in a trial
-  on run r37's layout, but adds clock buffers to a tree that the change must leave as it is, and sizing on the
-  routed layout of run r43 could not recover the miss (run r40). Neither an insertion where the choice is
-  formed (run r19, on the first freeze) nor the choice's border kept in synthesis (run r35, 1,195 cells
-  brought in) meets the cell limit. Its bench fails the workload, density, boundary and claims runs, as
-  ``signoff/pending`` lists.
+* The second revision is not signed off. Its layout on the mended base (run r46) takes on the whole
+  resynthesized netlist and adds or moves 22,229 standard cells against the limit of 150. Its whole sign-off
+  ends SIGNOFF OPEN. Setup is 13.9 ps short at the slow corner at 17 endpoints, on paths of some 35 gates from
+  engine 3's context state to its request register. Useful skew met setup in a trial on run r37's layout, but
+  adds clock buffers to a tree that the change must leave as it is. Sizing on the routed layout of run r43 could
+  not recover the miss (run r40), and neither could the base's sizing fix after the route (run r46). Neither an
+  insertion where the choice is formed (run r19, on the first freeze) nor the choice's border kept in synthesis
+  (run r35, 1,195 cells brought in) meets the cell limit. Its bench fails the workload, density, boundary and
+  claims runs, as ``signoff/pending`` lists.
 * Release 1.0 is commit c6a6350, which records the release run (r39), a ``make signoff`` of both revisions from a
   clean checkout of e36ca2e, on the RTL before the tall-frame and writer mends. Only the misses that
   ``signoff/pending`` listed then stand there. Run r45's layout replaces it and is not signed off either.

@@ -478,3 +478,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - 19,542 (base cells)
      - ``r45_mended_layout.rst``
+   * - r46 the late change laid out again on r45's base with its ports' and clock tree's cells kept out of the repairs and its SLVT share bounded after the route; SIGNOFF OPEN, 22 checks pass
+     - 5964e51
+     - routed, whole sign-off of the late change
+     - -13.9 (late change)
+     - -55.9 (late change)
+     - +10.6 (late change)
+     - 0
+     - 0
+     - 19,870 (late change's cells)
+     - ``r46_eco_ports_clock.rst``

@@ -18,17 +18,17 @@ hsce,wire_length_um,1.54946e+06
 hsce-eco,bench_blank_frames_pixels_per_kcycle,8000
 hsce-eco,bench_grating_pixels_per_kcycle,8000
 hsce-eco,bench_vertical_edges_pixels_per_kcycle,8000
-hsce-eco,cell_area_um2,20063
+hsce-eco,cell_area_um2,19870
 hsce-eco,core_area_um2,91704
 hsce-eco,die_area_um2,94389
-hsce-eco,eco_cells_added_moved,27796
+hsce-eco,eco_cells_added_moved,22229
 hsce-eco,excepted_endpoints,710
 hsce-eco,exceptions,14
-hsce-eco,hold_slack_ns,0.012095
+hsce-eco,hold_slack_ns,0.010591
 hsce-eco,max_delays_ns,5.909
 hsce-eco,period_ns,0.909
-hsce-eco,power_mw,277.73
-hsce-eco,setup_slack_ns,-0.019631
+hsce-eco,power_mw,277.188
+hsce-eco,setup_slack_ns,-0.013882
 hsce-eco,synth_cells,106503
 hsce-eco,timed_endpoints,88974
-hsce-eco,wire_length_um,1.60502e+06
+hsce-eco,wire_length_um,1.59665e+06
