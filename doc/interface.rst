@@ -429,7 +429,10 @@ Parking and truncation
    are arms that climb 5 rows from a frame's last rows when the next frame follows at once (the boundary run's
    climb cases, which fail). Holding the rows from 21 above each seed's row for as long as its traces run
    leaves the writer two rows ahead, which stops the input behind long row traces within the density limit
-   (run r44).
+   (run r44). The two promises cannot both hold at 32 row slots: a component that runs 2,000 pixels along
+   its seed's row before it climbs takes about 8,000 cycles, at one step every four cycles, to reach its
+   climb, and in that time the writer, at eight pixels a cycle, writes 31 rows. Its climb's rows are then
+   kept only if the input stops.
 
    Beyond the density limit or the crossing bound, in a dense cluster of edge pixels, or while the output is
    held, any of the cases above may truncate anywhere. Neither bound limits the branch entries of a dense
