@@ -164,5 +164,6 @@ CI
 
 ``.ci/run`` (``make test``, 39 steps) at c8faf0e, in the CI replica's clone and over its kept build of the same
 base, passed all 39 steps in 2,447 s at CI's four layout threads. Its late-change layout gave the same SLVT
-count as layout B at eight threads (34,556 of 143,984). The clock tree commit 5964e51 changes only the late
-change's edit stage, and no CI replica was run at that commit.
+count as layout B at eight threads (34,556 of 143,984). At 8a54a3f, which holds 5964e51 and these records,
+the same replica passed all 39 steps in 1,670 s. Its late-change layout at four threads gave layout C's
+figures: the flow's setup -23.9 ps (-763.0 ps in all) and 29,615 SLVT cells of 141,823.
