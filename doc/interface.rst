@@ -702,8 +702,7 @@ acknowledge handshake across the clocks, and keeps two copies selected by the fr
 until its frame's frame-end record has been sent, also for a frame of one to three rows, which has no edge
 row. When a frame opens while the frame two before it still uses its copy, the request waits until that record
 has been sent. A request that comes while the request of the frame two before still waits joins it, so one
-copy serves both frames, and the copy is freed once the earlier of them has sent its frame-end record. A later
-request can then replace it while the later frame still uses it.
+copy serves both frames and stays in use until the later of them has sent its frame-end record.
 
 The copy is taken at most 4 ``ring_clk`` cycles and 7 ``clk`` cycles after its request, which is the beat that
 opens the frame or, for a request that waits, the frame-end transfer that ends the wait. While the other

@@ -147,17 +147,33 @@ module hsce_config_sync (
 
   // A copy stays in use from its frame's opening until the frame-end record
   // has been sent, since the EPE judges the frame with it. A request for a
-  // copy in use is deferred until that frame is released, which holds the
-  // input at the new frame's first edge row. A request that arrives while its
+  // copy in use is deferred, which holds the input at the new frame's first
+  // edge row. Requests deferred together share the next copy, so each copy
+  // counts its frames in use and deferred, and passes to the deferred frames
+  // once the last frame in use is released. Five closed frames and the open
+  // one leave at most three frames on a copy. A request that arrives while its
   // bit is being served stays pending, so a second copy is taken and the bit
   // is not reported ready early.
-  reg [1:0] in_use;
-  reg [1:0] deferred;
-  reg       release_bit;
+  reg [1:0][1:0] in_use;
+  reg [1:0][1:0] deferred;
+  reg            release_bit;
 
   wire [1:0] request_for = {cfg_request && cfg_request_bit, cfg_request && !cfg_request_bit};
   wire [1:0] release_of = {frame_released && release_bit, frame_released && !release_bit};
-  wire [1:0] blocked = in_use & ~release_of;
+
+  wire [1:0][1:0] left_in_use;                   // after this cycle's release
+  wire [1:0]      hand_over;
+  wire [1:0]      blocked;
+
+  genvar c;
+
+  generate
+    for (c = 0; c < 2; c = c + 1) begin : copy_g
+      assign left_in_use[c] = in_use[c] - {1'b0, release_of[c]};
+      assign hand_over[c] = release_of[c] && left_in_use[c] == 2'd0 && deferred[c] != 2'd0;
+      assign blocked[c] = left_in_use[c] != 2'd0 || hand_over[c];
+    end
+  endgenerate
 
   integer b;
 
@@ -172,28 +188,29 @@ module hsce_config_sync (
     for (b = 0; b < 2; b = b + 1) begin
       if (core_reset) begin
         pending[b] <= 1'b0;
-        in_use[b] <= 1'b0;
-        deferred[b] <= 1'b0;
+        in_use[b] <= 2'd0;
+        deferred[b] <= 2'd0;
         cfg_ready[b] <= 1'b1;
         cfg_t_low[b] <= 14'd200;
         cfg_t_high[b] <= 14'd600;
         cfg_tolerance[b] <= 12'd16;
       end else begin
-        if (request_for[b]) begin
-          in_use[b] <= 1'b1;
-          if (blocked[b])
-            deferred[b] <= 1'b1;
-        end else if (release_of[b]) begin
+        if (hand_over[b]) begin
           in_use[b] <= deferred[b];
-          deferred[b] <= 1'b0;
+          deferred[b] <= {1'b0, request_for[b]};
+        end else if (request_for[b] && blocked[b]) begin
+          in_use[b] <= left_in_use[b];
+          deferred[b] <= deferred[b] + 2'd1;
+        end else begin
+          in_use[b] <= left_in_use[b] + {1'b0, request_for[b]};
         end
-        if ((request_for[b] && !blocked[b]) || (release_of[b] && deferred[b]))
+        if ((request_for[b] && !blocked[b]) || hand_over[b])
           pending[b] <= 1'b1;
         else if (config_start && next_bit == b[0])
           pending[b] <= 1'b0;
         if (request_for[b])
           cfg_ready[b] <= 1'b0;
-        else if (config_taken && serving_bit == b[0] && !pending[b] && !deferred[b])
+        else if (config_taken && serving_bit == b[0] && !pending[b] && deferred[b] == 2'd0)
           cfg_ready[b] <= 1'b1;
         if (config_taken && serving_bit == b[0]) begin
           cfg_t_low[b] <= held_t_low;
