@@ -611,6 +611,80 @@ def build_short_frame_arms():
     return case
 
 
+def ellipses(canvas, rng, count, rows, radii_x, radii_y, contrast=1200.0):
+    """Strong ellipses on the background, centred at random columns in the given rows."""
+    for _ in range(count):
+        cx = rng.randint(20, WIDTH - 20)
+        cy = rng.randint(*rows)
+        rx = rng.randint(radii_x[0], radii_x[1] + 1)
+        ry = rng.randint(radii_y[0], radii_y[1] + 1)
+        scaled = np.sqrt(((canvas.x - cx) / rx) ** 2 + ((canvas.y - cy) / ry) ** 2)
+        canvas.paint(inside((scaled - 1.0) * min(rx, ry)), 1500.0 + contrast)
+
+
+def frame_end_arms(rng):
+    """A frame of 75 rows with 46 ellipses in rows 8 to 58 and twelve arms on its last rows. An arm is a strong
+    foot in rows 70 to 74, fading from a contrast of 1,200 to 1,000, under a weak part in rows 65 to 69."""
+    canvas = Canvas(75, background=1500.0)
+    ellipses(canvas, rng, 46, (8, 59), (3, 14), (2, 6))
+    starts = rng.choice(np.arange(16, WIDTH - 24, 8), 12, replace=False) + rng.randint(0, 8, size=12)
+    for x in sorted(starts):
+        arm = (canvas.x >= x) & (canvas.x < x + 5)
+        foot = 1.0 * (arm & (canvas.y >= 70))
+        canvas.image = canvas.image * (1 - foot) + (2700.0 - 50.0 * (canvas.y - 70)) * foot
+        canvas.paint(1.0 * (arm & (canvas.y >= 65) & (canvas.y < 70)), 2000.0)
+    return canvas.pixels(rng, noise=30)
+
+
+def build_frame_end_climbs():
+    # Frames of 75 rows back to back. The arms climb about 5 rows from the last edge rows, while the next
+    # frame's first rows arrive.
+    rng = np.random.RandomState(41)
+    case = Case("frame_end_climbs")
+    for _ in range(3):
+        pixels = frame_end_arms(rng)
+        if max(component_climbs(model.detect_edges(pixels, *RESET_CONFIG[:2]))) > 7:
+            raise ValueError("a component of frame_end_climbs climbs more than 7 rows")
+        case.add_frame(pixels, gauge_list(pixels, sorted(rng.choice(32, 2, replace=False).tolist()), rng))
+    return case
+
+
+def build_shared_copy():
+    # Frame 4's request joins frame 2's, which waits for frame 0's record, so one copy serves frames 2 and 4.
+    # The testbench writes the tolerance of 400 while frame 4 runs, so frame 4 must keep the tolerance of 1.
+    rng = np.random.RandomState(42)
+    case = Case("shared_copy", back_pressure=1)
+    first = (RESET_CONFIG[0], RESET_CONFIG[1], 1)
+    later = (RESET_CONFIG[0], RESET_CONFIG[1], 400)
+    tiles = sorted(rng.choice(32, 24, replace=False).tolist())
+    for height in (8, 1, 1, 1):
+        pixels = np.full((height, WIDTH), 1500)
+        case.add_frame(pixels, gauge_list(pixels, tiles, rng, first), first)
+
+    canvas = Canvas(20, background=1500.0)
+    ellipses(canvas, rng, 60, (12, 16), (4, 14), (2, 3))
+    pixels = canvas.pixels()
+    edges = model.detect_edges(pixels, *first[:2])
+    frame = model.FrameResult(0, *first, edges, [], 0, 0)
+    points = frame.points()
+    busy = sorted(set((p[1] >> 6) * model.TILES_PER_ROW + (p[0] >> 6) for p in points))
+    if len(busy) < 24:
+        raise ValueError(f"the ellipses of shared_copy reach only {len(busy)} tiles")
+    gauges = gauges_on_points(frame, sorted(rng.choice(busy, 24, replace=False).tolist()), rng)
+    accepted, _ = model.accept_gauges(gauges)
+    strict, loose = (model.gauge_statistics(accepted, points, tolerance) for tolerance in (1, 400))
+    if sum(a.flagged != b.flagged for a, b in zip(strict, loose)) < 4:
+        raise ValueError("fewer than four gauges of shared_copy tell a tolerance of 1 from one of 400")
+    case.add_frame(pixels, gauges, first)
+
+    case.add_frame(np.full((1, WIDTH), 1500), [], later)
+    canvas = Canvas(8, background=1500.0)
+    for x in range(100, WIDTH - 100, 400):
+        canvas.paint(1.0 * ((canvas.x >= x) & (canvas.x < x + 5)), 2700.0)
+    case.add_frame(canvas.pixels(), [], later)
+    return case
+
+
 def threshold_bars(contrasts, rng):
     """Vertical bars 120 columns wide, one every 240 columns, each with its own contrast."""
     canvas = Canvas(16)
@@ -776,7 +850,8 @@ BUILDERS = [build_workload, build_vertical_grating, build_long_vertical, build_w
             build_back_to_back, build_long_weak_edge, build_speckle, build_overlap, build_flat_peak,
             build_left_diagonal, build_malformed, build_horizontal_density, build_gauge_rows,
             build_climb_limit, build_thresholds, build_entry_guard, build_frame_turn_walk, build_crossing_bound,
-            build_one_parity_gauges, build_limit_clusters, build_gauge_load_at_limit, build_short_frame_arms]
+            build_one_parity_gauges, build_limit_clusters, build_gauge_load_at_limit, build_short_frame_arms,
+            build_frame_end_climbs, build_shared_copy]
 
 
 # ORDERED SEGMENTS
