@@ -2716,6 +2716,11 @@ module hsce_tb;
     add_case("short_frame_arms");
     play();
 
+    // The same holds for arms that climb 5 rows from the last rows of frames of 75 rows
+    scenario = "frames of 75 rows back to back with arms that climb from their last rows";
+    add_case("frame_end_climbs");
+    play();
+
     scenario = "word_boundary with input gaps and output stalls";
     pix_gap_percent = 10;
     sink_mode = 1;
