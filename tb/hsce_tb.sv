@@ -1005,6 +1005,7 @@ module hsce_tb;
   longint unsigned measured_beats = 0;
   realtime frame_open_ns [$];               // since rst_n
   realtime frame_end_ns [$];                // frame-end records taken since rst_n
+  int copy_owner [$];                       // frame whose copy request serves each frame since rst_n
   bit blank_stop_check = 1'b0;
   bit blank_stop_reported = 1'b0;           // in the current stretch of s_pix_tready low
 
@@ -1020,6 +1021,7 @@ module hsce_tb;
       frames_closed = 0;
       input_errors_seen = 0;
       frame_open_ns.delete();
+      copy_owner.delete();
       blank_stop_reported = 1'b0;
       gauge_lists_taken <= 0;
     end else if (core_started) begin
@@ -1043,6 +1045,7 @@ module hsce_tb;
           pix_rows = 0;
           frames_opened++;
           frame_open_ns.push_back($realtime);
+          copy_owner.push_back(copy_owner_at_open(int'(frames_opened) - 1));
         end else begin
           found += int'(s_pix_tuser[0]);
           if (position == BEATS_PER_ROW - 1) begin
@@ -1177,32 +1180,64 @@ module hsce_tb;
       @(posedge clk);
   endtask
 
+  // CONFIGURATION COPIES
+  // A frame that opens while the request of the frame two before still waits joins that request and takes
+  // its copy with it
+  function automatic int copy_owner_at_open(input int frame);
+    int owner;
+    if (frame < 2)
+      return frame;
+    owner = copy_owner[frame - 2];
+    return (owner >= 2 && frame_end_ns.size() < owner - 1) ? owner : frame;
+  endfunction
+
   // INPUT STOPS IN FRAMES WITHOUT EDGES
   // With no edge pixel in any frame since reset and the output ready, no linker pushes back. s_pix_tready may
-  // then fall only while five closed frames wait for their frame-end records, or from beat 0 of a frame's row 3
-  // up to its beat 3 while the frame's configuration copy may still be on its way. The copy is asked for when
-  // the frame opens, or once the frame two before has sent its frame-end record, and is given as long as a
-  // status snapshot to arrive.
-  localparam int COPY_RING_CYCLES = 30;
+  // then fall only while five closed frames wait for their frame-end records, until the writer has taken the
+  // open frame's rows once the oldest record has gone, or from beat 0 of a frame's row 3 up to its beat 3 while
+  // the frame's configuration copy may still be on its way.
+  localparam int COPY_RING_CYCLES = 4;
+  localparam int COPY_CLK_CYCLES = 7;
+  localparam int COPY_BUSY_RING_CYCLES = 12;    // while the other copy's handshake is under way
+  localparam int COPY_BUSY_CLK_CYCLES = 16;
+  realtime five_frames_release_ns = -1.0;        // end of the writer's time after a record left five waiting
 
+  // The copy is asked for when the frame opens, or once the frame two before has sent its frame-end record;
+  // -1 while that record is still due. A frame that joined a waiting request takes its copy with that request.
+  function automatic realtime copy_request_ns(input int frame);
+    int owner;
+    if (frame < 0 || frame >= copy_owner.size())
+      return -1.0;
+    owner = copy_owner[frame];
+    if (owner < 2)
+      return frame_open_ns[owner];
+    if (frame_end_ns.size() < owner - 1)
+      return -1.0;
+    return frame_end_ns[owner - 2] > frame_open_ns[owner] ? frame_end_ns[owner - 2] : frame_open_ns[owner];
+  endfunction
+
+  // s_pix_tready comes from a flip-flop, so it may rise one clk cycle after the copy is taken
   function automatic bit copy_may_wait();
     int frame;
     realtime asked_ns;
+    realtime other_ns;
+    realtime bound_ns;
     frame = int'(frames_opened) - 1;
-    if (!pix_in_frame || pix_rows != 3 || pix_position > 3 || frame < 0 || frame >= frame_open_ns.size())
+    if (!pix_in_frame || pix_rows != 3 || pix_position > 3 || frame < 0 || frame >= copy_owner.size())
       return 1'b0;
-    asked_ns = frame_open_ns[frame];
-    if (frame >= 2) begin
-      if (frame_end_ns.size() < frame - 1)
-        return 1'b1;
-      if (frame_end_ns[frame - 2] > asked_ns)
-        asked_ns = frame_end_ns[frame - 2];
-    end
-    return $realtime < asked_ns + COPY_RING_CYCLES * ring_period_ns;
+    asked_ns = copy_request_ns(frame);
+    if (asked_ns < 0.0)
+      return 1'b1;
+    other_ns = copy_request_ns(frame - 1);
+    bound_ns = COPY_RING_CYCLES * ring_period_ns + (COPY_CLK_CYCLES + 1) * period_ns;
+    if (other_ns >= 0.0 && other_ns > asked_ns - COPY_BUSY_RING_CYCLES * ring_period_ns - COPY_BUSY_CLK_CYCLES * period_ns)
+      bound_ns = COPY_BUSY_RING_CYCLES * ring_period_ns + (COPY_BUSY_CLK_CYCLES + 1) * period_ns;
+    return $realtime <= asked_ns + bound_ns;
   endfunction
 
   task automatic check_blank_stop();
-    if (!blank_stop_reported && frames_closed < frames_checked + 5 && !copy_may_wait()) begin
+    if (!blank_stop_reported && frames_closed < frames_checked + 5 && $realtime > five_frames_release_ns
+        && !copy_may_wait()) begin
       blank_stop_reported = 1'b1;
       fail($sformatf("s_pix_tready low at row %0d beat %0d of frame %0d since reset, in frames without an edge pixel with %0d closed frames waiting",
                      pix_rows, pix_position, int'(frames_opened) - 1, frames_closed - frames_checked));
@@ -1829,6 +1864,8 @@ module hsce_tb;
     end
 
     frame_ends_behind += int'(frames_opened > frames_checked + 1);
+    if (frames_closed >= frames_checked + 5)
+      five_frames_release_ns = $realtime + (pix_in_frame ? pix_rows + 1 : 0) * BEATS_PER_ROW * period_ns;
     input_errors_reported += int'(data[11:4]);
     gauge_errors_reported += frame_gauge_errors[fr_id];
     frames_checked++;
@@ -2935,6 +2972,31 @@ module hsce_tb;
     measure_case("limit_clusters", "clusters_pixels_per_kcycle");
   endtask
 
+  localparam int SHORT_FRAME_ROWS [14] = '{1, 1, 1, 1, 2, 2, 2, 3, 3, 3, 1, 5, 1, 1};
+
+  // Held output: frame 2 waits for frame 0's record and frame 3 for frame 1's, so the input may stop only at
+  // frame 3's row 3. The output is released once it has waited there.
+  task automatic short_frames_held();
+    int unsigned first;
+    scenario = "frames of 3, 1, 1 and 8 rows without an edge pixel behind a held output";
+    first = frames_opened;
+    add_blank(3);
+    add_blank(1);
+    add_blank(1);
+    add_blank(8);
+    sink_mode = 3;
+    fork
+      play();
+      begin
+        wait ((frames_opened > first + 3 && pix_rows == 3 && input_wait >= 32) || input_wait >= 4000);
+        if (frames_opened <= first + 3 || pix_rows != 3)
+          note($sformatf("the output is released with the input stopped at row %0d beat %0d of frame %0d since reset",
+                         pix_rows, pix_position, int'(frames_opened) - 1));
+        sink_mode = 0;
+      end
+    join
+  endtask
+
   // The malformed case ends with stray beats whose errors would fall to a following frame, so it comes last
   task automatic test_input();
     int ids [$];
@@ -2957,6 +3019,15 @@ module hsce_tb;
     blank_stop_check = 1'b0;
     print_figure("blank_frames_pixels_per_kcycle", measured_beats, measured_valid_cycles, figure);
     check_figure("blank_frames_pixels_per_kcycle", figure, ids);
+
+    // Frames of one to three rows have no edge row, and the writer's work on them may not stop the input
+    scenario = "frames of 1 to 5 rows without an edge pixel, back to back";
+    foreach (SHORT_FRAME_ROWS[i])
+      add_blank(SHORT_FRAME_ROWS[i]);
+    blank_stop_check = 1'b1;
+    play();
+    short_frames_held();
+    blank_stop_check = 1'b0;
     check_status("after frames without an edge pixel");
 
     scenario = "flat peaks, with pixel bits 15:12 set at random";
