@@ -1048,6 +1048,8 @@ module hsce_tb;
           copy_owner.push_back(copy_owner_at_open(int'(frames_opened) - 1));
         end else begin
           found += int'(s_pix_tuser[0]);
+          if (pix_rows == 3 && position == 3)
+            check_copy_order();
           if (position == BEATS_PER_ROW - 1) begin
             pix_rows++;
             if (s_pix_tuser[1]) begin
@@ -1181,14 +1183,36 @@ module hsce_tb;
   endtask
 
   // CONFIGURATION COPIES
-  // A frame that opens while the request of the frame two before still waits joins that request and takes
-  // its copy with it
+  // Frame n + 2 takes the copy that frame n uses until its frame-end record has been sent. A frame that opens
+  // while the request serving frame n still waits joins that request and shares its copy.
   function automatic int copy_owner_at_open(input int frame);
     int owner;
     if (frame < 2)
       return frame;
     owner = copy_owner[frame - 2];
     return (owner >= 2 && frame_end_ns.size() < owner - 1) ? owner : frame;
+  endfunction
+
+  // Beat 0 of row 3 waits for the copy and the input takes at most two beats after it, so beat 3 of row 3
+  // shows that the frame's copy has been taken
+  task automatic check_copy_order();
+    int frame;
+    int owner;
+    frame = int'(frames_opened) - 1;
+    owner = frame < copy_owner.size() ? copy_owner[frame] : frame;
+    if (owner >= 2 && frame_end_ns.size() < owner - 1)
+      fail($sformatf("%s took beat 3 of its row 3, so its configuration copy, before %s sent its frame-end record, which still uses that copy",
+                     opened_frame_label(frame), opened_frame_label(owner - 2)));
+  endtask
+
+  function automatic string opened_frame_label(input int frame);
+    int index;
+    int id;
+    index = frame - int'(frames_checked);
+    if (index < 0 || index >= exp_frames.size())
+      return $sformatf("frame %0d", frame);
+    id = exp_frames[index];
+    return $sformatf("frame %0d (case %s frame %0d)", frame, case_names[frame_case[id]], id - case_frame_first[frame_case[id]]);
   endfunction
 
   // INPUT STOPS IN FRAMES WITHOUT EDGES
@@ -2997,6 +3021,33 @@ module hsce_tb;
     join
   endtask
 
+  // Frames 2 and 4 share one copy. Frame 0 holds it behind the held output, and frame 4's input stops at row
+  // 3. The output is then released and, once frame 4's row 4 has begun, the tolerance is written from 1 to
+  // 400. Frame 4 must be judged with 1, and frame 6 may take the copy only after frame 4's frame-end record.
+  task automatic shared_copy();
+    int id;
+    int unsigned first;
+    load_case("shared_copy", id);
+    if (id < 0)
+      return;
+    first = frames_opened;
+    early_config_enable = 1'b0;
+    sink_mode = 3;
+    add_case("shared_copy");
+    fork
+      play();
+      begin
+        wait ((frames_opened > first + 4 && pix_rows == 3 && input_wait >= 32) || input_wait >= 4000);
+        note($sformatf("the output is released with the input stopped at row %0d beat %0d of frame %0d since reset",
+                       pix_rows, pix_position, int'(frames_opened) - 1));
+        sink_mode = 0;
+        wait ((frames_opened > first + 4 && pix_rows >= 4) || frames_opened > first + 5);
+        ring_write(8'h03, frame_tolerance[case_frame_first[id] + 5]);
+      end
+    join
+    early_config_enable = 1'b1;
+  endtask
+
   // The malformed case ends with stray beats whose errors would fall to a following frame, so it comes last
   task automatic test_input();
     int ids [$];
@@ -3058,6 +3109,12 @@ module hsce_tb;
     play();
     wait_status_settled();
     ring_read_expect(8'h0C, 16'hFFFF, "gauge_errors after 65,900 dropped gauges");
+
+    // A wrong tolerance fails each of frame 4's gauges, so this case comes last and leaves the failure limit
+    // to the cases before it
+    scenario = "shared_copy: one configuration copy for frames 2 and 4, and a tolerance written while frame 4 runs";
+    shared_copy();
+    check_status("after frames that share a configuration copy");
   endtask
 
   // CLAIM PROTOCOL CASES
