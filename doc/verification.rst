@@ -347,6 +347,29 @@ estimate from ``case.hex``.
      - frames of 13 rows on a background of 1,500 with 140 small discs, noise of 30, and twelve arms between
        columns 1,850 and 2,035, each a strong foot (contrast 1,000 to 1,200) from row 8 down under a weak part
        (contrast 500) in rows 3 to 7, 5 pixels wide; no component climbs more than 7 rows
+   * - ``frame_end_climbs``
+     - 3
+     - 57,600
+     - 59,456
+     - 6,730
+     - 1 in 68
+     - 6,693
+     - frames of 75 rows on a background of 1,500 with 46 ellipses of contrast 1,200 (radii 3 to 14 by 2 to 6,
+       centred in rows 8 to 58), noise of 30, and twelve arms 5 pixels wide at random columns, each a strong
+       foot in rows 70 to 74 (contrast 1,200 falling to 1,000) under a weak part (contrast 500) in rows 65 to
+       69; no component climbs more than 5 rows, and each list holds two gauges
+   * - ``shared_copy``
+     - 7
+     - 10,240
+     - 11,029
+     - 1,645
+     - 1 in 50
+     - 1,645
+     - frames of 8, 1, 1 and 1 rows of 1,500 and a frame of 20 rows with 60 ellipses of contrast 1,200
+       (centred in rows 12 to 15, radii 4 to 14 by 2 to 3), each with a list of 24 gauges and ``tolerance`` 1;
+       the last frame's gauges lie on the ellipses, and 21 of them are flagged under 1 but not under 400;
+       then a blank frame of one row and a frame of 8 rows with five bars, both with ``tolerance`` 400 and
+       empty lists; output back-pressure asked for
    * - ``turn_right``
      - 1
      - 5,120
@@ -490,7 +513,7 @@ With ``+workload_frames=N`` the workload run plays only the first *N* frames of 
 ``+test=workload +workload_frames=5``, the content of run r10 at 1 edge pixel in 7.9, because that run must
 pass on the final netlist (see Failing runs).
 
-All cases together come to 500,480 pixel beats and about 611,000 cycles, and the five ``turn_`` cases,
+All cases together come to 568,320 pixel beats and about 682,000 cycles, and the five ``turn_`` cases,
 whose figures ``make eco-vectors`` prints, add 28,672 beats and about 33,700 cycles. The grating run ends with
 a bench-made frame of 4,096 rows closed by ``tuser[1]`` (see Frame ends, climbs and the idle input). The forced
 close after 4,096 rows is not covered, because a second such frame would take another million cycles.
@@ -707,11 +730,8 @@ Parking and truncation, Flow control). The bench has its twelve runs, so the cas
        ``blank_frames_pixels_per_kcycle`` judged against 8,000
 
 With no edge pixel since reset and the output ready, no linker pushes back, so those two are the only reasons
-left. The bench takes the copy as asked for when the frame opens, or when the frame-end record of the frame
-two before it is sent if that comes later, and gives it 30 ``ring_clk`` cycles to arrive, the time that it
-gives a status snapshot. This is looser than the interface note's bound (at most 12 ``ring_clk`` and 16
-``clk`` cycles), so a copy that comes late but within 30 ring cycles is not caught. The bench reports the
-first unexplained cycle of each stretch of ``s_pix_tready`` low.
+left. The bench gives each copy the interface note's time to arrive (see Short frames, shared copies and
+frame-end climbs) and reports the first unexplained cycle of each stretch of ``s_pix_tready`` low.
 
 On the RTL before the tall-frame and writer mends (00558b1), the sign-off bench failed all three runs:
 
@@ -734,6 +754,80 @@ of ``climb_limit`` the first unsent pixel outside the climbing bars, (858, 29), 
 rows. Of ``short_frame_arms`` only frame 0 is cut, at row 3 of its arms, and the case depends on timing: of
 13 drafts, 10 passed on the RTL before the mends, and a change of dispatch order could weaken it without
 failing it.
+
+Short frames, shared copies and frame-end climbs
+------------------------------------------------
+
+Three more faults of the RTL of this tree have cases of their own, written from the interface note (Pixel
+stream, Configuration ring, Gauges, and Parking and truncation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What it provokes
+     - What the bench checks
+   * - blank frames of 1, 1, 1, 1, 2, 2, 2, 3, 3, 3, 1, 5, 1 and 1 rows
+     - ``input``, after the blank frames of 12, 40 and 8 rows
+     - frames of one to three rows that close while the frames before them are still completed, with
+       ``s_pix_tvalid`` high throughout, the output ready and empty lists
+     - ``s_pix_tready`` low only for the reasons below
+   * - blank frames of 3, 1, 1 and 8 rows
+     - ``input``, next
+     - the same with the output held until the fourth frame's input has waited 32 cycles at its row 3, where
+       its copy waits for frame 1's record
+     - the input stops only there, with three closed frames waiting
+   * - ``shared_copy``
+     - ``input``, last
+     - with the output held, frame 4's request joins frame 2's, which waits for frame 0's record; the output
+       is released once frame 4's input waits at row 3, ``tolerance`` is written to 400 once its row 4 has
+       begun, and frames 5 and 6 follow at once
+     - frame 4's gauge flags and results under ``tolerance`` 1, and frame 6's copy taken only after frame 4's
+       frame-end record
+   * - ``frame_end_climbs``
+     - ``boundary``, after ``short_frame_arms``
+     - frames of 75 rows back to back with the output ready and no input gaps, whose arms climb 5 rows from
+       the last edge rows while the next frame's first rows arrive
+     - no truncation and every linked pixel sent; the last frame, which nothing follows, is the control
+
+The order of the configuration copies is checked in every run. Frame *n* + 2 takes the copy that frame *n*
+uses until frame *n*'s frame-end record has been sent, unless it opens while the request serving frame *n*
+still waits, in which case it joins that request. Beat 0 of row 3 waits for the copy and the input takes at
+most two beats after it, so beat 3 of row 3 shows that the copy has been taken. The bench fails a frame whose
+beat 3 of row 3 is taken before the record of the frame two before the one whose request serves it.
+
+In frames without an edge pixel since reset, the bench allows a cycle with ``s_pix_tvalid`` high and
+``s_pix_tready`` low in these cases only:
+
+* five closed frames wait for their frame-end records, and once the oldest has been sent, for 256 cycles
+  for each row of the frame still open at the input, the row under way included;
+* the input is at beat 0 to 3 of a frame's row 3, and the request that serves the frame still waits for a
+  frame-end record;
+* the same position within 4 ``ring_clk`` and 8 ``clk`` cycles of that request, or within 12 ``ring_clk``
+  and 17 ``clk`` cycles when the other copy's request came less than 12 ``ring_clk`` and 16 ``clk`` cycles
+  before it.
+
+The request is the beat that opened the serving frame, or the frame-end transfer that ended its wait if that
+came later. The extra ``clk`` cycle is for the flip-flop of ``s_pix_tready``.
+
+On the RTL of this tree all four cases fail for the reasons in the table, and the boundary and input runs
+fail with them (``signoff run signoff/hsce.toml --only lock,design,bench``):
+
+.. code-block:: text
+
+   BENCH FAIL [frames of 1 to 5 rows without an edge pixel, back to back] at 22510.931 ns: s_pix_tready low at row 3 beat 23 of frame 14 since reset, in frames without an edge pixel with 1 closed frames waiting
+   BENCH FAIL [frames of 3, 1, 1 and 8 rows without an edge pixel behind a held output] at 25337.012 ns: s_pix_tready low at row 0 beat 21 of frame 20 since reset, in frames without an edge pixel with 3 closed frames waiting
+   BENCH FAIL [shared_copy: one configuration copy for frames 2 and 4, and a tolerance written while frame 4 runs] at 137647.598 ns: frame 35 (case shared_copy frame 6) took beat 3 of its row 3, so its configuration copy, before frame 33 (case shared_copy frame 4) sent its frame-end record, which still uses that copy
+   BENCH FAIL [shared_copy: one configuration copy for frames 2 and 4, and a tolerance written while frame 4 runs] at 138367.526 ns: frame 33 (case shared_copy frame 4) gauge 0: flagged 0 with count 52, minimum 2, maximum 268 and tolerance 1
+   BENCH FAIL [frames of 75 rows back to back with arms that climb from their last rows] at 96426.266 ns: frame 11 (case frame_end_climbs frame 0): 29 truncations reported, 0 components climb more than 20 rows
+   BENCH FAIL [frames of 75 rows back to back with arms that climb from their last rows] at 113868.158 ns: frame 12 (case frame_end_climbs frame 1): 25 truncations reported, 0 components climb more than 20 rows
+
+The 5-row frame stops at beat 23 of its row 3, and the held run's fourth frame stops at beat 21 of its row 0,
+long before its row 3. After the output is released, that frame stops again at beat 23 of its row 3. In
+``shared_copy`` the other gauges of frame 4 that are clear under 400 fail as well, until the input run stops
+at its limit of 25 failures. Frames 0 and 1 of ``frame_end_climbs`` leave 62 and 67 linked pixels of their
+arms unsent, from row 64 on, and frame 2 links in full.
 
 Failing runs
 ------------
@@ -772,6 +866,11 @@ The cases of Frame ends, climbs and the idle input fail the grating, boundary an
 this tree, with the lines given there. They stay in as they are, listed in ``signoff/pending``, until the RTL
 releases the last rows' seeds and parked traces at a frame's end, holds the rows that a climb of 20 rows
 needs, and keeps the input going through frames without an edge pixel.
+
+The cases of Short frames, shared copies and frame-end climbs fail the boundary and input runs on the RTL of
+this tree, with the lines given there. They stay in as they are until the RTL writes frames of one to three
+rows without stopping the input, keeps a shared copy until the later of its frames has sent its record, and
+keeps a frame's last rows for as long as rows stay within a frame.
 
 The check that the list of 256 gauges is taken before frame 0's frame-end record was seen to fail once, in a
 scratch copy outside the tree that offers the list 60,000 cycles after frame 0's:
@@ -1132,9 +1231,15 @@ Known weaknesses
   the frozen RTL. Ten linked in full, and the three that were cut had their arms east of column 1,850. The
   case is one of those three, and only its frame 0 is cut. A change in dispatch could weaken the case
   without failing it.
-* The blank frames' check takes 30 ``ring_clk`` cycles as the longest time for a configuration copy, which
-  the interface note does not state. A design whose copy takes longer, and that stops the input at row 3
-  meanwhile, fails it.
+* The blank frames' check takes the longer copy time whenever the other copy's request came shortly before,
+  whether or not its handshake was still under way, so a copy that is late by up to 8 ``ring_clk`` and 9
+  ``clk`` cycles there is not caught. After five closed frames, it takes the rows of the frame open at the
+  input as those that the writer must take before the input goes on.
+* A frame that opens in the few cycles in which a waiting request is being answered is taken as not joining
+  it. A design that lets it join would fail the copy order check there.
+* ``frame_end_climbs`` shows the fault only while the arms' traces still wait or climb as the next frame's
+  first rows are written, which depends on how long the dispatcher takes over the last rows' seeds. A faster
+  dispatch could weaken the case without failing it.
 * The frame of 4,096 rows is closed by ``tuser[1]``. A frame of 4,095 rows and the forced close after row
   4,095 are not played, since each would take another million cycles.
 * ``turn_parked`` relies on the writer and the dispatcher for its second half. The trace must reach row 10
@@ -1187,4 +1292,7 @@ Known weaknesses
   mutant check repeat every run. The density, frames and claims runs grew most. With the cases of Frame
   ends, climbs and the idle input, the runs of the sign-off's bench, three at a time, took 41.4 s together
   against 31.4 s before on the RTL of this tree. The frame of 4,096 rows takes the grating run from 3.8 s to
-  14.9 s, and the other cases add about 0.6 s.
+  14.9 s, and the other cases add about 0.6 s. The cases of Short frames, shared copies and frame-end climbs
+  add 53 us of simulated time to the boundary run and about 22 us to the input run. One after the other, the
+  boundary run went from 0.85 s to 1.50 s and the input run from 0.62 s to 0.77 s, each the mean of three
+  runs, so the bench grows by about 0.8 s.
