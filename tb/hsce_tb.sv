@@ -1005,6 +1005,7 @@ module hsce_tb;
   longint unsigned measured_beats = 0;
   realtime frame_open_ns [$];               // since rst_n
   realtime frame_end_ns [$];                // frame-end records taken since rst_n
+  int copy_owner [$];                       // frame whose copy request serves each frame since rst_n
   bit blank_stop_check = 1'b0;
   bit blank_stop_reported = 1'b0;           // in the current stretch of s_pix_tready low
 
@@ -1020,6 +1021,7 @@ module hsce_tb;
       frames_closed = 0;
       input_errors_seen = 0;
       frame_open_ns.delete();
+      copy_owner.delete();
       blank_stop_reported = 1'b0;
       gauge_lists_taken <= 0;
     end else if (core_started) begin
@@ -1043,8 +1045,11 @@ module hsce_tb;
           pix_rows = 0;
           frames_opened++;
           frame_open_ns.push_back($realtime);
+          copy_owner.push_back(copy_owner_at_open(int'(frames_opened) - 1));
         end else begin
           found += int'(s_pix_tuser[0]);
+          if (pix_rows == 3 && position == 3)
+            check_copy_order();
           if (position == BEATS_PER_ROW - 1) begin
             pix_rows++;
             if (s_pix_tuser[1]) begin
@@ -1177,32 +1182,86 @@ module hsce_tb;
       @(posedge clk);
   endtask
 
+  // CONFIGURATION COPIES
+  // Frame n + 2 takes the copy that frame n uses until its frame-end record has been sent. A frame that opens
+  // while the request serving frame n still waits joins that request and shares its copy.
+  function automatic int copy_owner_at_open(input int frame);
+    int owner;
+    if (frame < 2)
+      return frame;
+    owner = copy_owner[frame - 2];
+    return (owner >= 2 && frame_end_ns.size() < owner - 1) ? owner : frame;
+  endfunction
+
+  // Beat 0 of row 3 waits for the copy and the input takes at most two beats after it, so beat 3 of row 3
+  // shows that the frame's copy has been taken
+  task automatic check_copy_order();
+    int frame;
+    int owner;
+    frame = int'(frames_opened) - 1;
+    owner = frame < copy_owner.size() ? copy_owner[frame] : frame;
+    if (owner >= 2 && frame_end_ns.size() < owner - 1)
+      fail($sformatf("%s took beat 3 of its row 3, so its configuration copy, before %s sent its frame-end record, which still uses that copy",
+                     opened_frame_label(frame), opened_frame_label(owner - 2)));
+  endtask
+
+  function automatic string opened_frame_label(input int frame);
+    int index;
+    int id;
+    index = frame - int'(frames_checked);
+    if (index < 0 || index >= exp_frames.size())
+      return $sformatf("frame %0d", frame);
+    id = exp_frames[index];
+    return $sformatf("frame %0d (case %s frame %0d)", frame, case_names[frame_case[id]], id - case_frame_first[frame_case[id]]);
+  endfunction
+
   // INPUT STOPS IN FRAMES WITHOUT EDGES
   // With no edge pixel in any frame since reset and the output ready, no linker pushes back. s_pix_tready may
-  // then fall only while five closed frames wait for their frame-end records, or from beat 0 of a frame's row 3
-  // up to its beat 3 while the frame's configuration copy may still be on its way. The copy is asked for when
-  // the frame opens, or once the frame two before has sent its frame-end record, and is given as long as a
-  // status snapshot to arrive.
-  localparam int COPY_RING_CYCLES = 30;
+  // then fall only while five closed frames wait for their frame-end records, until the writer has taken the
+  // open frame's rows once the oldest record has gone, or from beat 0 of a frame's row 3 up to its beat 3 while
+  // the frame's configuration copy may still be on its way.
+  localparam int COPY_RING_CYCLES = 4;
+  localparam int COPY_CLK_CYCLES = 7;
+  localparam int COPY_BUSY_RING_CYCLES = 12;    // while the other copy's handshake is under way
+  localparam int COPY_BUSY_CLK_CYCLES = 16;
+  realtime five_frames_release_ns = -1.0;        // end of the writer's time after a record left five waiting
 
+  // The copy is asked for when the frame opens, or once the frame two before has sent its frame-end record;
+  // -1 while that record is still due. A frame that joined a waiting request takes its copy with that request.
+  function automatic realtime copy_request_ns(input int frame);
+    int owner;
+    if (frame < 0 || frame >= copy_owner.size())
+      return -1.0;
+    owner = copy_owner[frame];
+    if (owner < 2)
+      return frame_open_ns[owner];
+    if (frame_end_ns.size() < owner - 1)
+      return -1.0;
+    return frame_end_ns[owner - 2] > frame_open_ns[owner] ? frame_end_ns[owner - 2] : frame_open_ns[owner];
+  endfunction
+
+  // s_pix_tready comes from a flip-flop, so it may rise one clk cycle after the copy is taken
   function automatic bit copy_may_wait();
     int frame;
     realtime asked_ns;
+    realtime other_ns;
+    realtime bound_ns;
     frame = int'(frames_opened) - 1;
-    if (!pix_in_frame || pix_rows != 3 || pix_position > 3 || frame < 0 || frame >= frame_open_ns.size())
+    if (!pix_in_frame || pix_rows != 3 || pix_position > 3 || frame < 0 || frame >= copy_owner.size())
       return 1'b0;
-    asked_ns = frame_open_ns[frame];
-    if (frame >= 2) begin
-      if (frame_end_ns.size() < frame - 1)
-        return 1'b1;
-      if (frame_end_ns[frame - 2] > asked_ns)
-        asked_ns = frame_end_ns[frame - 2];
-    end
-    return $realtime < asked_ns + COPY_RING_CYCLES * ring_period_ns;
+    asked_ns = copy_request_ns(frame);
+    if (asked_ns < 0.0)
+      return 1'b1;
+    other_ns = copy_request_ns(frame - 1);
+    bound_ns = COPY_RING_CYCLES * ring_period_ns + (COPY_CLK_CYCLES + 1) * period_ns;
+    if (other_ns >= 0.0 && other_ns > asked_ns - COPY_BUSY_RING_CYCLES * ring_period_ns - COPY_BUSY_CLK_CYCLES * period_ns)
+      bound_ns = COPY_BUSY_RING_CYCLES * ring_period_ns + (COPY_BUSY_CLK_CYCLES + 1) * period_ns;
+    return $realtime <= asked_ns + bound_ns;
   endfunction
 
   task automatic check_blank_stop();
-    if (!blank_stop_reported && frames_closed < frames_checked + 5 && !copy_may_wait()) begin
+    if (!blank_stop_reported && frames_closed < frames_checked + 5 && $realtime > five_frames_release_ns
+        && !copy_may_wait()) begin
       blank_stop_reported = 1'b1;
       fail($sformatf("s_pix_tready low at row %0d beat %0d of frame %0d since reset, in frames without an edge pixel with %0d closed frames waiting",
                      pix_rows, pix_position, int'(frames_opened) - 1, frames_closed - frames_checked));
@@ -1829,6 +1888,8 @@ module hsce_tb;
     end
 
     frame_ends_behind += int'(frames_opened > frames_checked + 1);
+    if (frames_closed >= frames_checked + 5)
+      five_frames_release_ns = $realtime + (pix_in_frame ? pix_rows + 1 : 0) * BEATS_PER_ROW * period_ns;
     input_errors_reported += int'(data[11:4]);
     gauge_errors_reported += frame_gauge_errors[fr_id];
     frames_checked++;
@@ -2716,6 +2777,11 @@ module hsce_tb;
     add_case("short_frame_arms");
     play();
 
+    // The same holds for arms that climb 5 rows from the last rows of frames of 75 rows
+    scenario = "frames of 75 rows back to back with arms that climb from their last rows";
+    add_case("frame_end_climbs");
+    play();
+
     scenario = "word_boundary with input gaps and output stalls";
     pix_gap_percent = 10;
     sink_mode = 1;
@@ -2930,6 +2996,58 @@ module hsce_tb;
     measure_case("limit_clusters", "clusters_pixels_per_kcycle");
   endtask
 
+  localparam int SHORT_FRAME_ROWS [14] = '{1, 1, 1, 1, 2, 2, 2, 3, 3, 3, 1, 5, 1, 1};
+
+  // Held output: frame 2 waits for frame 0's record and frame 3 for frame 1's, so the input may stop only at
+  // frame 3's row 3. The output is released once it has waited there.
+  task automatic short_frames_held();
+    int unsigned first;
+    scenario = "frames of 3, 1, 1 and 8 rows without an edge pixel behind a held output";
+    first = frames_opened;
+    add_blank(3);
+    add_blank(1);
+    add_blank(1);
+    add_blank(8);
+    sink_mode = 3;
+    fork
+      play();
+      begin
+        wait ((frames_opened > first + 3 && pix_rows == 3 && input_wait >= 32) || input_wait >= 4000);
+        if (frames_opened <= first + 3 || pix_rows != 3)
+          note($sformatf("the output is released with the input stopped at row %0d beat %0d of frame %0d since reset",
+                         pix_rows, pix_position, int'(frames_opened) - 1));
+        sink_mode = 0;
+      end
+    join
+  endtask
+
+  // Frames 2 and 4 share one copy. Frame 0 holds it behind the held output, and frame 4's input stops at row
+  // 3. The output is then released and, once frame 4's row 4 has begun, the tolerance is written from 1 to
+  // 400. Frame 4 must be judged with 1, and frame 6 may take the copy only after frame 4's frame-end record.
+  task automatic shared_copy();
+    int id;
+    int unsigned first;
+    load_case("shared_copy", id);
+    if (id < 0)
+      return;
+    first = frames_opened;
+    early_config_enable = 1'b0;
+    sink_mode = 3;
+    add_case("shared_copy");
+    fork
+      play();
+      begin
+        wait ((frames_opened > first + 4 && pix_rows == 3 && input_wait >= 32) || input_wait >= 4000);
+        note($sformatf("the output is released with the input stopped at row %0d beat %0d of frame %0d since reset",
+                       pix_rows, pix_position, int'(frames_opened) - 1));
+        sink_mode = 0;
+        wait ((frames_opened > first + 4 && pix_rows >= 4) || frames_opened > first + 5);
+        ring_write(8'h03, frame_tolerance[case_frame_first[id] + 5]);
+      end
+    join
+    early_config_enable = 1'b1;
+  endtask
+
   // The malformed case ends with stray beats whose errors would fall to a following frame, so it comes last
   task automatic test_input();
     int ids [$];
@@ -2952,6 +3070,15 @@ module hsce_tb;
     blank_stop_check = 1'b0;
     print_figure("blank_frames_pixels_per_kcycle", measured_beats, measured_valid_cycles, figure);
     check_figure("blank_frames_pixels_per_kcycle", figure, ids);
+
+    // Frames of one to three rows have no edge row, and the writer's work on them may not stop the input
+    scenario = "frames of 1 to 5 rows without an edge pixel, back to back";
+    foreach (SHORT_FRAME_ROWS[i])
+      add_blank(SHORT_FRAME_ROWS[i]);
+    blank_stop_check = 1'b1;
+    play();
+    short_frames_held();
+    blank_stop_check = 1'b0;
     check_status("after frames without an edge pixel");
 
     scenario = "flat peaks, with pixel bits 15:12 set at random";
@@ -2982,6 +3109,12 @@ module hsce_tb;
     play();
     wait_status_settled();
     ring_read_expect(8'h0C, 16'hFFFF, "gauge_errors after 65,900 dropped gauges");
+
+    // A wrong tolerance fails each of frame 4's gauges, so this case comes last and leaves the failure limit
+    // to the cases before it
+    scenario = "shared_copy: one configuration copy for frames 2 and 4, and a tolerance written while frame 4 runs";
+    shared_copy();
+    check_status("after frames that share a configuration copy");
   endtask
 
   // CLAIM PROTOCOL CASES
