@@ -171,7 +171,7 @@ module hsce #(
   wire [63:0] wr_data;
   wire [12:0] written_rows;
   wire [7:0]  written_words;
-  wire        written_frame_bit;
+  wire [2:0]  written_frame;
   wire        written_frame_done;
   wire [31:0] overwrite_ok;
   wire        seed_valid;
@@ -198,7 +198,7 @@ module hsce #(
     .wr_data            (wr_data),
     .written_rows       (written_rows),
     .written_words      (written_words),
-    .written_frame_bit  (written_frame_bit),
+    .written_frame      (written_frame),
     .written_frame_done (written_frame_done),
     .overwrite_ok       (overwrite_ok),
     .seed_valid         (seed_valid),
@@ -229,7 +229,7 @@ module hsce #(
     .wr_data            (wr_data),
     .written_rows       (written_rows),
     .written_words      (written_words),
-    .written_frame_bit  (written_frame_bit),
+    .written_frame      (written_frame),
     .written_frame_done (written_frame_done),
     .overwrite_ok       (overwrite_ok),
     .seed_valid         (seed_valid),

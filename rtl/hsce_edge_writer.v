@@ -23,7 +23,7 @@ module hsce_edge_writer (
   output reg  [63:0]  wr_data,
   output reg  [12:0]  written_rows,
   output reg  [7:0]   written_words,      // words written of the row being written
-  output reg          written_frame_bit,
+  output reg  [2:0]   written_frame,      // number of the last frame begun, modulo 8
   output reg          written_frame_done,
   input  wire [31:0]  overwrite_ok,
 
@@ -59,8 +59,9 @@ module hsce_edge_writer (
 
   // CLOCK GATES
   reg  completing;
+  reg  [2:0] frames_passed;              // frames of one to three rows taken during a completion
   wire gated_clk;
-  wire gate_enable = head_valid | push | completing | wr_valid | seed_valid | core_reset;
+  wire gate_enable = head_valid | push | completing | wr_valid | seed_valid | (frames_passed != 3'd0) | core_reset;
 
   hsce_clock_gate u_gate (
     .clk         (clk),
@@ -103,10 +104,15 @@ module hsce_edge_writer (
   wire seed_room = ~seed_spare_valid;
 
   // POP
+  // The marker of a frame of one to three rows writes nothing, since no seed of such a frame can read its rows.
+  // It goes at once, also while the frame before is completed, and the frames it stands for are counted
+  // until the completion is done. A word waits for that count to be taken.
   wire row_start = ~head_marker & (head_beat == 8'd0);
-  wire pop = head_valid & ~completing & (~row_start | overwrite_ok[head_row[4:0]])
-           & (~seed_due | seed_room);
+  wire pop = head_valid & (head_marker
+                           | (~completing & (frames_passed == 3'd0) & (~row_start | overwrite_ok[head_row[4:0]])
+                              & (~seed_due | seed_room)));
   wire write_word = pop & ~head_marker;
+  wire [2:0] frames_passing = frames_passed + {2'd0, pop & head_marker};
   wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};
 
   always @(posedge gated_clk) begin
@@ -182,8 +188,7 @@ module hsce_edge_writer (
   end
 
   // FRAME COMPLETION
-  // After the last computed row, or the marker of a frame of one to three rows,
-  // the frame's remaining rows are written as no-edge rows, one word a cycle.
+  // After the last computed row, the frame's remaining rows are written as no-edge rows, one word a cycle.
   // The last two words of the frame's last row are left out, and their cycles
   // pass without a word. No window takes in that row, and the gap keeps the
   // walking writer from refusing a request more than three cycles in a row where
@@ -191,7 +196,6 @@ module hsce_edge_writer (
   reg  [11:0] complete_row;
   reg  [11:0] complete_end;
   reg  [7:0]  complete_word;
-  reg         complete_bit;
 
   wire complete_final = complete_row == complete_end;
   wire complete_step = completing & ((complete_word != 8'd0) | overwrite_ok[complete_row[4:0]]);
@@ -201,18 +205,17 @@ module hsce_edge_writer (
   always @(posedge gated_clk) begin
     if (core_reset)
       completing <= 1'b0;
-    else if (pop & (head_last | head_marker))
+    else if (write_word & head_last)
       completing <= 1'b1;
     else if (complete_done)
       completing <= 1'b0;
   end
 
   always @(posedge gated_clk) begin
-    if (pop & (head_last | head_marker)) begin
-      complete_row <= head_marker ? 12'd0 : head_row + 12'd1;
+    if (write_word & head_last) begin
+      complete_row <= head_row + 12'd1;
       complete_end <= head_row + 12'd3;
       complete_word <= 8'd0;
-      complete_bit <= head_bit;
     end else if (complete_step) begin
       complete_word <= complete_word + 8'd1;
       if (complete_word == 8'd255)
@@ -250,23 +253,30 @@ module hsce_edge_writer (
   end
 
   // WRITTEN ROWS
-  wire frame_first = (write_word & (head_row == 12'd0) & (head_beat == 8'd0))
-                   | (complete_write & (complete_row == 12'd0) & (complete_word == 8'd0));
+  // A frame of one to three rows is begun and done at once, with no row. Frames that pass during a completion
+  // are taken a cycle after it is done, so that the completed frame is seen done with all its rows.
+  wire frame_first = write_word & (head_row == 12'd0) & (head_beat == 8'd0);
   wire row_last = (write_word & (head_beat == 8'd255)) | (complete_step & (complete_word == 8'd255));
-  wire first_bit = write_word ? head_bit : complete_bit;
+  wire frames_taken = ~completing & (frames_passing != 3'd0);
 
   always @(posedge gated_clk) begin
     if (core_reset) begin
       written_rows <= 13'd0;
       written_words <= 8'd0;
-      written_frame_bit <= 1'b0;
-      written_frame_done <= 1'b0;
+      written_frame <= 3'd7;
+      written_frame_done <= 1'b1;
+      frames_passed <= 3'd0;
     end else begin
       if (frame_first) begin
         written_rows <= 13'd0;
         written_words <= 8'd1;
-        written_frame_bit <= first_bit;
+        written_frame <= written_frame + 3'd1;
         written_frame_done <= 1'b0;
+      end else if (frames_taken) begin
+        written_rows <= 13'd0;
+        written_words <= 8'd0;
+        written_frame <= written_frame + frames_passing;
+        written_frame_done <= 1'b1;
       end else if (row_last) begin
         written_rows <= written_rows + 13'd1;
         written_words <= 8'd0;
@@ -275,6 +285,7 @@ module hsce_edge_writer (
       end
       if (complete_done)
         written_frame_done <= 1'b1;
+      frames_passed <= completing ? frames_passing : 3'd0;
     end
   end
 

@@ -15,7 +15,7 @@ module hsce_linking #(
   input  wire [63:0]                  wr_data,
   input  wire [12:0]                  written_rows,
   input  wire [7:0]                   written_words,
-  input  wire                         written_frame_bit,
+  input  wire [2:0]                   written_frame,
   input  wire                         written_frame_done,
   output wire [31:0]                  overwrite_ok,
   input  wire                         seed_valid,
@@ -38,11 +38,10 @@ module hsce_linking #(
   localparam [12:0] ALL_ROWS = 13'h1fff;
 
   // FRAME STATE
-  reg         link_frame_bit;              // frame being linked
-  reg         link_reached;                // the writer has begun the linking frame
+  reg  [2:0]  link_frame;                  // number of the frame being linked, modulo 8
   reg  [12:0] rows_q;                      // writer's progress, one cycle late
   reg  [7:0]  words_q;
-  reg         rows_bit_q;
+  reg  [2:0]  rows_frame_q;
   reg         rows_done_q;
   reg  [12:0] frame_rows;                  // height of the linking frame once the writer has left it
   reg  [12:0] rows_written;                // rows of the linking frame written, ALL_ROWS once complete
@@ -145,15 +144,20 @@ module hsce_linking #(
   wire        dispatch_truncation;
 
   // WRITER'S PROGRESS
+  // The writer numbers every frame, also one of one to three rows, which it passes without a row. Its number
+  // lies from one before the linking frame's to five after it, so it tells whether the writer has reached
+  // the linking frame, is in it, or has left it. Slot tags and seed entries carry the frame bit alone, which
+  // is enough because no frame two or more after the linking frame can write an edge row before its
+  // configuration copy is taken, and so before the linking frame has been released.
   // The linking frame's rows are present from the row floor up, in the slots that still hold its rows.
   // The floor keeps one row of margin against the row that the writer may be starting. A slot counts as
   // present until the next frame turns its tag, and a read that comes after the turn is caught in the data
   // stage. The guard keeps the writer off the slots above a window, so a margin there would only truncate
-  // climbs into rows that are still intact. A writer whose frame bit differs may still be
-  // finishing the frame before, so the frame counts as complete only once the writer has reached it. In the
-  // cycle after the linking frame moves on, the progress still describes the old frame, so no row counts
-  // as written then.
-  wire        current = link_reached & (rows_bit_q == link_frame_bit);
+  // climbs into rows that are still intact. In the cycle after the linking frame moves on, the progress
+  // still describes the old frame, so no row counts as written then.
+  wire        link_frame_bit = link_frame[0];
+  wire        link_reached = rows_frame_q != link_frame - 3'd1;  // the writer has begun the linking frame
+  wire        current = rows_frame_q == link_frame;
   wire        complete = link_reached & (!current | rows_done_q);
   wire [12:0] top_row = current ? rows_q : frame_rows;
 
@@ -161,8 +165,8 @@ module hsce_linking #(
     if (core_reset) begin
       rows_q <= 13'd0;
       words_q <= 8'd0;
-      rows_bit_q <= 1'b0;
-      rows_done_q <= 1'b0;
+      rows_frame_q <= 3'd7;
+      rows_done_q <= 1'b1;
       frame_rows <= 13'd0;
       rows_written <= 13'd0;
       words_written <= 8'd0;
@@ -173,7 +177,7 @@ module hsce_linking #(
     end else begin
       rows_q <= written_rows;
       words_q <= written_words;
-      rows_bit_q <= written_frame_bit;
+      rows_frame_q <= written_frame;
       rows_done_q <= written_frame_done;
       if (current)
         frame_rows <= rows_q;
@@ -213,7 +217,9 @@ module hsce_linking #(
       overwrite_q <= ~protect_all;
   end
 
-  assign overwrite_ok = overwrite_q & {32{!(link_reached & (written_frame_bit != link_frame_bit) & written_frame_done)}};
+  wire        written_reached = written_frame != link_frame - 3'd1;
+
+  assign overwrite_ok = overwrite_q & {32{!(written_reached & (written_frame[0] != link_frame_bit) & written_frame_done)}};
 
   // WORK FOR IDLE CONTEXTS
   // Woken traces go first, then branch entries and last new seeds, one a cycle to the next engine with
@@ -366,8 +372,7 @@ module hsce_linking #(
 
   always @(posedge clk) begin
     if (core_reset) begin
-      link_frame_bit <= 1'b0;
-      link_reached <= 1'b1;
+      link_frame <= 3'd0;
       done_sent <= 1'b0;
       link_done <= 1'b0;
       link_done_bit <= 1'b0;
@@ -386,14 +391,11 @@ module hsce_linking #(
         link_truncations <= truncation_count + {12'd0, truncations_q};
       end
       if (frame_released & done_sent) begin
-        link_frame_bit <= !link_frame_bit;
-        link_reached <= rows_bit_q != link_frame_bit;
+        link_frame <= link_frame + 3'd1;
         done_sent <= 1'b0;
         contour_count <= 16'd0;
         truncation_count <= 16'd0;
       end else begin
-        if (rows_bit_q == link_frame_bit)
-          link_reached <= 1'b1;
         contour_count <= contour_count + {12'd0, contours_opened};
         truncation_count <= truncation_count + {12'd0, truncations_q};
       end
@@ -465,7 +467,7 @@ module hsce_linking #(
     .wr_address    (wr_address),
     .wr_row_start  (wr_row_start),
     .wr_data       (wr_data),
-    .wr_frame_bit  (written_frame_bit),
+    .wr_frame_bit  (written_frame[0]),
     .link_frame_bit(link_frame_bit),
     .writer_valid  (writer_valid),
     .writer_bank   (writer_bank),
@@ -598,7 +600,8 @@ module hsce_linking #(
     .seed_nearly_full  (seed_nearly_full),
     .seed_pending      (seed_pending),
     .writer_rows       (rows_q[7:0]),
-    .writer_frame_bit  (rows_bit_q),
+    .writer_frame_bit  (rows_frame_q[0]),
+    .writer_done       (rows_done_q),
     .branch_push_valid (branch_valid),
     .branch_push_entry (branch_entry),
     .branch_push_ready (branch_ready),

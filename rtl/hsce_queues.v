@@ -17,6 +17,7 @@ module hsce_queues #(
   output wire [1:0]                    seed_pending,      // entries held, by frame bit
   input  wire [7:0]                    writer_rows,       // rows of the writer's frame written, low bits
   input  wire                          writer_frame_bit,
+  input  wire                          writer_done,       // the writer's frame is complete
 
   // branch ring
   input  wire [N_LINKERS-1:0]          branch_push_valid,
@@ -505,7 +506,7 @@ module hsce_queues #(
     reg        below_written;
     mask = 32'd0;
     for (int k = 0; k < 2; k = k + 1) begin
-      below_written = (writer_frame_bit != k[0]) | ((writer_rows - seed_top[k]) >= 8'd2);
+      below_written = (writer_frame_bit != k[0]) | writer_done | ((writer_rows - seed_top[k]) >= 8'd2);
       span = seed_top[k] - seed_floor[k] + (below_written ? 8'd6 : 8'd5);
       for (int b = 0; b < 32; b = b + 1) begin
         distance = b[4:0] - (seed_floor[k][4:0] - 5'd4);
