@@ -221,10 +221,12 @@ Sub-pixel offset
 Edge map
 --------
 
-The edge map holds one byte a pixel. Edge row *e* of a frame takes the row slot *e* mod 32. Its word *b* holds
-columns 8 *b* to 8 *b* + 7, pixel *i* of the word in bits 8 *i* + 7 to 8 *i*, and is stored in bank
-(*b* + 9 *e*) mod 32 at address 8 (*e* mod 32) + (*b* >> 5). A step's window therefore takes three banks, six
-at a word boundary, and the writer takes one bank a word.
+The edge map holds one byte a pixel in 32 row slots, which the edge rows take in turn across frames. A
+frame's row 0 takes the slot after the last row of the frame before, and a frame of one to three rows takes
+none. With row 0 in slot *o*, edge row *e* takes slot *s* = (*o* + *e*) mod 32. Its word *b* holds columns
+8 *b* to 8 *b* + 7, pixel *i* of the word in bits 8 *i* + 7 to 8 *i*, and is stored in bank
+(*b* + 9 *s*) mod 32 at address 8 *s* + (*b* >> 5). A step's window therefore takes three banks, six at a
+word boundary, and the writer takes one bank a word.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +385,9 @@ Parking and truncation
    While a frame is written, its row *r* counts as replaced once row *r* + 30 has been written. That is
    one row before the writer may start on the row's slot, which leaves one row of margin against the
    writer's latency. Once the frame's last row is written, its last 32 rows stay until the next frame
-   starts their slots, and a slot counts as started from the first word of the next frame's row.
+   starts their slots, and a slot counts as started from the first word of the next frame's row. The next
+   frame's rows take the slots in the order that further rows of the frame would, oldest row first, so a
+   frame's last rows stay for as many written rows as rows within a frame do.
 
    These cases end a trace with a truncation, and each counts one in the frame-end record:
 
@@ -425,11 +429,10 @@ Parking and truncation
 
    The present RTL misses the first bound. Its guards hold only a window and the three rows above it, so the
    rows that a climb needs can be replaced while a released seed, a branch entry or a woken trace waits for a
-   context, or while its trace climbs. Components that climb 19 and 20 rows mid-frame are cut this way, and so
-   are arms that climb 5 rows from a frame's last rows when the next frame follows at once (the boundary run's
-   climb cases, which fail). Holding the rows from 21 above each seed's row for as long as its traces run
-   leaves the writer two rows ahead, which stops the input behind long row traces within the density limit
-   (run r44). The two promises cannot both hold at 32 row slots: a component that runs 2,000 pixels along
+   context, or while its trace climbs. Components that climb 19 and 20 rows mid-frame are cut this way (the
+   boundary run's ``climb_limit`` case, which fails). Holding the rows from 21 above each seed's row for as
+   long as its traces run leaves the writer two rows ahead, which stops the input behind long row traces
+   within the density limit (run r44). The two promises cannot both hold at 32 row slots: a component that runs 2,000 pixels along
    its seed's row before it climbs takes about 8,000 cycles, at one step every four cycles, to reach its
    climb, and in that time the writer, at eight pixels a cycle, writes 31 rows. Its climb's rows are then
    kept only if the input stops.

@@ -435,19 +435,20 @@ mean the RTL first frozen, ``aa0d82e``, which the Budgets section above describe
 Mapping
 ~~~~~~~
 
-Row *e* of a frame has the row slot *s* = *e* mod 32. Its word *w* (columns 8 *w* to 8 *w* + 7) is stored in
-bank (*w* + 9 *e*) mod 32 at address 8 *s* + (*w* >> 5).
+Edge rows take the 32 row slots in turn across frames, so row *e* of a frame whose row 0 is in slot *o* has
+the row slot *s* = (*o* + *e*) mod 32. Its word *w* (columns 8 *w* to 8 *w* + 7) is stored in bank
+(*w* + 9 *s*) mod 32 at address 8 *s* + (*w* >> 5).
 
 * A bank holds the eight words *w* of each row slot that have *w* + 9 *s* equal to the bank modulo 32. They
   differ in *w* >> 5, so each of the 8,192 words has an address of its own, and the 32 macros are full.
-* A step centred on row *r* and word *w* reads its upper row in bank *B* = (*w* + 9 (*r* - 1)) mod 32 (the
+* A step centred on word *w* of the row in slot *r* reads its upper row in bank *B* = (*w* + 9 (*r* - 1)) mod 32 (the
   base), its centre row in *B* + 9 and its lower row in *B* + 18. At a word boundary it also reads the far
   word of each row, in *B* + 1, *B* + 10 and *B* + 19 going east or *B* - 1, *B* + 8 and *B* + 17 going
   west. These six banks differ, so a boundary step is one request rather than two, and it takes four cycles.
 * The dispatcher's word of a seed group lies in *B* + 9, with the rows above and below in *B* and *B* + 18,
   the same shape as a step's window.
-* The writer writes word *b* of row *e* in bank (*b* + 9 *e*) mod 32. It moves one bank on with each word
-  and ten banks on at the turn of a row.
+* The writer writes word *b* of the row in slot *s* in bank (*b* + 9 *s*) mod 32. It moves one bank on with
+  each word and ten banks on at the turn of a row.
 
 The factor of the row decides which windows of different positions share a bank. Averaged over all
 positions, any factor that keeps a window's banks apart gives the same odds: two three-bank windows meet in
@@ -824,24 +825,19 @@ Writer
    ``written_words``.
 
    At a frame's last beat the writer completes the frame's remaining rows as no-edge rows, one word a cycle
-   in row and word order like any other row, as the frozen RTL does. It then leaves at least two cycles
-   without a word before the next frame's word 0. Within a frame the walk moves one bank on with each word
-   and ten at a row's turn, so it meets a window, which holds at most two neighbouring banks of each row, in
-   at most three cycles in a row. The next frame's word 0 lies in bank 0 wherever the last frame ended, and
-   without the idle cycles the walk can come back to the same banks. After a frame of 44 rows, for example,
-   the last words go to banks 29, 30, 31, 0, 1 and 2 and the next frame's first words to 0 to 3, so a
-   boundary claim on banks 23, 24, 0, 1, 9 and 10 (centre bank 0) is refused six cycles in a row. With two
-   idle cycles the longest run is three for every frame height, base and window shape, and with one it is
-   still six (run r14). The idle cycles take the place of the last two words of the frame's last row, which
-   no window takes in, since a frame's edge pixels lie at least three rows above its last row. The completion
-   then ends as the next frame's first edge word arrives with back-to-back input, so the idle cycles cost the
-   input nothing. The same enumeration as run r14's, with those two words left out, again gives three for frames
-   of 1 to 35 rows.
+   in row and word order like any other row. It then leaves at least two cycles without a word before the
+   next frame's word 0, which lies in the slot after the frame's last row, so the walk turns there as at a
+   row's turn. The walk moves one bank on with each word and ten at a row's turn, so it meets a window, which
+   holds at most two neighbouring banks of each row, in at most three cycles in a row. The idle cycles take
+   the place of the last two words of the frame's last row, which no window takes in, since a frame's edge
+   pixels lie at least three rows above its last row. The completion then ends as the next frame's first
+   edge word arrives with back-to-back input, so the idle cycles cost the input nothing. A frame of one to
+   three rows writes no row.
 
 Overwrite guard
    ``overwrite_ok`` and the protect masks of the engines, the dispatcher and the queues count row slots
-   (row mod 32) where they count banks today, with the same rows and timing. The writer starts row *e* when
-   slot *e* mod 32 is clear. The floor, the row of margin and the truncation rules stay as they are.
+   where they count banks today, with the same rows and timing. The writer starts a row when its slot is
+   clear. The floor, the row of margin and the truncation rules stay as they are.
 
 Frame tags
    The edge map keeps one tag per row slot (32 flip-flops) in place of one per bank port. The macro write of

@@ -173,6 +173,7 @@ module hsce #(
   wire [7:0]  written_words;
   wire [2:0]  written_frame;
   wire        written_frame_done;
+  wire [1:0][4:0] frame_offset;
   wire [31:0] overwrite_ok;
   wire        seed_valid;
   wire [31:0] seed_entry;
@@ -200,6 +201,7 @@ module hsce #(
     .written_words      (written_words),
     .written_frame      (written_frame),
     .written_frame_done (written_frame_done),
+    .frame_offset       (frame_offset),
     .overwrite_ok       (overwrite_ok),
     .seed_valid         (seed_valid),
     .seed_entry         (seed_entry),
@@ -231,6 +233,7 @@ module hsce #(
     .written_words      (written_words),
     .written_frame      (written_frame),
     .written_frame_done (written_frame_done),
+    .frame_offset       (frame_offset),
     .overwrite_ok       (overwrite_ok),
     .seed_valid         (seed_valid),
     .seed_entry         (seed_entry),

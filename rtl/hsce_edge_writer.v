@@ -1,4 +1,4 @@
-// Edge-map writer: edge rows into their banks, seed entries, and the no-edge rows that end a frame.
+// Edge-map writer: edge rows into their row slots, seed entries, and the no-edge rows that end a frame.
 module hsce_edge_writer (
   input  wire         clk,
   input  wire         core_reset,
@@ -25,6 +25,7 @@ module hsce_edge_writer (
   output reg  [7:0]   written_words,      // words written of the row being written
   output reg  [2:0]   written_frame,      // number of the last frame begun, modulo 8
   output reg          written_frame_done,
+  output reg  [1:0][4:0] frame_offset,    // slot of row 0 of the last frame begun of each frame bit
   input  wire [31:0]  overwrite_ok,
 
   // SEEDS
@@ -60,6 +61,7 @@ module hsce_edge_writer (
   // CLOCK GATES
   reg  completing;
   reg  [2:0] frames_passed;              // frames of one to three rows taken during a completion
+  reg  [4:0] write_slot;                 // slot of the row being written
   wire gated_clk;
   wire gate_enable = head_valid | push | completing | wr_valid | seed_valid | (frames_passed != 3'd0) | core_reset;
 
@@ -109,7 +111,7 @@ module hsce_edge_writer (
   // until the completion is done. A word waits for that count to be taken.
   wire row_start = ~head_marker & (head_beat == 8'd0);
   wire pop = head_valid & (head_marker
-                           | (~completing & (frames_passed == 3'd0) & (~row_start | overwrite_ok[head_row[4:0]])
+                           | (~completing & (frames_passed == 3'd0) & (~row_start | overwrite_ok[write_slot])
                               & (~seed_due | seed_room)));
   wire write_word = pop & ~head_marker;
   wire [2:0] frames_passing = frames_passed + {2'd0, pop & head_marker};
@@ -198,7 +200,7 @@ module hsce_edge_writer (
   reg  [7:0]  complete_word;
 
   wire complete_final = complete_row == complete_end;
-  wire complete_step = completing & ((complete_word != 8'd0) | overwrite_ok[complete_row[4:0]]);
+  wire complete_step = completing & ((complete_word != 8'd0) | overwrite_ok[write_slot]);
   wire complete_write = complete_step & ~(complete_final & (complete_word[7:1] == 7'd127));
   wire complete_done = complete_step & (complete_word == 8'd255) & complete_final;
 
@@ -224,7 +226,8 @@ module hsce_edge_writer (
   end
 
   // BANK WRITES
-  // Word b of row e goes to bank (b + 9 e) mod 32 at address 8 (e mod 32) + b / 32.
+  // Rows take the row slots in turn across frames, so that the next frame replaces the oldest rows first. Word
+  // b of the row in slot s goes to bank (b + 9 s) mod 32 at address 8 s + b / 32.
   function automatic [4:0] word_bank(input [4:0] row_slot, input [4:0] word);
     begin
       word_bank = word + row_slot + {row_slot[1:0], 3'd0};
@@ -240,13 +243,13 @@ module hsce_edge_writer (
 
   always @(posedge gated_clk) begin
     if (write_word) begin
-      wr_bank <= word_bank(head_row[4:0], head_beat[4:0]);
-      wr_address <= {head_row[4:0], head_beat[7:5]};
+      wr_bank <= word_bank(write_slot, head_beat[4:0]);
+      wr_address <= {write_slot, head_beat[7:5]};
       wr_row_start <= head_beat == 8'd0;
       wr_data <= head_word;
     end else if (complete_write) begin
-      wr_bank <= word_bank(complete_row[4:0], complete_word[4:0]);
-      wr_address <= {complete_row[4:0], complete_word[7:5]};
+      wr_bank <= word_bank(write_slot, complete_word[4:0]);
+      wr_address <= {write_slot, complete_word[7:5]};
       wr_row_start <= complete_word == 8'd0;
       wr_data <= NO_EDGE_WORD;
     end
@@ -266,6 +269,7 @@ module hsce_edge_writer (
       written_frame <= 3'd7;
       written_frame_done <= 1'b1;
       frames_passed <= 3'd0;
+      write_slot <= 5'd0;
     end else begin
       if (frame_first) begin
         written_rows <= 13'd0;
@@ -286,7 +290,16 @@ module hsce_edge_writer (
       if (complete_done)
         written_frame_done <= 1'b1;
       frames_passed <= completing ? frames_passing : 3'd0;
+      if (row_last)
+        write_slot <= write_slot + 5'd1;
     end
+  end
+
+  always @(posedge gated_clk) begin
+    if (core_reset)
+      frame_offset <= '0;
+    else if (frame_first)
+      frame_offset[head_bit] <= write_slot;
   end
 
 endmodule

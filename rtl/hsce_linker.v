@@ -11,12 +11,13 @@ module hsce_linker #(
   input  wire [12:0]       rows_written,       // rows of the linking frame written, all ones once complete
   input  wire [7:0]        words_written,      // words written of the row after them
   input  wire [12:0]       row_floor,          // lowest row a window may newly take in
-  input  wire [31:0]       slot_present,       // row slots that still hold rows of the linking frame
+  input  wire [31:0]       slot_present,       // rows, by row modulo 32, whose slots still hold them
 
   // new work for an idle context
   input  wire              task_valid,
   input  wire [11:0]       task_row,
   input  wire [10:0]       task_column,
+  input  wire [4:0]        task_slot,          // slot of the row
   input  wire [4:0]        task_base,          // bank of the upper row's centre word
   input  wire              task_claim,
   input  wire              task_first,
@@ -72,7 +73,7 @@ module hsce_linker #(
   output wire [63:0]       point_data,
   input  wire              point_ready,
 
-  output reg  [31:0]       protect,
+  output reg  [31:0]       protect,            // rows guarded, by row modulo 32
   output wire              choosing,           // a context is in the choose stage
   output wire [1:0]        holding,            // contexts that hold a trace for want of park room
   input  wire              hold_kept,          // holds may go on
@@ -91,6 +92,7 @@ module hsce_linker #(
   reg  [2:0]  state [0:1];
   reg  [11:0] row [0:1];
   reg  [10:0] column [0:1];
+  reg  [4:0]  slot [0:1];                // slot of the row
   reg  [4:0]  base [0:1];                // bank of the upper row's centre word
   reg         claim [0:1];               // the step claims its centre
   reg         first [0:1];               // no travel direction yet
@@ -345,7 +347,9 @@ module hsce_linker #(
   wire [2:0]  next_far_high = (carry | borrow) ? centre_word[7:5] : ((next_lane == 3'd0) ? word_before[7:5] : word_after[7:5]);
   wire [11:0] next_row = step_down ? row_below : (step_up ? row_above : centre_row);
   wire [10:0] next_column = {next_word, next_lane};
-  wire [4:0]  next_slot = step_down ? centre_row[4:0] : (step_up ? centre_row[4:0] - 5'd2 : centre_row[4:0] - 5'd1);
+  wire [4:0]  centre_slot = slot[chosen];
+  wire [4:0]  next_slot = step_down ? centre_slot : (step_up ? centre_slot - 5'd2 : centre_slot - 5'd1);
+  wire [4:0]  next_row_slot = step_down ? centre_slot + 5'd1 : (step_up ? centre_slot - 5'd1 : centre_slot);
   wire [10:0] last_column = {centre_word, last_lane};
 
   // The next base is one of nine, the centre's base moved a word east or west and a row up or down, which
@@ -489,7 +493,7 @@ module hsce_linker #(
   wire [2:0]  wait_far_high = (wait_column[2:0] == 3'd0) ? wait_column[10:8] - {2'd0, wait_column[7:3] == 5'd0}
                                                        : wait_column[10:8] + {2'd0, wait_column[7:3] == 5'd31};
   wire [4:0]  load_base = load_choose ? next_base : base[wait_context];
-  wire [4:0]  load_slot = load_choose ? next_slot : row[wait_context][4:0] - 5'd1;
+  wire [4:0]  load_slot = load_choose ? next_slot : slot[wait_context] - 5'd1;
   wire [2:0]  load_lane = load_choose ? next_lane : wait_column[2:0];
   wire [2:0]  load_high = load_choose ? next_word[7:5] : wait_column[10:8];
   wire [2:0]  load_far_high = load_choose ? next_far_high : wait_far_high;
@@ -527,14 +531,15 @@ module hsce_linker #(
   assign park_row = park_row_q;
   assign park_data = park_data_q;
 
-  // Each running context guards the three row slots of its window, and so do a branch entry on its way to the
+  // Each running context guards the three rows of its window, and so do a branch entry on its way to the
   // ring and the run emitter while it has branch entries to push. The guard also holds the three rows above
   // the window, so that a trace can climb without finding the row above its window replaced by the writer.
-  function automatic [31:0] guard(input [4:0] slot);
+  // Rows are marked by their number modulo 32, and the linking unit turns the marks into slots.
+  function automatic [31:0] guard(input [4:0] row_low);
     begin
       guard = 32'd0;
       for (int k = -4; k <= 1; k = k + 1)
-        guard[slot + 5'(k)] = 1'b1;
+        guard[row_low + 5'(k)] = 1'b1;
     end
   endfunction
 
@@ -636,6 +641,7 @@ module hsce_linker #(
         if (go_on) begin
           state[chosen] <= choose_request ? FLIGHT : WAIT;
           row[chosen] <= next_row;
+          slot[chosen] <= next_row_slot;
           column[chosen] <= next_column;
           base[chosen] <= next_base;
           claim[chosen] <= 1'b1;
@@ -742,6 +748,7 @@ module hsce_linker #(
       if (task_valid & free) begin
         state[task_context] <= task_single ? FLUSH : WAIT;
         row[task_context] <= task_row;
+        slot[task_context] <= task_slot;
         column[task_context] <= task_column;
         base[task_context] <= task_base;
         claim[task_context] <= task_claim;

@@ -17,6 +17,7 @@ module hsce_linking #(
   input  wire [7:0]                   written_words,
   input  wire [2:0]                   written_frame,
   input  wire                         written_frame_done,
+  input  wire [1:0][4:0]              frame_offset,
   output wire [31:0]                  overwrite_ok,
   input  wire                         seed_valid,
   input  wire [31:0]                  seed_entry,
@@ -39,6 +40,8 @@ module hsce_linking #(
 
   // FRAME STATE
   reg  [2:0]  link_frame;                  // number of the frame being linked, modulo 8
+  reg  [4:0]  link_offset;                 // its row 0's slot
+  reg  [4:0]  link_bank_offset;            // 9 link_offset - 9, the window base of row 0's word 0
   reg  [12:0] rows_q;                      // writer's progress, one cycle late
   reg  [7:0]  words_q;
   reg  [2:0]  rows_frame_q;
@@ -47,7 +50,7 @@ module hsce_linking #(
   reg  [12:0] rows_written;                // rows of the linking frame written, ALL_ROWS once complete
   reg  [7:0]  words_written;               // words written of the row after them
   reg  [12:0] row_floor;
-  reg  [31:0] slot_present;
+  reg  [31:0] slot_present;                // by row modulo 32
   reg  [11:0] branch_row_base;
   reg  [12:0] seed_row_base;
   reg  [31:0] overwrite_q;
@@ -126,7 +129,8 @@ module hsce_linking #(
   wire        park_crowded;
   wire        park_late;
   wire        park_full;
-  wire [31:0] queue_protect;
+  wire [31:0] seed_protect;
+  wire [31:0] branch_protect;
   wire        dispatch_read;
   wire [31:0] dispatch_banks;
   wire [4:0]  dispatch_base;
@@ -191,30 +195,49 @@ module hsce_linking #(
         slot_present <= 32'hffffffff;
       end else begin
         row_floor <= (top_row > 13'd32) ? top_row - 13'd32 : 13'd0;
-        for (int s = 0; s < 32; s = s + 1)
-          slot_present[s] <= slot_tag[s] == link_frame_bit;
+        for (int r = 0; r < 32; r = r + 1)
+          slot_present[r] <= slot_tag[5'(r) + link_offset] == link_frame_bit;
       end
       branch_row_base <= top_row[11:0] - 12'd31;
       seed_row_base <= top_row - 13'd254;
     end
   end
 
+  // The slots of the linking frame's rows follow from the slot of its row 0, which the writer takes at the
+  // frame's first word and keeps for each frame bit. The offset turns with the linking frame.
+  wire        offset_bit = link_frame_bit ^ (frame_released & done_sent);
+  wire [4:0]  offset_next = frame_offset[offset_bit];
+
+  always @(posedge clk) begin
+    link_offset <= offset_next;
+    link_bank_offset <= offset_next + {offset_next[1:0], 3'd0} - 5'd9;
+  end
+
   // OVERWRITE PERMISSION
   // The writer may not start a frame beyond the next one while this frame is still being linked, since
-  // the frame bit could no longer tell them apart.
-  reg  [31:0] protect_all;
+  // the frame bit could no longer tell them apart. The contexts, the dispatcher and the branch entries guard
+  // rows of the linking frame, which turn into its slots here. The seed entries guard the slots of their
+  // own frames.
+  reg  [31:0] protect_rows;
 
   always @(*) begin
-    protect_all = queue_protect | dispatch_protect;
+    protect_rows = branch_protect | dispatch_protect;
     for (int e = 0; e < N_LINKERS; e = e + 1)
-      protect_all = protect_all | linker_protect[e];
+      protect_rows = protect_rows | linker_protect[e];
+  end
+
+  reg  [31:0] protect_slots;
+
+  always @(*) begin
+    for (int s = 0; s < 32; s = s + 1)
+      protect_slots[s] = protect_rows[5'(s) - link_offset];
   end
 
   always @(posedge clk) begin
     if (core_reset)
       overwrite_q <= 32'hffffffff;
     else
-      overwrite_q <= ~protect_all;
+      overwrite_q <= ~(protect_slots | seed_protect);
   end
 
   wire        written_reached = written_frame != link_frame - 3'd1;
@@ -271,6 +294,7 @@ module hsce_linking #(
 
   reg  [11:0] task_row;
   reg  [10:0] task_column;
+  reg  [4:0]  task_slot;
   reg  [4:0]  task_base;
   reg         task_claim;
   reg         task_first;
@@ -280,17 +304,19 @@ module hsce_linking #(
   reg  [1:0]  task_turn;
   reg  [15:0] single_contour;
 
-  // A task's window base, the bank of its upper row's centre word, is formed here for each kind of task and
-  // registered with the task, so that no request waits for it.
-  function automatic [4:0] window_base(input [4:0] row_slot, input [4:0] word);
+  // A task's slot and window base, the bank of its upper row's centre word, are formed here for each kind of
+  // task and registered with the task, so that no request waits for them. Word w of row r lies in bank
+  // (w + 9 (r + link_offset)) mod 32.
+  function automatic [4:0] window_base(input [4:0] row_low, input [4:0] word);
     begin
-      window_base = word + row_slot + {row_slot[1:0], 3'd0} - 5'd9;
+      window_base = word + row_low + {row_low[1:0], 3'd0} + link_bank_offset;
     end
   endfunction
 
   always @(*) begin
     task_row = offer_row;
     task_column = offer_column;
+    task_slot = offer_row[4:0] + link_offset;
     task_base = window_base(offer_row[4:0], offer_column[7:3]);
     task_claim = 1'b1;
     task_first = 1'b1;
@@ -301,6 +327,7 @@ module hsce_linking #(
     if (use_park) begin
       task_row = park_centre;
       task_column = park_head_data[26:16];
+      task_slot = park_centre[4:0] + link_offset;
       task_base = window_base(park_centre[4:0], park_head_data[23:19]);
       task_claim = !park_reread;
       task_first = park_reread;
@@ -311,6 +338,7 @@ module hsce_linking #(
     end else if (use_branch) begin
       task_row = branch_row;
       task_column = branch_head[26:16];
+      task_slot = branch_head[31:27] + link_offset;
       task_base = window_base(branch_head[31:27], branch_head[23:19]);
       task_claim = 1'b0;
       task_seed = 1'b0;
@@ -496,6 +524,7 @@ module hsce_linking #(
         .task_valid     (task_valid[g]),
         .task_row       (task_row),
         .task_column    (task_column),
+        .task_slot      (task_slot),
         .task_base      (task_base),
         .task_claim     (task_claim),
         .task_first     (task_first),
@@ -557,6 +586,8 @@ module hsce_linking #(
     .core_reset       (core_reset),
     .scan_en          (scan_en),
     .link_frame_bit   (link_frame_bit),
+    .link_offset      (link_offset),
+    .link_bank_offset (link_bank_offset),
     .rows_written     (rows_written),
     .words_written    (words_written),
     .seed_row_base    (seed_row_base),
@@ -602,6 +633,7 @@ module hsce_linking #(
     .writer_rows       (rows_q[7:0]),
     .writer_frame_bit  (rows_frame_q[0]),
     .writer_done       (rows_done_q),
+    .frame_offset      (frame_offset),
     .branch_push_valid (branch_valid),
     .branch_push_entry (branch_entry),
     .branch_push_ready (branch_ready),
@@ -626,7 +658,8 @@ module hsce_linking #(
     .park_crowded      (park_crowded),
     .park_late         (park_late),
     .park_full         (park_full),
-    .protect           (queue_protect)
+    .seed_protect      (seed_protect),
+    .branch_protect    (branch_protect)
   );
 
 endmodule

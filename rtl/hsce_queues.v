@@ -18,6 +18,7 @@ module hsce_queues #(
   input  wire [7:0]                    writer_rows,       // rows of the writer's frame written, low bits
   input  wire                          writer_frame_bit,
   input  wire                          writer_done,       // the writer's frame is complete
+  input  wire [1:0][4:0]               frame_offset,      // slot of row 0, by frame bit
 
   // branch ring
   input  wire [N_LINKERS-1:0]          branch_push_valid,
@@ -47,7 +48,8 @@ module hsce_queues #(
   output wire                          park_crowded,      // three quarters of the park ring or more is taken
   output wire                          park_late,         // a re-read waits behind rows 16 or more later
 
-  output reg  [31:0]                   protect            // row slots that a waiting entry holds
+  output reg  [31:0]                   seed_protect,      // slots that a waiting seed entry holds
+  output reg  [31:0]                   branch_protect     // rows of a waiting branch entry, by row modulo 32
 );
 
   localparam SEED_DEPTH = 160;            // seed ring at addresses 0 to 159
@@ -130,8 +132,7 @@ module hsce_queues #(
   reg [8:0]  seed_frame_count [0:1];
   reg [7:0]  seed_floor [0:1];           // row tag of the oldest entry
   reg [7:0]  seed_top [0:1];             // row tag of the newest entry
-  reg [6:0]  branch_slot_count [0:31];
-  reg [31:0] seed_protect;
+  reg [6:0]  branch_row_count [0:31];
 
   // CLOCK GATE
   // The clock runs until the registered seed protection has cleared, or a stale mask would hold the writer.
@@ -480,9 +481,9 @@ module hsce_queues #(
 
   // PROTECTION
   // A frame's seed entries need every row from the fourth above the oldest entry to the one below the
-  // newest, since the next frame overwrites the slots in slot order and not in row order, and a trace may
-  // climb three rows above its window. The row below the newest entry is left out while it is not yet
-  // written, or the writer could never write it.
+  // newest, since a trace may climb three rows above its window. The row below the newest entry is left out
+  // while it is not yet written, or the writer could never write it. The rows are marked in the slots of
+  // their own frame.
   always @(posedge gated_clk) begin
     for (int k = 0; k < 2; k = k + 1) begin
       if (core_reset) begin
@@ -509,7 +510,7 @@ module hsce_queues #(
       below_written = (writer_frame_bit != k[0]) | writer_done | ((writer_rows - seed_top[k]) >= 8'd2);
       span = seed_top[k] - seed_floor[k] + (below_written ? 8'd6 : 8'd5);
       for (int b = 0; b < 32; b = b + 1) begin
-        distance = b[4:0] - (seed_floor[k][4:0] - 5'd4);
+        distance = b[4:0] - (seed_floor[k][4:0] + frame_offset[k] - 5'd4);
         if ((seed_frame_count[k] != 9'd0) & ((span >= 8'd32) | ({3'd0, distance} < span)))
           mask[b] = 1'b1;
       end
@@ -520,25 +521,25 @@ module hsce_queues #(
       seed_protect <= mask;
   end
 
-  // Waiting branch entries are counted by the slot of their pixel's row, and each guards its window's
-  // three slots and the three above them.
+  // Waiting branch entries are counted by their pixel's row modulo 32, and each guards its window's three
+  // rows and the three above them.
   always @(posedge gated_clk) begin
     for (int b = 0; b < 32; b = b + 1) begin
       if (core_reset)
-        branch_slot_count[b] <= 7'd0;
+        branch_row_count[b] <= 7'd0;
       else
-        branch_slot_count[b] <= branch_slot_count[b]
+        branch_row_count[b] <= branch_row_count[b]
                               + {6'd0, branch_accept & (branch_accept_entry[31:27] == b[4:0])}
                               - {6'd0, branch_take & (branch_out[0][31:27] == b[4:0])};
     end
   end
 
   always @(*) begin
-    protect = seed_protect;
+    branch_protect = 32'd0;
     for (int b = 0; b < 32; b = b + 1) begin
       for (int k = -1; k <= 4; k = k + 1) begin
-        if (branch_slot_count[(b + k + 32) % 32] != 7'd0)
-          protect[b] = 1'b1;
+        if (branch_row_count[(b + k + 32) % 32] != 7'd0)
+          branch_protect[b] = 1'b1;
       end
     end
   end

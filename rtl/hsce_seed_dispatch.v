@@ -8,6 +8,8 @@ module hsce_seed_dispatch #(
 
   // linking frame
   input  wire            link_frame_bit,
+  input  wire [4:0]      link_offset,         // slot of the linking frame's row 0
+  input  wire [4:0]      link_bank_offset,    // 9 link_offset - 9
   input  wire [12:0]     rows_written,        // rows of the linking frame written, all ones once complete
   input  wire [7:0]      words_written,       // words written of the row after them
   input  wire [12:0]     seed_row_base,       // lowest row that an eight-bit row tag can stand for
@@ -37,7 +39,7 @@ module hsce_seed_dispatch #(
   output wire [6:0]      offer_field,
   input  wire            offer_take,
 
-  output wire [31:0]     protect,
+  output wire [31:0]     protect,             // rows guarded, by row modulo 32
   output wire            busy,
   output wire            truncation
 );
@@ -51,6 +53,7 @@ module hsce_seed_dispatch #(
   // FETCH
   reg  [1:0]  state;
   reg  [11:0] row;
+  reg  [4:0]  upper_slot;              // slot of the row above
   reg  [4:0]  low_base;                // bank of the low word in the row above
   reg  [31:0] window_banks;            // banks of the low word's window
   reg  [6:0]  group;
@@ -140,7 +143,7 @@ module hsce_seed_dispatch #(
   assign read_banks = (words_read[0] ? window_banks : 32'd0)
                     | (words_read[1] ? {window_banks[30:0], window_banks[31]} : 32'd0);
   assign read_base = low_base;
-  assign read_slot = row[4:0] - 5'd1;
+  assign read_slot = upper_slot;
   assign read_high = group[6:4];
 
   function automatic lone(input [15:0] seeds);
@@ -149,11 +152,11 @@ module hsce_seed_dispatch #(
     end
   endfunction
 
-  // Word w of row r lies in bank (w + 9 r) mod 32, so the low word's base in the row above is
-  // 2 g + 9 (r - 1).
-  function automatic [4:0] base_of(input [4:0] row_slot, input [3:0] group_low);
+  // Word w of row r lies in bank (w + 9 (r + link_offset)) mod 32, so the low word's base in the row above
+  // is 2 g + 9 (r + link_offset - 1).
+  function automatic [4:0] base_of(input [4:0] row_low, input [3:0] group_low);
     begin
-      base_of = {group_low, 1'b0} + row_slot + {row_slot[1:0], 3'd0} - 5'd9;
+      base_of = {group_low, 1'b0} + row_low + {row_low[1:0], 3'd0} + link_bank_offset;
     end
   endfunction
 
@@ -238,12 +241,12 @@ module hsce_seed_dispatch #(
   assign offer_empties = (offer_mask & ~(offer_take ? lowest_mask : 16'd0)) == 16'd0;
 
   // The group's window rows, and the three rows above them that its traces may climb into, stay guarded
-  // from its take until the last seed has gone to a context.
-  function automatic [31:0] guard(input [4:0] slot);
+  // from its take until the last seed has gone to a context. Rows are marked by their number modulo 32.
+  function automatic [31:0] guard(input [4:0] row_low);
     begin
       guard = 32'd0;
       for (int k = -4; k <= 1; k = k + 1)
-        guard[slot + 5'(k)] = 1'b1;
+        guard[row_low + 5'(k)] = 1'b1;
     end
   endfunction
 
@@ -296,6 +299,7 @@ module hsce_seed_dispatch #(
 
       if (take_head) begin
         row <= head_row[11:0];
+        upper_slot <= head_row[4:0] + link_offset - 5'd1;
         group <= seed_head[22:16];
         mask <= seed_head[15:0];
         to_read <= 1'b1;
