@@ -307,9 +307,9 @@ module hsce_linking #(
   // A task's slot and window base, the bank of its upper row's centre word, are formed here for each kind of
   // task and registered with the task, so that no request waits for them. Word w of row r lies in bank
   // (w + 9 (r + link_offset)) mod 32.
-  function automatic [4:0] window_base(input [4:0] row_low, input [4:0] word);
+  function automatic [4:0] window_base(input [4:0] row_low, input [4:0] word, input [4:0] bank_offset);
     begin
-      window_base = word + row_low + {row_low[1:0], 3'd0} + link_bank_offset;
+      window_base = word + row_low + {row_low[1:0], 3'd0} + bank_offset;
     end
   endfunction
 
@@ -317,7 +317,7 @@ module hsce_linking #(
     task_row = offer_row;
     task_column = offer_column;
     task_slot = offer_row[4:0] + link_offset;
-    task_base = window_base(offer_row[4:0], offer_column[7:3]);
+    task_base = window_base(offer_row[4:0], offer_column[7:3], link_bank_offset);
     task_claim = 1'b1;
     task_first = 1'b1;
     task_direction = 3'd0;
@@ -328,7 +328,7 @@ module hsce_linking #(
       task_row = park_centre;
       task_column = park_head_data[26:16];
       task_slot = park_centre[4:0] + link_offset;
-      task_base = window_base(park_centre[4:0], park_head_data[23:19]);
+      task_base = window_base(park_centre[4:0], park_head_data[23:19], link_bank_offset);
       task_claim = !park_reread;
       task_first = park_reread;
       task_direction = {1'b0, park_kind} + 3'd1;
@@ -339,7 +339,7 @@ module hsce_linking #(
       task_row = branch_row;
       task_column = branch_head[26:16];
       task_slot = branch_head[31:27] + link_offset;
-      task_base = window_base(branch_head[31:27], branch_head[23:19]);
+      task_base = window_base(branch_head[31:27], branch_head[23:19], link_bank_offset);
       task_claim = 1'b0;
       task_seed = 1'b0;
       task_contour = branch_head[15:0];

@@ -154,9 +154,9 @@ module hsce_seed_dispatch #(
 
   // Word w of row r lies in bank (w + 9 (r + link_offset)) mod 32, so the low word's base in the row above
   // is 2 g + 9 (r + link_offset - 1).
-  function automatic [4:0] base_of(input [4:0] row_low, input [3:0] group_low);
+  function automatic [4:0] base_of(input [4:0] row_low, input [3:0] group_low, input [4:0] bank_offset);
     begin
-      base_of = {group_low, 1'b0} + row_low + {row_low[1:0], 3'd0} + link_bank_offset;
+      base_of = {group_low, 1'b0} + row_low + {row_low[1:0], 3'd0} + bank_offset;
     end
   endfunction
 
@@ -278,8 +278,8 @@ module hsce_seed_dispatch #(
   // comparison. Only the read state uses them, and a take always enters it with them loaded.
   always @(posedge gated_clk) begin
     if (can_take) begin
-      low_base <= base_of(head_row[4:0], seed_head[19:16]);
-      window_banks <= window(base_of(head_row[4:0], seed_head[19:16]), lone(seed_head[15:0]));
+      low_base <= base_of(head_row[4:0], seed_head[19:16], link_bank_offset);
+      window_banks <= window(base_of(head_row[4:0], seed_head[19:16], link_bank_offset), lone(seed_head[15:0]));
     end
   end
 
