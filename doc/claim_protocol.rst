@@ -7,10 +7,10 @@ it back with the visited bit set. The claim alone decides which context owns a p
 successor may use stale data.
 
 This note describes the protocol under the next revision's bank order (plan, Edge-map bank order), in which
-word *w* of the row in slot *s* is stored in bank (*w* + 9 *s*) mod 32 at address 8 *s* + (*w* >> 5), and the
-rows take the slots in turn across frames. We
-checked it in three Murphi models in ``model/murphi/``: one of the claim messages, one of the bank port
-pipeline cycle by cycle, and one of the seed ring and the writer's guard word by word. ``make model`` runs
+word *w* of the row in slot *s* is stored in bank (*w* + 9 *s*) mod 32 at address 8 *s* + (*w* >> 5), and
+rows take the slots in turn across frames. We checked it in three Murphi models in ``model/murphi/``: one of
+the claim messages, one of the bank port pipeline cycle by cycle, and one of the seed ring and the writer's
+guard word by word. ``make model`` runs
 them with the context-hold model (verification note, Models), and ``make model-cases`` runs their failing
 cases.
 
@@ -33,8 +33,9 @@ Scheme under the new bank order
   centre bank lies in its window are kept out of the rest of the pass. Reads below it are still granted,
   because their banks are free again before its next access.
 * The guard counts row slots. The writer starts row *e* only when no running window, waiting branch entry,
-  waiting seed entry or held seed group, nor the three rows above any of those windows, holds its slot. The seed ring guards the span from its oldest entry's window and climb rows to its newest
-  entry's row, and every slot once that span reaches 32 rows.
+  waiting seed entry or held seed group, nor the three rows above any of those windows, holds its slot.
+  The seed ring guards the span from its oldest entry's window and climb rows to its newest entry's row,
+  and every slot once that span reaches 32 rows.
 * One frame tag is kept a row slot, turned by the macro write of the row's word 0. Each bank port samples
   the tag of the slot that it reads, at the read, so a read after the turn is lost even where its own word
   is still the old one. A claim writes back only when its centre row's slot showed the linking frame's tag

@@ -441,10 +441,11 @@ the row slot *s* = (*o* + *e*) mod 32. Its word *w* (columns 8 *w* to 8 *w* + 7)
 
 * A bank holds the eight words *w* of each row slot that have *w* + 9 *s* equal to the bank modulo 32. They
   differ in *w* >> 5, so each of the 8,192 words has an address of its own, and the 32 macros are full.
-* A step centred on word *w* of the row in slot *r* reads its upper row in bank *B* = (*w* + 9 (*r* - 1)) mod 32 (the
-  base), its centre row in *B* + 9 and its lower row in *B* + 18. At a word boundary it also reads the far
-  word of each row, in *B* + 1, *B* + 10 and *B* + 19 going east or *B* - 1, *B* + 8 and *B* + 17 going
-  west. These six banks differ, so a boundary step is one request rather than two, and it takes four cycles.
+* A step centred on word *w* of the row in slot *r* reads its upper row in bank
+  *B* = (*w* + 9 (*r* - 1)) mod 32 (the base), its centre row in *B* + 9 and its lower row in *B* + 18. At a
+  word boundary it also reads the far word of each row, in *B* + 1, *B* + 10 and *B* + 19 going east or
+  *B* - 1, *B* + 8 and *B* + 17 going west. These six banks differ, so a boundary step is one request rather
+  than two, and it takes four cycles.
 * The dispatcher's word of a seed group lies in *B* + 9, with the rows above and below in *B* and *B* + 18,
   the same shape as a step's window.
 * The writer writes word *b* of the row in slot *s* in bank (*b* + 9 *s*) mod 32. It moves one bank on with

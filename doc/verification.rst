@@ -731,10 +731,9 @@ records, and the blank frames never see ``s_pix_tready`` low after their copies 
 8,000 pixels a kilocycle. The boundary run still fails on ``climb_limit`` frame 2, since the climbing bound
 is not mended mid-frame (run r44 records the trial that was not adopted). In frame 2 of ``climb_limit`` the
 first unsent pixel outside the climbing bars, (858, 29), lies on the bar that climbs 20 rows.
-``short_frame_arms`` links in full now that the next frame's rows take the row slots after the frame's last
-row. Before that only its frame 0 was cut, at row 3 of its arms, and the case depends on timing: of 13
-drafts, 10 passed on the RTL before the mends, and a change of dispatch order could weaken it without
-failing it.
+``short_frame_arms`` links in full, since the next frame's rows take the row slots after the frame's last
+row. The case depends on timing: of 13 drafts, 10 passed on the RTL before the mends, and a change of
+dispatch order could weaken it without failing it.
 
 Failing runs
 ------------
