@@ -171,8 +171,9 @@ module hsce #(
   wire [63:0] wr_data;
   wire [12:0] written_rows;
   wire [7:0]  written_words;
-  wire        written_frame_bit;
+  wire [2:0]  written_frame;
   wire        written_frame_done;
+  wire [1:0][4:0] frame_offset;
   wire [31:0] overwrite_ok;
   wire        seed_valid;
   wire [31:0] seed_entry;
@@ -198,8 +199,9 @@ module hsce #(
     .wr_data            (wr_data),
     .written_rows       (written_rows),
     .written_words      (written_words),
-    .written_frame_bit  (written_frame_bit),
+    .written_frame      (written_frame),
     .written_frame_done (written_frame_done),
+    .frame_offset       (frame_offset),
     .overwrite_ok       (overwrite_ok),
     .seed_valid         (seed_valid),
     .seed_entry         (seed_entry),
@@ -229,8 +231,9 @@ module hsce #(
     .wr_data            (wr_data),
     .written_rows       (written_rows),
     .written_words      (written_words),
-    .written_frame_bit  (written_frame_bit),
+    .written_frame      (written_frame),
     .written_frame_done (written_frame_done),
+    .frame_offset       (frame_offset),
     .overwrite_ok       (overwrite_ok),
     .seed_valid         (seed_valid),
     .seed_entry         (seed_entry),

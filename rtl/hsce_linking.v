@@ -15,8 +15,9 @@ module hsce_linking #(
   input  wire [63:0]                  wr_data,
   input  wire [12:0]                  written_rows,
   input  wire [7:0]                   written_words,
-  input  wire                         written_frame_bit,
+  input  wire [2:0]                   written_frame,
   input  wire                         written_frame_done,
+  input  wire [1:0][4:0]              frame_offset,
   output wire [31:0]                  overwrite_ok,
   input  wire                         seed_valid,
   input  wire [31:0]                  seed_entry,
@@ -38,17 +39,18 @@ module hsce_linking #(
   localparam [12:0] ALL_ROWS = 13'h1fff;
 
   // FRAME STATE
-  reg         link_frame_bit;              // frame being linked
-  reg         link_reached;                // the writer has begun the linking frame
+  reg  [2:0]  link_frame;                  // number of the frame being linked, modulo 8
+  reg  [4:0]  link_offset;                 // its row 0's slot
+  reg  [4:0]  link_bank_offset;            // 9 link_offset - 9, the window base of row 0's word 0
   reg  [12:0] rows_q;                      // writer's progress, one cycle late
   reg  [7:0]  words_q;
-  reg         rows_bit_q;
+  reg  [2:0]  rows_frame_q;
   reg         rows_done_q;
   reg  [12:0] frame_rows;                  // height of the linking frame once the writer has left it
   reg  [12:0] rows_written;                // rows of the linking frame written, ALL_ROWS once complete
   reg  [7:0]  words_written;               // words written of the row after them
   reg  [12:0] row_floor;
-  reg  [31:0] slot_present;
+  reg  [31:0] slot_present;                // by row modulo 32
   reg  [11:0] branch_row_base;
   reg  [12:0] seed_row_base;
   reg  [31:0] overwrite_q;
@@ -127,7 +129,8 @@ module hsce_linking #(
   wire        park_crowded;
   wire        park_late;
   wire        park_full;
-  wire [31:0] queue_protect;
+  wire [31:0] seed_protect;
+  wire [31:0] branch_protect;
   wire        dispatch_read;
   wire [31:0] dispatch_banks;
   wire [4:0]  dispatch_base;
@@ -145,15 +148,20 @@ module hsce_linking #(
   wire        dispatch_truncation;
 
   // WRITER'S PROGRESS
+  // The writer numbers every frame, also one of one to three rows, which it passes without a row. Its number
+  // lies from one before the linking frame's to five after it, so it tells whether the writer has reached
+  // the linking frame, is in it, or has left it. Slot tags and seed entries carry the frame bit alone, which
+  // is enough because no frame two or more after the linking frame can write an edge row before its
+  // configuration copy is taken, and so before the linking frame has been released.
   // The linking frame's rows are present from the row floor up, in the slots that still hold its rows.
   // The floor keeps one row of margin against the row that the writer may be starting. A slot counts as
   // present until the next frame turns its tag, and a read that comes after the turn is caught in the data
   // stage. The guard keeps the writer off the slots above a window, so a margin there would only truncate
-  // climbs into rows that are still intact. A writer whose frame bit differs may still be
-  // finishing the frame before, so the frame counts as complete only once the writer has reached it. In the
-  // cycle after the linking frame moves on, the progress still describes the old frame, so no row counts
-  // as written then.
-  wire        current = link_reached & (rows_bit_q == link_frame_bit);
+  // climbs into rows that are still intact. In the cycle after the linking frame moves on, the progress
+  // still describes the old frame, so no row counts as written then.
+  wire        link_frame_bit = link_frame[0];
+  wire        link_reached = rows_frame_q != link_frame - 3'd1;  // the writer has begun the linking frame
+  wire        current = rows_frame_q == link_frame;
   wire        complete = link_reached & (!current | rows_done_q);
   wire [12:0] top_row = current ? rows_q : frame_rows;
 
@@ -161,8 +169,8 @@ module hsce_linking #(
     if (core_reset) begin
       rows_q <= 13'd0;
       words_q <= 8'd0;
-      rows_bit_q <= 1'b0;
-      rows_done_q <= 1'b0;
+      rows_frame_q <= 3'd7;
+      rows_done_q <= 1'b1;
       frame_rows <= 13'd0;
       rows_written <= 13'd0;
       words_written <= 8'd0;
@@ -173,7 +181,7 @@ module hsce_linking #(
     end else begin
       rows_q <= written_rows;
       words_q <= written_words;
-      rows_bit_q <= written_frame_bit;
+      rows_frame_q <= written_frame;
       rows_done_q <= written_frame_done;
       if (current)
         frame_rows <= rows_q;
@@ -187,33 +195,54 @@ module hsce_linking #(
         slot_present <= 32'hffffffff;
       end else begin
         row_floor <= (top_row > 13'd32) ? top_row - 13'd32 : 13'd0;
-        for (int s = 0; s < 32; s = s + 1)
-          slot_present[s] <= slot_tag[s] == link_frame_bit;
+        for (int r = 0; r < 32; r = r + 1)
+          slot_present[r] <= slot_tag[5'(r) + link_offset] == link_frame_bit;
       end
       branch_row_base <= top_row[11:0] - 12'd31;
       seed_row_base <= top_row - 13'd254;
     end
   end
 
+  // The slots of the linking frame's rows follow from the slot of its row 0, which the writer takes at the
+  // frame's first word and keeps for each frame bit. The offset turns with the linking frame.
+  wire        offset_bit = link_frame_bit ^ (frame_released & done_sent);
+  wire [4:0]  offset_next = frame_offset[offset_bit];
+
+  always @(posedge clk) begin
+    link_offset <= offset_next;
+    link_bank_offset <= offset_next + {offset_next[1:0], 3'd0} - 5'd9;
+  end
+
   // OVERWRITE PERMISSION
   // The writer may not start a frame beyond the next one while this frame is still being linked, since
-  // the frame bit could no longer tell them apart.
-  reg  [31:0] protect_all;
+  // the frame bit could no longer tell them apart. The contexts, the dispatcher and the branch entries guard
+  // rows of the linking frame, which turn into its slots here. The seed entries guard the slots of their
+  // own frames.
+  reg  [31:0] protect_rows;
 
   always @(*) begin
-    protect_all = queue_protect | dispatch_protect;
+    protect_rows = branch_protect | dispatch_protect;
     for (int e = 0; e < N_LINKERS; e = e + 1)
-      protect_all = protect_all | linker_protect[e];
+      protect_rows = protect_rows | linker_protect[e];
+  end
+
+  reg  [31:0] protect_slots;
+
+  always @(*) begin
+    for (int s = 0; s < 32; s = s + 1)
+      protect_slots[s] = protect_rows[5'(s) - link_offset];
   end
 
   always @(posedge clk) begin
     if (core_reset)
       overwrite_q <= 32'hffffffff;
     else
-      overwrite_q <= ~protect_all;
+      overwrite_q <= ~(protect_slots | seed_protect);
   end
 
-  assign overwrite_ok = overwrite_q & {32{!(link_reached & (written_frame_bit != link_frame_bit) & written_frame_done)}};
+  wire        written_reached = written_frame != link_frame - 3'd1;
+
+  assign overwrite_ok = overwrite_q & {32{!(written_reached & (written_frame[0] != link_frame_bit) & written_frame_done)}};
 
   // WORK FOR IDLE CONTEXTS
   // Woken traces go first, then branch entries and last new seeds, one a cycle to the next engine with
@@ -265,6 +294,7 @@ module hsce_linking #(
 
   reg  [11:0] task_row;
   reg  [10:0] task_column;
+  reg  [4:0]  task_slot;
   reg  [4:0]  task_base;
   reg         task_claim;
   reg         task_first;
@@ -274,18 +304,20 @@ module hsce_linking #(
   reg  [1:0]  task_turn;
   reg  [15:0] single_contour;
 
-  // A task's window base, the bank of its upper row's centre word, is formed here for each kind of task and
-  // registered with the task, so that no request waits for it.
-  function automatic [4:0] window_base(input [4:0] row_slot, input [4:0] word);
+  // A task's slot and window base, the bank of its upper row's centre word, are formed here for each kind of
+  // task and registered with the task, so that no request waits for them. Word w of row r lies in bank
+  // (w + 9 (r + link_offset)) mod 32.
+  function automatic [4:0] window_base(input [4:0] row_low, input [4:0] word, input [4:0] bank_offset);
     begin
-      window_base = word + row_slot + {row_slot[1:0], 3'd0} - 5'd9;
+      window_base = word + row_low + {row_low[1:0], 3'd0} + bank_offset;
     end
   endfunction
 
   always @(*) begin
     task_row = offer_row;
     task_column = offer_column;
-    task_base = window_base(offer_row[4:0], offer_column[7:3]);
+    task_slot = offer_row[4:0] + link_offset;
+    task_base = window_base(offer_row[4:0], offer_column[7:3], link_bank_offset);
     task_claim = 1'b1;
     task_first = 1'b1;
     task_direction = 3'd0;
@@ -295,7 +327,8 @@ module hsce_linking #(
     if (use_park) begin
       task_row = park_centre;
       task_column = park_head_data[26:16];
-      task_base = window_base(park_centre[4:0], park_head_data[23:19]);
+      task_slot = park_centre[4:0] + link_offset;
+      task_base = window_base(park_centre[4:0], park_head_data[23:19], link_bank_offset);
       task_claim = !park_reread;
       task_first = park_reread;
       task_direction = {1'b0, park_kind} + 3'd1;
@@ -305,7 +338,8 @@ module hsce_linking #(
     end else if (use_branch) begin
       task_row = branch_row;
       task_column = branch_head[26:16];
-      task_base = window_base(branch_head[31:27], branch_head[23:19]);
+      task_slot = branch_head[31:27] + link_offset;
+      task_base = window_base(branch_head[31:27], branch_head[23:19], link_bank_offset);
       task_claim = 1'b0;
       task_seed = 1'b0;
       task_contour = branch_head[15:0];
@@ -366,8 +400,7 @@ module hsce_linking #(
 
   always @(posedge clk) begin
     if (core_reset) begin
-      link_frame_bit <= 1'b0;
-      link_reached <= 1'b1;
+      link_frame <= 3'd0;
       done_sent <= 1'b0;
       link_done <= 1'b0;
       link_done_bit <= 1'b0;
@@ -386,14 +419,11 @@ module hsce_linking #(
         link_truncations <= truncation_count + {12'd0, truncations_q};
       end
       if (frame_released & done_sent) begin
-        link_frame_bit <= !link_frame_bit;
-        link_reached <= rows_bit_q != link_frame_bit;
+        link_frame <= link_frame + 3'd1;
         done_sent <= 1'b0;
         contour_count <= 16'd0;
         truncation_count <= 16'd0;
       end else begin
-        if (rows_bit_q == link_frame_bit)
-          link_reached <= 1'b1;
         contour_count <= contour_count + {12'd0, contours_opened};
         truncation_count <= truncation_count + {12'd0, truncations_q};
       end
@@ -465,7 +495,7 @@ module hsce_linking #(
     .wr_address    (wr_address),
     .wr_row_start  (wr_row_start),
     .wr_data       (wr_data),
-    .wr_frame_bit  (written_frame_bit),
+    .wr_frame_bit  (written_frame[0]),
     .link_frame_bit(link_frame_bit),
     .writer_valid  (writer_valid),
     .writer_bank   (writer_bank),
@@ -494,6 +524,7 @@ module hsce_linking #(
         .task_valid     (task_valid[g]),
         .task_row       (task_row),
         .task_column    (task_column),
+        .task_slot      (task_slot),
         .task_base      (task_base),
         .task_claim     (task_claim),
         .task_first     (task_first),
@@ -555,6 +586,8 @@ module hsce_linking #(
     .core_reset       (core_reset),
     .scan_en          (scan_en),
     .link_frame_bit   (link_frame_bit),
+    .link_offset      (link_offset),
+    .link_bank_offset (link_bank_offset),
     .rows_written     (rows_written),
     .words_written    (words_written),
     .seed_row_base    (seed_row_base),
@@ -598,7 +631,9 @@ module hsce_linking #(
     .seed_nearly_full  (seed_nearly_full),
     .seed_pending      (seed_pending),
     .writer_rows       (rows_q[7:0]),
-    .writer_frame_bit  (rows_bit_q),
+    .writer_frame_bit  (rows_frame_q[0]),
+    .writer_done       (rows_done_q),
+    .frame_offset      (frame_offset),
     .branch_push_valid (branch_valid),
     .branch_push_entry (branch_entry),
     .branch_push_ready (branch_ready),
@@ -623,7 +658,8 @@ module hsce_linking #(
     .park_crowded      (park_crowded),
     .park_late         (park_late),
     .park_full         (park_full),
-    .protect           (queue_protect)
+    .seed_protect      (seed_protect),
+    .branch_protect    (branch_protect)
   );
 
 endmodule
