@@ -398,14 +398,25 @@ Parking and truncation
    * a trace that must park, or whose branch entry must overflow, while its engine's push register is held
      by a full park ring, and that may not hold in its context.
 
-   The first three cases depend on how far a trace has fallen behind the writer, and they also limit how far a
-   contour can climb. The seeds of row *s* are released once row *s* + 8 (*s* + ``LINK_LAG``) is written, and
-   rows *s* - 21 to *s* + 8 are then held. These are the 32 row slots less the row that the writer may start
-   next (*s* + 9, in the slot of row *s* - 23) and the row of margin (*s* - 22). A claim's window takes in the
-   row above its pixel, so no trace that starts from such a seed, or from its branch entries, claims a pixel
-   above row *s* - 20, even with every context free and the output ready. The limit is higher near the end of
-   a frame. While the seed ring is nearly full, the seeds of group *g* of row *s* are released early, once
-   row *s* + 1 is written through word 2 *g* + 2 (word 255 for group 127), and their limit is 28 rows.
+   The first three cases depend on how far a trace has fallen behind the writer, and they limit how far a
+   contour can climb. The seeds of row *s* are released once row *s* + 8 (*s* + ``LINK_LAG``) is written, which
+   is shortly after the input has taken row *s* + 11. Rows *s* - 21 to *s* + 8 are then present: the 32 row
+   slots less the row that the writer may start next (*s* + 9, in the slot of row *s* - 23) and the row of
+   margin (*s* - 22). A claim's window takes in the row above its pixel, and the writer writes one word a
+   cycle, so it takes at least 256 cycles a row. A trace that starts from such a seed, or from its branch
+   entries, therefore finds a pixel *k* rows above row *s* (*k* at most 20) intact when it claims the pixel
+   within 256 (21 - *k*) cycles of the seed's release, and claims no pixel above row *s* - 20. While the seed
+   ring is nearly full, the seeds of group *g* of row *s* are released early, once row *s* + 1 is written
+   through word 2 *g* + 2 (word 255 for group 127), and the figures are 256 (28 - *k*) cycles and 27 rows.
+   The seeds of a frame's last eight rows are released once its last row is written, and its rows then stay
+   as given above, so the same figures hold at a frame's end.
+
+   A claim comes after the trace's wait and its steps. A released seed, and a branch entry, waits until one of
+   the 2 ``N_LINKERS`` contexts is idle and is taken in the order given above, and no seed that needs a trace
+   starts while a quarter of the branch ring is taken. A step takes four cycles, five at a word boundary, and
+   one more for each cycle in which a bank of its window is granted to another requester. A trace that starts
+   *W* cycles after its seed's release and claims a pixel *k* rows above the seed's row with its *n*-th step,
+   after *c* cycles of such bank waits, therefore claims it intact when *W* + 5 *n* + *c* <= 256 (21 - *k*).
 
    Climbing is judged for each 8-connected component of the linked set. A component climbs *k* rows when each
    of its pixels can be reached from a strong pixel along a path that never rises more than *k* rows above the
@@ -413,34 +424,25 @@ Parking and truncation
    linked pixels, adjacent along row *r*, of which at least one has a linked pixel among its three neighbours
    in row *r* + 1. The park ring holds 256 traces, and each context one while the push registers hold the
    traces that wait for ring room, so a frame is within the crossing bound when no row of it has more than
-   256 + 2 ``N_LINKERS`` crossings (268 with six linkers). While edge pixels stay within the density limit
-   given under Flow control and form no dense cluster, the frame is within the crossing bound and
-   ``m_rec_tready`` is never low, no ring fills and:
+   256 + 2 ``N_LINKERS`` crossings (268 with six linkers). A dense cluster is a block of 16 x 16 pixels that
+   holds more than 80 edge pixels. While edge pixels stay within the density limit given under Flow control
+   and form no dense cluster, the frame is within the crossing bound and ``m_rec_tready`` is never low, no
+   ring fills and:
 
-   * a component that climbs 20 rows or fewer links in full;
-   * a component that climbs more than 20 rows may be cut by a climb into a replaced row, with one
-     truncation for each of its traces that is cut;
+   * a component links in full when each of its pixels is claimed within 256 (21 - *k*) cycles of the
+     release of the seed that it is traced from, *k* being the pixel's height above that seed's row;
+   * a pixel claimed later may be cut by a climb into a replaced row, with one truncation for each trace that
+     is cut;
    * every gauge whose tile holds no unsent linked pixel gives the result that the whole linked set would
      give.
 
    The conditions are those of the frame itself, whatever the frames before and after it hold. The testbench
-   checks a stricter form of these bounds, which measures a climb from the component's topmost strong pixel
-   and allows one truncation for each climbing component.
+   checks a stricter form of these bounds, in which every component that climbs 20 rows or fewer above its
+   topmost strong pixel links in full and one truncation is allowed for each component that climbs more.
 
-   The present RTL misses the first bound. Its guards hold only a window and the three rows above it, so the
-   rows that a climb needs can be replaced while a released seed, a branch entry or a woken trace waits for a
-   context, or while its trace climbs. Components that climb 19 and 20 rows mid-frame are cut this way (the
-   boundary run's ``climb_limit`` case, which fails). Holding the rows from 21 above each seed's row for as
-   long as its traces run leaves the writer two rows ahead, which stops the input behind long row traces
-   within the density limit (run r44). The two promises cannot both hold at 32 row slots: a component that runs 2,000 pixels along
-   its seed's row before it climbs takes about 8,000 cycles, at one step every four cycles, to reach its
-   climb, and in that time the writer, at eight pixels a cycle, writes 31 rows. Its climb's rows are then
-   kept only if the input stops.
-
-   Beyond the density limit or the crossing bound, in a dense cluster of edge pixels, or while the output is
-   held, any of the cases above may truncate anywhere. Neither bound limits the branch entries of a dense
-   cluster, such as a patch of tied edge pixels. A vertical grating of 384 lines is within the density limit
-   of six linkers but not within the crossing bound.
+   Beyond the density limit or the crossing bound, in a dense cluster of edge pixels, such as a patch of tied
+   edge pixels, or while the output is held, any of the cases above may truncate anywhere. A vertical grating
+   of 384 lines is within the density limit of six linkers but not within the crossing bound.
 
 Gauges
 ------

@@ -90,8 +90,9 @@ A case's configuration is written over the ring before its frame opens. Where it
 before the next frame opens.
 
 A component of the linked set is climbing when it reaches more than 20 rows above its topmost strong pixel.
-The interface note allows such a component to be truncated by a climb into a replaced row, even with every
-context free and the output ready, so the model marks its pixels. The testbench accepts a frame's truncations
+The interface note allows such a component to be truncated by a climb into a replaced row, so the model marks
+its pixels. The note's bound rests on the time from a seed's release to each claim, which the bench does not
+see, so the bench keeps this stricter rule. The testbench accepts a frame's truncations
 when there are no more of them than climbing components. Every pixel sent must still be linked, every
 pixel of the other components must be sent, and gauges whose tiles hold no unsent pixel must give the
 model's results exactly. A frame without a climbing component must report no truncation, and then the
@@ -748,8 +749,9 @@ on that RTL, so both the seed release and the wake at the frame's end are covere
 
 With the mends the grating and input runs pass: the tall frame and the frame after it send all their
 records, and the blank frames never see ``s_pix_tready`` low after their copies have been taken and give
-8,000 pixels a kilocycle. The boundary run still fails on ``climb_limit`` frame 2, since the climbing bound
-is not mended mid-frame (run r44 records the trial that was not adopted). In frame 2 of ``climb_limit`` the
+8,000 pixels a kilocycle. The boundary run still fails on ``climb_limit`` frame 2 under the bench's stricter
+rule. Its bars that climb 19 and 20 rows start some 350 cycles after their seeds' release, later than the
+interface note's bound allows such climbs (run r47). In frame 2 of ``climb_limit`` the
 first unsent pixel outside the climbing bars, (858, 29), lies on the bar that climbs 20 rows.
 ``short_frame_arms`` links in full, since the next frame's rows take the row slots after the frame's last
 row. The case depends on timing: of 13 drafts, 10 passed on the RTL before the mends, and a change of
@@ -758,7 +760,7 @@ dispatch order could weaken it without failing it.
 Short frames, shared copies and frame-end climbs
 ------------------------------------------------
 
-Three more faults of the RTL of this tree have cases of their own, written from the interface note (Pixel
+Three faults of the RTL before run r48 have cases of their own, written from the interface note (Pixel
 stream, Configuration ring, Gauges, and Parking and truncation).
 
 .. list-table::
@@ -811,8 +813,8 @@ In frames without an edge pixel since reset, the bench allows a cycle with ``s_p
 The request is the beat that opened the serving frame, or the frame-end transfer that ended its wait if that
 came later. The extra ``clk`` cycle is for the flip-flop of ``s_pix_tready``.
 
-On the RTL of this tree all four cases fail for the reasons in the table, and the boundary and input runs
-fail with them (``signoff run signoff/hsce.toml --only lock,design,bench``):
+On the RTL before the mends of run r48 all four cases fail for the reasons in the table, and the boundary and
+input runs fail with them (``signoff run signoff/hsce.toml --only lock,design,bench``):
 
 .. code-block:: text
 
@@ -862,15 +864,9 @@ On the RTL frozen again from run r18 the grating run passes, and the claims run 
 (Models, Bench case). With the linking changes of run r33 both pass, and the claims run's row in
 ``signoff/pending`` is gone.
 
-The cases of Frame ends, climbs and the idle input fail the grating, boundary and input runs on the RTL of
-this tree, with the lines given there. They stay in as they are, listed in ``signoff/pending``, until the RTL
-releases the last rows' seeds and parked traces at a frame's end, holds the rows that a climb of 20 rows
-needs, and keeps the input going through frames without an edge pixel.
-
-The cases of Short frames, shared copies and frame-end climbs fail the boundary and input runs on the RTL of
-this tree, with the lines given there. They stay in as they are until the RTL writes frames of one to three
-rows without stopping the input, keeps a shared copy until the later of its frames has sent its record, and
-keeps a frame's last rows for as long as rows stay within a frame.
+Of the cases of Frame ends, climbs and the idle input, only ``climb_limit`` frame 2 fails on the RTL of this
+tree, under the bench's stricter climbing rule. It stays in as it is, listed in ``signoff/pending``. The cases
+of Short frames, shared copies and frame-end climbs pass since the mends of run r48.
 
 The check that the list of 256 gauges is taken before frame 0's frame-end record was seen to fail once, in a
 scratch copy outside the tree that offers the list 60,000 cycles after frame 0's:
@@ -1220,11 +1216,13 @@ Known weaknesses
   since the bench sees only that the hold starts and that the input stops.
 * The ``thresholds`` case changes ``t_low`` as well, but no bar in it depends on ``t_low``.
 * The bench fails any truncation of a component that climbs 20 rows or fewer, within the density limit and
-  with the output ready. The design does not bound how long a woken trace waits for a context, so the bench
-  is stricter here than the interface note's guarantee. Frame 2 of ``climb_limit`` and frame 0 of
-  ``short_frame_arms`` show such truncations on the frozen RTL (Frame ends, climbs and the idle input). On the
-  RTL of run r15, ``writer_top`` followed by another frame may show one too (see Cases of the bank-order
-  review).
+  with the output ready. The interface note's bound allows a pixel to be cut when its claim comes later than
+  256 (21 - *k*) cycles after its seed's release, which the bench does not measure, so the bench is stricter
+  than the note. Frame 2 of ``climb_limit`` fails on this (run r47). On the RTL of run r15, ``writer_top``
+  followed by another frame may show such a truncation too (see Cases of the bank-order review).
+* The figure of 80 edge pixels in a 16 x 16 block that marks a dense cluster in the interface note rests on
+  the scratch frames of run r47. The bench's ``flat_peak``, ``overlap`` and ``one_parity_gauges`` frames hold
+  more (152, 90 and 139) and link in full, and no case holds a dense cluster that truncates.
 * ``short_frame_arms`` relies on the dispatch order. Its arms lie near the swath's east end, so that their
   seeds go last and their climbs come after the next frame has started. Thirteen drafts with other discs,
   seeds and arm positions, at 5.0% to 7.6% edge pixels, were played once in a scratch copy of the bench on

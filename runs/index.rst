@@ -488,3 +488,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - 19,870 (late change's cells)
      - ``r46_eco_ports_clock.rst``
+   * - r47 the climbing bound and the dense-cluster figure judged on single frames after reset (climbing bars, tied patches and strips) with six and one engines
+     - 79f78bc (bench of r45's sign-off)
+     - bench, scratch cases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r47_climb_cluster_figures.rst``
