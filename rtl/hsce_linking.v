@@ -151,8 +151,7 @@ module hsce_linking #(
   // The writer numbers every frame, also one of one to three rows, which it passes without a row. Its number
   // lies from one before the linking frame's to five after it, so it tells whether the writer has reached
   // the linking frame, is in it, or has left it. Slot tags and seed entries carry the frame bit alone, which
-  // is enough because no frame two or more after the linking frame can write an edge row before its
-  // configuration copy is taken, and so before the linking frame has been released.
+  // is enough because the writer starts no row of a frame two or more after the linking frame.
   // The linking frame's rows are present from the row floor up, in the slots that still hold its rows.
   // The floor keeps one row of margin against the row that the writer may be starting. A slot counts as
   // present until the next frame turns its tag, and a read that comes after the turn is caught in the data
@@ -240,9 +239,12 @@ module hsce_linking #(
       overwrite_q <= ~(protect_slots | seed_protect);
   end
 
-  wire        written_reached = written_frame != link_frame - 3'd1;
+  // Frames of one to three rows pass the writer without a row, so the frame number, not its bit, tells how
+  // far ahead the writer is. Once it has finished the frame after the linking one, every row it could start
+  // belongs to a later frame, whose seeds and slot tags would carry the bit of a frame still to be linked.
+  wire        writer_ahead = written_frame_done & (written_frame != link_frame) & (written_frame != link_frame - 3'd1);
 
-  assign overwrite_ok = overwrite_q & {32{!(written_reached & (written_frame[0] != link_frame_bit) & written_frame_done)}};
+  assign overwrite_ok = overwrite_q & {32{!writer_ahead}};
 
   // WORK FOR IDLE CONTEXTS
   // Woken traces go first, then branch entries and last new seeds, one a cycle to the next engine with
