@@ -10,3 +10,9 @@ set_global_routing_layer_adjustment M2-M7 0.06
 # keeps all its tracks. With 6% kept back, five edges where the crossbar's wires leave bank 5 for its pin channel
 # stayed a track over (run r27).
 set_global_routing_layer_adjustment M6 0.0
+
+# The vertical layers above the SRAMs' obstructions, M5 and M7, keep all their tracks as well. At a bank
+# channel's mouth the macro corner takes M3 from the gcell, and with 6% kept back on M5 and M7 one edge at the
+# north-east corner of bank 9 stayed a track over (run r48).
+set_global_routing_layer_adjustment M5 0.0
+set_global_routing_layer_adjustment M7 0.0
