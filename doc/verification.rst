@@ -371,6 +371,16 @@ estimate from ``case.hex``.
        the last frame's gauges lie on the ellipses, and 21 of them are flagged under 1 but not under 400;
        then a blank frame of one row and a frame of 8 rows with five bars, both with ``tolerance`` 400 and
        empty lists; output back-pressure asked for
+   * - ``frame_bit_alias``
+     - 5
+     - 26,112
+     - 27,871
+     - 8,092
+     - 1 in 26
+     - 8,090
+     - a blank frame of 40 rows, a frame of 40 rows with edges across the swath on rows 26, 30 and 33, two
+       blank frames of one row and a frame of 20 rows with 60 ellipses in rows 3 to 12; lists of 8, 6, 0, 0
+       and 8 gauges; output back-pressure asked for
    * - ``turn_right``
      - 1
      - 5,120
@@ -514,7 +524,7 @@ With ``+workload_frames=N`` the workload run plays only the first *N* frames of 
 ``+test=workload +workload_frames=5``, the content of run r10 at 1 edge pixel in 7.9, because that run must
 pass on the final netlist (see Failing runs).
 
-All cases together come to 568,320 pixel beats and about 682,000 cycles, and the five ``turn_`` cases,
+All cases together come to 594,432 pixel beats and about 710,000 cycles, and the five ``turn_`` cases,
 whose figures ``make eco-vectors`` prints, add 28,672 beats and about 33,700 cycles. The grating run ends with
 a bench-made frame of 4,096 rows closed by ``tuser[1]`` (see Frame ends, climbs and the idle input). The forced
 close after 4,096 rows is not covered, because a second such frame would take another million cycles.
@@ -792,6 +802,12 @@ stream, Configuration ring, Gauges, and Parking and truncation).
      - frames of 75 rows back to back with the output ready and no input gaps, whose arms climb 5 rows from
        the last edge rows while the next frame's first rows arrive
      - no truncation and every linked pixel sent; the last frame, which nothing follows, is the control
+   * - ``frame_bit_alias``
+     - ``input``, after ``shared_copy``
+     - with the output held, frame 4's request joins frame 2's and frame 3 closes before frame 1 is linked;
+       the output is released once frame 4's input waits at row 3, and frame 1's edges then take about
+       5,800 cycles to link, while frame 4 holds frame 2's frame bit
+     - every frame's points, gauges and frame-end record, and that the input stops at frame 4's row 3
 
 The order of the configuration copies is checked in every run. Frame *n* + 2 takes the copy that frame *n*
 uses until frame *n*'s frame-end record has been sent, unless it opens while the request serving frame *n*
@@ -824,6 +840,15 @@ input runs fail with them (``signoff run signoff/hsce.toml --only lock,design,be
    BENCH FAIL [shared_copy: one configuration copy for frames 2 and 4, and a tolerance written while frame 4 runs] at 138367.526 ns: frame 33 (case shared_copy frame 4) gauge 0: flagged 0 with count 52, minimum 2, maximum 268 and tolerance 1
    BENCH FAIL [frames of 75 rows back to back with arms that climb from their last rows] at 96426.266 ns: frame 11 (case frame_end_climbs frame 0): 29 truncations reported, 0 components climb more than 20 rows
    BENCH FAIL [frames of 75 rows back to back with arms that climb from their last rows] at 113868.158 ns: frame 12 (case frame_end_climbs frame 1): 25 truncations reported, 0 components climb more than 20 rows
+
+On the RTL of 7e6c0be, whose writer compared frame bits alone, ``frame_bit_alias`` fails. Frame 4's first nine
+rows are written and its seeds filed while frame 1 is linked, and frame 2 then links them as its own:
+
+.. code-block:: text
+
+   BENCH FAIL [frame_bit_alias: frame 4 shares frame 2's copy and frame bit while frame 1 is linked] at 164216.759 ns: frame 38 (case frame_bit_alias frame 2) point (985, 3) context 4 contour 0: not in the linked set
+
+The writer of 65d0e2a starts no row of frame 4 before frame 3 is the linking frame, and the case passes.
 
 The 5-row frame stops at beat 23 of its row 3, and the held run's fourth frame stops at beat 21 of its row 0,
 long before its row 3. After the output is released, that frame stops again at beat 23 of its row 3. In
@@ -1211,6 +1236,16 @@ Known weaknesses
 
 * Coverage leaves two branches unreached (run r10): both configuration copies pending at once in
   ``hsce_config_sync`` (line 113), and a lost seed-group read in ``hsce_seed_dispatch`` (line 355).
+* ``frame_bit_alias`` gives frame 0 the height of frame 1. The linking takes a frame's height from the
+  writer's progress while that frame is linked. Frame 1 is written in full, and frames 2 and 3 pass the
+  writer, before frame 1 is linked, so it is linked with frame 0's height. With a frame 0 of 8 rows, frame 1's
+  points on row 26 came out on row 3,866 on the RTL of this tree and of 7e6c0be, because the dispatcher then
+  reads a seed's eight-bit row as one of rows -246 to 9. No case plays a frame that is linked with the height
+  of the frame before.
+* ``frame_bit_alias`` relies on frame 1 still being linked when frame 4's first rows could be written. On the
+  RTL of 7e6c0be frame 4's seeds were filed from about 940 cycles after frame 0's frame-end record, and
+  frame 1 was linked for about 5,800. A faster linking of long horizontal edges could weaken the case without failing it, and
+  on the mended RTL the bench sees only the records, not whether the writer waited.
 * The ``entry_guard`` phase relies on the design's scheduling. The traces must be past row 40 when the hold
   starts, with their entries still waiting. A change in dispatch could weaken the phase without failing it,
   since the bench sees only that the hold starts and that the input stops.
@@ -1293,4 +1328,5 @@ Known weaknesses
   14.9 s, and the other cases add about 0.6 s. The cases of Short frames, shared copies and frame-end climbs
   add 53 us of simulated time to the boundary run and about 22 us to the input run. One after the other, the
   boundary run went from 0.85 s to 1.50 s and the input run from 0.62 s to 0.77 s, each the mean of three
-  runs, so the bench grows by about 0.8 s.
+  runs, so the bench grows by about 0.8 s. ``frame_bit_alias`` adds 31 us of simulated time to the input
+  run, which went from 0.79 s to 1.25 s, each the mean of three runs.

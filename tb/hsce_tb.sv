@@ -3048,6 +3048,30 @@ module hsce_tb;
     early_config_enable = 1'b1;
   endtask
 
+  // Frame 4 joins frame 2's waiting request, so it takes its copy with frame 0's record while frame 1's long
+  // edges are still linked. Its rows may then be written only once frame 2 has been released, since its seeds
+  // and slot tags carry frame 2's bit. The case fails if the input does not stop where the sharing begins.
+  task automatic frame_bit_alias();
+    int id;
+    int unsigned first;
+    load_case("frame_bit_alias", id);
+    if (id < 0)
+      return;
+    first = frames_opened;
+    sink_mode = 3;
+    add_case("frame_bit_alias");
+    fork
+      play();
+      begin
+        wait ((frames_opened > first + 4 && pix_rows == 3 && input_wait >= 32) || input_wait >= 4000);
+        if (frames_opened <= first + 4 || pix_rows != 3)
+          fail($sformatf("the output is released with the input stopped at row %0d beat %0d of frame %0d since reset, not at row 3 of frame %0d",
+                         pix_rows, pix_position, int'(frames_opened) - 1, first + 4));
+        sink_mode = 0;
+      end
+    join
+  endtask
+
   // The malformed case ends with stray beats whose errors would fall to a following frame, so it comes last
   task automatic test_input();
     int ids [$];
@@ -3115,6 +3139,10 @@ module hsce_tb;
     scenario = "shared_copy: one configuration copy for frames 2 and 4, and a tolerance written while frame 4 runs";
     shared_copy();
     check_status("after frames that share a configuration copy");
+
+    scenario = "frame_bit_alias: frame 4 shares frame 2's copy and frame bit while frame 1 is linked";
+    frame_bit_alias();
+    check_status("after a frame that shares a frame bit with a frame still to be linked");
   endtask
 
   // CLAIM PROTOCOL CASES
