@@ -46,7 +46,7 @@ module hsce_linking #(
   reg  [7:0]  words_q;
   reg  [2:0]  rows_frame_q;
   reg         rows_done_q;
-  reg  [12:0] frame_rows;                  // height of the linking frame once the writer has left it
+  reg  [12:0] frame_rows [0:1];            // height of the last frame with rows, by frame bit
   reg  [12:0] rows_written;                // rows of the linking frame written, ALL_ROWS once complete
   reg  [7:0]  words_written;               // words written of the row after them
   reg  [12:0] row_floor;
@@ -162,7 +162,11 @@ module hsce_linking #(
   wire        link_reached = rows_frame_q != link_frame - 3'd1;  // the writer has begun the linking frame
   wire        current = rows_frame_q == link_frame;
   wire        complete = link_reached & (!current | rows_done_q);
-  wire [12:0] top_row = current ? rows_q : frame_rows;
+  wire [12:0] top_row = current ? rows_q : frame_rows[link_frame_bit];
+
+  // A frame's height is kept by its bit, since the writer can finish the next frame, and pass frames of one
+  // to three rows, before the frame becomes the linking one. Those frames leave the heights alone.
+  wire        writer_has_rows = (rows_q != 13'd0) | !rows_done_q;
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -170,7 +174,8 @@ module hsce_linking #(
       words_q <= 8'd0;
       rows_frame_q <= 3'd7;
       rows_done_q <= 1'b1;
-      frame_rows <= 13'd0;
+      frame_rows[0] <= 13'd0;
+      frame_rows[1] <= 13'd0;
       rows_written <= 13'd0;
       words_written <= 8'd0;
       row_floor <= 13'd0;
@@ -182,8 +187,8 @@ module hsce_linking #(
       words_q <= written_words;
       rows_frame_q <= written_frame;
       rows_done_q <= written_frame_done;
-      if (current)
-        frame_rows <= rows_q;
+      if (writer_has_rows)
+        frame_rows[rows_frame_q[0]] <= rows_q;
       if (!link_reached | (frame_released & done_sent))
         rows_written <= 13'd0;
       else
