@@ -833,7 +833,9 @@ Where requests meet
      - Frame *n* + 1's rows are written and its gauges loaded, but its seeds wait until frame *n*'s
        frame-end record has been sent. A step of frame *n* that reads a row slot already started by frame
        *n* + 1 ends with a truncation, and its claim is not written back when its centre row's slot had
-       started, so no visited bit reaches frame *n* + 1's rows.
+       started, so no visited bit reaches frame *n* + 1's rows. No row of a later frame is written until
+       frame *n*'s record has been sent, so frames of one to three rows in between, which take no row, can
+       leave the writer waiting.
    * - registers
      - a ring write and a configuration copy
      - The copy holds every write whose byte 3 came before the answer.
