@@ -685,15 +685,13 @@ def build_shared_copy():
     return case
 
 
-def build_frame_bit_alias():
+def aliased_frames(name, first_rows):
     # Frame 4 shares frame 2's copy and has the frame bit of frame 2, while frame 1's long horizontal edges
     # keep it linking. Frame 1's edges lie from row 26 down, so that frame 4's first 14 rows can take the
-    # slots of frame 1's upper rows, and frame 4's ellipses lie in those rows. Frame 0 has frame 1's height,
-    # because frame 1 is written in full and frames 2 and 3 pass before frame 1 is linked, and the linking
-    # then still takes frame 0's height for frame 1.
+    # slots of frame 1's upper rows, and frame 4's ellipses lie in those rows.
     rng = np.random.RandomState(44)
-    case = Case("frame_bit_alias", back_pressure=1)
-    blank = np.full((40, WIDTH), 1500)
+    case = Case(name, back_pressure=1)
+    blank = np.full((first_rows, WIDTH), 1500)
     case.add_frame(blank, gauge_list(blank, sorted(rng.choice(32, 8, replace=False).tolist()), rng))
 
     canvas = Canvas(40, background=1500.0)
@@ -702,7 +700,7 @@ def build_frame_bit_alias():
     pixels = canvas.pixels()
     edges = model.detect_edges(pixels, *RESET_CONFIG[:2])
     if min(np.nonzero(edges.edge)[0]) < 26:
-        raise ValueError("an edge of frame_bit_alias frame 1 lies above row 26")
+        raise ValueError(f"an edge of {name} frame 1 lies above row 26")
     case.add_frame(pixels, gauge_list(pixels, sorted(rng.choice(32, 6, replace=False).tolist()), rng))
 
     for _ in range(2):
@@ -713,9 +711,19 @@ def build_frame_bit_alias():
     pixels = canvas.pixels()
     edges = model.detect_edges(pixels, *RESET_CONFIG[:2])
     if max(np.nonzero(edges.edge)[0]) > 13:
-        raise ValueError("an edge of frame_bit_alias frame 4 lies below row 13")
+        raise ValueError(f"an edge of {name} frame 4 lies below row 13")
     case.add_frame(pixels, gauge_list(pixels, sorted(rng.choice(32, 8, replace=False).tolist()), rng))
     return case
+
+
+def build_frame_bit_alias():
+    return aliased_frames("frame_bit_alias", 40)
+
+
+def build_frame_height_alias():
+    # Frame 1 is written in full, and frames 2 and 3 pass, before it is linked. Frame 0 has 8 rows, so that
+    # frame 1 linked with frame 0's height places its points on rows that it does not have.
+    return aliased_frames("frame_height_alias", 8)
 
 
 def threshold_bars(contrasts, rng):
@@ -884,7 +892,7 @@ BUILDERS = [build_workload, build_vertical_grating, build_long_vertical, build_w
             build_left_diagonal, build_malformed, build_horizontal_density, build_gauge_rows,
             build_climb_limit, build_thresholds, build_entry_guard, build_frame_turn_walk, build_crossing_bound,
             build_one_parity_gauges, build_limit_clusters, build_gauge_load_at_limit, build_short_frame_arms,
-            build_frame_end_climbs, build_shared_copy, build_frame_bit_alias]
+            build_frame_end_climbs, build_shared_copy, build_frame_bit_alias, build_frame_height_alias]
 
 
 # ORDERED SEGMENTS

@@ -3051,15 +3051,15 @@ module hsce_tb;
   // Frame 4 joins frame 2's waiting request, so it takes its copy with frame 0's record while frame 1's long
   // edges are still linked. Its rows may then be written only once frame 2 has been released, since its seeds
   // and slot tags carry frame 2's bit. The case fails if the input does not stop where the sharing begins.
-  task automatic frame_bit_alias();
+  task automatic aliased_frames(input string name);
     int id;
     int unsigned first;
-    load_case("frame_bit_alias", id);
+    load_case(name, id);
     if (id < 0)
       return;
     first = frames_opened;
     sink_mode = 3;
-    add_case("frame_bit_alias");
+    add_case(name);
     fork
       play();
       begin
@@ -3141,8 +3141,13 @@ module hsce_tb;
     check_status("after frames that share a configuration copy");
 
     scenario = "frame_bit_alias: frame 4 shares frame 2's copy and frame bit while frame 1 is linked";
-    frame_bit_alias();
+    aliased_frames("frame_bit_alias");
     check_status("after a frame that shares a frame bit with a frame still to be linked");
+
+    // As above, after a frame 0 of 8 rows, so that frame 1 must be linked with its own height of 40 rows
+    scenario = "frame_height_alias: frame 1 is written in full and two short frames pass before it is linked";
+    aliased_frames("frame_height_alias");
+    check_status("after a frame linked once the writer has passed it");
   endtask
 
   // CLAIM PROTOCOL CASES
