@@ -381,6 +381,14 @@ estimate from ``case.hex``.
      - a blank frame of 40 rows, a frame of 40 rows with edges across the swath on rows 26, 30 and 33, two
        blank frames of one row and a frame of 20 rows with 60 ellipses in rows 3 to 12; lists of 8, 6, 0, 0
        and 8 gauges; output back-pressure asked for
+   * - ``frame_height_alias``
+     - 5
+     - 17,920
+     - 19,679
+     - 8,092
+     - 1 in 18
+     - 8,090
+     - the frames of ``frame_bit_alias`` after a blank frame of 8 rows in place of 40
    * - ``turn_right``
      - 1
      - 5,120
@@ -808,6 +816,11 @@ stream, Configuration ring, Gauges, and Parking and truncation).
        the output is released once frame 4's input waits at row 3, and frame 1's edges then take about
        5,800 cycles to link, while frame 4 holds frame 2's frame bit
      - every frame's points, gauges and frame-end record, and that the input stops at frame 4's row 3
+   * - ``frame_height_alias``
+     - ``input``, after ``frame_bit_alias``
+     - the same, so frame 1 is written in full and frames 2 and 3 pass the writer before frame 1, taller than
+       frame 0, is linked
+     - the same
 
 The order of the configuration copies is checked in every run. Frame *n* + 2 takes the copy that frame *n*
 uses until frame *n*'s frame-end record has been sent, unless it opens while the request serving frame *n*
@@ -849,6 +862,16 @@ rows are written and its seeds filed while frame 1 is linked, and frame 2 then l
    BENCH FAIL [frame_bit_alias: frame 4 shares frame 2's copy and frame bit while frame 1 is linked] at 164216.759 ns: frame 38 (case frame_bit_alias frame 2) point (985, 3) context 4 contour 0: not in the linked set
 
 The writer of 65d0e2a starts no row of frame 4 before frame 3 is the linking frame, and the case passes.
+
+On the RTL of 65d0e2a, which kept a frame's height only while the writer was in that frame and it was the
+linking frame, ``frame_height_alias`` fails. Frame 1 is linked with frame 0's height of 8 rows, and its points
+on row 26 are sent 256 rows off, on row 3,866:
+
+.. code-block:: text
+
+   BENCH FAIL [frame_height_alias: frame 1 is written in full and two short frames pass before it is linked] at 182134.058 ns: frame 42 (case frame_height_alias frame 1) point (3, 3866) context 2 contour 0: not in the linked set
+
+``frame_bit_alias`` passes there, because its frames 0 and 1 have the same height.
 
 The 5-row frame stops at beat 23 of its row 3, and the held run's fourth frame stops at beat 21 of its row 0,
 long before its row 3. After the output is released, that frame stops again at beat 23 of its row 3. In
@@ -1236,12 +1259,6 @@ Known weaknesses
 
 * Coverage leaves two branches unreached (run r10): both configuration copies pending at once in
   ``hsce_config_sync`` (line 113), and a lost seed-group read in ``hsce_seed_dispatch`` (line 355).
-* ``frame_bit_alias`` gives frame 0 the height of frame 1. The linking takes a frame's height from the
-  writer's progress while that frame is linked. Frame 1 is written in full, and frames 2 and 3 pass the
-  writer, before frame 1 is linked, so it is linked with frame 0's height. With a frame 0 of 8 rows, frame 1's
-  points on row 26 came out on row 3,866 on the RTL of this tree and of 7e6c0be, because the dispatcher then
-  reads a seed's eight-bit row as one of rows -246 to 9. No case plays a frame that is linked with the height
-  of the frame before.
 * ``frame_bit_alias`` relies on frame 1 still being linked when frame 4's first rows could be written. On the
   RTL of 7e6c0be frame 4's seeds were filed from about 940 cycles after frame 0's frame-end record, and
   frame 1 was linked for about 5,800. A faster linking of long horizontal edges could weaken the case without failing it, and
@@ -1329,4 +1346,6 @@ Known weaknesses
   add 53 us of simulated time to the boundary run and about 22 us to the input run. One after the other, the
   boundary run went from 0.85 s to 1.50 s and the input run from 0.62 s to 0.77 s, each the mean of three
   runs, so the bench grows by about 0.8 s. ``frame_bit_alias`` adds 31 us of simulated time to the input
-  run, which went from 0.79 s to 1.25 s, each the mean of three runs.
+  run, which went from 0.79 s to 1.25 s, each the mean of three runs. ``frame_height_alias`` adds 23 us
+  more, and the input run went from 1.18 s to 1.65 s, each the mean of six runs on a loaded machine. The
+  sign-off's twelve runs, two at a time, took 22.1 s together on the base and 25.9 s on the second revision.
