@@ -498,3 +498,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - -
      - -
      - ``r47_climb_cluster_figures.rst``
+   * - r48 both revisions laid out on the frame mends (row slots across frames, short frames, shared copies, frame numbers and heights), M5 and M7 with all their global routing tracks; whole sign-off of both with --record, base SIGNOFF OPEN with 23 checks passing, late change SIGNOFF OPEN with 22
+     - 8b93200
+     - routed, whole sign-off of both revisions
+     - +5.4 (base), -17.7 (late change)
+     - 0 (base), -41.6 (late change)
+     - +10.1 (base), +10.8 (late change)
+     - 0
+     - 0
+     - 19,600 (base cells)
+     - ``r48_frame_mends.rst``
