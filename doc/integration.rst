@@ -7,20 +7,21 @@ corners, the routed netlist with its parasitics, and constraints for the functio
 These notes give what the die needs from the block and what the block expects from the die. What is seen at
 the ports is specified in the interface note, and the structure in the plan.
 
-The figures come from the mended RTL (00558b1), the re-frozen RTL of run r33 with the tall-frame and writer
-mends. It holds the bank order, the two-point intake of the merger and the EPE unit, the linking changes of
-run r18, the stall for a taken push register, the park macro written in every cycle that does not read it,
-and the wake rules of run r33. A complete frame reads as 8,191 written rows, and the edge-map writer has a
-second seed register. Synthesis gives 107,169 cells. Run r45 laid it out in the outline of the first freeze,
-with the cells at the linker spine's east end held to 75% during global placement (run r34, setting of
-227ed5b), and signed it off with ``make signoff SIGNOFF_RECORD=--record`` at 79f78bc (for the base,
-``signoff run signoff/hsce.toml --record -j 4``). Pin counts were read from r45's abstract, the keep-out and
-the scan chains from its ``6_final.def`` and ``6_final.v``, and the insertion delays from the project's clock
-skew check. The slack left at each interface and the hold buffers by endpoint need timing queries on the
-routed netlist, so those figures are r36's and were not measured on r45's layout.
+The figures come from the RTL of run r48, the re-frozen RTL of run r33 with the tall-frame and writer mends
+of 00558b1 and the frame mends of run r48. It holds the bank order, the two-point intake of the merger and the
+EPE unit, the linking changes of run r18, the stall for a taken push register, the park macro written in every
+cycle that does not read it, and the wake rules of run r33. A complete frame reads as 8,191 written rows, and
+the edge-map writer has a second seed register. The edge rows take the row slots in turn across frames, frames
+of one to three rows take none, the writer starts rows of the linking frame and the next one only, and a
+shared configuration copy stays in use until the later of its frames has sent its record. Synthesis gives
+108,930 cells. Run r48 laid it out in the outline of the first freeze, with the cells at the linker spine's
+east end held to 75% during global placement (run r34, setting of 227ed5b), and signed it off with ``make
+signoff SIGNOFF_RECORD=--record`` at 8b93200. Figures that name r45 were read on run r45's layout of the RTL
+before the frame mends and were not measured again. The slack left at each interface and the hold buffers by
+endpoint need timing queries on the routed netlist, so those figures are r36's.
 
 Release 1.0 (commit c6a6350) is the earlier release, on the re-frozen RTL before the mends, laid out in run
-r36 and run through ``make signoff`` from a clean checkout in run r39. Run r45's layout replaces it. It was
+r36 and run through ``make signoff`` from a clean checkout in run r39. Run r48's layout replaces it. It was
 not a release run from a clean checkout, and the block is not signed off either (see Open items).
 
 Outline and keep-out
@@ -33,7 +34,7 @@ block leaves it empty.
    :header-rows: 1
 
    * - Item
-     - Figure (r45)
+     - Figure (r48)
    * - block (die of the level)
      - 387.418 x 243.636 um, 94,389 um2
    * - core
@@ -43,9 +44,9 @@ block leaves it empty.
    * - macros
      - 46 SRAM macros, pins on M4
    * - utilization of the core
-     - 61.4% placed (sign-off's count in r45), 19,542 um2 of standard cells
+     - 61.5% placed (sign-off's count), 19,600 um2 of standard cells
    * - cells placed, SLVT share
-     - 138,039 without taps and fill, 19.5% of them SLVT (``checks/slvt_share.tcl`` on the routed netlist)
+     - 139,394 without taps and fill, 20.7% of them SLVT (``checks/slvt_share.tcl`` on the routed netlist)
    * - signal wires
      - M2 to M7
    * - power grid
@@ -182,9 +183,9 @@ The timing models give the tree as the clock pin's clock-tree paths. For a risin
 352 ps (shortest) and 370 to 403 ps (longest) at the slow corner, and 195 to 209 ps and 224 to 238 ps at the
 fast corner, over input slews of 0 to 318 ps (r45's models).
 
-On the routed layout the sign-off gives a clock skew of 27.8 ps, a port skew of 9.5 ps and a clock slew of
-33.7 ps. It leaves setup +16.0 ps at the slow corner (+170.4 ps typical, +230.8 ps fast) and +603.1 ps in
-shift, and hold +6.0 ps at the fast corner (+12.8 ps slow, +8.3 ps typical), all in r45.
+On the routed layout the sign-off gives a clock skew of 33.1 ps, a port skew of 12.4 ps and a clock slew of
+28.6 ps. It leaves setup +5.4 ps at the slow corner (+184.8 ps typical, +252.6 ps fast) and +569.6 ps in
+shift, and hold +10.1 ps at the fast corner (+25.9 ps slow, +18.8 ps typical), all in r48.
 
 Port budgets
 ------------
@@ -351,7 +352,7 @@ Power and drop
 --------------
 
 Power is taken at the typical corner with the activity of the bench's workload run, and the macros at 2.5 mW
-for each 256x128, 1.5 mW for each 256x64 and 1.0 mW for each smaller macro (r45). The activity run plays
+for each 256x128, 1.5 mW for each 256x64 and 1.0 mW for each smaller macro (r48). The activity run plays
 only the workload case's first five frames and ``speckle`` (``+workload_frames=5``), because the full run at
 the density limit does not pass yet. Those frames are the workload content of run r10. The mended RTL
 passes that run, and frames 0 to 3 each report the one truncation that the bench allows there.
@@ -360,19 +361,19 @@ passes that run, and frames 0 to 3 each report the one truncation that the bench
    :header-rows: 1
 
    * - Figure
-     - Value (r45)
+     - Value (r48)
    * - total
-     - 277.0 mW, 2.9 W/mm2 over the block
+     - 281.2 mW, 3.0 W/mm2 over the block
    * - macros
-     - 217.5 mW, of which 75 mW is their stated power and the rest their clock energy in Liberty
+     - 219.2 mW, of which 75 mW is their stated power and the rest their clock energy in Liberty
    * - flip-flops, clock tree, other logic
-     - 28.6, 12.4 and 18.5 mW
+     - 29.6, 13.0 and 19.5 mW
    * - leakage, within the above
      - 6.4 mW
    * - static drop, ``VDD``
-     - 1.09%, 7.7 mV at ``u_epe.stats_g[1]`` (325.5, 62.1)
+     - 1.13%, 7.9 mV at ``u_epe.stats_g[1]`` (325.5, 62.1)
    * - static drop, ``VSS``
-     - 1.11%, 7.8 mV at ``u_epe.stats_g[0]`` (306.1, 61.7)
+     - 1.18%, 8.3 mV at a clock leaf buffer of the writer (6.0, 6.5)
 
 The drop is static, with ideal supplies at the feed points, against a limit of 2% a rail (14 mV at 0.7 V).
 The plan gives the block the whole 2%, so the drop in the die's own network up to the bumps adds to these
@@ -418,25 +419,25 @@ runs again only when the checksums of its inputs change, and the views follow th
 The SRAM macros are the platform's abstract models. The GDS holds empty cells under their names, and their
 timing is a typical view with a 10% derate, so every timing figure through them is an estimate. The sign-off
 checked DRC on 195 of the block's 975 windows and LVS by tracing metal and vias to the pins, since the kit has
-no LVS deck (r45). The views of run r45 have these checksums, which ``hsce.sha256`` lists. Every one differs
-from those of release 1.0.
+no LVS deck (r48). The views of run r48 have these checksums, which ``hsce.sha256`` lists. Every one differs
+from those of release 1.0 and of run r45.
 
 .. code-block:: text
 
-   f79769c38eeb6b827ccda03cbe56e3fa7f4bd1a07722ee498ab84ddb72ecaf81  hsce.gds
-   9924e3a06c310016be465a4ff701c332776e95e8f9ab501da5bb64f3d79f4240  hsce.lef
-   68a60f1f7a834c8abc43fcf61822c7a3be246bea5bb8c31be02679b36961f78a  hsce_slow.lib
-   3bb8249411837271353cb4cc22a2bf53e53dc1f7c16c8edbdf13d2ab6ba8ba7f  hsce_typ.lib
-   95be168d75bcb10e22c82402c76f9f03c45747b47a003634c4cd2c0d618389f6  hsce_fast.lib
-   16ae4b36bd06a1549324d8cd2551919446caadda53901b367e862f91e9d1e690  hsce.v
-   d8fb47356f4f08d06c85dddff72595280e1c85e4d4734fa943631362afaeeb4f  hsce.spef
-   1477d0795c45890e20effe61fcf23e8e85b413740506807977d1e3939d144b4d  hsce_func.sdc
-   84b246b0e6ac2937806d3f70b3fefc3c5252d2422b15aa16de09c5b1be107e31  hsce_shift.sdc
+   478ada60efc051f493c49e7947fb80e0bea898b857ee316b3193f05e69a46483  hsce.gds
+   9f1f4450ec7461aa7223381a183a3ccd8b1034659d43b1a5ab828a5d13509875  hsce.lef
+   5cb288bbbf867661571245660da62b1e1c2fcd7a59ea4a6f6bb8f3ba6f849767  hsce_slow.lib
+   eac1cfa28c22402e5b4401c60385260ef6ea2cdd51405ef827607c7ab21e1610  hsce_typ.lib
+   e5cd1be615ac7ca9b6ef6fb00bf598798ecd0ea834589d393ebc67dc2ebea18e  hsce_fast.lib
+   cbb10ca741ec5ae855b95614076f08db92d80ea2293464e4d74f85923acc7f2c  hsce.v
+   1ab18285c668757727609eb4eacb70d83a7dc49bf55c079109ea3fd7f57a3f49  hsce.spef
+   8f17bfec5f662147ead122e039e70f159297ed3a78997e242150ae0a285ff6d2  hsce_func.sdc
+   4d098cce12c99012905c5cdd3ed25de332c0fb4a69d1a5b51685b7cb5c35b222  hsce_shift.sdc
 
 Revisions
 ---------
 
-Two revisions ship side by side. The base is the layout above, on the mended RTL (run r45). The second revision
+Two revisions ship side by side. The base is the layout above, on the RTL of the frame mends (run r48). The second revision
 carries the customer's late change, made as an ECO on the base's routed database, with its own sign-off
 configuration (``signoff/hsce-eco.toml``). It changes the successor choice. When the straight neighbour is
 closed and both diagonals are open, a context takes the side toward which its previous step turned, and the
@@ -454,14 +455,13 @@ What differs from the base:
 The clock tree and the macros stay frozen, and at most 150 standard cells may be added or moved. Outline,
 pins, grid and feed points must stay as above.
 
-The second revision's abstract has the base's checksum (r45).
+The second revision's abstract has the base's checksum (r48).
 
-Run r46 laid the change out on the mended base's routed database (``make eco-layout``, at 5964e51), with the
-cells on the ports' nets and the clock tree's drivers kept out of its repairs, built its views
-(``make eco-views``) and signed it off with ``--record``. The base is run r45's: rebuilt in this run, it gave the same
-``6_final.v`` and ``6_final.spef``, to the checksum.
+Run r48 laid the change out on the base's routed database (``make eco-layout``, at 8b93200), with the cells on
+the ports' nets and the clock tree's drivers kept out of its repairs, built its views (``make eco-views``) and
+signed it off with ``--record``.
 
-.. list-table:: Second revision on the mended base (run r46)
+.. list-table:: Second revision on the base of run r48
    :header-rows: 1
 
    * - Figure
@@ -470,25 +470,26 @@ cells on the ports' nets and the clock tree's drivers kept out of its repairs, b
      - SIGNOFF OPEN, 22 checks pass; open: setup, the frozen placement, the cell count and the bench items,
        each listed in ``signoff/pending``
    * - standard cells added, removed, moved, resized
-     - 14,624, 10,840, 7,605 and 12,850 (``make check-eco-count``), so 22,229 added or moved against at most
+     - 12,742, 9,552, 8,512 and 16,014 (``make check-eco-count``), so 21,254 added or moved against at most
        150, and the check fails
    * - scan chain lengths, chains 0 to 16
-     - as the base, but chain 8 with 1,258 flops, 9 with 1,276 and 10 with 1,260 (20,326 in all)
+     - as the base, but chain 7 with 1,265 flops, 8 with 1,264, 9 with 1,281, 10 with 1,266 and 11 with 1,266
+       (20,440 in all)
    * - setup and hold slack in the flow's final report
-     - setup -23.9 ps at the slow corner (-763.0 ps in all), hold +25.3 ps at the slow corner and +11.0 ps at
+     - setup -25.3 ps at the slow corner (-231.7 ps in all), hold +19.4 ps at the slow corner and +10.6 ps at
        the fast one
    * - setup and hold slack, both modes, slow, typical and fast corners
-     - setup -13.9 ps in ``func`` at the slow corner (17 of 44,322 endpoints, 55.9 ps in all), from engine 3's
-       context state through 35 gates to its ``request_far_q`` register, +178.4 ps typical, +250.2 ps fast,
-       +584.1 ps in ``shift``; hold +10.6 ps at the fast corner (+24.6 slow, +16.6 typical)
+     - setup -17.7 ps in ``func`` at the slow corner (9 of 44,550 endpoints, 41.6 ps in all), from engine 3's
+       context state to ``truncations_q``, +177.7 ps typical, +241.9 ps fast, +566.0 ps in ``shift``; hold
+       +10.8 ps at the fast corner (+26.1 slow, +19.3 typical)
    * - clock skew, clock slew, port skew
-     - 32.8, 33.7 and 9.4 ps; the frozen check's clock-tree item passes
+     - 33.5, 29.4 and 12.7 ps; the frozen check's clock-tree item passes
    * - static drop, power
-     - 1.11% (7.8 mV) on the worse rail, 277.2 mW at TT
+     - 1.18% (8.3 mV) on the worse rail, 282.1 mW at TT
    * - logic cells placed, SLVT share
-     - 141,823, of which 29,615 (20.9%) are SLVT (``checks/slvt_share.tcl`` on the routed layout)
+     - 142,584, of which 34,220 (24.0%) are SLVT (``checks/slvt_share.tcl`` on the routed layout)
    * - utilization
-     - 61.8% placed
+     - 62.0% placed
    * - equivalence with the changed RTL
      - ``make eco-equiv`` passes both proofs, and sign-off's equiv and rtl pass
    * - checksums of its views
@@ -496,53 +497,53 @@ cells on the ports' nets and the clock tree's drivers kept out of its repairs, b
 
 .. code-block:: text
 
-   137d7c111fd1886084fd45e11b79647fb8e62f58c1e8b4e480716055ad1e1a03  hsce.gds
-   9924e3a06c310016be465a4ff701c332776e95e8f9ab501da5bb64f3d79f4240  hsce.lef
-   e764762d2809e6bcdc3d8b3fddc6dedf4fc9f2ca304f4b9eb2b028a867369edd  hsce_slow.lib
-   56d421f75078f042981455f9438658ab094c44b136cbfd245f0e1ffc5541862b  hsce_typ.lib
-   23757ab5901689c82179d6920b1ef2b15958a2c05830cec0ba0a86365fdbcd90  hsce_fast.lib
-   1903622e57bc28cfcbe1b6700eaca388bb487315edca36dbded3292b8a7c48a1  hsce.v
-   7f9b26a0a57d8f2936d3eaf22c484fbfa2f752f36e4c90321311df6914489c7d  hsce.spef
-   ec1b2ea905bcfef73e5ad9779d60ea7384482082990181c4973bd0cb28a5ff28  hsce_func.sdc
-   a2f6a464ed54f386ba6a61175ec64e87cd5b0ceb2be9b3d75eca66678fa41fb2  hsce_shift.sdc
+   38eeaf0309191698da880ed89dfa1ae2e76e31ad9280cc261864cf501dca41a4  hsce.gds
+   9f1f4450ec7461aa7223381a183a3ccd8b1034659d43b1a5ab828a5d13509875  hsce.lef
+   29b3677637ec9ef229e28696587839715715d46574cd9e555bc7675b6dc69054  hsce_slow.lib
+   4380cde66accd975c5b50e9a922ca4d6cde4a30e023962ba9c7ab0f5b2b62e02  hsce_typ.lib
+   99879ebcc8c305194455d633c357acacb2218a98176b09a0b39e90d4207ca8f8  hsce_fast.lib
+   bdc507b81c2599f68e8b63ccd49fa90e071a9631b42fbc18609997be1072aef9  hsce.v
+   b81a42f4db96391db275d093ef731dee4f66193376048b5e82cd04317c01ace3  hsce.spef
+   9b33ceb539ff2e9f5430f4e0ead690be92551b028cf08a5a985dc85cff444c34  hsce_func.sdc
+   2712aed8173c605dafa774cc264459b946c42ecbd324a947925113cd28c61a2a  hsce_shift.sdc
 
 Open items
 ----------
 
-* The block is not signed off. The whole sign-off of the base in run r45 ends SIGNOFF OPEN, with 23 checks
+* The block is not signed off. The whole sign-off of the base in run r48 ends SIGNOFF OPEN, with 23 checks
   passing and five open (``bench``, ``coverage``, ``mutants``, ``gatesim`` and ``goals``), and
   ``signoff/pending`` lists each miss.
 
-  * ``bench``: four runs fail on the mended RTL, and each is kept as a failing test of a design miss. The
-    workload run at the density limit gives 6,467 pixels a kilocycle, truncates 172, 313 and 426 traces in
-    frames 5 to 7 and leaves 2,923, 5,240 and 11,339 linked pixels unsent there (review S11). The density run
-    gives 7,152 pixels a kilocycle in ``one_parity_gauges`` (review S12), and ``limit_clusters`` reports 464
-    and 2,279 truncations (review S13). The boundary run fails on its climb cases alone, because the climbing
-    bound is not mended (run r44). The claims run fails on ``held_branches``, which truncates 23 traces. Of the
-    16 items, 12 pass.
+  * ``bench``: four runs fail on the RTL, each kept as a failing test. The workload run at the density limit
+    gives 6,622 pixels a kilocycle, truncates 167, 291 and 471 traces in frames 5 to 7 and leaves 2,897, 5,176
+    and 11,267 linked pixels unsent there (review S11). The density run gives 7,152 pixels a kilocycle in
+    ``one_parity_gauges`` (review S12), and ``limit_clusters`` reports 464 and 2,279 truncations (review S13).
+    The boundary run fails on ``climb_limit`` frame 2 alone, under the bench's climbing rule, which is
+    stricter than the interface note's bound (run r47). The claims run fails on ``held_branches``, which
+    truncates 3 traces. Of the 16 items, 12 pass.
   * ``gatesim``: both netlists fail the workload, density, boundary and claims runs, and the other 16 items
     pass.
   * ``coverage`` and ``mutants`` cannot be measured while those runs fail. On r10's workload content and the
     RTL of the first freeze they gave 99.9% of lines, 99.8% of branches and 26 of 30 mutants caught.
-  * ``goals``: the workload throughput gets no figure, since the workload run fails. The RTL gives 6,467 of
-    8,000 pixels a kilocycle at the density limit of six linkers in that run (6,506 before the mends), against
-    2,663 on the first freeze (run r11).
+  * ``goals``: the workload throughput gets no figure, since the workload run fails. The RTL gives 6,622 of
+    8,000 pixels a kilocycle at the density limit of six linkers in that run (6,467 before the frame mends),
+    against 2,663 on the first freeze (run r11).
 
 * Review L1 (the context-hold deadlock) is closed by run r33. The context-hold model passes with one engine,
   and with two or more engines the liveness of the holds is argued rather than checked. L2 (``held_branches``
   truncating within the density limit) was closed by run r33 only for the claims run's order of images, and
   played first after a reset the image truncated 21 traces on a full park ring (run r41). On the mended RTL
-  it truncates 23 traces in the claims run itself (run r45).
+  it truncated 23 traces in the claims run itself (run r45), and on the RTL of the frame mends 3 (run r48).
 * Four attempts in the RTL have missed the throughput goal (runs r15, r17, r18 and r23). The base is now
-  frozen on the RTL of run r33 with the tall-frame and writer mends, which keeps the bank order, the two-point
-  intake and the linking changes of the third attempt and gives 6,467 pixels a kilocycle (run r45). The
+  frozen on the RTL of run r33 with the tall-frame, writer and frame mends, which keeps the bank order, the
+  two-point intake and the linking changes of the third attempt and gives 6,622 pixels a kilocycle (run r48). The
   fourth (run r23) adds a write-back buffer in each bank port and reaches 6,694 at 114,101 cells. It stays a
   patch. The park macro's one port, which the parked
   traces of the dense frames keep busy, and the choose stage are the next limit (run r33).
-* The second revision is not signed off. Its layout on the mended base (run r46) takes on the whole
-  resynthesized netlist and adds or moves 22,229 standard cells against the limit of 150. Its whole sign-off
-  ends SIGNOFF OPEN. Setup is 13.9 ps short at the slow corner at 17 endpoints, on paths of some 35 gates from
-  engine 3's context state to its request register. Useful skew met setup in a trial on run r37's layout, but
+* The second revision is not signed off. Its layout on the base of run r48 takes on the whole resynthesized
+  netlist and adds or moves 21,254 standard cells against the limit of 150. Its whole sign-off ends SIGNOFF
+  OPEN. Setup is 17.7 ps short at the slow corner at 9 endpoints, on paths from engine 3's context state
+  through the link loop's new logic (13.9 ps on run r45's base, run r46). Useful skew met setup in a trial on run r37's layout, but
   adds clock buffers to a tree that the change must leave as it is. Sizing on the routed layout of run r43 could
   not recover the miss (run r40), and neither could the base's sizing fix after the route (run r46). Neither an
   insertion where the choice is formed (run r19, on the first freeze) nor the choice's border kept in synthesis
@@ -550,7 +551,7 @@ Open items
   claims runs, as ``signoff/pending`` lists.
 * Release 1.0 is commit c6a6350, which records the release run (r39), a ``make signoff`` of both revisions from a
   clean checkout of e36ca2e, on the RTL before the tall-frame and writer mends. Only the misses that
-  ``signoff/pending`` listed then stand there. Run r45's layout replaces it and is not signed off either.
+  ``signoff/pending`` listed then stand there. Run r48's layout replaces it and is not signed off either.
 * The abstract's outline is still the full rectangle, since the technology LEF has no ``OVERLAP`` layer. Only
   its obstructions show the notch.
 * Timing and power through the SRAM macros rest on typical-only views and are estimates.
@@ -559,5 +560,6 @@ Open items
   ``t_low``, a climbing check stricter than the interface note, an unproven bound of five closed frames, a
   seed ring whose rows no proof bounds, a crossing bound that is argued rather than proved, a park ring order
   that no model holds, and holds with two or more engines whose liveness is argued rather than checked.
-* A woken trace that waits long for a context could be cut, since the design does not bound that wait
-  (the interface note, Parking and truncation).
+* A trace that waits long for a context could be cut, since the design does not bound that wait. The
+  interface note's climbing bound (Parking and truncation) counts the wait in the time that a pixel's claim
+  may take.
