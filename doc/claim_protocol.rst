@@ -7,10 +7,11 @@ it back with the visited bit set. The claim alone decides which context owns a p
 successor may use stale data.
 
 This note describes the protocol under the next revision's bank order (plan, Edge-map bank order), in which
-word *w* of the row in slot *s* is stored in bank (*w* + 9 *s*) mod 32 at address 8 *s* + (*w* >> 5), and
-rows take the slots in turn across frames. We checked it in three Murphi models in ``model/murphi/``: one of
-the claim messages, one of the bank port pipeline cycle by cycle, and one of the seed ring and the writer's
-guard word by word. ``make model`` runs
+word *w* of the row in slot *s* is stored in bank (*w* + 9 *s*) mod 32 at address 8 *s* + (*w* >> 5). We
+checked it in three Murphi models in ``model/murphi/``: one of the claim messages, one of the bank port
+pipeline cycle by cycle, and one of the seed ring and the writer's guard word by word. The rows take the slots
+in turn across frames since run r48, and the models, which hold the rows of one frame, were not run again for
+that change. ``make model`` runs
 them with the context-hold model (verification note, Models), and ``make model-cases`` runs their failing
 cases.
 
