@@ -195,5 +195,5 @@ the signed-off one in the bench, the model's cases and the verification note), w
 an empty HOME, passed all 39 steps in 2,319 s while the late change's sign-off ran beside it. Its layouts at
 four threads gave the same ``6_final.v``, ``6_final.spef`` and, for the late change, ``6_final.def`` as the
 sign-off's at eight. The sign-off's bench ran at 8b93200, without ``frame_height_alias``; CI's function checks
-ran it on both revisions, with the same four runs open. Over that build, at e938510, whose tree adds records, pending texts and
-documents, ``.ci/run`` passed all 39 steps again in 601 s.
+ran it on both revisions, with the same four runs open. Over that build, at e938510, whose tree adds records,
+pending texts and documents, ``.ci/run`` passed all 39 steps again in 601 s.
