@@ -726,6 +726,40 @@ def build_frame_height_alias():
     return aliased_frames("frame_height_alias", 8)
 
 
+PILE_PARTS = (((3, 1, 3, 1, 3, 3, 1, 2, 3), (3, 1, 4, 7, 2, 6, 9, 5, 8)),
+              ((2, 3, 1, 3, 1, 3, 2, 2, 2), (2, 7, 1, 8, 4, 6, 3, 9, 5)))
+
+
+def build_short_frames_pile():
+    # Two parts of nine blank frames of one to three rows, which have no edge row, so only the count of closed
+    # frames waiting for their records can hold the input. The testbench plays each part after a reset.
+    # Every frame carries its own number of side-band errors, so that a count lost or moved to a neighbouring
+    # frame shows in the frame-end records.
+    case = Case("short_frames_pile")
+    for heights, errors in PILE_PARTS:
+        for height, count in zip(heights, errors):
+            start = len(case.beats)
+            case.add_frame(np.full((height, WIDTH), 1000), [])
+            closing = len(case.beats) - 1
+            for k in range(count):
+                if k == count - 1 and count >= 5:
+                    index, set_bits, clear_bits = closing, 0, LAST_OF_ROW
+                else:
+                    index = start + (k % height) * ROW_BEATS + 1 + 29 * k
+                    set_bits, clear_bits = (LAST_OF_ROW, FIRST_OF_FRAME, LAST_OF_FRAME)[k % 3], 0
+                flags, data = case.beats[index]
+                case.beats[index] = ((flags | set_bits) & ~clear_bits, data)
+
+    beats = [model.Beat(data, flags & 1, (flags >> 1) & 3) for flags, data in case.beats]
+    gauge_beats = [(word, 1) for words in case.gauge_lists for word in words]
+    results, _ = model.run_model(beats, gauge_beats, case.configs)
+    wanted = [count for _, errors in PILE_PARTS for count in errors]
+    found = [frame.input_errors for frame in results]
+    if found != wanted or any(frame.edges.edge.any() for frame in results):
+        raise ValueError(f"short_frames_pile gives input errors {found}, {wanted} were meant")
+    return case
+
+
 def threshold_bars(contrasts, rng):
     """Vertical bars 120 columns wide, one every 240 columns, each with its own contrast."""
     canvas = Canvas(16)
@@ -892,7 +926,8 @@ BUILDERS = [build_workload, build_vertical_grating, build_long_vertical, build_w
             build_left_diagonal, build_malformed, build_horizontal_density, build_gauge_rows,
             build_climb_limit, build_thresholds, build_entry_guard, build_frame_turn_walk, build_crossing_bound,
             build_one_parity_gauges, build_limit_clusters, build_gauge_load_at_limit, build_short_frame_arms,
-            build_frame_end_climbs, build_shared_copy, build_frame_bit_alias, build_frame_height_alias]
+            build_frame_end_climbs, build_shared_copy, build_frame_bit_alias, build_frame_height_alias,
+            build_short_frames_pile]
 
 
 # ORDERED SEGMENTS
@@ -1004,7 +1039,8 @@ def main():
         print(f"{'case':20} {'frames':>6} {'beats':>7} {'cycles':>7} {'edges':>7} {'density':>8} {'linked':>7}"
               f" {'gauges':>6} {'errors':>6}")
         for name, frames, beats, cycles, edge_pixels, density, linked, gauges, errors in rows:
-            print(f"{name:20} {frames:6} {beats:7} {cycles:7} {edge_pixels:7} {'1/%.1f' % (1 / density):>8}"
+            one_in = f"1/{1 / density:.1f}" if density else "none"
+            print(f"{name:20} {frames:6} {beats:7} {cycles:7} {edge_pixels:7} {one_in:>8}"
                   f" {linked:7} {gauges:6} {errors:6}")
         print(f"{'total':20} {'':6} {sum(r[2] for r in rows):7} {sum(r[3] for r in rows):7}")
         run = [r for r in rows if r[0] in WORKLOAD_RUN]
