@@ -1008,6 +1008,17 @@ module hsce_tb;
   int copy_owner [$];                       // frame whose copy request serves each frame since rst_n
   bit blank_stop_check = 1'b0;
   bit blank_stop_reported = 1'b0;           // in the current stretch of s_pix_tready low
+  int unsigned frame_ends_taken = 0;        // frame-end beats transferred since rst_n, for the pile check
+
+  // A frame waits from its closing beat until its frame-end beat is transferred. A frame-end beat at the same
+  // edge as a closing beat still counts as waiting, since s_pix_tready comes from a flip-flop and cannot follow
+  // m_rec_tready within the cycle.
+  task automatic check_pile();
+    if (frames_closed >= frame_ends_taken + 5)
+      fail($sformatf("the closing beat of %s was taken while %0d closed frames waited for their frame-end records, from %s on",
+                     opened_frame_label(int'(frames_closed)), frames_closed - frame_ends_taken,
+                     opened_frame_label(int'(frame_ends_taken))));
+  endtask
 
   always @(posedge clk) begin
     int position;
@@ -1023,6 +1034,7 @@ module hsce_tb;
       frame_open_ns.delete();
       copy_owner.delete();
       blank_stop_reported = 1'b0;
+      frame_ends_taken = 0;
       gauge_lists_taken <= 0;
     end else if (core_started) begin
       if (measuring && s_pix_tvalid)
@@ -1053,9 +1065,11 @@ module hsce_tb;
           if (position == BEATS_PER_ROW - 1) begin
             pix_rows++;
             if (s_pix_tuser[1]) begin
+              check_pile();
               pix_in_frame = 1'b0;
               frames_closed++;
             end else if (pix_rows == MAX_ROWS) begin
+              check_pile();
               found++;
               pix_in_frame = 1'b0;
               frames_closed++;
@@ -1068,6 +1082,8 @@ module hsce_tb;
       end
       if (s_gauge_tvalid && s_gauge_tready === 1'b1 && s_gauge_tlast)
         gauge_lists_taken <= gauge_lists_taken + 1;
+      if (m_rec_tvalid === 1'b1 && m_rec_tready === 1'b1 && m_rec_tlast === 1'b1)
+        frame_ends_taken++;
     end
   end
 
