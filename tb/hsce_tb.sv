@@ -425,6 +425,8 @@ module hsce_tb;
   bit status_pending = 1'b0;                // a snapshot may still be on its way
   bit status_unknown = 1'b0;
   realtime status_settle_ns = 0.0;
+  int unsigned input_errors_before_reset = 0; // most that a snapshot taken before rst_n can show
+  bit status_since_reset = 1'b0;            // a snapshot has been renewed since rst_n
 
   int ring_position = 0;
   logic [7:0] ring_head = '0;
@@ -489,6 +491,7 @@ module hsce_tb;
       status_b[i] = '0;
     end
     status_pending = 1'b0;
+    input_errors_before_reset = 0;
   end
 
   // The snapshot of a frame-end record that has been sent lands whatever the core reset does. A frame-end
@@ -496,10 +499,20 @@ module hsce_tb;
   always @(negedge rst_n)
     status_unknown = m_rec_tvalid === 1'b1 && m_rec_tdata[63:62] == 2'b11;
 
+  // The snapshot from before a core reset stays until the next one lands, and its input_errors may exceed the
+  // sum of the frame-end fields by errors outside frames and past 255 a frame
+  always @(negedge rst_n) begin
+    if (input_errors_seen > input_errors_before_reset)
+      input_errors_before_reset = input_errors_seen;
+    status_since_reset = 1'b0;
+  end
+
   // A snapshot that may be in flight settles once both sides have had time for the handshake
   always @(posedge ring_clk)
     if (status_pending && ring_running() && $realtime > status_settle_ns) begin
       status_pending = 1'b0;
+      if (status_since_reset)
+        input_errors_before_reset = 0;
       for (int i = 0; i < 5; i++) begin
         status_a[i] = status_latest[i];
         status_b[i] = status_latest[i];
@@ -509,6 +522,7 @@ module hsce_tb;
   task automatic status_renewed(input logic [15:0] frames, input logic [15:0] contours, input logic [15:0] truncations,
                                 input logic [15:0] input_errors, input logic [15:0] gauge_errors);
     status_unknown = 1'b0;
+    status_since_reset = 1'b1;
     for (int i = 0; i < 5; i++)
       status_a[i] = status_pending ? status_b[i] : status_a[i];
     status_latest[0] = frames;
@@ -558,7 +572,8 @@ module hsce_tb;
             logic [15:0] value;
             value = {ring_out_data, ring_read_low};
             if (value !== ring_candidate_a && value !== ring_candidate_b
-                && !(value >= ring_candidate_b && int'(value) <= int'(input_errors_seen)))
+                && !(value >= ring_candidate_b && int'(value) <= int'(input_errors_seen))
+                && !(value >= ring_candidate_a && int'(value) <= int'(input_errors_before_reset)))
               fail($sformatf("input_errors reads %0d, expected %0d to %0d", value, ring_candidate_b, input_errors_seen));
             ring_read_value[exp_ring_ticket] = value;
           end else begin
