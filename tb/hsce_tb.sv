@@ -2477,56 +2477,98 @@ module hsce_tb;
 
   // The first frames of a loaded case, as a case of their own that shares its beats and frames
   task automatic add_case_head(input string name, input int frames);
+    add_case_frames(name, 0, frames);
+  endtask
+
+  // Beats of a case up to its given number of closing beats, by the input stage's rules, so that a stray
+  // tuser[1] inside a frame is not taken for a close
+  function automatic int beats_to_close(input int id, input int frames);
+    int closed;
+    int rows;
+    bit in_frame;
+    logic [131:0] beat;
+    closed = 0;
+    rows = 0;
+    in_frame = 1'b0;
+    for (int i = 0; i < case_beat_count[id]; i++) begin
+      if (closed == frames)
+        return i;
+      beat = pixel_beats[case_beat_first[id] + i];
+      if (!in_frame && i % BEATS_PER_ROW == 0 && beat[128 + FLAG_FIRST]) begin
+        in_frame = 1'b1;
+        rows = 0;
+      end else if (in_frame && i % BEATS_PER_ROW == BEATS_PER_ROW - 1) begin
+        rows++;
+        if (beat[128 + FLAG_LAST] || rows == MAX_ROWS) begin
+          in_frame = 1'b0;
+          closed++;
+        end
+      end
+    end
+    return case_beat_count[id];
+  endfunction
+
+  // Frames first to first + frames - 1 of a loaded case, as a case of their own that shares its beats and
+  // frames. The part begins with the beat after the closing beat of the frame before it.
+  task automatic add_case_frames(input string name, input int first, input int frames);
     int id;
-    int head;
-    int beats;
-    int gauges;
+    int part;
+    int beat_first;
+    int beat_end;
+    int gauge_first;
+    int gauge_end;
     int lists;
-    int first;
-    string head_name;
+    int frame_first;
+    string part_name;
     load_case(name, id);
     if (id < 0)
       return;
-    if (frames <= 0 || frames >= case_frame_count[id]) begin
+    if (first <= 0 && (frames <= 0 || frames >= case_frame_count[id])) begin
       playlist.push_back(id);
       return;
     end
-    head_name = $sformatf("%s_frames_0_to_%0d", name, frames - 1);
-    head = find_case(head_name);
-    if (head >= 0) begin
-      playlist.push_back(head);
+    if (first < 0 || frames <= 0 || first + frames > case_frame_count[id]) begin
+      fail($sformatf("case %s has no frames %0d to %0d", name, first, first + frames - 1));
+      return;
+    end
+    part_name = $sformatf("%s_frames_%0d_to_%0d", name, first, first + frames - 1);
+    part = find_case(part_name);
+    if (part >= 0) begin
+      playlist.push_back(part);
       return;
     end
 
-    beats = 0;
-    for (int seen = 0; seen < frames && beats < case_beat_count[id]; beats++)
-      if (pixel_beats[case_beat_first[id] + beats][128 + FLAG_LAST])
-        seen++;
-    gauges = 0;
+    beat_first = beats_to_close(id, first);
+    beat_end = beats_to_close(id, first + frames);
+    gauge_first = 0;
+    gauge_end = 0;
     lists = 0;
-    for (; lists < frames && gauges < case_gauge_count[id]; gauges++)
-      if (gauge_beats[case_gauge_first[id] + gauges][64])
+    for (int i = 0; i < case_gauge_count[id] && lists < first + frames; i++)
+      if (gauge_beats[case_gauge_first[id] + i][64]) begin
         lists++;
-    first = case_frame_first[id];
+        gauge_first = lists == first ? i + 1 : gauge_first;
+        gauge_end = i + 1;
+      end
 
-    head = case_names.size();
-    case_names.push_back(head_name);
-    case_beat_first.push_back(case_beat_first[id]);
-    case_beat_count.push_back(beats);
-    case_gauge_first.push_back(case_gauge_first[id]);
-    case_gauge_count.push_back(gauges);
-    case_frame_first.push_back(first);
+    frame_first = case_frame_first[id] + first;
+    part = case_names.size();
+    case_names.push_back(part_name);
+    case_beat_first.push_back(case_beat_first[id] + beat_first);
+    case_beat_count.push_back(beat_end - beat_first);
+    case_gauge_first.push_back(case_gauge_first[id] + gauge_first);
+    case_gauge_count.push_back(gauge_end - gauge_first);
+    case_frame_first.push_back(frame_first);
     case_frame_count.push_back(frames);
     case_back_pressure.push_back(case_back_pressure[id]);
-    case_cycles.push_back(beats + case_cycles[id] - case_beat_count[id]);
+    case_cycles.push_back(beat_end - beat_first + case_cycles[id] - case_beat_count[id]);
     case_edges.push_back(0);
     case_may_truncate.push_back(case_may_truncate[id]);
     foreach (edge_byte[key])
-      if (int'(key >> 24) >= first && int'(key >> 24) < first + frames)
-        case_edges[head]++;
-    note($sformatf("case %s: %0d frames, %0d beats, %0d gauge beats, %0d edge pixels", head_name, frames, beats,
-                   gauges, case_edges[head]));
-    playlist.push_back(head);
+      if (int'(key >> 24) >= frame_first && int'(key >> 24) < frame_first + frames)
+        case_edges[part]++;
+    note($sformatf("case %s: %0d frames, %0d beats, %0d gauge beats, %0d edge pixels", part_name, frames,
+                   beat_end - beat_first, gauge_end - gauge_first, case_edges[part]));
+    playlist.push_back(part);
   endtask
 
   task automatic add_blank(input int rows);
@@ -3103,6 +3145,47 @@ module hsce_tb;
     join
   endtask
 
+  task automatic restart_core();
+    core_reset_fall(0.3);
+    wait_cycles(8);
+    core_reset_rise(0.3);
+    wait_core_running();
+  endtask
+
+  // Frames of one to three rows have no edge row, so only the count of closed frames waiting for their
+  // records holds the input behind them. Each part follows a reset, so its frames are the only ones since, and
+  // the input may stop only as it may in frames without an edge pixel.
+  task automatic short_frames_pile();
+    int unsigned first;
+    scenario = "short_frames_pile: frames of 3, 1, 3, 1, 3, 3, 1, 2 and 3 rows whose gauge lists come 6,000 cycles late";
+    restart_core();
+    add_case_frames("short_frames_pile", 0, 9);
+    gauge_delay_cycles = 6000;
+    blank_stop_check = 1'b1;
+    clear_input_waits();
+    play();
+    gauge_delay_cycles = 0;
+    note($sformatf("the input waited %0d cycles at most in a row", input_wait_longest));
+
+    // Output held from the reset on. It is released once the input has waited 1,000 cycles in a row, or once
+    // all nine frames have closed, which only a block without the limit allows.
+    scenario = "short_frames_pile: frames of 2, 3, 1, 3, 1, 3, 2, 2 and 2 rows behind an output held from reset";
+    sink_mode = 3;
+    restart_core();
+    first = frames_closed;
+    add_case_frames("short_frames_pile", 9, 9);
+    fork
+      play();
+      begin
+        wait (input_wait >= 1000 || frames_closed >= first + 9);
+        note($sformatf("the output is released with %0d frames closed and the input at row %0d beat %0d of frame %0d since reset",
+                       frames_closed, pix_rows, pix_position, int'(frames_opened) - 1));
+        sink_mode = 0;
+      end
+    join
+    blank_stop_check = 1'b0;
+  endtask
+
   // The malformed case ends with stray beats whose errors would fall to a following frame, so it comes last
   task automatic test_input();
     int ids [$];
@@ -3179,6 +3262,10 @@ module hsce_tb;
     scenario = "frame_height_alias: frame 1 is written in full and two short frames pass before it is linked";
     aliased_frames("frame_height_alias");
     check_status("after a frame linked once the writer has passed it");
+
+    // Each part begins with a reset, so these come after every case that relies on the state left before it
+    short_frames_pile();
+    check_status("after short frames that pile up behind their records");
   endtask
 
   // CLAIM PROTOCOL CASES
@@ -4084,7 +4171,8 @@ module hsce_tb;
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
       watchdog_cycles = test_name == "grating" ? 1600000
                         : (test_name == "resets" || test_name == "transfer" || test_name == "workload") ? 700000
-                        : (test_name == "backpressure" || test_name == "claims" ? 500000 : 300000);
+                        : (test_name == "backpressure" || test_name == "claims") ? 500000
+                        : test_name == "input" ? 400000 : 300000;
     if (test_name == "reset_min") begin
       test_reset_min();
     end else begin
