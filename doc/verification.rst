@@ -389,6 +389,16 @@ estimate from ``case.hex``.
      - 1 in 18
      - 8,090
      - the frames of ``frame_bit_alias`` after a blank frame of 8 rows in place of 40
+   * - ``short_frames_pile``
+     - 18
+     - 9,984
+     - 10,753
+     - 0
+     - none
+     - 0
+     - two parts of nine blank frames of one to three rows (3, 1, 3, 1, 3, 3, 1, 2 and 3, then 2, 3, 1, 3, 1,
+       3, 2, 2 and 2), every pixel 1,000 and every list empty; each frame of a part carries its own number of
+       side-band errors, 1 to 9
    * - ``turn_right``
      - 1
      - 5,120
@@ -532,7 +542,7 @@ With ``+workload_frames=N`` the workload run plays only the first *N* frames of 
 ``+test=workload +workload_frames=5``, the content of run r10 at 1 edge pixel in 7.9, because that run must
 pass on the final netlist (see Failing runs).
 
-All cases together come to 594,432 pixel beats and about 710,000 cycles, and the five ``turn_`` cases,
+All cases together come to 622,336 pixel beats and about 740,000 cycles, and the five ``turn_`` cases,
 whose figures ``make eco-vectors`` prints, add 28,672 beats and about 33,700 cycles. The grating run ends with
 a bench-made frame of 4,096 rows closed by ``tuser[1]`` (see Frame ends, climbs and the idle input). The forced
 close after 4,096 rows is not covered, because a second such frame would take another million cycles.
@@ -878,6 +888,100 @@ long before its row 3. After the output is released, that frame stops again at b
 ``shared_copy`` the other gauges of frame 4 that are clear under 400 fail as well, until the input run stops
 at its limit of 25 failures. Frames 0 and 1 of ``frame_end_climbs`` leave 62 and 67 linked pixels of their
 arms unsent, from row 64 on, and frame 2 links in full.
+
+Frames that pile up behind their records
+----------------------------------------
+
+A frame of one to three rows has no edge row, so neither a configuration copy nor the linkers stop the
+input behind it. The interface note (Pixel stream) lets at most five closed frames wait for their frame-end
+records, the oldest included, and holds ``s_pix_tready`` low before a sixth frame closes.
+
+The input monitor checks that bound in every run. A frame waits from the acceptance of its closing beat until
+its frame-end beat is transferred, and a closing beat taken while five frames wait fails. A frame-end beat at
+the same edge as the closing beat still counts as waiting, because ``s_pix_tready`` comes from a flip-flop and
+cannot follow ``m_rec_tready`` within the cycle. Before this check the bound was seen only by the stop check of
+frames without an edge pixel, and only from the other side, as a stop that came too early.
+
+A frame whose records never come fails in one of three ways, which we read in the bench rather than take on
+trust:
+
+* the hang watch fails after 40,000 cycles without a transfer on any port while frames are open or a driver
+  is busy, unless the output offers a beat or a configuration write is under way, and then resets the core so
+  that the run goes on;
+* each scenario fails when records are still due after a budget of cycles that starts with its last input;
+* the run's watchdog ends the run with a failure.
+
+The first of these fails the first part of the case below on the RTL of e9bc10e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What it provokes
+     - What the bench checks
+   * - ``short_frames_pile``, frames 0 to 8
+     - ``input``, last, after a core reset
+     - frames of 3, 1, 3, 1, 3, 3, 1, 2 and 3 rows back to back, with ``s_pix_tvalid`` high from beat 0 on and
+       the output ready, whose empty lists come 6,000 cycles after the first beat, so that frame 0's records
+       wait for its list
+     - no sixth closing beat while five frames wait, the stop check of frames without an edge pixel, and every
+       frame's records in order, each with its own input-error count
+   * - ``short_frames_pile``, frames 9 to 17
+     - ``input``, next, after another core reset
+     - frames of 2, 3, 1, 3, 1, 3, 2, 2 and 2 rows with their empty lists offered at once, behind an output
+       held from the reset until the input has waited 1,000 cycles in a row or all nine frames have closed
+     - the same
+
+Each part follows a reset, so its frames are the only ones since, and the stop check of frames without an
+edge pixel applies. The bench plays a part of a case from any frame and finds the part's first beat by the
+input stage's rules, so that a stray ``tuser[1]`` inside a frame is not taken for a close. The input run's
+watchdog is 400,000 cycles, so that a block that hangs in both parts is still judged to the end.
+
+The reset before the first part brought out a fault of the bench. After a core reset the ring side keeps the
+last snapshot until the first frame-end record after the reset renews it (interface note, Resets), and its
+``input_errors`` may exceed the sum of the frame-end fields by errors outside frames and past 255 in a frame.
+After the input run's saturation scenarios the bench compared such a read with the new count since the reset:
+
+.. code-block:: text
+
+   BENCH FAIL [short_frames_pile: frames of 3, 1, 3, 1, 3, 3, 1, 2 and 3 rows whose gauge lists come 6,000 cycles late] at 194065.534 ns: input_errors reads 65535, expected 268 to 6
+
+Until the next snapshot lands, a read may now give any value from the bench's model of the old snapshot up to
+the count at the reset.
+
+On the RTL of e9bc10e the input run fails with 19 failures (``signoff run signoff/hsce.toml --only
+lock,design,bench``). In each part the closing beats of frames 5 to 8 are taken with five to eight frames
+waiting. In the first part frame 0's frame-end record then leaves with 8 input errors for its 3, and nothing
+more leaves until the hang watch fails. In the second all records come once the output is released, with 7
+input errors in each of frames 2 to 8:
+
+.. code-block:: text
+
+   BENCH FAIL [short_frames_pile: frames of 3, 1, 3, 1, 3, 3, 1, 2 and 3 rows whose gauge lists come 6,000 cycles late] at 196275.371 ns: the closing beat of frame 5 (case short_frames_pile frame 5) was taken while 5 closed frames waited for their frame-end records, from frame 0 (case short_frames_pile frame 0) on
+   BENCH FAIL [short_frames_pile: frames of 3, 1, 3, 1, 3, 3, 1, 2 and 3 rows whose gauge lists come 6,000 cycles late] at 198481.514 ns: frame 0 (case short_frames_pile frame 0): 8 input errors, expected 3
+   BENCH FAIL [short_frames_pile: frames of 3, 1, 3, 1, 3, 3, 1, 2 and 3 rows whose gauge lists come 6,000 cycles late] at 234842.423 ns: hang: no transfer for 40000 cycles with work outstanding; 9 frames opened, 1 checked, input at row 3 beat 0, 14273 records in all, s_pix_tready 1, s_gauge_tready 0, m_rec_tvalid 0
+   BENCH FAIL [short_frames_pile: frames of 2, 3, 1, 3, 1, 3, 2, 2 and 2 rows behind an output held from reset] at 237878.483 ns: the closing beat of frame 5 (case short_frames_pile frame 14) was taken while 5 closed frames waited for their frame-end records, from frame 0 (case short_frames_pile frame 9) on
+   BENCH FAIL [short_frames_pile: frames of 2, 3, 1, 3, 1, 3, 2, 2 and 2 rows behind an output held from reset] at 239300.159 ns: frame 2 (case short_frames_pile frame 11): 7 input errors, expected 1
+
+The other eleven runs give the same failures and figures as the bench of e9bc10e, so the check in every run
+fails nothing else there.
+
+On the RTL of 867a993, which holds the pixel port while five closed frames wait, the input run passes. In the
+first part the input waits at most 3,195 cycles in a row, until frame 0's list arrives. In the second it stops
+at beat 3 of frame 5's row 0 with five closed frames waiting, and the output is released there. The whole
+bench on that RTL gives the listed failures of the workload, density, boundary and claims runs with the
+figures of ``signoff/pending`` unchanged, and every other run passes. So does the second revision's bench on
+that RTL with ``eco/rtl.patch`` applied.
+
+The case adds 15,061 cycles (14 us) of simulated time to the input run on the RTL of 867a993, from 212,346 to
+227,407 cycles. Ten runs of the input run with each bench, taken in turn on a loaded machine, gave medians
+of 1.25 s before the case and 1.38 s with it. The simulator's instruction count under callgrind, which load
+does not change, rose by 6.5% for the input run (9.86 to 10.51 billion) and by 0.6% for the overlap and claims
+runs, which the check alone reaches. The twelve runs one after the other on the RTL of 867a993, with the bench of
+e9bc10e and with this one in turn and the faster of two rounds for each, took 34.5 s with either bench, a
+difference below the machine's noise. On the RTL of e9bc10e the hang in the first part takes the input run to
+264,217 cycles.
 
 Failing runs
 ------------
@@ -1296,8 +1400,17 @@ Known weaknesses
   before row 12 is written, and that its context is reused by a left-turning trace and that it wakes in
   another context follows from the dispatch order. A change in either could weaken the case without failing
   it, and only the points' context fields show whether it still holds.
-* The bound of five closed frames waiting for their frame-end record comes from the output stage's design
-  and the ``frames`` run. It has not been proved.
+* The bound of five closed frames waiting for their frame-end records is checked at every closing beat of
+  every run, but not proved. ``short_frames_pile`` is the only case written to reach it with frames of one to
+  three rows, and it plays them only after a reset.
+* The second part of ``short_frames_pile`` releases the output as soon as all nine frames have closed on a
+  block without the bound. On the RTL of e9bc10e its records then all come, with wrong input-error counts, so
+  that part fails by the pile check and the counts, not by a hang. A longer hold was not played.
+* A stop that comes before five frames wait is failed only in the input run's scenarios of frames without an
+  edge pixel since a reset. Elsewhere a block that held the input too early would pass the pile check and
+  lose only throughput.
+* After a core reset, and until the next snapshot lands, the bench checks a read of ``input_errors`` against
+  a range that reaches the count at the reset, not against one value.
 * A probe with a seed ring of 640 entries, outside the tree, stopped with no transfer at row 33. The
   seed-guard model (claim protocol note, Findings) finds no deadlock of the writer's guard against waiting
   seeds, but a stall of the first frame's writer once the oldest waiting seed lies 28 rows behind it, which
@@ -1349,3 +1462,5 @@ Known weaknesses
   run, which went from 0.79 s to 1.25 s, each the mean of three runs. ``frame_height_alias`` adds 23 us
   more, and the input run went from 1.18 s to 1.65 s, each the mean of six runs on a loaded machine. The
   sign-off's twelve runs, two at a time, took 22.1 s together on the base and 25.9 s on the second revision.
+  ``short_frames_pile`` adds 14 us of simulated time and 6.5% of the simulator's instructions to the input
+  run (Frames that pile up behind their records).
