@@ -72,6 +72,7 @@ module hsce #(
   wire [1:0]   cfg_ready;
   wire [1:0]   input_error;
   wire         input_frame_closed;
+  wire         frame_released;
 
   hsce_input u_input (
     .clk                (clk),
@@ -94,7 +95,8 @@ module hsce #(
     .cfg_request_bit    (cfg_request_bit),
     .cfg_ready          (cfg_ready),
     .input_error        (input_error),
-    .input_frame_closed (input_frame_closed)
+    .input_frame_closed (input_frame_closed),
+    .frame_released     (frame_released)
   );
 
   // LINE BUFFERS AND LANES
@@ -216,7 +218,6 @@ module hsce #(
   wire                       link_done_bit;
   wire [15:0]                link_contours;
   wire [15:0]                link_truncations;
-  wire                       frame_released;
 
   hsce_linking #(
     .N_LINKERS (N_LINKERS)

@@ -150,8 +150,9 @@ module hsce_config_sync (
   // copy in use is deferred, which holds the input at the new frame's first
   // edge row. Requests deferred together share the next copy, so each copy
   // counts its frames in use and deferred, and passes to the deferred frames
-  // once the last frame in use is released. Five closed frames and the open
-  // one leave at most three frames on a copy. A request that arrives while its
+  // once the last frame in use is released. The input stops while five closed
+  // frames wait, and those and the open one leave at most three frames on a
+  // copy. A request that arrives while its
   // bit is being served stays pending, so a second copy is taken and the bit
   // is not reported ready early.
   reg [1:0][1:0] in_use;

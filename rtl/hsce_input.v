@@ -28,7 +28,8 @@ module hsce_input (
 
   // INPUT ERRORS
   output reg  [1:0]   input_error,    // errors found at a beat, 0 to 3
-  output reg          input_frame_closed
+  output reg          input_frame_closed,
+  input  wire         frame_released  // a frame-end record has been sent
 );
 
   localparam ENTRY = 119;
@@ -65,7 +66,7 @@ module hsce_input (
   reg  [1:0] count;
   wire       gated_clk;
   wire       gate_enable = accepted | (count != 2'd0) | cfg_request | (input_error != 2'd0) | input_frame_closed
-                         | core_reset;
+                         | frame_released | core_reset;
 
   hsce_clock_gate u_gate (
     .clk         (clk),
@@ -215,11 +216,26 @@ module hsce_input (
     end
   end
 
+  // CLOSED FRAMES
+  // Frames of one to three rows write no edge row, so nothing further on holds the input behind them. The
+  // input stops while five closed frames wait for their frame-end records, which keeps a sixth from closing
+  // and bounds the frame numbers, copy counts and error counts that follow it. The closing beat is at least
+  // 256 beats after the fifth frame's, so the count's two cycles of delay are of no concern.
+  reg  [2:0] frames_waiting;
+  wire       frames_held = frames_waiting >= 3'd5;
+
+  always @(posedge gated_clk) begin
+    if (core_reset)
+      frames_waiting <= 3'd0;
+    else
+      frames_waiting <= frames_waiting + {2'd0, input_frame_closed} - {2'd0, frame_released};
+  end
+
   // READY
   // s_pix_tready is decided a cycle ahead and the boundary registers add one
   // more, so two beats can arrive after the queue stops. Three slots cover them
   // and keep a beat a cycle.
-  wire ready_next = ~core_reset & (({1'b0, count_next} + {2'b0, s_pix_tready}) <= 3'd2);
+  wire ready_next = ~core_reset & ~frames_held & (({1'b0, count_next} + {2'b0, s_pix_tready}) <= 3'd2);
 
   hsce_async_flop u_ready (
     .clk     (clk),

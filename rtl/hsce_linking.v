@@ -157,7 +157,9 @@ module hsce_linking #(
   // present until the next frame turns its tag, and a read that comes after the turn is caught in the data
   // stage. The guard keeps the writer off the slots above a window, so a margin there would only truncate
   // climbs into rows that are still intact. In the cycle after the linking frame moves on, the progress
-  // still describes the old frame, so no row counts as written then.
+  // still describes the old frame, so no row counts as written then. The input stops while five closed
+  // frames wait, so the writer's frame number runs from one behind the linking frame to five ahead of it, and
+  // three bits tell those apart.
   wire        link_frame_bit = link_frame[0];
   wire        link_reached = rows_frame_q != link_frame - 3'd1;  // the writer has begun the linking frame
   wire        current = rows_frame_q == link_frame;

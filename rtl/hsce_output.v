@@ -359,11 +359,8 @@ module hsce_output #(
   // INPUT ERRORS
   // Errors up to and including a frame's closing beat at the input belong to
   // that frame. Each closed frame's count waits here, oldest first, for its
-  // frame-end record. Five can wait: the frame being sent, the next one
-  // written, one whose no-edge rows the writer may not start yet, and two more
-  // whose markers fill the writer's queue. Only frames of one to three rows
-  // queue this deep, because a longer frame is held at its first edge row until
-  // a configuration copy is free.
+  // frame-end record. The input stops while five closed frames wait, so five
+  // slots serve.
   localparam WAITING = 5;
 
   reg  [7:0]              open_errors;
