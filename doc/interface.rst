@@ -149,9 +149,9 @@ gauge list, the input stops in frame *n* + 2's row 3.
 A frame of one to three rows has no edge row and is not stopped there. Such frames can close while the
 records of earlier frames wait, and every frame keeps its own input-error count until its frame-end
 record is sent. At most five closed frames wait for their frame-end records at once, the oldest
-included. The input holds ``s_pix_tready`` low before a sixth frame closes, at least until the oldest
-frame-end record has been sent and then until the writer has written the rows of the frame that may then
-start, 256 cycles a row.
+included. While five wait, the input holds ``s_pix_tready`` low, whatever the frames' heights, so a sixth
+frame closes only after the oldest frame-end record has been sent. The input takes beats again within four
+cycles of that record's last transfer, unless another of the stops above holds it.
 
 Edge detection
 --------------
