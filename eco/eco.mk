@@ -135,7 +135,7 @@ $(ECO_STAMPS)/eco_target.sha256: FORCE
 	$(call write_eco_stamp,scripts/eco_target.py,eco_target)
 
 $(ECO_STAMPS)/eco_edit.sha256: FORCE
-	$(call write_eco_stamp,flow/eco_edit.tcl flow/eco_registers.tcl tools/eco_netlist.tcl,eco_edit)
+	$(call write_eco_stamp,flow/eco_edit.tcl flow/eco_registers.tcl tools/eco_netlist.tcl tools/eco_repair.tcl,eco_edit)
 
 $(ECO_STAMPS)/eco_route.sha256: FORCE
 	$(call write_eco_stamp,flow/eco_route.tcl flow/route_again.tcl flow/eco_thresholds.tcl flow/final_layers.tcl \
@@ -150,7 +150,8 @@ $(ECO_RESULTS)/eco_0_target.v: $(HSCE_RESULTS)/6_final.gds $(ECO_SYNTH) $(ECO_ST
 $(ECO_RESULTS)/eco_5_grt.odb: $(ECO_RESULTS)/eco_0_target.v $(ECO_START) $(ECO_STAMPS)/eco_edit.sha256
 	rm -f $(ECO_RESULTS)/eco_[1-5]_* $(ECO_RESULTS)/[56]_*
 	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=eco_edit \
-	  ECO_TARGET=$(ECO_RESULTS)/eco_0_target.v ECO_NETLIST_HOOK=$(ECO_ROOT)/tools/eco_netlist.tcl > /dev/null \
+	  ECO_TARGET=$(ECO_RESULTS)/eco_0_target.v ECO_NETLIST_HOOK=$(ECO_ROOT)/tools/eco_netlist.tcl \
+	  ECO_REPAIR_HOOK=$(ECO_ROOT)/tools/eco_repair.tcl > /dev/null \
 	  || { tail -30 $(ECO_LOGS)/eco_edit.log; exit 1; }
 
 # Detailed route of the touched nets and fill.

@@ -108,21 +108,21 @@ write_db $::env(RESULTS_DIR)/eco_3_place.odb
 # at the highest effort, and only the cells that the change added, moved or resized are legalized between
 # steps (run r21 compares the variants). The block's constraints then come back.
 global_route -start_incremental
-set_effort high
-set_opt_config -close_reachable 1
+source $::env(ECO_REPAIR_HOOK)
+::eco_repair_start
 foreach period {1150 1050 1000 970 945 925 909} {
     create_clock -name clk -period $period [get_ports clk]
     set_propagated_clock [get_clocks clk]
     set_clock_uncertainty -setup 27 [get_clocks clk]
     set_clock_uncertainty -hold 8 [get_clocks clk]
-    if {$period <= 925} { set_effort top }
+    if {$period <= 925} { ::eco_repair_last_steps }
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0 -repair_tns 100
     place_changed $block
     utl::info FLW 970 "Repair at a period of $period ps done."
     report_worst_slack -max
 }
-set_effort normal
+::eco_repair_end
 read_sdc $::env(RESULTS_DIR)/eco_0_base.sdc
 set_propagated_clock [all_clocks]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
