@@ -7,21 +7,22 @@ corners, the routed netlist with its parasitics, and constraints for the functio
 These notes give what the die needs from the block and what the block expects from the die. What is seen at
 the ports is specified in the interface note, and the structure in the plan.
 
-The figures come from the RTL of run r48, the re-frozen RTL of run r33 with the tall-frame and writer mends
-of 00558b1 and the frame mends of run r48. It holds the bank order, the two-point intake of the merger and the
-EPE unit, the linking changes of run r18, the stall for a taken push register, the park macro written in every
-cycle that does not read it, and the wake rules of run r33. A complete frame reads as 8,191 written rows, and
-the edge-map writer has a second seed register. The edge rows take the row slots in turn across frames, frames
-of one to three rows take none, the writer starts rows of the linking frame and the next one only, and a
-shared configuration copy stays in use until the later of its frames has sent its record. Synthesis gives
-108,930 cells. Run r48 laid it out in the outline of the first freeze, with the cells at the linker spine's
-east end held to 75% during global placement (run r34, setting of 227ed5b), and signed it off with ``make
-signoff SIGNOFF_RECORD=--record`` at 8b93200. Figures that name r45 were read on run r45's layout of the RTL
-before the frame mends and were not measured again. The slack left at each interface and the hold buffers by
-endpoint need timing queries on the routed netlist, so those figures are r36's.
+The figures come from the RTL of run r49, the re-frozen RTL of run r33 with the tall-frame and writer mends of
+00558b1, the frame mends of run r48 and the short-frame hold of run r49. It holds the bank order, the two-point
+intake of the merger and the EPE unit, the linking changes of run r18, the stall for a taken push register, the
+park macro written in every cycle that does not read it, and the wake rules of run r33. A complete frame reads as
+8,191 written rows, and the edge-map writer has a second seed register. The edge rows take the row slots in turn
+across frames, frames of one to three rows take none, the writer starts rows of the linking frame and the next
+one only, and a shared configuration copy stays in use until the later of its frames has sent its record. The
+input stops while five closed frames wait for their records. Synthesis gives 109,166 cells (sign-off's count).
+Run r49 laid it out in the outline of the first freeze, with the cells at the linker spine's east end held to 75%
+during global placement (run r34, setting of 227ed5b), and signed it off with ``make signoff
+SIGNOFF_RECORD=--record`` at e0b163d. Figures that name r45 were read on run r45's layout of the RTL before the
+frame mends and were not measured again. The hold buffers by endpoint need timing queries on the routed netlist,
+so those figures are r36's.
 
 Release 1.0 (commit c6a6350) is the earlier release, on the re-frozen RTL before the mends, laid out in run
-r36 and run through ``make signoff`` from a clean checkout in run r39. Run r48's layout replaces it. It was
+r36 and run through ``make signoff`` from a clean checkout in run r39. Run r49's layout replaces it. It was
 not a release run from a clean checkout, and the block is not signed off either (see Open items).
 
 Outline and keep-out
@@ -34,7 +35,7 @@ block leaves it empty.
    :header-rows: 1
 
    * - Item
-     - Figure (r48)
+     - Figure (r49)
    * - block (die of the level)
      - 387.418 x 243.636 um, 94,389 um2
    * - core
@@ -44,9 +45,9 @@ block leaves it empty.
    * - macros
      - 46 SRAM macros, pins on M4
    * - utilization of the core
-     - 61.5% placed (sign-off's count), 19,600 um2 of standard cells
+     - 61.7% placed (sign-off's count), 19,769 um2 of standard cells
    * - cells placed, SLVT share
-     - 139,394 without taps and fill, 20.7% of them SLVT (``checks/slvt_share.tcl`` on the routed netlist)
+     - 141,296 without taps and fill, 19.2% of them SLVT (``checks/slvt_share.tcl`` on the routed netlist)
    * - signal wires
      - M2 to M7
    * - power grid
@@ -140,7 +141,7 @@ Clocks
    * - ``clk``
      - 909 ps, 10 ns
      - 27 ps, 8 ps
-     - 20,103 flip-flops, 48 macro clock pins
+     - 20,220 flip-flops, 48 macro clock pins
    * - ``ring_clk``
      - 10 ns, 10 ns
      - 27 ps, 8 ps
@@ -149,7 +150,7 @@ Clocks
 The clocks are asynchronous to each other, and ``ring_clk`` must run at no more than a quarter of the ``clk``
 frequency. Each clock has one tree from its south pin. The insertion delays below are taken midway between the
 early and the late arrival, with the 5% derates, at each corner. They were read by the project's clock skew
-check (``checks/clock_skew.tcl``) on r45's database after the clock tree stage (``4_cts.odb``), with wires
+check (``checks/clock_skew.tcl``) on r49's database after the clock tree stage (``4_cts.odb``), with wires
 estimated from placement, and were not measured on the routed layout.
 
 .. list-table::
@@ -159,50 +160,51 @@ estimated from placement, and were not measured on the routed layout.
      - Slow corner, min / mean / max (ps)
      - Fast corner, min / mean / max (ps)
    * - ``clk``, flip-flops
-     - 361.3 / 369.0 / 382.9
-     - 212.0 / 223.3 / 240.0
+     - 341.2 / 351.4 / 365.6
+     - 199.8 / 211.7 / 224.7
    * - ``clk``, macros
-     - 363.5 / 377.5 / 384.0
-     - 219.3 / 227.4 / 235.9
+     - 346.8 / 356.4 / 364.4
+     - 207.9 / 214.9 / 226.3
    * - ``ring_clk``, flip-flops
-     - 186.5 / 187.2 / 188.9
-     - 107.4 / 109.9 / 112.0
+     - 156.9 / 157.5 / 160.1
+     - 91.6 / 92.8 / 97.4
 
-The same check puts the 262 port registers of ``clk`` within -4.4 to +11.6 ps of the flip-flops' mean at the
-slow corner and -3.5 to +7.9 ps at the fast one, against its bound of 27 ps.
+The same check puts the 262 port registers of ``clk`` within -6.5 to +12.9 ps of the flip-flops' mean at the
+slow corner and -4.7 to +5.3 ps at the fast one, against its bound of 27 ps.
 
 Each macro clock pin is a sink of the register tree, on a leaf buffer of its own beside the macro (run r13).
 The clock tree stage holds every one within 20 ps of the mean arrival at the registers that launch into it,
-with placement parasitics at the fast corner. The bound was 15 ps until run r45, in which edge-map banks 21
-and 23 came out 16.1 and 17.0 ps late and no change of the tree brought them earlier. Hold into these pins is
-repaired and checked at every corner. The stage read -5.7 to +17.0 ps in r45 (``4_macro_clocks.rpt``), the
-earliest being the first gauge buffer's macro. On the routed layout these offsets were not measured in r45
-(r36 gave -3.8 to +8.6 ps).
+with placement parasitics at the fast corner. Hold into these pins is repaired and checked at every corner.
+The stage read -6.6 to +10.7 ps in r49 (``4_macro_clocks.rpt``), the earliest being line buffer 4's macro and
+the latest edge-map bank 27's. These offsets were not measured on the routed layout.
 
-The timing models give the tree as the clock pin's clock-tree paths. For a rising ``clk`` these are 320 to
-352 ps (shortest) and 370 to 403 ps (longest) at the slow corner, and 195 to 209 ps and 224 to 238 ps at the
-fast corner, over input slews of 0 to 318 ps (r45's models).
+The timing models give the tree as the clock pin's clock-tree paths. For a rising ``clk`` these are 299 to
+332 ps (shortest) and 351 to 384 ps (longest) at the slow corner, and 182 to 196 ps and 214 to 228 ps at the
+fast corner, over input slews of 0 to 318 ps (r49's models).
 
-On the routed layout the sign-off gives a clock skew of 33.1 ps, a port skew of 12.4 ps and a clock slew of
-28.6 ps. It leaves setup +5.4 ps at the slow corner (+184.8 ps typical, +252.6 ps fast) and +569.6 ps in
-shift, and hold +10.1 ps at the fast corner (+25.9 ps slow, +18.8 ps typical), all in r48.
+On the routed layout the sign-off gives a clock skew of 33.1 ps, a port skew of 16.0 ps and a clock slew of
+27.0 ps. It leaves setup +22.2 ps at the slow corner (+165.4 ps typical, +230.8 ps fast) and +606.1 ps in
+shift, and hold +11.8 ps at the fast corner (+29.3 ps slow, +19.1 ps typical), all in r49.
 
 Port budgets
 ------------
 
 Each interface has one budget for both directions, from the locked limits (``signoff/hsce.limits.toml``) and
 the constraints by mode (``constraints/hsce.sdc``). The budgets count from the mean clock arrival at the
-block's flip-flops, which the sign-off gives as 355.5 ps at the slow corner, 265.7 ps at the typical and
-215.7 ps at the fast one for ``clk``, and 182.7, 134.6 and 107.8 ps for ``ring_clk`` (r45). The die's side must
+block's flip-flops, which the sign-off gives as 340.7 ps at the slow corner, 254.1 ps at the typical and
+205.8 ps at the fast one for ``clk``, and 151.9, 111.9 and 89.4 ps for ``ring_clk`` (r49). The die's side must
 therefore meet each budget counted from that mean, not from the clock pin. The 262 port registers of ``clk``
-lie within 7.6 ps of the mean at the slow corner and 4.9 ps at the fast one in the functional mode, against a
-bound of 45.5 ps (r45). The sign-off extracts its own parasitics from the routed database, and its ``clk``
-means lie 13.5 ps (slow) and 7.6 ps (fast) below those of the clock skew check in the table of Clocks.
+lie within 13.2 ps of the mean at the slow corner and 8.6 ps at the fast one in the functional mode, against a
+bound of 45.5 ps (r49). The sign-off extracts its own parasitics from the routed database, and its ``clk``
+means lie 10.7 ps (slow) and 5.9 ps (fast) below those of the clock skew check in the table of Clocks, which
+reads the placed tree.
 
 Minimum delays are 0 ps on every port. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded
 with 10 fF. The slack left is the worst over each interface's ports, in the functional mode for the data
-ports and in shift for the scan ports. The table is r36's, from timing queries on its routed netlist, and was
-not measured on r45's layout.
+ports and in shift for the scan ports. The table is r49's, read from the sign-off's tables of each endpoint's
+worst path by ``runs/r49_port_slack.py``. An output's figure is exact. An input's is the worst of the endpoint
+paths that start at it, so a worse path from an input that another start point hides at its endpoint is not
+seen.
 
 .. list-table::
    :header-rows: 1
@@ -215,37 +217,33 @@ not measured on r45's layout.
    * - ``s_pix_``
      - 360 ps
      - func, shift
-     - +303.4 / +348.4
-     - +16.4 / +66.4
+     - +264.7 / +270.1
+     - +17.6 / +104.6
    * - ``s_gauge_``
      - 450 ps
      - func, shift
-     - +208.2 / +249.6
-     - +11.7 / +70.3
+     - +48.8 / +266.9
+     - +26.8 / +65.1
    * - ``m_rec_``
      - 410 ps
      - func, shift
-     - +108.2 / +266.5
-     - +13.4 / +72.5
+     - +76.1 / +304.3
+     - +42.6 / +45.6
    * - ``ring_in_``, ``ring_out_``
      - 4 ns on ``ring_clk``
      - func, shift
-     - +5,365.2 / +5,759.8
-     - +19.2 / +62.1
+     - +5,463.6 / +5,744.7
+     - +17.2 / +48.5
    * - ``scan_in``, ``scan_out``
      - 4 ns
      - shift
-     - +5,702.6 / +5,586.6
-     - +17.3 / +51.9
-
-On r45's layout the sign-off reports only the worst slack at the outputs. In ``func`` it is +265.8 ps for
-setup at the slow corner (``s_gauge_tready``) and +47.6 ps for hold at the fast one (``m_rec_tdata[107]``),
-and in shift +5,657.0 ps (``scan_out[9]``) and +44.9 ps (``scan_out[2]``).
+     - +5,715.2 / +5,625.3
+     - +17.2 / +46.1
 
 In r36 the worst input path of ``s_pix_`` (``s_pix_tdata[35]``) runs through five buffers put in by hold
 repair. Those of ``s_gauge_`` and ``m_rec_`` start at handshake pins. ``s_gauge_tlast`` passes the ready
 register's logic with no hold buffer, and ``m_rec_tready`` five hold buffers and then the output stage's skid
-logic. The routed netlist of r45 holds 14,617 hold buffers in all, counted by their names in ``6_final.v``,
+logic. The routed netlist of r49 holds 15,383 hold buffers in all, counted by their names in ``6_final.v``,
 against 14,234 in r36. They were sorted by the endpoints whose worst hold path they lie on only on r36's
 layout (run r42), where 9,705 served scan inputs, 1,601 SRAM inputs (two an input on the median) and 275 the
 output ports.
@@ -352,7 +350,7 @@ Power and drop
 --------------
 
 Power is taken at the typical corner with the activity of the bench's workload run, and the macros at 2.5 mW
-for each 256x128, 1.5 mW for each 256x64 and 1.0 mW for each smaller macro (r48). The activity run plays
+for each 256x128, 1.5 mW for each 256x64 and 1.0 mW for each smaller macro (r49). The activity run plays
 only the workload case's first five frames and ``speckle`` (``+workload_frames=5``), because the full run at
 the density limit does not pass yet. Those frames are the workload content of run r10. The mended RTL
 passes that run, and frames 0 to 3 each report the one truncation that the bench allows there.
@@ -361,19 +359,19 @@ passes that run, and frames 0 to 3 each report the one truncation that the bench
    :header-rows: 1
 
    * - Figure
-     - Value (r48)
+     - Value (r49)
    * - total
-     - 281.2 mW, 3.0 W/mm2 over the block
+     - 281.6 mW, 3.0 W/mm2 over the block
    * - macros
-     - 219.2 mW, of which 75 mW is their stated power and the rest their clock energy in Liberty
+     - 219.3 mW, of which 75 mW is their stated power and the rest their clock energy in Liberty
    * - flip-flops, clock tree, other logic
-     - 29.6, 13.0 and 19.5 mW
+     - 29.6, 13.2 and 19.5 mW
    * - leakage, within the above
      - 6.4 mW
    * - static drop, ``VDD``
-     - 1.13%, 7.9 mV at ``u_epe.stats_g[1]`` (325.5, 62.1)
+     - 1.14%, 8.0 mV at ``u_epe.stats_g[1]`` (325.5, 62.1)
    * - static drop, ``VSS``
-     - 1.18%, 8.3 mV at a clock leaf buffer of the writer (6.0, 6.5)
+     - 1.20%, 8.4 mV at a clock leaf buffer of the writer (4.3, 6.5)
 
 The drop is static, with ideal supplies at the feed points, against a limit of 2% a rail (14 mV at 0.7 V).
 The plan gives the block the whole 2%, so the drop in the die's own network up to the bumps adds to these
@@ -404,7 +402,7 @@ runs again only when the checksums of its inputs change, and the views follow th
      - ``write_timing_model``, one corner a session, from the functional constraints without the driving
        cells and with no source latency
    * - ``hsce.v``
-     - the routed netlist, 138,039 cells and 46 macros, without taps and fill
+     - the routed netlist, 141,296 cells and 46 macros, without taps and fill
      - copied from ``6_final.v``
    * - ``hsce.spef``
      - the extracted parasitics, one set for every corner
@@ -419,28 +417,27 @@ runs again only when the checksums of its inputs change, and the views follow th
 The SRAM macros are the platform's abstract models. The GDS holds empty cells under their names, and their
 timing is a typical view with a 10% derate, so every timing figure through them is an estimate. The sign-off
 checked DRC on 195 of the block's 975 windows and LVS by tracing metal and vias to the pins, since the kit has
-no LVS deck (r48). The views of run r48 have these checksums, which ``hsce.sha256`` lists. Every one differs
-from those of release 1.0 and of run r45.
+no LVS deck (r49). The views of run r49 have these checksums, which ``hsce.sha256`` lists.
 
 .. code-block:: text
 
-   478ada60efc051f493c49e7947fb80e0bea898b857ee316b3193f05e69a46483  hsce.gds
-   9f1f4450ec7461aa7223381a183a3ccd8b1034659d43b1a5ab828a5d13509875  hsce.lef
-   5cb288bbbf867661571245660da62b1e1c2fcd7a59ea4a6f6bb8f3ba6f849767  hsce_slow.lib
-   eac1cfa28c22402e5b4401c60385260ef6ea2cdd51405ef827607c7ab21e1610  hsce_typ.lib
-   e5cd1be615ac7ca9b6ef6fb00bf598798ecd0ea834589d393ebc67dc2ebea18e  hsce_fast.lib
-   cbb10ca741ec5ae855b95614076f08db92d80ea2293464e4d74f85923acc7f2c  hsce.v
-   1ab18285c668757727609eb4eacb70d83a7dc49bf55c079109ea3fd7f57a3f49  hsce.spef
-   8f17bfec5f662147ead122e039e70f159297ed3a78997e242150ae0a285ff6d2  hsce_func.sdc
-   4d098cce12c99012905c5cdd3ed25de332c0fb4a69d1a5b51685b7cb5c35b222  hsce_shift.sdc
+   9005738886aebc65b05d58ac2ea8594fc0909fa0b90b61c895bd16c436d3b853  hsce.gds
+   221a0e0a9542b0349c8fb4c3566590276348e998a70ca7bd113661b247140525  hsce.lef
+   7aa0871fb970a2e99b21eccdcea821faeb041a1275ecc9d1379a14ed0e8610d2  hsce_slow.lib
+   059013599ee8e0b783dd3ce002e895455e1979c53cde553845438c5de0d75376  hsce_typ.lib
+   bb8cc575e43d7942538722930a31b1be9c891ce522d18cb2d732ff73d7121bc0  hsce_fast.lib
+   c9d6387a379aee2fc0f4b08486136ec98742fb2811e48d24129bc50ad989dcb9  hsce.v
+   81ecd6d5f2da25947ab141e4e058d6362fb95b8e6f945c7edcd7ce9e2f17a052  hsce.spef
+   982da32c89dd0dd11f1a1a68bc773d493a99a876a666b78c60c6df22f2b2f8bb  hsce_func.sdc
+   7e5a82881c96ea052c9df56db24e9aee97e5d6611818b39d1e003b46d7c533c0  hsce_shift.sdc
 
 Revisions
 ---------
 
-Two revisions ship side by side. The base is the layout above, on the RTL of the frame mends (run r48). The second revision
-carries the customer's late change, made as an ECO on the base's routed database, with its own sign-off
-configuration (``signoff/hsce-eco.toml``). It changes the successor choice. When the straight neighbour is
-closed and both diagonals are open, a context takes the side toward which its previous step turned, and the
+Two revisions ship side by side. The base is the layout above, on the RTL of the short-frame hold (run r49). The
+second revision carries the customer's late change, made as an ECO on the base's routed database, with its own
+sign-off configuration (``signoff/hsce-eco.toml``). It changes the successor choice. When the straight neighbour
+is closed and both diagonals are open, a context takes the side toward which its previous step turned, and the
 left diagonal after a straight step. The interface note gives the base's rule.
 
 What differs from the base:
@@ -455,41 +452,39 @@ What differs from the base:
 The clock tree and the macros stay frozen, and at most 150 standard cells may be added or moved. Outline,
 pins, grid and feed points must stay as above.
 
-The second revision's abstract has the base's checksum (r48).
+The second revision's abstract has the base's checksum (r49).
 
-Run r48 laid the change out on the base's routed database (``make eco-layout``, at 8b93200), with the cells on
-the ports' nets and the clock tree's drivers kept out of its repairs, built its views (``make eco-views``) and
-signed it off with ``--record``.
+Run r49 laid the change out on the base's routed database (``make eco-layout``), with the cells on the ports'
+nets and the clock tree's drivers kept out of its repairs, built its views (``make eco-views``) and signed it
+off with ``--record`` at e0b163d.
 
-.. list-table:: Second revision on the base of run r48
+.. list-table:: Second revision on the base of run r49
    :header-rows: 1
 
    * - Figure
      - Value
    * - sign-off run and verdict
-     - SIGNOFF OPEN, 22 checks pass; open: setup, the frozen placement, the cell count and the bench items,
-       each listed in ``signoff/pending``
+     - SIGNOFF OPEN, 23 checks pass; open: the frozen placement, the cell count and the bench items, each
+       listed in ``signoff/pending``
    * - standard cells added, removed, moved, resized
-     - 12,742, 9,552, 8,512 and 16,014 (``make check-eco-count``), so 21,254 added or moved against at most
+     - 11,611, 9,440, 6,575 and 13,083 (``make check-eco-count``), so 18,186 added or moved against at most
        150, and the check fails
    * - scan chain lengths, chains 0 to 16
-     - as the base, but chain 7 with 1,265 flops, 8 with 1,264, 9 with 1,281, 10 with 1,266 and 11 with 1,266
-       (20,440 in all)
+     - as the base, but chain 7 with 1,264 flops, 8 with 1,264, 9 with 1,279 and 10 with 1,272 (20,443 in
+       all)
    * - setup and hold slack in the flow's final report
-     - setup -25.3 ps at the slow corner (-231.7 ps in all), hold +19.4 ps at the slow corner and +10.6 ps at
-       the fast one
+     - setup +1.1 ps at the slow corner, hold +21.4 ps at the slow corner and +11.1 ps at the fast one
    * - setup and hold slack, both modes, slow, typical and fast corners
-     - setup -17.7 ps in ``func`` at the slow corner (9 of 44,550 endpoints, 41.6 ps in all), from engine 3's
-       context state to ``truncations_q``, +177.7 ps typical, +241.9 ps fast, +566.0 ps in ``shift``; hold
-       +10.8 ps at the fast corner (+26.1 slow, +19.3 typical)
+     - setup +12.9 ps in ``func`` at the slow corner, +147.5 ps typical, +216.2 ps fast, +607.4 ps in
+       ``shift``; hold +11.9 ps at the fast corner (+27.7 slow, +17.7 typical)
    * - clock skew, clock slew, port skew
-     - 33.5, 29.4 and 12.7 ps; the frozen check's clock-tree item passes
+     - 34.2, 29.3 and 14.5 ps; the frozen check's clock-tree item passes
    * - static drop, power
-     - 1.18% (8.3 mV) on the worse rail, 282.1 mW at TT
+     - 1.20% (8.4 mV) on the worse rail, 281.8 mW at TT
    * - logic cells placed, SLVT share
-     - 142,584, of which 34,220 (24.0%) are SLVT (``checks/slvt_share.tcl`` on the routed layout)
+     - 143,467, of which 32,277 (22.5%) are SLVT (``checks/slvt_share.tcl`` on the routed layout)
    * - utilization
-     - 62.0% placed
+     - 61.9% placed
    * - equivalence with the changed RTL
      - ``make eco-equiv`` passes both proofs, and sign-off's equiv and rtl pass
    * - checksums of its views
@@ -497,20 +492,20 @@ signed it off with ``--record``.
 
 .. code-block:: text
 
-   38eeaf0309191698da880ed89dfa1ae2e76e31ad9280cc261864cf501dca41a4  hsce.gds
-   9f1f4450ec7461aa7223381a183a3ccd8b1034659d43b1a5ab828a5d13509875  hsce.lef
-   29b3677637ec9ef229e28696587839715715d46574cd9e555bc7675b6dc69054  hsce_slow.lib
-   4380cde66accd975c5b50e9a922ca4d6cde4a30e023962ba9c7ab0f5b2b62e02  hsce_typ.lib
-   99879ebcc8c305194455d633c357acacb2218a98176b09a0b39e90d4207ca8f8  hsce_fast.lib
-   bdc507b81c2599f68e8b63ccd49fa90e071a9631b42fbc18609997be1072aef9  hsce.v
-   b81a42f4db96391db275d093ef731dee4f66193376048b5e82cd04317c01ace3  hsce.spef
-   9b33ceb539ff2e9f5430f4e0ead690be92551b028cf08a5a985dc85cff444c34  hsce_func.sdc
-   2712aed8173c605dafa774cc264459b946c42ecbd324a947925113cd28c61a2a  hsce_shift.sdc
+   7713195fa204649b44faf38216df399ea33177230d07061b505eeae92c19b854  hsce.gds
+   221a0e0a9542b0349c8fb4c3566590276348e998a70ca7bd113661b247140525  hsce.lef
+   9e64d5ee09afc3bfd9acc7e8c781a82f08318538e78d8c22ca8a6635c699f4a8  hsce_slow.lib
+   ecf3583d58f5ac12d2f49a332ce8ff0960bc94da37327240966a8d6f027c70dd  hsce_typ.lib
+   4334b583902746edf9ce075fcf4415ed36c88eb4b6f45062b586452d12f71389  hsce_fast.lib
+   45ddfcccda9a1fa3f2a6b622da72ad37237893bb6973694411bbfc336635753e  hsce.v
+   5b5b788be2f4cf5b359413cf4155505f4f867cfd21885003f522187acfc3bc4b  hsce.spef
+   3ac591fa6ce688482a6ada71df84c6fd13a7eba96718597b1ceab0e6c05d91af  hsce_func.sdc
+   8841c0a87d93f92ebed1a00472ec6f142c68dc6400d9326b0d885ab3d07fa75b  hsce_shift.sdc
 
 Open items
 ----------
 
-* The block is not signed off. The whole sign-off of the base in run r48 ends SIGNOFF OPEN, with 23 checks
+* The block is not signed off. The whole sign-off of the base in run r49 ends SIGNOFF OPEN, with 23 checks
   passing and five open (``bench``, ``coverage``, ``mutants``, ``gatesim`` and ``goals``), and
   ``signoff/pending`` lists each miss.
 
@@ -526,38 +521,36 @@ Open items
   * ``coverage`` and ``mutants`` cannot be measured while those runs fail. On r10's workload content and the
     RTL of the first freeze they gave 99.9% of lines, 99.8% of branches and 26 of 30 mutants caught.
   * ``goals``: the workload throughput gets no figure, since the workload run fails. The RTL gives 6,622 of
-    8,000 pixels a kilocycle at the density limit of six linkers in that run (6,467 before the frame mends),
-    against 2,663 on the first freeze (run r11).
+    8,000 pixels a kilocycle at the density limit of six linkers in that run, against 2,663 on the first
+    freeze (run r11).
 
 * Review L1 (the context-hold deadlock) is closed by run r33. The context-hold model passes with one engine,
   and with two or more engines the liveness of the holds is argued rather than checked. L2 (``held_branches``
   truncating within the density limit) was closed by run r33 only for the claims run's order of images, and
-  played first after a reset the image truncated 21 traces on a full park ring (run r41). On the mended RTL
-  it truncated 23 traces in the claims run itself (run r45), and on the RTL of the frame mends 3 (run r48).
+  played first after a reset the image truncated 21 traces on a full park ring (run r41). On the present RTL it
+  truncates 3 traces in the claims run itself (run r49).
 * Four attempts in the RTL have missed the throughput goal (runs r15, r17, r18 and r23). The base is now
   frozen on the RTL of run r33 with the tall-frame, writer and frame mends, which keeps the bank order, the
-  two-point intake and the linking changes of the third attempt and gives 6,622 pixels a kilocycle (run r48). The
+  two-point intake and the linking changes of the third attempt and gives 6,622 pixels a kilocycle (run r49). The
   fourth (run r23) adds a write-back buffer in each bank port and reaches 6,694 at 114,101 cells. It stays a
   patch. The park macro's one port, which the parked
   traces of the dense frames keep busy, and the choose stage are the next limit (run r33).
-* The second revision is not signed off. Its layout on the base of run r48 takes on the whole resynthesized
-  netlist and adds or moves 21,254 standard cells against the limit of 150. Its whole sign-off ends SIGNOFF
-  OPEN. Setup is 17.7 ps short at the slow corner at 9 endpoints, on paths from engine 3's context state
-  through the link loop's new logic (13.9 ps on run r45's base, run r46). Useful skew met setup in a trial on run r37's layout, but
-  adds clock buffers to a tree that the change must leave as it is. Sizing on the routed layout of run r43 could
-  not recover the miss (run r40), and neither could the base's sizing fix after the route (run r46). Neither an
-  insertion where the choice is formed (run r19, on the first freeze) nor the choice's border kept in synthesis
-  (run r35, 1,195 cells brought in) meets the cell limit. Its bench fails the workload, density, boundary and
-  claims runs, as ``signoff/pending`` lists.
+* The second revision is not signed off. Its layout on the base of run r49 takes on the whole resynthesized
+  netlist and adds or moves 18,186 standard cells against the limit of 150, and changes the place of
+  16,015 cells of the base in the frozen check. Neither an insertion where the choice is formed (run r19,
+  on the first freeze) nor the choice's border kept in synthesis (run r35, 1,195 cells brought in) meets the cell
+  limit. It meets setup and hold at every corner. Its bench fails the workload, density, boundary and claims
+  runs, as ``signoff/pending`` lists.
 * Release 1.0 is commit c6a6350, which records the release run (r39), a ``make signoff`` of both revisions from a
   clean checkout of e36ca2e, on the RTL before the tall-frame and writer mends. Only the misses that
-  ``signoff/pending`` listed then stand there. Run r48's layout replaces it and is not signed off either.
+  ``signoff/pending`` listed then stand there. Run r49's layout replaces it and is not signed off either.
 * The abstract's outline is still the full rectangle, since the technology LEF has no ``OVERLAP`` layer. Only
   its obstructions show the notch.
 * Timing and power through the SRAM macros rest on typical-only views and are estimates.
 * The bench's known weaknesses (the verification note, Known weaknesses) include two branches uncovered, the
   ``entry_guard`` phase relying on the design's scheduling, a ``thresholds`` case in which no bar depends on
-  ``t_low``, a climbing check stricter than the interface note, an unproven bound of five closed frames, a
+  ``t_low``, a climbing check stricter than the interface note, a bound of five closed frames that every run
+  checks but no proof holds, a
   seed ring whose rows no proof bounds, a crossing bound that is argued rather than proved, a park ring order
   that no model holds, and holds with two or more engines whose liveness is argued rather than checked.
 * A trace that waits long for a context could be cut, since the design does not bound that wait. The
