@@ -508,3 +508,13 @@ corner for hold, with ideal clocks before the clock tree and extracted wires aft
      - 0
      - 19,600 (base cells)
      - ``r48_frame_mends.rst``
+   * - r49 the input held while five closed frames wait (short_frames_pile and the pile check in every run); both revisions laid out again and signed off with --record, base SIGNOFF OPEN with 23 checks passing, late change SIGNOFF OPEN with 23 and meeting setup
+     - e0b163d
+     - routed, whole sign-off of both revisions
+     - +22.2 (base), +12.9 (late change)
+     - 0 (base), 0 (late change)
+     - +11.8 (base), +11.9 (late change)
+     - 0
+     - 0
+     - 19,769 (base cells)
+     - ``r49_short_frame_hold.rst``
