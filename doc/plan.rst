@@ -21,7 +21,8 @@ The units sit west to east in the order of the data flow. All run on ``clk`` exc
      - reset synchronisers, one stage with ``scan_mode`` high
    * - ``u_input``
      - ``hsce_input``
-     - ``s_pix_`` port, beat and row count, side-band checks, frame open and close
+     - ``s_pix_`` port, beat and row count, side-band checks, frame open and close, the stop while five
+       closed frames wait for their records
    * - ``u_linebuf``
      - ``hsce_line_buffers``
      - five image-row and three gradient-row macros (``image_g``, ``grad_g``) and their rotation
