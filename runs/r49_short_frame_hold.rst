@@ -197,6 +197,8 @@ CI
 ``.ci/run`` from a clean clone of e0b163d, the signed-off tree, with an empty build folder and an empty HOME,
 passed all 39 steps in 2,098 s, run at low priority beside this sign-off. Its layouts at four threads gave the
 same ``6_final.v``, ``6_final.spef`` and ``6_final.def`` as the sign-off's at eight, for both revisions.
+Over that build, at fe28a22, whose tree adds the sign-off's record and documents, ``.ci/run`` passed all 39
+steps again in 600 s.
 
 Not run
 -------
